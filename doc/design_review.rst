@@ -1,0 +1,170 @@
+==================
+RSC design review
+==================
+
+The plan was checked before any design work by reviewers who had only the
+requirements and the plan, and who reported only faults that they could show with a
+failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
+kind of check of the architecture as changed by those fixes. Every finding was fixed
+in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 256-byte aligned read puts one line in each slice, and with equal fabric
+       latency the four lines arrive in one cycle. An ORed event bus delivers one
+       merged event, so three ready counts never rise and the stream hangs.
+     - serious
+     - The event bus has one field per slice, placed by ``slice_id``.
+     - ``+test=collide``, with an assertion that every arrival raises exactly one
+       count
+   * - R2
+     - Stream 0's head line is 5 us late. Its second request waits at ``rp_req``,
+       and an IDO request of stream 5 behind it waits 5,000 cycles although stream
+       5 has free lines. A stalled stream of 64-byte reads can also fill all 256
+       table entries.
+     - serious
+     - A request without credit is parked in the table with an address entry, and
+       each stream has a table-entry limit. The port waits only when the table
+       lacks entries or the waiting request's stream is at its limit. The port
+       still stops once the stalled stream has filled its own limit, and the
+       specification states this outcome.
+     - ``+test=stall``, with the other streams' completions checked and their
+       latency recorded
+   * - R3
+     - Sixteen streams reserve 4 lines each in a slice. Stalled stream 0 holds 68
+       lines and 60 are free. Streams 1 to 15 are raised to 8 lines each, a legal
+       total of 128, and their reserved checks pass for 120 lines against 60 free,
+       so the slice allocates from an empty free list.
+     - serious
+     - Every allocation needs a free line, and a shared line is granted only while
+       the free lines exceed the other streams' unused reservations. A change takes
+       effect as lines drain.
+     - ``+test=reserve``, with an assertion that no slice allocates from an empty
+       free list
+   * - R4
+     - ``rst_n`` is pulsed while slice 1 has 5 requests queued in the mesh stop and
+       30 responses in flight. The credit count is wrong after the reset, and a late
+       response tagged 5 is written into line 5, which a new request now owns.
+     - serious
+     - ``rst_n`` also resets the mesh stop's port of each slice, and responses
+       during the reset are ignored.
+     - ``+test=reset``, core reset alone in mid-traffic and an access in the first
+       cycle after it
+   * - R5
+     - With the slice's fabric ports budgeted at 600 ps, the ECO's 550 ps leaves the
+       top 50 ps for its port buffer (36 to 55 ps), the 40 um jog (about 5 ps) and
+       the clock offset to the slice (up to 40 ps). Slack is about -33 to -53 ps
+       with the tree frozen.
+     - serious
+     - The slice's fabric ports are budgeted at 700 ps, which leaves the top 250 ps
+       at 450 ps and 150 ps at 550 ps.
+     - sign-off of ``rsc_slice`` at 700 ps and of ``rsc_top_eco`` at 550 ps
+   * - R6
+     - 64-byte reads on a 256-byte stride put every line in slice 0. After
+       ``rp_cpl_ready`` is low for 100 cycles, 43 bank-0 lines are read on
+       consecutive cycles while 42 half-lines for bank 0 arrive. The response has
+       no ready, and a staging queue would need 42 entries.
+     - serious
+     - Each slice sends a registered write-pressure flag, and the scoreboard
+       releases no line from a slice that raises it.
+     - ``+test=pressure``, with an assertion that the staging queue never overflows
+   * - R7
+     - A 64-byte read at byte offset 16 needs two lines for one packed beat, and a
+       128-byte read three lines for two beats. With one line bus such reads give
+       0.5 to 0.67 beats per cycle.
+     - serious
+     - Even and odd slices drive separate line buses, a run that starts inside a
+       line releases two lines in its first cycle, and the combiner takes two lines
+       per cycle.
+     - ``+test=workload``, aligned and unaligned reads of 64 to 512 bytes, with the
+       throughput goal of 99%
+   * - R8
+     - Appending a line writes the new tracker entry and the old tail's pointer. A
+       1 KB aligned read cut at four lines per cycle needs 8 tracker writes in 4
+       cycles in each slice.
+     - moderate
+     - Next-line pointers are kept in flip-flops, and the tracker is written once
+       per line.
+     - ``+test=limits``, back-to-back reads of up to 4 KB, with an assertion that
+       no fetch command is lost
+   * - R9
+     - With each macro column holding one half-line of both banks, bit ``i`` of the
+       two banks lies 46.8 um apart vertically. The bank multiplexer then needs 512
+       vertical pairs and the 256-bit write bus in a 13 um channel of about 650
+       vertical tracks.
+     - serious
+     - Each column holds one bank and each row one half-line, so bit ``i`` of both
+       banks faces bit ``i`` across the channel.
+     - global route of ``rsc_slice`` without overflow, congestion map in its run
+       record
+   * - R10
+     - The macro inputs need 50 ps of hold at every corner. About five buffers on
+       each of 1,060 inputs make 5,300 buffers (about 390 um2, a quarter of the
+       slice's cells) in the datapath channel.
+     - serious
+     - The macros' clock pins are taken from the tree about 50 ps ahead of the
+       registers that drive them.
+     - hold at FF in the sign-off of ``rsc_slice``, hold-buffer count in its run
+       record
+   * - R11
+     - Macro power is 98 mW on 0.0778 mm2, about 1.9 W/mm2 with logic. A grid fed
+       at one point per bump is estimated at about 3.2% against an equal top share
+       of 1.5%, while a slice drops only about 0.2%.
+     - serious
+     - The limit is shared as 2.4% in the top and 0.6% in each slice. Each bump is
+       modelled as feed points along the M9 strap under a 16 um pad (about 1.5%),
+       and the supply grid uses M8 and M9 above the signal layers.
+     - IR-drop check of both levels, with the feed points in the top's
+       configuration
+   * - R12
+     - 3,500 um2 of cells at 54% and 6,505 um2 of macros need 12,986 um2, while an
+       80 by 168 um slice gives 50.5%. Repair and hold cells come after the
+       outline is fixed.
+     - moderate
+     - The outline is derived from the measured cell area plus about 440 um2 of
+       repair and tree cells, about 13,800 um2 (81 by 170 um), and fixed at RTL
+       freeze.
+     - utilization check of the final ``rsc_slice``, outline set at RTL freeze
+   * - S1
+     - The write-pressure flag is raised at 2 entries but reaches the top two
+       cycles later, and decisions already taken still read the bank two cycles
+       after that. Four more half-lines can be queued, and a 4-entry staging queue
+       overflows and loses them.
+     - serious
+     - The staging queue has 6 entries, the threshold of 2 plus the 4 reads already
+       committed when the flag reaches the top.
+     - ``+test=pressure``, reads and responses on one bank every cycle, with the
+       overflow assertion
+   * - S2
+     - An uncorrectable error in the third line of a 256-byte completion is found
+       after the header left with the first beat, so the poisoned data leaves with
+       EP clear.
+     - serious
+     - Ready events and line buses carry a poisoned bit, and a stream's runs are
+       one line each while it has a poisoned line ready.
+     - ``+test=errors``
+   * - S3
+     - With fabric credits withheld, the top keeps cutting lines into a slice while
+       buffer credit remains. The 8-entry fabric request queue overflows, and the
+       lost fetches hang their streams.
+     - serious
+     - Each slice reports every freed queue slot in its event field, and the top
+       counts 8 slots per slice before it cuts a line there.
+     - ``+test=backpressure``
+   * - S4
+     - The slices leave reset after the top. Credits that the mesh stop returns as
+       soon as ``rst_n`` rises reach a slice still in reset and are lost, so the
+       slice never fetches again.
+     - serious
+     - Each slice drives a registered ``fab_active`` output, and the mesh stop
+       returns no credit while it is low.
+     - ``+test=reset``

@@ -1,0 +1,784 @@
+=========================================================
+RSC read splitter and completion combiner: specification
+=========================================================
+
+RSC is the inbound DMA read splitter and completion combiner of one PCIe 6.0 x8
+root port. It accepts flit-mode memory reads from the root port's transaction
+layer, fetches their 64-byte lines from the fabric through four address-interleaved
+line slices, and returns completions in order at one 512-bit beat per cycle. The
+server processor carries sixteen instances, one per root port. The block is built
+in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V and 100 C, with
+OpenROAD-flow-scripts. Every port and register is specified in the RSC interface
+document, and this document refers to its fields by name.
+
+
+1 Function
+==========
+
+1.1 Data flow
+-------------
+
+A read is accepted on ``rp_req`` into a port register. The splitter maps it to a stream, writes it into the request table and cuts it into
+64-byte lines. Line address ``a`` (byte address bits [63:6]) belongs to slice
+``a mod 4``. Consecutive lines fall in consecutive slices, and up to four lines
+are cut in one cycle. Each slice allocates a buffer line, records it in its tracker
+and sends the fetch on its fabric request port. The two response halves of the line
+are corrected by SEC-DED and written into the slice's line buffer. The slice then
+reports the line as ready to the top.
+
+The order scoreboard in the top counts ready lines per stream and slice and
+releases them in stream order. The slice holding a released line reads it from its
+buffer onto a line bus. The completion combiner realigns the data to the request's
+first DW, builds the header and emits the completion on ``rp_cpl``. The request's
+table entry is freed after its last completion beat is accepted.
+
+1.2 Names and parameters
+------------------------
+
+The names below are used by the constraints, the flow and the sign-off
+configurations.
+
+================================  ====================================================
+item                              name
+================================  ====================================================
+top level                         ``rsc_top``
+partition, placed four times      ``rsc_slice``, instances ``u_slice0`` to ``u_slice3``
+ECO sign-off configuration        ``rsc_top_eco``
+modes                             ``func``, ``shift``
+core clock and reset              ``clk``, ``rst_n``
+register port clock and reset     ``reg_clk``, ``reg_rst_n``
+================================  ====================================================
+
+The block has the following sizes. ``STREAMS`` is a parameter of ``rsc_top`` only.
+The slice carries a 5-bit stream field for every value, and one hardened slice
+serves the whole range.
+
+==============================  =============  ===============================
+quantity                        value          range or note
+==============================  =============  ===============================
+``STREAMS``                     16             any integer from 8 to 32
+buffer lines per slice          128            7-bit line index
+request table entries           256            8-bit entry index
+fabric request queue            8 per slice    slots counted in the top
+staging queue                   6 per slice    write pressure at 2 entries
+combiner line queue             8 lines
+Max Payload Size (MPS)          256 bytes      128, 256 or 512 by register
+==============================  =============  ===============================
+
+
+2 Units
+=======
+
+The top contains the units below.
+
+=======================  ==========================================================
+unit                     function
+=======================  ==========================================================
+``request_splitter``     port register, stream map, table allocation, credit check,
+                         cutting of up to four consecutive lines per cycle, parking
+``request_table``        256 entries of 64 bits in two ``regfile_128x64`` macros
+``credit_pool``          buffer credits per stream and slice, fabric request queue
+                         slots per slice, table entries per stream
+``order_scoreboard``     request order and ready-line counts per stream, one
+                         release decision per cycle of one or two lines
+``completion_combiner``  8-line input queue, DW realignment over two lines,
+                         header build, output register
+``register_port``        request/acknowledge crossing, register file, error counters
+``reset_control``        reset synchronizers of both clocks, reset pipeline to
+                         the slices
+=======================  ==========================================================
+
+Each request holds a primary entry in the request table for its completion fields.
+While it is not fully cut it also holds an address entry with the state of the cut.
+
+Each slice contains the units below.
+
+=================  ==============================================================
+unit               function
+=================  ==============================================================
+``fetch_port``     fetch command capture, free list, tracker write, 8-entry
+                   fabric request queue, fabric credit counter
+``response_port``  response register, SEC-DED correction of four words, staging
+                   queue
+``line_buffer``    two banks of 64 lines, each bank two ``sram_64x256`` macros
+                   (one per half-line)
+``line_tracker``   one ``regfile_128x64`` entry per buffer line, per-stream line
+                   lists with next-line pointers in flip-flops, ready events
+``line_reader``    release command, bank read, line output register (zero when
+                   idle), write-pressure flag
+=================  ==============================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_64x256``, ``regfile_128x64``, ``clock_gate``, ``synchronizer`` and
+``reset_synchronizer``. No flip-flop has an asynchronous reset except inside
+``reset_synchronizer``, because ASAP7 has no scan flip-flop with one. Wide
+registers are clock-gated, with the gate's test enable taken from ``scan_en``.
+
+
+3 Streams and ordering
+======================
+
+3.1 Stream map
+--------------
+
+Every request is mapped to one stream from its attributes. Relaxed ordering (RO)
+takes precedence over ID-based ordering (IDO). With ``S = STREAMS`` and
+``H = floor(S/2)``, the map is:
+
+* RO set: ``stream = H + ((tag * (S - H)) >> 14)``
+* RO clear and IDO set: ``stream = 1 + ((requester_id * (H - 1)) >> 16)``
+* neither set: ``stream = 0``
+
+The tag is 14 bits and the requester ID 16 bits, and the products spread the RO
+requests evenly over streams ``H`` to ``S - 1`` and the IDO requests over streams 1
+to ``H - 1``. The table gives the resulting ranges for three values.
+
+===========  =============  ============  ============
+``STREAMS``  RO and IDO     IDO only      RO set
+             both clear
+===========  =============  ============  ============
+8            0              1 to 3        4 to 7
+16           0              1 to 7        8 to 15
+32           0              1 to 15       16 to 31
+===========  =============  ============  ============
+
+3.2 Ordering rules
+------------------
+
+Completions of one stream leave in acceptance order. All completions of a request
+are sent before any completion of a later request of its stream. Within a request,
+completions leave in address order. The order between streams is free. These rules
+are stricter than the PCIe ordering rules for completions and never looser.
+
+
+4 Line fetch
+============
+
+4.1 Request admission
+---------------------
+
+A request is taken into the port register when ``rp_req_ready`` is high. It enters
+the table in the next cycle if at least two table entries are free and its stream
+holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry
+limit. It takes a primary entry and an address entry. ``rp_req_ready`` is low only
+while the port register holds a request that cannot enter the table, or while the
+core is in reset.
+
+A stream's entries count both kinds. Its newest request can therefore take it one
+entry past ``E[s]`` until that request's address entry is freed. The number of
+requests of a stream that are accepted and not completed never exceeds ``E[s]``,
+and the number of such requests in the block never exceeds 255.
+
+4.2 Cutting and parking
+-----------------------
+
+The splitter cuts one request per cycle. It cuts up to four consecutive lines of
+that request, from its first uncut line, one line per slice. A line is cut into
+slice ``k`` only if the credit pool grants a buffer line there for the request's
+stream and a fabric request queue slot of slice ``k`` is free. Cutting stops at the
+first line that lacks either. The lines of every request are therefore cut in
+address order.
+
+A request that cannot be cut at once is parked. It keeps its address entry until
+its last line is cut. Parking uses no storage outside the table. The requests of
+one stream are cut in acceptance order, and a new request of a stream with a parked
+request waits behind it. Other streams go on, and a parked stream is resumed when
+its credit returns. A stalled stream therefore stops ``rp_req`` only after it has
+filled its own table-entry limit. The requests of other streams already in the
+table keep running in that case.
+
+Each slice takes the lines addressed to it from the command bus, allocates a buffer
+line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when
+the slice holds a fabric credit.
+
+4.3 Buffer credits
+------------------
+
+The top keeps, for each slice ``k``, the count ``free[k]`` of buffer lines that are
+available, and for each stream ``s`` the count ``held[s][k]`` of lines allocated to
+``s`` in slice ``k`` and not yet returned. ``R[s]`` is the stream's reserved share
+per slice. A line of stream ``s`` is allocated in slice ``k`` only if ``free[k] > 0``
+and one of the following holds:
+
+* ``held[s][k] < R[s]`` (the line comes from the stream's reserved share)
+* ``free[k] > U``, where ``U`` is the sum over every other stream ``t`` of
+  ``max(0, R[t] - held[t][k])`` (the line comes from the shared pool)
+
+An allocation takes one from ``free[k]`` and adds one to ``held[s][k]``, and a
+return does the reverse. The reserved share and the shared pool exist only as these
+counts. The class of a returned line follows from ``held[s][k]`` and ``R[s]`` at
+the time of return, and no line carries a flag. A stream's unused reservation stays
+out of the shared pool until the stream uses it.
+
+While the reservations of all streams add up to at most 128, a stream below its
+share finds a free line in every slice at once. A larger sum loses no line but
+weakens that guarantee. A change of ``R[s]`` applies to allocations from the cycle
+after the register write and revokes no held line. A stream above its new share
+takes lines only from the shared pool until it has drained below it.
+
+The top returns a released line's credit after a fixed delay. The delay ensures
+that the slice has freed the line's index before any allocation that the credit
+allows reaches the slice.
+
+4.4 Fabric request queue slots
+------------------------------
+
+Each slice has an 8-entry fabric request queue. The top counts its free slots,
+takes one for every line cut into the slice, and gets one back for every slot-freed
+bit in the slice's event field. The slice raises that bit when a request leaves on
+``fab_req``. The queue therefore never overflows, however long the fabric withholds
+its credits. The slot count is 8 after a core reset.
+
+
+5 Release and completions
+=========================
+
+5.1 Runs
+--------
+
+The scoreboard releases a stream's lines in runs, and each run becomes one
+completion. A run starts at the next line of the request at the head of its stream,
+when that line is ready. It covers whole lines ``i`` to ``i + n - 1`` of the
+request, with ``n`` of at least 1, and follows these rules:
+
+* The first completion of a request starts at the request's first DW, and every
+  later one at a line start.
+* A completion ends at a line end or at the request's last DW.
+* ``n`` is at most ``MPS / 64``.
+* ``n`` is the number of consecutive lines already ready at the release decision,
+  up to that cap and the request's end.
+* While the stream has a poisoned line ready, ``n`` is 1.
+
+The number of lines in a completion is not otherwise fixed, and a check must accept
+every completion that meets these rules.
+
+Consecutive lines of a request always lie in slices of opposite parity. The
+even slices (0 and 2) drive one line bus and the odd slices (1 and 3) the other.
+When the first beat of a run needs two lines, both are released in the run's first
+cycle. Every later cycle of a run releases one line and emits one beat. The
+decision for the next run is taken in the last cycle of the current one, so
+back-to-back runs of a stream leave no gap.
+
+5.2 Completion fields
+---------------------
+
+Each completion copies the request's tag, requester ID, TC and attributes (NS, RO,
+IDO), and carries the completer ID of the CONTROL register with a successful
+status. Its other fields are computed as follows, where ``first`` is the byte
+address of the request's first enabled byte and ``end`` is one past its last
+enabled byte.
+
+=============  ======================================================================
+field          value
+=============  ======================================================================
+Length         payload DWs of this completion
+Byte count     ``end - start``, where ``start`` is ``first`` for the first
+               completion and the completion's first byte address for later ones.
+               4096 is sent as 0
+Lower address  first completion: address bits [6:2] with the offset of the first
+               enabled byte in bits [1:0]. Later completions: address bit 6 of their
+               first line, and zero in bits [5:0]
+EP             set if any line that contributes data to this completion is poisoned
+=============  ======================================================================
+
+The offset of the first enabled byte is 0, 1, 2 or 3 for First DW BE ``xxx1``,
+``xx10``, ``x100`` and ``1000``. For a request of more than one DW, ``end`` lies 0,
+1, 2 or 3 bytes before the end of the last DW for Last DW BE ``1xxx``, ``01xx``,
+``001x`` and ``0001``. For a one-DW request, ``end`` is one past the highest byte
+enabled in First DW BE, as the PCIe Base Specification, Completion Rules, gives it.
+A zero-length read (Length 1, First DW BE ``0000``) returns one DW with a byte
+count of 1 and an offset of 0.
+
+5.3 Data packing
+----------------
+
+The payload is packed from its first DW. Beat ``k`` of a completion holds payload
+DWs ``16k`` to ``16k + 15`` at DW positions 0 to 15. The first payload DW is the DW
+at the request address (address bits [63:2]) for the first completion, and DW 0 of
+the first line for later ones. A beat of a run that starts inside a line therefore
+takes the tail of one line and the head of the next. DW positions past the payload
+in the last beat are not defined. Bytes outside the byte enables carry the line's
+data.
+
+5.4 Poisoned lines
+------------------
+
+A line is poisoned when one of its eight words has an uncorrectable error. Its
+ready event carries the poisoned bit, and so does its line bus word. The header of
+a completion is sent with its first beat, so only the lines of the first beat can
+set EP in time. Multi-line runs are therefore formed only while the stream has no
+poisoned line ready. A poisoned line then always forms a completion of its own,
+with EP set, and the good lines of the request go in completions with EP clear.
+
+The data of a word with an uncorrectable error is passed on as received. The other
+words of the line are corrected as usual.
+
+5.5 Pauses and throughput
+-------------------------
+
+A run pauses when the combiner's line queue has no credit or the next line's slice
+raises write pressure. ``rp_cpl_valid`` then drops between beats. The scoreboard
+counts every line already released towards the queue's eight lines. A low
+``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat holds until
+it is accepted.
+
+With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
+cycle. The fabric delivers half a line per cycle to each slice, twice the output
+rate. The output and not the fabric sets the throughput. Over the steady window
+of the sustained workload, completion beats are emitted in at least 99% of cycles.
+
+
+6 Protocol model
+================
+
+.. include:: protocol_model.rst
+
+
+7 Response path
+===============
+
+7.1 SEC-DED
+-----------
+
+Each 64-bit word of a response half-line is protected by a Hsiao (72,64) code with
+eight check bits. Data bit ``j`` (0 to 63) has an 8-bit column ``h[j]``, in which
+bit ``i`` set means that data bit ``j`` takes part in check bit ``i``:
+
+* For ``j`` from 0 to 55, ``h[j]`` is the ``j``-th 8-bit value of Hamming weight 3
+  in ascending order (7, 11, 13, 14, 19, 21, ...). There are exactly 56 such values.
+* For ``j`` from 56 to 63, ``h[j]`` is the ``(j - 56)``-th value of weight 5 in
+  ascending order: 31, 47, 55, 59, 61, 62, 79 and 87.
+* Check bit ``i`` has the column ``1 << i``.
+
+The check bits of a word are the XOR of ``h[j]`` over its set data bits. The
+syndrome is the received check bits XOR the check bits computed from the received
+data. Its outcome is given below.
+
+======================  ===================================  ==========================
+syndrome                action                               count
+======================  ===================================  ==========================
+0                       none                                 none
+equal to ``h[j]``       data bit ``j`` inverted              corrected word
+``1 << i``              none (check bit ``i`` in error)      corrected word
+any other value         data passed as received              line poisoned
+======================  ===================================  ==========================
+
+The error counters are described in the RSC interface document, section 2.
+
+7.2 Read priority and write pressure
+------------------------------------
+
+The buffer banks are single-port macros. A release read always wins its bank, so
+every slice reads with the same latency. A response half-line that meets a read on
+its bank waits in the slice's staging queue, which writes its oldest entry when the
+bank is free. Each slice sends a write-pressure flag in its event field while its
+staging queue holds two or more entries, and the scoreboard releases no line from a
+slice that raises it.
+
+The queue depth follows from the delay of that flag. The count can grow by one in
+each cycle with a read, because the fabric delivers at most one half-line per cycle
+to a slice. Counting from the cycle in which the queue count reaches 2:
+
+=====  =====================================================================
+cycle  event
+=====  =====================================================================
+t      count is 2
+t + 1  write-pressure flag registered in the slice's event field
+t + 2  flag captured in the top, blocks release decisions from this cycle
+t + 3  last bank read of a decision taken in cycle t + 1
+=====  =====================================================================
+
+A release decision reads the bank two cycles after it is taken, so the decisions of
+cycles ``t - 2`` to ``t + 1`` still read the bank in cycles ``t`` to ``t + 3``. The
+four reads can add four entries to the two already queued. The staging queue
+therefore holds 2 + 4 = 6 entries. The testbench asserts that it never overflows.
+
+
+8 Pipeline and latency
+======================
+
+The pipeline below meets both latency bounds. Cycle 0 is the cycle of the
+``rp_req`` handshake, or the cycle of the line's last response beat on ``fab_rsp``.
+
+=====  ======================================  =====================================
+cycle  first line fetch                        head line arrival to first beat
+=====  ======================================  =====================================
+0      ``rp_req`` handshake                    last half-line on ``fab_rsp``
+1      stream map, table write, credit check   SEC-DED correction
+2      fetch command register in the top       buffer write, arrival recorded
+3      command captured in the slice           arrival walk, ready event register
+4      buffer line allocation, tracker write   ready count updated in the top
+5      ``fab_req_valid``                       release decision
+6                                              release command captured in the slice
+7                                              bank read
+8                                              line output register
+9                                              combiner input register
+10                                             realignment, header build
+11                                             ``rp_cpl_valid``
+=====  ======================================  =====================================
+
+The testbench measures both latencies without contention. That means no other
+request ahead in the stream, credits and queue slots free, no write pressure and
+``rp_cpl_ready`` high. The bounds and the design's own figures are given below.
+
+==================  =====================================================  =====  ======
+latency             from cycle 0 to                                        bound  design
+==================  =====================================================  =====  ======
+fetch               first cycle with ``fabK_req_valid`` high for the       7      5
+                    request's first line
+head to beat        cycle in which the request's first completion beat     12     11
+                    is valid on ``rp_cpl``
+==================  =====================================================  =====  ======
+
+For the head-to-beat latency, cycle 0 is the cycle of the last response beat of the
+request's first line. When the first beat needs two lines, it is the later of the
+two lines' last beats.
+
+
+9 Resets and modes
+==================
+
+9.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage reset
+synchronizer. A reset pipeline of two more stages carries it to the slices. The
+core reset also resets the mesh stop's port of each slice. Afterwards the fabric
+holds no request or response of the old traffic.
+
+A core reset alone returns the registers and error counters to their reset values
+and drops every outstanding request without a completion. Buffer credits, queue
+slots and fabric credits start afresh, and a completion in progress ends without
+its last beat. While any part of the core is in reset, no port accepts a transfer.
+``rp_req_ready``, ``rp_cpl_valid``, every ``fabK_req_valid`` and every
+``fabK_active`` are low, responses are ignored, and no register access is
+performed. ``rp_req_ready`` and every ``fabK_active`` rise within 8 ``clk`` cycles
+after ``rst_n`` rises. A request already valid then is accepted in the first cycle
+in which ``rp_req_ready`` is high. The effect on a register access in progress is
+given in the RSC interface document, section 4.2.
+
+9.2 Register port reset
+-----------------------
+
+``reg_rst_n`` resets only the ``reg_clk`` flip-flops of the register port. It
+lowers ``csr_ack`` and abandons a handshake in progress, while the core registers
+keep their values and traffic goes on. The requester is reset with ``reg_rst_n``
+and holds ``csr_req`` low during it. The core side then sees ``csr_req`` low and
+lowers its own acknowledge. A request raised in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises is performed and acknowledged as usual.
+
+9.3 Minimum reset lengths
+-------------------------
+
+Each reset must last long enough for every clock, pipeline and handshake that it
+clears. The core reset must also be seen in the ``reg_clk`` domain. ``csr_ack``
+has to fall before the core can acknowledge again, so that an access repeated
+after the reset shows a fresh rising edge and ``csr_rdata`` never changes while
+``csr_ack`` is high. The longest path is therefore the acknowledge crossing, as the
+table shows.
+
+===================================================================  ==========
+step                                                                 clk cycles
+===================================================================  ==========
+assertion sampled at a clock edge (asynchronous to ``clk``)          2
+``csr_ack`` low after the core acknowledge is cleared: two-stage     20
+synchronizer and output register in ``reg_clk`` (3 cycles of 5 ns)
+and one ``reg_clk`` cycle of phase
+total                                                                22
+===================================================================  ==========
+
+The reset pipeline to the slices and the first edge inside them take 5 cycles in
+parallel with this path. The minimum length of ``rst_n`` is set at 32 ``clk``
+cycles, which leaves 10 cycles of margin.
+
+The register port reset must leave the acknowledge crossing clear of the old
+handshake. The steps below are counted in ``reg_clk`` cycles.
+
+=================================================================  =============
+step                                                               reg_clk cycles
+=================================================================  =============
+assertion sampled at a clock edge                                  1
+core sees ``csr_req`` low and lowers its acknowledge (3 ``clk``    1
+cycles, 3 ns)
+acknowledge synchronizer filled with the low level                 2
+total                                                              4
+=================================================================  =============
+
+The minimum length of ``reg_rst_n`` is 4 ``reg_clk`` cycles. Both resets may be
+asserted together, in either order, each for at least its own minimum length.
+
+9.4 Modes
+---------
+
+The block has two modes, with the clocks below.
+
+=========  ======================  ==========================  ========================
+mode       ``clk``                 ``reg_clk``                 controls
+=========  ======================  ==========================  ========================
+``func``   1.0 GHz                 200 MHz, asynchronous       ``scan_en`` and
+                                                               ``test_mode`` low
+``shift``  100 MHz                 100 MHz                     ``scan_en`` and
+                                                               ``test_mode`` high
+=========  ======================  ==========================  ========================
+
+In ``shift`` mode the reset synchronizers pass the reset pins directly and every
+clock gate is open. The 16 scan chains run from the top through slices 0 to 3,
+entering each slice on its west edge and leaving on its east edge. Each slice ends
+its chains with a lockup latch. The chains are stitched by the flow.
+
+
+10 Floorplan
+============
+
+10.1 Outline and regions
+------------------------
+
+The die is a 2.2:1 rectangle of about 414 by 188 um. The four slices stand in a row
+along the south edge, all in R0, so that each slice's fabric pins face the fabric
+directly. The top's own logic is a column at the west end, where the root port,
+the register port and the clocks enter. The regions are listed below, with x
+measured from the west edge and y from the south edge.
+
+=====================  ============  ===========  ===============================================
+region                 x (um)        y (um)       contents
+=====================  ============  ===========  ===============================================
+west column            0 to 60       12 to 182    splitter, table macros, scoreboard,
+                                                  combiner, register port, reset control
+slice 0                66 to 147     12 to 182    ``u_slice0``
+slice 1                155 to 236    12 to 182    ``u_slice1``
+slice 2                244 to 325    12 to 182    ``u_slice2``
+slice 3                333 to 414    12 to 182    ``u_slice3``
+channels               60 to 66 and  12 to 182    straight nets between neighbours, top
+                       8 between                  M7 straps
+                       slices
+south channel          0 to 414      0 to 12      port buffers, spare cells, die pin to
+                                                  slice pin routes
+north channel          0 to 414      182 to 188   clock, reset pipeline, ``scan_en`` and
+                                                  ``test_mode`` to each slice
+=====================  ============  ===========  ===============================================
+
+The outline follows from the slice area of section 13.2. It is recomputed by the
+same rule from the measured slice area at RTL freeze, and then fixed.
+
+10.2 Buses across the slices
+----------------------------
+
+Partitions route M1 to M6, and the top can cross a slice only on M7, which is
+vertical. The top therefore reaches slices 1 to 3 through the slices themselves.
+The command bus enters each slice on its west edge and leaves on its east edge
+unchanged, and each slice takes what is addressed to its ``slice_id``. The two line
+buses and the event bus enter on the east edge and leave on the west edge as the OR
+of the slice's own registered output and its eastern neighbour's. The inputs on
+slice 3's east edge are tied to zero in the top.
+
+At most one slice drives each line bus in a cycle, because every slice reads with
+the same latency and the scoreboard releases at most one line per bus in a cycle.
+The event bus has a field per slice because arrivals are not scheduled and can
+coincide. Every transfer between the top and a slice is registered at both ends
+and takes one cycle.
+
+10.3 Pins
+---------
+
+The die's south edge holds every wide interface in the order of its neighbours'
+pins, from west to east as listed below.
+
+=============  ============================================  =====
+x (um)         pins                                          count
+=============  ============================================  =====
+0 to 106       ``rp_req_*``, then ``rp_cpl_*``               774
+106 to 147     ``fab0_rsp_*``, then ``fab0_req_*``,          365
+               ``fab0_active``
+195 to 236     ``fab1_*``, same order                        365
+284 to 325     ``fab2_*``, same order                        365
+373 to 414     ``fab3_*``, same order                        365
+=============  ============================================  =====
+
+Each fabric group lies directly below its slice's own fabric pins, in the east half
+of the slice. The west edge holds ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
+``csr_*``, ``scan_in``, ``scan_en`` and ``test_mode``. The east edge holds
+``scan_out``.
+
+The slice's pins are placed as follows. Pins of one bus bit on the west and east
+edges are at the same height, so that the nets across each channel are straight.
+
+=====  ============================================================  ============
+edge   pins                                                          layers
+=====  ============================================================  ============
+west   ``cmd_in``, ``event_out``, ``line_even_out``,                 M4, M6
+       ``line_odd_out``, ``scan_in``
+east   ``cmd_out``, ``event_in``, ``line_even_in``,                  M4, M6
+       ``line_odd_in``, ``scan_out``
+south  west half free, east half ``fab_rsp_*`` then ``fab_req_*``    M3, M5
+       and ``fab_active``
+north  ``clk``, ``rst_n``, ``slice_id``, ``scan_en``, ``test_mode``  M3, M5
+=====  ============================================================  ============
+
+10.4 Slice macro placement
+--------------------------
+
+The four buffer macros (33.25 by 46.8 um, pins on one long edge) stand in two
+columns in the north 94 um of the slice, 0.5 um from its side edges. Their pins face
+a central datapath channel of 13.5 um. The placement is given below.
+
+========================  ===========================  ===========
+macro                     place                        orientation
+========================  ===========================  ===========
+bank 0, half 0            west column, south row       MY
+bank 0, half 1            west column, north row       MY
+bank 1, half 0            east column, south row       R0
+bank 1, half 1            east column, north row       R0
+tracker (8.36 by 33.6)    south region, beside the     R0
+                          fabric pins
+========================  ===========================  ===========
+
+Bit ``i`` of both banks faces bit ``i`` across the channel at the same height. Its
+write driver, bank multiplexer and output register bit sit there too. The read
+path needs almost no vertical routing. The 512 output bits leave on M6 over the
+west column to the line bus pins. The fabric logic and the response port are in the
+south region, next to the fabric pins. Macro halos are 2 um on the pin side. The
+floorplan script finds macros and pins by query.
+
+
+11 Clocking
+===========
+
+The ``clk`` tree runs from the west edge along the north channel to each slice's
+clock pin. It is balanced against the slice's own insertion delay, so that top and
+slice registers are clocked within 40 ps of each other. ``reg_clk`` reaches only
+the register port's input and output registers and the ``reg_clk`` ends of its
+synchronizers.
+
+The buffer and tracker macros need 50 ps of hold on their inputs at every corner.
+Their clock pins are therefore taken from the tree about 50 ps ahead of the
+registers that drive them. This meets hold without about five hold buffers on each
+of the roughly 1,060 macro inputs of a slice, which would need some 390 um2 in the
+datapath channel. It costs setup only on the short write paths.
+
+
+12 Power
+========
+
+Each slice has M1 and M2 rails with M5 and M6 straps and its supply pins on M6. The
+top adds M7 straps that join the slices' M6 pins, and an M8 and M9 mesh. The
+routing layer limits (M6 in a slice, M7 in the top) apply to signal and clock nets,
+and the supply grid uses M8 and M9 above them. The chip's bumps are 50 um apart for
+each rail. Each bump is modelled as feed points along the M9 strap under a 16 um
+pad.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The macro power used for the check is listed below.
+
+===================  =====  =========  =====================
+item                 count  mW each    total mW
+===================  =====  =========  =====================
+64x256 buffer macro  16     5          80
+128x64 macro         6      3          18
+all macros                             98
+===================  =====  =========  =====================
+
+The macros alone give 1.26 W/mm2 over the die's 0.0778 mm2, and about 1.9 W/mm2
+with some 50 mW of logic. A hardened block's own drop is small at this density,
+about 0.2%, while the top's grid with the pad feed points is estimated at about
+1.5%. The limit is therefore shared as 2.4% in the top and 0.6% in each slice.
+
+
+13 Sizes and budgets
+====================
+
+13.1 Planned size
+-----------------
+
+The planned size of each level is given below. Cell counts are estimates, and
+``STREAMS`` is set at the first synthesis to come nearest them.
+
+==================  =======  ===========  ================  ===============
+level               cells    macros       macro area (um2)  cell area (um2)
+==================  =======  ===========  ================  ===============
+``rsc_slice``       22,000   4 x 64x256,  6,505             about 3,500
+                             1 x 128x64
+``rsc_top``, own    18,000   2 x 128x64   562               about 2,900
+all levels          106,000  22           26,580            about 17,000
+==================  =======  ===========  ================  ===============
+
+13.2 Slice area
+---------------
+
+Slice utilization is standard-cell area over the slice core less its macro area,
+measured on the final slice. About 440 um2 of repair and clock tree cells are added
+after placement. A utilization of 54% therefore needs a core of
+(3,500 + 440) / 0.54 + 6,505 = 13,800 um2. The slice height is the die height less
+the two channels, 188 - 12 - 6 = 170 um, which sets the width at 81 um (13,770 um2).
+The width holds two macro columns of 33.25 um, the 13.5 um channel and 0.5 um at
+each edge. The die width is then 60 + 6 + 4 x 81 + 3 x 8 = 414 um, and 414 / 188
+gives 2.2. The stacked buffer macros take 93.6 of the 170 um, which leaves a south
+region of 76 um for the tracker and the fabric logic.
+
+13.3 Channels and pin pitch
+---------------------------
+
+Every channel is at most 12 um wide, as the table shows.
+
+=================  ==========  ==============================================================
+channel            width (um)  reason
+=================  ==========  ==============================================================
+between slices     8           straight nets at equal heights, top M7 straps
+west column gap    6           command, event and line buses into slice 0
+south channel      12          port buffers, spare cells and the ECO's jogs of about 300
+                               wires. Its 12 um offer about 250 M4 and 190 M6 tracks
+north channel      6           clock, reset pipeline and scan controls, a few nets
+=================  ==========  ==============================================================
+
+Each side edge of a slice carries 2 x 514 line bits, 81 command bits, 44 event bits
+and 16 scan bits, 1,169 pins in all. Over 170 um this is a pitch of 0.145 um, or
+0.29 um on each of M4 and M6, which is six M4 tracks or 4.5 M6 tracks. On the die's
+south edge the 774 root port pins lie over 106 um, a pitch of 0.27 um on each of two
+layers.
+
+13.4 Timing budgets
+-------------------
+
+The budgets at SS are given below. A port budget is the delay outside the block,
+counted from the clock edge. A path budget runs from the launching register's clock
+pin to the capturing register's data pin.
+
+==========================================================  ==============================
+path                                                        budget
+==========================================================  ==============================
+``rp_*`` at the die pins                                    400 ps
+``fabK_*`` at the die pins                                  450 ps (550 ps after the ECO)
+``csr_*`` at the die pins                                   2 ns
+slice fabric pins, input and output                         700 ps
+top register to slice 3 register through slices 0 to 2      650 ps
+slice 3 register to top register through slices 2 to 0      650 ps
+through one slice, either direction                         120 ps
+==========================================================  ==============================
+
+The slice's fabric ports leave the top 700 - 450 = 250 ps between die pin and slice
+pin, and 150 ps at the ECO's 550 ps. That share holds the port buffer (36 to 55 ps
+at SS), the ECO's 40 um jog (about 5 ps) and the clock offset between top and
+slice (up to 40 ps), about 100 ps in all. At 550 ps it keeps 50 ps of margin, and
+the ECO leaves the slices untouched.
+
+A cycle leaves 1,000 - 30 - 40 = 930 ps after the setup uncertainty and the clock
+offset. A path from a top register to slice 3 passes three slices at 120 ps each,
+and 290 ps are allowed for its launch in the top, the channels and its capture in
+slice 3. Its budget is therefore 650 ps, with 280 ps kept for OCV and repair. The
+path back from slice 3 is budgeted in the same way. One slice is passed by an
+81 um wire, with an OR gate on the event and line buses, which need about half of
+their 120 ps.
+
+
+14 ECO
+======
+
+The mesh stop's next floorplan moves the response buses of slices 2 and 3 40 um
+west, in the same order, and tightens the fabric input and output delay to 550 ps.
+The ECO works on the routed top, with the configuration ``rsc_top_eco``.
+
+The ``fab2_rsp_*`` and ``fab3_rsp_*`` die pins move into the free west halves of
+their slices. The nets jog 40 um west in the south channel, where spare cells stand
+next to slices 2 and 3. The partitions and the clock tree stay as they are, the RTL
+is unchanged, and at most 5% of the top's instances are added or moved. The ECO
+must be equivalent to the frozen RTL and meet every limit of the base design at
+550 ps, and its count of changed instances is reported.
