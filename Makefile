@@ -1,0 +1,108 @@
+# ============================================================================
+# Makefile: models, bench, CI, sign-off and hand-off views
+# ============================================================================
+
+SHELL         := /bin/bash
+.DEFAULT_GOAL := ci
+
+-include model/model.mk
+include flow/flow.mk
+-include flow/top.mk
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 4
+SIGNOFF_RUN    = $(SIGNOFF) run -j $(SIGNOFF_CORES)
+
+SLICE_BASE    := build/rsc_slice/results/asap7/rsc_slice/base
+SLICE_PLACED  := $(SLICE_BASE)/3_place.odb
+TOP_SYNTH     := build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v
+
+# The top is judged with the slice's abstract once its flow has written one,
+# else with the views that the top flow writes from the placed slice
+SLICE_VIEWS_FOR_TOP = $(if $(wildcard $(SLICE_BASE)/rsc_slice.lef),$(SLICE_BASE),build/rsc_top/slice_views)
+
+.PHONY: bench bench-top bench-slice early-top early-slice check-floorplan \
+        ci signoff views
+
+# ============================================================================
+# Bench
+# ============================================================================
+
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF_RUN) signoff/rsc_top.toml --only lock,design,bench --out build/signoff-bench/rsc_top
+
+bench-slice:
+	$(SIGNOFF_RUN) signoff/rsc_slice.toml --only lock,design,bench --out build/signoff-bench/rsc_slice
+
+# ============================================================================
+# Constraints and floorplan before routing
+# ============================================================================
+
+# These read what the flow has built and rebuild nothing, so that a failed
+# stage is not run twice in CI. A missing database fails the check.
+early-slice:
+	$(SIGNOFF_RUN) signoff/rsc_slice.toml --early $(SLICE_PLACED) --out build/signoff-early/rsc_slice
+
+early-top:
+	$(SIGNOFF_RUN) signoff/rsc_top.toml --early $(TOP_SYNTH) -D slice_views=$(SLICE_VIEWS_FOR_TOP) \
+	  --out build/signoff-early/rsc_top
+
+check-floorplan:
+	FLOORPLAN_ODB=$(SLICE_PLACED) FLOORPLAN_CONFIG=flow/rsc_slice/config.mk \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+# ============================================================================
+# CI
+# ============================================================================
+
+CI_STEPS := bench-top bench-slice slice-place early-slice check-floorplan \
+            top-slice-views top-synth early-top
+CI_LOGS  := build/ci
+
+# Every step runs, whatever the one before it gave. Each step's result and
+# time go to steps.tsv, which .ci/run counts.
+ci:
+	@mkdir -p $(CI_LOGS)
+	@: > $(CI_LOGS)/steps.tsv
+	@set -o pipefail; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  seconds=$$((SECONDS - start)); \
+	  printf '%s\t%s\t%d\n' $$step $$result $$seconds >> $(CI_LOGS)/steps.tsv; \
+	  printf '==== %-16s %s  %4d s\n' $$step $$result $$seconds; \
+	done
+	@echo "==== steps"
+	@awk -F'\t' '{ printf "%-16s %s  %4d s\n", $$1, $$2, $$3 }' $(CI_LOGS)/steps.tsv
+	@! grep -q FAIL $(CI_LOGS)/steps.tsv
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Each level is built to GDS and judged whole, the slice first, since the
+# top reads its views and its sign-off report. A level that fails does not
+# stop the next one.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory slice-final     || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
+	$(MAKE) --no-print-directory top-final       || status=1; \
+	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
+	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+views:
+	@echo "views: the flow does not write the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) yet" >&2
+	@exit 1

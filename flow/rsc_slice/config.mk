@@ -1,0 +1,107 @@
+# ============================================================================
+# config.mk: flow settings of the line slice partition
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_HOOKS  := $(PROJECT_ROOT)/flow/rsc_slice
+COMMON_HOOKS := $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rsc_slice
+export DESIGN_NICKNAME = rsc_slice
+
+export VERILOG_FILES  ?= $(wildcard $(PROJECT_ROOT)/rtl/rsc_pkg.sv) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/rsc_slice.sdc
+
+# The flow unsets SDC_FILE after synthesis, and the tree stage reads it again
+export TREE_SDC_FILE   = $(SDC_FILE)
+
+# RVT comes first, so flops, tie cells and clock buffers are RVT
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+# Buffer and tracker macros
+# Only a typical view exists, so it stands for every corner.
+SLICE_MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(SLICE_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Flat synthesis came out 11% smaller than keeping the units, at equal slack
+export SYNTH_HIERARCHICAL    ?= 0
+
+# The stock full and half adder cells make slow carry chains at this clock
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline
+# Width: two buffer macro columns of 33.25 um and a central channel of about
+# 13.5 um, 1,481 sites of 0.054 um, 79.974 um.
+# Height: cells of about 3,500 um2 plus 440 um2 of tree and repair cells at
+# 54% need 7,300 um2 beside 6,505 um2 of macros, 13,800 um2 of core, which at
+# this width is 640 rows of 0.27 um, 172.8 um. The buffer macros take the
+# north 93.6 um and the south part keeps 79.2 um.
+# The core stands one row in from the north and south die edges, so that
+# the outermost supply rails stay inside the die.
+export DIE_AREA            = 0 0 79.974 173.34
+export CORE_AREA           = 0 0.27 79.974 173.07
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Halos of 1 um keep the central channel 11.5 um wide for the line buses'
+# gates. Every macro pin lies on an east or west face, on M4, which the
+# rows beside it leave free.
+export POST_FLOORPLAN_TCL  = $(COMMON_HOOKS)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(SLICE_HOOKS)/pdn.tcl
+export POST_PDN_TCL        = $(SLICE_HOOKS)/pins.tcl
+
+# Hold repair aims 10 ps past zero, since sign-off times one corner at a time
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         ?= 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_HOOKS)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(COMMON_HOOKS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_HOOKS)/place_finish.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The port budgets follow the built tree, so timing repair runs after the
+# constraints are read again in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl

@@ -1,0 +1,112 @@
+# ============================================================================
+# config.mk: flow settings of the top level
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_HOOKS    := $(PROJECT_ROOT)/flow/rsc_top
+COMMON_HOOKS := $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rsc_top
+export DESIGN_NICKNAME = rsc_top
+
+# The hardened slice comes in as its Liberty cell, without its sources
+export VERILOG_FILES  ?= $(wildcard $(PROJECT_ROOT)/rtl/rsc_pkg.sv) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/rsc_top.sdc
+
+# The flow unsets SDC_FILE after synthesis, and the tree stage sources it again
+export TREE_SDC_FILE    = $(SDC_FILE)
+
+# Flops and clock buffers come from the first threshold voltage named
+export ASAP7_USE_VT     = RVT LVT SLVT
+
+# ============================================================================
+# Slice and table views
+# ============================================================================
+
+# The slice's own abstract once its flow has written one, else the early
+# views that top.mk writes from the slice's placed database
+SLICE_RESULTS  ?= $(PROJECT_ROOT)/build/rsc_slice/results/asap7/rsc_slice/base
+SLICE_EARLY    ?= $(PROJECT_ROOT)/build/rsc_top/slice_views
+export SLICE_VIEWS ?= $(if $(wildcard $(SLICE_RESULTS)/rsc_slice.lef),$(SLICE_RESULTS),$(SLICE_EARLY))
+
+# The table macro has only a typical view, which stands for every corner
+TABLE_LIB              = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(SLICE_VIEWS)/rsc_slice.lef
+export ADDITIONAL_LIBS = $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_fast.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# As for the slice
+export SYNTH_HDL_FRONTEND      = slang
+export CORNER                  = WC
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export SYNTH_HIERARCHICAL     ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+
+# The stock full and half adder cells make slow carry chains at this clock
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows the slice size, so the hook sets DIE_AREA and CORE_AREA
+export PRE_FLOORPLAN_TCL    = $(TOP_HOOKS)/floorplan.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# The macro placer runs after the hook and finds every macro placed. Its
+# stock halo of 10 um would make a slice taller than the core.
+export MACRO_PLACEMENT_TCL  = $(TOP_HOOKS)/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+# Rows stop 4 um short of a macro's sides, so the channels between slices,
+# which only the straight nets from slice to slice cross, get no rows at all
+export MACRO_ROWS_HALO_X    = 4
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(TOP_HOOKS)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_HOOKS)/post_pdn.tcl
+
+export SETUP_SLACK_MARGIN   = 0
+export HOLD_SLACK_MARGIN    = 10
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          ?= 0.60
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/spares.tcl
+export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/vt_report.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The port budgets follow the built tree, so timing repair runs after the
+# constraints are read again in the hook.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(COMMON_HOOKS)/post_cts.tcl
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL    = $(TOP_HOOKS)/supply_rc.tcl

@@ -1,0 +1,43 @@
+# ============================================================================
+# feed_points.tcl: bump feed points on the M9 straps
+# ============================================================================
+
+# Each bump is modelled as feed points every 2 um along the M9 strap under
+# its 16 um pad. Bumps of one rail are 50 um apart both ways, and the other
+# rail's bumps sit at the centres between them.
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set die    [$block getDieArea]
+set height [expr {[$die dy] / double($dbu)}]
+
+set bump_pitch  50.0
+set pad_length  16.0
+set point_step  2.0
+set bump_rows   [expr {int(floor($height / ($bump_pitch / 2)))}]
+set first_row   [expr {($height - ($bump_rows - 1) * $bump_pitch / 2) / 2}]
+
+set points {}
+foreach net_name {VDD VSS} row_parity {0 1} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  foreach x [lsort -real -unique $straps] {
+    for {set row $row_parity} {$row < $bump_rows} {incr row 2} {
+      set centre [expr {$first_row + $row * $bump_pitch / 2}]
+      for {set offset [expr {-$pad_length / 2}]} {$offset <= $pad_length / 2} {set offset [expr {$offset + $point_step}]} {
+        lappend points [format "%-4s M9 %9.3f %9.3f" $net_name $x [expr {$centre + $offset}]]
+      }
+    }
+  }
+}
+
+set path [file join $::env(REPORTS_DIR) feed_points.txt]
+set file [open $path w]
+puts $file "# net layer x_um y_um"
+puts $file [join $points \n]
+close $file
+utl::info FLW 971 "[llength $points] feed points in $path"

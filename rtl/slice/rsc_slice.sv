@@ -1,0 +1,223 @@
+// ============================================================================
+// rsc_slice.sv: line slice partition
+// ============================================================================
+
+module rsc_slice #(
+  parameter int SLICE_STREAMS = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   slice_id,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
+
+  input  logic [80:0]  cmd_in,
+  output logic [80:0]  cmd_out,
+  input  logic [43:0]  event_in,
+  output logic [43:0]  event_out,
+  input  logic [513:0] line_even_in,
+  input  logic [513:0] line_odd_in,
+  output logic [513:0] line_even_out,
+  output logic [513:0] line_odd_out,
+
+  output logic         fab_req_valid,
+  output logic [57:0]  fab_req_addr,
+  output logic [6:0]   fab_req_tag,
+  input  logic         fab_req_credit,
+  output logic         fab_active,
+  input  logic         fab_rsp_valid,
+  input  logic [6:0]   fab_rsp_tag,
+  input  logic         fab_rsp_half,
+  input  logic [287:0] fab_rsp_data
+);
+
+  // ==========================================================================
+  // Command bus fields
+  // ==========================================================================
+
+  localparam int FETCH_VALID     = 0;
+  localparam int FETCH_STREAM    = 4;
+  localparam int FETCH_LINE      = 9;
+  localparam int REL_EVEN_VALID  = 67;
+  localparam int REL_EVEN_SLICE  = 68;
+  localparam int REL_EVEN_STREAM = 69;
+  localparam int REL_ODD_VALID   = 74;
+  localparam int REL_ODD_SLICE   = 75;
+  localparam int REL_ODD_STREAM  = 76;
+  localparam int EVENT_WIDTH     = 11;
+
+  assign cmd_out = cmd_in;
+
+  // Scan chains are stitched by the flow
+  logic [16:0] scan_unused;
+
+  assign scan_unused = {test_mode, scan_in};
+  assign scan_out    = '0;
+
+  // ==========================================================================
+  // Units
+  // ==========================================================================
+
+  logic               alloc_valid;
+  logic [4:0]         alloc_stream;
+  logic [6:0]         alloc_line;
+  logic               release_valid;
+  logic [4:0]         release_stream;
+  logic [6:0]         release_line;
+  logic [6:0]         poison_line;
+  logic               poison_flag;
+  logic [6:0]         walk_line;
+  logic [6:0]         walk_next_line;
+  logic               walk_has_next;
+  logic               slot_freed;
+  logic               lookup_enable;
+  logic [6:0]         lookup_line;
+  logic [4:0]         lookup_stream;
+  logic               write_valid;
+  logic [6:0]         write_line;
+  logic               write_half;
+  logic [255:0]       write_data;
+  logic               write_poisoned;
+  logic [4:0]         write_stream;
+  logic               write_done;
+  logic               write_pressure;
+  logic [1:0]         corrected_words;
+  logic               read_valid;
+  logic [6:0]         read_line;
+  logic [1:0][511:0]  bank_data;
+  logic [513:0]       line_out;
+  logic               event_ready;
+  logic [4:0]         event_stream;
+  logic               event_poisoned;
+
+  fetch_port #(
+    .SLICE_STREAMS (SLICE_STREAMS)
+  ) u_fetch_port (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .slice_id         (slice_id),
+    .cmd_fetch_valid  (cmd_in[FETCH_VALID +: 4]),
+    .cmd_fetch_stream (cmd_in[FETCH_STREAM +: 5]),
+    .cmd_fetch_line   (cmd_in[FETCH_LINE +: 58]),
+    .alloc_valid      (alloc_valid),
+    .alloc_stream     (alloc_stream),
+    .alloc_line       (alloc_line),
+    .release_valid    (release_valid),
+    .release_stream   (release_stream),
+    .release_line     (release_line),
+    .walk_line        (walk_line),
+    .walk_next_line   (walk_next_line),
+    .walk_has_next    (walk_has_next),
+    .fab_req_valid    (fab_req_valid),
+    .fab_req_addr     (fab_req_addr),
+    .fab_req_tag      (fab_req_tag),
+    .fab_req_credit   (fab_req_credit),
+    .fab_active       (fab_active),
+    .slot_freed       (slot_freed)
+  );
+
+  response_port u_response_port (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .fab_active      (fab_active),
+    .fab_rsp_valid   (fab_rsp_valid),
+    .fab_rsp_tag     (fab_rsp_tag),
+    .fab_rsp_half    (fab_rsp_half),
+    .fab_rsp_data    (fab_rsp_data),
+    .lookup_enable   (lookup_enable),
+    .lookup_line     (lookup_line),
+    .lookup_stream   (lookup_stream),
+    .write_valid     (write_valid),
+    .write_line      (write_line),
+    .write_half      (write_half),
+    .write_data      (write_data),
+    .write_poisoned  (write_poisoned),
+    .write_stream    (write_stream),
+    .write_done      (write_done),
+    .write_pressure  (write_pressure),
+    .corrected_words (corrected_words)
+  );
+
+  line_buffer u_line_buffer (
+    .clk         (clk),
+    .read_valid  (read_valid),
+    .read_line   (read_line),
+    .bank_data   (bank_data),
+    .write_valid (write_valid),
+    .write_line  (write_line),
+    .write_half  (write_half),
+    .write_data  (write_data),
+    .write_done  (write_done)
+  );
+
+  line_tracker #(
+    .SLICE_STREAMS (SLICE_STREAMS)
+  ) u_line_tracker (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .alloc_valid      (alloc_valid),
+    .alloc_stream     (alloc_stream),
+    .alloc_line       (alloc_line),
+    .lookup_enable    (lookup_enable),
+    .lookup_line      (lookup_line),
+    .lookup_stream    (lookup_stream),
+    .write_done       (write_done),
+    .write_line       (write_line),
+    .write_stream     (write_stream),
+    .write_poisoned   (write_poisoned),
+    .walk_line        (walk_line),
+    .walk_next_line   (walk_next_line),
+    .walk_has_next    (walk_has_next),
+    .release_valid    (release_valid),
+    .release_stream   (release_stream),
+    .release_line     (release_line),
+    .poison_line      (poison_line),
+    .poison_flag      (poison_flag),
+    .event_ready      (event_ready),
+    .event_stream     (event_stream),
+    .event_poisoned   (event_poisoned)
+  );
+
+  line_reader u_line_reader (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .slice_id         (slice_id),
+    .cmd_even_valid   (cmd_in[REL_EVEN_VALID]),
+    .cmd_even_slice   (cmd_in[REL_EVEN_SLICE]),
+    .cmd_even_stream  (cmd_in[REL_EVEN_STREAM +: 5]),
+    .cmd_odd_valid    (cmd_in[REL_ODD_VALID]),
+    .cmd_odd_slice    (cmd_in[REL_ODD_SLICE]),
+    .cmd_odd_stream   (cmd_in[REL_ODD_STREAM +: 5]),
+    .release_valid    (release_valid),
+    .release_stream   (release_stream),
+    .release_line     (release_line),
+    .poison_line      (poison_line),
+    .poison_flag      (poison_flag),
+    .read_valid       (read_valid),
+    .read_line        (read_line),
+    .bank_data        (bank_data),
+    .line_out         (line_out)
+  );
+
+  // ==========================================================================
+  // Event and line buses
+  // ==========================================================================
+
+  logic [EVENT_WIDTH-1:0] own_event;
+
+  assign own_event = {corrected_words, slot_freed, write_pressure, event_poisoned, event_stream, event_ready};
+
+  for (genvar field = 0; field < 4; field++) begin : g_event_field
+    assign event_out[EVENT_WIDTH*field +: EVENT_WIDTH] = event_in[EVENT_WIDTH*field +: EVENT_WIDTH]
+                                                       | (own_event & {EVENT_WIDTH{slice_id == 2'(field)}});
+  end
+
+  assign line_even_out = line_even_in | (line_out & {514{!slice_id[0]}});
+  assign line_odd_out  = line_odd_in | (line_out & {514{slice_id[0]}});
+
+endmodule

@@ -1,0 +1,437 @@
+// ============================================================================
+// credit_pool.sv: buffer credits, queue slots and table-entry limits
+// ============================================================================
+
+module credit_pool
+  import rsc_pkg::*;
+#(
+  parameter int STREAMS  = 16,
+  parameter int STREAM_W = $clog2(STREAMS)
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Register file
+  input  logic [STREAMS*8-1:0]      entry_limit,
+  input  logic                      config_write,
+  input  logic [STREAM_W-1:0]       config_stream,
+  input  logic [6:0]                config_reserve,
+  output logic                      config_done,
+  output logic                      hold_valid,
+  output logic [STREAM_W-1:0]       hold_stream,
+  input  logic                      hold_busy,
+
+  // Cuts, from the fetch command register
+  input  logic [SLICES-1:0]         fetch_valid,
+  input  logic [STREAM_W-1:0]       fetch_stream,
+
+  // Table entries
+  input  logic                      admit,
+  input  logic [STREAM_W-1:0]       admit_stream,
+  input  logic                      parked_free,
+  input  logic [STREAM_W-1:0]       parked_free_stream,
+  input  logic                      primary_free,
+  input  logic [STREAM_W-1:0]       primary_stream,
+
+  // Releases, from the release command register
+  input  logic                      release_even,
+  input  logic                      release_even_slice,
+  input  logic [STREAM_W-1:0]       release_even_stream,
+  input  logic                      release_odd,
+  input  logic                      release_odd_slice,
+  input  logic [STREAM_W-1:0]       release_odd_stream,
+
+  input  logic [EVENT_W-1:0]        event_bus,
+
+  output logic [STREAMS*SLICES-1:0] line_allow,
+  output logic [SLICES-1:0]         slot_allow,
+  output logic [STREAMS-1:0]        limit_allow
+);
+
+  localparam logic [6:0] RESERVE_RESET = 7'd2;
+  localparam int         SPARE_W     = 13;
+
+  // A released line's credit is counted back this many cycles after its
+  // release command is on the command bus. The slice frees the line's
+  // index one cycle after that, so a cut allowed by the credit reaches the
+  // slice's allocation after the free.
+  localparam int RETURN_STAGES = 2;
+
+  // ==========================================================================
+  // Events of the cycle
+  // ==========================================================================
+
+  // Allocations of the cut registered in the previous cycle
+  logic [STREAM_W-1:0] cut_stream;
+  logic [SLICES-1:0]   cut;
+
+  assign cut_stream = fetch_stream;
+  assign cut        = fetch_valid;
+
+  // Returns: the release command delayed, one line per slice at most
+  logic [SLICES-1:0]   return_line [RETURN_STAGES];
+  logic [STREAM_W-1:0] return_stream_of [RETURN_STAGES][SLICES];
+  logic [SLICES-1:0]   release_line;
+  logic [STREAM_W-1:0] release_stream_of [SLICES];
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice[0]) begin
+        release_line[slice]      = release_odd & (release_odd_slice == slice[1]);
+        release_stream_of[slice] = release_odd_stream;
+      end else begin
+        release_line[slice]      = release_even & (release_even_slice == slice[1]);
+        release_stream_of[slice] = release_even_stream;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < RETURN_STAGES; stage++) begin
+        return_line[stage] <= '0;
+      end
+    end else begin
+      return_line[0] <= release_line;
+      for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+        return_line[stage] <= return_line[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_stream_of[0] <= release_stream_of;
+    for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+      return_stream_of[stage] <= return_stream_of[stage-1];
+    end
+  end
+
+  logic [SLICES-1:0]   returned;
+  logic [STREAM_W-1:0] returned_stream [SLICES];
+
+  assign returned        = return_line[RETURN_STAGES-1];
+  assign returned_stream = return_stream_of[RETURN_STAGES-1];
+
+  // ==========================================================================
+  // Reservations and held lines
+  // ==========================================================================
+
+  // Per stream and slice the pool keeps the headroom R - held rather than
+  // the held count, so the reservation tests are sign checks. It keeps its
+  // own copy of each reservation, changed only while the stream is held
+  // quiet (see the reservation change below).
+  localparam int HEADROOM_W = 9;
+
+  logic [6:0]                  reserve  [STREAMS];
+  logic signed [HEADROOM_W-1:0] headroom [STREAMS][SLICES];
+  logic [STREAMS-1:0]          below     [SLICES];
+  logic [STREAMS-1:0]          below_two [SLICES];
+  logic [STREAMS-1:0]          at_share  [SLICES];
+  logic [STREAMS-1:0]          allocates [SLICES];
+  logic [STREAMS-1:0]          returns   [SLICES];
+  logic                        config_apply;
+  logic signed [HEADROOM_W-1:0] reserve_step;
+  logic [STREAM_W-1:0]         config_target;
+  logic [6:0]                  reserve_new;
+  logic signed [HEADROOM_W-1:0] headroom_new [SLICES];
+
+  // held < R, held + 1 < R and held <= R
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        below[slice][stream]     = headroom[stream][slice] > signed'(HEADROOM_W'(0));
+        below_two[slice][stream] = headroom[stream][slice] > signed'(HEADROOM_W'(1));
+        at_share[slice][stream]  = headroom[stream][slice] >= signed'(HEADROOM_W'(0));
+        allocates[slice][stream] = cut[slice] & (cut_stream == STREAM_W'(stream));
+        returns[slice][stream]   = returned[slice] & (returned_stream[slice] == STREAM_W'(stream));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!rst_n) begin
+          headroom[stream][slice] <= signed'(HEADROOM_W'(RESERVE_RESET));
+        end else if (config_apply & (config_target == STREAM_W'(stream))) begin
+          headroom[stream][slice] <= headroom_new[slice];
+        end else if (allocates[slice][stream] & !returns[slice][stream]) begin
+          headroom[stream][slice] <= headroom[stream][slice] - HEADROOM_W'(1);
+        end else if (returns[slice][stream] & !allocates[slice][stream]) begin
+          headroom[stream][slice] <= headroom[stream][slice] + HEADROOM_W'(1);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Free and spare lines
+  // ==========================================================================
+
+  // spare[k] = free[k] - U[k], with U[k] the sum over every stream of
+  // max(0, R - held) in slice k. A stream at or above its reservation has no
+  // unused share of its own, so the shared-pool test free[k] > U over the
+  // other streams reduces to spare[k] > 0.
+  logic [7:0]                 free    [SLICES];
+  logic signed [SPARE_W-1:0] spare [SLICES];
+  logic [SLICES-1:0]          reserved_cut;
+  logic [SLICES-1:0]          restoring_return;
+  logic [SLICES-1:0]          same_stream;
+  logic signed [SPARE_W-1:0] config_change [SLICES];
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      same_stream[slice]      = cut[slice] & returned[slice] & (cut_stream == returned_stream[slice]);
+      reserved_cut[slice]     = below[slice][cut_stream];
+      // A return meeting an allocation of its own stream counts after it
+      restoring_return[slice] = same_stream[slice] ? below[slice][cut_stream]
+                                                   : at_share[slice][returned_stream[slice]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!rst_n) begin
+        free[slice]    <= 8'(SLICE_LINES);
+        spare[slice] <= signed'(SPARE_W'(SLICE_LINES - STREAMS * int'(RESERVE_RESET)));
+      end else begin
+        free[slice]    <= free[slice] - 8'(cut[slice]) + 8'(returned[slice]);
+        spare[slice] <= spare[slice]
+                        - SPARE_W'(cut[slice] & !reserved_cut[slice])
+                        + SPARE_W'(returned[slice] & !restoring_return[slice])
+                        - (config_apply ? config_change[slice] : '0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Line grants
+  // ==========================================================================
+
+  // The cut registered last cycle is not yet in the counts, so the grant is
+  // taken as if it were: one line less in its slice, one more held line of
+  // its stream, and one unit of spare less if it came from the shared
+  // pool. Returns not yet counted only make the grant stricter.
+  logic [SLICES-1:0] free_ok;
+  logic [SLICES-1:0] shared_ok;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      free_ok[slice]   = cut[slice] ? (free[slice] > 8'd1) : (free[slice] != 8'd0);
+      shared_ok[slice] = (cut[slice] & !reserved_cut[slice]) ? (spare[slice] > signed'(SPARE_W'(1)))
+                                                             : (spare[slice] > signed'(SPARE_W'(0)));
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        line_allow[SLICES*stream + slice] = free_ok[slice]
+                                          & (((cut[slice] & (cut_stream == STREAM_W'(stream))) ? below_two[slice][stream]
+                                                                                              : below[slice][stream])
+                                             | shared_ok[slice])
+                                          & !(hold_valid & (hold_stream == STREAM_W'(stream)));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fabric request queue slots
+  // ==========================================================================
+
+  logic [3:0]        slots [SLICES];
+  logic [SLICES-1:0] slot_freed;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slot_freed[slice] = event_bus[EVENT_FIELD_W*slice + EV_SLOT_FREED];
+      slot_allow[slice] = cut[slice] ? (slots[slice] > 4'd1) : (slots[slice] != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!rst_n) begin
+        slots[slice] <= 4'(FABRIC_SLOTS);
+      end else begin
+        slots[slice] <= slots[slice] - 4'(cut[slice]) + 4'(slot_freed[slice]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Table-entry limits
+  // ==========================================================================
+
+  // An admission takes two entries and updates the count in its own cycle,
+  // so the next admission of the stream sees it.
+  logic [8:0] used [STREAMS];
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (!rst_n) begin
+        used[stream] <= '0;
+      end else begin
+        used[stream] <= used[stream]
+                      + ((admit & (admit_stream == STREAM_W'(stream))) ? 9'd2 : 9'd0)
+                      - 9'(parked_free & (parked_free_stream == STREAM_W'(stream)))
+                      - 9'(primary_free & (primary_stream == STREAM_W'(stream)));
+      end
+    end
+  end
+
+  // A limit of 0 acts as 1
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [7:0] limit;
+      limit               = entry_limit[8*stream +: 8];
+      limit_allow[stream] = used[stream] < ((limit == 8'd0) ? 9'd1 : {1'b0, limit});
+    end
+  end
+
+  // ==========================================================================
+  // Reservation change
+  // ==========================================================================
+
+  // A new reservation changes every slice's spare by the change of the
+  // stream's unused share, which depends on its held lines. The stream is
+  // held quiet while that is computed: no cut (its grants are withheld), no
+  // new run in the scoreboard, and no return once its last run has been
+  // released and the return stages have drained. The register access is
+  // acknowledged after the change is applied.
+  typedef enum logic [2:0] {
+    CONFIG_IDLE,
+    CONFIG_HOLD,
+    CONFIG_DRAIN,
+    CONFIG_SNAPSHOT,
+    CONFIG_COMPUTE,
+    CONFIG_APPLY
+  } config_state_t;
+
+  config_state_t                config_state;
+  logic [2:0]                   drain_count;
+  logic signed [HEADROOM_W-1:0] snapshot [SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_state <= CONFIG_IDLE;
+      config_done  <= 1'b0;
+      drain_count  <= '0;
+    end else begin
+      config_done <= 1'b0;
+      case (config_state)
+        CONFIG_IDLE: begin
+          if (config_write) begin
+            config_state <= CONFIG_HOLD;
+          end
+        end
+        CONFIG_HOLD: begin
+          drain_count <= 3'(RETURN_STAGES + 1);
+          if (!hold_busy) begin
+            config_state <= CONFIG_DRAIN;
+          end
+        end
+        CONFIG_DRAIN: begin
+          drain_count <= drain_count - 3'd1;
+          if (drain_count == 3'd0) begin
+            config_state <= CONFIG_SNAPSHOT;
+          end
+        end
+        CONFIG_SNAPSHOT: begin
+          config_state <= CONFIG_COMPUTE;
+        end
+        CONFIG_COMPUTE: begin
+          config_state <= CONFIG_APPLY;
+        end
+        CONFIG_APPLY: begin
+          config_state <= CONFIG_IDLE;
+          config_done  <= 1'b1;
+        end
+        default: begin
+          config_state <= CONFIG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_write & (config_state == CONFIG_IDLE)) begin
+      config_target <= config_stream;
+      reserve_new   <= config_reserve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_state == CONFIG_SNAPSHOT) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        snapshot[slice] <= headroom[config_target][slice];
+      end
+    end
+  end
+
+  // Change of U per slice, from the headroom d:
+  // max(0, d + R_new - R_old) - max(0, d)
+
+  assign reserve_step = signed'(HEADROOM_W'({2'b00, reserve_new})) - signed'(HEADROOM_W'({2'b00, reserve[config_target]}));
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      headroom_new[slice] = snapshot[slice] + reserve_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_state == CONFIG_COMPUTE) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        config_change[slice] <= ((headroom_new[slice] > signed'(HEADROOM_W'(0))) ? SPARE_W'(headroom_new[slice]) : '0)
+                              - ((snapshot[slice] > signed'(HEADROOM_W'(0))) ? SPARE_W'(snapshot[slice]) : '0);
+      end
+    end
+  end
+
+  assign config_apply = config_state == CONFIG_APPLY;
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (!rst_n) begin
+        reserve[stream] <= RESERVE_RESET;
+      end else if (config_apply & (config_target == STREAM_W'(stream))) begin
+        reserve[stream] <= reserve_new;
+      end
+    end
+  end
+
+  assign hold_valid  = config_state != CONFIG_IDLE;
+  assign hold_stream = config_target;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        // allocation from an empty free list, or more free lines than exist
+        assert (!(cut[slice] & (free[slice] == 8'd0) & !returned[slice]));
+        assert (free[slice] <= 8'(SLICE_LINES));
+        // slot count under- and overflow
+        assert (!(cut[slice] & (slots[slice] == 4'd0) & !slot_freed[slice]));
+        assert (slots[slice] <= 4'(FABRIC_SLOTS));
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          // held count under- and overflow: 0 <= R - headroom <= 128
+          assert (!(returns[slice][stream] & !allocates[slice][stream]
+                    & (headroom[stream][slice] == signed'(HEADROOM_W'({2'b00, reserve[stream]})))));
+          assert (headroom[stream][slice] >= signed'(HEADROOM_W'({2'b00, reserve[stream]})) - signed'(HEADROOM_W'(SLICE_LINES)));
+        end
+        // a quiet stream has no cut or return while its reservation changes
+        assert (!((config_state == CONFIG_SNAPSHOT) | (config_state == CONFIG_COMPUTE) | config_apply)
+                | !((cut[slice] & (cut_stream == config_target)) | (returned[slice] & (returned_stream[slice] == config_target))));
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        // table entries of a stream under- and overflow
+        assert (used[stream] <= 9'(TABLE_ENTRIES));
+      end
+    end
+  end
+
+endmodule

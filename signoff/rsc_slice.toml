@@ -1,0 +1,137 @@
+# ============================================================================
+# rsc_slice.toml: sign-off configuration of the line slice
+# ============================================================================
+
+include = "signoff/rsc_slice.limits.toml"
+design  = "designs/rsc_slice.json"
+
+[files]
+synth = "build/rsc_slice/results/asap7/rsc_slice/base/1_2_yosys.v"
+odb   = "build/rsc_slice/results/asap7/rsc_slice/base/6_final.odb"
+gds   = "build/rsc_slice/results/asap7/rsc_slice/base/6_final.gds"
+
+# ============================================================================
+# Macros and cell models
+# ============================================================================
+
+# The kit ships LEF and Liberty for both, but no usable simulation model
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[sim]
+models = ["models/ICGx1_ASAP7_75t_R.v"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rsc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rsc_slice.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every port faces a neighbouring slice or the top
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+# Fabric port: 700 ps leaves the top 250 ps of the 450 ps fabric budget
+[[timing.port]]
+name      = "fab_*"
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+# Command bus, west to east
+[[timing.port]]
+name     = "cmd_in*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "cmd_out*"
+output_ns = [0.0, 0.23]
+
+# Event and line buses, east to west
+[[timing.port]]
+name     = "event_in*"
+input_ns = [0.0, 0.23]
+
+[[timing.port]]
+name     = "line_even_in*"
+input_ns = [0.0, 0.23]
+
+[[timing.port]]
+name     = "line_odd_in*"
+input_ns = [0.0, 0.23]
+
+[[timing.port]]
+name      = "event_out*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "line_even_out*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "line_odd_out*"
+output_ns = [0.0, 0.65]
+
+# Reset from the top's reset pipeline, and the tied slice number
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name     = "slice_id*"
+input_ns = [0.0, 0.65]
+
+# Scan shift at 100 MHz: a fifth of the period outside
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after synthesis"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,161 @@
+# ============================================================================
+# rsc_top.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/rsc_top.limits.toml"
+design  = "design.json"
+
+# The slice's views: its abstract, or early views of its placed database
+[vars]
+slice_views = "build/rsc_slice/results/asap7/rsc_slice/base"
+
+[files]
+synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
+odb   = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
+gds   = "build/rsc_top/results/asap7/rsc_top/base/6_final.gds"
+
+# ============================================================================
+# Macros and cell models
+# ============================================================================
+
+# The kit ships LEF and Liberty for both, but no usable simulation model.
+# The buffer macros sit inside the slices and are listed here as well.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Hardened line slice, placed four times
+[[macro]]
+name = "rsc_slice"
+lef  = "$slice_views/rsc_slice.lef"
+gds  = "build/rsc_slice/results/asap7/rsc_slice/base/6_final.gds"
+
+[macro.lib]
+slow    = "$slice_views/rsc_slice_slow.lib"
+typical = "$slice_views/rsc_slice_typ.lib"
+fast    = "$slice_views/rsc_slice_fast.lib"
+
+[sim]
+models = ["models/ICGx1_ASAP7_75t_R.v"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rsc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rsc_top.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The functional budgets are the specification's. Every port gets the same
+# driver and load, and shift mode keeps the functional budgets.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "rp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "fab*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan ports: a fifth of the shift period for the tester
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+# In functional mode the chain ends carry no data
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a reset synchroniser in each domain"
+
+# In test mode the reset synchronisers pass the raw resets, so that the
+# tester controls every flop's reset during scan.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronisers during scan"
+
+# Register port request into clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_in"]
+reason = "request of the four-phase handshake, registered on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.write_in", "u_register_port.word_in", "u_register_port.wdata_in"]
+reason = "held by the handshake while the synchronised request is high"
+
+# Acknowledge and read data back into reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.acknowledge_core"]
+reason = "acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.rdata_core"]
+reason = "captured on reg_clk only while the synchronised acknowledge is low"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after synthesis"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,1938 @@
+// ============================================================================
+// rsc_tb.sv: self-checking top-level testbench of rsc_top
+// ============================================================================
+`timescale 1ns / 1ps
+
+module rsc_tb;
+  import bench_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [7:0]  ADDR_ID          = 8'h00;
+  localparam logic [7:0]  ADDR_CONTROL     = 8'h04;
+  localparam logic [7:0]  ADDR_STREAMS     = 8'h08;
+  localparam logic [7:0]  ADDR_CORRECTED   = 8'h0C;
+  localparam logic [7:0]  ADDR_UNCORRECTED = 8'h10;
+  localparam logic [7:0]  ADDR_STREAM_CFG  = 8'h40;
+  localparam logic [31:0] ID_VALUE         = 32'h5253_4301;
+  localparam logic [31:0] CONTROL_RESET    = 32'h0000_0001;
+  localparam logic [31:0] STREAM_CFG_RESET = 32'h0000_4002;
+
+  localparam real         REG_PERIOD_NS    = 5.0;
+  localparam int          CORE_RESET_MIN   = 32;     // clk cycles
+  localparam int          REG_RESET_MIN    = 4;      // reg_clk cycles
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  period_ns;
+  real  reg_offset_ns;
+  logic clk        = 1'b0;
+  logic sample     = 1'b0;
+  logic reg_clk    = 1'b0;
+  logic reg_sample = 1'b0;
+  logic rst_n      = 1'b0;
+  logic reg_rst_n  = 1'b0;
+
+  // The sample strobe rises a quarter period before each rising edge; the bench
+  // drives on falling edges and observes on the strobe, which is race-free on
+  // RTL and on zero-delay netlists alike.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    #(period_ns * 0.5);
+    forever begin
+      clk    = 1'b1;
+      sample = 1'b0;
+      #(period_ns * 0.5) clk = 1'b0;
+      #(period_ns * 0.25) sample = 1'b1;
+      #(period_ns * 0.25);
+    end
+  end
+
+  // reg_clk phase is offset so that its edges never meet those of clk
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    reg_offset_ns = 0.11 + 0.07 * real'(seed % 5);
+    #(reg_offset_ns);
+    forever begin
+      reg_clk    = 1'b1;
+      reg_sample = 1'b0;
+      #(REG_PERIOD_NS * 0.5) reg_clk = 1'b0;
+      #(REG_PERIOD_NS * 0.25) reg_sample = 1'b1;
+      #(REG_PERIOD_NS * 0.25);
+    end
+  end
+
+  always @(posedge clk)
+    cycle_now = cycle_now + 1;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         rp_req_valid;
+  logic         rp_req_ready;
+  logic [127:0] rp_req_hdr;
+  logic         rp_cpl_valid;
+  logic         rp_cpl_ready = 1'b0;
+  logic         rp_cpl_sop;
+  logic         rp_cpl_eop;
+  logic [127:0] rp_cpl_hdr;
+  logic [511:0] rp_cpl_data;
+  logic         csr_req;
+  logic         csr_ack;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic [31:0]  csr_rdata;
+  logic [15:0]  scan_out;
+
+  wire          fab_req_valid  [4];
+  wire  [57:0]  fab_req_addr   [4];
+  wire  [6:0]   fab_req_tag    [4];
+  wire          fab_req_credit [4];
+  wire          fab_active     [4];
+  wire          fab_rsp_valid  [4];
+  wire  [6:0]   fab_rsp_tag    [4];
+  wire          fab_rsp_half   [4];
+  wire  [287:0] fab_rsp_data   [4];
+
+  rsc_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out),
+    .rp_req_valid    (rp_req_valid),
+    .rp_req_ready    (rp_req_ready),
+    .rp_req_hdr      (rp_req_hdr),
+    .rp_cpl_valid    (rp_cpl_valid),
+    .rp_cpl_ready    (rp_cpl_ready),
+    .rp_cpl_sop      (rp_cpl_sop),
+    .rp_cpl_eop      (rp_cpl_eop),
+    .rp_cpl_hdr      (rp_cpl_hdr),
+    .rp_cpl_data     (rp_cpl_data),
+    .fab0_req_valid  (fab_req_valid[0]),
+    .fab0_req_addr   (fab_req_addr[0]),
+    .fab0_req_tag    (fab_req_tag[0]),
+    .fab0_req_credit (fab_req_credit[0]),
+    .fab0_active     (fab_active[0]),
+    .fab0_rsp_valid  (fab_rsp_valid[0]),
+    .fab0_rsp_tag    (fab_rsp_tag[0]),
+    .fab0_rsp_half   (fab_rsp_half[0]),
+    .fab0_rsp_data   (fab_rsp_data[0]),
+    .fab1_req_valid  (fab_req_valid[1]),
+    .fab1_req_addr   (fab_req_addr[1]),
+    .fab1_req_tag    (fab_req_tag[1]),
+    .fab1_req_credit (fab_req_credit[1]),
+    .fab1_active     (fab_active[1]),
+    .fab1_rsp_valid  (fab_rsp_valid[1]),
+    .fab1_rsp_tag    (fab_rsp_tag[1]),
+    .fab1_rsp_half   (fab_rsp_half[1]),
+    .fab1_rsp_data   (fab_rsp_data[1]),
+    .fab2_req_valid  (fab_req_valid[2]),
+    .fab2_req_addr   (fab_req_addr[2]),
+    .fab2_req_tag    (fab_req_tag[2]),
+    .fab2_req_credit (fab_req_credit[2]),
+    .fab2_active     (fab_active[2]),
+    .fab2_rsp_valid  (fab_rsp_valid[2]),
+    .fab2_rsp_tag    (fab_rsp_tag[2]),
+    .fab2_rsp_half   (fab_rsp_half[2]),
+    .fab2_rsp_data   (fab_rsp_data[2]),
+    .fab3_req_valid  (fab_req_valid[3]),
+    .fab3_req_addr   (fab_req_addr[3]),
+    .fab3_req_tag    (fab_req_tag[3]),
+    .fab3_req_credit (fab_req_credit[3]),
+    .fab3_active     (fab_active[3]),
+    .fab3_rsp_valid  (fab_rsp_valid[3]),
+    .fab3_rsp_tag    (fab_rsp_tag[3]),
+    .fab3_rsp_half   (fab_rsp_half[3]),
+    .fab3_rsp_data   (fab_rsp_data[3]),
+    .csr_req         (csr_req),
+    .csr_ack         (csr_ack),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_rdata       (csr_rdata)
+  );
+
+  // ==========================================================================
+  // Bench units
+  // ==========================================================================
+
+  fabric_cfg_t  fab_cfg [4];
+  error_cfg_t   error_cfg;
+  logic [63:0]  data_seed;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_fabric
+    fabric_model #(
+      .SLICE (k)
+    ) u_fabric (
+      .clk        (clk),
+      .sample     (sample),
+      .rst_n      (rst_n),
+      .cfg        (fab_cfg[k]),
+      .errors     (error_cfg),
+      .data_seed  (data_seed),
+      .req_valid  (fab_req_valid[k]),
+      .req_addr   (fab_req_addr[k]),
+      .req_tag    (fab_req_tag[k]),
+      .req_credit (fab_req_credit[k]),
+      .active     (fab_active[k]),
+      .rsp_valid  (fab_rsp_valid[k]),
+      .rsp_tag    (fab_rsp_tag[k]),
+      .rsp_half   (fab_rsp_half[k]),
+      .rsp_data   (fab_rsp_data[k])
+    );
+  end
+
+  request_driver u_req (
+    .clk        (clk),
+    .sample     (sample),
+    .req_valid  (rp_req_valid),
+    .req_ready  (rp_req_ready),
+    .req_header (rp_req_hdr)
+  );
+
+  csr_driver u_csr (
+    .reg_clk    (reg_clk),
+    .reg_sample (reg_sample),
+    .reg_rst_n  (reg_rst_n),
+    .rst_n      (rst_n),
+    .csr_req    (csr_req),
+    .csr_ack    (csr_ack),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_rdata  (csr_rdata)
+  );
+
+  rsc_ref_model u_ref (
+    .clk        (clk),
+    .sample     (sample),
+    .rst_n      (rst_n),
+    .req_valid  (rp_req_valid),
+    .req_ready  (rp_req_ready),
+    .req_header (rp_req_hdr),
+    .cpl_valid  (rp_cpl_valid),
+    .cpl_ready  (rp_cpl_ready),
+    .cpl_sop    (rp_cpl_sop),
+    .cpl_eop    (rp_cpl_eop),
+    .cpl_header (rp_cpl_hdr),
+    .cpl_data   (rp_cpl_data)
+  );
+
+  // ==========================================================================
+  // Fabric model access
+  // ==========================================================================
+
+  function automatic longint unsigned fab_fetched_at(logic [57:0] line);
+    case (line[1:0])
+      2'd0:    return gen_fabric[0].u_fabric.fetched_at(line);
+      2'd1:    return gen_fabric[1].u_fabric.fetched_at(line);
+      2'd2:    return gen_fabric[2].u_fabric.fetched_at(line);
+      default: return gen_fabric[3].u_fabric.fetched_at(line);
+    endcase
+  endfunction
+
+  function automatic longint unsigned fab_arrived_at(logic [57:0] line);
+    case (line[1:0])
+      2'd0:    return gen_fabric[0].u_fabric.arrived_at(line);
+      2'd1:    return gen_fabric[1].u_fabric.arrived_at(line);
+      2'd2:    return gen_fabric[2].u_fabric.arrived_at(line);
+      default: return gen_fabric[3].u_fabric.arrived_at(line);
+    endcase
+  endfunction
+
+  function automatic int unsigned fab_corrected();
+    return gen_fabric[0].u_fabric.corrected_expected + gen_fabric[1].u_fabric.corrected_expected
+         + gen_fabric[2].u_fabric.corrected_expected + gen_fabric[3].u_fabric.corrected_expected;
+  endfunction
+
+  function automatic int unsigned fab_poisoned();
+    return gen_fabric[0].u_fabric.poisoned_expected + gen_fabric[1].u_fabric.poisoned_expected
+         + gen_fabric[2].u_fabric.poisoned_expected + gen_fabric[3].u_fabric.poisoned_expected;
+  endfunction
+
+  function automatic int unsigned fab_fetches();
+    return gen_fabric[0].u_fabric.fetches + gen_fabric[1].u_fabric.fetches
+         + gen_fabric[2].u_fabric.fetches + gen_fabric[3].u_fabric.fetches;
+  endfunction
+
+  function automatic int unsigned fab_active_rises();
+    return gen_fabric[0].u_fabric.active_rises + gen_fabric[1].u_fabric.active_rises
+         + gen_fabric[2].u_fabric.active_rises + gen_fabric[3].u_fabric.active_rises;
+  endfunction
+
+  function automatic void fab_report();
+    $display("  fabric in flight: %0d %0d %0d %0d, credits held: %0d %0d %0d %0d",
+             gen_fabric[0].u_fabric.in_flight, gen_fabric[1].u_fabric.in_flight,
+             gen_fabric[2].u_fabric.in_flight, gen_fabric[3].u_fabric.in_flight,
+             gen_fabric[0].u_fabric.credits_held, gen_fabric[1].u_fabric.credits_held,
+             gen_fabric[2].u_fabric.credits_held, gen_fabric[3].u_fabric.credits_held);
+  endfunction
+
+  function automatic void fab_forget();
+    gen_fabric[0].u_fabric.forget_history();
+    gen_fabric[1].u_fabric.forget_history();
+    gen_fabric[2].u_fabric.forget_history();
+    gen_fabric[3].u_fabric.forget_history();
+  endfunction
+
+  function automatic void fab_set_all(fabric_cfg_t cfg);
+    for (int k = 0; k < 4; k++)
+      fab_cfg[k] = cfg;
+  endfunction
+
+  function automatic void fab_stall(bit on, logic [57:0] line, logic [57:0] mask);
+    for (int k = 0; k < 4; k++) begin
+      fab_cfg[k].stall_active = on;
+      fab_cfg[k].stall_line   = line;
+      fab_cfg[k].stall_mask   = mask;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Completion ready
+  // ==========================================================================
+
+  // 0: always high, 1: random with runs of low cycles, 2: held low
+  int          ready_mode         = 0;
+  int unsigned ready_low_permille = 150;
+  int          ready_run          = 0;
+  bench_random ready_rng;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      0:       rp_cpl_ready = 1'b1;
+      2:       rp_cpl_ready = 1'b0;
+      default: begin
+        int unsigned draw;
+        draw = ready_rng.below(1000);
+        if (ready_run > 0) begin
+          ready_run--;
+          rp_cpl_ready = 1'b0;
+        end else if (draw < ready_low_permille / 8) begin
+          ready_run    = ready_rng.range(3, 14);
+          rp_cpl_ready = 1'b0;
+        end else begin
+          rp_cpl_ready = !(draw < ready_low_permille);
+        end
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Completion beat history for the throughput figure
+  // ==========================================================================
+
+  int unsigned     beat_total = 0;
+  int unsigned     ready_low_cycles = 0;
+  int unsigned     beat_history [longint unsigned];
+  longint unsigned held_total = 0;
+  longint unsigned load_total = 0;
+  longint unsigned held_history [longint unsigned];
+  longint unsigned load_history [longint unsigned];
+
+  // Also kept: cycles in which a request waits at rp_req, and the requests in flight
+  always @(posedge sample) begin
+    if (rst_n && rp_cpl_valid && rp_cpl_ready)
+      beat_total++;
+    if (!rp_cpl_ready)
+      ready_low_cycles++;
+    if (rp_req_valid && !rp_req_ready)
+      held_total++;
+    load_total += longint'(u_ref.in_flight);
+    beat_history[cycle_now] = beat_total;
+    held_history[cycle_now] = held_total;
+    load_history[cycle_now] = load_total;
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string           test_name;
+  int              seed;
+  bench_random     rng;
+  longint unsigned watchdog_limit = 20000;
+  bit              finishing      = 1'b0;
+  bit              csr_loop_on;
+  bit              verbose        = 1'b0;
+  bit              csr_loop_running;
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    u_ref.final_check();
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d requests accepted, %0d completed, %0d dropped by reset, %0d completions, %0d beats, %0d fetches, %0d errors",
+             test_name, seed, cycle_now, u_ref.accepted, u_ref.completed, u_ref.dropped,
+             u_ref.completions, u_ref.beats, fab_fetches(), error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  always @(posedge sample)
+    if (cycle_now > watchdog_limit && !finishing) begin
+      bench_error($sformatf("watchdog: run exceeded %0d cycles", watchdog_limit));
+      u_ref.report_outstanding(8);
+      fab_report();
+      finish_run();
+    end
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Waits until every request has been accepted and completed
+  task automatic wait_drain(int timeout, string phase);
+    longint unsigned start;
+    start = cycle_now;
+    while (!(u_req.depth() == 0 && u_ref.idle())) begin
+      @(negedge clk);
+      if (cycle_now - start > longint'(timeout)) begin
+        bench_error($sformatf("%s: %0d requests in flight and %0d waiting after %0d cycles",
+                              phase, u_ref.in_flight, u_req.depth(), timeout));
+        u_ref.report_outstanding(8);
+        fab_report();
+        finish_run();
+      end
+    end
+    settle_registers();
+    if (verbose)
+      $display("INFO cycle %0d: %s drained", cycle_now, phase);
+  endtask
+
+  // Waits until no request of any stream but `kept` is in flight; a timeout is
+  // an error only where the specification promises progress
+  task automatic wait_others(int kept, int timeout, string phase, bit promised = 1'b1);
+    longint unsigned start;
+    start = cycle_now;
+    while (u_ref.in_flight != u_ref.stream_in_flight(kept)) begin
+      @(negedge clk);
+      if (cycle_now - start > longint'(timeout) && !promised) begin
+        $display("INFO %s: other streams keep %0d requests in flight after %0d cycles",
+                 phase, u_ref.in_flight - u_ref.stream_in_flight(kept), timeout);
+        return;
+      end
+      if (cycle_now - start > longint'(timeout)) begin
+        bench_error($sformatf("%s: other streams keep %0d requests in flight after %0d cycles",
+                              phase, u_ref.in_flight - u_ref.stream_in_flight(kept), timeout));
+        u_ref.report_outstanding(8, kept);
+        fab_report();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_port_empty(int timeout);
+    longint unsigned start;
+    start = cycle_now;
+    while (u_req.depth() != 0) begin
+      @(negedge clk);
+      if (cycle_now - start > longint'(timeout)) begin
+        bench_error($sformatf("%0d requests still wait at rp_req after %0d cycles", u_req.depth(), timeout));
+        u_ref.report_outstanding(8);
+        fab_report();
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  int          streams     = 16;
+  int          mps_bytes   = 256;
+  logic [15:0] completer   = '0;
+  int          reserved    [32];
+  int          entry_limit [32];
+
+  function automatic int mps_of(logic [1:0] code);
+    case (code)
+      2'd0:    return 128;
+      2'd1:    return 256;
+      default: return 512;
+    endcase
+  endfunction
+
+  // The core reset returns every register to its reset value
+  function automatic void registers_reset();
+    mps_bytes             = 256;
+    completer             = '0;
+    u_ref.mps_limit       = 256;
+    u_ref.completer_id[0] = '0;
+    u_ref.completer_id[1] = '0;
+    for (int s = 0; s < 32; s++) begin
+      reserved[s]          = 2;
+      entry_limit[s]       = 64;
+      u_ref.limit_high[s]  = 64;
+      u_ref.limit_low[s]   = 64;
+    end
+  endfunction
+
+  // Old and new values are both legal until the design is idle
+  function automatic void registers_written(logic [7:0] address, logic [31:0] data);
+    int stream;
+    int limit;
+    if (address == ADDR_CONTROL) begin
+      mps_bytes             = mps_of(data[1:0]);
+      if (mps_bytes > u_ref.mps_limit)
+        u_ref.mps_limit     = mps_bytes;
+      u_ref.completer_id[1] = u_ref.completer_id[0];
+      u_ref.completer_id[0] = data[31:16];
+      completer             = data[31:16];
+    end else if (address >= ADDR_STREAM_CFG && address < ADDR_STREAM_CFG + 8'(4 * streams)) begin
+      stream              = int'(address - ADDR_STREAM_CFG) / 4;
+      limit               = (data[15:8] == 0) ? 1 : int'(data[15:8]);
+      reserved[stream]    = int'(data[6:0]);
+      entry_limit[stream] = limit;
+      if (limit > u_ref.limit_high[stream])
+        u_ref.limit_high[stream] = limit;
+      if (limit < u_ref.limit_low[stream])
+        u_ref.limit_low[stream]  = limit;
+    end
+  endfunction
+
+  function automatic void settle_registers();
+    u_ref.mps_limit       = mps_bytes;
+    u_ref.completer_id[1] = completer;
+    u_ref.completer_id[0] = completer;
+    for (int s = 0; s < 32; s++) begin
+      u_ref.limit_high[s] = entry_limit[s];
+      u_ref.limit_low[s]  = entry_limit[s];
+    end
+  endfunction
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    registers_written(address, data);
+    u_csr.access(1'b1, address, data, unused, done);
+    if (!done)
+      bench_error($sformatf("register write 0x%02h not acknowledged", address));
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    bit done;
+    u_csr.access(1'b0, address, '0, data, done);
+    if (!done)
+      bench_error($sformatf("register read 0x%02h not acknowledged", address));
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      bench_error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic write_control(int mps, logic [15:0] id);
+    logic [1:0] code;
+    code = (mps == 128) ? 2'd0 : (mps == 256) ? 2'd1 : 2'd2;
+    reg_write(ADDR_CONTROL, {id, 14'b0, code});
+  endtask
+
+  task automatic write_stream(int stream, int reserve, int limit);
+    reg_write(ADDR_STREAM_CFG + 8'(4 * stream), {16'b0, 8'(limit), 1'b0, 7'(reserve)});
+  endtask
+
+  // Counter registers against the fabric's count since the last clear
+  int unsigned corrected_base = 0;
+  int unsigned poisoned_base  = 0;
+
+  task automatic check_error_counters(string what);
+    reg_expect(ADDR_CORRECTED, fab_corrected() - corrected_base, {what, ", CORRECTED"});
+    reg_expect(ADDR_UNCORRECTED, fab_poisoned() - poisoned_base, {what, ", UNCORRECTED"});
+  endtask
+
+  task automatic clear_error_counters();
+    reg_write(ADDR_CORRECTED, 32'h0);
+    reg_write(ADDR_UNCORRECTED, 32'h1234);
+    corrected_base = fab_corrected();
+    poisoned_base  = fab_poisoned();
+    reg_expect(ADDR_CORRECTED, 32'h0, "CORRECTED after clear");
+    reg_expect(ADDR_UNCORRECTED, 32'h0, "UNCORRECTED after clear");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_on_reset();
+    logic [31:0] value;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    idle(40);
+    #(period_ns * real'(rng.below(1000)) / 1000.0);
+    reg_rst_n = 1'b1;
+    #(period_ns * real'(rng.below(1000)) / 1000.0);
+    rst_n     = 1'b1;
+    registers_reset();
+    wait_fabric_active(40, "power-on reset");
+
+    // identity and reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_read(ADDR_STREAMS, value);
+    if (value[31:6] != 0 || value[5:0] < 8 || value[5:0] > 32) begin
+      bench_error($sformatf("STREAMS register reads 0x%08h", value));
+      streams = 16;
+    end else begin
+      streams = int'(value[5:0]);
+    end
+    u_ref.streams = streams;
+    if (test_name != "reset" && test_name != "random")
+      return;
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL reset value");
+    reg_expect(ADDR_STREAM_CFG, STREAM_CFG_RESET, "STREAM_CFG 0 reset value");
+    reg_expect(ADDR_STREAM_CFG + 8'(4 * (streams - 1)), STREAM_CFG_RESET, "STREAM_CFG last reset value");
+    reg_expect(ADDR_CORRECTED, 32'h0, "CORRECTED reset value");
+    reg_expect(ADDR_UNCORRECTED, 32'h0, "UNCORRECTED reset value");
+    reg_expect(8'h3C, 32'h0, "unused address");
+    reg_expect(ADDR_STREAM_CFG + 8'(4 * streams), 32'h0, "STREAM_CFG past STREAMS");
+  endtask
+
+  task automatic wait_fabric_active(int timeout, string what);
+    int waited;
+    waited = 0;
+    while (!(fab_active[0] && fab_active[1] && fab_active[2] && fab_active[3])) begin
+      @(posedge sample);
+      waited++;
+      if (waited > timeout) begin
+        bench_error($sformatf("%s: fabK_active not high %0d cycles after reset", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Core reset of `cycles` clk cycles, asserted at a random point of a cycle
+  int  core_resets        = 0;
+  real core_reset_fall_ns = 0.0;
+  real core_reset_rise_ns = 0.0;
+
+  task automatic pulse_core_reset(int cycles);
+    #(period_ns * real'(rng.below(1000)) / 1000.0);
+    rst_n              = 1'b0;
+    core_reset_fall_ns = $realtime;
+    core_resets++;
+    registers_reset();
+    corrected_base = fab_corrected();
+    poisoned_base  = fab_poisoned();
+    #(period_ns * real'(cycles));
+    rst_n              = 1'b1;
+    core_reset_rise_ns = $realtime;
+  endtask
+
+  task automatic pulse_reg_reset(int cycles);
+    #(REG_PERIOD_NS * real'(rng.below(1000)) / 1000.0);
+    reg_rst_n = 1'b0;
+    #(REG_PERIOD_NS * real'(cycles));
+    reg_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Request generation
+  // ==========================================================================
+
+  logic [13:0] plain_tag = '0;
+
+  function automatic logic [15:0] requester_for(int stream);
+    int half;
+    int low;
+    int high;
+    logic [15:0] id;
+    half = streams / 2;
+    low  = int'(((longint'(stream - 1) << 16) + longint'(half - 2)) / longint'(half - 1));
+    high = int'(((longint'(stream) << 16) + longint'(half - 2)) / longint'(half - 1)) - 1;
+    id   = 16'(rng.range(low, high));
+    if (stream_of(streams, 1'b0, 1'b1, '0, id) != stream)
+      for (int v = 0; v < 65536; v++)
+        if (stream_of(streams, 1'b0, 1'b1, '0, 16'(v)) == stream)
+          return 16'(v);
+    return id;
+  endfunction
+
+  function automatic logic [13:0] tag_for(int stream);
+    int half;
+    int count;
+    int low;
+    int high;
+    logic [13:0] tag;
+    half  = streams / 2;
+    count = streams - half;
+    low   = int'(((longint'(stream - half) << 14) + longint'(count - 1)) / longint'(count));
+    high  = int'(((longint'(stream - half + 1) << 14) + longint'(count - 1)) / longint'(count)) - 1;
+    tag   = 14'(rng.range(low, high));
+    if (stream_of(streams, 1'b1, 1'b0, tag, '0) != stream)
+      for (int v = 0; v < 16384; v++)
+        if (stream_of(streams, 1'b1, 1'b0, 14'(v), '0) == stream)
+          return 14'(v);
+    return tag;
+  endfunction
+
+  // Header of a request that the stream map sends to `stream`
+  function automatic logic [127:0] request_for(int stream, logic [63:0] address, int length_dw,
+                                               logic [3:0] first_be, logic [3:0] last_be);
+    logic [13:0] tag;
+    logic [15:0] requester;
+    logic        ro;
+    logic        ido;
+    requester = 16'(rng.below(65536));
+    if (stream == 0) begin
+      ro        = 1'b0;
+      ido       = 1'b0;
+      plain_tag = plain_tag + 14'd1;
+      tag       = plain_tag;
+    end else if (stream < streams / 2) begin
+      ro        = 1'b0;
+      ido       = 1'b1;
+      requester = requester_for(stream);
+      plain_tag = plain_tag + 14'd1;
+      tag       = plain_tag;
+    end else begin
+      ro        = 1'b1;
+      ido       = rng.chance(250);
+      tag       = tag_for(stream);
+    end
+    return build_request(length_dw, address, first_be, last_be, tag, requester,
+                         3'(rng.below(8)), rng.chance(300), ro, ido);
+  endfunction
+
+  // Address within one 4 KB page; bit 63 stays clear, so that a stall window
+  // with bit 63 set holds only its own requests
+  function automatic logic [63:0] random_address(int length_dw, bit aligned);
+    logic [63:0] page;
+    int          slots;
+    int          offset;
+    page = {1'b0, rng.next()[62:12], 12'b0};
+    if (aligned) begin
+      slots  = (4096 - 4 * length_dw) / 64;
+      offset = 64 * rng.range(0, slots);
+    end else begin
+      slots  = (4096 - 4 * length_dw) / 4;
+      offset = 4 * rng.range(0, slots);
+      if (offset % 64 == 0 && offset + 4 * length_dw < 4096)
+        offset += 4 * rng.range(1, 15);
+      if (offset + 4 * length_dw > 4096)
+        offset = 4096 - 4 * length_dw;
+    end
+    return page + 64'(offset);
+  endfunction
+
+  function automatic logic [3:0] random_first_be(int length_dw);
+    logic [3:0] choices [4] = '{4'b1111, 4'b1110, 4'b1100, 4'b1000};
+    if (length_dw == 1)
+      return 4'(rng.below(16));
+    return choices[rng.below(4)];
+  endfunction
+
+  function automatic logic [3:0] random_last_be();
+    logic [3:0] choices [4] = '{4'b1111, 4'b0111, 4'b0011, 4'b0001};
+    return choices[rng.below(4)];
+  endfunction
+
+  // Random request of `stream` (-1: any), length in bytes, aligned with the given chance
+  function automatic logic [127:0] random_request(int stream, int bytes_min, int bytes_max,
+                                                  int unsigned aligned_permille);
+    int          length_dw;
+    bit          aligned;
+    logic [63:0] address;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    if (stream < 0)
+      stream = int'(rng.below(unsigned'(streams)));
+    length_dw = rng.range((bytes_min + 3) / 4, bytes_max / 4);
+    if (length_dw < 1)
+      length_dw = 1;
+    aligned   = rng.chance(aligned_permille);
+    address   = random_address(length_dw, aligned);
+    if (aligned) begin
+      first_be = 4'b1111;
+      last_be  = 4'b1111;
+    end else begin
+      first_be = random_first_be(length_dw);
+      last_be  = random_last_be();
+    end
+    return request_for(stream, address, length_dw & 1023, first_be, last_be);
+  endfunction
+
+  task automatic send_random(int count, int stream, int bytes_min, int bytes_max,
+                             int unsigned aligned_permille);
+    repeat (count)
+      u_req.push(random_request(stream, bytes_min, bytes_max, aligned_permille));
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  // Throughput is completion beats accepted per cycle, in percent, over a window
+  // that opens 200 cycles after the first completion beat and closes at the
+  // cycle in which the last request is accepted. Requests are offered back to
+  // back and the table is full for the whole window, so the design sets the rate.
+  task automatic test_workload();
+    int unsigned     window_start;
+    int unsigned     window_end;
+    real             throughput;
+    watchdog_limit = 12000;
+    fab_set_all(fabric_defaults());
+    write_control(256, 16'hC35A);
+    send_random(1100, -1, 64, 512, 500);
+    wait_port_empty(8000);
+    window_end = unsigned'(u_req.last_accept_cycle);
+    wait_drain(4000, "workload");
+    window_start = unsigned'(u_ref.first_beat_cycle) + 200;
+    if (window_end < window_start + 200) begin
+      bench_error($sformatf("workload window too short: cycles %0d to %0d", window_start, window_end));
+    end else begin
+      throughput = 100.0 * real'(beat_history[window_end] - beat_history[window_start])
+                 / real'(window_end - window_start);
+      $display("INFO workload window cycles %0d to %0d, %0d beats, a request waited at rp_req in %0d cycles, %0.1f requests in flight on average",
+               window_start, window_end, beat_history[window_end] - beat_history[window_start],
+               held_history[window_end] - held_history[window_start],
+               real'(load_history[window_end] - load_history[window_start]) / real'(window_end - window_start));
+      $display("FIGURE throughput_pct %0.2f", throughput);
+    end
+    check_error_counters("workload");
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    fabric_cfg_t     cfg;
+    request_record   record;
+    logic [57:0]     line;
+    longint unsigned fetch;
+    longint unsigned head;
+    longint unsigned second;
+    int              fetch_latency;
+    int              head_latency;
+    int              fetch_worst;
+    int              head_worst;
+    int              offset;
+    int              length_dw;
+    int              stream;
+    logic [63:0]     address;
+    int              lengths [8] = '{16, 32, 64, 128, 1, 17, 48, 256};
+
+    watchdog_limit = 9000;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 6;
+    cfg.latency_max = 24;
+    fab_set_all(cfg);
+    write_control(512, 16'h0101);
+    u_ref.keep_records = 1'b1;
+    fetch_worst = 0;
+    head_worst  = 0;
+
+    for (int i = 0; i < 48; i++) begin
+      length_dw = lengths[i % 8];
+      offset    = (i % 3 == 0) ? 0 : 4 * rng.range(1, 15);
+      stream    = int'(rng.below(unsigned'(streams)));
+      address   = (random_address(16, 1'b1) & ~64'hFFF) + 64'(1024 + 64 * (i % 4) + offset);
+      u_req.push(request_for(stream, address, length_dw & 1023,
+                             (length_dw == 1 && i % 16 == 4) ? 4'b0000 : 4'b1111,
+                             (length_dw == 1) ? 4'b0000 : 4'b1111));
+      wait_drain(600, "latency");
+      idle(12);
+      record = u_ref.finished.pop_front();
+      line   = 58'(record.first_dw >> 4);
+      fetch  = fab_fetched_at(line);
+      head   = fab_arrived_at(line);
+      if (record.first_dw[3:0] != 0 && record.first_length > 16 - int'(record.first_dw[3:0])) begin
+        second = fab_arrived_at(line + 58'd1);
+        if (second > head)
+          head = second;
+      end
+      fetch_latency = int'(fetch - record.accept_cycle);
+      head_latency  = int'(record.first_beat_cycle - head);
+      if (fetch_latency > fetch_worst)
+        fetch_worst = fetch_latency;
+      if (head_latency > head_worst)
+        head_worst = head_latency;
+      $display("INFO latency request %0d: %0d DW at 0x%0h, fetch %0d cycles, head to beat %0d cycles",
+               i, record.length_dw, {record.first_dw, 2'b00}, fetch_latency, head_latency);
+    end
+    u_ref.keep_records = 1'b0;
+    $display("FIGURE fetch_latency_cycles %0d", fetch_worst);
+    $display("FIGURE head_to_beat_cycles %0d", head_worst);
+  endtask
+
+  // ==========================================================================
+  // Test: collide
+  // ==========================================================================
+
+  // Arrivals are rounded up to multiples of 64 cycles, so lines fetched close
+  // together land in all four slices in the same cycle.
+  task automatic test_collide();
+    fabric_cfg_t cfg;
+    logic [63:0] address;
+    watchdog_limit = 6000;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 10;
+    cfg.latency_max = 10;
+    cfg.quantum     = 64;
+    fab_set_all(cfg);
+    write_control(256, 16'h2222);
+
+    // one stream, one 256-byte read at a time
+    for (int i = 0; i < 6; i++) begin
+      u_req.push(request_for(3, random_address(64, 1'b1) & ~64'hFF, 64, 4'b1111, 4'b1111));
+      wait_drain(400, "collide single");
+    end
+
+    // sixteen streams at once
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < streams; s++)
+        u_req.push(request_for(s, random_address(64, 1'b1) & ~64'hFF, 64, 4'b1111, 4'b1111));
+      wait_drain(800, "collide all streams");
+    end
+
+    // one line in each slice from four streams, and streams 3 and 4 together
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        address = (random_address(16, 1'b1) & ~64'hFF) + 64'(64 * k);
+        u_req.push(request_for((round % 2 == 0) ? k + 1 : 3 + (k % 2), address, 16, 4'b1111, 4'b1111));
+      end
+      wait_drain(400, "collide four slices");
+    end
+
+    // unaligned reads colliding
+    for (int round = 0; round < 4; round++) begin
+      send_random(24, -1, 64, 256, 0);
+      wait_drain(1200, "collide unaligned");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: stall
+  // ==========================================================================
+
+  task automatic test_stall();
+    logic [63:0]     address;
+    longint unsigned stall_start;
+    int unsigned     other_before;
+    longint unsigned worst;
+    watchdog_limit = 9000;
+    fab_set_all(fabric_defaults());
+    write_control(256, 16'h3333);
+    send_random(40, -1, 64, 256, 500);
+    wait_drain(1500, "stall warm-up");
+
+    // stream 0's head line is held for 2,000 cycles
+    address = random_address(128, 1'b1);
+    fab_stall(1'b1, 58'(address >> 6), '1);
+    u_req.push(request_for(0, address, 128, 4'b1111, 4'b1111));
+    for (int i = 0; i < 20; i++)
+      u_req.push(random_request(0, 128, 512, 500));
+    stall_start        = cycle_now;
+    other_before       = u_ref.completed;
+    u_ref.keep_records = 1'b1;
+
+    // other streams keep going
+    while (cycle_now < stall_start + 1700) begin
+      if (u_req.depth() < 4 && u_ref.in_flight < 64)
+        u_req.push(random_request(1 + int'(rng.below(unsigned'(streams - 1))), 64, 256, 500));
+      @(negedge clk);
+    end
+    wait_port_empty(3000);
+    wait_others(0, 1000, "stall");
+    if (u_ref.stream_in_flight(0) != 21)
+      bench_error($sformatf("stalled stream 0 has %0d requests in flight, expected 21",
+                            u_ref.stream_in_flight(0)));
+    worst = 0;
+    foreach (u_ref.finished[i])
+      if (u_ref.finished[i].done_cycle - u_ref.finished[i].accept_cycle > worst)
+        worst = u_ref.finished[i].done_cycle - u_ref.finished[i].accept_cycle;
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b0;
+    $display("INFO stall: %0d requests of other streams completed while stream 0 waited, longest took %0d cycles",
+             u_ref.completed - other_before, worst);
+    if (u_ref.completed - other_before < 200)
+      bench_error("stall: other streams completed fewer than 200 requests during the stall");
+    while (cycle_now < stall_start + 2000)
+      @(negedge clk);
+
+    // release
+    fab_stall(1'b0, '0, '1);
+    wait_drain(1500, "stall release");
+  endtask
+
+  // ==========================================================================
+  // Test: reserve
+  // ==========================================================================
+
+  task automatic test_reserve();
+    logic [63:0]     address;
+    longint unsigned phase_end;
+    watchdog_limit = 9000;
+    fab_set_all(fabric_defaults());
+    write_control(512, 16'h4444);
+
+    // Stream 0 stalls at its head and fills its share with 1 KB reads. At the
+    // reset reservation of 2 lines it may hold up to 100 lines of each slice.
+    address = random_address(256, 1'b1) & ~64'hFFF;
+    fab_stall(1'b1, 58'(address >> 6), '1);
+    u_req.push(request_for(0, address, 256, 4'b1111, 4'b1111));
+    for (int i = 0; i < 23; i++)
+      u_req.push(request_for(0, random_address(256, 1'b1) & ~64'hFFF, 256, 4'b1111, 4'b1111));
+    wait_port_empty(3000);
+    idle(150);
+
+    // Other streams run while stream 0 holds its shared lines. At the reset
+    // reservation of 2 lines every request of at most 8 lines can complete.
+    phase_end = cycle_now + 300;
+    while (cycle_now < phase_end) begin
+      if (u_req.depth() < 4 && u_ref.in_flight < 64)
+        u_req.push(random_request(1 + int'(rng.below(unsigned'(streams - 1))), 64, 448, 500));
+      @(negedge clk);
+    end
+    wait_port_empty(3000);
+    wait_others(0, 1000, "reserve");
+
+    // Reservations then rise to 8 lines, more than the free lines cover, and
+    // later fall while stream 0's rises. Until stream 0 drains, the
+    // specification promises no progress to the others, so they are only
+    // watched here and must complete after the release.
+    for (int change = 0; change < 2; change++) begin
+      phase_end = cycle_now + 300;
+      fork
+        begin
+          while (cycle_now < phase_end) begin
+            if (u_req.depth() < 4 && u_ref.in_flight < 64)
+              u_req.push(random_request(1 + int'(rng.below(unsigned'(streams - 1))), 64, 512, 500));
+            @(negedge clk);
+          end
+        end
+        begin
+          idle(50);
+          if (change == 0) begin
+            for (int s = 1; s < streams; s++)
+              write_stream(s, 8, 64);
+          end else begin
+            write_stream(0, 16, 64);
+            for (int s = 1; s < streams; s += 2)
+              write_stream(s, 0, 64);
+          end
+        end
+      join
+      wait_port_empty(3000);
+      wait_others(0, 400, "reserve change", 1'b0);
+    end
+
+    // release
+    fab_stall(1'b0, '0, '1);
+    wait_drain(2000, "reserve release");
+    send_random(60, -1, 64, 512, 500);
+    wait_drain(1500, "reserve after release");
+  endtask
+
+  // ==========================================================================
+  // Test: reset
+  // ==========================================================================
+
+  // After each release: the queued request is taken in the first cycle that
+  // rp_req_ready is high, and a register access starts on the first reg_clk cycle.
+  task automatic after_core_reset(string what, logic [31:0] control_expected, bit request_waiting);
+    int          waited;
+    logic [31:0] value;
+    fork
+      begin
+        while (!reg_rst_n || csr_loop_running)
+          @(negedge reg_clk);
+        reg_read(ADDR_CONTROL, value);
+        if (value !== control_expected)
+          bench_error($sformatf("%s: first access reads CONTROL 0x%08h, expected 0x%08h",
+                                what, value, control_expected));
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge sample);
+          waited++;
+        end while (!rp_req_ready && waited < 40);
+        if (!rp_req_ready)
+          bench_error($sformatf("%s: rp_req_ready not high 40 cycles after reset", what));
+        else if (request_waiting && !rp_req_valid)
+          bench_error($sformatf("%s: no request waiting when rp_req_ready rose", what));
+        else if (request_waiting)
+          $display("INFO %s: rp_req_ready high %0d cycles after release, request taken", what, waited);
+      end
+      wait_fabric_active(40, what);
+    join
+  endtask
+
+  // Background register traffic, so that resets meet handshakes in progress
+  task automatic csr_loop();
+    logic [31:0] value;
+    bit          done;
+    csr_loop_running = 1'b1;
+    while (csr_loop_on) begin
+      u_csr.access(1'b0, ADDR_ID, '0, value, done);
+      if (done && value !== ID_VALUE)
+        bench_error($sformatf("ID reads 0x%08h during register traffic", value));
+    end
+    csr_loop_running = 1'b0;
+  endtask
+
+  task automatic test_reset();
+    logic [31:0]     value;
+    logic [31:0]     written;
+    logic [31:0]     previous;
+    bit              done;
+    real             req_fall_ns;
+    int unsigned     dropped;
+    watchdog_limit = 14000;
+    fab_set_all(fabric_defaults());
+
+    // core reset alone in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      write_control(256, 16'h5A5A);
+      send_random(20, -1, 64, 512, 500);
+      idle(rng.range(40, 120));
+      send_random(8, -1, 64, 256, 500);
+      idle(rng.range(0, 5));
+      pulse_core_reset(CORE_RESET_MIN);
+      after_core_reset("core reset", CONTROL_RESET, 1'b1);
+      wait_drain(2000, "core reset");
+    end
+
+    // register port reset alone in mid-traffic
+    write_stream(7, 3, 50);
+    write_control(512, 16'hA5A5);
+    send_random(40, -1, 64, 512, 500);
+    idle(40);
+    dropped     = u_ref.dropped;
+    csr_loop_on = 1'b1;
+    fork
+      csr_loop();
+    join_none
+    idle(rng.range(30, 90));
+    csr_loop_on = 1'b0;
+    pulse_reg_reset(REG_RESET_MIN);
+    while (csr_loop_running)
+      @(negedge clk);
+    reg_expect(ADDR_STREAM_CFG + 8'd28, 32'h0000_3203, "first access after register port reset");
+    reg_expect(ADDR_CONTROL, 32'hA5A5_0002, "CONTROL after register port reset");
+    wait_drain(2000, "register port reset");
+    if (u_ref.dropped != dropped)
+      bench_error("register port reset dropped requests");
+
+    // both resets together, each at its minimum and one longer
+    for (int round = 0; round < 2; round++) begin
+      write_control(128, 16'h0F0F);
+      send_random(25, -1, 64, 512, 500);
+      idle(rng.range(40, 100));
+      csr_loop_on = 1'b1;
+      fork
+        csr_loop();
+      join_none
+      idle(rng.range(5, 40));
+      send_random(8, -1, 64, 256, 500);
+      idle(rng.range(0, 5));
+      csr_loop_on = 1'b0;
+      fork
+        begin
+          pulse_core_reset(CORE_RESET_MIN);
+          after_core_reset("both resets", CONTROL_RESET, 1'b1);
+        end
+        pulse_reg_reset((round == 0) ? REG_RESET_MIN : 9);
+      join
+      while (csr_loop_running)
+        @(negedge clk);
+      wait_drain(2000, "both resets");
+    end
+
+    // register port reset in each reg_clk cycle of a write
+    write_stream(5, 1, 20);
+    previous = 32'h0000_1401;
+    for (int d = 0; d < 9; d++) begin
+      written = {16'b0, 8'(30 + d), 1'b0, 7'(3)};
+      fork
+        begin
+          logic [31:0] unused;
+          u_csr.access(1'b1, ADDR_STREAM_CFG + 8'd20, written, unused, done);
+        end
+        begin
+          @(posedge csr_req);
+          repeat (d) @(posedge reg_clk);
+          pulse_reg_reset(REG_RESET_MIN);
+        end
+      join
+      reg_read(ADDR_STREAM_CFG + 8'd20, value);
+      if (done ? (value !== written) : (value !== written && value !== previous))
+        bench_error($sformatf("register port reset %0d cycles into a write: STREAM_CFG 5 reads 0x%08h, access %s",
+                              d, value, done ? "completed" : "abandoned"));
+      previous = value;
+    end
+    write_stream(5, 2, 64);
+
+    // register port reset in each reg_clk cycle of a read
+    for (int d = 2; d < 9; d += 4) begin
+      fork
+        begin
+          u_csr.access(1'b0, ADDR_ID, '0, value, done);
+          if (done && value !== ID_VALUE)
+            bench_error($sformatf("read of ID completed through a register port reset with 0x%08h", value));
+        end
+        begin
+          @(posedge csr_req);
+          repeat (d) @(posedge reg_clk);
+          pulse_reg_reset(REG_RESET_MIN);
+        end
+      join
+      reg_expect(ADDR_ID, ID_VALUE, "ID after register port reset");
+    end
+
+    // Core reset in each phase of a write, in steps of 6 clk cycles, which fall
+    // in every clk cycle of the reg_clk period in turn. A write acknowledged
+    // before the reset is undone by it; one still requested well after the
+    // reset ends is performed then.
+    for (int d = 0; d <= 42; d += 6) begin
+      written = {16'(16'h1000 + d), 16'h0002};
+      fork
+        begin
+          logic [31:0] unused;
+          u_csr.access(1'b1, ADDR_CONTROL, written, unused, done);
+        end
+        begin
+          @(posedge csr_req);
+          idle(d);
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (!done)
+        bench_error($sformatf("write not acknowledged across a core reset %0d cycles into it", d));
+      wait_fabric_active(40, "core reset during a write");
+      req_fall_ns = u_csr.req_fall_ns;
+      reg_read(ADDR_CONTROL, value);
+      if (req_fall_ns < core_reset_fall_ns) begin
+        if (value !== CONTROL_RESET)
+          bench_error($sformatf("core reset %0d cycles into a write, after its acknowledge: CONTROL reads 0x%08h, expected 0x%08h",
+                                d, value, CONTROL_RESET));
+      end else if (req_fall_ns > core_reset_rise_ns + 10.0 * period_ns) begin
+        if (value !== written)
+          bench_error($sformatf("core reset %0d cycles into a write, request held after it: CONTROL reads 0x%08h, expected 0x%08h",
+                                d, value, written));
+      end else if (value !== written && value !== CONTROL_RESET) begin
+        bench_error($sformatf("core reset %0d cycles into a write: CONTROL reads 0x%08h", d, value));
+      end
+      registers_written(ADDR_CONTROL, value);
+      if (d % 12 == 0)
+        after_reset_traffic(4);
+    end
+
+    // core reset in each phase of a read
+    for (int d = 4; d <= 40; d += 24) begin
+      fork
+        begin
+          u_csr.access(1'b0, ADDR_ID, '0, value, done);
+          if (!done || value !== ID_VALUE)
+            bench_error($sformatf("read of ID across a core reset %0d cycles into it: 0x%08h", d, value));
+        end
+        begin
+          @(posedge csr_req);
+          idle(d);
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      join
+      wait_fabric_active(40, "core reset during a read");
+    end
+
+    // both resets in each phase of a write
+    for (int d = 0; d < 8; d += 3) begin
+      written = {16'(16'h2000 + d), 16'h0000};
+      fork
+        begin
+          logic [31:0] unused;
+          u_csr.access(1'b1, ADDR_CONTROL, written, unused, done);
+        end
+        begin
+          @(posedge csr_req);
+          repeat (d) @(posedge reg_clk);
+          fork
+            pulse_core_reset(CORE_RESET_MIN);
+            pulse_reg_reset(REG_RESET_MIN);
+          join
+        end
+      join
+      after_core_reset("both resets during a write", CONTROL_RESET, 1'b0);
+      after_reset_traffic(3);
+    end
+
+    // traffic after all resets
+    write_control(256, 16'h7777);
+    send_random(60, -1, 4, 512, 500);
+    wait_drain(2000, "after resets");
+    if (fab_active_rises() != 4 * (core_resets + 1))
+      bench_error($sformatf("fabric ports came up %0d times after %0d core resets", fab_active_rises(), core_resets + 1));
+    $display("INFO reset: fabK_active rose %0d cycles after rst_n", gen_fabric[0].u_fabric.active_delay);
+  endtask
+
+  task automatic after_reset_traffic(int count);
+    send_random(count, -1, 4, 256, 500);
+    wait_drain(800, "traffic after reset");
+  endtask
+
+  // ==========================================================================
+  // Test: errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    error_cfg_t  cfg;
+    logic [63:0] address;
+    int unsigned poisoned;
+    watchdog_limit = 8000;
+    fab_set_all(fabric_defaults());
+    write_control(256, 16'hE0E0);
+
+    // single-bit errors in data and check bits
+    cfg                 = '0;
+    cfg.seed            = rng.next();
+    cfg.single_permille = 300;
+    error_cfg           = cfg;
+    u_ref.errors        = cfg;
+    send_random(120, -1, 64, 512, 500);
+    wait_drain(2500, "single-bit errors");
+    idle(20);
+    check_error_counters("single-bit errors");
+    if (fab_corrected() - corrected_base < 100)
+      bench_error("too few corrected words injected");
+    clear_error_counters();
+
+    // double-bit errors mixed with single-bit errors
+    cfg.seed            = rng.next();
+    cfg.single_permille = 60;
+    cfg.double_permille = 100;
+    error_cfg           = cfg;
+    u_ref.errors        = cfg;
+    poisoned            = u_ref.poisoned_completions;
+    send_random(120, -1, 64, 512, 500);
+    wait_drain(2500, "double-bit errors");
+    idle(20);
+    check_error_counters("double-bit errors");
+    if (u_ref.poisoned_completions - poisoned < 10)
+      bench_error("too few poisoned completions");
+
+    // third line of a 256-byte aligned read, with 512-byte payloads
+    write_control(512, 16'hE0E1);
+    for (int i = 0; i < 4; i++) begin
+      address                 = random_address(64, 1'b1) & ~64'hFF;
+      cfg                     = '0;
+      cfg.forced_double_valid = 1'b1;
+      cfg.forced_double_line  = 58'(address >> 6) + 58'd2;
+      cfg.forced_single_valid = 1'b1;
+      cfg.forced_single_line  = 58'(address >> 6) + 58'd1;
+      error_cfg               = cfg;
+      u_ref.errors            = cfg;
+      poisoned                = u_ref.poisoned_completions;
+      u_req.push(request_for(i * 5 % streams, address, 64, 4'b1111, 4'b1111));
+      wait_drain(400, "poisoned third line");
+      if (u_ref.poisoned_completions - poisoned != 1)
+        bench_error($sformatf("256-byte read with a poisoned third line gave %0d poisoned completions",
+                              u_ref.poisoned_completions - poisoned));
+    end
+    idle(20);
+    check_error_counters("third line");
+    clear_error_counters();
+    error_cfg    = '0;
+    u_ref.errors = '0;
+  endtask
+
+  // ==========================================================================
+  // Test: pressure
+  // ==========================================================================
+
+  // 64-byte reads on a 256-byte stride all fall in slice 0
+  task automatic test_pressure();
+    fabric_cfg_t cfg;
+    logic [63:0] base;
+    int          low_cycles [3] = '{100, 60, 150};
+    watchdog_limit = 9000;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 12;
+    fab_set_all(cfg);
+    write_control(256, 16'h5151);
+
+    for (int round = 0; round < 3; round++) begin
+      ready_mode = 2;
+      for (int i = 0; i < 160; i++) begin
+        if (i % 16 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                               16, 4'b1111, 4'b1111));
+      end
+      idle(low_cycles[round]);
+      ready_mode = 0;
+      wait_drain(2500, "pressure");
+    end
+
+    // the same with short stalls of the completion port
+    ready_mode         = 1;
+    ready_low_permille = 100;
+    for (int i = 0; i < 200; i++) begin
+      if (i % 16 == 0)
+        base = random_address(1024, 1'b1) & ~64'hFFF;
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                             16, 4'b1111, 4'b1111));
+    end
+    wait_drain(2500, "pressure with stalls");
+    ready_mode = 0;
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    watchdog_limit = 9000;
+    fab_set_all(fabric_defaults());
+    write_control(128, 16'hBBBB);
+    ready_mode         = 1;
+    ready_low_permille = 150;
+    send_random(150, -1, 4, 512, 400);
+    wait_drain(3000, "backpressure MPS 128");
+    write_control(512, 16'hBBBC);
+    ready_low_permille = 250;
+    send_random(150, -1, 64, 1024, 400);
+    wait_drain(3000, "backpressure MPS 512");
+    ready_mode = 0;
+    $display("INFO backpressure: rp_cpl_ready low in %0d of %0d cycles", ready_low_cycles, cycle_now);
+  endtask
+
+  // ==========================================================================
+  // Test: limits
+  // ==========================================================================
+
+  task automatic test_limits();
+    fabric_cfg_t cfg;
+    logic [63:0] window;
+    int          limited [4] = '{0, 3, 9, 12};
+    int          limits  [4] = '{4, 2, 1, 0};
+    int          others  [4] = '{1, 5, 7, 13};
+    int unsigned accepted;
+    watchdog_limit = 12000;
+    cfg = fabric_defaults();
+    fab_set_all(cfg);
+    write_control(256, 16'h1111);
+
+    // per-stream limits, with the limited streams' lines held in the fabric
+    window = 64'hBEEF_0000_0000_0000;
+    fab_stall(1'b1, 58'(window >> 6), 58'hFFFF << 42);
+    u_ref.limit_slack = 0;
+    for (int i = 0; i < 4; i++)
+      write_stream(limited[i], 2, limits[i]);
+    settle_registers();
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < ((limits[i] == 0) ? 1 : limits[i]); n++) begin
+        u_req.push(request_for(limited[i], window + (64'(rng.below(1 << 20)) << 12), 32, 4'b1111, 4'b1111));
+        send_random(3, others[rng.below(4)], 64, 256, 500);
+      end
+    send_random(10, 13, 64, 256, 500);
+    wait_port_empty(3000);
+
+    // one request over stream 9's limit blocks the port
+    u_req.push(request_for(9, window + 64'h1000, 16, 4'b1111, 4'b1111));
+    send_random(4, 5, 64, 128, 500);
+    idle(300);
+    if (u_req.depth() != 5)
+      bench_error($sformatf("limits: %0d requests waiting at the port, expected 5", u_req.depth()));
+
+    // a higher limit lets it in
+    write_stream(9, 2, 3);
+    idle(60);
+    if (u_req.depth() != 0)
+      bench_error($sformatf("limits: %0d requests still waiting after the limit was raised", u_req.depth()));
+    u_req.push(request_for(9, window + 64'h2000, 16, 4'b1111, 4'b1111));
+    u_req.push(request_for(9, window + 64'h3000, 16, 4'b1111, 4'b1111));
+    idle(200);
+    if (u_req.depth() != 1)
+      bench_error($sformatf("limits: %0d requests waiting at stream 9's new limit, expected 1", u_req.depth()));
+    // the count is exact only while every line of the limited streams is held
+    u_ref.limit_slack = 16;
+    fab_stall(1'b0, '0, '1);
+    wait_drain(1500, "per-stream limits");
+    for (int i = 0; i < 4; i++)
+      write_stream(limited[i], 2, 64);
+
+    // table full: every line held; the sixteen default limits add up to more
+    // than the table's entries
+    fab_stall(1'b1, '0, '0);
+    accepted = u_ref.accepted;
+    send_random(280, -1, 64, 64, 1000);
+    idle(300);
+    $display("INFO limits: table took %0d requests before rp_req_ready stayed low", u_ref.accepted - accepted);
+    if (u_ref.in_flight_peak > 256)
+      bench_error($sformatf("limits: %0d requests in flight, more than the table's 256 entries",
+                            u_ref.in_flight_peak));
+    if (u_ref.accepted - accepted < 128 || u_req.depth() == 0)
+      bench_error($sformatf("limits: the table took %0d requests", u_ref.accepted - accepted));
+    fab_stall(1'b0, '0, '1);
+    wait_drain(2000, "table full");
+
+    // fabric credits of slice 0 withheld for 600 cycles
+    fab_cfg[0].withhold_credits = 1'b1;
+    send_random(100, -1, 64, 512, 500);
+    idle(600);
+    fab_cfg[0].withhold_credits = 1'b0;
+    wait_drain(2500, "credits withheld");
+
+    // back-to-back 1 KB reads
+    for (int i = 0; i < 16; i++)
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))),
+                             (random_address(256, 1'b1) & ~64'hFFF) | 64'(1024 * rng.below(4)),
+                             256, 4'b1111, 4'b1111));
+    for (int i = 0; i < 4; i++)
+      u_req.push(random_request(-1, 1024, 1024, 0));
+    wait_drain(2000, "1 KB reads");
+  endtask
+
+  // ==========================================================================
+  // Test: model
+  // ==========================================================================
+
+  localparam logic [63:0] WINDOW      = 64'hBEEF_0000_0000_0000;
+  localparam logic [57:0] WINDOW_MASK = 58'hFFFF << 42;
+
+  function automatic void fab_release(logic [57:0] line, int first_half);
+    case (line[1:0])
+      2'd0:    gen_fabric[0].u_fabric.release_line(line, first_half);
+      2'd1:    gen_fabric[1].u_fabric.release_line(line, first_half);
+      2'd2:    gen_fabric[2].u_fabric.release_line(line, first_half);
+      default: gen_fabric[3].u_fabric.release_line(line, first_half);
+    endcase
+  endfunction
+
+  function automatic int fab_held(int k);
+    case (k)
+      0:       return gen_fabric[0].u_fabric.held_count();
+      1:       return gen_fabric[1].u_fabric.held_count();
+      2:       return gen_fabric[2].u_fabric.held_count();
+      default: return gen_fabric[3].u_fabric.held_count();
+    endcase
+  endfunction
+
+  function automatic int unsigned fab_slice_fetches(int k);
+    case (k)
+      0:       return gen_fabric[0].u_fabric.fetches;
+      1:       return gen_fabric[1].u_fabric.fetches;
+      2:       return gen_fabric[2].u_fabric.fetches;
+      default: return gen_fabric[3].u_fabric.fetches;
+    endcase
+  endfunction
+
+  // Request i of a series on a fixed stride, kept inside 4 KB pages
+  function automatic logic [63:0] stride_address(logic [63:0] base, int i, int stride);
+    return base + 64'((i / (4096 / stride)) * 4096) + 64'((i % (4096 / stride)) * stride);
+  endfunction
+
+  // A core reset returns every register to its reset value between scenarios
+  task automatic restart(int credits, bit stale);
+    fabric_cfg_t cfg;
+    cfg                 = fabric_defaults();
+    cfg.credits_initial = 8'(credits);
+    cfg.stale_beat      = stale;
+    fab_set_all(cfg);
+    ready_mode = 0;
+    idle(2);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_fabric_active(40, "restart");
+    write_control(256, 16'h7070);
+    settle_registers();
+  endtask
+
+  // Every line of slices 0 and 1 is taken, so a reserved grant must still wait
+  // for a free line
+  task automatic model_free_line();
+    logic [63:0] address;
+    write_stream(0, 1, 64);
+    write_stream(1, 1, 200);
+    settle_registers();
+    fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+    u_req.push(request_for(0, WINDOW, 32, 4'b1111, 4'b1111));
+    for (int s = 2; s < streams; s++)
+      for (int n = 0; n < 2; n++)
+        u_req.push(request_for(s, stride_address(WINDOW + 64'h10_0000, 2 * s + n, 256), 32, 4'b1111, 4'b1111));
+    for (int i = 0; i < 110; i++)
+      u_req.push(request_for(1, stride_address(WINDOW + 64'h20_0000, i, 256), 32, 4'b1111, 4'b1111));
+    wait_port_empty(1000);
+    idle(150);
+    $display("INFO model free line: lines held in slices 0 to 3: %0d %0d %0d %0d",
+             fab_held(0), fab_held(1), fab_held(2), fab_held(3));
+    write_stream(0, 127, 64);
+    address = (random_address(16, 1'b1) & ~64'hFFF) + 64'h40;
+    u_req.push(request_for(0, address, 16, 4'b1111, 4'b1111));
+    idle(150);
+    if (fab_held(1) >= 128 && fab_fetched_at(58'(address >> 6)) != 0)
+      bench_error("model free line: a line was fetched in slice 1 while all its lines were held");
+    fab_stall(1'b0, '0, '1);
+    wait_drain(2000, "model free line");
+  endtask
+
+  // Unused reservations of other streams exceed the free lines
+  task automatic model_zero_reservation();
+    logic [63:0]     address;
+    longint unsigned write_start;
+    longint unsigned write_done;
+    longint unsigned fetch;
+    write_stream(0, 0, 64);
+    write_stream(1, 127, 64);
+    address = random_address(16, 1'b1);
+    u_req.push(request_for(0, address, 16, 4'b1111, 4'b1111));
+    idle(150);
+    if (u_req.depth() != 0)
+      bench_error("model zero reservation: the read was not accepted");
+    if (fab_fetched_at(58'(address >> 6)) != 0)
+      bench_error("model zero reservation: the read was fetched while 155 reserved lines were unused");
+    write_start = cycle_now;
+    write_stream(1, 99, 64);
+    write_done = cycle_now;
+    wait_drain(400, "model zero reservation");
+    fetch = fab_fetched_at(58'(address >> 6));
+    $display("INFO model zero reservation: write from cycle %0d to %0d, fetch at cycle %0d",
+             write_start, write_done, fetch);
+    if (fetch < write_start || fetch > write_done + 20)
+      bench_error($sformatf("model zero reservation: fetch at cycle %0d, write between cycles %0d and %0d",
+                            fetch, write_start, write_done));
+  endtask
+
+  // Reads and responses meet on one slice while the completion port catches up
+  task automatic model_staging();
+    fabric_cfg_t cfg;
+    logic [63:0] base;
+    longint unsigned start;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 10;
+    fab_set_all(cfg);
+    ready_mode = 2;
+    base       = random_address(1024, 1'b1) & ~64'hFFF;
+    for (int i = 0; i < 48; i++)
+      u_req.push(request_for(0, stride_address(base, i, 256), 16, 4'b1111, 4'b1111));
+    idle(150);
+    fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+    for (int i = 0; i < 16; i++)
+      u_req.push(request_for(0, stride_address(WINDOW + 64'h30_0000, i, 256), 16, 4'b1111, 4'b1111));
+    start = cycle_now;
+    while (fab_held(0) < 16 && cycle_now < start + 200)
+      @(negedge clk);
+    ready_mode = 0;
+    fab_stall(1'b0, '0, '1);
+    wait_drain(1000, "model staging queue");
+  endtask
+
+  // A poisoned line and a clean one of one request arrive together
+  task automatic model_poisoned_run();
+    fabric_cfg_t   cfg;
+    error_cfg_t    errors;
+    logic [63:0]   address;
+    request_record record;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 10;
+    cfg.latency_max = 10;
+    cfg.quantum     = 32;
+    fab_set_all(cfg);
+    clear_error_counters();
+    address                    = random_address(32, 1'b1) & ~64'hFF;
+    errors                     = '0;
+    errors.forced_double_valid = 1'b1;
+    errors.forced_double_line  = 58'(address >> 6);
+    error_cfg                  = errors;
+    u_ref.errors               = errors;
+    u_ref.keep_records         = 1'b1;
+    u_req.push(request_for(0, address, 32, 4'b1111, 4'b1111));
+    wait_drain(400, "model poisoned run");
+    idle(20);
+    record = u_ref.finished.pop_front();
+    u_ref.keep_records = 1'b0;
+    if (record.completions != 2 || record.poisoned_completions != 1)
+      bench_error($sformatf("model poisoned run: %0d completions, %0d poisoned, expected 2 and 1",
+                            record.completions, record.poisoned_completions));
+    reg_expect(ADDR_UNCORRECTED, 32'd1, "model poisoned run, UNCORRECTED");
+    error_cfg    = '0;
+    u_ref.errors = '0;
+    clear_error_counters();
+  endtask
+
+  // Slice 1 is full of ready lines; one beat leaves and its line is reused
+  task automatic model_early_credit();
+    int unsigned first;
+    int unsigned fetches;
+    int          settled;
+    logic [63:0] base;
+    ready_mode = 2;
+    base       = random_address(1024, 1'b1) & ~64'hFFF;
+    first      = fab_slice_fetches(1);
+    for (int i = 0; i < 150; i++)
+      u_req.push(request_for(i % streams, stride_address(base + 64'h40, i, 256), 16, 4'b1111, 4'b1111));
+    settled = 0;
+    while (settled < 2) begin
+      fetches = fab_slice_fetches(1);
+      idle(50);
+      settled = (fab_slice_fetches(1) == fetches && u_req.depth() == 0) ? settled + 1 : 0;
+    end
+    u_req.push(request_for(1, stride_address(base + 64'h10_0040, 0, 256), 16, 4'b1111, 4'b1111));
+    fetches = fab_slice_fetches(1);
+    idle(100);
+    if (fetches - first < 128) begin
+      $display("INFO model early credit: slice 1 took only %0d lines, check left out", fetches - first);
+    end else begin
+      // Lines may still move into the combiner while the port is stalled, so
+      // late fetches are reported, not judged
+      $display("INFO model early credit: slice 1 took %0d lines, then %0d more in 100 cycles with rp_cpl_ready low",
+               fetches - first, fab_slice_fetches(1) - fetches);
+      fetches    = fab_slice_fetches(1);
+      ready_mode = 0;
+      idle(1);
+      ready_mode = 2;
+      idle(60);
+      if (fab_slice_fetches(1) == fetches)
+        bench_error("model early credit: no line of slice 1 reused after one beat left");
+    end
+    ready_mode = 0;
+    wait_drain(1500, "model early credit");
+  endtask
+
+  // Two streams meet in slice 1, responses in a chosen order, a reservation
+  // change while they run, then a core reset with responses in flight
+  task automatic model_two_requests();
+    logic [63:0] stream0_a;
+    logic [63:0] stream1_a;
+    logic [63:0] stream0_b;
+    stream0_a = 64'h1000;
+    stream1_a = 64'h2040;
+    stream0_b = 64'h1040;
+    write_stream(0, 1, 64);
+    write_stream(1, 1, 64);
+    settle_registers();
+
+    // order of release
+    fab_stall(1'b1, '0, '0);
+    u_req.push(request_for(0, stream0_a, 32, 4'b1111, 4'b1111));
+    u_req.push(request_for(1, stream1_a, 32, 4'b1111, 4'b1111));
+    u_req.push(request_for(0, stream0_b, 16, 4'b1111, 4'b1111));
+    write_stream(0, 2, 64);
+    idle(20);
+    fab_release(58'(stream1_a >> 6) + 58'd1, 0);
+    idle(5);
+    fab_release(58'(stream0_a >> 6) + 58'd1, 0);
+    idle(5);
+    fab_release(58'(stream0_a >> 6), 1);
+    fab_release(58'(stream1_a >> 6), 1);
+    fab_stall(1'b0, '0, '1);
+    wait_drain(400, "model two requests");
+
+    // core reset with half-lines in flight, one credit per slice after it
+    for (int k = 0; k < 4; k++) begin
+      fab_cfg[k].credits_initial = 8'd1;
+      fab_cfg[k].stale_beat      = 1'b1;
+    end
+    fab_stall(1'b1, '0, '0);
+    u_req.push(request_for(0, stream0_a, 32, 4'b1111, 4'b1111));
+    u_req.push(request_for(1, stream1_a, 32, 4'b1111, 4'b1111));
+    u_req.push(request_for(0, stream0_b, 16, 4'b1111, 4'b1111));
+    idle(20);
+    fab_release(58'(stream0_a >> 6), 0);
+    fab_release(58'(stream1_a >> 6), 1);
+    idle(1);
+    fork
+      pulse_core_reset(CORE_RESET_MIN);
+      begin
+        idle(8);
+        u_req.push(request_for(2, random_address(16, 1'b1), 16, 4'b1111, 4'b1111));
+      end
+    join
+    fab_stall(1'b0, '0, '1);
+    after_core_reset("model core reset", CONTROL_RESET, 1'b1);
+    write_control(256, 16'h7070);
+    send_random(20, -1, 64, 256, 500);
+    wait_drain(1000, "model core reset");
+  endtask
+
+  // Stream 0 at its table-entry limit plus one
+  task automatic model_limit_plus_one();
+    write_stream(0, 1, 3);
+    write_stream(1, 127, 64);
+    settle_registers();
+    u_ref.limit_slack = 0;
+    u_req.push(request_for(0, random_address(1024, 1'b1) & ~64'hFFF, 0, 4'b1111, 4'b1111));
+    u_req.push(request_for(0, random_address(16, 1'b1), 16, 4'b1111, 4'b1111));
+    u_req.push(request_for(0, random_address(16, 1'b1), 16, 4'b1111, 4'b1111));
+    idle(200);
+    if (u_req.depth() != 1 || u_ref.stream_in_flight(0) != 2)
+      bench_error($sformatf("model limit plus one: %0d requests in flight and %0d waiting, expected 2 and 1",
+                            u_ref.stream_in_flight(0), u_req.depth()));
+    write_stream(1, 2, 64);
+    wait_drain(2000, "model limit plus one");
+    u_ref.limit_slack = 16;
+  endtask
+
+  task automatic test_model();
+    int unsigned     beats;
+    longint unsigned start;
+    watchdog_limit = 12000;
+    fab_set_all(fabric_defaults());
+    write_control(256, 16'h7070);
+
+    model_free_line();
+    restart(32, 1'b0);
+    model_zero_reservation();
+    restart(32, 1'b0);
+    model_staging();
+    model_poisoned_run();
+    model_early_credit();
+    restart(32, 1'b0);
+    model_two_requests();
+    restart(32, 1'b0);
+    model_limit_plus_one();
+
+    // unaligned runs: 64 and 128 bytes at offset 16
+    fab_set_all(fabric_defaults());
+    for (int length_dw = 16; length_dw <= 32; length_dw += 16) begin
+      beats = beat_total;
+      start = cycle_now;
+      for (int i = 0; i < 60; i++)
+        u_req.push(request_for(int'(rng.below(unsigned'(streams))),
+                               (random_address(length_dw + 16, 1'b1) & ~64'h3F) + 64'd16,
+                               length_dw, 4'b1111, 4'b1111));
+      wait_drain(2000, "unaligned runs");
+      $display("INFO model: %0d-byte reads at offset 16, %0d beats in %0d cycles",
+               4 * length_dw, beat_total - beats, cycle_now - start);
+    end
+
+    // runs that start in the last DW of a line
+    for (int i = 0; i < 40; i++)
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))),
+                             (random_address(64, 1'b1) & ~64'h3F) + 64'd60,
+                             1 + int'(rng.below(48)), 4'b1000, 4'b0001));
+    wait_drain(2000, "last-DW runs");
+  endtask
+
+  // ==========================================================================
+  // Test: random
+  // ==========================================================================
+
+  task automatic test_random();
+    fabric_cfg_t     cfg;
+    error_cfg_t      errors;
+    longint unsigned end_cycle;
+    int              kind;
+    watchdog_limit = 12000;
+    for (int k = 0; k < 4; k++) begin
+      cfg             = fabric_defaults();
+      cfg.latency_min = 16'(rng.range(2, 12));
+      cfg.latency_max = cfg.latency_min + 16'(rng.range(0, 50));
+      fab_cfg[k]      = cfg;
+    end
+    errors                 = '0;
+    errors.seed            = rng.next();
+    errors.single_permille = 16'(rng.range(0, 80));
+    errors.double_permille = 16'(rng.range(0, 30));
+    error_cfg              = errors;
+    u_ref.errors           = errors;
+    ready_mode             = 1;
+    ready_low_permille     = unsigned'(rng.range(0, 250));
+    write_control(256, 16'(rng.below(65536)));
+
+    end_cycle = cycle_now + 2200;
+    fork
+      begin
+        while (cycle_now < end_cycle) begin
+          if (u_req.depth() < 4 && u_ref.in_flight < 32) begin
+            kind = int'(rng.below(10));
+            case (kind)
+              0:       u_req.push(request_for(int'(rng.below(unsigned'(streams))),
+                                              random_address(1, 1'b0), 1, 4'b0000, 4'b0000));
+              1:       u_req.push(random_request(-1, 4, 16, 300));
+              2:       u_req.push(random_request(-1, 1024, 4096, 300));
+              3:       u_req.push(random_request(-1, 4, 4096, 100));
+              default: u_req.push(random_request(-1, 64, 512, 500));
+            endcase
+          end
+          @(negedge clk);
+        end
+      end
+      begin
+        while (cycle_now < end_cycle - 300) begin
+          idle(rng.range(50, 250));
+          case (rng.below(3))
+            0:       write_control(128 << rng.below(3), 16'(rng.below(65536)));
+            1:       write_stream(int'(rng.below(unsigned'(streams))), rng.range(0, 8), rng.range(0, 255));
+            default: begin
+              logic [31:0] value;
+              reg_read(ADDR_STREAM_CFG + 8'(4 * rng.below(unsigned'(streams))), value);
+            end
+          endcase
+        end
+      end
+    join
+    wait_drain(4000, "random");
+    ready_mode = 0;
+    idle(20);
+    check_error_counters("random");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    cycle_now   = 0;
+    error_count = 0;
+    rng         = new(64'(seed));
+    ready_rng   = new(64'(seed) + 64'd99);
+    data_seed   = mix64(64'(seed) ^ 64'hDA7A);
+    error_cfg   = '0;
+    fab_set_all(fabric_defaults());
+    csr_loop_on      = 1'b0;
+    csr_loop_running = 1'b0;
+    u_ref.data_seed  = data_seed;
+    u_ref.errors     = '0;
+    verbose = $test$plusargs("verbose");
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // random initial credits in the random test
+    if (test_name == "random")
+      for (int k = 0; k < 4; k++)
+        fab_cfg[k].credits_initial = 8'(rng.range(1, 63));
+
+    power_on_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "collide":      test_collide();
+      "stall":        test_stall();
+      "reserve":      test_reserve();
+      "reset":        test_reset();
+      "errors":       test_errors();
+      "pressure":     test_pressure();
+      "backpressure": test_backpressure();
+      "limits":       test_limits();
+      "model":        test_model();
+      "random":       test_random();
+      default:        bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    idle(10);
+    finish_run();
+  end
+
+endmodule
