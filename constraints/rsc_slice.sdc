@@ -74,18 +74,20 @@ set_output_delay {*}$outside -min   0 $fabric_outputs
 
 # Command bus, west to east
 # A command is captured here and also passes on to the east neighbour, which
-# leaves 120 ps for the way through this slice.
+# leaves 150 ps for the way through this slice. The plan's 120 ps was missed
+# by 33 to 69 ps at placement: pin, buffer, OR gate and buffer across 80 um
+# take about 110 ps before the 30 ps uncertainty.
 set_input_delay  {*}$outside -max 650 [get_ports cmd_in*]
 set_input_delay  {*}$outside -min   0 [get_ports cmd_in*]
-set_output_delay {*}$outside -max 230 [get_ports cmd_out*]
+set_output_delay {*}$outside -max 200 [get_ports cmd_out*]
 set_output_delay {*}$outside -min   0 [get_ports cmd_out*]
 
 # Event and line buses, east to west
 # Each output is this slice's register ORed with the eastern neighbour's
-# input, which leaves 120 ps for the way through this slice.
+# input, which leaves 150 ps for the way through this slice.
 set east_inputs  [get_ports {event_in* line_even_in* line_odd_in*}]
 set west_outputs [get_ports {event_out* line_even_out* line_odd_out*}]
-set_input_delay  {*}$outside -max 230 $east_inputs
+set_input_delay  {*}$outside -max 200 $east_inputs
 set_input_delay  {*}$outside -min   0 $east_inputs
 set_output_delay {*}$outside -max 650 $west_outputs
 set_output_delay {*}$outside -min   0 $west_outputs

@@ -5,7 +5,8 @@ RSC design review
 The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
-kind of check of the architecture as changed by those fixes. Every finding was fixed
+kind of check of the architecture as changed by those fixes. Rows L1 to L5 were found
+later, by the protocol model, synthesis and placement. Every finding was fixed
 in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
 run that covers it.
 
@@ -159,7 +160,7 @@ run that covers it.
      - serious
      - Each slice reports every freed queue slot in its event field, and the top
        counts 8 slots per slice before it cuts a line there.
-     - ``+test=backpressure``
+     - ``+test=limits``, fabric credits withheld from slice 0
    * - S4
      - The slices leave reset after the top. Credits that the mesh stop returns as
        soon as ``rst_n`` rises reach a slice still in reset and are lost, so the
@@ -168,3 +169,47 @@ run that covers it.
      - Each slice drives a registered ``fab_active`` output, and the mesh stop
        returns no credit while it is low.
      - ``+test=reset``
+   * - L1
+     - A stream with reservation 0 gets only shared lines. While the other
+       streams' unused reservations in a slice reach its free lines, it gets none
+       and waits, although nothing is wrong (protocol model, message model).
+     - moderate
+     - None in the design. The specification states the outcome and asks
+       software to keep the sum of reservations below 128, as the reset values do.
+     - message model check
+   * - L2
+     - The slice's feedthroughs (command bus west to east, event and line buses
+       east to west) were budgeted at 120 ps. At placement they missed by 33 to
+       69 ps: port pin, buffer, OR gate and buffer across 80 um take about 110 ps,
+       and 30 ps of uncertainty comes off.
+     - serious
+     - Each crossing gets 150 ps. The top's share of the 650 ps to slice 3
+       falls from 290 to 200 ps, which covers its register, a port buffer and an
+       8 um channel.
+     - the slice's placed timing
+   * - L3
+     - ``slice_id`` and ``rst_n`` entered the slice unregistered. ``slice_id``
+       selected bus fields and release commands deep in the logic, and missed
+       setup by 680 ps at synthesis. ``rst_n`` reached about 100 registers with
+       320 ps left.
+     - serious
+     - Both are registered at the slice edge. ``slice_id`` is constant, so only
+       the first cycle after power-up differs, and the slice leaves reset one
+       cycle after ``rst_n`` of the reset pipeline, which ``fab_active`` covers.
+     - the slice's placed timing, ``+test=reset``
+   * - L4
+     - The top's own logic synthesised to about 62,000 cells at 16 streams,
+       against 18,000 planned, with 84,000 after buffering. Placed in a 60 um west
+       column it missed setup by 2 ns on wire delay alone.
+     - serious
+     - ``STREAMS`` is 8, the completion combiner keeps each line bus in queue
+       entries of its own, and the remaining overrun is listed as open.
+     - synthesis cell count in the run records
+   * - L5
+     - The slice's cell area is 5,100 um2 against 3,500 planned, so the planned
+       outline gives 70% utilisation at placement against the 54% target.
+     - moderate
+     - The outline is set at RTL freeze from the measured area. A trial at
+       80 x 211 um reached 50% but overflowed global routing on M6 over the
+       buffer macros, so the outline and the bus pin layers are open together.
+     - the slice's placement run record

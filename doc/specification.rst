@@ -211,7 +211,10 @@ the time of return, and no line carries a flag. A stream's unused reservation st
 out of the shared pool until the stream uses it.
 
 While the reservations of all streams add up to at most 128, a stream below its
-share finds a free line in every slice at once. A larger sum loses no line but
+share finds a free line in every slice at once. A stream with a reservation of 0
+takes only shared lines, and gets none while the other streams' unused
+reservations in a slice reach its free lines, so software must keep the sum of
+reservations below 128 for every such stream to progress. A larger sum loses no line but
 weakens that guarantee. A change of ``R[s]`` applies to allocations from the cycle
 after the register write and revokes no held line. A stream above its new share
 takes lines only from the shared pool until it has drained below it.
@@ -751,7 +754,7 @@ path                                                        budget
 slice fabric pins, input and output                         700 ps
 top register to slice 3 register through slices 0 to 2      650 ps
 slice 3 register to top register through slices 2 to 0      650 ps
-through one slice, either direction                         120 ps
+through one slice, either direction                         150 ps
 ==========================================================  ==============================
 
 The slice's fabric ports leave the top 700 - 450 = 250 ps between die pin and slice
@@ -761,12 +764,14 @@ slice (up to 40 ps), about 100 ps in all. At 550 ps it keeps 50 ps of margin, an
 the ECO leaves the slices untouched.
 
 A cycle leaves 1,000 - 30 - 40 = 930 ps after the setup uncertainty and the clock
-offset. A path from a top register to slice 3 passes three slices at 120 ps each,
-and 290 ps are allowed for its launch in the top, the channels and its capture in
-slice 3. Its budget is therefore 650 ps, with 280 ps kept for OCV and repair. The
-path back from slice 3 is budgeted in the same way. One slice is passed by an
-81 um wire, with an OR gate on the event and line buses, which need about half of
-their 120 ps.
+offset. A path from a top register to slice 3 passes three slices at 150 ps each,
+and 200 ps are allowed for its launch in the top, a port buffer and the 8 um
+channel to slice 0. It reaches slice 3 at 650 ps and leaves 350 ps for the
+capture there, of which 70 ps are kept for OCV and repair. The path back from
+slice 3 is budgeted in the same way. One slice is passed by an 80 um wire with a
+port buffer at each end, and an OR gate on the event and line buses, about 110 ps
+at SS, so each crossing is budgeted at 150 ps. A first budget of 120 ps was missed
+by up to 69 ps at placement.
 
 
 14 ECO

@@ -39,6 +39,7 @@ slice-final:     $(SLICE_RESULTS)/6_final.gds
 
 # Each stage keeps its database, and reruns only when its input or its own
 # scripts changed.
+
 # Vt plan: synthesis maps to RVT and LVT only, and the timing repairs swap
 # in SLVT where a path needs it, which keeps SLVT under a third of the cells.
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC)

@@ -62,20 +62,20 @@ input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "cmd_out*"
-output_ns = [0.0, 0.23]
+output_ns = [0.0, 0.2]
 
 # Event and line buses, east to west
 [[timing.port]]
 name     = "event_in*"
-input_ns = [0.0, 0.23]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name     = "line_even_in*"
-input_ns = [0.0, 0.23]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name     = "line_odd_in*"
-input_ns = [0.0, 0.23]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name      = "event_out*"

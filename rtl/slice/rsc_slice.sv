@@ -57,6 +57,21 @@ module rsc_slice #(
   assign scan_out    = '0;
 
   // ==========================================================================
+  // Local reset and slice identity
+  // ==========================================================================
+
+  // Both are registered at the slice edge: rst_n fans out to every control
+  // register and slice_id selects the bus fields, and neither may eat into
+  // the port budgets
+  logic       reset_n;
+  logic [1:0] slice_index;
+
+  always_ff @(posedge clk) begin
+    reset_n     <= rst_n;
+    slice_index <= slice_id;
+  end
+
+  // ==========================================================================
   // Units
   // ==========================================================================
 
@@ -96,9 +111,9 @@ module rsc_slice #(
     .SLICE_STREAMS (SLICE_STREAMS)
   ) u_fetch_port (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .slice_id         (slice_id),
+    .slice_id         (slice_index),
     .cmd_fetch_valid  (cmd_in[FETCH_VALID +: 4]),
     .cmd_fetch_stream (cmd_in[FETCH_STREAM +: 5]),
     .cmd_fetch_line   (cmd_in[FETCH_LINE +: 58]),
@@ -121,7 +136,7 @@ module rsc_slice #(
 
   response_port u_response_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .fab_active      (fab_active),
     .fab_rsp_valid   (fab_rsp_valid),
@@ -158,7 +173,7 @@ module rsc_slice #(
     .SLICE_STREAMS (SLICE_STREAMS)
   ) u_line_tracker (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .alloc_valid      (alloc_valid),
     .alloc_stream     (alloc_stream),
     .alloc_line       (alloc_line),
@@ -184,9 +199,9 @@ module rsc_slice #(
 
   line_reader u_line_reader (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .slice_id         (slice_id),
+    .slice_id         (slice_index),
     .cmd_even_valid   (cmd_in[REL_EVEN_VALID]),
     .cmd_even_slice   (cmd_in[REL_EVEN_SLICE]),
     .cmd_even_stream  (cmd_in[REL_EVEN_STREAM +: 5]),
@@ -214,10 +229,10 @@ module rsc_slice #(
 
   for (genvar field = 0; field < 4; field++) begin : g_event_field
     assign event_out[EVENT_WIDTH*field +: EVENT_WIDTH] = event_in[EVENT_WIDTH*field +: EVENT_WIDTH]
-                                                       | (own_event & {EVENT_WIDTH{slice_id == 2'(field)}});
+                                                       | (own_event & {EVENT_WIDTH{slice_index == 2'(field)}});
   end
 
-  assign line_even_out = line_even_in | (line_out & {514{!slice_id[0]}});
-  assign line_odd_out  = line_odd_in | (line_out & {514{slice_id[0]}});
+  assign line_even_out = line_even_in | (line_out & {514{!slice_index[0]}});
+  assign line_odd_out  = line_odd_in | (line_out & {514{slice_index[0]}});
 
 endmodule
