@@ -202,8 +202,10 @@ run that covers it.
        against 18,000 planned, with 84,000 after buffering. Placed in a 60 um west
        column it missed setup by 2 ns on wire delay alone.
      - serious
-     - ``STREAMS`` is 8, the completion combiner keeps each line bus in queue
-       entries of its own, and the remaining overrun is listed as open.
+     - Open. ``STREAMS`` = 8 would save about 14,000 cells, and queue entries
+       fixed to one line bus would save the combiner's 8,000-cell input
+       multiplexer. Neither is made yet, so ``STREAMS`` stays 16 and the overrun
+       is listed.
      - synthesis cell count in the run records
    * - L5
      - The slice's cell area is 5,100 um2 against 3,500 planned, so the planned

@@ -73,9 +73,9 @@ request that crosses one is not defined. For Length 1 the Last DW BE is ignored,
 and First DW BE ``0000`` makes a zero-length read. For a longer request both byte
 enables are nonzero.
 
-``rp_req_ready`` is high when the port register is empty, or when the request it
-holds enters the request table in that cycle. The conditions for entering the table
-are given in the specification, section 4.1.
+``rp_req_ready`` is high when the table has room for the offered request and its
+stream is below its table-entry limit, as the specification gives in section 4.1.
+A request taken into the port register always enters the table in the next cycle.
 
 1.3 Root port completion
 ------------------------
@@ -524,8 +524,8 @@ with its outcome.
      - Not allowed. The slice counts no credit while ``fabK_active`` is low.
    * - Request whose stream is at its table-entry limit, or table with fewer than
        two free entries
-     - The request waits in the port register with ``rp_req_ready`` low. Requests
-       already in the table go on.
+     - The request waits on ``rp_req`` with ``rp_req_ready`` low. Requests already
+       in the table go on.
    * - ``R[s]`` lowered below a stream's held lines, or ``E[s]`` below its entries
      - Nothing is revoked. The stream takes no more until it has drained below the
        new value.

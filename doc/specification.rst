@@ -157,17 +157,25 @@ are stricter than the PCIe ordering rules for completions and never looser.
 4.1 Request admission
 ---------------------
 
-A request is taken into the port register when ``rp_req_ready`` is high. It enters
-the table in the next cycle if at least two table entries are free and its stream
-holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry
-limit. It takes a primary entry and an address entry. ``rp_req_ready`` is low only
-while the port register holds a request that cannot enter the table, or while the
-core is in reset.
+A request is taken into the port register when ``rp_req_ready`` is high, and it
+enters the table in the next cycle, taking a primary entry and an address entry.
+``rp_req_ready`` is high only when the table has two free entries beyond those of
+a request already in the port register, and the stream of the offered request
+holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry limit
+(a limit of 0 acts as 1). A request of the same stream in the port register counts
+as two entries of that stream. ``rp_req_ready`` is low in reset and in no other
+case, and it comes from registers only.
 
-A stream's entries count both kinds. Its newest request can therefore take it one
-entry past ``E[s]`` until that request's address entry is freed. The number of
-requests of a stream that are accepted and not completed never exceeds ``E[s]``,
-and the number of such requests in the block never exceeds 255.
+The stream of an offered request is known from its second cycle on the port. While
+every stream is more than two entries below its limit, requests are taken on
+consecutive cycles. While some stream is within two entries of its limit, requests
+are taken at most every second cycle. A change of ``E[s]`` applies to handshakes
+from the second cycle after the register write.
+
+A stream's entries count both kinds, and its newest request can take it one entry
+past ``E[s]`` until that request's address entry is freed. The number of requests
+of a stream that are accepted and not completed never exceeds ``E[s]``, and the
+number of such requests in the block never exceeds 255.
 
 4.2 Cutting and parking
 -----------------------
@@ -181,8 +189,10 @@ address order.
 
 A request that cannot be cut at once is parked. It keeps its address entry until
 its last line is cut. Parking uses no storage outside the table. The requests of
-one stream are cut in acceptance order, and a new request of a stream with a parked
-request waits behind it. Other streams go on, and a parked stream is resumed when
+one stream are cut in acceptance order. A new request is parked without any cut
+when its stream has a parked request or is being cut, or when the cut stage is
+taken by a resumed request in that cycle (new and resumed requests take the stage
+in turn). Other streams go on, and a parked stream is resumed when
 its credit returns. A stalled stream therefore stops ``rp_req`` only after it has
 filled its own table-entry limit. The requests of other streams already in the
 table keep running in that case.

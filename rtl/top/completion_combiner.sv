@@ -10,6 +10,7 @@ module completion_combiner
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  checks_enable,
   input  logic                  scan_en,
 
   // Line buses from slice 0
@@ -575,7 +576,7 @@ module completion_combiner
   assign bus_valid = {line_odd[LB_VALID], line_even[LB_VALID]};
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       // every released line returns on its own bus, and no other line does
       assert (bus_valid == land_bus);
       // queue overflow: a line lands in an occupied entry

@@ -10,6 +10,7 @@ module credit_pool
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      checks_enable,
 
   // Register file
   input  logic [STREAMS*8-1:0]      entry_limit,
@@ -45,7 +46,9 @@ module credit_pool
 
   output logic [STREAMS*SLICES-1:0] line_allow,
   output logic [SLICES-1:0]         slot_allow,
-  output logic [STREAMS-1:0]        limit_allow
+  output logic [STREAMS-1:0]        limit_allow,
+  output logic [STREAMS-1:0]        limit_allow_two,
+  output logic                      limit_allow_all
 );
 
   localparam logic [6:0] RESERVE_RESET = 7'd2;
@@ -263,29 +266,47 @@ module credit_pool
   // Table-entry limits
   // ==========================================================================
 
-  // An admission takes two entries and updates the count in its own cycle,
-  // so the next admission of the stream sees it.
-  logic [8:0] used [STREAMS];
+  // The flags are registered from the next count, so rp_req_ready needs
+  // only a mux of registers. A request in the port register is not yet in
+  // the count, so a request of its stream needs room for both.
+  logic [8:0] used      [STREAMS];
+  logic [8:0] used_next [STREAMS];
+  logic       all_two;
+
+  always_comb begin
+    all_two = 1'b1;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [8:0] limit;
+      limit             = (entry_limit[8*stream +: 8] == 8'd0) ? 9'd1 : {1'b0, entry_limit[8*stream +: 8]};
+      used_next[stream] = used[stream]
+                        + ((admit & (admit_stream == STREAM_W'(stream))) ? 9'd2 : 9'd0)
+                        - 9'(parked_free & (parked_free_stream == STREAM_W'(stream)))
+                        - 9'(primary_free & (primary_stream == STREAM_W'(stream)));
+      all_two           = all_two & ((used_next[stream] + 9'd2) < limit);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [8:0] limit;
+      limit = (entry_limit[8*stream +: 8] == 8'd0) ? 9'd1 : {1'b0, entry_limit[8*stream +: 8]};
       if (!rst_n) begin
-        used[stream] <= '0;
+        used[stream]            <= '0;
+        limit_allow[stream]     <= 1'b0;
+        limit_allow_two[stream] <= 1'b0;
       end else begin
-        used[stream] <= used[stream]
-                      + ((admit & (admit_stream == STREAM_W'(stream))) ? 9'd2 : 9'd0)
-                      - 9'(parked_free & (parked_free_stream == STREAM_W'(stream)))
-                      - 9'(primary_free & (primary_stream == STREAM_W'(stream)));
+        used[stream]            <= used_next[stream];
+        limit_allow[stream]     <= used_next[stream] < limit;
+        limit_allow_two[stream] <= (used_next[stream] + 9'd2) < limit;
       end
     end
   end
 
-  // A limit of 0 acts as 1
-  always_comb begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      logic [7:0] limit;
-      limit               = entry_limit[8*stream +: 8];
-      limit_allow[stream] = used[stream] < ((limit == 8'd0) ? 9'd1 : {1'b0, limit});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_allow_all <= 1'b0;
+    end else begin
+      limit_allow_all <= all_two;
     end
   end
 
@@ -409,7 +430,7 @@ module credit_pool
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         // allocation from an empty free list, or more free lines than exist
         assert (!(cut[slice] & (free[slice] == 8'd0) & !returned[slice]));

@@ -10,6 +10,7 @@ module order_scoreboard
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      checks_enable,
 
   // New request from the splitter
   input  logic                      append_valid,
@@ -646,7 +647,7 @@ module order_scoreboard
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         // every ready event names a stream that has a count
         assert (!(event_ready[slice] & ({1'b0, event_stream[slice]} >= 6'(STREAMS))));

@@ -10,6 +10,7 @@ module request_splitter
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          checks_enable,
   input  logic                          scan_en,
 
   // Root port request, taken once every slice can count fabric credits
@@ -22,6 +23,10 @@ module request_splitter
   input  logic [STREAMS*SLICES-1:0]     line_allow,
   input  logic [SLICES-1:0]             slot_allow,
   input  logic [STREAMS-1:0]            limit_allow,
+  input  logic [STREAMS-1:0]            limit_allow_two,
+  input  logic                          limit_allow_all,
+  input  logic                          space_one,
+  input  logic                          space_two,
   output logic                          admit,
   output logic [STREAM_W-1:0]           admit_stream,
 
@@ -138,14 +143,39 @@ module request_splitter
   logic                      port_clock;
   logic                      enters;
 
-  assign rp_req_ready = slices_active & (!port_valid | enters);
+  // A request is taken only when it can enter the table in the next cycle,
+  // so the port register never waits. The stream of a waiting request is
+  // registered from the held header, and the check uses it from the second
+  // cycle. While every stream has room for two more entries, no stream is
+  // needed and a request is taken at once.
+  logic                peek_valid;
+  logic [STREAM_W-1:0] peek_stream;
+  logic                peek_room;
+  logic                space_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid <= 1'b0;
+    end else begin
+      peek_valid <= rp_req_valid & !port_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peek_stream <= stream_of(rp_req_hdr);
+  end
+
+  assign peek_room    = (port_valid & (port_stream == peek_stream)) ? limit_allow_two[peek_stream]
+                                                                     : limit_allow[peek_stream];
+  assign space_ok     = port_valid ? space_two : space_one;
+  assign rp_req_ready = slices_active & space_ok & (limit_allow_all | (peek_valid & peek_room));
   assign port_load    = rp_req_valid & rp_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= port_load | (port_valid & !enters);
+      port_valid <= port_load;
     end
   end
 
@@ -195,6 +225,8 @@ module request_splitter
   } resume_state_t;
 
   resume_state_t             resume_state;
+  logic                      follows_context;
+  logic                      next_known;
   logic [STREAM_W-1:0]       context_stream;
   logic [LINE_ADDRESS_W-1:0] context_line;
   logic [6:0]                context_remaining;
@@ -212,40 +244,37 @@ module request_splitter
   // ==========================================================================
 
   // One request is cut per cycle: a newly admitted request, or the context.
-  // A new request is admitted only in a cycle that it gets the cut stage, and
-  // the two alternate when both wait. A request of a stream whose earlier
-  // requests are still being cut waits, unless that stream's next line lacks
-  // a credit: then it is admitted and parked, so a stalled stream does not
-  // hold the port.
-  logic               port_first;
+  // A new request is parked without a cut when its stream has a parked
+  // request or is in the context, so the requests of a stream are cut in
+  // order. Otherwise it alternates with the context for the stage and is
+  // parked whole when it loses. The address entry write port takes one park
+  // per cycle, so the context cuts beside a parking request only when it
+  // finishes or keeps the stage.
   logic               context_cuts;
+  logic               port_first;
+  logic               port_stage;
+  logic               context_partial;
   logic               port_busy;
-  logic               port_waits;
   logic [STREAMS-1:0] stream_busy;
-  logic [STREAMS-1:0] stream_stalled;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      logic in_context;
-      in_context             = context_valid & (context_stream == STREAM_W'(stream));
-      stream_busy[stream]    = parked_any[stream] | in_context;
-      stream_stalled[stream] = parked_any[stream] & !in_context
-                             & !(line_allow[SLICES*stream + 32'(parked_slice[stream])] & slot_allow[parked_slice[stream]]);
+      stream_busy[stream] = parked_any[stream] | (context_valid & (context_stream == STREAM_W'(stream)));
     end
   end
 
   assign port_busy    = stream_busy[port_stream];
-  assign port_waits   = port_busy & !stream_stalled[port_stream];
-  assign enters       = port_valid & allocate_ready & limit_allow[port_stream] & (!context_valid | port_first) & !port_waits;
-  assign context_cuts = context_valid & !enters;
+  assign enters       = port_valid;
+  assign port_stage   = enters & !port_busy & (!context_valid | port_first);
+  assign context_cuts = context_valid & !port_stage & !(enters & context_partial);
   assign admit        = enters;
   assign admit_stream = port_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_first <= 1'b0;
-    end else if (port_valid & context_valid) begin
-      port_first <= !enters;
+    end else if (enters & !port_busy & context_valid) begin
+      port_first <= !port_first;
     end
   end
 
@@ -282,7 +311,7 @@ module request_splitter
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      port_ok[slice]    = line_allow[SLICES*port_stream + slice] & slot_allow[slice] & !port_busy;
+      port_ok[slice]    = line_allow[SLICES*port_stream + slice] & slot_allow[slice] & port_stage;
       context_ok[slice] = line_allow[SLICES*context_stream + slice] & slot_allow[slice];
     end
   end
@@ -294,29 +323,29 @@ module request_splitter
   logic [STREAM_W-1:0]       cut_stream;
   logic [LINE_ADDRESS_W-1:0] cut_line;
   logic [SLICES-1:0]         slice_cut;
-  logic [2:0]                cut_count;
   logic [LINE_ADDRESS_W-1:0] port_after;
   logic [LINE_ADDRESS_W-1:0] context_after;
   logic [6:0]                port_remaining_after;
   logic [6:0]                context_remaining_after;
   logic [LINE_ADDRESS_W-1:0] line_after;
   logic [6:0]                remaining_after;
-  logic                      cut_done;
-  logic                      cut_whole;
+  logic                      port_done;
+  logic                      context_finish;
 
   assign port_after              = {port_line[LINE_ADDRESS_W-1:6], port_line[5:0] + 6'(port_count)};
   assign context_after           = {context_line[LINE_ADDRESS_W-1:6], context_line[5:0] + 6'(context_count)};
   assign port_remaining_after    = port_lines - 7'(port_count);
   assign context_remaining_after = context_remaining - 7'(context_count);
 
-  assign cut_stream      = enters ? port_stream : context_stream;
-  assign cut_line        = enters ? port_line : context_line;
-  assign slice_cut       = enters ? port_taken : context_taken;
-  assign cut_count       = enters ? port_count : context_count;
+  // Command from the stage owner, address entry write from the parker
+  assign cut_stream      = port_stage ? port_stream : context_stream;
+  assign cut_line        = port_stage ? port_line : context_line;
+  assign slice_cut       = port_stage ? port_taken : context_taken;
   assign line_after      = enters ? port_after : context_after;
   assign remaining_after = enters ? port_remaining_after : context_remaining_after;
-  assign cut_done        = remaining_after == 7'd0;
-  assign cut_whole       = cut_count == 3'd4;
+  assign port_done       = port_remaining_after == 7'd0;
+  assign context_finish  = context_remaining_after == 7'd0;
+  assign context_partial = !context_finish & (context_count != 3'd4);
 
   // Outcomes. The rest of a new request goes on in the context when the
   // context is free, and is parked otherwise.
@@ -327,11 +356,11 @@ module request_splitter
   logic context_parks;
   logic context_writes;
 
-  assign port_to_context   = enters & !cut_done & !port_busy & !context_valid & (resume_state == RESUME_IDLE);
-  assign port_parks        = enters & !cut_done & !port_to_context;
-  assign context_done      = context_cuts & cut_done;
-  assign context_continues = context_cuts & !cut_done & cut_whole;
-  assign context_parks     = context_cuts & !cut_done & !cut_whole;
+  assign port_to_context   = port_stage & !port_done & !context_valid & (resume_state == RESUME_IDLE);
+  assign port_parks        = enters & !port_done & !port_to_context;
+  assign context_done      = context_cuts & context_finish;
+  assign context_continues = context_cuts & !context_finish & !context_partial;
+  assign context_parks     = context_cuts & context_partial;
   // A parking context always writes its progress back: it may have
   // continued in earlier cycles without writing
   assign context_writes    = context_parks;
@@ -343,7 +372,7 @@ module request_splitter
   logic any_cut;
   logic command_clock;
 
-  assign any_cut = enters | context_cuts;
+  assign any_cut = port_stage | context_cuts;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -404,12 +433,12 @@ module request_splitter
     if (!rst_n) begin
       parked_free <= 1'b0;
     end else begin
-      parked_free <= (enters & cut_done) | context_done;
+      parked_free <= (enters & port_done) | context_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    parked_free_entry  <= enters ? allocate_parked : context_parked;
+    parked_free_entry  <= (enters & port_done) ? allocate_parked : context_parked;
     parked_free_stream <= cut_stream;
   end
 
@@ -524,7 +553,7 @@ module request_splitter
         RESUME_ACTIVE: begin
           if (context_done) begin
             context_valid <= 1'b0;
-            resume_state  <= (!context_new & (parked_count[context_stream] > 8'd1)) ? RESUME_LINK_READ : RESUME_IDLE;
+            resume_state  <= (!context_new & !next_known & (parked_count[context_stream] > 8'd1)) ? RESUME_LINK_READ : RESUME_IDLE;
           end else if (context_parks) begin
             context_valid <= 1'b0;
             resume_state  <= RESUME_IDLE;
@@ -572,8 +601,8 @@ module request_splitter
     if (port_to_context) begin
       context_new       <= 1'b1;
       context_stream    <= port_stream;
-      context_line      <= line_after;
-      context_remaining <= remaining_after;
+      context_line      <= port_after;
+      context_remaining <= port_remaining_after;
       context_primary   <= allocate_primary;
       context_parked    <= allocate_parked;
     end else if ((resume_state == RESUME_LOAD_DATA) & read_valid) begin
@@ -584,38 +613,51 @@ module request_splitter
       context_primary   <= parked_head[resume_stream];
       context_parked    <= parked_cut[resume_stream];
     end else if (context_continues) begin
-      context_line      <= line_after;
-      context_remaining <= remaining_after;
+      context_line      <= context_after;
+      context_remaining <= context_remaining_after;
     end else if (context_parks) begin
       context_new       <= 1'b0;
     end
   end
 
-  // Parked lists
+  // Parked lists. A request parked right behind a resumed context becomes
+  // the head at once, because its stream link may not be written before
+  // the context finishes. A context that parks again is the head again.
+  assign follows_context = context_valid & !context_new & (context_stream == port_stream)
+                         & (parked_count[port_stream] == 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_known <= 1'b0;
+    end else if (port_parks & follows_context) begin
+      next_known <= 1'b1;
+    end else if (context_parks | context_done) begin
+      next_known <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (!rst_n) begin
         parked_count[stream] <= '0;
-      end else if ((port_parks & (port_stream == STREAM_W'(stream)))
-                   | (context_parks & context_new & (context_stream == STREAM_W'(stream)))) begin
-        parked_count[stream] <= parked_count[stream] + 8'd1;
-      end else if (context_done & !context_new & (context_stream == STREAM_W'(stream))) begin
-        parked_count[stream] <= parked_count[stream] - 8'd1;
+      end else begin
+        parked_count[stream] <= parked_count[stream]
+                              + 8'((port_parks & (port_stream == STREAM_W'(stream)))
+                                   | (context_parks & context_new & (context_stream == STREAM_W'(stream))))
+                              - 8'(context_done & !context_new & (context_stream == STREAM_W'(stream)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (port_parks & (port_stream == STREAM_W'(stream)) & !parked_any[stream]) begin
+      if (port_parks & (port_stream == STREAM_W'(stream)) & (!parked_any[stream] | follows_context)) begin
         parked_head[stream]  <= allocate_primary;
         parked_cut[stream]   <= allocate_parked;
         parked_slice[stream] <= line_after[1:0];
-      end else if (context_parks & context_new & (context_stream == STREAM_W'(stream))) begin
+      end else if (context_parks & (context_stream == STREAM_W'(stream))) begin
         parked_head[stream]  <= context_primary;
         parked_cut[stream]   <= context_parked;
-        parked_slice[stream] <= line_after[1:0];
-      end else if (context_parks & (context_stream == STREAM_W'(stream))) begin
         parked_slice[stream] <= line_after[1:0];
       end else if (lookup_done & (context_stream == STREAM_W'(stream))) begin
         parked_head[stream]  <= lookup_entry;
@@ -630,9 +672,12 @@ module request_splitter
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
-      // a resumed context belongs to a parked stream, a new one to none
-      assert (!context_valid | (parked_any[context_stream] != context_new));
+    if (checks_enable) begin
+      // a resumed context belongs to a parked stream
+      assert (!context_valid | context_new | parked_any[context_stream]);
+      // a request in the port register enters at once
+      assert (!(port_valid & !allocate_ready));
+      assert (!(port_valid & !limit_allow[port_stream]));
       // parked count overflow
       assert (!(port_parks & (parked_count[port_stream] == 8'hff)));
     end

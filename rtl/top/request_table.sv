@@ -7,6 +7,7 @@ module request_table
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 checks_enable,
   input  logic                 scan_en,
 
   // Allocation of a primary and an address entry, one in each half
@@ -14,6 +15,8 @@ module request_table
   output logic [ENTRY_W-1:0]   allocate_primary,
   output logic [ENTRY_W-1:0]   allocate_parked,
   input  logic                 allocate,
+  output logic                 space_one,
+  output logic                 space_two,
 
   // Frees
   input  logic [1:0]           free_valid,
@@ -361,6 +364,12 @@ module request_table
   end
 
   assign allocate_ready   = low_candidate_valid & high_candidate_valid;
+
+  // Room for one more request, and for one more behind an allocation in
+  // this cycle. The counts include the candidates, so a request taken at
+  // rp_req finds both candidates in place when it enters.
+  assign space_one        = (low_count != 8'd0) & (high_count != 8'd0);
+  assign space_two        = (low_count[7:1] != 7'd0) & (high_count[7:1] != 7'd0);
   assign allocate_primary = prefer_high ? {1'b1, high_candidate} : {1'b0, low_candidate};
   assign allocate_parked  = prefer_high ? {1'b0, low_candidate} : {1'b1, high_candidate};
 
@@ -369,7 +378,7 @@ module request_table
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       // two writes to one half
       assert (!(write_valid[0] & write_valid[1] & (write_entry[0][ENTRY_W-1] == write_entry[1][ENTRY_W-1])));
       // allocation without both candidates

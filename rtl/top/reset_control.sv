@@ -11,7 +11,8 @@ module reset_control (
 
   output logic       core_rst_n,
   output logic [3:0] slice_rst_n,
-  output logic       register_rst_n
+  output logic       register_rst_n,
+  output logic       checks_enable
 );
 
   // ==========================================================================
@@ -53,5 +54,24 @@ module reset_control (
 
   assign slice_rst_n = slice_stage;
   assign core_rst_n  = core_stage;
+
+  // ==========================================================================
+  // Check enable
+  // ==========================================================================
+
+  // Assertions start one cycle after the pipeline leaves reset. The raw
+  // rst_n clears the enable at once, so a random start state of the
+  // synchronizer or the pipeline cannot arm the checks.
+  logic [2:0] settled;
+
+  always_ff @(posedge clk) begin
+    if (!core_synchronized_n) begin
+      settled <= '0;
+    end else begin
+      settled <= {settled[1:0], 1'b1};
+    end
+  end
+
+  assign checks_enable = rst_n & core_synchronized_n & settled[2];
 
 endmodule

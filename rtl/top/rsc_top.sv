@@ -83,6 +83,7 @@ module rsc_top
 
   logic       core_rst_n;
   logic [3:0] slice_rst_n;
+  logic       checks_enable;
   logic       register_rst_n;
 
   reset_control u_reset_control (
@@ -93,7 +94,8 @@ module rsc_top
     .test_mode      (test_mode),
     .core_rst_n     (core_rst_n),
     .slice_rst_n    (slice_rst_n),
-    .register_rst_n (register_rst_n)
+    .register_rst_n (register_rst_n),
+    .checks_enable  (checks_enable)
   );
 
   // ==========================================================================
@@ -182,6 +184,8 @@ module rsc_top
   logic [ENTRY_W-1:0]       link_value;
   logic [2:0]               read_request;
   logic [2:0][ENTRY_W-1:0]  read_entry;
+  logic                     space_one;
+  logic                     space_two;
   logic [2:0]               read_grant;
   logic [2:0]               read_valid;
   logic [2:0][63:0]         read_data;
@@ -190,11 +194,14 @@ module rsc_top
   request_table u_request_table (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .checks_enable    (checks_enable),
     .scan_en          (scan_en),
     .allocate_ready   (allocate_ready),
     .allocate_primary (allocate_primary),
     .allocate_parked  (allocate_parked),
     .allocate         (admit),
+    .space_one        (space_one),
+    .space_two        (space_two),
     .free_valid       ({primary_free, parked_free}),
     .free_entry       ({primary_entry, parked_free_entry}),
     .write_valid      (write_valid),
@@ -215,6 +222,8 @@ module rsc_top
   logic [STREAMS*SLICES-1:0] line_allow;
   logic [SLICES-1:0]         slot_allow;
   logic [STREAMS-1:0]        limit_allow;
+  logic [STREAMS-1:0]        limit_allow_two;
+  logic                      limit_allow_all;
   logic [SLICES-1:0]         fetch_valid;
   logic [STREAM_FIELD_W-1:0] fetch_stream;
   logic [LINE_ADDRESS_W-1:0] fetch_line;
@@ -229,6 +238,7 @@ module rsc_top
   ) u_request_splitter (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .checks_enable      (checks_enable),
     .scan_en            (scan_en),
     .slices_active      (slices_active),
     .rp_req_valid       (rp_req_valid),
@@ -237,6 +247,10 @@ module rsc_top
     .line_allow         (line_allow),
     .slot_allow         (slot_allow),
     .limit_allow        (limit_allow),
+    .limit_allow_two    (limit_allow_two),
+    .limit_allow_all    (limit_allow_all),
+    .space_one          (space_one),
+    .space_two          (space_two),
     .admit              (admit),
     .admit_stream       (admit_stream),
     .allocate_ready     (allocate_ready),
@@ -280,6 +294,7 @@ module rsc_top
   ) u_credit_pool (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .checks_enable       (checks_enable),
     .entry_limit         (entry_limit),
     .config_write        (config_write),
     .config_stream       (config_stream),
@@ -305,7 +320,9 @@ module rsc_top
     .event_bus           (event_q),
     .line_allow          (line_allow),
     .slot_allow          (slot_allow),
-    .limit_allow         (limit_allow)
+    .limit_allow         (limit_allow),
+    .limit_allow_two     (limit_allow_two),
+    .limit_allow_all     (limit_allow_all)
   );
 
   // Scoreboard and combiner
@@ -329,6 +346,7 @@ module rsc_top
   ) u_order_scoreboard (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .checks_enable       (checks_enable),
     .append_valid        (append_valid),
     .append_stream       (append_stream),
     .append_entry        (append_entry),
@@ -375,6 +393,7 @@ module rsc_top
   ) u_completion_combiner (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .checks_enable     (checks_enable),
     .scan_en           (scan_en),
     .line_even         (line_even_west),
     .line_odd          (line_odd_west),

@@ -1,0 +1,82 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed below, with a record of its own in
+this folder. Slack is at SS with 5% derates and 30 ps uncertainty, from
+placement parasitics and ideal clocks; nothing has been routed yet, so overflow
+and DRC columns are empty where no global or detailed route ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - result
+   * - R01
+     - protocol
+     - model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both models pass, 1.7 and 1.9 million states
+   * - R02
+     - rsc_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 of 12 runs pass, throughput 86.8%
+   * - R03
+     - rsc_slice
+     - detailed placement
+     - -2,074 (-68.6 with slice_id cut)
+     - -32.0 (slice_id cut)
+     - +2.8 at FF
+     - 14,128 (global route trial)
+     - 
+     - 5,118
+     - slice_id unregistered, feedthroughs over budget
+   * - R04
+     - rsc_top
+     - detailed placement
+     - -2,070 (estimated slice views)
+     - -3,124
+     - -6.45 at FF, no repair
+     - 
+     - 
+     - 11,842
+     - top logic 4.7 times the plan
+   * - R05
+     - rsc_slice
+     - detailed placement
+     - -93.2
+     - -12.6
+     - not run
+     - not run
+     - 
+     - 5,181
+     - line bus feedthroughs miss by up to 93 ps
+   * - R06
+     - rsc_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 12 runs pass, workload collapses
