@@ -282,8 +282,10 @@ The error counters count as follows:
   with several uncorrectable words counts once.
 * Responses ignored during a reset are not counted.
 
-A change of CONTROL or STREAM_CFG applies from the cycle after the write is
-performed. A run already decided keeps its length when the Max Payload Size
+A change of CONTROL or of a table-entry limit applies from the cycle after the
+write is performed. A change of a reservation is applied with the stream held
+quiet for a few cycles and is acknowledged after it applies (specification,
+section 4.3). A run already decided keeps its length when the Max Payload Size
 changes, and a header already built keeps its completer ID.
 
 

@@ -221,13 +221,16 @@ the time of return, and no line carries a flag. A stream's unused reservation st
 out of the shared pool until the stream uses it.
 
 While the reservations of all streams add up to at most 128, a stream below its
-share finds a free line in every slice at once. A stream with a reservation of 0
-takes only shared lines, and gets none while the other streams' unused
-reservations in a slice reach its free lines, so software must keep the sum of
-reservations below 128 for every such stream to progress. A larger sum loses no line but
-weakens that guarantee. A change of ``R[s]`` applies to allocations from the cycle
-after the register write and revokes no held line. A stream above its new share
-takes lines only from the shared pool until it has drained below it.
+share finds a free line in every slice at once. A larger sum loses no line but
+weakens that guarantee. A stream with a reservation of 0 takes only shared lines,
+and gets none while the other streams' unused reservations in a slice reach its
+free lines, so software must keep the sum of reservations below 128 for every such
+stream to progress.
+
+A write of ``R[s]`` first holds the stream's grants and new runs until its credit
+returns in flight have been counted, then applies the new value, and only then is
+the register access acknowledged. It revokes no held line. A stream above its new
+share takes lines only from the shared pool until it has drained below it.
 
 The top returns a released line's credit after a fixed delay. The delay ensures
 that the slice has freed the line's index before any allocation that the credit

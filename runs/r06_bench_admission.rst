@@ -42,6 +42,9 @@ both levels).
    * - head line to first beat, worst
      - 11 cycles
      - 11 cycles
+   * - top cells after synthesis (``make top-synth``, slices and macros as 6 cells)
+     - 84,244
+     - 83,589
 
 The workload is worse than before. Requests now park freely, and resuming a
 parked request costs about 8 cycles for up to three table reads, so under

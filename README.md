@@ -1,0 +1,100 @@
+# RSC: read splitter and completion combiner
+
+RSC takes flit-mode memory reads from the transaction layer of a PCIe 6.0 x8 root
+port, cuts them into 64-byte lines, fetches the lines from the fabric through four
+address-interleaved line slices, and returns completions in PCIe order at one
+512-bit beat per cycle. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
+OpenROAD-flow-scripts, as a top level and four copies of one hardened line slice
+partition, 22 SRAM macros in all.
+
+![Placed line slice](runs/slice_placed.png)
+
+The picture shows the placed line slice of run R05: the four buffer macros in two
+mirrored columns in the north, the central datapath channel between them, the
+tracker macro in the south-east corner next to the fabric pins.
+
+**The design is not signed off.** It has reached detailed placement at both
+levels. Clock trees, routing, GDS and the sign-off runs of the layout are the next
+work, and every known miss is listed in `signoff/pending` and below.
+
+## Targets and results
+
+The table below gives each target of the specification against the latest
+measured figure and the run that gave it (records in `runs/`).
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock at SS, slice, placed | trial goal WNS >= -50 ps | -93.2 ps, all on line bus feedthroughs | R05 |
+| core clock at SS, top, placed | trial goal WNS >= -50 ps | -2,070 ps (slice views estimated) | R04 |
+| hold at FF, slice, placed, ideal clocks | >= 0 | +2.8 ps | R03 |
+| SLVT share, slice | <= 32% | 9.2% | R05 |
+| slice utilisation | 54% | 70.8% at placement | R05 |
+| channels between partitions | <= 12 um | 7.96 um between slices, 6.26 um north | R04 |
+| throughput, workload run | >= 99% | 86.8% (R02); not printed after the admission fix (R06) | R02, R06 |
+| fetch latency | <= 7 cycles | 4 cycles | R06 |
+| head line to first beat | <= 12 cycles | 11 cycles | R06 |
+| bench runs | 12 of 12 | 10 of 12 | R06 |
+| cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
+| cells, top's own logic | about 18,000 (ceiling 36,000) | 83,589 after synthesis | R06 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
+| modes | func and shift | both constrained; timed in func at placement only | |
+
+`STREAMS` is 16, the planned value. At 8 the top's own logic would come to about
+48,000 cells by a rough mapping, still far over the plan, and the bench's limit
+run uses streams above 8, so the size is listed as open rather than hidden by the
+parameter. The cell counts above are over the plan's estimates, and the design has
+been neither padded nor cut to meet them.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the CI test command: bench at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis |
+| `make model` | the two Murphi protocol models (Rumur), outside CI |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` |
+| `make signoff` | every level to GDS and the full sign-off (not yet complete: see below) |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC); fails until the flow writes them |
+
+The tools needed are those of the machine image: the sign-off command `signoff`
+(the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator,
+Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
+`rumur`). `build/` holds every generated file and is never committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL: `top/`, `slice/`, `common/` (SRAM, clock gate and synchronizer wrappers) |
+| `models/` | simulation models of the buffer and tracker macros and of the clock gate cell |
+| `tb/` | self-checking testbench and reference model |
+| `model/` | Murphi models of the ordering and credit protocol |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | the project's own checks (floorplan targets, layout picture) |
+| `doc/` | specification, interface, design review and protocol model check |
+| `runs/` | run table and records |
+
+## Open items
+
+Each item below is also a row of `signoff/pending` or a row of the design review
+(`doc/design_review.rst`), with its figure and the run that gave it.
+
+- Throughput: parked requests resume in about 8 cycles, so under sustained load
+  the table fills with parked requests and the workload run ends on its watchdog
+  (R06). One reset case of the bench fails for a reason not yet found (R06).
+- Size: the top's own logic is 4.7 times the plan and does not fit the planned
+  60 um west column, which is why the top misses setup by 2 ns at placement (R04).
+  The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
+  against 54% (R05).
+- Slice timing: the line bus feedthroughs take about 213 ps against a 150 ps
+  crossing budget (R05), and the global route trial overflowed on M6 over the
+  buffer macros, where those buses run (R03).
+- Not yet built: clock trees, routing, GDS, the hand-off views, the scan shift
+  simulation, the four-state simulation, flat timing across the hierarchy, the IR
+  drop analysis, coverage and mutants, and the ECO. `make signoff` runs what
+  exists and fails on the rest.
+- The RTL is not frozen, so the die outline (now 421.7 x 191.7 um, from the
+  slice's 80 x 173.3 um) is not fixed yet.
