@@ -136,7 +136,7 @@ var
   resets_done: 0..RESETS;
 
 -- ============================================================================
--- Workload and helpers
+-- Workload and functions
 -- ============================================================================
 
 function stream_of(r : request_t) : stream_t;
