@@ -652,8 +652,9 @@ Bit ``i`` of both banks faces bit ``i`` across the channel at the same height. I
 write driver, bank multiplexer and output register bit sit there too. The read
 path needs almost no vertical routing. The 512 output bits leave on M6 over the
 west column to the line bus pins. The fabric logic and the response port are in the
-south region, next to the fabric pins. Macro halos are 2 um on the pin side. The
-floorplan script finds macros and pins by query.
+south region, next to the fabric pins. Macro halos are 1 um on the pin side, which
+keeps the central channel 11.5 um wide. Halos of 2 um left the slice 32 ps worse
+at placement. The floorplan script finds macros and pins by query.
 
 
 11 Clocking

@@ -83,7 +83,7 @@ proc um {value} {
 # placement, so a placed slice below 46% ends below the 54% target.
 set utilisation_max   54.0
 set utilisation_min   46.0
-set halo_um           2.0
+set halo_um           1.0
 set buffer_rows_um    94.0
 set scan_chains       16
 set top_layer         M6
