@@ -51,7 +51,9 @@ parked request costs about 8 cycles for up to three table reads, so under
 sustained load about ten requests a stream sit parked, the table fills and the
 port stops. The fix is a faster resume: the line address and remaining count of
 a stream's next parked request held in registers, or a pipelined table lookup.
-The failure of the reset run, where the port became ready before the bench's
-request after both resets together, is not yet explained. Both stay in the bench
+The failure of the reset run, in the second round of both resets together, is
+not confirmed. The likely cause is that the faster port had taken every request
+that the bench queued before the reset, while the run assumes that one still
+waits; the first round, with the same steps, passes. Both stay in the bench
 as listed misses. Mutants and coverage were not run, because the bench does not
 pass yet.

@@ -49,7 +49,7 @@ been neither padded nor cut to meet them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis |
+| `make ci` | the CI test command (about 22 minutes on four threads): bench at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis |
 | `make model` | the two Murphi protocol models (Rumur), outside CI |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` |
