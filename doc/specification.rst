@@ -549,7 +549,7 @@ its chains with a lockup latch. The chains are stitched by the flow.
 10.1 Outline and regions
 ------------------------
 
-The die is a 2.2:1 rectangle of about 414 by 188 um. The four slices stand in a row
+The die is a 2.2:1 rectangle of about 485 by 221 um. The four slices stand in a row
 along the south edge, all in R0, so that each slice's fabric pins face the fabric
 directly. The top's own logic is a column at the west end, where the root port,
 the register port and the clocks enter. The regions are listed below, with x
@@ -558,23 +558,28 @@ measured from the west edge and y from the south edge.
 =====================  ============  ===========  ===============================================
 region                 x (um)        y (um)       contents
 =====================  ============  ===========  ===============================================
-west column            0 to 60       12 to 182    splitter, table macros, scoreboard,
+west column            0 to 112      12 to 214    splitter, table macros, scoreboard,
                                                   combiner, register port, reset control
-slice 0                66 to 147     12 to 182    ``u_slice0``
-slice 1                155 to 236    12 to 182    ``u_slice1``
-slice 2                244 to 325    12 to 182    ``u_slice2``
-slice 3                333 to 414    12 to 182    ``u_slice3``
-channels               60 to 66 and  12 to 182    straight nets between neighbours, top
+slice 0                120 to 204    12 to 214    ``u_slice0``
+slice 1                212 to 295    12 to 214    ``u_slice1``
+slice 2                303 to 386    12 to 214    ``u_slice2``
+slice 3                394 to 477    12 to 214    ``u_slice3``
+channels               112 to 120,   12 to 214    straight nets between neighbours, top
                        8 between                  M7 straps
-                       slices
-south channel          0 to 414      0 to 12      port buffers, spare cells, die pin to
+                       slices and
+                       east of
+                       slice 3
+south channel          0 to 485      0 to 12      port buffers, spare cells, die pin to
                                                   slice pin routes
-north channel          0 to 414      182 to 188   clock, reset pipeline, ``scan_en`` and
+north channel          0 to 485      214 to 221   clock, reset pipeline, ``scan_en`` and
                                                   ``test_mode`` to each slice
 =====================  ============  ===========  ===============================================
 
-The outline follows from the slice area of section 13.2. It is recomputed by the
-same rule from the measured slice area at RTL freeze, and then fixed.
+The outline follows from the slice outline of section 13.2. The die is 18 um
+higher than a slice and 2.2 times as wide as it is high, and the west column
+takes the width that the slices and their 8 um channels leave. It is
+recomputed by the same rule from the measured slice area at RTL freeze, and
+then fixed.
 
 10.2 Buses across the slices
 ----------------------------
@@ -602,12 +607,12 @@ pins, from west to east as listed below.
 =============  ============================================  =====
 x (um)         pins                                          count
 =============  ============================================  =====
-0 to 106       ``rp_req_*``, then ``rp_cpl_*``               774
-106 to 147     ``fab0_rsp_*``, then ``fab0_req_*``,          365
+0 to 162       ``rp_req_*``, then ``rp_cpl_*``               774
+162 to 204     ``fab0_rsp_*``, then ``fab0_req_*``,          365
                ``fab0_active``
-195 to 236     ``fab1_*``, same order                        365
-284 to 325     ``fab2_*``, same order                        365
-373 to 414     ``fab3_*``, same order                        365
+253 to 295     ``fab1_*``, same order                        365
+344 to 386     ``fab2_*``, same order                        365
+436 to 477     ``fab3_*``, same order                        365
 =============  ============================================  =====
 
 Each fabric group lies directly below its slice's own fabric pins, in the east half
@@ -634,8 +639,8 @@ north  ``clk``, ``rst_n``, ``slice_id``, ``scan_en``, ``test_mode``  M3, M5
 --------------------------
 
 The four buffer macros (33.25 by 46.8 um, pins on one long edge) stand in two
-columns in the north 94 um of the slice, 0.5 um from its side edges. Their pins face
-a central datapath channel of 13.5 um. The placement is given below.
+columns in the north 94 um of the slice, flush with its side edges. Their pins
+face a central datapath channel of 16.6 um. The placement is given below.
 
 ========================  ===========================  ===========
 macro                     place                        orientation
@@ -653,8 +658,37 @@ write driver, bank multiplexer and output register bit sit there too. The read
 path needs almost no vertical routing. The 512 output bits leave on M6 over the
 west column to the line bus pins. The fabric logic and the response port are in the
 south region, next to the fabric pins. Macro halos are 1 um on the pin side, which
-keeps the central channel 11.5 um wide. Halos of 2 um left the slice 32 ps worse
+keeps the central channel 14.6 um wide. Halos of 2 um left the slice 32 ps worse
 at placement. The floorplan script finds macros and pins by query.
+
+10.5 Line bus crossing
+----------------------
+
+Each line bus bit crosses the slice through an input port buffer, the OR gate
+with the slice's own bit and an output port buffer. Over the macros the only
+place for these cells is the central channel, and they are placed there by the
+floorplan script, on the row of the bit's pins, as listed below. The bit then
+runs straight on the M6 track of its pins from edge to edge.
+
+====================  =======================  =======================================
+cell                  type                     place
+====================  =======================  =======================================
+output port buffer    ``BUFx6f``, SLVT         west side of the channel, fixed
+OR gate               ``AO21x1``, SLVT         beside the output buffer, one free site
+                                               for the resizer to use ``AO21x2``
+input port buffer     ``BUFx3``, SLVT          east side of the channel, fixed
+====================  =======================  =======================================
+
+Each strong driver thus drives the long wire of its own half. The outside
+driver drives the east macro's width, the input buffer the channel's width
+and the output buffer the west macro's width and the neighbour's load. Left to
+the placer, the port buffers drifted to the free rows below the macro stack,
+and such bits ran about 200 um in place of 83 um.
+
+The 1,024 data bits take about four fifths of the M6 tracks that the supply
+straps leave over the macros. The global router therefore gets the full M6
+capacity over the buffer macros, where no pin or via lies on the way, and
+keeps the platform's margin of a quarter everywhere else.
 
 
 11 Clocking
@@ -722,14 +756,19 @@ all levels          106,000  22           26,580            about 17,000
 ---------------
 
 Slice utilization is standard-cell area over the slice core less its macro area,
-measured on the final slice. About 440 um2 of repair and clock tree cells are added
-after placement. A utilization of 54% therefore needs a core of
-(3,500 + 440) / 0.54 + 6,505 = 13,800 um2. The slice height is the die height less
-the two channels, 188 - 12 - 6 = 170 um, which sets the width at 81 um (13,770 um2).
-The width holds two macro columns of 33.25 um, the 13.5 um channel and 0.5 um at
-each edge. The die width is then 60 + 6 + 4 x 81 + 3 x 8 = 414 um, and 414 / 188
-gives 2.2. The stacked buffer macros take 93.6 of the 170 um, which leaves a south
-region of 76 um for the tracker and the fabric logic.
+measured on the final slice. The slice has 4,776 um2 of cells after synthesis and
+scan insertion, 1.36 times the planned 3,500 um2. Port buffers, repair, the
+clock tree and hold buffers add 8 to 24% to that area on the way to a routed
+block, and 16% is allowed, which gives 5,540 um2. A utilization of 54% therefore
+needs a core of 5,540 / 0.54 + 6,505 = 16,765 um2.
+
+The width holds two macro columns of 33.25 um and a channel of 16.6 um, 83.1 um
+(1,539 sites), which sets the core height at 201.7 um (747 rows) and the slice
+outline at 83.1 by 202.2 um. The stacked buffer macros take 93.6 um of the
+height, which leaves a south region of 108 um for the tracker and the fabric
+logic. The die is 12 + 202.2 + 6 = 220.2 um high, 220.6 um on the row grid,
+and 2.2 times that, 485.3 um, wide. Four slices and their four channels take
+364.8 um of that width, and the west column keeps 112 um.
 
 13.3 Channels and pin pitch
 ---------------------------
@@ -740,17 +779,18 @@ Every channel is at most 12 um wide, as the table shows.
 channel            width (um)  reason
 =================  ==========  ==============================================================
 between slices     8           straight nets at equal heights, top M7 straps
-west column gap    6           command, event and line buses into slice 0
+west column gap    8           command, event and line buses into slice 0
 south channel      12          port buffers, spare cells and the ECO's jogs of about 300
                                wires. Its 12 um offer about 250 M4 and 190 M6 tracks
 north channel      6           clock, reset pipeline and scan controls, a few nets
 =================  ==========  ==============================================================
 
 Each side edge of a slice carries 2 x 514 line bits, 81 command bits, 44 event bits
-and 16 scan bits, 1,169 pins in all. Over 170 um this is a pitch of 0.145 um, or
-0.29 um on each of M4 and M6, which is six M4 tracks or 4.5 M6 tracks. On the die's
-south edge the 774 root port pins lie over 106 um, a pitch of 0.27 um on each of two
-layers.
+and 16 scan bits, 1,169 pins in all. The 1,024 line data bits face the buffer
+macro rows, which block M4, so they take M6 alone there: 512 pins over each
+46.8 um row, one every 0.09 um or 1.4 M6 tracks. The other 145 pins spread over
+the 108 um below the macros on M4 and M6. On the die's south edge the 774 root
+port pins lie over 162 um, a pitch of 0.42 um on each of two layers.
 
 13.4 Timing budgets
 -------------------

@@ -59,20 +59,24 @@ export SYNTH_ARGS             = -noabc
 # ============================================================================
 
 # Outline
-# Width: two buffer macro columns of 33.25 um and a central channel of about
-# 13.5 um, 1,481 sites of 0.054 um, 79.974 um.
-# Height: cells of about 3,500 um2 plus 440 um2 of tree and repair cells at
-# 54% need 7,300 um2 beside 6,505 um2 of macros, 13,800 um2 of core, which at
-# this width is 640 rows of 0.27 um, 172.8 um. The buffer macros take the
-# north 93.6 um and the south part keeps 79.2 um.
+# Width: two buffer macro columns of 33.25 um and a central channel of
+# 16.6 um, 1,539 sites of 0.054 um, 83.106 um. The channel holds the bank
+# read multiplexers, the line output register and the three crossing cells
+# of every line bus bit. At 13.5 um it was two thirds full after placement,
+# and legalisation pushed crossing cells out of it.
+# Height: the scan netlist has 4,776 um2 of cells, and cells grow 8 to 24%
+# from there to the routed slice. With 16%, 5,540 um2 at 54% need 10,260 um2
+# beside 6,505 um2 of macros, 16,765 um2 of core, which at this width is 747
+# rows of 0.27 um, 201.69 um. The buffer macros take the north 93.6 um and
+# the south part keeps 108.1 um.
 # The core stands one row in from the north and south die edges, so that
 # the outermost supply rails stay inside the die.
-export DIE_AREA            = 0 0 79.974 173.34
-export CORE_AREA           = 0 0.27 79.974 173.07
+export DIE_AREA            = 0 0 83.106 202.23
+export CORE_AREA           = 0 0.27 83.106 201.96
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
-# Halos of 1 um keep the central channel 11.5 um wide for the line buses'
+# Halos of 1 um keep the central channel 14.6 um wide for the line buses'
 # gates. Every macro pin lies on an east or west face, on M4, which the
 # rows beside it leave free.
 export POST_FLOORPLAN_TCL  = $(COMMON_HOOKS)/scan_insert.tcl
@@ -103,5 +107,12 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_HOOKS)/place_finish.tcl
 
 # The port budgets follow the built tree, so timing repair runs after the
 # constraints are read again in the hook.
+export PRE_CTS_TCL            = $(COMMON_HOOKS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_HOOKS)/route_capacity.tcl

@@ -310,3 +310,9 @@ if {[llength $unplaced]} {
   utl::error FLW 923 "[llength $unplaced] pins have no place, such as [lrange $unplaced 0 4]"
 }
 utl::info FLW 924 "placed [llength [$block getBTerms]] pins"
+
+# ============================================================================
+# Line bus crossing cells
+# ============================================================================
+
+source [file join [file dirname [info script]] feedthroughs.tcl]
