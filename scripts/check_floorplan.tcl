@@ -79,9 +79,10 @@ proc um {value} {
 # Targets
 # ============================================================================
 
-# The tree and repair cells add about six points of the free area after
-# placement, so a placed slice below 46% ends below the 54% target.
-set utilisation_max   54.0
+# The clock tree, hold buffers and repair after placement add about six
+# points of the free area (5.6 in run R09), so a placed slice must lie
+# between 46 and 49% to end near the 54% target.
+set utilisation_max   49.0
 set utilisation_min   46.0
 set halo_um           1.0
 set buffer_rows_um    94.0

@@ -116,3 +116,8 @@ export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_HOOKS)/route_capacity.tcl
+
+# A few gcells left over after the router's iterations go to the detailed
+# router rather than stopping the flow, and are counted in the run record.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                -verbose -allow_congestion

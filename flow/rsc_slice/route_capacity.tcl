@@ -1,18 +1,18 @@
 # ============================================================================
-# route_capacity.tcl: M6 capacity over the buffer macros
+# route_capacity.tcl: routing capacity for the line buses and the channel
 # ============================================================================
 
-# The platform holds back a quarter of every layer for pin access and jogs.
-# Over the buffer macros M6 carries only the line bus bits, each a straight
-# run on its pin's track with no pin or via on the way, and the 1,024 bits
-# need about four fifths of the tracks that the supply straps leave. The
-# margin is therefore given back on M6 over the macros only.
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment \
-    [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] \
-    -layer M6 -adjustment 0.0
-}
+# The platform holds back a quarter of every layer for pin access. No cell
+# or macro pin lies on M6, and over the buffer macros it is the only
+# horizontal layer: the 1,024 line bus bits cross there on straight tracks
+# and need about four fifths of what the supply straps leave, 6.4 a gcell
+# against the 6 that the held-back capacity gives. M6 is therefore given its
+# full capacity. A region adjustment over the macros alone did not lift the
+# capacity there.
+set_global_routing_layer_adjustment M6 0.0
+
+# With M6 free, what overflowed was the vertical layers in the row where the
+# central channel meets the south region, which every net between the
+# channel's datapath and the fabric logic crosses. M3 and M5 hold back 10%.
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.10
