@@ -80,3 +80,33 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R07
+     - rsc_slice
+     - detailed placement, global route trial
+     - -47.7
+     - -2.53
+     - 
+     - 15,987 (trial)
+     - 
+     - 5,231
+     - port buffers in the rows below the macros, bits run 200 um
+   * - R08
+     - rsc_slice
+     - detailed placement
+     - -12.4
+     - -0.06
+     - 
+     - 
+     - 
+     - 5,140
+     - wider outline, crossing cells on their rows, gate drifts
+   * - R09
+     - rsc_slice
+     - clock tree, global route
+     - -26.1 (after the tree)
+     - -0.48
+     - +3.4 at FF
+     - 200 to 450, stopped; 22 with leave
+     - 
+     - 5,720
+     - placed +0.12 ps; incremental reroute stops (GRT-0232)
