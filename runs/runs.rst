@@ -80,7 +80,7 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
-   * - R07
+   * - R11
      - rsc_slice
      - detailed placement, global route trial
      - -47.7
@@ -90,7 +90,7 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 5,231
      - port buffers in the rows below the macros, bits run 200 um
-   * - R08
+   * - R12
      - rsc_slice
      - detailed placement
      - -12.4
@@ -100,7 +100,7 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 5,140
      - wider outline, crossing cells on their rows, gate drifts
-   * - R09
+   * - R13
      - rsc_slice
      - clock tree, global route
      - -26.1 (after the tree)

@@ -80,7 +80,7 @@ proc um {value} {
 # ============================================================================
 
 # The clock tree, hold buffers and repair after placement add about six
-# points of the free area (5.6 in run R09), so a placed slice must lie
+# points of the free area (5.6 in run R13), so a placed slice must lie
 # between 46 and 49% to end near the 54% target.
 set utilisation_max   49.0
 set utilisation_min   46.0

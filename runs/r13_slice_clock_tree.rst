@@ -1,10 +1,10 @@
-==========================================
-R09 Slice to GDS with the crossing column
-==========================================
+=====================================================
+R13 Slice clock tree and global route, crossing column
+=====================================================
 
-The slice went from RTL to GDS in stages (``make slice-place``,
-``make slice-cts``, ``make slice-route``, ``make slice-final``, all with
-``SLICE_THREADS=8``), with the crossing cells of R08 rearranged: output
+The slice went through placement, clock tree and global routing in stages
+(``make slice-place``, ``make slice-cts``, ``make slice-route``, all with
+``SLICE_THREADS=8``), with the crossing cells of R12 rearranged: output
 buffer and gate against the west side of the channel, a BUFx3 input buffer
 against its east side, all three held in place.
 
@@ -72,7 +72,7 @@ reroute took leave of no gcell:
    global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-It stopped after 37 minutes without a routed database. Run R10 routes the
+It stopped after 37 minutes without a routed database. Run R14 routes the
 same clock tree database without that repair.
 
 .. list-table:: Figures
@@ -100,4 +100,4 @@ same clock tree database without that repair.
      - 
      - 769 (441 BUFx24)
 
-Not run in R09: detailed routing, extraction, sign-off.
+Not run in R13: detailed routing, extraction, sign-off.

@@ -1,5 +1,5 @@
 ==============================================
-R07 Slice placement repeated for a diagnosis
+R11 Slice placement repeated for a diagnosis
 ==============================================
 
 ``make slice-place SLICE_THREADS=8`` on the R05 settings, followed by a global
@@ -54,7 +54,7 @@ Over a macro a gcell of 0.57 um had a capacity of 6 M6 tracks after the
 supply straps and the quarter that the platform holds back, and 1,024 data
 bits cross the 93.6 um of macros, 6.2 a gcell, even on straight tracks.
 
-Fixes that followed (R08, R09): the crossing cells of every line bus bit are
+Fixes that followed (R12, R13): the crossing cells of every line bus bit are
 placed in the channel on the row of their pins, the channel is widened, and
 the global router gets M6's full capacity over the buffer macros.
 
@@ -63,7 +63,7 @@ the global router gets M6's full capacity over the buffer macros.
 
    * - figure
      - R05 record
-     - R07
+     - R11
    * - setup WNS at SS, placed database
      - -93.2 ps (before the hook)
      - -47.7 ps

@@ -1,9 +1,9 @@
 =================================================
-R08 Slice with crossing cells on their bit rows
+R12 Slice with crossing cells on their bit rows
 =================================================
 
 ``make slice-place SLICE_THREADS=8`` after three changes that follow from
-R07: the outline grew from 79.974 x 173.34 um to 83.106 x 202.23 um (the
+R11: the outline grew from 79.974 x 173.34 um to 83.106 x 202.23 um (the
 channel between the buffer macro columns from 13.5 to 16.6 um), the port
 buffers of each line bus bit were created in the floorplan stage and fixed in
 the channel on the row of the bit's pins, and the OR gate was placed beside
@@ -36,15 +36,15 @@ buffer each drove up to 8 um more wire than they need. Moving the cells of
 this database by script (timing only, not legalised) gave +10.4 ps on that
 bit with the gate beside the output buffer at the west side of the channel
 and the input buffer at the east side, and +13.2 ps with a BUFx3 input
-buffer, which R09 uses. The gate is held in place there, without the
+buffer, which R13 uses. The gate is held in place there, without the
 do-not-touch mark, and keeps a free site for a larger AO21.
 
 .. list-table:: Before and after
    :header-rows: 1
 
    * - figure
-     - R07
-     - R08
+     - R11
+     - R12
    * - outline (um)
      - 79.974 x 173.34
      - 83.106 x 202.23
