@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 R13 Slice clock tree and global route, crossing column
-=====================================================
+======================================================
 
 The slice went through placement, clock tree and global routing in stages
 (``make slice-place``, ``make slice-cts``, ``make slice-route``, all with
