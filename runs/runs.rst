@@ -110,3 +110,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 5,720
      - placed +0.12 ps; incremental reroute stops (GRT-0232)
+   * - R14
+     - rsc_slice
+     - global route, detailed route unfinished
+     - -85.75 (global routes)
+     - -102.9
+     - -19.6
+     - 82
+     - not reached
+     - 5,720
+     - select net of the line buses, no repair after global routing

@@ -24,17 +24,18 @@ measured figure and the run that gave it (records in `runs/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, slice, placed | trial goal WNS >= -50 ps | -93.2 ps, all on line bus feedthroughs | R05 |
+| core clock at SS, slice, placed | trial goal WNS >= -50 ps | +0.12 ps (placement parasitics, ideal clocks) | R13 |
+| core clock at SS, slice, global route | >= 0 | -85.75 ps, the line bus select net, no repair after the tree | R14 |
 | core clock at SS, top, placed | trial goal WNS >= -50 ps | -2,070 ps (slice views estimated) | R04 |
 | hold at FF, slice, placed, ideal clocks | >= 0 | +2.8 ps | R03 |
-| SLVT share, slice | <= 32% | 9.2% | R05 |
-| slice utilisation | 54% | 70.8% at placement | R05 |
+| SLVT share, slice | <= 32% | 9.5% placed | R13 |
+| slice utilisation | 54% | 50.2% placed, 55.8% with the tree and 4,453 hold buffers | R13 |
 | channels between partitions | <= 12 um | 7.96 um between slices, 6.26 um north | R04 |
 | throughput, workload run | >= 99% | 86.8% (R02); not printed after the admission fix (R06) | R02, R06 |
 | fetch latency | <= 7 cycles | 4 cycles | R06 |
 | head line to first beat | <= 12 cycles | 11 cycles | R06 |
 | bench runs | 12 of 12 | 10 of 12 | R06 |
-| cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
+| cells, slice | about 22,000 | 31,460 after synthesis, 33,810 placed, 41,080 with the tree | R13 |
 | cells, top's own logic | about 18,000 (ceiling 36,000) | 83,589 after synthesis | R06 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
@@ -89,12 +90,14 @@ Each item below is also a row of `signoff/pending` or a row of the design review
   60 um west column, which is why the top misses setup by 2 ns at placement (R04).
   The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
   against 54% (R05).
-- Slice timing: the line bus feedthroughs take about 213 ps against a 150 ps
-  crossing budget (R05), and the global route trial overflowed on M6 over the
-  buffer macros, where those buses run (R03).
+- Slice layout: the line bus crossings meet their 150 ps at placement, and M6
+  over the macros routes (R11 to R13). Global routing leaves 82 gcells over in
+  the mouth of the central channel, the select net of the line buses misses by
+  86 ps at global route, the tree and hold buffers take the slice to 55.8%
+  against 54%, and detailed routing had not finished (R14).
 - Not yet built: clock trees, routing, GDS, the hand-off views, the scan shift
   simulation, the four-state simulation, flat timing across the hierarchy, the IR
   drop analysis, coverage and mutants, and the ECO. `make signoff` runs what
   exists and fails on the rest.
-- The RTL is not frozen, so the die outline (now 421.7 x 191.7 um, from the
-  slice's 80 x 173.3 um) is not fixed yet.
+- The RTL is not frozen, so the die outline (now about 485 x 221 um, from the
+  slice's 83.1 x 202.2 um) is not fixed yet.
