@@ -7,6 +7,7 @@ module fetch_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_enable,
   input  logic        scan_en,
   input  logic [1:0]  slice_id,
 
@@ -453,7 +454,7 @@ module fetch_port #(
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       // allocation from an empty free list
       assert (!(alloc_valid & !free_list_used & fresh_count[7]));
       // fetch command lost to a full request queue

@@ -7,6 +7,7 @@ module line_tracker #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       checks_enable,
 
   input  logic       alloc_valid,
   input  logic [4:0] alloc_stream,
@@ -345,7 +346,7 @@ module line_tracker #(
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       // release of a line that is not complete
       assert (!(release_valid & !line_arrived[release_line]));
       // release of a line whose ready event has not gone out

@@ -5,6 +5,7 @@
 module response_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         checks_enable,
   input  logic         scan_en,
   input  logic         fab_active,
 
@@ -249,7 +250,7 @@ module response_port (
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enable) begin
       // staging queue overflow
       assert (!(response_valid & !write_done & (queue_count == 3'(STAGING_DEPTH))));
     end

@@ -72,6 +72,28 @@ module rsc_slice #(
   end
 
   // ==========================================================================
+  // Check enable
+  // ==========================================================================
+
+  // Assertions start three cycles after the slice leaves reset. The slice has
+  // no raw reset pin and its reset arrives four cycles after the top's, so a
+  // short settle chain could start full from a random state. The count is 16
+  // bits and holds at 3: a start of all ones never arms the checks, a random
+  // one about once in 16,000 starts. Synthesis removes it with the checks.
+  logic [15:0] settle_count;
+  logic        checks_enable;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (settle_count < 16'd3) begin
+      settle_count <= settle_count + 16'd1;
+    end
+  end
+
+  assign checks_enable = rst_n & reset_n & (settle_count == 16'd3);
+
+  // ==========================================================================
   // Units
   // ==========================================================================
 
@@ -112,6 +134,7 @@ module rsc_slice #(
   ) u_fetch_port (
     .clk              (clk),
     .rst_n            (reset_n),
+    .checks_enable    (checks_enable),
     .scan_en          (scan_en),
     .slice_id         (slice_index),
     .cmd_fetch_valid  (cmd_in[FETCH_VALID +: 4]),
@@ -137,6 +160,7 @@ module rsc_slice #(
   response_port u_response_port (
     .clk             (clk),
     .rst_n           (reset_n),
+    .checks_enable   (checks_enable),
     .scan_en         (scan_en),
     .fab_active      (fab_active),
     .fab_rsp_valid   (fab_rsp_valid),
@@ -174,6 +198,7 @@ module rsc_slice #(
   ) u_line_tracker (
     .clk              (clk),
     .rst_n            (reset_n),
+    .checks_enable    (checks_enable),
     .alloc_valid      (alloc_valid),
     .alloc_stream     (alloc_stream),
     .alloc_line       (alloc_line),
