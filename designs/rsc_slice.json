@@ -57,13 +57,13 @@
       "+test=collide +seed=3",
       "+test=stall +seed=4",
       "+test=reserve +seed=5",
-      "+test=reset +seed=6",
+      "+test=reset +seed=6 +verilator+rand+reset+2",
       "+test=errors +seed=7",
       "+test=pressure +seed=8",
       "+test=backpressure +seed=9",
       "+test=limits +seed=10",
       "+test=model +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,7 @@ module fabric_model
   // Port state
   bit              active_seen;
   int              reset_cycles;
+  bit              powered;             // the power-on reset has acted
   longint unsigned reset_release_cycle;
   int              active_delay;
   int              scan_start;
@@ -73,6 +74,8 @@ module fabric_model
     active_rises        = 0;
     active_delay        = -1;
     reset_release_cycle = 0;
+    reset_cycles        = 0;
+    powered             = 1'b0;
     clear_port();
     req_credit = 1'b0;
     rsp_valid  = 1'b0;
@@ -154,14 +157,15 @@ module fabric_model
         clear_port();
       stale_pending = cfg.stale_beat;
       reset_cycles++;
-      if (reset_cycles > 6 && active)
-        bench_error($sformatf("fab%0d_active high during core reset", SLICE));
-      if (reset_cycles > 6 && req_valid)
-        bench_error($sformatf("fab%0d_req_valid high during core reset", SLICE));
+      if (powered && active)
+        bench_error($sformatf("fab%0d_active high in cycle %0d of core reset", SLICE, reset_cycles));
+      if (powered && req_valid)
+        bench_error($sformatf("fab%0d_req_valid high in cycle %0d of core reset", SLICE, reset_cycles));
       reset_release_cycle = cycle_now + 1;
 
     end else begin
       reset_cycles = 0;
+      powered      = 1'b1;
 
       // active edge
       if (active && !active_seen) begin

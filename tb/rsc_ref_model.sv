@@ -52,6 +52,7 @@ module rsc_ref_model
   int unsigned     beats;
   longint unsigned first_beat_cycle;
   int              reset_samples;
+  bit              powered;
   int              since_reset;
   int              ready_low_run;
 
@@ -104,6 +105,7 @@ module rsc_ref_model
     beats                = 0;
     first_beat_cycle     = 0;
     reset_samples        = 0;
+    powered              = 1'b0;
     since_reset          = 0;
     ready_low_run        = 0;
     in_completion        = 1'b0;
@@ -122,16 +124,21 @@ module rsc_ref_model
         drop_all();
       reset_samples++;
       since_reset = 0;
-      if (reset_samples > 3 && req_ready)
-        bench_error("rp_req_ready high during core reset");
-      if (reset_samples > 3 && cpl_valid)
-        bench_error("rp_cpl_valid high during core reset");
+
+      // Ports are low from the assertion on. Outputs are judged only once the
+      // power-on reset has acted, because they start from any state.
+      if (powered && req_ready)
+        bench_error($sformatf("rp_req_ready high in cycle %0d of core reset%s", reset_samples,
+                              req_valid ? ", request accepted" : ""));
+      if (powered && cpl_valid)
+        bench_error($sformatf("rp_cpl_valid high in cycle %0d of core reset", reset_samples));
       in_completion = 1'b0;
       held          = 1'b0;
       ready_low_run = 0;
 
     end else begin
       reset_samples = 0;
+      powered       = 1'b1;
       since_reset++;
       check_held();
       if (req_valid && req_ready)

@@ -23,6 +23,8 @@ module rsc_tb;
   localparam real         REG_PERIOD_NS    = 5.0;
   localparam int          CORE_RESET_MIN   = 32;     // clk cycles
   localparam int          REG_RESET_MIN    = 4;      // reg_clk cycles
+  localparam int          CORE_RELEASE_MAX = 8;      // clk cycles to rp_req_ready and fabK_active
+  localparam int          ACK_FALL_MAX     = 22;     // clk cycles from core reset to csr_ack low
 
   // ==========================================================================
   // Clocks
@@ -571,17 +573,25 @@ module rsc_tb;
   // Resets
   // ==========================================================================
 
+  // Both resets from time zero, each released at a random point after its
+  // minimum length
   task automatic power_on_reset();
     logic [31:0] value;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
-    idle(40);
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
-    reg_rst_n = 1'b1;
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
-    rst_n     = 1'b1;
+    fork
+      begin
+        #(period_ns * (real'(CORE_RESET_MIN) + real'(rng.below(1000)) / 1000.0));
+        rst_n              = 1'b1;
+        core_reset_rise_ns = $realtime;
+      end
+      begin
+        #(REG_PERIOD_NS * (real'(REG_RESET_MIN) + real'(rng.below(1000)) / 1000.0));
+        reg_rst_n = 1'b1;
+      end
+    join
     registers_reset();
-    wait_fabric_active(40, "power-on reset");
+    wait_fabric_active("power-on reset");
 
     // identity and reset values
     reg_expect(ADDR_ID, ID_VALUE, "ID");
@@ -604,14 +614,20 @@ module rsc_tb;
     reg_expect(ADDR_STREAM_CFG + 8'(4 * streams), 32'h0, "STREAM_CFG past STREAMS");
   endtask
 
-  task automatic wait_fabric_active(int timeout, string what);
+  // Rising clk edges after time `from_ns`, up to now
+  function automatic int edges_since(real from_ns);
+    return int'($floor(($realtime - 0.5 * period_ns) / period_ns))
+         - int'($floor((from_ns - 0.5 * period_ns) / period_ns));
+  endfunction
+
+  task automatic wait_fabric_active(string what);
     int waited;
     waited = 0;
     while (!(fab_active[0] && fab_active[1] && fab_active[2] && fab_active[3])) begin
       @(posedge sample);
       waited++;
-      if (waited > timeout) begin
-        bench_error($sformatf("%s: fabK_active not high %0d cycles after reset", what, timeout));
+      if (waited > 40) begin
+        bench_error($sformatf("%s: fabK_active not high 40 cycles after reset", what));
         return;
       end
     end
@@ -621,6 +637,31 @@ module rsc_tb;
   int  core_resets        = 0;
   real core_reset_fall_ns = 0.0;
   real core_reset_rise_ns = 0.0;
+
+  // rp_req_ready and every fabK_active rise within 8 cycles of each release.
+  // A registered output seen high after edge k rose at edge k.
+  logic [4:0] release_pending = '0;
+
+  always @(posedge sample) begin
+    logic [4:0] seen;
+    seen = {rp_req_ready, fab_active[3], fab_active[2], fab_active[1], fab_active[0]};
+    if (!rst_n) begin
+      release_pending = '1;
+    end else if (release_pending != 0) begin
+      release_pending = release_pending & ~seen;
+      if (release_pending != 0 && edges_since(core_reset_rise_ns) >= CORE_RELEASE_MAX) begin
+        bench_error($sformatf("%s not high %0d cycles after rst_n rose",
+                              release_pending[4] ? "rp_req_ready" : "fabK_active", CORE_RELEASE_MAX));
+        release_pending = '0;
+      end
+    end
+  end
+
+  // csr_ack falls within 22 cycles of a core reset's assertion
+  always @(posedge sample)
+    if (!rst_n && csr_ack && $realtime - core_reset_fall_ns > real'(ACK_FALL_MAX) * period_ns)
+      bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
+                            edges_since(core_reset_fall_ns)));
 
   task automatic pulse_core_reset(int cycles);
     #(period_ns * real'(rng.below(1000)) / 1000.0);
@@ -640,6 +681,20 @@ module rsc_tb;
     reg_rst_n = 1'b0;
     #(REG_PERIOD_NS * real'(cycles));
     reg_rst_n = 1'b1;
+  endtask
+
+  // Core reset that ends with a request waiting at rp_req. A request is
+  // pushed halfway through if none waits, so the first cycle after the reset
+  // always meets one.
+  task automatic core_reset_with_request(int cycles);
+    fork
+      pulse_core_reset(cycles);
+      begin
+        idle(cycles / 2);
+        if (u_req.depth() == 0)
+          u_req.push(random_request(-1, 64, 256, 500));
+      end
+    join
   endtask
 
   // ==========================================================================
@@ -1045,8 +1100,9 @@ module rsc_tb;
   // Test: reset
   // ==========================================================================
 
-  // After each release: the queued request is taken in the first cycle that
-  // rp_req_ready is high, and a register access starts on the first reg_clk cycle.
+  // After each release: the waiting request is taken in the first cycle that
+  // rp_req_ready is high, and a register access starts on the first reg_clk
+  // cycle in which the register port is out of reset.
   task automatic after_core_reset(string what, logic [31:0] control_expected, bit request_waiting);
     int          waited;
     logic [31:0] value;
@@ -1067,12 +1123,13 @@ module rsc_tb;
         end while (!rp_req_ready && waited < 40);
         if (!rp_req_ready)
           bench_error($sformatf("%s: rp_req_ready not high 40 cycles after reset", what));
-        else if (request_waiting && !rp_req_valid)
+        if (rp_req_ready && request_waiting && !rp_req_valid)
           bench_error($sformatf("%s: no request waiting when rp_req_ready rose", what));
-        else if (request_waiting)
-          $display("INFO %s: rp_req_ready high %0d cycles after release, request taken", what, waited);
+        else if (rp_req_ready && request_waiting && verbose)
+          $display("INFO %s: rp_req_ready high %0d cycles after release, request taken",
+                   what, edges_since(core_reset_rise_ns));
       end
-      wait_fabric_active(40, what);
+      wait_fabric_active(what);
     join
   endtask
 
@@ -1089,6 +1146,36 @@ module rsc_tb;
     csr_loop_running = 1'b0;
   endtask
 
+  task automatic start_csr_loop();
+    csr_loop_on = 1'b1;
+    fork
+      csr_loop();
+    join_none
+  endtask
+
+  // Traffic in flight, with requests still waiting at rp_req and register
+  // reads in progress
+  task automatic reset_traffic(int mps, logic [15:0] id, bit registers);
+    write_control(mps, id);
+    send_random(20, -1, 64, 512, 500);
+    idle(rng.range(40, 100));
+    if (registers)
+      start_csr_loop();
+    idle(rng.range(5, 40));
+    send_random(8, -1, 64, 256, 500);
+    idle(rng.range(0, 5));
+    csr_loop_on = 1'b0;
+  endtask
+
+  // Register port reset; the access that follows raises csr_req on the first
+  // reg_clk cycle after reg_rst_n rises
+  task automatic reg_reset_then_read(int cycles, logic [7:0] address, logic [31:0] expected, string what);
+    pulse_reg_reset(cycles);
+    if (csr_loop_running)
+      bench_error($sformatf("%s: bench register traffic outlasted the register port reset", what));
+    reg_expect(address, expected, what);
+  endtask
+
   task automatic test_reset();
     logic [31:0]     value;
     logic [31:0]     written;
@@ -1096,61 +1183,41 @@ module rsc_tb;
     bit              done;
     real             req_fall_ns;
     int unsigned     dropped;
-    watchdog_limit = 14000;
+    watchdog_limit = 40000;
     fab_set_all(fabric_defaults());
 
     // core reset alone in mid-traffic
     for (int round = 0; round < 2; round++) begin
-      write_control(256, 16'h5A5A);
-      send_random(20, -1, 64, 512, 500);
-      idle(rng.range(40, 120));
-      send_random(8, -1, 64, 256, 500);
-      idle(rng.range(0, 5));
-      pulse_core_reset(CORE_RESET_MIN);
+      reset_traffic(256, 16'h5A5A, 1'b0);
+      core_reset_with_request(CORE_RESET_MIN);
       after_core_reset("core reset", CONTROL_RESET, 1'b1);
       wait_drain(2000, "core reset");
     end
 
-    // register port reset alone in mid-traffic
+    // register port reset alone in mid-traffic, the access after it in its
+    // first cycle
     write_stream(7, 3, 50);
-    write_control(512, 16'hA5A5);
-    send_random(40, -1, 64, 512, 500);
-    idle(40);
-    dropped     = u_ref.dropped;
-    csr_loop_on = 1'b1;
-    fork
-      csr_loop();
-    join_none
-    idle(rng.range(30, 90));
-    csr_loop_on = 1'b0;
-    pulse_reg_reset(REG_RESET_MIN);
-    while (csr_loop_running)
-      @(negedge clk);
-    reg_expect(ADDR_STREAM_CFG + 8'd28, 32'h0000_3203, "first access after register port reset");
+    dropped = u_ref.dropped;
+    reset_traffic(512, 16'hA5A5, 1'b1);
+    reg_reset_then_read(REG_RESET_MIN, ADDR_STREAM_CFG + 8'd28, 32'h0000_3203,
+                        "first access after register port reset");
     reg_expect(ADDR_CONTROL, 32'hA5A5_0002, "CONTROL after register port reset");
     wait_drain(2000, "register port reset");
     if (u_ref.dropped != dropped)
       bench_error("register port reset dropped requests");
 
-    // both resets together, each at its minimum and one longer
-    for (int round = 0; round < 2; round++) begin
-      write_control(128, 16'h0F0F);
-      send_random(25, -1, 64, 512, 500);
-      idle(rng.range(40, 100));
-      csr_loop_on = 1'b1;
-      fork
-        csr_loop();
-      join_none
-      idle(rng.range(5, 40));
-      send_random(8, -1, 64, 256, 500);
-      idle(rng.range(0, 5));
-      csr_loop_on = 1'b0;
+    // Both resets together: at their minimum lengths, with the register port
+    // reset released after the core's, and with it asserted first
+    for (int round = 0; round < 3; round++) begin
+      reset_traffic(128, 16'h0F0F, 1'b1);
       fork
         begin
-          pulse_core_reset(CORE_RESET_MIN);
+          if (round == 2)
+            #(2.0 * REG_PERIOD_NS);
+          core_reset_with_request(CORE_RESET_MIN);
           after_core_reset("both resets", CONTROL_RESET, 1'b1);
         end
-        pulse_reg_reset((round == 0) ? REG_RESET_MIN : 9);
+        pulse_reg_reset((round == 1) ? 9 : REG_RESET_MIN);
       join
       while (csr_loop_running)
         @(negedge clk);
@@ -1160,7 +1227,7 @@ module rsc_tb;
     // register port reset in each reg_clk cycle of a write
     write_stream(5, 1, 20);
     previous = 32'h0000_1401;
-    for (int d = 0; d < 9; d++) begin
+    for (int d = 0; d < 10; d++) begin
       written = {16'b0, 8'(30 + d), 1'b0, 7'(3)};
       fork
         begin
@@ -1182,7 +1249,7 @@ module rsc_tb;
     write_stream(5, 2, 64);
 
     // register port reset in each reg_clk cycle of a read
-    for (int d = 2; d < 9; d += 4) begin
+    for (int d = 0; d < 10; d++) begin
       fork
         begin
           u_csr.access(1'b0, ADDR_ID, '0, value, done);
@@ -1198,11 +1265,10 @@ module rsc_tb;
       reg_expect(ADDR_ID, ID_VALUE, "ID after register port reset");
     end
 
-    // Core reset in each phase of a write, in steps of 6 clk cycles, which fall
-    // in every clk cycle of the reg_clk period in turn. A write acknowledged
-    // before the reset is undone by it; one still requested well after the
-    // reset ends is performed then.
-    for (int d = 0; d <= 42; d += 6) begin
+    // Core reset in each clk cycle of a write. A write acknowledged before
+    // the reset is undone by it; one still requested well after the reset
+    // ends is performed then.
+    for (int d = 0; d <= 48; d++) begin
       written = {16'(16'h1000 + d), 16'h0002};
       fork
         begin
@@ -1217,7 +1283,7 @@ module rsc_tb;
       join
       if (!done)
         bench_error($sformatf("write not acknowledged across a core reset %0d cycles into it", d));
-      wait_fabric_active(40, "core reset during a write");
+      wait_fabric_active("core reset during a write");
       req_fall_ns = u_csr.req_fall_ns;
       reg_read(ADDR_CONTROL, value);
       if (req_fall_ns < core_reset_fall_ns) begin
@@ -1236,8 +1302,8 @@ module rsc_tb;
         after_reset_traffic(4);
     end
 
-    // core reset in each phase of a read
-    for (int d = 4; d <= 40; d += 24) begin
+    // core reset in each clk cycle of a read
+    for (int d = 0; d <= 48; d++) begin
       fork
         begin
           u_csr.access(1'b0, ADDR_ID, '0, value, done);
@@ -1250,28 +1316,36 @@ module rsc_tb;
           pulse_core_reset(CORE_RESET_MIN);
         end
       join
-      wait_fabric_active(40, "core reset during a read");
+      wait_fabric_active("core reset during a read");
     end
 
-    // both resets in each phase of a write
-    for (int d = 0; d < 8; d += 3) begin
+    // both resets in each reg_clk cycle of a write and of a read
+    for (int d = 0; d < 20; d++) begin
       written = {16'(16'h2000 + d), 16'h0000};
       fork
         begin
           logic [31:0] unused;
-          u_csr.access(1'b1, ADDR_CONTROL, written, unused, done);
+          if (d < 10)
+            u_csr.access(1'b1, ADDR_CONTROL, written, unused, done);
+          else
+            u_csr.access(1'b0, ADDR_ID, '0, unused, done);
         end
         begin
           @(posedge csr_req);
-          repeat (d) @(posedge reg_clk);
+          repeat (d % 10) @(posedge reg_clk);
           fork
-            pulse_core_reset(CORE_RESET_MIN);
+            core_reset_with_request(CORE_RESET_MIN);
             pulse_reg_reset(REG_RESET_MIN);
           join
         end
       join
-      after_core_reset("both resets during a write", CONTROL_RESET, 1'b0);
-      after_reset_traffic(3);
+      after_core_reset("both resets during a register access", CONTROL_RESET, 1'b1);
+
+      // the next access writes CONTROL without the reference model's notice
+      if (d % 3 == 0)
+        after_reset_traffic(3);
+      else
+        wait_drain(800, "both resets during a register access");
     end
 
     // traffic after all resets
@@ -1280,7 +1354,8 @@ module rsc_tb;
     wait_drain(2000, "after resets");
     if (fab_active_rises() != 4 * (core_resets + 1))
       bench_error($sformatf("fabric ports came up %0d times after %0d core resets", fab_active_rises(), core_resets + 1));
-    $display("INFO reset: fabK_active rose %0d cycles after rst_n", gen_fabric[0].u_fabric.active_delay);
+    $display("INFO reset: %0d core resets, fabK_active rose %0d cycles after rst_n", core_resets,
+             gen_fabric[0].u_fabric.active_delay);
   endtask
 
   task automatic after_reset_traffic(int count);
@@ -1422,11 +1497,17 @@ module rsc_tb;
   task automatic test_limits();
     fabric_cfg_t cfg;
     logic [63:0] window;
-    int          limited [4] = '{0, 3, 9, 12};
+    int          limited [4];
     int          limits  [4] = '{4, 2, 1, 0};
-    int          others  [4] = '{1, 5, 7, 13};
+    int          others  [4];
+    int          one_entry;
     int unsigned accepted;
     watchdog_limit = 12000;
+
+    // plain, IDO and RO streams, for any STREAMS
+    limited = '{0, 1, streams / 2 + 1, streams - 1};
+    others  = '{2, streams / 2 - 1, streams / 2, streams - 2};
+    one_entry  = limited[2];
     cfg = fabric_defaults();
     fab_set_all(cfg);
     write_control(256, 16'h1111);
@@ -1443,26 +1524,26 @@ module rsc_tb;
         u_req.push(request_for(limited[i], window + (64'(rng.below(1 << 20)) << 12), 32, 4'b1111, 4'b1111));
         send_random(3, others[rng.below(4)], 64, 256, 500);
       end
-    send_random(10, 13, 64, 256, 500);
+    send_random(10, others[3], 64, 256, 500);
     wait_port_empty(3000);
 
-    // one request over stream 9's limit blocks the port
-    u_req.push(request_for(9, window + 64'h1000, 16, 4'b1111, 4'b1111));
-    send_random(4, 5, 64, 128, 500);
+    // one request over the limit of 1 blocks the port
+    u_req.push(request_for(one_entry, window + 64'h1000, 16, 4'b1111, 4'b1111));
+    send_random(4, others[1], 64, 128, 500);
     idle(300);
     if (u_req.depth() != 5)
       bench_error($sformatf("limits: %0d requests waiting at the port, expected 5", u_req.depth()));
 
     // a higher limit lets it in
-    write_stream(9, 2, 3);
+    write_stream(one_entry, 2, 3);
     idle(60);
     if (u_req.depth() != 0)
       bench_error($sformatf("limits: %0d requests still waiting after the limit was raised", u_req.depth()));
-    u_req.push(request_for(9, window + 64'h2000, 16, 4'b1111, 4'b1111));
-    u_req.push(request_for(9, window + 64'h3000, 16, 4'b1111, 4'b1111));
+    u_req.push(request_for(one_entry, window + 64'h2000, 16, 4'b1111, 4'b1111));
+    u_req.push(request_for(one_entry, window + 64'h3000, 16, 4'b1111, 4'b1111));
     idle(200);
     if (u_req.depth() != 1)
-      bench_error($sformatf("limits: %0d requests waiting at stream 9's new limit, expected 1", u_req.depth()));
+      bench_error($sformatf("limits: %0d requests waiting at stream %0d's new limit, expected 1", u_req.depth(), one_entry));
     // the count is exact only while every line of the limited streams is held
     u_ref.limit_slack = 16;
     fab_stall(1'b0, '0, '1);
@@ -1470,8 +1551,8 @@ module rsc_tb;
     for (int i = 0; i < 4; i++)
       write_stream(limited[i], 2, 64);
 
-    // table full: every line held; the sixteen default limits add up to more
-    // than the table's entries
+    // table full: every line held; the default limits of all streams add up
+    // to more than the table's entries
     fab_stall(1'b1, '0, '0);
     accepted = u_ref.accepted;
     send_random(280, -1, 64, 64, 1000);
@@ -1551,7 +1632,7 @@ module rsc_tb;
     ready_mode = 0;
     idle(2);
     pulse_core_reset(CORE_RESET_MIN);
-    wait_fabric_active(40, "restart");
+    wait_fabric_active("restart");
     write_control(256, 16'h7070);
     settle_registers();
   endtask
