@@ -7,6 +7,7 @@ module rsc_slice #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_enable,
   input  logic [1:0]   slice_id,
   input  logic         scan_en,
   input  logic         test_mode,
@@ -94,6 +95,17 @@ module rsc_slice #(
   assign checks_enable = rst_n & reset_n & (settle_count == 16'd3);
 
   // ==========================================================================
+  // Port gate
+  // ==========================================================================
+
+  // The top's reset reaches this slice four cycles after rst_n falls. The
+  // fabric port is gated with the top's reset synchronizer output, which
+  // falls at once, and responses are ignored from then on too. This is the
+  // only input from the top that is not registered here.
+  assign fab_req_valid = request_valid & port_enable;
+  assign fab_active    = port_active & port_enable;
+
+  // ==========================================================================
   // Units
   // ==========================================================================
 
@@ -128,6 +140,8 @@ module rsc_slice #(
   logic               event_ready;
   logic [4:0]         event_stream;
   logic               event_poisoned;
+  logic               request_valid;
+  logic               port_active;
 
   fetch_port #(
     .SLICE_STREAMS (SLICE_STREAMS)
@@ -149,11 +163,11 @@ module rsc_slice #(
     .walk_line        (walk_line),
     .walk_next_line   (walk_next_line),
     .walk_has_next    (walk_has_next),
-    .fab_req_valid    (fab_req_valid),
+    .fab_req_valid    (request_valid),
     .fab_req_addr     (fab_req_addr),
     .fab_req_tag      (fab_req_tag),
     .fab_req_credit   (fab_req_credit),
-    .fab_active       (fab_active),
+    .fab_active       (port_active),
     .slot_freed       (slot_freed)
   );
 
@@ -259,5 +273,28 @@ module rsc_slice #(
 
   assign line_even_out = line_even_in | (line_out & {514{!slice_index[0]}});
   assign line_odd_out  = line_odd_in | (line_out & {514{slice_index[0]}});
+
+  // ==========================================================================
+  // Port gate check
+  // ==========================================================================
+
+  // The timing exception on the port gate rests on this: after the gate
+  // rises, the gated registers stay low while the slice is still in reset.
+  // The count is armed only at exactly 2, like the settle count above.
+  logic [15:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges < 16'd2) begin
+      reset_edges <= reset_edges + 16'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_enable & (reset_edges == 16'd2)) begin
+      assert (!request_valid & !port_active);
+    end
+  end
 
 endmodule

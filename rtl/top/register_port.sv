@@ -10,6 +10,7 @@ module register_port
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_enable,
   input  logic                   reg_clk,
   input  logic                   reg_rst_n,
 
@@ -120,8 +121,10 @@ module register_port
     .data_out (request_core)
   );
 
-  // A reservation write is acknowledged once the credit pool has applied it
-  assign access = request_core & !acknowledge_core & !config_pending;
+  // A reservation write is acknowledged once the credit pool has applied it.
+  // The port gate stops accesses from the assertion of rst_n on, before the
+  // reset pipeline reaches this unit.
+  assign access = request_core & !acknowledge_core & !config_pending & port_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,10 +206,10 @@ module register_port
     endcase
   end
 
+  // No reset: an acknowledge already in the synchronizer when a core reset
+  // starts still reaches csr_ack, and must carry the value that was read
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_core <= '0;
-    end else if (access & !write_in) begin
+    if (access & !write_in) begin
       rdata_core <= read_value;
     end
   end

@@ -10,6 +10,7 @@ module reset_control (
   input  logic       test_mode,
 
   output logic       core_rst_n,
+  output logic       port_enable,
   output logic [3:0] slice_rst_n,
   output logic       register_rst_n,
   output logic       checks_enable
@@ -54,6 +55,9 @@ module reset_control (
 
   assign slice_rst_n = slice_stage;
   assign core_rst_n  = core_stage;
+
+  // Port gate, low from the assertion of rst_n without a clock edge
+  assign port_enable = core_synchronized_n;
 
   // ==========================================================================
   // Check enable

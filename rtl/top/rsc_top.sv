@@ -82,6 +82,7 @@ module rsc_top
   // ==========================================================================
 
   logic       core_rst_n;
+  logic       port_enable;
   logic [3:0] slice_rst_n;
   logic       checks_enable;
   logic       register_rst_n;
@@ -93,10 +94,28 @@ module rsc_top
     .reg_rst_n      (reg_rst_n),
     .test_mode      (test_mode),
     .core_rst_n     (core_rst_n),
+    .port_enable    (port_enable),
     .slice_rst_n    (slice_rst_n),
     .register_rst_n (register_rst_n),
     .checks_enable  (checks_enable)
   );
+
+  // ==========================================================================
+  // Port gate
+  // ==========================================================================
+
+  // The reset pipeline reaches the logic cycles after rst_n falls, so the
+  // root port handshakes are gated with the synchronizer output, which falls
+  // at once. The slices gate their fabric ports in the same way.
+  logic request_valid;
+  logic request_ready;
+  logic completion_valid;
+  logic completion_ready;
+
+  assign request_valid    = rp_req_valid & port_enable;
+  assign rp_req_ready     = request_ready & port_enable;
+  assign rp_cpl_valid     = completion_valid & port_enable;
+  assign completion_ready = rp_cpl_ready & port_enable;
 
   // ==========================================================================
   // Slice buses
@@ -146,6 +165,7 @@ module rsc_top
   ) u_register_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_enable    (port_enable),
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
     .csr_req        (csr_req),
@@ -241,8 +261,8 @@ module rsc_top
     .checks_enable      (checks_enable),
     .scan_en            (scan_en),
     .slices_active      (slices_active),
-    .rp_req_valid       (rp_req_valid),
-    .rp_req_ready       (rp_req_ready),
+    .rp_req_valid       (request_valid),
+    .rp_req_ready       (request_ready),
     .rp_req_hdr         (rp_req_hdr),
     .line_allow         (line_allow),
     .slot_allow         (slot_allow),
@@ -414,8 +434,8 @@ module rsc_top
     .table_valid       (read_valid[0]),
     .table_data        (read_data[0]),
     .completer_id      (completer_id),
-    .rp_cpl_valid      (rp_cpl_valid),
-    .rp_cpl_ready      (rp_cpl_ready),
+    .rp_cpl_valid      (completion_valid),
+    .rp_cpl_ready      (completion_ready),
     .rp_cpl_sop        (rp_cpl_sop),
     .rp_cpl_eop        (rp_cpl_eop),
     .rp_cpl_hdr        (rp_cpl_hdr),
@@ -472,6 +492,7 @@ module rsc_top
   rsc_slice u_slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
+    .port_enable    (port_enable),
     .slice_id       (2'd0),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -499,6 +520,7 @@ module rsc_top
   rsc_slice u_slice1 (
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
+    .port_enable    (port_enable),
     .slice_id       (2'd1),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -526,6 +548,7 @@ module rsc_top
   rsc_slice u_slice2 (
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
+    .port_enable    (port_enable),
     .slice_id       (2'd2),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -553,6 +576,7 @@ module rsc_top
   rsc_slice u_slice3 (
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
+    .port_enable    (port_enable),
     .slice_id       (2'd3),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -581,5 +605,28 @@ module rsc_top
   logic [CMD_W-1:0] command_unused;
 
   assign command_unused = command_east[3];
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The timing exception on the port gate rests on this: after the gate
+  // rises, the gated signals stay low while the core is still in reset.
+  // The raw rst_n keeps a random start state from arming the check.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n & port_enable & (reset_edges == 2'd2)) begin
+      assert (!request_ready & !completion_valid);
+    end
+  end
 
 endmodule
