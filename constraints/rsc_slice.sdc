@@ -96,6 +96,19 @@ set_output_delay {*}$outside -min   0 $west_outputs
 set_input_delay {*}$outside -max 650 [get_ports rst_n]
 set_input_delay {*}$outside -min   0 [get_ports rst_n]
 
+# Port gate from the top's core reset synchronizer
+set_input_delay {*}$outside -max 650 [get_ports port_enable]
+set_input_delay {*}$outside -min   0 [get_ports port_enable]
+
+# port_enable is ANDed into fab_req_valid and fab_active without a register.
+# It rises at the top's clk edge E, and both registers behind the gate are
+# still low after edge E + 3, because the slice leaves reset only then. An
+# assertion in rsc_slice checks this, so the fabric sees the gate rise from
+# edge E + 5 at the earliest, and three cycles leave two of margin.
+set gated_outputs [get_ports {fab_req_valid fab_active}]
+set_multicycle_path -setup 3 -from [get_ports port_enable] -to $gated_outputs
+set_multicycle_path -hold  2 -from [get_ports port_enable] -to $gated_outputs
+
 # Slice number, registered at the boundary like every input from the top
 set_input_delay {*}$outside -max 650 [get_ports slice_id*]
 set_input_delay {*}$outside -min   0 [get_ports slice_id*]

@@ -142,12 +142,29 @@ set_output_delay {*}$core_outside -min 0            $scan_output
 # ============================================================================
 
 # Both resets assert asynchronously into reset synchronizers and release
-# through them. The wire keeps a bound of one period of its own clock.
+# through them. The wire keeps a bound of one period of its own clock, which
+# also bounds the fall of the gated ports below after rst_n falls.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n]     $clk_period
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_clk_period
 
 # Removal needs no check behind a reset synchronizer
 set_false_path -hold -from $resets
+
+# ============================================================================
+# Port gate
+# ============================================================================
+
+# rp_req_ready, rp_cpl_valid and every fabK_req_valid and fabK_active are
+# ANDed with the core reset synchronizer's output, inside the slices for the
+# fabric ports. The gate rises at a clk edge E. The logic behind it is still
+# low after edges E to E + 2 in the top and E to E + 3 in the slices, because
+# the reset pipeline releases it only then, and assertions in rsc_top and
+# rsc_slice check this. The ports therefore see the gate rise from edge E + 4
+# at the earliest, and three cycles leave one of margin.
+set gate_register [get_pins u_reset_control/u_core_synchronizer/stage2*/CLK]
+set gated_ports   [get_ports {rp_req_ready rp_cpl_valid fab*_req_valid fab*_active}]
+set_multicycle_path -setup 3 -from $gate_register -to $gated_ports
+set_multicycle_path -hold  2 -from $gate_register -to $gated_ports
 
 # ============================================================================
 # Crossings between clk and reg_clk

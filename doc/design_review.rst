@@ -5,8 +5,8 @@ RSC design review
 The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
-kind of check of the architecture as changed by those fixes. Rows L1 to L5 were found
-later, by the protocol model, synthesis and placement. Every finding was fixed
+kind of check of the architecture as changed by those fixes. Rows L1 to L6 were found
+later, by the protocol model, synthesis, placement and the testbench. Every finding was fixed
 in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
 run that covers it.
 
@@ -215,3 +215,15 @@ run that covers it.
        80 x 211 um reached 50% but overflowed global routing on M6 over the
        buffer macros, so the outline and the bus pin layers are open together.
      - the slice's placement run record
+   * - L6
+     - The core reset reaches the top's logic at the third ``clk`` edge after
+       ``rst_n`` falls and the slices' logic at the fourth. Until then
+       ``rp_req_ready`` stays high and accepts requests, and ``fabK_active`` and
+       ``fabK_req_valid`` stay high, although the core is in reset.
+     - serious
+     - The ports are gated by the core reset synchronizer's output, which falls
+       with ``rst_n``. The slices receive it on a new ``port_enable`` input. Its
+       rise is timed over three cycles, because the logic behind the gate stays
+       in reset for at least two more edges, which assertions at both levels
+       check.
+     - ``+test=reset``, ``+test=model``, the port gate assertions

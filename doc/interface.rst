@@ -133,8 +133,8 @@ port                  dir  width  description
 ``fabK_req_addr``     out  58     line address, byte address bits [63:6]
 ``fabK_req_tag``      out  7      buffer line index, returned with the response
 ``fabK_req_credit``   in   1      one request credit returned in each cycle that it is high
-``fabK_active``       out  1      registered, low while the slice is in reset and until it
-                                  can count credits
+``fabK_active``       out  1      low from the assertion of ``rst_n`` until the slice can
+                                  count credits
 ``fabK_rsp_valid``    in   1      response half-line valid
 ``fabK_rsp_tag``      in   7      buffer line index of the request
 ``fabK_rsp_half``     in   1      0: bytes 0 to 31 of the line, 1: bytes 32 to 63
@@ -298,14 +298,18 @@ changes, and a header already built keeps its completer ID.
 The top places ``u_slice0`` to ``u_slice3`` in a row, slice 0 next to the top's
 own logic. Every transfer between the top and a slice is registered in the sender
 and captured in a register in the receiver, and takes one cycle. Slices between the
-two ends pass the buses through without a register. The slice's ports are listed
-below.
+two ends pass the buses through without a register. The port gate ``port_enable``
+is the one exception, as the specification gives in section 9.1. The slice's
+ports are listed below.
 
 ===================  ===  =====  ==================================================================
 port                 dir  width  description
 ===================  ===  =====  ==================================================================
 ``clk``              in   1      core clock
 ``rst_n``            in   1      synchronous reset from the top's reset pipeline
+``port_enable``      in   1      port gate, the top's core reset synchronizer output, low
+                                 from the assertion of ``rst_n``. Gates ``fab_req_valid``,
+                                 ``fab_active`` and the responses without a register
 ``slice_id``         in   2      tied to ``k`` in ``u_sliceK``
 ``scan_en``          in   1      scan shift enable
 ``test_mode``        in   1      test mode
@@ -466,6 +470,12 @@ reset, the access is performed once more and acknowledged. A repeated write is
 applied to the reset registers, and a repeated read returns the values after the
 reset. A requester that lowers ``csr_req`` before the core leaves reset gets no
 repeated access.
+
+An access that the core performed shortly before the assertion may still be
+acknowledged in the first 22 ``clk`` cycles of the reset, because its acknowledge
+is already on its way into the ``reg_clk`` domain. A read acknowledged in this way
+returns the value read before the reset, and a write acknowledged in this way is
+undone by the reset. ``csr_ack`` then falls as above.
 
 A register port reset during a handshake abandons it. ``csr_ack`` goes low, the
 requester lowers ``csr_req`` because it is reset too, and the core lowers its own

@@ -164,7 +164,7 @@ a request already in the port register, and the stream of the offered request
 holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry limit
 (a limit of 0 acts as 1). A request of the same stream in the port register counts
 as two entries of that stream. ``rp_req_ready`` is low in reset and in no other
-case, and it comes from registers only.
+case, and it comes from registers only, through the port gate of section 9.1.
 
 The stream of an offered request is known from its second cycle on the port. While
 every stream is more than two entries below its limit, requests are taken on
@@ -458,9 +458,10 @@ two lines' last beats.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
-synchronizer. A reset pipeline of two more stages carries it to the slices. The
-core reset also resets the mesh stop's port of each slice. Afterwards the fabric
-holds no request or response of the old traffic.
+synchronizer. A reset pipeline of two more stages carries it to the logic of the
+top, and each slice registers it once more at its edge. The core reset also
+resets the mesh stop's port of each slice. Afterwards the fabric holds no request
+or response of the old traffic.
 
 A core reset alone returns the registers and error counters to their reset values
 and drops every outstanding request without a completion. Buffer credits, queue
@@ -472,6 +473,17 @@ performed. ``rp_req_ready`` and every ``fabK_active`` rise within 8 ``clk`` cycl
 after ``rst_n`` rises. A request already valid then is accepted in the first cycle
 in which ``rp_req_ready`` is high. The effect on a register access in progress is
 given in the RSC interface document, section 4.2.
+
+The pipeline resets the top's logic at the third ``clk`` edge after ``rst_n`` falls
+and the slices' logic at the fourth. The ports are therefore gated by the output
+of the core reset synchronizer, which falls with ``rst_n`` without waiting for a
+clock edge. The gate holds ``rp_req_ready``, ``rp_cpl_valid``, ``fabK_req_valid``
+and ``fabK_active`` low, and inside the block it masks ``rp_req_valid``,
+``rp_cpl_ready``, the fabric responses and the start of a register access. The
+slices receive the gate on their ``port_enable`` input. The gate rises at the
+second ``clk`` edge after ``rst_n`` rises, while the top's logic stays in reset
+for two more edges and the slices' logic for three, so the rise of the gate
+itself never reaches a port. Its path to the ports is timed over three cycles.
 
 9.2 Register port reset
 -----------------------
@@ -569,8 +581,9 @@ channels               60 to 66 and  12 to 182    straight nets between neighbou
                        slices
 south channel          0 to 414      0 to 12      port buffers, spare cells, die pin to
                                                   slice pin routes
-north channel          0 to 414      182 to 188   clock, reset pipeline, ``scan_en`` and
-                                                  ``test_mode`` to each slice
+north channel          0 to 414      182 to 188   clock, reset pipeline, port gate,
+                                                  ``scan_en`` and ``test_mode`` to each
+                                                  slice
 =====================  ============  ===========  ===============================================
 
 The outline follows from the slice area of section 13.2. It is recomputed by the
@@ -585,13 +598,14 @@ The command bus enters each slice on its west edge and leaves on its east edge
 unchanged, and each slice takes what is addressed to its ``slice_id``. The two line
 buses and the event bus enter on the east edge and leave on the west edge as the OR
 of the slice's own registered output and its eastern neighbour's. The inputs on
-slice 3's east edge are tied to zero in the top.
+slice 3's east edge are tied to zero in the top. The port gate of section 9.1
+reaches every slice directly along the north channel.
 
 At most one slice drives each line bus in a cycle, because every slice reads with
 the same latency and the scoreboard releases at most one line per bus in a cycle.
 The event bus has a field per slice because arrivals are not scheduled and can
 coincide. Every transfer between the top and a slice is registered at both ends
-and takes one cycle.
+and takes one cycle, except the port gate, which acts without a register.
 
 10.3 Pins
 ---------
@@ -627,7 +641,8 @@ east   ``cmd_out``, ``event_in``, ``line_even_in``,                  M4, M6
        ``line_odd_in``, ``scan_out``
 south  west half free, east half ``fab_rsp_*`` then ``fab_req_*``    M3, M5
        and ``fab_active``
-north  ``clk``, ``rst_n``, ``slice_id``, ``scan_en``, ``test_mode``  M3, M5
+north  ``clk``, ``rst_n``, ``port_enable``, ``slice_id``,             M3, M5
+       ``scan_en``, ``test_mode``
 =====  ============================================================  ============
 
 10.4 Slice macro placement
@@ -743,7 +758,7 @@ between slices     8           straight nets at equal heights, top M7 straps
 west column gap    6           command, event and line buses into slice 0
 south channel      12          port buffers, spare cells and the ECO's jogs of about 300
                                wires. Its 12 um offer about 250 M4 and 190 M6 tracks
-north channel      6           clock, reset pipeline and scan controls, a few nets
+north channel      6           clock, reset pipeline, port gate and scan controls, a few nets
 =================  ==========  ==============================================================
 
 Each side edge of a slice carries 2 x 514 line bits, 81 command bits, 44 event bits

@@ -80,3 +80,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R09
+     - both
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset and model runs pass, 10 of 12 runs pass

@@ -89,9 +89,13 @@ output_ns = [0.0, 0.65]
 name      = "line_odd_out*"
 output_ns = [0.0, 0.65]
 
-# Reset from the top's reset pipeline, and the tied slice number
+# Reset from the top's reset pipeline, the port gate and the tied slice number
 [[timing.port]]
 name     = "rst_n"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name     = "port_enable"
 input_ns = [0.0, 0.65]
 
 [[timing.port]]

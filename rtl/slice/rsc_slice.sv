@@ -98,10 +98,13 @@ module rsc_slice #(
   // Port gate
   // ==========================================================================
 
-  // The top's reset reaches this slice four cycles after rst_n falls. The
-  // fabric port is gated with the top's reset synchronizer output, which
-  // falls at once, and responses are ignored from then on too. This is the
-  // only input from the top that is not registered here.
+  // The top's reset reaches this slice at the fourth clk edge after rst_n
+  // falls. The fabric port is gated with the top's reset synchronizer
+  // output, which falls at once, and responses are ignored from then on too.
+  // This is the only input from the top that is not registered here.
+  logic request_valid;
+  logic port_active;
+
   assign fab_req_valid = request_valid & port_enable;
   assign fab_active    = port_active & port_enable;
 
@@ -140,8 +143,6 @@ module rsc_slice #(
   logic               event_ready;
   logic [4:0]         event_stream;
   logic               event_poisoned;
-  logic               request_valid;
-  logic               port_active;
 
   fetch_port #(
     .SLICE_STREAMS (SLICE_STREAMS)
@@ -280,7 +281,8 @@ module rsc_slice #(
 
   // The timing exception on the port gate rests on this: after the gate
   // rises, the gated registers stay low while the slice is still in reset.
-  // The count is armed only at exactly 2, like the settle count above.
+  // The count arms the check only at exactly 2, so that, like the settle
+  // count above, a random start state almost never arms it.
   logic [15:0] reset_edges;
 
   always_ff @(posedge clk) begin

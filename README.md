@@ -33,7 +33,7 @@ measured figure and the run that gave it (records in `runs/`).
 | throughput, workload run | >= 99% | 86.8% (R02); not printed after the admission fix (R06) | R02, R06 |
 | fetch latency | <= 7 cycles | 4 cycles | R06 |
 | head line to first beat | <= 12 cycles | 11 cycles | R06 |
-| bench runs | 12 of 12 | 10 of 12 | R06 |
+| bench runs | 12 of 12 | 10 of 12 | R09 |
 | cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
 | cells, top's own logic | about 18,000 (ceiling 36,000) | 83,589 after synthesis | R06 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
@@ -84,7 +84,7 @@ Each item below is also a row of `signoff/pending` or a row of the design review
 
 - Throughput: parked requests resume in about 8 cycles, so under sustained load
   the table fills with parked requests and the workload run ends on its watchdog
-  (R06). One reset case of the bench fails for a reason not yet found (R06).
+  (R06). The limits run stops on a double free of a table entry in the splitter.
 - Size: the top's own logic is 4.7 times the plan and does not fit the planned
   60 um west column, which is why the top misses setup by 2 ns at placement (R04).
   The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
