@@ -142,8 +142,7 @@ set_output_delay {*}$core_outside -min 0            $scan_output
 # ============================================================================
 
 # Both resets assert asynchronously into reset synchronizers and release
-# through them. The wire keeps a bound of one period of its own clock, which
-# also bounds the fall of the gated ports below after rst_n falls.
+# through them. The wire keeps a bound of one period of its own clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n]     $clk_period
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_clk_period
 
@@ -160,7 +159,9 @@ set_false_path -hold -from $resets
 # low after edges E to E + 2 in the top and E to E + 3 in the slices, because
 # the reset pipeline releases it only then, and assertions in rsc_top and
 # rsc_slice check this. The ports therefore see the gate rise from edge E + 4
-# at the earliest, and three cycles leave one of margin.
+# at the earliest, and three cycles leave one of margin. The gate's fall
+# follows rst_n through the synchronizer's asynchronous clear, an arc that
+# the timer does not propagate, and passes the same few gates as its rise.
 set gate_register [get_pins u_reset_control/u_core_synchronizer/stage2*/CLK]
 set gated_ports   [get_ports {rp_req_ready rp_cpl_valid fab*_req_valid fab*_active}]
 set_multicycle_path -setup 3 -from $gate_register -to $gated_ports

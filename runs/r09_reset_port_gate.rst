@@ -65,8 +65,16 @@ assertion.
      - pass
      - pass
 
-The slice's constraints were read on its synthesized netlist (``make
-slice-synth``): ``check_setup`` reports nothing, and ``port_enable`` to
-``fab_active`` has 1,567 ps of setup slack over three cycles. The top's
-exception was read only on an older netlist, where its names match, so its
-paths are not yet timed. Coverage, mutants and gate-level runs were not run.
+The slice's constraints were read in OpenROAD on its synthesized netlist
+(``make slice-synth``, SS libraries, ideal clock). ``check_setup`` reports
+nothing, ``port_enable`` to ``fab_active`` has 1,567 ps of setup slack over
+three cycles, and ``port_enable`` to the response register, timed in one cycle,
+has 249 ps. The top's constraints were read on a synthesized top (``make
+slice-floorplan top-slice-views top-synth`` in a copy of the sources whose slice
+pin script places ``port_enable`` on the north edge). The exception covers all
+ten gated ports, with a worst setup slack of 2,336 ps and a hold slack of
+158 ps. ``check_setup`` lists only ``rst_n`` and ``reg_rst_n`` without an input
+delay, as before. The gate's fall after ``rst_n`` runs through the
+synchronizer's clear arc, which the timer leaves out, and is not timed.
+Neither level was placed, so these figures have no wire delay. Coverage,
+mutants and gate-level runs were not run.
