@@ -91,7 +91,7 @@ set bottom_layer_min  M1
 
 set west_ports  {cmd_in event_out line_even_out line_odd_out scan_in}
 set east_ports  {cmd_out event_in line_even_in line_odd_in scan_out}
-set north_ports {clk rst_n scan_en test_mode}
+set north_ports {clk rst_n scan_en test_mode port_enable}
 set pairs       {{cmd_in cmd_out} {event_out event_in} {line_even_out line_even_in}
                  {line_odd_out line_odd_in} {scan_in scan_out}}
 

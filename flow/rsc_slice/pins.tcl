@@ -291,7 +291,7 @@ foreach pin $fabric {
 
 # Over the central channel, where the macros' clock pins are
 set centre [expr {$width / 2}]
-foreach pin [list clk rst_n scan_en test_mode {*}[bits slice_id]] offset {0 -2 2 3 -3 -4} {
+foreach pin [list clk rst_n scan_en test_mode {*}[bits slice_id] port_enable] offset {0 -2 2 3 -3 -4 4} {
   place_on_edge $pin north [claim north,M5 [expr {$centre + $offset}]]
 }
 
