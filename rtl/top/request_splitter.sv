@@ -197,88 +197,58 @@ module request_splitter
   end
 
   // ==========================================================================
-  // Parked requests and resume context
+  // Parked requests
   // ==========================================================================
 
-  // Per stream: the number of parked requests and the primary entry, address
-  // entry and next slice of the oldest. The context holds the request being
-  // cut over several cycles: a resumed parked request, which still counts as
-  // parked until its last line is cut, or the rest of a new request.
-  logic [7:0]                parked_count [STREAMS];
-  logic [ENTRY_W-1:0]        parked_head  [STREAMS];
-  logic [ENTRY_W-1:0]        parked_cut   [STREAMS];
-  logic [1:0]                parked_slice [STREAMS];
+  // Per stream: the number of parked requests, the oldest of them (the head)
+  // with its cut state in registers, and the primary entry of the request
+  // behind it. A head taken over from the table is located by a read of its
+  // primary entry (address entry index, link to the next request) and made
+  // ready by a read of its address entry (line, remaining lines).
+  logic [7:0]                parked_count   [STREAMS];
   logic [STREAMS-1:0]        parked_any;
-
-  logic                      context_valid;
-  logic                      context_new;
-
-  typedef enum logic [2:0] {
-    RESUME_IDLE,
-    RESUME_LOAD_READ,
-    RESUME_LOAD_DATA,
-    RESUME_ACTIVE,
-    RESUME_LINK_READ,
-    RESUME_LINK_DATA,
-    RESUME_HEAD_READ,
-    RESUME_HEAD_DATA
-  } resume_state_t;
-
-  resume_state_t             resume_state;
-  logic                      follows_context;
-  logic                      next_known;
-  logic [STREAM_W-1:0]       context_stream;
-  logic [LINE_ADDRESS_W-1:0] context_line;
-  logic [6:0]                context_remaining;
-  logic [ENTRY_W-1:0]        context_primary;
-  logic [ENTRY_W-1:0]        context_parked;
+  logic [STREAMS-1:0]        parked_many;
+  logic [STREAMS-1:0]        head_ready;
+  logic [STREAMS-1:0]        head_located;
+  logic [LINE_ADDRESS_W-1:0] head_line      [STREAMS];
+  logic [6:0]                head_remaining [STREAMS];
+  logic [ENTRY_W-1:0]        head_primary   [STREAMS];
+  logic [ENTRY_W-1:0]        head_parked    [STREAMS];
+  logic [STREAMS-1:0]        next_known;
+  logic [ENTRY_W-1:0]        next_primary   [STREAMS];
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      parked_any[stream] = parked_count[stream] != 8'd0;
+      parked_any[stream]  = parked_count[stream] != 8'd0;
+      parked_many[stream] = parked_count[stream][7:1] != 7'd0;
     end
   end
 
   // ==========================================================================
-  // Admission and cut stage
+  // Cut stage
   // ==========================================================================
 
-  // One request is cut per cycle: a newly admitted request, or the context.
-  // A new request is parked without a cut when its stream has a parked
-  // request or is in the context, so the requests of a stream are cut in
-  // order. Otherwise it alternates with the context for the stage and is
-  // parked whole when it loses. The address entry write port takes one park
-  // per cycle, so the context cuts beside a parking request only when it
-  // finishes or keeps the stage.
-  logic               context_cuts;
-  logic               port_first;
-  logic               port_stage;
-  logic               context_partial;
-  logic               port_busy;
-  logic [STREAMS-1:0] stream_busy;
+  // One request is cut per cycle: a new request whose stream has nothing
+  // parked and whose first line has a credit, or else the head picked in the
+  // cycle before. A new request that is not cut whole is parked, so the
+  // requests of a stream are cut in acceptance order.
+  logic                pick_valid;
+  logic [STREAM_W-1:0] pick_stream;
+  logic                port_busy;
+  logic [1:0]          port_slice;
+  logic                port_first_ok;
+  logic                port_stage;
+  logic                resume_stage;
 
-  always_comb begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      stream_busy[stream] = parked_any[stream] | (context_valid & (context_stream == STREAM_W'(stream)));
-    end
-  end
+  assign port_busy     = parked_any[port_stream];
+  assign port_slice    = port_line[1:0];
+  assign port_first_ok = line_allow[SLICES*port_stream + 32'(port_slice)] & slot_allow[port_slice];
+  assign enters        = port_valid;
+  assign port_stage    = enters & !port_busy & port_first_ok;
+  assign resume_stage  = pick_valid & !port_stage;
+  assign admit         = enters;
+  assign admit_stream  = port_stream;
 
-  assign port_busy    = stream_busy[port_stream];
-  assign enters       = port_valid;
-  assign port_stage   = enters & !port_busy & (!context_valid | port_first);
-  assign context_cuts = context_valid & !port_stage & !(enters & context_partial);
-  assign admit        = enters;
-  assign admit_stream = port_stream;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_first <= 1'b0;
-    end else if (enters & !port_busy & context_valid) begin
-      port_first <= !port_first;
-    end
-  end
-
-  // Cut of each candidate, both from registered state, selected at the end.
   // Lines are cut in address order from the first uncut line, and cutting
   // stops at the first line that lacks a credit or a slot.
   function automatic logic [SLICES+2:0] cut_of(input logic [1:0]        first_slice,
@@ -302,68 +272,129 @@ module request_splitter
     return {count, taken};
   endfunction
 
+  logic [LINE_ADDRESS_W-1:0] resume_line;
+  logic [6:0]                resume_remaining;
+  logic [ENTRY_W-1:0]        resume_parked;
   logic [SLICES-1:0]         port_ok;
-  logic [SLICES-1:0]         context_ok;
+  logic [SLICES-1:0]         resume_ok;
   logic [SLICES-1:0]         port_taken;
-  logic [SLICES-1:0]         context_taken;
+  logic [SLICES-1:0]         resume_taken;
   logic [2:0]                port_count;
-  logic [2:0]                context_count;
+  logic [2:0]                resume_count;
+
+  assign resume_line      = head_line[pick_stream];
+  assign resume_remaining = head_remaining[pick_stream];
+  assign resume_parked    = head_parked[pick_stream];
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      port_ok[slice]    = line_allow[SLICES*port_stream + slice] & slot_allow[slice] & port_stage;
-      context_ok[slice] = line_allow[SLICES*context_stream + slice] & slot_allow[slice];
+      port_ok[slice]   = line_allow[SLICES*port_stream + slice] & slot_allow[slice] & port_stage;
+      resume_ok[slice] = line_allow[SLICES*pick_stream + slice] & slot_allow[slice] & resume_stage;
     end
   end
 
-  assign {port_count, port_taken}       = cut_of(port_line[1:0], port_lines, port_ok);
-  assign {context_count, context_taken} = cut_of(context_line[1:0], context_remaining, context_ok);
+  assign {port_count, port_taken}     = cut_of(port_slice, port_lines, port_ok);
+  assign {resume_count, resume_taken} = cut_of(resume_line[1:0], resume_remaining, resume_ok);
 
   // No request crosses 4 KB, so a cut moves line address bits [5:0] only
   logic [STREAM_W-1:0]       cut_stream;
   logic [LINE_ADDRESS_W-1:0] cut_line;
   logic [SLICES-1:0]         slice_cut;
   logic [LINE_ADDRESS_W-1:0] port_after;
-  logic [LINE_ADDRESS_W-1:0] context_after;
   logic [6:0]                port_remaining_after;
-  logic [6:0]                context_remaining_after;
-  logic [LINE_ADDRESS_W-1:0] line_after;
-  logic [6:0]                remaining_after;
+  logic [5:0]                resume_low_after;
+  logic [6:0]                resume_remaining_after;
   logic                      port_done;
-  logic                      context_finish;
+  logic                      resume_done;
+  logic                      resume_continues;
 
-  assign port_after              = {port_line[LINE_ADDRESS_W-1:6], port_line[5:0] + 6'(port_count)};
-  assign context_after           = {context_line[LINE_ADDRESS_W-1:6], context_line[5:0] + 6'(context_count)};
-  assign port_remaining_after    = port_lines - 7'(port_count);
-  assign context_remaining_after = context_remaining - 7'(context_count);
+  assign port_after             = {port_line[LINE_ADDRESS_W-1:6], port_line[5:0] + 6'(port_count)};
+  assign port_remaining_after   = port_lines - 7'(port_count);
+  assign resume_low_after       = resume_line[5:0] + 6'(resume_count);
+  assign resume_remaining_after = resume_remaining - 7'(resume_count);
+  assign port_done              = port_remaining_after == 7'd0;
+  assign resume_done            = resume_stage & (resume_remaining_after == 7'd0);
+  assign resume_continues       = resume_stage & !resume_done & (resume_count == 3'd4);
 
-  // Command from the stage owner, address entry write from the parker
-  assign cut_stream      = port_stage ? port_stream : context_stream;
-  assign cut_line        = port_stage ? port_line : context_line;
-  assign slice_cut       = port_stage ? port_taken : context_taken;
-  assign line_after      = enters ? port_after : context_after;
-  assign remaining_after = enters ? port_remaining_after : context_remaining_after;
-  assign port_done       = port_remaining_after == 7'd0;
-  assign context_finish  = context_remaining_after == 7'd0;
-  assign context_partial = !context_finish & (context_count != 3'd4);
+  assign cut_stream = port_stage ? port_stream : pick_stream;
+  assign cut_line   = port_stage ? port_line : resume_line;
+  assign slice_cut  = port_taken | resume_taken;
 
-  // Outcomes. The rest of a new request goes on in the context when the
-  // context is free, and is parked otherwise.
-  logic port_to_context;
-  logic port_parks;
-  logic context_done;
-  logic context_continues;
-  logic context_parks;
-  logic context_writes;
+  // Parking of a new request. Its place in the stream's list counts the
+  // head that finishes in this cycle as gone.
+  logic       port_parks;
+  logic       same_finishes;
+  logic [7:0] parked_before;
+  logic       park_head;
+  logic       park_next;
 
-  assign port_to_context   = port_stage & !port_done & !context_valid & (resume_state == RESUME_IDLE);
-  assign port_parks        = enters & !port_done & !port_to_context;
-  assign context_done      = context_cuts & context_finish;
-  assign context_continues = context_cuts & !context_finish & !context_partial;
-  assign context_parks     = context_cuts & context_partial;
-  // A parking context always writes its progress back: it may have
-  // continued in earlier cycles without writing
-  assign context_writes    = context_parks;
+  assign port_parks    = enters & !(port_stage & port_done);
+  assign same_finishes = resume_done & (pick_stream == port_stream);
+  assign parked_before = parked_count[port_stream] - 8'(same_finishes);
+  assign park_head     = port_parks & (parked_before == 8'd0);
+  assign park_next     = port_parks & (parked_before == 8'd1);
+
+  // ==========================================================================
+  // Pick of the next head
+  // ==========================================================================
+
+  // A head is picked when it is ready, the request behind it is located, and
+  // its next line has a credit and a slot. The slice that the cut of this
+  // cycle starts in is left out, because its credit may be the one taken.
+  // A head that cut four lines and has more keeps the stage.
+  logic [1:0]          first_slice;
+  logic                first_taken;
+  logic [STREAMS-1:0]  eligible;
+  logic [STREAMS-1:0]  eligible_above;
+  logic [STREAMS-1:0]  pick_mask;
+  logic [STREAMS-1:0]  pick_one_hot;
+  logic [STREAM_W-1:0] pick;
+  logic                pick_any;
+
+  assign first_slice = port_stage ? port_slice : resume_line[1:0];
+  assign first_taken = port_stage | (resume_count != 3'd0);
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [1:0] slice;
+      slice                  = head_line[stream][1:0];
+      eligible[stream]       = head_ready[stream]
+                             & (next_known[stream] | !parked_many[stream])
+                             & line_allow[SLICES*stream + 32'(slice)]
+                             & slot_allow[slice]
+                             & !(resume_stage & (pick_stream == STREAM_W'(stream)))
+                             & !(first_taken & (first_slice == slice));
+      eligible_above[stream] = eligible[stream] & (STREAM_W'(stream) > pick_stream);
+    end
+  end
+
+  // Round robin from the last pick
+  always_comb begin
+    logic [STREAMS-1:0] covered;
+    pick_mask = (eligible_above != '0) ? eligible_above : eligible;
+    covered   = pick_mask;
+    for (int step = 1; step < STREAMS; step = step * 2) begin
+      covered = covered | (covered << step);
+    end
+    pick_one_hot = pick_mask & ~(covered << 1);
+    pick         = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      pick = pick | ({STREAM_W{pick_one_hot[stream]}} & STREAM_W'(stream));
+    end
+    pick_any = pick_mask != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid  <= 1'b0;
+      pick_stream <= '0;
+    end else if (!resume_continues) begin
+      pick_valid  <= pick_any;
+      if (pick_any) begin
+        pick_stream <= pick;
+      end
+    end
+  end
 
   // ==========================================================================
   // Command, table and scoreboard registers
@@ -372,13 +403,13 @@ module request_splitter
   logic any_cut;
   logic command_clock;
 
-  assign any_cut = port_stage | context_cuts;
+  assign any_cut = port_stage | resume_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= '0;
     end else begin
-      fetch_valid <= slice_cut & {SLICES{any_cut}};
+      fetch_valid <= slice_cut;
     end
   end
 
@@ -394,11 +425,12 @@ module request_splitter
     fetch_line   <= cut_line;
   end
 
-  // Primary entry on admission, address entry on parking. The two entries of
-  // a new request lie in different halves.
+  // Primary entry on admission, address entry when a request parks behind
+  // another. The two entries of a new request lie in different halves. A
+  // request parked as the head is held in registers only.
   logic [63:0] primary_data;
   logic [63:0] parked_data;
-  logic [ENTRY_W-1:0] parked_entry;
+  logic        parked_write;
 
   assign primary_data = {allocate_parked,
                          port_last_trim,
@@ -406,14 +438,14 @@ module request_splitter
                          port_line[1:0],
                          port_offset,
                          port_identity};
-  assign parked_entry = enters ? allocate_parked : context_parked;
-  assign parked_data  = {6'(remaining_after - 7'd1), line_after};
+  assign parked_data  = {6'(port_lines - 7'd1), port_line};
+  assign parked_write = port_parks & !park_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= '0;
     end else begin
-      write_valid <= {port_parks | context_writes, enters};
+      write_valid <= {parked_write, enters};
     end
   end
 
@@ -422,23 +454,23 @@ module request_splitter
       write_entry[0] <= allocate_primary;
       write_data[0]  <= primary_data;
     end
-    if (port_parks | context_writes) begin
-      write_entry[1] <= parked_entry;
+    if (parked_write) begin
+      write_entry[1] <= allocate_parked;
       write_data[1]  <= parked_data;
     end
   end
 
-  // Address entry free: a new request cut whole, or the context's last line
+  // Address entry free: a new request cut whole, or a head's last line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parked_free <= 1'b0;
     end else begin
-      parked_free <= (enters & port_done) | context_done;
+      parked_free <= (port_stage & port_done) | resume_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    parked_free_entry  <= (enters & port_done) ? allocate_parked : context_parked;
+    parked_free_entry  <= port_stage ? allocate_parked : resume_parked;
     parked_free_stream <= cut_stream;
   end
 
@@ -460,181 +492,112 @@ module request_splitter
   end
 
   // ==========================================================================
-  // Resume engine
+  // Head lookup
   // ==========================================================================
 
-  logic [STREAM_W-1:0]  resume_stream;
-  logic [ENTRY_W-1:0]   lookup_entry;
-  logic [STREAMS-1:0]   eligible;
-  logic [STREAMS-1:0]   eligible_above;
-  logic [STREAMS-1:0]   pick_mask;
-  logic [STREAMS-1:0]   pick_one_hot;
-  logic [STREAM_W-1:0]  pick;
-  logic                 pick_valid;
+  // Table reads go through a request register, one at a time, with at most
+  // one read of each kind in flight for a stream. A primary read locates the
+  // head and, when a request waits behind it, returns that request's primary
+  // entry as the link. An address read makes the head ready.
+  logic                      request_valid;
+  logic                      request_address;
+  logic [STREAM_W-1:0]       request_stream;
+  logic [ENTRY_W-1:0]        request_entry;
+  logic                      return_valid;
+  logic                      return_address;
+  logic                      return_linked;
+  logic [STREAM_W-1:0]       return_stream;
+  logic [STREAMS-1:0]        needs_primary;
+  logic [STREAMS-1:0]        needs_address;
+  logic [STREAMS-1:0]        primary_busy;
+  logic [STREAMS-1:0]        address_busy;
+  logic [STREAMS-1:0]        wants;
+  logic [STREAMS-1:0]        wants_above;
+  logic [STREAMS-1:0]        lookup_mask;
+  logic [STREAMS-1:0]        lookup_one_hot;
+  logic [STREAM_W-1:0]       lookup;
+  logic                      lookup_any;
+  logic                      lookup_address;
+  logic                      request_load;
 
-  // A parked stream is resumed when its next line has a credit and a slot
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      eligible[stream]       = parked_any[stream]
-                             & line_allow[SLICES*stream + 32'(parked_slice[stream])]
-                             & slot_allow[parked_slice[stream]];
-      eligible_above[stream] = eligible[stream] & (STREAM_W'(stream) > resume_stream);
+      primary_busy[stream]  = (request_valid & !request_address & (request_stream == STREAM_W'(stream)))
+                            | (return_valid & !return_address & (return_stream == STREAM_W'(stream)));
+      address_busy[stream]  = (request_valid & request_address & (request_stream == STREAM_W'(stream)))
+                            | (return_valid & return_address & (return_stream == STREAM_W'(stream)));
+      needs_primary[stream] = parked_any[stream]
+                            & ((!head_ready[stream] & !head_located[stream]) | (parked_many[stream] & !next_known[stream]))
+                            & !primary_busy[stream];
+      needs_address[stream] = parked_any[stream] & !head_ready[stream] & head_located[stream] & !address_busy[stream];
+      wants[stream]         = needs_primary[stream] | needs_address[stream];
+      wants_above[stream]   = wants[stream] & (STREAM_W'(stream) > request_stream);
     end
   end
 
-  // Round robin from the last resumed stream
+  // Round robin from the last request
   always_comb begin
     logic [STREAMS-1:0] covered;
-    pick_mask = (eligible_above != '0) ? eligible_above : eligible;
-    covered   = pick_mask;
+    lookup_mask = (wants_above != '0) ? wants_above : wants;
+    covered     = lookup_mask;
     for (int step = 1; step < STREAMS; step = step * 2) begin
       covered = covered | (covered << step);
     end
-    pick_one_hot = pick_mask & ~(covered << 1);
-    pick         = '0;
+    lookup_one_hot = lookup_mask & ~(covered << 1);
+    lookup         = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      pick = pick | ({STREAM_W{pick_one_hot[stream]}} & STREAM_W'(stream));
+      lookup = lookup | ({STREAM_W{lookup_one_hot[stream]}} & STREAM_W'(stream));
     end
-    pick_valid = pick_mask != '0;
+    lookup_any     = lookup_mask != '0;
+    lookup_address = needs_address[lookup];
   end
 
-  always_comb begin
-    read_request = 1'b0;
-    read_entry   = parked_cut[resume_stream];
-    case (resume_state)
-      RESUME_LOAD_READ: begin
-        read_request = 1'b1;
-        read_entry   = parked_cut[resume_stream];
-      end
-      RESUME_LINK_READ: begin
-        read_request = 1'b1;
-        read_entry   = lookup_entry;
-      end
-      RESUME_HEAD_READ: begin
-        read_request = 1'b1;
-        read_entry   = lookup_entry;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  logic lookup_done;
-
-  assign lookup_done = (resume_state == RESUME_HEAD_DATA) & read_valid;
+  assign request_load = !request_valid | read_grant;
+  assign read_request = request_valid;
+  assign read_entry   = request_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      resume_state  <= RESUME_IDLE;
-      resume_stream <= '0;
-      context_valid <= 1'b0;
+      request_valid  <= 1'b0;
+      request_stream <= '0;
+      return_valid   <= 1'b0;
     end else begin
-      case (resume_state)
-        RESUME_IDLE: begin
-          if (port_to_context) begin
-            resume_state  <= RESUME_ACTIVE;
-            context_valid <= 1'b1;
-          end else if (pick_valid) begin
-            resume_state  <= RESUME_LOAD_READ;
-            resume_stream <= pick;
-          end
+      if (request_load) begin
+        request_valid <= lookup_any;
+        if (lookup_any) begin
+          request_stream <= lookup;
         end
-        RESUME_LOAD_READ: begin
-          if (read_grant) begin
-            resume_state <= RESUME_LOAD_DATA;
-          end
-        end
-        RESUME_LOAD_DATA: begin
-          if (read_valid) begin
-            resume_state  <= RESUME_ACTIVE;
-            context_valid <= 1'b1;
-          end
-        end
-        RESUME_ACTIVE: begin
-          if (context_done) begin
-            context_valid <= 1'b0;
-            resume_state  <= (!context_new & !next_known & (parked_count[context_stream] > 8'd1)) ? RESUME_LINK_READ : RESUME_IDLE;
-          end else if (context_parks) begin
-            context_valid <= 1'b0;
-            resume_state  <= RESUME_IDLE;
-          end
-        end
-        RESUME_LINK_READ: begin
-          if (read_grant) begin
-            resume_state <= RESUME_LINK_DATA;
-          end
-        end
-        RESUME_LINK_DATA: begin
-          if (read_valid) begin
-            resume_state <= RESUME_HEAD_READ;
-          end
-        end
-        RESUME_HEAD_READ: begin
-          if (read_grant) begin
-            resume_state <= RESUME_HEAD_DATA;
-          end
-        end
-        RESUME_HEAD_DATA: begin
-          if (read_valid) begin
-            resume_state <= RESUME_IDLE;
-          end
-        end
-        default: begin
-          resume_state <= RESUME_IDLE;
-        end
-      endcase
+      end
+      return_valid <= read_grant;
     end
   end
-
-  // Lookup of the next parked request: the finished request's link gives
-  // its primary entry, which names its address entry.
-  always_ff @(posedge clk) begin
-    if (context_done) begin
-      lookup_entry <= context_primary;
-    end else if ((resume_state == RESUME_LINK_DATA) & read_valid) begin
-      lookup_entry <= read_link;
-    end
-  end
-
-  // Context
-  always_ff @(posedge clk) begin
-    if (port_to_context) begin
-      context_new       <= 1'b1;
-      context_stream    <= port_stream;
-      context_line      <= port_after;
-      context_remaining <= port_remaining_after;
-      context_primary   <= allocate_primary;
-      context_parked    <= allocate_parked;
-    end else if ((resume_state == RESUME_LOAD_DATA) & read_valid) begin
-      context_new       <= 1'b0;
-      context_stream    <= resume_stream;
-      context_line      <= read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
-      context_remaining <= 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
-      context_primary   <= parked_head[resume_stream];
-      context_parked    <= parked_cut[resume_stream];
-    end else if (context_continues) begin
-      context_line      <= context_after;
-      context_remaining <= context_remaining_after;
-    end else if (context_parks) begin
-      context_new       <= 1'b0;
-    end
-  end
-
-  // Parked lists. A request parked right behind a resumed context becomes
-  // the head at once, because its stream link may not be written before
-  // the context finishes. A context that parks again is the head again.
-  assign follows_context = context_valid & !context_new & (context_stream == port_stream)
-                         & (parked_count[port_stream] == 8'd1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_known <= 1'b0;
-    end else if (port_parks & follows_context) begin
-      next_known <= 1'b1;
-    end else if (context_parks | context_done) begin
-      next_known <= 1'b0;
+    if (request_load & lookup_any) begin
+      request_address <= lookup_address;
+      request_entry   <= lookup_address ? head_parked[lookup] : head_primary[lookup];
     end
   end
+
+  // A link is taken only when the request behind the head was parked before
+  // the read. A request parked later is recorded at its own handshake.
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      return_address <= request_address;
+      return_stream  <= request_stream;
+      return_linked  <= parked_many[request_stream];
+    end
+  end
+
+  // ==========================================================================
+  // Parked lists
+  // ==========================================================================
+
+  logic primary_returns;
+  logic address_returns;
+
+  assign primary_returns = return_valid & !return_address;
+  assign address_returns = return_valid & return_address;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -642,27 +605,95 @@ module request_splitter
         parked_count[stream] <= '0;
       end else begin
         parked_count[stream] <= parked_count[stream]
-                              + 8'((port_parks & (port_stream == STREAM_W'(stream)))
-                                   | (context_parks & context_new & (context_stream == STREAM_W'(stream))))
-                              - 8'(context_done & !context_new & (context_stream == STREAM_W'(stream)));
+                              + 8'(port_parks & (port_stream == STREAM_W'(stream)))
+                              - 8'(resume_done & (pick_stream == STREAM_W'(stream)));
+      end
+    end
+  end
+
+  // Head state. A new request parked as the head is ready at once. A
+  // finished head hands over to the request behind it, which is then looked
+  // up in the table.
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (!rst_n) begin
+        head_ready[stream]   <= 1'b0;
+        head_located[stream] <= 1'b0;
+        next_known[stream]   <= 1'b0;
+      end else begin
+        if (park_head & (port_stream == STREAM_W'(stream))) begin
+          head_ready[stream]   <= 1'b1;
+          head_located[stream] <= 1'b1;
+        end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
+          head_ready[stream]   <= 1'b0;
+          head_located[stream] <= 1'b0;
+        end else begin
+          if (address_returns & (return_stream == STREAM_W'(stream))) begin
+            head_ready[stream] <= 1'b1;
+          end
+          if (primary_returns & (return_stream == STREAM_W'(stream))) begin
+            head_located[stream] <= 1'b1;
+          end
+        end
+
+        if (park_next & (port_stream == STREAM_W'(stream))) begin
+          next_known[stream] <= 1'b1;
+        end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
+          next_known[stream] <= 1'b0;
+        end else if (primary_returns & return_linked & (return_stream == STREAM_W'(stream))) begin
+          next_known[stream] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (port_parks & (port_stream == STREAM_W'(stream)) & (!parked_any[stream] | follows_context)) begin
-        parked_head[stream]  <= allocate_primary;
-        parked_cut[stream]   <= allocate_parked;
-        parked_slice[stream] <= line_after[1:0];
-      end else if (context_parks & (context_stream == STREAM_W'(stream))) begin
-        parked_head[stream]  <= context_primary;
-        parked_cut[stream]   <= context_parked;
-        parked_slice[stream] <= line_after[1:0];
-      end else if (lookup_done & (context_stream == STREAM_W'(stream))) begin
-        parked_head[stream]  <= lookup_entry;
-        parked_cut[stream]   <= read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
-        parked_slice[stream] <= read_data[PRIMARY_ADDRESS_LSB + 4 +: 2];
+      if (park_head & (port_stream == STREAM_W'(stream))) begin
+        head_primary[stream] <= allocate_primary;
+        head_parked[stream]  <= allocate_parked;
+      end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
+        head_primary[stream] <= next_primary[stream];
+      end else if (primary_returns & !head_located[stream] & (return_stream == STREAM_W'(stream))) begin
+        head_parked[stream]  <= read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
+      end
+
+      if (park_next & (port_stream == STREAM_W'(stream))) begin
+        next_primary[stream] <= allocate_primary;
+      end else if (primary_returns & return_linked & !next_known[stream] & (return_stream == STREAM_W'(stream))) begin
+        next_primary[stream] <= read_link;
+      end
+    end
+  end
+
+  // Cut state of the head: from the port, from the cut, or from the table
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_head
+    logic head_write;
+    logic head_clock;
+    logic from_port;
+    logic from_cut;
+
+    assign from_port  = park_head & (port_stream == STREAM_W'(stream));
+    assign from_cut   = resume_stage & (pick_stream == STREAM_W'(stream));
+    assign head_write = from_port | from_cut | (address_returns & (return_stream == STREAM_W'(stream)));
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_write),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (from_port) begin
+        head_line[stream]      <= port_after;
+        head_remaining[stream] <= port_remaining_after;
+      end else if (from_cut) begin
+        head_line[stream][5:0] <= resume_low_after;
+        head_remaining[stream] <= resume_remaining_after;
+      end else begin
+        head_line[stream]      <= read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
+        head_remaining[stream] <= 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
       end
     end
   end
@@ -673,8 +704,16 @@ module request_splitter
 
   always @(posedge clk) begin
     if (checks_enable) begin
-      // a resumed context belongs to a parked stream
-      assert (!context_valid | context_new | parked_any[context_stream]);
+      // a head belongs to a parked stream, and a picked head is ready
+      assert ((head_ready & ~parked_any) == '0);
+      assert (!resume_stage | head_ready[pick_stream]);
+      // a head finishes only with the request behind it located
+      assert (!(resume_done & parked_many[pick_stream] & !next_known[pick_stream]));
+      // a table read returns in the cycle after its grant
+      assert (read_valid == return_valid);
+      // the address entry of a looked-up head lies in the other half
+      assert (!(primary_returns & !head_located[return_stream]
+                & (read_data[PRIMARY_PARKED_LSB + ENTRY_W - 1] == head_primary[return_stream][ENTRY_W-1])));
       // a request in the port register enters at once
       assert (!(port_valid & !allocate_ready));
       assert (!(port_valid & !limit_allow[port_stream]));
