@@ -338,8 +338,8 @@ module request_splitter
   // Pick of the next head
   // ==========================================================================
 
-  // A head is picked when it is ready, the request behind it is located, and
-  // its next line has a credit and a slot. The slice that the cut of this
+  // A head is picked when it is ready and its next line has a credit and a
+  // slot. The slice that the cut of this
   // cycle starts in is left out, because its credit may be the one taken.
   // A head that cut four lines and has more keeps the stage.
   logic [1:0]          first_slice;
@@ -359,7 +359,6 @@ module request_splitter
       logic [1:0] slice;
       slice                  = head_line[stream][1:0];
       eligible[stream]       = head_ready[stream]
-                             & (next_known[stream] | !parked_many[stream])
                              & line_allow[SLICES*stream + 32'(slice)]
                              & slot_allow[slice]
                              & !(resume_stage & (pick_stream == STREAM_W'(stream)))
@@ -498,7 +497,8 @@ module request_splitter
   // Table reads go through a request register, one at a time, with at most
   // one read of each kind in flight for a stream. A primary read locates the
   // head and, when a request waits behind it, returns that request's primary
-  // entry as the link. An address read makes the head ready.
+  // entry as the link. An address read makes the head ready, so a ready head
+  // always knows the request behind it.
   logic                      request_valid;
   logic                      request_address;
   logic [STREAM_W-1:0]       request_stream;
@@ -526,9 +526,7 @@ module request_splitter
                             | (return_valid & !return_address & (return_stream == STREAM_W'(stream)));
       address_busy[stream]  = (request_valid & request_address & (request_stream == STREAM_W'(stream)))
                             | (return_valid & return_address & (return_stream == STREAM_W'(stream)));
-      needs_primary[stream] = parked_any[stream]
-                            & ((!head_ready[stream] & !head_located[stream]) | (parked_many[stream] & !next_known[stream]))
-                            & !primary_busy[stream];
+      needs_primary[stream] = parked_any[stream] & !head_ready[stream] & !head_located[stream] & !primary_busy[stream];
       needs_address[stream] = parked_any[stream] & !head_ready[stream] & head_located[stream] & !address_busy[stream];
       wants[stream]         = needs_primary[stream] | needs_address[stream];
       wants_above[stream]   = wants[stream] & (STREAM_W'(stream) > request_stream);
@@ -668,10 +666,12 @@ module request_splitter
 
   // Cut state of the head: from the port, from the cut, or from the table
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_head
-    logic head_write;
-    logic head_clock;
-    logic from_port;
-    logic from_cut;
+    logic                      head_write;
+    logic                      head_clock;
+    logic                      from_port;
+    logic                      from_cut;
+    logic [LINE_ADDRESS_W-1:0] line_q;
+    logic [6:0]                remaining_q;
 
     assign from_port  = park_head & (port_stream == STREAM_W'(stream));
     assign from_cut   = resume_stage & (pick_stream == STREAM_W'(stream));
@@ -686,16 +686,19 @@ module request_splitter
 
     always_ff @(posedge head_clock) begin
       if (from_port) begin
-        head_line[stream]      <= port_after;
-        head_remaining[stream] <= port_remaining_after;
+        line_q      <= port_after;
+        remaining_q <= port_remaining_after;
       end else if (from_cut) begin
-        head_line[stream][5:0] <= resume_low_after;
-        head_remaining[stream] <= resume_remaining_after;
+        line_q[5:0] <= resume_low_after;
+        remaining_q <= resume_remaining_after;
       end else begin
-        head_line[stream]      <= read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
-        head_remaining[stream] <= 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
+        line_q      <= read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
+        remaining_q <= 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
       end
     end
+
+    assign head_line[stream]      = line_q;
+    assign head_remaining[stream] = remaining_q;
   end
 
   // ==========================================================================
