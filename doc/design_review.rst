@@ -5,8 +5,8 @@ RSC design review
 The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
-kind of check of the architecture as changed by those fixes. Rows L1 to L5 were found
-later, by the protocol model, synthesis and placement. Every finding was fixed
+kind of check of the architecture as changed by those fixes. Rows L1 to L7 were found
+later, by the protocol model, synthesis, placement and the testbench. Every finding was fixed
 in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
 run that covers it.
 
@@ -215,3 +215,24 @@ run that covers it.
        80 x 211 um reached 50% but overflowed global routing on M6 over the
        buffer macros, so the outline and the bus pin layers are open together.
      - the slice's placement run record
+   * - L6
+     - Under the sustained workload requests of every stream are parked. A parked
+       request was resumed through up to three table reads in sequence, about 8
+       cycles, while a request completed every 5, so about ten requests a stream
+       stayed parked, the table filled and the workload run ended on its watchdog.
+     - serious
+     - The oldest parked request of each stream is held in registers and is cut in
+       the cycle after its next line is granted. The request behind it is looked up
+       with two table reads while other streams are cut.
+     - ``+test=workload``, 95.3% throughput after the fix
+   * - L7
+     - A slice's staging queue writes one half-line per cycle, the fabric's full
+       response rate. After read collisions leave two half-lines waiting, the queue
+       cannot drain while the fabric returns half-lines back to back, write pressure
+       stays up and no line of the slice is released. The workload's output stops
+       for about 200 cycles after start-up and pauses often later.
+     - serious
+     - Open. The staging queue needs more write bandwidth than the fabric's response
+       rate, or the pressure threshold and depth must rise. A threshold of 3 with 7
+       entries reached 97.7% in a trial, with 98.9% in the steady state.
+     - ``+test=workload``, throughput goal of 99%

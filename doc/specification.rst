@@ -89,7 +89,8 @@ unit                     function
 =======================  ==========================================================
 
 Each request holds a primary entry in the request table for its completion fields.
-While it is not fully cut it also holds an address entry with the state of the cut.
+While it is not fully cut it also holds an address entry with its line address
+and line count.
 
 Each slice contains the units below.
 
@@ -187,15 +188,54 @@ stream and a fabric request queue slot of slice ``k`` is free. Cutting stops at 
 first line that lacks either. The lines of every request are therefore cut in
 address order.
 
-A request that cannot be cut at once is parked. It keeps its address entry until
-its last line is cut. Parking uses no storage outside the table. The requests of
-one stream are cut in acceptance order. A new request is parked without any cut
-when its stream has a parked request or is being cut, or when the cut stage is
-taken by a resumed request in that cycle (new and resumed requests take the stage
-in turn). Other streams go on, and a parked stream is resumed when
-its credit returns. A stalled stream therefore stops ``rp_req`` only after it has
-filled its own table-entry limit. The requests of other streams already in the
-table keep running in that case.
+A request that is not cut whole in its first cycle is parked. It keeps its
+address entry until its last line is cut. The requests of one stream are cut in
+acceptance order, so a new request is parked without any cut when its stream
+already has a parked request. It is also parked whole when its first line lacks a
+credit or a slot. Other streams go on. A stalled stream therefore stops ``rp_req``
+only after it has filled its own table-entry limit. The requests of other streams
+already in the table keep running in that case.
+
+The oldest parked request of each stream is the stream's head. Its line address,
+remaining line count and entry indices are held in registers of the splitter. The
+requests parked behind it wait in the table, where the address entry holds the line
+address and line count, and the stream's links in the table give their order. A
+new request parked in a stream that has nothing parked becomes its head at once.
+
+The cut stage of a cycle goes to a new request whose stream has nothing parked and
+whose first line has a credit and a slot. Otherwise it goes to the head picked in
+the cycle before. In each cycle one head is picked, round robin over the streams,
+among the ready heads whose next line has a credit and a slot. A head whose next
+line is in the slice where the cut of that cycle starts is not picked in that
+cycle, because the cut may take the last credit there. A head that cuts four lines
+and has more keeps the stage for the next cycle. A parked head is therefore cut at
+the earliest in the cycle after the one in which the credit pool grants its next
+line.
+
+When the last line of a head is cut, the request behind it becomes the head. It is
+first located by a read of its primary entry, which gives its address entry and the
+link to the request behind it, and then loaded by a read of its address entry. These
+reads take the table's read port in cycles that the combiner leaves free, ahead of
+the scoreboard's reads. The timing of the handover is given below, from cycle 0, in which the
+old head's last line is cut.
+
+=====  ==============================================================
+cycle  handover of the head
+=====  ==============================================================
+0      last line of the old head cut
+1      primary entry read chosen
+2      primary entry read
+3      address entry index and link registered
+4      address entry read chosen
+5      address entry read
+6      line address and line count registered
+7      head ready, picked when its next line has a credit and a slot
+8      first cut of the new head
+=====  ==============================================================
+
+Each read that loses the table's read port to another client adds a cycle. In the
+sustained workload the new head is ready from cycle 7 to cycle 14 after the old
+head's last cut. Other streams use the cut stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when

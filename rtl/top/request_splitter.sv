@@ -591,11 +591,21 @@ module request_splitter
   // Parked lists
   // ==========================================================================
 
-  logic primary_returns;
-  logic address_returns;
+  // A head parked from the port and a head loaded from the table share one
+  // load bus. When both come in one cycle the port wins, and the address
+  // read of the other is simply made again.
+  logic                      primary_returns;
+  logic                      address_returns;
+  logic                      address_loads;
+  logic [LINE_ADDRESS_W-1:0] load_line;
+  logic [6:0]                load_remaining;
 
   assign primary_returns = return_valid & !return_address;
   assign address_returns = return_valid & return_address;
+  assign address_loads   = address_returns & !park_head;
+  assign load_line       = park_head ? port_after : read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
+  assign load_remaining  = park_head ? port_remaining_after
+                                     : 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -626,7 +636,7 @@ module request_splitter
           head_ready[stream]   <= 1'b0;
           head_located[stream] <= 1'b0;
         end else begin
-          if (address_returns & (return_stream == STREAM_W'(stream))) begin
+          if (address_loads & (return_stream == STREAM_W'(stream))) begin
             head_ready[stream] <= 1'b1;
           end
           if (primary_returns & (return_stream == STREAM_W'(stream))) begin
@@ -664,40 +674,51 @@ module request_splitter
     end
   end
 
-  // Cut state of the head: from the port, from the cut, or from the table
+  // Cut state of the head: from the load bus or from the cut. A cut moves
+  // only the low line bits and the count, so the rest has a gate of its own
+  // and needs no hold multiplexer.
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_head
-    logic                      head_write;
-    logic                      head_clock;
-    logic                      from_port;
+    logic                      from_load;
     logic                      from_cut;
-    logic [LINE_ADDRESS_W-1:0] line_q;
+    logic                      page_clock;
+    logic                      cut_clock;
+    logic [LINE_ADDRESS_W-7:0] page_q;
+    logic [5:0]                low_q;
     logic [6:0]                remaining_q;
 
-    assign from_port  = park_head & (port_stream == STREAM_W'(stream));
-    assign from_cut   = resume_stage & (pick_stream == STREAM_W'(stream));
-    assign head_write = from_port | from_cut | (address_returns & (return_stream == STREAM_W'(stream)));
+    assign from_load = (park_head & (port_stream == STREAM_W'(stream)))
+                     | (address_loads & (return_stream == STREAM_W'(stream)));
+    assign from_cut  = resume_stage & (pick_stream == STREAM_W'(stream));
 
-    clock_gate u_head_gate (
+    clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (head_write),
+      .enable      (from_load),
       .test_enable (scan_en),
-      .gated_clk   (head_clock)
+      .gated_clk   (page_clock)
     );
 
-    always_ff @(posedge head_clock) begin
-      if (from_port) begin
-        line_q      <= port_after;
-        remaining_q <= port_remaining_after;
-      end else if (from_cut) begin
-        line_q[5:0] <= resume_low_after;
-        remaining_q <= resume_remaining_after;
+    clock_gate u_cut_gate (
+      .clk         (clk),
+      .enable      (from_load | from_cut),
+      .test_enable (scan_en),
+      .gated_clk   (cut_clock)
+    );
+
+    always_ff @(posedge page_clock) begin
+      page_q <= load_line[LINE_ADDRESS_W-1:6];
+    end
+
+    always_ff @(posedge cut_clock) begin
+      if (from_load) begin
+        low_q       <= load_line[5:0];
+        remaining_q <= load_remaining;
       end else begin
-        line_q      <= read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
-        remaining_q <= 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
+        low_q       <= resume_low_after;
+        remaining_q <= resume_remaining_after;
       end
     end
 
-    assign head_line[stream]      = line_q;
+    assign head_line[stream]      = {page_q, low_q};
     assign head_remaining[stream] = remaining_q;
   end
 
