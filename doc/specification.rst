@@ -233,9 +233,12 @@ cycle  handover of the head
 8      first cut of the new head
 =====  ==============================================================
 
-Each read that loses the table's read port to another client adds a cycle. In the
-sustained workload the new head is ready from cycle 7 to cycle 14 after the old
-head's last cut. Other streams use the cut stage meanwhile.
+Each read that loses the table's read port to another client adds a cycle. A head
+loaded from the table and a new request parked as a head share one load path in
+the splitter, and when both come in one cycle the address entry is read again. In
+the sustained workload the new head is ready in cycle 7 at the earliest, by cycle 9
+in 88% of the handovers and by cycle 29 in all of them. Other streams use the cut
+stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when
