@@ -229,8 +229,8 @@ module request_splitter
   // ==========================================================================
 
   // One request is cut per cycle: a new request whose stream has nothing
-  // parked and whose first line has a credit, or else the head picked in the
-  // cycle before. A new request that is not cut whole is parked, so the
+  // parked and whose first line has a credit and a slot, or else the head
+  // picked in the cycle before. A new request that is not cut whole is parked, so the
   // requests of a stream are cut in acceptance order.
   logic                pick_valid;
   logic [STREAM_W-1:0] pick_stream;
@@ -339,9 +339,9 @@ module request_splitter
   // ==========================================================================
 
   // A head is picked when it is ready and its next line has a credit and a
-  // slot. The slice that the cut of this
-  // cycle starts in is left out, because its credit may be the one taken.
-  // A head that cut four lines and has more keeps the stage.
+  // slot. The slice that the cut of this cycle starts in is left out, because
+  // its credit may be the one taken. A head that cut four lines and has more
+  // keeps the stage.
   logic [1:0]          first_slice;
   logic                first_taken;
   logic [STREAMS-1:0]  eligible;
