@@ -235,10 +235,13 @@ cycle  handover of the head
 
 Each read that loses the table's read port to another client adds a cycle. A head
 loaded from the table and a new request parked as a head share one load path in
-the splitter, and when both come in one cycle the address entry is read again. In
-the sustained workload the new head is ready in cycle 7 at the earliest, by cycle 9
-in 88% of the handovers and by cycle 29 in all of them. Other streams use the cut
-stage meanwhile.
+the splitter. The port holds it in every cycle in which a request enters a stream
+with nothing parked, and an address entry read that returns then is made again. A
+request that enters in the cycle in which the only parked request of its stream
+finishes becomes the head with its address entry known. It skips the primary entry
+read and is ready from cycle 4. In the sustained workload the new head is ready in cycle 7 at the
+earliest, by cycle 9 in 88% of the handovers and by cycle 26 in all of them. Other
+streams use the cut stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when

@@ -272,6 +272,21 @@ module request_splitter
     return {count, taken};
   endfunction
 
+  // Slices of the first four lines. A cut takes a request's last line when
+  // no more than four remain and each of these slices allows a line, which
+  // settles the finish without waiting for the count.
+  function automatic logic [SLICES:0] whole_of(input logic [1:0] first_slice,
+                                               input logic [6:0] remaining);
+    logic [SLICES-1:0] needed;
+    needed = '0;
+    for (int position = 0; position < 4; position++) begin
+      if (7'(position) < remaining) begin
+        needed[first_slice + 2'(position)] = 1'b1;
+      end
+    end
+    return {remaining <= 7'd4, needed};
+  endfunction
+
   logic [LINE_ADDRESS_W-1:0] resume_line;
   logic [6:0]                resume_remaining;
   logic [ENTRY_W-1:0]        resume_parked;
@@ -304,6 +319,10 @@ module request_splitter
   logic [6:0]                port_remaining_after;
   logic [5:0]                resume_low_after;
   logic [6:0]                resume_remaining_after;
+  logic                      port_short;
+  logic                      resume_short;
+  logic [SLICES-1:0]         port_needed;
+  logic [SLICES-1:0]         resume_needed;
   logic                      port_done;
   logic                      resume_done;
   logic                      resume_continues;
@@ -312,27 +331,29 @@ module request_splitter
   assign port_remaining_after   = port_lines - 7'(port_count);
   assign resume_low_after       = resume_line[5:0] + 6'(resume_count);
   assign resume_remaining_after = resume_remaining - 7'(resume_count);
-  assign port_done              = port_remaining_after == 7'd0;
-  assign resume_done            = resume_stage & (resume_remaining_after == 7'd0);
+  assign {port_short, port_needed}     = whole_of(port_slice, port_lines);
+  assign {resume_short, resume_needed} = whole_of(resume_line[1:0], resume_remaining);
+  assign port_done              = port_short & ((port_needed & ~port_ok) == '0);
+  assign resume_done            = resume_stage & resume_short & ((resume_needed & ~resume_ok) == '0);
   assign resume_continues       = resume_stage & !resume_done & (resume_count == 3'd4);
 
   assign cut_stream = port_stage ? port_stream : pick_stream;
   assign cut_line   = port_stage ? port_line : resume_line;
   assign slice_cut  = port_taken | resume_taken;
 
-  // Parking of a new request. Its place in the stream's list counts the
-  // head that finishes in this cycle as gone.
-  logic       port_parks;
-  logic       same_finishes;
-  logic [7:0] parked_before;
-  logic       park_head;
-  logic       park_next;
+  // Parking of a new request, placed by the registered count so that the
+  // cut of this cycle does not reach the head registers' enables. A request
+  // that comes in as the only head of its stream finishes takes over as a
+  // head located at once and loaded by one address read.
+  logic port_parks;
+  logic park_head;
+  logic park_next;
+  logic takes_over;
 
-  assign port_parks    = enters & !(port_stage & port_done);
-  assign same_finishes = resume_done & (pick_stream == port_stream);
-  assign parked_before = parked_count[port_stream] - 8'(same_finishes);
-  assign park_head     = port_parks & (parked_before == 8'd0);
-  assign park_next     = port_parks & (parked_before == 8'd1);
+  assign port_parks = enters & !(port_stage & port_done);
+  assign park_head  = port_parks & !parked_any[port_stream];
+  assign park_next  = port_parks & (parked_count[port_stream] == 8'd1);
+  assign takes_over = park_next & resume_done & (pick_stream == port_stream);
 
   // ==========================================================================
   // Pick of the next head
@@ -592,20 +613,22 @@ module request_splitter
   // ==========================================================================
 
   // A head parked from the port and a head loaded from the table share one
-  // load bus. When both come in one cycle the port wins, and the address
-  // read of the other is simply made again.
+  // load bus. The port holds it whenever a request enters a stream with
+  // nothing parked, and an address read returning then is made again.
   logic                      primary_returns;
   logic                      address_returns;
+  logic                      port_candidate;
   logic                      address_loads;
   logic [LINE_ADDRESS_W-1:0] load_line;
   logic [6:0]                load_remaining;
 
   assign primary_returns = return_valid & !return_address;
   assign address_returns = return_valid & return_address;
-  assign address_loads   = address_returns & !park_head;
-  assign load_line       = park_head ? port_after : read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
-  assign load_remaining  = park_head ? port_remaining_after
-                                     : 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
+  assign port_candidate  = enters & !parked_any[port_stream];
+  assign address_loads   = address_returns & !port_candidate;
+  assign load_line       = port_candidate ? port_after : read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
+  assign load_remaining  = port_candidate ? port_remaining_after
+                                          : 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -634,7 +657,7 @@ module request_splitter
           head_located[stream] <= 1'b1;
         end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
           head_ready[stream]   <= 1'b0;
-          head_located[stream] <= 1'b0;
+          head_located[stream] <= takes_over;
         end else begin
           if (address_loads & (return_stream == STREAM_W'(stream))) begin
             head_ready[stream] <= 1'b1;
@@ -644,7 +667,7 @@ module request_splitter
           end
         end
 
-        if (park_next & (port_stream == STREAM_W'(stream))) begin
+        if (park_next & !takes_over & (port_stream == STREAM_W'(stream))) begin
           next_known[stream] <= 1'b1;
         end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
           next_known[stream] <= 1'b0;
@@ -660,13 +683,16 @@ module request_splitter
       if (park_head & (port_stream == STREAM_W'(stream))) begin
         head_primary[stream] <= allocate_primary;
         head_parked[stream]  <= allocate_parked;
+      end else if (takes_over & (pick_stream == STREAM_W'(stream))) begin
+        head_primary[stream] <= allocate_primary;
+        head_parked[stream]  <= allocate_parked;
       end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
         head_primary[stream] <= next_primary[stream];
       end else if (primary_returns & !head_located[stream] & (return_stream == STREAM_W'(stream))) begin
         head_parked[stream]  <= read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
       end
 
-      if (park_next & (port_stream == STREAM_W'(stream))) begin
+      if (park_next & !takes_over & (port_stream == STREAM_W'(stream))) begin
         next_primary[stream] <= allocate_primary;
       end else if (primary_returns & return_linked & !next_known[stream] & (return_stream == STREAM_W'(stream))) begin
         next_primary[stream] <= read_link;
@@ -733,6 +759,9 @@ module request_splitter
       assert (!resume_stage | head_ready[pick_stream]);
       // a head finishes only with the request behind it located
       assert (!(resume_done & parked_many[pick_stream] & !next_known[pick_stream]));
+      // the finish agrees with the count of lines cut
+      assert (!port_stage | (port_done == (port_remaining_after == 7'd0)));
+      assert (!resume_stage | (resume_done == (resume_remaining_after == 7'd0)));
       // a table read returns in the cycle after its grant
       assert (read_valid == return_valid);
       // the address entry of a looked-up head lies in the other half
