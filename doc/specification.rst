@@ -205,10 +205,11 @@ new request parked in a stream that has nothing parked becomes its head at once.
 The cut stage of a cycle goes to a new request whose stream has nothing parked and
 whose first line has a credit and a slot. Otherwise it goes to the head picked in
 the cycle before. In each cycle one head is picked, round robin over the streams,
-among the ready heads whose next line has a credit and a slot. A head whose next
-line is in the slice where the cut of that cycle starts is not picked in that
-cycle, because the cut may take the last credit there. A head that cuts four lines
-and has more keeps the stage for the next cycle. A parked head is therefore cut at
+among the ready heads whose next line has a credit and a slot. The head picked in
+the cycle before is left out, and so is a head whose next line is in the slice
+where that cycle's cut would start, because the cut may take the last credit
+there. A head that cuts four lines and has more keeps the stage for the next
+cycle. A parked head is therefore cut at
 the earliest in the cycle after the one in which the credit pool grants its next
 line.
 

@@ -360,9 +360,11 @@ module request_splitter
   // ==========================================================================
 
   // A head is picked when it is ready and its next line has a credit and a
-  // slot. The slice that the cut of this cycle starts in is left out, because
-  // its credit may be the one taken. A head that cut four lines and has more
-  // keeps the stage.
+  // slot. The head picked last cycle, and heads whose next line is in the
+  // slice where this cycle's cut would start, are left out, because this
+  // cycle's cut may take the credit. Both come from registers, to keep the
+  // cut itself off the pick. A head that cut four lines and has more keeps
+  // the stage.
   logic [1:0]          first_slice;
   logic                first_taken;
   logic [STREAMS-1:0]  eligible;
@@ -372,8 +374,8 @@ module request_splitter
   logic [STREAM_W-1:0] pick;
   logic                pick_any;
 
-  assign first_slice = port_stage ? port_slice : resume_line[1:0];
-  assign first_taken = port_stage | (resume_count != 3'd0);
+  assign first_slice = (enters & !port_busy) ? port_slice : resume_line[1:0];
+  assign first_taken = (enters & !port_busy) | pick_valid;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -382,7 +384,7 @@ module request_splitter
       eligible[stream]       = head_ready[stream]
                              & line_allow[SLICES*stream + 32'(slice)]
                              & slot_allow[slice]
-                             & !(resume_stage & (pick_stream == STREAM_W'(stream)))
+                             & !(pick_valid & (pick_stream == STREAM_W'(stream)))
                              & !(first_taken & (first_slice == slice));
       eligible_above[stream] = eligible[stream] & (STREAM_W'(stream) > pick_stream);
     end
