@@ -224,7 +224,7 @@ run that covers it.
      - The oldest parked request of each stream is held in registers and is cut in
        the cycle after its next line is granted. The request behind it is looked up
        with two table reads while other streams are cut.
-     - ``+test=workload``, 95.3% throughput after the fix
+     - ``+test=workload``, 95.15% throughput after the fix
    * - L7
      - A slice's staging queue writes one half-line per cycle, the fabric's full
        response rate. After read collisions leave two half-lines waiting, the queue

@@ -89,4 +89,4 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 
-     - 11 of 12 runs pass, throughput 96.2%
+     - 11 of 12 runs pass, throughput 95.15%
