@@ -80,6 +80,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R07
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass, throughput 95.15%
    * - R09
      - both
      - RTL bench
