@@ -21,6 +21,10 @@ package rsc_pkg;
   localparam int QUEUE_LINES    = 8;
   localparam int QUEUE_INDEX_W  = 3;
 
+  // Combiner lines per line bus. A bus can carry every line for a while,
+  // and a line holds its credit for six cycles from release to its beat.
+  localparam int BUS_QUEUE_LINES = 6;
+
   // Cycles from the release command register in the top to the line on the
   // line bus: slice capture, bank read, line output register.
   localparam int LINE_RETURN_CYCLES = 3;

@@ -61,127 +61,115 @@ module completion_combiner
 );
 
   localparam int RUNS = QUEUE_LINES;
+  localparam int DEPTH = BUS_QUEUE_LINES;
 
   // ==========================================================================
   // Landing schedule
   // ==========================================================================
 
   // A released line is on its bus LINE_RETURN_CYCLES after the release
-  // record, and lands in the queue entry given to it at release. The entry
-  // enables are registered, so the bus reaches the entries through a
-  // multiplexer only.
-  logic [QUEUE_INDEX_W-1:0] write_pointer;
-  logic [QUEUE_INDEX_W-1:0] second_pointer;
-
-  assign second_pointer = write_pointer + 3'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-    end else if (release_valid) begin
-      write_pointer <= write_pointer + (release_two ? 3'd2 : 3'd1);
-    end
-  end
-
-  logic [QUEUE_LINES-1:0] schedule_enable [LINE_RETURN_CYCLES];
-  logic [QUEUE_LINES-1:0] schedule_odd    [LINE_RETURN_CYCLES];
-  logic [STREAM_W-1:0]    schedule_stream [LINE_RETURN_CYCLES];
-  logic [1:0]             schedule_bus    [LINE_RETURN_CYCLES];
-  logic [QUEUE_LINES-1:0] release_enable;
-  logic [QUEUE_LINES-1:0] release_odd;
-
-  always_comb begin
-    release_enable = '0;
-    release_odd    = '0;
-    for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-      if (release_valid & (write_pointer == 3'(entry))) begin
-        release_enable[entry] = 1'b1;
-        release_odd[entry]    = release_first_odd;
-      end
-      if (release_valid & release_two & (second_pointer == 3'(entry))) begin
-        release_enable[entry] = 1'b1;
-        release_odd[entry]    = !release_first_odd;
-      end
-    end
-  end
+  // record. The landing flags are registered, so the bus reaches the queue
+  // entries with no logic in front of them.
+  logic [1:0]          schedule_bus    [LINE_RETURN_CYCLES];
+  logic [STREAM_W-1:0] schedule_stream [LINE_RETURN_CYCLES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < LINE_RETURN_CYCLES; stage++) begin
-        schedule_enable[stage] <= '0;
-        schedule_bus[stage]    <= '0;
+        schedule_bus[stage] <= '0;
       end
     end else begin
-      schedule_enable[0] <= release_enable;
-      schedule_bus[0]    <= {release_valid & (release_first_odd | release_two),
-                             release_valid & (!release_first_odd | release_two)};
+      schedule_bus[0] <= {release_valid & (release_first_odd | release_two),
+                          release_valid & (!release_first_odd | release_two)};
       for (int stage = 1; stage < LINE_RETURN_CYCLES; stage++) begin
-        schedule_enable[stage] <= schedule_enable[stage-1];
-        schedule_bus[stage]    <= schedule_bus[stage-1];
+        schedule_bus[stage] <= schedule_bus[stage-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    schedule_odd[0]    <= release_odd;
     schedule_stream[0] <= release_stream;
     for (int stage = 1; stage < LINE_RETURN_CYCLES; stage++) begin
-      schedule_odd[stage]    <= schedule_odd[stage-1];
       schedule_stream[stage] <= schedule_stream[stage-1];
     end
   end
 
-  logic [QUEUE_LINES-1:0] land_enable;
-  logic [QUEUE_LINES-1:0] land_odd;
-  logic [1:0]             land_bus;
-  logic [STREAM_W-1:0]    land_stream;
+  logic [1:0]          land_bus;
+  logic [STREAM_W-1:0] land_stream;
 
-  assign land_enable = schedule_enable[LINE_RETURN_CYCLES-1];
-  assign land_odd    = schedule_odd[LINE_RETURN_CYCLES-1];
   assign land_bus    = schedule_bus[LINE_RETURN_CYCLES-1];
   assign land_stream = schedule_stream[LINE_RETURN_CYCLES-1];
 
   // ==========================================================================
-  // Line queue
+  // Line queues
   // ==========================================================================
 
-  logic [LINE_BITS-1:0]   queue_data [QUEUE_LINES];
-  logic [QUEUE_LINES-1:0] queue_poisoned;
-  logic [QUEUE_LINES-1:0] queue_valid;
-  logic [QUEUE_LINES-1:0] queue_free;
+  // Queue 0 takes the even bus and queue 1 the odd bus. Each is a ring of
+  // DEPTH entries with one-hot pointers, and releases and landings on a bus
+  // keep their order, so a queue's head is its bus's oldest line.
+  logic [LINE_BUS_W-1:0] bus_line  [2];
+  logic [1:0]            line_free;
+  logic [DEPTH-1:0]      write_slot [2];
+  logic [DEPTH-1:0]      read_slot  [2];
+  logic [DEPTH-1:0]      slot_valid [2];
+  logic [LINE_BITS-1:0]  head_data  [2];
+  logic [1:0]            head_poisoned;
+  logic [1:0]            head_valid;
 
-  for (genvar entry = 0; entry < QUEUE_LINES; entry++) begin : g_queue
-    logic                 entry_clock;
-    logic [LINE_BITS-1:0] data_q;
-    logic                 poisoned_q;
+  assign bus_line[0] = line_even;
+  assign bus_line[1] = line_odd;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (land_enable[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
+  for (genvar bus = 0; bus < 2; bus++) begin : g_bus
+    logic [LINE_BITS-1:0] slot_data     [DEPTH];
+    logic [DEPTH-1:0]     slot_poisoned;
 
-    always_ff @(posedge entry_clock) begin
-      if (land_odd[entry]) begin
-        data_q     <= line_odd[LINE_BITS-1:0];
-        poisoned_q <= line_odd[LB_POISONED];
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+      logic                 slot_clock;
+      logic [LINE_BITS-1:0] data_q;
+      logic                 poisoned_q;
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (land_bus[bus] & write_slot[bus][slot]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        data_q     <= bus_line[bus][LINE_BITS-1:0];
+        poisoned_q <= bus_line[bus][LB_POISONED];
+      end
+
+      assign slot_data[slot]     = data_q;
+      assign slot_poisoned[slot] = poisoned_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot[bus] <= DEPTH'(1);
+        read_slot[bus]  <= DEPTH'(1);
+        slot_valid[bus] <= '0;
       end else begin
-        data_q     <= line_even[LINE_BITS-1:0];
-        poisoned_q <= line_even[LB_POISONED];
+        if (land_bus[bus]) begin
+          write_slot[bus] <= {write_slot[bus][DEPTH-2:0], write_slot[bus][DEPTH-1]};
+        end
+        if (line_free[bus]) begin
+          read_slot[bus] <= {read_slot[bus][DEPTH-2:0], read_slot[bus][DEPTH-1]};
+        end
+        slot_valid[bus] <= (slot_valid[bus] & ~({DEPTH{line_free[bus]}} & read_slot[bus]))
+                         | ({DEPTH{land_bus[bus]}} & write_slot[bus]);
       end
     end
 
-    assign queue_data[entry]     = data_q;
-    assign queue_poisoned[entry] = poisoned_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_valid <= '0;
-    end else begin
-      queue_valid <= (queue_valid & ~queue_free) | land_enable;
+    always_comb begin
+      head_data[bus] = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        head_data[bus] = head_data[bus] | ({LINE_BITS{read_slot[bus][slot]}} & slot_data[slot]);
+      end
     end
+
+    assign head_poisoned[bus] = (slot_poisoned & read_slot[bus]) != '0;
+    assign head_valid[bus]    = (slot_valid[bus] & read_slot[bus]) != '0;
   end
 
   // Poisoned lines reported to the scoreboard as they land
@@ -279,6 +267,7 @@ module completion_combiner
   logic [11:0] byte_count;
   logic [6:0]  lower_address;
   logic [3:0]  rotation;
+  logic        first_odd;
 
   assign length      = compute_fields[HDR_LENGTH_LSB +: HDR_LENGTH_W];
   assign length_dws  = (length == '0) ? 11'd1024 : {1'b0, length};
@@ -287,6 +276,9 @@ module completion_combiner
   assign last_trim   = compute_fields[PRIMARY_LAST_TRIM_LSB +: 2];
   assign zero_length = (length == 10'd1) & (first_trim == 2'd3) & (last_trim == 2'd3);
   assign rotation    = compute_first ? offset : 4'd0;
+
+  // Address bit 6 of the run's first line picks its bus
+  assign first_odd   = compute_fields[PRIMARY_ADDRESS_LSB + 4] ^ compute_line[0];
 
   // DWs from the completion's first DW to the request's end
   assign remaining_dws = compute_first ? length_dws
@@ -297,7 +289,7 @@ module completion_combiner
   assign byte_count    = zero_length ? 12'd1
                                      : 12'({remaining_dws, 2'd0} - 13'(compute_first ? first_trim : 2'd0) - 13'(last_trim));
   assign lower_address = compute_first ? {compute_fields[PRIMARY_ADDRESS_LSB +: 5], zero_length ? 2'd0 : first_trim}
-                                       : {compute_fields[PRIMARY_ADDRESS_LSB + 4] ^ compute_line[0], 6'd0};
+                                       : {first_odd, 6'd0};
 
   // ==========================================================================
   // Run queue
@@ -313,6 +305,7 @@ module completion_combiner
   logic [ENTRY_W-1:0]     run_free_entry    [RUNS];
   logic [STREAM_W-1:0]    run_free_stream   [RUNS];
   logic [RUNS-1:0]        run_frees;
+  logic [RUNS-1:0]        run_odd;
   logic [RUNS-1:0]        run_ready;
   logic [RUNS-1:0]        run_done;
 
@@ -334,6 +327,7 @@ module completion_combiner
     logic [ENTRY_W-1:0]    entry_q;
     logic [STREAM_W-1:0]   stream_q;
     logic                  frees_q;
+    logic                  odd_q;
 
     always_ff @(posedge run_clock) begin
       identity_q      <= compute_fields[HDR_LENGTH_W +: IDENTITY_W];
@@ -344,6 +338,7 @@ module completion_combiner
       entry_q         <= compute_entry;
       stream_q        <= compute_stream;
       frees_q         <= compute_last;
+      odd_q           <= first_odd;
     end
 
     assign run_identity[run]      = identity_q;
@@ -354,6 +349,7 @@ module completion_combiner
     assign run_free_entry[run]    = entry_q;
     assign run_free_stream[run]   = stream_q;
     assign run_frees[run]         = frees_q;
+    assign run_odd[run]           = odd_q;
   end
 
   always_ff @(posedge clk) begin
@@ -374,10 +370,13 @@ module completion_combiner
   // Beat engine
   // ==========================================================================
 
+  // The beat's current line is the head of its bus's queue. The run's next
+  // line lies on the other bus, and every older line there has left, so it
+  // is the head of the other queue.
   logic [QUEUE_INDEX_W-1:0] run_pointer;
-  logic [QUEUE_INDEX_W-1:0] line_pointer;
-  logic [QUEUE_INDEX_W-1:0] next_pointer;
   logic                     started;
+  logic                     odd_q;
+  logic                     current_odd;
   logic [7:0]               left_q;
   logic [7:0]               left;
   logic [3:0]               beat_rotation;
@@ -388,47 +387,45 @@ module completion_combiner
   logic                     output_free;
   logic                     load;
   logic                     beat_poisoned;
+  logic                     free_next;
 
-  assign next_pointer  = line_pointer + 3'd1;
   assign left          = started ? left_q : run_payload[run_pointer];
+  assign current_odd   = started ? odd_q : run_odd[run_pointer];
   assign beat_rotation = run_rotation[run_pointer];
   assign needs_next    = (beat_rotation != 4'd0) & ({1'b0, left} > (9'd16 - 9'(beat_rotation)));
-  assign lines_present = queue_valid[line_pointer] & (!needs_next | queue_valid[next_pointer]);
+  assign lines_present = head_valid[current_odd] & (!needs_next | head_valid[!current_odd]);
   assign beat_ready    = run_ready[run_pointer] & lines_present;
   assign last_beat     = left <= 8'd16;
   assign output_free   = !rp_cpl_valid | rp_cpl_ready;
   assign load          = beat_ready & output_free;
-  assign beat_poisoned = queue_poisoned[line_pointer] | (needs_next & queue_poisoned[next_pointer]);
+  assign beat_poisoned = head_poisoned[current_odd] | (needs_next & head_poisoned[!current_odd]);
+
+  // A beat frees its current line, and the last beat of a run also the next
+  // line when it takes data from it
+  assign free_next = load & last_beat & needs_next;
+
+  assign line_free[0] = (load & !current_odd) | free_next;
+  assign line_free[1] = (load & current_odd) | free_next;
 
   always_comb begin
-    queue_free = '0;
-    run_done   = '0;
-    for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-      if (load & (line_pointer == 3'(entry))) begin
-        queue_free[entry] = 1'b1;
-      end
-      if (load & last_beat & needs_next & (next_pointer == 3'(entry))) begin
-        queue_free[entry] = 1'b1;
-      end
-      if (load & last_beat & (run_pointer == 3'(entry))) begin
-        run_done[entry] = 1'b1;
+    run_done = '0;
+    for (int run = 0; run < RUNS; run++) begin
+      if (load & last_beat & (run_pointer == 3'(run))) begin
+        run_done[run] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_pointer  <= '0;
-      line_pointer <= '0;
-      started      <= 1'b0;
+      run_pointer <= '0;
+      started     <= 1'b0;
     end else if (load) begin
       if (last_beat) begin
-        run_pointer  <= run_pointer + 3'd1;
-        line_pointer <= line_pointer + (needs_next ? 3'd2 : 3'd1);
-        started      <= 1'b0;
+        run_pointer <= run_pointer + 3'd1;
+        started     <= 1'b0;
       end else begin
-        line_pointer <= next_pointer;
-        started      <= 1'b1;
+        started     <= 1'b1;
       end
     end
   end
@@ -436,12 +433,13 @@ module completion_combiner
   always_ff @(posedge clk) begin
     if (load) begin
       left_q <= left - 8'd16;
+      odd_q  <= !current_odd;
     end
   end
 
-  // Freed entries go back to the scoreboard in the same cycle, which keeps
-  // the credit loop at six cycles
-  assign queue_credit = {1'b0, load} + {1'b0, load & last_beat & needs_next};
+  // Freed lines go back to the scoreboard in the same cycle, one credit per
+  // bus, which keeps the credit loop at six cycles
+  assign queue_credit = line_free;
 
   // ==========================================================================
   // Realignment
@@ -450,25 +448,15 @@ module completion_combiner
   // DW p of the beat's source comes from the current line at and above the
   // rotation and from the next line below it. Rotating that by the DW
   // offset packs the payload from DW 0.
-  logic [QUEUE_LINES-1:0] current_select;
-  logic [QUEUE_LINES-1:0] next_select;
-  logic [LINE_BITS-1:0]   source;
-  logic [LINE_BITS-1:0]   beat_data;
+  logic [LINE_BITS-1:0] source;
+  logic [LINE_BITS-1:0] beat_data;
 
   always_comb begin
-    for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-      current_select[entry] = line_pointer == 3'(entry);
-      next_select[entry]    = next_pointer == 3'(entry);
-    end
-  end
-
-  always_comb begin
-    source = '0;
     for (int dw = 0; dw < LINE_DWS; dw++) begin
-      for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-        if ((dw >= 32'(beat_rotation)) ? current_select[entry] : next_select[entry]) begin
-          source[32*dw +: 32] = source[32*dw +: 32] | queue_data[entry][32*dw +: 32];
-        end
+      if (current_odd ^ (dw < 32'(beat_rotation))) begin
+        source[32*dw +: 32] = head_data[1][32*dw +: 32];
+      end else begin
+        source[32*dw +: 32] = head_data[0][32*dw +: 32];
       end
     end
   end
@@ -580,7 +568,10 @@ module completion_combiner
       // every released line returns on its own bus, and no other line does
       assert (bus_valid == land_bus);
       // queue overflow: a line lands in an occupied entry
-      assert ((land_enable & queue_valid & ~queue_free) == '0);
+      for (int bus = 0; bus < 2; bus++) begin
+        assert (!(land_bus[bus] & ((slot_valid[bus] & write_slot[bus]) != '0)));
+        assert (!(line_free[bus] & !head_valid[bus]));
+      end
       // run queue overflow
       assert (!(compute_valid & run_ready[compute_index] & !run_done[compute_index]));
       // the run's table read is never refused

@@ -190,6 +190,7 @@ module order_scoreboard
         covered[position]  = covered[position] & ready_at[position] & (4'(position) < cap);
       end
       run_mask[stream]    = covered & {8{head_valid[stream]}};
+
       head_run[stream]    = 4'(run_mask[stream][0]) + 4'(run_mask[stream][1]) + 4'(run_mask[stream][2])
                           + 4'(run_mask[stream][3]) + 4'(run_mask[stream][4]) + 4'(run_mask[stream][5])
                           + 4'(run_mask[stream][6]) + 4'(run_mask[stream][7]);
@@ -222,15 +223,25 @@ module order_scoreboard
   logic [3:0]          run_left;
   logic                run_started;
   logic [3:0]          credit;
+  logic [2:0]          bus_credit [2];
+  logic                even_ok;
+  logic                odd_ok;
+  logic                run_bus_ok;
 
   logic [1:0]          run_lines_now;
   logic                run_releases;
   logic                run_ends;
   logic                decide;
 
+  // Each line also needs a place in its own bus's queue
+  assign even_ok    = bus_credit[0] != 3'd0;
+  assign odd_ok     = bus_credit[1] != 3'd0;
+  assign run_bus_ok = (run_lines_now == 2'd2) ? (even_ok & odd_ok) : (run_slice[0] ? odd_ok : even_ok);
+
   assign run_lines_now = (!run_started & (run_left > 4'd1)) ? 2'd2 : 2'd1;
   assign run_releases  = run_valid
                        & (credit >= 4'(run_lines_now))
+                       & run_bus_ok
                        & !pressure[run_slice]
                        & !((run_lines_now == 2'd2) & pressure[run_slice + 2'd1]);
   assign run_ends      = run_releases & (run_left == 4'(run_lines_now));
@@ -297,7 +308,9 @@ module order_scoreboard
   end
 
   assign winner_first_lines = winner_two ? 2'd2 : 2'd1;
-  assign issue_now          = decided & !run_valid & (winner_two ? (credit > 4'd1) : (credit != 4'd0));
+  assign issue_now          = decided & !run_valid
+                            & (winner_two ? ((credit > 4'd1) & even_ok & odd_ok)
+                                          : ((credit != 4'd0) & (winner_slice[0] ? odd_ok : even_ok)));
   assign decided            = decide & winner_valid;
   assign decided_stream     = winner_one_hot & {STREAMS{decided}};
 
@@ -338,12 +351,15 @@ module order_scoreboard
   logic [1:0]          release_slice_now;
   logic [1:0]          release_lines_now;
   logic                second_high;
+  logic [1:0]          bus_taken;
 
   assign release_now        = run_releases | issue_now;
   assign release_stream_now = run_releases ? run_stream_q : winner;
   assign release_slice_now  = run_releases ? run_slice : winner_slice;
   assign release_lines_now  = run_releases ? run_lines_now : winner_first_lines;
   assign second_high        = release_slice_now[1] ^ release_slice_now[0];
+  assign bus_taken          = {release_now & (release_slice_now[0] | (release_lines_now == 2'd2)),
+                               release_now & (!release_slice_now[0] | (release_lines_now == 2'd2))};
 
   // Slice bit 0 picks the bus, bit 1 the slice on it
   always_ff @(posedge clk) begin
@@ -352,8 +368,8 @@ module order_scoreboard
       release_odd   <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      release_even  <= release_now & (!release_slice_now[0] | (release_lines_now == 2'd2));
-      release_odd   <= release_now & (release_slice_now[0] | (release_lines_now == 2'd2));
+      release_even  <= bus_taken[0];
+      release_odd   <= bus_taken[1];
       release_valid <= release_now;
     end
   end
@@ -368,10 +384,22 @@ module order_scoreboard
     release_stream      <= release_stream_now;
   end
 
-  // Combiner queue credit: taken at release, returned as lines leave
+  // Combiner queue credits: taken at release, returned as lines leave. The
+  // total bounds the lines and runs in the combiner, and each bus's count
+  // its own queue.
   logic [3:0] credit_returned;
 
-  assign credit_returned = credit + 4'(queue_credit);
+  assign credit_returned = credit + 4'(queue_credit[0]) + 4'(queue_credit[1]);
+
+  always_ff @(posedge clk) begin
+    for (int bus = 0; bus < 2; bus++) begin
+      if (!rst_n) begin
+        bus_credit[bus] <= 3'(BUS_QUEUE_LINES);
+      end else begin
+        bus_credit[bus] <= bus_credit[bus] + 3'(queue_credit[bus]) - 3'(bus_taken[bus]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -667,6 +695,10 @@ module order_scoreboard
       // combiner queue credit
       assert (credit <= 4'(QUEUE_LINES));
       assert (!(release_now & (credit < 4'(release_lines_now))));
+      for (int bus = 0; bus < 2; bus++) begin
+        assert (bus_credit[bus] <= 3'(BUS_QUEUE_LINES));
+        assert (!(bus_taken[bus] & (bus_credit[bus] == 3'd0)));
+      end
       for (int stream = 0; stream < STREAMS; stream++) begin
         // poisoned lines leave no more often than they became ready
         assert (!((poisoned_stream == STREAM_W'(stream)) & (9'(poisoned_lines) > poison_count[stream] + 9'(poison_events[stream]))));
