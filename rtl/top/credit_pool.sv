@@ -122,21 +122,25 @@ module credit_pool
   // Per stream and slice the pool keeps the headroom R - held rather than
   // the held count, so the reservation tests are sign checks. It keeps its
   // own copy of each reservation, changed only while the stream is held
-  // quiet (see the reservation change below).
-  localparam int HEADROOM_W = 9;
+  // quiet (see the reservation change below). With R up to 127 and held up
+  // to 128 the headroom fits in 8 signed bits.
+  localparam int HEADROOM_W = 8;
 
-  logic [6:0]                  reserve  [STREAMS];
-  logic signed [HEADROOM_W-1:0] headroom [STREAMS][SLICES];
-  logic [STREAMS-1:0]          below     [SLICES];
-  logic [STREAMS-1:0]          below_two [SLICES];
-  logic [STREAMS-1:0]          at_share  [SLICES];
-  logic [STREAMS-1:0]          allocates [SLICES];
-  logic [STREAMS-1:0]          returns   [SLICES];
-  logic                        config_apply;
-  logic signed [HEADROOM_W-1:0] reserve_step;
-  logic [STREAM_W-1:0]         config_target;
-  logic [6:0]                  reserve_new;
-  logic signed [HEADROOM_W-1:0] headroom_new [SLICES];
+  logic [6:0]                   reserve   [STREAMS];
+  logic signed [HEADROOM_W-1:0] headroom  [STREAMS][SLICES];
+  logic [STREAMS-1:0]           below     [SLICES];
+  logic [STREAMS-1:0]           below_two [SLICES];
+  logic [STREAMS-1:0]           at_share  [SLICES];
+  logic [STREAMS-1:0]           allocates [SLICES];
+  logic [STREAMS-1:0]           returns   [SLICES];
+  logic [STREAMS-1:0]           step_up;
+  logic [STREAMS-1:0]           step_down;
+  logic                         config_raise;
+  logic                         config_lower;
+  logic                         config_apply;
+  logic [STREAM_W-1:0]          config_target;
+  logic [6:0]                   reserve_new;
+  logic [6:0]                   reserve_now;
 
   // held < R, held + 1 < R and held <= R
   always_comb begin
@@ -148,20 +152,21 @@ module credit_pool
         allocates[slice][stream] = cut[slice] & (cut_stream == STREAM_W'(stream));
         returns[slice][stream]   = returned[slice] & (returned_stream[slice] == STREAM_W'(stream));
       end
+      step_up[stream]   = config_raise & (config_target == STREAM_W'(stream));
+      step_down[stream] = config_lower & (config_target == STREAM_W'(stream));
     end
   end
 
+  // A reservation step moves the quiet stream's headroom by one, like a
+  // return or an allocation, so one adder serves all three
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         if (!rst_n) begin
           headroom[stream][slice] <= signed'(HEADROOM_W'(RESERVE_RESET));
-        end else if (config_apply & (config_target == STREAM_W'(stream))) begin
-          headroom[stream][slice] <= headroom_new[slice];
-        end else if (allocates[slice][stream] & !returns[slice][stream]) begin
-          headroom[stream][slice] <= headroom[stream][slice] - HEADROOM_W'(1);
-        end else if (returns[slice][stream] & !allocates[slice][stream]) begin
-          headroom[stream][slice] <= headroom[stream][slice] + HEADROOM_W'(1);
+        end else if ((allocates[slice][stream] | step_down[stream]) ^ (returns[slice][stream] | step_up[stream])) begin
+          headroom[stream][slice] <= headroom[stream][slice]
+                                   + {{(HEADROOM_W-1){allocates[slice][stream] | step_down[stream]}}, 1'b1};
         end
       end
     end
@@ -180,7 +185,8 @@ module credit_pool
   logic [SLICES-1:0]          reserved_cut;
   logic [SLICES-1:0]          restoring_return;
   logic [SLICES-1:0]          same_stream;
-  logic signed [SPARE_W-1:0] config_change [SLICES];
+  logic [SLICES-1:0]          unused_gained;
+  logic [SLICES-1:0]          unused_lost;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -189,6 +195,10 @@ module credit_pool
       // A return meeting an allocation of its own stream counts after it
       restoring_return[slice] = same_stream[slice] ? below[slice][cut_stream]
                                                    : at_share[slice][returned_stream[slice]];
+      // A step of R changes U by one while the headroom is at least 0
+      // before a raise, or above 0 before a lowering
+      unused_gained[slice]    = config_raise & at_share[slice][config_target];
+      unused_lost[slice]      = config_lower & below[slice][config_target];
     end
   end
 
@@ -202,7 +212,8 @@ module credit_pool
         spare[slice] <= spare[slice]
                         - SPARE_W'(cut[slice] & !reserved_cut[slice])
                         + SPARE_W'(returned[slice] & !restoring_return[slice])
-                        - (config_apply ? config_change[slice] : '0);
+                        - SPARE_W'(unused_gained[slice])
+                        + SPARE_W'(unused_lost[slice]);
       end
     end
   end
@@ -269,9 +280,10 @@ module credit_pool
   // The flags are registered from the next count, so rp_req_ready needs
   // only a mux of registers. A request in the port register is not yet in
   // the count, so a request of its stream needs room for both.
-  logic [8:0] used      [STREAMS];
-  logic [8:0] used_next [STREAMS];
-  logic       all_two;
+  logic [8:0]        used      [STREAMS];
+  logic [8:0]        used_next [STREAMS];
+  logic signed [9:0] room      [STREAMS];
+  logic              all_two;
 
   always_comb begin
     all_two = 1'b1;
@@ -282,22 +294,21 @@ module credit_pool
                         + ((admit & (admit_stream == STREAM_W'(stream))) ? 9'd2 : 9'd0)
                         - 9'(parked_free & (parked_free_stream == STREAM_W'(stream)))
                         - 9'(primary_free & (primary_stream == STREAM_W'(stream)));
-      all_two           = all_two & ((used_next[stream] + 9'd2) < limit);
+      room[stream]      = signed'({1'b0, limit}) - signed'({1'b0, used_next[stream]});
+      all_two           = all_two & (room[stream] > 10'sd2);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      logic [8:0] limit;
-      limit = (entry_limit[8*stream +: 8] == 8'd0) ? 9'd1 : {1'b0, entry_limit[8*stream +: 8]};
       if (!rst_n) begin
         used[stream]            <= '0;
         limit_allow[stream]     <= 1'b0;
         limit_allow_two[stream] <= 1'b0;
       end else begin
         used[stream]            <= used_next[stream];
-        limit_allow[stream]     <= used_next[stream] < limit;
-        limit_allow_two[stream] <= (used_next[stream] + 9'd2) < limit;
+        limit_allow[stream]     <= room[stream] > 10'sd0;
+        limit_allow_two[stream] <= room[stream] > 10'sd2;
       end
     end
   end
@@ -316,22 +327,26 @@ module credit_pool
 
   // A new reservation changes every slice's spare by the change of the
   // stream's unused share, which depends on its held lines. The stream is
-  // held quiet while that is computed: no cut (its grants are withheld), no
-  // new run in the scoreboard, and no return once its last run has been
-  // released and the return stages have drained. The register access is
-  // acknowledged after the change is applied.
+  // held quiet while R moves one step a cycle towards its new value: no cut
+  // (its grants are withheld), no new run in the scoreboard, and no return
+  // once its last run has been released and the return stages have
+  // drained. The register access is acknowledged after the last step.
   typedef enum logic [2:0] {
     CONFIG_IDLE,
     CONFIG_HOLD,
     CONFIG_DRAIN,
-    CONFIG_SNAPSHOT,
-    CONFIG_COMPUTE,
+    CONFIG_STEP,
     CONFIG_APPLY
   } config_state_t;
 
-  config_state_t                config_state;
-  logic [2:0]                   drain_count;
-  logic signed [HEADROOM_W-1:0] snapshot [SLICES];
+  config_state_t config_state;
+  logic [2:0]    drain_count;
+  logic          config_stepping;
+
+  assign config_stepping = config_state == CONFIG_STEP;
+  assign config_raise    = config_stepping & (reserve_now < reserve_new);
+  assign config_lower    = config_stepping & (reserve_now > reserve_new);
+  assign config_apply    = config_state == CONFIG_APPLY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,14 +370,13 @@ module credit_pool
         CONFIG_DRAIN: begin
           drain_count <= drain_count - 3'd1;
           if (drain_count == 3'd0) begin
-            config_state <= CONFIG_SNAPSHOT;
+            config_state <= CONFIG_STEP;
           end
         end
-        CONFIG_SNAPSHOT: begin
-          config_state <= CONFIG_COMPUTE;
-        end
-        CONFIG_COMPUTE: begin
-          config_state <= CONFIG_APPLY;
+        CONFIG_STEP: begin
+          if (reserve_now == reserve_new) begin
+            config_state <= CONFIG_APPLY;
+          end
         end
         CONFIG_APPLY: begin
           config_state <= CONFIG_IDLE;
@@ -383,34 +397,14 @@ module credit_pool
   end
 
   always_ff @(posedge clk) begin
-    if (config_state == CONFIG_SNAPSHOT) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        snapshot[slice] <= headroom[config_target][slice];
-      end
+    if (config_state == CONFIG_DRAIN) begin
+      reserve_now <= reserve[config_target];
+    end else if (config_raise) begin
+      reserve_now <= reserve_now + 7'd1;
+    end else if (config_lower) begin
+      reserve_now <= reserve_now - 7'd1;
     end
   end
-
-  // Change of U per slice, from the headroom d:
-  // max(0, d + R_new - R_old) - max(0, d)
-
-  assign reserve_step = signed'(HEADROOM_W'({2'b00, reserve_new})) - signed'(HEADROOM_W'({2'b00, reserve[config_target]}));
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      headroom_new[slice] = snapshot[slice] + reserve_step;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (config_state == CONFIG_COMPUTE) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        config_change[slice] <= ((headroom_new[slice] > signed'(HEADROOM_W'(0))) ? SPARE_W'(headroom_new[slice]) : '0)
-                              - ((snapshot[slice] > signed'(HEADROOM_W'(0))) ? SPARE_W'(snapshot[slice]) : '0);
-      end
-    end
-  end
-
-  assign config_apply = config_state == CONFIG_APPLY;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -429,6 +423,17 @@ module credit_pool
   // Checks
   // ==========================================================================
 
+  // The reservation that the headroom counts from, which moves in steps
+  // during a change
+  logic [6:0] reserve_counted [STREAMS];
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      reserve_counted[stream] = ((config_stepping | config_apply) & (config_target == STREAM_W'(stream))) ? reserve_now
+                                                                                                      : reserve[stream];
+    end
+  end
+
   always @(posedge clk) begin
     if (checks_enable) begin
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -441,11 +446,11 @@ module credit_pool
         for (int stream = 0; stream < STREAMS; stream++) begin
           // held count under- and overflow: 0 <= R - headroom <= 128
           assert (!(returns[slice][stream] & !allocates[slice][stream]
-                    & (headroom[stream][slice] == signed'(HEADROOM_W'({2'b00, reserve[stream]})))));
-          assert (headroom[stream][slice] >= signed'(HEADROOM_W'({2'b00, reserve[stream]})) - signed'(HEADROOM_W'(SLICE_LINES)));
+                    & (headroom[stream][slice] == signed'(HEADROOM_W'(reserve_counted[stream])))));
+          assert ((signed'(10'(reserve_counted[stream])) - 10'(headroom[stream][slice])) <= 10'sd128);
         end
         // a quiet stream has no cut or return while its reservation changes
-        assert (!((config_state == CONFIG_SNAPSHOT) | (config_state == CONFIG_COMPUTE) | config_apply)
+        assert (!(config_stepping | config_apply)
                 | !((cut[slice] & (cut_stream == config_target)) | (returned[slice] & (returned_stream[slice] == config_target))));
       end
       for (int stream = 0; stream < STREAMS; stream++) begin
