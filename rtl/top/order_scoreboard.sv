@@ -447,25 +447,42 @@ module order_scoreboard
   // A decided run takes all of its lines from the ready counts at once, so a
   // decision in the next cycle sees the stream as it will be. The counts
   // less the run's lines are formed ahead, and the decision only selects.
+  // A run takes at most two lines of a slice, so the flags of the new count
+  // follow from whether the count with this cycle's event exceeds 0 to 3.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         logic [7:0] counted;
         logic [7:0] taken;
-        counted = ready_count[stream][slice] + 8'(ready_hit[slice][stream]);
-        taken   = counted - 8'(slice_take[stream][slice]);
+        logic [3:0] above;
+        logic [3:0] counted_above;
+        logic       hit;
+        logic       one_taken;
+        logic       two_taken;
+        hit      = ready_hit[slice][stream];
+        counted  = ready_count[stream][slice] + 8'(hit);
+        taken    = counted - 8'(slice_take[stream][slice]);
+        above[0] = count_one[stream][slice];
+        above[1] = count_two[stream][slice];
+        above[2] = (ready_count[stream][slice][7:2] != '0) | (ready_count[stream][slice][1:0] == 2'd3);
+        above[3] = ready_count[stream][slice][7:2] != '0;
+        counted_above = above | ({above[2:0], 1'b1} & {4{hit}});
+        one_taken = slice_take[stream][slice][1] ? counted_above[2]
+                  : (slice_take[stream][slice][0] ? counted_above[1] : counted_above[0]);
+        two_taken = slice_take[stream][slice][1] ? counted_above[3]
+                  : (slice_take[stream][slice][0] ? counted_above[2] : counted_above[1]);
         if (!rst_n) begin
           ready_count[stream][slice] <= '0;
           count_one[stream][slice]   <= 1'b0;
           count_two[stream][slice]   <= 1'b0;
         end else if (decided_stream[stream]) begin
           ready_count[stream][slice] <= taken;
-          count_one[stream][slice]   <= taken != 8'd0;
-          count_two[stream][slice]   <= taken > 8'd1;
+          count_one[stream][slice]   <= one_taken;
+          count_two[stream][slice]   <= two_taken;
         end else begin
           ready_count[stream][slice] <= counted;
-          count_one[stream][slice]   <= counted != 8'd0;
-          count_two[stream][slice]   <= counted > 8'd1;
+          count_one[stream][slice]   <= counted_above[0];
+          count_two[stream][slice]   <= counted_above[1];
         end
       end
     end
