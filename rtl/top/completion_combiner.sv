@@ -375,7 +375,7 @@ module completion_combiner
   // is the head of the other queue.
   logic [QUEUE_INDEX_W-1:0] run_pointer;
   logic                     started;
-  logic                     odd_q;
+  logic                     current_odd_q;
   logic                     current_odd;
   logic [7:0]               left_q;
   logic [7:0]               left;
@@ -390,7 +390,7 @@ module completion_combiner
   logic                     free_next;
 
   assign left          = started ? left_q : run_payload[run_pointer];
-  assign current_odd   = started ? odd_q : run_odd[run_pointer];
+  assign current_odd   = started ? current_odd_q : run_odd[run_pointer];
   assign beat_rotation = run_rotation[run_pointer];
   assign needs_next    = (beat_rotation != 4'd0) & ({1'b0, left} > (9'd16 - 9'(beat_rotation)));
   assign lines_present = head_valid[current_odd] & (!needs_next | head_valid[!current_odd]);
@@ -432,8 +432,8 @@ module completion_combiner
 
   always_ff @(posedge clk) begin
     if (load) begin
-      left_q <= left - 8'd16;
-      odd_q  <= !current_odd;
+      left_q        <= left - 8'd16;
+      current_odd_q <= !current_odd;
     end
   end
 

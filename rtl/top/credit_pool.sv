@@ -424,8 +424,20 @@ module credit_pool
   // ==========================================================================
 
   // The reservation that the headroom counts from, which moves in steps
-  // during a change
-  logic [6:0] reserve_counted [STREAMS];
+  // during a change, and the spare count from its definition
+  logic [6:0]                reserve_counted [STREAMS];
+  logic signed [SPARE_W-1:0] spare_defined   [SLICES];
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      spare_defined[slice] = signed'(SPARE_W'(free[slice]));
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (headroom[stream][slice] > signed'(HEADROOM_W'(0))) begin
+          spare_defined[slice] = spare_defined[slice] - SPARE_W'(headroom[stream][slice]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -440,6 +452,8 @@ module credit_pool
         // allocation from an empty free list, or more free lines than exist
         assert (!(cut[slice] & (free[slice] == 8'd0) & !returned[slice]));
         assert (free[slice] <= 8'(SLICE_LINES));
+        // spare lines follow free - U
+        assert (spare[slice] == spare_defined[slice]);
         // slot count under- and overflow
         assert (!(cut[slice] & (slots[slice] == 4'd0) & !slot_freed[slice]));
         assert (slots[slice] <= 4'(FABRIC_SLOTS));
