@@ -198,15 +198,22 @@ run that covers it.
        cycle after ``rst_n`` of the reset pipeline, which ``fab_active`` covers.
      - the slice's placed timing, ``+test=reset``
    * - L4
-     - The top's own logic synthesised to about 62,000 cells at 16 streams,
-       against 18,000 planned, with 84,000 after buffering. Placed in a 60 um west
-       column it missed setup by 2 ns on wire delay alone.
+     - The top's own logic synthesised to 83,589 cells at 16 streams against
+       18,000 planned, and placed in a 60 um west column it missed setup by 2 ns
+       on wire delay alone. A 2:1 multiplexer on every bit of the combiner's
+       eight queue entries let either line bus land in any entry, and a
+       reservation change loaded 64 headroom counters of the credit pool in
+       parallel.
      - serious
-     - Open. ``STREAMS`` = 8 would save about 14,000 cells, and queue entries
-       fixed to one line bus would save the combiner's 8,000-cell input
-       multiplexer. Neither is made yet, so ``STREAMS`` stays 16 and the overrun
-       is listed.
-     - synthesis cell count in the run records
+     - Partly fixed. Each line bus lands in a combiner queue of six lines of its
+       own, and the scoreboard counts credits per bus as well as in total. Four
+       lines per bus would hold runs of one line from one bus to four beats in
+       six cycles. A reservation change steps the headroom counters one line per
+       cycle through their own adder. The top now synthesises to 65,691 cells at
+       16 streams and 51,238 at 8, still over the ceiling of 36,000, so the
+       overrun stays listed and ``STREAMS`` is still to be chosen.
+     - synthesis cell counts in run R07, ``+test=reserve``,
+       ``+test=backpressure``
    * - L5
      - The slice's cell area is 5,100 um2 against 3,500 planned, so the planned
        outline gives 70% utilisation at placement against the 54% target.

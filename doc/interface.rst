@@ -283,10 +283,11 @@ The error counters count as follows:
 * Responses ignored during a reset are not counted.
 
 A change of CONTROL or of a table-entry limit applies from the cycle after the
-write is performed. A change of a reservation is applied with the stream held
-quiet for a few cycles and is acknowledged after it applies (specification,
-section 4.3). A run already decided keeps its length when the Max Payload Size
-changes, and a header already built keeps its completer ID.
+write is performed. A change of a reservation is applied one line per cycle
+with the stream held quiet, up to 134 cycles for a change of 127, and is
+acknowledged after it applies (specification, section 4.3). A run already
+decided keeps its length when the Max Payload Size changes, and a header already
+built keeps its completer ID.
 
 
 3 Partition ports
@@ -513,9 +514,10 @@ with its outcome.
    * - Slot freed and a line cut into the same slice in one cycle
      - Both are counted, and the free slot count is unchanged.
    * - ``rp_cpl_ready`` low while releases are on their way
-     - The released lines enter the combiner's 8-line queue. The scoreboard counts
-       every line in flight against that queue, so no line is lost, and the beat on
-       ``rp_cpl`` holds until accepted.
+     - The released lines enter the combiner's queue of their line bus. The
+       scoreboard counts every line in flight against the six lines of each queue
+       and eight in all, so no line is lost, and the beat on ``rp_cpl`` holds until
+       accepted.
    * - Poisoned and good lines in one completion
      - EP is set when any contributing line is poisoned. The run rule puts a
        poisoned line in a completion of its own, so good lines of the same request

@@ -61,7 +61,7 @@ buffer lines per slice          128            7-bit line index
 request table entries           256            8-bit entry index
 fabric request queue            8 per slice    slots counted in the top
 staging queue                   6 per slice    write pressure at 2 entries
-combiner line queue             8 lines
+combiner line queues            2 x 6 lines    one per line bus, 8 lines in use at most
 Max Payload Size (MPS)          256 bytes      128, 256 or 512 by register
 ==============================  =============  ===============================
 
@@ -81,8 +81,8 @@ unit                     function
                          slots per slice, table entries per stream
 ``order_scoreboard``     request order and ready-line counts per stream, one
                          release decision per cycle of one or two lines
-``completion_combiner``  8-line input queue, DW realignment over two lines,
-                         header build, output register
+``completion_combiner``  a 6-line queue per line bus, DW realignment over two
+                         lines, header build, output register
 ``register_port``        request/acknowledge crossing, register file, error counters
 ``reset_control``        reset synchronizers of both clocks, reset pipeline to
                          the slices
@@ -228,8 +228,12 @@ free lines, so software must keep the sum of reservations below 128 for every su
 stream to progress.
 
 A write of ``R[s]`` first holds the stream's grants and new runs until its credit
-returns in flight have been counted, then applies the new value, and only then is
-the register access acknowledged. It revokes no held line. A stream above its new
+returns in flight have been counted. It then moves ``R[s]`` by one line per cycle
+to the new value, and only then is the register access acknowledged. Each step
+changes every slice's counts as a write of one line more or less would, so the
+other streams' grants always follow a valid set of reservations. The stream is
+held quiet for ``|R_new - R_old| + 7`` cycles when none of its runs is in
+progress, 134 cycles at most. The write revokes no held line. A stream above its new
 share takes lines only from the shared pool until it has drained below it.
 
 The top returns a released line's credit after a fixed delay. The delay ensures
@@ -332,11 +336,38 @@ words of the line are corrected as usual.
 5.5 Pauses and throughput
 -------------------------
 
-A run pauses when the combiner's line queue has no credit or the next line's slice
-raises write pressure. ``rp_cpl_valid`` then drops between beats. The scoreboard
-counts every line already released towards the queue's eight lines. A low
-``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat holds until
-it is accepted.
+The combiner has a queue of six lines for each line bus, and a line always lands
+in the queue of its own bus. The lines of a run alternate between the buses, and
+each bus delivers its lines in release order, so the run's next line is always at
+the head of the other queue. The scoreboard counts every line already released,
+against six lines on each bus and eight in all. The total of eight also bounds
+the combiner's run records.
+
+A run pauses when the next line has no credit on its bus or in total, or when its
+slice raises write pressure. ``rp_cpl_valid`` then drops between beats. A low
+``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat
+holds until it is accepted.
+
+The queue depth follows from the credit loop. A line's credit is taken at the
+release decision and returned when its last beat is loaded, as the table shows,
+with cycles counted from the decision.
+
+=====  ================================================================
+cycle  event
+=====  ================================================================
+0      release decision, credit taken
+1      release command captured in the slice
+2      bank read
+3      line output register
+4      line lands in its bus's queue
+5      beat loaded into the output register, credit returned
+6      first decision that can use the returned credit
+=====  ================================================================
+
+A credit is therefore held through six decisions. Runs of one line from the even
+slices, or from the odd slices, put every line on one bus, so one beat per cycle
+needs six lines on that bus. Two queues of four lines would hold such a stream
+to four beats in six cycles.
 
 With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
 cycle. The fabric delivers half a line per cycle to each slice, twice the output
@@ -717,6 +748,27 @@ level               cells    macros       macro area (um2)  cell area (um2)
 ``rsc_top``, own    18,000   2 x 128x64   562               about 2,900
 all levels          106,000  22           26,580            about 17,000
 ==================  =======  ===========  ================  ===============
+
+The top's own logic after hierarchical synthesis is given below for each unit,
+at the planned 16 streams and at 8. The slices and the table macros count as one
+cell each.
+
+=======================  ==========  =========
+unit                     16 streams  8 streams
+=======================  ==========  =========
+``request_splitter``     6,612       4,288
+``request_table``        9,225       9,277
+``credit_pool``          8,970       5,122
+``order_scoreboard``     18,911      9,914
+``completion_combiner``  19,638      20,951
+``register_port``        2,147       1,498
+reset control and top    188         188
+``rsc_top``, own         65,691      51,238
+=======================  ==========  =========
+
+Both counts are over the plan and over its ceiling of 36,000 (design review,
+row L4). The scoreboard, the credit pool and the splitter hold per-stream state
+and shrink with ``STREAMS``. The combiner and the request table do not.
 
 13.2 Slice area
 ---------------

@@ -80,3 +80,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R07
+     - rsc_top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own logic 65,691 cells at 16 streams (83,589 before), 51,238 at 8

@@ -35,14 +35,13 @@ measured figure and the run that gave it (records in `runs/`).
 | head line to first beat | <= 12 cycles | 11 cycles | R06 |
 | bench runs | 12 of 12 | 10 of 12 | R06 |
 | cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
-| cells, top's own logic | about 18,000 (ceiling 36,000) | 83,589 after synthesis | R06 |
+| cells, top's own logic | about 18,000 (ceiling 36,000) | 65,691 after synthesis | R07 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
 
-`STREAMS` is 16, the planned value. At 8 the top's own logic would come to about
-48,000 cells by a rough mapping, still far over the plan, and the bench's limit
-run uses streams above 8, so the size is listed as open rather than hidden by the
-parameter. The cell counts above are over the plan's estimates, and the design has
+`STREAMS` is 16, the planned value. At 8 the top's own logic synthesises to
+51,238 cells (R07), still over the plan, and the bench's limit run uses streams
+above 8, so the size is listed as open rather than hidden by the parameter. The cell counts above are over the plan's estimates, and the design has
 been neither padded nor cut to meet them.
 
 ## Using the repository
@@ -85,8 +84,9 @@ Each item below is also a row of `signoff/pending` or a row of the design review
 - Throughput: parked requests resume in about 8 cycles, so under sustained load
   the table fills with parked requests and the workload run ends on its watchdog
   (R06). One reset case of the bench fails for a reason not yet found (R06).
-- Size: the top's own logic is 4.7 times the plan and does not fit the planned
-  60 um west column, which is why the top misses setup by 2 ns at placement (R04).
+- Size: the top's own logic is 3.7 times the plan after synthesis (R07). At 4.7
+  times it did not fit the planned 60 um west column, which is why the top
+  missed setup by 2 ns at placement (R04), and it has not been placed since.
   The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
   against 54% (R05).
 - Slice timing: the line bus feedthroughs take about 213 ps against a 150 ps
