@@ -60,7 +60,7 @@ module completion_combiner
   output logic [STREAM_W-1:0]   primary_stream
 );
 
-  localparam int RUNS = QUEUE_LINES;
+  localparam int RUNS  = QUEUE_LINES;
   localparam int DEPTH = BUS_QUEUE_LINES;
 
   // ==========================================================================
