@@ -35,14 +35,13 @@ measured figure and the run that gave it (records in `runs/`).
 | head line to first beat | <= 12 cycles | 11 cycles | R07 |
 | bench runs | 12 of 12 | 11 of 12 | R07 |
 | cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
-| cells, top's own logic | about 18,000 (ceiling 36,000) | 88,536 after synthesis | R07 |
+| cells, top's own logic | about 18,000 (ceiling 36,000) | 65,691 after synthesis | R40 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
 
-`STREAMS` is 16, the planned value. At 8 the top's own logic would come to about
-48,000 cells by a rough mapping, still far over the plan, and the bench's limit
-run uses streams above 8, so the size is listed as open rather than hidden by the
-parameter. The cell counts above are over the plan's estimates, and the design has
+`STREAMS` is 16, the planned value. At 8 the top's own logic synthesises to
+51,238 cells (R40), still over the plan, and the bench's limit run uses streams
+above 8, so the size is listed as open rather than hidden by the parameter. The cell counts above are over the plan's estimates, and the design has
 been neither padded nor cut to meet them.
 
 ## Using the repository
