@@ -54,11 +54,11 @@ if {$sdc_mode eq "shift"} {
 # Constant command bits
 # ============================================================================
 
-# The slice carries 5-bit stream fields, and with STREAMS = 16 the top ties
-# their upper bit to 0. The slice's timing view passes cmd_in to cmd_out
+# The slice carries 5-bit stream fields, and with STREAMS = 8 the top ties
+# their upper two bits to 0. The slice's timing view passes cmd_in to cmd_out
 # without a function, so the constant is stated again on each cmd_out.
 # Fields: fetch stream at bit 4, even release stream at 69, odd at 76.
-set stream_width 4
+set stream_width 3
 foreach field_start {4 69 76} {
   for {set bit $stream_width} {$bit < 5} {incr bit} {
     set_case_analysis 0 [get_pins u_slice*/cmd_out\[[expr {$field_start + $bit}]\]]

@@ -56,7 +56,7 @@ serves the whole range.
 ==============================  =============  ===============================
 quantity                        value          range or note
 ==============================  =============  ===============================
-``STREAMS``                     16             any integer from 8 to 32
+``STREAMS``                     8              any integer from 8 to 32
 buffer lines per slice          128            7-bit line index
 request table entries           256            8-bit entry index
 fabric request queue            8 per slice    slots counted in the top

@@ -663,8 +663,25 @@ module rsc_tb;
       bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
                             edges_since(core_reset_fall_ns)));
 
+  // A reset edge in the same time step as a sample strobe races the
+  // observation, so such an edge is moved 1 ps later.
+  function automatic bit on_strobe(real now_ns);
+    real core_phase;
+    real reg_phase;
+    core_phase = (now_ns - period_ns * 0.5) / period_ns;
+    core_phase = core_phase - $floor(core_phase);
+    reg_phase  = (now_ns - reg_offset_ns) / REG_PERIOD_NS;
+    reg_phase  = reg_phase - $floor(reg_phase);
+    core_phase = (core_phase - 0.75) * period_ns;
+    reg_phase  = (reg_phase - 0.75) * REG_PERIOD_NS;
+    return (core_phase > -0.0005 && core_phase < 0.0005) ||
+           (reg_phase > -0.0005 && reg_phase < 0.0005);
+  endfunction
+
   task automatic pulse_core_reset(int cycles);
     #(period_ns * real'(rng.below(1000)) / 1000.0);
+    if (on_strobe($realtime))
+      #0.001;
     rst_n              = 1'b0;
     core_reset_fall_ns = $realtime;
     core_resets++;
@@ -678,6 +695,8 @@ module rsc_tb;
 
   task automatic pulse_reg_reset(int cycles);
     #(REG_PERIOD_NS * real'(rng.below(1000)) / 1000.0);
+    if (on_strobe($realtime))
+      #0.001;
     reg_rst_n = 1'b0;
     #(REG_PERIOD_NS * real'(cycles));
     reg_rst_n = 1'b1;

@@ -5,7 +5,7 @@
 module rsc_top
   import rsc_pkg::*;
 #(
-  parameter int STREAMS = 16
+  parameter int STREAMS = 8
 ) (
   input  logic          clk,
   input  logic          rst_n,
