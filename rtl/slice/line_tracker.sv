@@ -17,10 +17,10 @@ module line_tracker #(
   input  logic [6:0] lookup_line,
   output logic [4:0] lookup_stream,
 
-  input  logic       write_done,
-  input  logic [6:0] write_line,
-  input  logic [4:0] write_stream,
-  input  logic       write_poisoned,
+  input  logic [1:0]      write_done,
+  input  logic [1:0][6:0] write_line,
+  input  logic [1:0][4:0] write_stream,
+  input  logic [1:0]      write_poisoned,
 
   output logic [6:0] walk_line,
   input  logic [6:0] walk_next_line,
@@ -112,59 +112,87 @@ module line_tracker #(
   // ==========================================================================
 
   // The per-line flags take a bank write one cycle late, from the write
-  // record, which keeps the late write_done off their 128-way fan-out.
-  // Lookups in that cycle add the record themselves.
-  logic [LINES-1:0] half_written;
+  // records, which keeps the late write_done off their 128-way fan-out.
+  // Lookups in that cycle add the records themselves. Each half has its own
+  // write port, so both halves of a line can be written in one cycle.
+  logic [LINES-1:0] half_written [2];
   logic [LINES-1:0] line_arrived;
   logic [LINES-1:0] line_poisoned;
   logic [LINES-1:0] new_line_select;
-  logic [LINES-1:0] record_select;
-  logic             record_valid;
-  logic [6:0]       record_line;
-  logic             record_poisoned;
+  logic [LINES-1:0] record_select [2];
+  logic [1:0]       record_valid;
+  logic [6:0]       record_line [2];
+  logic [1:0]       record_poisoned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_valid <= 1'b0;
+      record_valid <= '0;
     end else begin
       record_valid <= write_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    record_line     <= write_line;
+    record_line[0]  <= write_line[0];
+    record_line[1]  <= write_line[1];
     record_poisoned <= write_poisoned;
   end
 
-  assign new_line_select = decode_line(alloc_line, alloc_valid);
-  assign record_select   = decode_line(record_line, record_valid);
+  assign new_line_select  = decode_line(alloc_line, alloc_valid);
+  assign record_select[0] = decode_line(record_line[0], record_valid[0]);
+  assign record_select[1] = decode_line(record_line[1], record_valid[1]);
 
-  // Each line gets exactly two half-line writes, in either order
+  // Each line gets exactly one write of each half, in either order
   always_ff @(posedge clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (new_line_select[line]) begin
-        half_written[line]  <= 1'b0;
-        line_arrived[line]  <= 1'b0;
-        line_poisoned[line] <= 1'b0;
-      end else if (record_select[line]) begin
-        half_written[line]  <= 1'b1;
-        line_arrived[line]  <= half_written[line];
-        line_poisoned[line] <= line_poisoned[line] | record_poisoned;
+        half_written[0][line] <= 1'b0;
+        half_written[1][line] <= 1'b0;
+        line_poisoned[line]   <= 1'b0;
+      end else begin
+        if (record_select[0][line]) begin
+          half_written[0][line] <= 1'b1;
+        end
+        if (record_select[1][line]) begin
+          half_written[1][line] <= 1'b1;
+        end
+        line_poisoned[line] <= line_poisoned[line]
+                             | (record_select[0][line] & record_poisoned[0])
+                             | (record_select[1][line] & record_poisoned[1]);
       end
     end
   end
 
-  // Line written now
-  logic [LINES-1:0] write_line_select;
-  logic             write_record_hit;
-  logic             line_complete;
-  logic             complete_poisoned;
+  assign line_arrived = half_written[0] & half_written[1];
 
-  assign write_line_select = decode_line(write_line, 1'b1);
-  assign write_record_hit  = record_valid & (record_line == write_line);
-  assign line_complete     = write_done & ((|(write_line_select & half_written)) | write_record_hit);
-  assign complete_poisoned = write_poisoned | (|(write_line_select & line_poisoned))
-                           | (write_record_hit & record_poisoned);
+  // Lines written now
+  // When both halves of one line are written in the same cycle, the half-0
+  // port completes it.
+  logic [LINES-1:0] write_line_select [2];
+  logic [1:0]       write_record_hit  [2];
+  logic             same_line;
+  logic [1:0]       other_half;
+  logic [1:0]       line_complete;
+  logic [1:0]       complete_poisoned;
+
+  assign write_line_select[0] = decode_line(write_line[0], 1'b1);
+  assign write_line_select[1] = decode_line(write_line[1], 1'b1);
+  assign same_line            = write_done[1] & (write_line[1] == write_line[0]);
+
+  for (genvar half = 0; half < 2; half++) begin : g_write
+    assign write_record_hit[half][0] = record_valid[0] & (record_line[0] == write_line[half]);
+    assign write_record_hit[half][1] = record_valid[1] & (record_line[1] == write_line[half]);
+    assign complete_poisoned[half]   = write_poisoned[half]
+                                     | (|(write_line_select[half] & line_poisoned))
+                                     | (write_record_hit[half][0] & record_poisoned[0])
+                                     | (write_record_hit[half][1] & record_poisoned[1])
+                                     | (half == 0 && same_line && write_poisoned[1]);
+  end
+
+  assign other_half[0]    = (|(write_line_select[0] & half_written[1])) | write_record_hit[0][1] | same_line;
+  assign other_half[1]    = (|(write_line_select[1] & half_written[0])) | write_record_hit[1][0];
+  assign line_complete[0] = write_done[0] & other_half[0];
+  assign line_complete[1] = write_done[1] & other_half[1];
 
   // Poisoned flag of a line being read out
   assign poison_flag = |(decode_line(poison_line, 1'b1) & line_poisoned);
@@ -184,15 +212,23 @@ module line_tracker #(
   logic [SLICE_STREAMS-1:0] walk_poisoned;
   logic [SLICE_STREAMS-1:0] alloc_select;
   logic [SLICE_STREAMS-1:0] complete_select;
-  logic [SLICE_STREAMS-1:0] write_stream_select;
+  logic [SLICE_STREAMS-1:0] complete_first;
+  logic [SLICE_STREAMS-1:0] complete_second;
+  logic [SLICE_STREAMS-1:0] first_stream_select;
+  logic [SLICE_STREAMS-1:0] second_stream_select;
 
-  assign alloc_select        = decode_stream(alloc_stream, alloc_valid);
-  assign write_stream_select = decode_stream(write_stream, line_complete);
+  assign alloc_select         = decode_stream(alloc_stream, alloc_valid);
+  assign first_stream_select  = decode_stream(write_stream[0], line_complete[0]);
+  assign second_stream_select = decode_stream(write_stream[1], line_complete[1]);
 
+  // A walk line completes on at most one port
   always_comb begin
     for (int stream = 0; stream < SLICE_STREAMS; stream++) begin
-      complete_select[stream] = write_stream_select[stream] & walk_valid[stream]
-                              & (walk_pointer[stream] == write_line);
+      complete_first[stream]  = first_stream_select[stream] & walk_valid[stream]
+                              & (walk_pointer[stream] == write_line[0]);
+      complete_second[stream] = second_stream_select[stream] & walk_valid[stream]
+                              & (walk_pointer[stream] == write_line[1]);
+      complete_select[stream] = complete_first[stream] | complete_second[stream];
     end
   end
 
@@ -231,7 +267,8 @@ module line_tracker #(
   logic [SLICE_STREAMS-1:0] check_select;
   logic [6:0]               check_line;
   logic [LINES-1:0]         check_line_select;
-  logic                     check_record_hit;
+  logic [1:0]               check_record_hit;
+  logic [1:0]               check_written;
   logic                     check_arrived;
   logic                     check_poisoned;
 
@@ -258,10 +295,14 @@ module line_tracker #(
 
   assign walk_line         = check_line;
   assign check_line_select = decode_line(check_line, 1'b1);
-  assign check_record_hit  = record_valid & (record_line == check_line);
-  assign check_arrived     = (|(check_line_select & line_arrived))
-                           | (check_record_hit & (|(check_line_select & half_written)));
-  assign check_poisoned    = (|(check_line_select & line_poisoned)) | (check_record_hit & record_poisoned);
+  assign check_record_hit[0] = record_valid[0] & (record_line[0] == check_line);
+  assign check_record_hit[1] = record_valid[1] & (record_line[1] == check_line);
+  assign check_written[0]    = (|(check_line_select & half_written[0])) | check_record_hit[0];
+  assign check_written[1]    = (|(check_line_select & half_written[1])) | check_record_hit[1];
+  assign check_arrived       = check_written[0] & check_written[1];
+  assign check_poisoned      = (|(check_line_select & line_poisoned))
+                             | (check_record_hit[0] & record_poisoned[0])
+                             | (check_record_hit[1] & record_poisoned[1]);
 
   // A stream sees at most one of event, advance and check in a cycle, and a
   // completion only outside the advance. An append can come with any of them.
@@ -314,7 +355,7 @@ module line_tracker #(
       if (check_select[stream] & !complete_select[stream]) begin
         walk_poisoned[stream] <= check_poisoned;
       end else if (complete_select[stream]) begin
-        walk_poisoned[stream] <= complete_poisoned;
+        walk_poisoned[stream] <= complete_first[stream] ? complete_poisoned[0] : complete_poisoned[1];
       end
     end
   end
@@ -352,8 +393,9 @@ module line_tracker #(
       // release of a line whose ready event has not gone out
       assert (!(release_valid & walk_valid[release_stream] & !advance_select[release_stream]
                 & (walk_pointer[release_stream] == release_line)));
-      // third half-line write to one line
-      assert (!(write_done & (line_arrived[write_line] | (write_record_hit & half_written[write_line]))));
+      // second write of one half of a line
+      assert (!(write_done[0] & (half_written[0][write_line[0]] | write_record_hit[0][0])));
+      assert (!(write_done[1] & (half_written[1][write_line[1]] | write_record_hit[1][1])));
     end
   end
 

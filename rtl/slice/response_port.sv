@@ -18,26 +18,27 @@ module response_port (
   output logic [6:0]   lookup_line,
   input  logic [4:0]   lookup_stream,
 
-  output logic         write_valid,
-  output logic [6:0]   write_line,
-  output logic         write_half,
-  output logic [255:0] write_data,
-  output logic         write_poisoned,
-  output logic [4:0]   write_stream,
-  input  logic         write_done,
+  output logic [1:0]        write_valid,
+  output logic [1:0][6:0]   write_line,
+  output logic [1:0][255:0] write_data,
+  output logic [1:0]        write_poisoned,
+  output logic [1:0][4:0]   write_stream,
+  input  logic [1:0]        write_done,
 
   output logic         write_pressure,
   output logic [1:0]   corrected_words
 );
 
-  // Every received half-line waits here until its bank write. One that meets
-  // no bank read is written in the cycle after it enters and does not count
-  // as waiting. Write pressure is on the event bus in the first cycle t with
-  // the waiting count at the threshold. The top captures it at the end of t
-  // and decides in t+1, and its release command is captured here at the end
-  // of t+2, so the bank read in t+3 is the first to respect it. The reads in
-  // t, t+1 and t+2 can each hold back one more write: at most 2 + 3 = 5
-  // half-lines wait, and the one that enters behind them makes 6 entries.
+  // Every received half-line waits here until its bank write. A cycle
+  // without a bank read writes at least one waiting half-line, and a half-line
+  // that meets no bank read is written in the cycle after it enters, so it
+  // does not count as waiting. Write pressure is on the event bus in the
+  // first cycle t with the waiting count at the threshold. The top captures
+  // it at the end of t and decides in t+1, and its release command is
+  // captured here at the end of t+2, so the bank read in t+3 is the first to
+  // respect it. The reads in t, t+1 and t+2 can each hold back one more
+  // write: at most 2 + 3 = 5 half-lines wait, and the one that enters behind
+  // them makes 6 entries.
   localparam int PRESSURE_THRESHOLD = 2;
   localparam int STAGING_DEPTH      = 6;
 
@@ -112,24 +113,45 @@ module response_port (
   // Staging queue
   // ==========================================================================
 
-  // Entry pointers are one-hot, so the head multiplexers need no decoding
-  function automatic logic [STAGING_DEPTH-1:0] following(input logic [STAGING_DEPTH-1:0] pointer);
-    return {pointer[STAGING_DEPTH-2:0], pointer[STAGING_DEPTH-1]};
-  endfunction
-
+  // Entries leave out of order, one a cycle for each half: the oldest waiting
+  // half 0 goes to the half-0 macros and the oldest half 1 to the half-1
+  // macros, so the queue drains twice as fast as the fabric fills it.
+  // An arrival takes the lowest free entry. In a full queue it takes the entry
+  // that is written in the same cycle, which the depth bound guarantees.
   logic [6:0]               entry_line     [STAGING_DEPTH];
-  logic                     entry_half     [STAGING_DEPTH];
+  logic [STAGING_DEPTH-1:0] entry_half;
   logic [255:0]             entry_data     [STAGING_DEPTH];
-  logic                     entry_poisoned [STAGING_DEPTH];
+  logic [STAGING_DEPTH-1:0] entry_poisoned;
   logic [4:0]               entry_stream   [STAGING_DEPTH];
+  logic [STAGING_DEPTH-1:0] entry_elder    [STAGING_DEPTH];
+  logic [STAGING_DEPTH-1:0] entry_valid;
   logic [STAGING_DEPTH-1:0] entry_load;
   logic [STAGING_DEPTH-1:0] entry_new;
-  logic [STAGING_DEPTH-1:0] write_pointer;
-  logic [STAGING_DEPTH-1:0] read_pointer;
+  logic [STAGING_DEPTH-1:0] free_pointer;
+  logic [STAGING_DEPTH-1:0] reuse_entry;
+  logic                     queue_full;
   logic [2:0]               queue_count;
   logic [2:0]               waiting_count;
 
-  assign entry_load = write_pointer & {STAGING_DEPTH{response_valid}};
+  // Bit i is set when any bit below i is set
+  function automatic logic [STAGING_DEPTH-1:0] any_below(input logic [STAGING_DEPTH-1:0] bits);
+    logic [STAGING_DEPTH-1:0] result;
+
+    result = bits << 1;
+    for (int shift = 1; shift < STAGING_DEPTH; shift = shift * 2) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
+  // Selected entry of each half, one-hot and registered
+  logic [STAGING_DEPTH-1:0] selected [2];
+
+  assign queue_full  = free_pointer == '0;
+  assign reuse_entry = (selected[0] & {STAGING_DEPTH{write_done[0]}})
+                     | (selected[1] & {STAGING_DEPTH{write_done[1] & !write_done[0]}});
+  assign entry_load  = {STAGING_DEPTH{response_valid}}
+                     & (free_pointer | (reuse_entry & {STAGING_DEPTH{queue_full}}));
 
   for (genvar entry = 0; entry < STAGING_DEPTH; entry++) begin : g_entry
     logic         entry_clock;
@@ -165,70 +187,112 @@ module response_port (
     end
   end
 
-  // Queue head
-  // Line and half of the head have a register of their own, because the
-  // tracker's lookups and the bank select hang on them
-  logic [STAGING_DEPTH-1:0] read_pointer_following;
-  logic [7:0]               head_stay;
-  logic [7:0]               head_advance;
-  logic [7:0]               stored_stay;
-  logic [7:0]               stored_advance;
-  logic                     head_new;
-  logic                     stored_poisoned;
-  logic [4:0]               stored_stream;
-
-  assign read_pointer_following = following(read_pointer);
-
-  always_comb begin
-    stored_stay     = '0;
-    stored_advance  = '0;
-    write_data      = '0;
-    stored_poisoned = 1'b0;
-    stored_stream   = '0;
+  // Age order
+  // Bit j of entry_elder[i] is set when entry j arrived before entry i. Bits
+  // of free entries are stale and are masked wherever the order is used.
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < STAGING_DEPTH; entry++) begin
-      stored_stay     = stored_stay | ({8{read_pointer[entry]}} & {entry_half[entry], entry_line[entry]});
-      stored_advance  = stored_advance
-                      | ({8{read_pointer_following[entry]}} & {entry_half[entry], entry_line[entry]});
-      write_data      = write_data | ({256{read_pointer[entry]}} & entry_data[entry]);
-      stored_poisoned = stored_poisoned | (read_pointer[entry] & entry_poisoned[entry]);
-      stored_stream   = stored_stream | ({5{read_pointer[entry]}} & entry_stream[entry]);
+      if (entry_load[entry]) begin
+        entry_elder[entry] <= ~(STAGING_DEPTH'(1) << entry);
+      end else begin
+        entry_elder[entry] <= entry_elder[entry] & ~entry_load;
+      end
     end
   end
 
-  assign head_stay    = (|(entry_load & read_pointer)) ? {response_half, response_line}
-                                                       : stored_stay;
-  assign head_advance = (|(entry_load & read_pointer_following)) ? {response_half, response_line}
-                                                                 : stored_advance;
+  // Entry valid and free pointer
+  logic [STAGING_DEPTH-1:0] valid_next;
+  logic [STAGING_DEPTH-1:0] free_next;
 
-  always_ff @(posedge clk) begin
-    {write_half, write_line} <= write_done ? head_advance : head_stay;
+  assign valid_next = (entry_valid & ~(selected[0] & {STAGING_DEPTH{write_done[0]}})
+                                   & ~(selected[1] & {STAGING_DEPTH{write_done[1]}}))
+                    | entry_load;
+  assign free_next  = ~valid_next & ~(any_below(~valid_next));
+
+  // Selection of each half
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [STAGING_DEPTH-1:0] members;
+    logic [STAGING_DEPTH-1:0] remaining;
+    logic [STAGING_DEPTH-1:0] second;
+    logic [STAGING_DEPTH-1:0] arriving;
+    logic [STAGING_DEPTH-1:0] stay;
+    logic [STAGING_DEPTH-1:0] advance;
+    logic [6:0]               stay_line;
+    logic [6:0]               advance_line;
+    logic [255:0]             data;
+    logic                     poisoned;
+    logic [4:0]               stream;
+    logic                     selected_new;
+
+    assign members   = entry_valid & (half == 1 ? entry_half : ~entry_half);
+    assign remaining = members & ~selected[half];
+    assign arriving  = entry_load & {STAGING_DEPTH{response_half == 1'(half)}};
+
+    always_comb begin
+      for (int entry = 0; entry < STAGING_DEPTH; entry++) begin
+        second[entry] = remaining[entry] & !(|(remaining & entry_elder[entry]));
+      end
+    end
+
+    assign stay    = (|selected[half]) ? selected[half] : arriving;
+    assign advance = (|remaining) ? second : arriving;
+
+    always_comb begin
+      stay_line    = '0;
+      advance_line = '0;
+      data         = '0;
+      poisoned     = 1'b0;
+      stream       = '0;
+      for (int entry = 0; entry < STAGING_DEPTH; entry++) begin
+        stay_line    = stay_line | ({7{stay[entry]}} & entry_line[entry]);
+        advance_line = advance_line | ({7{advance[entry]}} & entry_line[entry]);
+        data         = data | ({256{selected[half][entry]}} & entry_data[entry]);
+        poisoned     = poisoned | (selected[half][entry] & entry_poisoned[entry]);
+        stream       = stream | ({5{selected[half][entry]}} & entry_stream[entry]);
+      end
+    end
+
+    // The selected line has a register of its own, because the tracker's
+    // lookups and the bank select hang on it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        selected[half] <= '0;
+      end else begin
+        selected[half] <= write_done[half] ? advance : stay;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_done[half]) begin
+        write_line[half] <= (|(advance & entry_load)) ? response_line : advance_line;
+      end else begin
+        write_line[half] <= (|(stay & entry_load)) ? response_line : stay_line;
+      end
+    end
+
+    assign selected_new         = |(entry_new & selected[half]);
+    assign write_valid[half]    = |selected[half];
+    assign write_data[half]     = data;
+    assign write_poisoned[half] = selected_new ? arrival_poisoned : poisoned;
+    assign write_stream[half]   = selected_new ? lookup_stream : stream;
   end
 
-  assign head_new       = |(entry_new & read_pointer);
-  assign write_valid    = queue_count != 3'd0;
-  assign write_poisoned = head_new ? arrival_poisoned : stored_poisoned;
-  assign write_stream   = head_new ? lookup_stream : stored_stream;
-
   // Queue count and write pressure
-  assign waiting_count = queue_count - 3'(write_done);
+  assign waiting_count = queue_count - 3'(write_done[0]) - 3'(write_done[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count    <= '0;
-      write_pointer  <= STAGING_DEPTH'(1);
-      read_pointer   <= STAGING_DEPTH'(1);
+      entry_valid    <= '0;
+      free_pointer   <= STAGING_DEPTH'(1);
       entry_new      <= '0;
       write_pressure <= 1'b0;
     end else begin
       queue_count    <= waiting_count + 3'(response_valid);
+      entry_valid    <= valid_next;
+      free_pointer   <= free_next;
       entry_new      <= entry_load;
       write_pressure <= waiting_count >= 3'(PRESSURE_THRESHOLD);
-      if (response_valid) begin
-        write_pointer <= following(write_pointer);
-      end
-      if (write_done) begin
-        read_pointer <= read_pointer_following;
-      end
     end
   end
 
@@ -252,7 +316,9 @@ module response_port (
   always @(posedge clk) begin
     if (checks_enable) begin
       // staging queue overflow
-      assert (!(response_valid & !write_done & (queue_count == 3'(STAGING_DEPTH))));
+      assert (!(response_valid & queue_full & (write_done == 2'b00)));
+      // count and entries disagree
+      assert (queue_count == 3'($countones(entry_valid)));
     end
   end
 

@@ -127,13 +127,12 @@ module rsc_slice #(
   logic               lookup_enable;
   logic [6:0]         lookup_line;
   logic [4:0]         lookup_stream;
-  logic               write_valid;
-  logic [6:0]         write_line;
-  logic               write_half;
-  logic [255:0]       write_data;
-  logic               write_poisoned;
-  logic [4:0]         write_stream;
-  logic               write_done;
+  logic [1:0]         write_valid;
+  logic [1:0][6:0]    write_line;
+  logic [1:0][255:0]  write_data;
+  logic [1:0]         write_poisoned;
+  logic [1:0][4:0]    write_stream;
+  logic [1:0]         write_done;
   logic               write_pressure;
   logic [1:0]         corrected_words;
   logic               read_valid;
@@ -187,7 +186,6 @@ module rsc_slice #(
     .lookup_stream   (lookup_stream),
     .write_valid     (write_valid),
     .write_line      (write_line),
-    .write_half      (write_half),
     .write_data      (write_data),
     .write_poisoned  (write_poisoned),
     .write_stream    (write_stream),
@@ -203,7 +201,6 @@ module rsc_slice #(
     .bank_data   (bank_data),
     .write_valid (write_valid),
     .write_line  (write_line),
-    .write_half  (write_half),
     .write_data  (write_data),
     .write_done  (write_done)
   );
