@@ -244,7 +244,10 @@ run that covers it.
        stays up and no line of the slice is released. The workload's output stops
        for about 200 cycles after start-up and pauses often later.
      - serious
-     - Open. The staging queue needs more write bandwidth than the fabric's response
-       rate, or the pressure threshold and depth must rise. A threshold of 3 with 7
-       entries reached 97.7% in a trial, with 98.9% in the steady state.
-     - ``+test=workload``, throughput goal of 99%
+     - The line buffer has a write port for each half of a line, and the staging
+       queue writes its oldest half-0 and oldest half-1 entries in one cycle, so
+       it drains up to twice as fast as the fabric fills it. Depth 6 and the
+       threshold of 2 are kept, because the bound rests only on cycles with a
+       read. A threshold of 3 with 7 entries had reached only 97.7% in a trial.
+     - ``+test=workload``, 99.74% throughput after the fix (95.84% before),
+       ``+test=pressure`` with the overflow assertion

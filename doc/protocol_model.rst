@@ -105,7 +105,11 @@ stands for one-line requests that all fall in slice 0 and are always ready,
 the traffic that loads one slice hardest. Slice 0 receives a response
 half-line in any cycle. The staging queue is modelled as a count, with every
 half-line and every read of slice 0 taken to fall in one bank, because a read
-of the other bank never blocks a write. One poisoned line at a time may arrive
+of the other bank never blocks a write. The model writes one staged half-line
+in each cycle without a read. The RTL has since been given a write port for
+each half, which writes up to two, and the depth bound rests only on the
+cycles with a read, in which the model writes none. The model was not run
+again for that change. One poisoned line at a time may arrive
 in slice 0. The combiner takes one line in each cycle in which ``rp_cpl_ready``
 is high. The buffer credit returns 2 cycles after the release command.
 
@@ -175,7 +179,9 @@ The following rules were settled while the models were written.
    overflows.
 7. The oldest staged half-line writes whenever its bank is not read, and a
    new half-line writes at once only when the queue is empty and its bank is
-   not read.
+   not read. The RTL now writes the oldest staged half-line of each half
+   in the same cycle, through a write port of its own, and the model keeps
+   the single write as the slower case.
 8. The entry limit is compared before a request takes its two entries, so a
    stream can hold its limit plus one entry.
 9. A stream with reservation 0 takes only shared lines. It waits as long as

@@ -102,7 +102,7 @@ unit               function
 ``response_port``  response register, SEC-DED correction of four words, staging
                    queue
 ``line_buffer``    two banks of 64 lines, each bank two ``sram_64x256`` macros
-                   (one per half-line)
+                   (one per half-line), one write port per half
 ``line_tracker``   one ``regfile_128x64`` entry per buffer line, per-stream line
                    lists with next-line pointers in flip-flops, ready events
 ``line_reader``    release command, bank read, line output register (zero when
@@ -428,19 +428,41 @@ any other value         data passed as received              line poisoned
 
 The error counters are described in the RSC interface document, section 2.
 
-7.2 Read priority and write pressure
+7.2 Write path
+--------------
+
+The line buffer has one write port for each half of a line. The half-0 port
+writes the half-0 macro and the half-1 port the half-1 macro of the bank that bit 0
+of the line index selects, so the two ports never meet on a macro. Every response
+half-line passes through the slice's staging queue of six entries. In each cycle
+the queue offers its oldest half-0 entry to the half-0 port and its oldest half-1
+entry to the half-1 port. It can therefore write two half-lines in one cycle,
+either the two halves of one line or halves of two different lines, while the
+fabric delivers at most one. A half-line whose last beat is on ``fab_rsp`` in
+cycle 0 enters the queue at the end of cycle 1 and is written in cycle 2 at the
+earliest.
+
+Half-lines of the same half are written in arrival order. Lines may be completed
+in any order, and the tracker records a line as arrived in the cycle in which the
+second of its halves is written, or in which both are written together. An arriving
+half-line takes the lowest free entry. When the queue is full, it takes the entry
+that is written in the same cycle, which the depth bound of section 7.3
+guarantees.
+
+7.3 Read priority and write pressure
 ------------------------------------
 
-The buffer banks are single-port macros. A release read always wins its bank, so
-every slice reads with the same latency. A response half-line that meets a read on
-its bank waits in the slice's staging queue, which writes its oldest entry when the
-bank is free. Each slice sends a write-pressure flag in its event field while its
-staging queue holds two or more entries, and the scoreboard releases no line from a
-slice that raises it.
+The buffer banks are single-port macros. A release read always wins both macros of
+its bank, so every slice reads with the same latency. A staged half-line of that
+bank waits, while the other port still writes if its oldest half-line lies in the
+other bank. Each slice sends a write-pressure flag in its event field while two or
+more half-lines remain waiting after the cycle's writes, and the scoreboard
+releases no line from a slice that raises it.
 
-The queue depth follows from the delay of that flag. The count can grow by one in
-each cycle with a read, because the fabric delivers at most one half-line per cycle
-to a slice. Counting from the cycle in which the queue count reaches 2:
+The queue depth follows from the delay of that flag. The count can grow by one
+only in a cycle with a read, because the fabric delivers at most one half-line per
+cycle to a slice and a cycle without a read writes at least one waiting half-line.
+Counting from the cycle in which the queue count reaches 2:
 
 =====  =====================================================================
 cycle  event
@@ -454,7 +476,11 @@ t + 3  last bank read of a decision taken in cycle t + 1
 A release decision reads the bank two cycles after it is taken, so the decisions of
 cycles ``t - 2`` to ``t + 1`` still read the bank in cycles ``t`` to ``t + 3``. The
 four reads can add four entries to the two already queued. The staging queue
-therefore holds 2 + 4 = 6 entries. The testbench asserts that it never overflows.
+therefore holds 2 + 4 = 6 entries. The bound is the same as with a single write
+port, because it rests only on the cycles with a read. The second port shortens
+the time that pressure stays raised: after a read, the queue returns below the
+threshold while the fabric goes on delivering a half-line in every cycle. The
+testbench asserts that the queue never overflows.
 
 
 8 Pipeline and latency

@@ -100,3 +100,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - reset and model runs pass, 10 of 12 runs pass
+   * - R10
+     - rsc_slice
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,529 (synthesis)
+     - 12 of 12 runs pass at both levels, throughput 99.74%

@@ -30,11 +30,11 @@ measured figure and the run that gave it (records in `runs/`).
 | SLVT share, slice | <= 32% | 9.2% | R05 |
 | slice utilisation | 54% | 70.8% at placement | R05 |
 | channels between partitions | <= 12 um | 7.96 um between slices, 6.26 um north | R04 |
-| throughput, workload run | >= 99% | 95.15%, lost to slice write pressure | R07 |
-| fetch latency | <= 7 cycles | 4 cycles | R07 |
-| head line to first beat | <= 12 cycles | 11 cycles | R07 |
-| bench runs | 12 of 12 | 11 of 12 | R07 |
-| cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
+| throughput, workload run | >= 99% | 99.74% | R10 |
+| fetch latency | <= 7 cycles | 4 cycles | R10 |
+| head line to first beat | <= 12 cycles | 11 cycles | R10 |
+| bench runs | 12 of 12 | 12 of 12 | R10 |
+| cells, slice | about 22,000 | 32,216 after synthesis (R10), 33,950 placed (R05) | R10, R05 |
 | cells, top's own logic | about 18,000 (ceiling 36,000) | 88,536 after synthesis | R07 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
@@ -82,15 +82,11 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or a row of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Throughput: the workload run reaches 95.15% against 99%. Write pressure in the
-  slices stops the release of lines while the fabric returns half-lines back to
-  back, because a slice's staging queue writes no faster than the fabric
-  delivers (R07). One reset case of the bench fails for a reason not yet found
-  (R06).
 - Size: the top's own logic is 4.7 times the plan and does not fit the planned
   60 um west column, which is why the top misses setup by 2 ns at placement (R04).
   The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
-  against 54% (R05).
+  against 54% (R05). The staging queue's second write port added about 250 um2
+  of cells at synthesis (R10), not yet placed.
 - Slice timing: the line bus feedthroughs take about 213 ps against a 150 ps
   crossing budget (R05), and the global route trial overflowed on M6 over the
   buffer macros, where those buses run (R03).
