@@ -113,9 +113,9 @@ module response_port (
   // Staging queue
   // ==========================================================================
 
-  // Entries leave out of order, one a cycle for each half: the oldest waiting
-  // half 0 goes to the half-0 macros and the oldest half 1 to the half-1
-  // macros, so the queue drains twice as fast as the fabric fills it.
+  // Entries leave out of order. In each cycle the oldest waiting half 0 goes
+  // to the half-0 macros and the oldest half 1 to the half-1 macros, so the
+  // queue can drain twice as fast as the fabric fills it.
   // An arrival takes the lowest free entry. In a full queue it takes the entry
   // that is written in the same cycle, which the depth bound guarantees.
   logic [6:0]               entry_line     [STAGING_DEPTH];
