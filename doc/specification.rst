@@ -438,8 +438,8 @@ half-line passes through the slice's staging queue of six entries. In each cycle
 the queue offers its oldest half-0 entry to the half-0 port and its oldest half-1
 entry to the half-1 port. It can therefore write two half-lines in one cycle,
 either the two halves of one line or halves of two different lines, while the
-fabric delivers at most one. A half-line whose last beat is on ``fab_rsp`` in
-cycle 0 enters the queue at the end of cycle 1 and is written in cycle 2 at the
+fabric delivers at most one. A half-line received on ``fab_rsp`` in cycle 0
+enters the queue at the end of cycle 1 and is written in cycle 2 at the
 earliest.
 
 Half-lines of the same half are written in arrival order. Lines may be completed
@@ -453,9 +453,9 @@ guarantees.
 ------------------------------------
 
 The buffer banks are single-port macros. A release read always wins both macros of
-its bank, so every slice reads with the same latency. A staged half-line of that
-bank waits, while the other port still writes if its oldest half-line lies in the
-other bank. Each slice sends a write-pressure flag in its event field while two or
+its bank, so every slice reads with the same latency. A port whose oldest staged
+half-line lies in that bank waits, and the other port still writes if its own
+lies in the other bank. Each slice sends a write-pressure flag in its event field while two or
 more half-lines remain waiting after the cycle's writes, and the scoreboard
 releases no line from a slice that raises it.
 
