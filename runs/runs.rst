@@ -110,3 +110,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - own logic 65,691 cells at 16 streams (83,589 before), 51,238 at 8
+   * - R10
+     - rsc_slice
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,529 (synthesis)
+     - 12 of 12 runs pass at both levels, throughput 99.74%
