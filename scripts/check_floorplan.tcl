@@ -99,23 +99,14 @@ set pairs       {{cmd_in cmd_out} {event_out event_in} {line_even_out line_even_
 # Utilisation
 # ============================================================================
 
-set cell_area  0.0
-set macro_area 0.0
-set macros     {}
-set cells      {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } elseif {[$master getType] ne "CORE_SPACER"} {
-    set cell_area [expr {$cell_area + $area}]
-    lappend cells $inst
-  }
-}
-set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilisation [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+source [file join [file dirname [info script]] cell_area.tcl]
+set areas       [cell_area $block]
+set cell_area   [dict get $areas cells]
+set macro_area  [dict get $areas macros]
+set core_area   [dict get $areas core]
+set utilisation [dict get $areas utilisation]
+set cells       [dict get $areas cell_list]
+set macros      [dict get $areas macro_list]
 judge utilisation [expr {$utilisation >= $utilisation_min && $utilisation <= $utilisation_max}] \
   [format "%.1f%% (cells %.0f um2, core %.0f um2 less macros %.0f um2), window %.0f to %.0f%%" \
      $utilisation $cell_area $core_area $macro_area $utilisation_min $utilisation_max]
