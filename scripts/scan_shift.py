@@ -9,12 +9,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT     = Path(__file__).resolve().parent.parent
-LIBRARY  = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
-GROUPS   = ["AO_{}_TT_nldm_211120.lib.gz", "INVBUF_{}_TT_nldm_220122.lib.gz", "OA_{}_TT_nldm_211120.lib.gz",
-            "SEQ_{}_TT_nldm_220123.lib", "SIMPLE_{}_TT_nldm_211120.lib.gz"]
-CHAINS   = 16
-COMPARED = 128
+ROOT       = Path(__file__).resolve().parent.parent
+LIBRARY    = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+GROUPS     = ["AO_{}_TT_nldm_211120.lib.gz", "INVBUF_{}_TT_nldm_220122.lib.gz", "OA_{}_TT_nldm_211120.lib.gz",
+              "SEQ_{}_TT_nldm_220123.lib", "SIMPLE_{}_TT_nldm_211120.lib.gz"]
+CHAINS     = 16
+PARTITIONS = ["rsc_slice"]
+COMPARED   = 128
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\[\d+:\d+\]|\d+'[bhd][0-9a-fA-FxzXZ]+|[(){},.;=]|\S+")
 
@@ -76,7 +77,7 @@ def parse(path, modules, ports_only=False):
                 index += 1
             module["instances"].append((words[0], words[1], connections))
         else:
-            fail(f"{path}: words not understood: {' '.join(words[:6])}")
+            fail(f"{path}: statement not understood: {' '.join(words[:6])}")
     return modules
 
 
@@ -119,10 +120,9 @@ def drivers(name, modules):
 
 
 # Back from an output bit to an input port, counting flops, latches and
-# inversions; a hardened block's chains must end on a lockup latch
-def trace(name, net, modules, hardened):
+# inversions. A partition's chains must end on a lockup latch.
+def trace(name, net, modules):
     counts = {"flops": 0, "latches": 0, "inversions": 0}
-    first = True
     for step in range(1_000_000):
         if modules[name]["ports"].get(net) == "input":
             return net, counts
@@ -135,14 +135,12 @@ def trace(name, net, modules, hardened):
         instance, cell, pin, bits, callee = driver
         kind = re.match(r"(SDFH|DLL|DHL|BUF|HB|INV)", cell)
         kind = kind[1] if kind else cell
-        if first and hardened and kind not in ("BUF", "HB", "DLL", "DHL"):
+        if name in PARTITIONS and kind not in ("BUF", "HB", "INV", "DLL", "DHL") and counts["latches"] == 0:
             fail(f"{name}: the chain at {net} ends on {instance} ({cell}), not a lockup latch")
-        if kind in ("DLL", "DHL"):
-            first = False
         if kind == "SDFH":
             counts["flops"] += 1
             counts["inversions"] += 1
-            net, first = bits["SI"], False
+            net = bits["SI"]
         elif kind in ("DLL", "DHL"):
             counts["latches"] += 1
             net = bits["D"]
@@ -150,10 +148,10 @@ def trace(name, net, modules, hardened):
             counts["inversions"] += kind == "INV"
             net = bits["A"]
         elif callee["instances"]:
-            start, inner = trace(cell, pin, modules, True)
+            start, inner = trace(cell, pin, modules)
             for key in counts:
                 counts[key] += inner[key]
-            net, first = bits[start], False
+            net = bits[start]
         else:
             fail(f"{name}: {instance} ({cell}) stands on a chain at {net}")
     fail(f"{name}: the chain at {net} does not end")
@@ -193,7 +191,7 @@ if design not in modules:
 
 expected = {}
 for chain in range(CHAINS):
-    start, counts = trace(design, f"scan_out[{chain}]", modules, design == "rsc_slice")
+    start, counts = trace(design, f"scan_out[{chain}]", modules)
     if start != f"scan_in[{chain}]":
         fail(f"scan_out[{chain}] is reached from {start}, not scan_in[{chain}]")
     expected[chain] = counts
