@@ -22,7 +22,7 @@ TOP_SYNTH     := build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v
 SLICE_VIEWS_FOR_TOP = $(if $(wildcard $(SLICE_BASE)/rsc_slice.lef),$(SLICE_BASE),build/rsc_top/slice_views)
 
 .PHONY: bench bench-top bench-slice early-top early-slice check-floorplan \
-        ci signoff views
+        ci signoff views checks check-scan check-flat-timing check-skew check-targets
 
 # ============================================================================
 # Bench
@@ -88,8 +88,8 @@ ci:
 # ============================================================================
 
 # Each level is built to GDS and judged whole, the slice first, since the
-# top reads its views and its sign-off report. A level that fails does not
-# stop the next one.
+# top reads its views and its sign-off report, and the project's own checks
+# follow. A level that fails does not stop the next one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
@@ -97,6 +97,63 @@ signoff:
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
 	$(MAKE) --no-print-directory top-final       || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
+	$(MAKE) --no-print-directory checks          || status=1; \
+	exit $$status
+
+# ============================================================================
+# Project checks on the final databases
+# ============================================================================
+
+# What the sign-off command does not measure: scan shift through every
+# chain, timing and clock arrival across the levels, SLVT share,
+# utilisation and channels. CHECK_BUILD points them at another build.
+CHECK_BUILD   ?= build
+CHECK_SLICE    = $(CHECK_BUILD)/rsc_slice/results/asap7/rsc_slice/base
+CHECK_TOP      = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/base
+CHECK_THREADS ?= 4
+CHECK_STEPS   := check-scan check-flat-timing check-skew check-targets
+PYTHON_EXE    ?= python3
+STA            = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+checks:
+	@status=0; \
+	for step in $(CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+check-scan:
+	@status=0; \
+	SCAN_WORK=build/scan/rsc_slice $(PYTHON_EXE) scripts/scan_shift.py rsc_slice \
+	  $(CHECK_SLICE)/6_final.v || status=1; \
+	SCAN_WORK=build/scan/rsc_top $(PYTHON_EXE) scripts/scan_shift.py rsc_top \
+	  $(CHECK_TOP)/6_final.v $(CHECK_SLICE)/6_final.v || status=1; \
+	exit $$status
+
+# One corner a session, in each mode
+check-flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLAT_BUILD=$(CHECK_BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(STA) scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-skew:
+	@status=0; \
+	for corner in SS FF; do \
+	  FLAT_BUILD=$(CHECK_BUILD) FLAT_CORNER=$$corner $(STA) scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-targets:
+	@status=0; \
+	TARGETS_LEVEL=slice TARGETS_ODB=$(CHECK_SLICE)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
+	TARGETS_LEVEL=top TARGETS_ODB=$(CHECK_TOP)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -1,0 +1,80 @@
+# ============================================================================
+# flat_design.tcl: top and slice netlists read flat, one corner
+# ============================================================================
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+proc require {path} {
+  if {![file isfile $path]} {
+    puts "FAIL  $path does not exist"
+    exit 1
+  }
+  return $path
+}
+
+set build_root [setting FLAT_BUILD build]
+set stage      [setting FLAT_STAGE 6_final]
+set corner     [setting FLAT_CORNER SS]
+set mode       [setting FLAT_MODE func]
+set slice_base $build_root/rsc_slice/results/asap7/rsc_slice/base
+set top_base   $build_root/rsc_top/results/asap7/rsc_top/base
+set slice_count 4
+
+if {$corner ni {SS FF}} {
+  puts "FAIL  corner $corner is neither SS nor FF"
+  exit 1
+}
+puts "flat: $mode mode at $corner, $stage netlists under $build_root"
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+               OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+               SIMPLE_%s_%s_nldm_211120.lib.gz} {
+  foreach threshold {RVT LVT SLVT} {
+    read_liberty [require $library_dir/asap7sc7p5t_[format $group $threshold $corner]]
+  }
+}
+
+# The macros have only a typical view, which stands for both corners
+read_liberty [require $library_dir/fakeram7_64x256.lib]
+read_liberty [require $library_dir/fakeregfile_128x64.lib]
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+
+read_verilog [require $slice_base/$stage.v]
+read_verilog [require $top_base/$stage.v]
+link_design rsc_top
+
+read_spef [require $top_base/$stage.spef]
+set slices [get_cells -filter "ref_name == rsc_slice" *]
+if {[llength $slices] != $slice_count} {
+  puts "FAIL  [llength $slices] instances of rsc_slice in the top, not $slice_count"
+  exit 1
+}
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] [require $slice_base/$stage.spef]
+}
+report_parasitic_annotation
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set ::SIGNOFF_MODE     $mode
+set ::clock_tree_built 1
+read_sdc [require constraints/rsc_top.sdc]
+
+# The top's constraints derate only the table macro, which is the top's own.
+# The buffer macros inside the slices have a typical view as well, so they
+# get the same wider derate.
+set buffer_cells [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay $buffer_cells
+set_timing_derate -late  1.10 -cell_delay $buffer_cells
