@@ -80,3 +80,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R07
+     - both
+     - project checks on placed and trial tree databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
