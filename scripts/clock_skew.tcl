@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Largest offset between the mean arrivals of the top and a slice, in ps
-set offset_goal [setting FLAT_OFFSET_GOAL 40]
+set offset_goal 40
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]

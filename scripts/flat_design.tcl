@@ -32,7 +32,7 @@ puts "flat: $mode mode at $corner, $stage netlists under $build_root"
 # Libraries
 # ============================================================================
 
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
                SIMPLE_%s_%s_nldm_211120.lib.gz} {

@@ -5,8 +5,8 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Slack may fall this far below zero, in ps
-set setup_margin [setting FLAT_SETUP_MARGIN 0]
-set hold_margin  [setting FLAT_HOLD_MARGIN 0]
+set setup_margin 0
+set hold_margin  0
 
 # Worst paths
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
