@@ -17,7 +17,7 @@ module scan_shift_tb;
   always #(PERIOD_NS / 2) clk = ~clk;
 
   // Functional inputs stay open, since every scan flop takes SI while
-  // scan_en is high
+  // scan_en is high. Both clocks come from one source, as on the tester.
   `DESIGN dut (
     .clk       (clk),
 `ifdef REGISTER_CLOCK
