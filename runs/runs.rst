@@ -120,3 +120,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 4,529 (synthesis)
      - 12 of 12 runs pass at both levels, throughput 99.74%
+   * - R41
+     - both
+     - project checks on placed and trial tree databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
