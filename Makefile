@@ -22,7 +22,8 @@ TOP_SYNTH     := build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v
 SLICE_VIEWS_FOR_TOP = $(if $(wildcard $(SLICE_BASE)/rsc_slice.lef),$(SLICE_BASE),build/rsc_top/slice_views)
 
 .PHONY: bench bench-top bench-slice early-top early-slice check-floorplan \
-        ci signoff views checks check-scan check-flat-timing check-skew check-targets
+        ci signoff views checks check-scan check-flat-timing check-skew check-targets \
+        check-four-state
 
 # ============================================================================
 # Bench
@@ -106,12 +107,13 @@ signoff:
 
 # What the sign-off command does not measure: scan shift through every
 # chain, timing and clock arrival across the levels, SLVT share,
-# utilisation and channels. CHECK_BUILD points them at another build.
+# utilisation and channels, and control outputs known after reset.
+# CHECK_BUILD points them at another build.
 CHECK_BUILD   ?= build
 CHECK_SLICE    = $(CHECK_BUILD)/rsc_slice/results/asap7/rsc_slice/base
 CHECK_TOP      = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/base
 CHECK_THREADS ?= 4
-CHECK_STEPS   := check-scan check-flat-timing check-skew check-targets
+CHECK_STEPS   := check-scan check-flat-timing check-skew check-targets check-four-state
 PYTHON_EXE    ?= python3
 STA            = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
@@ -155,6 +157,10 @@ check-targets:
 	TARGETS_LEVEL=top TARGETS_ODB=$(CHECK_TOP)/6_final.odb \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status
+
+# Reads the RTL, not the builds. FOUR_STATE_RTL points it at a copy of rtl/.
+check-four-state:
+	scripts/four_state.sh
 
 # ============================================================================
 # Hand-off views
