@@ -130,3 +130,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
+   * - R42
+     - rsc_top
+     - four-state RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13 of 13 control outputs known after minimum-length resets

@@ -56,7 +56,7 @@ been neither padded nor cut to meet them.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` |
 | `make signoff` | every level to GDS and the full sign-off, then `make checks` (not yet complete: see below) |
-| `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels (`CHECK_BUILD` points them at another build) |
+| `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC); fails until the flow writes them |
 
 The tools needed are those of the machine image: the sign-off command `signoff`
@@ -76,7 +76,7 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation) and the layout picture |
 | `doc/` | specification, interface, design review and protocol model check |
 | `runs/` | run table and records |
 
@@ -93,11 +93,11 @@ Each item below is also a row of `signoff/pending` or a row of the design review
 - Slice timing: the line bus feedthroughs take about 213 ps against a 150 ps
   crossing budget (R05), and the global route trial overflowed on M6 over the
   buffer macros, where those buses run (R03).
-- Not yet built: clock trees, routing, GDS, the hand-off views, the four-state
-  simulation, the IR drop analysis, coverage and mutants, and the ECO. `make
-  signoff` runs what exists and fails on the rest. The scan shift simulation and
-  the flat timing and clock arrival checks exist, but have run only on placed and
-  trial databases (R41). The slice's 16 chains shift correctly, and the top's
-  chains are not stitched yet.
+- Not yet built: clock trees, routing, GDS, the hand-off views, the IR drop
+  analysis, coverage and mutants, and the ECO. `make signoff` runs what exists
+  and fails on the rest. The scan shift simulation and the flat timing and clock
+  arrival checks exist, but have run only on placed and trial databases (R41).
+  The slice's 16 chains shift correctly, and the top's chains are not stitched
+  yet. The four-state simulation reads the RTL and passes (R42).
 - The RTL is not frozen, so the die outline (now 421.7 x 191.7 um, from the
   slice's 80 x 173.3 um) is not fixed yet.
