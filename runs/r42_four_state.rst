@@ -91,7 +91,8 @@ known in every cycle checked.
    simulation: 2 s
 
 The netlist holds 49,812 cells, 2,478 of them flops, with 360 clock gates,
-16 buffer macros and 6 tracker macros. The target took 32 and 23 seconds in two runs, mostly on one core.
+16 buffer macros and 6 tracker macros. The target took 32 and 23 seconds in
+two runs, mostly on one core.
 
 3 Seen to fail
 ==============
