@@ -193,6 +193,7 @@ package bench_pkg;
     logic [15:0] latency_min;
     logic [15:0] latency_max;
     logic [15:0] quantum;           // arrivals rounded up to a multiple, 0 off
+    logic [7:0]  half_gap;          // the later half at least this long after the other, 0 off
     logic [7:0]  credits_initial;
     logic [7:0]  credit_delay_max;
     logic        withhold_credits;

@@ -112,6 +112,17 @@ module fabric_model
     return due;
   endfunction
 
+  // Both halves of a fetch, the later one held back by the configured gap
+  function automatic void schedule(int t, longint unsigned now);
+    int first;
+    half_due[t][0] = arrival(now);
+    half_due[t][1] = arrival(now);
+    if (cfg.half_gap != 0) begin
+      first                  = int'(rng.below(2));
+      half_due[t][1 - first] = half_due[t][first] + longint'(cfg.half_gap);
+    end
+  endfunction
+
   // Queries of the test program
   function automatic longint unsigned fetched_at(logic [57:0] line);
     return fetch_cycle.exists(line) ? fetch_cycle[line] : 0;
@@ -199,8 +210,7 @@ module fabric_model
           tag_stalled[req_tag]  = stall_match(req_addr);
           half_done[req_tag][0] = 1'b0;
           half_done[req_tag][1] = 1'b0;
-          half_due[req_tag][0]  = arrival(cycle_now);
-          half_due[req_tag][1]  = arrival(cycle_now);
+          schedule(int'(req_tag), cycle_now);
           in_flight++;
         end
         credit_due.push_back(cycle_now + 1 + longint'(rng.below(unsigned'(cfg.credit_delay_max) + 1)));
@@ -263,8 +273,7 @@ module fabric_model
       for (t = 0; t < 128; t++)
         if (tag_busy[t] && tag_stalled[t] && !stall_match(tag_line[t])) begin
           tag_stalled[t]  = 1'b0;
-          half_due[t][0]  = arrival(cycle_now);
-          half_due[t][1]  = arrival(cycle_now);
+          schedule(t, cycle_now);
         end
 
       // oldest due half-line, rotating start among equals

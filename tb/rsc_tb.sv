@@ -638,8 +638,9 @@ module rsc_tb;
   real core_reset_fall_ns = 0.0;
   real core_reset_rise_ns = 0.0;
 
-  // rp_req_ready and every fabK_active rise within 8 cycles of each release.
-  // A registered output seen high after edge k rose at edge k.
+  // rp_req_ready and every fabK_active rise within 8 cycles of each release,
+  // rp_req_ready last. A registered output seen high after edge k rose at
+  // edge k.
   logic [4:0] release_pending = '0;
 
   always @(posedge sample) begin
@@ -648,6 +649,10 @@ module rsc_tb;
     if (!rst_n) begin
       release_pending = '1;
     end else if (release_pending != 0) begin
+
+      // the core is in reset until every fabK_active has risen
+      if (rp_req_ready && release_pending[3:0] != 0)
+        bench_error("rp_req_ready high before every fabK_active rose");
       release_pending = release_pending & ~seen;
       if (release_pending != 0 && edges_since(core_reset_rise_ns) >= CORE_RELEASE_MAX) begin
         bench_error($sformatf("%s not high %0d cycles after rst_n rose",
@@ -1432,7 +1437,7 @@ module rsc_tb;
   // Test: pressure
   // ==========================================================================
 
-  // 64-byte reads on a 256-byte stride all fall in slice 0
+  // 64-byte reads on a 256-byte stride all fall in one slice
   task automatic test_pressure();
     fabric_cfg_t cfg;
     logic [63:0] base;
@@ -1444,11 +1449,17 @@ module rsc_tb;
     fab_set_all(cfg);
     write_control(256, 16'h5151);
 
+    // Round k fills slice k, so every line index of every slice is used.
+    // From the second round the halves of a line arrive 24 cycles apart.
     for (int round = 0; round < 3; round++) begin
       ready_mode = 2;
+      if (round > 0) begin
+        cfg.half_gap = 8'd24;
+        fab_set_all(cfg);
+      end
       for (int i = 0; i < 160; i++) begin
         if (i % 16 == 0)
-          base = random_address(1024, 1'b1) & ~64'hFFF;
+          base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * round);
         u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
                                16, 4'b1111, 4'b1111));
       end
@@ -1457,12 +1468,12 @@ module rsc_tb;
       wait_drain(2500, "pressure");
     end
 
-    // the same with short stalls of the completion port
+    // the same in slice 3 with short stalls of the completion port
     ready_mode         = 1;
     ready_low_permille = 100;
     for (int i = 0; i < 200; i++) begin
       if (i % 16 == 0)
-        base = random_address(1024, 1'b1) & ~64'hFFF;
+        base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'd192;
       u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
                              16, 4'b1111, 4'b1111));
     end
@@ -1908,12 +1919,27 @@ module rsc_tb;
   // Test: random
   // ==========================================================================
 
+  // Every stream's configuration reads back as written
+  task automatic stream_config_sweep();
+    logic [31:0] value;
+    for (int s = 0; s < streams; s++)
+      write_stream(s, (5 * s + 3) % 128, 255 - 7 * s);
+    for (int s = 0; s < streams; s++) begin
+      reg_read(ADDR_STREAM_CFG + 8'(4 * s), value);
+      if (value !== {16'b0, 8'(255 - 7 * s), 1'b0, 7'((5 * s + 3) % 128)})
+        bench_error($sformatf("STREAM_CFG %0d reads 0x%08h after a write", s, value));
+    end
+    for (int s = 0; s < streams; s++)
+      write_stream(s, 2, 64);
+  endtask
+
   task automatic test_random();
     fabric_cfg_t     cfg;
     error_cfg_t      errors;
     longint unsigned end_cycle;
     int              kind;
-    watchdog_limit = 12000;
+    watchdog_limit = 14000;
+    stream_config_sweep();
     for (int k = 0; k < 4; k++) begin
       cfg             = fabric_defaults();
       cfg.latency_min = 16'(rng.range(2, 12));
