@@ -35,6 +35,7 @@ module fabric_model
   bit              tag_busy     [128];
   logic [57:0]     tag_line     [128];
   bit              tag_stalled  [128];
+  bit              tag_seen     [128];
   bit              half_done    [128][2];
   longint unsigned half_due     [128][2];
 
@@ -67,6 +68,8 @@ module fabric_model
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng                 = new(64'(seed) * 64'd977 + 64'(SLICE));
+    for (int t = 0; t < 128; t++)
+      tag_seen[t] = 1'b0;
     fetches             = 0;
     lines_done          = 0;
     corrected_expected  = 0;
@@ -142,6 +145,16 @@ module fabric_model
       end
   endfunction
 
+  // Buffer line indices fetched at least once
+  function automatic int tags_used();
+    int count;
+    count = 0;
+    for (int t = 0; t < 128; t++)
+      if (tag_seen[t])
+        count++;
+    return count;
+  endfunction
+
   function automatic int held_count();
     int count;
     count = 0;
@@ -206,6 +219,7 @@ module fabric_model
                                 SLICE, req_tag, tag_line[req_tag], req_addr));
         end else begin
           tag_busy[req_tag]     = 1'b1;
+          tag_seen[req_tag]     = 1'b1;
           tag_line[req_tag]     = req_addr;
           tag_stalled[req_tag]  = stall_match(req_addr);
           half_done[req_tag][0] = 1'b0;

@@ -1441,32 +1441,39 @@ module rsc_tb;
   task automatic test_pressure();
     fabric_cfg_t cfg;
     logic [63:0] base;
-    int          low_cycles [3] = '{100, 60, 150};
-    watchdog_limit = 9000;
+    watchdog_limit = 12000;
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 12;
     fab_set_all(cfg);
     write_control(256, 16'h5151);
 
-    // Round k fills slice k, so every line index of every slice is used.
-    // From the second round the halves of a line arrive 24 cycles apart.
-    for (int round = 0; round < 3; round++) begin
-      ready_mode = 2;
+    // Round k fills slice k with the completion port held, so every line
+    // index is taken, then keeps it busy with the port open, so every index
+    // is reused while lines are released. From the second round the halves
+    // of a line arrive 24 cycles apart.
+    for (int round = 0; round < 4; round++) begin
       if (round > 0) begin
         cfg.half_gap = 8'd24;
         fab_set_all(cfg);
       end
-      for (int i = 0; i < 160; i++) begin
-        if (i % 16 == 0)
-          base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * round);
-        u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
-                               16, 4'b1111, 4'b1111));
+      for (int phase = 0; phase < 2; phase++) begin
+        ready_mode = (phase == 0) ? 2 : 0;
+        for (int i = 0; i < 160; i++) begin
+          if (i % 16 == 0)
+            base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * round);
+          u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                                 16, 4'b1111, 4'b1111));
+        end
+        if (phase == 0)
+          idle(160);
+        ready_mode = 0;
+        wait_drain(2500, "pressure");
       end
-      idle(low_cycles[round]);
-      ready_mode = 0;
-      wait_drain(2500, "pressure");
     end
+    $display("INFO pressure: line indices used in slices 0 to 3: %0d %0d %0d %0d",
+             gen_fabric[0].u_fabric.tags_used(), gen_fabric[1].u_fabric.tags_used(),
+             gen_fabric[2].u_fabric.tags_used(), gen_fabric[3].u_fabric.tags_used());
 
     // the same in slice 3 with short stalls of the completion port
     ready_mode         = 1;
@@ -1479,6 +1486,8 @@ module rsc_tb;
     end
     wait_drain(2500, "pressure with stalls");
     ready_mode = 0;
+    idle(20);
+    check_error_counters("pressure");
   endtask
 
   // ==========================================================================
