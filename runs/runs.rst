@@ -80,3 +80,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R07
+     - rsc_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass at 16 and 8 streams, reset faults found

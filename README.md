@@ -33,16 +33,18 @@ measured figure and the run that gave it (records in `runs/`).
 | throughput, workload run | >= 99% | 86.8% (R02); not printed after the admission fix (R06) | R02, R06 |
 | fetch latency | <= 7 cycles | 4 cycles | R06 |
 | head line to first beat | <= 12 cycles | 11 cycles | R06 |
-| bench runs | 12 of 12 | 10 of 12 | R06 |
+| bench runs | 12 of 12 | 8 of 12, at 16 and at 8 streams | R07 |
+| coverage, lines and branches | >= 90% | top 99.7% and 99.1%, slice 100% and 99.3%, over the 8 passing runs | R07 |
+| mutants caught, all and control | >= 85% and >= 70% | top 93.3% and 95%, slice 93.3% and 70%, over the 8 passing runs | R07 |
 | cells, slice | about 22,000 | 31,460 after synthesis, 33,950 placed | R05 |
 | cells, top's own logic | about 18,000 (ceiling 36,000) | 83,589 after synthesis | R06 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
 
 `STREAMS` is 16, the planned value. At 8 the top's own logic would come to about
-48,000 cells by a rough mapping, still far over the plan, and the bench's limit
-run uses streams above 8, so the size is listed as open rather than hidden by the
-parameter. The cell counts above are over the plan's estimates, and the design has
+48,000 cells by a rough mapping, still far over the plan, so the size is listed as
+open rather than hidden by the parameter. The bench reads `STREAMS` from its
+register and runs unchanged at any value from 8 to 32. The cell counts above are over the plan's estimates, and the design has
 been neither padded nor cut to meet them.
 
 ## Using the repository
@@ -84,7 +86,13 @@ Each item below is also a row of `signoff/pending` or a row of the design review
 
 - Throughput: parked requests resume in about 8 cycles, so under sustained load
   the table fills with parked requests and the workload run ends on its watchdog
-  (R06). One reset case of the bench fails for a reason not yet found (R06).
+  (R06).
+- Resets: `rp_req_ready`, `fabK_active` and `fabK_req_valid` stay high for up to
+  four cycles after `rst_n` is asserted, so requests are accepted in reset, and a
+  register read performed just before a core reset is acknowledged with 0. The
+  reset and model runs fail on these (R07).
+- The splitter frees a parked request's address entry twice, which fails the
+  limits run, and at 8 streams also the stall run, with wrong data (R07).
 - Size: the top's own logic is 4.7 times the plan and does not fit the planned
   60 um west column, which is why the top misses setup by 2 ns at placement (R04).
   The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
@@ -94,7 +102,8 @@ Each item below is also a row of `signoff/pending` or a row of the design review
   buffer macros, where those buses run (R03).
 - Not yet built: clock trees, routing, GDS, the hand-off views, the scan shift
   simulation, the four-state simulation, flat timing across the hierarchy, the IR
-  drop analysis, coverage and mutants, and the ECO. `make signoff` runs what
-  exists and fails on the rest.
+  drop analysis and the ECO. `make signoff` runs what exists and fails on the
+  rest. Coverage and mutants need every bench run to pass, so they were
+  measured only over the passing runs (R07).
 - The RTL is not frozen, so the die outline (now 421.7 x 191.7 um, from the
   slice's 80 x 173.3 um) is not fixed yet.
