@@ -140,3 +140,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 13 of 13 control outputs known after minimum-length resets
+   * - R45
+     - rsc_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass at 16 and 8 streams, reset faults found

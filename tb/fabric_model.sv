@@ -35,6 +35,7 @@ module fabric_model
   bit              tag_busy     [128];
   logic [57:0]     tag_line     [128];
   bit              tag_stalled  [128];
+  bit              tag_seen     [128];
   bit              half_done    [128][2];
   longint unsigned half_due     [128][2];
 
@@ -67,6 +68,8 @@ module fabric_model
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng                 = new(64'(seed) * 64'd977 + 64'(SLICE));
+    for (int t = 0; t < 128; t++)
+      tag_seen[t] = 1'b0;
     fetches             = 0;
     lines_done          = 0;
     corrected_expected  = 0;
@@ -112,6 +115,17 @@ module fabric_model
     return due;
   endfunction
 
+  // Both halves of a fetch, the later one held back by the configured gap
+  function automatic void schedule(int t, longint unsigned now);
+    int first;
+    half_due[t][0] = arrival(now);
+    half_due[t][1] = arrival(now);
+    if (cfg.half_gap != 0) begin
+      first                  = int'(rng.below(2));
+      half_due[t][1 - first] = half_due[t][first] + longint'(cfg.half_gap);
+    end
+  endfunction
+
   // Queries of the test program
   function automatic longint unsigned fetched_at(logic [57:0] line);
     return fetch_cycle.exists(line) ? fetch_cycle[line] : 0;
@@ -129,6 +143,16 @@ module fabric_model
         half_due[t][first_half]      = cycle_now + 1;
         half_due[t][1 - first_half]  = cycle_now + 2;
       end
+  endfunction
+
+  // Buffer line indices fetched at least once
+  function automatic int tags_used();
+    int count;
+    count = 0;
+    for (int t = 0; t < 128; t++)
+      if (tag_seen[t])
+        count++;
+    return count;
   endfunction
 
   function automatic int held_count();
@@ -195,12 +219,12 @@ module fabric_model
                                 SLICE, req_tag, tag_line[req_tag], req_addr));
         end else begin
           tag_busy[req_tag]     = 1'b1;
+          tag_seen[req_tag]     = 1'b1;
           tag_line[req_tag]     = req_addr;
           tag_stalled[req_tag]  = stall_match(req_addr);
           half_done[req_tag][0] = 1'b0;
           half_done[req_tag][1] = 1'b0;
-          half_due[req_tag][0]  = arrival(cycle_now);
-          half_due[req_tag][1]  = arrival(cycle_now);
+          schedule(int'(req_tag), cycle_now);
           in_flight++;
         end
         credit_due.push_back(cycle_now + 1 + longint'(rng.below(unsigned'(cfg.credit_delay_max) + 1)));
@@ -263,8 +287,7 @@ module fabric_model
       for (t = 0; t < 128; t++)
         if (tag_busy[t] && tag_stalled[t] && !stall_match(tag_line[t])) begin
           tag_stalled[t]  = 1'b0;
-          half_due[t][0]  = arrival(cycle_now);
-          half_due[t][1]  = arrival(cycle_now);
+          schedule(t, cycle_now);
         end
 
       // oldest due half-line, rotating start among equals
