@@ -68,6 +68,9 @@ module request_splitter
   localparam int RO_SCALE  = STREAMS - STREAMS / 2;
   localparam int IDO_SCALE = STREAMS / 2 - 1;
 
+  localparam int RESUME_LIMIT = 1;
+  localparam int LOAD_LIMIT   = 1;
+
   // ==========================================================================
   // Stream map and request fields
   // ==========================================================================
@@ -239,13 +242,28 @@ module request_splitter
   logic                port_first_ok;
   logic                port_stage;
   logic                resume_stage;
+  logic                resume_loses;
+  logic [1:0]          resume_losses;
+  logic                resume_first;
+  logic [1:0]          load_losses;
+  logic                load_first;
+  logic                load_now;
 
+  // A picked head that loses the stage to a new request keeps its pick, and
+  // after RESUME_LIMIT losses it goes first. An address load that has lost
+  // the load path LOAD_LIMIT times goes first when its read returns again,
+  // and a new request entering then parks whole. Both counts are registers,
+  // so the new request's cut waits for no decision of this cycle.
+  assign resume_first  = resume_losses == 2'(RESUME_LIMIT);
+  assign load_first    = load_losses == 2'(LOAD_LIMIT);
   assign port_busy     = parked_any[port_stream];
   assign port_slice    = port_line[1:0];
   assign port_first_ok = line_allow[SLICES*port_stream + 32'(port_slice)] & slot_allow[port_slice];
   assign enters        = port_valid;
-  assign port_stage    = enters & !port_busy & port_first_ok;
+  assign load_now      = load_first & return_valid & return_address;
+  assign port_stage    = enters & !port_busy & port_first_ok & !resume_first & !load_now;
   assign resume_stage  = pick_valid & !port_stage;
+  assign resume_loses  = pick_valid & port_stage;
   assign admit         = enters;
   assign admit_stream  = port_stream;
 
@@ -347,11 +365,13 @@ module request_splitter
   // head located at once and loaded by one address read.
   logic port_parks;
   logic park_head;
+  logic park_loaded;
   logic park_next;
   logic takes_over;
 
-  assign port_parks = enters & !(port_stage & port_done);
-  assign park_head  = port_parks & !parked_any[port_stream];
+  assign port_parks  = enters & !(port_stage & port_done);
+  assign park_head   = port_parks & !parked_any[port_stream];
+  assign park_loaded = park_head & !load_now;
   assign park_next  = port_parks & (parked_count[port_stream] == 8'd1);
   assign takes_over = park_next & resume_done & (pick_stream == port_stream);
 
@@ -374,8 +394,8 @@ module request_splitter
   logic [STREAM_W-1:0] pick;
   logic                pick_any;
 
-  assign first_slice = (enters & !port_busy) ? port_slice : resume_line[1:0];
-  assign first_taken = (enters & !port_busy) | pick_valid;
+  assign first_slice = (enters & !port_busy & !resume_first & !load_now) ? port_slice : resume_line[1:0];
+  assign first_taken = (enters & !port_busy & !resume_first & !load_now) | pick_valid;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -410,11 +430,21 @@ module request_splitter
     if (!rst_n) begin
       pick_valid  <= 1'b0;
       pick_stream <= '0;
-    end else if (!resume_continues) begin
+    end else if (!resume_continues & !resume_loses) begin
       pick_valid  <= pick_any;
       if (pick_any) begin
         pick_stream <= pick;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_losses <= '0;
+    end else if (resume_stage) begin
+      resume_losses <= '0;
+    end else if (resume_loses) begin
+      resume_losses <= resume_losses + 2'd1;
     end
   end
 
@@ -461,7 +491,7 @@ module request_splitter
                          port_offset,
                          port_identity};
   assign parked_data  = {6'(port_lines - 7'd1), port_line};
-  assign parked_write = port_parks & !park_head;
+  assign parked_write = port_parks & !park_loaded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -626,8 +656,18 @@ module request_splitter
 
   assign primary_returns = return_valid & !return_address;
   assign address_returns = return_valid & return_address;
-  assign port_candidate  = enters & !parked_any[port_stream];
+  assign port_candidate  = enters & !parked_any[port_stream] & !load_now;
   assign address_loads   = address_returns & !port_candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_losses <= '0;
+    end else if (address_loads) begin
+      load_losses <= '0;
+    end else if (address_returns) begin
+      load_losses <= load_losses + 2'd1;
+    end
+  end
   assign load_line       = port_candidate ? port_after : read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
   assign load_remaining  = port_candidate ? port_remaining_after
                                           : 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
@@ -655,7 +695,7 @@ module request_splitter
         next_known[stream]   <= 1'b0;
       end else begin
         if (park_head & (port_stream == STREAM_W'(stream))) begin
-          head_ready[stream]   <= 1'b1;
+          head_ready[stream]   <= !load_now;
           head_located[stream] <= 1'b1;
         end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
           head_ready[stream]   <= 1'b0;
@@ -714,7 +754,7 @@ module request_splitter
     logic [5:0]                low_q;
     logic [6:0]                remaining_q;
 
-    assign from_load = (park_head & (port_stream == STREAM_W'(stream)))
+    assign from_load = (park_loaded & (port_stream == STREAM_W'(stream)))
                      | (address_loads & (return_stream == STREAM_W'(stream)));
     assign from_cut  = resume_stage & (pick_stream == STREAM_W'(stream));
 
@@ -769,6 +809,10 @@ module request_splitter
       // the address entry of a looked-up head lies in the other half
       assert (!(primary_returns & !head_located[return_stream]
                 & (read_data[PRIMARY_PARKED_LSB + ENTRY_W - 1] == head_primary[return_stream][ENTRY_W-1])));
+      // a head that lost the stage is cut in the next cycle, and a load
+      // that lost the load path is taken when its read returns again
+      assert (!(resume_first & !resume_stage));
+      assert (!(load_now & !address_loads));
       // a request in the port register enters at once
       assert (!(port_valid & !allocate_ready));
       assert (!(port_valid & !limit_allow[port_stream]));
