@@ -18,7 +18,7 @@ package rsc_pkg;
   localparam int ENTRY_W        = 8;
   localparam int TABLE_ROW_W    = 7;
   localparam int FABRIC_SLOTS   = 8;
-  localparam int QUEUE_LINES    = 8;
+  localparam int RUN_RECORDS    = 8;
   localparam int QUEUE_INDEX_W  = 3;
 
   // Combiner lines per line bus. A bus can carry every line for a while,

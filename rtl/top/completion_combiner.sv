@@ -53,6 +53,7 @@ module completion_combiner
 
   // Returns to the scoreboard and the request table
   output logic [1:0]            queue_credit,
+  output logic                  record_free,
   output logic [1:0]            poisoned_lines,
   output logic [STREAM_W-1:0]   poisoned_stream,
   output logic                  primary_free,
@@ -60,7 +61,7 @@ module completion_combiner
   output logic [STREAM_W-1:0]   primary_stream
 );
 
-  localparam int RUNS  = QUEUE_LINES;
+  localparam int RUNS  = RUN_RECORDS;
   localparam int DEPTH = BUS_QUEUE_LINES;
 
   // ==========================================================================
@@ -440,6 +441,7 @@ module completion_combiner
   // Freed lines go back to the scoreboard in the same cycle, one credit per
   // bus, which keeps the credit loop at six cycles
   assign queue_credit = line_free;
+  assign record_free  = load & last_beat;
 
   // ==========================================================================
   // Realignment

@@ -25,6 +25,7 @@ module order_scoreboard
 
   // Combiner
   input  logic [1:0]                queue_credit,
+  input  logic                      record_free,
   input  logic [1:0]                poisoned_lines,
   input  logic [STREAM_W-1:0]       poisoned_stream,
 
@@ -222,7 +223,7 @@ module order_scoreboard
   logic [1:0]          run_slice;
   logic [3:0]          run_left;
   logic                run_started;
-  logic [3:0]          credit;
+  logic [3:0]          record_credit;
   logic [2:0]          bus_credit [2];
   logic                even_ok;
   logic                odd_ok;
@@ -240,14 +241,12 @@ module order_scoreboard
 
   assign run_lines_now = (!run_started & (run_left > 4'd1)) ? 2'd2 : 2'd1;
   assign run_releases  = run_valid
-                       & (credit >= 4'(run_lines_now))
                        & run_bus_ok
                        & !pressure[run_slice]
                        & !((run_lines_now == 2'd2) & pressure[run_slice + 2'd1]);
   assign run_ends      = run_releases & (run_left == 4'(run_lines_now));
-  // A decision leaves at least one queue credit after this cycle's release,
-  // so the decided runs never outnumber the combiner's eight run records
-  assign decide        = (!run_valid & (credit != 4'd0)) | (run_ends & (credit > 4'(run_lines_now)));
+  // Each decision takes one of the combiner's run records
+  assign decide        = (!run_valid | run_ends) & (record_credit != 4'd0);
 
   // Round robin from the last winner
   logic [STREAM_W-1:0] last_winner;
@@ -309,8 +308,7 @@ module order_scoreboard
 
   assign winner_first_lines = winner_two ? 2'd2 : 2'd1;
   assign issue_now          = decided & !run_valid
-                            & (winner_two ? ((credit > 4'd1) & even_ok & odd_ok)
-                                          : ((credit != 4'd0) & (winner_slice[0] ? odd_ok : even_ok)));
+                            & (winner_two ? (even_ok & odd_ok) : (winner_slice[0] ? odd_ok : even_ok));
   assign decided            = decide & winner_valid;
   assign decided_stream     = winner_one_hot & {STREAMS{decided}};
 
@@ -384,13 +382,9 @@ module order_scoreboard
     release_stream      <= release_stream_now;
   end
 
-  // Combiner queue credits: taken at release, returned as lines leave. The
-  // total bounds the lines and runs in the combiner, and each bus's count
-  // its own queue.
-  logic [3:0] credit_returned;
-
-  assign credit_returned = credit + 4'(queue_credit[0]) + 4'(queue_credit[1]);
-
+  // Combiner queue credits: taken at release, returned as lines leave, one
+  // count for each bus's queue. Run records are counted apart, from the
+  // decision to the run's last beat.
   always_ff @(posedge clk) begin
     for (int bus = 0; bus < 2; bus++) begin
       if (!rst_n) begin
@@ -403,13 +397,9 @@ module order_scoreboard
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 4'(QUEUE_LINES);
-    end else if (!release_now) begin
-      credit <= credit_returned;
-    end else if (release_lines_now == 2'd2) begin
-      credit <= credit_returned - 4'd2;
+      record_credit <= 4'(RUN_RECORDS);
     end else begin
-      credit <= credit_returned - 4'd1;
+      record_credit <= record_credit + 4'(record_free) - 4'(decided);
     end
   end
 
@@ -709,9 +699,9 @@ module order_scoreboard
           assert (ready_count[stream][slice] <= 8'(SLICE_LINES));
         end
       end
-      // combiner queue credit
-      assert (credit <= 4'(QUEUE_LINES));
-      assert (!(release_now & (credit < 4'(release_lines_now))));
+      // combiner queue credits and run records
+      assert (record_credit <= 4'(RUN_RECORDS));
+      assert (!(decided & (record_credit == 4'd0)));
       for (int bus = 0; bus < 2; bus++) begin
         assert (bus_credit[bus] <= 3'(BUS_QUEUE_LINES));
         assert (!(bus_taken[bus] & (bus_credit[bus] == 3'd0)));

@@ -358,6 +358,7 @@ module rsc_top
   logic [3:0]           run_lines;
   logic                 run_last;
   logic [1:0]           queue_credit;
+  logic                 record_free;
   logic [1:0]           poisoned_lines;
   logic [STREAM_W-1:0]  poisoned_stream;
 
@@ -375,6 +376,7 @@ module rsc_top
     .event_west          (event_west),
     .payload_code        (payload_code),
     .queue_credit        (queue_credit),
+    .record_free         (record_free),
     .poisoned_lines      (poisoned_lines),
     .poisoned_stream     (poisoned_stream),
     .hold_valid          (hold_valid),
@@ -441,6 +443,7 @@ module rsc_top
     .rp_cpl_hdr        (rp_cpl_hdr),
     .rp_cpl_data       (rp_cpl_data),
     .queue_credit      (queue_credit),
+    .record_free       (record_free),
     .poisoned_lines    (poisoned_lines),
     .poisoned_stream   (poisoned_stream),
     .primary_free      (primary_free),
