@@ -380,22 +380,16 @@ module request_splitter
   // ==========================================================================
 
   // A head is picked when it is ready and its next line has a credit and a
-  // slot. The head picked last cycle, and heads whose next line is in the
-  // slice where this cycle's cut would start, are left out, because this
-  // cycle's cut may take the credit. Both come from registers, to keep the
-  // cut itself off the pick. A head that cut four lines and has more keeps
-  // the stage.
-  logic [1:0]          first_slice;
-  logic                first_taken;
+  // slot, and the head picked last cycle is left out. The pick is no grant,
+  // because this cycle's cut may take the last credit or slot of any slice,
+  // so the cut checks every line again. A head that cut four lines and has
+  // more keeps the stage.
   logic [STREAMS-1:0]  eligible;
   logic [STREAMS-1:0]  eligible_above;
   logic [STREAMS-1:0]  pick_mask;
   logic [STREAMS-1:0]  pick_one_hot;
   logic [STREAM_W-1:0] pick;
   logic                pick_any;
-
-  assign first_slice = (enters & !port_busy & !resume_first & !load_now) ? port_slice : resume_line[1:0];
-  assign first_taken = (enters & !port_busy & !resume_first & !load_now) | pick_valid;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -404,8 +398,7 @@ module request_splitter
       eligible[stream]       = head_ready[stream]
                              & line_allow[SLICES*stream + 32'(slice)]
                              & slot_allow[slice]
-                             & !(pick_valid & (pick_stream == STREAM_W'(stream)))
-                             & !(first_taken & (first_slice == slice));
+                             & !(pick_valid & (pick_stream == STREAM_W'(stream)));
       eligible_above[stream] = eligible[stream] & (STREAM_W'(stream) > pick_stream);
     end
   end
