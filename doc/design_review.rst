@@ -6,7 +6,8 @@ The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
 kind of check of the architecture as changed by those fixes. Rows L1 to L8 were found
-later, by the protocol model, synthesis, placement and the testbench. Every finding was fixed
+later, by the protocol model, synthesis, placement and the testbench. Rows L9 to L13
+come from a second check of the architecture after rows L4, L7 and L8. Every finding was fixed
 in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
 run that covers it.
 
@@ -258,3 +259,62 @@ run that covers it.
        read. A threshold of 3 with 7 entries had reached only 97.7% in a trial.
      - ``+test=workload``, 99.74% throughput after the fix (95.84% before),
        ``+test=pressure`` with the overflow assertion
+   * - L9
+     - A stream whose requests all park hands its head over to the next request
+       through two table reads, at least 8 cycles from the old head's last cut to
+       the new head's first cut. Back-to-back aligned 512-byte reads of stream 0
+       then reach 84% of cycles with a beat, and 256-byte reads at a byte offset
+       of 16 reach 54%.
+     - serious
+     - Open. The planned fix looks up the request behind the head as soon as the
+       head is loaded, into a second set of registers for each stream, so that a
+       handover takes one or two cycles.
+     - ``+test=backpressure`` prints the single-stream rates
+   * - L10
+     - Back-to-back 64-byte reads at a byte offset of 16 need two lines for each
+       beat, each held for six release decisions. A total of eight combiner
+       credits for both line buses holds them to two beats in three cycles.
+     - serious
+     - The scoreboard counts lines only against the six of each bus, twelve in
+       all, and counts runs apart against the combiner's eight run records, taken
+       at the decision and returned at the run's last beat. With a fixed fabric
+       latency, 128-byte reads at offset 16 rose from 78% to 100% of cycles in a
+       trial run. 64-byte reads stay near 40% at any alignment, a limit not yet
+       found.
+     - ``+test=backpressure``, ``+test=workload``, the run record assertion
+   * - L11
+     - A request C that joins its stream while the head A hands over to B was
+       thought lost, because the link from B to C could be read before it is
+       written, after which the stream would hang.
+     - none
+     - No change. The links are flip-flops, written in the cycle after C enters.
+       A request that enters while only one request of its stream is parked is
+       recorded as the request behind the head at its own handshake, and any
+       earlier one has its link written before the first possible read. The
+       existing assertion that a head finishes only with the request behind it
+       located covers the case.
+     - ``+test=collide`` sweeps C from 2 cycles before to 8 cycles after A's
+       last cut, behind B and behind A (directed case added to the bench)
+   * - L12
+     - The cut stage always went first to a new request whose stream had nothing
+       parked, and the load path to a new head from the port. Port traffic of
+       seven streams kept a parked 1 KB read of the eighth waiting for about
+       700 cycles, with no bound.
+     - serious
+     - A picked head that loses the stage keeps its pick and is cut in the next
+       cycle, while the new request parks whole. An address entry read that has
+       lost the load path has it when its repeated read returns, and a new head
+       from the port then parks through the table. A ready head is cut within
+       ``17 * (STREAMS - 1) + 2`` cycles, 121 at ``STREAMS`` = 8. The parked read
+       now completes within 78 cycles in a trial run.
+     - ``+test=limits`` starvation phase (directed case added to the bench), two
+       assertions on the priority
+   * - L13
+     - A cut takes credits and slots in up to four slices, but a pick only left
+       out heads whose next line is in the slice where the cut starts. Read as a
+       grant, the pick could meet another cut on one free line.
+     - minor
+     - The pick is no grant. The cut checks every line's credit and slot again,
+       as it always did, and the partial exclusion was removed, so a ready head
+       can no longer be left out of every pick by the port's traffic.
+     - ``+test=reserve``, ``+test=collide``, the slices' free list assertions

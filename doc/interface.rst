@@ -525,9 +525,9 @@ with its outcome.
      - Both are counted, and the free slot count is unchanged.
    * - ``rp_cpl_ready`` low while releases are on their way
      - The released lines enter the combiner's queue of their line bus. The
-       scoreboard counts every line in flight against the six lines of each queue
-       and eight in all, so no line is lost, and the beat on ``rp_cpl`` holds until
-       accepted.
+       scoreboard counts every line in flight against the six lines of its bus's
+       queue and every run against the combiner's eight run records, so no line
+       is lost, and the beat on ``rp_cpl`` holds until accepted.
    * - Poisoned and good lines in one completion
      - EP is set when any contributing line is poisoned. The run rule puts a
        poisoned line in a completion of its own, so good lines of the same request

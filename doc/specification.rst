@@ -205,13 +205,23 @@ new request parked in a stream that has nothing parked becomes its head at once.
 The cut stage of a cycle goes to a new request whose stream has nothing parked and
 whose first line has a credit and a slot. Otherwise it goes to the head picked in
 the cycle before. In each cycle one head is picked, round robin over the streams,
-among the ready heads whose next line has a credit and a slot. The head picked in
-the cycle before is left out, and so is a head whose next line is in the slice
-where that cycle's cut would start, because the cut may take the last credit
-there. A head that cuts four lines and has more keeps the stage for the next
-cycle. A parked head is therefore cut at
-the earliest in the cycle after the one in which the credit pool grants its next
-line.
+among the ready heads whose next line has a credit and a slot, leaving out the
+head picked in the cycle before. The pick is not a grant. The cut of a picked
+head checks the credit and slot of every line again, because the cut of the pick's
+cycle may have taken the last credit or slot in any slice, and a head that finds
+none cuts nothing. A head that cuts four lines and has more keeps the stage for
+the next cycle. A picked head that loses the stage to a new request keeps its
+pick, and in the next cycle it is cut while the new request is parked whole. A
+parked head is therefore cut at the earliest in the cycle after the one in which
+the credit pool grants its next line, and at the latest in the second cycle after
+its pick.
+
+A ready head whose next line keeps a credit and a slot is picked after at most
+``STREAMS - 1`` picks of other heads. Each of these holds the stage for at most 17
+cycles, which are 16 cuts of four lines of a 4 KB read and one cycle lost to a new
+request. Such a head is therefore cut within
+``17 * (STREAMS - 1) + 2`` cycles, 121 cycles at ``STREAMS`` = 8, however many new
+requests arrive.
 
 When the last line of a head is cut, the request behind it becomes the head. It is
 first located by a read of its primary entry, which gives its address entry and the
@@ -237,7 +247,11 @@ cycle  handover of the head
 Each read that loses the table's read port to another client adds a cycle. A head
 loaded from the table and a new request parked as a head share one load path in
 the splitter. The port holds it in every cycle in which a request enters a stream
-with nothing parked, and an address entry read that returns then is made again. A
+with nothing parked, and an address entry read that returns then is made again,
+which adds three cycles. The repeated read has the load path. In the cycle in which
+it returns, a request that enters a stream with nothing parked is parked whole with
+an address entry, as a head that is located but not loaded, and it is made ready by
+a read of that entry. An address entry is therefore read at most twice. A
 request that enters in the cycle in which the only parked request of its stream
 finishes becomes the head with its address entry known. It skips the primary entry
 read and is ready from cycle 4. In the sustained workload the new head is ready in cycle 7 at the
@@ -386,12 +400,13 @@ words of the line are corrected as usual.
 The combiner has a queue of six lines for each line bus, and a line always lands
 in the queue of its own bus. The lines of a run alternate between the buses, and
 each bus delivers its lines in release order, so the run's next line is always at
-the head of the other queue. The scoreboard counts every line already released,
-against six lines on each bus and eight in all. The total of eight also bounds
-the combiner's run records.
+the head of the other queue. The scoreboard counts every line already released
+against the six lines of its bus, so the two queues together hold at most twelve.
+It counts runs apart, against the combiner's eight run records. A run takes its
+record at the release decision and returns it when its last beat is loaded.
 
-A run pauses when the next line has no credit on its bus or in total, or when its
-slice raises write pressure. ``rp_cpl_valid`` then drops between beats. A low
+A run pauses when the next line has no credit on its bus, or when its slice raises
+write pressure. A run is decided only while a run record is free. ``rp_cpl_valid`` then drops between beats. A low
 ``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat
 holds until it is accepted.
 
@@ -411,10 +426,13 @@ cycle  event
 6      first decision that can use the returned credit
 =====  ================================================================
 
-A credit is therefore held through six decisions. Runs of one line from the even
-slices, or from the odd slices, put every line on one bus, so one beat per cycle
-needs six lines on that bus. Two queues of four lines would hold such a stream
-to four beats in six cycles.
+A credit is therefore held through six decisions, and so is a run record. Runs of
+one line from the even slices, or from the odd slices, put every line on one bus,
+so one beat per cycle needs six lines on that bus. Two queues of four lines would
+hold such a stream to four beats in six cycles. A one-beat run that needs two
+lines, such as a 64-byte read at a byte offset of 16, takes a line on each bus, so
+back-to-back runs of that kind need six lines on each bus and six run records. A
+total of eight lines for both buses would hold them to two beats in three cycles.
 
 With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
 cycle. The fabric delivers half a line per cycle to each slice, twice the output

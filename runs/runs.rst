@@ -130,3 +130,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
+   * - R43
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, throughput 98.97%, top 53,355 cells (53,226 before)
