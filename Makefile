@@ -22,7 +22,7 @@ TOP_SYNTH     := build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v
 SLICE_VIEWS_FOR_TOP = $(if $(wildcard $(SLICE_BASE)/rsc_slice.lef),$(SLICE_BASE),build/rsc_top/slice_views)
 
 .PHONY: bench bench-top bench-slice early-top early-slice check-floorplan \
-        ci signoff views checks check-scan check-flat-timing check-skew check-targets \
+        mutants-top mutants-slice ci signoff views checks check-scan check-flat-timing check-skew check-targets \
         check-four-state
 
 # ============================================================================
@@ -36,6 +36,15 @@ bench-top:
 
 bench-slice:
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml --only lock,design,bench --out build/signoff-bench/rsc_slice
+
+# Coverage and mutants repeat every bench run many times
+MUTANT_CORES ?= 8
+
+mutants-top:
+	$(SIGNOFF) run -j $(MUTANT_CORES) signoff/rsc_top.toml --only coverage,mutants --out build/signoff-mutants/rsc_top
+
+mutants-slice:
+	$(SIGNOFF) run -j $(MUTANT_CORES) signoff/rsc_slice.toml --only coverage,mutants --out build/signoff-mutants/rsc_slice
 
 # ============================================================================
 # Constraints and floorplan before routing
@@ -58,7 +67,7 @@ check-floorplan:
 # CI
 # ============================================================================
 
-CI_STEPS := bench-top bench-slice slice-place early-slice check-floorplan \
+CI_STEPS := bench-top bench-slice mutants-top mutants-slice slice-place early-slice check-floorplan \
             top-slice-views top-synth early-top
 CI_LOGS  := build/ci
 

@@ -150,3 +150,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 8 of 12 runs pass at 16 and 8 streams, reset faults found
+   * - R43
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, throughput 98.97%, top 53,355 cells (53,226 before)
