@@ -275,6 +275,18 @@ module rsc_tb;
          + gen_fabric[2].u_fabric.active_rises + gen_fabric[3].u_fabric.active_rises;
   endfunction
 
+  function automatic int unsigned fab_half0_longest();
+    int unsigned longest;
+    longest = gen_fabric[0].u_fabric.half0_run_longest;
+    if (gen_fabric[1].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[1].u_fabric.half0_run_longest;
+    if (gen_fabric[2].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[2].u_fabric.half0_run_longest;
+    if (gen_fabric[3].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[3].u_fabric.half0_run_longest;
+    return longest;
+  endfunction
+
   function automatic void fab_report();
     $display("  fabric in flight: %0d %0d %0d %0d, credits held: %0d %0d %0d %0d",
              gen_fabric[0].u_fabric.in_flight, gen_fabric[1].u_fabric.in_flight,
@@ -358,6 +370,35 @@ module rsc_tb;
     held_history[cycle_now] = held_total;
     load_history[cycle_now] = load_total;
   end
+
+  // Beats accepted per cycle after cycle `from`, up to cycle `to`
+  function automatic real beat_rate(longint unsigned from, longint unsigned to);
+    return real'(beat_history[to] - beat_history[from]) / real'(to - from);
+  endfunction
+
+  // Back-to-back requests from the queue given, measured from 100 cycles after
+  // their first beat to the last one's acceptance, while requests still wait
+  // at the port, so that the design sets the rate
+  task automatic offered_rate(input string what, input logic [127:0] requests [$], input int timeout,
+                              output real rate);
+    int unsigned     beats;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    beats = beat_total;
+    foreach (requests[i])
+      u_req.push(requests[i]);
+    while (beat_total == beats && cycle_now < watchdog_limit)
+      @(negedge clk);
+    window_start = cycle_now + 100;
+    wait_port_empty(timeout);
+    window_end = u_req.last_accept_cycle;
+    wait_drain(timeout, what);
+    rate = 0.0;
+    if (window_end < window_start + 200)
+      bench_error($sformatf("%s: window too short, cycles %0d to %0d", what, window_start, window_end));
+    else
+      rate = beat_rate(window_start, window_end);
+  endtask
 
   // ==========================================================================
   // Run control
@@ -1494,7 +1535,7 @@ module rsc_tb;
   // ==========================================================================
 
   task automatic test_backpressure();
-    watchdog_limit = 9000;
+    watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(128, 16'hBBBB);
     ready_mode         = 1;
@@ -1507,6 +1548,28 @@ module rsc_tb;
     wait_drain(3000, "backpressure MPS 512");
     ready_mode = 0;
     $display("INFO backpressure: rp_cpl_ready low in %0d of %0d cycles", ready_low_cycles, cycle_now);
+    single_stream_rates();
+  endtask
+
+  // Stream 0 alone (RO and IDO clear), back to back with rp_cpl_ready high.
+  // The specification states no rate for one stream alone, so the rates are
+  // printed and not judged.
+  task automatic single_stream_rates();
+    logic [127:0] requests [$];
+    int           lengths  [4] = '{128, 64, 16, 32};
+    int           offsets  [4] = '{0, 16, 16, 16};
+    int           counts   [4] = '{120, 150, 400, 250};
+    real          rate;
+    write_control(256, 16'hBBBD);
+    for (int p = 0; p < 4; p++) begin
+      requests.delete();
+      for (int i = 0; i < counts[p]; i++)
+        requests.push_back(request_for(0, (random_address(lengths[p] + 16, 1'b1) & ~64'h3F) + 64'(offsets[p]),
+                                       lengths[p], 4'b1111, 4'b1111));
+      offered_rate("single stream", requests, 3000, rate);
+      $display("INFO single stream: %0d-byte reads at offset %0d, stream 0, MPS 256: %0.3f beats per cycle",
+               4 * lengths[p], offsets[p], rate);
+    end
   endtask
 
   // ==========================================================================
