@@ -197,6 +197,7 @@ package bench_pkg;
     logic [7:0]  credit_delay_max;
     logic        withhold_credits;
     logic        stale_beat;        // one junk half-line after each core reset, before fabK_active
+    logic        half0_first;       // every due half 0 goes first, half 1 only once none is left
     logic        stall_active;
     logic [57:0] stall_line;
     logic [57:0] stall_mask;        // line address bits compared

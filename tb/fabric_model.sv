@@ -59,6 +59,8 @@ module fabric_model
   int unsigned     poisoned_expected;
   int unsigned     in_flight;
   int unsigned     active_rises;
+  int unsigned     half0_run;          // half 0 beats sent in a row
+  int unsigned     half0_run_longest;
   longint unsigned fetch_cycle     [logic [57:0]];
   longint unsigned last_beat_cycle [logic [57:0]];
 
@@ -72,6 +74,8 @@ module fabric_model
     corrected_expected  = 0;
     poisoned_expected   = 0;
     active_rises        = 0;
+    half0_run           = 0;
+    half0_run_longest   = 0;
     active_delay        = -1;
     reset_release_cycle = 0;
     reset_cycles        = 0;
@@ -213,6 +217,9 @@ module fabric_model
       // response driven this cycle
       if (rsp_valid && tag_busy[rsp_tag]) begin
         half_done[rsp_tag][rsp_half] = 1'b1;
+        half0_run = rsp_half ? 0 : half0_run + 1;
+        if (half0_run > half0_run_longest)
+          half0_run_longest = half0_run;
         corrected_expected += unsigned'(beat_corrected(errors, tag_line[rsp_tag], int'(rsp_half)));
         if (half_done[rsp_tag][0] && half_done[rsp_tag][1]) begin
           tag_busy[rsp_tag]                 = 1'b0;
@@ -267,7 +274,9 @@ module fabric_model
           half_due[t][1]  = arrival(cycle_now);
         end
 
-      // oldest due half-line, rotating start among equals
+      // Oldest due half-line, rotating start among equals. With half0_first a
+      // due half 0 goes ahead of every half 1, so that a burst of arrivals
+      // returns all its half 0 beats first.
       best_tag   = -1;
       best_half  = 0;
       best_due   = 0;
@@ -277,7 +286,8 @@ module fabric_model
         if (tag_busy[t] && !tag_stalled[t])
           for (int h = 0; h < 2; h++)
             if (!half_done[t][h] && half_due[t][h] <= cycle_now
-                && (best_tag < 0 || half_due[t][h] < best_due)) begin
+                && (best_tag < 0 || (cfg.half0_first && h < best_half)
+                    || ((!cfg.half0_first || h == best_half) && half_due[t][h] < best_due))) begin
               best_tag  = t;
               best_half = h;
               best_due  = half_due[t][h];

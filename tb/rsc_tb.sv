@@ -287,6 +287,13 @@ module rsc_tb;
     return longest;
   endfunction
 
+  function automatic void fab_half0_clear();
+    gen_fabric[0].u_fabric.half0_run_longest = 0;
+    gen_fabric[1].u_fabric.half0_run_longest = 0;
+    gen_fabric[2].u_fabric.half0_run_longest = 0;
+    gen_fabric[3].u_fabric.half0_run_longest = 0;
+  endfunction
+
   function automatic void fab_report();
     $display("  fabric in flight: %0d %0d %0d %0d, credits held: %0d %0d %0d %0d",
              gen_fabric[0].u_fabric.in_flight, gen_fabric[1].u_fabric.in_flight,
@@ -901,7 +908,9 @@ module rsc_tb;
     int unsigned     window_start;
     int unsigned     window_end;
     real             throughput;
-    watchdog_limit = 12000;
+    fabric_cfg_t     cfg;
+    logic [127:0]    requests [$];
+    watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'hC35A);
     send_random(1100, -1, 64, 512, 500);
@@ -919,6 +928,23 @@ module rsc_tb;
                held_history[window_end] - held_history[window_start],
                real'(load_history[window_end] - load_history[window_start]) / real'(window_end - window_start));
       $display("FIGURE throughput_pct %0.2f", throughput);
+    end
+
+    // The same traffic after the measured window, with arrivals grouped on
+    // 64-cycle boundaries, in either half order
+    for (int order = 0; order < 2; order++) begin
+      cfg             = fabric_defaults();
+      cfg.quantum     = 64;
+      cfg.half0_first = order[0];
+      fab_set_all(cfg);
+      requests.delete();
+      fab_half0_clear();
+      for (int i = 0; i < 300; i++)
+        requests.push_back(random_request(-1, 64, 512, 500));
+      offered_rate("workload, grouped arrivals", requests, 4000, throughput);
+      $display("INFO workload: arrivals on 64-cycle boundaries, %s: %0.3f beats per cycle",
+               order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order",
+               throughput);
     end
     check_error_counters("workload");
   endtask
@@ -1497,7 +1523,7 @@ module rsc_tb;
     fabric_cfg_t cfg;
     logic [63:0] base;
     int          low_cycles [3] = '{100, 60, 150};
-    watchdog_limit = 9000;
+    watchdog_limit = 12000;
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 12;
@@ -1528,6 +1554,53 @@ module rsc_tb;
     end
     wait_drain(2500, "pressure with stalls");
     ready_mode = 0;
+    half0_bursts();
+  endtask
+
+  // Arrivals grouped on 64-cycle boundaries, with every half 0 of a group
+  // returned before its half 1 beats, as the interface allows
+  task automatic half0_bursts();
+    fabric_cfg_t  cfg;
+    logic [127:0] requests [$];
+    logic [63:0]  base;
+    real          rate;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 12;
+    cfg.quantum     = 64;
+    cfg.half0_first = 1'b1;
+    fab_set_all(cfg);
+
+    // completion port held low, then released
+    ready_mode = 2;
+    for (int i = 0; i < 160; i++) begin
+      if (i % 16 == 0)
+        base = random_address(1024, 1'b1) & ~64'hFFF;
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                             16, 4'b1111, 4'b1111));
+    end
+    idle(150);
+    ready_mode = 0;
+    wait_drain(2500, "pressure, half 0 bursts");
+
+    // back to back with rp_cpl_ready high, with either half order
+    for (int order = 0; order < 2; order++) begin
+      cfg.half0_first = order[0];
+      fab_set_all(cfg);
+      requests.delete();
+      fab_half0_clear();
+      for (int i = 0; i < 300; i++) begin
+        if (i % 16 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        requests.push_back(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                                       16, 4'b1111, 4'b1111));
+      end
+      offered_rate("pressure, grouped arrivals", requests, 3000, rate);
+      $display("INFO pressure: arrivals on 64-cycle boundaries in one slice, %s: %0.3f beats per cycle",
+               order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order",
+               rate);
+    end
+    fab_set_all(fabric_defaults());
   endtask
 
   // ==========================================================================
