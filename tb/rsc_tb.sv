@@ -1022,7 +1022,7 @@ module rsc_tb;
   task automatic test_collide();
     fabric_cfg_t cfg;
     logic [63:0] address;
-    watchdog_limit = 6000;
+    watchdog_limit = 30000;
     cfg             = fabric_defaults();
     cfg.latency_min = 10;
     cfg.latency_max = 10;
@@ -1057,6 +1057,91 @@ module rsc_tb;
       send_random(24, -1, 64, 256, 0);
       wait_drain(1200, "collide unaligned");
     end
+
+    handover_sweep();
+  endtask
+
+  // Waits until `stream` has nothing in flight. A time-out is reported as a
+  // hang, and a core reset then clears the block for the next case.
+  task automatic wait_stream(int stream, int timeout, string what, output bit hung);
+    longint unsigned start;
+    start = cycle_now;
+    hung  = 1'b0;
+    while (u_req.depth() != 0 || u_ref.stream_in_flight(stream) != 0) begin
+      @(negedge clk);
+      if (cycle_now - start > longint'(timeout)) begin
+        bench_error($sformatf("%s: stream %0d keeps %0d requests after %0d cycles",
+                              what, stream, u_ref.stream_in_flight(stream), timeout));
+        u_ref.report_outstanding(4);
+        hung = 1'b1;
+        u_req.flush();
+        restart(32, 1'b0);
+        return;
+      end
+    end
+  endtask
+
+  // Request C joins its stream around the last cut of the stream's head A, a
+  // 4 KB read cut four lines per cycle, with B parked behind A or with A
+  // alone. Offsets count from A's last cut, taken as its last line's fetch
+  // less the delay from cut to fetch of its first line, which is cut in the
+  // cycle after its handshake (specification, sections 4.1 and 8).
+  task automatic handover_sweep();
+    fabric_cfg_t     cfg;
+    logic [63:0]     page;
+    longint unsigned start;
+    longint unsigned a_accept;
+    longint unsigned c_accept;
+    longint unsigned first_fetch;
+    longint unsigned last_fetch;
+    int unsigned     accepted;
+    int              count;
+    int              stream;
+    int              measured;
+    int              hangs;
+    bit              hung;
+    string           what;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 16;
+    hangs           = 0;
+
+    // pass 0: B behind A, pass 1: C behind A, pass 2: B behind A in an RO stream
+    for (int pass = 0; pass < 3; pass++) begin
+      stream = (pass == 2) ? streams / 2 + 1 : 0;
+      count  = (pass == 1) ? 2 : 3;
+      for (int offset = -2; offset <= 8; offset++) begin
+        fab_set_all(cfg);
+        fab_forget();
+        page     = random_address(1024, 1'b1) & ~64'hFFF;
+        start    = cycle_now + 2;
+        accepted = u_req.accepted;
+        a_accept = 0;
+        u_req.push(request_for(stream, page, 1024, 4'b1111, 4'b1111), start);
+        if (pass != 1)
+          u_req.push(request_for(stream, random_address(32, 1'b1) & ~64'h3F, 32, 4'b1111, 4'b1111), start + 1);
+        u_req.push(request_for(stream, random_address(16, 1'b1) & ~64'h3F, 16, 4'b1111, 4'b1111),
+                   start + 17 + longint'(offset));
+        while (u_req.accepted < accepted + count && cycle_now < start + 200) begin
+          @(negedge clk);
+          if (u_req.accepted > accepted && a_accept == 0)
+            a_accept = u_req.last_accept_cycle;
+        end
+        c_accept    = u_req.last_accept_cycle;
+        what        = $sformatf("handover, stream %0d, C behind %s, offset %0d planned", stream,
+                                (pass == 1) ? "A" : "B", offset);
+        wait_stream(stream, 600, what, hung);
+        first_fetch = fab_fetched_at(58'(page >> 6));
+        last_fetch  = fab_fetched_at(58'(page >> 6) + 58'd63);
+        measured    = int'(c_accept) - (int'(last_fetch) - int'(first_fetch) + int'(a_accept) + 1);
+        if (hung)
+          hangs++;
+        $display("INFO %s, %0d from A's last cut, A fetched over %0d cycles: %s", what, measured,
+                 int'(last_fetch - first_fetch) + 1, hung ? "hung" : "every request completed");
+      end
+    end
+    $display("INFO handover: %0d of 33 cases hung", hangs);
+    fab_set_all(fabric_defaults());
   endtask
 
   // ==========================================================================
