@@ -1742,7 +1742,7 @@ module rsc_tb;
     int          others  [4];
     int          one_entry;
     int unsigned accepted;
-    watchdog_limit = 12000;
+    watchdog_limit = 20000;
 
     // plain, IDO and RO streams, for any STREAMS
     limited = '{0, 1, streams / 2 + 1, streams - 1};
@@ -1821,6 +1821,86 @@ module rsc_tb;
     for (int i = 0; i < 4; i++)
       u_req.push(random_request(-1, 1024, 1024, 0));
     wait_drain(2000, "1 KB reads");
+
+    starvation();
+  endtask
+
+  // The last stream parks a 4 KB read A and a 512-byte read B behind it while
+  // 64-byte reads of every other stream arrive back to back. The specification
+  // states no bound on a parked request's wait, so both must complete while
+  // the port stays saturated, within SATURATION_MAX cycles, and the waits are
+  // printed.
+  localparam int SATURATION_MAX = 3000;
+
+  task automatic starvation();
+    logic [63:0]     base;
+    longint unsigned start;
+    longint unsigned parked_start;
+    longint unsigned a_done;
+    longint unsigned b_accept;
+    longint unsigned b_first;
+    longint unsigned b_done;
+    logic [63:0]     a_page;
+    logic [63:0]     b_address;
+    int unsigned     accepted;
+    int              parked;
+    int              next;
+    bit              parked_seen;
+    parked      = streams - 1;
+    parked_seen = 1'b0;
+    fab_set_all(fabric_defaults());
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b1;
+    a_page    = random_address(1024, 1'b1) & ~64'hFFF;
+    b_address = random_address(128, 1'b1) & ~64'h3F;
+    next      = 0;
+    start     = cycle_now;
+    accepted  = u_req.accepted;
+    parked_start = 0;
+    while (cycle_now < start + 200 + longint'(SATURATION_MAX)) begin
+      if (cycle_now == start + 200) begin
+        u_req.push(request_for(parked, a_page, 1024, 4'b1111, 4'b1111));
+        u_req.push(request_for(parked, b_address, 128, 4'b1111, 4'b1111));
+        parked_start = cycle_now;
+      end
+      if (u_ref.stream_in_flight(parked) == 2)
+        parked_seen = 1'b1;
+      if (parked_seen && u_ref.stream_in_flight(parked) == 0)
+        break;
+      if (u_req.depth() < 3) begin
+        if (next % 64 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        u_req.push(request_for(next % (streams - 1), base + 64'(64 * (next % 64)), 16, 4'b1111, 4'b1111));
+        next++;
+      end
+      @(negedge clk);
+    end
+    $display("INFO starvation: the port took %0d requests in %0d cycles", u_req.accepted - accepted,
+             cycle_now - start);
+    if (u_ref.stream_in_flight(parked) != 0)
+      bench_error($sformatf("starvation: stream %0d keeps %0d parked requests after %0d cycles of saturation",
+                            parked, u_ref.stream_in_flight(parked), SATURATION_MAX));
+    wait_drain(2000, "starvation");
+
+    // waits of A and B
+    a_done   = 0;
+    b_accept = 0;
+    b_done   = 0;
+    foreach (u_ref.finished[i])
+      if (u_ref.finished[i].stream == parked) begin
+        if (u_ref.finished[i].length_dw == 1024) begin
+          a_done = u_ref.finished[i].done_cycle;
+        end else begin
+          b_accept = u_ref.finished[i].accept_cycle;
+          b_done   = u_ref.finished[i].done_cycle;
+        end
+      end
+    b_first = fab_fetched_at(58'(b_address >> 6));
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b0;
+    $display("INFO starvation: stream %0d, A's last line fetched %0d cycles after its offer, B's first line %0d cycles after its acceptance, B completed %0d cycles after it",
+             parked, int'(fab_fetched_at(58'(a_page >> 6) + 58'd63)) - int'(parked_start),
+             int'(b_first) - int'(b_accept), int'(b_done) - int'(b_accept));
   endtask
 
   // ==========================================================================
