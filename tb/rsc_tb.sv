@@ -705,11 +705,18 @@ module rsc_tb;
     end
   end
 
-  // csr_ack falls within 22 cycles of a core reset's assertion
+  // csr_ack falls within 22 cycles of a core reset's assertion; the longest
+  // time that it is seen high is kept for the run's report
+  real ack_high_longest_ns = 0.0;
+
   always @(posedge sample)
-    if (!rst_n && csr_ack && $realtime - core_reset_fall_ns > real'(ACK_FALL_MAX) * period_ns)
-      bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
-                            edges_since(core_reset_fall_ns)));
+    if (!rst_n && csr_ack) begin
+      if ($realtime - core_reset_fall_ns > ack_high_longest_ns)
+        ack_high_longest_ns = $realtime - core_reset_fall_ns;
+      if ($realtime - core_reset_fall_ns > real'(ACK_FALL_MAX) * period_ns)
+        bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
+                              edges_since(core_reset_fall_ns)));
+    end
 
   // A reset edge in the same time step as a sample strobe races the
   // observation, so such an edge is moved 1 ps later.
@@ -726,8 +733,12 @@ module rsc_tb;
            (reg_phase > -0.0005 && reg_phase < 0.0005);
   endfunction
 
-  task automatic pulse_core_reset(int cycles);
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
+  // A negative phase draws a random point of the cycle
+  task automatic pulse_core_reset(int cycles, real phase = -1.0);
+    if (phase < 0.0)
+      #(period_ns * real'(rng.below(1000)) / 1000.0);
+    else
+      #(period_ns * phase);
     if (on_strobe($realtime))
       #0.001;
     rst_n              = 1'b0;
@@ -1489,6 +1500,27 @@ module rsc_tb;
       join
       wait_fabric_active("core reset during a read");
     end
+
+    // Core reset in each quarter cycle of the first 16 cycles of a read,
+    // where the core's acknowledge is on its way into the reg_clk domain
+    ack_high_longest_ns = 0.0;
+    for (int quarter = 0; quarter < 64; quarter++) begin
+      fork
+        begin
+          u_csr.access(1'b0, ADDR_ID, '0, value, done);
+          if (!done || value !== ID_VALUE)
+            bench_error($sformatf("read of ID across a core reset %0d quarter cycles into it: 0x%08h",
+                                  quarter, value));
+        end
+        begin
+          @(posedge csr_req);
+          pulse_core_reset(CORE_RESET_MIN, 0.25 * real'(quarter) + 0.01);
+        end
+      join
+      wait_fabric_active("core reset in a quarter cycle of a read");
+    end
+    $display("INFO reset: csr_ack seen high up to %0.2f cycles into a core reset, bound %0d",
+             ack_high_longest_ns / period_ns, ACK_FALL_MAX);
 
     // both resets in each reg_clk cycle of a write and of a read
     for (int d = 0; d < 20; d++) begin
