@@ -1117,16 +1117,24 @@ module rsc_tb;
     cfg.latency_max = 16;
     hangs           = 0;
 
-    // pass 0: B behind A, pass 1: C behind A, pass 2: B behind A in an RO stream
-    for (int pass = 0; pass < 3; pass++) begin
+    // Pass 0: B behind A. Pass 1: C behind A. Pass 2: B behind A in an RO
+    // stream. Pass 3: as pass 0, with reads of other streams completing during
+    // the handover, so that the table's read port is contended.
+    for (int pass = 0; pass < 4; pass++) begin
       stream = (pass == 2) ? streams / 2 + 1 : 0;
       count  = (pass == 1) ? 2 : 3;
       for (int offset = -2; offset <= 8; offset++) begin
         fab_set_all(cfg);
         fab_forget();
-        page     = random_address(1024, 1'b1) & ~64'hFFF;
-        start    = cycle_now + 2;
-        accepted = u_req.accepted;
+        page  = random_address(1024, 1'b1) & ~64'hFFF;
+        start = cycle_now + 2;
+        if (pass == 3) begin
+          for (int i = 0; i < 16; i++)
+            u_req.push(request_for(1 + i % (streams - 1), random_address(16, 1'b1) & ~64'h3F, 16, 4'b1111, 4'b1111),
+                       start + longint'(i));
+          start = start + 20;
+        end
+        accepted = u_req.accepted + ((pass == 3) ? 16 : 0);
         a_accept = 0;
         u_req.push(request_for(stream, page, 1024, 4'b1111, 4'b1111), start);
         if (pass != 1)
@@ -1139,8 +1147,8 @@ module rsc_tb;
             a_accept = u_req.last_accept_cycle;
         end
         c_accept    = u_req.last_accept_cycle;
-        what        = $sformatf("handover, stream %0d, C behind %s, offset %0d planned", stream,
-                                (pass == 1) ? "A" : "B", offset);
+        what        = $sformatf("handover, stream %0d, C behind %s%s, offset %0d planned", stream,
+                                (pass == 1) ? "A" : "B", (pass == 3) ? " among other streams" : "", offset);
         wait_stream(stream, 600, what, hung);
         first_fetch = fab_fetched_at(58'(page >> 6));
         last_fetch  = fab_fetched_at(58'(page >> 6) + 58'd63);
@@ -1151,7 +1159,7 @@ module rsc_tb;
                  int'(last_fetch - first_fetch) + 1, hung ? "hung" : "every request completed");
       end
     end
-    $display("INFO handover: %0d of 33 cases hung", hangs);
+    $display("INFO handover: %0d of 44 cases hung", hangs);
     fab_set_all(fabric_defaults());
   endtask
 
