@@ -921,6 +921,7 @@ module rsc_tb;
     real             throughput;
     fabric_cfg_t     cfg;
     logic [127:0]    requests [$];
+    string           order_text;
     watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'hC35A);
@@ -953,9 +954,9 @@ module rsc_tb;
       for (int i = 0; i < 300; i++)
         requests.push_back(random_request(-1, 64, 512, 500));
       offered_rate("workload, grouped arrivals", requests, 4000, throughput);
+      order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
       $display("INFO workload: arrivals on 64-cycle boundaries, %s: %0.3f beats per cycle",
-               order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order",
-               throughput);
+               order_text, throughput);
     end
     check_error_counters("workload");
   endtask
@@ -1112,6 +1113,7 @@ module rsc_tb;
     int              hangs;
     bit              hung;
     string           what;
+    string           outcome;
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 16;
@@ -1147,16 +1149,17 @@ module rsc_tb;
             a_accept = u_req.last_accept_cycle;
         end
         c_accept    = u_req.last_accept_cycle;
-        what        = $sformatf("handover, stream %0d, C behind %s%s, offset %0d planned", stream,
-                                (pass == 1) ? "A" : "B", (pass == 3) ? " among other streams" : "", offset);
+        what        = $sformatf("handover, stream %0d, C behind %s, offset %0d planned", stream,
+                                (pass == 1) ? "A" : (pass == 3) ? "B among other streams" : "B", offset);
         wait_stream(stream, 600, what, hung);
         first_fetch = fab_fetched_at(58'(page >> 6));
         last_fetch  = fab_fetched_at(58'(page >> 6) + 58'd63);
         measured    = int'(c_accept) - (int'(last_fetch) - int'(first_fetch) + int'(a_accept) + 1);
         if (hung)
           hangs++;
+        outcome     = hung ? "hung" : "every request completed";
         $display("INFO %s, %0d from A's last cut, A fetched over %0d cycles: %s", what, measured,
-                 int'(last_fetch - first_fetch) + 1, hung ? "hung" : "every request completed");
+                 int'(last_fetch - first_fetch) + 1, outcome);
       end
     end
     $display("INFO handover: %0d of 44 cases hung", hangs);
@@ -1689,6 +1692,7 @@ module rsc_tb;
     logic [127:0] requests [$];
     logic [63:0]  base;
     real          rate;
+    string        order_text;
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 12;
@@ -1721,9 +1725,9 @@ module rsc_tb;
                                        16, 4'b1111, 4'b1111));
       end
       offered_rate("pressure, grouped arrivals", requests, 3000, rate);
+      order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
       $display("INFO pressure: arrivals on 64-cycle boundaries in one slice, %s: %0.3f beats per cycle",
-               order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order",
-               rate);
+               order_text, rate);
     end
     fab_set_all(fabric_defaults());
   endtask
