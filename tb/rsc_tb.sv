@@ -1114,6 +1114,7 @@ module rsc_tb;
     bit              hung;
     string           what;
     string           outcome;
+    string           behind [4] = '{"B", "A", "B", "B among other streams"};
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 16;
@@ -1150,7 +1151,7 @@ module rsc_tb;
         end
         c_accept    = u_req.last_accept_cycle;
         what        = $sformatf("handover, stream %0d, C behind %s, offset %0d planned", stream,
-                                (pass == 1) ? "A" : (pass == 3) ? "B among other streams" : "B", offset);
+                                behind[pass], offset);
         wait_stream(stream, 600, what, hung);
         first_fetch = fab_fetched_at(58'(page >> 6));
         last_fetch  = fab_fetched_at(58'(page >> 6) + 58'd63);
