@@ -130,3 +130,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
+   * - R44
+     - both
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass with the review's directed cases, no handover hang, parked read done in 616 cycles
