@@ -1871,18 +1871,24 @@ module rsc_tb;
   endtask
 
   // The last stream parks a 4 KB read A and a 512-byte read B behind it while
-  // 64-byte reads of every other stream arrive back to back. The specification
-  // states no bound on a parked request's wait, so both must complete while
-  // the port stays saturated, within SATURATION_MAX cycles, and the waits are
-  // printed.
+  // 64-byte reads of every other stream arrive back to back. Both must
+  // complete while the port stays saturated, within SATURATION_MAX cycles.
+  // A is a ready head from its entry, with credits and slots free. Its next
+  // cut comes within the specification's bound for a ready head, 17 cycles
+  // for each other stream and 2 more, and each later cut within 2 cycles,
+  // because a picked head loses the stage at most once. Its last line then
+  // leaves 4 cycles after its cut (section 8).
   localparam int SATURATION_MAX = 3000;
 
   task automatic starvation();
     logic [63:0]     base;
     longint unsigned start;
     longint unsigned parked_start;
+    longint unsigned a_accept;
     longint unsigned a_done;
     longint unsigned b_accept;
+    int              a_last;
+    int              a_bound;
     longint unsigned b_first;
     longint unsigned b_done;
     logic [63:0]     a_page;
@@ -1928,13 +1934,15 @@ module rsc_tb;
     wait_drain(2000, "starvation");
 
     // waits of A and B
+    a_accept = 0;
     a_done   = 0;
     b_accept = 0;
     b_done   = 0;
     foreach (u_ref.finished[i])
       if (u_ref.finished[i].stream == parked) begin
         if (u_ref.finished[i].length_dw == 1024) begin
-          a_done = u_ref.finished[i].done_cycle;
+          a_accept = u_ref.finished[i].accept_cycle;
+          a_done   = u_ref.finished[i].done_cycle;
         end else begin
           b_accept = u_ref.finished[i].accept_cycle;
           b_done   = u_ref.finished[i].done_cycle;
@@ -1943,9 +1951,13 @@ module rsc_tb;
     b_first = fab_fetched_at(58'(b_address >> 6));
     u_ref.finished.delete();
     u_ref.keep_records = 1'b0;
-    $display("INFO starvation: stream %0d, A's last line fetched %0d cycles after its offer, B's first line %0d cycles after its acceptance, B completed %0d cycles after it",
-             parked, int'(fab_fetched_at(58'(a_page >> 6) + 58'd63)) - int'(parked_start),
-             int'(b_first) - int'(b_accept), int'(b_done) - int'(b_accept));
+    a_last  = int'(fab_fetched_at(58'(a_page >> 6) + 58'd63)) - int'(a_accept);
+    a_bound = 1 + 17 * (streams - 1) + 2 + 2 * 15 + 4;
+    $display("INFO starvation: stream %0d, A's last line fetched %0d cycles after its acceptance (bound %0d), B's first line %0d cycles after its acceptance, B completed %0d cycles after it",
+             parked, a_last, a_bound, int'(b_first) - int'(b_accept), int'(b_done) - int'(b_accept));
+    if (a_last > a_bound)
+      bench_error($sformatf("starvation: parked head's last line fetched %0d cycles after its acceptance, bound %0d",
+                            a_last, a_bound));
   endtask
 
   // ==========================================================================
