@@ -25,7 +25,10 @@ bench keeps its twelve runs. The table below lists them.
    * - a 4 KB read and a 512-byte read of the last stream while 64-byte reads
        of all other streams arrive back to back
      - ``+test=limits``
-     - both complete within 3,000 cycles of saturation, waits printed
+     - both complete within 3,000 cycles of saturation, and A's last line is
+       fetched within 156 cycles of its acceptance: its entry, the bound of
+       121 cycles for a ready head at 8 streams (specification, section 4.2),
+       2 cycles for each of its 15 later cuts and 4 from cut to fetch
    * - stream 0 alone, back to back, ``rp_cpl_ready`` high: 512-byte reads
        aligned, 256, 64 and 128-byte reads at byte offset 16
      - ``+test=backpressure``
@@ -54,8 +57,9 @@ failed the reset run.
 1 Results
 =========
 
-Both levels were run by ``make bench SIGNOFF_CORES=2``, and each passed 12 of 12
-runs (``build/signoff-bench/rsc_top`` and ``rsc_slice``). The top's runs took
+Both levels were run by ``make bench SIGNOFF_CORES=2`` (logs in
+``build/signoff-bench/rsc_top`` and ``rsc_slice``). Each passed 11 of 12 runs,
+and the limits run fails as listed in ``signoff/pending``. The top's runs took
 10.1 s of simulation in all against the 40 s allowed, 9.3 s when run one after
 another by hand. The same bench was also
 built by hand, with the same Verilator options, against the RTL of a later
@@ -69,7 +73,7 @@ table below compares the two.
      - this revision
      - later revision
    * - runs passing, each level
-     - 12 of 12
+     - 11 of 12
      - 12 of 12
    * - handover cases hung
      - 0 of 44
@@ -77,6 +81,9 @@ table below compares the two.
    * - starvation: requests taken by the port
      - 735 in 818 cycles
      - 331 in 331 cycles
+   * - starvation: A's last fetch after its acceptance, bound 156
+     - 471 cycles, fails
+     - 32 cycles
    * - starvation: B's first fetch after its acceptance
      - 490 cycles
      - 50 cycles
@@ -114,13 +121,14 @@ table below compares the two.
      - 99.28%
      - 98.97%
 
-No case fails, so ``signoff/pending`` gains no row. The handover sweep finds no
+Only the starvation case fails, on this revision, and ``signoff/pending`` lists
+it for both levels. The later revision passes it and lets the rows go. The
+handover sweep finds no
 lost request, because the request behind a head is held in registers from its
 own handshake. A request of one stream waits behind a parked head at one beat in
 about two cycles, and returning every half 0 first lowers the rate of grouped
-arrivals by about a fifth. The specification states no bound for the parked
-request's wait nor a rate for one stream, so these figures are printed and not
-judged. The acknowledge falls well inside the 22 cycles of the specification.
+arrivals by about a fifth. The specification states no rate for one stream, so these figures
+are printed and not judged. The acknowledge falls well inside the 22 cycles of the specification.
 
 Lines from the logs of this revision:
 
@@ -128,7 +136,8 @@ Lines from the logs of this revision:
 
    INFO handover, stream 0, C behind B, offset 1 planned, 1 from A's last cut, A fetched over 17 cycles: every request completed
    INFO handover: 0 of 44 cases hung
-   INFO starvation: stream 7, A's last line fetched 471 cycles after its offer, B's first line 490 cycles after its acceptance, B completed 616 cycles after it
+   INFO starvation: stream 7, A's last line fetched 471 cycles after its acceptance (bound 156), B's first line 490 cycles after its acceptance, B completed 616 cycles after it
+   BENCH ERROR cycle 4883: starvation: parked head's last line fetched 471 cycles after its acceptance, bound 156
    INFO single stream: 256-byte reads at offset 16, stream 0, MPS 256: 0.536 beats per cycle
    INFO workload: arrivals on 64-cycle boundaries, up to 52 half 0 beats in a row: 0.760 beats per cycle
    INFO reset: csr_ack seen high up to 16.56 cycles into a core reset, bound 22
@@ -137,6 +146,6 @@ Lines from the logs of this revision:
 =============
 
 The bench does not look inside the design, so the moment a head becomes ready is
-not seen, and a bound on a ready head's cut cannot be checked directly. The waits
-above run from the port and include the handover. Gate-level runs, coverage and
+not seen. The bound is checked on A, which is ready from its entry, and B's wait,
+which includes a handover that the specification does not bound, is printed only. Gate-level runs, coverage and
 mutants were not run.

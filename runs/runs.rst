@@ -139,4 +139,4 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 
-     - 12 of 12 runs pass with the review's directed cases, no handover hang, parked read done in 616 cycles
+     - 11 of 12 runs pass at each level, limits fails: parked head cut done 471 cycles after acceptance against 156, no handover hang
