@@ -60,8 +60,8 @@ failed the reset run.
 Both levels were run by ``make bench SIGNOFF_CORES=2`` (logs in
 ``build/signoff-bench/rsc_top`` and ``rsc_slice``). Each passed 11 of 12 runs,
 and the limits run fails as listed in ``signoff/pending``. The top's runs took
-8.7 to 10.1 s of simulation in all over two such runs, against the 40 s allowed, and 9.3 s when run one after
-another by hand. The same bench was also
+8.7 to 10.1 s of simulation in all over two such runs, against the 40 s
+allowed, and 9.3 s when run one after another by hand. The same bench was also
 built by hand, with the same Verilator options, against the RTL of a later
 revision that changes the head pick, the load path and the combiner credits. The
 table below compares the two.
