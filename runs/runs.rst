@@ -160,3 +160,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 12 of 12 runs pass at both levels, throughput 98.97%, top 53,355 cells (53,226 before)
+   * - R44
+     - both
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass at each level, limits fails: parked head cut done 471 cycles after acceptance against 156, no handover hang

@@ -275,6 +275,25 @@ module rsc_tb;
          + gen_fabric[2].u_fabric.active_rises + gen_fabric[3].u_fabric.active_rises;
   endfunction
 
+  function automatic int unsigned fab_half0_longest();
+    int unsigned longest;
+    longest = gen_fabric[0].u_fabric.half0_run_longest;
+    if (gen_fabric[1].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[1].u_fabric.half0_run_longest;
+    if (gen_fabric[2].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[2].u_fabric.half0_run_longest;
+    if (gen_fabric[3].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[3].u_fabric.half0_run_longest;
+    return longest;
+  endfunction
+
+  function automatic void fab_half0_clear();
+    gen_fabric[0].u_fabric.half0_run_longest = 0;
+    gen_fabric[1].u_fabric.half0_run_longest = 0;
+    gen_fabric[2].u_fabric.half0_run_longest = 0;
+    gen_fabric[3].u_fabric.half0_run_longest = 0;
+  endfunction
+
   function automatic void fab_report();
     $display("  fabric in flight: %0d %0d %0d %0d, credits held: %0d %0d %0d %0d",
              gen_fabric[0].u_fabric.in_flight, gen_fabric[1].u_fabric.in_flight,
@@ -358,6 +377,35 @@ module rsc_tb;
     held_history[cycle_now] = held_total;
     load_history[cycle_now] = load_total;
   end
+
+  // Beats accepted per cycle after cycle `from`, up to cycle `to`
+  function automatic real beat_rate(longint unsigned from, longint unsigned to);
+    return real'(beat_history[to] - beat_history[from]) / real'(to - from);
+  endfunction
+
+  // Back-to-back requests from the queue given, measured from 100 cycles after
+  // their first beat to the last one's acceptance, while requests still wait
+  // at the port, so that the design sets the rate
+  task automatic offered_rate(input string what, input logic [127:0] requests [$], input int timeout,
+                              output real rate);
+    int unsigned     beats;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    beats = beat_total;
+    foreach (requests[i])
+      u_req.push(requests[i]);
+    while (beat_total == beats && cycle_now < watchdog_limit)
+      @(negedge clk);
+    window_start = cycle_now + 100;
+    wait_port_empty(timeout);
+    window_end = u_req.last_accept_cycle;
+    wait_drain(timeout, what);
+    rate = 0.0;
+    if (window_end < window_start + 200)
+      bench_error($sformatf("%s: window too short, cycles %0d to %0d", what, window_start, window_end));
+    else
+      rate = beat_rate(window_start, window_end);
+  endtask
 
   // ==========================================================================
   // Run control
@@ -662,11 +710,18 @@ module rsc_tb;
     end
   end
 
-  // csr_ack falls within 22 cycles of a core reset's assertion
+  // csr_ack falls within 22 cycles of a core reset's assertion; the longest
+  // time that it is seen high is kept for the run's report
+  real ack_high_longest_ns = 0.0;
+
   always @(posedge sample)
-    if (!rst_n && csr_ack && $realtime - core_reset_fall_ns > real'(ACK_FALL_MAX) * period_ns)
-      bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
-                            edges_since(core_reset_fall_ns)));
+    if (!rst_n && csr_ack) begin
+      if ($realtime - core_reset_fall_ns > ack_high_longest_ns)
+        ack_high_longest_ns = $realtime - core_reset_fall_ns;
+      if ($realtime - core_reset_fall_ns > real'(ACK_FALL_MAX) * period_ns)
+        bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
+                              edges_since(core_reset_fall_ns)));
+    end
 
   // A reset edge in the same time step as a sample strobe races the
   // observation, so such an edge is moved 1 ps later.
@@ -683,8 +738,12 @@ module rsc_tb;
            (reg_phase > -0.0005 && reg_phase < 0.0005);
   endfunction
 
-  task automatic pulse_core_reset(int cycles);
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
+  // A negative phase draws a random point of the cycle
+  task automatic pulse_core_reset(int cycles, real phase = -1.0);
+    if (phase < 0.0)
+      #(period_ns * real'(rng.below(1000)) / 1000.0);
+    else
+      #(period_ns * phase);
     if (on_strobe($realtime))
       #0.001;
     rst_n              = 1'b0;
@@ -865,7 +924,10 @@ module rsc_tb;
     int unsigned     window_start;
     int unsigned     window_end;
     real             throughput;
-    watchdog_limit = 12000;
+    fabric_cfg_t     cfg;
+    logic [127:0]    requests [$];
+    string           order_text;
+    watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'hC35A);
     send_random(1100, -1, 64, 512, 500);
@@ -883,6 +945,23 @@ module rsc_tb;
                held_history[window_end] - held_history[window_start],
                real'(load_history[window_end] - load_history[window_start]) / real'(window_end - window_start));
       $display("FIGURE throughput_pct %0.2f", throughput);
+    end
+
+    // The same traffic after the measured window, with arrivals grouped on
+    // 64-cycle boundaries, in either half order
+    for (int order = 0; order < 2; order++) begin
+      cfg             = fabric_defaults();
+      cfg.quantum     = 64;
+      cfg.half0_first = order[0];
+      fab_set_all(cfg);
+      requests.delete();
+      fab_half0_clear();
+      for (int i = 0; i < 300; i++)
+        requests.push_back(random_request(-1, 64, 512, 500));
+      offered_rate("workload, grouped arrivals", requests, 4000, throughput);
+      order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
+      $display("INFO workload: arrivals on 64-cycle boundaries, %s: %0.3f beats per cycle",
+               order_text, throughput);
     end
     check_error_counters("workload");
   endtask
@@ -960,7 +1039,7 @@ module rsc_tb;
   task automatic test_collide();
     fabric_cfg_t cfg;
     logic [63:0] address;
-    watchdog_limit = 6000;
+    watchdog_limit = 30000;
     cfg             = fabric_defaults();
     cfg.latency_min = 10;
     cfg.latency_max = 10;
@@ -995,6 +1074,102 @@ module rsc_tb;
       send_random(24, -1, 64, 256, 0);
       wait_drain(1200, "collide unaligned");
     end
+
+    handover_sweep();
+  endtask
+
+  // Waits until `stream` has nothing in flight. A time-out is reported as a
+  // hang, and a core reset then clears the block for the next case.
+  task automatic wait_stream(int stream, int timeout, string what, output bit hung);
+    longint unsigned start;
+    start = cycle_now;
+    hung  = 1'b0;
+    while (u_req.depth() != 0 || u_ref.stream_in_flight(stream) != 0) begin
+      @(negedge clk);
+      if (cycle_now - start > longint'(timeout)) begin
+        bench_error($sformatf("%s: stream %0d keeps %0d requests after %0d cycles",
+                              what, stream, u_ref.stream_in_flight(stream), timeout));
+        u_ref.report_outstanding(4);
+        hung = 1'b1;
+        u_req.flush();
+        restart(32, 1'b0);
+        return;
+      end
+    end
+  endtask
+
+  // Request C joins its stream around the last cut of the stream's head A, a
+  // 4 KB read cut four lines per cycle, with B parked behind A or with A
+  // alone. Offsets count from A's last cut, taken as its last line's fetch
+  // less the delay from cut to fetch of its first line, which is cut in the
+  // cycle after its handshake (specification, sections 4.1 and 8).
+  task automatic handover_sweep();
+    fabric_cfg_t     cfg;
+    logic [63:0]     page;
+    longint unsigned start;
+    longint unsigned a_accept;
+    longint unsigned c_accept;
+    longint unsigned first_fetch;
+    longint unsigned last_fetch;
+    int unsigned     accepted;
+    int              count;
+    int              stream;
+    int              measured;
+    int              hangs;
+    bit              hung;
+    string           what;
+    string           outcome;
+    string           behind [4] = '{"B", "A", "B", "B among other streams"};
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 16;
+    hangs           = 0;
+
+    // Pass 0: B behind A. Pass 1: C behind A. Pass 2: B behind A in an RO
+    // stream. Pass 3: as pass 0, with reads of other streams completing during
+    // the handover, so that the table's read port is contended.
+    for (int pass = 0; pass < 4; pass++) begin
+      stream = (pass == 2) ? streams / 2 + 1 : 0;
+      count  = (pass == 1) ? 2 : 3;
+      for (int offset = -2; offset <= 8; offset++) begin
+        fab_set_all(cfg);
+        fab_forget();
+        page  = random_address(1024, 1'b1) & ~64'hFFF;
+        start = cycle_now + 2;
+        if (pass == 3) begin
+          for (int i = 0; i < 16; i++)
+            u_req.push(request_for(1 + i % (streams - 1), random_address(16, 1'b1) & ~64'h3F, 16, 4'b1111, 4'b1111),
+                       start + longint'(i));
+          start = start + 20;
+        end
+        accepted = u_req.accepted + ((pass == 3) ? 16 : 0);
+        a_accept = 0;
+        u_req.push(request_for(stream, page, 1024, 4'b1111, 4'b1111), start);
+        if (pass != 1)
+          u_req.push(request_for(stream, random_address(32, 1'b1) & ~64'h3F, 32, 4'b1111, 4'b1111), start + 1);
+        u_req.push(request_for(stream, random_address(16, 1'b1) & ~64'h3F, 16, 4'b1111, 4'b1111),
+                   start + 17 + longint'(offset));
+        while (u_req.accepted < accepted + count && cycle_now < start + 200) begin
+          @(negedge clk);
+          if (u_req.accepted > accepted && a_accept == 0)
+            a_accept = u_req.last_accept_cycle;
+        end
+        c_accept    = u_req.last_accept_cycle;
+        what        = $sformatf("handover, stream %0d, C behind %s, offset %0d planned", stream,
+                                behind[pass], offset);
+        wait_stream(stream, 600, what, hung);
+        first_fetch = fab_fetched_at(58'(page >> 6));
+        last_fetch  = fab_fetched_at(58'(page >> 6) + 58'd63);
+        measured    = int'(c_accept) - (int'(last_fetch) - int'(first_fetch) + int'(a_accept) + 1);
+        if (hung)
+          hangs++;
+        outcome     = hung ? "hung" : "every request completed";
+        $display("INFO %s, %0d from A's last cut, A fetched over %0d cycles: %s", what, measured,
+                 int'(last_fetch - first_fetch) + 1, outcome);
+      end
+    end
+    $display("INFO handover: %0d of 44 cases hung", hangs);
+    fab_set_all(fabric_defaults());
   endtask
 
   // ==========================================================================
@@ -1343,6 +1518,27 @@ module rsc_tb;
       wait_fabric_active("core reset during a read");
     end
 
+    // Core reset in each quarter cycle of the first 16 cycles of a read,
+    // where the core's acknowledge is on its way into the reg_clk domain
+    ack_high_longest_ns = 0.0;
+    for (int quarter = 0; quarter < 64; quarter++) begin
+      fork
+        begin
+          u_csr.access(1'b0, ADDR_ID, '0, value, done);
+          if (!done || value !== ID_VALUE)
+            bench_error($sformatf("read of ID across a core reset %0d quarter cycles into it: 0x%08h",
+                                  quarter, value));
+        end
+        begin
+          @(posedge csr_req);
+          pulse_core_reset(CORE_RESET_MIN, 0.25 * real'(quarter) + 0.01);
+        end
+      join
+      wait_fabric_active("core reset in a quarter cycle of a read");
+    end
+    $display("INFO reset: csr_ack seen high up to %0.2f cycles into a core reset, bound %0d",
+             ack_high_longest_ns / period_ns, ACK_FALL_MAX);
+
     // both resets in each reg_clk cycle of a write and of a read
     for (int d = 0; d < 20; d++) begin
       written = {16'(16'h2000 + d), 16'h0000};
@@ -1507,6 +1703,54 @@ module rsc_tb;
     ready_mode = 0;
     idle(20);
     check_error_counters("pressure");
+    half0_bursts();
+  endtask
+
+  // Arrivals grouped on 64-cycle boundaries, with every half 0 of a group
+  // returned before its half 1 beats, as the interface allows
+  task automatic half0_bursts();
+    fabric_cfg_t  cfg;
+    logic [127:0] requests [$];
+    logic [63:0]  base;
+    real          rate;
+    string        order_text;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 12;
+    cfg.quantum     = 64;
+    cfg.half0_first = 1'b1;
+    fab_set_all(cfg);
+
+    // completion port held low, then released
+    ready_mode = 2;
+    for (int i = 0; i < 160; i++) begin
+      if (i % 16 == 0)
+        base = random_address(1024, 1'b1) & ~64'hFFF;
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                             16, 4'b1111, 4'b1111));
+    end
+    idle(150);
+    ready_mode = 0;
+    wait_drain(2500, "pressure, half 0 bursts");
+
+    // back to back with rp_cpl_ready high, with either half order
+    for (int order = 0; order < 2; order++) begin
+      cfg.half0_first = order[0];
+      fab_set_all(cfg);
+      requests.delete();
+      fab_half0_clear();
+      for (int i = 0; i < 300; i++) begin
+        if (i % 16 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        requests.push_back(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                                       16, 4'b1111, 4'b1111));
+      end
+      offered_rate("pressure, grouped arrivals", requests, 3000, rate);
+      order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
+      $display("INFO pressure: arrivals on 64-cycle boundaries in one slice, %s: %0.3f beats per cycle",
+               order_text, rate);
+    end
+    fab_set_all(fabric_defaults());
   endtask
 
   // ==========================================================================
@@ -1514,7 +1758,7 @@ module rsc_tb;
   // ==========================================================================
 
   task automatic test_backpressure();
-    watchdog_limit = 9000;
+    watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(128, 16'hBBBB);
     ready_mode         = 1;
@@ -1527,6 +1771,28 @@ module rsc_tb;
     wait_drain(3000, "backpressure MPS 512");
     ready_mode = 0;
     $display("INFO backpressure: rp_cpl_ready low in %0d of %0d cycles", ready_low_cycles, cycle_now);
+    single_stream_rates();
+  endtask
+
+  // Stream 0 alone (RO and IDO clear), back to back with rp_cpl_ready high.
+  // The specification states no rate for one stream alone, so the rates are
+  // printed and not judged.
+  task automatic single_stream_rates();
+    logic [127:0] requests [$];
+    int           lengths  [4] = '{128, 64, 16, 32};
+    int           offsets  [4] = '{0, 16, 16, 16};
+    int           counts   [4] = '{120, 150, 400, 250};
+    real          rate;
+    write_control(256, 16'hBBBD);
+    for (int p = 0; p < 4; p++) begin
+      requests.delete();
+      for (int i = 0; i < counts[p]; i++)
+        requests.push_back(request_for(0, (random_address(lengths[p] + 16, 1'b1) & ~64'h3F) + 64'(offsets[p]),
+                                       lengths[p], 4'b1111, 4'b1111));
+      offered_rate("single stream", requests, 3000, rate);
+      $display("INFO single stream: %0d-byte reads at offset %0d, stream 0, MPS 256: %0.3f beats per cycle",
+               4 * lengths[p], offsets[p], rate);
+    end
   endtask
 
   // ==========================================================================
@@ -1541,7 +1807,7 @@ module rsc_tb;
     int          others  [4];
     int          one_entry;
     int unsigned accepted;
-    watchdog_limit = 12000;
+    watchdog_limit = 20000;
 
     // plain, IDO and RO streams, for any STREAMS
     limited = '{0, 1, streams / 2 + 1, streams - 1};
@@ -1620,6 +1886,98 @@ module rsc_tb;
     for (int i = 0; i < 4; i++)
       u_req.push(random_request(-1, 1024, 1024, 0));
     wait_drain(2000, "1 KB reads");
+
+    starvation();
+  endtask
+
+  // The last stream parks a 4 KB read A and a 512-byte read B behind it while
+  // 64-byte reads of every other stream arrive back to back. Both must
+  // complete while the port stays saturated, within SATURATION_MAX cycles.
+  // A is a ready head from its entry, with credits and slots free. Its next
+  // cut comes within the specification's bound for a ready head, 17 cycles
+  // for each other stream and 2 more, and each later cut within 2 cycles,
+  // because a picked head loses the stage at most once. Its last line then
+  // leaves 4 cycles after its cut (section 8).
+  localparam int SATURATION_MAX = 3000;
+
+  task automatic starvation();
+    logic [63:0]     base;
+    longint unsigned start;
+    longint unsigned parked_start;
+    longint unsigned a_accept;
+    longint unsigned a_done;
+    longint unsigned b_accept;
+    int              a_last;
+    int              a_bound;
+    longint unsigned b_first;
+    longint unsigned b_done;
+    logic [63:0]     a_page;
+    logic [63:0]     b_address;
+    int unsigned     accepted;
+    int              parked;
+    int              next;
+    bit              parked_seen;
+    parked      = streams - 1;
+    parked_seen = 1'b0;
+    fab_set_all(fabric_defaults());
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b1;
+    a_page    = random_address(1024, 1'b1) & ~64'hFFF;
+    b_address = random_address(128, 1'b1) & ~64'h3F;
+    next      = 0;
+    start     = cycle_now;
+    accepted  = u_req.accepted;
+    parked_start = 0;
+    while (cycle_now < start + 200 + longint'(SATURATION_MAX)) begin
+      if (cycle_now == start + 200) begin
+        u_req.push(request_for(parked, a_page, 1024, 4'b1111, 4'b1111));
+        u_req.push(request_for(parked, b_address, 128, 4'b1111, 4'b1111));
+        parked_start = cycle_now;
+      end
+      if (u_ref.stream_in_flight(parked) == 2)
+        parked_seen = 1'b1;
+      if (parked_seen && u_ref.stream_in_flight(parked) == 0)
+        break;
+      if (u_req.depth() < 3) begin
+        if (next % 64 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        u_req.push(request_for(next % (streams - 1), base + 64'(64 * (next % 64)), 16, 4'b1111, 4'b1111));
+        next++;
+      end
+      @(negedge clk);
+    end
+    $display("INFO starvation: the port took %0d requests in %0d cycles", u_req.accepted - accepted,
+             cycle_now - start);
+    if (u_ref.stream_in_flight(parked) != 0)
+      bench_error($sformatf("starvation: stream %0d keeps %0d parked requests after %0d cycles of saturation",
+                            parked, u_ref.stream_in_flight(parked), SATURATION_MAX));
+    wait_drain(2000, "starvation");
+
+    // waits of A and B
+    a_accept = 0;
+    a_done   = 0;
+    b_accept = 0;
+    b_done   = 0;
+    foreach (u_ref.finished[i])
+      if (u_ref.finished[i].stream == parked) begin
+        if (u_ref.finished[i].length_dw == 1024) begin
+          a_accept = u_ref.finished[i].accept_cycle;
+          a_done   = u_ref.finished[i].done_cycle;
+        end else begin
+          b_accept = u_ref.finished[i].accept_cycle;
+          b_done   = u_ref.finished[i].done_cycle;
+        end
+      end
+    b_first = fab_fetched_at(58'(b_address >> 6));
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b0;
+    a_last  = int'(fab_fetched_at(58'(a_page >> 6) + 58'd63)) - int'(a_accept);
+    a_bound = 1 + 17 * (streams - 1) + 2 + 2 * 15 + 4;
+    $display("INFO starvation: stream %0d, A's last line fetched %0d cycles after its acceptance (bound %0d), B's first line %0d cycles after its acceptance, B completed %0d cycles after it",
+             parked, a_last, a_bound, int'(b_first) - int'(b_accept), int'(b_done) - int'(b_accept));
+    if (a_last > a_bound)
+      bench_error($sformatf("starvation: parked head's last line fetched %0d cycles after its acceptance, bound %0d",
+                            a_last, a_bound));
   endtask
 
   // ==========================================================================
