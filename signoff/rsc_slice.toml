@@ -27,6 +27,38 @@ model = ["models/fakeregfile_128x64.sv"]
 models = ["models/ICGx1_ASAP7_75t_R.v"]
 
 # ============================================================================
+# Bench at 32 streams
+# ============================================================================
+
+# The top's default of 8 streams never sets the upper bits of the slice's
+# 5-bit stream fields, so the same bench also runs with the top at 32 streams.
+# The reserve run is left out: it reserves 8 lines for each stream, which at
+# 32 streams is more than a slice holds, and the streams then set to 0 wait
+# for ever, as the specification's credit rule says they must. The pressure
+# run's rate windows and the model run's line counts are sized for 8 streams,
+# and the model run hangs stream 1 at 32 (run R47), which stays open.
+[[extra_bench]]
+top      = "rsc_tb"
+files    = ["rtl/rsc_pkg.sv",
+            "rtl/top/reset_control.sv",
+            "rtl/top/register_port.sv",
+            "rtl/top/request_table.sv",
+            "rtl/top/credit_pool.sv",
+            "rtl/top/request_splitter.sv",
+            "rtl/top/order_scoreboard.sv",
+            "rtl/top/completion_combiner.sv",
+            "rtl/top/rsc_top.sv",
+            "tb/bench_streams_32.sv",
+            "tb/bench_pkg.sv",
+            "tb/csr_driver.sv",
+            "tb/fabric_model.sv",
+            "tb/request_driver.sv",
+            "tb/rsc_ref_model.sv",
+            "tb/rsc_tb.sv"]
+plusargs = ["+test=collide +seed=13", "+test=limits +seed=14", "+test=errors +seed=15",
+            "+test=random +seed=16 +verilator+rand+reset+2"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

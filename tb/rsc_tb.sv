@@ -105,7 +105,13 @@ module rsc_tb;
   wire          fab_rsp_half   [4];
   wire  [287:0] fab_rsp_data   [4];
 
+  // The slice's second bench sets BENCH_STREAMS to reach its stream fields
+  // above the top's default
+`ifdef BENCH_STREAMS
+  rsc_top #(.STREAMS(`BENCH_STREAMS)) dut (
+`else
   rsc_top dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .reg_clk         (reg_clk),
