@@ -5,11 +5,12 @@ RSC design review
 The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
-kind of check of the architecture as changed by those fixes. Rows L1 to L8 were found
-later, by the protocol model, synthesis, placement and the testbench. Rows L9 to L13
-come from a second check of the architecture after rows L4, L7 and L8. Every finding was fixed
-in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
-run that covers it.
+kind of check of the architecture as changed by those fixes. Rows L1 to L8 were
+found later, by the protocol model, synthesis, placement and the testbench. Rows
+L9 to L19 come from a second check of the same kind, of the architecture as
+changed by rows L4 and L6 to L8, and row L20 from the slice's bench at 32 streams.
+The table names the testbench run (``+test=NAME``) or the sign-off run that covers
+each finding, and rows still marked open are not fixed.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +319,62 @@ run that covers it.
        as it always did, and the partial exclusion was removed, so a ready head
        can no longer be left out of every pick by the port's traffic.
      - ``+test=reserve``, ``+test=collide``, the slices' free list assertions
+   * - L14
+     - At ``STREAMS`` = 8 the sizes of sections 10 and 13 no longer add up. The
+       top's own cells need about 8,250 um2, 86% of a 60 um west column, and the
+       slice's measured cells give 76% in 81 x 170 um against 54%.
+     - serious
+     - The slice outline and the top's west column are derived from the measured
+       cell areas (sections 10 and 13), and the die outline follows at RTL
+       freeze. The cell counts stay over the plan and are listed, not hidden.
+     - the floorplan check, the slice and top placement records
+   * - L15
+     - The second write port doubles the write bus in the slice's central
+       channel to 512 wires at its south end, about 89% of an 11.5 um channel's
+       vertical tracks.
+     - serious
+     - The channel was widened to 16.6 um with the slice outline, and global
+       routing judges it.
+     - the slice's global route record
+   * - L16
+     - The fabric may return every half 0 of a burst first. The two waiting
+       staging entries are then of one half, the queue drains no faster than it
+       fills, and write pressure can stay up for a whole burst.
+     - minor
+     - Open. The fabric model now returns half 0 first on request. With grouped
+       arrivals and half 0 first, the workload traffic reaches about 0.81 beats
+       per cycle against 1.00 with random half order.
+     - ``+test=pressure``, ``+test=workload`` (rates printed, not judged)
+   * - L17
+     - The core acknowledge is reset at the third ``clk`` edge after ``rst_n``
+       falls, so ``csr_ack`` can stay high 23 cycles into a core reset, not 22.
+     - minor
+     - The bound is 23 cycles in the specification, the interface and the bench.
+       The minimum reset length of 32 cycles keeps 9 cycles of margin.
+     - ``+test=reset`` (longest measured 16.6 cycles)
+   * - L18
+     - The slice's ``port_enable`` input has no budget in section 13.4, and in
+       ``shift`` mode the gate follows ``rst_n`` directly, which the timing
+       exception from the synchronizer does not cover.
+     - minor
+     - Open for the budget table. In ``shift`` mode the ports carry no traffic
+       and the gate is not timed as a functional path.
+     - the slice's sign-off run
+   * - L19
+     - The protocol models predate rows L7 to L12. No model has the head
+       registers, the links or the handover, the cycle model keeps one queue of
+       eight lines and one write port, and neither has the stepped reservation
+       change.
+     - minor
+     - Open. The bench's directed cases stand in for the models here, and the
+       models' scope is stated in the protocol model section.
+     - ``make model`` (not run again)
+   * - L20
+     - With the top at 32 streams the bench's model run leaves stream 1 with
+       seven requests that never complete after the free-line scenario, which
+       sizes its reservations for 8 streams.
+     - minor
+     - Open. Not yet known whether the scenario or the credit pool is at fault.
+       The 32-stream bench of the slice leaves the model, reserve and pressure
+       runs out.
+     - the slice's bench at 32 streams

@@ -450,7 +450,7 @@ port's value or treatment during each reset alone.
      - no access performed until the core leaves reset
      - must be low
    * - ``csr_ack``
-     - falls within 22 ``clk`` cycles of the assertion, then 0 until an access is performed
+     - falls within 23 ``clk`` cycles of the assertion, then 0 until an access is performed
      - 0
    * - ``csr_rdata``
      - holds while ``csr_ack`` is high, then not defined
@@ -473,7 +473,7 @@ reset. A requester that lowers ``csr_req`` before the core leaves reset gets no
 repeated access.
 
 An access that the core performed shortly before the assertion may still be
-acknowledged in the first 22 ``clk`` cycles of the reset, because its acknowledge
+acknowledged in the first 23 ``clk`` cycles of the reset, because its acknowledge
 is already on its way into the ``reg_clk`` domain. A read acknowledged in this way
 returns the value read before the reset, and a write acknowledged in this way is
 undone by the reset. ``csr_ack`` then falls as above.

@@ -630,16 +630,16 @@ table shows.
 ===================================================================  ==========
 step                                                                 clk cycles
 ===================================================================  ==========
-assertion sampled at a clock edge (asynchronous to ``clk``)          2
+assertion reaches the core acknowledge register (third ``clk`` edge)  3
 ``csr_ack`` low after the core acknowledge is cleared: two-stage     20
 synchronizer and output register in ``reg_clk`` (3 cycles of 5 ns)
 and one ``reg_clk`` cycle of phase
-total                                                                22
+total                                                                23
 ===================================================================  ==========
 
 The reset pipeline to the slices and the first edge inside them take 5 cycles in
 parallel with this path. The minimum length of ``rst_n`` is set at 32 ``clk``
-cycles, which leaves 10 cycles of margin.
+cycles, which leaves 9 cycles of margin.
 
 The register port reset must leave the acknowledge crossing clear of the old
 handshake. The steps below are counted in ``reg_clk`` cycles.

@@ -36,7 +36,7 @@ models = ["models/ICGx1_ASAP7_75t_R.v"]
 # 32 streams is more than a slice holds, and the streams then set to 0 wait
 # for ever, as the specification's credit rule says they must. The pressure
 # run's rate windows and the model run's line counts are sized for 8 streams,
-# and the model run hangs stream 1 at 32 (run R47), which stays open.
+# and the model run hangs stream 1 at 32 (review row L20), which stays open.
 [[extra_bench]]
 top      = "rsc_tb"
 files    = ["rtl/rsc_pkg.sv",

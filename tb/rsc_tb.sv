@@ -24,7 +24,7 @@ module rsc_tb;
   localparam int          CORE_RESET_MIN   = 32;     // clk cycles
   localparam int          REG_RESET_MIN    = 4;      // reg_clk cycles
   localparam int          CORE_RELEASE_MAX = 8;      // clk cycles to rp_req_ready and fabK_active
-  localparam int          ACK_FALL_MAX     = 22;     // clk cycles from core reset to csr_ack low
+  localparam int          ACK_FALL_MAX     = 23;     // clk cycles from core reset to csr_ack low
 
   // ==========================================================================
   // Clocks
