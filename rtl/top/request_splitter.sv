@@ -69,7 +69,6 @@ module request_splitter
   localparam int IDO_SCALE = STREAMS / 2 - 1;
 
   localparam int RESUME_LIMIT = 1;
-  localparam int LOAD_LIMIT   = 1;
 
   // ==========================================================================
   // Stream map and request fields
@@ -204,21 +203,29 @@ module request_splitter
   // ==========================================================================
 
   // Per stream: the number of parked requests, the oldest of them (the head)
-  // with its cut state in registers, and the primary entry of the request
-  // behind it. A head taken over from the table is located by a read of its
-  // primary entry (address entry index, link to the next request) and made
-  // ready by a read of its address entry (line, remaining lines).
+  // with its cut state in registers, the request behind it (the next) in a
+  // second set of registers, and the primary entry of the request behind
+  // that. A next taken from the table is located by a read of its primary
+  // entry (address entry index, link to the request behind) and made ready
+  // by a read of its address entry (line, remaining lines), while the head
+  // is still being cut. A finished head hands over to a ready next at once.
   logic [7:0]                parked_count   [STREAMS];
   logic [STREAMS-1:0]        parked_any;
   logic [STREAMS-1:0]        parked_many;
   logic [STREAMS-1:0]        head_ready;
-  logic [STREAMS-1:0]        head_located;
   logic [LINE_ADDRESS_W-1:0] head_line      [STREAMS];
   logic [6:0]                head_remaining [STREAMS];
   logic [ENTRY_W-1:0]        head_primary   [STREAMS];
   logic [ENTRY_W-1:0]        head_parked    [STREAMS];
   logic [STREAMS-1:0]        next_known;
+  logic [STREAMS-1:0]        next_located;
+  logic [STREAMS-1:0]        next_ready;
   logic [ENTRY_W-1:0]        next_primary   [STREAMS];
+  logic [ENTRY_W-1:0]        next_parked    [STREAMS];
+  logic [LINE_ADDRESS_W-1:0] next_line      [STREAMS];
+  logic [6:0]                next_remaining [STREAMS];
+  logic [STREAMS-1:0]        after_known;
+  logic [ENTRY_W-1:0]        after_primary  [STREAMS];
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -245,23 +252,16 @@ module request_splitter
   logic                resume_loses;
   logic [1:0]          resume_losses;
   logic                resume_first;
-  logic [1:0]          load_losses;
-  logic                load_first;
-  logic                load_now;
 
   // A picked head that loses the stage to a new request keeps its pick, and
-  // after RESUME_LIMIT losses it goes first. An address load that has lost
-  // the load path LOAD_LIMIT times goes first when its read returns again,
-  // and a new request entering then parks whole. Both counts are registers,
-  // so the new request's cut waits for no decision of this cycle.
+  // after RESUME_LIMIT losses it goes first. The count is a register, so the
+  // new request's cut waits for no decision of this cycle.
   assign resume_first  = resume_losses == 2'(RESUME_LIMIT);
-  assign load_first    = load_losses == 2'(LOAD_LIMIT);
   assign port_busy     = parked_any[port_stream];
   assign port_slice    = port_line[1:0];
   assign port_first_ok = line_allow[SLICES*port_stream + 32'(port_slice)] & slot_allow[port_slice];
   assign enters        = port_valid;
-  assign load_now      = load_first & return_valid & return_address;
-  assign port_stage    = enters & !port_busy & port_first_ok & !resume_first & !load_now;
+  assign port_stage    = enters & !port_busy & port_first_ok & !resume_first;
   assign resume_stage  = pick_valid & !port_stage;
   assign resume_loses  = pick_valid & port_stage;
   assign admit         = enters;
@@ -359,21 +359,38 @@ module request_splitter
   assign cut_line   = port_stage ? port_line : resume_line;
   assign slice_cut  = port_taken | resume_taken;
 
-  // Parking of a new request, placed by the registered count so that the
-  // cut of this cycle does not reach the head registers' enables. A request
-  // that comes in as the only head of its stream finishes takes over as a
-  // head located at once and loaded by one address read.
-  logic port_parks;
-  logic park_head;
-  logic park_loaded;
-  logic park_next;
-  logic takes_over;
+  // Parking of a new request. It becomes the head when its stream has
+  // nothing parked, or when it enters as the only parked request of its
+  // stream finishes. Otherwise its place behind this cycle's handover gives
+  // whether it is recorded as the next or as the request behind the next.
+  // A parked new request is never cut, so the next takes the port's line
+  // and count as they are.
+  logic [STREAMS-1:0] finish;
+  logic [STREAMS-1:0] hand_over;
+  logic               port_parks;
+  logic               park_head;
+  logic               port_finish;
+  logic               port_head_after;
+  logic [1:0]         port_ahead;
+  logic               takes_over;
+  logic               park_next;
+  logic               park_after;
 
-  assign port_parks  = enters & !(port_stage & port_done);
-  assign park_head   = port_parks & !parked_any[port_stream];
-  assign park_loaded = park_head & !load_now;
-  assign park_next  = port_parks & (parked_count[port_stream] == 8'd1);
-  assign takes_over = park_next & resume_done & (pick_stream == port_stream);
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      finish[stream]    = resume_done & (pick_stream == STREAM_W'(stream));
+      hand_over[stream] = next_ready[stream] & (finish[stream] | !head_ready[stream]);
+    end
+  end
+
+  assign port_parks      = enters & !(port_stage & port_done);
+  assign park_head       = port_parks & !parked_any[port_stream];
+  assign port_finish     = finish[port_stream];
+  assign port_head_after = hand_over[port_stream] | (head_ready[port_stream] & !port_finish);
+  assign port_ahead      = 2'(port_finish) + 2'(port_head_after);
+  assign takes_over      = port_parks & port_finish & (parked_count[port_stream] == 8'd1);
+  assign park_next       = port_parks & !park_head & !takes_over & (parked_count[port_stream] == 8'(port_ahead));
+  assign park_after      = port_parks & (parked_count[port_stream] == 8'(port_ahead) + 8'd1);
 
   // ==========================================================================
   // Pick of the next head
@@ -484,7 +501,7 @@ module request_splitter
                          port_offset,
                          port_identity};
   assign parked_data  = {6'(port_lines - 7'd1), port_line};
-  assign parked_write = port_parks & !park_loaded;
+  assign parked_write = port_parks & !park_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -537,14 +554,15 @@ module request_splitter
   end
 
   // ==========================================================================
-  // Head lookup
+  // Lookup of the next request
   // ==========================================================================
 
   // Table reads go through a request register, one at a time, with at most
   // one read of each kind in flight for a stream. A primary read locates the
-  // head and, when a request waits behind it, returns that request's primary
-  // entry as the link. An address read makes the head ready, so a ready head
-  // always knows the request behind it.
+  // next request and, when a request waits behind it, returns that request's
+  // primary entry as the link. Its address entry index goes straight into
+  // the request register when that is free. An address read makes the next
+  // request ready.
   logic                      request_valid;
   logic                      request_address;
   logic [STREAM_W-1:0]       request_stream;
@@ -557,6 +575,7 @@ module request_splitter
   logic [STREAMS-1:0]        needs_address;
   logic [STREAMS-1:0]        primary_busy;
   logic [STREAMS-1:0]        address_busy;
+  logic [STREAMS-1:0]        after_exists;
   logic [STREAMS-1:0]        wants;
   logic [STREAMS-1:0]        wants_above;
   logic [STREAMS-1:0]        lookup_mask;
@@ -565,6 +584,10 @@ module request_splitter
   logic                      lookup_any;
   logic                      lookup_address;
   logic                      request_load;
+  logic                      primary_returns;
+  logic                      address_returns;
+  logic                      chains;
+  logic [ENTRY_W-1:0]        returned_parked;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -572,10 +595,11 @@ module request_splitter
                             | (return_valid & !return_address & (return_stream == STREAM_W'(stream)));
       address_busy[stream]  = (request_valid & request_address & (request_stream == STREAM_W'(stream)))
                             | (return_valid & return_address & (return_stream == STREAM_W'(stream)));
-      needs_primary[stream] = parked_any[stream] & !head_ready[stream] & !head_located[stream] & !primary_busy[stream];
-      needs_address[stream] = parked_any[stream] & !head_ready[stream] & head_located[stream] & !address_busy[stream];
+      needs_primary[stream] = next_known[stream] & !next_located[stream] & !primary_busy[stream];
+      needs_address[stream] = next_located[stream] & !next_ready[stream] & !address_busy[stream];
       wants[stream]         = needs_primary[stream] | needs_address[stream];
       wants_above[stream]   = wants[stream] & (STREAM_W'(stream) > request_stream);
+      after_exists[stream]  = parked_count[stream] > 8'(head_ready[stream]) + 8'd1;
     end
   end
 
@@ -596,9 +620,13 @@ module request_splitter
     lookup_address = needs_address[lookup];
   end
 
-  assign request_load = !request_valid | read_grant;
-  assign read_request = request_valid;
-  assign read_entry   = request_entry;
+  assign primary_returns = return_valid & !return_address;
+  assign address_returns = return_valid & return_address;
+  assign returned_parked = read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
+  assign request_load    = !request_valid | read_grant;
+  assign chains          = primary_returns & request_load;
+  assign read_request    = request_valid;
+  assign read_entry      = request_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -606,7 +634,10 @@ module request_splitter
       request_stream <= '0;
       return_valid   <= 1'b0;
     end else begin
-      if (request_load) begin
+      if (chains) begin
+        request_valid  <= 1'b1;
+        request_stream <= return_stream;
+      end else if (request_load) begin
         request_valid <= lookup_any;
         if (lookup_any) begin
           request_stream <= lookup;
@@ -617,53 +648,28 @@ module request_splitter
   end
 
   always_ff @(posedge clk) begin
-    if (request_load & lookup_any) begin
+    if (chains) begin
+      request_address <= 1'b1;
+      request_entry   <= returned_parked;
+    end else if (request_load & lookup_any) begin
       request_address <= lookup_address;
-      request_entry   <= lookup_address ? head_parked[lookup] : head_primary[lookup];
+      request_entry   <= lookup_address ? next_parked[lookup] : next_primary[lookup];
     end
   end
 
-  // A link is taken only when the request behind the head was parked before
+  // A link is taken only when the request behind the next was parked before
   // the read. A request parked later is recorded at its own handshake.
   always_ff @(posedge clk) begin
     if (read_grant) begin
       return_address <= request_address;
       return_stream  <= request_stream;
-      return_linked  <= parked_many[request_stream];
+      return_linked  <= after_exists[request_stream];
     end
   end
 
   // ==========================================================================
   // Parked lists
   // ==========================================================================
-
-  // A head parked from the port and a head loaded from the table share one
-  // load bus. The port holds it whenever a request enters a stream with
-  // nothing parked, and an address read returning then is made again.
-  logic                      primary_returns;
-  logic                      address_returns;
-  logic                      port_candidate;
-  logic                      address_loads;
-  logic [LINE_ADDRESS_W-1:0] load_line;
-  logic [6:0]                load_remaining;
-
-  assign primary_returns = return_valid & !return_address;
-  assign address_returns = return_valid & return_address;
-  assign port_candidate  = enters & !parked_any[port_stream] & !load_now;
-  assign address_loads   = address_returns & !port_candidate;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_losses <= '0;
-    end else if (address_loads) begin
-      load_losses <= '0;
-    end else if (address_returns) begin
-      load_losses <= load_losses + 2'd1;
-    end
-  end
-  assign load_line       = port_candidate ? port_after : read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
-  assign load_remaining  = port_candidate ? port_remaining_after
-                                          : 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -672,42 +678,59 @@ module request_splitter
       end else begin
         parked_count[stream] <= parked_count[stream]
                               + 8'(port_parks & (port_stream == STREAM_W'(stream)))
-                              - 8'(resume_done & (pick_stream == STREAM_W'(stream)));
+                              - 8'(finish[stream]);
       end
     end
   end
 
-  // Head state. A new request parked as the head is ready at once. A
-  // finished head hands over to the request behind it, which is then looked
-  // up in the table.
+  // Head, next and the request behind the next. A new request parked as the
+  // head is ready at once. A finished head hands over to a ready next in the
+  // same cycle, and a head that finished before its next was ready takes the
+  // next when it becomes ready. The request behind the next then moves up.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
+      logic from_port;
+      logic next_from_port;
+      logic after_from_port;
+      from_port       = (park_head | takes_over) & (port_stream == STREAM_W'(stream));
+      next_from_port  = park_next & (port_stream == STREAM_W'(stream));
+      after_from_port = park_after & (port_stream == STREAM_W'(stream));
       if (!rst_n) begin
         head_ready[stream]   <= 1'b0;
-        head_located[stream] <= 1'b0;
         next_known[stream]   <= 1'b0;
+        next_located[stream] <= 1'b0;
+        next_ready[stream]   <= 1'b0;
+        after_known[stream]  <= 1'b0;
       end else begin
-        if (park_head & (port_stream == STREAM_W'(stream))) begin
-          head_ready[stream]   <= !load_now;
-          head_located[stream] <= 1'b1;
-        end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
-          head_ready[stream]   <= 1'b0;
-          head_located[stream] <= takes_over;
+        if (from_port | hand_over[stream]) begin
+          head_ready[stream] <= 1'b1;
+        end else if (finish[stream]) begin
+          head_ready[stream] <= 1'b0;
+        end
+
+        if (next_from_port) begin
+          next_known[stream]   <= 1'b1;
+          next_located[stream] <= 1'b1;
+          next_ready[stream]   <= 1'b1;
+        end else if (hand_over[stream]) begin
+          next_known[stream]   <= after_known[stream];
+          next_located[stream] <= 1'b0;
+          next_ready[stream]   <= 1'b0;
         end else begin
-          if (address_loads & (return_stream == STREAM_W'(stream))) begin
-            head_ready[stream] <= 1'b1;
-          end
           if (primary_returns & (return_stream == STREAM_W'(stream))) begin
-            head_located[stream] <= 1'b1;
+            next_located[stream] <= 1'b1;
+          end
+          if (address_returns & (return_stream == STREAM_W'(stream))) begin
+            next_ready[stream] <= 1'b1;
           end
         end
 
-        if (park_next & !takes_over & (port_stream == STREAM_W'(stream))) begin
-          next_known[stream] <= 1'b1;
-        end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
-          next_known[stream] <= 1'b0;
+        if (after_from_port) begin
+          after_known[stream] <= 1'b1;
+        end else if (hand_over[stream]) begin
+          after_known[stream] <= 1'b0;
         end else if (primary_returns & return_linked & (return_stream == STREAM_W'(stream))) begin
-          next_known[stream] <= 1'b1;
+          after_known[stream] <= 1'b1;
         end
       end
     end
@@ -715,72 +738,117 @@ module request_splitter
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (park_head & (port_stream == STREAM_W'(stream))) begin
+      if ((park_head | takes_over) & (port_stream == STREAM_W'(stream))) begin
         head_primary[stream] <= allocate_primary;
         head_parked[stream]  <= allocate_parked;
-      end else if (takes_over & (pick_stream == STREAM_W'(stream))) begin
-        head_primary[stream] <= allocate_primary;
-        head_parked[stream]  <= allocate_parked;
-      end else if (resume_done & (pick_stream == STREAM_W'(stream))) begin
+      end else if (hand_over[stream]) begin
         head_primary[stream] <= next_primary[stream];
-      end else if (primary_returns & !head_located[stream] & (return_stream == STREAM_W'(stream))) begin
-        head_parked[stream]  <= read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
+        head_parked[stream]  <= next_parked[stream];
       end
 
-      if (park_next & !takes_over & (port_stream == STREAM_W'(stream))) begin
+      if (park_next & (port_stream == STREAM_W'(stream))) begin
         next_primary[stream] <= allocate_primary;
-      end else if (primary_returns & return_linked & !next_known[stream] & (return_stream == STREAM_W'(stream))) begin
-        next_primary[stream] <= read_link;
+        next_parked[stream]  <= allocate_parked;
+      end else if (hand_over[stream]) begin
+        next_primary[stream] <= after_primary[stream];
+      end else if (primary_returns & (return_stream == STREAM_W'(stream))) begin
+        next_parked[stream]  <= returned_parked;
+      end
+
+      if (park_after & (port_stream == STREAM_W'(stream))) begin
+        after_primary[stream] <= allocate_primary;
+      end else if (primary_returns & !after_known[stream] & (return_stream == STREAM_W'(stream))) begin
+        after_primary[stream] <= read_link;
       end
     end
   end
 
-  // Cut state of the head: from the load bus or from the cut. A cut moves
-  // only the low line bits and the count, so the rest has a gate of its own
-  // and needs no hold multiplexer.
+  // Cut state of the head and the next. A cut moves only the head's low
+  // line bits and its count, so the rest has a gate of its own and needs no
+  // hold multiplexer.
+  logic [LINE_ADDRESS_W-1:0] table_line;
+  logic [6:0]                table_remaining;
+
+  assign table_line      = read_data[PARKED_LINE_LSB +: LINE_ADDRESS_W];
+  assign table_remaining = 7'(read_data[PARKED_REMAINING_LSB +: PARKED_REMAINING_W]) + 7'd1;
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_head
-    logic                      from_load;
+    logic                      from_port;
+    logic                      from_next;
     logic                      from_cut;
+    logic                      next_port;
+    logic                      next_table;
     logic                      page_clock;
     logic                      cut_clock;
+    logic                      next_clock;
     logic [LINE_ADDRESS_W-7:0] page_q;
     logic [5:0]                low_q;
     logic [6:0]                remaining_q;
+    logic [LINE_ADDRESS_W-1:0] next_line_q;
+    logic [6:0]                next_remaining_q;
 
-    assign from_load = (park_loaded & (port_stream == STREAM_W'(stream)))
-                     | (address_loads & (return_stream == STREAM_W'(stream)));
-    assign from_cut  = resume_stage & (pick_stream == STREAM_W'(stream));
+    assign from_port  = (park_head | takes_over) & (port_stream == STREAM_W'(stream));
+    assign from_next  = hand_over[stream];
+    assign from_cut   = resume_stage & (pick_stream == STREAM_W'(stream));
+    assign next_port  = park_next & (port_stream == STREAM_W'(stream));
+    assign next_table = address_returns & (return_stream == STREAM_W'(stream));
 
     clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (from_load),
+      .enable      (from_port | from_next),
       .test_enable (scan_en),
       .gated_clk   (page_clock)
     );
 
     clock_gate u_cut_gate (
       .clk         (clk),
-      .enable      (from_load | from_cut),
+      .enable      (from_port | from_next | from_cut),
       .test_enable (scan_en),
       .gated_clk   (cut_clock)
     );
 
+    clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (next_port | next_table),
+      .test_enable (scan_en),
+      .gated_clk   (next_clock)
+    );
+
     always_ff @(posedge page_clock) begin
-      page_q <= load_line[LINE_ADDRESS_W-1:6];
+      if (from_port) begin
+        page_q <= port_after[LINE_ADDRESS_W-1:6];
+      end else begin
+        page_q <= next_line_q[LINE_ADDRESS_W-1:6];
+      end
     end
 
     always_ff @(posedge cut_clock) begin
-      if (from_load) begin
-        low_q       <= load_line[5:0];
-        remaining_q <= load_remaining;
+      if (from_port) begin
+        low_q       <= port_after[5:0];
+        remaining_q <= port_remaining_after;
+      end else if (from_next) begin
+        low_q       <= next_line_q[5:0];
+        remaining_q <= next_remaining_q;
       end else begin
         low_q       <= resume_low_after;
         remaining_q <= resume_remaining_after;
       end
     end
 
+    always_ff @(posedge next_clock) begin
+      if (next_port) begin
+        next_line_q      <= port_line;
+        next_remaining_q <= port_lines;
+      end else begin
+        next_line_q      <= table_line;
+        next_remaining_q <= table_remaining;
+      end
+    end
+
     assign head_line[stream]      = {page_q, low_q};
     assign head_remaining[stream] = remaining_q;
+    assign next_line[stream]      = next_line_q;
+    assign next_remaining[stream] = next_remaining_q;
   end
 
   // ==========================================================================
@@ -792,20 +860,28 @@ module request_splitter
       // a head belongs to a parked stream, and a picked head is ready
       assert ((head_ready & ~parked_any) == '0);
       assert (!resume_stage | head_ready[pick_stream]);
-      // a head finishes only with the request behind it located
+      // a head finishes only with the request behind it known
       assert (!(resume_done & parked_many[pick_stream] & !next_known[pick_stream]));
+      // every parked request behind the head is known up to the request
+      // behind a located next
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        assert (!((parked_count[stream] > 8'(head_ready[stream])) & !next_known[stream]));
+        assert (!(next_located[stream] & after_exists[stream] & !after_known[stream]));
+        assert (!(next_ready[stream] & !next_located[stream]));
+        assert (!(next_known[stream] & (parked_count[stream] == 8'(head_ready[stream]))));
+      end
       // the finish agrees with the count of lines cut
       assert (!port_stage | (port_done == (port_remaining_after == 7'd0)));
       assert (!resume_stage | (resume_done == (resume_remaining_after == 7'd0)));
       // a table read returns in the cycle after its grant
       assert (read_valid == return_valid);
-      // the address entry of a looked-up head lies in the other half
-      assert (!(primary_returns & !head_located[return_stream]
-                & (read_data[PRIMARY_PARKED_LSB + ENTRY_W - 1] == head_primary[return_stream][ENTRY_W-1])));
-      // a head that lost the stage is cut in the next cycle, and a load
-      // that lost the load path is taken when its read returns again
+      // a table read returns for a next that is not yet loaded
+      assert (!(primary_returns & next_located[return_stream]));
+      assert (!(address_returns & (!next_located[return_stream] | next_ready[return_stream])));
+      // the address entry of a looked-up next lies in the other half
+      assert (!(primary_returns & (returned_parked[ENTRY_W-1] == next_primary[return_stream][ENTRY_W-1])));
+      // a head that lost the stage is cut in the next cycle
       assert (!(resume_first & !resume_stage));
-      assert (!(load_now & !address_loads));
       // a request in the port register enters at once
       assert (!(port_valid & !allocate_ready));
       assert (!(port_valid & !limit_allow[port_stream]));
