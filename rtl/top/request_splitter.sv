@@ -397,7 +397,9 @@ module request_splitter
   // ==========================================================================
 
   // A head is picked when it is ready and its next line has a credit and a
-  // slot, and the head picked last cycle is left out. The pick is no grant,
+  // slot, and the head picked last cycle is left out. A stream whose head
+  // is empty and whose next is ready is picked on the next's first line,
+  // because the next moves into the head registers in the same cycle. The pick is no grant,
   // because this cycle's cut may take the last credit or slot of any slice,
   // so the cut checks every line again. A head that cut four lines and has
   // more keeps the stage.
@@ -411,8 +413,8 @@ module request_splitter
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       logic [1:0] slice;
-      slice                  = head_line[stream][1:0];
-      eligible[stream]       = head_ready[stream]
+      slice                  = head_ready[stream] ? head_line[stream][1:0] : next_line[stream][1:0];
+      eligible[stream]       = (head_ready[stream] | next_ready[stream])
                              & line_allow[SLICES*stream + 32'(slice)]
                              & slot_allow[slice]
                              & !(pick_valid & (pick_stream == STREAM_W'(stream)));
@@ -562,7 +564,8 @@ module request_splitter
   // next request and, when a request waits behind it, returns that request's
   // primary entry as the link. Its address entry index goes straight into
   // the request register when that is free. An address read makes the next
-  // request ready.
+  // request ready. The request behind a next that moves into the head is
+  // read in the same cycle as the move.
   logic                      request_valid;
   logic                      request_address;
   logic [STREAM_W-1:0]       request_stream;
@@ -587,6 +590,8 @@ module request_splitter
   logic                      primary_returns;
   logic                      address_returns;
   logic                      chains;
+  logic                      finish_chains;
+  logic [STREAMS-1:0]        moves_up;
   logic [ENTRY_W-1:0]        returned_parked;
 
   always_comb begin
@@ -597,7 +602,8 @@ module request_splitter
                             | (return_valid & return_address & (return_stream == STREAM_W'(stream)));
       needs_primary[stream] = next_known[stream] & !next_located[stream] & !primary_busy[stream];
       needs_address[stream] = next_located[stream] & !next_ready[stream] & !address_busy[stream];
-      wants[stream]         = needs_primary[stream] | needs_address[stream];
+      moves_up[stream]      = next_ready[stream] & !head_ready[stream] & after_known[stream];
+      wants[stream]         = needs_primary[stream] | needs_address[stream] | moves_up[stream];
       wants_above[stream]   = wants[stream] & (STREAM_W'(stream) > request_stream);
       after_exists[stream]  = parked_count[stream] > 8'(head_ready[stream]) + 8'd1;
     end
@@ -625,6 +631,7 @@ module request_splitter
   assign returned_parked = read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
   assign request_load    = !request_valid | read_grant;
   assign chains          = primary_returns & request_load;
+  assign finish_chains   = resume_done & next_ready[pick_stream] & after_known[pick_stream] & request_load;
   assign read_request    = request_valid;
   assign read_entry      = request_entry;
 
@@ -637,6 +644,9 @@ module request_splitter
       if (chains) begin
         request_valid  <= 1'b1;
         request_stream <= return_stream;
+      end else if (finish_chains) begin
+        request_valid  <= 1'b1;
+        request_stream <= pick_stream;
       end else if (request_load) begin
         request_valid <= lookup_any;
         if (lookup_any) begin
@@ -651,9 +661,18 @@ module request_splitter
     if (chains) begin
       request_address <= 1'b1;
       request_entry   <= returned_parked;
+    end else if (finish_chains) begin
+      request_address <= 1'b0;
+      request_entry   <= after_primary[pick_stream];
     end else if (request_load & lookup_any) begin
       request_address <= lookup_address;
-      request_entry   <= lookup_address ? next_parked[lookup] : next_primary[lookup];
+      if (lookup_address) begin
+        request_entry <= next_parked[lookup];
+      end else if (moves_up[lookup]) begin
+        request_entry <= after_primary[lookup];
+      end else begin
+        request_entry <= next_primary[lookup];
+      end
     end
   end
 
