@@ -266,10 +266,16 @@ run that covers it.
        then reach 84% of cycles with a beat, and 256-byte reads at a byte offset
        of 16 reach 54%.
      - serious
-     - Open. The planned fix looks up the request behind the head as soon as the
-       head is loaded, into a second set of registers for each stream, so that a
-       handover takes one or two cycles.
-     - ``+test=backpressure`` prints the single-stream rates
+     - The request behind the head has a second set of registers for each
+       stream. It is looked up in the table while the head is cut, or loaded
+       from the port when it parks as the second of its stream, and it moves
+       into the head registers in the cycle of the head's last cut. The new
+       head's first cut follows two cycles after the old head's last. The
+       aligned 512-byte reads rose to 100%, the 256-byte reads at offset 16 to
+       89%, and the workload to 99.37% at seed 1.
+     - ``+test=workload``, the single-stream rates of ``+test=backpressure``,
+       ``+test=collide`` handover sweep, six assertions on the next request
+       and its reads
    * - L10
      - Back-to-back 64-byte reads at a byte offset of 16 need two lines for each
        beat, each held for six release decisions. A total of eight combiner
@@ -279,8 +285,11 @@ run that covers it.
        all, and counts runs apart against the combiner's eight run records, taken
        at the decision and returned at the run's last beat. With a fixed fabric
        latency, 128-byte reads at offset 16 rose from 78% to 100% of cycles in a
-       trial run. 64-byte reads stay near 40% at any alignment, a limit not yet
-       found.
+       trial run. Back-to-back 64-byte reads at one page offset reach only
+       about 40%, because every line then falls in one or two slices, and a
+       slice receives half a line per cycle. Spread over the slices they reach
+       100% from all streams and about 58% from one stream alone, a limit of
+       one stream that is not yet found.
      - ``+test=backpressure``, ``+test=workload``, the run record assertion
    * - L11
      - A request C that joins its stream while the head A hands over to B was
@@ -302,9 +311,9 @@ run that covers it.
        700 cycles, with no bound.
      - serious
      - A picked head that loses the stage keeps its pick and is cut in the next
-       cycle, while the new request parks whole. An address entry read that has
-       lost the load path has it when its repeated read returns, and a new head
-       from the port then parks through the table. A ready head is cut within
+       cycle, while the new request parks whole. The load path from the table
+       that a new head from the port could hold was later removed (row L9). A
+       ready head is cut within
        ``17 * (STREAMS - 1) + 2`` cycles, 121 at ``STREAMS`` = 8. The parked read
        now completes within 78 cycles in a trial run.
      - ``+test=limits`` starvation phase (directed case added to the bench), two

@@ -198,9 +198,13 @@ already in the table keep running in that case.
 
 The oldest parked request of each stream is the stream's head. Its line address,
 remaining line count and entry indices are held in registers of the splitter. The
-requests parked behind it wait in the table, where the address entry holds the line
-address and line count, and the stream's links in the table give their order. A
-new request parked in a stream that has nothing parked becomes its head at once.
+request behind the head (the next request) has a second set of these registers,
+and the primary entry index of the request behind the next one is held as well.
+The other parked requests wait in the table, where the address entry holds the
+line address and line count, and the stream's links in the table give their
+order. A new request parked in a stream that has nothing parked becomes its head
+at once. A new request parked as the second of its stream is loaded as the next
+request at once, and the primary entry of the third is recorded at its handshake.
 
 The cut stage of a cycle goes to a new request whose stream has nothing parked and
 whose first line has a credit and a slot. Otherwise it goes to the head picked in
@@ -223,40 +227,37 @@ request. Such a head is therefore cut within
 ``17 * (STREAMS - 1) + 2`` cycles, 121 cycles at ``STREAMS`` = 8, however many new
 requests arrive.
 
-When the last line of a head is cut, the request behind it becomes the head. It is
-first located by a read of its primary entry, which gives its address entry and the
-link to the request behind it, and then loaded by a read of its address entry. These
-reads take the table's read port in cycles that the combiner leaves free, ahead of
-the scoreboard's reads. The timing of the handover is given below, from cycle 0, in which the
-old head's last line is cut.
+The next request is located by a read of its primary entry, which gives its
+address entry and the link to the request behind it, and then loaded by a read of
+its address entry. The primary entry's address entry index goes to the table's
+read port in the cycle after that read returns. These reads take the read port in
+cycles that the combiner leaves free, ahead of the scoreboard's reads, and they
+run while the head is being cut.
 
-=====  ==============================================================
-cycle  handover of the head
-=====  ==============================================================
-0      last line of the old head cut
-1      primary entry read chosen
-2      primary entry read
-3      address entry index and link registered
-4      address entry read chosen
-5      address entry read
-6      line address and line count registered
-7      head ready, picked when its next line has a credit and a slot
-8      first cut of the new head
-=====  ==============================================================
+When the last line of a head is cut and the next request is ready, the next
+request moves into the head registers in the same cycle, and the request behind it
+becomes the next request. The table below gives the timing from cycle 0, in which
+the old head's last line is cut, with every read granted at once.
 
-Each read that loses the table's read port to another client adds a cycle. A head
-loaded from the table and a new request parked as a head share one load path in
-the splitter. The port holds it in every cycle in which a request enters a stream
-with nothing parked, and an address entry read that returns then is made again,
-which adds three cycles. The repeated read has the load path. In the cycle in which
-it returns, a request that enters a stream with nothing parked is parked whole with
-an address entry, as a head that is located but not loaded, and it is made ready by
-a read of that entry. An address entry is therefore read at most twice. A
-request that enters in the cycle in which the only parked request of its stream
-finishes becomes the head with its address entry known. It skips the primary entry
-read and is ready from cycle 4. In the sustained workload the new head is ready in cycle 7 at the
-earliest, by cycle 9 in 88% of the handovers and by cycle 26 in all of them. Other
-streams use the cut stage meanwhile.
+=====  ==================================  ========================================
+cycle  head                                new next request
+=====  ==================================  ========================================
+0      last line cut, next moves in        primary entry read requested
+1      picked when its next line has a     primary entry read
+       credit and a slot
+2      first cut                           address entry index and link
+                                           registered, address entry read requested
+3                                          address entry read
+4                                          line address and line count registered
+5                                          ready
+=====  ==================================  ========================================
+
+Each read that loses the read port adds a cycle. When a head finishes before its
+next request is ready, the stream has no head until then. In the cycle in which
+the next request becomes ready, it moves into the head registers and its stream can
+be picked on its first line, so its first cut comes one cycle later. A new request that enters in the cycle in
+which the only parked request of its stream finishes becomes the head at once.
+Other streams use the cut stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when

@@ -160,3 +160,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 12 of 12 runs pass at both levels, throughput 98.97%, top 53,355 cells (53,226 before)
+   * - R46
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, throughput 99.37%, handover in two cycles, top 55,914 cells (53,355 before)
