@@ -288,8 +288,10 @@ run that covers it.
        trial run. Back-to-back 64-byte reads at one page offset reach only
        about 40%, because every line then falls in one or two slices, and a
        slice receives half a line per cycle. Spread over the slices they reach
-       100% from all streams and about 58% from one stream alone, a limit of
-       one stream that is not yet found.
+       100% from all streams and about 58% from one stream alone. The
+       scoreboard holds three requests per stream and refills from the table
+       as the read port's last client, and about 40% of its refill reads are
+       refused, each leaving the stream's queue empty for a cycle. Open.
      - ``+test=backpressure``, ``+test=workload``, the run record assertion
    * - L11
      - A request C that joins its stream while the head A hands over to B was

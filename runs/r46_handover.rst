@@ -144,9 +144,17 @@ single stream and not of the output.
      - all, in turn
      - 1.00
 
-The single-stream limit was not located. The scoreboard keeps three requests per
-stream and reads each further one from the table, on a read port that the
-combiner's completion reads use first, so its refill is the first place to look.
+The single-stream limit lies in the scoreboard. It keeps three requests per
+stream and reads each further one from the table, as the read port's last client,
+after the combiner's completion reads and the splitter's lookups. A monitor in the
+scratch run counted, for stream 0's 600 reads on consecutive lines, 1,017 refill
+requests, of which 420 were refused the read port, and 420 cycles in which stream
+0's queue was empty while its requests waited in the table. With all streams in
+turn no stream queued more than three requests and no refill read was made. Once
+one stream has more than three requests in flight, each refused refill costs a
+release decision. A deeper queue or a refill that does not wait behind the
+completion reads would remove the limit. Neither was tried here, because both
+change the scoreboard and the table's read arbitration.
 
 Not checked: timing of the changed paths beyond synthesis. The second step's
 request of a primary read in the cycle of a head's last cut depends on the cut's
