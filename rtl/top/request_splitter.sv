@@ -399,10 +399,10 @@ module request_splitter
   // A head is picked when it is ready and its next line has a credit and a
   // slot, and the head picked last cycle is left out. A stream whose head
   // is empty and whose next is ready is picked on the next's first line,
-  // because the next moves into the head registers in the same cycle. The pick is no grant,
-  // because this cycle's cut may take the last credit or slot of any slice,
-  // so the cut checks every line again. A head that cut four lines and has
-  // more keeps the stage.
+  // because the next moves into the head registers in the same cycle. The
+  // pick is no grant, because this cycle's cut may take the last credit or
+  // slot of any slice, so the cut checks every line again. A head that cut
+  // four lines and has more keeps the stage.
   logic [STREAMS-1:0]  eligible;
   logic [STREAMS-1:0]  eligible_above;
   logic [STREAMS-1:0]  pick_mask;
