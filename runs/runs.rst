@@ -170,3 +170,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 11 of 12 runs pass at each level, limits fails: parked head cut done 471 cycles after acceptance against 156, no handover hang
+   * - R46
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, throughput 99.37%, handover in two cycles, top 55,914 cells (53,355 before)
