@@ -80,6 +80,7 @@ export MACRO_PLACE_HALO     = 2 2
 # which only the straight nets from slice to slice cross, get no rows at all
 export MACRO_ROWS_HALO_X    = 4
 export MACRO_ROWS_HALO_Y    = 2
+export POST_FLOORPLAN_TCL   = $(COMMON_HOOKS)/scan_insert.tcl
 export PDN_TCL              = $(TOP_HOOKS)/pdn.tcl
 export POST_PDN_TCL         = $(TOP_HOOKS)/post_pdn.tcl
 
@@ -93,8 +94,9 @@ export HOLD_SLACK_MARGIN    = 10
 export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/spares.tcl
-export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/vt_report.tcl
+export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl
+export POST_RESIZE_TCL         = $(COMMON_HOOKS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/place_finish.tcl
 
 # ============================================================================
 # Clock tree
@@ -103,7 +105,8 @@ export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/vt_report.tcl
 # The port budgets follow the built tree, so timing repair runs after the
 # constraints are read again in the hook.
 export SKIP_CTS_REPAIR_TIMING  = 1
-export POST_CTS_TCL            = $(COMMON_HOOKS)/post_cts.tcl
+export PRE_CTS_TCL             = $(TOP_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL            = $(TOP_HOOKS)/post_cts.tcl
 
 # ============================================================================
 # Final report

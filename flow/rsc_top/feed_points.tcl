@@ -17,6 +17,7 @@ set bump_rows   [expr {int(floor($height / ($bump_pitch / 2)))}]
 set first_row   [expr {($height - ($bump_rows - 1) * $bump_pitch / 2) / 2}]
 
 set points {}
+set sources {}
 foreach net_name {VDD VSS} row_parity {0 1} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -30,6 +31,7 @@ foreach net_name {VDD VSS} row_parity {0 1} {
       set centre [expr {$first_row + $row * $bump_pitch / 2}]
       for {set offset [expr {-$pad_length / 2}]} {$offset <= $pad_length / 2} {set offset [expr {$offset + $point_step}]} {
         lappend points [format "%-4s M9 %9.3f %9.3f" $net_name $x [expr {$centre + $offset}]]
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x [expr {$centre + $offset}]]
       }
     }
   }
@@ -41,3 +43,15 @@ puts $file "# net layer x_um y_um"
 puts $file [join $points \n]
 close $file
 utl::info FLW 971 "[llength $points] feed points in $path"
+
+# The same points as sign-off's power sources
+set path [file join $::env(REPORTS_DIR) rsc_top_sources.toml]
+set file [open $path w]
+puts $file "# [string repeat = 76]"
+puts $file "# rsc_top_sources.toml: bump feed points, written by feed_points.tcl"
+puts $file "# [string repeat = 76]"
+puts $file "\n\[power\]"
+dict for {net_name entries} $sources {
+  puts $file "sources.$net_name = \[\n  [join $entries ",\n  "],\n\]"
+}
+close $file

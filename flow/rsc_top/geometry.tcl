@@ -1,5 +1,5 @@
 # ============================================================================
-# geometry.tcl: top outline and macro sites from the slice size
+# geometry.tcl: top outline and regions from slice and cell area
 # ============================================================================
 
 # Channels in um
@@ -12,6 +12,14 @@ set ::top_slice_channel 8.0
 set ::top_row_height 0.27
 set ::top_site_width 0.054
 set ::top_track_step 0.192
+
+# Sizing of the top's own region. Cell area grows from the scan netlist to
+# the routed one by port buffers, repair, hold buffers and the clock tree,
+# and the routed cells may fill this share of the region's free area.
+set ::top_cell_growth 1.20
+set ::top_utilisation 0.55
+set ::top_aspect      2.2
+set ::top_table_halo  2.0
 
 # The ECO moves the response pins of slices 2 and 3 this far west
 set ::top_eco_shift 40.0
@@ -26,26 +34,89 @@ proc snap {value step {direction nearest}} {
   return [expr {round($steps * $step * 1000) / 1000.0}]
 }
 
-# Outline, slice and table sites in um, from the slice master's size. The die
-# is 2.2 times as wide as it is high, and the west column takes what the
-# slices and their channels leave.
-proc top_geometry {} {
-  set db    [ord::get_db]
-  set slice [$db findMaster rsc_slice]
-  set table [$db findMaster fakeregfile_128x64]
-  if {$slice eq "NULL" || $table eq "NULL"} {
-    utl::error FLW 951 "rsc_slice or fakeregfile_128x64 has no LEF view"
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "$name has no LEF view"
   }
-  set dbu [[$db getTech] getDbUnitsPerMicron]
-  set slice_width  [expr {[$slice getWidth]  / double($dbu)}]
-  set slice_height [expr {[$slice getHeight] / double($dbu)}]
-  set table_width  [expr {[$table getWidth]  / double($dbu)}]
-  set table_height [expr {[$table getHeight] / double($dbu)}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Standard cell area of the top's own logic in um2, each flop counted at the
+# size of the scan twin that replaces it after the floorplan
+proc top_cell_area {} {
+  set db    [ord::get_db]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive threshold]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+    }
+    set total [expr {$total + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  return $total
+}
+
+# Die width for a west column of a given width
+proc die_width_for {column slice_width} {
+  set pitch [snap [expr {$slice_width + $::top_slice_channel}] $::top_track_step]
+  return [expr {$column + $::top_slice_channel + 3 * $pitch + $slice_width + $::top_slice_channel}]
+}
+
+# Outline from the cell area. The west column widens until the column and
+# the band north of slice 0 hold the grown cell area at the target
+# utilisation beside the table macros. The die stays 2.2 times as wide as it
+# is high, so a column wider than the slices' row allows adds a band north
+# of the slices.
+proc size_outline {} {
+  lassign [master_size rsc_slice]          slice_width slice_height
+  lassign [master_size fakeregfile_128x64] table_width table_height
+
+  set cell_area  [top_cell_area]
+  set table_area [expr {2 * ($table_width + 2 * $::top_table_halo) * ($table_height + 2 * $::top_table_halo)}]
+  set needed     [expr {$cell_area * $::top_cell_growth / $::top_utilisation + $table_area}]
+  set slice_y    [snap $::top_south_channel $::top_track_step up]
+  set min_height [expr {$slice_y + $slice_height + $::top_north_channel}]
+
+  set column 40.0
+  while 1 {
+    set width  [die_width_for $column $slice_width]
+    set height [expr {max($width / $::top_aspect, $min_height)}]
+    set core_height [expr {$height - 2 * $::top_row_height}]
+    set band   [expr {$height - $slice_y - $slice_height - $::top_row_height}]
+    set region [expr {$column * $core_height + ($::top_slice_channel + $slice_width) * $band}]
+    if {$region >= $needed} break
+    set column [expr {$column + $::top_track_step}]
+  }
+
+  set die_height [snap $height $::top_row_height up]
+  set die_width  [snap [expr {$::top_aspect * $die_height}] $::top_site_width down]
+  utl::info FLW 950 [format "top cells %.0f um2 as scan flops, %.0f um2 needed with tables, column %.1f um" \
+    $cell_area $needed $column]
+  return [list $die_width $die_height]
+}
+
+# Outline, slice and table sites in um. Before the floorplan the outline is
+# sized from the cell area; afterwards it is read from the die, and the west
+# column takes what the slices and their channels leave.
+proc top_geometry {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  lassign [master_size rsc_slice]          slice_width slice_height
+  lassign [master_size fakeregfile_128x64] table_width table_height
 
   # Outline
-  set slice_y     [snap $::top_south_channel $::top_track_step up]
-  set die_height  [snap [expr {$slice_y + $slice_height + $::top_north_channel}] $::top_row_height up]
-  set die_width   [snap [expr {2.2 * $die_height}] $::top_site_width down]
+  set die [$block getDieArea]
+  if {[$die dx] > 0} {
+    set die_width  [expr {[$die dx] / double($dbu)}]
+    set die_height [expr {[$die dy] / double($dbu)}]
+  } else {
+    lassign [size_outline] die_width die_height
+  }
+  set slice_y [snap $::top_south_channel $::top_track_step up]
 
   # Slices in a row, the east channel as wide as those between slices
   set slice_pitch [snap [expr {$slice_width + $::top_slice_channel}] $::top_track_step]
@@ -55,6 +126,7 @@ proc top_geometry {} {
   for {set index 0} {$index < 4} {incr index} {
     lappend slice_x [expr {$slice_x0 + $index * $slice_pitch}]
   }
+  set column_width [expr {$slice_x0 - ($slice_pitch - $slice_width)}]
 
   # Request table macros, stacked in the west column a little in from the
   # edge, pins facing east
@@ -73,7 +145,7 @@ proc top_geometry {} {
     slice_channel [expr {$slice_pitch - $slice_width}] \
     east_channel  [expr {$die_width - [lindex $slice_x 3] - $slice_width}] \
     north_channel [expr {$die_height - $slice_y - $slice_height}] \
-    column_width  [expr {$slice_x0 - ($slice_pitch - $slice_width)}] \
+    column_width  $column_width \
     table_x       $table_x \
     table_y       [list $table_y0 $table_y1] \
     table_top     [expr {$table_y1 + $table_height}]]

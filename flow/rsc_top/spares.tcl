@@ -25,6 +25,7 @@ set spare_mix {
 }
 
 set created 0
+set held {}
 foreach slice {2 3} {
   set west  [expr {[lindex $slice_x $slice] + 2.0}]
   set east  [expr {[lindex $slice_x $slice] + $slice_width - 2.0}]
@@ -36,7 +37,7 @@ foreach slice {2 3} {
   [$tie findITerm L] connect $tie_net
   $tie setLocation [expr {round($west * $dbu)}] [expr {round([lindex $row_y 0] * $dbu)}]
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend held $tie
 
   set cells {}
   foreach {master_name count} $spare_mix {
@@ -67,12 +68,16 @@ foreach slice {2 3} {
     # A spare flop under dont_touch stops the clock tree builder, so only
     # gates are held
     if {![$master isSequential]} {
-      $inst setDoNotTouch 1
+      lappend held $inst
     }
     incr index
     incr created
   }
 }
 
+# Supplies first: global_connect skips cells under dont_touch
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 utl::info FLW 981 "$created spare cells south of slices 2 and 3"

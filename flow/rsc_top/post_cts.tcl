@@ -1,0 +1,54 @@
+# ============================================================================
+# post_cts.tcl: table clocks on register leaves, then repair
+# ============================================================================
+
+# Each table clock pin joins the leaf net of the nearest flop of its clock
+set block [ord::get_db_block]
+
+# Whether a tree buffer's net descends from the named net
+proc on_tree_of {net root_name} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root_name} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+foreach entry $::top_table_clocks {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best_net  NULL
+  set best_span 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_net ne "NULL" && $span >= $best_span} continue
+    if {[on_tree_of $net $root_name]} {
+      set best_net  $net
+      set best_span $span
+    }
+  }
+  if {$best_net eq "NULL"} {
+    utl::error FLW 992 "no clock leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best_net
+  utl::info FLW 993 [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
+}
+
+source [file join [file dirname [info script]] .. common post_cts.tcl]

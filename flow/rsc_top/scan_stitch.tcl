@@ -1,0 +1,278 @@
+# ============================================================================
+# scan_stitch.tcl: top chains into slice 0, slice 3 to scan_out
+# ============================================================================
+
+# Chain k runs from scan_in[k] through a band of the top's flops, a lockup
+# latch and then scan_in[k] of slices 0 to 3, which the netlist already
+# chains. Slice 3's scan_out[k] then drives the die pin scan_out[k].
+
+# The flow sources this file inside a procedure, and the procedures below
+# share these variables as globals.
+global block db dbu
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin name} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc new_inst {master_name name x y} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A net's driver as {port BTERM} or {pin ITERM}, or an empty list
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+proc row_below {y} {
+  return [expr {$y - $y % 270}]
+}
+
+# ============================================================================
+# Flops by clock domain
+# ============================================================================
+
+# Flops of reg_clk lead each chain and hand over to the core clock's flops
+# through a lockup latch of their own, because in shift mode both trees are
+# driven from one tester clock but are not balanced against each other.
+set register_domain {}
+foreach cell [all_registers -clock reg_clk -cells] {
+  dict set register_domain [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[dict exists $register_domain [$inst getName]]} {
+    lappend register_flops [list $inst {*}[centre $inst]]
+  } else {
+    lappend core_flops [list $inst {*}[centre $inst]]
+  }
+}
+set core_flops     [lsort -integer -index 2 $core_flops]
+set register_flops [lsort -integer -index 2 $register_flops]
+
+# ============================================================================
+# Chain ends at slice 0 and slice 3
+# ============================================================================
+
+set first_slice [$block findInst u_slice0]
+set last_slice  [$block findInst u_slice3]
+if {$first_slice eq "NULL" || $last_slice eq "NULL"} {
+  utl::error FLW 934 "u_slice0 or u_slice3 not found"
+}
+
+set ends {}
+foreach iterm [$first_slice getITerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend ends [list $chain $y $x]
+}
+set ends   [lsort -integer -index 1 $ends]
+set chains [llength $ends]
+if {[llength $core_flops] < $chains} {
+  utl::error FLW 935 "only [llength $core_flops] core flops for $chains chains"
+}
+
+# Order a band of flops west to east in upright strips, alternately up and
+# down, so the chain ends at the east side of the column
+proc snake {band} {
+  global block dbu
+  if {[llength $band] == 0} {
+    return {}
+  }
+  set core        [$block getCoreArea]
+  set core_width  [expr {[$core xMax] - [$core xMin]}]
+  set band_height [expr {[lindex $band end 2] - [lindex $band 0 2] + $dbu}]
+  set width       [expr {max($dbu, [lindex [lsort -integer -index 1 $band] end 1] - [$core xMin])}]
+  set strip       [expr {max($dbu, int(sqrt(double($width) * $band_height / [llength $band])))}]
+  set keyed {}
+  foreach flop $band {
+    lassign $flop inst x y
+    set column [expr {($x - [$core xMin]) / $strip}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# Stitch a list of flops from a net, return the last output net
+proc stitch {order head chain tag} {
+  global dbu
+  set previous $head
+  set link 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN scan_chain${chain}_${tag}$link]
+    incr link
+  }
+  return $previous
+}
+
+# A synchroniser's first stage may not end a part of a chain
+proc is_first_stage {inst} {
+  return [regexp {(^|[./])stage1(\[|\$|$)} [$inst getName]]
+}
+
+proc last_not_first_stage {order} {
+  if {[llength $order] == 0 || ![is_first_stage [lindex $order end]]} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    if {![is_first_stage [lindex $order $index]]} break
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+# ============================================================================
+# Chains
+# ============================================================================
+
+set core_clock     [[$block findBTerm clk] getNet]
+set register_clock [[$block findBTerm reg_clk] getNet]
+set core_count     [llength $core_flops]
+set register_count [llength $register_flops]
+
+set position 0
+foreach end $ends {
+  lassign $end chain pin_y pin_x
+  set slice_pin [$first_slice findITerm scan_in\[$chain\]]
+
+  # The chain's head is the net from the scan_in pin, or its port buffer,
+  # that the netlist leads straight to slice 0
+  set head [$slice_pin getNet]
+  if {$head eq "NULL" || [llength [driver_of $head]] == 0} {
+    utl::error FLW 936 "u_slice0/scan_in\[$chain\] has no driver"
+  }
+  $slice_pin disconnect
+  if {[lindex [driver_of $head] 0] eq "port"} {
+    set inner [odb::dbNet_create $block scan_in_buffer${chain}_net]
+    set buffer [new_inst BUFx2_ASAP7_75t_R scan_in_buffer$chain \
+      [expr {[[$block getCoreArea] xMin] + $dbu / 2}] [row_below [lindex [centre [lindex $core_flops 0 0]] 1]]]
+    [$buffer findITerm A] connect $head
+    [$buffer findITerm Y] connect $inner
+    set head $inner
+  }
+
+  # Register port flops first, then a lockup latch on reg_clk
+  set first [expr {$position * $register_count / $chains}]
+  set last  [expr {($position + 1) * $register_count / $chains - 1}]
+  set order [last_not_first_stage [snake [lrange $register_flops $first $last]]]
+  set register_links [llength $order]
+  if {$register_links} {
+    set tail [stitch $order $head $chain register]
+    set latch [new_inst DLLx1_ASAP7_75t_R scan_register_lockup$chain \
+      {*}[centre [lindex $order end]]]
+    [$latch findITerm D]   connect $tail
+    [$latch findITerm CLK] connect $register_clock
+    set head [odb::dbNet_create $block scan_chain${chain}_register_out]
+    [$latch findITerm Q] connect $head
+  }
+
+  # Core flops
+  set first [expr {$position * $core_count / $chains}]
+  set last  [expr {($position + 1) * $core_count / $chains - 1}]
+  set order [last_not_first_stage [snake [lrange $core_flops $first $last]]]
+  set tail [stitch $order $head $chain core]
+
+  # Lockup latch on the core clock beside slice 0's scan input. The latch
+  # opens while the clock is low, so the slice's first flop, clocked up to
+  # 40 ps away from the top's, captures the value of the cycle before.
+  set latch [new_inst DLLx1_ASAP7_75t_R scan_lockup$chain [expr {$pin_x - 6 * $dbu}] [row_below $pin_y]]
+  [$latch findITerm D]   connect $tail
+  [$latch findITerm CLK] connect $core_clock
+  set into_slice [odb::dbNet_create $block scan_chain${chain}_into_slice]
+  [$latch findITerm Q] connect $into_slice
+  $slice_pin connect $into_slice
+
+  utl::info FLW 937 "scan chain $chain: $register_links register port and [llength $order] core flops"
+  incr position
+}
+
+# ============================================================================
+# Outlets from slice 3
+# ============================================================================
+
+# Each scan_out pin takes slice 3's scan_out through a port buffer in the
+# east channel, in place of the tie that drove it.
+set core_east [[$block getCoreArea] xMax]
+foreach iterm [$last_slice getITerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
+  lassign [$iterm getAvgXY] found x y
+  set from_slice [$iterm getNet]
+  if {$from_slice eq "NULL"} {
+    set from_slice [odb::dbNet_create $block scan_chain${chain}_out]
+    $iterm connect $from_slice
+  }
+
+  set port [$block findBTerm scan_out\[$chain\]]
+  set port_net [$port getNet]
+  set buffered 0
+  if {$port_net ne "NULL"} {
+    lassign [driver_of $port_net] kind driver
+    if {$kind eq "pin" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $from_slice
+      [$driver getInst] setLocation [expr {$core_east - $dbu}] [row_below $y]
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    if {$port_net ne "NULL"} {
+      $port disconnect
+    }
+    set outer [odb::dbNet_create $block scan_out_buffer${chain}_net]
+    $port connect $outer
+    set buffer [new_inst BUFx2_ASAP7_75t_R scan_out_buffer$chain [expr {$core_east - $dbu}] [row_below $y]]
+    [$buffer findITerm A] connect $from_slice
+    [$buffer findITerm Y] connect $outer
+  }
+}
+
+# Ties that drove the scan outputs and drive nothing now
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set idle 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set idle 0
+    }
+  }
+  if {$idle} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+utl::info FLW 938 "stitched $core_count core and $register_count register port flops into $chains chains through the slices"
