@@ -92,6 +92,11 @@ export HOLD_SLACK_MARGIN    = 10
 # ============================================================================
 
 export PLACE_DENSITY          ?= 0.60
+
+# With over a thousand failing endpoints, repair of every one of them took
+# longer than placement itself for a few ps of TNS, so repair stops at the
+# worst fifth
+export TNS_END_PERCENT        ?= 20
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl

@@ -52,3 +52,4 @@ foreach entry $::top_table_clocks {
 }
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+source [file join [file dirname [info script]] clock_offset.tcl]

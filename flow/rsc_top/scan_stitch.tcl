@@ -61,9 +61,10 @@ proc row_below {y} {
 # Flops by clock domain
 # ============================================================================
 
-# Flops of reg_clk lead each chain and hand over to the core clock's flops
-# through a lockup latch of their own, because in shift mode both trees are
-# driven from one tester clock but are not balanced against each other.
+# Flops of reg_clk end each chain's part in the top, behind a lockup latch,
+# because in shift mode both trees are driven from one tester clock but are
+# not balanced against each other. They do not lead the chain: scan_in is
+# timed against clk, and would cross into reg_clk at the pin.
 set register_domain {}
 foreach cell [all_registers -clock reg_clk -cells] {
   dict set register_domain [[sta::sta_to_db_inst $cell] getName] 1
@@ -183,38 +184,40 @@ foreach end $ends {
     set head $inner
   }
 
-  # Register port flops first, then a lockup latch on reg_clk
+  # Core flops
+  set first [expr {$position * $core_count / $chains}]
+  set last  [expr {($position + 1) * $core_count / $chains - 1}]
+  set order [last_not_first_stage [snake [lrange $core_flops $first $last]]]
+  set tail  [stitch $order $head $chain core]
+  set core_links [llength $order]
+  set tail_clock $core_clock
+
+  # Register port flops behind a lockup latch on the core clock
   set first [expr {$position * $register_count / $chains}]
   set last  [expr {($position + 1) * $register_count / $chains - 1}]
   set order [last_not_first_stage [snake [lrange $register_flops $first $last]]]
   set register_links [llength $order]
   if {$register_links} {
-    set tail [stitch $order $head $chain register]
-    set latch [new_inst DLLx1_ASAP7_75t_R scan_register_lockup$chain \
-      {*}[centre [lindex $order end]]]
+    set latch [new_inst DLLx1_ASAP7_75t_R scan_core_lockup$chain {*}[centre [lindex $order 0]]]
     [$latch findITerm D]   connect $tail
-    [$latch findITerm CLK] connect $register_clock
-    set head [odb::dbNet_create $block scan_chain${chain}_register_out]
+    [$latch findITerm CLK] connect $core_clock
+    set head [odb::dbNet_create $block scan_chain${chain}_core_out]
     [$latch findITerm Q] connect $head
+    set tail [stitch $order $head $chain register]
+    set tail_clock $register_clock
   }
 
-  # Core flops
-  set first [expr {$position * $core_count / $chains}]
-  set last  [expr {($position + 1) * $core_count / $chains - 1}]
-  set order [last_not_first_stage [snake [lrange $core_flops $first $last]]]
-  set tail [stitch $order $head $chain core]
-
-  # Lockup latch on the core clock beside slice 0's scan input. The latch
-  # opens while the clock is low, so the slice's first flop, clocked up to
-  # 40 ps away from the top's, captures the value of the cycle before.
+  # Lockup latch on the last flop's clock beside slice 0's scan input. The
+  # latch opens while its clock is low, so the slice's first flop, clocked
+  # up to 40 ps away from the top's, captures the value of the cycle before.
   set latch [new_inst DLLx1_ASAP7_75t_R scan_lockup$chain [expr {$pin_x - 6 * $dbu}] [row_below $pin_y]]
   [$latch findITerm D]   connect $tail
-  [$latch findITerm CLK] connect $core_clock
+  [$latch findITerm CLK] connect $tail_clock
   set into_slice [odb::dbNet_create $block scan_chain${chain}_into_slice]
   [$latch findITerm Q] connect $into_slice
   $slice_pin connect $into_slice
 
-  utl::info FLW 937 "scan chain $chain: $register_links register port and [llength $order] core flops"
+  utl::info FLW 937 "scan chain $chain: $core_links core and $register_links register port flops"
   incr position
 }
 
