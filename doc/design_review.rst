@@ -5,8 +5,8 @@ RSC design review
 The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
-kind of check of the architecture as changed by those fixes. Rows L1 to L5 were found
-later, by the protocol model, synthesis and placement. Every finding was fixed
+kind of check of the architecture as changed by those fixes. Rows L1 to L8 were found
+later, by the protocol model, synthesis, placement and the testbench. Every finding was fixed
 in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
 run that covers it.
 
@@ -198,15 +198,22 @@ run that covers it.
        cycle after ``rst_n`` of the reset pipeline, which ``fab_active`` covers.
      - the slice's placed timing, ``+test=reset``
    * - L4
-     - The top's own logic synthesised to about 62,000 cells at 16 streams,
-       against 18,000 planned, with 84,000 after buffering. Placed in a 60 um west
-       column it missed setup by 2 ns on wire delay alone.
+     - The top's own logic synthesised to 83,589 cells at 16 streams against
+       18,000 planned, and placed in a 60 um west column it missed setup by 2 ns
+       on wire delay alone. A 2:1 multiplexer on every bit of the combiner's
+       eight queue entries let either line bus land in any entry, and a
+       reservation change loaded 64 headroom counters of the credit pool in
+       parallel.
      - serious
-     - Open. ``STREAMS`` = 8 would save about 14,000 cells, and queue entries
-       fixed to one line bus would save the combiner's 8,000-cell input
-       multiplexer. Neither is made yet, so ``STREAMS`` stays 16 and the overrun
-       is listed.
-     - synthesis cell count in the run records
+     - Partly fixed. Each line bus lands in a combiner queue of six lines of its
+       own, and the scoreboard counts credits per bus as well as in total. Four
+       lines per bus would hold runs of one line from one bus to four beats in
+       six cycles. A reservation change steps the headroom counters one line per
+       cycle through their own adder. The top now synthesises to 65,691 cells at
+       16 streams and 51,238 at 8, still over the ceiling of 36,000, so the
+       overrun stays listed and ``STREAMS`` is still to be chosen.
+     - synthesis cell counts in run R40, ``+test=reserve``,
+       ``+test=backpressure``
    * - L5
      - The slice's cell area is 5,100 um2 against 3,500 planned, so the planned
        outline gives 70% utilisation at placement against the 54% target.
@@ -215,3 +222,39 @@ run that covers it.
        80 x 211 um reached 50% but overflowed global routing on M6 over the
        buffer macros, so the outline and the bus pin layers are open together.
      - the slice's placement run record
+   * - L6
+     - The core reset reaches the top's logic at the third ``clk`` edge after
+       ``rst_n`` falls and the slices' logic at the fourth. Until then
+       ``rp_req_ready`` stays high and accepts requests, and ``fabK_active`` and
+       ``fabK_req_valid`` stay high, although the core is in reset.
+     - serious
+     - The ports are gated by the core reset synchronizer's output, which falls
+       with ``rst_n``. The slices receive it on a new ``port_enable`` input. Its
+       rise is timed over three cycles, because the logic behind the gate stays
+       in reset for at least two more edges, which assertions at both levels
+       check.
+     - ``+test=reset``, ``+test=model``, the port gate assertions
+   * - L7
+     - Under the sustained workload requests of every stream are parked. A parked
+       request was resumed through up to three table reads in sequence, about 8
+       cycles, while a request completed every 5, so about ten requests a stream
+       stayed parked, the table filled and the workload run ended on its watchdog.
+     - serious
+     - The oldest parked request of each stream is held in registers and is cut in
+       the cycle after its next line is granted. The request behind it is looked up
+       with two table reads while other streams are cut.
+     - ``+test=workload``, 95.15% throughput after the fix
+   * - L8
+     - A slice's staging queue writes one half-line per cycle, the fabric's full
+       response rate. After read collisions leave two half-lines waiting, the queue
+       cannot drain while the fabric returns half-lines back to back, write pressure
+       stays up and no line of the slice is released. The workload's output stops
+       for about 200 cycles after start-up and pauses often later.
+     - serious
+     - The line buffer has a write port for each half of a line, and the staging
+       queue writes its oldest half-0 and oldest half-1 entries in one cycle, so
+       it drains up to twice as fast as the fabric fills it. Depth 6 and the
+       threshold of 2 are kept, because the bound rests only on cycles with a
+       read. A threshold of 3 with 7 entries had reached only 97.7% in a trial.
+     - ``+test=workload``, 99.74% throughput after the fix (95.84% before),
+       ``+test=pressure`` with the overflow assertion

@@ -56,12 +56,12 @@ serves the whole range.
 ==============================  =============  ===============================
 quantity                        value          range or note
 ==============================  =============  ===============================
-``STREAMS``                     16             any integer from 8 to 32
+``STREAMS``                     8              any integer from 8 to 32
 buffer lines per slice          128            7-bit line index
 request table entries           256            8-bit entry index
 fabric request queue            8 per slice    slots counted in the top
 staging queue                   6 per slice    write pressure at 2 entries
-combiner line queue             8 lines
+combiner line queues            2 x 6 lines    one per line bus, 8 lines in use at most
 Max Payload Size (MPS)          256 bytes      128, 256 or 512 by register
 ==============================  =============  ===============================
 
@@ -81,15 +81,16 @@ unit                     function
                          slots per slice, table entries per stream
 ``order_scoreboard``     request order and ready-line counts per stream, one
                          release decision per cycle of one or two lines
-``completion_combiner``  8-line input queue, DW realignment over two lines,
-                         header build, output register
+``completion_combiner``  a 6-line queue per line bus, DW realignment over two
+                         lines, header build, output register
 ``register_port``        request/acknowledge crossing, register file, error counters
 ``reset_control``        reset synchronizers of both clocks, reset pipeline to
                          the slices
 =======================  ==========================================================
 
 Each request holds a primary entry in the request table for its completion fields.
-While it is not fully cut it also holds an address entry with the state of the cut.
+While it is not fully cut it also holds an address entry with its line address
+and line count.
 
 Each slice contains the units below.
 
@@ -101,7 +102,7 @@ unit               function
 ``response_port``  response register, SEC-DED correction of four words, staging
                    queue
 ``line_buffer``    two banks of 64 lines, each bank two ``sram_64x256`` macros
-                   (one per half-line)
+                   (one per half-line), one write port per half
 ``line_tracker``   one ``regfile_128x64`` entry per buffer line, per-stream line
                    lists with next-line pointers in flip-flops, ready events
 ``line_reader``    release command, bank read, line output register (zero when
@@ -164,7 +165,7 @@ a request already in the port register, and the stream of the offered request
 holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry limit
 (a limit of 0 acts as 1). A request of the same stream in the port register counts
 as two entries of that stream. ``rp_req_ready`` is low in reset and in no other
-case, and it comes from registers only.
+case, and it comes from registers only, through the port gate of section 9.1.
 
 The stream of an offered request is known from its second cycle on the port. While
 every stream is more than two entries below its limit, requests are taken on
@@ -187,15 +188,61 @@ stream and a fabric request queue slot of slice ``k`` is free. Cutting stops at 
 first line that lacks either. The lines of every request are therefore cut in
 address order.
 
-A request that cannot be cut at once is parked. It keeps its address entry until
-its last line is cut. Parking uses no storage outside the table. The requests of
-one stream are cut in acceptance order. A new request is parked without any cut
-when its stream has a parked request or is being cut, or when the cut stage is
-taken by a resumed request in that cycle (new and resumed requests take the stage
-in turn). Other streams go on, and a parked stream is resumed when
-its credit returns. A stalled stream therefore stops ``rp_req`` only after it has
-filled its own table-entry limit. The requests of other streams already in the
-table keep running in that case.
+A request that is not cut whole in its first cycle is parked. It keeps its
+address entry until its last line is cut. The requests of one stream are cut in
+acceptance order, so a new request is parked without any cut when its stream
+already has a parked request. It is also parked whole when its first line lacks a
+credit or a slot. Other streams go on. A stalled stream therefore stops ``rp_req``
+only after it has filled its own table-entry limit. The requests of other streams
+already in the table keep running in that case.
+
+The oldest parked request of each stream is the stream's head. Its line address,
+remaining line count and entry indices are held in registers of the splitter. The
+requests parked behind it wait in the table, where the address entry holds the line
+address and line count, and the stream's links in the table give their order. A
+new request parked in a stream that has nothing parked becomes its head at once.
+
+The cut stage of a cycle goes to a new request whose stream has nothing parked and
+whose first line has a credit and a slot. Otherwise it goes to the head picked in
+the cycle before. In each cycle one head is picked, round robin over the streams,
+among the ready heads whose next line has a credit and a slot. The head picked in
+the cycle before is left out, and so is a head whose next line is in the slice
+where that cycle's cut would start, because the cut may take the last credit
+there. A head that cuts four lines and has more keeps the stage for the next
+cycle. A parked head is therefore cut at
+the earliest in the cycle after the one in which the credit pool grants its next
+line.
+
+When the last line of a head is cut, the request behind it becomes the head. It is
+first located by a read of its primary entry, which gives its address entry and the
+link to the request behind it, and then loaded by a read of its address entry. These
+reads take the table's read port in cycles that the combiner leaves free, ahead of
+the scoreboard's reads. The timing of the handover is given below, from cycle 0, in which the
+old head's last line is cut.
+
+=====  ==============================================================
+cycle  handover of the head
+=====  ==============================================================
+0      last line of the old head cut
+1      primary entry read chosen
+2      primary entry read
+3      address entry index and link registered
+4      address entry read chosen
+5      address entry read
+6      line address and line count registered
+7      head ready, picked when its next line has a credit and a slot
+8      first cut of the new head
+=====  ==============================================================
+
+Each read that loses the table's read port to another client adds a cycle. A head
+loaded from the table and a new request parked as a head share one load path in
+the splitter. The port holds it in every cycle in which a request enters a stream
+with nothing parked, and an address entry read that returns then is made again. A
+request that enters in the cycle in which the only parked request of its stream
+finishes becomes the head with its address entry known. It skips the primary entry
+read and is ready from cycle 4. In the sustained workload the new head is ready in cycle 7 at the
+earliest, by cycle 9 in 88% of the handovers and by cycle 26 in all of them. Other
+streams use the cut stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when
@@ -228,8 +275,12 @@ free lines, so software must keep the sum of reservations below 128 for every su
 stream to progress.
 
 A write of ``R[s]`` first holds the stream's grants and new runs until its credit
-returns in flight have been counted, then applies the new value, and only then is
-the register access acknowledged. It revokes no held line. A stream above its new
+returns in flight have been counted. It then moves ``R[s]`` by one line per cycle
+to the new value, and only then is the register access acknowledged. Each step
+changes every slice's counts as a write of one line more or less would, so the
+other streams' grants always follow a valid set of reservations. The stream is
+held quiet for ``|R_new - R_old| + 7`` cycles when none of its runs is in
+progress, 134 cycles at most. The write revokes no held line. A stream above its new
 share takes lines only from the shared pool until it has drained below it.
 
 The top returns a released line's credit after a fixed delay. The delay ensures
@@ -332,11 +383,38 @@ words of the line are corrected as usual.
 5.5 Pauses and throughput
 -------------------------
 
-A run pauses when the combiner's line queue has no credit or the next line's slice
-raises write pressure. ``rp_cpl_valid`` then drops between beats. The scoreboard
-counts every line already released towards the queue's eight lines. A low
-``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat holds until
-it is accepted.
+The combiner has a queue of six lines for each line bus, and a line always lands
+in the queue of its own bus. The lines of a run alternate between the buses, and
+each bus delivers its lines in release order, so the run's next line is always at
+the head of the other queue. The scoreboard counts every line already released,
+against six lines on each bus and eight in all. The total of eight also bounds
+the combiner's run records.
+
+A run pauses when the next line has no credit on its bus or in total, or when its
+slice raises write pressure. ``rp_cpl_valid`` then drops between beats. A low
+``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat
+holds until it is accepted.
+
+The queue depth follows from the credit loop. A line's credit is taken at the
+release decision and returned when its last beat is loaded, as the table shows,
+with cycles counted from the decision.
+
+=====  ================================================================
+cycle  event
+=====  ================================================================
+0      release decision, credit taken
+1      release command captured in the slice
+2      bank read
+3      line output register
+4      line lands in its bus's queue
+5      beat loaded into the output register, credit returned
+6      first decision that can use the returned credit
+=====  ================================================================
+
+A credit is therefore held through six decisions. Runs of one line from the even
+slices, or from the odd slices, put every line on one bus, so one beat per cycle
+needs six lines on that bus. Two queues of four lines would hold such a stream
+to four beats in six cycles.
 
 With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
 cycle. The fabric delivers half a line per cycle to each slice, twice the output
@@ -381,19 +459,41 @@ any other value         data passed as received              line poisoned
 
 The error counters are described in the RSC interface document, section 2.
 
-7.2 Read priority and write pressure
+7.2 Write path
+--------------
+
+The line buffer has one write port for each half of a line. The half-0 port
+writes the half-0 macro and the half-1 port the half-1 macro of the bank that bit 0
+of the line index selects, so the two ports never meet on a macro. Every response
+half-line passes through the slice's staging queue of six entries. In each cycle
+the queue offers its oldest half-0 entry to the half-0 port and its oldest half-1
+entry to the half-1 port. It can therefore write two half-lines in one cycle,
+either the two halves of one line or halves of two different lines, while the
+fabric delivers at most one. A half-line received on ``fab_rsp`` in cycle 0
+enters the queue at the end of cycle 1 and is written in cycle 2 at the
+earliest.
+
+Half-lines of the same half are written in arrival order. Lines may be completed
+in any order, and the tracker records a line as arrived in the cycle in which the
+second of its halves is written, or in which both are written together. An arriving
+half-line takes the lowest free entry. When the queue is full, it takes the entry
+that is written in the same cycle, which the depth bound of section 7.3
+guarantees.
+
+7.3 Read priority and write pressure
 ------------------------------------
 
-The buffer banks are single-port macros. A release read always wins its bank, so
-every slice reads with the same latency. A response half-line that meets a read on
-its bank waits in the slice's staging queue, which writes its oldest entry when the
-bank is free. Each slice sends a write-pressure flag in its event field while its
-staging queue holds two or more entries, and the scoreboard releases no line from a
-slice that raises it.
+The buffer banks are single-port macros. A release read always wins both macros of
+its bank, so every slice reads with the same latency. A port whose oldest staged
+half-line lies in that bank waits, and the other port still writes if its own
+lies in the other bank. Each slice sends a write-pressure flag in its event field while two or
+more half-lines remain waiting after the cycle's writes, and the scoreboard
+releases no line from a slice that raises it.
 
-The queue depth follows from the delay of that flag. The count can grow by one in
-each cycle with a read, because the fabric delivers at most one half-line per cycle
-to a slice. Counting from the cycle in which the queue count reaches 2:
+The queue depth follows from the delay of that flag. The count can grow by one
+only in a cycle with a read, because the fabric delivers at most one half-line per
+cycle to a slice and a cycle without a read writes at least one waiting half-line.
+Counting from the cycle in which the queue count reaches 2:
 
 =====  =====================================================================
 cycle  event
@@ -407,7 +507,11 @@ t + 3  last bank read of a decision taken in cycle t + 1
 A release decision reads the bank two cycles after it is taken, so the decisions of
 cycles ``t - 2`` to ``t + 1`` still read the bank in cycles ``t`` to ``t + 3``. The
 four reads can add four entries to the two already queued. The staging queue
-therefore holds 2 + 4 = 6 entries. The testbench asserts that it never overflows.
+therefore holds 2 + 4 = 6 entries. The bound is the same as with a single write
+port, because it rests only on the cycles with a read. The second port shortens
+the time that pressure stays raised: after a read, the queue returns below the
+threshold while the fabric goes on delivering a half-line in every cycle. The
+testbench asserts that the queue never overflows.
 
 
 8 Pipeline and latency
@@ -458,9 +562,10 @@ two lines' last beats.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
-synchronizer. A reset pipeline of two more stages carries it to the slices. The
-core reset also resets the mesh stop's port of each slice. Afterwards the fabric
-holds no request or response of the old traffic.
+synchronizer. A reset pipeline of two more stages carries it to the logic of the
+top, and each slice registers it once more at its edge. The core reset also
+resets the mesh stop's port of each slice. Afterwards the fabric holds no request
+or response of the old traffic.
 
 A core reset alone returns the registers and error counters to their reset values
 and drops every outstanding request without a completion. Buffer credits, queue
@@ -472,6 +577,17 @@ performed. ``rp_req_ready`` and every ``fabK_active`` rise within 8 ``clk`` cycl
 after ``rst_n`` rises. A request already valid then is accepted in the first cycle
 in which ``rp_req_ready`` is high. The effect on a register access in progress is
 given in the RSC interface document, section 4.2.
+
+The pipeline resets the top's logic at the third ``clk`` edge after ``rst_n`` falls
+and the slices' logic at the fourth. The ports are therefore gated by the output
+of the core reset synchronizer, which falls with ``rst_n`` without waiting for a
+clock edge. The gate holds ``rp_req_ready``, ``rp_cpl_valid``, ``fabK_req_valid``
+and ``fabK_active`` low, and inside the block it masks ``rp_req_valid``,
+``rp_cpl_ready``, the fabric responses and the start of a register access. The
+slices receive the gate on their ``port_enable`` input. The gate rises at the
+second ``clk`` edge after ``rst_n`` rises, while the top's logic stays in reset
+for two more edges and the slices' logic for three, so the rise of the gate
+itself never reaches a port. Its path to the ports is timed over three cycles.
 
 9.2 Register port reset
 -----------------------
@@ -569,8 +685,9 @@ channels               60 to 66 and  12 to 182    straight nets between neighbou
                        slices
 south channel          0 to 414      0 to 12      port buffers, spare cells, die pin to
                                                   slice pin routes
-north channel          0 to 414      182 to 188   clock, reset pipeline, ``scan_en`` and
-                                                  ``test_mode`` to each slice
+north channel          0 to 414      182 to 188   clock, reset pipeline, port gate,
+                                                  ``scan_en`` and ``test_mode`` to each
+                                                  slice
 =====================  ============  ===========  ===============================================
 
 The outline follows from the slice area of section 13.2. It is recomputed by the
@@ -585,13 +702,14 @@ The command bus enters each slice on its west edge and leaves on its east edge
 unchanged, and each slice takes what is addressed to its ``slice_id``. The two line
 buses and the event bus enter on the east edge and leave on the west edge as the OR
 of the slice's own registered output and its eastern neighbour's. The inputs on
-slice 3's east edge are tied to zero in the top.
+slice 3's east edge are tied to zero in the top. The port gate of section 9.1
+reaches every slice directly along the north channel.
 
 At most one slice drives each line bus in a cycle, because every slice reads with
 the same latency and the scoreboard releases at most one line per bus in a cycle.
 The event bus has a field per slice because arrivals are not scheduled and can
 coincide. Every transfer between the top and a slice is registered at both ends
-and takes one cycle.
+and takes one cycle, except the port gate, which acts without a register.
 
 10.3 Pins
 ---------
@@ -627,7 +745,8 @@ east   ``cmd_out``, ``event_in``, ``line_even_in``,                  M4, M6
        ``line_odd_in``, ``scan_out``
 south  west half free, east half ``fab_rsp_*`` then ``fab_req_*``    M3, M5
        and ``fab_active``
-north  ``clk``, ``rst_n``, ``slice_id``, ``scan_en``, ``test_mode``  M3, M5
+north  ``clk``, ``rst_n``, ``port_enable``, ``slice_id``,             M3, M5
+       ``scan_en``, ``test_mode``
 =====  ============================================================  ============
 
 10.4 Slice macro placement
@@ -718,6 +837,27 @@ level               cells    macros       macro area (um2)  cell area (um2)
 all levels          106,000  22           26,580            about 17,000
 ==================  =======  ===========  ================  ===============
 
+The top's own logic after hierarchical synthesis is given below for each unit,
+at the planned 16 streams and at 8. The slices and the table macros count as one
+cell each.
+
+=======================  ==========  =========
+unit                     16 streams  8 streams
+=======================  ==========  =========
+``request_splitter``     6,612       4,288
+``request_table``        9,225       9,277
+``credit_pool``          8,970       5,122
+``order_scoreboard``     18,911      9,914
+``completion_combiner``  19,638      20,951
+``register_port``        2,147       1,498
+reset control and top    188         188
+``rsc_top``, own         65,691      51,238
+=======================  ==========  =========
+
+Both counts are over the plan and over its ceiling of 36,000 (design review,
+row L4). The scoreboard, the credit pool and the splitter hold per-stream state
+and shrink with ``STREAMS``. The combiner and the request table do not.
+
 13.2 Slice area
 ---------------
 
@@ -743,7 +883,7 @@ between slices     8           straight nets at equal heights, top M7 straps
 west column gap    6           command, event and line buses into slice 0
 south channel      12          port buffers, spare cells and the ECO's jogs of about 300
                                wires. Its 12 um offer about 250 M4 and 190 M6 tracks
-north channel      6           clock, reset pipeline and scan controls, a few nets
+north channel      6           clock, reset pipeline, port gate and scan controls, a few nets
 =================  ==========  ==============================================================
 
 Each side edge of a slice carries 2 x 514 line bits, 81 command bits, 44 event bits

@@ -80,3 +80,53 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 10 of 12 runs pass, workload collapses
+   * - R07
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass, throughput 95.15%
+   * - R09
+     - both
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset and model runs pass, 10 of 12 runs pass
+   * - R40
+     - rsc_top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own logic 65,691 cells at 16 streams (83,589 before), 51,238 at 8
+   * - R10
+     - rsc_slice
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,529 (synthesis)
+     - 12 of 12 runs pass at both levels, throughput 99.74%
+   * - R41
+     - both
+     - project checks on placed and trial tree databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only

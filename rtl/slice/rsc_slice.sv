@@ -7,6 +7,7 @@ module rsc_slice #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_enable,
   input  logic [1:0]   slice_id,
   input  logic         scan_en,
   input  logic         test_mode,
@@ -72,6 +73,42 @@ module rsc_slice #(
   end
 
   // ==========================================================================
+  // Check enable
+  // ==========================================================================
+
+  // Assertions start three cycles after the slice leaves reset. The slice has
+  // no raw reset pin and its reset arrives four cycles after the top's, so a
+  // short settle chain could start full from a random state. The count is 16
+  // bits and holds at 3: a start of all ones never arms the checks, a random
+  // one about once in 16,000 starts. Synthesis removes it with the checks.
+  logic [15:0] settle_count;
+  logic        checks_enable;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (settle_count < 16'd3) begin
+      settle_count <= settle_count + 16'd1;
+    end
+  end
+
+  assign checks_enable = rst_n & reset_n & (settle_count == 16'd3);
+
+  // ==========================================================================
+  // Port gate
+  // ==========================================================================
+
+  // The top's reset reaches this slice at the fourth clk edge after rst_n
+  // falls. The fabric port is gated with the top's reset synchronizer
+  // output, which falls at once, and responses are ignored from then on too.
+  // This is the only input from the top that is not registered here.
+  logic request_valid;
+  logic port_active;
+
+  assign fab_req_valid = request_valid & port_enable;
+  assign fab_active    = port_active & port_enable;
+
+  // ==========================================================================
   // Units
   // ==========================================================================
 
@@ -90,13 +127,12 @@ module rsc_slice #(
   logic               lookup_enable;
   logic [6:0]         lookup_line;
   logic [4:0]         lookup_stream;
-  logic               write_valid;
-  logic [6:0]         write_line;
-  logic               write_half;
-  logic [255:0]       write_data;
-  logic               write_poisoned;
-  logic [4:0]         write_stream;
-  logic               write_done;
+  logic [1:0]         write_valid;
+  logic [1:0][6:0]    write_line;
+  logic [1:0][255:0]  write_data;
+  logic [1:0]         write_poisoned;
+  logic [1:0][4:0]    write_stream;
+  logic [1:0]         write_done;
   logic               write_pressure;
   logic [1:0]         corrected_words;
   logic               read_valid;
@@ -112,6 +148,7 @@ module rsc_slice #(
   ) u_fetch_port (
     .clk              (clk),
     .rst_n            (reset_n),
+    .checks_enable    (checks_enable),
     .scan_en          (scan_en),
     .slice_id         (slice_index),
     .cmd_fetch_valid  (cmd_in[FETCH_VALID +: 4]),
@@ -126,17 +163,18 @@ module rsc_slice #(
     .walk_line        (walk_line),
     .walk_next_line   (walk_next_line),
     .walk_has_next    (walk_has_next),
-    .fab_req_valid    (fab_req_valid),
+    .fab_req_valid    (request_valid),
     .fab_req_addr     (fab_req_addr),
     .fab_req_tag      (fab_req_tag),
     .fab_req_credit   (fab_req_credit),
-    .fab_active       (fab_active),
+    .fab_active       (port_active),
     .slot_freed       (slot_freed)
   );
 
   response_port u_response_port (
     .clk             (clk),
     .rst_n           (reset_n),
+    .checks_enable   (checks_enable),
     .scan_en         (scan_en),
     .fab_active      (fab_active),
     .fab_rsp_valid   (fab_rsp_valid),
@@ -148,7 +186,6 @@ module rsc_slice #(
     .lookup_stream   (lookup_stream),
     .write_valid     (write_valid),
     .write_line      (write_line),
-    .write_half      (write_half),
     .write_data      (write_data),
     .write_poisoned  (write_poisoned),
     .write_stream    (write_stream),
@@ -164,7 +201,6 @@ module rsc_slice #(
     .bank_data   (bank_data),
     .write_valid (write_valid),
     .write_line  (write_line),
-    .write_half  (write_half),
     .write_data  (write_data),
     .write_done  (write_done)
   );
@@ -174,6 +210,7 @@ module rsc_slice #(
   ) u_line_tracker (
     .clk              (clk),
     .rst_n            (reset_n),
+    .checks_enable    (checks_enable),
     .alloc_valid      (alloc_valid),
     .alloc_stream     (alloc_stream),
     .alloc_line       (alloc_line),
@@ -234,5 +271,29 @@ module rsc_slice #(
 
   assign line_even_out = line_even_in | (line_out & {514{!slice_index[0]}});
   assign line_odd_out  = line_odd_in | (line_out & {514{slice_index[0]}});
+
+  // ==========================================================================
+  // Port gate check
+  // ==========================================================================
+
+  // The timing exception on the port gate rests on this: after the gate
+  // rises, the gated registers stay low while the slice is still in reset.
+  // The count arms the check only at exactly 2, so that, like the settle
+  // count above, a random start state almost never arms it.
+  logic [15:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges < 16'd2) begin
+      reset_edges <= reset_edges + 16'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_enable & (reset_edges == 16'd2)) begin
+      assert (!request_valid & !port_active);
+    end
+  end
 
 endmodule
