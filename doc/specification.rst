@@ -665,13 +665,15 @@ its chains with a lockup latch. The chains are stitched by the flow.
 10.1 Outline and regions
 ------------------------
 
-The die is a 2.2:1 rectangle of about 414 by 188 um. The four slices stand in a row
-along the south edge, all in R0, so that each slice's fabric pins face the fabric
-directly. The top's own logic is a column at the west end, where the root port,
-the register port and the clocks enter. The regions are listed below, with x
-measured from the west edge and y from the south edge.
+The die is a 2.2:1 rectangle. The four slices stand in a row along the south edge,
+all in R0, so that each slice's fabric pins face the fabric directly. The top's own
+logic is a column at the west end, where the root port, the register port and the
+clocks enter. The floorplan script derives the outline from two measured inputs,
+the slice's abstract and the top's synthesized netlist, so a new slice outline or a
+new netlist gives a new outline by the same rule. The regions are listed below for
+the routed top of section 10.5, with x measured from the west edge and y from the
+south edge.
 
-=====================  ============  ===========  ===============================================
 region                 x (um)        y (um)       contents
 =====================  ============  ===========  ===============================================
 west column            0 to 60       12 to 182    splitter, table macros, scoreboard,
@@ -689,9 +691,51 @@ north channel          0 to 414      182 to 188   clock, reset pipeline, port ga
                                                   ``scan_en`` and ``test_mode`` to each
                                                   slice
 =====================  ============  ===========  ===============================================
+=======
+=====================  ==============  ==============  ===============================================
+region                 x (um)          y (um)          contents
+=====================  ==============  ==============  ===============================================
+west column            0 to C          0 to H          splitter, table macros, scoreboard,
+                                                       combiner, register port, reset control
+column gap             C to C + 8      12 to 185       command, event and line buses into slice 0
+slice k                C + 8 + 88 k,   12 to 185       ``u_slice0`` to ``u_slice3``
+                       80 wide
+channels               8 between       12 to 185       straight nets between neighbours, top
+                       slices, 8 east                  M7 straps, scan outputs
+south channel          C to W          0 to 12         port buffers, spare cells, die pin to
+                                                       slice pin routes
+north band             C to W          185 to H        clock, reset pipeline, port gate,
+                                                       ``scan_en`` and ``test_mode`` to each
+                                                       slice, overflow of the column above slice 0
+=====================  ==============  ==============  ===============================================
 
-The outline follows from the slice area of section 13.2. It is recomputed by the
-same rule from the measured slice area at RTL freeze, and then fixed.
+10.1.1 Derivation
+^^^^^^^^^^^^^^^^^
+
+The column width C follows from the top's cell area. The steps below are those of
+the floorplan script.
+
+1. The cell area A is the sum of the synthesized top's standard cells, each
+   flip-flop counted at the size of the scan flop that replaces it.
+2. The routed cells are taken as 1.20 A, for port buffers, timing and hold repair
+   and the clock tree, and they may fill 55% of the region's free area. The region
+   must therefore hold 1.20 A / 0.55 plus the two table macros with 2 um halos.
+3. For a column width C, the die width is W = C + 8 + 3 x 88.1 + 80 + 8 (slice
+   pitch 88.1 um on the 0.192 um track step, east channel 8 um), and the height is
+   H = W / 2.2, but at least 12 + slice height + 6.
+4. The region counted is the column (C by H) and the band above slice 0 and the
+   column gap. C grows in track steps until the region holds step 2's area.
+
+The rule for the slice's own outline is section 13.2's. Once the slice is taller
+than the height that W / 2.2 gives, the die is set by the slices, and the column
+takes the rest of the width.
+
+The column that the placer and router can close is wider than the plan's 60 um,
+and the 2.2:1 outline then leaves a band north of the slices, as high as
+(C - 62) / 2.2 um. The band above slice 0 is counted as part of the top's region.
+The band above slices 1 to 3 carries the clock tree to each slice's clock pin, the
+reset pipeline and the scan controls, all of which enter the slices on their north
+edges, and the M8 and M9 bump grid covers it as it covers the rest of the die.
 
 10.2 Buses across the slices
 ----------------------------

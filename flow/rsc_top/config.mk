@@ -43,10 +43,19 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 export ADDITIONAL_LIBS = $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# The flow reads copies of the slice's Liberty whose max clock tree path is
+# the mean of its registers, for the tree builder (tree_views.tcl). Timing
+# reads the same arcs as from the views themselves.
+TREE_VIEWS := $(WORK_HOME)/slice_tree
+ifneq ($(wildcard $(SLICE_VIEWS)/rsc_slice_slow.lib),)
+  $(shell test $(TREE_VIEWS)/rsc_slice_slow.lib -nt $(SLICE_VIEWS)/rsc_slice_slow.lib || \
+          tclsh $(TOP_HOOKS)/tree_views.tcl $(SLICE_VIEWS) $(TREE_VIEWS))
+endif
+
 # Corners
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_fast.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(TREE_VIEWS)/rsc_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(TREE_VIEWS)/rsc_slice_fast.lib
 
 # ============================================================================
 # Synthesis
