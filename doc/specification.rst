@@ -674,40 +674,25 @@ new netlist gives a new outline by the same rule. The regions are listed below f
 the routed top of section 10.5, with x measured from the west edge and y from the
 south edge.
 
-region                 x (um)        y (um)       contents
-=====================  ============  ===========  ===============================================
-west column            0 to 60       12 to 182    splitter, table macros, scoreboard,
-                                                  combiner, register port, reset control
-slice 0                66 to 147     12 to 182    ``u_slice0``
-slice 1                155 to 236    12 to 182    ``u_slice1``
-slice 2                244 to 325    12 to 182    ``u_slice2``
-slice 3                333 to 414    12 to 182    ``u_slice3``
-channels               60 to 66 and  12 to 182    straight nets between neighbours, top
-                       8 between                  M7 straps
-                       slices
-south channel          0 to 414      0 to 12      port buffers, spare cells, die pin to
-                                                  slice pin routes
-north channel          0 to 414      182 to 188   clock, reset pipeline, port gate,
-                                                  ``scan_en`` and ``test_mode`` to each
-                                                  slice
-=====================  ============  ===========  ===============================================
-=======
 =====================  ==============  ==============  ===============================================
 region                 x (um)          y (um)          contents
 =====================  ==============  ==============  ===============================================
 west column            0 to C          0 to H          splitter, table macros, scoreboard,
                                                        combiner, register port, reset control
-column gap             C to C + 8      12 to 185       command, event and line buses into slice 0
-slice k                C + 8 + 88 k,   12 to 185       ``u_slice0`` to ``u_slice3``
-                       80 wide
-channels               8 between       12 to 185       straight nets between neighbours, top
+column gap             C to C + 8      12 to S         command, event and line buses into slice 0
+slice k                C + 8 + P k     12 to S         ``u_slice0`` to ``u_slice3``
+channels               8 between       12 to S         straight nets between neighbours, top
                        slices, 8 east                  M7 straps, scan outputs
 south channel          C to W          0 to 12         port buffers, spare cells, die pin to
                                                        slice pin routes
-north band             C to W          185 to H        clock, reset pipeline, port gate,
+north channel or band  C to W          S to H          clock, reset pipeline, port gate,
                                                        ``scan_en`` and ``test_mode`` to each
                                                        slice, overflow of the column above slice 0
 =====================  ==============  ==============  ===============================================
+
+Here S is 12 um plus the slice height, P the slice pitch (slice width plus 8 um on
+the 0.192 um track step), W the die width, H the die height and C the column
+width. Section 10.5 gives the values of the routed top.
 
 10.1.1 Derivation
 ^^^^^^^^^^^^^^^^^
@@ -720,9 +705,8 @@ the floorplan script.
 2. The routed cells are taken as 1.20 A, for port buffers, timing and hold repair
    and the clock tree, and they may fill 55% of the region's free area. The region
    must therefore hold 1.20 A / 0.55 plus the two table macros with 2 um halos.
-3. For a column width C, the die width is W = C + 8 + 3 x 88.1 + 80 + 8 (slice
-   pitch 88.1 um on the 0.192 um track step, east channel 8 um), and the height is
-   H = W / 2.2, but at least 12 + slice height + 6.
+3. For a column width C, the die width is W = C + 8 + 3 P + slice width + 8
+   (east channel 8 um), and the height is H = W / 2.2, but at least S + 6.
 4. The region counted is the column (C by H) and the band above slice 0 and the
    column gap. C grows in track steps until the region holds step 2's area.
 
@@ -730,9 +714,10 @@ The rule for the slice's own outline is section 13.2's. Once the slice is taller
 than the height that W / 2.2 gives, the die is set by the slices, and the column
 takes the rest of the width.
 
-The column that the placer and router can close is wider than the plan's 60 um,
-and the 2.2:1 outline then leaves a band north of the slices, as high as
-(C - 62) / 2.2 um. The band above slice 0 is counted as part of the top's region.
+The column that the placer and router can close is wider than the plan's 60 um.
+Where the slices do not set the height, the 2.2:1 outline then leaves a band
+north of the slices, and the band above slice 0 is counted as part of the top's
+region.
 The band above slices 1 to 3 carries the clock tree to each slice's clock pin, the
 reset pipeline and the scan controls, all of which enter the slices on their north
 edges, and the M8 and M9 bump grid covers it as it covers the rest of the die.
@@ -828,6 +813,21 @@ clock pin. It is balanced against the slice's own insertion delay, so that top a
 slice registers are clocked within 40 ps of each other. ``reg_clk`` reaches only
 the register port's input and output registers and the ``reg_clk`` ends of its
 synchronizers.
+
+A slice's registers are clocked at the arrival on its clock pin plus its own
+insertion delay. The slice's Liberty gives that delay as a min and a max clock
+tree path, and the tree builder balances against the max, the slice's latest
+register. The top's flow therefore gives the tree builder copies of the slice's
+Liberty whose max path is the midpoint of the two, the mean of the slice's
+registers, so that the top's mean register arrival lands on the slice's mean.
+The offset of each slice is reported after the tree at both corners, as the
+clock pin's arrival plus that midpoint less the mean arrival at the top's own
+registers.
+
+The top's two table macros are taken off the tree while it is built, because the
+tree builder would put them on the slices' tree, and are then joined to the leaf
+of the nearest register of their clock. Hold on their inputs is repaired with
+buffers, of which there are few (two macros of about 150 inputs).
 
 The buffer and tracker macros need 50 ps of hold on their inputs at every corner.
 Their clock pins are therefore taken from the tree about 50 ps ahead of the

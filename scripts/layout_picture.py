@@ -20,6 +20,16 @@ layout_view = lay.LayoutView()
 layout_view.load_layout(def_file, options, True)
 layout_view.max_hier()
 
+# Layers named in PICTURE_HIDE, such as the supply grid's, are left out
+hidden = set(filter(None, os.environ.get("PICTURE_HIDE", "").split(",")))
+layers = layout_view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    if properties.source_name.split(".")[0] in hidden or properties.name in hidden:
+        properties.visible = False
+        layout_view.set_layer_properties(layers, properties)
+    layers.next()
+
 # Picture
 layout_view.set_config("background-color", "#ffffff")
 layout_view.set_config("grid-visible", "false")

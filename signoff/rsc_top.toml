@@ -2,7 +2,7 @@
 # rsc_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/rsc_top.limits.toml"
+include = ["signoff/rsc_top.limits.toml", "signoff/rsc_top_sources.toml"]
 design  = "design.json"
 
 # The slice's views: its abstract, or early views of its placed database

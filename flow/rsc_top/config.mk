@@ -41,7 +41,16 @@ TABLE_LIB              = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(SLICE_VIEWS)/rsc_slice.lef
 export ADDITIONAL_LIBS = $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
-export GDS_ALLOW_EMPTY = fake.*
+
+# The slice's layout comes from its own flow. A top built from early views
+# has none, and its GDS leaves the slices empty.
+SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
+ifneq ($(wildcard $(SLICE_GDS)),)
+  export ADDITIONAL_GDS  = $(SLICE_GDS)
+  export GDS_ALLOW_EMPTY = fake.*
+else
+  export GDS_ALLOW_EMPTY = fake.*|rsc_slice
+endif
 
 # The flow reads copies of the slice's Liberty whose max clock tree path is
 # the mean of its registers, for the tree builder (tree_views.tcl). Timing
