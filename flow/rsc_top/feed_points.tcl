@@ -50,6 +50,8 @@ set file [open $path w]
 puts $file "# [string repeat = 76]"
 puts $file "# rsc_top_sources.toml: bump feed points, written by feed_points.tcl"
 puts $file "# [string repeat = 76]"
+puts $file "\n# Sign-off's copy is signoff/rsc_top_sources.toml. The floorplan writes it"
+puts $file "# afresh into its reports, to be copied again whenever the outline changes."
 puts $file "\n\[power\]"
 dict for {net_name entries} $sources {
   puts $file "sources.$net_name = \[\n  [join $entries ",\n  "],\n\]"
