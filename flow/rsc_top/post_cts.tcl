@@ -30,8 +30,9 @@ foreach entry $::top_table_clocks {
   set best_net  NULL
   set best_span 0
   foreach inst [$block getInsts] {
+    # Flip-flops only: clock gates and lockup latches hang on the slices' tree
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock]} continue
+    if {![regexp {^(SDFH|DFFH)} [$master getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set net [$clock_pin getNet]
@@ -51,5 +52,17 @@ foreach entry $::top_table_clocks {
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
 }
 
-source [file join [file dirname [info script]] .. common post_cts.tcl]
+# Port delays count from the mean clock arrival at the registers, which is
+# known only now, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
+
+# Only hold is repaired here. The setup misses after the tree come from its
+# skew between gated and free branches, and setup repair gained about 2 ps a
+# minute on them (run R23).
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_offset.tcl]
