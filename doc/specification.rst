@@ -805,6 +805,31 @@ keeps the central channel 11.5 um wide. Halos of 2 um left the slice 32 ps worse
 at placement. The floorplan script finds macros and pins by query.
 
 
+10.5 Figures of the built top
+-----------------------------
+
+The table gives the outline that the rule of section 10.1.1 gave for the merged
+RTL at 8 streams, with the slice outline of 83.106 by 202.23 um. The figures
+rest on early slice views and change with the final slice's abstract.
+
+==========================================  ==========================
+figure                                      value
+==========================================  ==========================
+cell area A, flops as scan flops            8,905 um2
+region needed, 1.20 A / 0.55 plus tables    20,358 um2
+column width that the area needs           90.3 um
+die height, set by the slices               220.59 um (12.10 + 202.23 + 6.26)
+die width, 2.2 times the height             485.30 um
+west column width C                         112.48 um
+slice pitch P                               91.20 um (83.106 + 8.094)
+channels between slices, east, south        8.09, 8.02 and 12.10 um
+north channel                               6.26 um
+==========================================  ==========================
+
+Because the slices now set the height, the column is wider than its cells need
+and there is no band north of the slices. The top's placed cells fill 36% of
+the column.
+
 11 Clocking
 ===========
 
