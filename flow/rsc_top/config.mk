@@ -118,7 +118,7 @@ export TNS_END_PERCENT        ?= 20
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl
-export POST_RESIZE_TCL         = $(COMMON_HOOKS)/place_repair.tcl
+export POST_RESIZE_TCL         = $(TOP_HOOKS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/place_finish.tcl
 
 # ============================================================================
