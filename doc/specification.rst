@@ -684,13 +684,6 @@ its chains with a lockup latch. The chains are stitched by the flow.
 10.1 Outline and regions
 ------------------------
 
-The die is a 2.2:1 rectangle of about 485 by 221 um. The four slices stand in a row
-along the south edge, all in R0, so that each slice's fabric pins face the fabric
-directly. The top's own logic is a column at the west end, where the root port,
-the register port and the clocks enter. The regions are listed below, with x
-measured from the west edge and y from the south edge.
-
-=====================  ============  ===========  ===============================================
 region                 x (um)        y (um)       contents
 =====================  ============  ===========  ===============================================
 west column            0 to 112      12 to 214    splitter, table macros, scoreboard,
@@ -716,6 +709,63 @@ higher than a slice and 2.2 times as wide as it is high, and the west column
 takes the width that the slices and their 8 um channels leave. It is
 recomputed by the same rule from the measured slice area at RTL freeze, and
 then fixed.
+=======
+The die is a 2.2:1 rectangle. The four slices stand in a row along the south edge,
+all in R0, so that each slice's fabric pins face the fabric directly. The top's own
+logic is a column at the west end, where the root port, the register port and the
+clocks enter. The floorplan script derives the outline from two measured inputs,
+the slice's abstract and the top's synthesized netlist, so a new slice outline or a
+new netlist gives a new outline by the same rule. The regions are listed below for
+the built top of section 10.6, with x measured from the west edge and y from the
+south edge.
+
+=====================  ==============  ==============  ===============================================
+region                 x (um)          y (um)          contents
+=====================  ==============  ==============  ===============================================
+west column            0 to C          0 to H          splitter, table macros, scoreboard,
+                                                       combiner, register port, reset control
+column gap             C to C + 8      12 to S         command, event and line buses into slice 0
+slice k                C + 8 + P k     12 to S         ``u_slice0`` to ``u_slice3``
+channels               8 between       12 to S         straight nets between neighbours, top
+                       slices, 8 east                  M7 straps, scan outputs
+south channel          C to W          0 to 12         port buffers, spare cells, die pin to
+                                                       slice pin routes
+north channel or band  C to W          S to H          clock, reset pipeline, port gate,
+                                                       ``scan_en`` and ``test_mode`` to each
+                                                       slice, overflow of the column above slice 0
+=====================  ==============  ==============  ===============================================
+
+Here S is 12 um plus the slice height, P the slice pitch (slice width plus 8 um on
+the 0.192 um track step), W the die width, H the die height and C the column
+width. Section 10.6 gives the values of the built top.
+
+10.1.1 Derivation
+^^^^^^^^^^^^^^^^^
+
+The column width C follows from the top's cell area. The steps below are those of
+the floorplan script.
+
+1. The cell area A is the sum of the synthesized top's standard cells, each
+   flip-flop counted at the size of the scan flop that replaces it.
+2. The routed cells are taken as 1.20 A, for port buffers, timing and hold repair
+   and the clock tree, and they may fill 55% of the region's free area. The region
+   must therefore hold 1.20 A / 0.55 plus the two table macros with 2 um halos.
+3. For a column width C, the die width is W = C + 8 + 3 P + slice width + 8
+   (east channel 8 um), and the height is H = W / 2.2, but at least S + 6.
+4. The region counted is the column (C by H) and the band above slice 0 and the
+   column gap. C grows in track steps until the region holds step 2's area.
+
+The rule for the slice's own outline is section 13.2's. Once the slice is taller
+than the height that W / 2.2 gives, the die is set by the slices, and the column
+takes the rest of the width.
+
+The column that the placer and router can close is wider than the plan's 60 um.
+Where the slices do not set the height, the 2.2:1 outline then leaves a band
+north of the slices, and the band above slice 0 is counted as part of the top's
+region.
+The band above slices 1 to 3 carries the clock tree to each slice's clock pin, the
+reset pipeline and the scan controls, all of which enter the slices on their north
+edges, and the M8 and M9 bump grid covers it as it covers the rest of the die.
 
 10.2 Buses across the slices
 ----------------------------
@@ -829,6 +879,31 @@ capacity over the buffer macros, where no pin or via lies on the way, and
 keeps the platform's margin of a quarter everywhere else.
 
 
+10.6 Figures of the built top
+-----------------------------
+
+The table gives the outline that the rule of section 10.1.1 gave for the merged
+RTL at 8 streams, with the slice outline of 83.106 by 202.23 um. The figures
+rest on early slice views and change with the final slice's abstract.
+
+==========================================  ==========================
+figure                                      value
+==========================================  ==========================
+cell area A, flops as scan flops            8,905 um2
+region needed, 1.20 A / 0.55 plus tables    20,358 um2
+column width that the area needs           90.3 um
+die height, set by the slices               220.59 um (12.10 + 202.23 + 6.26)
+die width, 2.2 times the height             485.30 um
+west column width C                         112.48 um
+slice pitch P                               91.20 um (83.106 + 8.094)
+channels between slices, east, south        8.09, 8.02 and 12.10 um
+north channel                               6.26 um
+==========================================  ==========================
+
+Because the slices now set the height, the column is wider than its cells need
+and there is no band north of the slices. The top's placed cells fill 36% of
+the column.
+
 11 Clocking
 ===========
 
@@ -837,6 +912,21 @@ clock pin. It is balanced against the slice's own insertion delay, so that top a
 slice registers are clocked within 40 ps of each other. ``reg_clk`` reaches only
 the register port's input and output registers and the ``reg_clk`` ends of its
 synchronizers.
+
+A slice's registers are clocked at the arrival on its clock pin plus its own
+insertion delay. The slice's Liberty gives that delay as a min and a max clock
+tree path, and the tree builder balances against the max, the slice's latest
+register. The top's flow therefore gives the tree builder copies of the slice's
+Liberty whose max path is the midpoint of the two, the mean of the slice's
+registers, so that the top's mean register arrival lands on the slice's mean.
+The offset of each slice is reported after the tree at both corners, as the
+clock pin's arrival plus that midpoint less the mean arrival at the top's own
+registers.
+
+The top's two table macros are taken off the tree while it is built, because the
+tree builder would put them on the slices' tree, and are then joined to the leaf
+of the nearest register of their clock. Hold on their inputs is repaired with
+buffers, of which there are few (two macros of about 150 inputs).
 
 The buffer and tracker macros need 50 ps of hold on their inputs at every corner.
 Their clock pins are therefore taken from the tree about 50 ps ahead of the

@@ -41,12 +41,30 @@ TABLE_LIB              = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(SLICE_VIEWS)/rsc_slice.lef
 export ADDITIONAL_LIBS = $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
-export GDS_ALLOW_EMPTY = fake.*
+
+# The slice's layout comes from its own flow. A top built from early views
+# has none, and its GDS leaves the slices empty.
+SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
+ifneq ($(wildcard $(SLICE_GDS)),)
+  export ADDITIONAL_GDS  = $(SLICE_GDS)
+  export GDS_ALLOW_EMPTY = fake.*
+else
+  export GDS_ALLOW_EMPTY = fake.*|rsc_slice
+endif
+
+# The flow reads copies of the slice's Liberty whose max clock tree path is
+# the mean of its registers, for the tree builder (tree_views.tcl). Timing
+# reads the same arcs as from the views themselves.
+TREE_VIEWS := $(WORK_HOME)/slice_tree
+ifneq ($(wildcard $(SLICE_VIEWS)/rsc_slice_slow.lib),)
+  $(shell test $(TREE_VIEWS)/rsc_slice_slow.lib -nt $(SLICE_VIEWS)/rsc_slice_slow.lib || \
+          tclsh $(TOP_HOOKS)/tree_views.tcl $(SLICE_VIEWS) $(TREE_VIEWS))
+endif
 
 # Corners
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_VIEWS)/rsc_slice_fast.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(TREE_VIEWS)/rsc_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(TREE_VIEWS)/rsc_slice_fast.lib
 
 # ============================================================================
 # Synthesis
@@ -80,6 +98,7 @@ export MACRO_PLACE_HALO     = 2 2
 # which only the straight nets from slice to slice cross, get no rows at all
 export MACRO_ROWS_HALO_X    = 4
 export MACRO_ROWS_HALO_Y    = 2
+export POST_FLOORPLAN_TCL   = $(COMMON_HOOKS)/scan_insert.tcl
 export PDN_TCL              = $(TOP_HOOKS)/pdn.tcl
 export POST_PDN_TCL         = $(TOP_HOOKS)/post_pdn.tcl
 
@@ -91,10 +110,16 @@ export HOLD_SLACK_MARGIN    = 10
 # ============================================================================
 
 export PLACE_DENSITY          ?= 0.60
+
+# With over a thousand failing endpoints, repair of every one of them took
+# longer than placement itself for a few ps of TNS, so repair stops at the
+# worst fifth
+export TNS_END_PERCENT        ?= 20
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/spares.tcl
-export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/vt_report.tcl
+export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl
+export POST_RESIZE_TCL         = $(TOP_HOOKS)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/place_finish.tcl
 
 # ============================================================================
 # Clock tree
@@ -103,7 +128,8 @@ export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/vt_report.tcl
 # The port budgets follow the built tree, so timing repair runs after the
 # constraints are read again in the hook.
 export SKIP_CTS_REPAIR_TIMING  = 1
-export POST_CTS_TCL            = $(COMMON_HOOKS)/post_cts.tcl
+export PRE_CTS_TCL             = $(TOP_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL            = $(TOP_HOOKS)/post_cts.tcl
 
 # ============================================================================
 # Final report
