@@ -100,16 +100,6 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - reset and model runs pass, 10 of 12 runs pass
-   * - R40
-     - rsc_top
-     - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - own logic 65,691 cells at 16 streams (83,589 before), 51,238 at 8
    * - R10
      - rsc_slice
      - RTL bench, synthesis
@@ -120,66 +110,6 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 4,529 (synthesis)
      - 12 of 12 runs pass at both levels, throughput 99.74%
-   * - R41
-     - both
-     - project checks on placed and trial tree databases
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
-   * - R42
-     - rsc_top
-     - four-state RTL simulation
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 13 of 13 control outputs known after minimum-length resets
-   * - R45
-     - rsc_top
-     - RTL bench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 8 of 12 runs pass at 16 and 8 streams, reset faults found
-   * - R43
-     - rsc_top
-     - RTL bench, synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 12 of 12 runs pass at both levels, throughput 98.97%, top 53,355 cells (53,226 before)
-   * - R44
-     - both
-     - RTL bench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 11 of 12 runs pass at each level, limits fails: parked head cut done 471 cycles after acceptance against 156, no handover hang
-   * - R46
-     - rsc_top
-     - RTL bench, synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 12 of 12 runs pass at both levels, throughput 99.37%, handover in two cycles, top 55,914 cells (53,355 before)
    * - R11
      - rsc_slice
      - detailed placement, global route trial
@@ -210,3 +140,73 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 5,720
      - placed +0.12 ps; incremental reroute stops (GRT-0232)
+   * - R40
+     - rsc_top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own logic 65,691 cells at 16 streams (83,589 before), 51,238 at 8
+   * - R41
+     - both
+     - project checks on placed and trial tree databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice chains shift, top chains not stitched, flat timing and clocks run on trial trees only
+   * - R42
+     - rsc_top
+     - four-state RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13 of 13 control outputs known after minimum-length resets
+   * - R43
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, throughput 98.97%, top 53,355 cells (53,226 before)
+   * - R44
+     - both
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass at each level, limits fails: parked head cut done 471 cycles after acceptance against 156, no handover hang
+   * - R45
+     - rsc_top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass at 16 and 8 streams, reset faults found
+   * - R46
+     - rsc_top
+     - RTL bench, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, throughput 99.37%, handover in two cycles, top 55,914 cells (53,355 before)
