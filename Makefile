@@ -22,7 +22,8 @@ TOP_SYNTH     := build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v
 SLICE_VIEWS_FOR_TOP = $(if $(wildcard $(SLICE_BASE)/rsc_slice.lef),$(SLICE_BASE),build/rsc_top/slice_views)
 
 .PHONY: bench bench-top bench-slice early-top early-slice check-floorplan \
-        ci signoff views
+        mutants-top mutants-slice ci signoff views checks check-scan check-flat-timing check-skew check-targets \
+        check-four-state
 
 # ============================================================================
 # Bench
@@ -35,6 +36,15 @@ bench-top:
 
 bench-slice:
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml --only lock,design,bench --out build/signoff-bench/rsc_slice
+
+# Coverage and mutants repeat every bench run many times
+MUTANT_CORES ?= 8
+
+mutants-top:
+	$(SIGNOFF) run -j $(MUTANT_CORES) signoff/rsc_top.toml --only coverage,mutants --out build/signoff-mutants/rsc_top
+
+mutants-slice:
+	$(SIGNOFF) run -j $(MUTANT_CORES) signoff/rsc_slice.toml --only coverage,mutants --out build/signoff-mutants/rsc_slice
 
 # ============================================================================
 # Constraints and floorplan before routing
@@ -57,7 +67,7 @@ check-floorplan:
 # CI
 # ============================================================================
 
-CI_STEPS := bench-top bench-slice slice-place early-slice check-floorplan \
+CI_STEPS := bench-top bench-slice mutants-top mutants-slice slice-place early-slice check-floorplan \
             top-slice-views top-synth early-top
 CI_LOGS  := build/ci
 
@@ -88,8 +98,8 @@ ci:
 # ============================================================================
 
 # Each level is built to GDS and judged whole, the slice first, since the
-# top reads its views and its sign-off report. A level that fails does not
-# stop the next one.
+# top reads its views and its sign-off report, and the project's own checks
+# follow. A level that fails does not stop the next one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
@@ -97,7 +107,69 @@ signoff:
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
 	$(MAKE) --no-print-directory top-final       || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
+	$(MAKE) --no-print-directory checks          || status=1; \
 	exit $$status
+
+# ============================================================================
+# Project checks on the final databases
+# ============================================================================
+
+# What the sign-off command does not measure: scan shift through every
+# chain, timing and clock arrival across the levels, SLVT share,
+# utilisation and channels, and control outputs known after reset.
+# CHECK_BUILD points them at another build.
+CHECK_BUILD   ?= build
+CHECK_SLICE    = $(CHECK_BUILD)/rsc_slice/results/asap7/rsc_slice/base
+CHECK_TOP      = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/base
+CHECK_THREADS ?= 4
+CHECK_STEPS   := check-scan check-flat-timing check-skew check-targets check-four-state
+PYTHON_EXE    ?= python3
+STA            = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+checks:
+	@status=0; \
+	for step in $(CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+check-scan:
+	@status=0; \
+	SCAN_WORK=build/scan/rsc_slice $(PYTHON_EXE) scripts/scan_shift.py rsc_slice \
+	  $(CHECK_SLICE)/6_final.v || status=1; \
+	SCAN_WORK=build/scan/rsc_top $(PYTHON_EXE) scripts/scan_shift.py rsc_top \
+	  $(CHECK_TOP)/6_final.v $(CHECK_SLICE)/6_final.v || status=1; \
+	exit $$status
+
+# One corner a session, in each mode
+check-flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLAT_BUILD=$(CHECK_BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(STA) scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-skew:
+	@status=0; \
+	for corner in SS FF; do \
+	  FLAT_BUILD=$(CHECK_BUILD) FLAT_CORNER=$$corner $(STA) scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-targets:
+	@status=0; \
+	TARGETS_LEVEL=slice TARGETS_ODB=$(CHECK_SLICE)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
+	TARGETS_LEVEL=top TARGETS_ODB=$(CHECK_TOP)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
+	exit $$status
+
+# Reads the RTL, not the builds. FOUR_STATE_RTL points it at a copy of rtl/.
+check-four-state:
+	scripts/four_state.sh
 
 # ============================================================================
 # Hand-off views

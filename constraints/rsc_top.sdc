@@ -54,11 +54,11 @@ if {$sdc_mode eq "shift"} {
 # Constant command bits
 # ============================================================================
 
-# The slice carries 5-bit stream fields, and with STREAMS = 16 the top ties
-# their upper bit to 0. The slice's timing view passes cmd_in to cmd_out
+# The slice carries 5-bit stream fields, and with STREAMS = 8 the top ties
+# their upper two bits to 0. The slice's timing view passes cmd_in to cmd_out
 # without a function, so the constant is stated again on each cmd_out.
 # Fields: fetch stream at bit 4, even release stream at 69, odd at 76.
-set stream_width 4
+set stream_width 3
 foreach field_start {4 69 76} {
   for {set bit $stream_width} {$bit < 5} {incr bit} {
     set_case_analysis 0 [get_pins u_slice*/cmd_out\[[expr {$field_start + $bit}]\]]
@@ -148,6 +148,24 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_clk_period
 
 # Removal needs no check behind a reset synchronizer
 set_false_path -hold -from $resets
+
+# ============================================================================
+# Port gate
+# ============================================================================
+
+# rp_req_ready, rp_cpl_valid and every fabK_req_valid and fabK_active are
+# ANDed with the core reset synchronizer's output, inside the slices for the
+# fabric ports. The gate rises at a clk edge E. The logic behind it is still
+# low after edges E to E + 2 in the top and E to E + 3 in the slices, because
+# the reset pipeline releases it only then, and assertions in rsc_top and
+# rsc_slice check this. The ports therefore see the gate rise from edge E + 4
+# at the earliest, and three cycles leave one of margin. The gate's fall
+# follows rst_n through the synchronizer's asynchronous clear, an arc that
+# the timer does not propagate, and passes the same few gates as its rise.
+set gate_register [get_pins u_reset_control/u_core_synchronizer/stage2*/CLK]
+set gated_ports   [get_ports {rp_req_ready rp_cpl_valid fab*_req_valid fab*_active}]
+set_multicycle_path -setup 3 -from $gate_register -to $gated_ports
+set_multicycle_path -hold  2 -from $gate_register -to $gated_ports
 
 # ============================================================================
 # Crossings between clk and reg_clk

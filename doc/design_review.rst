@@ -5,10 +5,12 @@ RSC design review
 The plan was checked before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a
 failing case. Rows R1 to R12 come from that check. Rows S1 to S4 come from the same
-kind of check of the architecture as changed by those fixes. Rows L1 to L5 were found
-later, by the protocol model, synthesis and placement. Every finding was fixed
-in the plan, and the table names the testbench run (``+test=NAME``) or the sign-off
-run that covers it.
+kind of check of the architecture as changed by those fixes. Rows L1 to L8 were
+found later, by the protocol model, synthesis, placement and the testbench. Rows
+L9 to L19 come from a second check of the same kind, of the architecture as
+changed by rows L4 and L6 to L8, and row L20 from the slice's bench at 32 streams.
+The table names the testbench run (``+test=NAME``) or the sign-off run that covers
+each finding, and rows still marked open are not fixed.
 
 .. list-table::
    :header-rows: 1
@@ -198,15 +200,22 @@ run that covers it.
        cycle after ``rst_n`` of the reset pipeline, which ``fab_active`` covers.
      - the slice's placed timing, ``+test=reset``
    * - L4
-     - The top's own logic synthesised to about 62,000 cells at 16 streams,
-       against 18,000 planned, with 84,000 after buffering. Placed in a 60 um west
-       column it missed setup by 2 ns on wire delay alone.
+     - The top's own logic synthesised to 83,589 cells at 16 streams against
+       18,000 planned, and placed in a 60 um west column it missed setup by 2 ns
+       on wire delay alone. A 2:1 multiplexer on every bit of the combiner's
+       eight queue entries let either line bus land in any entry, and a
+       reservation change loaded 64 headroom counters of the credit pool in
+       parallel.
      - serious
-     - Open. ``STREAMS`` = 8 would save about 14,000 cells, and queue entries
-       fixed to one line bus would save the combiner's 8,000-cell input
-       multiplexer. Neither is made yet, so ``STREAMS`` stays 16 and the overrun
-       is listed.
-     - synthesis cell count in the run records
+     - Partly fixed. Each line bus lands in a combiner queue of six lines of its
+       own, and the scoreboard counts credits per bus as well as in total. Four
+       lines per bus would hold runs of one line from one bus to four beats in
+       six cycles. A reservation change steps the headroom counters one line per
+       cycle through their own adder. The top now synthesises to 65,691 cells at
+       16 streams and 51,238 at 8, still over the ceiling of 36,000, so the
+       overrun stays listed and ``STREAMS`` is still to be chosen.
+     - synthesis cell counts in run R40, ``+test=reserve``,
+       ``+test=backpressure``
    * - L5
      - The slice's cell area is 5,100 um2 against 3,500 planned, so the planned
        outline gives 70% utilisation at placement against the 54% target.
@@ -215,3 +224,168 @@ run that covers it.
        80 x 211 um reached 50% but overflowed global routing on M6 over the
        buffer macros, so the outline and the bus pin layers are open together.
      - the slice's placement run record
+   * - L6
+     - The core reset reaches the top's logic at the third ``clk`` edge after
+       ``rst_n`` falls and the slices' logic at the fourth. Until then
+       ``rp_req_ready`` stays high and accepts requests, and ``fabK_active`` and
+       ``fabK_req_valid`` stay high, although the core is in reset.
+     - serious
+     - The ports are gated by the core reset synchronizer's output, which falls
+       with ``rst_n``. The slices receive it on a new ``port_enable`` input. Its
+       rise is timed over three cycles, because the logic behind the gate stays
+       in reset for at least two more edges, which assertions at both levels
+       check.
+     - ``+test=reset``, ``+test=model``, the port gate assertions
+   * - L7
+     - Under the sustained workload requests of every stream are parked. A parked
+       request was resumed through up to three table reads in sequence, about 8
+       cycles, while a request completed every 5, so about ten requests a stream
+       stayed parked, the table filled and the workload run ended on its watchdog.
+     - serious
+     - The oldest parked request of each stream is held in registers and is cut in
+       the cycle after its next line is granted. The request behind it is looked up
+       with two table reads while other streams are cut.
+     - ``+test=workload``, 95.15% throughput after the fix
+   * - L8
+     - A slice's staging queue writes one half-line per cycle, the fabric's full
+       response rate. After read collisions leave two half-lines waiting, the queue
+       cannot drain while the fabric returns half-lines back to back, write pressure
+       stays up and no line of the slice is released. The workload's output stops
+       for about 200 cycles after start-up and pauses often later.
+     - serious
+     - The line buffer has a write port for each half of a line, and the staging
+       queue writes its oldest half-0 and oldest half-1 entries in one cycle, so
+       it drains up to twice as fast as the fabric fills it. Depth 6 and the
+       threshold of 2 are kept, because the bound rests only on cycles with a
+       read. A threshold of 3 with 7 entries had reached only 97.7% in a trial.
+     - ``+test=workload``, 99.74% throughput after the fix (95.84% before),
+       ``+test=pressure`` with the overflow assertion
+   * - L9
+     - A stream whose requests all park hands its head over to the next request
+       through two table reads, at least 8 cycles from the old head's last cut to
+       the new head's first cut. Back-to-back aligned 512-byte reads of stream 0
+       then reach 84% of cycles with a beat, and 256-byte reads at a byte offset
+       of 16 reach 54%.
+     - serious
+     - The request behind the head has a second set of registers for each
+       stream. It is looked up in the table while the head is cut, or loaded
+       from the port when it parks as the second of its stream, and it moves
+       into the head registers in the cycle of the head's last cut. The new
+       head's first cut follows two cycles after the old head's last. The
+       aligned 512-byte reads rose to 100%, the 256-byte reads at offset 16 to
+       89%, and the workload to 99.37% at seed 1.
+     - ``+test=workload``, the single-stream rates of ``+test=backpressure``,
+       ``+test=collide`` handover sweep, six assertions on the next request
+       and its reads
+   * - L10
+     - Back-to-back 64-byte reads at a byte offset of 16 need two lines for each
+       beat, each held for six release decisions. A total of eight combiner
+       credits for both line buses holds them to two beats in three cycles.
+     - serious
+     - The scoreboard counts lines only against the six of each bus, twelve in
+       all, and counts runs apart against the combiner's eight run records, taken
+       at the decision and returned at the run's last beat. With a fixed fabric
+       latency, 128-byte reads at offset 16 rose from 78% to 100% of cycles in a
+       trial run. Back-to-back 64-byte reads at one page offset reach only
+       about 40%, because every line then falls in one or two slices, and a
+       slice receives half a line per cycle. Spread over the slices they reach
+       100% from all streams and about 58% from one stream alone. The
+       scoreboard holds three requests per stream and refills from the table
+       as the read port's last client, and about 40% of its refill reads are
+       refused, each leaving the stream's queue empty for a cycle. Open.
+     - ``+test=backpressure``, ``+test=workload``, the run record assertion
+   * - L11
+     - A request C that joins its stream while the head A hands over to B was
+       thought lost, because the link from B to C could be read before it is
+       written, after which the stream would hang.
+     - none
+     - No change. The links are flip-flops, written in the cycle after C enters.
+       A request that enters while only one request of its stream is parked is
+       recorded as the request behind the head at its own handshake, and any
+       earlier one has its link written before the first possible read. The
+       existing assertion that a head finishes only with the request behind it
+       located covers the case.
+     - ``+test=collide`` sweeps C from 2 cycles before to 8 cycles after A's
+       last cut, behind B and behind A (directed case added to the bench)
+   * - L12
+     - The cut stage always went first to a new request whose stream had nothing
+       parked, and the load path to a new head from the port. Port traffic of
+       seven streams kept a parked 1 KB read of the eighth waiting for about
+       700 cycles, with no bound.
+     - serious
+     - A picked head that loses the stage keeps its pick and is cut in the next
+       cycle, while the new request parks whole. The load path from the table
+       that a new head from the port could hold was later removed (row L9). A
+       ready head is cut within
+       ``17 * (STREAMS - 1) + 2`` cycles, 121 at ``STREAMS`` = 8. The parked read
+       now completes within 78 cycles in a trial run.
+     - ``+test=limits`` starvation phase (directed case added to the bench), two
+       assertions on the priority
+   * - L13
+     - A cut takes credits and slots in up to four slices, but a pick only left
+       out heads whose next line is in the slice where the cut starts. Read as a
+       grant, the pick could meet another cut on one free line.
+     - minor
+     - The pick is no grant. The cut checks every line's credit and slot again,
+       as it always did, and the partial exclusion was removed, so a ready head
+       can no longer be left out of every pick by the port's traffic.
+     - ``+test=reserve``, ``+test=collide``, the slices' free list assertions
+   * - L14
+     - At ``STREAMS`` = 8 the sizes of sections 10 and 13 no longer add up. The
+       top's own cells need about 8,250 um2, 86% of a 60 um west column, and the
+       slice's measured cells give 76% in 81 x 170 um against 54%.
+     - serious
+     - The slice outline and the top's west column are derived from the measured
+       cell areas (sections 10 and 13), and the die outline follows at RTL
+       freeze. The cell counts stay over the plan and are listed, not hidden.
+     - the floorplan check, the slice and top placement records
+   * - L15
+     - The second write port doubles the write bus in the slice's central
+       channel to 512 wires at its south end, about 89% of an 11.5 um channel's
+       vertical tracks.
+     - serious
+     - The channel was widened to 16.6 um with the slice outline, and global
+       routing judges it.
+     - the slice's global route record
+   * - L16
+     - The fabric may return every half 0 of a burst first. The two waiting
+       staging entries are then of one half, the queue drains no faster than it
+       fills, and write pressure can stay up for a whole burst.
+     - minor
+     - Open. The fabric model now returns half 0 first on request. With grouped
+       arrivals and half 0 first, the workload traffic reaches about 0.81 beats
+       per cycle against 1.00 with random half order.
+     - ``+test=pressure``, ``+test=workload`` (rates printed, not judged)
+   * - L17
+     - The core acknowledge is reset at the third ``clk`` edge after ``rst_n``
+       falls, so ``csr_ack`` can stay high 23 cycles into a core reset, not 22.
+     - minor
+     - The bound is 23 cycles in the specification, the interface and the bench.
+       The minimum reset length of 32 cycles keeps 9 cycles of margin.
+     - ``+test=reset`` (longest measured 16.6 cycles)
+   * - L18
+     - The slice's ``port_enable`` input has no budget in section 13.4, and in
+       ``shift`` mode the gate follows ``rst_n`` directly, which the timing
+       exception from the synchronizer does not cover.
+     - minor
+     - Open for the budget table. In ``shift`` mode the ports carry no traffic
+       and the gate is not timed as a functional path.
+     - the slice's sign-off run
+   * - L19
+     - The protocol models predate rows L7 to L12. No model has the head
+       registers, the links or the handover, the cycle model keeps one queue of
+       eight lines and one write port, and neither has the stepped reservation
+       change.
+     - minor
+     - Open. The bench's directed cases stand in for the models here, and the
+       models' scope is stated in the protocol model section.
+     - ``make model`` (not run again)
+   * - L20
+     - With the top at 32 streams the bench's model run leaves stream 1 with
+       seven requests that never complete after the free-line scenario, which
+       sizes its reservations for 8 streams.
+     - minor
+     - Open. Not yet known whether the scenario or the credit pool is at fault.
+       The 32-stream bench of the slice leaves the model, reserve and pressure
+       runs out.
+     - the slice's bench at 32 streams

@@ -56,12 +56,12 @@ serves the whole range.
 ==============================  =============  ===============================
 quantity                        value          range or note
 ==============================  =============  ===============================
-``STREAMS``                     16             any integer from 8 to 32
+``STREAMS``                     8              any integer from 8 to 32
 buffer lines per slice          128            7-bit line index
 request table entries           256            8-bit entry index
 fabric request queue            8 per slice    slots counted in the top
 staging queue                   6 per slice    write pressure at 2 entries
-combiner line queue             8 lines
+combiner line queues            2 x 6 lines    one per line bus, 8 lines in use at most
 Max Payload Size (MPS)          256 bytes      128, 256 or 512 by register
 ==============================  =============  ===============================
 
@@ -81,15 +81,16 @@ unit                     function
                          slots per slice, table entries per stream
 ``order_scoreboard``     request order and ready-line counts per stream, one
                          release decision per cycle of one or two lines
-``completion_combiner``  8-line input queue, DW realignment over two lines,
-                         header build, output register
+``completion_combiner``  a 6-line queue per line bus, DW realignment over two
+                         lines, header build, output register
 ``register_port``        request/acknowledge crossing, register file, error counters
 ``reset_control``        reset synchronizers of both clocks, reset pipeline to
                          the slices
 =======================  ==========================================================
 
 Each request holds a primary entry in the request table for its completion fields.
-While it is not fully cut it also holds an address entry with the state of the cut.
+While it is not fully cut it also holds an address entry with its line address
+and line count.
 
 Each slice contains the units below.
 
@@ -101,7 +102,7 @@ unit               function
 ``response_port``  response register, SEC-DED correction of four words, staging
                    queue
 ``line_buffer``    two banks of 64 lines, each bank two ``sram_64x256`` macros
-                   (one per half-line)
+                   (one per half-line), one write port per half
 ``line_tracker``   one ``regfile_128x64`` entry per buffer line, per-stream line
                    lists with next-line pointers in flip-flops, ready events
 ``line_reader``    release command, bank read, line output register (zero when
@@ -164,7 +165,7 @@ a request already in the port register, and the stream of the offered request
 holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry limit
 (a limit of 0 acts as 1). A request of the same stream in the port register counts
 as two entries of that stream. ``rp_req_ready`` is low in reset and in no other
-case, and it comes from registers only.
+case, and it comes from registers only, through the port gate of section 9.1.
 
 The stream of an offered request is known from its second cycle on the port. While
 every stream is more than two entries below its limit, requests are taken on
@@ -187,15 +188,76 @@ stream and a fabric request queue slot of slice ``k`` is free. Cutting stops at 
 first line that lacks either. The lines of every request are therefore cut in
 address order.
 
-A request that cannot be cut at once is parked. It keeps its address entry until
-its last line is cut. Parking uses no storage outside the table. The requests of
-one stream are cut in acceptance order. A new request is parked without any cut
-when its stream has a parked request or is being cut, or when the cut stage is
-taken by a resumed request in that cycle (new and resumed requests take the stage
-in turn). Other streams go on, and a parked stream is resumed when
-its credit returns. A stalled stream therefore stops ``rp_req`` only after it has
-filled its own table-entry limit. The requests of other streams already in the
-table keep running in that case.
+A request that is not cut whole in its first cycle is parked. It keeps its
+address entry until its last line is cut. The requests of one stream are cut in
+acceptance order, so a new request is parked without any cut when its stream
+already has a parked request. It is also parked whole when its first line lacks a
+credit or a slot. Other streams go on. A stalled stream therefore stops ``rp_req``
+only after it has filled its own table-entry limit. The requests of other streams
+already in the table keep running in that case.
+
+The oldest parked request of each stream is the stream's head. Its line address,
+remaining line count and entry indices are held in registers of the splitter. The
+request behind the head (the next request) has a second set of these registers,
+and the primary entry index of the request behind the next one is held as well.
+The other parked requests wait in the table, where the address entry holds the
+line address and line count, and the stream's links in the table give their
+order. A new request parked in a stream that has nothing parked becomes its head
+at once. A new request parked as the second of its stream is loaded as the next
+request at once, and the primary entry of the third is recorded at its handshake.
+
+The cut stage of a cycle goes to a new request whose stream has nothing parked and
+whose first line has a credit and a slot. Otherwise it goes to the head picked in
+the cycle before. In each cycle one head is picked, round robin over the streams,
+among the ready heads whose next line has a credit and a slot, leaving out the
+head picked in the cycle before. The pick is not a grant. The cut of a picked
+head checks the credit and slot of every line again, because the cut of the pick's
+cycle may have taken the last credit or slot in any slice, and a head that finds
+none cuts nothing. A head that cuts four lines and has more keeps the stage for
+the next cycle. A picked head that loses the stage to a new request keeps its
+pick, and in the next cycle it is cut while the new request is parked whole. A
+parked head is therefore cut at the earliest in the cycle after the one in which
+the credit pool grants its next line, and at the latest in the second cycle after
+its pick.
+
+A ready head whose next line keeps a credit and a slot is picked after at most
+``STREAMS - 1`` picks of other heads. Each of these holds the stage for at most 17
+cycles, which are 16 cuts of four lines of a 4 KB read and one cycle lost to a new
+request. Such a head is therefore cut within
+``17 * (STREAMS - 1) + 2`` cycles, 121 cycles at ``STREAMS`` = 8, however many new
+requests arrive.
+
+The next request is located by a read of its primary entry, which gives its
+address entry and the link to the request behind it, and then loaded by a read of
+its address entry. The primary entry's address entry index goes to the table's
+read port in the cycle after that read returns. These reads take the read port in
+cycles that the combiner leaves free, ahead of the scoreboard's reads, and they
+run while the head is being cut.
+
+When the last line of a head is cut and the next request is ready, the next
+request moves into the head registers in the same cycle, and the request behind it
+becomes the next request. The table below gives the timing from cycle 0, in which
+the old head's last line is cut, with every read granted at once.
+
+=====  ==================================  ========================================
+cycle  head                                new next request
+=====  ==================================  ========================================
+0      last line cut, next moves in        primary entry read requested
+1      picked when its next line has a     primary entry read
+       credit and a slot
+2      first cut                           address entry index and link
+                                           registered, address entry read requested
+3                                          address entry read
+4                                          line address and line count registered
+5                                          ready
+=====  ==================================  ========================================
+
+Each read that loses the read port adds a cycle. When a head finishes before its
+next request is ready, the stream has no head until then. In the cycle in which
+the next request becomes ready, it moves into the head registers and its stream can
+be picked on its first line, so its first cut comes one cycle later. A new request that enters in the cycle in
+which the only parked request of its stream finishes becomes the head at once.
+Other streams use the cut stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when
@@ -228,8 +290,12 @@ free lines, so software must keep the sum of reservations below 128 for every su
 stream to progress.
 
 A write of ``R[s]`` first holds the stream's grants and new runs until its credit
-returns in flight have been counted, then applies the new value, and only then is
-the register access acknowledged. It revokes no held line. A stream above its new
+returns in flight have been counted. It then moves ``R[s]`` by one line per cycle
+to the new value, and only then is the register access acknowledged. Each step
+changes every slice's counts as a write of one line more or less would, so the
+other streams' grants always follow a valid set of reservations. The stream is
+held quiet for ``|R_new - R_old| + 7`` cycles when none of its runs is in
+progress, 134 cycles at most. The write revokes no held line. A stream above its new
 share takes lines only from the shared pool until it has drained below it.
 
 The top returns a released line's credit after a fixed delay. The delay ensures
@@ -332,11 +398,42 @@ words of the line are corrected as usual.
 5.5 Pauses and throughput
 -------------------------
 
-A run pauses when the combiner's line queue has no credit or the next line's slice
-raises write pressure. ``rp_cpl_valid`` then drops between beats. The scoreboard
-counts every line already released towards the queue's eight lines. A low
-``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat holds until
-it is accepted.
+The combiner has a queue of six lines for each line bus, and a line always lands
+in the queue of its own bus. The lines of a run alternate between the buses, and
+each bus delivers its lines in release order, so the run's next line is always at
+the head of the other queue. The scoreboard counts every line already released
+against the six lines of its bus, so the two queues together hold at most twelve.
+It counts runs apart, against the combiner's eight run records. A run takes its
+record at the release decision and returns it when its last beat is loaded.
+
+A run pauses when the next line has no credit on its bus, or when its slice raises
+write pressure. A run is decided only while a run record is free. ``rp_cpl_valid`` then drops between beats. A low
+``rp_cpl_ready`` therefore loses no line. Once ``rp_cpl_valid`` is high, the beat
+holds until it is accepted.
+
+The queue depth follows from the credit loop. A line's credit is taken at the
+release decision and returned when its last beat is loaded, as the table shows,
+with cycles counted from the decision.
+
+=====  ================================================================
+cycle  event
+=====  ================================================================
+0      release decision, credit taken
+1      release command captured in the slice
+2      bank read
+3      line output register
+4      line lands in its bus's queue
+5      beat loaded into the output register, credit returned
+6      first decision that can use the returned credit
+=====  ================================================================
+
+A credit is therefore held through six decisions, and so is a run record. Runs of
+one line from the even slices, or from the odd slices, put every line on one bus,
+so one beat per cycle needs six lines on that bus. Two queues of four lines would
+hold such a stream to four beats in six cycles. A one-beat run that needs two
+lines, such as a 64-byte read at a byte offset of 16, takes a line on each bus, so
+back-to-back runs of that kind need six lines on each bus and six run records. A
+total of eight lines for both buses would hold them to two beats in three cycles.
 
 With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
 cycle. The fabric delivers half a line per cycle to each slice, twice the output
@@ -381,19 +478,41 @@ any other value         data passed as received              line poisoned
 
 The error counters are described in the RSC interface document, section 2.
 
-7.2 Read priority and write pressure
+7.2 Write path
+--------------
+
+The line buffer has one write port for each half of a line. The half-0 port
+writes the half-0 macro and the half-1 port the half-1 macro of the bank that bit 0
+of the line index selects, so the two ports never meet on a macro. Every response
+half-line passes through the slice's staging queue of six entries. In each cycle
+the queue offers its oldest half-0 entry to the half-0 port and its oldest half-1
+entry to the half-1 port. It can therefore write two half-lines in one cycle,
+either the two halves of one line or halves of two different lines, while the
+fabric delivers at most one. A half-line received on ``fab_rsp`` in cycle 0
+enters the queue at the end of cycle 1 and is written in cycle 2 at the
+earliest.
+
+Half-lines of the same half are written in arrival order. Lines may be completed
+in any order, and the tracker records a line as arrived in the cycle in which the
+second of its halves is written, or in which both are written together. An arriving
+half-line takes the lowest free entry. When the queue is full, it takes the entry
+that is written in the same cycle, which the depth bound of section 7.3
+guarantees.
+
+7.3 Read priority and write pressure
 ------------------------------------
 
-The buffer banks are single-port macros. A release read always wins its bank, so
-every slice reads with the same latency. A response half-line that meets a read on
-its bank waits in the slice's staging queue, which writes its oldest entry when the
-bank is free. Each slice sends a write-pressure flag in its event field while its
-staging queue holds two or more entries, and the scoreboard releases no line from a
-slice that raises it.
+The buffer banks are single-port macros. A release read always wins both macros of
+its bank, so every slice reads with the same latency. A port whose oldest staged
+half-line lies in that bank waits, and the other port still writes if its own
+lies in the other bank. Each slice sends a write-pressure flag in its event field while two or
+more half-lines remain waiting after the cycle's writes, and the scoreboard
+releases no line from a slice that raises it.
 
-The queue depth follows from the delay of that flag. The count can grow by one in
-each cycle with a read, because the fabric delivers at most one half-line per cycle
-to a slice. Counting from the cycle in which the queue count reaches 2:
+The queue depth follows from the delay of that flag. The count can grow by one
+only in a cycle with a read, because the fabric delivers at most one half-line per
+cycle to a slice and a cycle without a read writes at least one waiting half-line.
+Counting from the cycle in which the queue count reaches 2:
 
 =====  =====================================================================
 cycle  event
@@ -407,7 +526,11 @@ t + 3  last bank read of a decision taken in cycle t + 1
 A release decision reads the bank two cycles after it is taken, so the decisions of
 cycles ``t - 2`` to ``t + 1`` still read the bank in cycles ``t`` to ``t + 3``. The
 four reads can add four entries to the two already queued. The staging queue
-therefore holds 2 + 4 = 6 entries. The testbench asserts that it never overflows.
+therefore holds 2 + 4 = 6 entries. The bound is the same as with a single write
+port, because it rests only on the cycles with a read. The second port shortens
+the time that pressure stays raised: after a read, the queue returns below the
+threshold while the fabric goes on delivering a half-line in every cycle. The
+testbench asserts that the queue never overflows.
 
 
 8 Pipeline and latency
@@ -458,9 +581,10 @@ two lines' last beats.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
-synchronizer. A reset pipeline of two more stages carries it to the slices. The
-core reset also resets the mesh stop's port of each slice. Afterwards the fabric
-holds no request or response of the old traffic.
+synchronizer. A reset pipeline of two more stages carries it to the logic of the
+top, and each slice registers it once more at its edge. The core reset also
+resets the mesh stop's port of each slice. Afterwards the fabric holds no request
+or response of the old traffic.
 
 A core reset alone returns the registers and error counters to their reset values
 and drops every outstanding request without a completion. Buffer credits, queue
@@ -472,6 +596,17 @@ performed. ``rp_req_ready`` and every ``fabK_active`` rise within 8 ``clk`` cycl
 after ``rst_n`` rises. A request already valid then is accepted in the first cycle
 in which ``rp_req_ready`` is high. The effect on a register access in progress is
 given in the RSC interface document, section 4.2.
+
+The pipeline resets the top's logic at the third ``clk`` edge after ``rst_n`` falls
+and the slices' logic at the fourth. The ports are therefore gated by the output
+of the core reset synchronizer, which falls with ``rst_n`` without waiting for a
+clock edge. The gate holds ``rp_req_ready``, ``rp_cpl_valid``, ``fabK_req_valid``
+and ``fabK_active`` low, and inside the block it masks ``rp_req_valid``,
+``rp_cpl_ready``, the fabric responses and the start of a register access. The
+slices receive the gate on their ``port_enable`` input. The gate rises at the
+second ``clk`` edge after ``rst_n`` rises, while the top's logic stays in reset
+for two more edges and the slices' logic for three, so the rise of the gate
+itself never reaches a port. Its path to the ports is timed over three cycles.
 
 9.2 Register port reset
 -----------------------
@@ -496,16 +631,16 @@ table shows.
 ===================================================================  ==========
 step                                                                 clk cycles
 ===================================================================  ==========
-assertion sampled at a clock edge (asynchronous to ``clk``)          2
+assertion reaches the core acknowledge register (third ``clk`` edge)  3
 ``csr_ack`` low after the core acknowledge is cleared: two-stage     20
 synchronizer and output register in ``reg_clk`` (3 cycles of 5 ns)
 and one ``reg_clk`` cycle of phase
-total                                                                22
+total                                                                23
 ===================================================================  ==========
 
 The reset pipeline to the slices and the first edge inside them take 5 cycles in
 parallel with this path. The minimum length of ``rst_n`` is set at 32 ``clk``
-cycles, which leaves 10 cycles of margin.
+cycles, which leaves 9 cycles of margin.
 
 The register port reset must leave the acknowledge crossing clear of the old
 handshake. The steps below are counted in ``reg_clk`` cycles.
@@ -549,13 +684,6 @@ its chains with a lockup latch. The chains are stitched by the flow.
 10.1 Outline and regions
 ------------------------
 
-The die is a 2.2:1 rectangle of about 485 by 221 um. The four slices stand in a row
-along the south edge, all in R0, so that each slice's fabric pins face the fabric
-directly. The top's own logic is a column at the west end, where the root port,
-the register port and the clocks enter. The regions are listed below, with x
-measured from the west edge and y from the south edge.
-
-=====================  ============  ===========  ===============================================
 region                 x (um)        y (um)       contents
 =====================  ============  ===========  ===============================================
 west column            0 to 112      12 to 214    splitter, table macros, scoreboard,
@@ -571,8 +699,9 @@ channels               112 to 120,   12 to 214    straight nets between neighbou
                        slice 3
 south channel          0 to 485      0 to 12      port buffers, spare cells, die pin to
                                                   slice pin routes
-north channel          0 to 485      214 to 221   clock, reset pipeline, ``scan_en`` and
-                                                  ``test_mode`` to each slice
+north channel          0 to 485      214 to 221   clock, reset pipeline, port gate,
+                                                  ``scan_en`` and ``test_mode`` to each
+                                                  slice
 =====================  ============  ===========  ===============================================
 
 The outline follows from the slice outline of section 13.2. The die is 18 um
@@ -580,6 +709,63 @@ higher than a slice and 2.2 times as wide as it is high, and the west column
 takes the width that the slices and their 8 um channels leave. It is
 recomputed by the same rule from the measured slice area at RTL freeze, and
 then fixed.
+=======
+The die is a 2.2:1 rectangle. The four slices stand in a row along the south edge,
+all in R0, so that each slice's fabric pins face the fabric directly. The top's own
+logic is a column at the west end, where the root port, the register port and the
+clocks enter. The floorplan script derives the outline from two measured inputs,
+the slice's abstract and the top's synthesized netlist, so a new slice outline or a
+new netlist gives a new outline by the same rule. The regions are listed below for
+the built top of section 10.6, with x measured from the west edge and y from the
+south edge.
+
+=====================  ==============  ==============  ===============================================
+region                 x (um)          y (um)          contents
+=====================  ==============  ==============  ===============================================
+west column            0 to C          0 to H          splitter, table macros, scoreboard,
+                                                       combiner, register port, reset control
+column gap             C to C + 8      12 to S         command, event and line buses into slice 0
+slice k                C + 8 + P k     12 to S         ``u_slice0`` to ``u_slice3``
+channels               8 between       12 to S         straight nets between neighbours, top
+                       slices, 8 east                  M7 straps, scan outputs
+south channel          C to W          0 to 12         port buffers, spare cells, die pin to
+                                                       slice pin routes
+north channel or band  C to W          S to H          clock, reset pipeline, port gate,
+                                                       ``scan_en`` and ``test_mode`` to each
+                                                       slice, overflow of the column above slice 0
+=====================  ==============  ==============  ===============================================
+
+Here S is 12 um plus the slice height, P the slice pitch (slice width plus 8 um on
+the 0.192 um track step), W the die width, H the die height and C the column
+width. Section 10.6 gives the values of the built top.
+
+10.1.1 Derivation
+^^^^^^^^^^^^^^^^^
+
+The column width C follows from the top's cell area. The steps below are those of
+the floorplan script.
+
+1. The cell area A is the sum of the synthesized top's standard cells, each
+   flip-flop counted at the size of the scan flop that replaces it.
+2. The routed cells are taken as 1.20 A, for port buffers, timing and hold repair
+   and the clock tree, and they may fill 55% of the region's free area. The region
+   must therefore hold 1.20 A / 0.55 plus the two table macros with 2 um halos.
+3. For a column width C, the die width is W = C + 8 + 3 P + slice width + 8
+   (east channel 8 um), and the height is H = W / 2.2, but at least S + 6.
+4. The region counted is the column (C by H) and the band above slice 0 and the
+   column gap. C grows in track steps until the region holds step 2's area.
+
+The rule for the slice's own outline is section 13.2's. Once the slice is taller
+than the height that W / 2.2 gives, the die is set by the slices, and the column
+takes the rest of the width.
+
+The column that the placer and router can close is wider than the plan's 60 um.
+Where the slices do not set the height, the 2.2:1 outline then leaves a band
+north of the slices, and the band above slice 0 is counted as part of the top's
+region.
+The band above slices 1 to 3 carries the clock tree to each slice's clock pin, the
+reset pipeline and the scan controls, all of which enter the slices on their north
+edges, and the M8 and M9 bump grid covers it as it covers the rest of the die.
 
 10.2 Buses across the slices
 ----------------------------
@@ -590,13 +776,14 @@ The command bus enters each slice on its west edge and leaves on its east edge
 unchanged, and each slice takes what is addressed to its ``slice_id``. The two line
 buses and the event bus enter on the east edge and leave on the west edge as the OR
 of the slice's own registered output and its eastern neighbour's. The inputs on
-slice 3's east edge are tied to zero in the top.
+slice 3's east edge are tied to zero in the top. The port gate of section 9.1
+reaches every slice directly along the north channel.
 
 At most one slice drives each line bus in a cycle, because every slice reads with
 the same latency and the scoreboard releases at most one line per bus in a cycle.
 The event bus has a field per slice because arrivals are not scheduled and can
 coincide. Every transfer between the top and a slice is registered at both ends
-and takes one cycle.
+and takes one cycle, except the port gate, which acts without a register.
 
 10.3 Pins
 ---------
@@ -632,7 +819,8 @@ east   ``cmd_out``, ``event_in``, ``line_even_in``,                  M4, M6
        ``line_odd_in``, ``scan_out``
 south  west half free, east half ``fab_rsp_*`` then ``fab_req_*``    M3, M5
        and ``fab_active``
-north  ``clk``, ``rst_n``, ``slice_id``, ``scan_en``, ``test_mode``  M3, M5
+north  ``clk``, ``rst_n``, ``port_enable``, ``slice_id``,             M3, M5
+       ``scan_en``, ``test_mode``
 =====  ============================================================  ============
 
 10.4 Slice macro placement
@@ -691,6 +879,31 @@ capacity over the buffer macros, where no pin or via lies on the way, and
 keeps the platform's margin of a quarter everywhere else.
 
 
+10.6 Figures of the built top
+-----------------------------
+
+The table gives the outline that the rule of section 10.1.1 gave for the merged
+RTL at 8 streams, with the slice outline of 83.106 by 202.23 um. The figures
+rest on early slice views and change with the final slice's abstract.
+
+==========================================  ==========================
+figure                                      value
+==========================================  ==========================
+cell area A, flops as scan flops            8,905 um2
+region needed, 1.20 A / 0.55 plus tables    20,358 um2
+column width that the area needs           90.3 um
+die height, set by the slices               220.59 um (12.10 + 202.23 + 6.26)
+die width, 2.2 times the height             485.30 um
+west column width C                         112.48 um
+slice pitch P                               91.20 um (83.106 + 8.094)
+channels between slices, east, south        8.09, 8.02 and 12.10 um
+north channel                               6.26 um
+==========================================  ==========================
+
+Because the slices now set the height, the column is wider than its cells need
+and there is no band north of the slices. The top's placed cells fill 36% of
+the column.
+
 11 Clocking
 ===========
 
@@ -699,6 +912,21 @@ clock pin. It is balanced against the slice's own insertion delay, so that top a
 slice registers are clocked within 40 ps of each other. ``reg_clk`` reaches only
 the register port's input and output registers and the ``reg_clk`` ends of its
 synchronizers.
+
+A slice's registers are clocked at the arrival on its clock pin plus its own
+insertion delay. The slice's Liberty gives that delay as a min and a max clock
+tree path, and the tree builder balances against the max, the slice's latest
+register. The top's flow therefore gives the tree builder copies of the slice's
+Liberty whose max path is the midpoint of the two, the mean of the slice's
+registers, so that the top's mean register arrival lands on the slice's mean.
+The offset of each slice is reported after the tree at both corners, as the
+clock pin's arrival plus that midpoint less the mean arrival at the top's own
+registers.
+
+The top's two table macros are taken off the tree while it is built, because the
+tree builder would put them on the slices' tree, and are then joined to the leaf
+of the nearest register of their clock. Hold on their inputs is repaired with
+buffers, of which there are few (two macros of about 150 inputs).
 
 The buffer and tracker macros need 50 ps of hold on their inputs at every corner.
 Their clock pins are therefore taken from the tree about 50 ps ahead of the
@@ -752,6 +980,27 @@ level               cells    macros       macro area (um2)  cell area (um2)
 all levels          106,000  22           26,580            about 17,000
 ==================  =======  ===========  ================  ===============
 
+The top's own logic after hierarchical synthesis is given below for each unit,
+at the planned 16 streams and at 8. The slices and the table macros count as one
+cell each.
+
+=======================  ==========  =========
+unit                     16 streams  8 streams
+=======================  ==========  =========
+``request_splitter``     6,612       4,288
+``request_table``        9,225       9,277
+``credit_pool``          8,970       5,122
+``order_scoreboard``     18,911      9,914
+``completion_combiner``  19,638      20,951
+``register_port``        2,147       1,498
+reset control and top    188         188
+``rsc_top``, own         65,691      51,238
+=======================  ==========  =========
+
+Both counts are over the plan and over its ceiling of 36,000 (design review,
+row L4). The scoreboard, the credit pool and the splitter hold per-stream state
+and shrink with ``STREAMS``. The combiner and the request table do not.
+
 13.2 Slice area
 ---------------
 
@@ -782,7 +1031,7 @@ between slices     8           straight nets at equal heights, top M7 straps
 west column gap    8           command, event and line buses into slice 0
 south channel      12          port buffers, spare cells and the ECO's jogs of about 300
                                wires. Its 12 um offer about 250 M4 and 190 M6 tracks
-north channel      6           clock, reset pipeline and scan controls, a few nets
+north channel      6           clock, reset pipeline, port gate and scan controls, a few nets
 =================  ==========  ==============================================================
 
 Each side edge of a slice carries 2 x 514 line bits, 81 command bits, 44 event bits

@@ -18,8 +18,12 @@ package rsc_pkg;
   localparam int ENTRY_W        = 8;
   localparam int TABLE_ROW_W    = 7;
   localparam int FABRIC_SLOTS   = 8;
-  localparam int QUEUE_LINES    = 8;
+  localparam int RUN_RECORDS    = 8;
   localparam int QUEUE_INDEX_W  = 3;
+
+  // Combiner lines per line bus. A bus can carry every line for a while,
+  // and a line holds its credit for six cycles from release to its beat.
+  localparam int BUS_QUEUE_LINES = 6;
 
   // Cycles from the release command register in the top to the line on the
   // line bus: slice capture, bank read, line output register.

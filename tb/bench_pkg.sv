@@ -193,10 +193,12 @@ package bench_pkg;
     logic [15:0] latency_min;
     logic [15:0] latency_max;
     logic [15:0] quantum;           // arrivals rounded up to a multiple, 0 off
+    logic [7:0]  half_gap;          // the later half at least this long after the other, 0 off
     logic [7:0]  credits_initial;
     logic [7:0]  credit_delay_max;
     logic        withhold_credits;
     logic        stale_beat;        // one junk half-line after each core reset, before fabK_active
+    logic        half0_first;       // every due half 0 goes first, half 1 only once none is left
     logic        stall_active;
     logic [57:0] stall_line;
     logic [57:0] stall_mask;        // line address bits compared

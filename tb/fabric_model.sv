@@ -35,6 +35,7 @@ module fabric_model
   bit              tag_busy     [128];
   logic [57:0]     tag_line     [128];
   bit              tag_stalled  [128];
+  bit              tag_seen     [128];
   bit              half_done    [128][2];
   longint unsigned half_due     [128][2];
 
@@ -46,6 +47,7 @@ module fabric_model
   // Port state
   bit              active_seen;
   int              reset_cycles;
+  bit              powered;             // the power-on reset has acted
   longint unsigned reset_release_cycle;
   int              active_delay;
   int              scan_start;
@@ -58,6 +60,8 @@ module fabric_model
   int unsigned     poisoned_expected;
   int unsigned     in_flight;
   int unsigned     active_rises;
+  int unsigned     half0_run;          // half 0 beats sent in a row
+  int unsigned     half0_run_longest;
   longint unsigned fetch_cycle     [logic [57:0]];
   longint unsigned last_beat_cycle [logic [57:0]];
 
@@ -66,13 +70,19 @@ module fabric_model
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng                 = new(64'(seed) * 64'd977 + 64'(SLICE));
+    for (int t = 0; t < 128; t++)
+      tag_seen[t] = 1'b0;
     fetches             = 0;
     lines_done          = 0;
     corrected_expected  = 0;
     poisoned_expected   = 0;
     active_rises        = 0;
+    half0_run           = 0;
+    half0_run_longest   = 0;
     active_delay        = -1;
     reset_release_cycle = 0;
+    reset_cycles        = 0;
+    powered             = 1'b0;
     clear_port();
     req_credit = 1'b0;
     rsp_valid  = 1'b0;
@@ -109,6 +119,17 @@ module fabric_model
     return due;
   endfunction
 
+  // Both halves of a fetch, the later one held back by the configured gap
+  function automatic void schedule(int t, longint unsigned now);
+    int first;
+    half_due[t][0] = arrival(now);
+    half_due[t][1] = arrival(now);
+    if (cfg.half_gap != 0) begin
+      first                  = int'(rng.below(2));
+      half_due[t][1 - first] = half_due[t][first] + longint'(cfg.half_gap);
+    end
+  endfunction
+
   // Queries of the test program
   function automatic longint unsigned fetched_at(logic [57:0] line);
     return fetch_cycle.exists(line) ? fetch_cycle[line] : 0;
@@ -126,6 +147,16 @@ module fabric_model
         half_due[t][first_half]      = cycle_now + 1;
         half_due[t][1 - first_half]  = cycle_now + 2;
       end
+  endfunction
+
+  // Buffer line indices fetched at least once
+  function automatic int tags_used();
+    int count;
+    count = 0;
+    for (int t = 0; t < 128; t++)
+      if (tag_seen[t])
+        count++;
+    return count;
   endfunction
 
   function automatic int held_count();
@@ -154,14 +185,15 @@ module fabric_model
         clear_port();
       stale_pending = cfg.stale_beat;
       reset_cycles++;
-      if (reset_cycles > 6 && active)
-        bench_error($sformatf("fab%0d_active high during core reset", SLICE));
-      if (reset_cycles > 6 && req_valid)
-        bench_error($sformatf("fab%0d_req_valid high during core reset", SLICE));
+      if (powered && active)
+        bench_error($sformatf("fab%0d_active high in cycle %0d of core reset", SLICE, reset_cycles));
+      if (powered && req_valid)
+        bench_error($sformatf("fab%0d_req_valid high in cycle %0d of core reset", SLICE, reset_cycles));
       reset_release_cycle = cycle_now + 1;
 
     end else begin
       reset_cycles = 0;
+      powered      = 1'b1;
 
       // active edge
       if (active && !active_seen) begin
@@ -191,12 +223,12 @@ module fabric_model
                                 SLICE, req_tag, tag_line[req_tag], req_addr));
         end else begin
           tag_busy[req_tag]     = 1'b1;
+          tag_seen[req_tag]     = 1'b1;
           tag_line[req_tag]     = req_addr;
           tag_stalled[req_tag]  = stall_match(req_addr);
           half_done[req_tag][0] = 1'b0;
           half_done[req_tag][1] = 1'b0;
-          half_due[req_tag][0]  = arrival(cycle_now);
-          half_due[req_tag][1]  = arrival(cycle_now);
+          schedule(int'(req_tag), cycle_now);
           in_flight++;
         end
         credit_due.push_back(cycle_now + 1 + longint'(rng.below(unsigned'(cfg.credit_delay_max) + 1)));
@@ -209,6 +241,9 @@ module fabric_model
       // response driven this cycle
       if (rsp_valid && tag_busy[rsp_tag]) begin
         half_done[rsp_tag][rsp_half] = 1'b1;
+        half0_run = rsp_half ? 0 : half0_run + 1;
+        if (half0_run > half0_run_longest)
+          half0_run_longest = half0_run;
         corrected_expected += unsigned'(beat_corrected(errors, tag_line[rsp_tag], int'(rsp_half)));
         if (half_done[rsp_tag][0] && half_done[rsp_tag][1]) begin
           tag_busy[rsp_tag]                 = 1'b0;
@@ -259,11 +294,12 @@ module fabric_model
       for (t = 0; t < 128; t++)
         if (tag_busy[t] && tag_stalled[t] && !stall_match(tag_line[t])) begin
           tag_stalled[t]  = 1'b0;
-          half_due[t][0]  = arrival(cycle_now);
-          half_due[t][1]  = arrival(cycle_now);
+          schedule(t, cycle_now);
         end
 
-      // oldest due half-line, rotating start among equals
+      // Oldest due half-line, rotating start among equals. With half0_first a
+      // due half 0 goes ahead of every half 1, so that a burst of arrivals
+      // returns all its half 0 beats first.
       best_tag   = -1;
       best_half  = 0;
       best_due   = 0;
@@ -273,7 +309,8 @@ module fabric_model
         if (tag_busy[t] && !tag_stalled[t])
           for (int h = 0; h < 2; h++)
             if (!half_done[t][h] && half_due[t][h] <= cycle_now
-                && (best_tag < 0 || half_due[t][h] < best_due)) begin
+                && (best_tag < 0 || (cfg.half0_first && h < best_half)
+                    || ((!cfg.half0_first || h == best_half) && half_due[t][h] < best_due))) begin
               best_tag  = t;
               best_half = h;
               best_due  = half_due[t][h];

@@ -23,6 +23,8 @@ module rsc_tb;
   localparam real         REG_PERIOD_NS    = 5.0;
   localparam int          CORE_RESET_MIN   = 32;     // clk cycles
   localparam int          REG_RESET_MIN    = 4;      // reg_clk cycles
+  localparam int          CORE_RELEASE_MAX = 8;      // clk cycles to rp_req_ready and fabK_active
+  localparam int          ACK_FALL_MAX     = 23;     // clk cycles from core reset to csr_ack low
 
   // ==========================================================================
   // Clocks
@@ -103,7 +105,13 @@ module rsc_tb;
   wire          fab_rsp_half   [4];
   wire  [287:0] fab_rsp_data   [4];
 
+  // The slice's second bench sets BENCH_STREAMS to reach its stream fields
+  // above the top's default
+`ifdef BENCH_STREAMS
+  rsc_top #(.STREAMS(`BENCH_STREAMS)) dut (
+`else
   rsc_top dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .reg_clk         (reg_clk),
@@ -273,6 +281,25 @@ module rsc_tb;
          + gen_fabric[2].u_fabric.active_rises + gen_fabric[3].u_fabric.active_rises;
   endfunction
 
+  function automatic int unsigned fab_half0_longest();
+    int unsigned longest;
+    longest = gen_fabric[0].u_fabric.half0_run_longest;
+    if (gen_fabric[1].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[1].u_fabric.half0_run_longest;
+    if (gen_fabric[2].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[2].u_fabric.half0_run_longest;
+    if (gen_fabric[3].u_fabric.half0_run_longest > longest)
+      longest = gen_fabric[3].u_fabric.half0_run_longest;
+    return longest;
+  endfunction
+
+  function automatic void fab_half0_clear();
+    gen_fabric[0].u_fabric.half0_run_longest = 0;
+    gen_fabric[1].u_fabric.half0_run_longest = 0;
+    gen_fabric[2].u_fabric.half0_run_longest = 0;
+    gen_fabric[3].u_fabric.half0_run_longest = 0;
+  endfunction
+
   function automatic void fab_report();
     $display("  fabric in flight: %0d %0d %0d %0d, credits held: %0d %0d %0d %0d",
              gen_fabric[0].u_fabric.in_flight, gen_fabric[1].u_fabric.in_flight,
@@ -356,6 +383,35 @@ module rsc_tb;
     held_history[cycle_now] = held_total;
     load_history[cycle_now] = load_total;
   end
+
+  // Beats accepted per cycle after cycle `from`, up to cycle `to`
+  function automatic real beat_rate(longint unsigned from, longint unsigned to);
+    return real'(beat_history[to] - beat_history[from]) / real'(to - from);
+  endfunction
+
+  // Back-to-back requests from the queue given, measured from 100 cycles after
+  // their first beat to the last one's acceptance, while requests still wait
+  // at the port, so that the design sets the rate
+  task automatic offered_rate(input string what, input logic [127:0] requests [$], input int timeout,
+                              output real rate);
+    int unsigned     beats;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    beats = beat_total;
+    foreach (requests[i])
+      u_req.push(requests[i]);
+    while (beat_total == beats && cycle_now < watchdog_limit)
+      @(negedge clk);
+    window_start = cycle_now + 100;
+    wait_port_empty(timeout);
+    window_end = u_req.last_accept_cycle;
+    wait_drain(timeout, what);
+    rate = 0.0;
+    if (window_end < window_start + 200)
+      bench_error($sformatf("%s: window too short, cycles %0d to %0d", what, window_start, window_end));
+    else
+      rate = beat_rate(window_start, window_end);
+  endtask
 
   // ==========================================================================
   // Run control
@@ -571,17 +627,25 @@ module rsc_tb;
   // Resets
   // ==========================================================================
 
+  // Both resets from time zero, each released at a random point after its
+  // minimum length
   task automatic power_on_reset();
     logic [31:0] value;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
-    idle(40);
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
-    reg_rst_n = 1'b1;
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
-    rst_n     = 1'b1;
+    fork
+      begin
+        #(period_ns * (real'(CORE_RESET_MIN) + real'(rng.below(1000)) / 1000.0));
+        rst_n              = 1'b1;
+        core_reset_rise_ns = $realtime;
+      end
+      begin
+        #(REG_PERIOD_NS * (real'(REG_RESET_MIN) + real'(rng.below(1000)) / 1000.0));
+        reg_rst_n = 1'b1;
+      end
+    join
     registers_reset();
-    wait_fabric_active(40, "power-on reset");
+    wait_fabric_active("power-on reset");
 
     // identity and reset values
     reg_expect(ADDR_ID, ID_VALUE, "ID");
@@ -604,14 +668,20 @@ module rsc_tb;
     reg_expect(ADDR_STREAM_CFG + 8'(4 * streams), 32'h0, "STREAM_CFG past STREAMS");
   endtask
 
-  task automatic wait_fabric_active(int timeout, string what);
+  // Rising clk edges after time `from_ns`, up to now
+  function automatic int edges_since(real from_ns);
+    return int'($floor(($realtime - 0.5 * period_ns) / period_ns))
+         - int'($floor((from_ns - 0.5 * period_ns) / period_ns));
+  endfunction
+
+  task automatic wait_fabric_active(string what);
     int waited;
     waited = 0;
     while (!(fab_active[0] && fab_active[1] && fab_active[2] && fab_active[3])) begin
       @(posedge sample);
       waited++;
-      if (waited > timeout) begin
-        bench_error($sformatf("%s: fabK_active not high %0d cycles after reset", what, timeout));
+      if (waited > 40) begin
+        bench_error($sformatf("%s: fabK_active not high 40 cycles after reset", what));
         return;
       end
     end
@@ -622,8 +692,66 @@ module rsc_tb;
   real core_reset_fall_ns = 0.0;
   real core_reset_rise_ns = 0.0;
 
-  task automatic pulse_core_reset(int cycles);
-    #(period_ns * real'(rng.below(1000)) / 1000.0);
+  // rp_req_ready and every fabK_active rise within 8 cycles of each release,
+  // rp_req_ready last. A registered output seen high after edge k rose at
+  // edge k.
+  logic [4:0] release_pending = '0;
+
+  always @(posedge sample) begin
+    logic [4:0] seen;
+    seen = {rp_req_ready, fab_active[3], fab_active[2], fab_active[1], fab_active[0]};
+    if (!rst_n) begin
+      release_pending = '1;
+    end else if (release_pending != 0) begin
+
+      // the core is in reset until every fabK_active has risen
+      if (rp_req_ready && release_pending[3:0] != 0)
+        bench_error("rp_req_ready high before every fabK_active rose");
+      release_pending = release_pending & ~seen;
+      if (release_pending != 0 && edges_since(core_reset_rise_ns) >= CORE_RELEASE_MAX) begin
+        bench_error($sformatf("%s not high %0d cycles after rst_n rose",
+                              release_pending[4] ? "rp_req_ready" : "fabK_active", CORE_RELEASE_MAX));
+        release_pending = '0;
+      end
+    end
+  end
+
+  // csr_ack falls within 22 cycles of a core reset's assertion; the longest
+  // time that it is seen high is kept for the run's report
+  real ack_high_longest_ns = 0.0;
+
+  always @(posedge sample)
+    if (!rst_n && csr_ack) begin
+      if ($realtime - core_reset_fall_ns > ack_high_longest_ns)
+        ack_high_longest_ns = $realtime - core_reset_fall_ns;
+      if ($realtime - core_reset_fall_ns > real'(ACK_FALL_MAX) * period_ns)
+        bench_error($sformatf("csr_ack still high %0d cycles into a core reset",
+                              edges_since(core_reset_fall_ns)));
+    end
+
+  // A reset edge in the same time step as a sample strobe races the
+  // observation, so such an edge is moved 1 ps later.
+  function automatic bit on_strobe(real now_ns);
+    real core_phase;
+    real reg_phase;
+    core_phase = (now_ns - period_ns * 0.5) / period_ns;
+    core_phase = core_phase - $floor(core_phase);
+    reg_phase  = (now_ns - reg_offset_ns) / REG_PERIOD_NS;
+    reg_phase  = reg_phase - $floor(reg_phase);
+    core_phase = (core_phase - 0.75) * period_ns;
+    reg_phase  = (reg_phase - 0.75) * REG_PERIOD_NS;
+    return (core_phase > -0.0005 && core_phase < 0.0005) ||
+           (reg_phase > -0.0005 && reg_phase < 0.0005);
+  endfunction
+
+  // A negative phase draws a random point of the cycle
+  task automatic pulse_core_reset(int cycles, real phase = -1.0);
+    if (phase < 0.0)
+      #(period_ns * real'(rng.below(1000)) / 1000.0);
+    else
+      #(period_ns * phase);
+    if (on_strobe($realtime))
+      #0.001;
     rst_n              = 1'b0;
     core_reset_fall_ns = $realtime;
     core_resets++;
@@ -637,9 +765,25 @@ module rsc_tb;
 
   task automatic pulse_reg_reset(int cycles);
     #(REG_PERIOD_NS * real'(rng.below(1000)) / 1000.0);
+    if (on_strobe($realtime))
+      #0.001;
     reg_rst_n = 1'b0;
     #(REG_PERIOD_NS * real'(cycles));
     reg_rst_n = 1'b1;
+  endtask
+
+  // Core reset that ends with a request waiting at rp_req. A request is
+  // pushed halfway through if none waits, so the first cycle after the reset
+  // always meets one.
+  task automatic core_reset_with_request(int cycles);
+    fork
+      pulse_core_reset(cycles);
+      begin
+        idle(cycles / 2);
+        if (u_req.depth() == 0)
+          u_req.push(random_request(-1, 64, 256, 500));
+      end
+    join
   endtask
 
   // ==========================================================================
@@ -786,7 +930,10 @@ module rsc_tb;
     int unsigned     window_start;
     int unsigned     window_end;
     real             throughput;
-    watchdog_limit = 12000;
+    fabric_cfg_t     cfg;
+    logic [127:0]    requests [$];
+    string           order_text;
+    watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'hC35A);
     send_random(1100, -1, 64, 512, 500);
@@ -804,6 +951,23 @@ module rsc_tb;
                held_history[window_end] - held_history[window_start],
                real'(load_history[window_end] - load_history[window_start]) / real'(window_end - window_start));
       $display("FIGURE throughput_pct %0.2f", throughput);
+    end
+
+    // The same traffic after the measured window, with arrivals grouped on
+    // 64-cycle boundaries, in either half order
+    for (int order = 0; order < 2; order++) begin
+      cfg             = fabric_defaults();
+      cfg.quantum     = 64;
+      cfg.half0_first = order[0];
+      fab_set_all(cfg);
+      requests.delete();
+      fab_half0_clear();
+      for (int i = 0; i < 300; i++)
+        requests.push_back(random_request(-1, 64, 512, 500));
+      offered_rate("workload, grouped arrivals", requests, 4000, throughput);
+      order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
+      $display("INFO workload: arrivals on 64-cycle boundaries, %s: %0.3f beats per cycle",
+               order_text, throughput);
     end
     check_error_counters("workload");
   endtask
@@ -881,7 +1045,7 @@ module rsc_tb;
   task automatic test_collide();
     fabric_cfg_t cfg;
     logic [63:0] address;
-    watchdog_limit = 6000;
+    watchdog_limit = 30000;
     cfg             = fabric_defaults();
     cfg.latency_min = 10;
     cfg.latency_max = 10;
@@ -916,6 +1080,102 @@ module rsc_tb;
       send_random(24, -1, 64, 256, 0);
       wait_drain(1200, "collide unaligned");
     end
+
+    handover_sweep();
+  endtask
+
+  // Waits until `stream` has nothing in flight. A time-out is reported as a
+  // hang, and a core reset then clears the block for the next case.
+  task automatic wait_stream(int stream, int timeout, string what, output bit hung);
+    longint unsigned start;
+    start = cycle_now;
+    hung  = 1'b0;
+    while (u_req.depth() != 0 || u_ref.stream_in_flight(stream) != 0) begin
+      @(negedge clk);
+      if (cycle_now - start > longint'(timeout)) begin
+        bench_error($sformatf("%s: stream %0d keeps %0d requests after %0d cycles",
+                              what, stream, u_ref.stream_in_flight(stream), timeout));
+        u_ref.report_outstanding(4);
+        hung = 1'b1;
+        u_req.flush();
+        restart(32, 1'b0);
+        return;
+      end
+    end
+  endtask
+
+  // Request C joins its stream around the last cut of the stream's head A, a
+  // 4 KB read cut four lines per cycle, with B parked behind A or with A
+  // alone. Offsets count from A's last cut, taken as its last line's fetch
+  // less the delay from cut to fetch of its first line, which is cut in the
+  // cycle after its handshake (specification, sections 4.1 and 8).
+  task automatic handover_sweep();
+    fabric_cfg_t     cfg;
+    logic [63:0]     page;
+    longint unsigned start;
+    longint unsigned a_accept;
+    longint unsigned c_accept;
+    longint unsigned first_fetch;
+    longint unsigned last_fetch;
+    int unsigned     accepted;
+    int              count;
+    int              stream;
+    int              measured;
+    int              hangs;
+    bit              hung;
+    string           what;
+    string           outcome;
+    string           behind [4] = '{"B", "A", "B", "B among other streams"};
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 16;
+    hangs           = 0;
+
+    // Pass 0: B behind A. Pass 1: C behind A. Pass 2: B behind A in an RO
+    // stream. Pass 3: as pass 0, with reads of other streams completing during
+    // the handover, so that the table's read port is contended.
+    for (int pass = 0; pass < 4; pass++) begin
+      stream = (pass == 2) ? streams / 2 + 1 : 0;
+      count  = (pass == 1) ? 2 : 3;
+      for (int offset = -2; offset <= 8; offset++) begin
+        fab_set_all(cfg);
+        fab_forget();
+        page  = random_address(1024, 1'b1) & ~64'hFFF;
+        start = cycle_now + 2;
+        if (pass == 3) begin
+          for (int i = 0; i < 16; i++)
+            u_req.push(request_for(1 + i % (streams - 1), random_address(16, 1'b1) & ~64'h3F, 16, 4'b1111, 4'b1111),
+                       start + longint'(i));
+          start = start + 20;
+        end
+        accepted = u_req.accepted + ((pass == 3) ? 16 : 0);
+        a_accept = 0;
+        u_req.push(request_for(stream, page, 1024, 4'b1111, 4'b1111), start);
+        if (pass != 1)
+          u_req.push(request_for(stream, random_address(32, 1'b1) & ~64'h3F, 32, 4'b1111, 4'b1111), start + 1);
+        u_req.push(request_for(stream, random_address(16, 1'b1) & ~64'h3F, 16, 4'b1111, 4'b1111),
+                   start + 17 + longint'(offset));
+        while (u_req.accepted < accepted + count && cycle_now < start + 200) begin
+          @(negedge clk);
+          if (u_req.accepted > accepted && a_accept == 0)
+            a_accept = u_req.last_accept_cycle;
+        end
+        c_accept    = u_req.last_accept_cycle;
+        what        = $sformatf("handover, stream %0d, C behind %s, offset %0d planned", stream,
+                                behind[pass], offset);
+        wait_stream(stream, 600, what, hung);
+        first_fetch = fab_fetched_at(58'(page >> 6));
+        last_fetch  = fab_fetched_at(58'(page >> 6) + 58'd63);
+        measured    = int'(c_accept) - (int'(last_fetch) - int'(first_fetch) + int'(a_accept) + 1);
+        if (hung)
+          hangs++;
+        outcome     = hung ? "hung" : "every request completed";
+        $display("INFO %s, %0d from A's last cut, A fetched over %0d cycles: %s", what, measured,
+                 int'(last_fetch - first_fetch) + 1, outcome);
+      end
+    end
+    $display("INFO handover: %0d of 44 cases hung", hangs);
+    fab_set_all(fabric_defaults());
   endtask
 
   // ==========================================================================
@@ -1045,8 +1305,9 @@ module rsc_tb;
   // Test: reset
   // ==========================================================================
 
-  // After each release: the queued request is taken in the first cycle that
-  // rp_req_ready is high, and a register access starts on the first reg_clk cycle.
+  // After each release: the waiting request is taken in the first cycle that
+  // rp_req_ready is high, and a register access starts on the first reg_clk
+  // cycle in which the register port is out of reset.
   task automatic after_core_reset(string what, logic [31:0] control_expected, bit request_waiting);
     int          waited;
     logic [31:0] value;
@@ -1067,12 +1328,13 @@ module rsc_tb;
         end while (!rp_req_ready && waited < 40);
         if (!rp_req_ready)
           bench_error($sformatf("%s: rp_req_ready not high 40 cycles after reset", what));
-        else if (request_waiting && !rp_req_valid)
+        if (rp_req_ready && request_waiting && !rp_req_valid)
           bench_error($sformatf("%s: no request waiting when rp_req_ready rose", what));
-        else if (request_waiting)
-          $display("INFO %s: rp_req_ready high %0d cycles after release, request taken", what, waited);
+        else if (rp_req_ready && request_waiting && verbose)
+          $display("INFO %s: rp_req_ready high %0d cycles after release, request taken",
+                   what, edges_since(core_reset_rise_ns));
       end
-      wait_fabric_active(40, what);
+      wait_fabric_active(what);
     join
   endtask
 
@@ -1089,6 +1351,36 @@ module rsc_tb;
     csr_loop_running = 1'b0;
   endtask
 
+  task automatic start_csr_loop();
+    csr_loop_on = 1'b1;
+    fork
+      csr_loop();
+    join_none
+  endtask
+
+  // Traffic in flight, with requests still waiting at rp_req and register
+  // reads in progress
+  task automatic reset_traffic(int mps, logic [15:0] id, bit registers);
+    write_control(mps, id);
+    send_random(20, -1, 64, 512, 500);
+    idle(rng.range(40, 100));
+    if (registers)
+      start_csr_loop();
+    idle(rng.range(5, 40));
+    send_random(8, -1, 64, 256, 500);
+    idle(rng.range(0, 5));
+    csr_loop_on = 1'b0;
+  endtask
+
+  // Register port reset; the access that follows raises csr_req on the first
+  // reg_clk cycle after reg_rst_n rises
+  task automatic reg_reset_then_read(int cycles, logic [7:0] address, logic [31:0] expected, string what);
+    pulse_reg_reset(cycles);
+    if (csr_loop_running)
+      bench_error($sformatf("%s: bench register traffic outlasted the register port reset", what));
+    reg_expect(address, expected, what);
+  endtask
+
   task automatic test_reset();
     logic [31:0]     value;
     logic [31:0]     written;
@@ -1096,61 +1388,41 @@ module rsc_tb;
     bit              done;
     real             req_fall_ns;
     int unsigned     dropped;
-    watchdog_limit = 14000;
+    watchdog_limit = 40000;
     fab_set_all(fabric_defaults());
 
     // core reset alone in mid-traffic
     for (int round = 0; round < 2; round++) begin
-      write_control(256, 16'h5A5A);
-      send_random(20, -1, 64, 512, 500);
-      idle(rng.range(40, 120));
-      send_random(8, -1, 64, 256, 500);
-      idle(rng.range(0, 5));
-      pulse_core_reset(CORE_RESET_MIN);
+      reset_traffic(256, 16'h5A5A, 1'b0);
+      core_reset_with_request(CORE_RESET_MIN);
       after_core_reset("core reset", CONTROL_RESET, 1'b1);
       wait_drain(2000, "core reset");
     end
 
-    // register port reset alone in mid-traffic
+    // register port reset alone in mid-traffic, the access after it in its
+    // first cycle
     write_stream(7, 3, 50);
-    write_control(512, 16'hA5A5);
-    send_random(40, -1, 64, 512, 500);
-    idle(40);
-    dropped     = u_ref.dropped;
-    csr_loop_on = 1'b1;
-    fork
-      csr_loop();
-    join_none
-    idle(rng.range(30, 90));
-    csr_loop_on = 1'b0;
-    pulse_reg_reset(REG_RESET_MIN);
-    while (csr_loop_running)
-      @(negedge clk);
-    reg_expect(ADDR_STREAM_CFG + 8'd28, 32'h0000_3203, "first access after register port reset");
+    dropped = u_ref.dropped;
+    reset_traffic(512, 16'hA5A5, 1'b1);
+    reg_reset_then_read(REG_RESET_MIN, ADDR_STREAM_CFG + 8'd28, 32'h0000_3203,
+                        "first access after register port reset");
     reg_expect(ADDR_CONTROL, 32'hA5A5_0002, "CONTROL after register port reset");
     wait_drain(2000, "register port reset");
     if (u_ref.dropped != dropped)
       bench_error("register port reset dropped requests");
 
-    // both resets together, each at its minimum and one longer
-    for (int round = 0; round < 2; round++) begin
-      write_control(128, 16'h0F0F);
-      send_random(25, -1, 64, 512, 500);
-      idle(rng.range(40, 100));
-      csr_loop_on = 1'b1;
-      fork
-        csr_loop();
-      join_none
-      idle(rng.range(5, 40));
-      send_random(8, -1, 64, 256, 500);
-      idle(rng.range(0, 5));
-      csr_loop_on = 1'b0;
+    // Both resets together: at their minimum lengths, with the register port
+    // reset released after the core's, and with it asserted first
+    for (int round = 0; round < 3; round++) begin
+      reset_traffic(128, 16'h0F0F, 1'b1);
       fork
         begin
-          pulse_core_reset(CORE_RESET_MIN);
+          if (round == 2)
+            #(2.0 * REG_PERIOD_NS);
+          core_reset_with_request(CORE_RESET_MIN);
           after_core_reset("both resets", CONTROL_RESET, 1'b1);
         end
-        pulse_reg_reset((round == 0) ? REG_RESET_MIN : 9);
+        pulse_reg_reset((round == 1) ? 9 : REG_RESET_MIN);
       join
       while (csr_loop_running)
         @(negedge clk);
@@ -1160,7 +1432,7 @@ module rsc_tb;
     // register port reset in each reg_clk cycle of a write
     write_stream(5, 1, 20);
     previous = 32'h0000_1401;
-    for (int d = 0; d < 9; d++) begin
+    for (int d = 0; d < 10; d++) begin
       written = {16'b0, 8'(30 + d), 1'b0, 7'(3)};
       fork
         begin
@@ -1182,7 +1454,7 @@ module rsc_tb;
     write_stream(5, 2, 64);
 
     // register port reset in each reg_clk cycle of a read
-    for (int d = 2; d < 9; d += 4) begin
+    for (int d = 0; d < 10; d++) begin
       fork
         begin
           u_csr.access(1'b0, ADDR_ID, '0, value, done);
@@ -1198,11 +1470,10 @@ module rsc_tb;
       reg_expect(ADDR_ID, ID_VALUE, "ID after register port reset");
     end
 
-    // Core reset in each phase of a write, in steps of 6 clk cycles, which fall
-    // in every clk cycle of the reg_clk period in turn. A write acknowledged
-    // before the reset is undone by it; one still requested well after the
-    // reset ends is performed then.
-    for (int d = 0; d <= 42; d += 6) begin
+    // Core reset in each clk cycle of a write. A write acknowledged before
+    // the reset is undone by it; one still requested well after the reset
+    // ends is performed then.
+    for (int d = 0; d <= 48; d++) begin
       written = {16'(16'h1000 + d), 16'h0002};
       fork
         begin
@@ -1217,7 +1488,7 @@ module rsc_tb;
       join
       if (!done)
         bench_error($sformatf("write not acknowledged across a core reset %0d cycles into it", d));
-      wait_fabric_active(40, "core reset during a write");
+      wait_fabric_active("core reset during a write");
       req_fall_ns = u_csr.req_fall_ns;
       reg_read(ADDR_CONTROL, value);
       if (req_fall_ns < core_reset_fall_ns) begin
@@ -1236,8 +1507,8 @@ module rsc_tb;
         after_reset_traffic(4);
     end
 
-    // core reset in each phase of a read
-    for (int d = 4; d <= 40; d += 24) begin
+    // core reset in each clk cycle of a read
+    for (int d = 0; d <= 48; d++) begin
       fork
         begin
           u_csr.access(1'b0, ADDR_ID, '0, value, done);
@@ -1250,28 +1521,57 @@ module rsc_tb;
           pulse_core_reset(CORE_RESET_MIN);
         end
       join
-      wait_fabric_active(40, "core reset during a read");
+      wait_fabric_active("core reset during a read");
     end
 
-    // both resets in each phase of a write
-    for (int d = 0; d < 8; d += 3) begin
+    // Core reset in each quarter cycle of the first 16 cycles of a read,
+    // where the core's acknowledge is on its way into the reg_clk domain
+    ack_high_longest_ns = 0.0;
+    for (int quarter = 0; quarter < 64; quarter++) begin
+      fork
+        begin
+          u_csr.access(1'b0, ADDR_ID, '0, value, done);
+          if (!done || value !== ID_VALUE)
+            bench_error($sformatf("read of ID across a core reset %0d quarter cycles into it: 0x%08h",
+                                  quarter, value));
+        end
+        begin
+          @(posedge csr_req);
+          pulse_core_reset(CORE_RESET_MIN, 0.25 * real'(quarter) + 0.01);
+        end
+      join
+      wait_fabric_active("core reset in a quarter cycle of a read");
+    end
+    $display("INFO reset: csr_ack seen high up to %0.2f cycles into a core reset, bound %0d",
+             ack_high_longest_ns / period_ns, ACK_FALL_MAX);
+
+    // both resets in each reg_clk cycle of a write and of a read
+    for (int d = 0; d < 20; d++) begin
       written = {16'(16'h2000 + d), 16'h0000};
       fork
         begin
           logic [31:0] unused;
-          u_csr.access(1'b1, ADDR_CONTROL, written, unused, done);
+          if (d < 10)
+            u_csr.access(1'b1, ADDR_CONTROL, written, unused, done);
+          else
+            u_csr.access(1'b0, ADDR_ID, '0, unused, done);
         end
         begin
           @(posedge csr_req);
-          repeat (d) @(posedge reg_clk);
+          repeat (d % 10) @(posedge reg_clk);
           fork
-            pulse_core_reset(CORE_RESET_MIN);
+            core_reset_with_request(CORE_RESET_MIN);
             pulse_reg_reset(REG_RESET_MIN);
           join
         end
       join
-      after_core_reset("both resets during a write", CONTROL_RESET, 1'b0);
-      after_reset_traffic(3);
+      after_core_reset("both resets during a register access", CONTROL_RESET, 1'b1);
+
+      // the next access writes CONTROL without the reference model's notice
+      if (d % 3 == 0)
+        after_reset_traffic(3);
+      else
+        wait_drain(800, "both resets during a register access");
     end
 
     // traffic after all resets
@@ -1280,7 +1580,8 @@ module rsc_tb;
     wait_drain(2000, "after resets");
     if (fab_active_rises() != 4 * (core_resets + 1))
       bench_error($sformatf("fabric ports came up %0d times after %0d core resets", fab_active_rises(), core_resets + 1));
-    $display("INFO reset: fabK_active rose %0d cycles after rst_n", gen_fabric[0].u_fabric.active_delay);
+    $display("INFO reset: %0d core resets, fabK_active rose %0d cycles after rst_n", core_resets,
+             gen_fabric[0].u_fabric.active_delay);
   endtask
 
   task automatic after_reset_traffic(int count);
@@ -1357,42 +1658,105 @@ module rsc_tb;
   // Test: pressure
   // ==========================================================================
 
-  // 64-byte reads on a 256-byte stride all fall in slice 0
+  // 64-byte reads on a 256-byte stride all fall in one slice
   task automatic test_pressure();
     fabric_cfg_t cfg;
     logic [63:0] base;
-    int          low_cycles [3] = '{100, 60, 150};
-    watchdog_limit = 9000;
+    watchdog_limit = 12000;
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 12;
     fab_set_all(cfg);
     write_control(256, 16'h5151);
 
-    for (int round = 0; round < 3; round++) begin
-      ready_mode = 2;
-      for (int i = 0; i < 160; i++) begin
-        if (i % 16 == 0)
-          base = random_address(1024, 1'b1) & ~64'hFFF;
-        u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
-                               16, 4'b1111, 4'b1111));
+    // Round k fills slice k with the completion port held, so every line
+    // index is taken, then keeps it busy with the port open, so every index
+    // is reused while lines are released. From the second round the halves
+    // of a line arrive 24 cycles apart.
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        cfg.half_gap = 8'd24;
+        fab_set_all(cfg);
       end
-      idle(low_cycles[round]);
-      ready_mode = 0;
-      wait_drain(2500, "pressure");
+      for (int phase = 0; phase < 2; phase++) begin
+        ready_mode = (phase == 0) ? 2 : 0;
+        for (int i = 0; i < 160; i++) begin
+          if (i % 16 == 0)
+            base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * round);
+          u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                                 16, 4'b1111, 4'b1111));
+        end
+        if (phase == 0)
+          idle(160);
+        ready_mode = 0;
+        wait_drain(2500, "pressure");
+      end
     end
+    $display("INFO pressure: line indices used in slices 0 to 3: %0d %0d %0d %0d",
+             gen_fabric[0].u_fabric.tags_used(), gen_fabric[1].u_fabric.tags_used(),
+             gen_fabric[2].u_fabric.tags_used(), gen_fabric[3].u_fabric.tags_used());
 
-    // the same with short stalls of the completion port
+    // the same in slice 3 with short stalls of the completion port
     ready_mode         = 1;
     ready_low_permille = 100;
     for (int i = 0; i < 200; i++) begin
       if (i % 16 == 0)
-        base = random_address(1024, 1'b1) & ~64'hFFF;
+        base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'd192;
       u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
                              16, 4'b1111, 4'b1111));
     end
     wait_drain(2500, "pressure with stalls");
     ready_mode = 0;
+    idle(20);
+    check_error_counters("pressure");
+    half0_bursts();
+  endtask
+
+  // Arrivals grouped on 64-cycle boundaries, with every half 0 of a group
+  // returned before its half 1 beats, as the interface allows
+  task automatic half0_bursts();
+    fabric_cfg_t  cfg;
+    logic [127:0] requests [$];
+    logic [63:0]  base;
+    real          rate;
+    string        order_text;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 12;
+    cfg.quantum     = 64;
+    cfg.half0_first = 1'b1;
+    fab_set_all(cfg);
+
+    // completion port held low, then released
+    ready_mode = 2;
+    for (int i = 0; i < 160; i++) begin
+      if (i % 16 == 0)
+        base = random_address(1024, 1'b1) & ~64'hFFF;
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                             16, 4'b1111, 4'b1111));
+    end
+    idle(150);
+    ready_mode = 0;
+    wait_drain(2500, "pressure, half 0 bursts");
+
+    // back to back with rp_cpl_ready high, with either half order
+    for (int order = 0; order < 2; order++) begin
+      cfg.half0_first = order[0];
+      fab_set_all(cfg);
+      requests.delete();
+      fab_half0_clear();
+      for (int i = 0; i < 300; i++) begin
+        if (i % 16 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        requests.push_back(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                                       16, 4'b1111, 4'b1111));
+      end
+      offered_rate("pressure, grouped arrivals", requests, 3000, rate);
+      order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
+      $display("INFO pressure: arrivals on 64-cycle boundaries in one slice, %s: %0.3f beats per cycle",
+               order_text, rate);
+    end
+    fab_set_all(fabric_defaults());
   endtask
 
   // ==========================================================================
@@ -1400,7 +1764,7 @@ module rsc_tb;
   // ==========================================================================
 
   task automatic test_backpressure();
-    watchdog_limit = 9000;
+    watchdog_limit = 14000;
     fab_set_all(fabric_defaults());
     write_control(128, 16'hBBBB);
     ready_mode         = 1;
@@ -1413,6 +1777,28 @@ module rsc_tb;
     wait_drain(3000, "backpressure MPS 512");
     ready_mode = 0;
     $display("INFO backpressure: rp_cpl_ready low in %0d of %0d cycles", ready_low_cycles, cycle_now);
+    single_stream_rates();
+  endtask
+
+  // Stream 0 alone (RO and IDO clear), back to back with rp_cpl_ready high.
+  // The specification states no rate for one stream alone, so the rates are
+  // printed and not judged.
+  task automatic single_stream_rates();
+    logic [127:0] requests [$];
+    int           lengths  [4] = '{128, 64, 16, 32};
+    int           offsets  [4] = '{0, 16, 16, 16};
+    int           counts   [4] = '{120, 150, 400, 250};
+    real          rate;
+    write_control(256, 16'hBBBD);
+    for (int p = 0; p < 4; p++) begin
+      requests.delete();
+      for (int i = 0; i < counts[p]; i++)
+        requests.push_back(request_for(0, (random_address(lengths[p] + 16, 1'b1) & ~64'h3F) + 64'(offsets[p]),
+                                       lengths[p], 4'b1111, 4'b1111));
+      offered_rate("single stream", requests, 3000, rate);
+      $display("INFO single stream: %0d-byte reads at offset %0d, stream 0, MPS 256: %0.3f beats per cycle",
+               4 * lengths[p], offsets[p], rate);
+    end
   endtask
 
   // ==========================================================================
@@ -1422,11 +1808,17 @@ module rsc_tb;
   task automatic test_limits();
     fabric_cfg_t cfg;
     logic [63:0] window;
-    int          limited [4] = '{0, 3, 9, 12};
+    int          limited [4];
     int          limits  [4] = '{4, 2, 1, 0};
-    int          others  [4] = '{1, 5, 7, 13};
+    int          others  [4];
+    int          one_entry;
     int unsigned accepted;
-    watchdog_limit = 12000;
+    watchdog_limit = 20000;
+
+    // plain, IDO and RO streams, for any STREAMS
+    limited = '{0, 1, streams / 2 + 1, streams - 1};
+    others  = '{2, streams / 2 - 1, streams / 2, streams - 2};
+    one_entry  = limited[2];
     cfg = fabric_defaults();
     fab_set_all(cfg);
     write_control(256, 16'h1111);
@@ -1443,26 +1835,26 @@ module rsc_tb;
         u_req.push(request_for(limited[i], window + (64'(rng.below(1 << 20)) << 12), 32, 4'b1111, 4'b1111));
         send_random(3, others[rng.below(4)], 64, 256, 500);
       end
-    send_random(10, 13, 64, 256, 500);
+    send_random(10, others[3], 64, 256, 500);
     wait_port_empty(3000);
 
-    // one request over stream 9's limit blocks the port
-    u_req.push(request_for(9, window + 64'h1000, 16, 4'b1111, 4'b1111));
-    send_random(4, 5, 64, 128, 500);
+    // one request over the limit of 1 blocks the port
+    u_req.push(request_for(one_entry, window + 64'h1000, 16, 4'b1111, 4'b1111));
+    send_random(4, others[1], 64, 128, 500);
     idle(300);
     if (u_req.depth() != 5)
       bench_error($sformatf("limits: %0d requests waiting at the port, expected 5", u_req.depth()));
 
     // a higher limit lets it in
-    write_stream(9, 2, 3);
+    write_stream(one_entry, 2, 3);
     idle(60);
     if (u_req.depth() != 0)
       bench_error($sformatf("limits: %0d requests still waiting after the limit was raised", u_req.depth()));
-    u_req.push(request_for(9, window + 64'h2000, 16, 4'b1111, 4'b1111));
-    u_req.push(request_for(9, window + 64'h3000, 16, 4'b1111, 4'b1111));
+    u_req.push(request_for(one_entry, window + 64'h2000, 16, 4'b1111, 4'b1111));
+    u_req.push(request_for(one_entry, window + 64'h3000, 16, 4'b1111, 4'b1111));
     idle(200);
     if (u_req.depth() != 1)
-      bench_error($sformatf("limits: %0d requests waiting at stream 9's new limit, expected 1", u_req.depth()));
+      bench_error($sformatf("limits: %0d requests waiting at stream %0d's new limit, expected 1", u_req.depth(), one_entry));
     // the count is exact only while every line of the limited streams is held
     u_ref.limit_slack = 16;
     fab_stall(1'b0, '0, '1);
@@ -1470,8 +1862,8 @@ module rsc_tb;
     for (int i = 0; i < 4; i++)
       write_stream(limited[i], 2, 64);
 
-    // table full: every line held; the sixteen default limits add up to more
-    // than the table's entries
+    // table full: every line held; the default limits of all streams add up
+    // to more than the table's entries
     fab_stall(1'b1, '0, '0);
     accepted = u_ref.accepted;
     send_random(280, -1, 64, 64, 1000);
@@ -1500,6 +1892,98 @@ module rsc_tb;
     for (int i = 0; i < 4; i++)
       u_req.push(random_request(-1, 1024, 1024, 0));
     wait_drain(2000, "1 KB reads");
+
+    starvation();
+  endtask
+
+  // The last stream parks a 4 KB read A and a 512-byte read B behind it while
+  // 64-byte reads of every other stream arrive back to back. Both must
+  // complete while the port stays saturated, within SATURATION_MAX cycles.
+  // A is a ready head from its entry, with credits and slots free. Its next
+  // cut comes within the specification's bound for a ready head, 17 cycles
+  // for each other stream and 2 more, and each later cut within 2 cycles,
+  // because a picked head loses the stage at most once. Its last line then
+  // leaves 4 cycles after its cut (section 8).
+  localparam int SATURATION_MAX = 3000;
+
+  task automatic starvation();
+    logic [63:0]     base;
+    longint unsigned start;
+    longint unsigned parked_start;
+    longint unsigned a_accept;
+    longint unsigned a_done;
+    longint unsigned b_accept;
+    int              a_last;
+    int              a_bound;
+    longint unsigned b_first;
+    longint unsigned b_done;
+    logic [63:0]     a_page;
+    logic [63:0]     b_address;
+    int unsigned     accepted;
+    int              parked;
+    int              next;
+    bit              parked_seen;
+    parked      = streams - 1;
+    parked_seen = 1'b0;
+    fab_set_all(fabric_defaults());
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b1;
+    a_page    = random_address(1024, 1'b1) & ~64'hFFF;
+    b_address = random_address(128, 1'b1) & ~64'h3F;
+    next      = 0;
+    start     = cycle_now;
+    accepted  = u_req.accepted;
+    parked_start = 0;
+    while (cycle_now < start + 200 + longint'(SATURATION_MAX)) begin
+      if (cycle_now == start + 200) begin
+        u_req.push(request_for(parked, a_page, 1024, 4'b1111, 4'b1111));
+        u_req.push(request_for(parked, b_address, 128, 4'b1111, 4'b1111));
+        parked_start = cycle_now;
+      end
+      if (u_ref.stream_in_flight(parked) == 2)
+        parked_seen = 1'b1;
+      if (parked_seen && u_ref.stream_in_flight(parked) == 0)
+        break;
+      if (u_req.depth() < 3) begin
+        if (next % 64 == 0)
+          base = random_address(1024, 1'b1) & ~64'hFFF;
+        u_req.push(request_for(next % (streams - 1), base + 64'(64 * (next % 64)), 16, 4'b1111, 4'b1111));
+        next++;
+      end
+      @(negedge clk);
+    end
+    $display("INFO starvation: the port took %0d requests in %0d cycles", u_req.accepted - accepted,
+             cycle_now - start);
+    if (u_ref.stream_in_flight(parked) != 0)
+      bench_error($sformatf("starvation: stream %0d keeps %0d parked requests after %0d cycles of saturation",
+                            parked, u_ref.stream_in_flight(parked), SATURATION_MAX));
+    wait_drain(2000, "starvation");
+
+    // waits of A and B
+    a_accept = 0;
+    a_done   = 0;
+    b_accept = 0;
+    b_done   = 0;
+    foreach (u_ref.finished[i])
+      if (u_ref.finished[i].stream == parked) begin
+        if (u_ref.finished[i].length_dw == 1024) begin
+          a_accept = u_ref.finished[i].accept_cycle;
+          a_done   = u_ref.finished[i].done_cycle;
+        end else begin
+          b_accept = u_ref.finished[i].accept_cycle;
+          b_done   = u_ref.finished[i].done_cycle;
+        end
+      end
+    b_first = fab_fetched_at(58'(b_address >> 6));
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b0;
+    a_last  = int'(fab_fetched_at(58'(a_page >> 6) + 58'd63)) - int'(a_accept);
+    a_bound = 1 + 17 * (streams - 1) + 2 + 2 * 15 + 4;
+    $display("INFO starvation: stream %0d, A's last line fetched %0d cycles after its acceptance (bound %0d), B's first line %0d cycles after its acceptance, B completed %0d cycles after it",
+             parked, a_last, a_bound, int'(b_first) - int'(b_accept), int'(b_done) - int'(b_accept));
+    if (a_last > a_bound)
+      bench_error($sformatf("starvation: parked head's last line fetched %0d cycles after its acceptance, bound %0d",
+                            a_last, a_bound));
   endtask
 
   // ==========================================================================
@@ -1551,7 +2035,7 @@ module rsc_tb;
     ready_mode = 0;
     idle(2);
     pulse_core_reset(CORE_RESET_MIN);
-    wait_fabric_active(40, "restart");
+    wait_fabric_active("restart");
     write_control(256, 16'h7070);
     settle_registers();
   endtask
@@ -1827,12 +2311,27 @@ module rsc_tb;
   // Test: random
   // ==========================================================================
 
+  // Every stream's configuration reads back as written
+  task automatic stream_config_sweep();
+    logic [31:0] value;
+    for (int s = 0; s < streams; s++)
+      write_stream(s, (5 * s + 3) % 128, 255 - 7 * s);
+    for (int s = 0; s < streams; s++) begin
+      reg_read(ADDR_STREAM_CFG + 8'(4 * s), value);
+      if (value !== {16'b0, 8'(255 - 7 * s), 1'b0, 7'((5 * s + 3) % 128)})
+        bench_error($sformatf("STREAM_CFG %0d reads 0x%08h after a write", s, value));
+    end
+    for (int s = 0; s < streams; s++)
+      write_stream(s, 2, 64);
+  endtask
+
   task automatic test_random();
     fabric_cfg_t     cfg;
     error_cfg_t      errors;
     longint unsigned end_cycle;
     int              kind;
-    watchdog_limit = 12000;
+    watchdog_limit = 14000;
+    stream_config_sweep();
     for (int k = 0; k < 4; k++) begin
       cfg             = fabric_defaults();
       cfg.latency_min = 16'(rng.range(2, 12));

@@ -25,6 +25,7 @@ module order_scoreboard
 
   // Combiner
   input  logic [1:0]                queue_credit,
+  input  logic                      record_free,
   input  logic [1:0]                poisoned_lines,
   input  logic [STREAM_W-1:0]       poisoned_stream,
 
@@ -190,6 +191,7 @@ module order_scoreboard
         covered[position]  = covered[position] & ready_at[position] & (4'(position) < cap);
       end
       run_mask[stream]    = covered & {8{head_valid[stream]}};
+
       head_run[stream]    = 4'(run_mask[stream][0]) + 4'(run_mask[stream][1]) + 4'(run_mask[stream][2])
                           + 4'(run_mask[stream][3]) + 4'(run_mask[stream][4]) + 4'(run_mask[stream][5])
                           + 4'(run_mask[stream][6]) + 4'(run_mask[stream][7]);
@@ -221,22 +223,30 @@ module order_scoreboard
   logic [1:0]          run_slice;
   logic [3:0]          run_left;
   logic                run_started;
-  logic [3:0]          credit;
+  logic [3:0]          record_credit;
+  logic [2:0]          bus_credit [2];
+  logic                even_ok;
+  logic                odd_ok;
+  logic                run_bus_ok;
 
   logic [1:0]          run_lines_now;
   logic                run_releases;
   logic                run_ends;
   logic                decide;
 
+  // Each line also needs a place in its own bus's queue
+  assign even_ok    = bus_credit[0] != 3'd0;
+  assign odd_ok     = bus_credit[1] != 3'd0;
+  assign run_bus_ok = (run_lines_now == 2'd2) ? (even_ok & odd_ok) : (run_slice[0] ? odd_ok : even_ok);
+
   assign run_lines_now = (!run_started & (run_left > 4'd1)) ? 2'd2 : 2'd1;
   assign run_releases  = run_valid
-                       & (credit >= 4'(run_lines_now))
+                       & run_bus_ok
                        & !pressure[run_slice]
                        & !((run_lines_now == 2'd2) & pressure[run_slice + 2'd1]);
   assign run_ends      = run_releases & (run_left == 4'(run_lines_now));
-  // A decision leaves at least one queue credit after this cycle's release,
-  // so the decided runs never outnumber the combiner's eight run records
-  assign decide        = (!run_valid & (credit != 4'd0)) | (run_ends & (credit > 4'(run_lines_now)));
+  // Each decision takes one of the combiner's run records
+  assign decide        = (!run_valid | run_ends) & (record_credit != 4'd0);
 
   // Round robin from the last winner
   logic [STREAM_W-1:0] last_winner;
@@ -297,7 +307,8 @@ module order_scoreboard
   end
 
   assign winner_first_lines = winner_two ? 2'd2 : 2'd1;
-  assign issue_now          = decided & !run_valid & (winner_two ? (credit > 4'd1) : (credit != 4'd0));
+  assign issue_now          = decided & !run_valid
+                            & (winner_two ? (even_ok & odd_ok) : (winner_slice[0] ? odd_ok : even_ok));
   assign decided            = decide & winner_valid;
   assign decided_stream     = winner_one_hot & {STREAMS{decided}};
 
@@ -338,12 +349,15 @@ module order_scoreboard
   logic [1:0]          release_slice_now;
   logic [1:0]          release_lines_now;
   logic                second_high;
+  logic [1:0]          bus_taken;
 
   assign release_now        = run_releases | issue_now;
   assign release_stream_now = run_releases ? run_stream_q : winner;
   assign release_slice_now  = run_releases ? run_slice : winner_slice;
   assign release_lines_now  = run_releases ? run_lines_now : winner_first_lines;
   assign second_high        = release_slice_now[1] ^ release_slice_now[0];
+  assign bus_taken          = {release_now & (release_slice_now[0] | (release_lines_now == 2'd2)),
+                               release_now & (!release_slice_now[0] | (release_lines_now == 2'd2))};
 
   // Slice bit 0 picks the bus, bit 1 the slice on it
   always_ff @(posedge clk) begin
@@ -352,8 +366,8 @@ module order_scoreboard
       release_odd   <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      release_even  <= release_now & (!release_slice_now[0] | (release_lines_now == 2'd2));
-      release_odd   <= release_now & (release_slice_now[0] | (release_lines_now == 2'd2));
+      release_even  <= bus_taken[0];
+      release_odd   <= bus_taken[1];
       release_valid <= release_now;
     end
   end
@@ -368,20 +382,24 @@ module order_scoreboard
     release_stream      <= release_stream_now;
   end
 
-  // Combiner queue credit: taken at release, returned as lines leave
-  logic [3:0] credit_returned;
-
-  assign credit_returned = credit + 4'(queue_credit);
+  // Combiner queue credits: taken at release, returned as lines leave, one
+  // count for each bus's queue. Run records are counted apart, from the
+  // decision to the run's last beat.
+  always_ff @(posedge clk) begin
+    for (int bus = 0; bus < 2; bus++) begin
+      if (!rst_n) begin
+        bus_credit[bus] <= 3'(BUS_QUEUE_LINES);
+      end else begin
+        bus_credit[bus] <= bus_credit[bus] + 3'(queue_credit[bus]) - 3'(bus_taken[bus]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 4'(QUEUE_LINES);
-    end else if (!release_now) begin
-      credit <= credit_returned;
-    end else if (release_lines_now == 2'd2) begin
-      credit <= credit_returned - 4'd2;
+      record_credit <= 4'(RUN_RECORDS);
     end else begin
-      credit <= credit_returned - 4'd1;
+      record_credit <= record_credit + 4'(record_free) - 4'(decided);
     end
   end
 
@@ -419,25 +437,42 @@ module order_scoreboard
   // A decided run takes all of its lines from the ready counts at once, so a
   // decision in the next cycle sees the stream as it will be. The counts
   // less the run's lines are formed ahead, and the decision only selects.
+  // A run takes at most two lines of a slice, so the flags of the new count
+  // follow from whether the count with this cycle's event exceeds 0 to 3.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         logic [7:0] counted;
         logic [7:0] taken;
-        counted = ready_count[stream][slice] + 8'(ready_hit[slice][stream]);
-        taken   = counted - 8'(slice_take[stream][slice]);
+        logic [3:0] above;
+        logic [3:0] counted_above;
+        logic       hit;
+        logic       one_taken;
+        logic       two_taken;
+        hit      = ready_hit[slice][stream];
+        counted  = ready_count[stream][slice] + 8'(hit);
+        taken    = counted - 8'(slice_take[stream][slice]);
+        above[0] = count_one[stream][slice];
+        above[1] = count_two[stream][slice];
+        above[2] = (ready_count[stream][slice][7:2] != '0) | (ready_count[stream][slice][1:0] == 2'd3);
+        above[3] = ready_count[stream][slice][7:2] != '0;
+        counted_above = above | ({above[2:0], 1'b1} & {4{hit}});
+        one_taken = slice_take[stream][slice][1] ? counted_above[2]
+                  : (slice_take[stream][slice][0] ? counted_above[1] : counted_above[0]);
+        two_taken = slice_take[stream][slice][1] ? counted_above[3]
+                  : (slice_take[stream][slice][0] ? counted_above[2] : counted_above[1]);
         if (!rst_n) begin
           ready_count[stream][slice] <= '0;
           count_one[stream][slice]   <= 1'b0;
           count_two[stream][slice]   <= 1'b0;
         end else if (decided_stream[stream]) begin
           ready_count[stream][slice] <= taken;
-          count_one[stream][slice]   <= taken != 8'd0;
-          count_two[stream][slice]   <= taken > 8'd1;
+          count_one[stream][slice]   <= one_taken;
+          count_two[stream][slice]   <= two_taken;
         end else begin
           ready_count[stream][slice] <= counted;
-          count_one[stream][slice]   <= counted != 8'd0;
-          count_two[stream][slice]   <= counted > 8'd1;
+          count_one[stream][slice]   <= counted_above[0];
+          count_two[stream][slice]   <= counted_above[1];
         end
       end
     end
@@ -664,9 +699,13 @@ module order_scoreboard
           assert (ready_count[stream][slice] <= 8'(SLICE_LINES));
         end
       end
-      // combiner queue credit
-      assert (credit <= 4'(QUEUE_LINES));
-      assert (!(release_now & (credit < 4'(release_lines_now))));
+      // combiner queue credits and run records
+      assert (record_credit <= 4'(RUN_RECORDS));
+      assert (!(decided & (record_credit == 4'd0)));
+      for (int bus = 0; bus < 2; bus++) begin
+        assert (bus_credit[bus] <= 3'(BUS_QUEUE_LINES));
+        assert (!(bus_taken[bus] & (bus_credit[bus] == 3'd0)));
+      end
       for (int stream = 0; stream < STREAMS; stream++) begin
         // poisoned lines leave no more often than they became ready
         assert (!((poisoned_stream == STREAM_W'(stream)) & (9'(poisoned_lines) > poison_count[stream] + 9'(poison_events[stream]))));

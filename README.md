@@ -29,21 +29,23 @@ measured figure and the run that gave it (records in `runs/`).
 | core clock at SS, top, placed | trial goal WNS >= -50 ps | -2,070 ps (slice views estimated) | R04 |
 | hold at FF, slice, placed, ideal clocks | >= 0 | +2.8 ps | R03 |
 | SLVT share, slice | <= 32% | 9.5% placed | R13 |
+| SLVT share, top's own cells | <= 32% | 13.6% at placement | R41 |
+| scan chains, slice | 16 chains shift | 16 of 16, 381 or 382 flops each, at placement | R41 |
+| scan chains, top | 16 chains shift | 0 of 16, not stitched | R41 |
 | slice utilisation | 54% | 50.2% placed, 55.8% with the tree and 4,453 hold buffers | R13 |
 | channels between partitions | <= 12 um | 7.96 um between slices, 6.26 um north | R04 |
-| throughput, workload run | >= 99% | 86.8% (R02); not printed after the admission fix (R06) | R02, R06 |
-| fetch latency | <= 7 cycles | 4 cycles | R06 |
-| head line to first beat | <= 12 cycles | 11 cycles | R06 |
-| bench runs | 12 of 12 | 10 of 12 | R06 |
-| cells, slice | about 22,000 | 31,460 after synthesis, 33,810 placed, 41,080 with the tree | R13 |
-| cells, top's own logic | about 18,000 (ceiling 36,000) | 83,589 after synthesis | R06 |
+| throughput, workload run | >= 99% | 99.74% | R10 |
+| fetch latency | <= 7 cycles | 4 cycles | R10 |
+| head line to first beat | <= 12 cycles | 11 cycles | R10 |
+| bench runs | 12 of 12 | 12 of 12 | R10 |
+| cells, slice | about 22,000 | 32,216 after synthesis (R10); on the RTL before R10, 33,810 placed and 41,080 with the tree (R13) | R10, R13 |
+| cells, top's own logic | about 18,000 (ceiling 36,000) | 65,691 after synthesis at 16 streams, 51,238 at 8 | R40 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
 
-`STREAMS` is 16, the planned value. At 8 the top's own logic would come to about
-48,000 cells by a rough mapping, still far over the plan, and the bench's limit
-run uses streams above 8, so the size is listed as open rather than hidden by the
-parameter. The cell counts above are over the plan's estimates, and the design has
+`STREAMS` is 16, the planned value. At 8 the top's own logic synthesises to
+51,238 cells (R40), still over the plan, and the bench's limit run uses streams
+above 8, so the size is listed as open rather than hidden by the parameter. The cell counts above are over the plan's estimates, and the design has
 been neither padded nor cut to meet them.
 
 ## Using the repository
@@ -54,7 +56,8 @@ been neither padded nor cut to meet them.
 | `make model` | the two Murphi protocol models (Rumur), outside CI |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` |
-| `make signoff` | every level to GDS and the full sign-off (not yet complete: see below) |
+| `make signoff` | every level to GDS and the full sign-off, then `make checks` (not yet complete: see below) |
+| `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC); fails until the flow writes them |
 
 The tools needed are those of the machine image: the sign-off command `signoff`
@@ -74,7 +77,7 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan targets, layout picture) |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation) and the layout picture |
 | `doc/` | specification, interface, design review and protocol model check |
 | `runs/` | run table and records |
 
@@ -83,21 +86,21 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or a row of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Throughput: parked requests resume in about 8 cycles, so under sustained load
-  the table fills with parked requests and the workload run ends on its watchdog
-  (R06). One reset case of the bench fails for a reason not yet found (R06).
 - Size: the top's own logic is 4.7 times the plan and does not fit the planned
   60 um west column, which is why the top misses setup by 2 ns at placement (R04).
-  The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
-  against 54% (R05).
-- Slice layout: the line bus crossings meet their 150 ps at placement, and M6
-  over the macros routes (R11 to R13). Global routing leaves 82 gcells over in
-  the mouth of the central channel, the select net of the line buses misses by
-  86 ps at global route, the tree and hold buffers take the slice to 55.8%
-  against 54%, and detailed routing had not finished (R14).
-- Not yet built: clock trees, routing, GDS, the hand-off views, the scan shift
-  simulation, the four-state simulation, flat timing across the hierarchy, the IR
-  drop analysis, coverage and mutants, and the ECO. `make signoff` runs what
-  exists and fails on the rest.
+  The slice is 1.46 times the planned cell area. The staging queue's second write port added about 250 um2
+  of cells at synthesis (R10), not yet placed.
+- Slice layout, on the RTL before R10: the line bus crossings meet their
+  150 ps at placement, and M6 over the macros routes (R11 to R13). Global
+  routing leaves 82 gcells over in the mouth of the central channel, the select
+  net of the line buses misses by 86 ps at global route, the tree and hold
+  buffers take the slice to 55.8% against 54%, and detailed routing had not
+  finished (R14).
+- Not yet built: clock trees, routing, GDS, the hand-off views, the IR drop
+  analysis, coverage and mutants, and the ECO. `make signoff` runs what exists
+  and fails on the rest. The scan shift simulation and the flat timing and clock
+  arrival checks exist, but have run only on placed and trial databases (R41).
+  The slice's 16 chains shift correctly, and the top's chains are not stitched
+  yet. The four-state simulation reads the RTL and passes (R42).
 - The RTL is not frozen, so the die outline (now about 485 x 221 um, from the
   slice's 83.1 x 202.2 um) is not fixed yet.
