@@ -9,9 +9,10 @@ partition, 22 SRAM macros in all.
 
 ![Placed line slice](runs/slice_placed.png)
 
-The picture shows the placed line slice of run R05: the four buffer macros in two
-mirrored columns in the north, the central datapath channel between them, the
-tracker macro in the south-east corner next to the fabric pins.
+The picture shows the placed line slice of run R13, 83.1 by 202.2 um: the four
+buffer macros in two mirrored columns in the north, the 16.6 um datapath channel
+between them with the crossing cells of the line buses, the tracker macro in
+the south-east next to the fabric pins.
 
 **The design is not signed off.** It has reached detailed placement at both
 levels. Clock trees, routing, GDS and the sign-off runs of the layout are the next
