@@ -1073,7 +1073,7 @@ channel to slice 0. It reaches slice 3 at 650 ps and leaves 350 ps for the
 capture there, of which 70 ps are kept for OCV and repair. The path back from
 slice 3 is budgeted in the same way. One slice is passed by an 83 um wire with a
 port buffer at each end, and an OR gate on the event and line buses. With the
-crossing cells of section 10.5 a line bus bit takes about 105 ps at SS after
+crossing cells of section 10.5 a line bus bit takes about 107 ps at SS after
 placement, so each crossing is budgeted at 150 ps. A first budget of 120 ps was
 missed by up to 69 ps at placement.
 

@@ -16,6 +16,17 @@ parasitics with ideal clocks: +0.12 ps, no failing endpoint. The worst path
 is now the select of the line buses, ``slice_index[0]`` through a buffer
 tree of 1,028 loads to a line bus output, and no longer a crossing.
 Utilisation is 50.2% (5,148 um2 of cells). SLVT is 9.5% of 33,810 cells.
+Each line bus bit crosses in 106 to 108 ps (slack +12 to +14 ps on bits 0,
+100, 200, 307, 400 and 511 of the even bus):
+
+.. code-block:: text
+
+   6.8   43.9   23.9  223.9 v line_odd_in[307] (in)
+   2.3   13.9   26.9  250.7 v line_odd_in_buffer307/Y (BUFx3_ASAP7_75t_SL)
+   1.3   17.7   24.4  275.1 v _35450_/Y (AO21x1_ASAP7_75t_SL)
+  11.5   21.1   22.2  297.4 v line_odd_out_buffer307/Y (BUFx6f_ASAP7_75t_SL)
+         34.2    9.1  306.4 v line_odd_out[307] (out)
+                       13.6   slack (MET)
 
 A global route trial on the placed database showed that M6 over the macros
 was still the limit (overflow 19,594 with a region adjustment of 0 over the
