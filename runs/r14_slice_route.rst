@@ -41,10 +41,19 @@ ideal clocks.
                   282.22   93.90  713.27 v _36323_/A2 (AO21x1_ASAP7_75t_SL)
                                  -85.75   slack (VIOLATED)
 
-Detailed routing started at 03:29 and had 11,811 violations at 60% of its
-first pass six minutes later. It had not finished by the end of the session
-(04:15), so no routed database, GDS, hand-off view or sign-off run exists
-from this run.
+Detailed routing started at 03:29. Its first pass ended after about 20
+minutes with 24,672 violations, and the run was stopped in the second pass at
+03:55, with no prospect of finishing before the session's end. No routed
+database, GDS, hand-off view or sign-off run exists from this run.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24672.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The database of R13 and R14 is built from the slice RTL before run R10, whose
+``port_enable`` port and staging queue it lacks; the branch now carries that
+RTL, and the next run starts again from synthesis.
 
 Fixes that follow. The select is static in operation, so it can be held in
 a few copies of its register along the channel (a change of the slice RTL

@@ -142,12 +142,12 @@ and DRC columns are empty where no global or detailed route ran.
      - placed +0.12 ps; incremental reroute stops (GRT-0232)
    * - R14
      - rsc_slice
-     - global route, detailed route unfinished
+     - global route, detailed route stopped
      - -85.75 (global routes)
      - -102.9
      - -19.6
      - 82
-     - not reached
+     - 24,672 after the first pass
      - 5,720
      - select net of the line buses, no repair after global routing
    * - R40
