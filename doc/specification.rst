@@ -684,32 +684,6 @@ its chains with a lockup latch. The chains are stitched by the flow.
 10.1 Outline and regions
 ------------------------
 
-region                 x (um)        y (um)       contents
-=====================  ============  ===========  ===============================================
-west column            0 to 112      12 to 214    splitter, table macros, scoreboard,
-                                                  combiner, register port, reset control
-slice 0                120 to 204    12 to 214    ``u_slice0``
-slice 1                212 to 295    12 to 214    ``u_slice1``
-slice 2                303 to 386    12 to 214    ``u_slice2``
-slice 3                394 to 477    12 to 214    ``u_slice3``
-channels               112 to 120,   12 to 214    straight nets between neighbours, top
-                       8 between                  M7 straps
-                       slices and
-                       east of
-                       slice 3
-south channel          0 to 485      0 to 12      port buffers, spare cells, die pin to
-                                                  slice pin routes
-north channel          0 to 485      214 to 221   clock, reset pipeline, port gate,
-                                                  ``scan_en`` and ``test_mode`` to each
-                                                  slice
-=====================  ============  ===========  ===============================================
-
-The outline follows from the slice outline of section 13.2. The die is 18 um
-higher than a slice and 2.2 times as wide as it is high, and the west column
-takes the width that the slices and their 8 um channels leave. It is
-recomputed by the same rule from the measured slice area at RTL freeze, and
-then fixed.
-=======
 The die is a 2.2:1 rectangle. The four slices stand in a row along the south edge,
 all in R0, so that each slice's fabric pins face the fabric directly. The top's own
 logic is a column at the west end, where the root port, the register port and the
@@ -1015,9 +989,7 @@ The width holds two macro columns of 33.25 um and a channel of 16.6 um, 83.1 um
 (1,539 sites), which sets the core height at 201.7 um (747 rows) and the slice
 outline at 83.1 by 202.2 um. The stacked buffer macros take 93.6 um of the
 height, which leaves a south region of 108 um for the tracker and the fabric
-logic. The die is 12 + 202.2 + 6 = 220.2 um high, 220.6 um on the row grid,
-and 2.2 times that, 485.3 um, wide. Four slices and their four channels take
-364.8 um of that width, and the west column keeps 112 um.
+logic. The die then follows by the rule of section 10.1.1.
 
 13.3 Channels and pin pitch
 ---------------------------
