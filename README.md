@@ -9,9 +9,10 @@ partition, 22 SRAM macros in all.
 
 ![Placed line slice](runs/slice_placed.png)
 
-The picture shows the placed line slice of run R05: the four buffer macros in two
-mirrored columns in the north, the central datapath channel between them, the
-tracker macro in the south-east corner next to the fabric pins.
+The picture shows the placed line slice of run R13, 83.1 by 202.2 um: the four
+buffer macros in two mirrored columns in the north, the 16.6 um datapath channel
+between them with the crossing cells of the line buses, the tracker macro in
+the south-east next to the fabric pins.
 
 **The design is not signed off.** It has reached detailed placement at both
 levels. Clock trees, routing, GDS and the sign-off runs of the layout are the next
@@ -24,20 +25,21 @@ measured figure and the run that gave it (records in `runs/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, slice, placed | trial goal WNS >= -50 ps | -93.2 ps, all on line bus feedthroughs | R05 |
+| core clock at SS, slice, placed | trial goal WNS >= -50 ps | +0.12 ps (placement parasitics, ideal clocks) | R13 |
+| core clock at SS, slice, global route | >= 0 | -85.75 ps, the line bus select net, no repair after the tree | R14 |
 | core clock at SS, top, placed | trial goal WNS >= -50 ps | -2,070 ps (slice views estimated) | R04 |
 | hold at FF, slice, placed, ideal clocks | >= 0 | +2.8 ps | R03 |
-| SLVT share, slice | <= 32% | 9.2% | R05 |
+| SLVT share, slice | <= 32% | 9.5% placed | R13 |
 | SLVT share, top's own cells | <= 32% | 13.6% at placement | R41 |
 | scan chains, slice | 16 chains shift | 16 of 16, 381 or 382 flops each, at placement | R41 |
 | scan chains, top | 16 chains shift | 0 of 16, not stitched | R41 |
-| slice utilisation | 54% | 70.8% at placement | R05 |
+| slice utilisation | 54% | 50.2% placed, 55.8% with the tree and 4,453 hold buffers | R13 |
 | channels between partitions | <= 12 um | 7.96 um between slices, 6.26 um north | R04 |
 | throughput, workload run | >= 99% | 99.74% | R10 |
 | fetch latency | <= 7 cycles | 4 cycles | R10 |
 | head line to first beat | <= 12 cycles | 11 cycles | R10 |
 | bench runs | 12 of 12 | 12 of 12 | R10 |
-| cells, slice | about 22,000 | 32,216 after synthesis (R10), 33,950 placed (R05) | R10, R05 |
+| cells, slice | about 22,000 | 32,216 after synthesis (R10); on the RTL before R10, 33,810 placed and 41,080 with the tree (R13) | R10, R13 |
 | cells, top's own logic | about 18,000 (ceiling 36,000) | 65,691 after synthesis at 16 streams, 51,238 at 8 | R40 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
 | modes | func and shift | both constrained; timed in func at placement only | |
@@ -87,17 +89,19 @@ Each item below is also a row of `signoff/pending` or a row of the design review
 
 - Size: the top's own logic is 4.7 times the plan and does not fit the planned
   60 um west column, which is why the top misses setup by 2 ns at placement (R04).
-  The slice is 1.46 times the planned cell area and reaches 70.8% utilisation
-  against 54% (R05). The staging queue's second write port added about 250 um2
+  The slice is 1.46 times the planned cell area. The staging queue's second write port added about 250 um2
   of cells at synthesis (R10), not yet placed.
-- Slice timing: the line bus feedthroughs take about 213 ps against a 150 ps
-  crossing budget (R05), and the global route trial overflowed on M6 over the
-  buffer macros, where those buses run (R03).
+- Slice layout, on the RTL before R10: the line bus crossings meet their
+  150 ps at placement, and M6 over the macros routes (R11 to R13). Global
+  routing leaves 82 gcells over in the mouth of the central channel, the select
+  net of the line buses misses by 86 ps at global route, the tree and hold
+  buffers take the slice to 55.8% against 54%, and detailed routing had not
+  finished (R14).
 - Not yet built: clock trees, routing, GDS, the hand-off views, the IR drop
   analysis, coverage and mutants, and the ECO. `make signoff` runs what exists
   and fails on the rest. The scan shift simulation and the flat timing and clock
   arrival checks exist, but have run only on placed and trial databases (R41).
   The slice's 16 chains shift correctly, and the top's chains are not stitched
   yet. The four-state simulation reads the RTL and passes (R42).
-- The RTL is not frozen, so the die outline (now 421.7 x 191.7 um, from the
-  slice's 80 x 173.3 um) is not fixed yet.
+- The RTL is not frozen, so the die outline (now about 485 x 221 um, from the
+  slice's 83.1 x 202.2 um) is not fixed yet.
