@@ -150,6 +150,76 @@ and DRC columns are empty where no global or detailed route ran.
      - 24,672 after the first pass
      - 5,720
      - select net of the line buses, no repair after global routing
+   * - R20
+     - rsc_top
+     - detailed placement
+     - -131.5
+     - -84.7
+     - 
+     - 
+     - 
+     - 12,284
+     - column sized from the cell area, misses are logic depth (first RTL)
+   * - R21
+     - rsc_top
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slices clocked 95 to 133 ps early at SS
+   * - R22
+     - rsc_top
+     - detailed placement
+     - -147.6 (scan_out only)
+     - -1.53
+     - -25.8 at FF, ideal clocks
+     - 
+     - 
+     - 9,444
+     - merged RTL at 8 streams, functional logic meets
+   * - R23
+     - rsc_top
+     - clock tree
+     - -209.6
+     - -145.4
+     - -206.0 at FF
+     - 
+     - 
+     - 
+     - slice offsets -20 ps at SS, +116 ps at FF, gated branches late
+   * - R24
+     - rsc_top
+     - global route
+     - -254.5
+     - -231.2
+     - 
+     - 0
+     - 
+     - 
+     - no congestion, scan_en unbuffered
+   * - R25
+     - rsc_top
+     - clock tree
+     - -209.6
+     - -145.4
+     - -206.0 at FF
+     - 
+     - 
+     - 
+     - level balancing changes nothing
+   * - R26
+     - rsc_top
+     - global route
+     - -273.0
+     - -246.3
+     - -210.6 at FF
+     - 0
+     - 
+     - 9,738
+     - test control buffers, detailed route held back for timing
    * - R40
      - rsc_top
      - synthesis
