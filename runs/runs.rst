@@ -150,6 +150,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 24,672 after the first pass
      - 5,720
      - select net of the line buses, no repair after global routing
+   * - R15
+     - rsc_slice
+     - clock tree, global route stopped
+     - -56.6 (after the tree)
+     - -0.92
+     - 
+     - 
+     - 
+     - 5,770
+     - current RTL, placed -33.3 ps, line bus select path
    * - R20
      - rsc_top
      - detailed placement
@@ -290,3 +300,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 12 of 12 runs pass at both levels, throughput 99.37%, handover in two cycles, top 55,914 cells (53,355 before)
+   * - R47
+     - both
+     - coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass, slice with a second bench at 32 streams
