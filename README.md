@@ -61,7 +61,7 @@ the design has been neither padded nor cut to meet them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (49 minutes on a clean clone beside other runs, 17 of them mutants and 22 the slice's placement) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model` | the two Murphi protocol models (Rumur), outside CI |
@@ -121,5 +121,5 @@ Each item below is also a row of `signoff/pending` or of the design review
   combiner queues, the second write port and the stepped reservation change
   (review row L19). The slice's bench at 32 streams hangs stream 1 in the model
   run, cause not yet found (review row L20).
-- Six mutants survive within the bars (R47).
+- Six mutants survive within the bars (R47). The top's scan stitching script repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl` and `flow/common/scan_stitch.tcl`), which should share one procedure.
 - Not built: the ECO.
