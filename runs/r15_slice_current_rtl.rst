@@ -1,6 +1,6 @@
-=============================================
-R15 Slice on the current RTL, to global route
-=============================================
+===============================================
+R15 Slice on the current RTL, to detailed route
+===============================================
 
 The slice was run again from synthesis on the RTL with the port gate and the
 staging queue's second write port, with the floorplan and routing settings of
@@ -50,6 +50,24 @@ the trial goal of -50 ps, and the slice after its tree does not.
        final | ... |  -56.619 |     -915.5 |   -39782.0 |   1366 | line_odd_out[501]
    [INFO RSZ-0032] Inserted 4114 hold buffers.
 
-Not run: detailed routing, extraction, the views and the sign-off of the
-layout. The fix that run R14 names, copies of the select register along the
-central channel, is an RTL change and was not made.
+Routing was then run from the tree database with the route settings of run
+R14 (the flow's ``do-route`` on 8 threads). Global routing took 13 minutes and
+left 1,587 overflowed gcells, against 82 on the earlier RTL, most of them on
+the vertical layers M3 and M5. This is the central channel's write wiring,
+which the second write port doubled (review row L15). The detailed router's
+first pass left 36,272 violations, and the run was still in its first
+optimization iteration when this record was written, so it gives no DRC count.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              417847        260899           62.44%             0 /  4 / 691
+   M5              371977        115865           31.15%             0 /  4 / 658
+   Total          1704866        779389           45.72%             7 /  9 / 1587
+   [INFO DRT-0199]   Number of violations = 36272.
+
+Not run: extraction, the views and the sign-off of the layout. The fix that
+run R14 names for the select path, copies of the select register along the
+central channel, is an RTL change and was not made. The channel's vertical
+capacity needs the write buses spread over the macro columns or the channel
+widened again.

@@ -152,14 +152,14 @@ and DRC columns are empty where no global or detailed route ran.
      - select net of the line buses, no repair after global routing
    * - R15
      - rsc_slice
-     - clock tree, global route stopped
+     - clock tree, global route, first detailed route pass
      - -56.6 (after the tree)
      - -0.92
      - 
-     - 
-     - 
+     - 1,587
+     - 36,272 after the first pass
      - 5,770
-     - current RTL, placed -33.3 ps, line bus select path
+     - current RTL, placed -33.3 ps, channel's vertical layers overflow
    * - R20
      - rsc_top
      - detailed placement

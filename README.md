@@ -33,7 +33,7 @@ views and are estimates.
 | setup, top, placed | trial goal WNS >= -50 ps | functional logic meets; -147.6 ps on the 16 `scan_out` pins against ideal clocks | R22 |
 | setup, top, global route | WNS >= 0 | -273 ps, clock gate branches about 200 ps late | R26 |
 | hold at FF, top, after the tree | >= 0 | -211 ps at the fabric response inputs | R26 |
-| global route overflow | 0 | slice 82, top 0 | R14, R26 |
+| global route overflow | 0 | slice 1,587 (82 on the earlier RTL), top 0 | R15, R14, R26 |
 | top and slice registers clocked together | within 40 ps | -10 to -14 ps at SS, +80 to +119 ps at FF | R26 |
 | SLVT share | <= 32% | slice 8.9%, top 19.2% | R15, R26 |
 | slice utilisation | 54% | 53.7% placed, 56.3% after the tree | R15 |
@@ -97,10 +97,11 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Layout: neither level is detail-routed. The slice's global route leaves 82
-  overflowed gcells at the mouth of its central channel, and its detailed route
-  had 24,672 violations after the first pass when it was stopped (R14, on the RTL
-  before the port gate and the second write port). The top routes globally without
+- Layout: neither level is detail-routed. On the current RTL the slice's global
+  route leaves 1,587 overflowed gcells, mostly on M3 and M5 in the central channel,
+  whose write wiring the second write port doubled, and its detailed route had
+  36,272 violations after the first pass (R15; 82 and 24,672 on the earlier RTL,
+  R14). The top routes globally without
   overflow but misses setup by 273 ps and hold by 211 ps, from its clock tree
   (R26). No GDS, views, IR drop, power or sign-off run of the layout exists.
 - Slice timing: the line buses' select register drives 1,028 gates through one net
