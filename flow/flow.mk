@@ -15,8 +15,12 @@ SLICE_CONFIG  := $(FLOW_ROOT)/flow/rsc_slice/config.mk
 SLICE_RESULTS  = $(SLICE_WORK)/results/asap7/rsc_slice/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
-# DFFHQx4 has no scan twin: without it every flop maps to DFFHQN.
-SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin: without it every flop maps to DFFHQN. The weak
+# xp cells stay barred, all but the HB delay cells, which hold repair uses in
+# place of chains of buffers on the buffer macros' inputs.
+SLICE_WEAK     = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                 INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7*
+SLICE_DONT_USE = *x1p*_ASAP7* $(SLICE_WEAK) SDF* ICG* DFFHQx4*
 
 SLICE_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(SLICE_CONFIG) \
@@ -44,7 +48,7 @@ slice-final:     $(SLICE_RESULTS)/6_final.gds
 # in SLVT where a path needs it, which keeps SLVT under a third of the cells.
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC)
 	$(SLICE_ORFS) clean_synth
-	$(SLICE_ORFS) synth DONT_USE_CELLS="$(SLICE_DONT_USE) *_ASAP7_75t_SL"
+	$(SLICE_ORFS) synth DONT_USE_CELLS="$(SLICE_DONT_USE) HB* *_ASAP7_75t_SL"
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_COMMON) \
                                   $(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)

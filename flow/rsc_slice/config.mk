@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN   = 10
 export PLACE_DENSITY         ?= 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(COMMON_HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_HOOKS)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(COMMON_HOOKS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_HOOKS)/place_finish.tcl
 

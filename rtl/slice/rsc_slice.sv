@@ -269,8 +269,25 @@ module rsc_slice #(
                                                        | (own_event & {EVENT_WIDTH{slice_index == 2'(field)}});
   end
 
-  assign line_even_out = line_even_in | (line_out & {514{!slice_index[0]}});
-  assign line_odd_out  = line_odd_in | (line_out & {514{slice_index[0]}});
+  // Bus select copies, one for each 32 data bits along the central channel.
+  // A single select register reached its 1,028 gates only through a buffer
+  // tree that cost 86 ps after the clock tree. The flags use copy 0.
+  localparam int SELECT_COPIES = 16;
+
+  logic [SELECT_COPIES-1:0] line_select;
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_line_select
+    (* keep *) always_ff @(posedge clk) begin
+      line_select[copy] <= slice_id[0];
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < 514; bit_index++) begin : g_line_bit
+    localparam int COPY = bit_index < 512 ? bit_index / 32 : 0;
+
+    assign line_even_out[bit_index] = line_even_in[bit_index] | (line_out[bit_index] & !line_select[COPY]);
+    assign line_odd_out[bit_index]  = line_odd_in[bit_index] | (line_out[bit_index] & line_select[COPY]);
+  end
 
   // ==========================================================================
   // Port gate check
