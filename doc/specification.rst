@@ -847,6 +847,15 @@ and the output buffer the west macro's width and the neighbour's load. Left to
 the placer, the port buffers drifted to the free rows below the macro stack,
 and such bits ran about 200 um in place of 83 um.
 
+The slice's own bit comes from the line output register. Each register bit and
+its read multiplexer stand in the channel on the row of the bit's bus pins, where
+the floorplan script moves them after global placement. Left to the placer, a
+quarter of the lower half's register went below the macros, and its read and
+output wires crossed the channel's mouth twice. The select between the even and
+the odd bus is held in 16 copies of its register, one for each 32 data bits,
+with copy 0 also selecting the valid and poisoned flags. One register reached the
+1,028 gates only through a buffer tree of 131 loads a net.
+
 The 1,024 data bits take about four fifths of the M6 tracks that the supply
 straps leave over the macros. The global router therefore gets the full M6
 capacity over the buffer macros, where no pin or via lies on the way, and

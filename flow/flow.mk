@@ -32,7 +32,7 @@ SLICE_RTL      = $(wildcard $(FLOW_ROOT)/rtl/rsc_pkg.sv $(FLOW_ROOT)/rtl/common/
 SLICE_SDC      = $(FLOW_ROOT)/constraints/rsc_slice.sdc
 SLICE_COMMON   = $(SLICE_CONFIG) $(SLICE_SDC) $(wildcard $(FLOW_ROOT)/flow/common/*.tcl)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean slice-trial-route
 
 slice-synth:     $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
@@ -69,6 +69,15 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_COMMON)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
+
+# Global route of the placed slice, to judge a floorplan before the tree
+SLICE_TRIAL = $(SLICE_WORK)/trial
+
+slice-trial-route: $(SLICE_RESULTS)/3_place.odb
+	mkdir -p $(SLICE_TRIAL)
+	TRIAL_ODB=$< TRIAL_REPORT=$(SLICE_TRIAL)/congestion.rpt \
+	  openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit \
+	  $(FLOW_ROOT)/flow/rsc_slice/trial_route.tcl 2>&1 | tee $(SLICE_TRIAL)/global_route.log
 
 # ============================================================================
 # Hand-off views of the routed slice

@@ -60,23 +60,25 @@ export SYNTH_ARGS             = -noabc
 
 # Outline
 # Width: two buffer macro columns of 33.25 um and a central channel of
-# 16.6 um, 1,539 sites of 0.054 um, 83.106 um. The channel holds the bank
+# 19.95 um, 1,601 sites of 0.054 um, 86.454 um. The channel holds the bank
 # read multiplexers, the line output register and the three crossing cells
-# of every line bus bit. At 13.5 um it was two thirds full after placement,
-# and legalisation pushed crossing cells out of it.
-# Height: the scan netlist has 4,776 um2 of cells, and cells grow 8 to 24%
-# from there to the routed slice. With 16%, 5,540 um2 at 54% need 10,260 um2
-# beside 6,505 um2 of macros, 16,765 um2 of core, which at this width is 747
-# rows of 0.27 um, 201.69 um. The buffer macros take the north 93.6 um and
-# the south part keeps 108.1 um.
+# of every line bus bit, and carries both write buses, 512 wires, north to
+# the macros. At 16.6 um its vertical layers overflowed where the write buses
+# met the read wires of the lower row (runs R15 and R16); the lower row is
+# now flipped (macros.tcl) and the channel is 3.35 um wider.
+# Height: the buffer macros take the north 93.6 um, and the south part keeps
+# 108.1 um, as at a width of 83.106 um, whose core of 16,765 um2 gave 54% for
+# 5,540 um2 of cells, the scan netlist's 4,776 um2 grown by 16%. The wider
+# channel adds 675 um2, which the tree and hold repair took beyond that
+# growth (run R15).
 # The core stands one row in from the north and south die edges, so that
 # the outermost supply rails stay inside the die.
-export DIE_AREA            = 0 0 83.106 202.23
-export CORE_AREA           = 0 0.27 83.106 201.96
+export DIE_AREA            = 0 0 86.454 202.23
+export CORE_AREA           = 0 0.27 86.454 201.96
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
-# Halos of 1 um keep the central channel 14.6 um wide for the line buses'
+# Halos of 1 um keep the central channel 17.95 um wide for the line buses'
 # gates. Every macro pin lies on an east or west face, on M4, which the
 # rows beside it leave free.
 export POST_FLOORPLAN_TCL  = $(COMMON_HOOKS)/scan_insert.tcl
@@ -97,7 +99,7 @@ export HOLD_SLACK_MARGIN   = 10
 export PLACE_DENSITY         ?= 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(SLICE_HOOKS)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_HOOKS)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(COMMON_HOOKS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_HOOKS)/place_finish.tcl
 

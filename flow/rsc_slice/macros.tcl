@@ -15,13 +15,16 @@ set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY
 set m4_origin [expr {[lindex $m4_tracks 0] / double($dbu)}]
 set m4_pitch  [expr {([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / double($dbu)}]
 
-proc on_track {master y} {
+proc on_track {master y {flipped 0}} {
   upvar m4_origin origin m4_pitch pitch dbu dbu
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} break
   }
   set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
   set offset  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  if {$flipped} {
+    set offset [expr {[$master getHeight] / double($dbu) - $offset}]
+  }
   set steps   [expr {floor(($y + $offset - $origin) / $pitch + 1e-6)}]
   return [expr {round(($origin + $steps * $pitch - $offset) * $dbu) / double($dbu)}]
 }
@@ -34,6 +37,11 @@ proc on_track {master y} {
 # and half 1 the upper row, so that bit i of both banks faces bit i across the
 # central channel. The macros' pins all lie on their west edge: bank 0 is
 # mirrored to face them east into the channel, bank 1 faces west into it.
+# Each macro has its read pins at its foot and its write pins above them. The
+# lower row is flipped, so that both rows' read pins meet at the middle of the
+# stack and the lower row's write pins stand nearer the channel's mouth: the
+# write buses of both halves and the read wires of the lower half then no
+# longer share the channel's lowest 30 um.
 set buffer_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -58,13 +66,18 @@ foreach inst $buffer_macros {
   set master [$inst getMaster]
   set width  [expr {[$master getWidth]  / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  set y [on_track $master [expr {$core_top - (2 - $half) * $height}]]
+  # The lower row stands under the upper row's foot, each on its pins' tracks
+  set flipped [expr {$half == 0}]
+  set y [on_track $master [expr {$core_top - $height}]]
+  if {$flipped} {
+    set y [on_track $master [expr {$y - $height}] 1]
+  }
   if {$bank == 0} {
     set x           $core_left
-    set orientation MY
+    set orientation [expr {$flipped ? "R180" : "MY"}]
   } else {
     set x           [expr {$core_right - $width}]
-    set orientation R0
+    set orientation [expr {$flipped ? "MX" : "R0"}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   utl::info FLW 904 [format "bank %d half %d: %s at (%.3f, %.3f) %s" $bank $half $name $x $y $orientation]
