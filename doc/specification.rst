@@ -847,14 +847,18 @@ and the output buffer the west macro's width and the neighbour's load. Left to
 the placer, the port buffers drifted to the free rows below the macro stack,
 and such bits ran about 200 um in place of 83 um.
 
-The slice's own bit comes from the line output register. Each register bit and
-its read multiplexer stand in the channel on the row of the bit's bus pins, where
-the floorplan script moves them after global placement. Left to the placer, a
-quarter of the lower half's register went below the macros, and its read and
-output wires crossed the channel's mouth twice. The select between the even and
-the odd bus is held in 16 copies of its register, one for each 32 data bits,
-with copy 0 also selecting the valid and poisoned flags. One register reached the
-1,028 gates only through a buffer tree of 131 loads a net.
+The slice's own bit comes from the line output register, which the placer puts
+in the channel between the two rows' read pins. Each macro has its 256 read pins
+in the lowest 12.3 um of its 46.8 um and its write pins from 19.5 to 31.8 um,
+while the bus pins of its bits spread over its whole height. The lower row is
+flipped, so that both rows' read pins meet at the middle of the stack. At the
+foot of the stack the channel then carries the 512 write wires of both halves,
+and the read wires of the lower row join them only above its write pins.
+
+The select between the even and the odd bus is held in 16 copies of its
+register, one for each 32 data bits, with copy 0 also selecting the valid and
+poisoned flags. One register reached the 1,028 gates only through a buffer tree
+of 131 loads a net.
 
 The 1,024 data bits take about four fifths of the M6 tracks that the supply
 straps leave over the macros. The global router therefore gets the full M6
