@@ -344,9 +344,14 @@ each finding, and rows still marked open are not fixed.
        channel to 512 wires at its south end, about 89% of an 11.5 um channel's
        vertical tracks.
      - serious
-     - The channel was widened to 16.6 um with the slice outline, and global
-       routing judges it.
-     - the slice's global route record
+     - The channel was widened to 16.6 um with the slice outline. Global
+       routing then overflowed 1,587 gcells where the write buses met the lower
+       row's read wires (run R15), and 2,759 with the line output register
+       moved to its bus rows (run R16). The lower macro row is now flipped, so
+       that its read pins meet the upper row's above its write pins, and the
+       channel is 19.95 um wide: no overflow on the placed slice, 5 gcells after
+       the tree (run R17).
+     - global route of the slice (runs R16, R17)
    * - L16
      - The fabric may return every half 0 of a burst first. The two waiting
        staging entries are then of one half, the queue drains no faster than it
@@ -389,3 +394,13 @@ each finding, and rows still marked open are not fixed.
        The 32-stream bench of the slice leaves the model, reserve and pressure
        runs out.
      - the slice's bench at 32 streams
+   * - L21
+     - The line buses' select register drove all 1,028 crossing gates of the
+       slice through a buffer tree of 131 loads a net, from a register that
+       the tree clocked 90 ps after the mean: -85.8 ps at global route (run
+       R14) and -56.6 ps after the tree (run R15).
+     - serious
+     - The select is held in 16 copies of its register, one for each 32 data
+       bits along the channel, which synthesis keeps apart. Placed slack went
+       from -33.3 to -4.75 ps (run R16).
+     - the slice's placed and routed timing (runs R16, R17)

@@ -188,8 +188,9 @@ judge macro_keepout [expr {[llength $intruders] == 0}] \
 # ============================================================================
 
 # Bank 0 is the west column, mirrored so that its pins face east into the
-# central channel; bank 1 is the east column in R0, its pins facing west.
-# Each row holds one half-line of both banks.
+# central channel; bank 1 is the east column, its pins facing west. Each row
+# holds one half-line of both banks, and the lower row (half 0) is flipped
+# upside down.
 set buffers {}
 set unnamed {}
 foreach inst $macros {
@@ -210,7 +211,7 @@ foreach key {0,0 0,1 1,0 1,1} {
   lassign [split $key ,] bank half
   set orientation [$inst getOrient]
   set side        [pin_side $inst]
-  set expected    [expr {$bank == 0 ? "MY east" : "R0 west"}]
+  set expected    [dict get {0,0 "R180 east" 0,1 "MY east" 1,0 "MX west" 1,1 "R0 west"} $key]
   if {"$orientation $side" ne $expected} {
     lappend wrong "bank $bank half $half is $orientation with pins $side, not $expected"
   }
@@ -234,7 +235,7 @@ if {[llength $unnamed] > 0} {
   lappend wrong "buffer macros without bank and half in their names: [some $unnamed]"
 }
 judge macro_orientation [expr {[llength $wrong] == 0}] \
-  [expr {[llength $wrong] ? [join $wrong "; "] : "bank 0 MY and bank 1 R0, pins facing the channel, rows aligned"}]
+  [expr {[llength $wrong] ? [join $wrong "; "] : "bank 0 R180 and MY, bank 1 MX and R0, pins facing the channel, rows aligned"}]
 
 # ============================================================================
 # Pins

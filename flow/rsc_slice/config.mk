@@ -121,12 +121,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_HOOKS)/route_capacity.tcl
 
 # A few gcells left over after the router's iterations go to the detailed
 # router rather than stopping the flow, and are counted in the run record.
-# The repair after global routing reroutes incrementally and stops on those
-# gcells (GRT-0232), so it is skipped, and the routed slice is judged by its
-# extracted timing.
+# The repair after global routing then runs on the global routes.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # ASAP7 has no antenna rules, and the repair's own reroute leaves the global
 # routes unreadable to the parasitic estimate when gcells are left over

@@ -34,7 +34,7 @@ set east_edge  ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$box xMin] == [[$block getCoreArea] xMin]} {
     set west_edge [expr {$west_edge eq "" ? [$box xMax] : max($west_edge, [$box xMax])}]
   } else {
     set east_edge [expr {$east_edge eq "" ? [$box xMin] : min($east_edge, [$box xMin])}]

@@ -16,17 +16,3 @@ set_global_routing_layer_adjustment M6 0.0
 # channel's datapath and the fabric logic crosses. M3 and M5 hold back 10%.
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.10
-
-# With the repair after global routing skipped, the flow's incremental
-# reroutes around power recovery change no net. They stop on the leftover
-# gcells (GRT-0116), or with leave to keep them drop the routes that the
-# parasitics then need (EST-0005), so they are left out.
-if {[info commands global_route_in_full] eq ""} {
-  rename global_route global_route_in_full
-  proc global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      return
-    }
-    return [uplevel 1 [list global_route_in_full {*}$args]]
-  }
-}
