@@ -175,6 +175,15 @@ check-four-state:
 # Hand-off views
 # ============================================================================
 
-views:
-	@echo "views: the flow does not write the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) yet" >&2
-	@exit 1
+# GDS, netlist, parasitics and constraints of each level, and the slice's
+# abstract and Liberty at SS, FF and TT, gathered under build/views. A level
+# whose final database is missing fails the target.
+VIEWS_DIR   := build/views
+SLICE_FILES := 6_final.gds 6_final.v 6_final.spef 6_final.sdc rsc_slice.lef \
+               rsc_slice_slow.lib rsc_slice_fast.lib rsc_slice_typ.lib
+TOP_FILES   := 6_final.gds 6_final.v 6_final.spef 6_final.sdc
+
+views: slice-views top-final
+	mkdir -p $(VIEWS_DIR)/rsc_slice $(VIEWS_DIR)/rsc_top
+	cd $(SLICE_BASE) && cp $(SLICE_FILES) $(abspath $(VIEWS_DIR))/rsc_slice/
+	cd $(TOP_RESULTS) && cp $(TOP_FILES) $(abspath $(VIEWS_DIR))/rsc_top/

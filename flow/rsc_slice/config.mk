@@ -119,6 +119,9 @@ export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_HOOKS)/route_capacity.tcl
 
+# The line bus ports get straight guides on their own M6 tracks
+export POST_GLOBAL_ROUTE_TCL  = $(SLICE_HOOKS)/line_guides.tcl
+
 # A few gcells left over after the router's iterations go to the detailed
 # router rather than stopping the flow, and are counted in the run record.
 # The repair after global routing then runs on the global routes.
