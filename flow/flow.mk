@@ -41,29 +41,38 @@ slice-cts:       $(SLICE_RESULTS)/4_cts.odb
 slice-route:     $(SLICE_RESULTS)/5_route.odb
 slice-final:     $(SLICE_RESULTS)/6_final.gds
 
-# Each stage keeps its database, and reruns only when its input or its own
-# scripts changed.
+# Each stage keeps its database, and reruns only when the content of its
+# input or its own scripts changed: a stamp holds the checksum of each group
+# of sources and is rewritten only when that changes, so that a fresh
+# checkout over a kept build/ reruns nothing.
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+content = $(shell mkdir -p $(SLICE_STAMPS); \
+            sum=$$(cat $(2) | sha1sum); \
+            test "$$(cat $(SLICE_STAMPS)/$(1) 2>/dev/null)" = "$$sum" || echo "$$sum" > $(SLICE_STAMPS)/$(1); \
+            echo $(SLICE_STAMPS)/$(1))
+
+SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
+SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl))
 
 # Vt plan: synthesis maps to RVT and LVT only, and the timing repairs swap
 # in SLVT where a path needs it, which keeps SLVT under a third of the cells.
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC)
+$(SLICE_RESULTS)/1_synth.odb: $(call content,synth,$(SLICE_SYNTH_INPUTS))
 	$(SLICE_ORFS) clean_synth
 	$(SLICE_ORFS) synth DONT_USE_CELLS="$(SLICE_DONT_USE) HB* *_ASAP7_75t_SL"
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_COMMON) \
-                                  $(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-floorplan
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_COMMON)
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-place
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_COMMON)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-cts
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_COMMON)
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-route
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_COMMON)
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
 
