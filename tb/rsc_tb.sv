@@ -1236,19 +1236,82 @@ module rsc_tb;
   // Test: reserve
   // ==========================================================================
 
+  // Lines that a stream may hold in a slice where no other stream holds any,
+  // since its shared lines need more free lines than the others' unused
+  // reservations
+  function automatic int share_cap(int stream);
+    int others;
+    others = 0;
+    for (int t = 0; t < streams; t++)
+      if (t != stream)
+        others += reserved[t];
+    return 128 - others;
+  endfunction
+
+  // Four streams send single-line reads, each into a slice of its own, all
+  // held in the fabric and two more than the stream may hold there. The
+  // fetches of each slice stop at exactly its stream's share, and a wrong
+  // count of any stream's held lines in a slice moves that point. The
+  // reservations are raised first, which keeps the shares small, and the
+  // rounds pair every stream with every slice.
+  task automatic share_rounds();
+    logic [63:0] page;
+    int unsigned first   [4];
+    int unsigned fetches [4];
+    int          stream  [4];
+    int          settled;
+    int          count;
+    for (int s = 0; s < streams; s++)
+      write_stream(s, 112 / streams, 64);
+    settle_registers();
+    page = 64'hBEEF_0000_0000_0000 + (64'(rng.below(1 << 20)) << 12);
+    for (int r = 0; r < streams; r += (streams + 7) / 8) begin
+      fab_stall(1'b1, 58'(page >> 6), 58'hFFFF << 42);
+      for (int k = 0; k < 4; k++) begin
+        stream[k] = (r + k) % streams;
+        first[k]  = fab_slice_fetches(k);
+      end
+      count = share_cap(0) + 2;
+      for (int i = 0; i < count; i++)
+        for (int k = 0; k < 4; k++)
+          u_req.push(request_for(stream[k], stride_address(page + 64'(64 * k), i, 256), 16, 4'b1111, 4'b1111));
+      settled = 0;
+      while (settled < 2) begin
+        for (int k = 0; k < 4; k++)
+          fetches[k] = fab_slice_fetches(k);
+        idle(20);
+        settled = settled + 1;
+        for (int k = 0; k < 4; k++)
+          if (fab_slice_fetches(k) != fetches[k] || u_req.depth() != 0)
+            settled = 0;
+      end
+      for (int k = 0; k < 4; k++)
+        if (fetches[k] - first[k] != unsigned'(share_cap(stream[k])))
+          bench_error($sformatf("reserve: stream %0d took %0d lines of slice %0d, expected exactly %0d",
+                                stream[k], fetches[k] - first[k], k, share_cap(stream[k])));
+      fab_stall(1'b0, '0, '1);
+      wait_drain(1500, "reserve, shares of single streams");
+    end
+    for (int s = 0; s < streams; s++)
+      write_stream(s, 2, 64);
+    settle_registers();
+  endtask
+
   task automatic test_reserve();
     logic [63:0]     address;
     longint unsigned phase_end;
-    watchdog_limit = 9000;
+    watchdog_limit = 12000;
     fab_set_all(fabric_defaults());
     write_control(512, 16'h4444);
+    share_rounds();
 
-    // Stream 0 stalls at its head and fills its share with 1 KB reads. At the
-    // reset reservation of 2 lines it may hold up to 100 lines of each slice.
+    // Stream 0 stalls at its head and asks for more lines than its share with
+    // 1 KB reads. It holds 128 lines of each slice less the other streams'
+    // reservations, and its head waits for a credit with lines still uncut.
     address = random_address(256, 1'b1) & ~64'hFFF;
     fab_stall(1'b1, 58'(address >> 6), '1);
     u_req.push(request_for(0, address, 256, 4'b1111, 4'b1111));
-    for (int i = 0; i < 23; i++)
+    for (int i = 0; i < (4 * share_cap(0)) / 16 + 1; i++)
       u_req.push(request_for(0, random_address(256, 1'b1) & ~64'hFFF, 256, 4'b1111, 4'b1111));
     wait_port_empty(3000);
     idle(150);
@@ -1398,6 +1461,8 @@ module rsc_tb;
       after_core_reset("core reset", CONTROL_RESET, 1'b1);
       wait_drain(2000, "core reset");
     end
+
+    reset_under_pressure();
 
     // register port reset alone in mid-traffic, the access after it in its
     // first cycle
@@ -1584,6 +1649,36 @@ module rsc_tb;
              gen_fabric[0].u_fabric.active_delay);
   endtask
 
+  // Core reset while one slice's release reads keep half-lines waiting in its
+  // staging queue. The completion port is held until every line of the slice
+  // is taken, then opened, so that the reads of the release burst meet the
+  // responses of the lines cut behind it. The reset falls in a different
+  // cycle of the burst each time.
+  task automatic reset_under_pressure();
+    fabric_cfg_t cfg;
+    logic [63:0] base;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 12;
+    fab_set_all(cfg);
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 8; d++) begin
+        ready_mode = 2;
+        base       = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * k);
+        for (int i = 0; i < 140; i++)
+          u_req.push(request_for(int'(rng.below(unsigned'(streams))), stride_address(base, i, 256),
+                                 16, 4'b1111, 4'b1111));
+        idle(120);
+        ready_mode = 0;
+        idle(17 + 3 * d);
+        u_req.flush();
+        pulse_core_reset(CORE_RESET_MIN);
+        wait_fabric_active("core reset under write pressure");
+        after_reset_traffic(8);
+      end
+    fab_set_all(fabric_defaults());
+  endtask
+
   task automatic after_reset_traffic(int count);
     send_random(count, -1, 4, 256, 500);
     wait_drain(800, "traffic after reset");
@@ -1661,6 +1756,7 @@ module rsc_tb;
   // 64-byte reads on a 256-byte stride all fall in one slice
   task automatic test_pressure();
     fabric_cfg_t cfg;
+    error_cfg_t  errors;
     logic [63:0] base;
     watchdog_limit = 12000;
     cfg             = fabric_defaults();
@@ -1668,6 +1764,15 @@ module rsc_tb;
     cfg.latency_max = 12;
     fab_set_all(cfg);
     write_control(256, 16'h5151);
+
+    // A quarter of the lines are poisoned, so that poisoned half-lines also
+    // wait in every entry of a full staging queue
+    errors                 = '0;
+    errors.seed            = rng.next();
+    errors.double_permille = 16'd250;
+    error_cfg              = errors;
+    u_ref.errors           = errors;
+    clear_error_counters();
 
     // Round k fills slice k with the completion port held, so every line
     // index is taken, then keeps it busy with the port open, so every index
@@ -1709,6 +1814,9 @@ module rsc_tb;
     ready_mode = 0;
     idle(20);
     check_error_counters("pressure");
+    error_cfg    = '0;
+    u_ref.errors = '0;
+    clear_error_counters();
     half0_bursts();
   endtask
 
@@ -1716,6 +1824,7 @@ module rsc_tb;
   // returned before its half 1 beats, as the interface allows
   task automatic half0_bursts();
     fabric_cfg_t  cfg;
+    error_cfg_t   errors;
     logic [127:0] requests [$];
     logic [63:0]  base;
     real          rate;
@@ -1727,17 +1836,32 @@ module rsc_tb;
     cfg.half0_first = 1'b1;
     fab_set_all(cfg);
 
-    // completion port held low, then released
-    ready_mode = 2;
-    for (int i = 0; i < 160; i++) begin
-      if (i % 16 == 0)
-        base = random_address(1024, 1'b1) & ~64'hFFF;
-      u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
-                             16, 4'b1111, 4'b1111));
+    // Completion port held low, then released, in each slice. Half 0 beats
+    // fill the staging queue to its full depth here, and every line is
+    // poisoned in one of its eight words, half of them in half 0.
+    errors                 = '0;
+    errors.seed            = rng.next();
+    errors.double_permille = 16'd1000;
+    error_cfg              = errors;
+    u_ref.errors           = errors;
+    clear_error_counters();
+    for (int k = 0; k < 4; k++) begin
+      ready_mode = 2;
+      for (int i = 0; i < 160; i++) begin
+        if (i % 16 == 0)
+          base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * k);
+        u_req.push(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
+                               16, 4'b1111, 4'b1111));
+      end
+      idle(150);
+      ready_mode = 0;
+      wait_drain(2500, "pressure, half 0 bursts");
     end
-    idle(150);
-    ready_mode = 0;
-    wait_drain(2500, "pressure, half 0 bursts");
+    idle(20);
+    check_error_counters("pressure, half 0 bursts");
+    error_cfg    = '0;
+    u_ref.errors = '0;
+    clear_error_counters();
 
     // back to back with rp_cpl_ready high, with either half order
     for (int order = 0; order < 2; order++) begin
@@ -1808,6 +1932,7 @@ module rsc_tb;
   task automatic test_limits();
     fabric_cfg_t cfg;
     logic [63:0] window;
+    logic [63:0] base;
     int          limited [4];
     int          limits  [4] = '{4, 2, 1, 0};
     int          others  [4];
@@ -1883,6 +2008,17 @@ module rsc_tb;
     idle(600);
     fab_cfg[0].withhold_credits = 1'b0;
     wait_drain(2500, "credits withheld");
+
+    // Credits of slice 2 return up to 255 cycles after each request while its
+    // lines keep coming, so its request queue stays full while its write
+    // position goes round every entry
+    fab_cfg[2].credit_delay_max = 8'd255;
+    base = (random_address(1024, 1'b1) & ~64'hFFF) + 64'h80;
+    for (int i = 0; i < 96; i++)
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))), stride_address(base, i, 256),
+                             16, 4'b1111, 4'b1111));
+    wait_drain(3000, "credits returned late");
+    fab_cfg[2] = fabric_defaults();
 
     // back-to-back 1 KB reads
     for (int i = 0; i < 16; i++)
@@ -2041,34 +2177,47 @@ module rsc_tb;
   endtask
 
   // Every line of slices 0 and 1 is taken, so a reserved grant must still wait
-  // for a free line
+  // for a free line. Each request takes one line of each of the two slices:
+  // stream 0 takes one, streams 2 and up their two reserved lines, and stream
+  // 1 the rest, with two requests left over. Stream 1's share is whatever
+  // the others leave, so its count follows STREAMS.
   task automatic model_free_line();
     logic [63:0] address;
+    int          fill;
     write_stream(0, 1, 64);
     write_stream(1, 1, 200);
     settle_registers();
+    fill = 128 - 1 - 2 * (streams - 2) + 2;
     fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
     u_req.push(request_for(0, WINDOW, 32, 4'b1111, 4'b1111));
     for (int s = 2; s < streams; s++)
       for (int n = 0; n < 2; n++)
         u_req.push(request_for(s, stride_address(WINDOW + 64'h10_0000, 2 * s + n, 256), 32, 4'b1111, 4'b1111));
-    for (int i = 0; i < 110; i++)
+    for (int i = 0; i < fill; i++)
       u_req.push(request_for(1, stride_address(WINDOW + 64'h20_0000, i, 256), 32, 4'b1111, 4'b1111));
     wait_port_empty(1000);
     idle(150);
     $display("INFO model free line: lines held in slices 0 to 3: %0d %0d %0d %0d",
              fab_held(0), fab_held(1), fab_held(2), fab_held(3));
+    if (fab_held(0) != 128 || fab_held(1) != 128)
+      bench_error($sformatf("model free line: %0d and %0d lines held in slices 0 and 1, expected all 128",
+                            fab_held(0), fab_held(1)));
+
+    // With R[0] at 127 the reservations add up to more than a slice holds,
+    // and stream 1's two requests left over then get only its reserved line
+    // in each slice, one request at a time
     write_stream(0, 127, 64);
     address = (random_address(16, 1'b1) & ~64'hFFF) + 64'h40;
     u_req.push(request_for(0, address, 16, 4'b1111, 4'b1111));
     idle(150);
-    if (fab_held(1) >= 128 && fab_fetched_at(58'(address >> 6)) != 0)
+    if (fab_fetched_at(58'(address >> 6)) != 0)
       bench_error("model free line: a line was fetched in slice 1 while all its lines were held");
     fab_stall(1'b0, '0, '1);
     wait_drain(2000, "model free line");
   endtask
 
-  // Unused reservations of other streams exceed the free lines
+  // Unused reservations of other streams exceed the free lines, then fall to
+  // 111 of them, whatever STREAMS is
   task automatic model_zero_reservation();
     logic [63:0]     address;
     longint unsigned write_start;
@@ -2082,9 +2231,10 @@ module rsc_tb;
     if (u_req.depth() != 0)
       bench_error("model zero reservation: the read was not accepted");
     if (fab_fetched_at(58'(address >> 6)) != 0)
-      bench_error("model zero reservation: the read was fetched while 155 reserved lines were unused");
+      bench_error($sformatf("model zero reservation: the read was fetched while %0d reserved lines were unused",
+                            127 + 2 * (streams - 2)));
     write_start = cycle_now;
-    write_stream(1, 99, 64);
+    write_stream(1, 111 - 2 * (streams - 2), 64);
     write_done = cycle_now;
     wait_drain(400, "model zero reservation");
     fetch = fab_fetched_at(58'(address >> 6));
