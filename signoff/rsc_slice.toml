@@ -35,8 +35,7 @@ models = ["models/ICGx1_ASAP7_75t_R.v"]
 # The reserve run is left out: it reserves 8 lines for each stream, which at
 # 32 streams is more than a slice holds, and the streams then set to 0 wait
 # for ever, as the specification's credit rule says they must. The pressure
-# run's rate windows and the model run's line counts are sized for 8 streams,
-# and the model run hangs stream 1 at 32 (review row L20), which stays open.
+# run's rate windows are sized for 8 streams.
 [[extra_bench]]
 top      = "rsc_tb"
 files    = ["rtl/rsc_pkg.sv",
@@ -56,7 +55,7 @@ files    = ["rtl/rsc_pkg.sv",
             "tb/rsc_ref_model.sv",
             "tb/rsc_tb.sv"]
 plusargs = ["+test=collide +seed=13", "+test=limits +seed=14", "+test=errors +seed=15",
-            "+test=random +seed=16 +verilator+rand+reset+2"]
+            "+test=random +seed=16 +verilator+rand+reset+2", "+test=model +seed=17"]
 
 # ============================================================================
 # Modes
