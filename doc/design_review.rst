@@ -385,7 +385,12 @@ each finding, and rows still marked open are not fixed.
        seven requests that never complete after the free-line scenario, which
        sizes its reservations for 8 streams.
      - minor
-     - Open. Not yet known whether the scenario or the credit pool is at fault.
-       The 32-stream bench of the slice leaves the model, reserve and pressure
-       runs out.
-     - the slice's bench at 32 streams
+     - The scenario, not the design. Its count of stream 1's requests was set
+       for 8 streams, and at 32 the other streams' reservations left 43 of
+       them parked. With R[0] raised to 127 the reservations exceed a slice's
+       128 lines, so these got only stream 1's reserved line, one request at a
+       time, and outlasted the scenario's 2,000 cycles. At 8 streams the same
+       count left 5 lines free and skipped the scenario's check. The free-line
+       and zero-reservation scenarios now take their counts from ``STREAMS``.
+     - ``+test=model`` at 8 streams and, in the slice's bench at 32 streams,
+       ``+test=model +seed=17`` (runs R48, R50)

@@ -55,8 +55,10 @@ Results
 
 The runs below are the testbench built by Verilator with the same options as
 the sign-off command (``verilator --timing --x-initial unique ... --top-module
-rsc_tb``, the top at 32 streams through ``tb/bench_streams_32.sv``), then
-confirmed by ``make bench`` (run R48).
+rsc_tb``, the top at 32 streams through ``tb/bench_streams_32.sv``). The
+32-stream bench of the slice, now with the model run, then passed all five runs
+in ``make mutants-slice MUTANT_CORES=2`` (run R48), which runs every bench once
+without a mutant. Its model run took 0.86 s there and the five runs 5.5 s.
 
 .. list-table:: Before and after
    :header-rows: 1

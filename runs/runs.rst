@@ -310,3 +310,23 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - both pass, slice with a second bench at 32 streams
+   * - R48
+     - both
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass at both levels, top mutants 29 of 30 and 20 of 20 (28 and 17 before), slice 29 of 30 and 20 of 20 (28 and 19 before)
+   * - R50
+     - rsc_slice
+     - bench at 32 streams
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model run passes at 32 streams after its scenarios were sized by STREAMS
