@@ -3,14 +3,17 @@
 # ============================================================================
 
 MODEL_BUILD   := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 
-.PHONY: model
+.PHONY: model model-faults
 model: $(MODEL_BUILD)/rsc_messages.log $(MODEL_BUILD)/rsc_pipeline.log
 
-$(MODEL_BUILD)/%.c: model/%.m
-	mkdir -p $(MODEL_BUILD)
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.m: model/%.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -22,3 +25,36 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	grep -q "No error found" $@.partial
 	mv $@.partial $@
 	grep -E "states, .* rules fired" $@
+
+# ============================================================================
+# Seeded faults
+# ============================================================================
+
+# Each fault is an edit of a copy of one model, and the copy must stop with
+# the error named. The edits hold no comma, because they pass through call.
+define model_fault
+$(MODEL_BUILD)/fault_$(1).m: model/$(2).m
+	mkdir -p $(MODEL_BUILD)
+	sed '$(3)' $$< > $$@
+	! cmp -s $$< $$@
+
+$(MODEL_BUILD)/fault_$(1).check: $(MODEL_BUILD)/fault_$(1).bin
+	! ./$$< > $$@.partial 2>&1
+	grep -A 2 "error trace for the error" $$@.partial | grep -q '$(4)'
+	mv $$@.partial $$@
+	grep -E "states, .* rules fired" $$@
+
+model-faults: $(MODEL_BUILD)/fault_$(1).check
+endef
+
+# The splitter no longer records a request that parks behind the next
+$(eval $(call model_fault,link_bypass,rsc_messages,s/splitter\[s\]\.after := r;/splitter[s].after := -1;/,parked requests known in order))
+
+# The reservation steps start without counting out the stream's returns
+$(eval $(call model_fault,drain,rsc_pipeline,s/DRAIN_CYCLES    : 3;/DRAIN_CYCLES    : 0;/,stepping))
+
+# Staging queue one entry short
+$(eval $(call model_fault,staging_depth,rsc_pipeline,s/STAGING_DEPTH   : 6;/STAGING_DEPTH   : 5;/,staging queue overflow))
+
+# A run's first release of two lines checks the queue place of its first bus only
+$(eval $(call model_fault,bus_credit,rsc_pipeline,s/bus_ok := bus_credit\[0\] > 0 & bus_credit\[1\] > 0;/bus_ok := bus_credit[run_slice] > 0;/,no place in its bus))

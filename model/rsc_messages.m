@@ -8,43 +8,62 @@
 
 const
   STREAMS         : 2;
-  SLICES          : 2;
-  LINES           : 2;    -- buffer lines per slice
-  REQUESTS        : 3;
+  SLICES          : 2;    -- line n in slice n mod 2, as the even and odd buses
+  LINES           : 1;    -- buffer lines per slice
+  REQUESTS        : 5;
   MAX_LENGTH      : 2;    -- lines per request
   MPS_LINES       : 2;
   SLOTS           : 1;    -- fabric request queue slots per slice
-  FABRIC_CREDITS  : 1;  -- request credits of the mesh stop per slice
-  TABLE           : 4;    -- request table entries
-  ENTRY_LIMIT     : 3;    -- table-entry limit of every stream
+  FABRIC_CREDITS  : 1;    -- request credits of the mesh stop per slice
+  TABLE           : 10;   -- request table entries
+  ENTRY_LIMIT     : 7;    -- table-entry limit of every stream
   RESERVE_INIT    : 1;    -- reserved lines per slice after reset
   RESERVE_MAX     : 2;
   WRITES          : 1;    -- reservation writes in one run
   RESETS          : 1;    -- core resets in one run
-  COMBINER_LINES  : 2;  -- combiner input queue
-  COMMANDS        : 3;    -- SLOTS + COMBINER_LINES
+  TARGET          : 0;    -- the stream whose reservation is written
+  BUS_LINES       : 1;    -- combiner queue of each line bus
+  RUN_RECORDS     : 2;
+  COMMANDS        : 3;    -- SLOTS + BUS_LINES + 1
 
 type
   stream_t  : 0..STREAMS-1;
   slice_t   : 0..SLICES-1;
   tag_t     : 0..LINES-1;
   request_t : 0..REQUESTS-1;
+  link_t    : -1..REQUESTS-1;
   index_t   : 0..MAX_LENGTH-1;
   length_t  : 1..MAX_LENGTH;
   progress_t: 0..MAX_LENGTH;
-  half_t    : 0..1;
   count_t   : 0..LINES;
   reserve_t : 0..RESERVE_MAX;
+  parked_t  : 0..REQUESTS;
+  spare_t   : -STREAMS*RESERVE_MAX..LINES;
 
   request_state_t : enum { REQ_WAITING, REQ_ACTIVE, REQ_DONE, REQ_DROPPED };
 
+  -- decided: lines taken by run decisions, released: lines sent to a slice
   request_rec : record
     state    : request_state_t;
-    length   : length_t;
-    start    : slice_t;
     cut      : progress_t;
+    decided  : progress_t;
     released : progress_t;
     completed: progress_t;
+  end;
+
+  next_state_t : enum { NEXT_KNOWN, NEXT_READY };
+
+  -- Parked requests of a stream: the head and the next in registers, the
+  -- request behind the next by its primary entry, the rest in the table
+  splitter_rec : record
+    parked      : parked_t;
+    head        : link_t;
+    next        : link_t;
+    next_state  : next_state_t;
+    after       : link_t;
+    reading     : boolean;     -- primary read of the next granted
+    read_linked : boolean;     -- a request stood behind the next at the grant
+    read_link   : link_t;      -- link read at the grant
   end;
 
   buffer_line : record
@@ -52,8 +71,7 @@ type
     stream : stream_t;
     request: request_t;
     index  : index_t;
-    half   : array [half_t] of boolean;
-    sent   : boolean;
+    arrived: boolean;
   end;
 
   command_kind : enum { CMD_FETCH, CMD_RELEASE };
@@ -71,13 +89,11 @@ type
     index   : index_t;
   end;
 
-  expected_line : record
-    slice   : slice_t;
+  run_rec : record
     stream  : stream_t;
     request : request_t;
-    index   : index_t;
     first   : index_t;
-    last    : boolean;
+    lines   : 1..MPS_LINES;
   end;
 
   stream_list : record
@@ -95,15 +111,17 @@ type
     fetch_count : 0..SLOTS;
     commands  : array [0..COMMANDS-1] of command;
     command_count : 0..COMMANDS;
-    line_bus  : array [0..COMBINER_LINES-1] of line_word;
-    line_count: 0..COMBINER_LINES;
   end;
 
+  -- requests and responses in flight in the mesh stop
   mesh_rec : record
-    pending : array [tag_t] of array [half_t] of boolean;
-    stale   : array [tag_t] of array [half_t] of boolean;
+    pending : array [tag_t] of boolean;
+    stale   : array [tag_t] of boolean;
     owed    : 0..FABRIC_CREDITS;
   end;
+
+
+  config_state_t : enum { CONFIG_IDLE, CONFIG_HOLD, CONFIG_STEP };
 
 -- ============================================================================
 -- State
@@ -112,22 +130,38 @@ type
 var
   requests   : array [request_t] of request_rec;
   issued     : 0..REQUESTS;
+
+  -- splitter and request table links
+  splitter   : array [stream_t] of splitter_rec;
+  links      : array [request_t] of link_t;
+
+  -- credit pool
   reserve    : array [stream_t] of reserve_t;
   free_lines : array [slice_t] of count_t;
   held       : array [stream_t] of array [slice_t] of count_t;
+  spare      : array [slice_t] of spare_t;
+  returning  : array [stream_t] of array [slice_t] of count_t;
   slots      : array [slice_t] of 0..SLOTS;
+
+  -- reservation change
+  config_state  : config_state_t;
+  config_stream : stream_t;
+  config_value  : reserve_t;
+
+  -- scoreboard
   ready      : array [stream_t] of array [slice_t] of count_t;
   outstanding: array [stream_t] of array [slice_t] of count_t;
-  combiner_credits : 0..COMBINER_LINES;
+  run_left   : 0..MPS_LINES;       -- lines of the decided run still to release
+  run_started: boolean;
+  bus_credits: array [slice_t] of 0..BUS_LINES;
+  records    : 0..RUN_RECORDS;
 
-  run_active : boolean;
-  run_stream : stream_t;
-  run_request: request_t;
-  run_first  : index_t;
-  run_left   : progress_t;
-
-  expected   : array [0..COMBINER_LINES-1] of expected_line;
-  expected_count : 0..COMBINER_LINES;
+  -- combiner
+  runs       : array [0..RUN_RECORDS-1] of run_rec;
+  run_count  : 0..RUN_RECORDS;
+  taken      : 0..MPS_LINES;       -- lines of the oldest run already taken
+  queues     : array [slice_t] of array [0..BUS_LINES-1] of line_word;
+  queue_count: array [slice_t] of 0..BUS_LINES;
 
   slices     : array [slice_t] of slice_rec;
   mesh       : array [slice_t] of mesh_rec;
@@ -136,9 +170,12 @@ var
   resets_done: 0..RESETS;
 
 -- ============================================================================
--- Workload and functions
+-- Workload
 -- ============================================================================
 
+-- Stream 0 takes one-line requests 0, 2, 3 and 4, so that it can hold a
+-- head, a next, the request behind the next and one in the table only.
+-- Request 1 of stream 1 meets them in both slices.
 function stream_of(r : request_t) : stream_t;
 begin
   if r = 1 then
@@ -148,20 +185,18 @@ begin
   endif;
 end;
 
--- Requests 0 and 1 meet in both slices in opposite order, request 2
--- follows request 0 in its stream
 function length_of(r : request_t) : length_t;
 begin
-  if r = 2 then
-    return 1;
-  else
+  if r = 1 then
     return MAX_LENGTH;
+  else
+    return 1;
   endif;
 end;
 
 function start_of(r : request_t) : slice_t;
 begin
-  if r = 0 then
+  if r = 0 | r = 3 then
     return 0;
   else
     return 1;
@@ -170,7 +205,21 @@ end;
 
 function slice_of(r : request_t; i : index_t) : slice_t;
 begin
-  return (requests[r].start + i) % SLICES;
+  return (start_of(r) + i) % SLICES;
+end;
+
+-- ============================================================================
+-- Functions
+-- ============================================================================
+
+function is_active(r : request_t) : boolean;
+begin
+  return requests[r].state = REQ_ACTIVE;
+end;
+
+function uncut(r : request_t) : boolean;
+begin
+  return is_active(r) & requests[r].cut < length_of(r);
 end;
 
 function entries_of(s : stream_t) : 0..2*REQUESTS;
@@ -178,9 +227,9 @@ var n : 0..2*REQUESTS;
 begin
   n := 0;
   for r : request_t do
-    if stream_of(r) = s & requests[r].state = REQ_ACTIVE then
+    if stream_of(r) = s & is_active(r) then
       n := n + 1;
-      if requests[r].cut < requests[r].length then
+      if uncut(r) then
         n := n + 1;
       endif;
     endif;
@@ -198,25 +247,40 @@ begin
   return n;
 end;
 
--- First active request of a stream not yet fully cut, else -1
-function cut_head(s : stream_t) : -1..REQUESTS-1;
+-- Position p (from 0) among the stream's parked requests, else -1
+function parked_at(s : stream_t; p : 0..REQUESTS) : link_t;
+var n : 0..REQUESTS;
 begin
+  n := 0;
   for r : request_t do
-    if stream_of(r) = s & requests[r].state = REQ_ACTIVE then
-      if requests[r].cut < requests[r].length then
+    if stream_of(r) = s & uncut(r) then
+      if n = p then
         return r;
       endif;
+      n := n + 1;
     endif;
   endfor;
   return -1;
 end;
 
--- First active request of a stream not yet fully released, else -1
-function release_head(s : stream_t) : -1..REQUESTS-1;
+function parked_total(s : stream_t) : parked_t;
+var n : parked_t;
+begin
+  n := 0;
+  for r : request_t do
+    if stream_of(r) = s & uncut(r) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- First active request of a stream with lines not yet decided, else -1
+function release_head(s : stream_t) : link_t;
 begin
   for r : request_t do
-    if stream_of(r) = s & requests[r].state = REQ_ACTIVE then
-      if requests[r].released < requests[r].length then
+    if stream_of(r) = s & is_active(r) then
+      if requests[r].decided < length_of(r) then
         return r;
       endif;
     endif;
@@ -225,11 +289,11 @@ begin
 end;
 
 -- First active request of a stream not yet fully completed, else -1
-function completion_head(s : stream_t) : -1..REQUESTS-1;
+function completion_head(s : stream_t) : link_t;
 begin
   for r : request_t do
-    if stream_of(r) = s & requests[r].state = REQ_ACTIVE then
-      if requests[r].completed < requests[r].length then
+    if stream_of(r) = s & is_active(r) then
+      if requests[r].completed < length_of(r) then
         return r;
       endif;
     endif;
@@ -237,24 +301,70 @@ begin
   return -1;
 end;
 
--- Unused reserved lines of every stream but s in slice k
-function unused_others(s : stream_t; k : slice_t) : 0..STREAMS*RESERVE_MAX;
+-- Newest admitted request of a stream still known to the scoreboard, else -1
+function stream_tail(s : stream_t) : link_t;
+var t : link_t;
+begin
+  t := -1;
+  for r : request_t do
+    if stream_of(r) = s & is_active(r) & r < issued then
+      if requests[r].decided < length_of(r) then
+        t := r;
+      endif;
+    endif;
+  endfor;
+  return t;
+end;
+
+function quiet(s : stream_t) : boolean;
+begin
+  return config_state != CONFIG_IDLE & config_stream = s;
+end;
+
+-- Unused reserved lines of every stream in slice k
+function unused_all(k : slice_t) : 0..STREAMS*RESERVE_MAX;
 var n : 0..STREAMS*RESERVE_MAX;
 begin
   n := 0;
   for t : stream_t do
-    if t != s & held[t][k] < reserve[t] then
+    if held[t][k] < reserve[t] then
       n := n + reserve[t] - held[t][k];
     endif;
   endfor;
   return n;
 end;
 
--- Credit rule
+-- Credit rule. The shared-pool test free > U over the other streams is
+-- spare > 0 for a stream at or above its reservation.
 function credit_ok(s : stream_t; k : slice_t) : boolean;
 begin
   return free_lines[k] > 0
-       & (held[s][k] < reserve[s] | free_lines[k] > unused_others(s, k));
+       & !quiet(s)
+       & (held[s][k] < reserve[s] | spare[k] > 0);
+end;
+
+function line_ok(s : stream_t; k : slice_t) : boolean;
+begin
+  return slots[k] > 0 & credit_ok(s, k);
+end;
+
+-- Lines of a cut of request r from line i, its first uncut line
+function cut_size(r : request_t; i : progress_t) : progress_t;
+var n    : progress_t;
+    stop : boolean;
+begin
+  n := 0;
+  stop := false;
+  for j : index_t do
+    if !stop & j >= i & j < length_of(r) then
+      if line_ok(stream_of(r), slice_of(r, j)) then
+        n := n + 1;
+      else
+        stop := true;
+      endif;
+    endif;
+  endfor;
+  return n;
 end;
 
 -- Lines of a run that the top sees as ready, from line i on
@@ -270,7 +380,7 @@ begin
     need[k2] := 0;
   endfor;
   for j : index_t do
-    if !stop & j >= i & j < requests[r].length & n < MPS_LINES then
+    if !stop & j >= i & j < length_of(r) & n < MPS_LINES then
       k := slice_of(r, j);
       if ready[s][k] > need[k] then
         need[k] := need[k] + 1;
@@ -283,9 +393,14 @@ begin
   return n;
 end;
 
+function run_stream_busy(s : stream_t) : boolean;
+begin
+  return run_left > 0 & runs[run_count-1].stream = s;
+end;
+
 function all_done() : boolean;
 begin
-  if issued < REQUESTS then
+  if issued < REQUESTS | config_state != CONFIG_IDLE then
     return false;
   endif;
   for r : request_t do
@@ -296,6 +411,102 @@ begin
   return true;
 end;
 
+-- ============================================================================
+-- Credit pool updates
+-- ============================================================================
+
+procedure allocate(s : stream_t; k : slice_t);
+begin
+  if free_lines[k] = 0 then
+    error "line granted with no free line in the slice";
+  endif;
+  if quiet(s) then
+    error "line granted to a stream held for a reservation change";
+  endif;
+  if held[s][k] >= reserve[s] then
+    spare[k] := spare[k] - 1;
+  endif;
+  free_lines[k] := free_lines[k] - 1;
+  held[s][k] := held[s][k] + 1;
+end;
+
+procedure give_back(s : stream_t; k : slice_t);
+begin
+  if held[s][k] > reserve[s] then
+    spare[k] := spare[k] + 1;
+  endif;
+  held[s][k] := held[s][k] - 1;
+  free_lines[k] := free_lines[k] + 1;
+end;
+
+-- ============================================================================
+-- Splitter
+-- ============================================================================
+
+-- The next request moves into the head registers, and the request behind
+-- it becomes the next, still to be located
+procedure hand_over(s : stream_t);
+begin
+  splitter[s].head := splitter[s].next;
+  splitter[s].next := splitter[s].after;
+  if splitter[s].after = -1 then
+    undefine splitter[s].next_state;
+  else
+    splitter[s].next_state := NEXT_KNOWN;
+  endif;
+  splitter[s].after := -1;
+end;
+
+-- Lines of request r from its first uncut line, one per slice, up to the
+-- first line without a credit or a slot
+procedure cut_lines(r : request_t; n : progress_t);
+var s : stream_t;
+    k : slice_t;
+    c : 0..COMMANDS;
+begin
+  s := stream_of(r);
+  if parked_at(s, 0) != r & parked_total(s) > 0 then
+    error "request cut out of acceptance order";
+  endif;
+  for p : progress_t do
+    if p < n then
+      k := slice_of(r, requests[r].cut);
+      if slots[k] = 0 then
+        error "line cut with no fabric request queue slot";
+      endif;
+      allocate(s, k);
+      outstanding[s][k] := outstanding[s][k] + 1;
+      slots[k] := slots[k] - 1;
+      c := slices[k].command_count;
+      if c = COMMANDS then
+        error "command bus overflow";
+      endif;
+      slices[k].commands[c].kind := CMD_FETCH;
+      slices[k].commands[c].stream := s;
+      slices[k].commands[c].request := r;
+      slices[k].commands[c].index := requests[r].cut;
+      slices[k].command_count := c + 1;
+      requests[r].cut := requests[r].cut + 1;
+    endif;
+  endfor;
+end;
+
+procedure clear_splitter(s : stream_t);
+begin
+  splitter[s].parked := 0;
+  splitter[s].head := -1;
+  splitter[s].next := -1;
+  undefine splitter[s].next_state;
+  splitter[s].after := -1;
+  splitter[s].reading := false;
+  undefine splitter[s].read_linked;
+  undefine splitter[s].read_link;
+end;
+
+-- ============================================================================
+-- Reset
+-- ============================================================================
+
 procedure clear_slice(k : slice_t);
 begin
   slices[k].active := false;
@@ -305,8 +516,7 @@ begin
     undefine slices[k].buffer[t].stream;
     undefine slices[k].buffer[t].request;
     undefine slices[k].buffer[t].index;
-    undefine slices[k].buffer[t].half;
-    undefine slices[k].buffer[t].sent;
+    undefine slices[k].buffer[t].arrived;
   endfor;
   for s : stream_t do
     undefine slices[k].lists[s].tags;
@@ -317,8 +527,6 @@ begin
   slices[k].fetch_count := 0;
   undefine slices[k].commands;
   slices[k].command_count := 0;
-  undefine slices[k].line_bus;
-  slices[k].line_count := 0;
 end;
 
 -- Core reset: every part of the core and the mesh stop's ports. Responses
@@ -329,60 +537,62 @@ begin
   for r : request_t do
     if requests[r].state = REQ_ACTIVE then
       requests[r].state := REQ_DROPPED;
-      undefine requests[r].length;
-      undefine requests[r].start;
       undefine requests[r].cut;
+      undefine requests[r].decided;
       undefine requests[r].released;
       undefine requests[r].completed;
     endif;
+    links[r] := -1;
   endfor;
   for s : stream_t do
+    clear_splitter(s);
     reserve[s] := RESERVE_INIT;
     for k : slice_t do
       held[s][k] := 0;
+      returning[s][k] := 0;
       ready[s][k] := 0;
       outstanding[s][k] := 0;
     endfor;
   endfor;
   for k : slice_t do
     free_lines[k] := LINES;
+    spare[k] := LINES - STREAMS * RESERVE_INIT;
     slots[k] := SLOTS;
+    bus_credits[k] := BUS_LINES;
+    undefine queues[k];
+    queue_count[k] := 0;
     clear_slice(k);
     for t : tag_t do
-      for h : half_t do
-        mesh[k].stale[t][h] := keep_stale & (mesh[k].pending[t][h] | mesh[k].stale[t][h]);
-        mesh[k].pending[t][h] := false;
-      endfor;
+      mesh[k].stale[t] := keep_stale & (mesh[k].pending[t] | mesh[k].stale[t]);
+      mesh[k].pending[t] := false;
     endfor;
     mesh[k].owed := 0;
   endfor;
-  combiner_credits := COMBINER_LINES;
-  run_active := false;
-  undefine run_stream;
-  undefine run_request;
-  undefine run_first;
-  undefine run_left;
-  undefine expected;
-  expected_count := 0;
+  config_state := CONFIG_IDLE;
+  undefine config_stream;
+  undefine config_value;
+  run_left := 0;
+  run_started := false;
+  records := RUN_RECORDS;
+  undefine runs;
+  run_count := 0;
+  taken := 0;
 end;
 
 procedure initialize();
 begin
   for r : request_t do
     requests[r].state := REQ_WAITING;
-    undefine requests[r].length;
-    undefine requests[r].start;
     undefine requests[r].cut;
+    undefine requests[r].decided;
     undefine requests[r].released;
     undefine requests[r].completed;
   endfor;
   issued := 0;
   for k : slice_t do
     for t : tag_t do
-      for h : half_t do
-        mesh[k].pending[t][h] := false;
-        mesh[k].stale[t][h] := false;
-      endfor;
+      mesh[k].pending[t] := false;
+      mesh[k].stale[t] := false;
     endfor;
   endfor;
   core_reset(false);
@@ -390,76 +600,204 @@ begin
   resets_done := 0;
 end;
 
--- ============================================================================
--- Root port and splitter
--- ============================================================================
-
 startstate "power on"
   initialize();
 endstartstate;
 
-rule "rp_req accepted"
-    issued < REQUESTS
-    & TABLE - entries_used() >= 2
-    & entries_of(stream_of(issued)) < ENTRY_LIMIT
-    & slices[0].active & slices[SLICES-1].active
-  ==>
-  begin
-    requests[issued].state := REQ_ACTIVE;
-    requests[issued].length := length_of(issued);
-    requests[issued].start := start_of(issued);
-    requests[issued].cut := 0;
-    requests[issued].released := 0;
-    requests[issued].completed := 0;
-    issued := issued + 1;
-  end;
+-- ============================================================================
+-- Root port and splitter
+-- ============================================================================
 
--- One line of the stream's oldest uncut request, in request order
+-- A new request is cut at once only when its stream has nothing parked and
+-- its first line has a credit and a slot. It may also park whole, as it
+-- does when a picked head holds the cut stage.
+ruleset park : boolean do
+  rule "rp_req accepted"
+      issued < REQUESTS
+      & TABLE - entries_used() >= 2
+      & entries_of(stream_of(issued)) < ENTRY_LIMIT
+      & slices[0].active & slices[SLICES-1].active
+      & (park | (splitter[stream_of(issued)].parked = 0 & cut_size(issued, 0) > 0))
+    ==>
+    var r     : request_t;
+        s     : stream_t;
+        tail  : link_t;
+        ahead : 0..1;
+    begin
+      r := issued;
+      s := stream_of(r);
+
+      -- the scoreboard links the stream's newest request to this one
+      tail := stream_tail(s);
+      if tail != -1 then
+        links[tail] := r;
+      endif;
+
+      requests[r].state := REQ_ACTIVE;
+      requests[r].cut := 0;
+      requests[r].decided := 0;
+      requests[r].released := 0;
+      requests[r].completed := 0;
+      issued := issued + 1;
+
+      if !park then
+        cut_lines(r, cut_size(r, requests[r].cut));
+      endif;
+
+      if requests[r].cut < length_of(r) then
+        -- the head, the next, the request behind the next, or table only
+        if splitter[s].head = -1 then
+          ahead := 0;
+        else
+          ahead := 1;
+        endif;
+        if splitter[s].parked = 0 then
+          splitter[s].head := r;
+        elsif splitter[s].parked = ahead then
+          splitter[s].next := r;
+          splitter[s].next_state := NEXT_READY;
+        elsif splitter[s].parked = ahead + 1 then
+          splitter[s].after := r;
+        endif;
+        splitter[s].parked := splitter[s].parked + 1;
+      endif;
+    end;
+endruleset;
+
 ruleset s : stream_t do
-  rule "cut line"
-    cut_head(s) != -1
-    & slots[slice_of(cut_head(s), requests[cut_head(s)].cut)] > 0
-    & credit_ok(s, slice_of(cut_head(s), requests[cut_head(s)].cut))
-  ==>
-  var r : request_t;
-      k : slice_t;
-      n : 0..COMMANDS;
-  begin
-    r := cut_head(s);
-    k := slice_of(r, requests[r].cut);
-    if free_lines[k] = 0 then
-      error "line granted with no free line in the slice";
-    endif;
-    free_lines[k] := free_lines[k] - 1;
-    held[s][k] := held[s][k] + 1;
-    outstanding[s][k] := outstanding[s][k] + 1;
-    slots[k] := slots[k] - 1;
-    n := slices[k].command_count;
-    if n = COMMANDS then
-      error "command bus overflow";
-    endif;
-    slices[k].commands[n].kind := CMD_FETCH;
-    slices[k].commands[n].stream := s;
-    slices[k].commands[n].request := r;
-    slices[k].commands[n].index := requests[r].cut;
-    slices[k].command_count := n + 1;
-    requests[r].cut := requests[r].cut + 1;
-  end;
+
+  -- A cut of the head, which checks every line's credit and slot again
+  rule "head cut"
+      splitter[s].head != -1
+      & cut_size(splitter[s].head, requests[splitter[s].head].cut) > 0
+    ==>
+    var r : request_t;
+    begin
+      r := splitter[s].head;
+      cut_lines(r, cut_size(r, requests[r].cut));
+      if requests[r].cut = length_of(r) then
+        splitter[s].parked := splitter[s].parked - 1;
+        if splitter[s].next != -1 & splitter[s].next_state = NEXT_READY then
+          hand_over(s);
+        else
+          splitter[s].head := -1;
+        endif;
+      endif;
+    end;
+
+  rule "next moves into the head"
+      splitter[s].head = -1
+      & splitter[s].next != -1
+      & splitter[s].next_state = NEXT_READY
+    ==>
+    begin
+      hand_over(s);
+    end;
+
+  -- Primary entry read: granted with the link and whether a request stood
+  -- behind the next, returned later
+  rule "primary read granted"
+      splitter[s].next != -1
+      & splitter[s].next_state = NEXT_KNOWN
+      & !splitter[s].reading
+    ==>
+    var behind : 0..1;
+    begin
+      if splitter[s].head = -1 then
+        behind := 0;
+      else
+        behind := 1;
+      endif;
+      splitter[s].reading := true;
+      splitter[s].read_linked := splitter[s].parked > behind + 1;
+      splitter[s].read_link := links[splitter[s].next];
+    end;
+
+  -- The return also stands for the address entry read that follows it,
+  -- which makes the next ready
+  rule "primary read returns"
+      splitter[s].reading
+    ==>
+    begin
+      if splitter[s].next = -1 | splitter[s].next_state != NEXT_KNOWN then
+        error "table read returns for a next that is not being located";
+      endif;
+      splitter[s].next_state := NEXT_READY;
+      if splitter[s].read_linked & splitter[s].after = -1 then
+        if splitter[s].read_link = -1 then
+          error "link read before it was written";
+        endif;
+        splitter[s].after := splitter[s].read_link;
+      endif;
+      splitter[s].reading := false;
+      undefine splitter[s].read_linked;
+      undefine splitter[s].read_link;
+    end;
+
 endruleset;
 
 -- ============================================================================
--- Register port
+-- Register port: stepped reservation change
 -- ============================================================================
 
-ruleset s : stream_t; value : reserve_t do
+-- The stream is held quiet: no grant and no new run. Once its run and its
+-- credit returns have drained, R moves one line per step, each step
+-- changing spare as a return or an allocation would. Only a raise is
+-- written, because with one line per slice a stream lowered to 0 waits for
+-- ever while the other stream's reservation is unused.
+ruleset value : RESERVE_INIT+1..RESERVE_MAX do
   rule "reservation write"
-    writes_done < WRITES & value != reserve[s]
+      writes_done < WRITES & config_state = CONFIG_IDLE & value != reserve[TARGET]
+    ==>
+    begin
+      config_state := CONFIG_HOLD;
+      config_stream := TARGET;
+      config_value := value;
+      writes_done := writes_done + 1;
+    end;
+endruleset;
+
+rule "reservation stream drained"
+    config_state = CONFIG_HOLD
+    & !run_stream_busy(config_stream)
+    & forall k : slice_t do returning[config_stream][k] = 0 end
   ==>
   begin
-    reserve[s] := value;
-    writes_done := writes_done + 1;
+    config_state := CONFIG_STEP;
   end;
-endruleset;
+
+rule "reservation step"
+    config_state = CONFIG_STEP & reserve[config_stream] != config_value
+  ==>
+  var s : stream_t;
+  begin
+    s := config_stream;
+    for k : slice_t do
+      if reserve[s] < config_value then
+        if held[s][k] <= reserve[s] then
+          spare[k] := spare[k] - 1;
+        endif;
+      else
+        if held[s][k] < reserve[s] then
+          spare[k] := spare[k] + 1;
+        endif;
+      endif;
+    endfor;
+    if reserve[s] < config_value then
+      reserve[s] := reserve[s] + 1;
+    else
+      reserve[s] := reserve[s] - 1;
+    endif;
+  end;
+
+rule "reservation acknowledged"
+    config_state = CONFIG_STEP & reserve[config_stream] = config_value
+  ==>
+  begin
+    config_state := CONFIG_IDLE;
+    undefine config_stream;
+    undefine config_value;
+  end;
 
 -- ============================================================================
 -- Slice: command bus, fetch and fabric request
@@ -475,6 +813,7 @@ ruleset k : slice_t do
       t : 0..LINES;
       s : stream_t;
       n : count_t;
+      q : 0..BUS_LINES;
   begin
     kind := slices[k].commands[0].kind;
     s := slices[k].commands[0].stream;
@@ -510,9 +849,7 @@ ruleset k : slice_t do
       slices[k].buffer[t].stream := s;
       slices[k].buffer[t].request := request;
       slices[k].buffer[t].index := index;
-      slices[k].buffer[t].half[0] := false;
-      slices[k].buffer[t].half[1] := false;
-      slices[k].buffer[t].sent := false;
+      slices[k].buffer[t].arrived := false;
       n := slices[k].lists[s].count;
       slices[k].lists[s].tags[n] := t;
       slices[k].lists[s].count := n + 1;
@@ -522,18 +859,20 @@ ruleset k : slice_t do
       slices[k].fetch_queue[slices[k].fetch_count] := t;
       slices[k].fetch_count := slices[k].fetch_count + 1;
     else
-      -- release: read the oldest released line of the stream in this slice
+      -- release: read the oldest released line of the stream onto the
+      -- slice's line bus, into the combiner queue of that bus
       if slices[k].lists[s].announced = 0 then
         error "release of a line that is not ready";
       endif;
       t := slices[k].lists[s].tags[0];
-      if slices[k].line_count = COMBINER_LINES then
-        error "line bus overflow";
+      q := queue_count[k];
+      if q = BUS_LINES then
+        error "combiner queue overflow";
       endif;
-      slices[k].line_bus[slices[k].line_count].stream := slices[k].buffer[t].stream;
-      slices[k].line_bus[slices[k].line_count].request := slices[k].buffer[t].request;
-      slices[k].line_bus[slices[k].line_count].index := slices[k].buffer[t].index;
-      slices[k].line_count := slices[k].line_count + 1;
+      queues[k][q].stream := slices[k].buffer[t].stream;
+      queues[k][q].request := slices[k].buffer[t].request;
+      queues[k][q].index := slices[k].buffer[t].index;
+      queue_count[k] := q + 1;
       for i : 0..LINES-1 do
         if i + 1 < slices[k].lists[s].count then
           slices[k].lists[s].tags[i] := slices[k].lists[s].tags[i+1];
@@ -547,8 +886,7 @@ ruleset k : slice_t do
       undefine slices[k].buffer[t].stream;
       undefine slices[k].buffer[t].request;
       undefine slices[k].buffer[t].index;
-      undefine slices[k].buffer[t].half;
-      undefine slices[k].buffer[t].sent;
+      undefine slices[k].buffer[t].arrived;
     endif;
   end;
 
@@ -567,12 +905,10 @@ ruleset k : slice_t do
     endfor;
     slices[k].fetch_count := slices[k].fetch_count - 1;
     slices[k].credits := slices[k].credits - 1;
-    slices[k].buffer[t].sent := true;
-    if mesh[k].pending[t][0] | mesh[k].pending[t][1] then
+    if mesh[k].pending[t] then
       error "tag reused while its response is in flight";
     endif;
-    mesh[k].pending[t][0] := true;
-    mesh[k].pending[t][1] := true;
+    mesh[k].pending[t] := true;
     if mesh[k].owed = FABRIC_CREDITS then
       error "mesh stop holds more requests than credits";
     endif;
@@ -594,9 +930,7 @@ ruleset k : slice_t do
   ==>
   begin
     for t : tag_t do
-      for h : half_t do
-        mesh[k].stale[t][h] := false;
-      endfor;
+      mesh[k].stale[t] := false;
     endfor;
     slices[k].active := true;
     mesh[k].owed := FABRIC_CREDITS;
@@ -613,53 +947,70 @@ ruleset k : slice_t do
     slices[k].credits := slices[k].credits + 1;
   end;
 
-  ruleset t : tag_t; h : half_t do
-    rule "fab_rsp half-line"
-      mesh[k].pending[t][h]
+  ruleset t : tag_t do
+    rule "stale fab_rsp ignored"
+      mesh[k].stale[t]
     ==>
     begin
-      mesh[k].pending[t][h] := false;
+      mesh[k].stale[t] := false;
+      if slices[k].active then
+        error "stale response after fab_active rose";
+      endif;
+    end;
+
+    -- Both halves of the line, as the slice records it
+    rule "fab_rsp line"
+      mesh[k].pending[t]
+    ==>
+    var s : stream_t;
+    begin
+      mesh[k].pending[t] := false;
       if !slices[k].active then
         error "response while fab_active is low";
       endif;
       if !slices[k].buffer[t].owned then
         error "response for a free line";
       endif;
-      if !slices[k].buffer[t].sent | slices[k].buffer[t].half[h] then
+      if slices[k].buffer[t].arrived then
         error "response the line does not expect";
       endif;
-      slices[k].buffer[t].half[h] := true;
-    end;
+      slices[k].buffer[t].arrived := true;
 
-    rule "stale fab_rsp ignored"
-      mesh[k].stale[t][h]
-    ==>
-    begin
-      mesh[k].stale[t][h] := false;
-      if slices[k].active then
-        error "stale response after fab_active rose";
-      endif;
+      -- arrival walk: a ready event for each arrived line of the stream
+      -- from its oldest unannounced line on, taken by the top
+      s := slices[k].buffer[t].stream;
+      for i : 0..LINES-1 do
+        if i = slices[k].lists[s].announced & i < slices[k].lists[s].count then
+          if slices[k].buffer[slices[k].lists[s].tags[i]].arrived then
+            slices[k].lists[s].announced := i + 1;
+            if ready[s][k] >= outstanding[s][k] then
+              error "ready event for a line the top did not cut";
+            endif;
+            ready[s][k] := ready[s][k] + 1;
+          endif;
+        endif;
+      endfor;
     end;
   endruleset;
 
 -- ============================================================================
--- Slice: arrival walk and ready events
+-- Credit pool: buffer credit returns
 -- ============================================================================
 
+  -- The top returns a released line's credit after a delay, without a
+  -- message from the slice. The command bus keeps release and fetch
+  -- commands in order, so the slice frees the line before a fetch that
+  -- used this credit can reach it.
   ruleset s : stream_t do
-    rule "ready event"
-      slices[k].lists[s].announced < slices[k].lists[s].count
-      & slices[k].buffer[slices[k].lists[s].tags[slices[k].lists[s].announced]].half[0]
-      & slices[k].buffer[slices[k].lists[s].tags[slices[k].lists[s].announced]].half[1]
+    rule "buffer credit returned"
+      returning[s][k] > 0
     ==>
     begin
-      slices[k].lists[s].announced := slices[k].lists[s].announced + 1;
-
-      -- event field of slice k, taken by the top
-      if ready[s][k] >= outstanding[s][k] then
-        error "ready event for a line the top did not cut";
+      if config_state = CONFIG_STEP & config_stream = s then
+        error "credit returned to a stream whose reservation is stepping";
       endif;
-      ready[s][k] := ready[s][k] + 1;
+      returning[s][k] := returning[s][k] - 1;
+      give_back(s, k);
     end;
   endruleset;
 endruleset;
@@ -668,138 +1019,168 @@ endruleset;
 -- Scoreboard
 -- ============================================================================
 
--- Run decision: stream at its head line, n of the lines already ready
+-- Run decision: stream at its head line, n of the lines already ready,
+-- one run record taken. The ready counts lose the run's lines at once.
 ruleset s : stream_t; n : 1..MPS_LINES do
   rule "run decision"
-    !run_active
+    run_left = 0
+    & records > 0
+    & !quiet(s)
     & release_head(s) != -1
-    & n <= ready_run(s, release_head(s), requests[release_head(s)].released)
+    & n <= ready_run(s, release_head(s), requests[release_head(s)].decided)
   ==>
+  var r : request_t;
+      k : slice_t;
+      c : 0..RUN_RECORDS;
   begin
-    run_active := true;
-    run_stream := s;
-    run_request := release_head(s);
-    run_first := requests[run_request].released;
+    r := release_head(s);
+    for j : index_t do
+      if j >= requests[r].decided & j < requests[r].decided + n then
+        k := slice_of(r, j);
+        if ready[s][k] = 0 then
+          error "scoreboard decides a line it has not seen ready";
+        endif;
+        ready[s][k] := ready[s][k] - 1;
+      endif;
+    endfor;
+    c := run_count;
+    runs[c].stream := s;
+    runs[c].request := r;
+    runs[c].first := requests[r].decided;
+    runs[c].lines := n;
+    run_count := c + 1;
+    records := records - 1;
+    requests[r].decided := requests[r].decided + n;
     run_left := n;
+    run_started := false;
   end;
 endruleset;
 
-rule "release line"
-  run_active & combiner_credits > 0
+-- The first release of a run of two or more lines takes one line on each
+-- bus, every later one a line on the bus of its slice
+function release_ok() : boolean;
+var r : request_t;
+begin
+  if run_left = 0 then
+    return false;
+  endif;
+  r := runs[run_count-1].request;
+  if !run_started & run_left >= 2 then
+    return forall k : slice_t do bus_credits[k] > 0 end;
+  endif;
+  return bus_credits[slice_of(r, requests[r].released)] > 0;
+end;
+
+rule "release"
+  release_ok()
 ==>
 var r : request_t;
     i : index_t;
     k : slice_t;
     s : stream_t;
-    n : 0..COMMANDS;
+    c : 0..COMMANDS;
+    count : 1..2;
 begin
-  s := run_stream;
-  r := run_request;
-  i := requests[r].released;
-  k := slice_of(r, i);
-  if ready[s][k] = 0 then
-    error "scoreboard releases a line it has not seen ready";
+  s := runs[run_count-1].stream;
+  r := runs[run_count-1].request;
+  if !run_started & run_left >= 2 then
+    count := 2;
+  else
+    count := 1;
   endif;
-  ready[s][k] := ready[s][k] - 1;
-  outstanding[s][k] := outstanding[s][k] - 1;
-  combiner_credits := combiner_credits - 1;
-  n := slices[k].command_count;
-  if n = COMMANDS then
-    error "command bus overflow";
-  endif;
-  slices[k].commands[n].kind := CMD_RELEASE;
-  slices[k].commands[n].stream := s;
-  undefine slices[k].commands[n].request;
-  undefine slices[k].commands[n].index;
-  slices[k].command_count := n + 1;
-
-  expected[expected_count].slice := k;
-  expected[expected_count].stream := s;
-  expected[expected_count].request := r;
-  expected[expected_count].index := i;
-  expected[expected_count].first := run_first;
-  expected[expected_count].last := run_left = 1;
-  expected_count := expected_count + 1;
-
-  requests[r].released := i + 1;
-
-  -- Buffer credit returned by the top at the release, without a message
-  -- from the slice. The command bus keeps release and fetch commands in
-  -- order, so the slice frees the line before a fetch that used this
-  -- credit can reach it. Returning it later only delays the credit.
-  held[s][k] := held[s][k] - 1;
-  free_lines[k] := free_lines[k] + 1;
-  run_left := run_left - 1;
-  if run_left = 0 then
-    run_active := false;
-    undefine run_stream;
-    undefine run_request;
-    undefine run_first;
-    undefine run_left;
-  endif;
+  for j : 1..2 do
+    if j <= count then
+      i := requests[r].released;
+      k := slice_of(r, i);
+      if bus_credits[k] = 0 then
+        error "line released with no place in its bus's queue";
+      endif;
+      bus_credits[k] := bus_credits[k] - 1;
+      outstanding[s][k] := outstanding[s][k] - 1;
+      c := slices[k].command_count;
+      if c = COMMANDS then
+        error "command bus overflow";
+      endif;
+      slices[k].commands[c].kind := CMD_RELEASE;
+      slices[k].commands[c].stream := s;
+      undefine slices[k].commands[c].request;
+      undefine slices[k].commands[c].index;
+      slices[k].command_count := c + 1;
+      returning[s][k] := returning[s][k] + 1;
+      requests[r].released := i + 1;
+    endif;
+  endfor;
+  run_left := run_left - count;
+  run_started := run_left > 0;
 end;
 
 -- ============================================================================
 -- Combiner and root port
 -- ============================================================================
 
+-- The oldest run's next line is at the head of its bus's queue. Taking it
+-- returns its queue credit, and the run's last line its run record.
 rule "combiner takes line"
-  expected_count > 0 & slices[expected[0].slice].line_count > 0
+  run_count > 0
+  & queue_count[slice_of(runs[0].request, runs[0].first + taken)] > 0
 ==>
-var e : expected_line;
+var e : run_rec;
     w : line_word;
     k : slice_t;
-    r : request_t;
-    h : -1..REQUESTS-1;
+    i : index_t;
+    h : link_t;
 begin
-  e := expected[0];
-  for i : 0..COMBINER_LINES-1 do
-    if i + 1 < expected_count then
-      expected[i] := expected[i+1];
+  e := runs[0];
+  i := e.first + taken;
+  k := slice_of(e.request, i);
+  w := queues[k][0];
+  for j : 0..BUS_LINES-1 do
+    if j + 1 < queue_count[k] then
+      queues[k][j] := queues[k][j+1];
     else
-      undefine expected[i];
+      undefine queues[k][j];
     endif;
   endfor;
-  expected_count := expected_count - 1;
-  k := e.slice;
-  w := slices[k].line_bus[0];
-  for i : 0..COMBINER_LINES-1 do
-    if i + 1 < slices[k].line_count then
-      slices[k].line_bus[i] := slices[k].line_bus[i+1];
-    else
-      undefine slices[k].line_bus[i];
-    endif;
-  endfor;
-  slices[k].line_count := slices[k].line_count - 1;
-  combiner_credits := combiner_credits + 1;
+  queue_count[k] := queue_count[k] - 1;
+  bus_credits[k] := bus_credits[k] + 1;
 
   -- data
-  if w.stream != e.stream | w.request != e.request | w.index != e.index then
-    error "line delivered is not the line released";
+  if w.stream != e.stream | w.request != e.request | w.index != i then
+    error "line taken is not the run's next line";
   endif;
 
-  -- order, checked when the completion leaves
-  if e.last then
-    r := e.request;
+  if taken + 1 < e.lines then
+    taken := taken + 1;
+  else
+    -- order, checked when the completion leaves
+    taken := 0;
     h := completion_head(e.stream);
-    if h != r then
+    if h != e.request then
       error "completion out of request order";
     endif;
-    if requests[r].completed != e.first then
+    if requests[e.request].completed != e.first then
       error "completion out of address order";
     endif;
-    if e.index + 1 - e.first > MPS_LINES then
+    if e.lines > MPS_LINES then
       error "completion longer than Max Payload Size";
     endif;
-    requests[r].completed := e.index + 1;
-    if requests[r].completed = requests[r].length then
-      requests[r].state := REQ_DONE;
-      undefine requests[r].length;
-      undefine requests[r].start;
-      undefine requests[r].cut;
-      undefine requests[r].released;
-      undefine requests[r].completed;
+    requests[e.request].completed := i + 1;
+    if requests[e.request].completed = length_of(e.request) then
+      requests[e.request].state := REQ_DONE;
+      undefine requests[e.request].cut;
+      undefine requests[e.request].decided;
+      undefine requests[e.request].released;
+      undefine requests[e.request].completed;
     endif;
+    for j : 0..RUN_RECORDS-1 do
+      if j + 1 < run_count then
+        runs[j] := runs[j+1];
+      else
+        undefine runs[j];
+      endif;
+    endfor;
+    run_count := run_count - 1;
+    records := records + 1;
   endif;
 end;
 
@@ -898,6 +1279,29 @@ begin
   return n;
 end;
 
+-- Lines of stream s in slice k decided and not yet released
+function decided_unreleased(s : stream_t; k : slice_t) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for r : request_t do
+    if stream_of(r) = s & is_active(r) then
+      for j : index_t do
+        if j >= requests[r].released & j < requests[r].decided & slice_of(r, j) = k then
+          n := n + 1;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Lines of slice k released and not yet taken by the combiner
+function lines_on_bus(k : slice_t) : 0..BUS_LINES+COMMANDS;
+begin
+  return queue_count[k] + releases_in(k);
+end;
+
 -- Every owned line sits exactly once in its stream's list
 function lists_consistent(k : slice_t) : boolean;
 var seen : 0..LINES;
@@ -929,9 +1333,45 @@ begin
   return true;
 end;
 
+-- The head, the next and the request behind it are the stream's oldest
+-- parked requests in order, and a located next knows the request behind it
+function parked_in_order(s : stream_t) : boolean;
+var p : 0..1;
+begin
+  if splitter[s].parked != parked_total(s) then
+    return false;
+  endif;
+  if splitter[s].head != -1 then
+    if splitter[s].head != parked_at(s, 0) then
+      return false;
+    endif;
+    p := 1;
+  else
+    p := 0;
+  endif;
+  if splitter[s].next != parked_at(s, p) then
+    return false;
+  endif;
+  if splitter[s].next = -1 then
+    return splitter[s].after = -1;
+  endif;
+  if splitter[s].after != -1 & splitter[s].after != parked_at(s, p + 1) then
+    return false;
+  endif;
+  if splitter[s].next_state != NEXT_KNOWN & splitter[s].after != parked_at(s, p + 1) then
+    return false;
+  endif;
+  return true;
+end;
+
 invariant "credits conserved: free plus held equals lines"
   forall k : slice_t do
     free_lines[k] + held_sum(k) = LINES
+  end;
+
+invariant "spare lines equal free lines less unused reservations"
+  forall k : slice_t do
+    spare[k] = free_lines[k] - unused_all(k)
   end;
 
 -- A returned credit may run ahead of the release command that frees its
@@ -941,11 +1381,11 @@ invariant "top counts no free line the slice lacks"
     free_lines[k] + fetches_in(k) <= unowned(k) + releases_in(k)
   end;
 
-invariant "held lines match owned lines and commands in flight"
+invariant "held lines match owned lines, commands and returns in flight"
   forall k : slice_t do
     forall s : stream_t do
       held[s][k] + commands_of(k, CMD_RELEASE, s)
-        = owned_by(s, k) + commands_of(k, CMD_FETCH, s)
+        = owned_by(s, k) + commands_of(k, CMD_FETCH, s) + returning[s][k]
     end
   end;
 
@@ -958,7 +1398,7 @@ invariant "ready counts match announced lines"
   forall k : slice_t do
     forall s : stream_t do
       slices[k].lists[s].announced
-        = ready[s][k] + commands_of(k, CMD_RELEASE, s)
+        = ready[s][k] + decided_unreleased(s, k) + commands_of(k, CMD_RELEASE, s)
     end
   end;
 
@@ -972,12 +1412,22 @@ invariant "fabric request credits conserved"
     !slices[k].active | slices[k].credits + mesh[k].owed = FABRIC_CREDITS
   end;
 
+invariant "combiner queue credits conserved"
+  forall k : slice_t do
+    bus_credits[k] + lines_on_bus(k) = BUS_LINES
+  end;
+
+invariant "run records conserved"
+  records + run_count = RUN_RECORDS;
+
+invariant "parked requests known in order"
+  forall s : stream_t do
+    parked_in_order(s)
+  end;
+
 -- The limit is checked before a request's two entries are taken
 invariant "table entries within the table and the stream limit plus one"
   entries_used() <= TABLE
   & forall s : stream_t do
       entries_of(s) <= ENTRY_LIMIT + 1
     end;
-
-invariant "combiner credits conserved"
-  combiner_credits + expected_count = COMBINER_LINES;

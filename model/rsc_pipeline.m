@@ -1,5 +1,5 @@
 -- ============================================================================
--- rsc_pipeline.m: cycle model of release decision, credits, write pressure
+-- rsc_pipeline.m: cycle model of release, credits, queues and pressure
 -- ============================================================================
 
 -- ============================================================================
@@ -8,492 +8,991 @@
 
 const
   SLICES          : 2;    -- slice 0 on the even bus, slice 1 on the odd bus
-  LINES           : 1;    -- buffer lines of stream 0 per slice
-  MPS_LINES       : 2;
-  MAX_LENGTH      : 2;    -- lines per request of stream 0
-  COMBINER_LINES  : 8;
-  THRESHOLD       : 2;    -- write pressure from this queue count
+  LINES           : 2;    -- buffer lines per slice
+  MPS_LINES       : 3;
+  BUS_LINES       : 2;    -- combiner queue of each line bus
+  RUN_RECORDS     : 2;
   STAGING_DEPTH   : 6;
-  RETURN_DELAY    : 2;    -- release to buffer credit return, cycles
+  THRESHOLD       : 2;    -- write pressure from this count of waiting half-lines
+  RETURN_STAGES   : 2;    -- release command to buffer credit return
+  DRAIN_CYCLES    : 3;    -- reservation change: cycles counted after the hold
+  RESERVE_INIT    : 1;
+  RESERVE_MAX     : 2;
+  KINDS           : 2;    -- requests of the tracked stream, in turn
 
-  -- stream 0 is tracked line by line, stream 1 stands for one-line
-  -- requests that all fall in slice 0 and are always ready
+  -- Stream 0 is tracked line by line through the scoreboard and the
+  -- combiner, and its reservation is written. Stream 1 holds lines of
+  -- slice 0 in the credit pool and releases them at any time, and foreign
+  -- reads stand for the other streams' releases from slice 0.
   TRACKED         : 0;
-  BACKGROUND      : 1;
+  OTHER           : 1;
 
 type
-  slice_t   : 0..SLICES-1;
-  bus_t     : 0..SLICES-1;
-  stream_t  : 0..1;
-  count_t   : 0..LINES;
-  length_t  : 1..MAX_LENGTH;
-  credit_t  : 0..COMBINER_LINES;
-  depth_t   : 0..STAGING_DEPTH;
+  stream_t   : 0..1;
+  slice_t    : 0..SLICES-1;
+  count_t    : 0..LINES;
+  record_t   : 0..RUN_RECORDS-1;
+  position_t : 0..MPS_LINES-1;
+  run_t      : 0..MPS_LINES;
+  reserve_t  : 0..RESERVE_MAX;
+  spare_t    : -2*RESERVE_MAX..LINES;
+  depth_t    : 0..STAGING_DEPTH;
 
+  source_t   : enum { TRACKED_LINE, OTHER_LINE, FOREIGN_LINE };
+
+  -- a released line on its way to the combiner
   line_stage : record
     valid    : boolean;
-    stream   : stream_t;
-    single   : boolean;    -- the line's completion has one line
-    poisoned : boolean;    -- known from the bank read on
+    source   : source_t;
+    slot     : record_t;
+    position : position_t;
   end;
 
-  event_field : record
-    valid    : boolean;
-    poisoned : boolean;
+  queue_entry : record
+    slot     : record_t;
+    position : position_t;
   end;
+
+  run_record : record
+    used     : boolean;
+    bus      : slice_t;       -- bus of the run's first line
+    lines    : 1..MPS_LINES;
+    beats    : 1..MPS_LINES;
+    shifted  : boolean;       -- a beat takes the tail of one line and the head of the next
+  end;
+
+  tagged : record
+    valid    : boolean;
+    stream   : stream_t;
+  end;
+
+  config_state_t : enum { CONFIG_IDLE, CONFIG_HOLD, CONFIG_DRAIN, CONFIG_STEP, CONFIG_APPLY };
 
 -- ============================================================================
 -- State
 -- ============================================================================
 
 var
-  -- top: scoreboard
-  ready        : array [slice_t] of count_t;
-  poisoned_ready : 0..1;
-  head_slice   : slice_t;
-  remaining    : length_t;
-  pressure     : boolean;          -- slice 0, captured in the top
-  combiner_credits : credit_t;
-  credit_back  : 0..2;             -- combiner credits in flight to the top
+  -- The model starts in one of two modes. The staging mode checks slice 0's
+  -- staging queue against reads of slice 0 in every cycle that write
+  -- pressure allows, the most that any traffic can make. The tracked mode
+  -- checks everything else, with the pressure seen by the top as an input
+  -- of each cycle.
+  staging_mode  : boolean;
 
-  run_valid    : boolean;
-  run_stream   : stream_t;
-  run_left     : 0..MPS_LINES;
-  run_slice    : slice_t;
-  run_first    : boolean;
-  run_single   : boolean;
+  -- credit pool
+  cut_valid     : array [slice_t] of boolean;   -- cut registered last cycle
+  cut_stream    : stream_t;
+  free_lines    : array [slice_t] of count_t;
+  held          : array [stream_t] of array [slice_t] of count_t;
+  spare         : array [slice_t] of spare_t;
+  reserve       : array [stream_t] of reserve_t;
+  returns       : array [0..RETURN_STAGES-1] of array [slice_t] of tagged;
+  config_state  : config_state_t;
+  config_value  : reserve_t;
+  drain_count   : 0..DRAIN_CYCLES;
 
-  -- top: credit pool and fetch
-  free_lines   : array [slice_t] of count_t;
-  returns      : array [slice_t] of array [0..RETURN_DELAY-1] of boolean;
-  cut_slice    : slice_t;
-  fetch_top    : line_stage;       -- command register in the top
-  fetch_top_slice : slice_t;
-  fetch_slice  : line_stage;       -- command captured in the slice
-  fetch_slice_slice : slice_t;
-
-  -- command bus and line buses, one stage record per bus
-  release_cmd  : array [bus_t] of line_stage;
-  captured     : array [bus_t] of line_stage;
-  memory_out   : array [bus_t] of line_stage;
-  line_out     : array [bus_t] of line_stage;
-  combiner_in  : array [bus_t] of line_stage;
-  combiner_count : 0..COMBINER_LINES;
+  -- splitter: the tracked stream's lines alternate between the slices
+  cut_slice     : slice_t;
 
   -- slices
-  slice_free   : array [slice_t] of count_t;
-  waiting      : array [slice_t] of count_t;   -- allocated, not arrived
-  slice_ready  : array [slice_t] of count_t;   -- arrived, not read
-  poison_at    : array [slice_t] of 0..LINES-1; -- poisoned line among the ready ones
-  poison_busy  : boolean;
-  event        : array [slice_t] of event_field;
-  event_pressure : boolean;
+  fetch_command : array [slice_t] of tagged;    -- command captured in the slice
+  slice_free    : array [slice_t] of count_t;
+  freed         : array [slice_t] of boolean;   -- read line joins the free list
+  waiting       : array [slice_t] of count_t;   -- tracked, allocated, not arrived
+  announced     : array [slice_t] of count_t;   -- tracked, ready event sent, not read
+  other_lines   : array [slice_t] of count_t;   -- stream 1, allocated, not released
+  event         : array [slice_t] of boolean;
+  staged        : array [0..1] of depth_t;      -- slice 0, waiting half-lines of each half
+  slice_pressure: boolean;
 
-  -- slice 0 staging queue
-  staging_count: depth_t;
+  -- scoreboard, tracked stream
+  ready         : array [slice_t] of count_t;
+  hit           : array [slice_t] of boolean;   -- ready events captured in the top
+  pressure      : boolean;                      -- slice 0, captured in the top
+  head_slice    : slice_t;
+  head_left     : 1..MPS_LINES;
+  head_first    : boolean;
+  head_shifted  : boolean;
+  kind          : 0..KINDS-1;
+  run_valid     : boolean;
+  run_slice     : slice_t;
+  run_left      : run_t;
+  run_started   : boolean;
+  run_slot      : record_t;
+  run_position  : run_t;
+  bus_credit    : array [slice_t] of 0..BUS_LINES;
+  record_credit : 0..RUN_RECORDS;
+  push_pointer  : record_t;
+  release_command : array [slice_t] of line_stage;
+
+  -- slice read path, one stage per bus
+  captured      : array [slice_t] of line_stage;
+  memory_out    : array [slice_t] of line_stage;
+  line_out      : array [slice_t] of line_stage;
+
+  -- combiner
+  queue         : array [slice_t] of array [0..BUS_LINES-1] of queue_entry;
+  queue_count   : array [slice_t] of 0..BUS_LINES;
+  records       : array [record_t] of run_record;
+  run_pointer   : record_t;
+  beat          : position_t;
+  cpl_valid     : boolean;
 
 -- ============================================================================
 -- Functions
 -- ============================================================================
 
-procedure clear_stage(var x : line_stage);
+procedure clear_line(var x : line_stage);
+begin
+  x.valid := false;
+  undefine x.source;
+  undefine x.slot;
+  undefine x.position;
+end;
+
+procedure clear_tag(var x : tagged);
 begin
   x.valid := false;
   undefine x.stream;
-  undefine x.single;
-  undefine x.poisoned;
 end;
 
-function other(k : slice_t) : slice_t;
+function quiet(s : stream_t) : boolean;
 begin
-  return 1 - k;
+  return config_state != CONFIG_IDLE & s = TRACKED;
 end;
 
+function unused_all(k : slice_t) : 0..2*RESERVE_MAX;
+var n : 0..2*RESERVE_MAX;
+begin
+  n := 0;
+  for t : stream_t do
+    if held[t][k] < reserve[t] then
+      n := n + reserve[t] - held[t][k];
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Grant of the credit pool for a line of stream s in slice k. The cut
+-- registered last cycle is not yet in the counts, so the grant is taken as
+-- if it were.
+function line_allow(s : stream_t; k : slice_t) : boolean;
+var free_ok   : boolean;
+    shared_ok : boolean;
+    below     : boolean;
+    reserved  : boolean;
+begin
+  if quiet(s) then
+    return false;
+  endif;
+  if cut_valid[k] then
+    free_ok := free_lines[k] > 1;
+    reserved := held[cut_stream][k] < reserve[cut_stream];
+  else
+    free_ok := free_lines[k] > 0;
+    reserved := true;
+  endif;
+  if cut_valid[k] & !reserved then
+    shared_ok := spare[k] > 1;
+  else
+    shared_ok := spare[k] > 0;
+  endif;
+  if cut_valid[k] & cut_stream = s then
+    below := held[s][k] + 1 < reserve[s];
+  else
+    below := held[s][k] < reserve[s];
+  endif;
+  return free_ok & (below | shared_ok);
+end;
+
+-- The specification's credit rule on the counts with last cycle's cut in
+-- them: a free line, and the stream below its share or the free lines above
+-- the other streams' unused reservations
+function rule_allows(s : stream_t; k : slice_t) : boolean;
+var free   : -1..LINES;
+    mine   : 0..LINES+1;
+    unused : 0..2*RESERVE_MAX;
+    h      : 0..LINES+1;
+begin
+  free := free_lines[k];
+  if cut_valid[k] then
+    free := free - 1;
+  endif;
+  unused := 0;
+  for t : stream_t do
+    h := held[t][k];
+    if cut_valid[k] & cut_stream = t then
+      h := h + 1;
+    endif;
+    if t = s then
+      mine := h;
+    elsif h < reserve[t] then
+      unused := unused + reserve[t] - h;
+    endif;
+  endfor;
+  return free > 0 & (mine < reserve[s] | free > unused);
+end;
+
+-- Consecutive ready lines from the head line, up to the run's cap. The
+-- line at position p lies in slice (head + p) mod 2 and needs p div 2 + 1
+-- ready lines there, this cycle's captured event included.
+function run_length() : run_t;
+var n     : run_t;
+    stop  : boolean;
+    k     : slice_t;
+    have  : 0..LINES+1;
+begin
+  n := 0;
+  stop := false;
+  for p : position_t do
+    if !stop & p < head_left then
+      k := (head_slice + p) % SLICES;
+      have := ready[k];
+      if hit[k] then
+        have := have + 1;
+      endif;
+      if have > p / SLICES then
+        n := n + 1;
+      else
+        stop := true;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- ============================================================================
+-- Reset
+-- ============================================================================
+
+ruleset mode : boolean do
 startstate "reset"
 begin
+  staging_mode := mode;
   for k : slice_t do
-    ready[k] := 0;
+    cut_valid[k] := false;
     free_lines[k] := LINES;
-    slice_free[k] := LINES;
-    waiting[k] := 0;
-    slice_ready[k] := 0;
-    undefine poison_at[k];
-    for i : 0..RETURN_DELAY-1 do
-      returns[k][i] := false;
+    spare[k] := LINES - 2 * RESERVE_INIT;
+    for i : 0..RETURN_STAGES-1 do
+      clear_tag(returns[i][k]);
     endfor;
-    event[k].valid := false;
-    undefine event[k].poisoned;
+    clear_tag(fetch_command[k]);
+    slice_free[k] := LINES;
+    freed[k] := false;
+    waiting[k] := 0;
+    announced[k] := 0;
+    other_lines[k] := 0;
+    event[k] := false;
+    ready[k] := 0;
+    hit[k] := false;
+    bus_credit[k] := BUS_LINES;
+    clear_line(release_command[k]);
+    clear_line(captured[k]);
+    clear_line(memory_out[k]);
+    clear_line(line_out[k]);
+    undefine queue[k];
+    queue_count[k] := 0;
   endfor;
-  for b : bus_t do
-    clear_stage(release_cmd[b]);
-    clear_stage(captured[b]);
-    clear_stage(memory_out[b]);
-    clear_stage(line_out[b]);
-    clear_stage(combiner_in[b]);
+  undefine cut_stream;
+  for s : stream_t do
+    reserve[s] := RESERVE_INIT;
+    for k : slice_t do
+      held[s][k] := 0;
+    endfor;
   endfor;
-  poisoned_ready := 0;
-  poison_busy := false;
-  head_slice := 0;
-  remaining := MAX_LENGTH;
-  pressure := false;
-  event_pressure := false;
-  combiner_credits := COMBINER_LINES;
-  credit_back := 0;
-  combiner_count := 0;
-  run_valid := false;
-  undefine run_stream;
-  undefine run_left;
-  undefine run_slice;
-  undefine run_first;
-  undefine run_single;
+  config_state := CONFIG_IDLE;
+  undefine config_value;
+  drain_count := 0;
   cut_slice := 0;
-  clear_stage(fetch_top);
-  undefine fetch_top_slice;
-  clear_stage(fetch_slice);
-  undefine fetch_slice_slice;
-  staging_count := 0;
+  staged[0] := 0;
+  staged[1] := 0;
+  slice_pressure := false;
+  pressure := false;
+  head_slice := 0;
+  head_left := 1;
+  head_first := true;
+  head_shifted := false;
+  kind := 0;
+  run_valid := false;
+  undefine run_slice;
+  run_left := 0;
+  run_started := false;
+  undefine run_slot;
+  undefine run_position;
+  record_credit := RUN_RECORDS;
+  push_pointer := 0;
+  for r : record_t do
+    records[r].used := false;
+    undefine records[r].bus;
+    undefine records[r].lines;
+    undefine records[r].beats;
+    undefine records[r].shifted;
+  endfor;
+  run_pointer := 0;
+  beat := 0;
+  cpl_valid := false;
 end;
+endruleset;
 
 -- ============================================================================
 -- One clock cycle
 -- ============================================================================
 
--- Inputs of the cycle: a response half-line on slice 0, arrivals of stream 0 lines in each slice, the
--- stream the arbiter picks, a new line cut, the next request length and
--- rp_cpl_ready.
-ruleset beat : boolean; arrival0 : 0..2; arrival1 : 0..2;
-        pick : 0..2; cut : boolean; next_length : length_t; cpl_ready : boolean do
-rule "clock"
-  -- inputs that cannot matter in this cycle take one value only
-  (arrival0 = 0 | waiting[0] > 0)
-  & (arrival0 < 2 | !poison_busy)   -- one poisoned line at a time
-  & (arrival1 < 2)
-  & (arrival1 = 0 | waiting[1] > 0)
-  & (pick = 0 | !run_valid | run_left <= 2)
-  & (next_length = MAX_LENGTH | pick = 1)
-  & (!cut | free_lines[cut_slice] > 0 | returns[cut_slice][0])
-  & (!cpl_ready | combiner_count > 0)
-==>
+-- Inputs of the cycle: an arrival of a tracked line with its ready event in
+-- each slice, a response half-line staged in slice 0 (0 none, else half + 1),
+-- a cut (0 none, 1 the tracked stream, 2 stream 1 in slice 0), other
+-- traffic on bus 0 when the scoreboard leaves it free (0 none, 1 a line of
+-- stream 1, 2 a foreign read), rp_cpl_ready, a reservation write of the
+-- tracked stream (0 none, else value + 1), and in the tracked mode the
+-- pressure of slice 0 in the top.
+procedure clock(arrival0 : boolean; arrival1 : boolean; half : 0..2; cut : 0..2;
+                traffic : 0..2; cpl_ready : boolean; write : 0..RESERVE_MAX+1;
+                blocked : boolean);
 var
-  old_release    : array [bus_t] of line_stage;
-  old_captured   : array [bus_t] of line_stage;
-  old_memory     : array [bus_t] of line_stage;
-  old_line_out   : array [bus_t] of line_stage;
-  old_combiner_in: array [bus_t] of line_stage;
-  old_event      : array [slice_t] of event_field;
-  old_event_pressure : boolean;
-  old_pressure   : boolean;
-  old_staging_count : depth_t;
-  old_fetch_top  : line_stage;
-  old_fetch_top_slice : slice_t;
-  old_fetch_slice: line_stage;
-  old_fetch_slice_slice : slice_t;
-  old_credit_back: 0..2;
-  arrival        : array [slice_t] of 0..2;
-  read_active    : boolean;
-  wrote          : boolean;
-  pops           : 0..2;
-  was_valid      : boolean;
-  count          : 0..2;
-  n              : 0..MPS_LINES;
-  s              : stream_t;
-  k              : slice_t;
+  old_cut_valid   : array [slice_t] of boolean;
+  old_cut_stream  : stream_t;
+  old_returned    : array [slice_t] of tagged;
+  old_release     : array [slice_t] of line_stage;
+  old_captured    : array [slice_t] of line_stage;
+  old_memory      : array [slice_t] of line_stage;
+  old_line_out    : array [slice_t] of line_stage;
+  old_fetch       : array [slice_t] of tagged;
+  old_freed       : array [slice_t] of boolean;
+  old_event       : array [slice_t] of boolean;
+  old_hit         : array [slice_t] of boolean;
+  old_slice_pressure : boolean;
+  old_run_valid   : boolean;
+  old_bus_credit  : array [slice_t] of 0..BUS_LINES;
+  old_record_credit : 0..RUN_RECORDS;
+  old_config      : config_state_t;
+  old_queue_count : array [slice_t] of 0..BUS_LINES;
+  old_held        : array [stream_t] of array [slice_t] of count_t;
+  old_reserve     : array [stream_t] of reserve_t;
+  arrival         : array [slice_t] of boolean;
+  cut_now         : array [slice_t] of boolean;
+  cut_lines       : 0..2;
+  line_free       : array [slice_t] of 0..1;
+  record_free     : boolean;
+  current         : slice_t;
+  other           : slice_t;
+  needs_next      : boolean;
+  present         : boolean;
+  load            : boolean;
+  last_beat       : boolean;
+  read_active     : boolean;
+  writes          : 0..2;
+  waiting_total   : 0..2*STAGING_DEPTH;
+  k               : slice_t;
+  s               : stream_t;
+  n               : run_t;
+  lines_now       : 0..2;
+  bus_ok          : boolean;
+  releases        : boolean;
+  ends            : boolean;
+  decided         : boolean;
+  issue_now       : boolean;
+  taken           : array [slice_t] of 0..2;
+  bus_taken       : array [slice_t] of boolean;
+  reserved        : boolean;
+  restoring       : boolean;
+  raise           : boolean;
+  lower           : boolean;
+  slot            : record_t;
 begin
+  if !staging_mode then
+    pressure := blocked;
+  endif;
+
+  -- ==========================================================================
+  -- Decisions of the cycle, from the registers
+  -- ==========================================================================
+
+  -- Splitter cut: up to one line per slice in the stream's line order,
+  -- stopping at the first line without a grant. Stream 1 cuts one line.
+  for k2 : slice_t do
+    cut_now[k2] := false;
+  endfor;
+  cut_lines := 0;
+  if cut = 1 then
+    for j : 0..SLICES-1 do
+      k := (cut_slice + j) % SLICES;
+      if cut_lines = j & line_allow(TRACKED, k) then
+        if !rule_allows(TRACKED, k) then
+          error "line granted against the credit rule";
+        endif;
+        cut_now[k] := true;
+        cut_lines := cut_lines + 1;
+      endif;
+    endfor;
+  elsif cut = 2 then
+    if !rule_allows(OTHER, 0) then
+      error "line granted against the credit rule";
+    endif;
+    cut_now[0] := true;
+    cut_lines := 1;
+  endif;
+
+  -- Run register: two lines in a run's first cycle when it has two or
+  -- more, then one line per cycle
+  releases := false;
+  ends := false;
+  lines_now := 0;
+  if run_valid then
+    if !run_started & run_left > 1 then
+      lines_now := 2;
+      bus_ok := bus_credit[0] > 0 & bus_credit[1] > 0;
+    else
+      lines_now := 1;
+      bus_ok := bus_credit[run_slice] > 0;
+    endif;
+    releases := bus_ok & !(pressure & (run_slice = 0 | lines_now = 2));
+    ends := releases & run_left = lines_now;
+  endif;
+
+  -- Decision while a run record is free. The first release of a run of
+  -- two or more lines takes both buses, so neither slice may raise
+  -- pressure.
+  decided := false;
+  n := 0;
+  if (!run_valid | ends) & record_credit > 0 & !quiet(TRACKED) then
+    n := run_length();
+    decided := n > 0 & !(pressure & (head_slice = 0 | n >= 2));
+  endif;
+
+  raise := config_state = CONFIG_STEP & reserve[TRACKED] < config_value;
+  lower := config_state = CONFIG_STEP & reserve[TRACKED] > config_value;
+
   -- registers as they stand at the clock edge
-  old_release := release_cmd;
+  old_cut_valid := cut_valid;
+  if exists k2 : slice_t do cut_valid[k2] end then
+    old_cut_stream := cut_stream;
+  endif;
+  old_returned := returns[RETURN_STAGES-1];
+  old_release := release_command;
   old_captured := captured;
   old_memory := memory_out;
   old_line_out := line_out;
-  old_combiner_in := combiner_in;
+  old_fetch := fetch_command;
+  old_freed := freed;
   old_event := event;
-  old_event_pressure := event_pressure;
-  old_pressure := pressure;
-  old_staging_count := staging_count;
-  old_fetch_top := fetch_top;
-  old_fetch_slice := fetch_slice;
-  if old_fetch_top.valid then
-    old_fetch_top_slice := fetch_top_slice;
-  endif;
-  if old_fetch_slice.valid then
-    old_fetch_slice_slice := fetch_slice_slice;
-  endif;
-  old_credit_back := credit_back;
+  old_hit := hit;
+  old_slice_pressure := slice_pressure;
+  old_run_valid := run_valid;
+  old_bus_credit := bus_credit;
+  old_record_credit := record_credit;
+  old_config := config_state;
+  old_queue_count := queue_count;
+  old_held := held;
+  old_reserve := reserve;
   arrival[0] := arrival0;
   arrival[1] := arrival1;
 
   -- ==========================================================================
-  -- Combiner queue and output
+  -- Combiner: landing, beat engine and output register
   -- ==========================================================================
 
-  pops := 0;
-  if cpl_ready & combiner_count > 0 then
-    combiner_count := combiner_count - 1;
-    pops := 1;
-  endif;
-  for b : bus_t do
-    if old_combiner_in[b].valid then
-      if combiner_count = COMBINER_LINES then
-        error "combiner queue overflow";
-      endif;
-      combiner_count := combiner_count + 1;
-      if old_combiner_in[b].poisoned then
-        if !old_combiner_in[b].single then
-          error "poisoned line in a completion of more than one line";
-        endif;
-        poisoned_ready := poisoned_ready - 1;
-        poison_busy := false;
-      endif;
+  for b : slice_t do
+    if old_line_out[b].valid & old_queue_count[b] = BUS_LINES then
+      error "combiner queue overflow";
     endif;
   endfor;
-  combiner_credits := combiner_credits + old_credit_back;
-  credit_back := pops;
 
-  -- line pipeline: release command, capture, bank read, line output register
-  combiner_in := old_line_out;
-  line_out := old_memory;
-  for b : bus_t do
-    memory_out[b] := old_captured[b];
-    if old_captured[b].valid & old_captured[b].stream = TRACKED then
-      k := b;
-      if slice_ready[k] = 0 then
-        error "slice reads a line that is not ready";
+  -- The beat's current line is the head of its bus's queue, and the run's
+  -- next line, when the beat needs it, the head of the other queue
+  line_free[0] := 0;
+  line_free[1] := 0;
+  record_free := false;
+  if records[run_pointer].used then
+    current := (records[run_pointer].bus + beat) % SLICES;
+    other := 1 - current;
+    needs_next := records[run_pointer].shifted & (beat + 1 < records[run_pointer].lines);
+    present := old_queue_count[current] > 0 & (!needs_next | old_queue_count[other] > 0);
+    if present then
+      if queue[current][0].slot != run_pointer | queue[current][0].position != beat then
+        error "line at the head of its queue is not the run's current line";
       endif;
-      slice_ready[k] := slice_ready[k] - 1;
-      if isundefined(poison_at[k]) then
-        memory_out[b].poisoned := false;
-      elsif poison_at[k] = 0 then
-        memory_out[b].poisoned := true;
-        undefine poison_at[k];
+      if needs_next then
+        if queue[other][0].slot != run_pointer | queue[other][0].position != beat + 1 then
+          error "line at the head of the other queue is not the run's next line";
+        endif;
+      endif;
+    endif;
+    load := present & (!cpl_valid | cpl_ready);
+    last_beat := beat + 1 = records[run_pointer].beats;
+    if !cpl_valid | cpl_ready then
+      cpl_valid := present;
+    endif;
+    if load then
+      line_free[current] := 1;
+      if last_beat & needs_next then
+        line_free[other] := 1;
+      endif;
+      if last_beat then
+        record_free := true;
+        records[run_pointer].used := false;
+        undefine records[run_pointer].bus;
+        undefine records[run_pointer].lines;
+        undefine records[run_pointer].beats;
+        undefine records[run_pointer].shifted;
+        run_pointer := (run_pointer + 1) % RUN_RECORDS;
+        beat := 0;
       else
-        memory_out[b].poisoned := false;
-        poison_at[k] := poison_at[k] - 1;
+        beat := beat + 1;
       endif;
-      slice_free[k] := slice_free[k] + 1;
-    elsif old_captured[b].valid then
-      memory_out[b].poisoned := false;
+    endif;
+  elsif !cpl_valid | cpl_ready then
+    cpl_valid := false;
+  endif;
+
+  for b : slice_t do
+    if line_free[b] = 1 then
+      for i : 0..BUS_LINES-1 do
+        if i + 1 < queue_count[b] then
+          queue[b][i] := queue[b][i+1];
+        else
+          undefine queue[b][i];
+        endif;
+      endfor;
+      queue_count[b] := queue_count[b] - 1;
+    endif;
+    if old_line_out[b].valid then
+      queue[b][queue_count[b]].slot := old_line_out[b].slot;
+      queue[b][queue_count[b]].position := old_line_out[b].position;
+      queue_count[b] := queue_count[b] + 1;
+    endif;
+  endfor;
+
+  -- ==========================================================================
+  -- Slice read path: bank read, line output register
+  -- ==========================================================================
+
+  -- Lines of stream 1 and foreign reads leave the model at the bank read
+  line_out := old_memory;
+  for b : slice_t do
+    clear_line(memory_out[b]);
+    freed[b] := false;
+    if old_captured[b].valid then
+      switch old_captured[b].source
+        case TRACKED_LINE:
+          if announced[b] = 0 then
+            error "slice reads a line whose ready event has not gone out";
+          endif;
+          announced[b] := announced[b] - 1;
+          freed[b] := true;
+          memory_out[b] := old_captured[b];
+        case OTHER_LINE:
+          freed[b] := true;
+        case FOREIGN_LINE:
+      endswitch;
     endif;
   endfor;
   captured := old_release;
 
   -- ==========================================================================
-  -- Slice 0 staging queue
+  -- Slice 0 staging queue and write pressure
   -- ==========================================================================
 
-  -- Every half-line and every read of slice 0 is taken to fall in one
-  -- bank, the case that fills the queue fastest. The oldest staged
-  -- half-line writes when the bank is not read, and a new half-line
-  -- writes at once only into an idle bank with an empty queue.
+  -- Every staged half-line is taken to lie in the bank being read, so a
+  -- read holds back both write ports. A cycle without a read writes the
+  -- oldest waiting half-line of each half.
   read_active := old_captured[0].valid;
-  wrote := false;
-  if staging_count > 0 & !read_active then
-    staging_count := staging_count - 1;
-    wrote := true;
-  endif;
-  if beat & (read_active | wrote | staging_count > 0) then
-    if staging_count = STAGING_DEPTH then
-      error "staging queue overflow";
-    endif;
-    staging_count := staging_count + 1;
-  endif;
-
-  -- write pressure from the registered count, then captured in the top
-  event_pressure := old_staging_count >= THRESHOLD;
-  pressure := old_event_pressure;
-
-  -- ==========================================================================
-  -- Arrivals and ready events of stream 0
-  -- ==========================================================================
-
-  for k2 : slice_t do
-    event[k2].valid := false;
-    undefine event[k2].poisoned;
-    if arrival[k2] > 0 & waiting[k2] > 0 then
-      waiting[k2] := waiting[k2] - 1;
-      event[k2].valid := true;
-      event[k2].poisoned := arrival[k2] = 2;
-      if arrival[k2] = 2 then
-        poison_at[k2] := slice_ready[k2];
-        poison_busy := true;
-      endif;
-      slice_ready[k2] := slice_ready[k2] + 1;
-    endif;
-  endfor;
-
-  -- ==========================================================================
-  -- Buffer credits and fetch
-  -- ==========================================================================
-
-  for k2 : slice_t do
-    if returns[k2][0] then
-      free_lines[k2] := free_lines[k2] + 1;
-    endif;
-    for i : 0..RETURN_DELAY-1 do
-      if i + 1 < RETURN_DELAY then
-        returns[k2][i] := returns[k2][i+1];
-      else
-        returns[k2][i] := false;
+  writes := 0;
+  if !read_active then
+    for h : 0..1 do
+      if staged[h] > 0 then
+        staged[h] := staged[h] - 1;
+        writes := writes + 1;
       endif;
     endfor;
-  endfor;
-
-  -- allocation in the slice, one cycle after capture
-  if old_fetch_slice.valid then
-    k := old_fetch_slice_slice;
-    if slice_free[k] = 0 then
-      error "allocation from an empty free list";
-    endif;
-    slice_free[k] := slice_free[k] - 1;
-    waiting[k] := waiting[k] + 1;
   endif;
-  fetch_slice := old_fetch_top;
-  if old_fetch_top.valid then
-    fetch_slice_slice := old_fetch_top_slice;
+  waiting_total := staged[0] + staged[1];
+  if half > 0 then
+    if waiting_total = STAGING_DEPTH then
+      error "staging queue overflow";
+    endif;
+    staged[half-1] := staged[half-1] + 1;
+  endif;
+  slice_pressure := waiting_total >= THRESHOLD;
+  if staging_mode then
+    pressure := old_slice_pressure;
   else
-    undefine fetch_slice_slice;
-  endif;
-
-  clear_stage(fetch_top);
-  undefine fetch_top_slice;
-  if cut & free_lines[cut_slice] > 0 then
-    free_lines[cut_slice] := free_lines[cut_slice] - 1;
-    fetch_top.valid := true;
-    fetch_top_slice := cut_slice;
-    cut_slice := other(cut_slice);
-  endif;
-  -- ==========================================================================
-  -- Release decision and issue
-  -- ==========================================================================
-
-  for b : bus_t do
-    clear_stage(release_cmd[b]);
-  endfor;
-  was_valid := run_valid;
-
-  if run_valid then
-    if run_first & run_left >= 2 then
-      count := 2;
-    else
-      count := 1;
-    endif;
-    if combiner_credits >= count
-       & !(old_pressure & (run_slice = 0 | count = 2)) then
-      for j : 0..1 do
-        if j < count then
-          k := run_slice;
-          release_cmd[k].valid := true;
-          release_cmd[k].stream := run_stream;
-          release_cmd[k].single := run_single;
-          undefine release_cmd[k].poisoned;
-          if run_stream = TRACKED then
-            returns[k][RETURN_DELAY-1] := true;
-          endif;
-          run_slice := other(run_slice);
-        endif;
-      endfor;
-      combiner_credits := combiner_credits - count;
-      run_left := run_left - count;
-      run_first := false;
-      if run_left = 0 then
-        run_valid := false;
-        undefine run_stream;
-        undefine run_left;
-        undefine run_slice;
-        undefine run_first;
-        undefine run_single;
-      endif;
-    endif;
-  endif;
-
-  -- The ready counts lose every line of a run at its decision, so a
-  -- decision taken while the previous run still issues never counts
-  -- that run's lines again.
-  if !run_valid then
-    if pick = 1 & ready[head_slice] >= 1 then
-      n := 1;
-      if poisoned_ready = 0 & remaining >= 2 & MPS_LINES >= 2 then
-        if ready[other(head_slice)] >= 1 then
-          n := 2;
-        endif;
-      endif;
-      run_valid := true;
-      run_stream := TRACKED;
-      run_left := n;
-      run_slice := head_slice;
-      run_first := true;
-      run_single := n = 1;
-      ready[head_slice] := ready[head_slice] - 1;
-      if n = 2 then
-        ready[other(head_slice)] := ready[other(head_slice)] - 1;
-      endif;
-      if n = 1 then
-        head_slice := other(head_slice);
-      endif;
-      if remaining = n then
-        remaining := next_length;
-      else
-        remaining := remaining - n;
-      endif;
-    elsif pick = 2 then
-      run_valid := true;
-      run_stream := BACKGROUND;
-      run_left := 1;
-      run_slice := 0;
-      run_first := true;
-      run_single := true;
-    endif;
-
-    -- idle scoreboard: the decision cycle also issues
-    if run_valid & !was_valid then
-      if run_left >= 2 then
-        count := 2;
-      else
-        count := 1;
-      endif;
-      if combiner_credits >= count
-         & !(old_pressure & (run_slice = 0 | count = 2)) then
-        for j : 0..1 do
-          if j < count then
-            k := run_slice;
-            release_cmd[k].valid := true;
-            release_cmd[k].stream := run_stream;
-            release_cmd[k].single := run_single;
-            undefine release_cmd[k].poisoned;
-            if run_stream = TRACKED then
-              returns[k][RETURN_DELAY-1] := true;
-            endif;
-            run_slice := other(run_slice);
-          endif;
-        endfor;
-        combiner_credits := combiner_credits - count;
-        run_left := run_left - count;
-        run_first := false;
-          if run_left = 0 then
-          run_valid := false;
-          undefine run_stream;
-          undefine run_left;
-          undefine run_slice;
-          undefine run_first;
-          undefine run_single;
-        endif;
-      endif;
-    endif;
+    pressure := false;
   endif;
 
   -- ==========================================================================
-  -- Ready events into the top
+  -- Slice fetch: allocation in the cycle after capture
   -- ==========================================================================
 
   for k2 : slice_t do
-    if old_event[k2].valid then
-      if ready[k2] = LINES then
-        error "ready count overflow";
+    if old_fetch[k2].valid then
+      if slice_free[k2] = 0 then
+        error "allocation from an empty free list";
       endif;
-      ready[k2] := ready[k2] + 1;
-      if old_event[k2].poisoned then
-        poisoned_ready := poisoned_ready + 1;
+      slice_free[k2] := slice_free[k2] - 1;
+      if old_fetch[k2].stream = TRACKED then
+        waiting[k2] := waiting[k2] + 1;
+      else
+        other_lines[k2] := other_lines[k2] + 1;
       endif;
+    endif;
+    if old_freed[k2] then
+      slice_free[k2] := slice_free[k2] + 1;
+    endif;
+    if old_cut_valid[k2] then
+      fetch_command[k2].valid := true;
+      fetch_command[k2].stream := old_cut_stream;
+    else
+      clear_tag(fetch_command[k2]);
     endif;
   endfor;
 
+  -- ==========================================================================
+  -- Arrivals and ready events of the tracked stream
+  -- ==========================================================================
+
+  for k2 : slice_t do
+    hit[k2] := old_event[k2];
+    event[k2] := arrival[k2];
+    if arrival[k2] then
+      waiting[k2] := waiting[k2] - 1;
+      announced[k2] := announced[k2] + 1;
+    endif;
+  endfor;
+
+  -- ==========================================================================
+  -- Credit pool: counts, returns and reservation steps
+  -- ==========================================================================
+
+  for k2 : slice_t do
+    if old_config = CONFIG_STEP | old_config = CONFIG_APPLY then
+      if (old_cut_valid[k2] & old_cut_stream = TRACKED)
+         | (old_returned[k2].valid & old_returned[k2].stream = TRACKED) then
+        error "cut or return of a stream whose reservation is stepping";
+      endif;
+    endif;
+
+    -- spare = free - U, moved as each event moves free and U
+    if old_cut_valid[k2] then
+      reserved := old_held[old_cut_stream][k2] < old_reserve[old_cut_stream];
+      if !reserved then
+        spare[k2] := spare[k2] - 1;
+      endif;
+    endif;
+    if old_returned[k2].valid then
+      s := old_returned[k2].stream;
+      if old_cut_valid[k2] & old_cut_stream = s then
+        restoring := old_held[s][k2] < old_reserve[s];
+      else
+        restoring := old_held[s][k2] <= old_reserve[s];
+      endif;
+      if !restoring then
+        spare[k2] := spare[k2] + 1;
+      endif;
+    endif;
+    if raise & old_held[TRACKED][k2] <= old_reserve[TRACKED] then
+      spare[k2] := spare[k2] - 1;
+    endif;
+    if lower & old_held[TRACKED][k2] < old_reserve[TRACKED] then
+      spare[k2] := spare[k2] + 1;
+    endif;
+
+    if old_returned[k2].valid then
+      free_lines[k2] := free_lines[k2] + 1;
+    endif;
+    if old_cut_valid[k2] then
+      if free_lines[k2] = 0 then
+        error "line granted with no free line";
+      endif;
+      free_lines[k2] := free_lines[k2] - 1;
+      held[old_cut_stream][k2] := held[old_cut_stream][k2] + 1;
+    endif;
+    if old_returned[k2].valid then
+      s := old_returned[k2].stream;
+      if held[s][k2] = 0 then
+        error "credit returned that was not held";
+      endif;
+      held[s][k2] := held[s][k2] - 1;
+    endif;
+  endfor;
+
+  if raise then
+    reserve[TRACKED] := reserve[TRACKED] + 1;
+  elsif lower then
+    reserve[TRACKED] := reserve[TRACKED] - 1;
+  endif;
+
+  for i : 1..RETURN_STAGES-1 do
+    returns[RETURN_STAGES-i] := returns[RETURN_STAGES-1-i];
+  endfor;
+  for b : slice_t do
+    if old_release[b].valid & old_release[b].source != FOREIGN_LINE then
+      returns[0][b].valid := true;
+      if old_release[b].source = TRACKED_LINE then
+        returns[0][b].stream := TRACKED;
+      else
+        returns[0][b].stream := OTHER;
+      endif;
+    else
+      clear_tag(returns[0][b]);
+    endif;
+  endfor;
+
+  -- Reservation change: hold the stream, wait for its run, count out its
+  -- returns in flight, then move R one line per cycle
+  switch old_config
+    case CONFIG_IDLE:
+      if write > 0 then
+        config_state := CONFIG_HOLD;
+        config_value := write - 1;
+      endif;
+    case CONFIG_HOLD:
+      drain_count := DRAIN_CYCLES;
+      if !old_run_valid then
+        config_state := CONFIG_DRAIN;
+      endif;
+    case CONFIG_DRAIN:
+      if drain_count = 0 then
+        config_state := CONFIG_STEP;
+      else
+        drain_count := drain_count - 1;
+      endif;
+    case CONFIG_STEP:
+      if !raise & !lower then
+        config_state := CONFIG_APPLY;
+      endif;
+    case CONFIG_APPLY:
+      config_state := CONFIG_IDLE;
+      undefine config_value;
+      drain_count := 0;
+  endswitch;
+
+  -- ==========================================================================
+  -- Splitter cut register
+  -- ==========================================================================
+
+  cut_valid := cut_now;
+  undefine cut_stream;
+  if cut = 1 & cut_lines > 0 then
+    cut_stream := TRACKED;
+    cut_slice := (cut_slice + cut_lines) % SLICES;
+  elsif cut = 2 then
+    cut_stream := OTHER;
+  endif;
+
+  -- ==========================================================================
+  -- Scoreboard: release, decision and other traffic
+  -- ==========================================================================
+
+  for b : slice_t do
+    bus_taken[b] := false;
+    clear_line(release_command[b]);
+  endfor;
+
+  if releases then
+    for j : 0..1 do
+      if j < lines_now then
+        k := run_slice;
+        bus_taken[k] := true;
+        release_command[k].valid := true;
+        release_command[k].source := TRACKED_LINE;
+        release_command[k].slot := run_slot;
+        release_command[k].position := run_position;
+        run_slice := 1 - run_slice;
+        run_position := run_position + 1;
+      endif;
+    endfor;
+    run_left := run_left - lines_now;
+    run_started := true;
+    if ends then
+      run_valid := false;
+      undefine run_slice;
+      run_started := false;
+      undefine run_slot;
+      undefine run_position;
+    endif;
+  endif;
+
+  if decided then
+    -- every line of the run leaves the ready counts at the decision
+    taken[0] := 0;
+    taken[1] := 0;
+    for j : position_t do
+      if j < n then
+        k := (head_slice + j) % SLICES;
+        taken[k] := taken[k] + 1;
+      endif;
+    endfor;
+    for k2 : slice_t do
+      if old_hit[k2] then
+        if ready[k2] = LINES then
+          error "ready count overflow";
+        endif;
+        ready[k2] := ready[k2] + 1;
+      endif;
+      if ready[k2] < taken[k2] then
+        error "run takes a line that is not counted";
+      endif;
+      ready[k2] := ready[k2] - taken[k2];
+    endfor;
+
+    -- the run's record
+    slot := push_pointer;
+    if records[slot].used then
+      error "run record overwritten";
+    endif;
+    records[slot].used := true;
+    records[slot].bus := head_slice;
+    records[slot].lines := n;
+    records[slot].shifted := head_first & head_shifted;
+    if records[slot].shifted & n = head_left & n >= 2 then
+      records[slot].beats := n - 1;
+    else
+      records[slot].beats := n;
+    endif;
+    push_pointer := (push_pointer + 1) % RUN_RECORDS;
+
+    -- the run register, or the release at once when the scoreboard was idle
+    run_valid := true;
+    run_slice := head_slice;
+    run_left := n;
+    run_started := false;
+    run_slot := slot;
+    run_position := 0;
+    if !old_run_valid then
+      if n >= 2 then
+        issue_now := old_bus_credit[0] > 0 & old_bus_credit[1] > 0;
+        lines_now := 2;
+      else
+        issue_now := old_bus_credit[run_slice] > 0;
+        lines_now := 1;
+      endif;
+      if issue_now then
+        for j : 0..1 do
+          if j < lines_now then
+            k := run_slice;
+            bus_taken[k] := true;
+            release_command[k].valid := true;
+            release_command[k].source := TRACKED_LINE;
+            release_command[k].slot := slot;
+            release_command[k].position := run_position;
+            run_slice := 1 - run_slice;
+            run_position := run_position + 1;
+          endif;
+        endfor;
+        run_left := n - lines_now;
+        run_started := true;
+        if run_left = 0 then
+          run_valid := false;
+          undefine run_slice;
+          run_started := false;
+          undefine run_slot;
+          undefine run_position;
+        endif;
+      endif;
+    endif;
+
+    -- the head moves on, or the next request of the stream becomes its head
+    if n = head_left then
+      head_first := true;
+      kind := (kind + 1) % KINDS;
+      switch kind
+        case 0:
+          head_left := 1;
+          head_shifted := false;
+        case 1:
+          head_left := 3;
+          head_shifted := true;
+      endswitch;
+    else
+      head_first := false;
+      head_left := head_left - n;
+    endif;
+    head_slice := (head_slice + n) % SLICES;
+  else
+    for k2 : slice_t do
+      if old_hit[k2] then
+        if ready[k2] = LINES then
+          error "ready count overflow";
+        endif;
+        ready[k2] := ready[k2] + 1;
+      endif;
+    endfor;
+  endif;
+
+  -- other traffic on bus 0 when the scoreboard leaves it free
+  if traffic > 0 & !bus_taken[0] then
+    release_command[0].valid := true;
+    if traffic = 2 then
+      release_command[0].source := FOREIGN_LINE;
+    else
+      release_command[0].source := OTHER_LINE;
+      other_lines[0] := other_lines[0] - 1;
+    endif;
+  endif;
+
+  -- credits: lines returned by the combiner, runs returned at their last beat
+  for b : slice_t do
+    bus_credit[b] := old_bus_credit[b] + line_free[b];
+    if bus_taken[b] then
+      if bus_credit[b] = 0 then
+        error "line released with no place in its bus's queue";
+      endif;
+      bus_credit[b] := bus_credit[b] - 1;
+    endif;
+  endfor;
+  record_credit := old_record_credit;
+  if record_free then
+    record_credit := record_credit + 1;
+  endif;
+  if decided then
+    record_credit := record_credit - 1;
+  endif;
 end;
+
+-- Each mode has a rule of its own, so that the verifier tries only the
+-- inputs that the mode uses. Inputs that cannot matter in a cycle take one
+-- value only.
+ruleset half : 0..2; foreign : boolean do
+  rule "staging mode clock"
+    staging_mode & (!foreign | !pressure)
+  ==>
+  begin
+    if foreign then
+      clock(false, false, half, 0, 2, true, 0, false);
+    else
+      clock(false, false, half, 0, 0, true, 0, false);
+    endif;
+  end;
 endruleset;
+
+ruleset write : 0..RESERVE_MAX+1; cut : 0..2; traffic : 0..1; arrival0 : boolean;
+        arrival1 : boolean; cpl_ready : boolean; blocked : boolean do
+  rule "tracked mode clock"
+    !staging_mode
+    & (write = 0 | (config_state = CONFIG_IDLE & write - 1 != reserve[TRACKED]))
+    & (cpl_ready | cpl_valid)
+    & (!arrival0 | waiting[0] > 0)
+    & (!arrival1 | waiting[1] > 0)
+    & (traffic = 0 | (other_lines[0] > 0 & !blocked))
+    & (cut = 0 | (cut = 1 & line_allow(TRACKED, cut_slice))
+               | (cut = 2 & line_allow(OTHER, 0)))
+  ==>
+  begin
+    clock(arrival0, arrival1, 0, cut, traffic, cpl_ready, write, blocked);
+  end;
+endruleset;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "spare lines equal free lines less unused reservations"
+  forall k : slice_t do
+    spare[k] = free_lines[k] - unused_all(k)
+  end;
+
+invariant "credits conserved: free plus held equals lines"
+  forall k : slice_t do
+    free_lines[k] + held[0][k] + held[1][k] = LINES
+  end;
