@@ -377,9 +377,16 @@ each finding, and rows still marked open are not fixed.
        eight lines and one write port, and neither has the stepped reservation
        change.
      - minor
-     - Open. The bench's directed cases stand in for the models here, and the
-       models' scope is stated in the protocol model section.
-     - ``make model`` (not run again)
+     - Both models now follow the architecture of sections 4 and 5. The message
+       model parks requests as the head, the next, the request behind the next
+       or in the table, reads the links, and counts queue places per bus and run
+       records apart. The cycle model has both queues, the records, the two
+       write ports, the credit returns with their delay and the stepped change.
+       Neither finds an error, and a fault seeded into each check of the new
+       architecture stops its model. What each model leaves out is listed in
+       the protocol model section.
+     - ``make model`` and ``make model-faults`` (run R49), the directed cases
+       from the models' counterexamples
    * - L20
      - With the top at 32 streams the bench's model run leaves stream 1 with
        seven requests that never complete after the free-line scenario, which

@@ -5,64 +5,91 @@
 Protocol model check
 ====================
 
-The ordering and credit protocol was model-checked with Rumur before the
-scoreboard and credit pool RTL were written. Two Murphi models in
-``model/`` cover it: a message model of the whole protocol and a cycle model
-of the release pipeline. ``make model`` builds both (``rumur --threads 4``,
-then ``cc -O2 -mcx16``) and fails on any error, deadlock included. It runs
-outside CI.
+The ordering and credit protocol is checked with Rumur in two Murphi models
+in ``model/``: a message model of the whole protocol and a cycle model of the
+pipeline that reads and writes the scoreboard's and the credit pool's state.
+Both follow the architecture of sections 4 and 5: the head and next-request
+registers of each stream with their handover, the two combiner queues of six
+lines with run records counted apart, the stepped reservation change and the
+staging queue's two write ports. ``make model`` builds both
+(``rumur --threads 2``, then ``cc -O2 -mcx16``) and fails on any error,
+deadlock included. ``make model-faults`` seeds a known fault into a copy of a
+model and fails unless the copy stops with the error that the fault should
+cause. Both run outside CI.
 
 Message model
 -------------
 
 ``model/rsc_messages.m`` models every message between the root port, the
-splitter, the credit pool, the scoreboard, the slices, the mesh stop and the
-combiner as an atomic step in any order and with any delay. A message that
-its receiver does not expect in its state is an error. The messages are:
+splitter, the request table, the credit pool, the scoreboard, the slices, the
+mesh stop and the combiner as an atomic step, in any order and with any
+delay. A message that its receiver does not expect in its state is an error.
+The steps are listed below.
 
-* requests on ``rp_req``, accepted against the table and the entry limit
+* a request on ``rp_req``, accepted against the table and the entry limit,
+  and either cut at once or parked as the head, as the next request, as the
+  request behind the next, or in the table only
+* a cut of a head, which checks the credit and slot of every line again, and
+  the handover to a ready next request at the head's last cut
+* the primary entry read of a next request, granted with the link and with
+  whether a request stood behind the next at the grant, and returned later
+* a next request that becomes ready after its head has finished, moving into
+  the head registers
 * fetch and release commands on the command bus, in order per slice
 * ``fab_req`` with request credits, ``fab_req_credit`` and ``fab_active``
-* response half-lines, both halves in either order and at any delay
-* ready events (one field per slice) and slot freed events
-* lines on the line buses and completions on ``rp_cpl``
-* buffer credit returns in the top
-* reservation writes and one core reset
+* the response of a line, its ready event and stale responses after a reset
+* the run decision, which takes a run record and all of the run's ready
+  lines, and the release of its lines, two in the first release of a run of
+  two or more lines and each on its own bus with a place in that bus's queue
+* the combiner taking the oldest run's next line from the head of its bus's
+  queue, which returns the line's place, and the run record with its last line
+* buffer credit returns, each a step of its own after its release
+* a reservation write, which holds the stream, waits for its run and its
+  credit returns, moves R one line per step and is then acknowledged
+* one core reset at any point of the traffic
 
-The sizes are the smallest at which requests meet in every resource. They
-are given in the table below.
+The sizes are the smallest at which requests meet in every resource and one
+stream fills every parking position. They are given in the table below.
 
-========================= ===== =============================================
+========================= ===== ================================================
 Item                      Value Note
-========================= ===== =============================================
+========================= ===== ================================================
 Streams                   2
 Slices                    2     line n in slice n mod 2, as the even and odd buses
-Buffer lines per slice    2
-Requests                  3     stream 0: 2 lines from slice 0, then 1 line in
-                                slice 1; stream 1: 2 lines from slice 1
-Max Payload Size          2 lines
-Fabric request queue      1 slot per slice
-Mesh stop credits         1 per slice
-Table entries             4     entry limit 3 per stream
-Reservation               1     line per slice after reset, one write of 0 to 2
+Buffer lines per slice    1
+Requests                  5     stream 0: requests 0, 2, 3 and 4 of one line in
+                                slices 0, 1, 0 and 1; stream 1: request 1 of two
+                                lines from slice 1
+Max Payload Size          2     lines
+Fabric request queue      1     slot per slice
+Mesh stop credits         1     credit per slice
+Table entries             10    entry limit 7 per stream
+Reservation               1     line per slice for each stream after reset, one
+                                write of 2 to stream 0
+Combiner queues           1     line for each bus
+Run records               2
 Core resets               1     at any point of the traffic
-Combiner queue            2 lines
-========================= ===== =============================================
+========================= ===== ================================================
 
 The message model was cut down as follows to finish in under five minutes.
-The request lengths and start slices are fixed. With both chosen by the
-model at each request it ran past 85 million states in 15 minutes. The top
-returns a buffer credit in the same step as the release command, which is the
-earliest return and so the hardest case for the free list. Ready events and
-slot freed events take effect in the top in the step that sends them.
-Write pressure and poisoned lines are left to the cycle model. The scoreboard
-takes one run at a time and may choose any run length from one line to the
-lines it sees as ready, a superset of the completion split rule. When every request has completed or been dropped,
-the model starts over from reset. No transition sequence other than that
-restart returns to an earlier state, so every state that cannot finish the
-workload reaches a state with no enabled rule, which Rumur reports as a
-deadlock. The deadlock check therefore also shows that every request
-completes.
+With two buffer lines per slice it had passed 3.6 million states after ten
+minutes on 2 threads, without an error, when it was stopped. With one line
+per slice a stream whose reservation is written to 0 waits for ever while
+the other stream's reservation is unused (decision 9), so the model writes
+only a raise. The request lengths and start slices are
+fixed. A line's two response halves arrive as one message, and its ready
+event is sent in the same step in list order, because the half order is a
+matter of the slice's write ports, which the cycle model covers. The address
+entry read of a next request is part of its primary read's return. The link
+from a request to the one behind it is written in the step that accepts the
+later request (decision 11 gives the cycle argument). Write pressure and
+poisoned lines are left to the cycle model and the testbench. The scoreboard
+may choose any run length from one line to the lines it sees as ready, a
+superset of the completion split rule. When every request has completed or
+been dropped, the model starts over from reset. No other sequence returns to
+an earlier state, so every state that cannot finish the workload reaches a
+state with no enabled rule, which Rumur reports as a deadlock. The deadlock
+check therefore also shows that every request completes.
 
 The message model checks the properties listed below.
 
@@ -71,17 +98,24 @@ Property         Check
 ================ ==============================================================
 Ownership        a buffer line is in exactly one stream list while owned and in
                  none while free, no allocation from an empty free list, no
-                 line granted with no free line, ``free + held = 128`` per
-                 slice (2 in the model), held lines match owned lines and
-                 commands in flight
-Credits          request slots, mesh stop credits and combiner credits are
-                 conserved, no credit is returned that was not taken
-Data             the line delivered for a release has the stream, request
-                 and line index that the scoreboard released
+                 line granted with no free line, ``free + held`` equals the
+                 slice's lines, held lines match owned lines, commands and
+                 credit returns in flight
+Credits          spare lines equal free lines less every stream's unused
+                 reservation after every step of a reservation change, request
+                 slots, mesh stop credits, queue places and run records are
+                 conserved, no credit is returned that was not taken, no return
+                 reaches a stream whose reservation is stepping
+Parking          requests of a stream are cut in acceptance order, the head,
+                 the next and the request behind it are the stream's oldest
+                 parked requests in order, a located next knows the request
+                 behind it, no link is read before it is written, no table read
+                 returns for a next that is not being located
+Data             the line that the combiner takes is the run's next line
 Order            completions of a stream leave in request order, those of a
                  request in address order, none longer than Max Payload Size
-Responses        no response for a free line, an unsent line or a half already
-                 written, no stale response after ``fab_active`` rises
+Responses        no response for a free line, an unsent line or a line already
+                 arrived, no stale response after ``fab_active`` rises
 Table            entries used within the table, a stream within its limit
                  plus one
 Deadlock         Rumur's default (stuttering) detection
@@ -90,62 +124,120 @@ Deadlock         Rumur's default (stuttering) detection
 Cycle model
 -----------
 
-``model/rsc_pipeline.m`` models the top's scoreboard and credit pipeline and
-the slice's read and write paths clock cycle by clock cycle, with the stages
-of the pipeline table of the specification. One rule is one clock edge, and
-its parameters are the inputs of that cycle. It contains only the stalls and
-bypasses that the specification states: the run pauses for no combiner credit
-or for write pressure of the next line's slice, and the decision of an idle
-scoreboard issues its first lines in the same cycle.
+``model/rsc_pipeline.m`` models the top's scoreboard, credit pool and
+combiner and the slices' fetch, read and write paths clock cycle by clock
+cycle, with the stages of the pipeline tables of sections 5.5, 7.3 and 8.
+One rule is one clock edge, and its parameters are the inputs of that cycle.
+It contains only the stalls and bypasses that the specification states and
+that decisions 3, 4 and 13 give: a run pauses for a queue place on its bus or
+for write pressure, a decision waits for a free run record, the decision of
+an idle scoreboard issues its first lines in the same cycle, the decision
+counts the ready event captured in its cycle, and a grant counts the cut
+registered in the cycle before.
 
-Stream 0 is tracked line by line through its credits, fetch, arrival, ready
-count, release, bank read, line output register and combiner input register,
-with one buffer line per slice and requests of one or two lines. Stream 1
-stands for one-line requests that all fall in slice 0 and are always ready,
-the traffic that loads one slice hardest. Slice 0 receives a response
-half-line in any cycle. The staging queue is modelled as a count, with every
-half-line and every read of slice 0 taken to fall in one bank, because a read
-of the other bank never blocks a write. The model writes one staged half-line
-in each cycle without a read. The RTL has since been given a write port for
-each half, which writes up to two, and the depth bound rests only on the
-cycles with a read, in which the model writes none. The model was not run
-again for that change. One poisoned line at a time may arrive
-in slice 0. The combiner takes one line in each cycle in which ``rp_cpl_ready``
-is high. The buffer credit returns 2 cycles after the release command.
+The model starts in one of two modes, and each mode has a rule of its own.
 
-The cycle model checks that the staging queue never overflows at a depth of
-6 with threshold 2, that the combiner queue of 8 lines never overflows, that
-the slice never allocates from an empty free list or reads a line that is not
-ready, that no ready count overflows, and that a poisoned line always leaves
-in a completion of one line. It leaves out reservations, the table, fabric
-credits, SEC-DED, slices 2 and 3 (their bus stages add no cycle), the
-realignment of beats, and any check of progress, which the message model
-covers.
+* The tracked mode follows stream 0 line by line: cut, grant, allocation,
+  arrival, ready event, decision, release, bank read, line output register,
+  landing in its bus's queue and the beats of the combiner. Each line carries
+  its run record and position, and each run record its first bus, lines,
+  beats and whether its beats take the tail of one line and the head of the
+  next. The stream's requests are in turn one line long and three lines
+  long starting inside a line. Stream 1 takes lines of slice 0 from the
+  credit pool and releases them at any time on the even bus when the
+  scoreboard leaves it free. Stream 0's reservation is written to any value from 0 to 2 at
+  any time, and the write runs through the hold, the drain of three counted
+  cycles, the steps and the acknowledge. Write pressure of slice 0 is an input
+  of every cycle.
+* The staging mode checks slice 0's staging queue. A foreign read of slice 0
+  is released in any cycle in which the top sees no write pressure, which is
+  the most reads that any traffic can make, and reaches the bank two cycles
+  later. A response half-line of either half, or none, enters the queue in
+  every cycle. Every staged half-line is taken to lie in the bank being read,
+  so a read holds back both write ports, and a cycle without a read writes
+  the oldest waiting half-line of each half.
+
+The two modes share no state that matters, because the staging queue reacts
+only to the reads, of which the staging mode makes a superset, and the
+tracked mode reacts only to the pressure, which it takes in any pattern.
+
+The sizes are given in the table below.
+
+========================= ===== ================================================
+Item                      Value Note
+========================= ===== ================================================
+Streams                   2     stream 0 tracked, stream 1 in the credit pool
+Slices                    2     slice 0 on the even bus, slice 1 on the odd bus
+Buffer lines per slice    2
+Max Payload Size          3     lines
+Combiner queues           2     lines for each bus
+Run records               2
+Staging queue             6     entries, write pressure from 2
+Credit return             2     stages after the release command
+Reservation               1     line per slice for each stream after reset
+========================= ===== ================================================
+
+The queues and records are cut from 6 and 8 to 2 and 2, because their
+depths come from the credit loop of section 5.5 and set the throughput, while
+the checks rest on the counts alone. At these sizes either count can hold a
+decision that the other allows. The staging queue keeps its full depth,
+because its bound rests on the pressure loop's timing. The cycle model
+leaves out the splitter's parking (the message model covers it), the table,
+fabric credits, SEC-DED, poisoned lines (covered by ``+test=errors``),
+slices 2 and 3 (their bus stages add no cycle), the data of the beats and any
+check of progress.
+
+The cycle model checks the properties listed below.
+
+================ ==============================================================
+Property         Check
+================ ==============================================================
+Staging queue    no half-line arrives at a full queue that writes none in the
+                 same cycle
+Combiner         no line lands in a full queue, the line at the head of its
+                 bus's queue is the run's current line, and the head of the
+                 other queue its next line when the beat needs it, no run record
+                 is overwritten, no line is released without a place in its
+                 bus's queue
+Slices           no allocation from an empty free list, no bank read of a line
+                 whose ready event has not gone out
+Credits          every grant meets the credit rule of section 4.3 with the cut
+                 registered in the cycle before counted, spare lines equal free
+                 lines less unused reservations in every cycle, ``free + held``
+                 equals the slice's lines, no cut or credit return of a stream
+                 whose reservation is stepping, no return that was not held
+Scoreboard       no ready count overflows, no run takes a line that is not
+                 counted
+================ ==============================================================
 
 Results
 -------
 
-The runs below were made with ``make model`` on 4 threads.
+The runs below were made with ``make model`` on 2 threads.
 
 ============== ========== ============ ========== ==========
 Model          States     Rules fired  Run time   Result
 ============== ========== ============ ========== ==========
-rsc_messages   1,684,284  10,816,158   88 s       no error
-rsc_pipeline   1,862,184  52,302,400   105 s      no error
+rsc_messages   1,493,406  7,653,955    191 s      no error
+rsc_pipeline   1,704,173  14,873,693   147 s      no error
 ============== ========== ============ ========== ==========
 
-Each check was seen to fail on a changed copy of a model. The changes and the
-errors that Rumur reported are listed in the next table.
+Each check of the new architecture was seen to fail on a changed copy of a
+model (``make model-faults``, 35 s in all). The changes and the errors that
+Rumur reported are listed in the next table.
 
-============================================ ================================== ========
-Change                                       Error                              States
-============================================ ================================== ========
-credit rule without ``free[k] > 0``          line granted with no free line     12,443
-reservations 0 after reset, one write of 2   deadlock                           3,846
-staging queue depth 5                        staging queue overflow             126,699
-runs of two lines with a poisoned line ready poisoned line in a completion of   410,616
-                                             more than one line
-============================================ ================================== ========
+================================================ ============= ======================================== ======
+Change                                           Model         Error                                    States
+================================================ ============= ======================================== ======
+a request that parks behind the next is not      rsc_messages  invariant "parked requests known in      119
+recorded at its handshake                                      order"
+first release of a run of two lines checks the   rsc_messages  line released with no place in its       41,104
+queue place on its first bus only                              bus's queue
+reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          1,241
+                                                               reservation is stepping
+a run is decided without a free run record       rsc_pipeline  run record overwritten                   24,223
+staging queue depth 5                            rsc_pipeline  staging queue overflow                   204
+================================================ ============= ======================================== ======
 
 Decisions
 ---------
@@ -155,33 +247,39 @@ The following rules were settled while the models were written.
 1. The credit rule uses the held count of each stream and slice only. A line
    does not record whether it came from the reservation or the shared pool,
    and the models show that the rule keeps every invariant without it.
-2. The top may return a buffer credit in any cycle after the release command
-   is registered. Fetch and release commands share the command bus in order,
-   and the slice frees a line at the bank read, one cycle after capture, which
-   is the same depth as the allocation of a fetch. The slice must therefore
-   free the line of a release before it allocates for any later command. The
-   top's free count can exceed the slice's free lines by the release commands
-   still on the bus.
+2. The top returns a buffer credit two cycles after the release command,
+   and the slice frees the line in the cycle after its bank read, the same
+   cycle. Fetch and release commands share the command bus in order, so the
+   slice frees the line of a release before it allocates for any later
+   command, and the message model lets a return come at any time after its
+   release. The top's free count can exceed the slice's free lines by the
+   release commands still on the bus.
 3. The ready counts lose every line of a run at its decision, not at each
    release. The decision for the next run is then taken in the last cycle of
-   the current run from the registered counts without a bypass.
+   the current run from the counts without a bypass of the run's own lines.
+   The ready event that the top captures in a cycle is counted by that
+   cycle's decision and added to the count at its end.
 4. The first cycle of every run of two or more lines releases two lines, one
-   on each bus. It waits until the combiner has two credits and neither slice
-   raises write pressure.
-5. Each stream counts its poisoned ready lines. The count rises with the
-   ready event and falls when the poisoned line reaches the combiner input
-   register. While it is not zero, the stream's runs have one line.
-6. Write pressure is taken from the registered staging count, registered
-   into the event field and registered again in the top. The last release
-   that can reach the bank is decided in the cycle that the top captures the
-   pressure, so 4 more reads follow the cycle in which the count reaches the
-   threshold, and the queue needs threshold + 4 = 6 entries. Depth 5
-   overflows.
-7. The oldest staged half-line writes whenever its bank is not read, and a
-   new half-line writes at once only when the queue is empty and its bank is
-   not read. The RTL now writes the oldest staged half-line of each half
-   in the same cycle, through a write port of its own, and the model keeps
-   the single write as the slower case.
+   on each bus. It waits until each bus has a place in its combiner queue and
+   neither slice raises write pressure.
+5. Lines are counted against the six places of their bus's queue, and runs
+   apart against the eight run records. A record is taken at the decision
+   and returned when the run's last beat is loaded. A line's place is
+   returned when the beat that it starts is loaded, and the last beat of a
+   run whose beats take two lines also returns the next line's place. A run's
+   fields reach the combiner one cycle before its first line, so a run never
+   waits for its record.
+6. Write pressure is taken from the waiting count after the cycle's writes,
+   registered into the event field and registered again in the top. The last
+   release that can reach the bank is decided in the cycle that the top
+   captures the pressure, so 4 more reads follow the cycle in which the count
+   reaches the threshold, and the queue needs threshold + 4 = 6 entries. Depth
+   5 overflows.
+7. Each half has a write port, and each writes its oldest waiting half-line
+   whenever its bank is not read. An arriving half-line is written in the
+   cycle after it enters at the earliest. The depth bound rests only on the
+   cycles with a read, and the worst case puts every staged half-line in the
+   bank being read, which holds back both ports.
 8. The entry limit is compared before a request takes its two entries, so a
    stream can hold its limit plus one entry.
 9. A stream with reservation 0 takes only shared lines. It waits as long as
@@ -193,6 +291,30 @@ The following rules were settled while the models were written.
     counts request credits from zero when ``fab_active`` rises. The model
     accepts no request before ``fab_active`` is high in both slices, so
     acceptance before that point is not checked.
+11. A request that parks as the next request, or as the request behind the
+    next, is recorded from the port at its handshake, and only a request
+    parked deeper is found through the table's links. A primary read takes
+    the link only when a request stood behind the next at its grant, and it
+    keeps a request behind the next that the port recorded meanwhile. The
+    scoreboard writes the link in the cycle after the request enters. A
+    request parked deeper than the request behind the next entered while no
+    handover took place, so the next handover, and the read of the link, come
+    at least one cycle after that write. The message model therefore writes
+    the link in the step that accepts the request. Without the record at the
+    handshake, a next request loaded from the port never learns of the
+    request behind it, and the stream hangs at the next handover.
+12. A reservation write holds the stream (no grant, no new run), waits until
+    its run has left the run register, counts out three cycles for its credit
+    returns, and then moves R by one line per cycle. Each step changes spare
+    by one where the stream's held count leaves an unused share, as a return
+    or an allocation of one line would, so every other stream's grant follows
+    a valid set of reservations. The last return of the stream's last release
+    is counted two cycles after the hold ends. Without the three cycles the
+    return reaches the pool during the steps.
+13. A grant counts the cut registered in the cycle before, which is not yet in
+    the counts: one free line less, one held line more for its stream, and
+    one spare line less if that cut came from the shared pool. Returns not
+    yet counted only make a grant stricter.
 
 Counterexamples
 ---------------
@@ -219,3 +341,19 @@ Every counterexample below is replayed by a directed test, described in
   before the slice took the release command. The invariant now counts the
   release commands on the bus, and decision 2 states the order the slice must
   keep.
+* Without the record at the handshake (decision 11), stream 0's request 0
+  parks as the head, request 2 as the next from the port, and request 3
+  parks behind it in the table only. The next is ready and knows of no
+  request behind it, so the handover at request 0's last cut leaves request 3
+  parked with no head and no next, and stream 0 hangs.
+* Without the three drain cycles (decision 12), a reservation write taken in
+  the cycle in which stream 0's one-line run is decided, and released at
+  once, finds the run register empty. Its steps then begin while the line's
+  credit return is still in its two stages, and the return moves the held
+  count that the steps take as fixed.
+* A first release of two lines that checks only its first bus (decision 4)
+  releases a line onto a bus whose queue is full. Stream 0's one-line
+  request in slice 0 waits in the even queue for ``rp_cpl_ready``, and
+  stream 1's two-line request from slice 1 is decided as one run.
+* A decision that does not wait for a free run record (decision 5) writes a
+  third run into a combiner with two records before the first has finished.

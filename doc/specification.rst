@@ -61,7 +61,7 @@ buffer lines per slice          128            7-bit line index
 request table entries           256            8-bit entry index
 fabric request queue            8 per slice    slots counted in the top
 staging queue                   6 per slice    write pressure at 2 entries
-combiner line queues            2 x 6 lines    one per line bus, 8 lines in use at most
+combiner line queues            2 x 6 lines    one per line bus, with 8 run records
 Max Payload Size (MPS)          256 bytes      128, 256 or 512 by register
 ==============================  =============  ===============================
 

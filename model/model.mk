@@ -31,7 +31,10 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 # ============================================================================
 
 # Each fault is an edit of a copy of one model, and the copy must stop with
-# the error named. The edits hold no comma, because they pass through call.
+# the error named. A comma in an edit is written as $(comma), because the
+# edits pass through call.
+comma := ,
+
 define model_fault
 $(MODEL_BUILD)/fault_$(1).m: model/$(2).m
 	mkdir -p $(MODEL_BUILD)
@@ -57,4 +60,7 @@ $(eval $(call model_fault,drain,rsc_pipeline,s/DRAIN_CYCLES    : 3;/DRAIN_CYCLES
 $(eval $(call model_fault,staging_depth,rsc_pipeline,s/STAGING_DEPTH   : 6;/STAGING_DEPTH   : 5;/,staging queue overflow))
 
 # A run's first release of two lines checks the queue place of its first bus only
-$(eval $(call model_fault,bus_credit,rsc_pipeline,s/bus_ok := bus_credit\[0\] > 0 & bus_credit\[1\] > 0;/bus_ok := bus_credit[run_slice] > 0;/,no place in its bus))
+$(eval $(call model_fault,bus_credit,rsc_messages,s/return forall k : slice_t do bus_credits\[k\] > 0 end;/return bus_credits[slice_of(r$(comma) requests[r].released)] > 0;/,no place in its bus))
+
+# A run is decided without a free run record
+$(eval $(call model_fault,run_record,rsc_pipeline,s/if (!run_valid | ends) \& record_credit > 0 \& !quiet(TRACKED) then/if (!run_valid | ends) \& !quiet(TRACKED) then/,run record overwritten))

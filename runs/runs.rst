@@ -310,3 +310,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - both pass, slice with a second bench at 32 streams
+   * - R49
+     - protocol
+     - model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both models on the current architecture pass, 1.49 and 1.70 million states, five seeded faults found

@@ -1,0 +1,145 @@
+================================================
+R49 Protocol models on the current architecture
+================================================
+
+The two Murphi models of run R01 predated the per-stream head and next-request
+registers and their handover, the two combiner queues with run records counted
+apart, the stepped reservation change and the staging queue's second write port
+(design review row L19). Both were rewritten to the architecture of sections 4
+and 5 of the specification and run with ``make model`` (Rumur 2025.02.02, 2
+threads, C compiled with ``-O2 -mcx16``). Neither finds an error. What each
+model contains and leaves out, and the decisions taken while writing them, are
+in the protocol model section of the specification.
+
+The message model now parks a request as the head, the next, the request behind
+the next or in the table only, reads the next request's primary entry with the
+link, hands over at the head's last cut, returns buffer credits as messages of
+their own and steps a reservation change. Its first version, with two buffer
+lines per slice and both response halves, had explored 3.6 million states after
+ten minutes without error when it was stopped. Merging the halves and the ready
+event into one step and leaving out the reset and the mesh stop credits still
+left it above 2.4 million states and growing at five minutes. With one buffer
+line per slice it took 171,566 states, and with the core reset, the stale
+responses and the mesh stop credits put back, 1,493,406.
+
+The cycle model runs in two modes, one rule each. One mode follows stream 0
+through the scoreboard, the credit pool with its return stages and reservation
+steps, the slices and the combiner, with write pressure as an input. The other
+drives slice 0's staging queue with a read in every cycle that pressure allows.
+Written first as one rule of 3,240 input combinations, with the staging queue
+in the same state space, it explored about 3,000 states per second, and 300,000
+states were still unexplored when it had reached 450,000. Split into two modes
+with a rule each, with stream 1 in slice 0 only and two kinds of request, it
+finished at 1,400,823 states with queues of one line and two records. A probe
+then showed that the records never held a decision on their own at that size.
+With two lines per queue they do after 17,549 states, so the committed model
+uses two and two.
+
+.. code-block:: text
+
+   make model                                       5 min 54 s with the compiles
+   rsc_messages   1493406 states, 7653955 rules fired in 191s.   No error found.
+   rsc_pipeline   1704173 states, 14873693 rules fired in 147s.  No error found.
+
+An earlier run of the same models took 170 s and 154 s, so the times move with
+the machine's load by about a tenth.
+
+Every new check was seen to fail on a seeded fault (``make model-faults``, 35 s).
+
+.. list-table:: Seeded faults
+   :header-rows: 1
+
+   * - fault
+     - model
+     - error reported
+     - states
+   * - request behind the next not recorded at its handshake
+     - messages
+     - invariant "parked requests known in order" failed
+     - 119
+   * - first release of two lines checks its first bus only
+     - messages
+     - line released with no place in its bus's queue
+     - 41,104
+   * - reservation steps without the three drain cycles
+     - pipeline
+     - cut or return of a stream whose reservation is stepping
+     - 1,241
+   * - decision without a free run record
+     - pipeline
+     - run record overwritten
+     - 24,223
+   * - staging queue of 5 entries
+     - pipeline
+     - staging queue overflow
+     - 204
+
+The cases that the models must reach were confirmed by copies that stop with an
+error when a case is reached, built by hand on a single thread and not
+committed.
+
+.. list-table:: Cases reached
+   :header-rows: 1
+
+   * - case
+     - model
+     - states to reach it
+   * - a located next takes the request behind it from the table's link
+     - messages
+     - 1,745
+   * - a next request moves into an empty head with a request behind it
+     - messages
+     - 4,172
+   * - a reservation step while the other stream holds lines
+     - messages
+     - 239
+   * - last beat of a three-line run frees two lines
+     - pipeline
+     - 148,014
+   * - a reservation step in a cycle with a cut and a credit return
+     - pipeline
+     - 36,779
+   * - run records alone hold a decision that the queues allow
+     - pipeline
+     - 17,549
+
+The table compares the two runs.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - R01
+     - R49
+   * - message model states
+     - 1,684,284
+     - 1,493,406
+   * - cycle model states
+     - 1,862,184
+     - 1,704,173
+   * - threads, run time
+     - 4, 88 s and 105 s
+     - 2, 191 s and 147 s
+   * - head and next registers, links, handover
+     - none
+     - message model
+   * - combiner queues and run records
+     - one queue of 8 lines
+     - 2 queues with records apart, both models
+   * - staging queue write ports
+     - one
+     - two
+   * - reservation change
+     - one atomic write
+     - hold, drain and steps, both models
+
+No RTL fault was found, and no RTL was changed. The following stay unchecked.
+The message model writes a stream link in the step that accepts the later
+request, and the one-cycle gap to the first read that uses it rests on the
+argument of decision 11 and the splitter's assertions, not on the cycle model.
+Lowering a reservation is checked in the cycle model only, because with one
+line per slice the message model would wait for ever after it. Poisoned lines,
+response halves, the table's read port contention and the splitter's pick are
+in neither model. Three of the counterexamples need directed cases that the
+testbench does not have yet, and they are described in
+``tests/cases/model_counterexamples.txt``.
