@@ -102,6 +102,9 @@ committed.
    * - run records alone hold a decision that the queues allow
      - pipeline
      - 17,549
+   * - both write ports write while three or more half-lines still wait
+     - pipeline
+     - 2,149
 
 The table compares the two runs.
 
