@@ -32,7 +32,7 @@ states were still unexplored when it had reached 450,000. Split into two modes
 with a rule each, with stream 1 in slice 0 only and two kinds of request, it
 finished at 1,400,823 states with queues of one line and two records. A probe
 then showed that the records never held a decision on their own at that size.
-With two lines per queue they do after 17,549 states, so the committed model
+With two lines per queue they do after 27,169 states, so the committed model
 uses two and two.
 
 .. code-block:: text
@@ -101,7 +101,7 @@ committed.
      - 36,779
    * - run records alone hold a decision that the queues allow
      - pipeline
-     - 17,549
+     - 27,169
    * - both write ports write while three or more half-lines still wait
      - pipeline
      - 2,149
