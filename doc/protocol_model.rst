@@ -76,20 +76,23 @@ With two buffer lines per slice it had passed 3.6 million states after ten
 minutes on 2 threads, without an error, when it was stopped. With one line
 per slice a stream whose reservation is written to 0 waits for ever while
 the other stream's reservation is unused (decision 9), so the model writes
-only a raise. The request lengths and start slices are
-fixed. A line's two response halves arrive as one message, and its ready
-event is sent in the same step in list order, because the half order is a
-matter of the slice's write ports, which the cycle model covers. The address
-entry read of a next request is part of its primary read's return. The link
-from a request to the one behind it is written in the step that accepts the
-later request (decision 11 gives the cycle argument). Write pressure and
-poisoned lines are left to the cycle model and the testbench. The scoreboard
-may choose any run length from one line to the lines it sees as ready, a
-superset of the completion split rule. When every request has completed or
-been dropped, the model starts over from reset. No other sequence returns to
-an earlier state, so every state that cannot finish the workload reaches a
-state with no enabled rule, which Rumur reports as a deadlock. The deadlock
-check therefore also shows that every request completes.
+only a raise. The request lengths and start slices are fixed. The table and
+the entry limit are sized so that stream 0 can park four requests, so they
+never hold back a request here. Their admission rule is unchanged since run
+R01, whose model had them refuse requests. A line's two response halves
+arrive as one message, and its ready event is sent in the same step in list
+order, because the half order is a matter of the slice's write ports, which
+the cycle model covers. The address entry read of a next request is part of
+its primary read's return. The link from a request to the one behind it is
+written in the step that accepts the later request (decision 11 gives the
+cycle argument). Write pressure is left to the cycle model, and poisoned
+lines to the testbench's errors run. The scoreboard may choose any run length
+from one line to the lines it sees as ready, a superset of the completion
+split rule. When every request has completed or been dropped, the model
+starts over from reset. No other sequence returns to an earlier state, so
+every state that cannot finish the workload reaches a state with no enabled
+rule, which Rumur reports as a deadlock. The deadlock check therefore also
+shows that every request completes.
 
 The message model checks the properties listed below.
 
