@@ -187,8 +187,8 @@ decision that the other allows. The staging queue keeps its full depth,
 because its bound rests on the pressure loop's timing. The cycle model
 leaves out the splitter's parking (the message model covers it), the table,
 fabric credits, SEC-DED, poisoned lines (covered by ``+test=errors``),
-slices 2 and 3 (their bus stages add no cycle), the data of the beats and any
-check of progress.
+write pressure of slice 1 (its rule is slice 0's), slices 2 and 3 (their bus
+stages add no cycle), the data of the beats and any check of progress.
 
 The cycle model checks the properties listed below.
 
