@@ -140,10 +140,10 @@ No RTL fault was found, and no RTL was changed. The following stay unchecked.
 The message model writes a stream link in the step that accepts the later
 request, and the one-cycle gap to the first read that uses it rests on the
 argument of decision 11 and the splitter's assertions, not on the cycle model.
-Lowering a reservation is checked in the cycle model only, because with one
-line per slice the message model would wait for ever after it. Poisoned lines are in
-neither model, and the message model takes a line's two halves as one
-response and lets any parked head be cut at any step in place of the pick's
-round robin. Three of the counterexamples need directed cases that the
-testbench does not have yet, and they are described in
-``tests/cases/model_counterexamples.txt``.
+Lowering a reservation is checked in the cycle model only, because with one line
+per slice the message model would wait for ever after it. Poisoned lines are in
+neither model, and the message model takes a line's two halves as one response
+and lets any parked head be cut at any step in place of the pick's round robin.
+The counterexamples of the drain, the first release of two lines and the run
+records need directed cases that the testbench does not have yet, and they are
+described in ``tests/cases/model_counterexamples.txt``.
