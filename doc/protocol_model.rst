@@ -322,8 +322,9 @@ The following rules were settled while the models were written.
 Counterexamples
 ---------------
 
-Every counterexample below is replayed by a directed test, described in
-``tests/cases/model_counterexamples.txt``.
+Every counterexample below has a directed test, described in
+``tests/cases/model_counterexamples.txt``. The tests of the last three are not
+yet in the testbench.
 
 * A credit rule that grants a reserved line without a free line allocates
   from an empty free list. Stream 0's reservation is raised to 2 after it has
