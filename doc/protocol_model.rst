@@ -323,8 +323,9 @@ Counterexamples
 ---------------
 
 Every counterexample below has a directed test, described in
-``tests/cases/model_counterexamples.txt``. The tests of the last three are not
-yet in the testbench.
+``tests/cases/model_counterexamples.txt``. The first five were found by the
+models of run R01, and the others by the seeded faults of run R49. The tests
+of the last three are not yet in the testbench.
 
 * A credit rule that grants a reserved line without a free line allocates
   from an empty free list. Stream 0's reservation is raised to 2 after it has
