@@ -380,8 +380,9 @@ each finding, and rows still marked open are not fixed.
      - Both models now follow the architecture of sections 4 and 5. The message
        model parks requests as the head, the next, the request behind the next
        or in the table, reads the links, and counts queue places per bus and run
-       records apart. The cycle model has both queues, the records, the two
-       write ports, the credit returns with their delay and the stepped change.
+       records apart. The cycle model has the parking registers with their
+       table reads and link writes, both queues, the records, the two write
+       ports, the credit returns with their delay and the stepped change.
        Neither finds an error, and a fault seeded into each check of the new
        architecture stops its model. What each model leaves out is listed in
        the protocol model section.

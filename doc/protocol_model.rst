@@ -7,7 +7,8 @@ Protocol model check
 
 The ordering and credit protocol is checked with Rumur in two Murphi models
 in ``model/``: a message model of the whole protocol and a cycle model of the
-pipeline that reads and writes the scoreboard's and the credit pool's state.
+pipelines that read and write the splitter's, the scoreboard's and the
+credit pool's state.
 Both follow the architecture of sections 4 and 5: the head and next-request
 registers of each stream with their handover, the two combiner queues of six
 lines with run records counted apart, the stepped reservation change and the
@@ -84,8 +85,8 @@ arrive as one message, and its ready event is sent in the same step in list
 order, because the half order is a matter of the slice's write ports, which
 the cycle model covers. The address entry read of a next request is part of
 its primary read's return. The link from a request to the one behind it is
-written in the step that accepts the later request (decision 11 gives the
-cycle argument). Write pressure is left to the cycle model, and poisoned
+written in the step that accepts the later request, which the cycle model
+shows to be safe (decision 11). Write pressure is left to the cycle model, and poisoned
 lines to the testbench's errors run. The scoreboard may choose any run length
 from one line to the lines it sees as ready, a superset of the completion
 split rule. When every request has completed or been dropped, the model
@@ -127,9 +128,10 @@ Deadlock         Rumur's default (stuttering) detection
 Cycle model
 -----------
 
-``model/rsc_pipeline.m`` models the top's scoreboard, credit pool and
-combiner and the slices' fetch, read and write paths clock cycle by clock
-cycle, with the stages of the pipeline tables of sections 5.5, 7.3 and 8.
+``model/rsc_pipeline.m`` models the splitter's parking registers and table
+reads, the top's scoreboard, credit pool and combiner and the slices'
+fetch, read and write paths clock cycle by clock cycle, with the stages of
+the pipeline tables of sections 4.2, 5.5, 7.3 and 8.
 One rule is one clock edge, and its parameters are the inputs of that cycle.
 It contains only the stalls and bypasses that the specification states and
 that decisions 3, 4 and 13 give: a run pauses for a queue place on its bus or
@@ -138,7 +140,7 @@ an idle scoreboard issues its first lines in the same cycle, the decision
 counts the ready event captured in its cycle, and a grant counts the cut
 registered in the cycle before.
 
-The model starts in one of two modes, and each mode has a rule of its own.
+The model starts in one of three modes, and each mode has a rule of its own.
 
 * The tracked mode follows stream 0 line by line: cut, grant, allocation,
   arrival, ready event, decision, release, bank read, line output register,
@@ -159,10 +161,21 @@ The model starts in one of two modes, and each mode has a rule of its own.
   every cycle. Every staged half-line is taken to lie in the bank being read,
   so a read holds back both write ports, and a cycle without a read writes
   the oldest waiting half-line of each half.
+* The splitter mode follows five requests of one stream through the cut
+  stage, the pick, the head, next and request-behind registers, the table's
+  read request and return registers and the handover. A request enters in
+  any cycle, or a request of another stream does, and each line's credit,
+  the cut of the picked head, another stream's pick and the table's read
+  grant are inputs of every cycle. The primary and address entries and the
+  link from the stream's newest request are written in the cycle after a
+  request enters, and a read returns the entry and the link as they stood
+  before that cycle's writes.
 
-The two modes share no state that matters, because the staging queue reacts
-only to the reads, of which the staging mode makes a superset, and the
-tracked mode reacts only to the pressure, which it takes in any pattern.
+The modes share no state that matters. The staging queue reacts only to the
+reads, of which the staging mode makes a superset, the tracked mode reacts
+only to the pressure, which it takes in any pattern, and the splitter's
+parking reacts to the credit pool only through the grants, which the
+splitter mode takes in any pattern.
 
 The sizes are given in the table below.
 
@@ -178,6 +191,7 @@ Run records               2
 Staging queue             6     entries, write pressure from 2
 Credit return             2     stages after the release command
 Reservation               1     line per slice for each stream after reset
+Parked requests           5     splitter mode, one stream
 ========================= ===== ================================================
 
 The queues and records are cut from 6 and 8 to 2 and 2, because their
@@ -185,8 +199,7 @@ depths come from the credit loop of section 5.5 and set the throughput, while
 the checks rest on the counts alone. At these sizes either count can hold a
 decision that the other allows. The staging queue keeps its full depth,
 because its bound rests on the pressure loop's timing. The cycle model
-leaves out the splitter's parking (the message model covers it), the table,
-fabric credits, SEC-DED, poisoned lines (covered by ``+test=errors``),
+leaves out the table's entry allocation, fabric credits, SEC-DED, poisoned lines (covered by ``+test=errors``),
 write pressure of slice 1 (its rule is slice 0's), slices 2 and 3 (their bus
 stages add no cycle), the data of the beats and any check of progress.
 
@@ -211,35 +224,46 @@ Credits          every grant meets the credit rule of section 4.3 with the cut
                  whose reservation is stepping, no return that was not held
 Scoreboard       no ready count overflows, no run takes a line that is not
                  counted
+Splitter         the head, the next and the request behind it are the stream's
+                 oldest parked requests in order, every parked request is in a
+                 register or behind a located next, a picked head is ready, no
+                 entry is read before it is written, no link is taken before it
+                 is written, every read returns for the next being located
 ================ ==============================================================
 
 Results
 -------
 
-The runs below were made with ``make model`` on 2 threads.
+The runs below were made with ``make model`` on 2 threads, with the machine's
+load average at 17 on its 15 cores.
 
 ============== ========== ============ ========== ==========
 Model          States     Rules fired  Run time   Result
 ============== ========== ============ ========== ==========
-rsc_messages   1,493,406  7,653,955    191 s      no error
-rsc_pipeline   1,704,173  14,873,693   147 s      no error
+rsc_messages   1,493,406  7,653,955    178 s      no error
+rsc_pipeline   1,705,363  14,942,867   219 s      no error
 ============== ========== ============ ========== ==========
 
 Each check of the new architecture was seen to fail on a changed copy of a
-model (``make model-faults``, 35 s in all). The changes and the errors that
-Rumur reported are listed in the next table.
+model (``make model-faults``, 58 s in all). The changes and the errors that
+Rumur reported are listed in the next table. With 2 threads the number of
+states before the error changes from run to run.
 
 ================================================ ============= ======================================== ======
 Change                                           Model         Error                                    States
 ================================================ ============= ======================================== ======
-a request that parks behind the next is not      rsc_messages  invariant "parked requests known in      119
+a request that parks behind the next is not      rsc_messages  invariant "parked requests known in      192
 recorded at its handshake                                      order"
-first release of a run of two lines checks the   rsc_messages  line released with no place in its       41,104
+first release of a run of two lines checks the   rsc_messages  line released with no place in its       49,858
 queue place on its first bus only                              bus's queue
-reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          1,241
+the same missing record, cycle by cycle          rsc_pipeline  invariant "every parked request is       208
+                                                               reachable from the registers"
+a primary read takes the link whether or not a   rsc_pipeline  link read before it is written           3,496
+request stood behind the next
+reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          2,299
                                                                reservation is stepping
-a run is decided without a free run record       rsc_pipeline  run record overwritten                   24,223
-staging queue depth 5                            rsc_pipeline  staging queue overflow                   204
+a run is decided without a free run record       rsc_pipeline  run record overwritten                   4,386
+staging queue depth 5                            rsc_pipeline  staging queue overflow                   377
 ================================================ ============= ======================================== ======
 
 Decisions
@@ -302,10 +326,12 @@ The following rules were settled while the models were written.
     scoreboard writes the link in the cycle after the request enters. A
     request parked deeper than the request behind the next entered while no
     handover took place, so the next handover, and the read of the link, come
-    at least one cycle after that write. The message model therefore writes
-    the link in the step that accepts the request. Without the record at the
-    handshake, a next request loaded from the port never learns of the
-    request behind it, and the stream hangs at the next handover.
+    at least one cycle after that write. The cycle model checks this, and the
+    message model therefore writes the link in the step that accepts the
+    request. Without the record at the handshake, a next request loaded from
+    the port never learns of the request behind it, and the stream hangs at
+    the next handover. A read that takes the link whatever stood behind the
+    next at its grant takes a link not yet written.
 12. A reservation write holds the stream (no grant, no new run), waits until
     its run has left the run register, counts out three cycles for its credit
     returns, and then moves R by one line per cycle. Each step changes spare
@@ -351,6 +377,11 @@ of the last three are not yet in the testbench.
   parks behind it in the table only. The next is ready and knows of no
   request behind it, so the handover at request 0's last cut leaves request 3
   parked with no head and no next, and stream 0 hangs.
+* A primary read that takes the link whatever stood behind the next at its
+  grant (decision 11) reads a link that was never written. Three requests of
+  a stream park as the head, the next and the request behind it, all from
+  the port, and the head's last cut hands over. The new next is read with
+  nothing behind it, and its link is taken as the request behind.
 * Without the three drain cycles (decision 12), a reservation write taken in
   the cycle in which stream 0's one-line run is decided, and released at
   once, finds the run register empty. Its steps then begin while the line's

@@ -1,5 +1,5 @@
 -- ============================================================================
--- rsc_pipeline.m: cycle model of release, credits, queues and pressure
+-- rsc_pipeline.m: cycle model of parking, release, credits and pressure
 -- ============================================================================
 
 -- ============================================================================
@@ -19,6 +19,7 @@ const
   RESERVE_INIT    : 1;
   RESERVE_MAX     : 2;
   KINDS           : 2;    -- requests of the tracked stream, in turn
+  PARKED          : 5;    -- splitter mode: requests of the tracked stream
 
   -- Stream 0 is tracked line by line through the scoreboard and the
   -- combiner, and its reservation is written. Stream 1 holds lines of
@@ -68,17 +69,22 @@ type
 
   config_state_t : enum { CONFIG_IDLE, CONFIG_HOLD, CONFIG_DRAIN, CONFIG_STEP, CONFIG_APPLY };
 
+  mode_t     : enum { TRACKED_MODE, STAGING_MODE, SPLITTER_MODE };
+  request_t  : 0..PARKED-1;
+  link_t     : -1..PARKED-1;
+
 -- ============================================================================
 -- State
 -- ============================================================================
 
 var
-  -- The model starts in one of two modes. The staging mode checks slice 0's
-  -- staging queue against reads of slice 0 in every cycle that write
-  -- pressure allows, the most that any traffic can make. The tracked mode
-  -- checks everything else, with the pressure seen by the top as an input
-  -- of each cycle.
-  staging_mode  : boolean;
+  -- The model starts in one of three modes. The staging mode checks slice
+  -- 0's staging queue against reads of slice 0 in every cycle that write
+  -- pressure allows, the most that any traffic can make. The splitter mode
+  -- checks the parking registers and table reads of one stream. The tracked
+  -- mode checks everything else, with the pressure seen by the top as an
+  -- input of each cycle.
+  mode          : mode_t;
 
   -- credit pool
   cut_valid     : array [slice_t] of boolean;   -- cut registered last cycle
@@ -138,6 +144,43 @@ var
   run_pointer   : record_t;
   beat          : position_t;
   cpl_valid     : boolean;
+
+  -- splitter: parked requests of the tracked stream
+  entered       : 0..PARKED;
+  parked_count  : 0..PARKED;
+  head_ready    : boolean;
+  head_id       : request_t;
+  next_known    : boolean;
+  next_located  : boolean;
+  next_ready    : boolean;
+  next_id       : request_t;
+  after_known   : boolean;
+  after_id      : request_t;
+  pick_valid    : boolean;
+  pick_tracked  : boolean;
+  resume_losses : 0..1;
+
+  -- splitter: table read register, return register
+  request_valid : boolean;
+  request_address : boolean;
+  request_id    : request_t;
+  return_valid  : boolean;
+  return_address : boolean;
+  return_linked : boolean;
+  return_link   : link_t;
+  return_id     : request_t;
+
+  -- request table: entries and links written in the cycle after entry
+  append_valid  : boolean;
+  append_id     : request_t;
+  append_parked : boolean;
+  tail          : link_t;
+  links         : array [request_t] of link_t;
+  primary_written : array [request_t] of boolean;
+  address_written : array [request_t] of boolean;
+
+  -- the stream's parked requests as they are, oldest first
+  oldest        : request_t;
 
 -- ============================================================================
 -- Functions
@@ -266,10 +309,10 @@ end;
 -- Reset
 -- ============================================================================
 
-ruleset mode : boolean do
+ruleset start : mode_t do
 startstate "reset"
 begin
-  staging_mode := mode;
+  mode := start;
   for k : slice_t do
     cut_valid[k] := false;
     free_lines[k] := LINES;
@@ -332,6 +375,38 @@ begin
   run_pointer := 0;
   beat := 0;
   cpl_valid := false;
+
+  entered := 0;
+  parked_count := 0;
+  head_ready := false;
+  undefine head_id;
+  next_known := false;
+  next_located := false;
+  next_ready := false;
+  undefine next_id;
+  after_known := false;
+  undefine after_id;
+  pick_valid := false;
+  pick_tracked := false;
+  resume_losses := 0;
+  request_valid := false;
+  request_address := false;
+  undefine request_id;
+  return_valid := false;
+  return_address := false;
+  return_linked := false;
+  undefine return_link;
+  undefine return_id;
+  append_valid := false;
+  undefine append_id;
+  append_parked := false;
+  tail := -1;
+  for r : request_t do
+    links[r] := -1;
+    primary_written[r] := false;
+    address_written[r] := false;
+  endfor;
+  undefine oldest;
 end;
 endruleset;
 
@@ -400,7 +475,7 @@ var
   lower           : boolean;
   slot            : record_t;
 begin
-  if !staging_mode then
+  if mode = TRACKED_MODE then
     pressure := blocked;
   endif;
 
@@ -614,7 +689,7 @@ begin
     staged[half-1] := staged[half-1] + 1;
   endif;
   slice_pressure := waiting_total >= THRESHOLD;
-  if staging_mode then
+  if mode = STAGING_MODE then
     pressure := old_slice_pressure;
   else
     pressure := false;
@@ -955,7 +1030,7 @@ end;
 -- value only.
 ruleset half : 0..2; foreign : boolean do
   rule "staging mode clock"
-    staging_mode & (!foreign | !pressure)
+    mode = STAGING_MODE & (!foreign | !pressure)
   ==>
   begin
     if foreign then
@@ -969,7 +1044,7 @@ endruleset;
 ruleset write : 0..RESERVE_MAX+1; cut : 0..2; traffic : 0..1; arrival0 : boolean;
         arrival1 : boolean; cpl_ready : boolean; blocked : boolean do
   rule "tracked mode clock"
-    !staging_mode
+    mode = TRACKED_MODE
     & (write = 0 | (config_state = CONFIG_IDLE & write - 1 != reserve[TRACKED]))
     & (cpl_ready | cpl_valid)
     & (!arrival0 | waiting[0] > 0)
@@ -980,6 +1055,283 @@ ruleset write : 0..RESERVE_MAX+1; cut : 0..2; traffic : 0..1; arrival0 : boolean
   ==>
   begin
     clock(arrival0, arrival1, 0, cut, traffic, cpl_ready, write, blocked);
+  end;
+endruleset;
+
+-- ============================================================================
+-- Splitter mode: parking registers and table reads, one clock cycle
+-- ============================================================================
+
+-- Inputs of the cycle: the request that enters from the port register
+-- (0 none, 1 the tracked stream's next request, 2 another stream's), the
+-- lines of its cut that have a credit and a slot (0 none, 1 the first, 2
+-- all), the cut of the picked head (0 none, 1 some lines, 2 four lines with
+-- more to come, 3 its last line), whether the tracked stream's next line
+-- has a credit and a slot for the pick, whether another stream's head is
+-- eligible and wins the round robin, and the table's read grant.
+procedure split(enter : 0..2; lines : 0..2; cut : 0..3; allow : boolean;
+                other_eligible : boolean; other_wins : boolean; grant : boolean);
+var
+  port_tracked   : boolean;
+  port_stage     : boolean;
+  resume_first   : boolean;
+  resume_stage   : boolean;
+  resume_loses   : boolean;
+  resume_done    : boolean;
+  resume_continues : boolean;
+  hand_over      : boolean;
+  port_parks     : boolean;
+  park_head      : boolean;
+  takes_over     : boolean;
+  park_next      : boolean;
+  park_after     : boolean;
+  port_ahead     : 0..2;
+  eligible       : boolean;
+  other_pick     : boolean;
+  primary_busy   : boolean;
+  address_busy   : boolean;
+  needs_primary  : boolean;
+  needs_address  : boolean;
+  moves_up       : boolean;
+  primary_returns : boolean;
+  address_returns : boolean;
+  request_load   : boolean;
+  chains         : boolean;
+  finish_chains  : boolean;
+  after_exists   : boolean;
+  linked         : boolean;
+  link           : link_t;
+  id             : request_t;
+begin
+  -- cut stage
+  port_tracked := enter = 1;
+  resume_first := resume_losses = 1;
+  if port_tracked then
+    port_stage := parked_count = 0 & lines >= 1 & !resume_first;
+    id := entered;
+  else
+    port_stage := enter = 2 & lines >= 1 & !resume_first;
+  endif;
+  resume_stage := pick_valid & !port_stage;
+  resume_loses := pick_valid & port_stage;
+  if resume_stage & pick_tracked & !head_ready then
+    error "picked head is not ready";
+  endif;
+  resume_done := resume_stage & pick_tracked & cut = 3;
+  resume_continues := resume_stage & cut = 2;
+
+  -- parking of a new request behind this cycle's handover
+  hand_over := next_ready & (resume_done | !head_ready);
+  port_parks := port_tracked & !(port_stage & lines = 2);
+  park_head := port_parks & parked_count = 0;
+  port_ahead := 0;
+  if resume_done then
+    port_ahead := port_ahead + 1;
+  endif;
+  if hand_over | (head_ready & !resume_done) then
+    port_ahead := port_ahead + 1;
+  endif;
+  takes_over := port_parks & resume_done & parked_count = 1;
+  park_next := port_parks & !park_head & !takes_over & parked_count = port_ahead;
+  park_after := port_parks & parked_count = port_ahead + 1;
+
+  -- pick, leaving out the head picked in the cycle before
+  eligible := (head_ready | next_ready) & allow & !(pick_valid & pick_tracked);
+  other_pick := other_eligible & !(pick_valid & !pick_tracked) & (other_wins | !eligible);
+
+  -- lookup of the next request
+  primary_busy := (request_valid & !request_address) | (return_valid & !return_address);
+  address_busy := (request_valid & request_address) | (return_valid & return_address);
+  needs_primary := next_known & !next_located & !primary_busy;
+  needs_address := next_located & !next_ready & !address_busy;
+  moves_up := next_ready & !head_ready & after_known;
+  after_exists := parked_count > 1 + (head_ready ? 1 : 0);
+  primary_returns := return_valid & !return_address;
+  address_returns := return_valid & return_address;
+  request_load := !request_valid | grant;
+  chains := primary_returns & request_load;
+  finish_chains := resume_done & next_ready & after_known & request_load;
+  linked := return_valid & return_linked;
+  if linked then
+    link := return_link;
+  endif;
+
+  -- table read: the entry and the link as they stand before this cycle's writes
+  if grant then
+    if request_address & !address_written[request_id] then
+      error "address entry read before it is written";
+    endif;
+    if !request_address & !primary_written[request_id] then
+      error "primary entry read before it is written";
+    endif;
+    return_address := request_address;
+    return_id := request_id;
+    return_linked := after_exists;
+    return_link := links[request_id];
+  endif;
+  return_valid := grant;
+  if !grant then
+    return_address := false;
+    return_linked := false;
+    undefine return_link;
+    undefine return_id;
+  endif;
+
+  if chains then
+    request_valid := true;
+    request_address := true;
+    request_id := next_id;
+  elsif finish_chains then
+    request_valid := true;
+    request_address := false;
+    request_id := after_id;
+  elsif request_load then
+    request_valid := needs_primary | needs_address | moves_up;
+    if needs_address then
+      request_address := true;
+      request_id := next_id;
+    elsif moves_up then
+      request_address := false;
+      request_id := after_id;
+    elsif needs_primary then
+      request_address := false;
+      request_id := next_id;
+    else
+      request_address := false;
+      undefine request_id;
+    endif;
+  endif;
+
+  -- a return belongs to the next request being located or made ready
+  if primary_returns & next_located then
+    error "primary read returns for a located next";
+  endif;
+  if address_returns & (!next_located | next_ready) then
+    error "address read returns for a next that is not located";
+  endif;
+
+  -- the stream's parked requests as they are
+  if resume_done & pick_tracked then
+    if parked_count = 0 | head_id != oldest then
+      error "head cut is not the oldest parked request";
+    endif;
+    if parked_count > 1 then
+      oldest := oldest + 1;
+    else
+      undefine oldest;
+    endif;
+  endif;
+  if port_parks & (parked_count = 0 | (resume_done & parked_count = 1)) then
+    oldest := id;
+  endif;
+
+  -- head, next and the request behind it, each from the others' old values
+  if park_head | takes_over then
+    head_ready := true;
+    head_id := id;
+  elsif hand_over then
+    head_ready := true;
+    head_id := next_id;
+  elsif resume_done then
+    head_ready := false;
+    undefine head_id;
+  endif;
+
+  if park_next then
+    next_known := true;
+    next_located := true;
+    next_ready := true;
+    next_id := id;
+  elsif hand_over then
+    next_known := after_known;
+    next_located := false;
+    next_ready := false;
+    if after_known then
+      next_id := after_id;
+    else
+      undefine next_id;
+    endif;
+  else
+    if primary_returns then
+      next_located := true;
+    endif;
+    if address_returns then
+      next_ready := true;
+    endif;
+  endif;
+
+  if park_after then
+    after_known := true;
+    after_id := id;
+  elsif hand_over then
+    after_known := false;
+    undefine after_id;
+  elsif primary_returns then
+    if !after_known & linked then
+      if link = -1 then
+        error "link read before it is written";
+      endif;
+      after_id := link;
+    endif;
+    if linked then
+      after_known := true;
+    endif;
+  endif;
+
+  parked_count := parked_count - (resume_done ? 1 : 0) + (port_parks ? 1 : 0);
+
+  -- pick register
+  if !resume_continues & !resume_loses then
+    pick_valid := eligible | other_pick;
+    pick_tracked := eligible & !other_pick;
+  endif;
+  if resume_stage then
+    resume_losses := 0;
+  elsif resume_loses then
+    resume_losses := 1;
+  endif;
+
+  -- writes of the cycle after entry: primary entry, address entry of a
+  -- parked request behind another, and the link from the stream's newest
+  -- request
+  if append_valid then
+    primary_written[append_id] := true;
+    if append_parked then
+      address_written[append_id] := true;
+    endif;
+    if tail != -1 then
+      links[tail] := append_id;
+    endif;
+    tail := append_id;
+  endif;
+  append_valid := port_tracked;
+  if port_tracked then
+    append_id := id;
+    append_parked := port_parks & !park_head;
+    entered := entered + 1;
+  else
+    undefine append_id;
+    append_parked := false;
+  endif;
+end;
+
+-- A head, once picked, finds a line at the latest in its second cut, and
+-- the cut of a head that is not picked is not an input.
+ruleset enter : 0..2; lines : 0..2; cut : 0..3; allow : boolean;
+        other_eligible : boolean; other_wins : boolean; grant : boolean do
+  rule "splitter mode clock"
+    mode = SPLITTER_MODE
+    & (enter != 1 | entered < PARKED)
+    & (enter != 0 | lines = 0)
+    & (enter != 2 | lines <= 1)
+    & (grant -> request_valid)
+    & (cut = 0 | pick_valid)
+    & (pick_tracked | cut = 0 | cut = 2)
+    & (other_eligible | !other_wins)
+    & (allow -> (head_ready | next_ready))
+  ==>
+  begin
+    split(enter, lines, cut, allow, other_eligible, other_wins, grant);
   end;
 endruleset;
 
@@ -996,3 +1348,16 @@ invariant "credits conserved: free plus held equals lines"
   forall k : slice_t do
     free_lines[k] + held[0][k] + held[1][k] = LINES
   end;
+
+-- The head, the next and the request behind it are the oldest parked
+-- requests in order, and no parked request is lost to the registers
+invariant "splitter registers hold the oldest parked requests"
+  mode != SPLITTER_MODE
+  | ((!head_ready | head_id = oldest)
+     & (!next_known | next_id = oldest + (head_ready ? 1 : 0))
+     & (!after_known | after_id = oldest + (head_ready ? 1 : 0) + 1));
+
+invariant "every parked request is reachable from the registers"
+  mode != SPLITTER_MODE
+  | ((parked_count <= (head_ready ? 1 : 0) | next_known)
+     & (!next_located | parked_count <= (head_ready ? 1 : 0) + 1 | after_known));

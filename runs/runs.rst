@@ -319,4 +319,4 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 
-     - both models on the current architecture pass, 1.49 and 1.70 million states, five seeded faults found
+     - both models on the current architecture pass, 1.49 and 1.71 million states, seven seeded faults found
