@@ -24,20 +24,21 @@ responses and the mesh stop credits put back, 1,493,406.
 
 The cycle model runs in three modes, one rule each. The tracked mode follows
 stream 0 through the scoreboard, the credit pool with its return stages and
-reservation steps, the slices and the combiner, with write pressure as an
-input. The staging mode drives slice 0's staging queue with a read in every
-cycle that pressure allows. The splitter mode follows five requests of one
-stream through the parking registers, the table's read registers and the
-handover, with the entries and links written in the cycle after entry as the
-RTL writes them. Written first as one rule of 3,240 input combinations, with the staging queue
-in the same state space, it explored about 3,000 states per second, and 300,000
-states were still unexplored when it had reached 450,000. Split into two modes
-with a rule each, with stream 1 in slice 0 only and two kinds of request, it
-finished at 1,400,823 states with queues of one line and two records. A probe
-then showed that the records never held a decision on their own at that size.
-With two lines per queue they do after 27,169 states, so the committed model
-uses two and two. The splitter mode, added last, takes 1,190 states of the
-total, because it has one stream.
+reservation steps, the slices and the combiner, with write pressure as an input.
+The staging mode drives slice 0's staging queue with a read in every cycle that
+pressure allows. The splitter mode follows five requests of one stream through
+the parking registers, the table's read registers and the handover, with the
+entries and links written in the cycle after entry as the RTL writes them.
+
+The cycle model was first written as one rule of 3,240 input combinations, with
+the staging queue in the same state space, it explored about 3,000 states per
+second, and 300,000 states were still unexplored when it had reached 450,000.
+Split into a tracked and a staging mode with a rule each, with stream 1 in slice
+0 only and two kinds of request, it finished at 1,400,823 states with queues of
+one line and two records. A probe then showed that the records never held a
+decision on their own at that size. With two lines per queue they do after
+27,169 states, so the committed model uses two and two. The splitter mode, added
+last, takes 1,190 states of the total, because it has one stream.
 
 .. code-block:: text
 
