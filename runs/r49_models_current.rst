@@ -31,7 +31,7 @@ the parking registers, the table's read registers and the handover, with the
 entries and links written in the cycle after entry as the RTL writes them.
 
 The cycle model was first written as one rule of 3,240 input combinations, with
-the staging queue in the same state space, it explored about 3,000 states per
+the staging queue in the same state space. It explored about 3,000 states per
 second, and 300,000 states were still unexplored when it had reached 450,000.
 Split into a tracked and a staging mode with a rule each, with stream 1 in slice
 0 only and two kinds of request, it finished at 1,400,823 states with queues of
