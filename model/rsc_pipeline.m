@@ -1315,8 +1315,8 @@ begin
   endif;
 end;
 
--- A head, once picked, finds a line at the latest in its second cut, and
--- the cut of a head that is not picked is not an input.
+-- A cut is an input only while a head is picked, and another stream's
+-- picked head either keeps the stage for its next cut or not
 ruleset enter : 0..2; lines : 0..2; cut : 0..3; allow : boolean;
         other_eligible : boolean; other_wins : boolean; grant : boolean do
   rule "splitter mode clock"
