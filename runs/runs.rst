@@ -320,6 +320,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 12 of 12 runs pass at both levels, top mutants 29 of 30 and 20 of 20 (28 and 17 before), slice 29 of 30 and 20 of 20 (28 and 19 before)
+   * - R49
+     - protocol
+     - model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both models on the current architecture pass, 1.49 and 1.71 million states, seven seeded faults found
    * - R50
      - rsc_slice
      - bench at 32 streams
