@@ -628,15 +628,15 @@ after the reset shows a fresh rising edge and ``csr_rdata`` never changes while
 ``csr_ack`` is high. The longest path is therefore the acknowledge crossing, as the
 table shows.
 
-===================================================================  ==========
-step                                                                 clk cycles
-===================================================================  ==========
+====================================================================  ==========
+step                                                                  clk cycles
+====================================================================  ==========
 assertion reaches the core acknowledge register (third ``clk`` edge)  3
-``csr_ack`` low after the core acknowledge is cleared: two-stage     20
+``csr_ack`` low after the core acknowledge is cleared: two-stage      20
 synchronizer and output register in ``reg_clk`` (3 cycles of 5 ns)
 and one ``reg_clk`` cycle of phase
-total                                                                23
-===================================================================  ==========
+total                                                                 23
+====================================================================  ==========
 
 The reset pipeline to the slices and the first edge inside them take 5 cycles in
 parallel with this path. The minimum length of ``rst_n`` is set at 32 ``clk``
@@ -878,7 +878,7 @@ figure                                      value
 ==========================================  ==========================
 cell area A, flops as scan flops            8,905 um2
 region needed, 1.20 A / 0.55 plus tables    20,358 um2
-column width that the area needs           90.3 um
+column width that the area needs            90.3 um
 die height, set by the slices               220.59 um (12.10 + 202.23 + 6.26)
 die width, 2.2 times the height             485.30 um
 west column width C                         112.48 um

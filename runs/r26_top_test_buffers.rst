@@ -1,6 +1,6 @@
-=============================================
+==============================================
 R26 Top with buffer trees on the test controls
-=============================================
+==============================================
 
 Run R24 found ``scan_en`` as one unbuffered net of 13,473 pins. Both test
 controls are constant by case analysis in both modes, so neither the port
