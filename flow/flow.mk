@@ -97,25 +97,25 @@ slice-trial-route: $(SLICE_RESULTS)/3_place.odb
 # is written in a session of its own, since with several loaded the fast view
 # takes the slow clock-to-output. The constraints lose their driving cells,
 # which the timing model would otherwise count into every arc.
-SLICE_VIEW_WORK  = $(SLICE_WORK)/views
-SLICE_VIEW_STAGE = $(SLICE_VIEW_WORK)/results/asap7/rsc_slice/base
-SLICE_VIEW_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SLICE_HANDOFF_WORK  = $(SLICE_WORK)/views
+SLICE_HANDOFF_STAGE = $(SLICE_HANDOFF_WORK)/results/asap7/rsc_slice/base
+SLICE_HANDOFF_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(SLICE_CONFIG) \
-                   WORK_HOME=$(SLICE_VIEW_WORK) \
+                   WORK_HOME=$(SLICE_HANDOFF_WORK) \
                    NUM_CORES=$(SLICE_THREADS) \
                    ABSTRACT_SOURCE=6_final
-SLICE_VIEWS      = rsc_slice.lef rsc_slice_slow.lib rsc_slice_fast.lib rsc_slice_typ.lib
+SLICE_HANDOFF_VIEWS      = rsc_slice.lef rsc_slice_slow.lib rsc_slice_fast.lib rsc_slice_typ.lib
 
 .PHONY: slice-views
 
 slice-views: $(SLICE_RESULTS)/rsc_slice.lef
 
 $(SLICE_RESULTS)/rsc_slice.lef: $(SLICE_RESULTS)/6_final.gds
-	rm -rf $(SLICE_VIEW_WORK)
-	mkdir -p $(SLICE_VIEW_STAGE)
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_STAGE)/
-	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_VIEW_STAGE)/6_final.sdc
-	$(SLICE_VIEW_ORFS) CORNERS=slow do-generate_abstract
-	$(SLICE_VIEW_ORFS) CORNERS=fast do-generate_abstract
-	$(SLICE_VIEW_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' do-generate_abstract
-	cd $(SLICE_VIEW_STAGE) && cp $(SLICE_VIEWS) $(SLICE_RESULTS)/
+	rm -rf $(SLICE_HANDOFF_WORK)
+	mkdir -p $(SLICE_HANDOFF_STAGE)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF_STAGE)/
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_HANDOFF_STAGE)/6_final.sdc
+	$(SLICE_HANDOFF_ORFS) CORNERS=slow do-generate_abstract
+	$(SLICE_HANDOFF_ORFS) CORNERS=fast do-generate_abstract
+	$(SLICE_HANDOFF_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' do-generate_abstract
+	cd $(SLICE_HANDOFF_STAGE) && cp $(SLICE_HANDOFF_VIEWS) $(SLICE_RESULTS)/
