@@ -158,6 +158,20 @@ output_ns = [0.0, 2.0]
 # Scan
 # ============================================================================
 
+# A lockup latch at each chain's end, clocked on the low phase, so that the
+# next level's first flop takes the bit a half cycle late
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "scan lockup latches at the chain ends (specification, section 9.4 Modes)"
+
+# The slice has no test-mode logic of its own; the port stands for the
+# chain interface that every level shares
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "declared for the common scan interface, unused inside the slice"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -169,4 +183,4 @@ reason = "scan flops and chains are stitched after synthesis"
 # ============================================================================
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

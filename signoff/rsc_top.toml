@@ -158,4 +158,4 @@ reason = "scan flops and chains are stitched after synthesis"
 # ============================================================================
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
