@@ -23,6 +23,7 @@ proc slice_insertion {liberty} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
+set ::top_slice_offsets {}
 lassign [::clock_arrival::measure clk] name pins means
 dict for {corner mean} $means {
   set liberty [file join $::env(SLICE_VIEWS) rsc_slice_$corner.lib]
@@ -32,7 +33,9 @@ dict for {corner mean} $means {
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     set arrival [sta::time_sta_ui [dict get $rising clk $corner]]
     set top     [sta::time_sta_ui $mean]
+    set offset [expr {$arrival + $insertion - $top}]
+    dict set ::top_slice_offsets $corner $index $offset
     utl::info FLW 995 [format "%s u_slice%d: pin %.1f + insertion %.1f - top mean %.1f = offset %+.1f ps" \
-      $corner $index $arrival $insertion $top [expr {$arrival + $insertion - $top}]]
+      $corner $index $arrival $insertion $top $offset]
   }
 }

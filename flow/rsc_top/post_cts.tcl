@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl: table clocks on register leaves, then repair
+# post_cts.tcl: table clocks on register leaves, slice trunk, repair
 # ============================================================================
 
 # Each table clock pin joins the leaf net of the nearest flop of its clock
@@ -30,7 +30,7 @@ foreach entry $::top_table_clocks {
   set best_net  NULL
   set best_span 0
   foreach inst [$block getInsts] {
-    # Flip-flops only: clock gates and lockup latches hang on the slices' tree
+    # Flip-flops only: clock gates and lockup latches hang on the macro tree
     set master [$inst getMaster]
     if {![regexp {^(SDFH|DFFH)} [$master getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -52,16 +52,18 @@ foreach entry $::top_table_clocks {
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
 }
 
+# Free leaves to the gated branches, then the slices on a trunk of their
+# own, balanced against the top's registers
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] leaf_balance.tcl]
+source [file join [file dirname [info script]] slice_trunk.tcl]
+
 # Port delays count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
-set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 
-# Only hold is repaired here. The setup misses after the tree come from its
-# skew between gated and free branches, and setup repair gained about 2 ps a
-# minute on them (run R23).
-repair_timing_helper -hold
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
