@@ -1,8 +1,9 @@
 # ============================================================================
-# post_cts.tcl: table clocks on register leaves, slice trunk, repair
+# post_cts.tcl: leaf clocks, slice trunk, hold repair
 # ============================================================================
 
-# Each table clock pin joins the leaf net of the nearest flop of its clock
+# Each table and reset control clock pin joins the leaf net of the nearest
+# flop of its clock
 set block [ord::get_db_block]
 
 # Whether a tree buffer's net descends from the named net
@@ -24,7 +25,7 @@ proc on_tree_of {net root_name} {
   }
   return 0
 }
-foreach entry $::top_table_clocks {
+foreach entry $::top_leaf_clocks {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best_net  NULL
@@ -52,18 +53,19 @@ foreach entry $::top_table_clocks {
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
 }
 
-# Free leaves to the gated branches, then the slices on a trunk of their
-# own, balanced against the top's registers
+# Slices on a trunk of their own, balanced against the top's registers
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] leaf_balance.tcl]
 source [file join [file dirname [info script]] slice_trunk.tcl]
 
 # Port delays count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
 source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
-repair_timing_helper
+# Setup repair on placement estimates gained about 1 ps of WNS and no TNS
+# an iteration, at 12 seconds each (run R28), so only hold is repaired here
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

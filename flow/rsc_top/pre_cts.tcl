@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_cts.tcl: clock wire model, macro clocks off the tree
+# pre_cts.tcl: gate copies, macro and reset clocks off the tree
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -27,18 +27,33 @@ if {[llength $clock_buffers]} {
 }
 utl::info FLW 997 "[llength $clock_buffers] buffers taken off the clock net"
 
-# The tree builder would put the table macros on the slices' macro tree,
-# which clocks them long before the flops that drive them. Their clock pins
-# leave the net for the tree build and join a register leaf afterwards.
-set ::top_table_clocks {}
+# Large clock gates split by location
+source [file join [file dirname [info script]] gate_copies.tcl]
+
+# The tree builder would put the table macros on the macro tree with the
+# clock gates, which clocks them long before the flops that drive them.
+# The reset control's registers sit apart by the reset pin, where the tree
+# reached them through a long repaired wire about 140 ps late (run R28).
+# Their clock pins leave the net for the tree build and join the nearest
+# register leaf afterwards.
+set ::top_leaf_clocks {}
 foreach inst [instances_of fakeregfile_128x64] {
   foreach pin {wclk rclk} {
     set iterm [$inst findITerm $pin]
-    lappend ::top_table_clocks [list $iterm [[$iterm getNet] getName]]
+    lappend ::top_leaf_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
-utl::info FLW 991 "[llength $::top_table_clocks] table clock pins off the tree"
+set core_clock [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$core_clock getITerms] {
+  if {[string match u_reset_control/* [[$iterm getInst] getName]]} {
+    lappend ::top_leaf_clocks [list $iterm [$core_clock getName]]
+  }
+}
+foreach entry $::top_leaf_clocks {
+  [lindex $entry 0] disconnect
+}
+utl::info FLW 991 "[llength $::top_leaf_clocks] table and reset control clock pins off the tree"
 
 # The slices leave the net as well and get a trunk of their own after the
 # tree (slice_trunk.tcl). On the tree they shared one macro tree with the

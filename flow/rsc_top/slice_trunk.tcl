@@ -12,6 +12,10 @@ set dbu   [$block getDefUnits]
 
 set ::top_hooks_dir  [file dirname [info script]]
 set ::top_trunk_cell BUFx24_ASAP7_75t_R
+
+# The delay buffers are SLVT, whose delay scales from SS to FF by about
+# 0.66, as the slice's own tree does, where RVT scales by 0.56
+set ::top_delay_cell BUFx24_ASAP7_75t_SL
 set trunk_segment    70.0
 
 proc to_dbu {value} {
@@ -80,8 +84,9 @@ utl::info FLW 985 [format "slice clock trunk: %d spine stages of %.1f um, branch
 # The slices' own tree scales less from SS to FF than the top's buffers, so
 # the slices come out later at FF than at SS. Whichever side is early gets
 # delay buffers at its root, the top's tree behind the clock pin or the
-# trunk, until the offsets at SS and FF are equal and opposite. One buffer
-# measures the step at each corner, and the rest follow.
+# trunk, until the offsets at SS and FF are equal and opposite. The first
+# buffer also takes the tree's load off the clock pin, which speeds the
+# trunk up, so the step of a buffer is measured again after each round.
 proc mean_offset {corner} {
   set values [dict values [dict get $::top_slice_offsets $corner]]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -103,7 +108,7 @@ proc delay_root {side count} {
       }
     }
     set name "${side}_clock_delay[incr ::top_delay_count]"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::top_trunk_cell] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::top_delay_cell] $name]
     $inst setLocation [to_dbu $x] [expr {[to_dbu $y] - [to_dbu $y] % 270}]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_clock]
@@ -131,18 +136,17 @@ set fast [mean_offset fast]
 set side [expr {$slow + $fast > 0 ? "top" : "trunk"}]
 utl::info FLW 986 [format "slice offsets %+.1f ps at SS and %+.1f at FF before balance" $slow $fast]
 
-if {abs($slow + $fast) > 20} {
-  delay_root $side 1
-  set slow_step [expr {abs([mean_offset slow] - $slow)}]
-  set fast_step [expr {abs([mean_offset fast] - $fast)}]
+set count 1
+set step  0.0
+for {set round 0} {$round < 6 && $count > 0} {incr round} {
+  set before [expr {$slow + $fast}]
+  delay_root $side $count
   set slow [mean_offset slow]
   set fast [mean_offset fast]
-  set count [expr {round(abs($slow + $fast) / max($slow_step + $fast_step, 1.0))}]
-  if {$count > 40} {
-    utl::error FLW 987 [format "%d delay buffers of %.1f ps needed" $count $slow_step]
-  }
-  if {$count > 0} {
-    delay_root $side $count
+  set step [expr {abs($before - $slow - $fast) / $count}]
+  set count [expr {$side eq "top" ? round(($slow + $fast) / max($step, 1.0)) : round(-($slow + $fast) / max($step, 1.0))}]
+  if {$::top_delay_count + $count > 60} {
+    utl::error FLW 987 [format "%d delay buffers of %.1f ps needed" [expr {$::top_delay_count + $count}] $step]
   }
 }
 utl::info FLW 988 [format "%d delay buffers ahead of the %s, slice offsets %+.1f ps at SS and %+.1f at FF" \
