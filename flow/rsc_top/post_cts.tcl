@@ -2,8 +2,7 @@
 # post_cts.tcl: leaf clocks, slice trunk, hold repair
 # ============================================================================
 
-# Each table and reset control clock pin joins the leaf net of the nearest
-# flop of its clock
+# Each table clock pin joins the leaf net of the nearest flop of its clock
 set block [ord::get_db_block]
 
 # Whether a tree buffer's net descends from the named net
