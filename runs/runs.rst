@@ -230,6 +230,46 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 9,738
      - test control buffers, detailed route held back for timing
+   * - R27
+     - rsc_top
+     - detailed placement
+     - -153.0 (scan_out only; -5.4 functional)
+     - -1.47
+     - 
+     - 
+     - 
+     - 
+     - current RTL, 61,073 logic cells, 19.7% SLVT
+   * - R28
+     - rsc_top
+     - clock tree
+     - -260.5
+     - -123.7
+     - 
+     - 
+     - 
+     - 
+     - slices on a trunk of their own, offsets -50 ps at SS and +36 at FF
+   * - R29
+     - rsc_top
+     - clock tree, stopped
+     - -395.8
+     - -503.3
+     - 
+     - 
+     - 
+     - 
+     - split clock gates and reset hook-up worse, taken out
+   * - R30
+     - rsc_top
+     - clock tree
+     - -251.0
+     - -126.7
+     - -89.2 at FF, no repair
+     - 
+     - 
+     - 
+     - SLVT balance, slice offsets -12 ps at SS and +6 at FF
    * - R40
      - rsc_top
      - synthesis

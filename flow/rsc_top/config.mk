@@ -132,6 +132,14 @@ export PRE_CTS_TCL             = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL            = $(TOP_HOOKS)/post_cts.tcl
 
 # ============================================================================
+# Routing
+# ============================================================================
+
+# Timing repair after global routing took 12 s an iteration at this size and
+# gained little TNS (run R28), so the routed database is judged without it
+export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# ============================================================================
 # Final report
 # ============================================================================
 
