@@ -4,7 +4,7 @@ Run table
 
 Every run that decided something is listed below, with a record of its own in
 this folder. Slack is at SS with 5% derates and 30 ps uncertainty, from
-placement parasitics and ideal clocks; nothing has been routed yet, so overflow
+placement parasitics and ideal clocks unless the row says otherwise. Overflow
 and DRC columns are empty where no global or detailed route ran.
 
 .. list-table::
@@ -270,6 +270,26 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - SLVT balance, slice offsets -12 ps at SS and +6 at FF
+   * - R31
+     - rsc_top
+     - global route, first detailed route pass, stopped
+     - -266.5 (global routes)
+     - -243.2
+     - 
+     - 0
+     - 23,268 after the first pass
+     - 
+     - no repair after global routing, router stopped in its second pass
+   * - R32
+     - rsc_top
+     - detailed route, two passes capped, RTL sign-off checks
+     - 
+     - 
+     - 
+     - 0
+     - 23,268 after the first pass
+     - 
+     - bench, coverage and mutants pass, size passes; no GDS yet
    * - R40
      - rsc_top
      - synthesis
