@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_cts.tcl: clock wire model, table clocks off the tree
+# pre_cts.tcl: clock wire model, macro clocks off the tree
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -8,15 +8,28 @@ source [file join [file dirname [info script]] geometry.tcl]
 # on M5 with about 19
 set_wire_rc -clock -layer M5
 
-# The tree builder would put the table macros on the slices' macro tree,
-# which clocks them long before the flops that drive them. Their clock pins
-# leave the net for the tree build and join a register leaf afterwards.
-set ::top_table_clocks {}
+# The tree builder would put the table macros on the macro tree with the
+# clock gates, which clocks them long before the flops that drive them.
+# Their clock pins leave the net for the tree build and join the nearest
+# register leaf afterwards.
+set ::top_leaf_clocks {}
 foreach inst [instances_of fakeregfile_128x64] {
   foreach pin {wclk rclk} {
     set iterm [$inst findITerm $pin]
-    lappend ::top_table_clocks [list $iterm [[$iterm getNet] getName]]
+    lappend ::top_leaf_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
-utl::info FLW 991 "[llength $::top_table_clocks] table clock pins off the tree"
+utl::info FLW 991 "[llength $::top_leaf_clocks] table clock pins off the tree"
+
+# The slices leave the net as well and get a trunk of their own after the
+# tree (slice_trunk.tcl). On the tree they shared one macro tree with the
+# clock gates, which reached them through the whole column and needed a
+# chain of delay buffers ahead of every register branch to match.
+set ::top_slice_clocks {}
+foreach inst [instances_of rsc_slice] {
+  set iterm [$inst findITerm clk]
+  lappend ::top_slice_clocks $iterm
+  $iterm disconnect
+}
+utl::info FLW 990 "[llength $::top_slice_clocks] slice clock pins off the tree"
