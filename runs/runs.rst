@@ -160,6 +160,36 @@ and DRC columns are empty where no global or detailed route ran.
      - 36,272 after the first pass
      - 5,770
      - current RTL, placed -33.3 ps, channel's vertical layers overflow
+   * - R16
+     - rsc_slice
+     - placement, trial global route
+     - -4.75 (placed)
+     - -0.021
+     - 
+     - 2,759
+     - 
+     - 
+     - select copies meet placement; line output register moved to its bus rows overflows the lower macro row, dropped
+   * - R17
+     - rsc_slice
+     - detailed route, GDS, views, sign-off
+     - -43.1 (extracted, sign-off)
+     - 
+     - -13.8 at FF
+     - 0 placed, 5 after the tree
+     - 0
+     - 5,928
+     - lower row flipped, channel 19.95 um, straight line bus guides; sign-off fails on slack, port skew and slew only
+   * - R18
+     - rsc_slice
+     - ECO on the routed slice
+     - -19.3 (after repair, before reroute)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failed: the detailed router found pins of the rewired nets outside their guides and stopped (signal 11); R17 stands
    * - R20
      - rsc_top
      - detailed placement
