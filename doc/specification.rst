@@ -802,14 +802,14 @@ north  ``clk``, ``rst_n``, ``port_enable``, ``slice_id``,             M3, M5
 
 The four buffer macros (33.25 by 46.8 um, pins on one long edge) stand in two
 columns in the north 94 um of the slice, flush with its side edges. Their pins
-face a central datapath channel of 16.6 um. The placement is given below.
+face a central datapath channel of 19.95 um. The placement is given below.
 
 ========================  ===========================  ===========
 macro                     place                        orientation
 ========================  ===========================  ===========
-bank 0, half 0            west column, south row       MY
+bank 0, half 0            west column, south row       R180
 bank 0, half 1            west column, north row       MY
-bank 1, half 0            east column, south row       R0
+bank 1, half 0            east column, south row       MX
 bank 1, half 1            east column, north row       R0
 tracker (8.36 by 33.6)    south region, beside the     R0
                           fabric pins
@@ -820,7 +820,7 @@ write driver, bank multiplexer and output register bit sit there too. The read
 path needs almost no vertical routing. The 512 output bits leave on M6 over the
 west column to the line bus pins. The fabric logic and the response port are in the
 south region, next to the fabric pins. Macro halos are 1 um on the pin side, which
-keeps the central channel 14.6 um wide. Halos of 2 um left the slice 32 ps worse
+keeps the central channel 17.95 um wide. Halos of 2 um left the slice 32 ps worse
 at placement. The floorplan script finds macros and pins by query.
 
 10.5 Line bus crossing
@@ -870,8 +870,10 @@ keeps the platform's margin of a quarter everywhere else.
 -----------------------------
 
 The table gives the outline that the rule of section 10.1.1 gave for the merged
-RTL at 8 streams, with the slice outline of 83.106 by 202.23 um. The figures
-rest on early slice views and change with the final slice's abstract.
+RTL at 8 streams, with the earlier slice outline of 83.106 by 202.23 um. The
+figures rest on early slice views. The routed slice is 86.454 um wide, and the
+top is to be laid out again from its abstract: 3.35 um more a slice narrows the
+west column by 13.4 um, to about 99 um, against the 90.3 um its cells need.
 
 ==========================================  ==========================
 figure                                      value
@@ -998,11 +1000,15 @@ clock tree and hold buffers add 8 to 24% to that area on the way to a routed
 block, and 16% is allowed, which gives 5,540 um2. A utilization of 54% therefore
 needs a core of 5,540 / 0.54 + 6,505 = 16,765 um2.
 
-The width holds two macro columns of 33.25 um and a channel of 16.6 um, 83.1 um
-(1,539 sites), which sets the core height at 201.7 um (747 rows) and the slice
-outline at 83.1 by 202.2 um. The stacked buffer macros take 93.6 um of the
+The width first held two macro columns of 33.25 um and a channel of 16.6 um,
+83.1 um (1,539 sites), which set the core height at 201.7 um (747 rows) and the
+slice outline at 83.1 by 202.2 um. The stacked buffer macros take 93.6 um of the
 height, which leaves a south region of 108 um for the tracker and the fabric
-logic. The die then follows by the rule of section 10.1.1.
+logic. The channel's vertical layers overflowed at that width (section 10.5),
+and the channel was widened to 19.95 um at the same height: the slice is now
+86.454 by 202.23 um (1,601 sites), a core of 17,437 um2. The routed slice holds
+5,989 um2 of cells, 54.8% of the core less its macros (run R17). The die then
+follows by the rule of section 10.1.1.
 
 13.3 Channels and pin pitch
 ---------------------------

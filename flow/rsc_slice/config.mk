@@ -128,6 +128,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(SLICE_HOOKS)/line_guides.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                 -verbose -allow_congestion
 
+# Supply pins of the held port buffers, before the final database is written
+export PRE_FINAL_REPORT_TCL   = $(SLICE_HOOKS)/supply_connect.tcl
+
 # ASAP7 has no antenna rules, and the repair's own reroute leaves the global
 # routes unreadable to the parasitic estimate when gcells are left over
 # (EST-0005).
