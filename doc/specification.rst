@@ -815,9 +815,10 @@ tracker (8.36 by 33.6)    south region, beside the     R0
                           fabric pins
 ========================  ===========================  ===========
 
-Bit ``i`` of both banks faces bit ``i`` across the channel at the same height. Its
-write driver, bank multiplexer and output register bit sit there too. The read
-path needs almost no vertical routing. The 512 output bits leave on M6 over the
+Bit ``i`` of both banks faces bit ``i`` across the channel at the same height.
+The bank multiplexer and the output register stand in the channel between the
+two rows' read pins, and each bit runs up or down the channel to its bus row
+(section 10.5). The 512 output bits leave on M6 over the
 west column to the line bus pins. The fabric logic and the response port are in the
 south region, next to the fabric pins. Macro halos are 1 um on the pin side, which
 keeps the central channel 17.95 um wide. Halos of 2 um left the slice 32 ps worse
