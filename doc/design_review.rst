@@ -417,3 +417,24 @@ each finding, and rows still marked open are not fixed.
        bits along the channel, which synthesis keeps apart. Placed slack went
        from -33.3 to -4.75 ps (run R16).
      - the slice's placed and routed timing (runs R16, R17)
+   * - L22
+     - The global router counts M6 capacity by gcell, in which the supply
+       straps leave some rows short, and took up to a third of the line bus
+       port nets round over the macros on M5: ``line_even_out[481]`` had 120 um
+       of wire for 35 um, and the crossing paths missed by up to 87 ps at global
+       route (run R17).
+     - serious
+     - Each bit has a free M6 track from edge to edge, and after global
+       routing its two port nets get a straight corridor on that track and a
+       via stack at their buffer as guides (``flow/rsc_slice/line_guides.tcl``).
+       The detailed route then closed with no violation.
+     - the slice's routed timing and detailed route (run R17)
+   * - L23
+     - The sign-off's comparison of the final slice netlist with the RTL leaves
+       44 outputs (``event_out``) and 2,960 registers unmatched, and 2,171 RTL
+       registers without a partner (``u_fetch_port.next_line``), while
+       equivalence with the synthesised netlist and gate-level simulation pass.
+     - serious
+     - Open. Not yet known whether synthesis's merging of the next-line array
+       hides the match or a difference exists.
+     - sign-off ``rtl`` of the slice (run R17)

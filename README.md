@@ -7,16 +7,21 @@ address-interleaved line slices, and returns completions in PCIe order at one
 OpenROAD-flow-scripts, as a top level and four copies of one hardened line slice
 partition, 22 SRAM macros in all. `STREAMS` is 8.
 
-![Top after its clock tree](runs/top_placed.png)
+![Routed slice](runs/slice_routed.png)
 
-The picture shows the top of run R23 after its clock tree, 485.3 x 220.6 um: the
-top's own logic and the two request table macros in the west column, and the four
-slices, drawn empty from their early views, in a row along the south edge.
+The picture shows the routed line slice of run R17, 86.454 x 202.23 um, with M1
+to M3 hidden: the four buffer macros in the north, crossed on M6 by the 1,028
+line bus bits, the central channel between them, the tracker macro at the east
+edge and the fabric logic in the south. The top's placed picture is
+`runs/top_placed.png` (run R23).
 
-**The design is not signed off.** Both levels have clock trees and global routes,
-and neither has a detailed route, so there is no GDS and no sign-off run of the
-layout yet. Every known miss is listed in `signoff/pending` and below. The RTL is
-not frozen, because the slice's remaining setup miss calls for an RTL change.
+**The design is not signed off.** The slice is routed to GDS with no router
+violation and its full sign-off run fails only on timing, port skew, slew and
+the RTL comparison (run R17, listed in `signoff/pending`). The top is placed,
+has its clock tree and a global route without overflow, but its detailed route
+has not finished (runs R31, R32), and it was laid out around the earlier,
+narrower slice outline. The RTL is not frozen: the top's clock gate enables
+need an RTL change (run R30).
 
 ## Targets and results
 
@@ -27,30 +32,34 @@ views and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slice, placed | trial goal WNS >= -50 ps | -33.3 ps (current RTL) | R15 |
-| setup, slice, after the tree | WNS >= 0 | -56.6 ps, line bus select path | R15 |
-| setup, slice, global route | WNS >= 0 | -85.8 ps (earlier RTL) | R14 |
-| setup, top, placed | trial goal WNS >= -50 ps | functional logic meets; -147.6 ps on the 16 `scan_out` pins against ideal clocks | R22 |
-| setup, top, global route | WNS >= 0 | -273 ps, clock gate branches about 200 ps late | R26 |
-| hold at FF, top, after the tree | >= 0 | -211 ps at the fabric response inputs | R26 |
-| global route overflow | 0 | slice 1,587 (82 on the earlier RTL), top 0 | R15, R14, R26 |
-| top and slice registers clocked together | within 40 ps | -10 to -14 ps at SS, +80 to +119 ps at FF | R26 |
-| SLVT share | <= 32% | slice 8.9%, top 19.2% | R15, R26 |
-| slice utilisation | 54% | 53.7% placed, 56.3% after the tree | R15 |
-| channels between partitions | <= 12 um | 8.09 between slices, 8.02 east, 12.10 south, 6.26 north | R22 |
-| throughput, workload run | >= 99% | 99.37% | R46 |
-| fetch latency | <= 7 cycles | 4 cycles | R46 |
-| head line to first beat | <= 12 cycles | 11 cycles | R46 |
-| bench runs | 12 of 12 | 12 of 12 at both levels | R46 |
-| coverage, lines and branches | >= 90% | pass at both levels (top 99.7% and 99.1% in R45) | R47 |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels | R47 |
-| scan chains shift | 16 chains | slice 16 of 16 at placement; top not checked | R41 |
+| setup, slice, sign-off (extracted) | WNS >= 0 | -43.1 ps internal (273 endpoints), -26.1 ps at the line bus outputs | R17 |
+| hold, slice, sign-off | >= 0 at every corner | -13.8 ps at FF, fabric response inputs (67 endpoints) | R17 |
+| setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
+| setup, top, placed | trial goal WNS >= -50 ps | -5.4 ps on functional paths; -153 ps on the 16 `scan_out` pins against ideal clocks | R27 |
+| setup, top, after the tree / global route | WNS >= 0 | -251.0 ps / -266.5 ps, clock gate enables and paths with no repair after the tree | R30, R31 |
+| hold at FF, top, after the tree | >= 0 | -89.2 ps before hold repair | R30 |
+| global route overflow | 0 | slice 0 placed, 5 gcells after the tree; top 0 | R17, R31 |
+| detailed route | 0 violations | slice 0; top 23,268 after its first pass, not finished | R17, R31 |
+| DRC, LVS trace, antenna | clean | slice clean; top has no GDS | R17 |
+| top and slice registers clocked together | within 40 ps | -10.2 to -12.9 ps at SS, +4.6 to +7.1 ps at FF | R30 |
+| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 69.3 ps, the line bus select copies | R17 |
+| SLVT share | <= 32% | slice 9.7%, top 19.7% | R17, R27 |
+| slice utilisation | 54% | 50.1% placed, 54.8% routed | R17 |
+| channels between partitions | <= 12 um | 8.09 between slices, 8.02 east, 12.10 south, 6.26 north (earlier slice outline) | R22 |
+| throughput, workload run | >= 99% | 99.37% | R48 |
+| fetch latency | <= 7 cycles | 4 cycles | R48 |
+| head line to first beat | <= 12 cycles | 11 cycles | R48 |
+| bench runs | 12 of 12 | 12 of 12 at both levels | R48 |
+| coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R48 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at both levels | R48 |
+| scan chains shift | 16 chains | slice 16 of 16 on its final netlist (642 cycles); top not checked | R17 |
 | control outputs known after reset | all | 13 of 13 | R42 |
-| cells, slice | about 22,000 | 32,216 after synthesis, 36,137 placed | R15 |
-| cells, top's own logic | about 18,000 (ceiling 36,000) | 55,914 after synthesis | R46 |
-| die outline | 2.2:1 | 485.30 x 220.59 um from a slice of 83.106 x 202.23 um | R22 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | not run | |
-| modes | func and shift | both constrained; timed in func only | |
+| gate-level simulation | every run | slice: the 24 items (runs from four start states, both netlists) pass | R17 |
+| cells, slice | about 22,000 | 32,471 after synthesis, 35,649 placed | R17 |
+| cells, top's own logic | about 18,000 (ceiling 36,000) | 55,914 after synthesis | R27 |
+| die outline | 2.2:1 | 485.30 x 220.59 um from a slice of 83.106 x 202.23 um; the slice is now 86.454 um wide | R22, R17 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | see `signoff/pending` | R17 |
+| modes | func and shift | both constrained and timed at the slice | R17 |
 
 `STREAMS` is 8, the value in the accepted range that comes nearest the planned
 size. At 16 the top's own logic came to 65,691 cells and at 8 to 51,238 (R40)
@@ -64,12 +73,13 @@ the design has been neither padded nor cut to meet them.
 | `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (49 minutes on a clean clone beside other runs, 17 of them mutants and 22 the slice's placement) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
-| `make model` | the two Murphi protocol models (Rumur), outside CI |
+| `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
+| `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each |
 | `make signoff` | every level to GDS and the full sign-off, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC); fails until the flow writes them |
+| `make views` | hand-off views (GDS, netlist, SPEF, SDC of each level, the slice's LEF and Liberty) under `build/views`; fails while a level has no final database |
 
 The tools needed are those of the machine image: the sign-off command `signoff`
 (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD and
@@ -97,30 +107,28 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Layout: neither level is detail-routed. On the current RTL the slice's global
-  route leaves 1,587 overflowed gcells, mostly on M3 and M5 in the central channel,
-  whose write wiring the second write port doubled, and its detailed route had
-  36,272 violations after the first pass (R15; 82 and 24,672 on the earlier RTL,
-  R14). The top routes globally without
-  overflow but misses setup by 273 ps and hold by 211 ps, from its clock tree
-  (R26). No GDS, views, IR drop, power or sign-off run of the layout exists.
-- Slice timing: the line buses' select register drives 1,028 gates through one net
-  and misses setup by 57 ps after the tree (R15) and 86 ps at global route (R14).
-  Copies of the register along the channel would fix it, an RTL change not yet
-  made, so the RTL is not frozen and the die outline is not fixed.
-- Top clock tree: the tree builder leaves the branches behind the 296 clock gates
-  about 200 ps late and the slices about 100 ps late at FF (R23, R25). A tree of the
-  project's own is the next step.
-- Size: the top's own logic is 3.1 times the plan (R46), and the slice 1.5 times
-  its cell estimate. The slice's cells grew 20% from the scan netlist through the
-  tree, more than the 16% its outline allows, so utilisation ends at 56% (R13, R15).
+- Slice timing at sign-off: setup -43.1 ps on input-fed paths (`cmd_in` to the
+  fetch port), -26.1 ps from the line bus select copies to the line bus outputs,
+  hold -13.8 ps at FF at the fabric response inputs, port skew 69.3 ps on the
+  select copies, slew 0.36 ns at the lockup latches (R17). The scripted ECO stage
+  (`flow/rsc_slice/eco.tcl`) repaired setup to -19.3 ps but its detailed route
+  stopped on nets without guides (R18), so the routed slice is that of R17.
+- The sign-off's comparison of the final slice netlist with the RTL leaves 44
+  outputs and 2,960 registers unmatched, while equivalence with the synthesised
+  netlist and gate-level simulation of every run pass (R17); not yet explained.
+- Top: detailed routing has not finished (23,268 violations after the first pass,
+  R31), so there is no top GDS, netlist or layout sign-off, and the project's
+  flat timing and clock arrival checks have nothing to read. The top was laid out
+  around the 83.106 um slice; it must be laid out again from the routed slice's
+  abstract (86.454 um). The clock gate enables miss by up to 251 ps (R30), which
+  needs an RTL change, so the RTL is not frozen and the outline not fixed.
+- Size: the top's own logic is 3.1 times the plan (R27), the slice 1.5 times its
+  cell estimate (R17). Neither has been padded or cut.
 - Throughput patterns that the workload does not judge: back-to-back 64-byte reads
-  of one stream reach about 0.59 beats per cycle, limited by the scoreboard's
-  refill from the request table, and grouped arrivals with every half 0 first
-  about 0.81 (review rows L10, L16).
-- The protocol models predate the head and next-request registers, the per-bus
-  combiner queues, the second write port and the stepped reservation change
-  (review row L19). The slice's bench at 32 streams hangs stream 1 in the model
-  run, cause not yet found (review row L20).
-- Six mutants survive within the bars (R47). The top's scan stitching script repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl` and `flow/common/scan_stitch.tcl`), which should share one procedure.
+  of one stream reach about 0.59 beats per cycle, grouped arrivals with every half
+  0 first about 0.81 (review rows L10, L16).
+- Two mutants survive, one unreachable at 8 streams and one overwritten before it
+  is read (R48); the reasoning is written, not proved. The top's scan stitching
+  script repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl`
+  and `flow/common/scan_stitch.tcl`).
 - Not built: the ECO.
