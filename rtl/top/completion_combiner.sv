@@ -493,26 +493,36 @@ module completion_combiner
     header[CPL_COMPLETER_LSB +: 16]                      = completer_id;
   end
 
+  // The gates open on a ready beat, not on a load: rp_cpl_ready arrives late
+  // in the cycle (its 400 ps input budget) and a gate over 600 registers is
+  // clocked ahead of them by its own subtree, which left the enable path no
+  // time. The port's ready selects the registers' hold path instead, as the
+  // data input of an ordinary register. The registers load in the same
+  // cycles as before: load = beat_ready & output_free.
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (beat_ready),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 
   clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (load & !started),
+    .enable      (beat_ready & !started),
     .test_enable (scan_en),
     .gated_clk   (header_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    data_q <= beat_data;
+    if (output_free) begin
+      data_q <= beat_data;
+    end
   end
 
   always_ff @(posedge header_clock) begin
-    header_q <= header;
+    if (output_free) begin
+      header_q <= header;
+    end
   end
 
   // The primary entry is freed when the last beat of its request is accepted

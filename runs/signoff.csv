@@ -1,0 +1,17 @@
+name,figure,value
+rsc_slice,bench_fetch_latency_cycles,4
+rsc_slice,bench_head_to_beat_cycles,11
+rsc_slice,bench_throughput_pct,99.37
+rsc_slice,cell_area_um2,5927.66
+rsc_slice,core_area_um2,17436.9
+rsc_slice,die_area_um2,17483.6
+rsc_slice,excepted_endpoints,40
+rsc_slice,exceptions,7
+rsc_slice,hold_slack_ns,-0.014736
+rsc_slice,multicycles,5
+rsc_slice,period_ns,1
+rsc_slice,power_mw,58.2852
+rsc_slice,setup_slack_ns,-0.043103
+rsc_slice,synth_cells,32471
+rsc_slice,timed_endpoints,29362
+rsc_slice,wire_length_um,440918
