@@ -130,6 +130,8 @@ export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/place_finish.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL            = $(TOP_HOOKS)/post_cts.tcl
+# Hold repair after the tree stops after this many endpoint repairs
+export TOP_HOLD_ITERATIONS    ?= 500
 
 # ============================================================================
 # Routing

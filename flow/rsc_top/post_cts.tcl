@@ -63,8 +63,10 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
 # Setup repair on placement estimates gained about 1 ps of WNS and no TNS
-# an iteration, at 12 seconds each (run R28), so only hold is repaired here
-repair_timing_helper -hold
+# an iteration, at 12 seconds each (run R28), so only hold is repaired here.
+# Hold repair mends about one endpoint an iteration of several seconds, and
+# the tree leaves thousands (run R30), so it stops after a set number.
+repair_timing_helper -hold -max_iterations $::env(TOP_HOLD_ITERATIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

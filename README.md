@@ -70,7 +70,7 @@ the design has been neither padded nor cut to meet them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (49 minutes on a clean clone beside other runs, 17 of them mutants and 22 the slice's placement) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (28 minutes, 1,709 s, on a clean clone of c910df3 beside other runs, 11 of them mutants and 10 the slice's placement; the landed CI run of 374a08d took 1,496 s) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
