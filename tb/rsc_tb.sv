@@ -25,6 +25,8 @@ module rsc_tb;
   localparam int          REG_RESET_MIN    = 4;      // reg_clk cycles
   localparam int          CORE_RELEASE_MAX = 8;      // clk cycles to rp_req_ready and fabK_active
   localparam int          ACK_FALL_MAX     = 23;     // clk cycles from core reset to csr_ack low
+  localparam int          BUS_QUEUE_LINES  = 6;      // combiner queue of each line bus
+  localparam int          RUN_RECORDS      = 8;      // combiner run records
 
   // ==========================================================================
   // Clocks
@@ -2416,10 +2418,209 @@ module rsc_tb;
     u_ref.limit_slack = 16;
   endtask
 
+  // Stream alone asks for two lines more than it may hold in one slice, all
+  // held in the fabric, and its fetches stop at exactly its share. A line
+  // counted twice or lost in the pool moves that point. The others'
+  // reservations are raised first, which keeps the share small.
+  task automatic stream_share(int stream, int slice, string what);
+    logic [63:0] page;
+    int unsigned first;
+    int unsigned fetches;
+    int          settled;
+    int          count;
+    for (int s = 0; s < streams; s++)
+      if (s != stream)
+        write_stream(s, 112 / streams, 64);
+    settle_registers();
+    page  = WINDOW + (64'(rng.below(1 << 20)) << 12);
+    fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+    first = fab_slice_fetches(slice);
+    count = share_cap(stream) + 2;
+    for (int i = 0; i < count; i++)
+      u_req.push(request_for(stream, stride_address(page + 64'(64 * slice), i, 256), 16, 4'b1111, 4'b1111));
+    settled = 0;
+    while (settled < 2) begin
+      fetches = fab_slice_fetches(slice);
+      idle(20);
+      settled = (fab_slice_fetches(slice) == fetches && u_req.depth() == 0) ? settled + 1 : 0;
+    end
+    if (fetches - first != unsigned'(share_cap(stream)))
+      bench_error($sformatf("%s: stream %0d took %0d lines of slice %0d, expected exactly %0d",
+                            what, stream, fetches - first, slice, share_cap(stream)));
+    fab_stall(1'b0, '0, '1);
+    wait_drain(1500, what);
+    for (int s = 0; s < streams; s++)
+      if (s != stream)
+        write_stream(s, 2, 64);
+    settle_registers();
+  endtask
+
+  // Register handshake edges, for the acknowledge time of a write
+  real csr_req_rise_ns = 0.0;
+  real csr_ack_rise_ns = 0.0;
+
+  always @(posedge csr_req)
+    csr_req_rise_ns = $realtime;
+
+  always @(posedge csr_ack)
+    csr_ack_rise_ns = $realtime;
+
+  // Stream 0's reservation moves from 2 to 3 and back while the only line of
+  // one of its reads is released. Every write starts at the same reg_clk
+  // phase and the line arrives one cycle later in each case, so the hold
+  // begins in every cycle from before the line's release decision to after
+  // its credit return. The drain of the returns is checked by the credit
+  // pool's assertions and the counts that it leaves by the stream's share.
+  localparam int DRAIN_CASES = 12;
+
+  task automatic model_drain();
+    logic [63:0]     address;
+    logic [57:0]     line;
+    longint unsigned start;
+    real             plain_ns;
+    real             taken_ns;
+    int              reserve;
+    int              count;
+
+    // acknowledge time of a write that holds no stream
+    write_control(256, 16'h7171);
+    plain_ns = csr_ack_rise_ns - csr_req_rise_ns;
+
+    fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+    count = 0;
+    for (int delay = 0; delay < DRAIN_CASES; delay++)
+      for (int step = 0; step < 2; step++) begin
+        reserve = (step == 0) ? 3 : 2;
+        address = stride_address(WINDOW + 64'h40_0000, count, 256);
+        line    = 58'(address >> 6);
+        count++;
+        u_req.push(request_for(0, address, 16, 4'b1111, 4'b1111));
+        start = cycle_now;
+        while (fab_fetched_at(line) == 0 && cycle_now < start + 100)
+          @(negedge clk);
+        if (fab_fetched_at(line) == 0)
+          bench_error("model drain: the read was not fetched within 100 cycles");
+        @(negedge reg_clk);
+        fork
+          begin
+            @(negedge reg_clk);
+            write_stream(0, reserve, 64);
+          end
+          begin
+            idle(delay);
+            fab_release(line, 0);
+          end
+        join
+
+        // The stream is quiet for at least |3 - 2| + 7 cycles after the
+        // write, more than one reg_clk cycle
+        taken_ns = csr_ack_rise_ns - csr_req_rise_ns;
+        if (taken_ns < plain_ns + REG_PERIOD_NS - 0.01)
+          bench_error($sformatf("model drain: reservation write acknowledged %0.1f ns after csr_req, a plain write %0.1f ns",
+                                taken_ns, plain_ns));
+        wait_drain(400, "model drain");
+      end
+    fab_stall(1'b0, '0, '1);
+    settle_registers();
+    stream_share(0, 0, "model drain");
+  endtask
+
+  // A run of four lines is decided while one line bus's queue is full: the
+  // output register holds one line of that bus, which returned its place,
+  // and the queue six more. The run's first release takes a line on each
+  // bus, so it waits until rp_cpl_ready rises and the full queue frees a
+  // place. The run starts on the even bus with the odd queue full, then on
+  // the odd bus with the even queue full.
+  localparam int FULL_QUEUE_READS = BUS_QUEUE_LINES + 1;
+
+  task automatic model_first_release();
+    logic [63:0]     page;
+    logic [63:0]     run_address;
+    longint unsigned start;
+    int              found;
+    u_ref.keep_records = 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      u_ref.finished.delete();
+      ready_mode  = 2;
+      page        = WINDOW + (64'(rng.below(1 << 20)) << 13);
+      run_address = page + 64'h1000 + 64'(64 * side);
+      fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+      for (int i = 0; i < FULL_QUEUE_READS; i++)
+        u_req.push(request_for(0, page + 64'(64 * (1 - side) + 128 * i), 16, 4'b1111, 4'b1111));
+      u_req.push(request_for(0, run_address, 64, 4'b1111, 4'b1111));
+      start = cycle_now;
+      while (fab_held(0) + fab_held(1) + fab_held(2) + fab_held(3) < FULL_QUEUE_READS + 4
+             && cycle_now < start + 200)
+        @(negedge clk);
+      if (fab_held(0) + fab_held(1) + fab_held(2) + fab_held(3) < FULL_QUEUE_READS + 4)
+        bench_error("model first release: the reads were not all fetched within 200 cycles");
+
+      // The single lines first, then the run's later lines and its first
+      // line last, so that the run is decided with all four lines ready
+      for (int i = 0; i < FULL_QUEUE_READS; i++)
+        fab_release(58'((page + 64'(64 * (1 - side) + 128 * i)) >> 6), i % 2);
+      idle(40);
+      for (int l = 1; l < 4; l++)
+        fab_release(58'(run_address >> 6) + 58'(l), l % 2);
+      idle(40);
+      fab_release(58'(run_address >> 6), 0);
+      idle(60);
+      fab_stall(1'b0, '0, '1);
+      ready_mode = 0;
+      wait_drain(600, "model first release");
+
+      // every line was ready at the decision, so the read is one completion
+      found = 0;
+      foreach (u_ref.finished[i])
+        if (u_ref.finished[i].length_dw == 64) begin
+          found++;
+          if (u_ref.finished[i].completions != 1)
+            bench_error($sformatf("model first release: 256-byte read in %0d completions, expected 1",
+                                  u_ref.finished[i].completions));
+        end
+      if (found != 1)
+        bench_error($sformatf("model first release: %0d 256-byte reads completed, expected 1", found));
+    end
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b0;
+  endtask
+
+  // Twelve one-line reads on a 64-byte stride are ready while rp_cpl_ready
+  // is low. The output register takes the first beat and returns its run
+  // record, eight runs then hold every record with four lines on each bus,
+  // and the later runs wait for a record while both queues still have two
+  // places.
+  localparam int RECORD_READS = RUN_RECORDS + 4;
+
+  task automatic model_run_records();
+    logic [63:0] page;
+    int          single;
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b1;
+    ready_mode = 2;
+    page       = random_address(1024, 1'b1) & ~64'hFFF;
+    for (int i = 0; i < RECORD_READS; i++)
+      u_req.push(request_for(0, page + 64'(64 * i), 16, 4'b1111, 4'b1111));
+    idle(150);
+    ready_mode = 0;
+    wait_drain(600, "model run records");
+
+    // each read is one completion, in request order
+    single = 0;
+    foreach (u_ref.finished[i])
+      if (u_ref.finished[i].completions == 1)
+        single++;
+    if (u_ref.finished.size() != RECORD_READS || single != RECORD_READS)
+      bench_error($sformatf("model run records: %0d reads completed, %0d in one completion, expected %0d",
+                            u_ref.finished.size(), single, RECORD_READS));
+    u_ref.finished.delete();
+    u_ref.keep_records = 1'b0;
+  endtask
+
   task automatic test_model();
     int unsigned     beats;
     longint unsigned start;
-    watchdog_limit = 12000;
+    watchdog_limit = 20000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'h7070);
 
@@ -2434,6 +2635,11 @@ module rsc_tb;
     model_two_requests();
     restart(32, 1'b0);
     model_limit_plus_one();
+    restart(32, 1'b0);
+    model_drain();
+    restart(32, 1'b0);
+    model_first_release();
+    model_run_records();
 
     // unaligned runs: 64 and 128 bytes at offset 16
     fab_set_all(fabric_defaults());
