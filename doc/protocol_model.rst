@@ -350,8 +350,9 @@ Counterexamples
 
 Every counterexample below has a directed test, described in
 ``tests/cases/model_counterexamples.txt``. The first five were found by the
-models of run R01, and the others by the seeded faults of run R49. The tests
-of the last three are not yet in the testbench.
+models of run R01, and the others by the seeded faults of run R49. The two
+of decision 11 are replayed by the collide run's handover sweep, and the
+others by the model run (run R51).
 
 * A credit rule that grants a reserved line without a free line allocates
   from an empty free list. Stream 0's reservation is raised to 2 after it has

@@ -2479,6 +2479,8 @@ module rsc_tb;
     longint unsigned start;
     real             plain_ns;
     real             taken_ns;
+    real             shortest_ns;
+    real             longest_ns;
     int              reserve;
     int              count;
 
@@ -2487,7 +2489,9 @@ module rsc_tb;
     plain_ns = csr_ack_rise_ns - csr_req_rise_ns;
 
     fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
-    count = 0;
+    count       = 0;
+    shortest_ns = 1.0e9;
+    longest_ns  = 0.0;
     for (int delay = 0; delay < DRAIN_CASES; delay++)
       for (int step = 0; step < 2; step++) begin
         reserve = (step == 0) ? 3 : 2;
@@ -2515,6 +2519,10 @@ module rsc_tb;
         // The stream is quiet for at least |3 - 2| + 7 cycles after the
         // write, more than one reg_clk cycle
         taken_ns = csr_ack_rise_ns - csr_req_rise_ns;
+        if (taken_ns < shortest_ns)
+          shortest_ns = taken_ns;
+        if (taken_ns > longest_ns)
+          longest_ns = taken_ns;
         if (taken_ns < plain_ns + REG_PERIOD_NS - 0.01)
           bench_error($sformatf("model drain: reservation write acknowledged %0.1f ns after csr_req, a plain write %0.1f ns",
                                 taken_ns, plain_ns));
@@ -2522,6 +2530,8 @@ module rsc_tb;
       end
     fab_stall(1'b0, '0, '1);
     settle_registers();
+    $display("INFO model drain: %0d reservation writes acknowledged %0.1f to %0.1f ns after csr_req, a CONTROL write %0.1f ns",
+             count, shortest_ns, longest_ns, plain_ns);
     stream_share(0, 0, "model drain");
   endtask
 
