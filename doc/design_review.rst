@@ -392,7 +392,8 @@ each finding, and rows still marked open are not fixed.
        architecture stops its model. What each model leaves out is listed in
        the protocol model section.
      - ``make model`` and ``make model-faults`` (run R49), the directed cases
-       from the models' counterexamples
+       from the models' counterexamples in ``+test=model`` and
+       ``+test=collide`` (run R51)
    * - L20
      - With the top at 32 streams the bench's model run leaves stream 1 with
        seven requests that never complete after the free-line scenario, which

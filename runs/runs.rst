@@ -430,3 +430,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - model run passes at 32 streams after its scenarios were sized by STREAMS
+   * - R51
+     - both
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - three model counterexamples now directed cases of the model run, each failing on its seeded fault; 12 of 12 runs pass at both levels, slice mutants 29 of 30 and 20 of 20, survivor 22 traced as equivalent
