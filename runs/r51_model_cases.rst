@@ -287,15 +287,18 @@ passes, as the sign-off command's mutant did.
 Results
 =======
 
-``make bench SIGNOFF_CORES=2`` passed at both levels (log
-``build/logs/bench.log``, 2 min 24 s), with the model run at 9,177 cycles
-(5,502 before) and 1.45 s, and the twelve runs at 15.2 s together:
+``make bench SIGNOFF_CORES=2`` passed at both levels on the first commit of
+the cases (log ``build/logs/bench.log``, 2 min 24 s), and ``make bench
+SIGNOFF_CORES=1`` again on the final one, which only adds the drain case's
+printed line (log ``build/logs/bench_final.log``, 3 min 42 s). The model run
+takes 9,177 cycles (5,502 before), 1.09 s, and the twelve runs 14.2 s
+together:
 
 .. code-block:: text
 
-   rsc_top    PASS  bench  16 of 16 items passed, 72 s
+   rsc_top    PASS  bench  16 of 16 items passed, 109 s
               figures: bench_throughput_pct=99.37 bench_fetch_latency_cycles=4 bench_head_to_beat_cycles=11
-   rsc_slice  PASS  bench  15 of 15 items passed, 70 s
+   rsc_slice  PASS  bench  15 of 15 items passed, 111 s
 
 The slice's second bench at 32 streams is run only by the mutant check. Built
 by hand with the sign-off command's options, its five runs passed, the model
@@ -326,10 +329,10 @@ run (``+test=model +seed=17``) at 11,826 cycles in 2.2 s.
      - 13 of 13
    * - model run, 8 streams
      - 5,502 cycles, 0.63 s
-     - 9,177 cycles, 1.45 s
+     - 9,177 cycles, 1.09 s
    * - twelve runs of the top's bench
      - 11.3 s
-     - 15.2 s, on a machine with other runs
+     - 14.2 s, on a machine with other runs
    * - ``rsc_slice`` mutants, all and control
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20

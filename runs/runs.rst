@@ -439,4 +439,4 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 
-     - three model counterexamples now directed cases of the model run, each failing on its seeded fault; 12 of 12 runs pass at both levels, slice mutants 29 of 30 and 20 of 20, survivor 22 traced as equivalent
+     - three model counterexamples now directed cases of the model run, each failing on its seeded fault; 12 of 12 runs pass at both levels, mutants top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20, survivors 7, 25 and 22 traced as changing nothing
