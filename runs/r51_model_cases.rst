@@ -281,8 +281,12 @@ The 48 reads fall at 1 and 2 ns of the two runs that start from a random state
 output is judged. After the reset the mutated value differed in 29,728
 slice-cycles and was never read.
 
-With ``+fault_m22`` the same copy applies the mutation by hand, and every run
-passes, as the sign-off command's mutant did.
+The slice's second bench, with the top at 32 streams, reaches the upper
+stream numbers. Its five runs showed the mutated value differing in 2,847,
+910, 846, 1,308 and 620 slice-cycles (collide, limits, errors, random and
+model), read only in the first two cycles of the random run, before the
+reset. With ``+fault_m22`` the same copy applies the mutation by hand, and
+every run of both benches passes, as the sign-off command's mutant did.
 
 Results
 =======
@@ -356,7 +360,14 @@ Not done
 ========
 
 Mutant 22's equivalence rests on the reasoning and the shadow counts above,
-not on a proof with the interface's rules as assumptions. The two cases whose
+not on a proof. A scratch proof of the invariant (no stream advances in the
+cycle of its own check) was tried on the tracker alone, with the interface's
+rules as assumptions (one write of each half, allocation of free lines only,
+release at least two cycles after the line's event, a successor that is a
+later line of the stream) and ten helper invariants, at 4 streams. Its
+bounded check passed 3 cycles, but neither induction with ``yices`` nor
+``abc pdr`` finished within 40 minutes, and nothing of it is committed. Top
+survivor 7 rests on the reasoning above alone. The two cases whose
 outcome the scenario descriptions state more tightly than the bench checks
 are listed in the first table (the 7-cycle fetch after an early credit
 return, and the cycle of the reservation change mid-traffic). Gate-level
