@@ -364,9 +364,9 @@ not on a proof. A scratch proof of the invariant (no stream advances in the
 cycle of its own check) was tried on the tracker alone, with the interface's
 rules as assumptions (one write of each half, allocation of free lines only,
 release at least two cycles after the line's event, a successor that is a
-later line of the stream) and ten helper invariants, at 4 streams. Its
-bounded check passed 3 cycles, but neither induction with ``yices`` nor
-``abc pdr`` finished within 40 minutes, and nothing of it is committed. Top
+later line of the stream) and fifteen helper invariants, at 4 streams.
+Neither one-step induction with ``yices`` nor ``abc pdr`` finished within 40
+minutes, and nothing of it is committed. Top
 survivor 7 rests on the reasoning above alone. The two cases whose
 outcome the scenario descriptions state more tightly than the bench checks
 are listed in the first table (the 7-cycle fetch after an early credit
