@@ -278,8 +278,8 @@ committed bench at 8 streams (each run as the sign-off starts it, with
 
 The 48 reads fall at 1 and 2 ns of the two runs that start from a random state
 (``+verilator+rand+reset+2``), before the slices' reset has acted, when no
-output is judged. After the reset the mutated value differed in 29,728
-slice-cycles and was never read.
+output is judged. In all, the mutated value differed in 29,728 slice-cycles
+and was read in none after the reset.
 
 The slice's second bench, with the top at 32 streams, reaches the upper
 stream numbers. Its five runs showed the mutated value differing in 2,847,
