@@ -103,7 +103,7 @@ line's credit return is counted 3 cycles after the decision in every case, so
 the hold begins before, with and after that return. A hold in the decision's
 own cycle cannot occur, because the decision then sees the hold and waits.
 Every write must be acknowledged at least one ``reg_clk`` cycle later than a
-CONTROL write, because the stream stays quiet for |3 - 2| + 7 cycles, and the
+CONTROL write, because the stream stays quiet for ``|3 - 2| + 7`` cycles, and the
 run printed:
 
 .. code-block:: text
