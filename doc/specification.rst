@@ -870,29 +870,26 @@ keeps the platform's margin of a quarter everywhere else.
 10.6 Figures of the built top
 -----------------------------
 
-The table gives the outline that the rule of section 10.1.1 gave for the merged
-RTL at 8 streams, with the earlier slice outline of 83.106 by 202.23 um. The
-figures rest on early slice views. The routed slice is 86.454 um wide, and the
-top is to be laid out again from its abstract: 3.35 um more a slice narrows the
-west column by 13.4 um, to about 99 um, against the 90.3 um its cells need.
+The table gives the outline that the rule of section 10.1.1 gave for the RTL at
+8 streams and the routed slice's abstract of 86.454 by 202.23 um (run R33).
 
 ==========================================  ==========================
 figure                                      value
 ==========================================  ==========================
-cell area A, flops as scan flops            8,905 um2
-region needed, 1.20 A / 0.55 plus tables    20,358 um2
-column width that the area needs            90.3 um
+cell area A, flops as scan flops            9,556 um2
+region needed, 1.20 A / 0.55 plus tables    21,778 um2
+column width that the area needs            96.6 um
 die height, set by the slices               220.59 um (12.10 + 202.23 + 6.26)
 die width, 2.2 times the height             485.30 um
-west column width C                         112.48 um
-slice pitch P                               91.20 um (83.106 + 8.094)
-channels between slices, east, south        8.09, 8.02 and 12.10 um
+die area                                    107,052 um2
+west column width C                         99.32 um
+slice pitch P                               94.46 um (86.454 + 8.010)
+channels between slices, east, south        8.01, 8.12 and 12.10 um
 north channel                               6.26 um
 ==========================================  ==========================
 
-Because the slices now set the height, the column is wider than its cells need
-and there is no band north of the slices. The top's placed cells fill 36% of
-the column.
+Because the slices set the height, there is no band north of the slices, and
+the column is 2.7 um wider than its cells need.
 
 11 Clocking
 ===========
@@ -912,6 +909,13 @@ registers, so that the top's mean register arrival lands on the slice's mean.
 The offset of each slice is reported after the tree at both corners, as the
 clock pin's arrival plus that midpoint less the mean arrival at the top's own
 registers.
+
+The reset control's registers are the only free-running registers that the
+placer would pull out of the west column, toward the slices' port gates. One of
+them at the far end of the die stretched the register tree over the whole die
+and left neighbouring leaves 330 ps apart (run R33). They are therefore placed
+beside the clock port after global placement, and the reset nets are buffered
+instead.
 
 The top's two table macros are taken off the tree while it is built, because the
 tree builder would put them on the slices' tree, and are then joined to the leaf

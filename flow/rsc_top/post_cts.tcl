@@ -64,9 +64,15 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
 # Setup repair on placement estimates gained about 1 ps of WNS and no TNS
 # an iteration, at 12 seconds each (run R28), so only hold is repaired here.
-# Hold repair mends about one endpoint an iteration of several seconds, and
-# the tree leaves thousands (run R30), so it stops after a set number.
-repair_timing_helper -hold -max_iterations $::env(TOP_HOLD_ITERATIONS)
+# Hold repair mends about one endpoint an iteration. With 10 ps of margin it
+# met 8,526 endpoints and gained 0.5 ps an iteration after 3,900 buffers; with
+# 4 ps it met 5,672 and stopped the stage with RSZ-0060 at a cap of 8% (5,673
+# buffers, 30 minutes, run R34). A cap of 0 leaves hold to the sign-off list.
+if {$::env(TOP_HOLD_BUFFER_PERCENT) > 0} {
+  if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 980 "hold repair stopped: $message"
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
