@@ -1,52 +1,216 @@
 # ============================================================================
-# eco.tcl: timing repair on the routed slice, from extracted parasitics
+# eco.tcl: clock and timing repair on the routed slice
 # ============================================================================
 
-# The repair after global routing works from estimated wires. The routed
-# slice is extracted here, repaired for setup, hold and slew against the
-# constraints of the built tree, and only the changed nets are routed again.
-# The flow's run target sources this file with the stage's variables.
+# The flow's repair after global routing works from estimated wires, and the
+# routed slice missed setup, hold, a slew limit and the port skew once
+# extracted (run R17). This stage takes the routed and filled database,
+# mends the tree first and the data paths second, each from extracted
+# parasitics, and routes only the nets that changed. The flow's run target
+# sources it with the stage's variables.
+
+set hooks [file dirname [file normalize [info script]]]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-set ::clock_tree_built 1
-source $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
+load_design 5_3_fillcell.odb 5_route.sdc
 
 # Supply pins of cells that the floorplan scripts added
 global_connect
 
-# ============================================================================
-# Extraction
-# ============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_route_eco_before.spef
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# ============================================================================
-# Repair
-# ============================================================================
-
 set block [ord::get_db_block]
+set eco_rules $::env(RCX_RULES)
+set eco_spef  $::env(RESULTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+
+# One set of extraction rules serves every corner. The constraints are read
+# again on the new parasitics, since their port delays count from the mean
+# clock arrival, and the parasitics once more after them, since a load set
+# after the parasitics is timed wrongly until they are read again.
+proc extract_all {} {
+  global eco_rules eco_spef
+  extract_parasitics -ext_model_file $eco_rules
+  write_spef $eco_spef
+  foreach pass {constraints parasitics} {
+    foreach corner [sta::corners] {
+      read_spef -corner [$corner name] $eco_spef
+    }
+    if {$pass eq "constraints"} {
+      set ::clock_tree_built 1
+      source $::env(TREE_SDC_FILE)
+    }
+  }
+}
+
+proc report_stage {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    puts "ECO $label mean clock arrival $name [format %.1f [mean_clock_arrival clk $name]] ps"
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+proc driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each net's pins, to find the nets that a repair rewired
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The router reads the guides of every net. An incremental global route
+# started on a database read from disk left thousands of untouched nets
+# with guides that miss their pins (run R18), so the slice is global-routed
+# afresh in this session before the first change, and the line bus ports
+# get their straight guides back before each detailed route.
+proc route_again {nets} {
+  global hooks
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  uplevel #0 [list source $hooks/line_guides.tcl]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+extract_all
+report_stage "before repair"
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+remove_fillers
+source $hooks/route_capacity.tcl
+pin_access
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree builder hung the leaves of the line select copies, which stand in
+# the channel between the upper macros, on a branch buffer 40 to 100 um south
+# of them, and gave each a dummy load: those registers came 55 to 66 ps after
+# the mean arrival at SS (run R17). Each such leaf moves up one level, onto
+# the nearest buffer that its branch's grandparent drives, and loses its
+# dummy load. Leaves that also clock other registers stay.
+set select_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match "line_select*" [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set leaf [driver $clock_pin]
+  if {$leaf eq "NULL" || $leaf in $select_leaves} continue
+  set others 0
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    set load [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match "line_select*" $load] && ![string match "clkload*" $load]} {
+      incr others
+    }
+  }
+  if {!$others} {
+    lappend select_leaves $leaf
+  }
+}
+if {![llength $select_leaves]} {
+  utl::error FLW 992 "no clock leaf serves the line select registers alone"
+}
+
+global_route -start_incremental
+
+set clock_nets {}
+foreach leaf $select_leaves {
+  set input  [$leaf findITerm A]
+  set branch [driver $input]
+  set parent [driver [$branch findITerm A]]
+  set above  [driver [$parent findITerm A]]
+  lassign [center $leaf] leaf_x leaf_y
+
+  set nearest  NULL
+  set shortest 0
+  foreach iterm [[[$above findITerm Y] getNet] getITerms] {
+    set candidate [$iterm getInst]
+    if {$candidate eq $above || [[$candidate getMaster] getName] ne [[$parent getMaster] getName]} continue
+    lassign [center $candidate] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "NULL" || $distance < $shortest} {
+      set nearest  $candidate
+      set shortest $distance
+    }
+  }
+
+  set old_net [$input getNet]
+  set new_net [[$nearest findITerm Y] getNet]
+  $input disconnect
+  $input connect $new_net
+  utl::info FLW 993 "[$leaf getName] moved from [$branch getName] to [$nearest getName], [expr {$shortest / 1000.0}] um away"
+
+  set leaf_net [[$leaf findITerm Y] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    set load [$iterm getInst]
+    if {[string match "clkload*" [$load getName]]} {
+      utl::info FLW 994 "dummy load [$load getName] removed from [$leaf getName]"
+      odb::dbInst_destroy $load
+    }
+  }
+  foreach net [list $old_net $new_net $leaf_net] {
+    if {$net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
+}
+
+route_again $clock_nets
+extract_all
+report_stage "after the clock repair"
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
 set before [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
+set pins_before [net_pins]
 
-remove_fillers
 global_route -start_incremental
 
-repair_design -max_wire_length 0
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Sign-off read setup up to 7 ps worse than this extraction, and flat timing
+# at the top reads hold inside the slice 4 to 6 ps worse than the slice
+# alone, so both repairs aim 10 ps past zero.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
 
 # Only new and resized cells move in legalisation
 set held {}
@@ -64,9 +228,9 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell are routed again
+# Nets of every new, resized or moved cell, and nets whose pins changed
 set changed 0
-set touched [dict create]
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set box  [$inst getBBox]
@@ -75,24 +239,26 @@ foreach inst [$block getInsts] {
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
   }
 }
 utl::info FLW 991 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_again [dict values $touched]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+extract_all
+report_stage "after routing"
 
 # ============================================================================
 # Result
