@@ -31,8 +31,8 @@ proc extract_all {} {
   extract_parasitics -ext_model_file $eco_rules
   write_spef $eco_spef
   foreach pass {constraints parasitics} {
-    foreach corner [sta::corners] {
-      read_spef -corner [$corner name] $eco_spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $eco_spef
     }
     if {$pass eq "constraints"} {
       set ::clock_tree_built 1
@@ -46,9 +46,8 @@ proc report_stage {label} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  foreach corner [sta::corners] {
-    set name [$corner name]
-    puts "ECO $label mean clock arrival $name [format %.1f [mean_clock_arrival clk $name]] ps"
+  foreach corner $::env(CORNERS) {
+    puts "ECO $label mean clock arrival $corner [format %.1f [mean_clock_arrival clk $corner]] ps"
   }
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
@@ -81,26 +80,39 @@ proc net_pins {} {
   return $pins
 }
 
-# The router reads the guides of every net. An incremental global route
-# started on a database read from disk left thousands of untouched nets
-# with guides that miss their pins (run R18), so the slice is global-routed
-# afresh in this session before the first change, and the line bus ports
-# get their straight guides back before each detailed route.
+# The detailed router assigns tracks to every net that has guides and lays
+# those wires over the routed ones: with the guides of the routed slice, or
+# with fresh ones for every net, its first pass reached 900,000 violations
+# (runs R18 and R19). The incremental global route needs the whole slice
+# global-routed in this session first, since one started on a database read
+# from disk gave guides that miss the pins of untouched nets (run R18). Only
+# the nets routed again keep guides, and the router takes the other nets'
+# wires as they are.
 proc route_again {nets} {
-  global hooks
+  set again [dict create]
   foreach net $nets {
+    dict set again [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-  uplevel #0 [list source $hooks/line_guides.tcl]
+
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $again [$net getName]]} {
+      incr kept [llength [$net getGuides]]
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  utl::info FLW 995 "[dict size $again] nets routed again, $kept guides kept"
+
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-
-extract_all
-report_stage "before repair"
 
 # ============================================================================
 # Global route
@@ -108,7 +120,6 @@ report_stage "before repair"
 
 remove_fillers
 source $hooks/route_capacity.tcl
-pin_access
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
