@@ -26,19 +26,107 @@ define_process_corner -ext_model_index 0 X
 # again on the new parasitics, since their port delays count from the mean
 # clock arrival, and the parasitics once more after them, since a load set
 # after the parasitics is timed wrongly until they are read again.
-proc extract_all {} {
-  global eco_rules eco_spef
-  extract_parasitics -ext_model_file $eco_rules
-  write_spef $eco_spef
+proc read_parasitics {spef} {
   foreach pass {constraints parasitics} {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $eco_spef
+      read_spef -corner $corner $spef
     }
     if {$pass eq "constraints"} {
       set ::clock_tree_built 1
       source $::env(TREE_SDC_FILE)
     }
   }
+}
+
+proc extract_all {} {
+  global eco_rules eco_spef
+  extract_parasitics -ext_model_file $eco_rules
+  write_spef $eco_spef
+  read_parasitics $eco_spef
+}
+
+# A copy of the extracted parasitics in which the named nets, whose wires
+# are not yet routed again, are a star of wires from the driver to each load
+# at the platform's clock wire values (51 ohm and 0.145 fF a micron)
+proc spef_with_stars {source target nets} {
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  set dropped [dict create]
+  set in  [open $source r]
+  set out [open $target w]
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted [string map {\\ {}} $name]]} {
+      dict set dropped $index 1
+    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
+      set skip [dict exists $dropped $index]
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+
+  foreach net $nets {
+    set driver NULL
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    set caps {}
+    set resistors {}
+    set total 0.0
+    foreach load $loads {
+      lassign [pin_point $load] x y
+      set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+      set half [expr {0.145e-3 * $length / 2}]
+      lappend caps [list [spef_pin $driver] $half] [list [spef_pin $load] $half]
+      lappend resistors [list [spef_pin $driver] [spef_pin $load] [expr {max(51.0 * $length, 0.1)}]]
+      set total [expr {$total + 2 * $half}]
+    }
+    puts $out "\n*D_NET [spef_name [$net getName]] $total"
+    puts $out "*CONN"
+    puts $out "*I [spef_pin $driver] O"
+    foreach load $loads {
+      puts $out "*I [spef_pin $load] I"
+    }
+    puts $out "*CAP"
+    set count 0
+    foreach cap $caps {
+      puts $out "[incr count] [join $cap]"
+    }
+    puts $out "*RES"
+    set count 0
+    foreach resistor $resistors {
+      puts $out "[incr count] [join $resistor]"
+    }
+    puts $out "*END"
+  }
+  close $out
+  return [dict size $dropped]
+}
+
+proc spef_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] {\\&}]
+}
+
+proc spef_pin {iterm} {
+  return "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc report_stage {label} {
@@ -48,6 +136,19 @@ proc report_stage {label} {
   report_tns -digits 1
   foreach corner $::env(CORNERS) {
     puts "ECO $label mean clock arrival $corner [format %.1f [mean_clock_arrival clk $corner]] ps"
+  }
+
+  # Line select copies against the mean
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {corner mean} $means {
+    set offsets {}
+    dict for {pin corners} $pins {
+      if {[string match "line_select*" [sta::get_full_name [$pin instance]]]} {
+        lappend offsets [expr {[dict get $corners $corner] - $mean}]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$offsets]
+    puts "ECO $label line select copies up to [format %.1f [sta::time_sta_ui $latest]] ps after the mean at $corner"
   }
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
@@ -80,6 +181,10 @@ proc net_pins {} {
   return $pins
 }
 
+# A trial (ECO_TRIAL=1) stops after the timing repair with its figures,
+# before the detailed route, and writes nothing.
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+
 # The detailed router assigns tracks to every net that has guides and lays
 # those wires over the routed ones: with the guides of the routed slice, or
 # with fresh ones for every net, its first pass reached 900,000 violations
@@ -111,7 +216,11 @@ proc route_again {nets} {
   }
   utl::info FLW 995 "[dict size $again] nets routed again, $kept guides kept"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # Eight passes at most: a route that has not converged by then stops, and
+  # its violations stand in the report of each pass.
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 8 -verbose 1
+  utl::info FLW 997 "[drt::detailed_route_num_drvs] violations left after detailed routing"
 }
 
 # ============================================================================
@@ -122,6 +231,16 @@ remove_fillers
 source $hooks/route_capacity.tcl
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+extract_all
+report_stage "before repair"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+set pins_before [net_pins]
 
 # ============================================================================
 # Clock tree
@@ -199,22 +318,15 @@ foreach leaf $select_leaves {
   }
 }
 
-route_again $clock_nets
-extract_all
-report_stage "after the clock repair"
+# The moved clock nets are timed on star estimates until they are routed
+set estimated_spef $::env(RESULTS_DIR)/5_4_eco_estimated.spef
+utl::info FLW 996 "[spef_with_stars $eco_spef $estimated_spef $clock_nets] moved clock nets estimated"
+read_parasitics $estimated_spef
+report_stage "after the clock repair, before routing"
 
 # ============================================================================
 # Timing repair
 # ============================================================================
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-set pins_before [net_pins]
-
-global_route -start_incremental
 
 # Sign-off read setup up to 7 ps worse than this extraction, and flat timing
 # at the top reads hold inside the slice 4 to 6 ps worse than the slice
@@ -222,6 +334,13 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+if {$trial} {
+  report_stage "after repair, before routing"
+  report_checks -path_delay max -group_path_count 5 -digits 1
+  report_checks -path_delay min -group_path_count 5 -digits 1
+  exit
+}
 
 # Only new and resized cells move in legalisation
 set held {}
