@@ -5,9 +5,9 @@
 # The flow's repair after global routing works from estimated wires, and the
 # routed slice missed setup, hold, a slew limit and the port skew once
 # extracted (run R17). This stage takes the routed and filled database,
-# mends the tree first and the data paths second, each from extracted
-# parasitics, and routes only the nets that changed. The flow's run target
-# sources it with the stage's variables.
+# mends the tree first and the data paths second, from extracted
+# parasitics, and routes the slice again. The flow's run target sources it
+# with the stage's variables.
 
 set hooks [file dirname [file normalize [info script]]]
 
@@ -185,48 +185,40 @@ proc net_pins {} {
 # before the detailed route, and writes nothing.
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 
-# The detailed router assigns tracks to every net that has guides and lays
-# those wires over the routed ones: with the guides of the routed slice, or
-# with fresh ones for every net, its first pass reached 900,000 violations
-# (runs R18 and R19). The incremental global route needs the whole slice
-# global-routed in this session first, since one started on a database read
-# from disk gave guides that miss the pins of untouched nets (run R18). Only
-# the nets routed again keep guides, and the router takes the other nets'
-# wires as they are.
+# The detailed router does not keep a routed net whose neighbours change.
+# Given guides for every net it laid track wires over the routed ones, and
+# given guides for the changed nets alone it broke the unguided wires around
+# them: 256 violations after its first pass for the four moved clock nets,
+# about 900,000 for 357 nets spread over the slice (runs R18 and R19). Every
+# signal wire is therefore removed, and the slice is routed afresh from the
+# global route of this session, which sees the changed cells, with the line
+# bus ports on their straight guides as in the flow's route stage.
 proc route_again {nets} {
-  set again [dict create]
-  foreach net $nets {
-    dict set again [$net getName] 1
+  global hooks
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr removed
     }
   }
+  utl::info FLW 995 "[llength $nets] nets changed, wires of $removed nets removed"
+
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $again [$net getName]]} {
-      incr kept [llength [$net getGuides]]
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-  utl::info FLW 995 "[dict size $again] nets routed again, $kept guides kept"
-
-  # Eight passes at most: a route that has not converged by then stops, and
-  # its violations stand in the report of each pass.
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 8 -verbose 1
-  utl::info FLW 997 "[drt::detailed_route_num_drvs] violations left after detailed routing"
+  uplevel #0 [list source $hooks/line_guides.tcl]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter 64 -verbose 1
 }
 
 # ============================================================================
 # Global route
 # ============================================================================
 
+# The incremental global route of the changed nets starts from a whole
+# global route of this session. Started on a database read from disk, it
+# gave guides that miss the pins of untouched nets (run R18).
 remove_fillers
 source $hooks/route_capacity.tcl
 global_route -congestion_iterations 10 -allow_congestion \
