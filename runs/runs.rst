@@ -190,6 +190,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - failed: the detailed router found pins of the rewired nets outside their guides and stopped (signal 11); R17 stands
+   * - R19
+     - rsc_slice
+     - ECO stage: clock and timing repair, detailed route stopped in its first pass
+     - -19.3 (after repair, before routing; -35.9 before)
+     - -1.21 (-5.88 before)
+     - +7.3 at FF after repair (-10.7 before)
+     - 
+     - 895,936 at 30% of the first pass
+     - 
+     - select copies within 13 ps of the mean; the router breaks the routed wires around changed nets, so the stage now routes the whole slice again, not yet run; R17 stands
    * - R20
      - rsc_top
      - detailed placement

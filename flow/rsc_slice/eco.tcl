@@ -327,6 +327,34 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
+# Hold repair leaves some registers behind their fabric inputs (RSZ-0064).
+# Each register input still within the margin, and with setup slack to
+# spare, gets a delay cell of its own, for up to three rounds.
+set delay_cells 0
+foreach round {1 2 3} {
+  # Each search frees the paths of the one before, so names come first
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $end endpoint]]
+  }
+  set short {}
+  foreach name $ends {
+    if {[string first "/" $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$setup ne "" && [get_property $setup slack] < 60} continue
+    lappend short $name
+  }
+  if {![llength $short]} break
+  foreach name $short {
+    incr delay_cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [sta::find_pin $name] \
+      -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
+  }
+}
+utl::info FLW 998 "$delay_cells delay cells added at register inputs"
+
 if {$trial} {
   report_stage "after repair, before routing"
   report_checks -path_delay max -group_path_count 5 -digits 1
