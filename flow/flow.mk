@@ -52,7 +52,9 @@ content = $(shell mkdir -p $(SLICE_STAMPS); \
             echo $(SLICE_STAMPS)/$(1))
 
 SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
-SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl))
+# The ECO script (run R19) is not a stage of the flow yet: its whole-slice
+# route has not been run, and the routed slice is run R17's
+SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
 
 # Vt plan: synthesis maps to RVT and LVT only, and the timing repairs swap
 # in SLVT where a path needs it, which keeps SLVT under a third of the cells.

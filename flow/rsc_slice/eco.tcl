@@ -1,52 +1,366 @@
 # ============================================================================
-# eco.tcl: timing repair on the routed slice, from extracted parasitics
+# eco.tcl: clock and timing repair on the routed slice
 # ============================================================================
 
-# The repair after global routing works from estimated wires. The routed
-# slice is extracted here, repaired for setup, hold and slew against the
-# constraints of the built tree, and only the changed nets are routed again.
-# The flow's run target sources this file with the stage's variables.
+# The flow's repair after global routing works from estimated wires, and the
+# routed slice missed setup, hold, a slew limit and the port skew once
+# extracted (run R17). This stage takes the routed and filled database,
+# mends the tree first and the data paths second, from extracted
+# parasitics, and routes the slice again. The flow's run target sources it
+# with the stage's variables.
+
+set hooks [file dirname [file normalize [info script]]]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-set ::clock_tree_built 1
-source $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
+load_design 5_3_fillcell.odb 5_route.sdc
 
 # Supply pins of cells that the floorplan scripts added
 global_connect
 
-# ============================================================================
-# Extraction
-# ============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_route_eco_before.spef
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# ============================================================================
-# Repair
-# ============================================================================
-
 set block [ord::get_db_block]
+set eco_rules $::env(RCX_RULES)
+set eco_spef  $::env(RESULTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+
+# One set of extraction rules serves every corner. The constraints are read
+# again on the new parasitics, since their port delays count from the mean
+# clock arrival, and the parasitics once more after them, since a load set
+# after the parasitics is timed wrongly until they are read again.
+proc read_parasitics {spef} {
+  foreach pass {constraints parasitics} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    if {$pass eq "constraints"} {
+      set ::clock_tree_built 1
+      source $::env(TREE_SDC_FILE)
+    }
+  }
+}
+
+proc extract_all {} {
+  global eco_rules eco_spef
+  extract_parasitics -ext_model_file $eco_rules
+  write_spef $eco_spef
+  read_parasitics $eco_spef
+}
+
+# A copy of the extracted parasitics in which the named nets, whose wires
+# are not yet routed again, are a star of wires from the driver to each load
+# at the platform's clock wire values (51 ohm and 0.145 fF a micron)
+proc spef_with_stars {source target nets} {
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  set dropped [dict create]
+  set in  [open $source r]
+  set out [open $target w]
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted [string map {\\ {}} $name]]} {
+      dict set dropped $index 1
+    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
+      set skip [dict exists $dropped $index]
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+
+  foreach net $nets {
+    set driver NULL
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    set caps {}
+    set resistors {}
+    set total 0.0
+    foreach load $loads {
+      lassign [pin_point $load] x y
+      set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+      set half [expr {0.145e-3 * $length / 2}]
+      lappend caps [list [spef_pin $driver] $half] [list [spef_pin $load] $half]
+      lappend resistors [list [spef_pin $driver] [spef_pin $load] [expr {max(51.0 * $length, 0.1)}]]
+      set total [expr {$total + 2 * $half}]
+    }
+    puts $out "\n*D_NET [spef_name [$net getName]] $total"
+    puts $out "*CONN"
+    puts $out "*I [spef_pin $driver] O"
+    foreach load $loads {
+      puts $out "*I [spef_pin $load] I"
+    }
+    puts $out "*CAP"
+    set count 0
+    foreach cap $caps {
+      puts $out "[incr count] [join $cap]"
+    }
+    puts $out "*RES"
+    set count 0
+    foreach resistor $resistors {
+      puts $out "[incr count] [join $resistor]"
+    }
+    puts $out "*END"
+  }
+  close $out
+  return [dict size $dropped]
+}
+
+proc spef_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] {\\&}]
+}
+
+proc spef_pin {iterm} {
+  return "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc report_stage {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach corner $::env(CORNERS) {
+    puts "ECO $label mean clock arrival $corner [format %.1f [mean_clock_arrival clk $corner]] ps"
+  }
+
+  # Line select copies against the mean
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {corner mean} $means {
+    set offsets {}
+    dict for {pin corners} $pins {
+      if {[string match "line_select*" [sta::get_full_name [$pin instance]]]} {
+        lappend offsets [expr {[dict get $corners $corner] - $mean}]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$offsets]
+    puts "ECO $label line select copies up to [format %.1f [sta::time_sta_ui $latest]] ps after the mean at $corner"
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+proc driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each net's pins, to find the nets that a repair rewired
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# A trial (ECO_TRIAL=1) stops after the timing repair with its figures,
+# before the detailed route, and writes nothing.
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+
+# The detailed router does not keep a routed net whose neighbours change.
+# Given guides for every net it laid track wires over the routed ones, and
+# given guides for the changed nets alone it broke the unguided wires around
+# them: 256 violations after its first pass for the four moved clock nets,
+# about 900,000 for 357 nets spread over the slice (runs R18 and R19). Every
+# signal wire is therefore removed, and the slice is routed afresh from the
+# global route of this session, which sees the changed cells, with the line
+# bus ports on their straight guides as in the flow's route stage.
+proc route_again {nets} {
+  global hooks
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  utl::info FLW 995 "[llength $nets] nets changed, wires of $removed nets removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  uplevel #0 [list source $hooks/line_guides.tcl]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter 64 -verbose 1
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The incremental global route of the changed nets starts from a whole
+# global route of this session. Started on a database read from disk, it
+# gave guides that miss the pins of untouched nets (run R18).
+remove_fillers
+source $hooks/route_capacity.tcl
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+extract_all
+report_stage "before repair"
+
 set before [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
+set pins_before [net_pins]
 
-remove_fillers
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree builder hung the leaves of the line select copies, which stand in
+# the channel between the upper macros, on a branch buffer 40 to 100 um south
+# of them, and gave each a dummy load: those registers came 55 to 66 ps after
+# the mean arrival at SS (run R17). Each such leaf moves up one level, onto
+# the nearest buffer that its branch's grandparent drives, and loses its
+# dummy load. Leaves that also clock other registers stay.
+set select_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match "line_select*" [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set leaf [driver $clock_pin]
+  if {$leaf eq "NULL" || $leaf in $select_leaves} continue
+  set others 0
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    set load [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match "line_select*" $load] && ![string match "clkload*" $load]} {
+      incr others
+    }
+  }
+  if {!$others} {
+    lappend select_leaves $leaf
+  }
+}
+if {![llength $select_leaves]} {
+  utl::error FLW 992 "no clock leaf serves the line select registers alone"
+}
+
 global_route -start_incremental
 
-repair_design -max_wire_length 0
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+set clock_nets {}
+foreach leaf $select_leaves {
+  set input  [$leaf findITerm A]
+  set branch [driver $input]
+  set parent [driver [$branch findITerm A]]
+  set above  [driver [$parent findITerm A]]
+  lassign [center $leaf] leaf_x leaf_y
+
+  set nearest  NULL
+  set shortest 0
+  foreach iterm [[[$above findITerm Y] getNet] getITerms] {
+    set candidate [$iterm getInst]
+    if {$candidate eq $above || [[$candidate getMaster] getName] ne [[$parent getMaster] getName]} continue
+    lassign [center $candidate] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "NULL" || $distance < $shortest} {
+      set nearest  $candidate
+      set shortest $distance
+    }
+  }
+
+  set old_net [$input getNet]
+  set new_net [[$nearest findITerm Y] getNet]
+  $input disconnect
+  $input connect $new_net
+  utl::info FLW 993 "[$leaf getName] moved from [$branch getName] to [$nearest getName], [expr {$shortest / 1000.0}] um away"
+
+  set leaf_net [[$leaf findITerm Y] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    set load [$iterm getInst]
+    if {[string match "clkload*" [$load getName]]} {
+      utl::info FLW 994 "dummy load [$load getName] removed from [$leaf getName]"
+      odb::dbInst_destroy $load
+    }
+  }
+  foreach net [list $old_net $new_net $leaf_net] {
+    if {$net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
+}
+
+# The moved clock nets are timed on star estimates until they are routed
+set estimated_spef $::env(RESULTS_DIR)/5_4_eco_estimated.spef
+utl::info FLW 996 "[spef_with_stars $eco_spef $estimated_spef $clock_nets] moved clock nets estimated"
+read_parasitics $estimated_spef
+report_stage "after the clock repair, before routing"
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Sign-off read setup up to 7 ps worse than this extraction, and flat timing
+# at the top reads hold inside the slice 4 to 6 ps worse than the slice
+# alone, so both repairs aim 10 ps past zero.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# Hold repair leaves some registers behind their fabric inputs (RSZ-0064).
+# Each register input still within the margin, and with setup slack to
+# spare, gets a delay cell of its own, for up to three rounds.
+set delay_cells 0
+foreach round {1 2 3} {
+  # Each search frees the paths of the one before, so names come first
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $end endpoint]]
+  }
+  set short {}
+  foreach name $ends {
+    if {[string first "/" $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$setup ne "" && [get_property $setup slack] < 60} continue
+    lappend short $name
+  }
+  if {![llength $short]} break
+  foreach name $short {
+    incr delay_cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [sta::find_pin $name] \
+      -buffer_name hold_delay_$delay_cells -net_name hold_delay_net_$delay_cells
+  }
+}
+utl::info FLW 998 "$delay_cells delay cells added at register inputs"
+
+if {$trial} {
+  report_stage "after repair, before routing"
+  report_checks -path_delay max -group_path_count 5 -digits 1
+  report_checks -path_delay min -group_path_count 5 -digits 1
+  exit
+}
 
 # Only new and resized cells move in legalisation
 set held {}
@@ -64,9 +378,9 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell are routed again
+# Nets of every new, resized or moved cell, and nets whose pins changed
 set changed 0
-set touched [dict create]
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set box  [$inst getBBox]
@@ -75,24 +389,26 @@ foreach inst [$block getInsts] {
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
   }
 }
 utl::info FLW 991 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_again [dict values $touched]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+extract_all
+report_stage "after routing"
 
 # ============================================================================
 # Result
