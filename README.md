@@ -17,11 +17,13 @@ edge and the fabric logic in the south. The top's placed picture is
 
 **The design is not signed off.** The slice is routed to GDS with no router
 violation and its full sign-off run fails only on timing, port skew, slew and
-the RTL comparison (run R17, listed in `signoff/pending`). The top is placed,
-has its clock tree and a global route without overflow, but its detailed route
-has not finished (runs R31, R32), and it was laid out around the earlier,
-narrower slice outline. The RTL is not frozen: the top's clock gate enables
-need an RTL change (run R30).
+the RTL comparison (run R17, listed in `signoff/pending`). The top was laid out
+again on the routed slice's outline (run R34): its clock tree is balanced, the
+slices sit within 7 ps of the top's registers, global routing has no overflow,
+and its detailed route had not ended at the time of this record, so the top has
+no GDS and no layout sign-off. The RTL is not frozen: 102 of the top's clock
+gate enables come through about 940 ps of logic and miss by up to 197 ps after
+the tree (run R34), which needs an RTL change.
 
 ## Targets and results
 
@@ -36,28 +38,28 @@ views and are estimates.
 | hold, slice, sign-off | >= 0 at every corner | -13.8 ps at FF, fabric response inputs (67 endpoints) | R17 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
 | setup, top, placed | trial goal WNS >= -50 ps | -5.4 ps on functional paths; -153 ps on the 16 `scan_out` pins against ideal clocks | R27 |
-| setup, top, after the tree / global route | WNS >= 0 | -251.0 ps / -266.5 ps, clock gate enables and paths with no repair after the tree | R30, R31 |
-| hold at FF, top, after the tree | >= 0 | -89.2 ps before hold repair | R30 |
-| global route overflow | 0 | slice 0 placed, 5 gcells after the tree; top 0 | R17, R31 |
-| detailed route | 0 violations | slice 0; top 23,268 after its first pass, not finished | R17, R31 |
+| setup, top, after the tree / global route | WNS >= 0 | -196.5 ps / -228.8 ps, clock gate enables and paths with no repair after the tree | R34 |
+| hold at FF, top, after the tree | >= 0 | -132.4 ps, no hold repair (4,394 violations at global route) | R34 |
+| global route overflow | 0 | slice 0 placed, 5 gcells after the tree; top 0 | R17, R34 |
+| detailed route | 0 violations | slice 0; top 24,367 after its first pass, not ended at this record | R17, R34 |
 | DRC, LVS trace, antenna | clean | slice clean; top has no GDS | R17 |
-| top and slice registers clocked together | within 40 ps | -10.2 to -12.9 ps at SS, +4.6 to +7.1 ps at FF | R30 |
+| top and slice registers clocked together | within 40 ps | -6.9 ps at SS, -1.4 ps at FF after the tree (flow's estimate; the flat check needs the top's final database) | R34 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 69.3 ps, the line bus select copies | R17 |
-| SLVT share | <= 32% | slice 9.7%, top 19.7% | R17, R27 |
+| SLVT share | <= 32% | slice 9.7%, top 18.1% placed | R17, R34 |
 | slice utilisation | 54% | 50.1% placed, 54.8% routed | R17 |
-| channels between partitions | <= 12 um | 8.09 between slices, 8.02 east, 12.10 south, 6.26 north (earlier slice outline) | R22 |
-| throughput, workload run | >= 99% | 99.37% | R48 |
-| fetch latency | <= 7 cycles | 4 cycles | R48 |
-| head line to first beat | <= 12 cycles | 11 cycles | R48 |
-| bench runs | 12 of 12 | 12 of 12 at both levels | R48 |
-| coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R48 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 at both levels | R48 |
+| channels between partitions | <= 12 um | 8.010 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R33 |
+| throughput, workload run | >= 99% | 99.37% | R51 |
+| fetch latency | <= 7 cycles | 4 cycles | R51 |
+| head line to first beat | <= 12 cycles | 11 cycles | R51 |
+| bench runs | 12 of 12 | 12 of 12 at both levels, 14.2 s together | R51 |
+| coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R51 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | R51 |
 | scan chains shift | 16 chains | slice 16 of 16 on its final netlist (642 cycles); top not checked | R17 |
 | control outputs known after reset | all | 13 of 13 | R42 |
 | gate-level simulation | every run | slice: the 24 items (runs from four start states, both netlists) pass | R17 |
 | cells, slice | about 22,000 | 32,471 after synthesis, 35,649 placed | R17 |
 | cells, top's own logic | about 18,000 (ceiling 36,000) | 55,914 after synthesis | R27 |
-| die outline | 2.2:1 | 485.30 x 220.59 um from a slice of 83.106 x 202.23 um; the slice is now 86.454 um wide | R22, R17 |
+| die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um, from the routed slice of 86.454 x 202.23 um | R33, R17 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | see `signoff/pending` | R17 |
 | modes | func and shift | both constrained and timed at the slice | R17 |
 
@@ -110,25 +112,40 @@ Each item below is also a row of `signoff/pending` or of the design review
 - Slice timing at sign-off: setup -43.1 ps on input-fed paths (`cmd_in` to the
   fetch port), -26.1 ps from the line bus select copies to the line bus outputs,
   hold -13.8 ps at FF at the fabric response inputs, port skew 69.3 ps on the
-  select copies, slew 0.36 ns at the lockup latches (R17). The scripted ECO stage
-  (`flow/rsc_slice/eco.tcl`) repaired setup to -19.3 ps but its detailed route
-  stopped on nets without guides (R18), so the routed slice is that of R17.
+  select copies, slew 0.36 ns at the lockup latches (R17). The ECO script
+  `flow/rsc_slice/eco.tcl` moves the select copies' clock leaves up a level and
+  repairs from extracted parasitics (setup -19.3 ps, hold +7.3 ps, copies within
+  13 ps of the mean, before routing), but detailed routing on the routed slice
+  broke the wires around every changed net (R19). Its whole-slice route has not
+  been run, so it is not yet a stage of the flow, and the routed slice is R17's.
+  Five line bus crossings take 139 ps against the 120 ps budget (R19).
 - The sign-off's comparison of the final slice netlist with the RTL leaves 44
   outputs and 2,960 registers unmatched, while equivalence with the synthesised
-  netlist and gate-level simulation of every run pass (R17); not yet explained.
-- Top: detailed routing has not finished (23,268 violations after the first pass,
-  R31), so there is no top GDS, netlist or layout sign-off, and the project's
-  flat timing and clock arrival checks have nothing to read. The top was laid out
-  around the 83.106 um slice; it must be laid out again from the routed slice's
-  abstract (86.454 um). The clock gate enables miss by up to 251 ps (R30), which
-  needs an RTL change, so the RTL is not frozen and the outline not fixed.
+  netlist and gate-level simulation of every run pass (R17); not yet explained
+  (review row L23).
+- Top: laid out again on the routed slice's outline (R34). Its detailed route
+  had not ended at this record, so there is no top GDS, netlist or layout
+  sign-off, and the project's scan shift, flat timing and clock arrival checks
+  have no top database to read. The top has no setup repair after the tree and
+  no hold repair: hold repair met 5,672 to 8,526 endpoints after the tree and
+  either stalled or stopped the stage at its buffer cap (R34).
+- RTL freeze is not declared: the enables of 102 clock gates in the splitter's
+  head registers and the table's links come through about 940 ps of logic, and
+  the gates are clocked about 200 ps ahead of their registers (R34). The slice
+  area, the 54% core and the die outline are therefore not final; the figures
+  of this layout are 86.454 x 202.23 um for the slice (54.8% routed) and
+  485.30 x 220.59 um for the die.
 - Size: the top's own logic is 3.1 times the plan (R27), the slice 1.5 times its
   cell estimate (R17). Neither has been padded or cut.
 - Throughput patterns that the workload does not judge: back-to-back 64-byte reads
   of one stream reach about 0.59 beats per cycle, grouped arrivals with every half
   0 first about 0.81 (review rows L10, L16).
-- Two mutants survive, one unreachable at 8 streams and one overwritten before it
-  is read (R48); the reasoning is written, not proved. The top's scan stitching
-  script repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl`
-  and `flow/common/scan_stitch.tcl`).
-- Not built: the ECO.
+- Mutants: top survivors 7 (a bit of the even line bus that the last slice
+  never drives) and 25 (a stream bit that 8 streams never set; the 32-stream
+  bench catches it), slice survivor 22 (a value rewritten before it is read);
+  the reasoning is written in R48 and R51, not proved. The top's scan stitching script
+  repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl` and
+  `flow/common/scan_stitch.tcl`).
+- The slice flow's content stamps are shared by every stage after synthesis, so
+  a change to any layout hook reruns the slice from its floorplan.
+- Not built: the ECO for the fabric pin and budget change.
