@@ -330,6 +330,26 @@ and DRC columns are empty where no global or detailed route ran.
      - 23,268 after the first pass
      - 
      - bench, coverage and mutants pass, size passes; no GDS yet
+   * - R33
+     - rsc_top
+     - clock tree on the routed slice's outline, stopped in hold repair
+     - 
+     - 
+     - -416.2 at FF
+     - 
+     - 
+     - 
+     - a reset register at the far end of the die stretched the register tree: leaves 330 ps apart
+   * - R34
+     - rsc_top
+     - reset control in the column, tree, global route, detailed route
+     - -196.5 after the tree, -228.8 at global route
+     - -63.9, -154.2
+     - -132.4 at FF, no hold repair
+     - 0
+     - 24,367 after the first pass
+     - 
+     - tree balanced, slices -6.9 ps at SS and -1.4 at FF; hold repair stalled or stopped at its cap
    * - R40
      - rsc_top
      - synthesis
