@@ -783,8 +783,12 @@ module request_splitter
   end
 
   // Cut state of the head and the next. A cut moves only the head's low
-  // line bits and its count, so the rest has a gate of its own and needs no
-  // hold multiplexer.
+  // line bits and its count, so the page has a gate of its own.
+  //
+  // Each gate opens on registered state in every cycle in which its
+  // registers may load, and the cut decision selects load or hold in the
+  // data path. The gates are clocked about 200 ps ahead of their registers,
+  // too early for a decision that passes through the credit check.
   logic [LINE_ADDRESS_W-1:0] table_line;
   logic [6:0]                table_remaining;
 
@@ -797,9 +801,16 @@ module request_splitter
     logic                      from_cut;
     logic                      next_port;
     logic                      next_table;
+    logic                      port_here;
+    logic                      pick_here;
+    logic                      hand_over_early;
+    logic                      page_open;
+    logic                      cut_open;
+    logic                      next_open;
     logic                      page_clock;
     logic                      cut_clock;
     logic                      next_clock;
+    logic [LINE_ADDRESS_W-7:0] page_in;
     logic [LINE_ADDRESS_W-7:0] page_q;
     logic [5:0]                low_q;
     logic [6:0]                remaining_q;
@@ -812,32 +823,42 @@ module request_splitter
     assign next_port  = park_next & (port_stream == STREAM_W'(stream));
     assign next_table = address_returns & (return_stream == STREAM_W'(stream));
 
+    // Gate enables from registers
+    assign port_here       = port_valid & (port_stream == STREAM_W'(stream));
+    assign pick_here       = pick_valid & (pick_stream == STREAM_W'(stream));
+    assign hand_over_early = next_ready[stream] & (!head_ready[stream] | pick_here);
+    assign page_open       = (port_here & !parked_many[stream]) | hand_over_early;
+    assign cut_open        = port_here | pick_here | hand_over_early;
+    assign next_open       = (port_here & parked_any[stream]) | next_table;
+
     clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (from_port | from_next),
+      .enable      (page_open),
       .test_enable (scan_en),
       .gated_clk   (page_clock)
     );
 
     clock_gate u_cut_gate (
       .clk         (clk),
-      .enable      (from_port | from_next | from_cut),
+      .enable      (cut_open),
       .test_enable (scan_en),
       .gated_clk   (cut_clock)
     );
 
     clock_gate u_next_gate (
       .clk         (clk),
-      .enable      (next_port | next_table),
+      .enable      (next_open),
       .test_enable (scan_en),
       .gated_clk   (next_clock)
     );
 
+    // A head taken from the port has no ready next, so the page source is
+    // chosen by a register and only the load waits for the cut
+    assign page_in = next_ready[stream] ? next_line_q[LINE_ADDRESS_W-1:6] : port_line[LINE_ADDRESS_W-1:6];
+
     always_ff @(posedge page_clock) begin
-      if (from_port) begin
-        page_q <= port_after[LINE_ADDRESS_W-1:6];
-      end else begin
-        page_q <= next_line_q[LINE_ADDRESS_W-1:6];
+      if (from_port | from_next) begin
+        page_q <= page_in;
       end
     end
 
@@ -848,7 +869,7 @@ module request_splitter
       end else if (from_next) begin
         low_q       <= next_line_q[5:0];
         remaining_q <= next_remaining_q;
-      end else begin
+      end else if (from_cut) begin
         low_q       <= resume_low_after;
         remaining_q <= resume_remaining_after;
       end
@@ -858,7 +879,7 @@ module request_splitter
       if (next_port) begin
         next_line_q      <= port_line;
         next_remaining_q <= port_lines;
-      end else begin
+      end else if (next_table) begin
         next_line_q      <= table_line;
         next_remaining_q <= table_remaining;
       end
@@ -868,6 +889,16 @@ module request_splitter
     assign head_remaining[stream] = remaining_q;
     assign next_line[stream]      = next_line_q;
     assign next_remaining[stream] = next_remaining_q;
+
+    // Gate enables cover every load
+    always @(posedge clk) begin
+      if (checks_enable) begin
+        assert (!((from_port | from_next) & !page_open));
+        assert (!((from_port | from_next | from_cut) & !cut_open));
+        assert (!((next_port | next_table) & !next_open));
+        assert (!(from_port & next_ready[stream]));
+      end
+    end
   end
 
   // ==========================================================================

@@ -185,10 +185,33 @@ module request_table
   // One 8-bit link per entry in flip-flops: a primary entry links to the
   // next request of its stream. The macros have no write mask, so the link
   // could not be added to an entry written earlier.
+  //
+  // A link is written one cycle late from a register, so each entry's gate
+  // opens on a decode of registers. The gates are clocked about 200 ps ahead
+  // of their registers, too early for the stream's tail lookup. A read in
+  // the cycle of the delayed write takes the link from that register.
+  logic                     link_pending;
+  logic [ENTRY_W-1:0]       link_pending_entry;
+  logic [ENTRY_W-1:0]       link_pending_value;
   logic [ENTRY_W-1:0]       link_q [TABLE_ENTRIES];
   logic [TABLE_ENTRIES-1:0] link_select;
 
-  assign link_select = decode(link_entry) & {TABLE_ENTRIES{link_write}};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_pending <= 1'b0;
+    end else begin
+      link_pending <= link_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_write) begin
+      link_pending_entry <= link_entry;
+      link_pending_value <= link_value;
+    end
+  end
+
+  assign link_select = decode(link_pending_entry) & {TABLE_ENTRIES{link_pending}};
 
   for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_link
     logic               link_clock;
@@ -202,18 +225,20 @@ module request_table
     );
 
     always_ff @(posedge link_clock) begin
-      link_value_q <= link_value;
+      link_value_q <= link_pending_value;
     end
 
     assign link_q[entry] = link_value_q;
   end
 
   logic [ENTRY_W-1:0] link_address;
+  logic               link_bypass;
 
   assign link_address = read_grant[1] ? read_entry[1] : read_entry[2];
+  assign link_bypass  = link_pending & (link_pending_entry == link_address);
 
   always_ff @(posedge clk) begin
-    read_link <= link_q[link_address];
+    read_link <= link_bypass ? link_pending_value : link_q[link_address];
   end
 
   // ==========================================================================
