@@ -25,6 +25,7 @@ module credit_pool
   // Cuts, from the fetch command register
   input  logic [SLICES-1:0]         fetch_valid,
   input  logic [STREAM_W-1:0]       fetch_stream,
+  input  logic [STREAMS-1:0]        fetch_stream_hot,
 
   // Table entries
   input  logic                      admit,
@@ -66,10 +67,12 @@ module credit_pool
 
   // Allocations of the cut registered in the previous cycle
   logic [STREAM_W-1:0] cut_stream;
+  logic [STREAMS-1:0]  cut_stream_hot;
   logic [SLICES-1:0]   cut;
 
-  assign cut_stream = fetch_stream;
-  assign cut        = fetch_valid;
+  assign cut_stream     = fetch_stream;
+  assign cut_stream_hot = fetch_stream_hot;
+  assign cut            = fetch_valid;
 
   // Returns: the release command delayed, one line per slice at most
   logic [SLICES-1:0]   return_line [RETURN_STAGES];
@@ -123,11 +126,13 @@ module credit_pool
   // the held count, so the reservation tests are sign checks. It keeps its
   // own copy of each reservation, changed only while the stream is held
   // quiet (see the reservation change below). With R up to 127 and held up
-  // to 128 the headroom fits in 8 signed bits.
+  // to 128 the headroom fits in 8 signed bits. Its sign tests are registered
+  // from the next headroom, so a line grant needs no comparator.
   localparam int HEADROOM_W = 8;
 
   logic [6:0]                   reserve   [STREAMS];
-  logic signed [HEADROOM_W-1:0] headroom  [STREAMS][SLICES];
+  logic signed [HEADROOM_W-1:0] headroom      [STREAMS][SLICES];
+  logic signed [HEADROOM_W-1:0] headroom_next [STREAMS][SLICES];
   logic [STREAMS-1:0]           below     [SLICES];
   logic [STREAMS-1:0]           below_two [SLICES];
   logic [STREAMS-1:0]           at_share  [SLICES];
@@ -142,14 +147,10 @@ module credit_pool
   logic [6:0]                   reserve_new;
   logic [6:0]                   reserve_now;
 
-  // held < R, held + 1 < R and held <= R
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        below[slice][stream]     = headroom[stream][slice] > signed'(HEADROOM_W'(0));
-        below_two[slice][stream] = headroom[stream][slice] > signed'(HEADROOM_W'(1));
-        at_share[slice][stream]  = headroom[stream][slice] >= signed'(HEADROOM_W'(0));
-        allocates[slice][stream] = cut[slice] & (cut_stream == STREAM_W'(stream));
+        allocates[slice][stream] = cut[slice] & cut_stream_hot[stream];
         returns[slice][stream]   = returned[slice] & (returned_stream[slice] == STREAM_W'(stream));
       end
       step_up[stream]   = config_raise & (config_target == STREAM_W'(stream));
@@ -159,14 +160,32 @@ module credit_pool
 
   // A reservation step moves the quiet stream's headroom by one, like a
   // return or an allocation, so one adder serves all three
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        headroom_next[stream][slice] = headroom[stream][slice];
+        if ((allocates[slice][stream] | step_down[stream]) ^ (returns[slice][stream] | step_up[stream])) begin
+          headroom_next[stream][slice] = headroom[stream][slice]
+                                       + {{(HEADROOM_W-1){allocates[slice][stream] | step_down[stream]}}, 1'b1};
+        end
+      end
+    end
+  end
+
+  // held < R, held + 1 < R and held <= R
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         if (!rst_n) begin
-          headroom[stream][slice] <= signed'(HEADROOM_W'(RESERVE_RESET));
-        end else if ((allocates[slice][stream] | step_down[stream]) ^ (returns[slice][stream] | step_up[stream])) begin
-          headroom[stream][slice] <= headroom[stream][slice]
-                                   + {{(HEADROOM_W-1){allocates[slice][stream] | step_down[stream]}}, 1'b1};
+          headroom[stream][slice]  <= signed'(HEADROOM_W'(RESERVE_RESET));
+          below[slice][stream]     <= RESERVE_RESET > 7'd0;
+          below_two[slice][stream] <= RESERVE_RESET > 7'd1;
+          at_share[slice][stream]  <= 1'b1;
+        end else begin
+          headroom[stream][slice]  <= headroom_next[stream][slice];
+          below[slice][stream]     <= headroom_next[stream][slice] > signed'(HEADROOM_W'(0));
+          below_two[slice][stream] <= headroom_next[stream][slice] > signed'(HEADROOM_W'(1));
+          at_share[slice][stream]  <= headroom_next[stream][slice] >= signed'(HEADROOM_W'(0));
         end
       end
     end
@@ -180,8 +199,14 @@ module credit_pool
   // max(0, R - held) in slice k. A stream at or above its reservation has no
   // unused share of its own, so the shared-pool test free[k] > U over the
   // other streams reduces to spare[k] > 0.
-  logic [7:0]                 free    [SLICES];
-  logic signed [SPARE_W-1:0] spare [SLICES];
+  logic [7:0]                 free       [SLICES];
+  logic [7:0]                 free_next  [SLICES];
+  logic signed [SPARE_W-1:0]  spare      [SLICES];
+  logic signed [SPARE_W-1:0]  spare_next [SLICES];
+  logic [SLICES-1:0]          free_one;
+  logic [SLICES-1:0]          free_two;
+  logic [SLICES-1:0]          spare_one;
+  logic [SLICES-1:0]          spare_two;
   logic [SLICES-1:0]          reserved_cut;
   logic [SLICES-1:0]          restoring_return;
   logic [SLICES-1:0]          same_stream;
@@ -191,7 +216,7 @@ module credit_pool
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       same_stream[slice]      = cut[slice] & returned[slice] & (cut_stream == returned_stream[slice]);
-      reserved_cut[slice]     = below[slice][cut_stream];
+      reserved_cut[slice]     = (below[slice] & cut_stream_hot) != '0;
       // A return meeting an allocation of its own stream counts after it
       restoring_return[slice] = same_stream[slice] ? below[slice][cut_stream]
                                                    : at_share[slice][returned_stream[slice]];
@@ -202,18 +227,34 @@ module credit_pool
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (!rst_n) begin
-        free[slice]    <= 8'(SLICE_LINES);
-        spare[slice] <= signed'(SPARE_W'(SLICE_LINES - STREAMS * int'(RESERVE_RESET)));
-      end else begin
-        free[slice]    <= free[slice] - 8'(cut[slice]) + 8'(returned[slice]);
-        spare[slice] <= spare[slice]
+      free_next[slice]  = free[slice] - 8'(cut[slice]) + 8'(returned[slice]);
+      spare_next[slice] = spare[slice]
                         - SPARE_W'(cut[slice] & !reserved_cut[slice])
                         + SPARE_W'(returned[slice] & !restoring_return[slice])
                         - SPARE_W'(unused_gained[slice])
                         + SPARE_W'(unused_lost[slice]);
+    end
+  end
+
+  // Free and spare tests registered from the next counts, as the headroom's
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!rst_n) begin
+        free[slice]      <= 8'(SLICE_LINES);
+        spare[slice]     <= signed'(SPARE_W'(SLICE_LINES - STREAMS * int'(RESERVE_RESET)));
+        free_one[slice]  <= SLICE_LINES > 0;
+        free_two[slice]  <= SLICE_LINES > 1;
+        spare_one[slice] <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 0;
+        spare_two[slice] <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 1;
+      end else begin
+        free[slice]      <= free_next[slice];
+        spare[slice]     <= spare_next[slice];
+        free_one[slice]  <= free_next[slice] != 8'd0;
+        free_two[slice]  <= free_next[slice] > 8'd1;
+        spare_one[slice] <= spare_next[slice] > signed'(SPARE_W'(0));
+        spare_two[slice] <= spare_next[slice] > signed'(SPARE_W'(1));
       end
     end
   end
@@ -231,9 +272,8 @@ module credit_pool
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      free_ok[slice]   = cut[slice] ? (free[slice] > 8'd1) : (free[slice] != 8'd0);
-      shared_ok[slice] = (cut[slice] & !reserved_cut[slice]) ? (spare[slice] > signed'(SPARE_W'(1)))
-                                                             : (spare[slice] > signed'(SPARE_W'(0)));
+      free_ok[slice]   = cut[slice] ? free_two[slice] : free_one[slice];
+      shared_ok[slice] = (cut[slice] & !reserved_cut[slice]) ? spare_two[slice] : spare_one[slice];
     end
   end
 
@@ -241,8 +281,8 @@ module credit_pool
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         line_allow[SLICES*stream + slice] = free_ok[slice]
-                                          & (((cut[slice] & (cut_stream == STREAM_W'(stream))) ? below_two[slice][stream]
-                                                                                              : below[slice][stream])
+                                          & (((cut[slice] & cut_stream_hot[stream]) ? below_two[slice][stream]
+                                                                                   : below[slice][stream])
                                              | shared_ok[slice])
                                           & !(hold_valid & (hold_stream == STREAM_W'(stream)));
       end
@@ -452,8 +492,15 @@ module credit_pool
         // allocation from an empty free list, or more free lines than exist
         assert (!(cut[slice] & (free[slice] == 8'd0) & !returned[slice]));
         assert (free[slice] <= 8'(SLICE_LINES));
+        // the decoded stream of a cut agrees with its number
+        assert (!cut[slice] | (cut_stream_hot == (STREAMS'(1) << cut_stream)));
         // spare lines follow free - U
         assert (spare[slice] == spare_defined[slice]);
+        // registered tests follow their counts
+        assert (free_one[slice] == (free[slice] != 8'd0));
+        assert (free_two[slice] == (free[slice] > 8'd1));
+        assert (spare_one[slice] == (spare[slice] > signed'(SPARE_W'(0))));
+        assert (spare_two[slice] == (spare[slice] > signed'(SPARE_W'(1))));
         // slot count under- and overflow
         assert (!(cut[slice] & (slots[slice] == 4'd0) & !slot_freed[slice]));
         assert (slots[slice] <= 4'(FABRIC_SLOTS));
@@ -462,6 +509,9 @@ module credit_pool
           assert (!(returns[slice][stream] & !allocates[slice][stream]
                     & (headroom[stream][slice] == signed'(HEADROOM_W'(reserve_counted[stream])))));
           assert ((signed'(10'(reserve_counted[stream])) - 10'(headroom[stream][slice])) <= 10'sd128);
+          assert (below[slice][stream] == (headroom[stream][slice] > signed'(HEADROOM_W'(0))));
+          assert (below_two[slice][stream] == (headroom[stream][slice] > signed'(HEADROOM_W'(1))));
+          assert (at_share[slice][stream] == (headroom[stream][slice] >= signed'(HEADROOM_W'(0))));
         end
         // a quiet stream has no cut or return while its reservation changes
         assert (!(config_stepping | config_apply)

@@ -54,6 +54,7 @@ module request_splitter
   // Fetch command register
   output logic [SLICES-1:0]             fetch_valid,
   output logic [STREAM_FIELD_W-1:0]     fetch_stream,
+  output logic [STREAMS-1:0]            fetch_stream_hot,
   output logic [LINE_ADDRESS_W-1:0]     fetch_line,
 
   // New request for the scoreboard
@@ -484,9 +485,11 @@ module request_splitter
     .gated_clk   (command_clock)
   );
 
+  // The credit pool takes the stream decoded, for its next grant
   always_ff @(posedge command_clock) begin
-    fetch_stream <= STREAM_FIELD_W'(cut_stream);
-    fetch_line   <= cut_line;
+    fetch_stream     <= STREAM_FIELD_W'(cut_stream);
+    fetch_stream_hot <= STREAMS'(1) << cut_stream;
+    fetch_line       <= cut_line;
   end
 
   // Primary entry on admission, address entry when a request parks behind

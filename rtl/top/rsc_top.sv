@@ -246,6 +246,7 @@ module rsc_top
   logic                      limit_allow_all;
   logic [SLICES-1:0]         fetch_valid;
   logic [STREAM_FIELD_W-1:0] fetch_stream;
+  logic [STREAMS-1:0]        fetch_stream_hot;
   logic [LINE_ADDRESS_W-1:0] fetch_line;
   logic                      append_valid;
   logic [STREAM_W-1:0]       append_stream;
@@ -290,6 +291,7 @@ module rsc_top
     .read_link          (read_link),
     .fetch_valid        (fetch_valid),
     .fetch_stream       (fetch_stream),
+    .fetch_stream_hot   (fetch_stream_hot),
     .fetch_line         (fetch_line),
     .append_valid       (append_valid),
     .append_stream      (append_stream),
@@ -325,6 +327,7 @@ module rsc_top
     .hold_busy           (hold_busy),
     .fetch_valid         (fetch_valid),
     .fetch_stream        (fetch_stream[STREAM_W-1:0]),
+    .fetch_stream_hot    (fetch_stream_hot),
     .admit               (admit),
     .admit_stream        (admit_stream),
     .parked_free         (parked_free),
