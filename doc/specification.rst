@@ -114,6 +114,8 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 ``reset_synchronizer``. No flip-flop has an asynchronous reset except inside
 ``reset_synchronizer``, because ASAP7 has no scan flip-flop with one. Wide
 registers are clock-gated, with the gate's test enable taken from ``scan_en``.
+A gate is clocked ahead of its registers, so its enable must arrive early
+(section 11).
 
 
 3 Streams and ordering
@@ -288,6 +290,10 @@ weakens that guarantee. A stream with a reservation of 0 takes only shared lines
 and gets none while the other streams' unused reservations in a slice reach its
 free lines, so software must keep the sum of reservations below 128 for every such
 stream to progress.
+
+Each of these tests is kept as a flag that is registered from the next counts.
+The cut of the previous cycle, which the counts do not yet hold, selects the test
+that is one line stricter, so a grant needs no comparator in the cycle of a cut.
 
 A write of ``R[s]`` first holds the stream's grants and new runs until its credit
 returns in flight have been counted. It then moves ``R[s]`` by one line per cycle
@@ -917,6 +923,16 @@ The top's two table macros are taken off the tree while it is built, because the
 tree builder would put them on the slices' tree, and are then joined to the leaf
 of the nearest register of their clock. Hold on their inputs is repaired with
 buffers, of which there are few (two macros of about 150 inputs).
+
+A clock gate is clocked about 200 ps ahead of its registers at SS, by the subtree
+below it, and needs 70 to 90 ps of setup on its enable. An enable path longer than
+about 600 ps therefore fails. Where the decision to load is taken late in the
+cycle, the gate opens on registered state alone in every cycle in which its
+registers may load, and the decision selects load or hold at the registers' data
+inputs. The gates of the splitter's head, cut state and next request work in
+this way. The request table writes each stream link from a register, one cycle
+after the scoreboard presents it, and a link read in that cycle takes the value
+from that register.
 
 The buffer and tracker macros need 50 ps of hold on their inputs at every corner.
 Their clock pins are therefore taken from the tree about 50 ps ahead of the

@@ -320,6 +320,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 23,268 after the first pass
      - 
      - bench, coverage and mutants pass, size passes; no GDS yet
+   * - R35
+     - rsc_top
+     - clock tree, stopped in hold repair
+     - -141.0 (after the tree, no repair)
+     - -76.7
+     - 
+     - 
+     - 
+     - 
+     - gate enables from registers (102 gate misses to 2, the combiner's), credit flags; register misses 1,737 to 1,061, port misses 196 to 604
    * - R40
      - rsc_top
      - synthesis
