@@ -269,6 +269,7 @@ module completion_combiner
   logic [6:0]  lower_address;
   logic [3:0]  rotation;
   logic        first_odd;
+  logic        first_needs_next;
 
   assign length      = compute_fields[HDR_LENGTH_LSB +: HDR_LENGTH_W];
   assign length_dws  = (length == '0) ? 11'd1024 : {1'b0, length};
@@ -292,6 +293,9 @@ module completion_combiner
   assign lower_address = compute_first ? {compute_fields[PRIMARY_ADDRESS_LSB +: 5], zero_length ? 2'd0 : first_trim}
                                        : {first_odd, 6'd0};
 
+  // Whether the run's first beat takes data from the next line
+  assign first_needs_next = (rotation != 4'd0) & ({1'b0, payload} > (9'd16 - 9'(rotation)));
+
   // ==========================================================================
   // Run queue
   // ==========================================================================
@@ -307,6 +311,7 @@ module completion_combiner
   logic [STREAM_W-1:0]    run_free_stream   [RUNS];
   logic [RUNS-1:0]        run_frees;
   logic [RUNS-1:0]        run_odd;
+  logic [RUNS-1:0]        run_needs_next;
   logic [RUNS-1:0]        run_ready;
   logic [RUNS-1:0]        run_done;
 
@@ -329,6 +334,7 @@ module completion_combiner
     logic [STREAM_W-1:0]   stream_q;
     logic                  frees_q;
     logic                  odd_q;
+    logic                  needs_next_q;
 
     always_ff @(posedge run_clock) begin
       identity_q      <= compute_fields[HDR_LENGTH_W +: IDENTITY_W];
@@ -340,6 +346,7 @@ module completion_combiner
       stream_q        <= compute_stream;
       frees_q         <= compute_last;
       odd_q           <= first_odd;
+      needs_next_q    <= first_needs_next;
     end
 
     assign run_identity[run]      = identity_q;
@@ -351,6 +358,7 @@ module completion_combiner
     assign run_free_stream[run]   = stream_q;
     assign run_frees[run]         = frees_q;
     assign run_odd[run]           = odd_q;
+    assign run_needs_next[run]    = needs_next_q;
   end
 
   always_ff @(posedge clk) begin
@@ -375,7 +383,10 @@ module completion_combiner
   // line lies on the other bus, and every older line there has left, so it
   // is the head of the other queue.
   logic [QUEUE_INDEX_W-1:0] run_pointer;
+  logic [RUNS-1:0]          run_select;
   logic                     started;
+  logic                     needs_next_q;
+  logic [7:0]               left_after;
   logic                     current_odd_q;
   logic                     current_odd;
   logic [7:0]               left_q;
@@ -390,12 +401,15 @@ module completion_combiner
   logic                     beat_poisoned;
   logic                     free_next;
 
+  // The output gates' enable reads the run records through a one-hot copy
+  // of the pointer, and a beat's need of the next line is registered,
+  // because the gates are clocked about 200 ps ahead of the output registers.
   assign left          = started ? left_q : run_payload[run_pointer];
-  assign current_odd   = started ? current_odd_q : run_odd[run_pointer];
+  assign current_odd   = started ? current_odd_q : ((run_odd & run_select) != '0);
   assign beat_rotation = run_rotation[run_pointer];
-  assign needs_next    = (beat_rotation != 4'd0) & ({1'b0, left} > (9'd16 - 9'(beat_rotation)));
+  assign needs_next    = started ? needs_next_q : ((run_needs_next & run_select) != '0);
   assign lines_present = head_valid[current_odd] & (!needs_next | head_valid[!current_odd]);
-  assign beat_ready    = run_ready[run_pointer] & lines_present;
+  assign beat_ready    = ((run_ready & run_select) != '0) & lines_present;
   assign last_beat     = left <= 8'd16;
   assign output_free   = !rp_cpl_valid | rp_cpl_ready;
   assign load          = beat_ready & output_free;
@@ -420,10 +434,12 @@ module completion_combiner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_pointer <= '0;
+      run_select  <= RUNS'(1);
       started     <= 1'b0;
     end else if (load) begin
       if (last_beat) begin
         run_pointer <= run_pointer + 3'd1;
+        run_select  <= {run_select[RUNS-2:0], run_select[RUNS-1]};
         started     <= 1'b0;
       end else begin
         started     <= 1'b1;
@@ -431,10 +447,13 @@ module completion_combiner
     end
   end
 
+  assign left_after = left - 8'd16;
+
   always_ff @(posedge clk) begin
     if (load) begin
-      left_q        <= left - 8'd16;
+      left_q        <= left_after;
       current_odd_q <= !current_odd;
+      needs_next_q  <= (beat_rotation != 4'd0) & ({1'b0, left_after} > (9'd16 - 9'(beat_rotation)));
     end
   end
 
@@ -591,6 +610,10 @@ module completion_combiner
       assert (table_valid == read_stage_valid);
       // a poisoned line outside the first beat of its completion
       assert (!(load & started & beat_poisoned));
+      // the one-hot pointer and the registered line test follow their sources
+      assert (run_select == (RUNS'(1) << run_pointer));
+      assert (!run_ready[run_pointer]
+              | (needs_next == ((beat_rotation != 4'd0) & ({1'b0, left} > (9'd16 - 9'(beat_rotation))))));
     end
   end
 
