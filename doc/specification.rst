@@ -932,7 +932,10 @@ registers may load, and the decision selects load or hold at the registers' data
 inputs. The gates of the splitter's head, cut state and next request work in
 this way. The request table writes each stream link from a register, one cycle
 after the scoreboard presents it, and a link read in that cycle takes the value
-from that register.
+from that register. The completion output gates open on a ready beat, and
+``rp_cpl_ready`` selects load or hold at the output registers. The ready beat
+reads the current run record through a one-hot copy of the run pointer, and
+whether the beat needs the run's next line is kept in a register.
 
 The buffer and tracker macros need 50 ps of hold on their inputs at every corner.
 Their clock pins are therefore taken from the tree about 50 ps ahead of the

@@ -323,13 +323,13 @@ and DRC columns are empty where no global or detailed route ran.
    * - R35
      - rsc_top
      - clock tree, stopped in hold repair
-     - -141.0 (after the tree, no repair)
-     - -76.7
+     - -110.8 (after the tree, no repair)
+     - -75.5
      - 
      - 
      - 
      - 
-     - gate enables from registers (102 gate misses to 2, the combiner's), credit flags; register misses 1,737 to 1,061, port misses 196 to 604
+     - gate enables from registers in three steps: 102 gate misses to none; register misses 1,061 to 2,135 across the steps (grant paths, reset net), port misses 292 to 604
    * - R40
      - rsc_top
      - synthesis
