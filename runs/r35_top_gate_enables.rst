@@ -45,10 +45,9 @@ Each build ran ``make top-place TOP_THREADS=3`` with ``SLICE_RESULTS`` set to
 a copy of the routed slice's LEF and Liberty (run R17), then ``do-cts`` at 3
 threads (``build/logs/r35_top.sh``, ``r35b_top.sh`` and ``r35c_top.sh``, the
 last two with ``TOP_WORK=build/rsc_top_b`` and ``build/rsc_top_c``). Each was
-stopped in hold repair after
-``4_1_balanced.odb`` was written, and that database was timed as in run R34
-(``build/logs/r35_setup.tcl``, M5 clock wire model, placement parasitics, no
-setup repair).
+stopped in hold repair after ``4_1_balanced.odb`` was written, and that
+database was timed as in run R34 (``build/logs/r35_setup.tcl``, M5 clock wire
+model, placement parasitics, no setup repair).
 
 .. code-block:: text
 
@@ -165,9 +164,8 @@ The register misses that start at the line grant numbered 1,413 in R34 and
 they are 1,098 (``below`` 650, ``fetch_stream_hot`` 448). The worst path in
 R35b runs from a ``below`` flag through 8 cells of the pool and 18 of the
 splitter's cut and park decision into ``next_line_q`` (-62.6 ps), and in R35c
-through 8 and 16 (-47.1 ps).
-The rest of that depth is the cut decision itself, which the specification
-keeps to one cycle.
+through 8 and 16 (-47.1 ps). The rest of that depth is the cut decision
+itself, which the specification keeps to one cycle.
 
 The port misses grew in R35b to 604, all but 9 of them from ``rp_cpl_ready``
 to the completion output registers (446 data, 80 header), whose select it is
@@ -181,10 +179,9 @@ In R35c 905 register misses start at ``core_rst_n`` (worst -100.2 ps, 226 of
 them the credit pool's headroom counters, 193 the table's free maps). The
 reset leaves its register at 884 ps, 44 ps after the median, and reaches the
 credit pool through an inverter, two wire buffers and six placement buffers,
-690 ps.
-The reset control is placed beside the clock port by the flow (run R34), and
-this is its distance to the units east of it, not a change of the RTL. R35b
-had 177 such misses and R34 none.
+690 ps. The reset control is placed beside the clock port by the flow (run
+R34), and this is its distance to the units east of it, not a change of the
+RTL. R35b had 177 such misses and R34 none.
 
 Register misses left
 ====================
@@ -196,8 +193,8 @@ Other structures remain, unchanged here:
   R35c 15 endpoints, worst -66.4 ps in R35b).
 - ``chain_count`` of the order scoreboard through the fetch pick and the
   table's link read into ``read_link`` and ``fetch_entry`` (R34 48 at
-  -88.3 ps, R35a 8 at -92.8 ps, R35b none, R35c 8 at -50.8 ps). The link read now has the
-  write register's bypass in front of its register.
+  -88.3 ps, R35a 8 at -92.8 ps, R35b none, R35c 8 at -50.8 ps). The link
+  read now has the write register's bypass in front of its register.
 - ``core_rst_n`` into 177 registers in R35b (-51.6 ps) and 905 in R35c
   (-100.2 ps), none in R34 or R35a, described above.
 
@@ -208,13 +205,13 @@ Checks
 on R35c's (top 16 of 16 items, slice 15 of 15, throughput 99.37%, fetch
 latency 4 cycles, head to beat 11 cycles). ``make mutants-top
 MUTANT_CORES=2`` passed on both (21 min 27 s and 20 min 18 s). On R35c's RTL
-coverage was 99.77% of lines and 99.34% of branches, mutants 28 of 30 caught,
-control 20 of 20 caught, with the same two survivors as on R35b. The two
-survivors are in the slice. Survivor 25 is the one of run R48, which no legal
+coverage was 99.77% of lines and 99.34% of branches, mutants 28 of 30 caught
+(2 proved equivalent, 1 set aside) and control 20 of 20, with the same two
+survivors as on R35b. Both are in the slice. Survivor 25 is the one of run R48, which no legal
 input can show. Survivor 8 holds ``u_slice2.line_even_in[296]`` at 0, a bit
-of the even line bus that only slice 3 drives into slice 2. Slice 3 drives
-the odd bus, and its east input is tied to zero, so the bit is 0 in every
-cycle after reset and the mutant changes nothing. The command's proof did not
+of the even line bus where it enters slice 2 from slice 3. Slice 3 drives
+only the odd bus, and its own east input is tied to zero, so the bit is 0 in
+every cycle after reset and the mutant changes nothing. The command's proof did not
 finish on the whole top.
 
 Not done
