@@ -203,16 +203,16 @@ Checks
 
 ``make bench SIGNOFF_CORES=2`` passed at both levels on R35b's RTL and again
 on R35c's (top 16 of 16 items, slice 15 of 15, throughput 99.37%, fetch
-latency 4 cycles, head to beat 11 cycles). ``make mutants-top
-MUTANT_CORES=2`` passed on both (21 min 27 s and 20 min 18 s). On R35c's RTL
-coverage was 99.77% of lines and 99.34% of branches, mutants 28 of 30 caught
-(2 proved equivalent, 1 set aside) and control 20 of 20, with the same two
-survivors as on R35b. Both are in the slice. Survivor 25 is the one of run R48, which no legal
-input can show. Survivor 8 holds ``u_slice2.line_even_in[296]`` at 0, a bit
-of the even line bus where it enters slice 2 from slice 3. Slice 3 drives
+latency 4 cycles, head to beat 11 cycles). ``make mutants-top MUTANT_CORES=2``
+passed on both (21 min 27 s and 20 min 18 s). On R35c's RTL coverage was
+99.77% of lines and 99.34% of branches, mutants 28 of 30 caught (2 proved
+equivalent, 1 set aside) and control 20 of 20, with the same two survivors as
+on R35b. Both are in the slice. Survivor 25 is the one of run R48, which no
+legal input can show. Survivor 8 holds ``u_slice2.line_even_in[296]`` at 0, a
+bit of the even line bus where it enters slice 2 from slice 3. Slice 3 drives
 only the odd bus, and its own east input is tied to zero, so the bit is 0 in
-every cycle after reset and the mutant changes nothing. The command's proof did not
-finish on the whole top.
+every cycle after reset and the mutant changes nothing. The command's proof
+did not finish on the whole top.
 
 Not done
 ========
