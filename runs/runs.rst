@@ -350,6 +350,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 24,367 after the first pass
      - 
      - tree balanced, slices -6.9 ps at SS and -1.4 at FF; hold repair stalled or stopped at its cap
+   * - R35
+     - rsc_top
+     - clock tree, stopped in hold repair
+     - -110.8 (after the tree, no repair)
+     - -75.5
+     - 
+     - 
+     - 
+     - 
+     - gate enables from registers in three steps: 102 gate misses to none; register misses 1,061 to 2,135 across the steps (grant paths, reset net), port misses 292 to 604
    * - R40
      - rsc_top
      - synthesis

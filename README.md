@@ -21,9 +21,11 @@ the RTL comparison (run R17, listed in `signoff/pending`). The top was laid out
 again on the routed slice's outline (run R34): its clock tree is balanced, the
 slices sit within 7 ps of the top's registers, global routing has no overflow,
 and its detailed route had not ended at the time of this record, so the top has
-no GDS and no layout sign-off. The RTL is not frozen: 102 of the top's clock
-gate enables come through about 940 ps of logic and miss by up to 197 ps after
-the tree (run R34), which needs an RTL change.
+no GDS and no layout sign-off. The RTL has changed since that layout: the
+top's clock gate enables now come from registers, and after the tree no gate
+enable misses (run R35, placement and tree only). The RTL is not frozen: the
+credit grant into the cut decision still misses by up to 111 ps after the tree
+before any repair (R35).
 
 ## Targets and results
 
@@ -38,14 +40,14 @@ views and are estimates.
 | hold, slice, sign-off | >= 0 at every corner | -13.8 ps at FF, fabric response inputs (67 endpoints) | R17 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
 | setup, top, placed | trial goal WNS >= -50 ps | -5.4 ps on functional paths; -153 ps on the 16 `scan_out` pins against ideal clocks | R27 |
-| setup, top, after the tree / global route | WNS >= 0 | -196.5 ps / -228.8 ps, clock gate enables and paths with no repair after the tree | R34 |
+| setup, top, after the tree / global route | WNS >= 0 | R34 layout: -196.5 ps / -228.8 ps; current RTL: -110.8 ps, TNS -75.5 ns after the tree, no gate enable misses, no repair after the tree | R34, R35 |
 | hold at FF, top, after the tree | >= 0 | -132.4 ps, no hold repair (4,394 violations at global route) | R34 |
 | global route overflow | 0 | slice 0 placed, 5 gcells after the tree; top 0 | R17, R34 |
 | detailed route | 0 violations | slice 0; top 24,367 after its first pass, not ended at this record | R17, R34 |
 | DRC, LVS trace, antenna | clean | slice clean; top has no GDS | R17 |
 | top and slice registers clocked together | within 40 ps | -6.9 ps at SS, -1.4 ps at FF after the tree (flow's estimate; the flat check needs the top's final database) | R34 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 69.3 ps, the line bus select copies | R17 |
-| SLVT share | <= 32% | slice 9.7%, top 18.1% placed | R17, R34 |
+| SLVT share | <= 32% | slice 9.7%, top 18.1% placed (19.9% on the current RTL) | R17, R34, R35 |
 | slice utilisation | 54% | 50.1% placed, 54.8% routed | R17 |
 | channels between partitions | <= 12 um | 8.010 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R33 |
 | throughput, workload run | >= 99% | 99.37% | R51 |
@@ -58,7 +60,7 @@ views and are estimates.
 | control outputs known after reset | all | 13 of 13 | R42 |
 | gate-level simulation | every run | slice: the 24 items (runs from four start states, both netlists) pass | R17 |
 | cells, slice | about 22,000 | 32,471 after synthesis, 35,649 placed | R17 |
-| cells, top's own logic | about 18,000 (ceiling 36,000) | 55,914 after synthesis | R27 |
+| cells, top's own logic | about 18,000 (ceiling 36,000) | 62,142 after synthesis with the gate enable registers (58,407 before) | R35, R34 |
 | die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um, from the routed slice of 86.454 x 202.23 um | R33, R17 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | see `signoff/pending` | R17 |
 | modes | func and shift | both constrained and timed at the slice | R17 |
@@ -129,9 +131,15 @@ Each item below is also a row of `signoff/pending` or of the design review
   have no top database to read. The top has no setup repair after the tree and
   no hold repair: hold repair met 5,672 to 8,526 endpoints after the tree and
   either stalled or stopped the stage at its buffer cap (R34).
-- RTL freeze is not declared: the enables of 102 clock gates in the splitter's
-  head registers and the table's links come through about 940 ps of logic, and
-  the gates are clocked about 200 ps ahead of their registers (R34). The slice
+- RTL freeze is not declared. The enables of 102 clock gates came through about
+  940 ps of logic while the gates are clocked about 200 ps ahead of their
+  registers (R34); they now come from registers and meet with 58 ps to spare
+  (R35). After the tree and before repair, setup still misses by up to 111 ps
+  on 2,620 endpoints: 1,098 from the credit grant into the one-cycle cut
+  decision, 905 from `core_rst_n`, which runs 690 ps of buffers from the reset
+  control beside the clock port, and 439 from `rp_cpl_ready` into the output
+  registers' hold selects (R35). The routed top (R34) predates this RTL and must
+  be laid out again. The slice
   area, the 54% core and the die outline are therefore not final; the figures
   of this layout are 86.454 x 202.23 um for the slice (54.8% routed) and
   485.30 x 220.59 um for the die.
