@@ -95,3 +95,18 @@ list.
    [INFO GRT-0018] Total wirelength: 668880 um
    [INFO ANT-0002] Found 0 net violations.
    global route (flow's report): setup WNS -228.8 ps, TNS -154.2 ns; 4,394 hold violations
+
+Detailed routing at 8 threads (``build/logs/r34_top_drt.log``) left these
+violations after each pass, the first two passes taking about 18 and 25
+minutes and the later ones 2 to 3 minutes each:
+
+.. code-block:: text
+
+   24367 3857 3031 597 490 471 467 459 450 447 433 427 412 412
+
+At the time of this record (19:10, 14 passes in 100 minutes) the router was
+still running, so there is no routed top database, GDS or layout sign-off
+from this run. The RTL of the top has changed since (run R35), so the top is
+to be laid out again in any case; this run stands as the first top route of
+the present floorplan, and shows that it converges to a few hundred
+violations within 40 minutes of its start.
