@@ -102,11 +102,13 @@ minutes and the later ones 2 to 3 minutes each:
 
 .. code-block:: text
 
-   24367 3857 3031 597 490 471 467 459 450 447 433 427 412 412
+   24367 3857 3031 597 490 471 467 459 450 447 433 427 412 412 401 386 385 581 414 391 388
 
-At the time of this record (19:10, 14 passes in 100 minutes) the router was
-still running, so there is no routed top database, GDS or layout sign-off
+At the time of this record (19:26, 21 passes in two hours) the router was
+still running, about 400 violations from the seventh pass on, so there is no routed top database, GDS or layout sign-off
 from this run. The RTL of the top has changed since (run R35), so the top is
 to be laid out again in any case; this run stands as the first top route of
-the present floorplan, and shows that it converges to a few hundred
-violations within 40 minutes of its start.
+the present floorplan, and shows that it reaches a few hundred
+violations within 40 minutes of its start and then stalls near 400; where
+those lie is not yet known, since the router writes its report only at its
+end.

@@ -347,7 +347,7 @@ and DRC columns are empty where no global or detailed route ran.
      - -63.9, -154.2
      - -132.4 at FF, no hold repair
      - 0
-     - 24,367 after the first pass, 412 after the 14th, still running
+     - 24,367 after the first pass, 388 after the 21st, still running
      - 
      - tree balanced, slices -6.9 ps at SS and -1.4 at FF; hold repair stalled or stopped at its cap
    * - R35

@@ -43,7 +43,7 @@ views and are estimates.
 | setup, top, after the tree / global route | WNS >= 0 | R34 layout: -196.5 ps / -228.8 ps; current RTL: -110.8 ps, TNS -75.5 ns after the tree, no gate enable misses, no repair after the tree | R34, R35 |
 | hold at FF, top, after the tree | >= 0 | -132.4 ps, no hold repair (4,394 violations at global route) | R34 |
 | global route overflow | 0 | slice 0 placed, 5 gcells after the tree; top 0 | R17, R34 |
-| detailed route | 0 violations | slice 0; top 24,367 after its first pass, 412 after its 14th, not ended at this record | R17, R34 |
+| detailed route | 0 violations | slice 0; top 24,367 after its first pass, 388 after its 21st, stalled near 400 and not ended at this record | R17, R34 |
 | DRC, LVS trace, antenna | clean | slice clean; top has no GDS | R17 |
 | top and slice registers clocked together | within 40 ps | -6.9 ps at SS, -1.4 ps at FF after the tree (flow's estimate; the flat check needs the top's final database) | R34 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 69.3 ps, the line bus select copies | R17 |
