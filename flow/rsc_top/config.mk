@@ -133,10 +133,9 @@ export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/place_finish.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL            = $(TOP_HOOKS)/post_cts.tcl
-# Hold buffers after the tree, in percent of the instances. Run R34 routes
-# without hold repair, since the capped repair took 30 minutes and stopped
-# the stage (post_cts.tcl)
-export TOP_HOLD_BUFFER_PERCENT ?= 0
+# Hold buffers after the tree that the stock repair may add, in percent of
+# the instances, once the scan inputs have theirs (post_cts.tcl)
+export TOP_HOLD_BUFFER_PERCENT ?= 5
 
 # ============================================================================
 # Routing

@@ -107,8 +107,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ============================================================================
 
-# Slices: the M7 straps pass over them and land on their M6 pins
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsc_slice -halo {0 0 0 0}
+# Slices: the M7 straps pass over them and land on their M6 pins. The
+# slices' line bus pins on M6 face each other across the channels, where
+# the core's M6 straps shorted or crowded 534 of them, so the core grid
+# stops 4.1 um short of each side edge and the channels between slices
+# hold no straps. No rows lie there (MACRO_ROWS_HALO_X).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsc_slice -halo {4.1 0 4.1 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # Table macros: M4 supply stripes across their width, M5 straps over them at

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl: leaf clocks, slice trunk, hold repair
+# post_cts.tcl: leaf clocks, slice trunk, setup and hold repair
 # ============================================================================
 
 # Each table clock pin joins the leaf net of the nearest flop of its clock
@@ -62,12 +62,19 @@ source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
-# Setup repair on placement estimates gained about 1 ps of WNS and no TNS
-# an iteration, at 12 seconds each (run R28), so only hold is repaired here.
-# Hold repair mends about one endpoint an iteration. With 10 ps of margin it
-# met 8,526 endpoints and gained 0.5 ps an iteration after 3,900 buffers; with
-# 4 ps it met 5,672 and stopped the stage with RSZ-0060 at a cap of 8% (5,673
-# buffers, 30 minutes, run R34). A cap of 0 leaves hold to the sign-off list.
+# Setup first, on the built tree, as the placement stages do (about 2 to 3
+# minutes for the worst fifth of the failing endpoints, run R36).
+if {[catch {repair_timing_helper -setup} message]} {
+  utl::warn FLW 979 "setup repair stopped: $message"
+}
+
+# Hold. Scan inputs, 3,300 to 5,200 of them short after the tree, take a
+# buffer each round (scan_hold.tcl). The stock repair mended about one
+# endpoint an iteration and stopped the stage at its buffer cap (RSZ-0060,
+# run R34), so it gets only the rest: port inputs, slice and table pins, and
+# the few register paths, under a cap in percent of the instances.
+source [file join [file dirname [info script]] scan_hold.tcl]
+scan_hold_buffers $::env(HOLD_SLACK_MARGIN) 6 BUFx2_ASAP7_75t_R
 if {$::env(TOP_HOLD_BUFFER_PERCENT) > 0} {
   if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
     utl::warn FLW 980 "hold repair stopped: $message"
