@@ -32,13 +32,14 @@ SLICE_RTL      = $(wildcard $(FLOW_ROOT)/rtl/rsc_pkg.sv $(FLOW_ROOT)/rtl/common/
 SLICE_SDC      = $(FLOW_ROOT)/constraints/rsc_slice.sdc
 SLICE_COMMON   = $(SLICE_CONFIG) $(SLICE_SDC) $(wildcard $(FLOW_ROOT)/flow/common/*.tcl)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean slice-trial-route
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-clean slice-trial-route
 
 slice-synth:     $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place:     $(SLICE_RESULTS)/3_place.odb
 slice-cts:       $(SLICE_RESULTS)/4_cts.odb
-slice-route:     $(SLICE_RESULTS)/5_route.odb
+slice-route:     $(SLICE_RESULTS)/5_3_fillcell.odb
+slice-eco:       $(SLICE_RESULTS)/5_route.odb
 slice-final:     $(SLICE_RESULTS)/6_final.gds
 
 # Each stage keeps its database, and reruns only when the content of its
@@ -52,9 +53,9 @@ content = $(shell mkdir -p $(SLICE_STAMPS); \
             echo $(SLICE_STAMPS)/$(1))
 
 SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
-# The ECO script (run R19) is not a stage of the flow yet: its whole-slice
-# route has not been run, and the routed slice is run R17's
-SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
+SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_route.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
+SLICE_ECO_INPUTS    = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco.tcl \
+                      $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl $(FLOW_ROOT)/flow/rsc_slice/line_guides.tcl
 
 # Vt plan: synthesis maps to RVT and LVT only, and the timing repairs swap
 # in SLVT where a path needs it, which keeps SLVT under a third of the cells.
@@ -71,8 +72,20 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,la
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-cts
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
+$(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-route
+
+# ECO on the routed and filled slice: the line select leaves of the tree,
+# then slew, setup and hold from extracted parasitics, and a global route
+# of the whole slice. The typical corner joins the repair, since sign-off
+# times hold there too. The detailed route and fill follow in a session of
+# their own, which writes 5_route for the final stage.
+$(SLICE_RESULTS)/5_4_eco_grt.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(call content,eco,$(SLICE_ECO_INPUTS))
+	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_4_eco_grt.odb $(call content,eco_route,$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-finish

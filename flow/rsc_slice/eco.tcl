@@ -6,8 +6,8 @@
 # routed slice missed setup, hold, a slew limit and the port skew once
 # extracted (run R17). This stage takes the routed and filled database,
 # mends the tree first and the data paths second, from extracted
-# parasitics, and routes the slice again. The flow's run target sources it
-# with the stage's variables.
+# parasitics, and global-routes the slice again for eco_route.tcl. The
+# flow's run target sources it with the stage's variables.
 
 set hooks [file dirname [file normalize [info script]]]
 
@@ -193,8 +193,7 @@ set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 # signal wire is therefore removed, and the slice is routed afresh from the
 # global route of this session, which sees the changed cells, with the line
 # bus ports on their straight guides as in the flow's route stage.
-proc route_again {nets} {
-  global hooks
+proc remove_wires {nets} {
   set removed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -205,11 +204,6 @@ proc route_again {nets} {
     }
   }
   utl::info FLW 995 "[llength $nets] nets changed, wires of $removed nets removed"
-
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-  uplevel #0 [list source $hooks/line_guides.tcl]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 \
-    -droute_end_iter 64 -verbose 1
 }
 
 # ============================================================================
@@ -401,18 +395,29 @@ dict for {name pins} [net_pins] {
 }
 utl::info FLW 991 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
-route_again [dict values $touched]
+remove_wires [dict values $touched]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+source $hooks/line_guides.tcl
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-extract_all
-report_stage "after routing"
+# Every net with two pins or more must reach the router with guides
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 990 "$unguided nets without guides after the global route"
+}
 
 # ============================================================================
 # Result
 # ============================================================================
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The detailed route runs in a session of its own (eco_route.tcl): with the
+# timer and three corners of parasitics loaded beside it, it would need
+# about 5 GB more.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
