@@ -53,7 +53,7 @@ content = $(shell mkdir -p $(SLICE_STAMPS); \
             echo $(SLICE_STAMPS)/$(1))
 
 SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
-SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_route.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
+SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_route.tcl %/eco_threshold.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
 SLICE_ECO_INPUTS    = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco.tcl \
                       $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl $(FLOW_ROOT)/flow/rsc_slice/line_guides.tcl
 
@@ -75,17 +75,34 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,layout,$
 $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-route
 
-# ECO on the routed and filled slice: the line select leaves of the tree,
-# then slew, setup and hold from extracted parasitics, and a global route
-# of the whole slice. The typical corner joins the repair, since sign-off
-# times hold there too. The detailed route and fill follow in a session of
-# their own, which writes 5_route for the final stage.
+# ECO on the routed and filled slice, in one of two forms. The threshold
+# form swaps cells between RVT, LVT and SLVT in place, for the line select
+# leaves, slew, setup and hold, and keeps every wire. The repair form moves
+# the line select leaves up a level and repairs slew, setup and hold with
+# new and resized cells from extracted parasitics, then routes the whole
+# slice again: its detailed route needs about 15 GB (run R37). The chosen
+# form's database becomes 5_route, which the final stage reads.
+SLICE_ECO ?= threshold
+SLICE_ECO_RESULT_threshold = 5_4_eco_threshold
+SLICE_ECO_RESULT_repair    = 5_5_eco_route
+SLICE_ECO_RESULT           = $(SLICE_RESULTS)/$(SLICE_ECO_RESULT_$(SLICE_ECO))
+
+$(SLICE_RESULTS)/5_4_eco_threshold.odb: $(SLICE_RESULTS)/5_3_fillcell.odb \
+    $(call content,eco_threshold,$(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl)
+	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl RUN_LOG_NAME_STEM=5_4_eco_threshold
+
+# The typical corner joins the repair, since sign-off times hold there too
 $(SLICE_RESULTS)/5_4_eco_grt.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(call content,eco,$(SLICE_ECO_INPUTS))
 	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_4_eco_grt.odb $(call content,eco_route,$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl)
+$(SLICE_RESULTS)/5_5_eco_route.odb: $(SLICE_RESULTS)/5_4_eco_grt.odb $(call content,eco_route,$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_ECO_RESULT).odb
+	cp $(SLICE_ECO_RESULT).odb $@
+	cp $(SLICE_ECO_RESULT).sdc $(SLICE_RESULTS)/5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-finish

@@ -24,5 +24,5 @@ global_connect
 check_placement -verbose
 report_design_area
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_route.sdc

@@ -1,0 +1,318 @@
+# ============================================================================
+# eco_threshold.tcl: threshold swaps on the routed slice
+# ============================================================================
+
+# Every cell keeps its place, footprint and wires, so the routed slice stays
+# routed. The repair of eco.tcl needs a new detailed route of the whole
+# slice, whose first pass outgrew the 12 GB that this machine leaves beside
+# the top's router (run R37).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set margin 10
+
+# Parasitics
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_threshold.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+
+# The port delays count from the mean clock arrival, so the constraints are
+# read on the parasitics, and the parasitics again after the loads.
+foreach pass {constraints parasitics} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_spef
+  }
+  if {$pass eq "constraints"} {
+    set ::clock_tree_built 1
+    source $::env(TREE_SDC_FILE)
+  }
+}
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+set flavors {R L SL}
+
+proc flavor {inst} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    return $flavor
+  }
+  return ""
+}
+
+# One step slower or faster, or "" at the end of the list
+proc step {flavor direction} {
+  set index [expr {[lsearch $::flavors $flavor] + $direction}]
+  if {$index < 0 || $index >= [llength $::flavors]} {
+    return ""
+  }
+  return [lindex $::flavors $index]
+}
+
+proc swap {inst flavor} {
+  set name [regsub {_(R|L|SL)$} [[$inst getMaster] getName] "_$flavor"]
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$cell eq ""} {
+    return 0
+  }
+  replace_cell [sta::find_instance [$inst getName]] $cell
+  return 1
+}
+
+proc worst {type} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
+}
+
+proc hold_misses {} {
+  return [sta::endpoint_violation_count min]
+}
+
+# Worst slack of the paths through a pin
+proc through {pin type} {
+  set slack [get_property $pin slack_$type]
+  if {![string is double -strict $slack]} {
+    return 1e6
+  }
+  return $slack
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+proc driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# The line select copies' latest clock arrival after the mean of every
+# register, the measure of the sign-off port skew check
+proc select_offset {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set latest -1e6
+  dict for {corner mean} $means {
+    dict for {pin corners} $pins {
+      if {[string match "line_select*" [sta::get_full_name [$pin instance]]]} {
+        set latest [expr {max($latest, [dict get $corners $corner] - $mean)}]
+      }
+    }
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+proc report_stage {label} {
+  puts "ECO $label"
+  puts "ECO $label setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
+  puts "ECO $label line select copies up to [format %.1f [select_offset]] ps after the mean"
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+# ============================================================================
+# Before
+# ============================================================================
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+report_stage "before"
+set setup_start [worst max]
+set hold_start  [worst min]
+
+# ============================================================================
+# Clock leaves of the line select copies
+# ============================================================================
+
+# The select copies hang on two far leaves (run R17). Their leaf buffers and
+# the branch buffer above them go to SLVT where that brings the copies
+# nearer the mean without a new hold miss.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match "line_select*" [$inst getName]]} continue
+  set leaf [driver [$inst findITerm CLK]]
+  if {$leaf ne "NULL" && $leaf ni $leaves} {
+    lappend leaves $leaf
+  }
+}
+set candidates $leaves
+foreach leaf $leaves {
+  set branch [driver [$leaf findITerm A]]
+  if {$branch ne "NULL" && $branch ni $candidates} {
+    lappend candidates $branch
+  }
+}
+foreach buffer $candidates {
+  set offset [select_offset]
+  set hold   [worst min]
+  set misses [hold_misses]
+  set old    [flavor $buffer]
+  if {![swap $buffer SL]} continue
+  set new_offset [select_offset]
+  if {$new_offset < $offset - 0.5 && [worst min] >= min($hold, 0.0) && [hold_misses] <= $misses} {
+    utl::info FLW 980 "[$buffer getName] to SLVT, select copies [format %.1f $offset] to [format %.1f $new_offset] ps after the mean"
+  } else {
+    swap $buffer $old
+  }
+}
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# Scan flops drive the lockup latches over long wires. Their drivers go one
+# threshold faster at a time while the slew limit is missed.
+foreach round {1 2} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [$pin is_top_level_port]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] ni $drivers} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  if {![llength $drivers]} break
+  foreach inst $drivers {
+    set old    [flavor $inst]
+    set faster [step $old 1]
+    set pin    [output_pin $inst]
+    set hold   [through $pin min]
+    if {$faster eq "" || ![swap $inst $faster]} continue
+    if {[through $pin min] < min($hold, $margin)} {
+      swap $inst $old
+      continue
+    }
+    utl::info FLW 979 "[$inst getName] to $faster for slew"
+  }
+}
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# The resizer's own threshold move stops in the global router's callback
+# on a database without global routes (signal 11), so the cells on each
+# path within the setup margin go one threshold faster here, while no path
+# through them falls short of hold.
+set faster_cells 0
+foreach round {1 2 3 4} {
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[flavor $inst] in {R L} && $inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+
+  set changed 0
+  foreach inst $cells {
+    set pin   [output_pin $inst]
+    set setup [through $pin max]
+    if {$setup >= $margin} continue
+    set hold  [through $pin min]
+    set old   [flavor $inst]
+    if {![swap $inst [step $old 1]]} continue
+    if {[through $pin min] < min($hold, $margin) || [through $pin max] <= $setup} {
+      swap $inst $old
+      continue
+    }
+    incr changed
+  }
+  incr faster_cells $changed
+  utl::info FLW 976 "setup round $round: $changed of [llength $cells] cells one threshold faster, setup [format %.1f [worst max]] ps"
+  if {!$changed} break
+}
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Cells on paths within the hold margin go one threshold slower while every
+# path through them keeps the setup margin. The fabric inputs' port buffers
+# are LVT delay cells.
+set slowed 0
+foreach round {1 2 3} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+    lappend ends $end
+  }
+  set cells {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin  [get_property $point pin]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst findITerm CLK] eq "NULL" && [flavor $inst] ne "R" && $inst ni $cells} {
+          lappend cells $inst
+        }
+      }
+    }
+  }
+  set changed 0
+  foreach inst $cells {
+    set pin    [output_pin $inst]
+    set hold   [through $pin min]
+    if {$hold >= $margin} continue
+    set old    [flavor $inst]
+    set slower [step $old -1]
+    if {$slower eq "" || ![swap $inst $slower]} continue
+    if {[through $pin max] < $margin || [through $pin min] <= $hold} {
+      swap $inst $old
+      continue
+    }
+    incr changed
+  }
+  incr slowed $changed
+  if {!$changed} break
+}
+utl::info FLW 978 "$slowed cells one threshold slower for hold"
+
+report_stage "after"
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Not one cell may move or change its outline
+set moved 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    incr moved
+  }
+}
+if {$moved || [llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 977 "$moved cells moved or changed outline, [llength [$block getInsts]] cells against [dict size $before]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_threshold.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_threshold.sdc
