@@ -314,5 +314,22 @@ if {$moved || [llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 977 "$moved cells moved or changed outline, [llength [$block getInsts]] cells against [dict size $before]"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_threshold.odb
+# Extraction wrote every wire again in its own order and dropped the
+# router's patches, so the new masters go onto a fresh copy of the routed
+# database, whose wires stay as routed.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+set routed_block [[$routed getChip] getBlock]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set copy   [$routed_block findInst [$inst getName]]
+  if {[[$copy getMaster] getName] ne $master} {
+    $copy swapMaster [$routed findMaster $master]
+    incr swapped
+  }
+}
+utl::info FLW 975 "$swapped cells given another threshold"
+
+odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco_threshold.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_threshold.sdc
