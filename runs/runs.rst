@@ -360,6 +360,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - gate enables from registers in three steps: 102 gate misses to none; register misses 1,061 to 2,135 across the steps (grant paths, reset net), port misses 292 to 604
+   * - R37
+     - rsc_slice
+     - ECO stage, final stage, GDS, views, sign-off
+     - -39.1 (extracted, sign-off)
+     - -0.35
+     - -7.9 at SS, -7.1 at FF
+     - 
+     - 0 (wires of R17)
+     - 5,928
+     - repair form's detailed route outgrows 12 GB (10.4 GB at 30% of its first pass), stopped; threshold swaps on R17's wires pass port skew and slew, sign-off fails on slack and rtl only
    * - R40
      - rsc_top
      - synthesis
