@@ -205,7 +205,12 @@ better.
 The final stage (``make slice-final``), the views (``make slice-views``,
 one corner a session, without driving cells) and ``signoff run -j 4
 signoff/rsc_slice.toml --out build/signoff/rsc_slice`` (28 minutes) ran in
-``build/logs/r37c_final.sh``.
+``build/logs/r37c_final.sh``. It failed on clocks and electrical only
+because their pending rows had no miss left. With the slice's pending rows
+brought to this run, ``signoff run -j 4 signoff/rsc_slice.toml --only
+slack,clocks,electrical,rtl`` passed clocks and electrical and left slack
+and rtl open (``build/logs/r37c_pending_check.log``), so a whole run of this
+database now ends open on those two.
 
 4. Open
 =======
