@@ -212,6 +212,16 @@ slack,clocks,electrical,rtl`` passed clocks and electrical and left slack
 and rtl open (``build/logs/r37c_pending_check.log``), so a whole run of this
 database now ends open on those two.
 
+The whole run was then repeated on the merged main line, with the same
+database copied into ``build/rsc_slice`` (``signoff run -j 4 --record
+signoff/rsc_slice.toml``, log ``build/logs/r37_slice_signoff_main.log``,
+about 45 minutes beside the top's detailed route):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsc_slice (not signed off): 25 passed; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=-0.039114 hold_slack_ns=-0.007917 power_mw=58.322 cell_area_um2=5927.7
+
 4. Open
 =======
 

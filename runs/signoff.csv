@@ -7,11 +7,11 @@ rsc_slice,core_area_um2,17436.9
 rsc_slice,die_area_um2,17483.6
 rsc_slice,excepted_endpoints,40
 rsc_slice,exceptions,7
-rsc_slice,hold_slack_ns,-0.014736
+rsc_slice,hold_slack_ns,-0.007917
 rsc_slice,multicycles,5
 rsc_slice,period_ns,1
-rsc_slice,power_mw,58.2852
-rsc_slice,setup_slack_ns,-0.043103
+rsc_slice,power_mw,58.3224
+rsc_slice,setup_slack_ns,-0.039114
 rsc_slice,synth_cells,32471
 rsc_slice,timed_endpoints,29362
 rsc_slice,wire_length_um,440918

@@ -5,6 +5,10 @@
 include = ["signoff/rsc_top.limits.toml", "signoff/rsc_top_sources.toml"]
 design  = "design.json"
 
+# The flat top, four slices and 70,000 cells, takes its tools several times
+# a block's time
+patience = 4
+
 # The slice's views: its abstract, or early views of its placed database
 [vars]
 slice_views = "build/rsc_slice/results/asap7/rsc_slice/base"
