@@ -62,10 +62,13 @@ def trace(name, net):
     fail(f"{name}: the chain at {net} does not end")
 
 
-# Every flop, but for the reset synchronizers' flops with an asynchronous reset
-def all_flops(name):
-    return sum(all_flops(cell) if modules[cell]["instances"] else bool(re.match(r"(SDF|DFFH|DFFL)", cell))
-               for cell, _, _ in modules[name]["instances"])
+# Every flop, but for the reset synchronizers' flops with an asynchronous reset.
+# The top flow's spare flops (spare_*, inputs tied, outputs free) hold no
+# state until an ECO uses them, and are counted apart.
+def all_flops(name, spare=False):
+    return sum(all_flops(cell, spare) if modules[cell]["instances"]
+               else bool(re.match(r"(SDF|DFFH|DFFL)", cell)) and instance.startswith("spare_") == spare
+               for cell, instance, _ in modules[name]["instances"])
 
 
 # ============================================================================
@@ -140,6 +143,9 @@ for chain in range(CHAINS):
 
 chained = sum(flops for flops, _, _ in expected.values())
 total   = all_flops(design)
+spares  = all_flops(design, spare=True)
+if spares:
+    print(f"{spares} spare flops left off the chains")
 if chained != total:
     passed = 0
     print(f"FAIL  {total - chained} of {total} flops stand on no chain")

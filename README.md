@@ -7,25 +7,22 @@ address-interleaved line slices, and returns completions in PCIe order at one
 OpenROAD-flow-scripts, as a top level and four copies of one hardened line slice
 partition, 22 SRAM macros in all. `STREAMS` is 8.
 
-![Routed slice](runs/slice_routed.png)
+![Routed top](runs/top_routed.png)
 
-The picture shows the routed line slice of run R17, 86.454 x 202.23 um, with M1
-to M3 hidden: the four buffer macros in the north, crossed on M6 by the 1,028
-line bus bits, the central channel between them, the tracker macro at the east
-edge and the fabric logic in the south. The top's placed picture is
-`runs/top_placed.png` (run R23).
+The picture shows the routed top of run R36, 485.30 x 220.59 um: the west
+column of the top's own logic with the two request table macros, the four
+line slices in a row east of it (drawn as their abstracts under the top's
+M7 to M9 supply straps), the fabric pins below each slice on the south edge
+and the request and completion pins below the column. It is the flow's own
+final picture (`final_all`), scaled down to 800 pixels. The routed slice
+alone is `runs/slice_routed.png` (run R17).
 
-**The design is not signed off.** The slice is routed to GDS with no router
-violation and its full sign-off run fails only on timing, port skew, slew and
-the RTL comparison (run R17, listed in `signoff/pending`). The top was laid out
-again on the routed slice's outline (run R34): its clock tree is balanced, the
-slices sit within 7 ps of the top's registers, global routing has no overflow,
-and its detailed route had not ended at the time of this record, so the top has
-no GDS and no layout sign-off. The RTL has changed since that layout: the
-top's clock gate enables now come from registers, and after the tree no gate
-enable misses (run R35, placement and tree only). The RTL is not frozen: the
-credit grant into the cut decision still misses by up to 111 ps after the tree
-before any repair (R35).
+**The design is not signed off.** Both levels are routed to GDS and have a
+full sign-off run on their final databases. The slice's run is open on its
+timing (setup -39.1 ps, hold -7.9 ps) and the RTL comparison (run R37). The
+top's run fails on timing, the 132 router violations at the slices' line bus
+pins and the items listed in `signoff/pending` (run R36). The RTL is frozen
+at commit dbcdf92 (section "RTL freeze").
 
 ## Targets and results
 
@@ -69,6 +66,30 @@ views and are estimates.
 size. At 16 the top's own logic came to 65,691 cells and at 8 to 51,238 (R40)
 before the later splitter changes. The counts are over the plan's estimates, and
 the design has been neither padded nor cut to meet them.
+
+## RTL freeze
+
+The RTL is frozen at commit dbcdf92: `rtl/`, `tb/` and `models/` have not
+changed since, and runs R36 and R37 are laid out from it. Its last changes
+were the registered clock gate enables and credit grant flags of run R35,
+each made for a setup miss in the tree reports of runs R34 and R35.
+Coverage runs in CI (`make ci`, the coverage and mutants steps of both
+levels).
+
+The remaining setup misses of the top at sign-off (R36) are left to the
+layout: the credit grant into the one-cycle cut decision, the reset fan-out
+and `rp_cpl_ready` into the output registers, repaired after the tree on the
+worst fifth of the endpoints only, with no repair after global routing.
+
+The freeze sets the outline of the next layout. From the routed slice of
+run R37 (the wires of R17): 5,988.7 um2 of standard cells and 6,505.3 um2 of
+macros in a core of 86.454 x 201.69 um, 54.8% used. At 54% the core needs
+17,595.5 um2, which at the fixed width of 86.454 um is 754 rows
+(86.454 x 203.58 um core, 86.454 x 204.12 um slice, 17,647 um2). With the
+top's south channel of 12.096 um and north channel of at least 6 um, and the
+rounding of `flow/rsc_top/geometry.tcl`, the die becomes 489.456 x 222.480
+um (2.2:1, 108,894 um2), against 485.298 x 220.590 um (107,052 um2) now.
+These are computed figures; no layout of that outline has been run.
 
 ## Using the repository
 
