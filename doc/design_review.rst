@@ -437,5 +437,8 @@ each finding, and rows still marked open are not fixed.
        equivalence with the synthesised netlist and gate-level simulation pass.
      - serious
      - Open. Not yet known whether synthesis's merging of the next-line array
-       hides the match or a difference exists.
-     - sign-off ``rtl`` of the slice (run R17)
+       hides the match or a difference exists. The top's final netlist shows
+       the same kind: 7,877 of 13,383 registers unmatched, 753 RTL and 569
+       final registers without a partner, while equivalence with its
+       synthesised netlist and gate-level simulation pass (run R36).
+     - sign-off ``rtl`` of the slice (runs R17, R37) and of the top (run R36)

@@ -953,6 +953,9 @@ datapath channel. It costs setup only on the short write paths.
 
 Each slice has M1 and M2 rails with M5 and M6 straps and its supply pins on M6. The
 top adds M7 straps that join the slices' M6 pins, and an M8 and M9 mesh. The
+top's own M5 and M6 straps stop 4.1 um short of each slice's side edges, so
+the channels between slices carry no strap beside the slices' M6 line bus
+pins (run R36). The
 routing layer limits (M6 in a slice, M7 in the top) apply to signal and clock nets,
 and the supply grid uses M8 and M9 above them. The chip's bumps are 50 um apart for
 each rail. Each bump is modelled as feed points along the M9 strap under a 16 um

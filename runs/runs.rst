@@ -360,6 +360,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - gate enables from registers in three steps: 102 gate misses to none; register misses 1,061 to 2,135 across the steps (grant paths, reset net), port misses 292 to 604
+   * - R36
+     - rsc_top
+     - synthesis to GDS, full sign-off, project checks
+     - -83.6 (extracted, sign-off)
+     - -48.25
+     - -29.1 func, -507.9 shift
+     - 0
+     - 132 (router, M6 at the slice pins); deck clean in its windows
+     - 
+     - first routed top: core grid cleared from the slice channels, reset control at its loads, setup and scan hold repair after the tree; 16 chains shift; flat skew 50.2 ps; RTL frozen at dbcdf92
    * - R37
      - rsc_slice
      - ECO stage, final stage, GDS, views, sign-off

@@ -147,6 +147,22 @@ scheme = "qualified"
 from   = ["u_register_port.rdata_core"]
 reason = "captured on reg_clk only while the synchronised acknowledge is low"
 
+# Scan chains leave the register port's reg_clk flops through a lockup
+# latch into slice 0. In func mode scan_en is 0 and the slice's flops take
+# their data inputs; in shift mode both clocks come from one source.
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup*"]
+to     = ["u_slice0.scan_in"]
+modes  = ["func"]
+reason = "scan path only, which carries data only with scan_en high, in shift mode"
+
+# Lockup latches where a chain changes clock or enters a slice
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*", "scan_core_lockup*"]
+reason = "scan lockup latches at the chain's clock and partition changes (specification, section 9.4 Modes)"
+
 # ============================================================================
 # Scan
 # ============================================================================

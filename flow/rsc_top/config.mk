@@ -145,6 +145,11 @@ export TOP_HOLD_BUFFER_PERCENT ?= 5
 # gained little TNS (run R28), so the routed database is judged without it
 export SKIP_INCREMENTAL_REPAIR ?= 1
 
+# The router's last markers sit at the slices' line bus pins, beside the
+# slices' own M6 straps, and no pass clears them: from pass 10 on, 183 fell
+# to 132 by pass 24 (run R36), so the router stops there
+export DETAILED_ROUTE_END_ITERATION ?= 24
+
 # ============================================================================
 # Final report
 # ============================================================================

@@ -28,39 +28,42 @@ at commit dbcdf92 (section "RTL freeze").
 
 The table below gives each target of the specification against the latest
 measured figure and the run that gave it (records in `runs/`). Slack is at SS
-with 5% derates and 30 ps uncertainty. Figures of the top rest on early slice
-views and are estimates.
+with 5% derates and 30 ps uncertainty. The top's sign-off times each slice
+by its Liberty views; the flat figures read both netlists and their SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slice, sign-off (extracted) | WNS >= 0 | -43.1 ps internal (273 endpoints), -26.1 ps at the line bus outputs | R17 |
-| hold, slice, sign-off | >= 0 at every corner | -13.8 ps at FF, fabric response inputs (67 endpoints) | R17 |
+| setup, slice, sign-off (extracted) | WNS >= 0 | -39.1 ps internal (16 endpoints), -19.3 ps at the line bus outputs (505) | R37 |
+| hold, slice, sign-off | >= 0 at every corner | -7.9 ps at SS, -3.9 at TT, -7.1 at FF | R37 |
+| setup, top, sign-off (extracted, slice views) | WNS >= 0 | -83.6 ps (1,474 endpoints, TNS -48.25 ns), the credit grant and cut decision; -48.8 ps at `scan_out` | R36 |
+| hold, top, sign-off | >= 0 at every corner | func -23.8 ps at SS, -29.1 at FF (`scan_in` into the chains); shift -507.9 ps at SS (reg_clk into clk data inputs) | R36 |
+| setup and hold, flat across both levels | >= 0 | setup -118.7 ps at SS; hold -55.5 ps at FF in func, -507.9 ps at SS in shift | R36 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
-| setup, top, placed | trial goal WNS >= -50 ps | -5.4 ps on functional paths; -153 ps on the 16 `scan_out` pins against ideal clocks | R27 |
-| setup, top, after the tree / global route | WNS >= 0 | R34 layout: -196.5 ps / -228.8 ps; current RTL: -110.8 ps, TNS -75.5 ns after the tree, no gate enable misses, no repair after the tree | R34, R35 |
-| hold at FF, top, after the tree | >= 0 | -132.4 ps, no hold repair (4,394 violations at global route) | R34 |
-| global route overflow | 0 | slice 0 placed, 5 gcells after the tree; top 0 | R17, R34 |
-| detailed route | 0 violations | slice 0; top 24,367 after its first pass, 388 after its 21st, stalled near 400 and not ended at this record | R17, R34 |
-| DRC, LVS trace, antenna | clean | slice clean; top has no GDS | R17 |
-| top and slice registers clocked together | within 40 ps | -6.9 ps at SS, -1.4 ps at FF after the tree (flow's estimate; the flat check needs the top's final database) | R34 |
-| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 69.3 ps, the line bus select copies | R17 |
-| SLVT share | <= 32% | slice 9.7%, top 18.1% placed (19.9% on the current RTL) | R17, R34, R35 |
-| slice utilisation | 54% | 50.1% placed, 54.8% routed | R17 |
-| channels between partitions | <= 12 um | 8.010 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R33 |
-| throughput, workload run | >= 99% | 99.37% | R51 |
+| setup, top, placed | trial goal WNS >= -50 ps | -95.8 ps, at `scan_out[11]` against ideal clocks (52 endpoints) | R36 |
+| setup, top, after the tree and repair / global route | WNS >= 0 | -94.3 ps (112 endpoints) / -85.2 ps (1,578, TNS -32.7 ns) | R36 |
+| global route overflow | 0 | slice 0; top 0 | R17, R36 |
+| detailed route | 0 violations | slice 0; top 132 after 24 passes, all M6 spacing at the slices' line bus pins | R17, R36 |
+| DRC, LVS trace, antenna | clean | slice clean; top clean in the 226 windows the deck ran, traced, no antenna rules in the kit | R37, R36 |
+| top and slice registers clocked together, flat | within 40 ps | slices 0 and 1 -26.6 and -26.9 ps, slices 2 and 3 -48.7 and -50.2 ps at SS | R36 |
+| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 37.2 ps at FF, 21.9 at SS | R37 |
+| SLVT share | <= 32% | slice 9.7%, top 18.3% (routed) | R37, R36 |
+| slice utilisation | 54% | 54.8% routed | R37 |
+| channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 5.07% VDD, 5.28% VSS | R37, R36 |
+| throughput, workload run | >= 99% | 99.37% | R51, R36 |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
-| bench runs | 12 of 12 | 12 of 12 at both levels, 14.2 s together | R51 |
+| bench runs | 12 of 12 | 12 of 12 at both levels | R51, R36 |
+| gate-level simulation | every run | slice 24 items; top 24 of 24 items on both netlists | R37, R36 |
 | coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R51 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | R51 |
-| scan chains shift | 16 chains | slice 16 of 16 on its final netlist (642 cycles); top not checked | R17 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | R51, R36 |
+| scan chains shift | 16 chains | 16 of 16 through the top and all slices on the final netlists (2,413 to 2,415 flops and 6 latches a chain, 2,671 cycles); 12 spare flops off the chains | R36 |
 | control outputs known after reset | all | 13 of 13 | R42 |
-| gate-level simulation | every run | slice: the 24 items (runs from four start states, both netlists) pass | R17 |
-| cells, slice | about 22,000 | 32,471 after synthesis, 35,649 placed | R17 |
-| cells, top's own logic | about 18,000 (ceiling 36,000) | 62,142 after synthesis with the gate enable registers (58,407 before) | R35, R34 |
-| die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um, from the routed slice of 86.454 x 202.23 um | R33, R17 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | see `signoff/pending` | R17 |
-| modes | func and shift | both constrained and timed at the slice | R17 |
+| cells, slice | about 22,000 | 32,471 after synthesis, 38,906 routed | R37 |
+| cells, top's own logic | about 18,000 (ceiling 54,000 in the sign-off) | 56,960 counted by the sign-off after synthesis, 76,257 routed | R36 |
+| die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um | R36 |
+| power | | slice 58.3 mW each | R37 |
+| modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
 `STREAMS` is 8, the value in the accepted range that comes nearest the planned
 size. At 16 the top's own logic came to 65,691 cells and at 8 to 51,238 (R40)
@@ -100,6 +103,7 @@ These are computed figures; no layout of that outline has been run.
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
+| `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), or `SLICE_ECO=repair` with new cells and a new route of the whole slice (about 15 GB) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each |
 | `make signoff` | every level to GDS and the full sign-off, then `make checks` |
@@ -132,40 +136,49 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Slice timing at sign-off: setup -43.1 ps on input-fed paths (`cmd_in` to the
-  fetch port), -26.1 ps from the line bus select copies to the line bus outputs,
-  hold -13.8 ps at FF at the fabric response inputs, port skew 69.3 ps on the
-  select copies, slew 0.36 ns at the lockup latches (R17). The ECO script
-  `flow/rsc_slice/eco.tcl` moves the select copies' clock leaves up a level and
-  repairs from extracted parasitics (setup -19.3 ps, hold +7.3 ps, copies within
-  13 ps of the mean, before routing), but detailed routing on the routed slice
-  broke the wires around every changed net (R19). Its whole-slice route has not
-  been run, so it is not yet a stage of the flow, and the routed slice is R17's.
-  Five line bus crossings take 139 ps against the 120 ps budget (R19).
-- The sign-off's comparison of the final slice netlist with the RTL leaves 44
-  outputs and 2,960 registers unmatched, while equivalence with the synthesised
-  netlist and gate-level simulation of every run pass (R17); not yet explained
-  (review row L23).
-- Top: laid out again on the routed slice's outline (R34). Its detailed route
-  had not ended at this record, so there is no top GDS, netlist or layout
-  sign-off, and the project's scan shift, flat timing and clock arrival checks
-  have no top database to read. The top has no setup repair after the tree and
-  no hold repair: hold repair met 5,672 to 8,526 endpoints after the tree and
-  either stalled or stopped the stage at its buffer cap (R34).
-- RTL freeze is not declared. The enables of 102 clock gates came through about
-  940 ps of logic while the gates are clocked about 200 ps ahead of their
-  registers (R34); they now come from registers and meet with 58 ps to spare
-  (R35). After the tree and before repair, setup still misses by up to 111 ps
-  on 2,620 endpoints: 1,098 from the credit grant into the one-cycle cut
-  decision, 905 from `core_rst_n`, which runs 690 ps of buffers from the reset
-  control beside the clock port, and 439 from `rp_cpl_ready` into the output
-  registers' hold selects (R35). The routed top (R34) predates this RTL and must
-  be laid out again. The slice
-  area, the 54% core and the die outline are therefore not final; the figures
-  of this layout are 86.454 x 202.23 um for the slice (54.8% routed) and
-  485.30 x 220.59 um for the die.
-- Size: the top's own logic is 3.1 times the plan (R27), the slice 1.5 times its
-  cell estimate (R17). Neither has been padded or cut.
+- Top timing at sign-off (R36). Setup -83.6 ps on 1,474 endpoints, from
+  the credit grant and the cut decision: setup repair after the tree ran on
+  the worst fifth of the failing endpoints only, and none ran after global
+  routing. `scan_out` misses its 300 ps functional budget by 48.8 ps, since
+  slice 3's end lockup latch opens on the falling edge; a rising-edge
+  register at the top ahead of each `scan_out` pin would give the path a
+  whole cycle. Hold in func mode misses by up to 29.1 ps at FF on the
+  `scan_in` ports into the first scan input of each chain. Hold in shift
+  mode misses by 507.9 ps: shift mode times clk and reg_clk as one source,
+  and reg_clk reaches its registers about 620 ps before clk does, so the
+  register port's crossings into clk miss at their data inputs. The reg_clk
+  tree needs the same insertion delay as clk's.
+- Flat across the levels (R36): setup -118.7 ps at SS, and slices 2 and 3
+  are clocked 48.7 and 50.2 ps before the top's registers against 40 ps
+  allowed (slices 0 and 1 at about 27 ps). The flow's estimate after the
+  tree was 3.9 ps; the routed slice trunk is faster than its M5 wire model.
+- The top's detailed route left 132 M6 spacing markers, all at the slices'
+  side edges, where a line bus pin lies 55 nm from the slice's own supply
+  strap; the deck found none in the windows it ran (R36). The slice's pin
+  placement against its M6 straps is the cause.
+- Top static IR drop is 5.07% on VDD and 5.28% on VSS against 2.4% (R36),
+  at a request table macro and in the south channel.
+- Top slew: 25 pins of the request table's decode at 0.326 ns against
+  0.32 ns at SS (R36).
+- Slice timing at sign-off: setup -39.1 ps (16 endpoints, the `slice_id`
+  input to the line select copies), output setup -19.3 ps at a line bus
+  crossing that the floorplan holds, hold -7.9 ps (R37). The ECO's repair
+  form with new cells reached setup -19.3 ps and hold +7.3 ps before routing,
+  but its detailed route needs about 15 GB and has not run (R37).
+- The sign-off's comparison of each level's final netlist with the RTL
+  leaves registers unmatched (slice 2,960, top 7,877), while equivalence with
+  the synthesised netlist and gate-level simulation pass (R36, R37); not yet
+  explained (review row L23). At the top, equivalence also reports slice 0's
+  16 scan inputs, which the chains drive.
+- The top's structure check lists 48 constant outputs and 15 unread inputs
+  that are not yet under `[[allow]]` with their reasons. The lockup latches
+  and the scan path from the reg_clk lockup latches into slice 0 were listed
+  after run R36 (`signoff/rsc_top.toml`).
+- Size: the top's own logic is 56,960 cells after synthesis against the
+  sign-off's ceiling of 54,000 and the plan's 18,000 to 36,000; the slice is
+  1.5 times its cell estimate (R36, R37). Neither has been padded or cut.
+- Slice utilisation is 54.8% routed against 54%; the freeze figures above
+  give the outline that meets it, not yet laid out.
 - Throughput patterns that the workload does not judge: back-to-back 64-byte reads
   of one stream reach about 0.59 beats per cycle, grouped arrivals with every half
   0 first about 0.81 (review rows L10, L16).
