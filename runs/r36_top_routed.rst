@@ -119,7 +119,7 @@ does not add one yet. Hold at global route misses on 176 endpoints by at most
 Detailed routing ran at 8 threads with its passes capped at 24
 (``DETAILED_ROUTE_END_ITERATION = 24``, log ``build/logs/r36_top_drt.log``),
 2 hours 15 minutes beside the slice's sign-off run and its ECO on 4 threads.
-The first two passes took 24 and 33 minutes. The counts after each pass:
+The first four passes took 24, 37, 27 and 16 minutes. The counts after each pass:
 
 .. code-block:: text
 
@@ -212,7 +212,19 @@ build/signoff-check/rsc_top`` passed crossings and left structure open on
 the constant outputs and unread inputs alone
 (``build/logs/r36_top_structure_check.log``). The pending rows were
 brought to these results, and the whole run repeated
-(``build/logs/r36_top_signoff2.log``); its result follows below.
+(``build/logs/r36_top_signoff2.log``, 42 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsc_top (not signed off): 19 passed; open: size, equiv, rtl, structure, routing, ir,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  crossings    9 of 9 items passed
+
+Every miss of the top is now a pending row with its figure, and the
+figures are those of the first run.
 
 7. Project checks
 =================

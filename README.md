@@ -20,8 +20,10 @@ alone is `runs/slice_routed.png` (run R17).
 **The design is not signed off.** Both levels are routed to GDS and have a
 full sign-off run on their final databases. The slice's run is open on its
 timing (setup -39.1 ps, hold -7.9 ps) and the RTL comparison (run R37). The
-top's run fails on timing, the 132 router violations at the slices' line bus
-pins and the items listed in `signoff/pending` (run R36). The RTL is frozen
+top's run is open on timing, size, IR drop, slew, the 132 router markers at
+the slices' line bus pins, the RTL comparison and the structure listing
+(run R36, SIGNOFF OPEN, 19 checks passed, DRC and LVS trace among them),
+each a row of `signoff/pending`. The RTL is frozen
 at commit dbcdf92 (section "RTL freeze").
 
 ## Targets and results
@@ -98,7 +100,7 @@ These are computed figures; no layout of that outline has been run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (26 minutes, 1,580 s, on a clean clone of dbcdf92 beside a top routing run, 10 of them mutants and 9 the slice's placement) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (29 minutes, 1,731 s, on a clean clone of f77d61a beside the top's sign-off run, 11 of them mutants and 10 the slice's placement) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
