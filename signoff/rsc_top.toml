@@ -164,6 +164,66 @@ names  = ["scan_lockup*", "scan_core_lockup*"]
 reason = "scan lockup latches at the chain's clock and partition changes (specification, section 9.4 Modes)"
 
 # ============================================================================
+# Constant outputs and unread inputs
+# ============================================================================
+
+# Completion header
+[[allow]]
+what   = "constant_output"
+names  = ["rp_cpl_hdr[8]", "rp_cpl_hdr[9]"]
+reason = "Length bits 9 and 8 of the completion header are 0, because a completion carries at most 128 DW at the largest Max Payload Size of 512 bytes (specification, section 5.1 Runs)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rp_cpl_hdr[47]", "rp_cpl_hdr[48]", "rp_cpl_hdr[49]"]
+reason = "Completion status is always 000, successful completion (specification, section 5.2 Completion fields)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rp_cpl_hdr[62]"]
+reason = "reserved bit of the completion header, sent as 0 (RSC interface, section 1.3 Root port completion)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+          "rp_cpl_hdr[86]", "rp_cpl_hdr[87]", "rp_cpl_hdr[88]", "rp_cpl_hdr[89]", "rp_cpl_hdr[90]",
+          "rp_cpl_hdr[91]", "rp_cpl_hdr[92]", "rp_cpl_hdr[93]", "rp_cpl_hdr[94]", "rp_cpl_hdr[95]",
+          "rp_cpl_hdr[96]", "rp_cpl_hdr[97]", "rp_cpl_hdr[98]", "rp_cpl_hdr[99]", "rp_cpl_hdr[100]",
+          "rp_cpl_hdr[101]", "rp_cpl_hdr[102]", "rp_cpl_hdr[103]", "rp_cpl_hdr[104]", "rp_cpl_hdr[105]",
+          "rp_cpl_hdr[106]", "rp_cpl_hdr[107]", "rp_cpl_hdr[108]", "rp_cpl_hdr[109]", "rp_cpl_hdr[110]",
+          "rp_cpl_hdr[111]", "rp_cpl_hdr[112]", "rp_cpl_hdr[113]", "rp_cpl_hdr[114]", "rp_cpl_hdr[115]",
+          "rp_cpl_hdr[116]", "rp_cpl_hdr[117]", "rp_cpl_hdr[118]", "rp_cpl_hdr[119]", "rp_cpl_hdr[120]",
+          "rp_cpl_hdr[121]", "rp_cpl_hdr[122]", "rp_cpl_hdr[123]", "rp_cpl_hdr[124]", "rp_cpl_hdr[125]",
+          "rp_cpl_hdr[126]", "rp_cpl_hdr[127]",
+]
+reason = "unused bits 127 to 86 of the completion header, sent as 0 (RSC interface, section 1.3 Root port completion)"
+
+# Request header
+[[allow]]
+what   = "unread_input"
+names  = [
+          "rp_req_hdr[54]", "rp_req_hdr[55]", "rp_req_hdr[56]", "rp_req_hdr[57]", "rp_req_hdr[58]",
+          "rp_req_hdr[59]", "rp_req_hdr[60]", "rp_req_hdr[61]", "rp_req_hdr[62]", "rp_req_hdr[63]",
+]
+reason = "reserved bits 63 to 54 of the request header, ignored (RSC interface, section 1.2 Root port request)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rp_req_hdr[64]", "rp_req_hdr[65]"]
+reason = "Address bits 1 and 0 of a memory read are ignored, and the first byte's offset comes from First DW BE (specification, section 5.2 Completion fields)"
+
+# Register port
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "byte address bits 1 and 0 of the word-wide register port are ignored (RSC interface, section 1.5 Register port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[7]"]
+reason = "no register has a writable bit 7 (RSC interface, section 2 Registers)"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
