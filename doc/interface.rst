@@ -118,6 +118,8 @@ bits        field
 
 Length, byte count, lower address and EP are computed as the specification gives
 in section 5.2, and the payload is packed into beats as its section 5.3 gives.
+A completion carries at most 128 DW (512 bytes, the largest Max Payload Size),
+and Length bits [9:8] are therefore always 0.
 
 1.4 Fabric ports
 ----------------
@@ -270,9 +272,10 @@ The registers are 32 bits wide, live in the ``clk`` domain and are reset by
      - RW
      - 64
 
-Bits not listed read 0 and ignore writes. Other addresses, including STREAM_CFG
-of a stream at or above ``STREAMS``, read 0 and ignore writes. Any write to
-CORRECTED or UNCORRECTED clears it, whatever the data.
+Bits not listed read 0 and ignore writes. No register has a writable bit 7, and
+``csr_wdata[7]`` is not used. Other addresses, including STREAM_CFG of a stream
+at or above ``STREAMS``, read 0 and ignore writes. Any write to CORRECTED or
+UNCORRECTED clears it, whatever the data.
 
 The error counters count as follows:
 
