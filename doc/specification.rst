@@ -683,6 +683,21 @@ clock gate is open. The 16 scan chains run from the top through slices 0 to 3,
 entering each slice on its west edge and leaving on its east edge. Each slice ends
 its chains with a lockup latch. The chains are stitched by the flow.
 
+Each chain in the top runs from its ``scan_in`` pin through a band of the
+``clk`` registers, a lockup latch on ``clk``, the ``reg_clk`` registers of the
+register port, and a lockup latch on the clock of its last register, beside
+that register, into slice 0. After slice 3 each chain passes a rising-edge
+register on ``clk`` in the east channel before its ``scan_out`` pin, which adds
+one shift cycle and one inversion. Without it, slice 3's lockup latch, which
+opens on the falling edge, drove the pin directly and left half a period for
+the latch, the wire and the output budget.
+
+In ``shift`` mode both clocks come from the tester and are timed as one
+source, and the register port's ``reg_clk`` registers feed ``clk`` registers
+and back. ``reg_clk``'s tree is therefore delayed by a chain of delay cells at
+its root until its mean register arrival equals that of ``clk``'s registers at
+SS and FF alike (section 11).
+
 
 10 Floorplan
 ============
@@ -926,7 +941,17 @@ instead.
 The top's two table macros are taken off the tree while it is built, because the
 tree builder would put them on the slices' tree, and are then joined to the leaf
 of the nearest register of their clock. Hold on their inputs is repaired with
-buffers, of which there are few (two macros of about 150 inputs).
+buffers, of which there are few (two macros of about 150 inputs). The scan lockup
+latches are treated the same way, since the tree builder hung them on the macro
+tree without a buffer near them.
+
+``reg_clk`` reaches its few registers through a tree about 600 ps shorter than
+``clk``'s. In ``func`` mode the two clocks are asynchronous and this does not
+matter; in ``shift`` mode they come from one source. SLVT delay cells, whose
+delay scales from SS to FF by about the same factor as ``clk``'s insertion,
+are put ahead of ``reg_clk``'s tree until the mean arrivals of the two clocks'
+registers are equal and opposite at SS and FF. Hold between them in ``shift``
+mode is then repaired once in the flow with the ``shift`` constraints.
 
 A clock gate is clocked about 200 ps ahead of its registers at SS, by the subtree
 below it, and needs 70 to 90 ps of setup on its enable. An enable path longer than

@@ -21,8 +21,9 @@ COMPARED   = 128
 
 # Input followed back through each cell, and the flops, latches and
 # inversions it adds
-STEPS = {"SDFH": ("SI", 1, 0, 1), "DLL": ("D", 0, 1, 0), "DHL": ("D", 0, 1, 0),
-         "BUF": ("A", 0, 0, 0), "HB": ("A", 0, 0, 0), "INV": ("A", 0, 0, 1)}
+STEPS = {"SDFH": ("SI", 1, 0, 1), "DFFHQN": ("D", 1, 0, 1), "DLL": ("D", 0, 1, 0),
+         "DHL": ("D", 0, 1, 0), "BUF": ("A", 0, 0, 0), "HB": ("A", 0, 0, 0),
+         "INV": ("A", 0, 0, 1)}
 
 
 def fail(message):
@@ -45,7 +46,7 @@ def trace(name, net):
             net = driver[1]
             continue
         instance, cell, pin, bits = driver
-        kind = re.match(r"(SDFH|DLL|DHL|BUF|HB|INV)", cell)
+        kind = re.match(r"(SDFH|DFFHQN|DLL|DHL|BUF|HB|INV)", cell)
         kind = kind[1] if kind else cell
         if name in PARTITIONS and kind in ("SDFH", cell) and counts[1] == 0:
             fail(f"{name}: the chain at {net} ends on {instance} ({cell}), not a lockup latch")

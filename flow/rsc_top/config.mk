@@ -114,6 +114,10 @@ export HOLD_SLACK_MARGIN    = 4
 
 export PLACE_DENSITY          ?= 0.60
 
+# Design repair keeps a tenth of the slew limit spare: 25 decode pins of the
+# request table ended 6 ps over it once extracted (run R36)
+export SLEW_MARGIN            ?= 10
+
 # With over a thousand failing endpoints, repair of every one of them took
 # longer than placement itself for a few ps of TNS, so repair stops at the
 # worst fifth
@@ -136,14 +140,19 @@ export POST_CTS_TCL            = $(TOP_HOOKS)/post_cts.tcl
 # Hold buffers after the tree that the stock repair may add, in percent of
 # the instances, once the scan inputs have theirs (post_cts.tcl)
 export TOP_HOLD_BUFFER_PERCENT ?= 5
+# Hold margin in ps for the paths from the scan_in pins (scan_hold.tcl)
+export TOP_SCAN_PORT_HOLD_MARGIN ?= 40
 
 # ============================================================================
 # Routing
 # ============================================================================
 
-# Timing repair after global routing took 12 s an iteration at this size and
-# gained little TNS (run R28), so the routed database is judged without it
+# The stock repair after global routing repairs hold as well and took 12 s
+# an iteration (run R28). The hook repairs setup alone on the global routes.
 export SKIP_INCREMENTAL_REPAIR ?= 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/grt_repair.tcl
+export TOP_GRT_REPAIR         ?= 1
+export TOP_GRT_SETUP_MARGIN   ?= 5
 
 # The router's last markers sit at the slices' line bus pins, beside the
 # slices' own M6 straps, and no pass clears them: from pass 10 on, 183 fell

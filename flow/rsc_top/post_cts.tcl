@@ -2,7 +2,8 @@
 # post_cts.tcl: leaf clocks, slice trunk, setup and hold repair
 # ============================================================================
 
-# Each table clock pin joins the leaf net of the nearest flop of its clock
+# Each table clock pin and lockup latch joins the leaf net of the nearest
+# flop of its clock
 set block [ord::get_db_block]
 
 # Whether a tree buffer's net descends from the named net
@@ -52,9 +53,12 @@ foreach entry $::top_leaf_clocks {
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
 }
 
-# Slices on a trunk of their own, balanced against the top's registers
+# Slices on a trunk of their own, balanced against the top's registers, and
+# reg_clk's tree behind buffers to clk's arrival
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] slice_trunk.tcl]
+source $::env(TREE_SDC_FILE)
+source [file join [file dirname [info script]] register_clock_delay.tcl]
 
 # Port delays count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
@@ -74,12 +78,30 @@ if {[catch {repair_timing_helper -setup} message]} {
 # run R34), so it gets only the rest: port inputs, slice and table pins, and
 # the few register paths, under a cap in percent of the instances.
 source [file join [file dirname [info script]] scan_hold.tcl]
-scan_hold_buffers $::env(HOLD_SLACK_MARGIN) 6 BUFx2_ASAP7_75t_R
+scan_hold_buffers $::env(HOLD_SLACK_MARGIN) $::env(TOP_SCAN_PORT_HOLD_MARGIN) 6 BUFx2_ASAP7_75t_R
 if {$::env(TOP_HOLD_BUFFER_PERCENT) > 0} {
   if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
     utl::warn FLW 980 "hold repair stopped: $message"
   }
 }
+
+# Shift mode times reg_clk and clk together, where the register port's
+# reg_clk flops feed clk flops and back. With reg_clk's tree delayed to clk's
+# arrival, the derates and the rest of the gap leave a few of them short,
+# which the functional constraints cannot show. Their exceptions between the
+# two clocks are lifted first, since sourcing the constraints again adds to
+# those already read.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set ::SIGNOFF_MODE shift
+source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
+if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+  utl::warn FLW 971 "shift mode hold repair stopped: $message"
+}
+unset ::SIGNOFF_MODE
+source $::env(TREE_SDC_FILE)
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,3 +33,14 @@ foreach inst [instances_of rsc_slice] {
   $iterm disconnect
 }
 utl::info FLW 990 "[llength $::top_slice_clocks] slice clock pins off the tree"
+
+# Lockup latches leave the net as well: on the macro tree their clock pins
+# saw 103 ps of slew at TT (run R36). The scan outlet registers stay, as
+# register sinks of the tree.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^scan_(core_)?lockup\d+$} [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  lappend ::top_leaf_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+utl::info FLW 989 "[llength $::top_leaf_clocks] table and latch clock pins off the tree"

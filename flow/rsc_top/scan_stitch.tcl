@@ -4,7 +4,8 @@
 
 # Chain k runs from scan_in[k] through a band of the top's flops, a lockup
 # latch and then scan_in[k] of slices 0 to 3, which the netlist already
-# chains. Slice 3's scan_out[k] then drives the die pin scan_out[k].
+# chains. Slice 3's scan_out[k] then passes a register to the die pin
+# scan_out[k].
 
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables as globals.
@@ -191,6 +192,7 @@ foreach end $ends {
   set tail  [stitch $order $head $chain core]
   set core_links [llength $order]
   set tail_clock $core_clock
+  set last_flop  [lindex $order end]
 
   # Register port flops behind a lockup latch on the core clock
   set first [expr {$position * $register_count / $chains}]
@@ -205,12 +207,15 @@ foreach end $ends {
     [$latch findITerm Q] connect $head
     set tail [stitch $order $head $chain register]
     set tail_clock $register_clock
+    set last_flop  [lindex $order end]
   }
 
-  # Lockup latch on the last flop's clock beside slice 0's scan input. The
-  # latch opens while its clock is low, so the slice's first flop, clocked
-  # up to 40 ps away from the top's, captures the value of the cycle before.
-  set latch [new_inst DLLx1_ASAP7_75t_R scan_lockup$chain [expr {$pin_x - 6 * $dbu}] [row_below $pin_y]]
+  # Lockup latch on the last flop's clock, beside that flop, so that it joins
+  # a leaf of its tree close by: placed beside slice 0's scan input, up to
+  # 239 um from a reg_clk leaf, its clock pin saw 103 ps of slew (run R36).
+  # The latch opens while its clock is low, so the slice's first flop
+  # captures the value of the cycle before, and the wire has half a period.
+  set latch [new_inst DLLx1_ASAP7_75t_R scan_lockup$chain {*}[centre $last_flop]]
   [$latch findITerm D]   connect $tail
   [$latch findITerm CLK] connect $tail_clock
   set into_slice [odb::dbNet_create $block scan_chain${chain}_into_slice]
@@ -225,9 +230,14 @@ foreach end $ends {
 # Outlets from slice 3
 # ============================================================================
 
-# Each scan_out pin takes slice 3's scan_out through a port buffer in the
-# east channel, in place of the tie that drove it.
+# Slice 3's chains end on lockup latches that open on the falling edge, which
+# leaves half a period for the latch, the wire to the east edge and the
+# output budget (scan_out missed by 95.8 ps at placement, run R36). Each
+# scan_out pin therefore takes a rising-edge register on the core clock in the
+# east channel, then a port buffer, in place of the tie that drove it. The
+# register adds one shift cycle and one inversion to each chain.
 set core_east [[$block getCoreArea] xMax]
+set outlet_width [[$db findMaster DFFHQNx1_ASAP7_75t_R] getWidth]
 foreach iterm [$last_slice getITerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
   lassign [$iterm getAvgXY] found x y
@@ -237,6 +247,13 @@ foreach iterm [$last_slice getITerms] {
     $iterm connect $from_slice
   }
 
+  set outlet [new_inst DFFHQNx1_ASAP7_75t_R scan_outlet$chain \
+    [expr {$core_east - $dbu - 2 * $outlet_width}] [row_below $y]]
+  [$outlet findITerm D]   connect $from_slice
+  [$outlet findITerm CLK] connect $core_clock
+  set outlet_net [odb::dbNet_create $block scan_outlet${chain}_q]
+  [$outlet findITerm QN] connect $outlet_net
+
   set port [$block findBTerm scan_out\[$chain\]]
   set port_net [$port getNet]
   set buffered 0
@@ -245,7 +262,7 @@ foreach iterm [$last_slice getITerms] {
     if {$kind eq "pin" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set input [[$driver getInst] findITerm A]
       $input disconnect
-      $input connect $from_slice
+      $input connect $outlet_net
       [$driver getInst] setLocation [expr {$core_east - $dbu}] [row_below $y]
       set buffered 1
     }
@@ -257,7 +274,7 @@ foreach iterm [$last_slice getITerms] {
     set outer [odb::dbNet_create $block scan_out_buffer${chain}_net]
     $port connect $outer
     set buffer [new_inst BUFx2_ASAP7_75t_R scan_out_buffer$chain [expr {$core_east - $dbu}] [row_below $y]]
-    [$buffer findITerm A] connect $from_slice
+    [$buffer findITerm A] connect $outlet_net
     [$buffer findITerm Y] connect $outer
   }
 }
@@ -278,4 +295,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 938 "stitched $core_count core and $register_count register port flops into $chains chains through the slices"
+utl::info FLW 938 "stitched $core_count core and $register_count register port flops into $chains chains through the slices and $chains outlet registers"
