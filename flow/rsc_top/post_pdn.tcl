@@ -1,5 +1,5 @@
 # ============================================================================
-# post_pdn.tcl: keep-outs off, feed points, die pins
+# post_pdn.tcl: keep-outs off, feed points, mesh, die pins
 # ============================================================================
 
 foreach obstruction $::top_keepouts {
@@ -7,4 +7,5 @@ foreach obstruction $::top_keepouts {
 }
 
 source [file join [file dirname [info script]] feed_points.tcl]
+source [file join [file dirname [info script]] supply_mesh.tcl]
 source [file join [file dirname [info script]] pins.tcl]
