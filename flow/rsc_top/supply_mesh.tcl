@@ -157,6 +157,42 @@ foreach net_name {VDD VSS} {
   utl::info FLW 1005 "$net_name: M9 straps widened, $vias vias added"
 }
 
+# The rail whose first bump column lies further east feeds the west column
+# along M8 alone. Its first M9 strap widens west as far as 2 um from the
+# other rail's strap, which shortens that path from 35 um to 15.
+set m9_space 2000
+set first_strap [dict create]
+foreach net_name {VDD VSS} {
+  set centres {}
+  foreach box [supply_boxes $net_name M9] {
+    if {[lindex $box 2] - [lindex $box 0] == 1600} {
+      lappend centres [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    }
+  }
+  dict set first_strap $net_name [tcl::mathfunc::min {*}$centres]
+}
+set plate_net [expr {[dict get $first_strap VDD] > [dict get $first_strap VSS] ? "VDD" : "VSS"}]
+set centre [dict get $first_strap $plate_net]
+set west   [expr {[dict get $first_strap [dict get $other $plate_net]] + $m9_half + $m9_space}]
+set east   [expr {$centre - $m9_half}]
+set swire  [lindex [[$block findNet $plate_net] getSWires] 0]
+set via_89 [supply_via $plate_net M8 M9 1600 1600]
+set vias   0
+foreach box [supply_boxes $plate_net M9] {
+  if {[lindex $box 2] - [lindex $box 0] != 1600 || [lindex $box 0] + 800 != $centre} continue
+  odb::dbSBox_create $swire $m9 $west [lindex $box 1] $east [lindex $box 3] STRIPE
+}
+foreach strap [supply_boxes $plate_net M8] {
+  lassign $strap strap_west strap_south strap_east strap_north
+  if {$strap_north - $strap_south != 1600 || $strap_west > $west || $strap_east < $east} continue
+  set middle [expr {($strap_south + $strap_north) / 2}]
+  for {set x [expr {$east - 1200}]} {$x - 800 >= $west} {incr x -2000} {
+    odb::dbSBox_create $swire $via_89 $x $middle STRIPE
+    incr vias
+  }
+}
+utl::info FLW 1010 [format "%s: first M9 strap widened west to %.3f um, %d vias added" $plate_net [expr {$west / double($dbu)}] $vias]
+
 # M8 takes straps of up to 2 um, and the 1.73 um spaces leave room for
 # 0.4 um more, so every M8 strap widens about its centre. Vias keep the
 # 1.6 um definitions, which the wider strap encloses.
