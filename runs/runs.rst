@@ -500,3 +500,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - three model counterexamples now directed cases of the model run, each failing on its seeded fault; 12 of 12 runs pass at both levels, mutants top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20, survivors 7, 25 and 22 traced as changing nothing
+   * - R52
+     - rsc_top
+     - power grid, IR estimate on R36
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - static IR drop estimated at 5.07% and 5.28% on R36's grid (as sign-off), 1.24% and 0.94% with the supply mesh hook
