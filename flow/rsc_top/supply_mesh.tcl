@@ -1,5 +1,5 @@
 # ============================================================================
-# supply_mesh.tcl: denser M8 mesh, M5 straps between fabric pins
+# supply_mesh.tcl: M8 and M9 mesh, table macro and channel straps
 # ============================================================================
 
 # Runs after pdngen, on a fresh grid or on a placed database before global
