@@ -140,6 +140,9 @@ failed on a copy with one strap drawn over a pin column.
 The figures are estimates on R36's placement and the typical corner. The new
 grid has been neither routed nor checked against the deck, so spacing and
 via rules above M6 (the 23 um M9 strap among them) rest on the technology
-LEF alone. Sign-off's sources file, written for an earlier outline, puts the
+LEF alone. The router's ``drt::check_drc`` over two windows of the grid-only
+database (the west column and the channel below slice 3) reported nothing,
+but it also reported nothing for two VSS straps drawn 36 nm from VDD straps
+there, so it is no check of the grid. Sign-off's sources file, written for an earlier outline, puts the
 bumps 0.3 um west and 0.14 um south of the centres that ``feed_points.tcl``
 writes for R36. Both lie on the widened straps.
