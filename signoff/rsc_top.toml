@@ -227,8 +227,12 @@ reason = "no register has a writable bit 7 (RSC interface, section 2 Registers)"
 # Scan
 # ============================================================================
 
+# Slice 0's scan inputs are tied in the synthesised netlist and driven by the
+# top's chains after layout. With scan_en low the slice's flops take their
+# data inputs and the scan inputs carry nothing, as the slice's own
+# comparison, which lists them as inserted ports, shows.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis"
