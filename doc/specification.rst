@@ -987,16 +987,20 @@ each rail. Each bump is modelled as feed points along the M9 strap under a 16 um
 pad.
 
 The mesh above M7 belongs to the grid alone. M8 straps are 2 um wide, the
-layer's maximum, and the rails alternate every 3.33 um. M9 straps are 6.4 um
-wide about the bump centres. The west column has no VDD bump west of
-x = 42.9 um, so its current crosses the column on M8, and the first VDD M9
-strap therefore extends west to 2 um from the VSS strap beside it. Each table
+layer's maximum, and the rails alternate every 3.33 um. The deck allows M9 no
+wider than 2 um and wants 1 um between wide straps, so each bump strap of
+1.6 um has a 1.6 um neighbour 1.2 um away on each side, under the same pad,
+joined to every M8 strap of its rail. The feed points stay on the bump strap.
+The west column has no VDD bump west of x = 42.9 um, so its current crosses
+the column on M8, and VDD therefore gets more 1.6 um M9 straps on the same
+pitch west of its first bump, up to 2 um from the VSS straps. Each table
 macro draws 8.5 mW, and its grid has M5 straps every 1.35 um and M6 straps
 every 2.7 um for each rail. The M5 keep-outs below the slices' fabric pins
 would leave the rails of the south channel joined to M6 only at the ends of
 each span, so a 0.12 um M5 strap stands in each of the seven gaps between a
 slice's south pins. The columns that the ECO gives the response pins of
-slices 2 and 3 stay free (run R52).
+slices 2 and 3 stay free (run R52, whose first estimate with 6.4 um M9
+straps broke the deck's width limit; the straps were then split as above).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The macro power used for the check is listed below.

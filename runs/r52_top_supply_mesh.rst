@@ -146,3 +146,40 @@ but it also reported nothing for two VSS straps drawn 36 nm from VDD straps
 there, so it is no check of the grid. Sign-off's sources file, written for an earlier outline, puts the
 bumps 0.3 um west and 0.14 um south of the centres that ``feed_points.tcl``
 writes for R36. Both lie on the widened straps.
+
+6. Deck width limit
+===================
+
+The flow's KLayout deck allows M9 no wider than 2 um (M9.W.5, as M8.W.5 for
+M8) and wants 1 um between straps whose edges are 1 um long or more (M9.S.8).
+The 6.4 um straps and the 23 um west strap of section 3 would break the first
+rule at sign-off. The hook was changed before any run used it: each 1.6 um
+bump strap gets a 1.6 um neighbour 1.2 um away on each side, joined to every
+M8 strap of its rail by pdngen's 1.6 um via, and VDD gets more 1.6 um straps
+on the same 2.8 um pitch west of its first bump strap, up to 2 um from the
+VSS straps. The feed points stay on the bump straps, so the neighbours draw
+their share through M8.
+
+The same estimate on R36's ``6_final.odb`` with the changed hook
+(``build/scratch/ir/mesh2.log``) gives the figures below, with the worst spot
+on each rail at the table macros.
+
+==================================================  ==========  ==========
+step                                                VDD (%)     VSS (%)
+==================================================  ==========  ==========
+hook with the M9 straps split (the committed hook)  1.95        1.14
+==================================================  ==========  ==========
+
+The hook printed the lines below there.
+
+.. code-block:: text
+
+   [INFO FLW-1003] VDD: 22 M8 straps and 1188 vias added
+   [INFO FLW-1005] VDD: 18 M9 straps beside the bump straps, 594 vias added
+   [INFO FLW-1005] VSS: 20 M9 straps beside the bump straps, 660 vias added
+   [INFO FLW-1010] VDD: 5 M9 straps west of its first bump column, to 23.546 um, 165 vias added
+   [INFO FLW-1004] south channel: 14 VDD and 14 VSS M5 straps added
+
+Sign-off's sources file was copied again from R36's floorplan reports, which
+R38 shares. Run R38 applies the hook to its tree-built database before global
+routing, and its sign-off run is the first check of the grid against the deck.

@@ -509,4 +509,4 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 
-     - static IR drop estimated at 5.07% and 5.28% on R36's grid (as sign-off), 1.24% and 0.94% with the supply mesh hook
+     - static IR drop estimated at 5.07% and 5.28% on R36's grid (as sign-off), 1.24% and 0.94% with 6.4 um M9 straps, which break the deck's 2 um limit, and 1.95% and 1.14% with the committed hook's split straps

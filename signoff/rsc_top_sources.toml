@@ -7,690 +7,690 @@
 
 [power]
 sources.VDD = [
-  ["M9", 42.649, 14.795],
-  ["M9", 42.649, 16.795],
-  ["M9", 42.649, 18.795],
-  ["M9", 42.649, 20.795],
-  ["M9", 42.649, 22.795],
-  ["M9", 42.649, 24.795],
-  ["M9", 42.649, 26.795],
-  ["M9", 42.649, 28.795],
-  ["M9", 42.649, 30.795],
-  ["M9", 42.649, 64.795],
-  ["M9", 42.649, 66.795],
-  ["M9", 42.649, 68.795],
-  ["M9", 42.649, 70.795],
-  ["M9", 42.649, 72.795],
-  ["M9", 42.649, 74.795],
-  ["M9", 42.649, 76.795],
-  ["M9", 42.649, 78.795],
-  ["M9", 42.649, 80.795],
-  ["M9", 42.649, 114.795],
-  ["M9", 42.649, 116.795],
-  ["M9", 42.649, 118.795],
-  ["M9", 42.649, 120.795],
-  ["M9", 42.649, 122.795],
-  ["M9", 42.649, 124.795],
-  ["M9", 42.649, 126.795],
-  ["M9", 42.649, 128.795],
-  ["M9", 42.649, 130.795],
-  ["M9", 42.649, 164.795],
-  ["M9", 42.649, 166.795],
-  ["M9", 42.649, 168.795],
-  ["M9", 42.649, 170.795],
-  ["M9", 42.649, 172.795],
-  ["M9", 42.649, 174.795],
-  ["M9", 42.649, 176.795],
-  ["M9", 42.649, 178.795],
-  ["M9", 42.649, 180.795],
-  ["M9", 92.649, 14.795],
-  ["M9", 92.649, 16.795],
-  ["M9", 92.649, 18.795],
-  ["M9", 92.649, 20.795],
-  ["M9", 92.649, 22.795],
-  ["M9", 92.649, 24.795],
-  ["M9", 92.649, 26.795],
-  ["M9", 92.649, 28.795],
-  ["M9", 92.649, 30.795],
-  ["M9", 92.649, 64.795],
-  ["M9", 92.649, 66.795],
-  ["M9", 92.649, 68.795],
-  ["M9", 92.649, 70.795],
-  ["M9", 92.649, 72.795],
-  ["M9", 92.649, 74.795],
-  ["M9", 92.649, 76.795],
-  ["M9", 92.649, 78.795],
-  ["M9", 92.649, 80.795],
-  ["M9", 92.649, 114.795],
-  ["M9", 92.649, 116.795],
-  ["M9", 92.649, 118.795],
-  ["M9", 92.649, 120.795],
-  ["M9", 92.649, 122.795],
-  ["M9", 92.649, 124.795],
-  ["M9", 92.649, 126.795],
-  ["M9", 92.649, 128.795],
-  ["M9", 92.649, 130.795],
-  ["M9", 92.649, 164.795],
-  ["M9", 92.649, 166.795],
-  ["M9", 92.649, 168.795],
-  ["M9", 92.649, 170.795],
-  ["M9", 92.649, 172.795],
-  ["M9", 92.649, 174.795],
-  ["M9", 92.649, 176.795],
-  ["M9", 92.649, 178.795],
-  ["M9", 92.649, 180.795],
-  ["M9", 142.649, 14.795],
-  ["M9", 142.649, 16.795],
-  ["M9", 142.649, 18.795],
-  ["M9", 142.649, 20.795],
-  ["M9", 142.649, 22.795],
-  ["M9", 142.649, 24.795],
-  ["M9", 142.649, 26.795],
-  ["M9", 142.649, 28.795],
-  ["M9", 142.649, 30.795],
-  ["M9", 142.649, 64.795],
-  ["M9", 142.649, 66.795],
-  ["M9", 142.649, 68.795],
-  ["M9", 142.649, 70.795],
-  ["M9", 142.649, 72.795],
-  ["M9", 142.649, 74.795],
-  ["M9", 142.649, 76.795],
-  ["M9", 142.649, 78.795],
-  ["M9", 142.649, 80.795],
-  ["M9", 142.649, 114.795],
-  ["M9", 142.649, 116.795],
-  ["M9", 142.649, 118.795],
-  ["M9", 142.649, 120.795],
-  ["M9", 142.649, 122.795],
-  ["M9", 142.649, 124.795],
-  ["M9", 142.649, 126.795],
-  ["M9", 142.649, 128.795],
-  ["M9", 142.649, 130.795],
-  ["M9", 142.649, 164.795],
-  ["M9", 142.649, 166.795],
-  ["M9", 142.649, 168.795],
-  ["M9", 142.649, 170.795],
-  ["M9", 142.649, 172.795],
-  ["M9", 142.649, 174.795],
-  ["M9", 142.649, 176.795],
-  ["M9", 142.649, 178.795],
-  ["M9", 142.649, 180.795],
-  ["M9", 192.649, 14.795],
-  ["M9", 192.649, 16.795],
-  ["M9", 192.649, 18.795],
-  ["M9", 192.649, 20.795],
-  ["M9", 192.649, 22.795],
-  ["M9", 192.649, 24.795],
-  ["M9", 192.649, 26.795],
-  ["M9", 192.649, 28.795],
-  ["M9", 192.649, 30.795],
-  ["M9", 192.649, 64.795],
-  ["M9", 192.649, 66.795],
-  ["M9", 192.649, 68.795],
-  ["M9", 192.649, 70.795],
-  ["M9", 192.649, 72.795],
-  ["M9", 192.649, 74.795],
-  ["M9", 192.649, 76.795],
-  ["M9", 192.649, 78.795],
-  ["M9", 192.649, 80.795],
-  ["M9", 192.649, 114.795],
-  ["M9", 192.649, 116.795],
-  ["M9", 192.649, 118.795],
-  ["M9", 192.649, 120.795],
-  ["M9", 192.649, 122.795],
-  ["M9", 192.649, 124.795],
-  ["M9", 192.649, 126.795],
-  ["M9", 192.649, 128.795],
-  ["M9", 192.649, 130.795],
-  ["M9", 192.649, 164.795],
-  ["M9", 192.649, 166.795],
-  ["M9", 192.649, 168.795],
-  ["M9", 192.649, 170.795],
-  ["M9", 192.649, 172.795],
-  ["M9", 192.649, 174.795],
-  ["M9", 192.649, 176.795],
-  ["M9", 192.649, 178.795],
-  ["M9", 192.649, 180.795],
-  ["M9", 242.649, 14.795],
-  ["M9", 242.649, 16.795],
-  ["M9", 242.649, 18.795],
-  ["M9", 242.649, 20.795],
-  ["M9", 242.649, 22.795],
-  ["M9", 242.649, 24.795],
-  ["M9", 242.649, 26.795],
-  ["M9", 242.649, 28.795],
-  ["M9", 242.649, 30.795],
-  ["M9", 242.649, 64.795],
-  ["M9", 242.649, 66.795],
-  ["M9", 242.649, 68.795],
-  ["M9", 242.649, 70.795],
-  ["M9", 242.649, 72.795],
-  ["M9", 242.649, 74.795],
-  ["M9", 242.649, 76.795],
-  ["M9", 242.649, 78.795],
-  ["M9", 242.649, 80.795],
-  ["M9", 242.649, 114.795],
-  ["M9", 242.649, 116.795],
-  ["M9", 242.649, 118.795],
-  ["M9", 242.649, 120.795],
-  ["M9", 242.649, 122.795],
-  ["M9", 242.649, 124.795],
-  ["M9", 242.649, 126.795],
-  ["M9", 242.649, 128.795],
-  ["M9", 242.649, 130.795],
-  ["M9", 242.649, 164.795],
-  ["M9", 242.649, 166.795],
-  ["M9", 242.649, 168.795],
-  ["M9", 242.649, 170.795],
-  ["M9", 242.649, 172.795],
-  ["M9", 242.649, 174.795],
-  ["M9", 242.649, 176.795],
-  ["M9", 242.649, 178.795],
-  ["M9", 242.649, 180.795],
-  ["M9", 292.649, 14.795],
-  ["M9", 292.649, 16.795],
-  ["M9", 292.649, 18.795],
-  ["M9", 292.649, 20.795],
-  ["M9", 292.649, 22.795],
-  ["M9", 292.649, 24.795],
-  ["M9", 292.649, 26.795],
-  ["M9", 292.649, 28.795],
-  ["M9", 292.649, 30.795],
-  ["M9", 292.649, 64.795],
-  ["M9", 292.649, 66.795],
-  ["M9", 292.649, 68.795],
-  ["M9", 292.649, 70.795],
-  ["M9", 292.649, 72.795],
-  ["M9", 292.649, 74.795],
-  ["M9", 292.649, 76.795],
-  ["M9", 292.649, 78.795],
-  ["M9", 292.649, 80.795],
-  ["M9", 292.649, 114.795],
-  ["M9", 292.649, 116.795],
-  ["M9", 292.649, 118.795],
-  ["M9", 292.649, 120.795],
-  ["M9", 292.649, 122.795],
-  ["M9", 292.649, 124.795],
-  ["M9", 292.649, 126.795],
-  ["M9", 292.649, 128.795],
-  ["M9", 292.649, 130.795],
-  ["M9", 292.649, 164.795],
-  ["M9", 292.649, 166.795],
-  ["M9", 292.649, 168.795],
-  ["M9", 292.649, 170.795],
-  ["M9", 292.649, 172.795],
-  ["M9", 292.649, 174.795],
-  ["M9", 292.649, 176.795],
-  ["M9", 292.649, 178.795],
-  ["M9", 292.649, 180.795],
-  ["M9", 342.649, 14.795],
-  ["M9", 342.649, 16.795],
-  ["M9", 342.649, 18.795],
-  ["M9", 342.649, 20.795],
-  ["M9", 342.649, 22.795],
-  ["M9", 342.649, 24.795],
-  ["M9", 342.649, 26.795],
-  ["M9", 342.649, 28.795],
-  ["M9", 342.649, 30.795],
-  ["M9", 342.649, 64.795],
-  ["M9", 342.649, 66.795],
-  ["M9", 342.649, 68.795],
-  ["M9", 342.649, 70.795],
-  ["M9", 342.649, 72.795],
-  ["M9", 342.649, 74.795],
-  ["M9", 342.649, 76.795],
-  ["M9", 342.649, 78.795],
-  ["M9", 342.649, 80.795],
-  ["M9", 342.649, 114.795],
-  ["M9", 342.649, 116.795],
-  ["M9", 342.649, 118.795],
-  ["M9", 342.649, 120.795],
-  ["M9", 342.649, 122.795],
-  ["M9", 342.649, 124.795],
-  ["M9", 342.649, 126.795],
-  ["M9", 342.649, 128.795],
-  ["M9", 342.649, 130.795],
-  ["M9", 342.649, 164.795],
-  ["M9", 342.649, 166.795],
-  ["M9", 342.649, 168.795],
-  ["M9", 342.649, 170.795],
-  ["M9", 342.649, 172.795],
-  ["M9", 342.649, 174.795],
-  ["M9", 342.649, 176.795],
-  ["M9", 342.649, 178.795],
-  ["M9", 342.649, 180.795],
-  ["M9", 392.649, 14.795],
-  ["M9", 392.649, 16.795],
-  ["M9", 392.649, 18.795],
-  ["M9", 392.649, 20.795],
-  ["M9", 392.649, 22.795],
-  ["M9", 392.649, 24.795],
-  ["M9", 392.649, 26.795],
-  ["M9", 392.649, 28.795],
-  ["M9", 392.649, 30.795],
-  ["M9", 392.649, 64.795],
-  ["M9", 392.649, 66.795],
-  ["M9", 392.649, 68.795],
-  ["M9", 392.649, 70.795],
-  ["M9", 392.649, 72.795],
-  ["M9", 392.649, 74.795],
-  ["M9", 392.649, 76.795],
-  ["M9", 392.649, 78.795],
-  ["M9", 392.649, 80.795],
-  ["M9", 392.649, 114.795],
-  ["M9", 392.649, 116.795],
-  ["M9", 392.649, 118.795],
-  ["M9", 392.649, 120.795],
-  ["M9", 392.649, 122.795],
-  ["M9", 392.649, 124.795],
-  ["M9", 392.649, 126.795],
-  ["M9", 392.649, 128.795],
-  ["M9", 392.649, 130.795],
-  ["M9", 392.649, 164.795],
-  ["M9", 392.649, 166.795],
-  ["M9", 392.649, 168.795],
-  ["M9", 392.649, 170.795],
-  ["M9", 392.649, 172.795],
-  ["M9", 392.649, 174.795],
-  ["M9", 392.649, 176.795],
-  ["M9", 392.649, 178.795],
-  ["M9", 392.649, 180.795],
-  ["M9", 442.649, 14.795],
-  ["M9", 442.649, 16.795],
-  ["M9", 442.649, 18.795],
-  ["M9", 442.649, 20.795],
-  ["M9", 442.649, 22.795],
-  ["M9", 442.649, 24.795],
-  ["M9", 442.649, 26.795],
-  ["M9", 442.649, 28.795],
-  ["M9", 442.649, 30.795],
-  ["M9", 442.649, 64.795],
-  ["M9", 442.649, 66.795],
-  ["M9", 442.649, 68.795],
-  ["M9", 442.649, 70.795],
-  ["M9", 442.649, 72.795],
-  ["M9", 442.649, 74.795],
-  ["M9", 442.649, 76.795],
-  ["M9", 442.649, 78.795],
-  ["M9", 442.649, 80.795],
-  ["M9", 442.649, 114.795],
-  ["M9", 442.649, 116.795],
-  ["M9", 442.649, 118.795],
-  ["M9", 442.649, 120.795],
-  ["M9", 442.649, 122.795],
-  ["M9", 442.649, 124.795],
-  ["M9", 442.649, 126.795],
-  ["M9", 442.649, 128.795],
-  ["M9", 442.649, 130.795],
-  ["M9", 442.649, 164.795],
-  ["M9", 442.649, 166.795],
-  ["M9", 442.649, 168.795],
-  ["M9", 442.649, 170.795],
-  ["M9", 442.649, 172.795],
-  ["M9", 442.649, 174.795],
-  ["M9", 442.649, 176.795],
-  ["M9", 442.649, 178.795],
-  ["M9", 442.649, 180.795],
+  ["M9", 42.946, 14.930],
+  ["M9", 42.946, 16.930],
+  ["M9", 42.946, 18.930],
+  ["M9", 42.946, 20.930],
+  ["M9", 42.946, 22.930],
+  ["M9", 42.946, 24.930],
+  ["M9", 42.946, 26.930],
+  ["M9", 42.946, 28.930],
+  ["M9", 42.946, 30.930],
+  ["M9", 42.946, 64.930],
+  ["M9", 42.946, 66.930],
+  ["M9", 42.946, 68.930],
+  ["M9", 42.946, 70.930],
+  ["M9", 42.946, 72.930],
+  ["M9", 42.946, 74.930],
+  ["M9", 42.946, 76.930],
+  ["M9", 42.946, 78.930],
+  ["M9", 42.946, 80.930],
+  ["M9", 42.946, 114.930],
+  ["M9", 42.946, 116.930],
+  ["M9", 42.946, 118.930],
+  ["M9", 42.946, 120.930],
+  ["M9", 42.946, 122.930],
+  ["M9", 42.946, 124.930],
+  ["M9", 42.946, 126.930],
+  ["M9", 42.946, 128.930],
+  ["M9", 42.946, 130.930],
+  ["M9", 42.946, 164.930],
+  ["M9", 42.946, 166.930],
+  ["M9", 42.946, 168.930],
+  ["M9", 42.946, 170.930],
+  ["M9", 42.946, 172.930],
+  ["M9", 42.946, 174.930],
+  ["M9", 42.946, 176.930],
+  ["M9", 42.946, 178.930],
+  ["M9", 42.946, 180.930],
+  ["M9", 92.946, 14.930],
+  ["M9", 92.946, 16.930],
+  ["M9", 92.946, 18.930],
+  ["M9", 92.946, 20.930],
+  ["M9", 92.946, 22.930],
+  ["M9", 92.946, 24.930],
+  ["M9", 92.946, 26.930],
+  ["M9", 92.946, 28.930],
+  ["M9", 92.946, 30.930],
+  ["M9", 92.946, 64.930],
+  ["M9", 92.946, 66.930],
+  ["M9", 92.946, 68.930],
+  ["M9", 92.946, 70.930],
+  ["M9", 92.946, 72.930],
+  ["M9", 92.946, 74.930],
+  ["M9", 92.946, 76.930],
+  ["M9", 92.946, 78.930],
+  ["M9", 92.946, 80.930],
+  ["M9", 92.946, 114.930],
+  ["M9", 92.946, 116.930],
+  ["M9", 92.946, 118.930],
+  ["M9", 92.946, 120.930],
+  ["M9", 92.946, 122.930],
+  ["M9", 92.946, 124.930],
+  ["M9", 92.946, 126.930],
+  ["M9", 92.946, 128.930],
+  ["M9", 92.946, 130.930],
+  ["M9", 92.946, 164.930],
+  ["M9", 92.946, 166.930],
+  ["M9", 92.946, 168.930],
+  ["M9", 92.946, 170.930],
+  ["M9", 92.946, 172.930],
+  ["M9", 92.946, 174.930],
+  ["M9", 92.946, 176.930],
+  ["M9", 92.946, 178.930],
+  ["M9", 92.946, 180.930],
+  ["M9", 142.946, 14.930],
+  ["M9", 142.946, 16.930],
+  ["M9", 142.946, 18.930],
+  ["M9", 142.946, 20.930],
+  ["M9", 142.946, 22.930],
+  ["M9", 142.946, 24.930],
+  ["M9", 142.946, 26.930],
+  ["M9", 142.946, 28.930],
+  ["M9", 142.946, 30.930],
+  ["M9", 142.946, 64.930],
+  ["M9", 142.946, 66.930],
+  ["M9", 142.946, 68.930],
+  ["M9", 142.946, 70.930],
+  ["M9", 142.946, 72.930],
+  ["M9", 142.946, 74.930],
+  ["M9", 142.946, 76.930],
+  ["M9", 142.946, 78.930],
+  ["M9", 142.946, 80.930],
+  ["M9", 142.946, 114.930],
+  ["M9", 142.946, 116.930],
+  ["M9", 142.946, 118.930],
+  ["M9", 142.946, 120.930],
+  ["M9", 142.946, 122.930],
+  ["M9", 142.946, 124.930],
+  ["M9", 142.946, 126.930],
+  ["M9", 142.946, 128.930],
+  ["M9", 142.946, 130.930],
+  ["M9", 142.946, 164.930],
+  ["M9", 142.946, 166.930],
+  ["M9", 142.946, 168.930],
+  ["M9", 142.946, 170.930],
+  ["M9", 142.946, 172.930],
+  ["M9", 142.946, 174.930],
+  ["M9", 142.946, 176.930],
+  ["M9", 142.946, 178.930],
+  ["M9", 142.946, 180.930],
+  ["M9", 192.946, 14.930],
+  ["M9", 192.946, 16.930],
+  ["M9", 192.946, 18.930],
+  ["M9", 192.946, 20.930],
+  ["M9", 192.946, 22.930],
+  ["M9", 192.946, 24.930],
+  ["M9", 192.946, 26.930],
+  ["M9", 192.946, 28.930],
+  ["M9", 192.946, 30.930],
+  ["M9", 192.946, 64.930],
+  ["M9", 192.946, 66.930],
+  ["M9", 192.946, 68.930],
+  ["M9", 192.946, 70.930],
+  ["M9", 192.946, 72.930],
+  ["M9", 192.946, 74.930],
+  ["M9", 192.946, 76.930],
+  ["M9", 192.946, 78.930],
+  ["M9", 192.946, 80.930],
+  ["M9", 192.946, 114.930],
+  ["M9", 192.946, 116.930],
+  ["M9", 192.946, 118.930],
+  ["M9", 192.946, 120.930],
+  ["M9", 192.946, 122.930],
+  ["M9", 192.946, 124.930],
+  ["M9", 192.946, 126.930],
+  ["M9", 192.946, 128.930],
+  ["M9", 192.946, 130.930],
+  ["M9", 192.946, 164.930],
+  ["M9", 192.946, 166.930],
+  ["M9", 192.946, 168.930],
+  ["M9", 192.946, 170.930],
+  ["M9", 192.946, 172.930],
+  ["M9", 192.946, 174.930],
+  ["M9", 192.946, 176.930],
+  ["M9", 192.946, 178.930],
+  ["M9", 192.946, 180.930],
+  ["M9", 242.946, 14.930],
+  ["M9", 242.946, 16.930],
+  ["M9", 242.946, 18.930],
+  ["M9", 242.946, 20.930],
+  ["M9", 242.946, 22.930],
+  ["M9", 242.946, 24.930],
+  ["M9", 242.946, 26.930],
+  ["M9", 242.946, 28.930],
+  ["M9", 242.946, 30.930],
+  ["M9", 242.946, 64.930],
+  ["M9", 242.946, 66.930],
+  ["M9", 242.946, 68.930],
+  ["M9", 242.946, 70.930],
+  ["M9", 242.946, 72.930],
+  ["M9", 242.946, 74.930],
+  ["M9", 242.946, 76.930],
+  ["M9", 242.946, 78.930],
+  ["M9", 242.946, 80.930],
+  ["M9", 242.946, 114.930],
+  ["M9", 242.946, 116.930],
+  ["M9", 242.946, 118.930],
+  ["M9", 242.946, 120.930],
+  ["M9", 242.946, 122.930],
+  ["M9", 242.946, 124.930],
+  ["M9", 242.946, 126.930],
+  ["M9", 242.946, 128.930],
+  ["M9", 242.946, 130.930],
+  ["M9", 242.946, 164.930],
+  ["M9", 242.946, 166.930],
+  ["M9", 242.946, 168.930],
+  ["M9", 242.946, 170.930],
+  ["M9", 242.946, 172.930],
+  ["M9", 242.946, 174.930],
+  ["M9", 242.946, 176.930],
+  ["M9", 242.946, 178.930],
+  ["M9", 242.946, 180.930],
+  ["M9", 292.946, 14.930],
+  ["M9", 292.946, 16.930],
+  ["M9", 292.946, 18.930],
+  ["M9", 292.946, 20.930],
+  ["M9", 292.946, 22.930],
+  ["M9", 292.946, 24.930],
+  ["M9", 292.946, 26.930],
+  ["M9", 292.946, 28.930],
+  ["M9", 292.946, 30.930],
+  ["M9", 292.946, 64.930],
+  ["M9", 292.946, 66.930],
+  ["M9", 292.946, 68.930],
+  ["M9", 292.946, 70.930],
+  ["M9", 292.946, 72.930],
+  ["M9", 292.946, 74.930],
+  ["M9", 292.946, 76.930],
+  ["M9", 292.946, 78.930],
+  ["M9", 292.946, 80.930],
+  ["M9", 292.946, 114.930],
+  ["M9", 292.946, 116.930],
+  ["M9", 292.946, 118.930],
+  ["M9", 292.946, 120.930],
+  ["M9", 292.946, 122.930],
+  ["M9", 292.946, 124.930],
+  ["M9", 292.946, 126.930],
+  ["M9", 292.946, 128.930],
+  ["M9", 292.946, 130.930],
+  ["M9", 292.946, 164.930],
+  ["M9", 292.946, 166.930],
+  ["M9", 292.946, 168.930],
+  ["M9", 292.946, 170.930],
+  ["M9", 292.946, 172.930],
+  ["M9", 292.946, 174.930],
+  ["M9", 292.946, 176.930],
+  ["M9", 292.946, 178.930],
+  ["M9", 292.946, 180.930],
+  ["M9", 342.946, 14.930],
+  ["M9", 342.946, 16.930],
+  ["M9", 342.946, 18.930],
+  ["M9", 342.946, 20.930],
+  ["M9", 342.946, 22.930],
+  ["M9", 342.946, 24.930],
+  ["M9", 342.946, 26.930],
+  ["M9", 342.946, 28.930],
+  ["M9", 342.946, 30.930],
+  ["M9", 342.946, 64.930],
+  ["M9", 342.946, 66.930],
+  ["M9", 342.946, 68.930],
+  ["M9", 342.946, 70.930],
+  ["M9", 342.946, 72.930],
+  ["M9", 342.946, 74.930],
+  ["M9", 342.946, 76.930],
+  ["M9", 342.946, 78.930],
+  ["M9", 342.946, 80.930],
+  ["M9", 342.946, 114.930],
+  ["M9", 342.946, 116.930],
+  ["M9", 342.946, 118.930],
+  ["M9", 342.946, 120.930],
+  ["M9", 342.946, 122.930],
+  ["M9", 342.946, 124.930],
+  ["M9", 342.946, 126.930],
+  ["M9", 342.946, 128.930],
+  ["M9", 342.946, 130.930],
+  ["M9", 342.946, 164.930],
+  ["M9", 342.946, 166.930],
+  ["M9", 342.946, 168.930],
+  ["M9", 342.946, 170.930],
+  ["M9", 342.946, 172.930],
+  ["M9", 342.946, 174.930],
+  ["M9", 342.946, 176.930],
+  ["M9", 342.946, 178.930],
+  ["M9", 342.946, 180.930],
+  ["M9", 392.946, 14.930],
+  ["M9", 392.946, 16.930],
+  ["M9", 392.946, 18.930],
+  ["M9", 392.946, 20.930],
+  ["M9", 392.946, 22.930],
+  ["M9", 392.946, 24.930],
+  ["M9", 392.946, 26.930],
+  ["M9", 392.946, 28.930],
+  ["M9", 392.946, 30.930],
+  ["M9", 392.946, 64.930],
+  ["M9", 392.946, 66.930],
+  ["M9", 392.946, 68.930],
+  ["M9", 392.946, 70.930],
+  ["M9", 392.946, 72.930],
+  ["M9", 392.946, 74.930],
+  ["M9", 392.946, 76.930],
+  ["M9", 392.946, 78.930],
+  ["M9", 392.946, 80.930],
+  ["M9", 392.946, 114.930],
+  ["M9", 392.946, 116.930],
+  ["M9", 392.946, 118.930],
+  ["M9", 392.946, 120.930],
+  ["M9", 392.946, 122.930],
+  ["M9", 392.946, 124.930],
+  ["M9", 392.946, 126.930],
+  ["M9", 392.946, 128.930],
+  ["M9", 392.946, 130.930],
+  ["M9", 392.946, 164.930],
+  ["M9", 392.946, 166.930],
+  ["M9", 392.946, 168.930],
+  ["M9", 392.946, 170.930],
+  ["M9", 392.946, 172.930],
+  ["M9", 392.946, 174.930],
+  ["M9", 392.946, 176.930],
+  ["M9", 392.946, 178.930],
+  ["M9", 392.946, 180.930],
+  ["M9", 442.946, 14.930],
+  ["M9", 442.946, 16.930],
+  ["M9", 442.946, 18.930],
+  ["M9", 442.946, 20.930],
+  ["M9", 442.946, 22.930],
+  ["M9", 442.946, 24.930],
+  ["M9", 442.946, 26.930],
+  ["M9", 442.946, 28.930],
+  ["M9", 442.946, 30.930],
+  ["M9", 442.946, 64.930],
+  ["M9", 442.946, 66.930],
+  ["M9", 442.946, 68.930],
+  ["M9", 442.946, 70.930],
+  ["M9", 442.946, 72.930],
+  ["M9", 442.946, 74.930],
+  ["M9", 442.946, 76.930],
+  ["M9", 442.946, 78.930],
+  ["M9", 442.946, 80.930],
+  ["M9", 442.946, 114.930],
+  ["M9", 442.946, 116.930],
+  ["M9", 442.946, 118.930],
+  ["M9", 442.946, 120.930],
+  ["M9", 442.946, 122.930],
+  ["M9", 442.946, 124.930],
+  ["M9", 442.946, 126.930],
+  ["M9", 442.946, 128.930],
+  ["M9", 442.946, 130.930],
+  ["M9", 442.946, 164.930],
+  ["M9", 442.946, 166.930],
+  ["M9", 442.946, 168.930],
+  ["M9", 442.946, 170.930],
+  ["M9", 442.946, 172.930],
+  ["M9", 442.946, 174.930],
+  ["M9", 442.946, 176.930],
+  ["M9", 442.946, 178.930],
+  ["M9", 442.946, 180.930],
 ]
 sources.VSS = [
-  ["M9", 17.649, 39.795],
-  ["M9", 17.649, 41.795],
-  ["M9", 17.649, 43.795],
-  ["M9", 17.649, 45.795],
-  ["M9", 17.649, 47.795],
-  ["M9", 17.649, 49.795],
-  ["M9", 17.649, 51.795],
-  ["M9", 17.649, 53.795],
-  ["M9", 17.649, 55.795],
-  ["M9", 17.649, 89.795],
-  ["M9", 17.649, 91.795],
-  ["M9", 17.649, 93.795],
-  ["M9", 17.649, 95.795],
-  ["M9", 17.649, 97.795],
-  ["M9", 17.649, 99.795],
-  ["M9", 17.649, 101.795],
-  ["M9", 17.649, 103.795],
-  ["M9", 17.649, 105.795],
-  ["M9", 17.649, 139.795],
-  ["M9", 17.649, 141.795],
-  ["M9", 17.649, 143.795],
-  ["M9", 17.649, 145.795],
-  ["M9", 17.649, 147.795],
-  ["M9", 17.649, 149.795],
-  ["M9", 17.649, 151.795],
-  ["M9", 17.649, 153.795],
-  ["M9", 17.649, 155.795],
-  ["M9", 17.649, 189.795],
-  ["M9", 17.649, 191.795],
-  ["M9", 17.649, 193.795],
-  ["M9", 17.649, 195.795],
-  ["M9", 17.649, 197.795],
-  ["M9", 17.649, 199.795],
-  ["M9", 17.649, 201.795],
-  ["M9", 17.649, 203.795],
-  ["M9", 17.649, 205.795],
-  ["M9", 67.649, 39.795],
-  ["M9", 67.649, 41.795],
-  ["M9", 67.649, 43.795],
-  ["M9", 67.649, 45.795],
-  ["M9", 67.649, 47.795],
-  ["M9", 67.649, 49.795],
-  ["M9", 67.649, 51.795],
-  ["M9", 67.649, 53.795],
-  ["M9", 67.649, 55.795],
-  ["M9", 67.649, 89.795],
-  ["M9", 67.649, 91.795],
-  ["M9", 67.649, 93.795],
-  ["M9", 67.649, 95.795],
-  ["M9", 67.649, 97.795],
-  ["M9", 67.649, 99.795],
-  ["M9", 67.649, 101.795],
-  ["M9", 67.649, 103.795],
-  ["M9", 67.649, 105.795],
-  ["M9", 67.649, 139.795],
-  ["M9", 67.649, 141.795],
-  ["M9", 67.649, 143.795],
-  ["M9", 67.649, 145.795],
-  ["M9", 67.649, 147.795],
-  ["M9", 67.649, 149.795],
-  ["M9", 67.649, 151.795],
-  ["M9", 67.649, 153.795],
-  ["M9", 67.649, 155.795],
-  ["M9", 67.649, 189.795],
-  ["M9", 67.649, 191.795],
-  ["M9", 67.649, 193.795],
-  ["M9", 67.649, 195.795],
-  ["M9", 67.649, 197.795],
-  ["M9", 67.649, 199.795],
-  ["M9", 67.649, 201.795],
-  ["M9", 67.649, 203.795],
-  ["M9", 67.649, 205.795],
-  ["M9", 117.649, 39.795],
-  ["M9", 117.649, 41.795],
-  ["M9", 117.649, 43.795],
-  ["M9", 117.649, 45.795],
-  ["M9", 117.649, 47.795],
-  ["M9", 117.649, 49.795],
-  ["M9", 117.649, 51.795],
-  ["M9", 117.649, 53.795],
-  ["M9", 117.649, 55.795],
-  ["M9", 117.649, 89.795],
-  ["M9", 117.649, 91.795],
-  ["M9", 117.649, 93.795],
-  ["M9", 117.649, 95.795],
-  ["M9", 117.649, 97.795],
-  ["M9", 117.649, 99.795],
-  ["M9", 117.649, 101.795],
-  ["M9", 117.649, 103.795],
-  ["M9", 117.649, 105.795],
-  ["M9", 117.649, 139.795],
-  ["M9", 117.649, 141.795],
-  ["M9", 117.649, 143.795],
-  ["M9", 117.649, 145.795],
-  ["M9", 117.649, 147.795],
-  ["M9", 117.649, 149.795],
-  ["M9", 117.649, 151.795],
-  ["M9", 117.649, 153.795],
-  ["M9", 117.649, 155.795],
-  ["M9", 117.649, 189.795],
-  ["M9", 117.649, 191.795],
-  ["M9", 117.649, 193.795],
-  ["M9", 117.649, 195.795],
-  ["M9", 117.649, 197.795],
-  ["M9", 117.649, 199.795],
-  ["M9", 117.649, 201.795],
-  ["M9", 117.649, 203.795],
-  ["M9", 117.649, 205.795],
-  ["M9", 167.649, 39.795],
-  ["M9", 167.649, 41.795],
-  ["M9", 167.649, 43.795],
-  ["M9", 167.649, 45.795],
-  ["M9", 167.649, 47.795],
-  ["M9", 167.649, 49.795],
-  ["M9", 167.649, 51.795],
-  ["M9", 167.649, 53.795],
-  ["M9", 167.649, 55.795],
-  ["M9", 167.649, 89.795],
-  ["M9", 167.649, 91.795],
-  ["M9", 167.649, 93.795],
-  ["M9", 167.649, 95.795],
-  ["M9", 167.649, 97.795],
-  ["M9", 167.649, 99.795],
-  ["M9", 167.649, 101.795],
-  ["M9", 167.649, 103.795],
-  ["M9", 167.649, 105.795],
-  ["M9", 167.649, 139.795],
-  ["M9", 167.649, 141.795],
-  ["M9", 167.649, 143.795],
-  ["M9", 167.649, 145.795],
-  ["M9", 167.649, 147.795],
-  ["M9", 167.649, 149.795],
-  ["M9", 167.649, 151.795],
-  ["M9", 167.649, 153.795],
-  ["M9", 167.649, 155.795],
-  ["M9", 167.649, 189.795],
-  ["M9", 167.649, 191.795],
-  ["M9", 167.649, 193.795],
-  ["M9", 167.649, 195.795],
-  ["M9", 167.649, 197.795],
-  ["M9", 167.649, 199.795],
-  ["M9", 167.649, 201.795],
-  ["M9", 167.649, 203.795],
-  ["M9", 167.649, 205.795],
-  ["M9", 217.649, 39.795],
-  ["M9", 217.649, 41.795],
-  ["M9", 217.649, 43.795],
-  ["M9", 217.649, 45.795],
-  ["M9", 217.649, 47.795],
-  ["M9", 217.649, 49.795],
-  ["M9", 217.649, 51.795],
-  ["M9", 217.649, 53.795],
-  ["M9", 217.649, 55.795],
-  ["M9", 217.649, 89.795],
-  ["M9", 217.649, 91.795],
-  ["M9", 217.649, 93.795],
-  ["M9", 217.649, 95.795],
-  ["M9", 217.649, 97.795],
-  ["M9", 217.649, 99.795],
-  ["M9", 217.649, 101.795],
-  ["M9", 217.649, 103.795],
-  ["M9", 217.649, 105.795],
-  ["M9", 217.649, 139.795],
-  ["M9", 217.649, 141.795],
-  ["M9", 217.649, 143.795],
-  ["M9", 217.649, 145.795],
-  ["M9", 217.649, 147.795],
-  ["M9", 217.649, 149.795],
-  ["M9", 217.649, 151.795],
-  ["M9", 217.649, 153.795],
-  ["M9", 217.649, 155.795],
-  ["M9", 217.649, 189.795],
-  ["M9", 217.649, 191.795],
-  ["M9", 217.649, 193.795],
-  ["M9", 217.649, 195.795],
-  ["M9", 217.649, 197.795],
-  ["M9", 217.649, 199.795],
-  ["M9", 217.649, 201.795],
-  ["M9", 217.649, 203.795],
-  ["M9", 217.649, 205.795],
-  ["M9", 267.649, 39.795],
-  ["M9", 267.649, 41.795],
-  ["M9", 267.649, 43.795],
-  ["M9", 267.649, 45.795],
-  ["M9", 267.649, 47.795],
-  ["M9", 267.649, 49.795],
-  ["M9", 267.649, 51.795],
-  ["M9", 267.649, 53.795],
-  ["M9", 267.649, 55.795],
-  ["M9", 267.649, 89.795],
-  ["M9", 267.649, 91.795],
-  ["M9", 267.649, 93.795],
-  ["M9", 267.649, 95.795],
-  ["M9", 267.649, 97.795],
-  ["M9", 267.649, 99.795],
-  ["M9", 267.649, 101.795],
-  ["M9", 267.649, 103.795],
-  ["M9", 267.649, 105.795],
-  ["M9", 267.649, 139.795],
-  ["M9", 267.649, 141.795],
-  ["M9", 267.649, 143.795],
-  ["M9", 267.649, 145.795],
-  ["M9", 267.649, 147.795],
-  ["M9", 267.649, 149.795],
-  ["M9", 267.649, 151.795],
-  ["M9", 267.649, 153.795],
-  ["M9", 267.649, 155.795],
-  ["M9", 267.649, 189.795],
-  ["M9", 267.649, 191.795],
-  ["M9", 267.649, 193.795],
-  ["M9", 267.649, 195.795],
-  ["M9", 267.649, 197.795],
-  ["M9", 267.649, 199.795],
-  ["M9", 267.649, 201.795],
-  ["M9", 267.649, 203.795],
-  ["M9", 267.649, 205.795],
-  ["M9", 317.649, 39.795],
-  ["M9", 317.649, 41.795],
-  ["M9", 317.649, 43.795],
-  ["M9", 317.649, 45.795],
-  ["M9", 317.649, 47.795],
-  ["M9", 317.649, 49.795],
-  ["M9", 317.649, 51.795],
-  ["M9", 317.649, 53.795],
-  ["M9", 317.649, 55.795],
-  ["M9", 317.649, 89.795],
-  ["M9", 317.649, 91.795],
-  ["M9", 317.649, 93.795],
-  ["M9", 317.649, 95.795],
-  ["M9", 317.649, 97.795],
-  ["M9", 317.649, 99.795],
-  ["M9", 317.649, 101.795],
-  ["M9", 317.649, 103.795],
-  ["M9", 317.649, 105.795],
-  ["M9", 317.649, 139.795],
-  ["M9", 317.649, 141.795],
-  ["M9", 317.649, 143.795],
-  ["M9", 317.649, 145.795],
-  ["M9", 317.649, 147.795],
-  ["M9", 317.649, 149.795],
-  ["M9", 317.649, 151.795],
-  ["M9", 317.649, 153.795],
-  ["M9", 317.649, 155.795],
-  ["M9", 317.649, 189.795],
-  ["M9", 317.649, 191.795],
-  ["M9", 317.649, 193.795],
-  ["M9", 317.649, 195.795],
-  ["M9", 317.649, 197.795],
-  ["M9", 317.649, 199.795],
-  ["M9", 317.649, 201.795],
-  ["M9", 317.649, 203.795],
-  ["M9", 317.649, 205.795],
-  ["M9", 367.649, 39.795],
-  ["M9", 367.649, 41.795],
-  ["M9", 367.649, 43.795],
-  ["M9", 367.649, 45.795],
-  ["M9", 367.649, 47.795],
-  ["M9", 367.649, 49.795],
-  ["M9", 367.649, 51.795],
-  ["M9", 367.649, 53.795],
-  ["M9", 367.649, 55.795],
-  ["M9", 367.649, 89.795],
-  ["M9", 367.649, 91.795],
-  ["M9", 367.649, 93.795],
-  ["M9", 367.649, 95.795],
-  ["M9", 367.649, 97.795],
-  ["M9", 367.649, 99.795],
-  ["M9", 367.649, 101.795],
-  ["M9", 367.649, 103.795],
-  ["M9", 367.649, 105.795],
-  ["M9", 367.649, 139.795],
-  ["M9", 367.649, 141.795],
-  ["M9", 367.649, 143.795],
-  ["M9", 367.649, 145.795],
-  ["M9", 367.649, 147.795],
-  ["M9", 367.649, 149.795],
-  ["M9", 367.649, 151.795],
-  ["M9", 367.649, 153.795],
-  ["M9", 367.649, 155.795],
-  ["M9", 367.649, 189.795],
-  ["M9", 367.649, 191.795],
-  ["M9", 367.649, 193.795],
-  ["M9", 367.649, 195.795],
-  ["M9", 367.649, 197.795],
-  ["M9", 367.649, 199.795],
-  ["M9", 367.649, 201.795],
-  ["M9", 367.649, 203.795],
-  ["M9", 367.649, 205.795],
-  ["M9", 417.649, 39.795],
-  ["M9", 417.649, 41.795],
-  ["M9", 417.649, 43.795],
-  ["M9", 417.649, 45.795],
-  ["M9", 417.649, 47.795],
-  ["M9", 417.649, 49.795],
-  ["M9", 417.649, 51.795],
-  ["M9", 417.649, 53.795],
-  ["M9", 417.649, 55.795],
-  ["M9", 417.649, 89.795],
-  ["M9", 417.649, 91.795],
-  ["M9", 417.649, 93.795],
-  ["M9", 417.649, 95.795],
-  ["M9", 417.649, 97.795],
-  ["M9", 417.649, 99.795],
-  ["M9", 417.649, 101.795],
-  ["M9", 417.649, 103.795],
-  ["M9", 417.649, 105.795],
-  ["M9", 417.649, 139.795],
-  ["M9", 417.649, 141.795],
-  ["M9", 417.649, 143.795],
-  ["M9", 417.649, 145.795],
-  ["M9", 417.649, 147.795],
-  ["M9", 417.649, 149.795],
-  ["M9", 417.649, 151.795],
-  ["M9", 417.649, 153.795],
-  ["M9", 417.649, 155.795],
-  ["M9", 417.649, 189.795],
-  ["M9", 417.649, 191.795],
-  ["M9", 417.649, 193.795],
-  ["M9", 417.649, 195.795],
-  ["M9", 417.649, 197.795],
-  ["M9", 417.649, 199.795],
-  ["M9", 417.649, 201.795],
-  ["M9", 417.649, 203.795],
-  ["M9", 417.649, 205.795],
-  ["M9", 467.649, 39.795],
-  ["M9", 467.649, 41.795],
-  ["M9", 467.649, 43.795],
-  ["M9", 467.649, 45.795],
-  ["M9", 467.649, 47.795],
-  ["M9", 467.649, 49.795],
-  ["M9", 467.649, 51.795],
-  ["M9", 467.649, 53.795],
-  ["M9", 467.649, 55.795],
-  ["M9", 467.649, 89.795],
-  ["M9", 467.649, 91.795],
-  ["M9", 467.649, 93.795],
-  ["M9", 467.649, 95.795],
-  ["M9", 467.649, 97.795],
-  ["M9", 467.649, 99.795],
-  ["M9", 467.649, 101.795],
-  ["M9", 467.649, 103.795],
-  ["M9", 467.649, 105.795],
-  ["M9", 467.649, 139.795],
-  ["M9", 467.649, 141.795],
-  ["M9", 467.649, 143.795],
-  ["M9", 467.649, 145.795],
-  ["M9", 467.649, 147.795],
-  ["M9", 467.649, 149.795],
-  ["M9", 467.649, 151.795],
-  ["M9", 467.649, 153.795],
-  ["M9", 467.649, 155.795],
-  ["M9", 467.649, 189.795],
-  ["M9", 467.649, 191.795],
-  ["M9", 467.649, 193.795],
-  ["M9", 467.649, 195.795],
-  ["M9", 467.649, 197.795],
-  ["M9", 467.649, 199.795],
-  ["M9", 467.649, 201.795],
-  ["M9", 467.649, 203.795],
-  ["M9", 467.649, 205.795],
+  ["M9", 17.946, 39.930],
+  ["M9", 17.946, 41.930],
+  ["M9", 17.946, 43.930],
+  ["M9", 17.946, 45.930],
+  ["M9", 17.946, 47.930],
+  ["M9", 17.946, 49.930],
+  ["M9", 17.946, 51.930],
+  ["M9", 17.946, 53.930],
+  ["M9", 17.946, 55.930],
+  ["M9", 17.946, 89.930],
+  ["M9", 17.946, 91.930],
+  ["M9", 17.946, 93.930],
+  ["M9", 17.946, 95.930],
+  ["M9", 17.946, 97.930],
+  ["M9", 17.946, 99.930],
+  ["M9", 17.946, 101.930],
+  ["M9", 17.946, 103.930],
+  ["M9", 17.946, 105.930],
+  ["M9", 17.946, 139.930],
+  ["M9", 17.946, 141.930],
+  ["M9", 17.946, 143.930],
+  ["M9", 17.946, 145.930],
+  ["M9", 17.946, 147.930],
+  ["M9", 17.946, 149.930],
+  ["M9", 17.946, 151.930],
+  ["M9", 17.946, 153.930],
+  ["M9", 17.946, 155.930],
+  ["M9", 17.946, 189.930],
+  ["M9", 17.946, 191.930],
+  ["M9", 17.946, 193.930],
+  ["M9", 17.946, 195.930],
+  ["M9", 17.946, 197.930],
+  ["M9", 17.946, 199.930],
+  ["M9", 17.946, 201.930],
+  ["M9", 17.946, 203.930],
+  ["M9", 17.946, 205.930],
+  ["M9", 67.946, 39.930],
+  ["M9", 67.946, 41.930],
+  ["M9", 67.946, 43.930],
+  ["M9", 67.946, 45.930],
+  ["M9", 67.946, 47.930],
+  ["M9", 67.946, 49.930],
+  ["M9", 67.946, 51.930],
+  ["M9", 67.946, 53.930],
+  ["M9", 67.946, 55.930],
+  ["M9", 67.946, 89.930],
+  ["M9", 67.946, 91.930],
+  ["M9", 67.946, 93.930],
+  ["M9", 67.946, 95.930],
+  ["M9", 67.946, 97.930],
+  ["M9", 67.946, 99.930],
+  ["M9", 67.946, 101.930],
+  ["M9", 67.946, 103.930],
+  ["M9", 67.946, 105.930],
+  ["M9", 67.946, 139.930],
+  ["M9", 67.946, 141.930],
+  ["M9", 67.946, 143.930],
+  ["M9", 67.946, 145.930],
+  ["M9", 67.946, 147.930],
+  ["M9", 67.946, 149.930],
+  ["M9", 67.946, 151.930],
+  ["M9", 67.946, 153.930],
+  ["M9", 67.946, 155.930],
+  ["M9", 67.946, 189.930],
+  ["M9", 67.946, 191.930],
+  ["M9", 67.946, 193.930],
+  ["M9", 67.946, 195.930],
+  ["M9", 67.946, 197.930],
+  ["M9", 67.946, 199.930],
+  ["M9", 67.946, 201.930],
+  ["M9", 67.946, 203.930],
+  ["M9", 67.946, 205.930],
+  ["M9", 117.946, 39.930],
+  ["M9", 117.946, 41.930],
+  ["M9", 117.946, 43.930],
+  ["M9", 117.946, 45.930],
+  ["M9", 117.946, 47.930],
+  ["M9", 117.946, 49.930],
+  ["M9", 117.946, 51.930],
+  ["M9", 117.946, 53.930],
+  ["M9", 117.946, 55.930],
+  ["M9", 117.946, 89.930],
+  ["M9", 117.946, 91.930],
+  ["M9", 117.946, 93.930],
+  ["M9", 117.946, 95.930],
+  ["M9", 117.946, 97.930],
+  ["M9", 117.946, 99.930],
+  ["M9", 117.946, 101.930],
+  ["M9", 117.946, 103.930],
+  ["M9", 117.946, 105.930],
+  ["M9", 117.946, 139.930],
+  ["M9", 117.946, 141.930],
+  ["M9", 117.946, 143.930],
+  ["M9", 117.946, 145.930],
+  ["M9", 117.946, 147.930],
+  ["M9", 117.946, 149.930],
+  ["M9", 117.946, 151.930],
+  ["M9", 117.946, 153.930],
+  ["M9", 117.946, 155.930],
+  ["M9", 117.946, 189.930],
+  ["M9", 117.946, 191.930],
+  ["M9", 117.946, 193.930],
+  ["M9", 117.946, 195.930],
+  ["M9", 117.946, 197.930],
+  ["M9", 117.946, 199.930],
+  ["M9", 117.946, 201.930],
+  ["M9", 117.946, 203.930],
+  ["M9", 117.946, 205.930],
+  ["M9", 167.946, 39.930],
+  ["M9", 167.946, 41.930],
+  ["M9", 167.946, 43.930],
+  ["M9", 167.946, 45.930],
+  ["M9", 167.946, 47.930],
+  ["M9", 167.946, 49.930],
+  ["M9", 167.946, 51.930],
+  ["M9", 167.946, 53.930],
+  ["M9", 167.946, 55.930],
+  ["M9", 167.946, 89.930],
+  ["M9", 167.946, 91.930],
+  ["M9", 167.946, 93.930],
+  ["M9", 167.946, 95.930],
+  ["M9", 167.946, 97.930],
+  ["M9", 167.946, 99.930],
+  ["M9", 167.946, 101.930],
+  ["M9", 167.946, 103.930],
+  ["M9", 167.946, 105.930],
+  ["M9", 167.946, 139.930],
+  ["M9", 167.946, 141.930],
+  ["M9", 167.946, 143.930],
+  ["M9", 167.946, 145.930],
+  ["M9", 167.946, 147.930],
+  ["M9", 167.946, 149.930],
+  ["M9", 167.946, 151.930],
+  ["M9", 167.946, 153.930],
+  ["M9", 167.946, 155.930],
+  ["M9", 167.946, 189.930],
+  ["M9", 167.946, 191.930],
+  ["M9", 167.946, 193.930],
+  ["M9", 167.946, 195.930],
+  ["M9", 167.946, 197.930],
+  ["M9", 167.946, 199.930],
+  ["M9", 167.946, 201.930],
+  ["M9", 167.946, 203.930],
+  ["M9", 167.946, 205.930],
+  ["M9", 217.946, 39.930],
+  ["M9", 217.946, 41.930],
+  ["M9", 217.946, 43.930],
+  ["M9", 217.946, 45.930],
+  ["M9", 217.946, 47.930],
+  ["M9", 217.946, 49.930],
+  ["M9", 217.946, 51.930],
+  ["M9", 217.946, 53.930],
+  ["M9", 217.946, 55.930],
+  ["M9", 217.946, 89.930],
+  ["M9", 217.946, 91.930],
+  ["M9", 217.946, 93.930],
+  ["M9", 217.946, 95.930],
+  ["M9", 217.946, 97.930],
+  ["M9", 217.946, 99.930],
+  ["M9", 217.946, 101.930],
+  ["M9", 217.946, 103.930],
+  ["M9", 217.946, 105.930],
+  ["M9", 217.946, 139.930],
+  ["M9", 217.946, 141.930],
+  ["M9", 217.946, 143.930],
+  ["M9", 217.946, 145.930],
+  ["M9", 217.946, 147.930],
+  ["M9", 217.946, 149.930],
+  ["M9", 217.946, 151.930],
+  ["M9", 217.946, 153.930],
+  ["M9", 217.946, 155.930],
+  ["M9", 217.946, 189.930],
+  ["M9", 217.946, 191.930],
+  ["M9", 217.946, 193.930],
+  ["M9", 217.946, 195.930],
+  ["M9", 217.946, 197.930],
+  ["M9", 217.946, 199.930],
+  ["M9", 217.946, 201.930],
+  ["M9", 217.946, 203.930],
+  ["M9", 217.946, 205.930],
+  ["M9", 267.946, 39.930],
+  ["M9", 267.946, 41.930],
+  ["M9", 267.946, 43.930],
+  ["M9", 267.946, 45.930],
+  ["M9", 267.946, 47.930],
+  ["M9", 267.946, 49.930],
+  ["M9", 267.946, 51.930],
+  ["M9", 267.946, 53.930],
+  ["M9", 267.946, 55.930],
+  ["M9", 267.946, 89.930],
+  ["M9", 267.946, 91.930],
+  ["M9", 267.946, 93.930],
+  ["M9", 267.946, 95.930],
+  ["M9", 267.946, 97.930],
+  ["M9", 267.946, 99.930],
+  ["M9", 267.946, 101.930],
+  ["M9", 267.946, 103.930],
+  ["M9", 267.946, 105.930],
+  ["M9", 267.946, 139.930],
+  ["M9", 267.946, 141.930],
+  ["M9", 267.946, 143.930],
+  ["M9", 267.946, 145.930],
+  ["M9", 267.946, 147.930],
+  ["M9", 267.946, 149.930],
+  ["M9", 267.946, 151.930],
+  ["M9", 267.946, 153.930],
+  ["M9", 267.946, 155.930],
+  ["M9", 267.946, 189.930],
+  ["M9", 267.946, 191.930],
+  ["M9", 267.946, 193.930],
+  ["M9", 267.946, 195.930],
+  ["M9", 267.946, 197.930],
+  ["M9", 267.946, 199.930],
+  ["M9", 267.946, 201.930],
+  ["M9", 267.946, 203.930],
+  ["M9", 267.946, 205.930],
+  ["M9", 317.946, 39.930],
+  ["M9", 317.946, 41.930],
+  ["M9", 317.946, 43.930],
+  ["M9", 317.946, 45.930],
+  ["M9", 317.946, 47.930],
+  ["M9", 317.946, 49.930],
+  ["M9", 317.946, 51.930],
+  ["M9", 317.946, 53.930],
+  ["M9", 317.946, 55.930],
+  ["M9", 317.946, 89.930],
+  ["M9", 317.946, 91.930],
+  ["M9", 317.946, 93.930],
+  ["M9", 317.946, 95.930],
+  ["M9", 317.946, 97.930],
+  ["M9", 317.946, 99.930],
+  ["M9", 317.946, 101.930],
+  ["M9", 317.946, 103.930],
+  ["M9", 317.946, 105.930],
+  ["M9", 317.946, 139.930],
+  ["M9", 317.946, 141.930],
+  ["M9", 317.946, 143.930],
+  ["M9", 317.946, 145.930],
+  ["M9", 317.946, 147.930],
+  ["M9", 317.946, 149.930],
+  ["M9", 317.946, 151.930],
+  ["M9", 317.946, 153.930],
+  ["M9", 317.946, 155.930],
+  ["M9", 317.946, 189.930],
+  ["M9", 317.946, 191.930],
+  ["M9", 317.946, 193.930],
+  ["M9", 317.946, 195.930],
+  ["M9", 317.946, 197.930],
+  ["M9", 317.946, 199.930],
+  ["M9", 317.946, 201.930],
+  ["M9", 317.946, 203.930],
+  ["M9", 317.946, 205.930],
+  ["M9", 367.946, 39.930],
+  ["M9", 367.946, 41.930],
+  ["M9", 367.946, 43.930],
+  ["M9", 367.946, 45.930],
+  ["M9", 367.946, 47.930],
+  ["M9", 367.946, 49.930],
+  ["M9", 367.946, 51.930],
+  ["M9", 367.946, 53.930],
+  ["M9", 367.946, 55.930],
+  ["M9", 367.946, 89.930],
+  ["M9", 367.946, 91.930],
+  ["M9", 367.946, 93.930],
+  ["M9", 367.946, 95.930],
+  ["M9", 367.946, 97.930],
+  ["M9", 367.946, 99.930],
+  ["M9", 367.946, 101.930],
+  ["M9", 367.946, 103.930],
+  ["M9", 367.946, 105.930],
+  ["M9", 367.946, 139.930],
+  ["M9", 367.946, 141.930],
+  ["M9", 367.946, 143.930],
+  ["M9", 367.946, 145.930],
+  ["M9", 367.946, 147.930],
+  ["M9", 367.946, 149.930],
+  ["M9", 367.946, 151.930],
+  ["M9", 367.946, 153.930],
+  ["M9", 367.946, 155.930],
+  ["M9", 367.946, 189.930],
+  ["M9", 367.946, 191.930],
+  ["M9", 367.946, 193.930],
+  ["M9", 367.946, 195.930],
+  ["M9", 367.946, 197.930],
+  ["M9", 367.946, 199.930],
+  ["M9", 367.946, 201.930],
+  ["M9", 367.946, 203.930],
+  ["M9", 367.946, 205.930],
+  ["M9", 417.946, 39.930],
+  ["M9", 417.946, 41.930],
+  ["M9", 417.946, 43.930],
+  ["M9", 417.946, 45.930],
+  ["M9", 417.946, 47.930],
+  ["M9", 417.946, 49.930],
+  ["M9", 417.946, 51.930],
+  ["M9", 417.946, 53.930],
+  ["M9", 417.946, 55.930],
+  ["M9", 417.946, 89.930],
+  ["M9", 417.946, 91.930],
+  ["M9", 417.946, 93.930],
+  ["M9", 417.946, 95.930],
+  ["M9", 417.946, 97.930],
+  ["M9", 417.946, 99.930],
+  ["M9", 417.946, 101.930],
+  ["M9", 417.946, 103.930],
+  ["M9", 417.946, 105.930],
+  ["M9", 417.946, 139.930],
+  ["M9", 417.946, 141.930],
+  ["M9", 417.946, 143.930],
+  ["M9", 417.946, 145.930],
+  ["M9", 417.946, 147.930],
+  ["M9", 417.946, 149.930],
+  ["M9", 417.946, 151.930],
+  ["M9", 417.946, 153.930],
+  ["M9", 417.946, 155.930],
+  ["M9", 417.946, 189.930],
+  ["M9", 417.946, 191.930],
+  ["M9", 417.946, 193.930],
+  ["M9", 417.946, 195.930],
+  ["M9", 417.946, 197.930],
+  ["M9", 417.946, 199.930],
+  ["M9", 417.946, 201.930],
+  ["M9", 417.946, 203.930],
+  ["M9", 417.946, 205.930],
+  ["M9", 467.946, 39.930],
+  ["M9", 467.946, 41.930],
+  ["M9", 467.946, 43.930],
+  ["M9", 467.946, 45.930],
+  ["M9", 467.946, 47.930],
+  ["M9", 467.946, 49.930],
+  ["M9", 467.946, 51.930],
+  ["M9", 467.946, 53.930],
+  ["M9", 467.946, 55.930],
+  ["M9", 467.946, 89.930],
+  ["M9", 467.946, 91.930],
+  ["M9", 467.946, 93.930],
+  ["M9", 467.946, 95.930],
+  ["M9", 467.946, 97.930],
+  ["M9", 467.946, 99.930],
+  ["M9", 467.946, 101.930],
+  ["M9", 467.946, 103.930],
+  ["M9", 467.946, 105.930],
+  ["M9", 467.946, 139.930],
+  ["M9", 467.946, 141.930],
+  ["M9", 467.946, 143.930],
+  ["M9", 467.946, 145.930],
+  ["M9", 467.946, 147.930],
+  ["M9", 467.946, 149.930],
+  ["M9", 467.946, 151.930],
+  ["M9", 467.946, 153.930],
+  ["M9", 467.946, 155.930],
+  ["M9", 467.946, 189.930],
+  ["M9", 467.946, 191.930],
+  ["M9", 467.946, 193.930],
+  ["M9", 467.946, 195.930],
+  ["M9", 467.946, 197.930],
+  ["M9", 467.946, 199.930],
+  ["M9", 467.946, 201.930],
+  ["M9", 467.946, 203.930],
+  ["M9", 467.946, 205.930],
 ]

@@ -42,9 +42,10 @@ proc supply_via {net_name bottom top width height} {
   utl::error FLW 1001 "$net_name has no $bottom to $top via of $width by $height to copy"
 }
 
-# Each run adds to the grid, so a second one would stack copies
-foreach box [supply_boxes VDD M9] {
-  if {[lindex $box 2] - [lindex $box 0] != 1600} {
+# Each run adds to the grid, so a second one would stack copies. The mesh
+# leaves every M8 strap 2 um wide, and pdngen's are 1.6 um.
+foreach box [supply_boxes VDD M8] {
+  if {[lindex $box 3] - [lindex $box 1] != 1600} {
     utl::error FLW 1000 "the grid already has the supply mesh"
   }
 }
@@ -129,69 +130,80 @@ foreach net_name {VDD VSS} {
 # ============================================================================
 
 # A bump feeds its M9 strap over 16 um, and the die between bump rows draws
-# its current along the strap for up to 17 um more. The straps widen from
-# 1.6 to 6.4 um about their centres, so the bumps stay where they are, and
-# each M8 crossing gets two more copies of the 1.6 um via beside the first.
-set m9        [$tech findLayer M9]
-set m9_half   3200
-set via_shift 2400
-foreach net_name {VDD VSS} {
-  set swire  [lindex [[$block findNet $net_name] getSWires] 0]
-  set via_89 [supply_via $net_name M8 M9 1600 1600]
-  set m8_straps [supply_boxes $net_name M8]
-  set vias   0
-  foreach box [supply_boxes $net_name M9] {
-    lassign $box west south east north
-    if {$east - $west != 1600} continue
-    set centre [expr {($west + $east) / 2}]
-    odb::dbSBox_create $swire $m9 [expr {$centre - $m9_half}] $south [expr {$centre + $m9_half}] $north STRIPE
-    foreach strap $m8_straps {
-      lassign $strap strap_west strap_south strap_east strap_north
-      if {$strap_north - $strap_south != 1600 || $strap_west > $centre - $m9_half || $strap_east < $centre + $m9_half} continue
-      set middle [expr {($strap_south + $strap_north) / 2}]
-      odb::dbSBox_create $swire $via_89 [expr {$centre - $via_shift}] $middle STRIPE
-      odb::dbSBox_create $swire $via_89 [expr {$centre + $via_shift}] $middle STRIPE
-      incr vias 2
-    }
-  }
-  utl::info FLW 1005 "$net_name: M9 straps widened, $vias vias added"
-}
+# its current along the strap for up to 17 um more. The deck allows M9 no
+# wider than 2 um (M9.W.5) and wants 1 um between wide straps (M9.S.8), so
+# each strap gets a 1.6 um neighbour 1.2 um away on either side, under the
+# same pad, joined to every M8 strap of its rail by the same via.
+set m9          [$tech findLayer M9]
+set m9_width    1600
+set m9_pitch    2800
 
-# The rail whose first bump column lies further east feeds the west column
-# along M8 alone. Its first M9 strap widens west as far as 2 um from the
-# other rail's strap, which shortens that path from 35 um to 15.
-set m9_space 2000
+# The bump straps' centres, before any is added
 set first_strap [dict create]
 foreach net_name {VDD VSS} {
   set centres {}
   foreach box [supply_boxes $net_name M9] {
-    if {[lindex $box 2] - [lindex $box 0] == 1600} {
-      lappend centres [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-    }
+    lappend centres [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
   }
   dict set first_strap $net_name [tcl::mathfunc::min {*}$centres]
 }
+
+foreach net_name {VDD VSS} {
+  set swire  [lindex [[$block findNet $net_name] getSWires] 0]
+  set via_89 [supply_via $net_name M8 M9 1600 1600]
+  set m8_straps [supply_boxes $net_name M8]
+  set straps 0
+  set vias   0
+  foreach box [supply_boxes $net_name M9] {
+    lassign $box west south east north
+    if {$east - $west != $m9_width} continue
+    set centre [expr {($west + $east) / 2}]
+    foreach side {-1 1} {
+      set middle [expr {$centre + $side * $m9_pitch}]
+      odb::dbSBox_create $swire $m9 [expr {$middle - $m9_width / 2}] $south [expr {$middle + $m9_width / 2}] $north STRIPE
+      incr straps
+      foreach strap $m8_straps {
+        lassign $strap strap_west strap_south strap_east strap_north
+        if {$strap_north - $strap_south != 1600 || $strap_west > $middle - $m9_width / 2 || $strap_east < $middle + $m9_width / 2} continue
+        odb::dbSBox_create $swire $via_89 $middle [expr {($strap_south + $strap_north) / 2}] STRIPE
+        incr vias
+      }
+    }
+  }
+  utl::info FLW 1005 "$net_name: $straps M9 straps beside the bump straps, $vias vias added"
+}
+
+# The rail whose first bump column lies further east feeds the west column
+# along M8 alone. West of its first strap group, as far as 2 um from the
+# other rail's group, it gets more 1.6 um straps on the same pitch, which
+# shortens that path from 35 um to 15. These carry no feed point.
+set m9_space 2000
 set plate_net [expr {[dict get $first_strap VDD] > [dict get $first_strap VSS] ? "VDD" : "VSS"}]
-set centre [dict get $first_strap $plate_net]
-set west   [expr {[dict get $first_strap [dict get $other $plate_net]] + $m9_half + $m9_space}]
-set east   [expr {$centre - $m9_half}]
+set west_limit [expr {[dict get $first_strap [dict get $other $plate_net]] + $m9_pitch + $m9_width / 2 + $m9_space}]
 set swire  [lindex [[$block findNet $plate_net] getSWires] 0]
 set via_89 [supply_via $plate_net M8 M9 1600 1600]
-set vias   0
+set reference {}
 foreach box [supply_boxes $plate_net M9] {
-  if {[lindex $box 2] - [lindex $box 0] != 1600 || [lindex $box 0] + 800 != $centre} continue
-  odb::dbSBox_create $swire $m9 $west [lindex $box 1] $east [lindex $box 3] STRIPE
+  if {[lindex $box 0] + $m9_width / 2 == [dict get $first_strap $plate_net]} {
+    set reference $box
+  }
 }
-foreach strap [supply_boxes $plate_net M8] {
-  lassign $strap strap_west strap_south strap_east strap_north
-  if {$strap_north - $strap_south != 1600 || $strap_west > $west || $strap_east < $east} continue
-  set middle [expr {($strap_south + $strap_north) / 2}]
-  for {set x [expr {$east - 1200}]} {$x - 800 >= $west} {incr x -2000} {
-    odb::dbSBox_create $swire $via_89 $x $middle STRIPE
+lassign $reference reference_west strap_south reference_east strap_north
+set m8_straps [supply_boxes $plate_net M8]
+set straps 0
+set vias   0
+for {set middle [expr {[dict get $first_strap $plate_net] - 2 * $m9_pitch}]} {$middle - $m9_width / 2 >= $west_limit} {incr middle -$m9_pitch} {
+  odb::dbSBox_create $swire $m9 [expr {$middle - $m9_width / 2}] $strap_south [expr {$middle + $m9_width / 2}] $strap_north STRIPE
+  incr straps
+  foreach strap $m8_straps {
+    lassign $strap strap_west m8_south strap_east m8_north
+    if {$m8_north - $m8_south != 1600 || $strap_west > $middle - $m9_width / 2 || $strap_east < $middle + $m9_width / 2} continue
+    odb::dbSBox_create $swire $via_89 $middle [expr {($m8_south + $m8_north) / 2}] STRIPE
     incr vias
   }
 }
-utl::info FLW 1010 [format "%s: first M9 strap widened west to %.3f um, %d vias added" $plate_net [expr {$west / double($dbu)}] $vias]
+utl::info FLW 1010 [format "%s: %d M9 straps west of its first bump column, to %.3f um, %d vias added" \
+  $plate_net $straps [expr {$west_limit / double($dbu)}] $vias]
 
 # M8 takes straps of up to 2 um, and the 1.73 um spaces leave room for
 # 0.4 um more, so every M8 strap widens about its centre. Vias keep the
