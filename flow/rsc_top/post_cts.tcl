@@ -53,12 +53,14 @@ foreach entry $::top_leaf_clocks {
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
 }
 
-# Slices on a trunk of their own, balanced against the top's registers, and
-# reg_clk's tree behind buffers to clk's arrival
+# Slices on a trunk of their own, balanced against the top's registers,
+# reg_clk's tree behind delay cells to clk's arrival, and the scan outlets on
+# a branch of the trunk
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] slice_trunk.tcl]
 source $::env(TREE_SDC_FILE)
 source [file join [file dirname [info script]] register_clock_delay.tcl]
+source [file join [file dirname [info script]] outlet_clock.tcl]
 
 # Port delays count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
@@ -97,7 +99,7 @@ set ::SIGNOFF_MODE shift
 source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
-  utl::warn FLW 971 "shift mode hold repair stopped: $message"
+  utl::warn FLW 969 "shift mode hold repair stopped: $message"
 }
 unset ::SIGNOFF_MODE
 source $::env(TREE_SDC_FILE)

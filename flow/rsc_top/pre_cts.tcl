@@ -35,12 +35,17 @@ foreach inst [instances_of rsc_slice] {
 utl::info FLW 990 "[llength $::top_slice_clocks] slice clock pins off the tree"
 
 # Lockup latches leave the net as well: on the macro tree their clock pins
-# saw 103 ps of slew at TT (run R36). The scan outlet registers stay, as
-# register sinks of the tree.
+# saw 103 ps of slew at TT (run R36). So do the scan outlet registers at the
+# east edge, which get a branch of their own (outlet_clock.tcl).
+set ::top_outlet_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^scan_(core_)?lockup\d+$} [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
-  lappend ::top_leaf_clocks [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  if {[regexp {^scan_(core_)?lockup\d+$} [$inst getName]]} {
+    lappend ::top_leaf_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  } elseif {[regexp {^scan_outlet\d+$} [$inst getName]]} {
+    lappend ::top_outlet_clocks $iterm
+    $iterm disconnect
+  }
 }
-utl::info FLW 989 "[llength $::top_leaf_clocks] table and latch clock pins off the tree"
+utl::info FLW 989 "[llength $::top_leaf_clocks] table and latch and [llength $::top_outlet_clocks] outlet clock pins off the tree"
