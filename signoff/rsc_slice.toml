@@ -179,6 +179,22 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis"
 
 # ============================================================================
+# Widened register arrays
+# ============================================================================
+
+# Yosys's memory passes widen these arrays before they become flip-flops
+# (next_line to 2 words of 448 bits, the stream lists to 2 of 112), so a
+# flip-flop's indices no longer give the RTL's word and bit. The RTL read
+# of the comparison maps them word by word and pairs like names wrongly.
+[[retimed]]
+registers = ["u_fetch_port.next_line*", "u_fetch_port.list_head*",
+             "u_fetch_port.list_second*", "u_fetch_port.list_tail*",
+             "u_line_tracker.walk_pointer*", "u_line_tracker.walk_next[*",
+             "u_line_tracker.half_written*", "u_line_tracker.record_line*",
+             "u_response_port.entry_elder*"]
+reason    = "synthesis widens these arrays, and their flip-flops lose the RTL's word and bit indices"
+
+# ============================================================================
 # Power
 # ============================================================================
 
