@@ -173,6 +173,33 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis"
 
+# The top's chains reach slice 0's chain inputs through lockup latches that
+# the RTL lacks. The slice reads them only in shift: its own comparison
+# proves every output equal to its RTL, which never reads scan_in, for any
+# scan_in with scan_en low.
+[[inserted]]
+hold   = { "rsc_slice/scan_in*" = 0 }
+stage  = "layout"
+reason = "the slices' chain inputs act only with scan_en high, and the chains feed them after synthesis"
+
+# ============================================================================
+# Widened register arrays
+# ============================================================================
+
+# Yosys's memory passes widen these arrays before they become flip-flops
+# (headroom and ready_count to 2 words of 128 bits), so a flip-flop's
+# indices no longer give the RTL's word and bit. The RTL read of the
+# comparison maps them word by word and pairs like names wrongly.
+[[retimed]]
+registers = ["u_credit_pool.return_line[*", "u_credit_pool.return_stream_of[*",
+             "u_credit_pool.headroom[*", "u_credit_pool.used[*",
+             "u_order_scoreboard.ready_hit[*", "u_order_scoreboard.queue_lines[*",
+             "u_order_scoreboard.head_slice[*", "u_order_scoreboard.head_left[*",
+             "u_order_scoreboard.ready_count[*", "u_order_scoreboard.count_one[*",
+             "u_order_scoreboard.count_two[*", "u_order_scoreboard.poison_count[*",
+             "u_completion_combiner.schedule_bus[*"]
+reason    = "synthesis widens these arrays, and their flip-flops lose the RTL's word and bit indices"
+
 # ============================================================================
 # Power
 # ============================================================================
