@@ -435,10 +435,22 @@ each finding, and rows still marked open are not fixed.
        44 outputs (``event_out``) and 2,960 registers unmatched, and 2,171 RTL
        registers without a partner (``u_fetch_port.next_line``), while
        equivalence with the synthesised netlist and gate-level simulation pass.
+       The top's shows the same kind: 7,877 of 13,383 registers and 186 macro
+       inputs, 753 RTL and 569 final registers without a partner (run R36).
      - serious
-     - Open. Not yet known whether synthesis's merging of the next-line array
-       hides the match or a difference exists. The top's final netlist shows
-       the same kind: 7,877 of 13,383 registers unmatched, 753 RTL and 569
-       final registers without a partner, while equivalence with its
-       synthesised netlist and gate-level simulation pass (run R36).
-     - sign-off ``rtl`` of the slice (runs R17, R37) and of the top (run R36)
+     - No difference from the RTL. Both layouts come from the current RTL.
+       Yosys widens register arrays that the RTL writes one word per index
+       (``next_line`` of 128 words of 7 bits becomes 2 of 448), so a
+       flip-flop's indices no longer give the RTL's word and bit, and the
+       comparison paired equal names of different bits. The widened arrays,
+       9 in the slice and 13 at the top, are listed under ``[[retimed]]``, and
+       the slices' ``scan_in`` pins, which only the final netlist drives from
+       lockup latches and which act only in shift, are held as inserted scan.
+       The comparison then proves every output and macro input at both
+       levels, and every register of the top. The slice's 1,558 undecided
+       points (response data and syndromes) show no difference in 64 random
+       runs of 20,000 cycles.
+     - sign-off ``rtl`` of the slice and the top, and ``equiv`` of the top, on
+       the databases of runs R37 and R36 (run R53). The same settings fail the
+       slice against a copy of its RTL with one bit of the next-line write
+       inverted.

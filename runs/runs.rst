@@ -500,3 +500,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - three model counterexamples now directed cases of the model run, each failing on its seeded fault; 12 of 12 runs pass at both levels, mutants top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20, survivors 7, 25 and 22 traced as changing nothing
+   * - R53
+     - both
+     - sign-off rtl and equiv on the databases of R36 and R37
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no difference from the RTL: the arrays that synthesis widens listed under [[retimed]], the slices' chain inputs held as inserted scan; rtl proves every output and macro input at both levels and every top register, the slice's 1,558 undecided points pass 64 random runs; a copy of the RTL with one next-line bit inverted fails

@@ -167,11 +167,12 @@ Each item below is also a row of `signoff/pending` or of the design review
   crossing that the floorplan holds, hold -7.9 ps (R37). The ECO's repair
   form with new cells reached setup -19.3 ps and hold +7.3 ps before routing,
   but its detailed route needs about 15 GB and has not run (R37).
-- The sign-off's comparison of each level's final netlist with the RTL
-  leaves registers unmatched (slice 2,960, top 7,877), while equivalence with
-  the synthesised netlist and gate-level simulation pass (R36, R37); not yet
-  explained (review row L23). At the top, equivalence also reports slice 0's
-  16 scan inputs, which the chains drive.
+- The full sign-off runs of R36 and R37 failed the comparison with the RTL,
+  and at the top the equivalence on slice 0's 16 scan inputs. Both pass on
+  the same databases (R53, review row L23) with the register arrays that
+  synthesis widens listed under `[[retimed]]` and the slices' scan inputs
+  held as inserted scan; the full runs have not been repeated since. The
+  slice's 1,558 undecided points rest on 64 random runs.
 - The top's structure check lists 48 constant outputs and 15 unread inputs
   that are not yet under `[[allow]]` with their reasons. The lockup latches
   and the scan path from the reg_clk lockup latches into slice 0 were listed
