@@ -150,11 +150,26 @@ a copy of its RTL in which the append write of ``next_line`` takes
 ``alloc_line ^ 1``. The comparison, with the same settings, failed on 44
 outputs, 2,735 registers and 1,061 macro inputs.
 
+Synthesis that keeps the names
+==============================
+
+The arrays keep the RTL's word and bit if synthesis maps them word by word
+before Yosys's memory passes run. As a trial, the flow's canonical step was
+given a hook (``SYNTH_CANONICALIZE_TCL``) of four commands, ``yosys proc``,
+``memory_collect``, ``memory_map`` and ``opt_clean``, and the slice was
+synthesised again in a build folder of its own. It gave 32,457 cells and
+10,882.9 um2 against 32,476 and 10,890.8 um2, and every array kept its shape
+(``next_line`` 128 words of 7 bits). The comparison of that synthesised
+netlist with the RTL, without ``[[retimed]]``, passed: 1,220 outputs and
+1,206 macro inputs proved, 4,699 of 6,140 registers proved, and no difference
+in the random runs. This was not carried into the flow, since it needs both
+levels synthesised and laid out again, and its timing is not known.
+
 Open
 ====
 
 The slice's full sign-off run was not repeated, so its report still reads
 open on rtl until it is. The slice's 1,558 undecided points rest on random
-runs. Synthesis that maps the arrays word by word before Yosys's memory
-passes would keep the RTL's names, so that ``[[retimed]]`` could go; that
-needs both levels synthesised and laid out again, and was not done here.
+runs. The merged reset registers at the top mean that one flip-flop, not one
+for each slice, drives every partition's reset, which the reset pipeline's
+comment in the RTL does not intend; no check fails on it.
