@@ -19,9 +19,9 @@ The slice RTL has not changed since commit 1d1d121, and the top RTL since the
 merge dbcdf92. The slice stamp of synthesis (the checksum of the sorted RTL
 files, ``config.mk`` and the SDC) equals that of commit 95e0145 and of today's
 checkout. The slice's routed database was placed at 06:20 on the RTL of
-1d1d121 with the settings of ba11ac9 (run R17). Its netlist of 10:47 was
-synthesised again from 95e0145, which only moved the floorplan, and equiv
-proves the final netlist equal to it. The top was synthesised at 20:08, after
+1d1d121, from a synthesis on commits ba11ac9 to 23b4613 (run R17). Its netlist
+of 10:47 was synthesised again at 95e0145, whose settings changed only later
+stages, and equiv proves the final netlist equal to it. The top was synthesised at 20:08, after
 dbcdf92 (18:34). A fresh read of today's ``rtl/`` through the flow's own
 canonical step gives an RTLIL file identical to each run's
 ``1_1_yosys_canonicalize.rtlil`` once source paths are made alike (238,345
