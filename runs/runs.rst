@@ -510,3 +510,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - static IR drop estimated at 5.07% and 5.28% on R36's grid (as sign-off), 1.24% and 0.94% with 6.4 um M9 straps, which break the deck's 2 um limit, and 1.95% and 1.14% with the committed hook's split straps
+   * - R53
+     - both
+     - sign-off rtl and equiv on the databases of R36 and R37
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no difference from the RTL: the arrays that synthesis widens listed under [[retimed]], the slices' chain inputs held as inserted scan; rtl proves every output and macro input at both levels and every top register, the slice's 1,558 undecided points pass 64 random runs; a copy of the RTL with one next-line bit inverted fails
