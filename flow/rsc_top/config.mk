@@ -153,6 +153,9 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/grt_repair.tcl
 export TOP_GRT_REPAIR         ?= 1
 export TOP_GRT_SETUP_MARGIN   ?= 5
+# After the tree, repair of the worst fifth took 25 minutes (run R38), so the
+# repair on the global routes works on the worst tenth
+export TOP_GRT_TNS_PERCENT    ?= 10
 
 # The router's last markers sit at the slices' line bus pins, beside the
 # slices' own M6 straps, and no pass clears them: from pass 10 on, 183 fell

@@ -18,7 +18,7 @@ if {$::env(TOP_GRT_REPAIR)} {
   report_tns -digits 1
 
   if {[catch {repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) \
-                -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose} message]} {
+                -repair_tns $::env(TOP_GRT_TNS_PERCENT) -skip_last_gasp -verbose} message]} {
     utl::warn FLW 974 "setup repair on global routes stopped: $message"
   }
 
