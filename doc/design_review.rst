@@ -454,3 +454,17 @@ each finding, and rows still marked open are not fixed.
        the databases of runs R37 and R36 (run R53). The same settings fail the
        slice against a copy of its RTL with one bit of the next-line write
        inverted.
+   * - L24
+     - Synthesis merges the reset pipeline's last stage, one register for each
+       slice and one for the top (``slice_stage`` and ``core_stage`` of
+       ``reset_control``, section 9), into a single flip-flop, since all five
+       take the same input. That flip-flop drives the reset of every slice and
+       of the top's own registers, and the plan's one register placed near
+       each partition is lost. No check fails on it (run R53).
+     - minor
+     - Open. The RTL marks the registers with no ``keep``, unlike the slice's
+       select copies, and the RTL is frozen. The flow buffers the merged
+       register's net to the five partitions; its paths to the slices' reset
+       pins are timed as any other register transfer to a slice.
+     - sign-off ``rtl`` of the top, which pairs the five RTL registers with the
+       one merged flip-flop (run R53)
