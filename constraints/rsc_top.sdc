@@ -138,6 +138,20 @@ set_output_delay {*}$core_outside -max $scan_budget $scan_output
 set_output_delay {*}$core_outside -min 0            $scan_output
 
 # ============================================================================
+# Scan inputs of the slices in functional mode
+# ============================================================================
+
+# A slice's scan_in pins reach only the scan inputs of its flops, which
+# scan_en deselects in this mode. The sign-off comparison of the slice's
+# final netlist with its RTL, which never reads scan_in, proves every output,
+# macro input and register equal for any scan_in with scan_en low (run R53).
+# Each chain enters a slice from a lockup latch that opens on the falling
+# edge, so these paths would otherwise be timed in half a period.
+if {$sdc_mode eq "func"} {
+  set_false_path -to [get_pins u_slice*/scan_in*]
+}
+
+# ============================================================================
 # Asynchronous resets
 # ============================================================================
 
