@@ -109,8 +109,12 @@ set gated_outputs [get_ports {fab_req_valid fab_active}]
 set_multicycle_path -setup 3 -from [get_ports port_enable] -to $gated_outputs
 set_multicycle_path -hold  2 -from [get_ports port_enable] -to $gated_outputs
 
-# Slice number, registered at the boundary like every input from the top
-set_input_delay {*}$outside -max 650 [get_ports slice_id*]
+# Slice number
+# The top ties each slice's slice_id to its index (interface document,
+# section 3.1 Ports of rsc_slice), so no register launches on it and the
+# 650 ps of a registered transfer through the other slices does not apply.
+# It gets the 200 ps input budget of the line buses.
+set_input_delay {*}$outside -max 200 [get_ports slice_id*]
 set_input_delay {*}$outside -min   0 [get_ports slice_id*]
 
 # Scan ports and controls

@@ -120,7 +120,7 @@ output_ns = [0.0, 0.65]
 name      = "line_odd_out*"
 output_ns = [0.0, 0.65]
 
-# Reset from the top's reset pipeline, the port gate and the tied slice number
+# Reset from the top's reset pipeline and the port gate
 [[timing.port]]
 name     = "rst_n"
 input_ns = [0.0, 0.65]
@@ -129,9 +129,12 @@ input_ns = [0.0, 0.65]
 name     = "port_enable"
 input_ns = [0.0, 0.65]
 
+# Slice number, tied to the slice's index in the top (interface document,
+# section 3.1 Ports of rsc_slice): no register launches on it, so it takes
+# the line buses' input budget
 [[timing.port]]
 name     = "slice_id*"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.2]
 
 # Scan shift at 100 MHz: a fifth of the period outside
 [[timing.port]]
