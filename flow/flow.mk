@@ -53,7 +53,7 @@ content = $(shell mkdir -p $(SLICE_STAMPS); \
             echo $(SLICE_STAMPS)/$(1))
 
 SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
-SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_route.tcl %/eco_threshold.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
+SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_%.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
 SLICE_ECO_INPUTS    = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco.tcl \
                       $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl $(FLOW_ROOT)/flow/rsc_slice/line_guides.tcl
 
@@ -75,22 +75,38 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,layout,$
 $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,layout,$(SLICE_LAYOUT_INPUTS))
 	$(SLICE_ORFS) do-route
 
-# ECO on the routed and filled slice, in one of two forms. The threshold
+# ECO on the routed and filled slice, in one of three forms. The threshold
 # form swaps cells between RVT, LVT and SLVT in place, for the line select
-# leaves, slew, setup and hold, and keeps every wire. The repair form moves
-# the line select leaves up a level and repairs slew, setup and hold with
-# new and resized cells from extracted parasitics, then routes the whole
-# slice again: its detailed route needs about 15 GB (run R37). The chosen
-# form's database becomes 5_route, which the final stage reads.
-SLICE_ECO ?= threshold
-SLICE_ECO_RESULT_threshold = 5_4_eco_threshold
-SLICE_ECO_RESULT_repair    = 5_5_eco_route
+# leaves, slew, setup and hold, and keeps every wire. The incremental form
+# follows the threshold form: it takes out the line buses' input buffers
+# and adds hold delay cells, from extracted parasitics, and routes only the
+# changed nets again. The repair form moves the line select leaves up a
+# level and repairs slew, setup and hold with new and resized cells, then
+# routes the whole slice again: its detailed route needs about 15 GB (run
+# R37). The chosen form's database becomes 5_route, which the final stage
+# reads.
+SLICE_ECO ?= incremental
+SLICE_ECO_RESULT_threshold   = 5_4_eco_threshold
+SLICE_ECO_RESULT_incremental = 5_5_eco_incremental
+SLICE_ECO_RESULT_repair      = 5_5_eco_route
 SLICE_ECO_RESULT           = $(SLICE_RESULTS)/$(SLICE_ECO_RESULT_$(SLICE_ECO))
 
 $(SLICE_RESULTS)/5_4_eco_threshold.odb: $(SLICE_RESULTS)/5_3_fillcell.odb \
     $(call content,eco_threshold,$(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl)
 	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl RUN_LOG_NAME_STEM=5_4_eco_threshold
+
+# Extraction, repair with the incremental global route, and the detailed
+# route each run in a session of their own
+SLICE_INCREMENTAL_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl \
+                           $(wildcard $(FLOW_ROOT)/flow/rsc_slice/eco_extract.tcl $(FLOW_ROOT)/flow/rsc_slice/eco_incremental*.tcl)
+
+$(SLICE_RESULTS)/5_5_eco_incremental.odb: $(SLICE_RESULTS)/5_4_eco_threshold.odb \
+    $(call content,eco_incremental,$(SLICE_INCREMENTAL_INPUTS))
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_incremental.tcl RUN_LOG_NAME_STEM=5_5_eco_incremental
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_incremental_route.tcl RUN_LOG_NAME_STEM=5_6_eco_incremental_route
 
 # The typical corner joins the repair, since sign-off times hold there too
 $(SLICE_RESULTS)/5_4_eco_grt.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(call content,eco,$(SLICE_ECO_INPUTS))

@@ -1,0 +1,595 @@
+# ============================================================================
+# eco_incremental.tcl: feed-through and hold repair on the routed slice
+# ============================================================================
+
+# Each line bus bit crosses the slice from its east pin through an input
+# buffer at the channel's east side, an OR gate and an output buffer at the
+# channel's west side. The external driver, the input buffer and the channel
+# wire took 139 ps of the 120 ps that the plan gives the crossing (run R37).
+# Where a crossing misses its budget, the input buffer is taken out and the
+# pin drives the gate on its own M6 track. Registers still short of hold get
+# a delay cell at their input. Only the changed nets are routed again.
+
+set hooks [file dirname [file normalize [info script]]]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_threshold.odb 5_4_eco_threshold.sdc
+global_connect
+
+set block    [ord::get_db_block]
+set tech     [ord::get_db_tech]
+set eco_spef $::env(RESULTS_DIR)/5_5_eco_incremental.spef
+set star_spef $::env(RESULTS_DIR)/5_5_eco_incremental_estimated.spef
+
+set setup_margin 10
+set hold_margin  8
+
+# A trial (ECO_TRIAL=1) stops after the repair with its figures
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The port delays count from the mean clock arrival, so the constraints are
+# read on the parasitics, and the parasitics again after the loads. The
+# clock port gets sign-off's driver: without it the fabric and command
+# inputs read hold 18 ps better at SS than sign-off did (run R39). The
+# constraints written for the flow leave it out again.
+proc read_parasitics {spef} {
+  foreach pass {constraints parasitics} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    if {$pass eq "constraints"} {
+      set ::clock_tree_built 1
+      source $::env(TREE_SDC_FILE)
+      set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+    }
+  }
+}
+
+proc spef_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] {\\&}]
+}
+
+proc point {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A copy of the extracted parasitics in which each changed net is a star of
+# M6 wire from its driver to each load. 0.28 fF and 12 ohm a micron are the
+# extracted values of the line bus ports' own M6 tracks.
+proc spef_with_stars {source target nets} {
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  foreach name $::removed_nets {
+    dict set wanted $name 1
+  }
+  set dropped [dict create]
+  set in  [open $source r]
+  set out [open $target w]
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted [string map {\\ {}} $name]]} {
+      dict set dropped $index 1
+    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
+      set skip [dict exists $dropped $index]
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+
+  foreach net $nets {
+    set driver ""
+    set loads  {}
+    foreach bterm [$net getBTerms] {
+      set name [spef_name [$bterm getName]]
+      set entry [list $name [point [$bterm getBBox]] [$bterm getIoType]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $entry
+      } else {
+        lappend loads $entry
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set name "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
+      set entry [list $name [point [$iterm getBBox]] [expr {[$iterm isOutputSignal] ? "O" : "I"}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $entry
+      } else {
+        lappend loads $entry
+      }
+    }
+    lassign $driver driver_name driver_point driver_type
+    lassign $driver_point driver_x driver_y
+    set caps {}
+    set resistors {}
+    set total 0.0
+    foreach load $loads {
+      lassign $load name load_point
+      lassign $load_point x y
+      set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+      set half [expr {0.28e-3 * $length / 2}]
+      lappend caps [list $driver_name $half] [list $name $half]
+      lappend resistors [list $driver_name $name [expr {max(12.0 * $length, 0.1)}]]
+      set total [expr {$total + 2 * $half}]
+    }
+    puts $out "\n*D_NET [spef_name [$net getName]] $total"
+    puts $out "*CONN"
+    foreach entry [concat [list $driver] $loads] {
+      lassign $entry name entry_point type
+      if {[string match "*:*" $name]} {
+        puts $out "*I $name [expr {$type eq "O" ? "O" : "I"}]"
+      } else {
+        puts $out "*P $name [expr {$type eq "INPUT" ? "I" : "O"}]"
+      }
+    }
+    puts $out "*CAP"
+    set count 0
+    foreach cap $caps {
+      puts $out "[incr count] [join $cap]"
+    }
+    puts $out "*RES"
+    set count 0
+    foreach resistor $resistors {
+      puts $out "[incr count] [join $resistor]"
+    }
+    puts $out "*END"
+  }
+  close $out
+}
+
+proc crossing_misses {} {
+  set count 0
+  foreach end [find_timing_paths -path_delay max -to [get_ports {line_even_out* line_odd_out*}] \
+                 -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    incr count
+  }
+  return $count
+}
+
+proc report_stage {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  foreach corner $::env(CORNERS) {
+    puts "ECO $label hold at $corner [format %.1f [signoff_hold $corner]] ps against the sign-off reference"
+  }
+  report_tns -digits 1
+  puts "ECO $label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints short, [crossing_misses] line bus crossings"
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+read_parasitics $eco_spef
+
+# Sign-off times each corner alone on the same extraction, and its port
+# delays then count from the register nearest that corner's mean, where
+# this session takes the one nearest the mean at every corner. Paths from
+# an input are judged for hold with that difference, 21 ps at SS (run R39).
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set session_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+set reference_offset [dict create]
+foreach corner $::env(CORNERS) {
+  set mean    [dict get $clock_means $corner]
+  set nearest ""
+  dict for {pin corners} $clock_pins {
+    if {[string match "scan_lockup*" [get_full_name [$pin instance]]]} continue
+    set off [expr {abs([dict get $corners $corner] - $mean)}]
+    if {$nearest eq "" || $off < $nearest_off} {
+      set nearest $pin
+      set nearest_off $off
+    }
+  }
+  set offset [expr {[dict get $clock_pins $session_reference $corner] - [dict get $clock_pins $nearest $corner]}]
+  dict set reference_offset $corner [sta::time_sta_ui $offset]
+  utl::info FLW 967 "port delays at $corner count from [get_full_name $session_reference], [format %.1f [sta::time_sta_ui $offset]] ps after [get_full_name $nearest], the sign-off reference"
+}
+
+# Worst hold as sign-off reads it, at one corner
+proc signoff_hold {corner} {
+  set worst 1e6
+  foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr {$::hold_margin + [dict get $::reference_offset $corner]}]] {
+    set slack [get_property $path slack]
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      set slack [expr {$slack - [dict get $::reference_offset $corner]}]
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+report_stage "before repair"
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The incremental global route of the changed nets starts from a whole
+# global route of this session. Started on a database read from disk, it
+# gave guides that miss the pins of untouched nets (run R18).
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+remove_fillers
+source $hooks/route_capacity.tcl
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_incremental_congestion.rpt
+global_route -start_incremental
+
+# ============================================================================
+# Line bus crossings
+# ============================================================================
+
+# Each crossing within the setup margin loses its input buffer, and the pin
+# net takes the buffer's loads: the OR gate's input at the channel's west
+# side.
+set crossings {}
+foreach end [find_timing_paths -path_delay max -to [get_ports {line_even_out* line_odd_out*}] \
+               -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $end startpoint]]
+  if {[regexp {^(line_even|line_odd)_in\[([0-9]+)\]$} $start -> bus bit]} {
+    lappend crossings [list $bus $bit]
+  }
+}
+
+set pin_nets {}
+set removed_nets {}
+foreach crossing $crossings {
+  lassign $crossing bus bit
+  set buffer [$block findInst "${bus}_in_buffer$bit"]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 970 "${bus}_in\[$bit\] has no input buffer"
+  }
+  set pin_net    [[$buffer findITerm A] getNet]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  set loads      [$buffer_net getITerms]
+  if {[llength [$pin_net getBTerms]] != 1 || [llength [$pin_net getITerms]] != 1} {
+    utl::error FLW 971 "${bus}_in\[$bit\] drives more than its input buffer"
+  }
+
+  # The flow holds the port buffers and their nets (feedthroughs.tcl), and
+  # the pin net stays held after the change.
+  foreach object [list $buffer $pin_net $buffer_net] {
+    $object setDoNotTouch 0
+  }
+  foreach iterm $loads {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $pin_net
+  }
+  lappend removed_nets [$buffer_net getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  $pin_net setDoNotTouch 1
+  lappend pin_nets $pin_net
+}
+utl::info FLW 972 "[llength $pin_nets] line bus input buffers taken out"
+
+# Nets whose pins changed, which are timed on star estimates until they are
+# routed again
+proc changed_nets {} {
+  set nets {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins} {
+      lappend nets [[ord::get_db_block] findNet $name]
+    }
+  }
+  return $nets
+}
+
+spef_with_stars $eco_spef $star_spef [changed_nets]
+read_parasitics $star_spef
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# A few command and event bus crossings and register paths are left within
+# the margin. Their cells go one size up where that gains setup and keeps
+# hold. The resizer's own repair stopped in the global router's callback
+# (signal 11 in GlobalRouter::updateDirtyRoutes, run R39).
+set upsizes {
+  HB1xp67 BUFx2 HB2xp67 BUFx2 HB3xp67 BUFx2 HB4xp67 BUFx2
+  BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f
+  AO21x1 AO21x2 OR2x2 OR2x4 OR2x4 OR2x6 AND2x2 AND2x4 AND2x4 AND2x6 INVx1 INVx2 INVx2 INVx3 INVx3 INVx4
+}
+
+proc path_slack {pin type} {
+  set path [lindex [find_timing_paths -path_delay $type -to $pin -group_path_count 1] 0]
+  if {$path eq ""} {
+    return 1e6
+  }
+  return [get_property $path slack]
+}
+
+proc driving_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+proc hold_through {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
+set sized 0
+foreach round {1 2 3} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $end endpoint]] [lmap point [get_property $end points] {get_full_name [get_property $point pin]}]]
+  }
+  set changed 0
+  foreach end $ends {
+    lassign $end name pins
+    set end_pin [sta::find_pin $name]
+    if {$end_pin eq ""} {
+      set end_pin [get_ports $name]
+    }
+    foreach pin_name $pins {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "" || [$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$} $master -> kind flavor]} continue
+      if {![dict exists $upsizes $kind]} continue
+      set cell [lindex [get_lib_cells -quiet */[dict get $upsizes $kind]_ASAP7_75t_$flavor] 0]
+      if {$cell eq ""} continue
+      set setup [path_slack $end_pin max]
+      set hold  [hold_through $pin]
+      replace_cell [sta::find_instance [$inst getName]] $cell
+      if {[path_slack $end_pin max] <= $setup || [hold_through $pin] < min($hold, $hold_margin)} {
+        replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr changed
+      incr sized
+    }
+  }
+  if {!$changed} break
+}
+utl::info FLW 966 "$sized cells one size up for setup"
+report_stage "after setup repair"
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Each register input still within the hold margin at any corner, and with
+# setup slack to spare for a delay cell (up to 40 ps at SS), gets one of its
+# own, for up to three rounds.
+set delay_cells 0
+set estimated [changed_nets]
+foreach round {1 2 3} {
+  # Each search frees the paths of the one before, so names come first
+  set ends {}
+  foreach corner $::env(CORNERS) {
+    set offset [dict get $reference_offset $corner]
+    foreach end [find_timing_paths -scenes $corner -path_delay min -slack_max [expr {$hold_margin + max($offset, 0)}] \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {[[get_property $end startpoint] is_top_level_port]} {
+        set slack [expr {$slack - $offset}]
+      }
+      if {$slack < $hold_margin} {
+        lappend ends [get_full_name [get_property $end endpoint]]
+      }
+    }
+  }
+  set short {}
+  foreach name [lsort -unique $ends] {
+    if {[string first "/" $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$setup ne "" && [get_property $setup slack] < $setup_margin + 40} {
+      utl::warn FLW 973 "$name short of hold with [format %.1f [get_property $setup slack]] ps of setup, left"
+      continue
+    }
+    lappend short $name
+  }
+  if {![llength $short]} break
+  foreach name $short {
+    incr delay_cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [sta::find_pin $name] \
+      -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_net_$delay_cells
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    lappend estimated $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend estimated [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+  spef_with_stars $eco_spef $star_spef [lsort -unique $estimated]
+  read_parasitics $star_spef
+}
+utl::info FLW 974 "$delay_cells delay cells added at register inputs"
+report_stage "after repair, before routing"
+
+if {$trial} {
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  report_checks -path_delay max -to [get_ports {line_even_out* line_odd_out*}] -group_path_count 2 -digits 1
+  exit
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Only new cells move in legalisation
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+
+# Nets of every new or moved cell, and nets whose pins changed
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+utl::info FLW 975 "ECO: $changed cells new or moved; [dict size $touched] nets to route again"
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_incremental_congestion.rpt
+
+# ============================================================================
+# Guides
+# ============================================================================
+
+# The detailed router lays track wires for every net that has guides, over
+# any wires that it already has (runs R18 and R19), so only the changed
+# nets keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} continue
+  set guides [$net getGuides]
+  if {[llength $guides]} {
+    incr cleared
+  }
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
+}
+
+# Each changed pin net gets the straight corridor on its pin's gcell row and
+# a via stack down to the gate's pin, as line_guides.tcl gives the flow's
+# port nets: the global router counts M6 by gcell and may take it round
+# over the macros.
+set grid   [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die    [$block getDieArea]
+
+proc gcell_span {origins limit value} {
+  set index [lsearch -integer -sorted -bisect $origins $value]
+  set index [expr {max($index, 0)}]
+  set low   [lindex $origins $index]
+  set high  [expr {$index + 1 < [llength $origins] ? [lindex $origins [expr {$index + 1}]] : $limit}]
+  return [list $low $high]
+}
+
+proc guide {net layer via_layer x0 y0 x1 y1 term} {
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $via_layer] $box 0]
+  $guide setIsConnectedToTerm $term
+}
+
+foreach net $pin_nets {
+  lassign [point [[lindex [$net getBTerms] 0] getBBox]] pin_x pin_y
+  lassign [point [[lindex [$net getITerms] 0] getBBox]] gate_x gate_y
+  lassign [gcell_span $grid_x [$die xMax] $pin_x]  pin_x0 pin_x1
+  lassign [gcell_span $grid_y [$die yMax] $pin_y]  pin_y0 pin_y1
+  lassign [gcell_span $grid_x [$die xMax] $gate_x] gate_x0 gate_x1
+  lassign [gcell_span $grid_y [$die yMax] $gate_y] gate_y0 gate_y1
+
+  foreach old [$net getGuides] {
+    odb::dbGuide_destroy $old
+  }
+  guide $net M6 M6 [expr {min($pin_x0, $gate_x0)}] $pin_y0 [expr {max($pin_x1, $gate_x1)}] $pin_y1 1
+  guide $net M5 M6 $gate_x0 $pin_y0 $gate_x1 $pin_y1 0
+  if {$gate_y0 != $pin_y0} {
+    guide $net M5 M5 $gate_x0 [expr {min($pin_y0, $gate_y0)}] $gate_x1 [expr {max($pin_y1, $gate_y1)}] 0
+  }
+  guide $net M4 M5 $gate_x0 $gate_y0 $gate_x1 $gate_y1 0
+  guide $net M3 M4 $gate_x0 $gate_y0 $gate_x1 $gate_y1 0
+  guide $net M2 M3 $gate_x0 $gate_y0 $gate_x1 $gate_y1 0
+  guide $net M1 M2 $gate_x0 $gate_y0 $gate_x1 $gate_y1 1
+}
+utl::info FLW 976 "guides of $cleared unchanged nets removed, [llength $pin_nets] pin nets given straight guides"
+
+# Every changed net with two pins or more must reach the router with guides
+set unguided 0
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 977 "$unguided changed nets without guides after the global route"
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+# The detailed route runs in a session of its own, without the timer and
+# three corners of parasitics beside it
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_incremental_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_incremental_grt.sdc
+set sdc_file [open $::env(RESULTS_DIR)/5_5_eco_incremental_grt.sdc r]
+set sdc_lines [split [read $sdc_file] "\n"]
+close $sdc_file
+set sdc_file [open $::env(RESULTS_DIR)/5_5_eco_incremental_grt.sdc w]
+foreach line $sdc_lines {
+  if {[regexp {^set_driving_cell .*\[get_ports \{?clk\}?\]} $line]} continue
+  puts $sdc_file $line
+}
+close $sdc_file
