@@ -209,12 +209,10 @@ proc signoff_hold {corner} {
 report_stage "before repair"
 
 # ============================================================================
-# Global route
+# Snapshot
 # ============================================================================
 
-# The incremental global route of the changed nets starts from a whole
-# global route of this session. Started on a database read from disk, it
-# gave guides that miss the pins of untouched nets (run R18).
+# Each cell's master and place, and each net's pins, before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -234,12 +232,6 @@ proc net_pins {} {
   return $pins
 }
 set pins_before [net_pins]
-
-remove_fillers
-source $hooks/route_capacity.tcl
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_incremental_congestion.rpt
-global_route -start_incremental
 
 # ============================================================================
 # Line bus crossings
@@ -290,6 +282,21 @@ foreach crossing $crossings {
 }
 utl::info FLW 972 "[llength $pin_nets] line bus input buffers taken out"
 
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The incremental global route of the changed nets starts from a whole
+# global route of this session. Started on a database read from disk, it
+# gave guides that miss the pins of untouched nets (run R18). It starts
+# after the input buffers are gone: a net destroyed while it runs stops it
+# in its callback (signal 11 in GlobalRouter::updateDirtyRoutes, run R39).
+remove_fillers
+source $hooks/route_capacity.tcl
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_incremental_congestion.rpt
+global_route -start_incremental
+
 # Nets whose pins changed, which are timed on star estimates until they are
 # routed again
 proc changed_nets {} {
@@ -312,7 +319,7 @@ read_parasitics $star_spef
 # A few command and event bus crossings and register paths are left within
 # the margin. Their cells go one size up where that gains setup and keeps
 # hold. The resizer's own repair stopped in the global router's callback
-# (signal 11 in GlobalRouter::updateDirtyRoutes, run R39).
+# after the input buffers had gone (run R39).
 set upsizes {
   HB1xp67 BUFx2 HB2xp67 BUFx2 HB3xp67 BUFx2 HB4xp67 BUFx2
   BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f
@@ -447,7 +454,7 @@ if {$trial} {
 # Placement
 # ============================================================================
 
-# Only new cells move in legalisation
+# Only new and resized cells move in legalisation
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -488,7 +495,7 @@ dict for {name pins} [net_pins] {
     dict set touched $name [$block findNet $name]
   }
 }
-utl::info FLW 975 "ECO: $changed cells new or moved; [dict size $touched] nets to route again"
+utl::info FLW 975 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
 dict for {name net} $touched {
   set wire [$net getWire]
