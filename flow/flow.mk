@@ -79,13 +79,15 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,lay
 # form swaps cells between RVT, LVT and SLVT in place, for the line select
 # leaves, slew, setup and hold, and keeps every wire. The incremental form
 # follows the threshold form: it takes out the line buses' input buffers
-# and adds hold delay cells, from extracted parasitics, and routes only the
-# changed nets again. The repair form moves the line select leaves up a
+# and adds hold delay cells and larger sizes, from extracted parasitics, and
+# routes only the changed nets again. Its detailed route still loads the
+# whole slice, needs about 15 GB and over 40 minutes on 4 threads, and has
+# not finished (run R39). The repair form moves the line select leaves up a
 # level and repairs slew, setup and hold with new and resized cells, then
 # routes the whole slice again: its detailed route needs about 15 GB (run
 # R37). The chosen form's database becomes 5_route, which the final stage
 # reads.
-SLICE_ECO ?= incremental
+SLICE_ECO ?= threshold
 SLICE_ECO_RESULT_threshold   = 5_4_eco_threshold
 SLICE_ECO_RESULT_incremental = 5_5_eco_incremental
 SLICE_ECO_RESULT_repair      = 5_5_eco_route
