@@ -380,6 +380,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 (wires of R17)
      - 5,928
      - repair form's detailed route outgrows 12 GB (10.4 GB at 30% of its first pass), stopped; threshold swaps on R17's wires pass port skew and slew, sign-off fails on slack and rtl only
+   * - R39
+     - rsc_slice
+     - incremental ECO to detailed route, stopped; timing sign-off of R37's database
+     - -19.3 (extracted, sign-off; output setup), -8.0 internal
+     - -0.03 internal, -1.24 with the outputs
+     - -7.9 at SS, -7.1 at FF
+     - 
+     - 13,074 after pass 0, 899 after pass 1 (ECO route)
+     - 5,928
+     - slice_id given the line buses' 200 ps budget (setup -39.1 to -8.0 ps); ECO takes out 965 crossing input buffers and adds 168 delay cells (no crossing or hold miss before routing), its route needs 15 GB and stopped with DRT-1231, then for the 12 GB limit
    * - R40
      - rsc_top
      - synthesis

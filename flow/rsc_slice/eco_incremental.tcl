@@ -172,7 +172,7 @@ read_parasitics $eco_spef
 # Sign-off times each corner alone on the same extraction, and its port
 # delays then count from the register nearest that corner's mean, where
 # this session takes the one nearest the mean at every corner. Paths from
-# an input are judged for hold with that difference, 21 ps at SS (run R39).
+# an input are judged for hold with that difference, 3.5 ps at SS (run R39).
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 set session_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
 set reference_offset [dict create]
