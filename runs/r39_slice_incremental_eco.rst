@@ -151,9 +151,19 @@ route session reads.
 
 Without a routed ECO database, ``signoff run -j 2 signoff/rsc_slice.toml
 --only timing`` was run on run R37's final database with the new budget
-(log ``build/logs/r39_slice_signoff_timing.log``). A whole run at ``-j 4``
-was stopped after its first eight checks had passed, because it reached
-16.6 GB (``build/logs/r39_signoff_memory.log``).
+(log ``build/logs/r39_slice_signoff_timing.log``, 33 minutes). A whole run
+at ``-j 4`` was stopped after its first eight checks (lock, design, size,
+structure, placement, LVS, equivalence, crossings) had passed, because its
+processes together reached 16.6 GB (``build/logs/r39_signoff_memory.log``).
+
+.. code-block:: text
+
+   OPEN  slack        28 of 36 items passed, 236 s
+   PASS  exceptions   3 of 3 items passed, 1953 s
+   PASS  clocks       10 of 10 items passed, 1953 s
+   PASS  constrained  19 of 19 items passed, 1953 s
+   PASS  sdc          20 of 20 items passed, 1955 s
+   SIGNOFF PARTIAL rsc_slice (not signed off): 7 passed; open: slack; not run: lock, design, ...
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -191,4 +201,7 @@ for each mode and corner (``build/signoff/rsc_slice/timing/*/*/sta.tsv``).
   changed nets, and the setup reading of -1,228.4 ps was not traced.
 - No check of the new scripts (FLW-0963 to FLW-0977) has been seen to fail
   on a bad input.
+- The checks outside the timing group were not run again on R37's
+  database with the new budget. Only the constraints changed, which they
+  do not read, but a whole run has not confirmed it.
 - The threshold form stays the default of ``make slice-eco``.
