@@ -35,13 +35,13 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slice, sign-off (extracted) | WNS >= 0 | -39.1 ps internal (16 endpoints), -19.3 ps at the line bus outputs (505) | R37 |
+| setup, slice, sign-off (extracted) | WNS >= 0 | -8.0 ps internal (7 endpoints) with `slice_id` at the line buses' budget (R39, timing alone on R37's database); -19.3 ps at the line bus outputs (505) | R39, R37 |
 | hold, slice, sign-off | >= 0 at every corner | -7.9 ps at SS, -3.9 at TT, -7.1 at FF | R37 |
 | setup, top, sign-off (extracted, slice views) | WNS >= 0 | -83.6 ps (1,474 endpoints, TNS -48.25 ns), the credit grant and cut decision; -48.8 ps at `scan_out` | R36 |
 | hold, top, sign-off | >= 0 at every corner | func -23.8 ps at SS, -29.1 at FF (`scan_in` into the chains); shift -507.9 ps at SS (reg_clk into clk data inputs) | R36 |
 | setup and hold, flat across both levels | >= 0 | setup -118.7 ps at SS; hold -55.5 ps at FF in func, -507.9 ps at SS in shift | R36 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
-| setup, top, placed | trial goal WNS >= -50 ps | -95.8 ps, at `scan_out[11]` against ideal clocks (52 endpoints) | R36 |
+| setup, top, placed | trial goal WNS >= -50 ps | -32.7 ps (TNS -0.22 ns) against ideal clocks, with a register before each `scan_out` pin; R36 read -95.8 ps at `scan_out[11]` without it | R38 |
 | setup, top, after the tree and repair / global route | WNS >= 0 | -94.3 ps (112 endpoints) / -85.2 ps (1,578, TNS -32.7 ns) | R36 |
 | global route overflow | 0 | slice 0; top 0 | R17, R36 |
 | detailed route | 0 violations | slice 0; top 132 after 24 passes, all M6 spacing at the slices' line bus pins | R17, R36 |
@@ -105,7 +105,7 @@ These are computed figures; no layout of that outline has been run.
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), or `SLICE_ECO=repair` with new cells and a new route of the whole slice (about 15 GB) |
+| `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), `SLICE_ECO=incremental` with new and resized cells and a route of the changed nets only (run R39, about 15 GB, not yet routed), or `SLICE_ECO=repair` with a new route of the whole slice |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each |
 | `make signoff` | every level to GDS and the full sign-off, then `make checks` |
