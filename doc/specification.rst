@@ -1117,7 +1117,13 @@ slice fabric pins, input and output                         700 ps
 top register to slice 3 register through slices 0 to 2      650 ps
 slice 3 register to top register through slices 2 to 0      650 ps
 through one slice, either direction                         150 ps
+``slice_id``, tied at the top, at the slice pins             200 ps
 ==========================================================  ==============================
+
+``slice_id`` is tied to each slice's index in the top, so nothing launches on it.
+It is no registered transfer from the top and takes the line buses' 200 ps at
+the slice, which leaves its 16 select copies along the slice a whole cycle less
+the budget (run R39).
 
 The slice's fabric ports leave the top 700 - 450 = 250 ps between die pin and slice
 pin, and 150 ps at the ECO's 550 ps. That share holds the port buffer (36 to 55 ps
