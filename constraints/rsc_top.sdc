@@ -145,10 +145,12 @@ set_output_delay {*}$core_outside -min 0            $scan_output
 # scan_en deselects in this mode. The sign-off comparison of the slice's
 # final netlist with its RTL, which never reads scan_in, proves every output,
 # macro input and register equal for any scan_in with scan_en low (run R53).
-# Each chain enters a slice from a lockup latch that opens on the falling
-# edge, so these paths would otherwise be timed in half a period.
+# Each chain enters slices 1 to 3 from the lockup latch at the end of the
+# slice before, which opens on the falling edge, so these paths would
+# otherwise be timed in half a period. Slice 0's scan inputs keep the bound
+# of the reg_clk crossing from the top's lockup latches.
 if {$sdc_mode eq "func"} {
-  set_false_path -to [get_pins u_slice*/scan_in*]
+  set_false_path -to [get_pins {u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
 }
 
 # ============================================================================

@@ -81,3 +81,91 @@ functional mode, with the proof that the SDC cites.
 
    GRT: 0 overflow, 711,538 um, 81,975 nets
    before the repair: WNS -100.9 ps, TNS -33.9 ns, 1,886 endpoints
+   setup repair on the global routes (worst tenth, 188 of 1,886 endpoints), 1,784 s
+   after the repair: WNS -43.9 ps, TNS -13.0 ns; hold -22.6 ps (u_slice1/fab_active)
+
+The repair's WNS first reached -42.7 ps, read -63.6 ps half way, as the
+incremental routes of its changes moved their neighbours, and ended at
+-43.9 ps. A timer session on ``5_1_grt.odb`` with the current constraints
+(``build/scratch/r38grt.tcl``) put the rest in the table read and credit
+grant logic: ``u_order_scoreboard`` into ``u_request_table`` (-43.9 ps, 8
+endpoints), inside ``u_request_splitter`` (-35.1 ps, 239) and
+``u_credit_pool`` into ``u_request_splitter`` (-28.7 ps, 689).
+
+4. Detailed route and final stage
+=================================
+
+.. code-block:: text
+
+   violations by pass: 26287, 3654, 2760, 254, 183, ... 173 (pass 10), 150 (pass 18), 133 (passes 20 to 24)
+   wire 567,599 um; 81,598 standard cells; 2:08 h for the router at 8 threads, peak about 32 GB resident
+   final report (flow's own extraction, constraints of the tree stage): WNS -58.1 ps, TNS -12.6 ns, hold -21.4 ps
+   flow's own drop estimate at SS: VDD 16.7 mV, VSS 18.6 mV
+
+All 133 markers are metal spacing. 132 are M6 at the slices' side edges
+(17 at each edge but slice 3's east edge, which has 13), where a line bus pin
+of the slice lies 55 nm from the slice's own supply strap, as in R36. One is
+M5, between ``rp_req_hdr[79]`` and the lowest VSS rail at (16.4, 0.23) um in
+the west column, which R36 did not have.
+
+5. Sign-off
+===========
+
+The full run (``signoff run -j 10 signoff/rsc_top.toml``, log
+``build/logs/r38_top_signoff.log``) read the slice's views and report of run
+R37's database under the current configuration (``build/logs/r39_slice_signoff_full.log``:
+SIGNOFF OPEN, 27 passed, open slack only). Its figures are listed below
+against R36's.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - item
+     - R36
+     - R38
+   * - setup, func, SS
+     - -83.6 ps, 1,474 endpoints, TNS -48.25 ns
+     - -53.9 ps, 1,021 endpoints, TNS -11.89 ns
+   * - output setup
+     - -48.8 ps at ``scan_out``
+     - passes
+   * - hold, func
+     - -23.8 ps SS, -29.1 ps FF (``scan_in``)
+     - passes at SS; -19.8 ps at FF, 166 endpoints (``u_slice1/fab_active``)
+   * - hold, shift
+     - -507.9 ps at SS, 254 endpoints
+     - passes at SS; -19.8 ps at FF, 225 endpoints
+   * - output hold
+     - passes
+     - -28.6 ps at FF on the 16 ``scan_out`` pins
+   * - static IR drop
+     - 5.07% VDD, 5.28% VSS
+     - 1.95% VDD, 1.11% VSS (passes)
+   * - slew
+     - 0.3256 ns on 25 pins
+     - 0.411 ns on 126 pins at SS, the completion combiner's output gates
+   * - router markers
+     - 132
+     - 133
+   * - equivalence, structure
+     - open
+     - pass
+
+6. Project checks
+=================
+
+``make checks CHECK_THREADS=2`` (log ``build/logs/r38_checks.log``) gave the
+figures below.
+
+- Scan shift: 16 of 16 chains through the top, all slices and the outlet
+  registers, 38,648 flops and 2,672 cycles; 12 spare flops off the chains.
+- Flat timing across both levels: setup -122.4 ps at SS in func, on the
+  half-period scan paths from one slice's lockup latch into the next slice,
+  which the top's constraints leave untimed at the slice pins and which the
+  flat netlist cannot name there; hold -14.8 ps at SS and -41.4 ps at FF in
+  func, -14.3 and -27.0 ps in shift (R36: -507.9 ps).
+- Clock offset of the slices against the top, flat: -18.1, -18.9, -43.8
+  and -25.4 ps at SS, slice 2 over the 40 ps allowed (R36: -26.6, -26.9,
+  -48.7, -50.2 ps).
+- SLVT 18.9% of 76,519 cells; channels 8.01 um; control outputs known after
+  reset 13 of 13. The slice's utilisation check still reads 54.8%.

@@ -380,6 +380,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 (wires of R17)
      - 5,928
      - repair form's detailed route outgrows 12 GB (10.4 GB at 30% of its first pass), stopped; threshold swaps on R17's wires pass port skew and slew, sign-off fails on slack and rtl only
+   * - R38
+     - rsc_top
+     - placement to GDS, full sign-off
+     - -32.7 placed; -53.9 (extracted, sign-off)
+     - -11.89
+     - -19.8 at FF, output -28.6 at FF
+     - 0
+     - 133
+     - 12,163
+     - scan outlet registers, lockup latches on leaves, reg_clk delayed to clk's arrival, supply mesh and setup repair on the global routes; against R36 setup -83.6 to -53.9 ps, scan_out output setup passes, shift hold -507.9 to -19.8 ps, lockup latch slew passes; slew now misses at the completion combiner
    * - R39
      - rsc_slice
      - incremental ECO to detailed route, stopped; timing sign-off of R37's database

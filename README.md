@@ -9,22 +9,29 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Routed top](runs/top_routed.png)
 
-The picture shows the routed top of run R36, 485.30 x 220.59 um: the west
+The picture shows the routed top of run R38, 485.30 x 220.59 um: the west
 column of the top's own logic with the two request table macros, the four
 line slices in a row east of it (drawn as their abstracts under the top's
-M7 to M9 supply straps), the fabric pins below each slice on the south edge
-and the request and completion pins below the column. It is the flow's own
-final picture (`final_all`), scaled down to 800 pixels. The routed slice
-alone is `runs/slice_routed.png` (run R17).
+supply mesh: M9 straps in groups of three and M8 straps every 3.33 um), the
+fabric pins below each slice on the south edge and the request and
+completion pins below the column. It is the flow's own final picture
+(`final_all`), scaled down to 800 pixels. The routed slice alone is
+`runs/slice_routed.png` (run R17).
 
 **The design is not signed off.** Both levels are routed to GDS and have a
-full sign-off run on their final databases. The slice's run is open on its
-timing (setup -39.1 ps, hold -7.9 ps) and the RTL comparison (run R37). The
-top's run is open on timing, size, IR drop, slew, the 132 router markers at
-the slices' line bus pins, the RTL comparison and the structure listing
-(run R36, SIGNOFF OPEN, 19 checks passed, DRC and LVS trace among them),
-each a row of `signoff/pending`. The RTL is frozen
-at commit dbcdf92 (section "RTL freeze").
+full sign-off run on their final databases. The top (run R38) ends its full
+run SIGNOFF FAIL on three items that need no layout change: IR drop passed
+(1.95% and 1.11%) under a pending row of R36, the sign-off record still held
+R36's figures, and the functional exception on the slices' scan inputs took
+the bound off slice 0's crossing from `reg_clk`; the row, the record and the
+exception were then corrected, and the changed checks run again alone
+(`build/logs/r38b_top_signoff_timing.log`). It stays open on timing (setup
+-53.9 ps, hold -19.8 ps at FF, output hold -28.6 ps), clock port skew and
+slew, design slew, the 133 router markers, size and the slice level. DRC,
+LVS trace, RTL comparison, equivalence, structure, crossings, gate-level
+simulation, IR drop and power pass. The slice's run (R37's database under
+the current configuration) is SIGNOFF OPEN with 27 checks passed, open on
+timing alone. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
 
 ## Targets and results
 
@@ -37,21 +44,21 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 |---|---|---|---|
 | setup, slice, sign-off (extracted) | WNS >= 0 | -8.0 ps internal (7 endpoints) with `slice_id` at the line buses' budget (R39, timing alone on R37's database); -19.3 ps at the line bus outputs (505) | R39, R37 |
 | hold, slice, sign-off | >= 0 at every corner | -7.9 ps at SS, -3.9 at TT, -7.1 at FF | R37 |
-| setup, top, sign-off (extracted, slice views) | WNS >= 0 | -83.6 ps (1,474 endpoints, TNS -48.25 ns), the credit grant and cut decision; -48.8 ps at `scan_out` | R36 |
-| hold, top, sign-off | >= 0 at every corner | func -23.8 ps at SS, -29.1 at FF (`scan_in` into the chains); shift -507.9 ps at SS (reg_clk into clk data inputs) | R36 |
-| setup and hold, flat across both levels | >= 0 | setup -118.7 ps at SS; hold -55.5 ps at FF in func, -507.9 ps at SS in shift | R36 |
+| setup, top, sign-off (extracted, slice views) | WNS >= 0 | -53.9 ps (1,021 endpoints, TNS -11.89 ns), the table read and credit grant logic; outputs pass (R36: -83.6 ps, 1,474 endpoints, -48.8 ps at `scan_out`) | R38 |
+| hold, top, sign-off | >= 0 at every corner | SS passes; FF -19.8 ps in func (166 endpoints) and shift (225); output hold -28.6 ps at FF on `scan_out` (R36: shift -507.9 ps) | R38 |
+| setup and hold, flat across both levels | >= 0 | setup -122.4 ps at SS in func (the half-period scan paths from one slice's lockup latch into the next, which the top's constraints leave untimed at the slice pins and the flat check cannot); hold -41.4 ps at FF in func, -27.0 ps at FF in shift | R38 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
 | setup, top, placed | trial goal WNS >= -50 ps | -32.7 ps (TNS -0.22 ns) against ideal clocks, with a register before each `scan_out` pin; R36 read -95.8 ps at `scan_out[11]` without it | R38 |
-| setup, top, after the tree and repair / global route | WNS >= 0 | -94.3 ps (112 endpoints) / -85.2 ps (1,578, TNS -32.7 ns) | R36 |
-| global route overflow | 0 | slice 0; top 0 | R17, R36 |
-| detailed route | 0 violations | slice 0; top 132 after 24 passes, all M6 spacing at the slices' line bus pins | R17, R36 |
+| setup, top, after the tree and repair / global route and repair | WNS >= 0 | -35.5 ps (23 endpoints) / -43.9 ps (TNS -13.0 ns) | R38 |
+| global route overflow | 0 | slice 0; top 0 | R17, R38 |
+| detailed route | 0 violations | slice 0; top 133 after 24 passes: 132 M6 spacing at the slices' line bus pins, one M5 spacing at a root port pin | R17, R38 |
 | DRC, LVS trace, antenna | clean | slice clean; top clean in the 226 windows the deck ran, traced, no antenna rules in the kit | R37, R36 |
-| top and slice registers clocked together, flat | within 40 ps | slices 0 and 1 -26.6 and -26.9 ps, slices 2 and 3 -48.7 and -50.2 ps at SS | R36 |
+| top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 37.2 ps at FF, 21.9 at SS | R37 |
-| SLVT share | <= 32% | slice 9.7%, top 18.3% (routed) | R37, R36 |
+| SLVT share | <= 32% | slice 9.7%, top 18.9% (routed) | R37, R38 |
 | slice utilisation | 54% | 54.8% routed | R37 |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 5.07% VDD, 5.28% VSS | R37, R36 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 1.95% VDD, 1.11% VSS with the supply mesh (R36: 5.07% and 5.28%) | R37, R38 |
 | throughput, workload run | >= 99% | 99.37% | R51, R36 |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
@@ -59,11 +66,11 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | gate-level simulation | every run | slice 24 items; top 24 of 24 items on both netlists | R37, R36 |
 | coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R51 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | R51, R36 |
-| scan chains shift | 16 chains | 16 of 16 through the top and all slices on the final netlists (2,413 to 2,415 flops and 6 latches a chain, 2,671 cycles); 12 spare flops off the chains | R36 |
+| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,648 flops, 2,672 cycles); 12 spare flops off the chains | R38 |
 | control outputs known after reset | all | 13 of 13 | R42 |
 | cells, slice | about 22,000 | 32,471 after synthesis, 38,906 routed | R37 |
-| cells, top's own logic | about 18,000 (ceiling 54,000 in the sign-off) | 56,960 counted by the sign-off after synthesis, 76,257 routed | R36 |
-| die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um | R36 |
+| cells, top's own logic | about 18,000 (ceiling 54,000 in the sign-off) | 56,960 counted by the sign-off after synthesis, 76,519 routed | R38 |
+| die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um | R38 |
 | power | | slice 58.3 mW each | R37 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
@@ -138,48 +145,42 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Top timing at sign-off (R36). Setup -83.6 ps on 1,474 endpoints, from
-  the credit grant and the cut decision: setup repair after the tree ran on
-  the worst fifth of the failing endpoints only, and none ran after global
-  routing. `scan_out` misses its 300 ps functional budget by 48.8 ps, since
-  slice 3's end lockup latch opens on the falling edge; a rising-edge
-  register at the top ahead of each `scan_out` pin would give the path a
-  whole cycle. Hold in func mode misses by up to 29.1 ps at FF on the
-  `scan_in` ports into the first scan input of each chain. Hold in shift
-  mode misses by 507.9 ps: shift mode times clk and reg_clk as one source,
-  and reg_clk reaches its registers about 620 ps before clk does, so the
-  register port's crossings into clk miss at their data inputs. The reg_clk
-  tree needs the same insertion delay as clk's.
-- Flat across the levels (R36): setup -118.7 ps at SS, and slices 2 and 3
-  are clocked 48.7 and 50.2 ps before the top's registers against 40 ps
-  allowed (slices 0 and 1 at about 27 ps). The flow's estimate after the
-  tree was 3.9 ps; the routed slice trunk is faster than its M5 wire model.
-- The top's detailed route left 132 M6 spacing markers, all at the slices'
+- Top timing at sign-off (R38). Setup -53.9 ps on 1,021 endpoints (TNS
+  -11.89 ns), in the table read and credit grant logic, after setup repair
+  on the global routes of the worst tenth of the failing endpoints. Hold at
+  FF misses by up to 19.8 ps on 166 endpoints in func and 225 in shift,
+  which moved with routing after the last hold repair at the tree. Output
+  hold misses by 28.6 ps at FF on the 16 `scan_out` pins: their registers
+  are clocked 5 ps before the top's mean at FF, with a short path to the pin.
+  The fix for all three is a repair on the routed database as a scripted ECO
+  stage, not yet written.
+- Slew: 126 pins at SS up to 0.411 ns against 0.32 ns, inputs of the
+  completion combiner's output gates (R38); design repair ran at placement
+  with a 10% margin and not again after routing.
+- Flat across the levels and the slices' clock offset: see the targets
+  table (R38, `make checks`). The flow balances the slice trunk on placement
+  parasitics; on R36's global routes the slices came 19 ps early, and one
+  trunk delay buffer that closed the gap cost 23 ps of WNS on the paths from
+  the slices into the top, so the trunk is left as built.
+- The top's detailed route left 133 markers: 132 M6 spacing at the slices'
   side edges, where a line bus pin lies 55 nm from the slice's own supply
-  strap; the deck found none in the windows it ran (R36). The slice's pin
-  placement against its M6 straps is the cause.
-- Top static IR drop is 5.07% on VDD and 5.28% on VSS against 2.4% (R36),
-  at a request table macro and in the south channel.
-- Top slew: 25 pins of the request table's decode at 0.326 ns against
-  0.32 ns at SS (R36).
-- Slice timing at sign-off: setup -39.1 ps (16 endpoints, the `slice_id`
-  input to the line select copies), output setup -19.3 ps at a line bus
-  crossing that the floorplan holds, hold -7.9 ps (R37). The ECO's repair
-  form with new cells reached setup -19.3 ps and hold +7.3 ps before routing,
-  but its detailed route needs about 15 GB and has not run (R37).
-- The full sign-off runs of R36 and R37 failed the comparison with the RTL,
-  and at the top the equivalence on slice 0's 16 scan inputs. Both pass on
-  the same databases (R53, review row L23) with the register arrays that
-  synthesis widens listed under `[[retimed]]` and the slices' scan inputs
-  held as inserted scan; the full runs have not been repeated since. The
-  slice's 1,558 undecided points rest on 64 random runs.
-- The top's structure check lists 48 constant outputs and 15 unread inputs
-  that are not yet under `[[allow]]` with their reasons. The lockup latches
-  and the scan path from the reg_clk lockup latches into slice 0 were listed
-  after run R36 (`signoff/rsc_top.toml`).
+  strap, and one M5 spacing at `rp_req_hdr[79]` beside the lowest VSS rail
+  (R38). The slice's pin placement against its M6 straps is the cause of the
+  132.
+- Slice timing at sign-off: setup -8.0 ps on 7 endpoints (`port_enable` into
+  the response port's lookup enable, and its select into the buffer macros'
+  write data), output setup -19.3 ps at the line bus crossings (505), hold
+  -7.9 ps at SS (run R39's configuration on R37's database,
+  `build/logs/r39_slice_signoff_full.log`, SIGNOFF OPEN, 27 passed, open
+  slack only). The incremental ECO that clears them before routing (R39)
+  needs about 15 GB for its detailed route and has not routed.
+- The comparison with the RTL passes in both full runs (R38, and the
+  slice's on R37's database) with the register arrays that synthesis widens
+  listed under `[[retimed]]` (R53, review row L23). The slice's 1,558
+  undecided points rest on 64 random runs.
 - Size: the top's own logic is 56,960 cells after synthesis against the
   sign-off's ceiling of 54,000 and the plan's 18,000 to 36,000; the slice is
-  1.5 times its cell estimate (R36, R37). Neither has been padded or cut.
+  1.5 times its cell estimate (R38, R37). Neither has been padded or cut.
 - Slice utilisation is 54.8% routed against 54%; the freeze figures above
   give the outline that meets it, not yet laid out.
 - Throughput patterns that the workload does not judge: back-to-back 64-byte reads
@@ -191,6 +192,15 @@ Each item below is also a row of `signoff/pending` or of the design review
   the reasoning is written in R48 and R51, not proved. The top's scan stitching script
   repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl` and
   `flow/common/scan_stitch.tcl`).
+- Synthesis merges the reset pipeline's last stage, one register for each
+  partition, into one flip-flop (review row L24).
+- Run R38 applied the supply mesh to its tree-built database before global
+  routing; the committed flow applies it after the grid at the floorplan, so
+  a rebuild places its cells beside the new M5 straps from the start.
+- `duplicates` finds repeated runs of lines in the flow's Tcl: the delay
+  chain code of `register_clock_delay.tcl` and `outlet_clock.tcl` against
+  `slice_trunk.tcl`, the M9 strap loops of `supply_mesh.tcl`, and the slice's
+  ECO forms (`eco.tcl`, `eco_incremental.tcl`, `eco_threshold.tcl`).
 - The slice flow's content stamps are shared by every stage after synthesis, so
   a change to any layout hook reruns the slice from its floorplan.
 - Not built: the ECO for the fabric pin and budget change.
