@@ -88,10 +88,9 @@ each made for a setup miss in the tree reports of runs R34 and R35.
 Coverage runs in CI (`make ci`, the coverage and mutants steps of both
 levels).
 
-The remaining setup misses of the top at sign-off (R36) are left to the
-layout: the credit grant into the one-cycle cut decision, the reset fan-out
-and `rp_cpl_ready` into the output registers, repaired after the tree on the
-worst fifth of the endpoints only, with no repair after global routing.
+The remaining setup misses of the top at sign-off (R38) are left to the
+layout: the table read and the credit grant into the splitter, after setup
+repair on the global routes of the worst tenth of the failing endpoints.
 
 The freeze sets the outline of the next layout. From the routed slice of
 run R37 (the wires of R17): 5,988.7 um2 of standard cells and 6,505.3 um2 of
@@ -107,7 +106,7 @@ These are computed figures; no layout of that outline has been run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (29 minutes, 1,731 s, on a clean clone of f77d61a beside the top's sign-off run, 11 of them mutants and 10 the slice's placement) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (29 minutes, 1,758 s, 11 of 11 steps on a clean clone of 8f4181e beside the top's detailed route) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
