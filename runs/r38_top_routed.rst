@@ -169,3 +169,16 @@ figures below.
   -48.7, -50.2 ps).
 - SLVT 18.9% of 76,519 cells; channels 8.01 um; control outputs known after
   reset 13 of 13. The slice's utilisation check still reads 54.8%.
+
+7. Corrections after the run
+============================
+
+The full run failed on ir, constrained and record. ir passed its items and
+failed only on the pending row of R36, which was removed. constrained found
+no bound on the paths from the top's ``reg_clk`` lockup latches into slice
+0's scan inputs, since the new functional exception covered every slice; it
+now covers slices 1 to 3. record compares with ``runs/signoff.csv``, which
+held R36's figures. A run of slack, constrained, exceptions and sdc alone
+with ``--record`` (``build/logs/r38b_top_signoff_timing.log``) gave the same
+slack and had not finished the other three when the session ended, so
+neither the narrowed exception nor a renewed record is confirmed.

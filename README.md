@@ -23,9 +23,12 @@ full sign-off run on their final databases. The top (run R38) ends its full
 run SIGNOFF FAIL on three items that need no layout change: IR drop passed
 (1.95% and 1.11%) under a pending row of R36, the sign-off record still held
 R36's figures, and the functional exception on the slices' scan inputs took
-the bound off slice 0's crossing from `reg_clk`; the row, the record and the
-exception were then corrected, and the changed checks run again alone
-(`build/logs/r38b_top_signoff_timing.log`). It stays open on timing (setup
+the bound off slice 0's crossing from `reg_clk`. The row and the exception
+were then corrected. A run of the changed checks alone with `--record`
+(`build/logs/r38b_top_signoff_timing.log`) gave the same slack but had not
+finished its constraint checks when the session ended, so the narrowed
+exception is not yet confirmed and `runs/signoff.csv` still holds R36's
+figures (pending row `rsc_top:record`). It stays open on timing (setup
 -53.9 ps, hold -19.8 ps at FF, output hold -28.6 ps), clock port skew and
 slew, design slew, the 133 router markers, size and the slice level. DRC,
 LVS trace, RTL comparison, equivalence, structure, crossings, gate-level
