@@ -51,15 +51,8 @@ if {$sdc_mode eq "func"} {
 # Boundary
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-
-# Sign-off holds the clock port to the same driver. The flow leaves it off,
-# since the timing views written from its constraints would count that
-# driver's delay into every arc.
-if {$sdc_mode ne "flow"} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

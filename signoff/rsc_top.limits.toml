@@ -3,7 +3,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the planned 18,000 of the top's own logic
+cells = 114000                     # ceiling: twice the top's own logic as measured at STREAMS = 8 (57,000),
+                                   # which corrects the planned 18,000
 
 [limits]
 ir_drop_pct = 2.4                  # the top's share of the 3% per rail
@@ -68,3 +69,10 @@ max = 7
 [[goal]]
 figure = "bench_max_head_to_beat_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 489.456 x 222.480 um (2.2:1), from the slice
+# at 54% utilization. The window allows for pins drawn past the die edge.
+[[goal]]
+figure = "die_area_um2"
+min = 108300
+max = 109600

@@ -66,15 +66,14 @@ export SYNTH_ARGS             = -noabc
 # the macros. At 16.6 um its vertical layers overflowed where the write buses
 # met the read wires of the lower row (runs R15 and R16); the lower row is
 # now flipped (macros.tcl) and the channel is 3.35 um wider.
-# Height: the buffer macros take the north 93.6 um, and the south part keeps
-# 108.1 um, as at a width of 83.106 um, whose core of 16,765 um2 gave 54% for
-# 5,540 um2 of cells, the scan netlist's 4,776 um2 grown by 16%. The wider
-# channel adds 675 um2, which the tree and hold repair took beyond that
-# growth (run R15).
+# Height: the buffer macros take the north 93.6 um and the south part the
+# rest. The routed slice of run R37 held 5,988.7 um2 of cells and 6,505.3 um2
+# of macros, which at 54% need a core of 17,595.5 um2: 754 rows of 0.27 um
+# at this width.
 # The core stands one row in from the north and south die edges, so that
 # the outermost supply rails stay inside the die.
-export DIE_AREA            = 0 0 86.454 202.23
-export CORE_AREA           = 0 0.27 86.454 201.96
+export DIE_AREA            = 0 0 86.454 204.12
+export CORE_AREA           = 0 0.27 86.454 203.85
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
@@ -88,8 +87,10 @@ export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(SLICE_HOOKS)/pdn.tcl
 export POST_PDN_TCL        = $(SLICE_HOOKS)/pins.tcl
 
-# Hold repair aims 10 ps past zero, since sign-off times one corner at a time
-export SETUP_SLACK_MARGIN  = 0
+# Both repairs aim 10 ps past zero. Hold, since sign-off times one corner at
+# a time; setup, since the routed slice read up to 8 ps worse than the
+# repair's estimate (run R39).
+export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 10
 
 # ============================================================================

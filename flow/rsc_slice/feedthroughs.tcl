@@ -2,16 +2,17 @@
 # feedthroughs.tcl: line bus crossing cells on their bits' rows
 # ============================================================================
 
-# Each line bus bit crosses the slice through an input port buffer, the OR
-# gate with the slice's own bit, and an output port buffer. Left to the
-# placer, the port buffers of the bits over the macros drift to the free rows
-# below the macro stack, and such a bit then runs about 200 um in place of
-# 80 um. The three cells are placed here in the central channel, on the row
-# of the bit's pins, so that each bit runs on one M6 track from edge to
-# edge. They are fixed in place, and the port buffers in size too, which
-# port buffering and the resizer respect. The gate is left free to resize:
-# held, it would stop the resizer from buffering its select input, which
-# every bit shares.
+# Each line bus bit crosses the slice through the OR gate with the slice's
+# own bit and an output port buffer. Left to the placer, the cells of the
+# bits over the macros drift to the free rows below the macro stack, and such
+# a bit then runs about 200 um in place of 80 um. Both cells are placed here
+# at the channel's east side, on the row of the bit's pins, so that each bit
+# runs on one M6 track from edge to edge. The input pin drives the gate
+# directly: an input buffer as well took the crossing 19 ps past its 120 ps
+# (run R39). The output buffer is fixed in place and size, which port
+# buffering and the resizer respect. The gate is left free to resize: held,
+# it would stop the resizer from buffering its select input, which every bit
+# shares.
 
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables as globals.
@@ -21,7 +22,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
-set input_buffer_cell  BUFx3_ASAP7_75t_SL
 set gate_cell          AO21x1_ASAP7_75t_SL
 set output_buffer_cell BUFx6f_ASAP7_75t_SL
 
@@ -163,26 +163,24 @@ foreach bus {line_even line_odd} {
 # Placement
 # ============================================================================
 
-# The output buffer and the gate stand at the west side of the channel and
-# the input buffer at its east side, so that each strong driver drives the
-# long wire of its half: the input buffer the channel's width, the output
-# buffer the west macro's width and the load. The gate keeps a free site
-# beside it, so that the resizer can swap it for the stronger AO21 in place.
+# The gate stands at the channel's east side, next to the input pin's row,
+# and the output buffer west of it drives the rest of the way to the west
+# pin. A free site beside the gate lets the resizer swap it for the
+# stronger AO21 in place.
 set out_width  [[$db findMaster $output_buffer_cell] getWidth]
 set gate_width [[$db findMaster $gate_cell] getWidth]
-set in_width   [[$db findMaster $input_buffer_cell] getWidth]
-set west_width [expr {$out_width + $gate_width + $site_width}]
+set group_width [expr {$out_width + $gate_width + $site_width}]
 
 # The free place nearest to a wanted left edge, on the bit's own row or the
 # nearest row with room, as row bottom, x and orientation
-proc place_near {index width side} {
+proc place_near {index width} {
   global channel_bottoms channel_rows
   for {set step 0} {$step < 8} {incr step} {
     foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
       if {$candidate < 0 || $candidate >= [llength $channel_bottoms]} continue
       set bottom   [lindex $channel_bottoms $candidate]
       set segments [dict get $channel_rows $bottom]
-      set wanted   [expr {$side eq "west" ? [lindex $segments 0 0] : [lindex $segments end 1] - $width}]
+      set wanted   [expr {[lindex $segments end 1] - $width}]
       set x [free_place $bottom $segments $width $wanted]
       if {$x ne ""} {
         return [list $bottom $x [lindex $segments 0 2] $step]
@@ -198,33 +196,25 @@ foreach entry [lsort -integer -index 0 $bits] {
   lassign $entry y bus bit input output gate
   set index [expr {max([lsearch -integer -sorted -bisect $channel_bottoms $y], 0)}]
 
-  set west [place_near $index $west_width west]
-  set east [place_near $index $in_width east]
-  if {$west eq "" || $east eq ""} {
+  set place [place_near $index $group_width]
+  if {$place eq ""} {
     utl::error FLW 963 "no room in the channel for the crossing cells of ${bus}\[$bit\]"
   }
-  lassign $west west_bottom west_x west_orientation west_step
-  lassign $east east_bottom east_x east_orientation east_step
-  lappend occupied($west_bottom) [list $west_x [expr {$west_x + $west_width}]]
-  lappend occupied($east_bottom) [list $east_x [expr {$east_x + $in_width}]]
-  if {$west_step > 0 || $east_step > 0} {
+  lassign $place bottom x orientation step
+  lappend occupied($bottom) [list $x [expr {$x + $group_width}]]
+  if {$step > 0} {
     incr moved
   }
 
-  set in_buffer  [buffer_port $input  $input_buffer_cell  ${bus}_in_buffer$bit]
+  [$input getNet] setDoNotTouch 1
   set out_buffer [buffer_port $output $output_buffer_cell ${bus}_out_buffer$bit]
   $gate swapMaster [$db findMaster $gate_cell]
-  foreach inst [list $out_buffer $gate $in_buffer] \
-          bottom [list $west_bottom $west_bottom $east_bottom] \
-          x [list $west_x [expr {$west_x + $out_width}] $east_x] \
-          orientation [list $west_orientation $west_orientation $east_orientation] {
+  foreach inst [list $out_buffer $gate] inst_x [list $x [expr {$x + $out_width}]] {
     $inst setOrient $orientation
-    $inst setLocation $x $bottom
+    $inst setLocation $inst_x $bottom
     $inst setPlacementStatus FIRM
   }
-  foreach inst [list $out_buffer $in_buffer] {
-    $inst setDoNotTouch 1
-  }
+  $out_buffer setDoNotTouch 1
   incr placed
 }
 

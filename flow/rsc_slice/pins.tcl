@@ -44,16 +44,19 @@ proc bits {bus {from 0} {to end}} {
 # Free tracks
 # ============================================================================
 
-# Track positions of a layer that clear every supply shape on it within 1 um
-# of the given edge by a pitch.
+# Track positions of a layer whose wires clear every supply shape on it
+# within 1 um of the given edge. A strap is wider than a wire, so the spacing
+# table asks 72 nm of it rather than the minimum of 32 nm: a pin a track away
+# stood 48 nm from a strap, and the top's router could not reach it cleanly
+# (run R38).
 proc free_tracks {layer_name edge} {
   global block tech dbu die_left die_right die_bottom die_top
-  set layer    [$tech findLayer $layer_name]
-  set grid     [$block findTrackGrid $layer]
-  set pitch    [$layer getPitch]
-  set reach    [expr {$dbu * 1}]
-  set vertical [expr {$edge in {south north}}]
-  set tracks   [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+  set layer     [$tech findLayer $layer_name]
+  set grid      [$block findTrackGrid $layer]
+  set clearance [expr {round(0.072 * $dbu) + [$layer getWidth] / 2}]
+  set reach     [expr {$dbu * 1}]
+  set vertical  [expr {$edge in {south north}}]
+  set tracks    [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
 
   set blocked {}
   foreach net [$block getNets] {
@@ -69,9 +72,9 @@ proc free_tracks {layer_name edge} {
         }]
         if {!$near} continue
         if {$vertical} {
-          lappend blocked [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]
+          lappend blocked [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]
         } else {
-          lappend blocked [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]
+          lappend blocked [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]
         }
       }
     }
@@ -81,7 +84,7 @@ proc free_tracks {layer_name edge} {
   set high [expr {$vertical ? $die_right : $die_top}]
   set free {}
   foreach track $tracks {
-    if {$track < $low + $pitch || $track > $high - $pitch} continue
+    if {$track < $low + $clearance || $track > $high - $clearance} continue
     set clear 1
     foreach {from to} $blocked {
       if {$track > $from && $track < $to} {
