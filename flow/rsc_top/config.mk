@@ -81,6 +81,9 @@ export SYNTH_MINIMUM_KEEP_SIZE ?= 0
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 
+# The reset pipeline keeps its register for each partition
+export SYNTH_CANONICALIZE_TCL  = $(TOP_HOOKS)/synth_keep.tcl
+
 # ============================================================================
 # Floorplan
 # ============================================================================

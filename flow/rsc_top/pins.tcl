@@ -33,14 +33,16 @@ proc pin_width {layer_name} {
   return [expr {[[[ord::get_db_tech] findLayer $layer_name] getWidth] / 1000.0}]
 }
 
-# Tracks of an edge layer that keep a pitch clear of every supply shape
-# within 1 um of that edge, in um
+# Tracks of an edge layer whose wires clear every supply shape within 1 um
+# of that edge, in um. Straps are wider than a wire, so the spacing table
+# asks 72 nm of them: a pin a pitch away stood 48 nm from a VSS strap (run
+# R38, rp_req_hdr[79]).
 proc free_tracks {layer_name edge} {
   set block    [ord::get_db_block]
   set dbu      [$block getDefUnits]
   set layer    [[ord::get_db_tech] findLayer $layer_name]
   set grid     [$block findTrackGrid $layer]
-  set pitch    [$layer getPitch]
+  set pitch    [expr {round(0.072 * $dbu) + [$layer getWidth] / 2}]
   set die      [$block getDieArea]
   set vertical [expr {$edge in {south north}}]
   set reach    $dbu
