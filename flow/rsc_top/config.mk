@@ -125,6 +125,10 @@ export SLEW_MARGIN            ?= 10
 # longer than placement itself for a few ps of TNS, so repair stops at the
 # worst fifth
 export TNS_END_PERCENT        ?= 20
+# Fanout limit of design repair, from placement on (design_rules.tcl)
+export TOP_MAX_FANOUT         ?= 32
+export PRE_RESIZE_TCL          = $(TOP_HOOKS)/design_rules.tcl
+
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl
@@ -155,10 +159,16 @@ export TOP_SCAN_PORT_HOLD_MARGIN ?= 40
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/grt_repair.tcl
 export TOP_GRT_REPAIR         ?= 1
-export TOP_GRT_SETUP_MARGIN   ?= 5
+# Setup came out 10 to 14 ps worse after detailed routing than on the global
+# routes (run R38)
+export TOP_GRT_SETUP_MARGIN   ?= 15
 # After the tree, repair of the worst fifth took 25 minutes (run R38), so the
 # repair on the global routes works on the worst tenth
 export TOP_GRT_TNS_PERCENT    ?= 10
+# Hold margin in ps of the repair on the global routes. The tree's repair on
+# placement parasitics left 166 endpoints short at FF by up to 19.8 ps
+# after extraction (run R38).
+export TOP_GRT_HOLD_MARGIN    ?= 8
 
 # The router's last markers sit at the slices' line bus pins, beside the
 # slices' own M6 straps, and no pass clears them: from pass 10 on, 183 fell

@@ -6,15 +6,23 @@
 # other registers. As sinks of the top's tree they stretched it to the east
 # edge and put 250 to 320 ps of wire into its upper levels (run R38b). They
 # take instead a branch of their own from the trunk's east buffer: a tap
-# beside it, delay cells, and a driver among the registers. Delay cells go in
-# until the registers' mean arrival equals the top's other registers' at SS
-# and FF alike, as for reg_clk (register_clock_delay.tcl).
+# beside it, delay cells, and a driver among the registers.
+#
+# Delay cells go in or come out until the outlets' mean arrival equals that
+# of the top's other port registers, the reference of sign-off's port skew.
+# Balanced against all of the top's registers instead, they came 75 ps
+# before the port registers and missed output hold at FF by 28.6 ps (run
+# R38). The tree stage builds the branch and balances it on placement
+# parasitics; the global route stage sources this file again and balances
+# it on the global routes.
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set ::outlet_delay_cell HB4xp67_ASAP7_75t_SL
-set ::outlet_delay_count 0
+if {![info exists ::outlet_parasitics]} {
+  set ::outlet_parasitics -placement
+}
 
 proc outlet_cell {master name x y input} {
   set block [ord::get_db_block]
@@ -28,57 +36,52 @@ proc outlet_cell {master name x y input} {
   return $output
 }
 
-# Tap on the east branch, driver at the registers' centre
-set branch [$block findNet slice_clock_east_clock]
-if {$branch eq "NULL" || [llength $::top_outlet_clocks] == 0} {
-  utl::error FLW 1012 "no east trunk branch or no outlet clock pins"
-}
-foreach iterm [$branch getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set branch_box [[$iterm getInst] getBBox]
-  }
-}
-set branch_x [$branch_box xMin]
-set branch_y [$branch_box yMin]
-set sum_x 0
-set sum_y 0
-foreach iterm $::top_outlet_clocks {
-  lassign [$iterm getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $::top_outlet_clocks]}]
-set centre_y [expr {$sum_y / [llength $::top_outlet_clocks]}]
-
-set tap    [outlet_cell BUFx4_ASAP7_75t_R outlet_clock_tap $branch_x $branch_y $branch]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] outlet_clock_driver]
-$buffer setLocation $centre_x [expr {$centre_y - $centre_y % 270}]
-$buffer setPlacementStatus PLACED
-[$buffer findITerm A] connect $tap
-set leaf [odb::dbNet_create $block outlet_clock_leaf]
-$leaf setSigType CLOCK
-[$buffer findITerm Y] connect $leaf
-foreach iterm $::top_outlet_clocks {
-  $iterm connect $leaf
-}
-
-# Mean arrival of the top's registers less the outlets', in ps, by corner
-proc outlet_gap {} {
-  lassign [::clock_arrival::measure clk] name pins core
-  set gap {}
-  dict for {corner mean} $core {
-    set times {}
-    foreach iterm $::top_outlet_clocks {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
-      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      lappend times [sta::time_sta_ui [dict get $rising clk $corner]]
+# Clock pins of the registers that an input port loads or that drive an
+# output port, test controls and the outlets aside
+proc port_register_clocks {} {
+  set controls {scan_en test_mode rst_n reg_rst_n}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $controls} {
+      lappend inputs $port
     }
-    dict set gap $corner [expr {[sta::time_sta_ui $mean] - [tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  return $gap
+  set instances {}
+  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
+                      [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+    set name [get_full_name $inst]
+    if {[string match scan_outlet* $name]} continue
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(SDFH|DFFH)} $cell]} continue
+    dict set instances $name 1
+  }
+  return [lmap name [dict keys $instances] { sta::find_pin $name/CLK }]
 }
 
-# One delay cell at the driver's input, behind those already there
+# Mean arrival at a list of clock pins, in ps, by corner
+proc mean_arrival {pins} {
+  set sums {}
+  foreach pin $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner seconds} [dict get $rising clk] {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + [sta::time_sta_ui $seconds]}]
+    }
+  }
+  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
+}
+
+# Port registers' mean arrival less the outlets', in ps, by corner
+proc outlet_gap {} {
+  set outlets [lmap iterm $::top_outlet_clocks { sta::find_pin "[[$iterm getInst] getName]/CLK" }]
+  set ports   [mean_arrival $::outlet_reference]
+  set own     [mean_arrival $outlets]
+  return [dict map {corner mean} $ports { expr {$mean - [dict get $own $corner]} }]
+}
+
+# Delay cells at the driver's input, added behind those already there, or
+# for a negative count taken out from the driver's side
 proc delay_outlets {count} {
   set block  [ord::get_db_block]
   set driver [$block findInst outlet_clock_driver]
@@ -90,21 +93,89 @@ proc delay_outlets {count} {
       [$box xMin] [$box yMin] $input]
     [$driver findITerm A] connect $output
   }
+  for {set index 0} {$index > $count} {incr index -1} {
+    set net  [[$driver findITerm A] getNet]
+    set cell NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ne $::outlet_delay_cell} break
+    set input [[$cell findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    [$driver findITerm A] connect $input
+    incr ::outlet_delay_count -1
+  }
   global_connect
-  estimate_parasitics -placement
+  estimate_parasitics $::outlet_parasitics
 }
 
+# Branch, once. A later stage finds the outlets and the delay cells by name.
+if {[$block findInst outlet_clock_driver] ne "NULL"} {
+  set ::top_outlet_clocks {}
+  set ::outlet_delay_count 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_outlet* [$inst getName]]} {
+      lappend ::top_outlet_clocks [$inst findITerm CLK]
+    } elseif {[string match outlet_clock_delay* [$inst getName]]} {
+      incr ::outlet_delay_count
+    }
+  }
+} else {
+  set ::outlet_delay_count 0
+  # Tap on the east branch, driver at the registers' centre
+  set branch [$block findNet slice_clock_east_clock]
+  if {$branch eq "NULL" || [llength $::top_outlet_clocks] == 0} {
+    utl::error FLW 1012 "no east trunk branch or no outlet clock pins"
+  }
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch_box [[$iterm getInst] getBBox]
+    }
+  }
+  set branch_x [$branch_box xMin]
+  set branch_y [$branch_box yMin]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $::top_outlet_clocks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $::top_outlet_clocks]}]
+  set centre_y [expr {$sum_y / [llength $::top_outlet_clocks]}]
+
+  set tap    [outlet_cell BUFx4_ASAP7_75t_R outlet_clock_tap $branch_x $branch_y $branch]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] outlet_clock_driver]
+  $buffer setLocation $centre_x [expr {$centre_y - $centre_y % 270}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap
+  set leaf [odb::dbNet_create $block outlet_clock_leaf]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $::top_outlet_clocks {
+    $iterm connect $leaf
+  }
+}
+
+# Balance
 global_connect
-estimate_parasitics -placement
+estimate_parasitics $::outlet_parasitics
+set ::outlet_reference [port_register_clocks]
 set gap [outlet_gap]
-utl::info FLW 1013 [format "scan outlets %.1f ps early at SS and %.1f at FF" [dict get $gap slow] [dict get $gap fast]]
-set count 2
-for {set round 0} {$round < 8 && $count > 0} {incr round} {
+utl::info FLW 1013 [format "scan outlets %.1f ps early at SS and %.1f at FF against %d port registers" \
+  [dict get $gap slow] [dict get $gap fast] [llength $::outlet_reference]]
+# About 36 ps a delay cell, 45 at SS and 27 at FF (run R38)
+set count [expr {round(([dict get $gap slow] + [dict get $gap fast]) / 2 / 36.0)}]
+for {set round 0} {$round < 8 && $count != 0} {incr round} {
   set before [expr {([dict get $gap slow] + [dict get $gap fast]) / 2}]
   delay_outlets $count
   set gap   [outlet_gap]
   set after [expr {([dict get $gap slow] + [dict get $gap fast]) / 2}]
-  set step  [expr {max(1.0, ($before - $after) / $count)}]
+  set step  [expr {max(1.0, abs($before - $after) / abs($count))}]
   set count [expr {round($after / $step)}]
   if {$::outlet_delay_count + $count > 30} {
     utl::error FLW 1014 [format "%d outlet delay cells of %.1f ps needed" [expr {$::outlet_delay_count + $count}] $step]

@@ -48,6 +48,32 @@ foreach entry $::top_leaf_clocks {
   if {$best_net eq "NULL"} {
     utl::error FLW 992 "no clock leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+
+  # A table macro takes a leaf buffer of its own beside its pin, driven from
+  # the same net as the nearest leaf's buffer. On that leaf, the macro's two
+  # clock pins slowed the edge to 85 ps at the leaf's far flops (run R38).
+  set macro [$iterm getInst]
+  if {[[$macro getMaster] isBlock]} {
+    set leaf_driver NULL
+    foreach leaf_iterm [$best_net getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_driver [$leaf_iterm getInst]
+      }
+    }
+    set leaf_input [[$leaf_driver findITerm A] getNet]
+    set name "[$macro getName]_clock"
+    set own_net [$block findNet ${name}_leaf]
+    if {$own_net eq "NULL"} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] [string map {/ _} $name]_buffer]
+      $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y) - int($pin_y) % 270}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $leaf_input
+      set own_net [odb::dbNet_create $block ${name}_leaf]
+      $own_net setSigType CLOCK
+      [$buffer findITerm Y] connect $own_net
+    }
+    set best_net $own_net
+  }
   $iterm connect $best_net
   utl::info FLW 993 [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
@@ -103,6 +129,11 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
 }
 unset ::SIGNOFF_MODE
 source $::env(TREE_SDC_FILE)
+
+# Slew and fanout once more, since timing repair sized up many loads
+source [file join [file dirname [info script]] design_rules.tcl]
+estimate_parasitics -placement
+repair_design_helper
 
 detailed_placement
 check_placement -verbose
