@@ -343,6 +343,60 @@ foreach pair $pairs {
 judge pin_heights [expr {[llength $uneven] + [llength $missing] == 0}] \
   "bits not at one height on the west and east edges: [some $uneven]; unmatched [some $missing]"
 
+# A wire on a pin's track must clear every supply shape on its layer near
+# that edge by the spacing that the technology asks of a shape wider than a
+# wire, 72 nm, since the router runs it beside them into the slice.
+set wide_spacing [expr {round(0.072 * [$block getDefUnits])}]
+set supply_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      dict lappend supply_boxes [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set reach [$block getDefUnits]
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set edge [port_edge $bterm]
+  if {$edge ni {west east south north}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $supply_boxes $layer]} continue
+      set side [expr {$edge in {west east}}]
+      set closest ""
+      foreach shape [dict get $supply_boxes $layer] {
+        lassign $shape x0 y0 x1 y1
+        set near [switch $edge {
+          west  { expr {$x0 < [$die xMin] + $reach} }
+          east  { expr {$x1 > [$die xMax] - $reach} }
+          south { expr {$y0 < [$die yMin] + $reach} }
+          north { expr {$y1 > [$die yMax] - $reach} }
+        }]
+        if {!$near} continue
+        if {$side} {
+          set gap [expr {max($y0 - [$box yMax], [$box yMin] - $y1)}]
+        } else {
+          set gap [expr {max($x0 - [$box xMax], [$box xMin] - $x1)}]
+        }
+        if {$closest eq "" || $gap < $closest} {
+          set closest $gap
+        }
+      }
+      if {$closest ne "" && $closest < $wide_spacing} {
+        lappend crowded [format "%s %d nm" [$bterm getName] $closest]
+      }
+    }
+  }
+}
+judge pin_clearance [expr {[llength $crowded] == 0}] \
+  "pins closer than [expr {$wide_spacing}] nm to a supply shape on their layer: [some $crowded]"
+
 # ============================================================================
 # Scan chains
 # ============================================================================
