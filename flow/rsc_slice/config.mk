@@ -87,10 +87,12 @@ export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(SLICE_HOOKS)/pdn.tcl
 export POST_PDN_TCL        = $(SLICE_HOOKS)/pins.tcl
 
-# Both repairs aim 10 ps past zero. Hold, since sign-off times one corner at
-# a time; setup, since the routed slice read up to 8 ps worse than the
-# repair's estimate (run R39).
-export SETUP_SLACK_MARGIN  = 10
+# Hold repair aims 10 ps past zero, since sign-off times one corner at a
+# time. Setup keeps no margin: hold repair inserts no buffer on a driver
+# whose setup slack is under the setup margin, and with 10 ps it left the
+# command bus inputs, whose nets also feed the crossing to cmd_out, 20 to
+# 47 ps short of hold (run R54a).
+export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 10
 
 # ============================================================================

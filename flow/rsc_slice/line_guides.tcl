@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Each line bus bit over the macros has an M6 track of its own from edge to
-# edge, and its port buffer stands in the central channel on that row. The
+# edge, and its crossing cells stand in the central channel on that row: the
+# OR gate on the input port and the port buffer on the output port. The
 # global router counts M6 capacity by gcell, in which the supply straps
 # leave some rows short, and took up to a third of these nets round over
 # the macros on M5 (line_even_out[481]: 120 um of wire for 35 um, -87 ps at
 # global route in run R17). Their guides are replaced here by the straight
-# corridor on the pin's gcell row and a via stack down to the buffer's pin,
+# corridor on the pin's gcell row and a via stack down to the cell's pin,
 # which the detailed router follows.
 
 global block
@@ -47,38 +48,39 @@ foreach bus {line_even line_odd} {
       }
       set net    [$bterm getNet]
       set iterms [$net getITerms]
-      if {[llength $iterms] != 1 || ![string match "${bus}_${side}_buffer*" [[[lindex $iterms 0] getInst] getName]]} {
-        utl::error FLW 982 "${bus}_${side}\[$bit\] does not end on its port buffer alone"
+      if {[llength $iterms] != 1 ||
+          ($side eq "out" && ![string match "${bus}_${side}_buffer*" [[[lindex $iterms 0] getInst] getName]])} {
+        utl::error FLW 982 "${bus}_${side}\[$bit\] does not end on its crossing cell alone"
       }
 
       set pin_box    [$bterm getBBox]
       set pin_x      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
       set pin_y      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set buffer_box [[lindex $iterms 0] getBBox]
-      set buffer_x   [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
-      set buffer_y   [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
+      set cell_box   [[lindex $iterms 0] getBBox]
+      set cell_x     [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+      set cell_y     [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
 
       lassign [gcell_span $grid_x [$die xMax] $pin_x]    pin_x0 pin_x1
       lassign [gcell_span $grid_y [$die yMax] $pin_y]    pin_y0 pin_y1
-      lassign [gcell_span $grid_x [$die xMax] $buffer_x] buffer_x0 buffer_x1
-      lassign [gcell_span $grid_y [$die yMax] $buffer_y] buffer_y0 buffer_y1
+      lassign [gcell_span $grid_x [$die xMax] $cell_x]   cell_x0 cell_x1
+      lassign [gcell_span $grid_y [$die yMax] $cell_y]   cell_y0 cell_y1
 
       foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
       }
 
-      # Corridor on the pin's row, then down to the buffer's row on M5
-      guide $net M6 M6 [expr {min($pin_x0, $buffer_x0)}] $pin_y0 [expr {max($pin_x1, $buffer_x1)}] $pin_y1 1
-      guide $net M5 M6 $buffer_x0 $pin_y0 $buffer_x1 $pin_y1 0
-      if {$buffer_y0 != $pin_y0} {
-        guide $net M5 M5 $buffer_x0 [expr {min($pin_y0, $buffer_y0)}] $buffer_x1 [expr {max($pin_y1, $buffer_y1)}] 0
+      # Corridor on the pin's row, then down to the cell's row on M5
+      guide $net M6 M6 [expr {min($pin_x0, $cell_x0)}] $pin_y0 [expr {max($pin_x1, $cell_x1)}] $pin_y1 1
+      guide $net M5 M6 $cell_x0 $pin_y0 $cell_x1 $pin_y1 0
+      if {$cell_y0 != $pin_y0} {
+        guide $net M5 M5 $cell_x0 [expr {min($pin_y0, $cell_y0)}] $cell_x1 [expr {max($pin_y1, $cell_y1)}] 0
       }
 
-      # Via stack at the buffer
-      guide $net M4 M5 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 0
-      guide $net M3 M4 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 0
-      guide $net M2 M3 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 0
-      guide $net M1 M2 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 1
+      # Via stack at the cell
+      guide $net M4 M5 $cell_x0 $cell_y0 $cell_x1 $cell_y1 0
+      guide $net M3 M4 $cell_x0 $cell_y0 $cell_x1 $cell_y1 0
+      guide $net M2 M3 $cell_x0 $cell_y0 $cell_x1 $cell_y1 0
+      guide $net M1 M2 $cell_x0 $cell_y0 $cell_x1 $cell_y1 1
       incr rewritten
     }
   }
