@@ -9,9 +9,11 @@ design  = "design.json"
 # a block's time
 patience = 4
 
-# The slice's views: its abstract, or early views of its placed database
+# The slice's views: its abstract, or early views of its placed database.
+# The hand-off views of both levels lie under views (make views).
 [vars]
 slice_views = "build/rsc_slice/results/asap7/rsc_slice/base"
+views       = "build/views"
 
 [files]
 synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
@@ -259,6 +261,18 @@ registers = ["u_credit_pool.return_line[*", "u_credit_pool.return_stream_of[*",
              "u_order_scoreboard.count_two[*", "u_order_scoreboard.poison_count[*",
              "u_completion_combiner.schedule_bus[*"]
 reason    = "synthesis widens these arrays, and their flip-flops lose the RTL's word and bit indices"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed pin map is the one given to chip integration, and must equal
+# the one written from this database. The slice's LEF and Liberty are judged
+# under [[macro]] above; the top's own LEF and Liberty are judged by nothing
+# here (RSC integration, section 1.2 What sign-off judges).
+[[rebuilt]]
+committed = "doc/pin_map_base.csv"
+built     = "$views/base/pin_map.csv"
 
 # ============================================================================
 # Power
