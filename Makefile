@@ -99,13 +99,16 @@ ci:
 
 # Each level is built to GDS and judged whole, the slice first, since the
 # top reads its views and its sign-off report, and the project's own checks
-# follow. A level that fails does not stop the next one.
+# follow. The hand-off views come before the top's run, which compares the
+# committed pin map with them. A level that fails does not stop the next one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
+	$(MAKE) --no-print-directory slice-views     || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
 	$(MAKE) --no-print-directory top-final       || status=1; \
+	$(MAKE) --no-print-directory views           || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
 	$(MAKE) --no-print-directory checks          || status=1; \
 	exit $$status
@@ -175,15 +178,8 @@ check-four-state:
 # Hand-off views
 # ============================================================================
 
-# GDS, netlist, parasitics and constraints of each level, and the slice's
-# abstract and Liberty at SS, FF and TT, gathered under build/views. A level
-# whose final database is missing fails the target.
-VIEWS_DIR   := build/views
-SLICE_FILES := 6_final.gds 6_final.v 6_final.spef 6_final.sdc rsc_slice.lef \
-               rsc_slice_slow.lib rsc_slice_fast.lib rsc_slice_typ.lib
-TOP_FILES   := 6_final.gds 6_final.v 6_final.spef 6_final.sdc
-
-views: slice-views top-final
-	mkdir -p $(VIEWS_DIR)/rsc_slice $(VIEWS_DIR)/rsc_top
-	cd $(SLICE_BASE) && cp $(SLICE_FILES) $(abspath $(VIEWS_DIR))/rsc_slice/
-	cd $(TOP_RESULTS) && cp $(TOP_FILES) $(abspath $(VIEWS_DIR))/rsc_top/
+# The slice's views under build/views/rsc_slice, and each revision of the top
+# under build/views/base and build/views/eco (flow.mk and top.mk). They are
+# written from the final databases, which this target never rebuilds: a
+# level or a requested revision without one fails it.
+views: slice-views top-views

@@ -156,11 +156,20 @@ SLICE_HANDOFF_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    ABSTRACT_SOURCE=6_final
 SLICE_HANDOFF_VIEWS      = rsc_slice.lef rsc_slice_slow.lib rsc_slice_fast.lib rsc_slice_typ.lib
 
+# The views are written from the final database and never rebuild it, so a
+# missing or stale layout fails here. The hand-off copy under build/views
+# adds GDS, netlist, parasitics and the constraints of each mode.
+SLICE_HANDOFF_DIR   = $(FLOW_ROOT)/build/views/rsc_slice
+SLICE_HANDOFF_MODES = $(SLICE_HANDOFF_DIR)/work
+SLICE_HANDOFF_FILES = rsc_slice.gds rsc_slice.v $(SLICE_HANDOFF_VIEWS) \
+                      rsc_slice_slow.spef rsc_slice_typ.spef rsc_slice_fast.spef \
+                      rsc_slice_func.sdc rsc_slice_shift.sdc
+
 .PHONY: slice-views
 
-slice-views: $(SLICE_RESULTS)/rsc_slice.lef
+slice-views: $(SLICE_RESULTS)/rsc_slice.lef $(addprefix $(SLICE_HANDOFF_DIR)/,$(SLICE_HANDOFF_FILES))
 
-$(SLICE_RESULTS)/rsc_slice.lef: $(SLICE_RESULTS)/6_final.gds
+$(SLICE_RESULTS)/rsc_slice.lef: $(SLICE_RESULTS)/6_final.odb
 	rm -rf $(SLICE_HANDOFF_WORK)
 	mkdir -p $(SLICE_HANDOFF_STAGE)
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF_STAGE)/
@@ -169,3 +178,28 @@ $(SLICE_RESULTS)/rsc_slice.lef: $(SLICE_RESULTS)/6_final.gds
 	$(SLICE_HANDOFF_ORFS) CORNERS=fast do-generate_abstract
 	$(SLICE_HANDOFF_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' do-generate_abstract
 	cd $(SLICE_HANDOFF_STAGE) && cp $(SLICE_HANDOFF_VIEWS) $(SLICE_RESULTS)/
+
+# Hand-off copy. The kit's single set of extraction rules serves SS, TT and
+# FF, so each corner's parasitics are a link to the final stage's extraction.
+$(SLICE_HANDOFF_DIR)/rsc_slice.gds: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+$(SLICE_HANDOFF_DIR)/rsc_slice.v: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.v $@
+
+$(SLICE_HANDOFF_DIR)/rsc_slice_%.spef: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	ln -f $(SLICE_RESULTS)/6_final.spef $@
+
+$(addprefix $(SLICE_HANDOFF_DIR)/,$(SLICE_HANDOFF_VIEWS)): $(SLICE_HANDOFF_DIR)/%: $(SLICE_RESULTS)/rsc_slice.lef
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/$* $@
+
+# Constraints of each mode as sign-off reads them, a session each
+$(SLICE_HANDOFF_DIR)/rsc_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) $(FLOW_ROOT)/scripts/views_constraints.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC_SOURCE=$(SLICE_SDC) VIEW_MODE=$* VIEW_SDC=$@ \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_HANDOFF_MODES) \
+	  NUM_CORES=$(SLICE_THREADS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/views_constraints.tcl RUN_LOG_NAME_STEM=views_sdc_$*

@@ -87,3 +87,105 @@ top-slice-views:
 	$(SLICE_VIEW_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' do-generate_abstract
 	cp $(SLICE_VIEW_STAGE)/rsc_slice.lef $(SLICE_VIEW_STAGE)/rsc_slice_slow.lib \
 	   $(SLICE_VIEW_STAGE)/rsc_slice_fast.lib $(SLICE_VIEW_STAGE)/rsc_slice_typ.lib $(TOP_WORK)/slice_views/
+
+# ============================================================================
+# Hand-off views of the routed top
+# ============================================================================
+
+# Each revision of the top gets GDS, LEF abstract, Liberty at SS, TT and FF,
+# final netlist, parasitics, the constraints of each mode and its pin map,
+# under build/views/REVISION. They are written from the revision's final
+# database and GDS, which these rules never rebuild, and a missing one fails.
+# The ECO revision is written when its database exists, or whenever
+# VIEWS_ECO is yes.
+VIEWS_DIR        ?= $(TOP_ROOT)/build/views
+TOP_ECO_RESULTS  ?= $(TOP_ROOT)/build/rsc_top_eco/results/asap7/rsc_top/base
+TOP_ECO_SDC      ?= $(TOP_ROOT)/eco/rsc_top_eco.sdc
+VIEWS_ECO        ?= $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),yes,no)
+VIEW_REVISIONS    = base $(if $(filter yes,$(VIEWS_ECO)),eco)
+VIEW_MODES        = func shift
+VIEW_CORNERS      = slow typ fast
+
+VIEW_RESULTS_base = $(TOP_RESULTS)
+VIEW_RESULTS_eco  = $(TOP_ECO_RESULTS)
+VIEW_SDC_base     = $(TOP_SDC)
+VIEW_SDC_eco      = $(TOP_ECO_SDC)
+
+# Every session times the slices by their own views, as sign-off does, in
+# place of the tree builder's copies
+TOP_VIEW_SLICE    = $(TOP_ROOT)/build/rsc_slice/results/asap7/rsc_slice/base
+TOP_VIEW_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(TOP_CONFIG) \
+                    NUM_CORES=$(TOP_THREADS) \
+                    SLICE_VIEWS=$(TOP_VIEW_SLICE) \
+                    SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(TABLE_LIB) $$(SLICE_VIEWS)/rsc_slice_slow.lib' \
+                    FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(TABLE_LIB) $$(SLICE_VIEWS)/rsc_slice_fast.lib' \
+                    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TABLE_LIB) $$(SLICE_VIEWS)/rsc_slice_typ.lib'
+
+VIEW_FILES = rsc_top.gds rsc_top.lef rsc_top.v pin_map.csv \
+             $(foreach corner,$(VIEW_CORNERS),rsc_top_$(corner).lib rsc_top_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),rsc_top_$(mode).sdc)
+
+.PHONY: top-views pin-map-diff
+
+top-views: $(foreach revision,$(VIEW_REVISIONS),$(addprefix $(VIEWS_DIR)/$(revision)/,$(VIEW_FILES)))
+
+# One revision's rules. The slice's views are a prerequisite, since every
+# session reads them.
+define top_view_rules
+$(1)_DIR  = $(VIEWS_DIR)/$(1)
+$(1)_WORK = $(VIEWS_DIR)/$(1)/work
+$(1)_ODB  = $(VIEW_RESULTS_$(1))/6_final.odb
+
+# The final stage writes the GDS with the database. The rule names the
+# database, which no rule builds, so that a stale or missing layout fails
+# here and is not rebuilt.
+$$($(1)_DIR)/rsc_top.gds: $$($(1)_ODB)
+	mkdir -p $$(@D)
+	cp $(VIEW_RESULTS_$(1))/6_final.gds $$@
+
+$$($(1)_DIR)/pin_map.csv: $$($(1)_ODB) $(TOP_ROOT)/scripts/pin_map.tcl
+	PIN_MAP_ODB=$$< PIN_MAP_CSV=$$@ openroad -no_init -no_splash -threads 1 -exit $(TOP_ROOT)/scripts/pin_map.tcl
+
+# Netlist and parasitics in one session. The kit's single set of extraction
+# rules serves SS, TT and FF, so each corner's file is a link to one
+# extraction.
+$$($(1)_DIR)/rsc_top.v $$($(1)_DIR)/rsc_top.spef &: $$($(1)_ODB) $(TOP_VIEW_SLICE)/rsc_slice.lef \
+    $(TOP_ROOT)/scripts/views_extract.tcl
+	mkdir -p $$($(1)_DIR)
+	VIEW_ODB=$$($(1)_ODB) VIEW_NETLIST=$$($(1)_DIR)/rsc_top.v VIEW_SPEF=$$($(1)_DIR)/rsc_top.spef \
+	  $$(TOP_VIEW_ORFS) WORK_HOME=$$($(1)_WORK) \
+	  run RUN_SCRIPT=$(TOP_ROOT)/scripts/views_extract.tcl RUN_LOG_NAME_STEM=views_extract
+
+$$($(1)_DIR)/rsc_top_%.spef: $$($(1)_DIR)/rsc_top.spef
+	ln -f $$< $$@
+
+# Constraints of each mode, a session each
+$$($(1)_DIR)/rsc_top_%.sdc: $$($(1)_DIR)/rsc_top.spef $(VIEW_SDC_$(1)) $(TOP_ROOT)/scripts/views_constraints.tcl
+	VIEW_ODB=$$($(1)_ODB) VIEW_SPEF=$$< VIEW_SDC_SOURCE=$(VIEW_SDC_$(1)) VIEW_MODE=$$* VIEW_SDC=$$@ \
+	  $$(TOP_VIEW_ORFS) WORK_HOME=$$($(1)_WORK) \
+	  run RUN_SCRIPT=$(TOP_ROOT)/scripts/views_constraints.tcl RUN_LOG_NAME_STEM=views_sdc_$$*
+
+# Abstract and timing models from the functional constraints, each corner in
+# a session of its own, since with several loaded the fast model takes the
+# slow clock-to-output. The constraints lose their driving cells, which the
+# timing model would otherwise count into every arc.
+$(1)_STAGE = $$($(1)_WORK)/results/asap7/rsc_top/base
+
+$$($(1)_DIR)/rsc_top.lef $(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/rsc_top_$(corner).lib) &: \
+    $$($(1)_DIR)/rsc_top_func.sdc $$($(1)_DIR)/rsc_top.spef
+	mkdir -p $$($(1)_STAGE)
+	ln -f $$($(1)_ODB) $$($(1)_STAGE)/6_final.odb
+	ln -f $$($(1)_DIR)/rsc_top.spef $$($(1)_STAGE)/6_final.spef
+	grep -v '^set_driving_cell' $$($(1)_DIR)/rsc_top_func.sdc > $$($(1)_STAGE)/6_final.sdc
+	$$(TOP_VIEW_ORFS) WORK_HOME=$$($(1)_WORK) CORNERS=slow do-generate_abstract
+	$$(TOP_VIEW_ORFS) WORK_HOME=$$($(1)_WORK) CORNERS=fast do-generate_abstract
+	$$(TOP_VIEW_ORFS) WORK_HOME=$$($(1)_WORK) CORNERS=typ do-generate_abstract
+	cd $$($(1)_STAGE) && cp rsc_top.lef $(foreach corner,$(VIEW_CORNERS),rsc_top_$(corner).lib) $$($(1)_DIR)/
+endef
+
+$(foreach revision,base eco,$(eval $(call top_view_rules,$(revision))))
+
+# Pins whose place differs between the base and the ECO revision
+pin-map-diff: $(VIEWS_DIR)/base/pin_map.csv $(VIEWS_DIR)/eco/pin_map.csv
+	python3 $(TOP_ROOT)/scripts/pin_map_diff.py $^
