@@ -138,8 +138,8 @@ $(1)_WORK = $(VIEWS_DIR)/$(1)/work
 $(1)_ODB  = $(VIEW_RESULTS_$(1))/6_final.odb
 
 # The final stage writes the GDS with the database. The rule names the
-# database, which no rule builds, so that a stale or missing layout fails
-# here and is not rebuilt.
+# database, which no rule builds, so that a missing layout fails here and
+# none is rebuilt.
 $$($(1)_DIR)/rsc_top.gds: $$($(1)_ODB)
 	mkdir -p $$(@D)
 	cp $(VIEW_RESULTS_$(1))/6_final.gds $$@
