@@ -99,7 +99,7 @@ top-slice-views:
 # The ECO revision is written when its database exists, or whenever
 # VIEWS_ECO is yes.
 VIEWS_DIR        ?= $(TOP_ROOT)/build/views
-TOP_ECO_RESULTS  ?= $(TOP_ROOT)/build/rsc_top_eco/results/asap7/rsc_top/base
+TOP_ECO_RESULTS  ?= $(TOP_WORK)/results/asap7/rsc_top/eco
 TOP_ECO_SDC      ?= $(TOP_ROOT)/eco/rsc_top_eco.sdc
 VIEWS_ECO        ?= $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),yes,no)
 VIEW_REVISIONS    = base $(if $(filter yes,$(VIEWS_ECO)),eco)
