@@ -53,8 +53,9 @@ parasitics read. Each port budget then refers to the register nearest the mean
 clock arrival at every corner (``-reference_pin``). The written files need no
 script of the project.
 
-The slice's set has the same kinds of file, named ``rsc_slice*``. Its SPEF and
-netlist are those of its own final stage.
+The slice's set has the same kinds of file, named ``rsc_slice*``, without a pin
+map. Its timing models are written from its final stage's constraints, and its
+SPEF and netlist are those of its final stage.
 
 1.2 What sign-off judges
 ------------------------
