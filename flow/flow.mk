@@ -156,8 +156,8 @@ SLICE_HANDOFF_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    ABSTRACT_SOURCE=6_final
 SLICE_HANDOFF_VIEWS      = rsc_slice.lef rsc_slice_slow.lib rsc_slice_fast.lib rsc_slice_typ.lib
 
-# The views are written from the final database and never rebuild it, so a
-# missing or stale layout fails here. The hand-off copy under build/views
+# The views are written from the final database and never rebuild it, so
+# a missing layout fails here. The hand-off copy under build/views
 # adds GDS, netlist, parasitics and the constraints of each mode.
 SLICE_HANDOFF_DIR   = $(FLOW_ROOT)/build/views/rsc_slice
 SLICE_HANDOFF_MODES = $(SLICE_HANDOFF_DIR)/work
