@@ -12,7 +12,7 @@
 # corridor on the pin's gcell row and a via stack down to the cell's pin,
 # which the detailed router follows.
 
-global block
+global block tech
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
