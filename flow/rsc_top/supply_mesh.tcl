@@ -134,9 +134,24 @@ foreach net_name {VDD VSS} {
 # wider than 2 um (M9.W.5) and wants 1 um between wide straps (M9.S.8), so
 # each strap gets a 1.6 um neighbour 1.2 um away on either side, under the
 # same pad, joined to every M8 strap of its rail by the same via.
-set m9          [$tech findLayer M9]
-set m9_width    1600
-set m9_pitch    2800
+set m9_width 1600
+set m9_pitch 2800
+
+# M9 strap centred on x, with a via to each 1.6 um M8 strap of the rail
+# that spans it, returning the via count
+proc m9_strap {swire via x width south north m8_straps} {
+  set west [expr {$x - $width / 2}]
+  set east [expr {$x + $width / 2}]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] $west $south $east $north STRIPE
+  set vias 0
+  foreach strap $m8_straps {
+    lassign $strap strap_west strap_south strap_east strap_north
+    if {$strap_north - $strap_south != 1600 || $strap_west > $west || $strap_east < $east} continue
+    odb::dbSBox_create $swire $via $x [expr {($strap_south + $strap_north) / 2}] STRIPE
+    incr vias
+  }
+  return $vias
+}
 
 # The bump straps' centres, before any is added
 set first_strap [dict create]
@@ -159,15 +174,8 @@ foreach net_name {VDD VSS} {
     if {$east - $west != $m9_width} continue
     set centre [expr {($west + $east) / 2}]
     foreach side {-1 1} {
-      set middle [expr {$centre + $side * $m9_pitch}]
-      odb::dbSBox_create $swire $m9 [expr {$middle - $m9_width / 2}] $south [expr {$middle + $m9_width / 2}] $north STRIPE
+      incr vias [m9_strap $swire $via_89 [expr {$centre + $side * $m9_pitch}] $m9_width $south $north $m8_straps]
       incr straps
-      foreach strap $m8_straps {
-        lassign $strap strap_west strap_south strap_east strap_north
-        if {$strap_north - $strap_south != 1600 || $strap_west > $middle - $m9_width / 2 || $strap_east < $middle + $m9_width / 2} continue
-        odb::dbSBox_create $swire $via_89 $middle [expr {($strap_south + $strap_north) / 2}] STRIPE
-        incr vias
-      }
     }
   }
   utl::info FLW 1005 "$net_name: $straps M9 straps beside the bump straps, $vias vias added"
@@ -193,14 +201,8 @@ set m8_straps [supply_boxes $plate_net M8]
 set straps 0
 set vias   0
 for {set middle [expr {[dict get $first_strap $plate_net] - 2 * $m9_pitch}]} {$middle - $m9_width / 2 >= $west_limit} {incr middle -$m9_pitch} {
-  odb::dbSBox_create $swire $m9 [expr {$middle - $m9_width / 2}] $strap_south [expr {$middle + $m9_width / 2}] $strap_north STRIPE
+  incr vias [m9_strap $swire $via_89 $middle $m9_width $strap_south $strap_north $m8_straps]
   incr straps
-  foreach strap $m8_straps {
-    lassign $strap strap_west m8_south strap_east m8_north
-    if {$m8_north - $m8_south != 1600 || $strap_west > $middle - $m9_width / 2 || $strap_east < $middle + $m9_width / 2} continue
-    odb::dbSBox_create $swire $via_89 $middle [expr {($m8_south + $m8_north) / 2}] STRIPE
-    incr vias
-  }
 }
 utl::info FLW 1010 [format "%s: %d M9 straps west of its first bump column, to %.3f um, %d vias added" \
   $plate_net $straps [expr {$west_limit / double($dbu)}] $vias]
