@@ -16,24 +16,13 @@
 # parasitics; the global route stage sources this file again and balances
 # it on the global routes.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_delay.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set ::outlet_delay_cell HB4xp67_ASAP7_75t_SL
 if {![info exists ::outlet_parasitics]} {
   set ::outlet_parasitics -placement
-}
-
-proc outlet_cell {master name x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x [expr {$y - $y % 270}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
 }
 
 # Clock pins of the registers that an input port loads or that drive an
@@ -89,7 +78,7 @@ proc delay_outlets {count} {
   for {set index 0} {$index < $count} {incr index} {
     set input [[$driver findITerm A] getNet]
     [$driver findITerm A] disconnect
-    set output [outlet_cell $::outlet_delay_cell "outlet_clock_delay[incr ::outlet_delay_count]" \
+    set output [clock_cell $::outlet_delay_cell "outlet_clock_delay[incr ::outlet_delay_count]" \
       [$box xMin] [$box yMin] $input]
     [$driver findITerm A] connect $output
   }
@@ -148,14 +137,8 @@ if {[$block findInst outlet_clock_driver] ne "NULL"} {
   set centre_x [expr {$sum_x / [llength $::top_outlet_clocks]}]
   set centre_y [expr {$sum_y / [llength $::top_outlet_clocks]}]
 
-  set tap    [outlet_cell BUFx4_ASAP7_75t_R outlet_clock_tap $branch_x $branch_y $branch]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] outlet_clock_driver]
-  $buffer setLocation $centre_x [expr {$centre_y - $centre_y % 270}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap
-  set leaf [odb::dbNet_create $block outlet_clock_leaf]
-  $leaf setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf
+  set tap  [clock_cell BUFx4_ASAP7_75t_R outlet_clock_tap $branch_x $branch_y $branch]
+  set leaf [clock_cell BUFx12_ASAP7_75t_R outlet_clock_driver $centre_x $centre_y $tap outlet_clock_leaf]
   foreach iterm $::top_outlet_clocks {
     $iterm connect $leaf
   }

@@ -9,6 +9,7 @@
 # arrival to clk's, with the gaps at SS and FF equal and opposite. The csr
 # port budgets follow the tree and move with it.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_delay.tcl]
 
 # SLVT delay cells scale from SS to FF by about 0.63, as clk's insertion
 # does (0.64), so one count serves both corners. The flow's tools may not
@@ -44,7 +45,6 @@ proc delay_register_clock {count} {
   set box   [$port getBBox]
   set x     [expr {[$box xMax] + 2 * $dbu}]
   set y     [expr {([$box yMin] + [$box yMax]) / 2}]
-  set y     [expr {$y - $y % 270}]
   for {set index 0} {$index < $count} {incr index} {
     set loads {}
     foreach iterm [$root getITerms] {
@@ -52,18 +52,7 @@ proc delay_register_clock {count} {
         lappend loads $iterm
       }
     }
-    set name "register_clock_delay[incr ::register_delay_count]"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::register_delay_cell] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$inst findITerm A] connect $root
-    [$inst findITerm Y] connect $output
+    root_delay_cell $::register_delay_cell "register_clock_delay[incr ::register_delay_count]" $x $y $root $loads
   }
   global_connect
   estimate_parasitics -placement

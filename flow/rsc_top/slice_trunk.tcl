@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] clock_delay.tcl]
 
 set geometry [top_geometry]
 dict with geometry {}
@@ -22,18 +23,9 @@ proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
 
+# Trunk buffer at a place in um
 proc clock_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::top_trunk_cell] $name]
-  set dbu [$block getDefUnits]
-  set y_dbu [to_dbu $y]
-  $inst setLocation [to_dbu $x] [expr {$y_dbu - $y_dbu % 270}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
+  return [clock_cell $::top_trunk_cell $name [to_dbu $x] [to_dbu $y] $input]
 }
 
 # ============================================================================
@@ -107,18 +99,8 @@ proc delay_root {side count} {
         lappend loads $iterm
       }
     }
-    set name "${side}_clock_delay[incr ::top_delay_count]"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::top_delay_cell] $name]
-    $inst setLocation [to_dbu $x] [expr {[to_dbu $y] - [to_dbu $y] % 270}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$inst findITerm A] connect $root
-    [$inst findITerm Y] connect $output
+    set inst [root_delay_cell $::top_delay_cell "${side}_clock_delay[incr ::top_delay_count]" \
+      [to_dbu $x] [to_dbu $y] $root $loads]
     if {$side eq "trunk"} {
       set ::top_trunk_head [$inst findITerm A]
     }
