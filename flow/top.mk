@@ -23,7 +23,7 @@ TOP_ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_RTL        = $(wildcard $(TOP_ROOT)/rtl/rsc_pkg.sv $(TOP_ROOT)/rtl/common/*.sv $(TOP_ROOT)/rtl/top/*.sv)
 TOP_SDC        = $(TOP_ROOT)/constraints/rsc_top.sdc
-TOP_HOOKS      = $(TOP_CONFIG) $(TOP_SDC) $(wildcard $(TOP_ROOT)/flow/rsc_top/*.tcl)
+TOP_HOOKS      = $(TOP_CONFIG) $(TOP_SDC) $(wildcard $(TOP_ROOT)/flow/rsc_top/*.tcl $(TOP_ROOT)/flow/common/*.tcl)
 
 .PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
 

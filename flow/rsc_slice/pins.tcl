@@ -44,66 +44,13 @@ proc bits {bus {from 0} {to end}} {
 # Free tracks
 # ============================================================================
 
-# Track positions of a layer whose wires clear every supply shape on it
-# within 1 um of the given edge. A strap is wider than a wire, so the spacing
-# table asks 72 nm of it rather than the minimum of 32 nm: a pin a track away
-# stood 48 nm from a strap, and the top's router could not reach it cleanly
-# (run R38).
-proc free_tracks {layer_name edge} {
-  global block tech dbu die_left die_right die_bottom die_top
-  set layer     [$tech findLayer $layer_name]
-  set grid      [$block findTrackGrid $layer]
-  set clearance [expr {round(0.072 * $dbu) + [$layer getWidth] / 2}]
-  set reach     [expr {$dbu * 1}]
-  set vertical  [expr {$edge in {south north}}]
-  set tracks    [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
-
-  set blocked {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $layer} continue
-        set near [switch $edge {
-          west  { expr {[$box xMin] < $die_left   + $reach} }
-          east  { expr {[$box xMax] > $die_right  - $reach} }
-          south { expr {[$box yMin] < $die_bottom + $reach} }
-          north { expr {[$box yMax] > $die_top    - $reach} }
-        }]
-        if {!$near} continue
-        if {$vertical} {
-          lappend blocked [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]
-        } else {
-          lappend blocked [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]
-        }
-      }
-    }
-  }
-
-  set low  [expr {$vertical ? $die_left  : $die_bottom}]
-  set high [expr {$vertical ? $die_right : $die_top}]
-  set free {}
-  foreach track $tracks {
-    if {$track < $low + $clearance || $track > $high - $clearance} continue
-    set clear 1
-    foreach {from to} $blocked {
-      if {$track > $from && $track < $to} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      lappend free $track
-    }
-  }
-  return $free
-}
+source [file join [file dirname [info script]] .. common edge_tracks.tcl]
 
 # Both side edges see the same full-width straps, so their tracks are shared
-set track_list(side,M4)  [free_tracks M4 west]
-set track_list(side,M6)  [free_tracks M6 west]
-set track_list(south,M5) [free_tracks M5 south]
-set track_list(north,M5) [free_tracks M5 north]
+set track_list(side,M4)  [free_tracks M4 west 1]
+set track_list(side,M6)  [free_tracks M6 west 1]
+set track_list(south,M5) [free_tracks M5 south 1]
+set track_list(north,M5) [free_tracks M5 north 1]
 
 # The free track nearest to a position in um, which is then taken
 proc claim {side_and_layer position} {

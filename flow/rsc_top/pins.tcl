@@ -33,56 +33,12 @@ proc pin_width {layer_name} {
   return [expr {[[[ord::get_db_tech] findLayer $layer_name] getWidth] / 1000.0}]
 }
 
-# Tracks of an edge layer whose wires clear every supply shape within 1 um
-# of that edge, in um. Straps are wider than a wire, so the spacing table
-# asks 72 nm of them: a pin a pitch away stood 48 nm from a VSS strap (run
-# R38, rp_req_hdr[79]).
-proc free_tracks {layer_name edge} {
-  set block    [ord::get_db_block]
-  set dbu      [$block getDefUnits]
-  set layer    [[ord::get_db_tech] findLayer $layer_name]
-  set grid     [$block findTrackGrid $layer]
-  set pitch    [expr {round(0.072 * $dbu) + [$layer getWidth] / 2}]
-  set die      [$block getDieArea]
-  set vertical [expr {$edge in {south north}}]
-  set reach    $dbu
+source [file join [file dirname [info script]] .. common edge_tracks.tcl]
 
-  set blocked {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-        set near [switch $edge {
-          south { expr {[$box yMin] < [$die yMin] + $reach} }
-          north { expr {[$box yMax] > [$die yMax] - $reach} }
-          west  { expr {[$box xMin] < [$die xMin] + $reach} }
-          east  { expr {[$box xMax] > [$die xMax] - $reach} }
-        }]
-        if {!$near} continue
-        if {$vertical} {
-          lappend blocked [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]
-        } else {
-          lappend blocked [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]
-        }
-      }
-    }
-  }
-
-  set free {}
-  foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
-    set clear 1
-    foreach {from to} $blocked {
-      if {$track > $from && $track < $to} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      lappend free [expr {$track / double($dbu)}]
-    }
-  }
-  return $free
+# Free tracks of an edge layer in um
+proc free_tracks_um {layer_name edge} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [lmap track [free_tracks $layer_name $edge] { expr {$track / double($dbu)} }]
 }
 
 # Spread pins over the free tracks between two positions, in list order
@@ -126,7 +82,7 @@ set root_port [concat \
   [bits rp_req_valid] [bits rp_req_ready] [bits rp_req_hdr] \
   [bits rp_cpl_valid] [bits rp_cpl_ready] [bits rp_cpl_sop] [bits rp_cpl_eop] \
   [bits rp_cpl_hdr] [bits rp_cpl_data]]
-set south_tracks [free_tracks M5 south]
+set south_tracks [free_tracks_um M5 south]
 set root_port_east [expr {[lindex $slice_x 0] + $slice_width / 2 - 1.0}]
 foreach pin $root_port x [spread $root_port $south_tracks 1.0 $root_port_east] {
   place_south $pin $x [pin_width M5]
@@ -169,7 +125,7 @@ set west_pins [concat \
 set west_top    [expr {[lindex $core 3] - 1.0}]
 set west_bottom [expr {$table_top + 2.0}]
 set south_first [lreverse $west_pins]
-foreach pin $south_first y [spread $south_first [free_tracks M4 west] $west_bottom $west_top] {
+foreach pin $south_first y [spread $south_first [free_tracks_um M4 west] $west_bottom $west_top] {
   place_side $pin west $y
 }
 
@@ -179,7 +135,7 @@ foreach pin $south_first y [spread $south_first [free_tracks M4 west] $west_bott
 
 # Scan outputs level with the east slice's chain ends where the net reaches
 # them, otherwise spread over the slice height
-set east_tracks [free_tracks M4 east]
+set east_tracks [free_tracks_um M4 east]
 set scan_outputs [bits scan_out]
 set spread_y [spread $scan_outputs $east_tracks $slice_y [expr {$slice_y + $slice_height}]]
 foreach pin $scan_outputs fallback $spread_y {
