@@ -10,10 +10,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] scan_chain.tcl]
 
 proc port_net {name} {
   global block
@@ -22,17 +19,6 @@ proc port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst pin name} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
   }
   return $net
 }
@@ -97,40 +83,19 @@ foreach end $ends {
   lassign $end chain pin_y
   set first [expr {$position * $count / $chains}]
   set last  [expr {($position + 1) * $count / $chains - 1}]
-  set band  [lrange $flops $first $last]
-
-  set band_height [expr {[lindex $band end 2] - [lindex $band 0 2] + $dbu}]
-  set strip       [expr {max($dbu, int(sqrt(double($core_width) * $band_height / [llength $band])))}]
-  set keyed {}
-  foreach flop $band {
-    lassign $flop inst x y
-    set column [expr {($x - [$core xMin]) / $strip}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
-  }
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-
-  # A synchroniser's first stage may not end a chain
-  set tail [lindex $order end]
-  if {[regexp {(^|[./])stage1(\[|\$|$)} [$tail getName]]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![regexp {(^|[./])stage1(\[|\$|$)} [[lindex $order $index] getName]]} break
-    }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-  }
+  set order [last_not_first_stage [snake [lrange $flops $first $last] $core_width]]
 
   # Stitch
-  set previous [port_net scan_in\[$chain\]]
+  set previous [stitch $order [port_net scan_in\[$chain\]] $chain link]
+
+  # Wire between flops
   set previous_place ""
-  set link 0
   foreach inst $order {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst QN scan_chain${chain}_link$link]
     set place [centre $inst]
     if {$previous_place ne ""} {
       set wire_total [expr {$wire_total + abs([lindex $place 0] - [lindex $previous_place 0]) + abs([lindex $place 1] - [lindex $previous_place 1])}]
     }
     set previous_place $place
-    incr link
   }
 
   # Lockup latch on the root clock, open while the clock is low, next to the
@@ -174,20 +139,6 @@ foreach end $ends {
   incr position
 }
 
-# Ties that drove the scan outputs and drive nothing now
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set idle 1
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      set idle 0
-    }
-  }
-  if {$idle} {
-    odb::dbInst_destroy $inst
-  }
-}
+remove_idle_ties
 
 utl::info FLW 933 "stitched $count scan flops into $chains chains, [format %.0f [expr {$wire_total / double($dbu)}]] um between flops"

@@ -15,21 +15,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc output_net {inst pin name} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
-}
+source [file join [file dirname [info script]] .. common scan_chain.tcl]
 
 proc new_inst {master_name name x y} {
   global block db
@@ -106,53 +92,15 @@ if {[llength $core_flops] < $chains} {
   utl::error FLW 935 "only [llength $core_flops] core flops for $chains chains"
 }
 
-# Order a band of flops west to east in upright strips, alternately up and
-# down, so the chain ends at the east side of the column
-proc snake {band} {
+# A band's width from the core's west edge to its eastmost flop, so the
+# chain ends at the east side of the column
+proc band_width {band} {
   global block dbu
   if {[llength $band] == 0} {
-    return {}
+    return 0
   }
-  set core        [$block getCoreArea]
-  set core_width  [expr {[$core xMax] - [$core xMin]}]
-  set band_height [expr {[lindex $band end 2] - [lindex $band 0 2] + $dbu}]
-  set width       [expr {max($dbu, [lindex [lsort -integer -index 1 $band] end 1] - [$core xMin])}]
-  set strip       [expr {max($dbu, int(sqrt(double($width) * $band_height / [llength $band])))}]
-  set keyed {}
-  foreach flop $band {
-    lassign $flop inst x y
-    set column [expr {($x - [$core xMin]) / $strip}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
-  }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-}
-
-# Stitch a list of flops from a net, return the last output net
-proc stitch {order head chain tag} {
-  global dbu
-  set previous $head
-  set link 0
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst QN scan_chain${chain}_${tag}$link]
-    incr link
-  }
-  return $previous
-}
-
-# A synchroniser's first stage may not end a part of a chain
-proc is_first_stage {inst} {
-  return [regexp {(^|[./])stage1(\[|\$|$)} [$inst getName]]
-}
-
-proc last_not_first_stage {order} {
-  if {[llength $order] == 0 || ![is_first_stage [lindex $order end]]} {
-    return $order
-  }
-  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-    if {![is_first_stage [lindex $order $index]]} break
-  }
-  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  set core [$block getCoreArea]
+  return [expr {max($dbu, [lindex [lsort -integer -index 1 $band] end 1] - [$core xMin])}]
 }
 
 # ============================================================================
@@ -188,7 +136,8 @@ foreach end $ends {
   # Core flops
   set first [expr {$position * $core_count / $chains}]
   set last  [expr {($position + 1) * $core_count / $chains - 1}]
-  set order [last_not_first_stage [snake [lrange $core_flops $first $last]]]
+  set band  [lrange $core_flops $first $last]
+  set order [last_not_first_stage [snake $band [band_width $band]]]
   set tail  [stitch $order $head $chain core]
   set core_links [llength $order]
   set tail_clock $core_clock
@@ -197,7 +146,8 @@ foreach end $ends {
   # Register port flops behind a lockup latch on the core clock
   set first [expr {$position * $register_count / $chains}]
   set last  [expr {($position + 1) * $register_count / $chains - 1}]
-  set order [last_not_first_stage [snake [lrange $register_flops $first $last]]]
+  set band  [lrange $register_flops $first $last]
+  set order [last_not_first_stage [snake $band [band_width $band]]]
   set register_links [llength $order]
   if {$register_links} {
     set latch [new_inst DLLx1_ASAP7_75t_R scan_core_lockup$chain {*}[centre [lindex $order 0]]]
@@ -279,20 +229,6 @@ foreach iterm [$last_slice getITerms] {
   }
 }
 
-# Ties that drove the scan outputs and drive nothing now
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set idle 1
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      set idle 0
-    }
-  }
-  if {$idle} {
-    odb::dbInst_destroy $inst
-  }
-}
+remove_idle_ties
 
 utl::info FLW 938 "stitched $core_count core and $register_count register port flops into $chains chains through the slices and $chains outlet registers"
