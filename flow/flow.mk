@@ -54,8 +54,10 @@ content = $(shell mkdir -p $(SLICE_STAMPS); \
 
 SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
 SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_%.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
-SLICE_ECO_INPUTS    = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco.tcl \
-                      $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl $(FLOW_ROOT)/flow/rsc_slice/line_guides.tcl
+SLICE_ECO_STEPS     = $(FLOW_ROOT)/flow/rsc_slice/eco_steps.tcl
+SLICE_ECO_INPUTS    = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco.tcl $(SLICE_ECO_STEPS) \
+                      $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl $(FLOW_ROOT)/flow/rsc_slice/line_guides.tcl \
+                      $(FLOW_ROOT)/flow/rsc_slice/port_guides.tcl
 
 # Vt plan: synthesis maps to RVT and LVT only, and the timing repairs swap
 # in SLVT where a path needs it, which keeps SLVT under a third of the cells.
@@ -94,13 +96,14 @@ SLICE_ECO_RESULT_repair      = 5_5_eco_route
 SLICE_ECO_RESULT           = $(SLICE_RESULTS)/$(SLICE_ECO_RESULT_$(SLICE_ECO))
 
 $(SLICE_RESULTS)/5_4_eco_threshold.odb: $(SLICE_RESULTS)/5_3_fillcell.odb \
-    $(call content,eco_threshold,$(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl)
+    $(call content,eco_threshold,$(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl $(SLICE_ECO_STEPS))
 	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_threshold.tcl RUN_LOG_NAME_STEM=5_4_eco_threshold
 
 # Extraction, repair with the incremental global route, and the detailed
 # route each run in a session of their own
 SLICE_INCREMENTAL_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl \
+                           $(FLOW_ROOT)/flow/rsc_slice/port_guides.tcl $(SLICE_ECO_STEPS) \
                            $(wildcard $(FLOW_ROOT)/flow/rsc_slice/eco_extract.tcl $(FLOW_ROOT)/flow/rsc_slice/eco_incremental*.tcl)
 
 $(SLICE_RESULTS)/5_5_eco_incremental.odb: $(SLICE_RESULTS)/5_4_eco_threshold.odb \
@@ -115,7 +118,8 @@ $(SLICE_RESULTS)/5_4_eco_grt.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(call conte
 	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(SLICE_RESULTS)/5_5_eco_route.odb: $(SLICE_RESULTS)/5_4_eco_grt.odb $(call content,eco_route,$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl)
+$(SLICE_RESULTS)/5_5_eco_route.odb: $(SLICE_RESULTS)/5_4_eco_grt.odb \
+    $(call content,eco_route,$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl $(SLICE_ECO_STEPS))
 	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_ECO_RESULT).odb

@@ -10,6 +10,7 @@
 # flow's run target sources it with the stage's variables.
 
 set hooks [file dirname [file normalize [info script]]]
+source $hooks/eco_steps.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -22,111 +23,12 @@ set eco_rules $::env(RCX_RULES)
 set eco_spef  $::env(RESULTS_DIR)/5_4_eco.spef
 define_process_corner -ext_model_index 0 X
 
-# One set of extraction rules serves every corner. The constraints are read
-# again on the new parasitics, since their port delays count from the mean
-# clock arrival, and the parasitics once more after them, since a load set
-# after the parasitics is timed wrongly until they are read again.
-proc read_parasitics {spef} {
-  foreach pass {constraints parasitics} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
-    }
-    if {$pass eq "constraints"} {
-      set ::clock_tree_built 1
-      source $::env(TREE_SDC_FILE)
-    }
-  }
-}
-
+# One set of extraction rules serves every corner
 proc extract_all {} {
   global eco_rules eco_spef
   extract_parasitics -ext_model_file $eco_rules
   write_spef $eco_spef
   read_parasitics $eco_spef
-}
-
-# A copy of the extracted parasitics in which the named nets, whose wires
-# are not yet routed again, are a star of wires from the driver to each load
-# at the platform's clock wire values (51 ohm and 0.145 fF a micron)
-proc spef_with_stars {source target nets} {
-  set wanted [dict create]
-  foreach net $nets {
-    dict set wanted [$net getName] 1
-  }
-  set dropped [dict create]
-  set in  [open $source r]
-  set out [open $target w]
-  set skip 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted [string map {\\ {}} $name]]} {
-      dict set dropped $index 1
-    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
-      set skip [dict exists $dropped $index]
-    }
-    if {!$skip} {
-      puts $out $line
-    }
-    if {$skip && $line eq "*END"} {
-      set skip 0
-    }
-  }
-  close $in
-
-  foreach net $nets {
-    set driver NULL
-    set loads  {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend loads $iterm
-      }
-    }
-    lassign [pin_point $driver] driver_x driver_y
-    set caps {}
-    set resistors {}
-    set total 0.0
-    foreach load $loads {
-      lassign [pin_point $load] x y
-      set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
-      set half [expr {0.145e-3 * $length / 2}]
-      lappend caps [list [spef_pin $driver] $half] [list [spef_pin $load] $half]
-      lappend resistors [list [spef_pin $driver] [spef_pin $load] [expr {max(51.0 * $length, 0.1)}]]
-      set total [expr {$total + 2 * $half}]
-    }
-    puts $out "\n*D_NET [spef_name [$net getName]] $total"
-    puts $out "*CONN"
-    puts $out "*I [spef_pin $driver] O"
-    foreach load $loads {
-      puts $out "*I [spef_pin $load] I"
-    }
-    puts $out "*CAP"
-    set count 0
-    foreach cap $caps {
-      puts $out "[incr count] [join $cap]"
-    }
-    puts $out "*RES"
-    set count 0
-    foreach resistor $resistors {
-      puts $out "[incr count] [join $resistor]"
-    }
-    puts $out "*END"
-  }
-  close $out
-  return [dict size $dropped]
-}
-
-proc spef_name {name} {
-  return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] {\\&}]
-}
-
-proc spef_pin {iterm} {
-  return "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
-}
-
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc report_stage {label} {
@@ -151,34 +53,6 @@ proc report_stage {label} {
     puts "ECO $label line select copies up to [format %.1f [sta::time_sta_ui $latest]] ps after the mean at $corner"
   }
   report_check_types -max_slew -max_capacitance -violators -digits 1
-}
-
-proc driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Each net's pins, to find the nets that a repair rewired
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
 }
 
 # A trial (ECO_TRIAL=1) stops after the timing repair with its figures,
@@ -221,11 +95,7 @@ global_route -congestion_iterations 10 -allow_congestion \
 extract_all
 report_stage "before repair"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
+set before      [cell_places]
 set pins_before [net_pins]
 
 # ============================================================================
@@ -268,14 +138,14 @@ foreach leaf $select_leaves {
   set branch [driver $input]
   set parent [driver [$branch findITerm A]]
   set above  [driver [$parent findITerm A]]
-  lassign [center $leaf] leaf_x leaf_y
+  lassign [point [$leaf getBBox]] leaf_x leaf_y
 
   set nearest  NULL
   set shortest 0
   foreach iterm [[[$above findITerm Y] getNet] getITerms] {
     set candidate [$iterm getInst]
     if {$candidate eq $above || [[$candidate getMaster] getName] ne [[$parent getMaster] getName]} continue
-    lassign [center $candidate] x y
+    lassign [point [$candidate getBBox]] x y
     set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     if {$nearest eq "NULL" || $distance < $shortest} {
       set nearest  $candidate
@@ -304,9 +174,10 @@ foreach leaf $select_leaves {
   }
 }
 
-# The moved clock nets are timed on star estimates until they are routed
+# The moved clock nets are timed on star estimates until they are routed,
+# at the platform's clock wire values (51 ohm and 0.145 fF a micron)
 set estimated_spef $::env(RESULTS_DIR)/5_4_eco_estimated.spef
-utl::info FLW 996 "[spef_with_stars $eco_spef $estimated_spef $clock_nets] moved clock nets estimated"
+utl::info FLW 996 "[spef_with_stars $eco_spef $estimated_spef $clock_nets 51.0 0.145e-3] moved clock nets estimated"
 read_parasitics $estimated_spef
 report_stage "after the clock repair, before routing"
 
@@ -356,43 +227,10 @@ if {$trial} {
   exit
 }
 
-# Only new and resized cells move in legalisation
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before
 
 # Nets of every new, resized or moved cell, and nets whose pins changed
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box  [$inst getBBox]
-  set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
+lassign [touched_nets $before $pins_before] changed touched
 utl::info FLW 991 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
 remove_wires [dict values $touched]
@@ -400,14 +238,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_ec
 source $hooks/line_guides.tcl
 
 # Every net with two pins or more must reach the router with guides
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
+set unguided [unguided_count [$block getNets]]
 if {$unguided} {
   utl::error FLW 990 "$unguided nets without guides after the global route"
 }

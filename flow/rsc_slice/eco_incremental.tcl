@@ -11,13 +11,14 @@
 # a delay cell at their input. Only the changed nets are routed again.
 
 set hooks [file dirname [file normalize [info script]]]
+source $hooks/eco_steps.tcl
+source $hooks/port_guides.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_threshold.odb 5_4_eco_threshold.sdc
 global_connect
 
 set block    [ord::get_db_block]
-set tech     [ord::get_db_tech]
 set eco_spef $::env(RESULTS_DIR)/5_5_eco_incremental.spef
 set star_spef $::env(RESULTS_DIR)/5_5_eco_incremental_estimated.spef
 
@@ -31,121 +32,16 @@ set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 # Parasitics
 # ============================================================================
 
-# The port delays count from the mean clock arrival, so the constraints are
-# read on the parasitics, and the parasitics again after the loads. The
-# clock port gets sign-off's driver: without it the fabric and command
+# The clock port gets sign-off's driver: without it the fabric and command
 # inputs read hold 18 ps better at SS than sign-off did (run R39). The
 # constraints written for the flow leave it out again.
-proc read_parasitics {spef} {
-  foreach pass {constraints parasitics} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
-    }
-    if {$pass eq "constraints"} {
-      set ::clock_tree_built 1
-      source $::env(TREE_SDC_FILE)
-      set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-    }
-  }
-}
+set clock_driver BUFx2_ASAP7_75t_R
 
-proc spef_name {name} {
-  return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] {\\&}]
-}
-
-proc point {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# A copy of the extracted parasitics in which each changed net is a star of
-# M6 wire from its driver to each load. 0.28 fF and 12 ohm a micron are the
-# extracted values of the line bus ports' own M6 tracks.
-proc spef_with_stars {source target nets} {
-  set wanted [dict create]
-  foreach net $nets {
-    dict set wanted [$net getName] 1
-  }
-  foreach name $::removed_nets {
-    dict set wanted $name 1
-  }
-  set dropped [dict create]
-  set in  [open $source r]
-  set out [open $target w]
-  set skip 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted [string map {\\ {}} $name]]} {
-      dict set dropped $index 1
-    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
-      set skip [dict exists $dropped $index]
-    }
-    if {!$skip} {
-      puts $out $line
-    }
-    if {$skip && $line eq "*END"} {
-      set skip 0
-    }
-  }
-  close $in
-
-  foreach net $nets {
-    set driver ""
-    set loads  {}
-    foreach bterm [$net getBTerms] {
-      set name [spef_name [$bterm getName]]
-      set entry [list $name [point [$bterm getBBox]] [$bterm getIoType]]
-      if {[$bterm getIoType] eq "INPUT"} {
-        set driver $entry
-      } else {
-        lappend loads $entry
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set name "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
-      set entry [list $name [point [$iterm getBBox]] [expr {[$iterm isOutputSignal] ? "O" : "I"}]]
-      if {[$iterm isOutputSignal]} {
-        set driver $entry
-      } else {
-        lappend loads $entry
-      }
-    }
-    lassign $driver driver_name driver_point driver_type
-    lassign $driver_point driver_x driver_y
-    set caps {}
-    set resistors {}
-    set total 0.0
-    foreach load $loads {
-      lassign $load name load_point
-      lassign $load_point x y
-      set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
-      set half [expr {0.28e-3 * $length / 2}]
-      lappend caps [list $driver_name $half] [list $name $half]
-      lappend resistors [list $driver_name $name [expr {max(12.0 * $length, 0.1)}]]
-      set total [expr {$total + 2 * $half}]
-    }
-    puts $out "\n*D_NET [spef_name [$net getName]] $total"
-    puts $out "*CONN"
-    foreach entry [concat [list $driver] $loads] {
-      lassign $entry name entry_point type
-      if {[string match "*:*" $name]} {
-        puts $out "*I $name [expr {$type eq "O" ? "O" : "I"}]"
-      } else {
-        puts $out "*P $name [expr {$type eq "INPUT" ? "I" : "O"}]"
-      }
-    }
-    puts $out "*CAP"
-    set count 0
-    foreach cap $caps {
-      puts $out "[incr count] [join $cap]"
-    }
-    puts $out "*RES"
-    set count 0
-    foreach resistor $resistors {
-      puts $out "[incr count] [join $resistor]"
-    }
-    puts $out "*END"
-  }
-  close $out
-}
+# Changed nets are timed as a star of M6 wire from the driver to each load.
+# 0.28 fF and 12 ohm a micron are the extracted values of the line bus
+# ports' own M6 tracks.
+set star_ohms   12.0
+set star_farads 0.28e-3
 
 proc crossing_misses {} {
   set count 0
@@ -167,7 +63,7 @@ proc report_stage {label} {
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
 
-read_parasitics $eco_spef
+read_parasitics $eco_spef $clock_driver
 
 # Sign-off times each corner alone on the same extraction, and its port
 # delays then count from the register nearest that corner's mean, where
@@ -213,24 +109,7 @@ report_stage "before repair"
 # ============================================================================
 
 # Each cell's master and place, and each net's pins, before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+set before      [cell_places]
 set pins_before [net_pins]
 
 # ============================================================================
@@ -309,8 +188,8 @@ proc changed_nets {} {
   return $nets
 }
 
-spef_with_stars $eco_spef $star_spef [changed_nets]
-read_parasitics $star_spef
+spef_with_stars $eco_spef $star_spef [changed_nets] $star_ohms $star_farads $removed_nets
+read_parasitics $star_spef $clock_driver
 
 # ============================================================================
 # Setup
@@ -332,20 +211,6 @@ proc path_slack {pin type} {
     return 1e6
   }
   return [get_property $path slack]
-}
-
-proc driving_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return ""
-}
-
-proc hold_through {pin} {
-  set slack [get_property $pin slack_min]
-  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
 }
 
 set sized 0
@@ -372,9 +237,9 @@ foreach round {1 2 3} {
       set cell [lindex [get_lib_cells -quiet */[dict get $upsizes $kind]_ASAP7_75t_$flavor] 0]
       if {$cell eq ""} continue
       set setup [path_slack $end_pin max]
-      set hold  [hold_through $pin]
+      set hold  [through $pin min]
       replace_cell [sta::find_instance [$inst getName]] $cell
-      if {[path_slack $end_pin max] <= $setup || [hold_through $pin] < min($hold, $hold_margin)} {
+      if {[path_slack $end_pin max] <= $setup || [through $pin min] < min($hold, $hold_margin)} {
         replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$master] 0]
         continue
       }
@@ -437,8 +302,8 @@ foreach round {1 2 3} {
       }
     }
   }
-  spef_with_stars $eco_spef $star_spef [lsort -unique $estimated]
-  read_parasitics $star_spef
+  spef_with_stars $eco_spef $star_spef [lsort -unique $estimated] $star_ohms $star_farads $removed_nets
+  read_parasitics $star_spef $clock_driver
 }
 utl::info FLW 974 "$delay_cells delay cells added at register inputs"
 report_stage "after repair, before routing"
@@ -454,47 +319,14 @@ if {$trial} {
 # Placement
 # ============================================================================
 
-# Only new and resized cells move in legalisation
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before
 
 # ============================================================================
 # Changed nets
 # ============================================================================
 
 # Nets of every new or moved cell, and nets whose pins changed
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box  [$inst getBBox]
-  set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
+lassign [touched_nets $before $pins_before] changed touched
 utl::info FLW 975 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
 dict for {name net} $touched {
@@ -528,57 +360,13 @@ foreach net [$block getNets] {
 # a via stack down to the gate's pin, as line_guides.tcl gives the flow's
 # port nets: the global router counts M6 by gcell and may take it round
 # over the macros.
-set grid   [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set die    [$block getDieArea]
-
-proc gcell_span {origins limit value} {
-  set index [lsearch -integer -sorted -bisect $origins $value]
-  set index [expr {max($index, 0)}]
-  set low   [lindex $origins $index]
-  set high  [expr {$index + 1 < [llength $origins] ? [lindex $origins [expr {$index + 1}]] : $limit}]
-  return [list $low $high]
-}
-
-proc guide {net layer via_layer x0 y0 x1 y1 term} {
-  set box [odb::Rect]
-  $box init $x0 $y0 $x1 $y1
-  set guide [odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $via_layer] $box 0]
-  $guide setIsConnectedToTerm $term
-}
-
 foreach net $pin_nets {
-  lassign [point [[lindex [$net getBTerms] 0] getBBox]] pin_x pin_y
-  lassign [point [[lindex [$net getITerms] 0] getBBox]] gate_x gate_y
-  lassign [gcell_span $grid_x [$die xMax] $pin_x]  pin_x0 pin_x1
-  lassign [gcell_span $grid_y [$die yMax] $pin_y]  pin_y0 pin_y1
-  lassign [gcell_span $grid_x [$die xMax] $gate_x] gate_x0 gate_x1
-  lassign [gcell_span $grid_y [$die yMax] $gate_y] gate_y0 gate_y1
-
-  foreach old [$net getGuides] {
-    odb::dbGuide_destroy $old
-  }
-  guide $net M6 M6 [expr {min($pin_x0, $gate_x0)}] $pin_y0 [expr {max($pin_x1, $gate_x1)}] $pin_y1 1
-  guide $net M5 M6 $gate_x0 $pin_y0 $gate_x1 $pin_y1 0
-  if {$gate_y0 != $pin_y0} {
-    guide $net M5 M5 $gate_x0 [expr {min($pin_y0, $gate_y0)}] $gate_x1 [expr {max($pin_y1, $gate_y1)}] 0
-  }
-  guide $net M4 M5 $gate_x0 $gate_y0 $gate_x1 $gate_y1 0
-  guide $net M3 M4 $gate_x0 $gate_y0 $gate_x1 $gate_y1 0
-  guide $net M2 M3 $gate_x0 $gate_y0 $gate_x1 $gate_y1 0
-  guide $net M1 M2 $gate_x0 $gate_y0 $gate_x1 $gate_y1 1
+  straight_guides $net [[lindex [$net getBTerms] 0] getBBox] [[lindex [$net getITerms] 0] getBBox]
 }
 utl::info FLW 976 "guides of $cleared unchanged nets removed, [llength $pin_nets] pin nets given straight guides"
 
 # Every changed net with two pins or more must reach the router with guides
-set unguided 0
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
+set unguided [unguided_count [dict values $touched]]
 if {$unguided} {
   utl::error FLW 977 "$unguided changed nets without guides after the global route"
 }

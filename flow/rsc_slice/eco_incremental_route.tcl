@@ -2,6 +2,7 @@
 # eco_incremental_route.tcl: detailed route of the changed nets
 # ============================================================================
 
+source [file join [file dirname [file normalize [info script]]] eco_steps.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_incremental_grt.odb 5_5_eco_incremental_grt.sdc
 
@@ -80,19 +81,8 @@ if {[catch {
   error $message
 }
 
-set violations [detailed_route_num_drvs]
-if {$violations} {
-  utl::error FLW 969 "$violations detailed route violations left"
-}
-if {![design_is_routed]} {
-  utl::error FLW 968 "the slice has unrouted nets after the ECO"
-}
-
-# Fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-report_design_area
+# Checks and fill
+check_and_fill 969 968 "the slice has unrouted nets after the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_incremental.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_incremental.sdc

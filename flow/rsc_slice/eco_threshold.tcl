@@ -7,6 +7,8 @@
 # slice, whose first pass outgrew the 12 GB that this machine leaves beside
 # the top's router (run R37).
 
+source [file join [file dirname [file normalize [info script]]] eco_steps.tcl]
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -18,18 +20,7 @@ set eco_spef $::env(RESULTS_DIR)/5_4_eco_threshold.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_spef
-
-# The port delays count from the mean clock arrival, so the constraints are
-# read on the parasitics, and the parasitics again after the loads.
-foreach pass {constraints parasitics} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_spef
-  }
-  if {$pass eq "constraints"} {
-    set ::clock_tree_built 1
-    source $::env(TREE_SDC_FILE)
-  }
-}
+read_parasitics $eco_spef
 
 # ============================================================================
 # Helpers
@@ -69,33 +60,6 @@ proc worst {type} {
 
 proc hold_misses {} {
   return [sta::endpoint_violation_count min]
-}
-
-# Worst slack of the paths through a pin
-proc through {pin type} {
-  set slack [get_property $pin slack_$type]
-  if {![string is double -strict $slack]} {
-    return 1e6
-  }
-  return $slack
-}
-
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return ""
-}
-
-proc driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
 }
 
 # The line select copies' latest clock arrival after the mean of every

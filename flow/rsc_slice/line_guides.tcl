@@ -11,31 +11,9 @@
 # corridor on the pin's gcell row and a via stack down to the buffer's pin,
 # which the detailed router follows.
 
-global block
+source [file join [file dirname [info script]] port_guides.tcl]
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set grid  [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set die    [$block getDieArea]
-
-# The gcell span that holds a coordinate
-proc gcell_span {origins limit value} {
-  set index [lsearch -integer -sorted -bisect $origins $value]
-  set index [expr {max($index, 0)}]
-  set low   [lindex $origins $index]
-  set high  [expr {$index + 1 < [llength $origins] ? [lindex $origins [expr {$index + 1}]] : $limit}]
-  return [list $low $high]
-}
-
-proc guide {net layer via_layer x0 y0 x1 y1 term} {
-  global tech
-  set box [odb::Rect]
-  $box init $x0 $y0 $x1 $y1
-  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0]
-  $guide setIsConnectedToTerm $term
-}
 
 set rewritten 0
 foreach bus {line_even line_odd} {
@@ -51,34 +29,7 @@ foreach bus {line_even line_odd} {
         utl::error FLW 982 "${bus}_${side}\[$bit\] does not end on its port buffer alone"
       }
 
-      set pin_box    [$bterm getBBox]
-      set pin_x      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set pin_y      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set buffer_box [[lindex $iterms 0] getBBox]
-      set buffer_x   [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
-      set buffer_y   [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
-
-      lassign [gcell_span $grid_x [$die xMax] $pin_x]    pin_x0 pin_x1
-      lassign [gcell_span $grid_y [$die yMax] $pin_y]    pin_y0 pin_y1
-      lassign [gcell_span $grid_x [$die xMax] $buffer_x] buffer_x0 buffer_x1
-      lassign [gcell_span $grid_y [$die yMax] $buffer_y] buffer_y0 buffer_y1
-
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-
-      # Corridor on the pin's row, then down to the buffer's row on M5
-      guide $net M6 M6 [expr {min($pin_x0, $buffer_x0)}] $pin_y0 [expr {max($pin_x1, $buffer_x1)}] $pin_y1 1
-      guide $net M5 M6 $buffer_x0 $pin_y0 $buffer_x1 $pin_y1 0
-      if {$buffer_y0 != $pin_y0} {
-        guide $net M5 M5 $buffer_x0 [expr {min($pin_y0, $buffer_y0)}] $buffer_x1 [expr {max($pin_y1, $buffer_y1)}] 0
-      }
-
-      # Via stack at the buffer
-      guide $net M4 M5 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 0
-      guide $net M3 M4 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 0
-      guide $net M2 M3 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 0
-      guide $net M1 M2 $buffer_x0 $buffer_y0 $buffer_x1 $buffer_y1 1
+      straight_guides $net [$bterm getBBox] [[lindex $iterms 0] getBBox]
       incr rewritten
     }
   }
