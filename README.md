@@ -191,18 +191,17 @@ Each item below is also a row of `signoff/pending` or of the design review
 - Mutants: top survivors 7 (a bit of the even line bus that the last slice
   never drives) and 25 (a stream bit that 8 streams never set; the 32-stream
   bench catches it), slice survivor 22 (a value rewritten before it is read);
-  the reasoning is written in R48 and R51, not proved. The top's scan stitching script
-  repeats about 80 lines of the slice's (`flow/rsc_top/scan_stitch.tcl` and
-  `flow/common/scan_stitch.tcl`).
+  the reasoning is written in R48 and R51, not proved.
 - Synthesis merges the reset pipeline's last stage, one register for each
   partition, into one flip-flop (review row L24).
 - Run R38 applied the supply mesh to its tree-built database before global
   routing; the committed flow applies it after the grid at the floorplan, so
   a rebuild places its cells beside the new M5 straps from the start.
-- `duplicates` finds repeated runs of lines in the flow's Tcl: the delay
-  chain code of `register_clock_delay.tcl` and `outlet_clock.tcl` against
-  `slice_trunk.tcl`, the M9 strap loops of `supply_mesh.tcl`, and the slice's
-  ECO forms (`eco.tcl`, `eco_incremental.tcl`, `eco_threshold.tcl`).
+- `duplicates` still finds a few repeated runs of lines in the flow's Tcl:
+  the unplaced pin check in both levels' `pins.tcl`, the port buffer
+  procedure of `flow/common/scan_stitch.tcl` and the slice's
+  `feedthroughs.tcl` (which also takes the master), and the setup and hold
+  rounds of `eco_threshold.tcl`, whose tests differ.
 - The slice flow's content stamps are shared by every stage after synthesis, so
   a change to any layout hook reruns the slice from its floorplan.
 - Not built: the ECO for the fabric pin and budget change.
