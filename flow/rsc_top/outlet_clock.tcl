@@ -36,9 +36,9 @@ proc port_register_clocks {} {
     }
   }
   set instances {}
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                      [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+  foreach pin [concat [sta::get_fanout -from $inputs -endpoints_only -flat] \
+                      [sta::get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[catch {$pin instance} inst] || $inst eq "NULL" || $inst eq ""} continue
     set name [get_full_name $inst]
     if {[string match scan_outlet* $name]} continue
     set cell [get_property $inst ref_name]
@@ -48,17 +48,25 @@ proc port_register_clocks {} {
   return [lmap name [dict keys $instances] { sta::find_pin $name/CLK }]
 }
 
-# Mean arrival at a list of clock pins, in ps, by corner
+# Mean arrival of clk at a list of clock pins, in ps, by corner. Registers
+# of reg_clk are left out.
 proc mean_arrival {pins} {
-  set sums {}
+  sta::worst_slack_cmd max
+  set sums  {}
+  set count 0
   foreach pin $pins {
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising clk]} continue
+    incr count
     dict for {corner seconds} [dict get $rising clk] {
       set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
       dict set sums $corner [expr {$sum + [sta::time_sta_ui $seconds]}]
     }
   }
-  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
+  if {$count == 0} {
+    utl::error FLW 1015 "no register of clk among [llength $pins] clock pins"
+  }
+  return [dict map {corner sum} $sums { expr {$sum / $count} }]
 }
 
 # Port registers' mean arrival less the outlets', in ps, by corner
