@@ -67,31 +67,67 @@ check-floorplan:
 # CI
 # ============================================================================
 
-CI_STEPS := bench-top bench-slice mutants-top mutants-slice slice-place early-slice check-floorplan \
-            top-slice-views top-synth early-top
-CI_LOGS  := build/ci
+CI_BENCH_STEPS := bench-top bench-slice mutants-top mutants-slice
+CI_FLOW_STEPS  := slice-place early-slice check-floorplan top-slice-views top-synth early-top
+CI_STEPS       := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
+CI_LOGS        := build/ci
+CI_RUNS        := $(addprefix ci-run-,$(CI_STEPS))
 
-# Every step runs, whatever the one before it gave. Each step's result and
-# time go to steps.tsv, which .ci/run counts.
+# The benches, coverage and mutants read only the sources, so they run beside
+# the flow. After placement the slice checks run beside the top's steps. In
+# each stream every step runs, whatever the one before it gave. The flow
+# keeps its own thread counts, and the bench stream takes the rest of
+# CI_THREADS.
+CI_THREADS       ?= 8
+CI_BENCH_THREADS := $(shell echo $$(( $(CI_THREADS) - $(SLICE_THREADS) > 1 ? $(CI_THREADS) - $(SLICE_THREADS) : 1 )))
+CI_STEP_SETTINGS  = SIGNOFF_CORES=$(CI_BENCH_THREADS) MUTANT_CORES=$(CI_BENCH_THREADS)
+
+.PHONY: ci $(CI_RUNS)
+
+# Each step's result and time go to steps.tsv, which .ci/run counts, and its
+# output to its own log, printed whole when the step ends.
 ci:
 	@mkdir -p $(CI_LOGS)
 	@: > $(CI_LOGS)/steps.tsv
-	@set -o pipefail; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
-	    result=PASS; \
-	  else \
-	    result=FAIL; \
-	  fi; \
-	  seconds=$$((SECONDS - start)); \
-	  printf '%s\t%s\t%d\n' $$step $$result $$seconds >> $(CI_LOGS)/steps.tsv; \
-	  printf '==== %-16s %s  %4d s\n' $$step $$result $$seconds; \
-	done
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_RUNS); \
+	status=$$?; \
+	printf '==== %-16s %4d s\n' wall $$((SECONDS - start)); \
+	exit $$status
 	@echo "==== steps"
 	@awk -F'\t' '{ printf "%-16s %s  %4d s\n", $$1, $$2, $$3 }' $(CI_LOGS)/steps.tsv
+	@test $$(wc -l < $(CI_LOGS)/steps.tsv) -eq $(words $(CI_STEPS))
 	@! grep -q FAIL $(CI_LOGS)/steps.tsv
+
+# A step runs alone, as it would from the command line: the flow's own
+# makes leave the parallel jobs and output order of the ci target
+CI_STEP_FLAGS = $(filter-out -j% -O% --jobserver% --sync-mutex%,$(MAKEFLAGS))
+
+$(CI_RUNS): ci-run-%:
+	@start=$$SECONDS; \
+	if MAKEFLAGS='$(CI_STEP_FLAGS)' $(MAKE) $* $(CI_STEP_SETTINGS) > $(CI_LOGS)/$*.log 2>&1; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	fi; \
+	seconds=$$((SECONDS - start)); \
+	printf '%s\t%s\t%d\n' $* $$result $$seconds >> $(CI_LOGS)/steps.tsv; \
+	echo "==== $*"; \
+	cat $(CI_LOGS)/$*.log; \
+	printf '==== %-16s %s  %4d s\n' $* $$result $$seconds
+
+# Order of the steps in each stream
+ci-run-bench-slice:     ci-run-bench-top
+ci-run-mutants-top:     ci-run-bench-slice
+ci-run-mutants-slice:   ci-run-mutants-top
+ci-run-early-slice:     ci-run-slice-place
+ci-run-check-floorplan: ci-run-early-slice
+ci-run-top-slice-views: ci-run-slice-place
+ci-run-top-synth:       ci-run-top-slice-views
+ci-run-early-top:       ci-run-top-synth
+
+# The slice's early check runs beside the top's slice views and synthesis
+ci-run-early-slice: CI_BENCH_THREADS = 2
 
 # ============================================================================
 # Sign-off
