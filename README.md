@@ -49,7 +49,7 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | hold, slice, sign-off | >= 0 at every corner | -7.9 ps at SS, -3.9 at TT, -7.1 at FF | R37 |
 | setup, top, sign-off (extracted, slice views) | WNS >= 0 | -53.9 ps (1,021 endpoints, TNS -11.89 ns), the table read and credit grant logic; outputs pass (R36: -83.6 ps, 1,474 endpoints, -48.8 ps at `scan_out`) | R38 |
 | hold, top, sign-off | >= 0 at every corner | SS passes; FF -19.8 ps in func (166 endpoints) and shift (225); output hold -28.6 ps at FF on `scan_out` (R36: shift -507.9 ps) | R38 |
-| setup and hold, flat across both levels | >= 0 | setup -122.4 ps at SS in func (the half-period scan paths from one slice's lockup latch into the next, which the top's constraints leave untimed at the slice pins and the flat check cannot); hold -41.4 ps at FF in func, -27.0 ps at FF in shift | R38 |
+| setup and hold, flat across both levels | >= 0 | setup -53.9 ps at SS in func (1,008 endpoints), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins (-122.4 ps without it); hold -14.8 ps at SS and -41.4 ps at FF in func, -14.3 ps at SS and -27.0 ps at FF in shift | R38, R37 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
 | setup, top, placed | trial goal WNS >= -50 ps | -32.7 ps (TNS -0.22 ns) against ideal clocks, with a register before each `scan_out` pin; R36 read -95.8 ps at `scan_out[11]` without it | R38 |
 | setup, top, after the tree and repair / global route and repair | WNS >= 0 | -35.5 ps (23 endpoints) / -43.9 ps (TNS -13.0 ns) | R38 |
