@@ -109,7 +109,7 @@ These are computed figures; no layout of that outline has been run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis (29 minutes, 1,758 s, 11 of 11 steps on a clean clone of 8f4181e beside the top's detailed route) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (24 minutes, 1,449 s, on a clean clone of ed21489 held to 4 processors of a shared machine, against 30 minutes, 1,811 s, with the steps one after another on 4 threads; both passed 10 of 11 steps, and the floorplan check failed on a pending row that has since gone) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
