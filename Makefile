@@ -211,6 +211,24 @@ check-four-state:
 	scripts/four_state.sh
 
 # ============================================================================
+# Floorplan picture
+# ============================================================================
+
+# The README's picture of the top: partitions, macros, cells by unit and pin
+# groups, drawn from a dump of the final database
+PICTURE_ODB  ?= build/rsc_top/results/asap7/rsc_top/base/6_final.odb
+PICTURE_PNG  ?= runs/top_floorplan.png
+PICTURE_DUMP  = build/floorplan_picture/rsc_top.txt
+
+.PHONY: floorplan-picture
+
+floorplan-picture:
+	@mkdir -p $(dir $(PICTURE_DUMP))
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DUMP=$(PICTURE_DUMP) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/floorplan_picture.tcl
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(PICTURE_DUMP) $(PICTURE_PNG)
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
