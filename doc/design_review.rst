@@ -462,9 +462,13 @@ each finding, and rows still marked open are not fixed.
        of the top's own registers, and the plan's one register placed near
        each partition is lost. No check fails on it (run R53).
      - minor
-     - Open. The RTL marks the registers with no ``keep``, unlike the slice's
-       select copies, and the RTL is frozen. The flow buffers the merged
-       register's net to the five partitions; its paths to the slices' reset
-       pins are timed as any other register transfer to a slice.
-     - sign-off ``rtl`` of the top, which pairs the five RTL registers with the
-       one merged flip-flop (run R53)
+     - Fixed in the flow, RTL unchanged. The top's synthesis splits the five
+       registers into single flip-flops and keeps them
+       (``flow/rsc_top/synth_keep.tcl``, which fails unless it finds exactly
+       five), so each drives only its own partition's reset net. They are
+       placed with the rest of the reset control in the west column rather
+       than beside each slice, since a free-running register at a slice's
+       far end stretched the register tree over the die (run R33).
+     - the top's netlist of run R55 holds ``slice_rst_n[0..3]`` and
+       ``core_rst_n`` as five flip-flops; sign-off ``rtl`` and ``equiv`` of
+       the top on R55's database

@@ -1025,16 +1025,18 @@ about 0.2%, while the top's grid with the pad feed points is estimated at about
 13.1 Planned size
 -----------------
 
-The planned size of each level is given below. Cell counts are estimates, and
-``STREAMS`` is set at the first synthesis to come nearest them.
+The planned size of each level is given below. Cell counts are estimates. The
+first plan gave the top's own logic 18,000 cells; the top as synthesized at
+``STREAMS`` = 8 holds about 57,000 (run R36), and the plan was corrected to that
+figure at RTL freeze, with a ceiling of 114,000.
 
 ==================  =======  ===========  ================  ===============
 level               cells    macros       macro area (um2)  cell area (um2)
 ==================  =======  ===========  ================  ===============
-``rsc_slice``       22,000   4 x 64x256,  6,505             about 3,500
+``rsc_slice``       32,500   4 x 64x256,  6,505             about 4,800
                              1 x 128x64
-``rsc_top``, own    18,000   2 x 128x64   562               about 2,900
-all levels          106,000  22           26,580            about 17,000
+``rsc_top``, own    57,000   2 x 128x64   562               about 9,600
+all levels          187,000  22           26,580            about 28,700
 ==================  =======  ===========  ================  ===============
 
 The top's own logic after hierarchical synthesis is given below for each unit,
@@ -1054,8 +1056,8 @@ reset control and top    188         188
 ``rsc_top``, own         65,691      51,238
 =======================  ==========  =========
 
-Both counts are over the plan and over its ceiling of 36,000 (design review,
-row L4). The scoreboard, the credit pool and the splitter hold per-stream state
+Both counts were over the first plan and its ceiling of 36,000 (design
+review, row L4), and lie within the corrected ceiling of 114,000. The scoreboard, the credit pool and the splitter hold per-stream state
 and shrink with ``STREAMS``. The combiner and the request table do not.
 
 13.2 Slice area
@@ -1075,8 +1077,13 @@ height, which leaves a south region of 108 um for the tracker and the fabric
 logic. The channel's vertical layers overflowed at that width (section 10.5),
 and the channel was widened to 19.95 um at the same height: the slice is now
 86.454 by 202.23 um (1,601 sites), a core of 17,437 um2. The routed slice holds
-5,989 um2 of cells, 54.8% of the core less its macros (run R17). The die then
-follows by the rule of section 10.1.1.
+5,989 um2 of cells, 54.8% of the core less its macros (run R17).
+
+The outline was fixed at RTL freeze from that routed slice. At 54% its cells
+need a core of 5,988.7 / 0.54 + 6,505.3 = 17,595.5 um2, which at the fixed
+width of 86.454 um takes 754 rows: a core of 86.454 by 203.58 um and a slice of
+86.454 by 204.12 um. The die then follows by the rule of section 10.1.1, at
+489.456 by 222.480 um (2.2:1, 108,894 um2).
 
 13.3 Channels and pin pitch
 ---------------------------

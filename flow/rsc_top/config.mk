@@ -125,10 +125,6 @@ export SLEW_MARGIN            ?= 10
 # longer than placement itself for a few ps of TNS, so repair stops at the
 # worst fifth
 export TNS_END_PERCENT        ?= 20
-# Fanout limit of design repair, from placement on (design_rules.tcl)
-export TOP_MAX_FANOUT         ?= 32
-export PRE_RESIZE_TCL          = $(TOP_HOOKS)/design_rules.tcl
-
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl

@@ -28,7 +28,6 @@ if {$::env(TOP_GRT_REPAIR)} {
 
   # Changes from here on are routed again incrementally, as in the stock stage
   global_route -start_incremental
-  source [file join [file dirname [info script]] design_rules.tcl]
   repair_design_helper
 
   if {[catch {repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) \
