@@ -114,7 +114,7 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_HOOKS)/place_finish.tcl
 # constraints are read again in the hook.
 export PRE_CTS_TCL            = $(COMMON_HOOKS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
+export POST_CTS_TCL           = $(SLICE_HOOKS)/post_cts.tcl
 
 # ============================================================================
 # Routing
@@ -123,7 +123,7 @@ export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_HOOKS)/route_capacity.tcl
 
 # The line bus ports get straight guides on their own M6 tracks
-export POST_GLOBAL_ROUTE_TCL  = $(SLICE_HOOKS)/line_guides.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(SLICE_HOOKS)/post_grt.tcl
 
 # A few gcells left over after the router's iterations go to the detailed
 # router rather than stopping the flow, and are counted in the run record.
