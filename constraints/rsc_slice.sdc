@@ -77,20 +77,27 @@ set_output_delay {*}$outside -min   0 [get_ports cmd_out*]
 
 # Event and line buses, east to west
 # Each output is this slice's register ORed with the eastern neighbour's
-# input, which leaves 150 ps for the way through this slice.
+# input, which leaves 180 ps for the way through this slice. With 150 ps, a
+# crossing's input buffer, OR gate and output buffer missed by 2.5 to 19.3 ps
+# (runs R39 and R54). The top times the chain from slice 3's register to the
+# completion combiner through the slices' views, and that chain is not among
+# the top's setup misses (run R38).
 set east_inputs  [get_ports {event_in* line_even_in* line_odd_in*}]
 set west_outputs [get_ports {event_out* line_even_out* line_odd_out*}]
 set_input_delay  {*}$outside -max 200 $east_inputs
 set_input_delay  {*}$outside -min   0 $east_inputs
-set_output_delay {*}$outside -max 650 $west_outputs
+set_output_delay {*}$outside -max 620 $west_outputs
 set_output_delay {*}$outside -min   0 $west_outputs
 
 # Reset from the top's reset pipeline
 set_input_delay {*}$outside -max 650 [get_ports rst_n]
 set_input_delay {*}$outside -min   0 [get_ports rst_n]
 
-# Port gate from the top's core reset synchronizer
-set_input_delay {*}$outside -max 650 [get_ports port_enable]
+# Port gate from the top's core reset synchronizer. 600 ps outside leaves
+# 350 ps to reach the response port at the slice's south end; with 650 ps
+# that path missed by 8.0 to 11.6 ps (runs R39 and R54). The top times the
+# synchronizer to each slice through the slice's view.
+set_input_delay {*}$outside -max 600 [get_ports port_enable]
 set_input_delay {*}$outside -min   0 [get_ports port_enable]
 
 # port_enable is ANDed into fab_req_valid and fab_active without a register.

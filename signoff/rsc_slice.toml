@@ -110,15 +110,15 @@ input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name      = "event_out*"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name      = "line_even_out*"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name      = "line_odd_out*"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 # Reset from the top's reset pipeline and the port gate
 [[timing.port]]
@@ -127,7 +127,7 @@ input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name     = "port_enable"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.6]
 
 # Slice number, tied to the slice's index in the top (interface document,
 # section 3.1 Ports of rsc_slice): no register launches on it, so it takes

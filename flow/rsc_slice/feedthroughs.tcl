@@ -2,17 +2,19 @@
 # feedthroughs.tcl: line bus crossing cells on their bits' rows
 # ============================================================================
 
-# Each line bus bit crosses the slice through the OR gate with the slice's
-# own bit and an output port buffer. Left to the placer, the cells of the
-# bits over the macros drift to the free rows below the macro stack, and such
-# a bit then runs about 200 um in place of 80 um. Both cells are placed here
-# at the channel's east side, on the row of the bit's pins, so that each bit
-# runs on one M6 track from edge to edge. The input pin drives the gate
-# directly: an input buffer as well took the crossing 19 ps past its 120 ps
-# (run R39). The output buffer is fixed in place and size, which port
-# buffering and the resizer respect. The gate is left free to resize: held,
-# it would stop the resizer from buffering its select input, which every bit
-# shares.
+# Each line bus bit crosses the slice through an input port buffer, the OR
+# gate with the slice's own bit, and an output port buffer. Left to the
+# placer, the cells of the bits over the macros drift to the free rows below
+# the macro stack, and such a bit then runs about 200 um in place of 80 um.
+# All three are placed here at the channel's east side, on the row of the
+# bit's pins, so that each bit runs on one M6 track from edge to edge. With
+# the input buffer at the channel's east side and the gate and output buffer
+# at its west side, the wire across the channel took the crossing 19 ps past
+# its 120 ps (run R39); without an input buffer sign-off finds the port
+# unbuffered (run R54). The port buffers are fixed in place and size, which
+# port buffering and the resizer respect. The gate is left free to resize:
+# held, it would stop the resizer from buffering its select input, which
+# every bit shares.
 
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables as globals.
@@ -22,6 +24,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
+set input_buffer_cell  BUFx3_ASAP7_75t_SL
 set gate_cell          AO21x1_ASAP7_75t_SL
 set output_buffer_cell BUFx6f_ASAP7_75t_SL
 
@@ -163,13 +166,13 @@ foreach bus {line_even line_odd} {
 # Placement
 # ============================================================================
 
-# The gate stands at the channel's east side, next to the input pin's row,
-# and the output buffer west of it drives the rest of the way to the west
-# pin. A free site beside the gate lets the resizer swap it for the
-# stronger AO21 in place.
-set out_width  [[$db findMaster $output_buffer_cell] getWidth]
-set gate_width [[$db findMaster $gate_cell] getWidth]
-set group_width [expr {$out_width + $gate_width + $site_width}]
+# From west to east: the output buffer, which drives the rest of the way to
+# the west pin, the gate, a free site that lets the resizer swap the gate for
+# the stronger AO21 in place, and the input buffer at the channel's east end.
+set out_width   [[$db findMaster $output_buffer_cell] getWidth]
+set gate_width  [[$db findMaster $gate_cell] getWidth]
+set in_width    [[$db findMaster $input_buffer_cell] getWidth]
+set group_width [expr {$out_width + $gate_width + $site_width + $in_width}]
 
 # The free place nearest to a wanted left edge, on the bit's own row or the
 # nearest row with room, as row bottom, x and orientation
@@ -206,15 +209,18 @@ foreach entry [lsort -integer -index 0 $bits] {
     incr moved
   }
 
-  [$input getNet] setDoNotTouch 1
+  set in_buffer  [buffer_port $input  $input_buffer_cell  ${bus}_in_buffer$bit]
   set out_buffer [buffer_port $output $output_buffer_cell ${bus}_out_buffer$bit]
   $gate swapMaster [$db findMaster $gate_cell]
-  foreach inst [list $out_buffer $gate] inst_x [list $x [expr {$x + $out_width}]] {
+  foreach inst [list $out_buffer $gate $in_buffer] \
+          inst_x [list $x [expr {$x + $out_width}] [expr {$x + $group_width - $in_width}]] {
     $inst setOrient $orientation
     $inst setLocation $inst_x $bottom
     $inst setPlacementStatus FIRM
   }
-  $out_buffer setDoNotTouch 1
+  foreach inst [list $out_buffer $in_buffer] {
+    $inst setDoNotTouch 1
+  }
   incr placed
 }
 
