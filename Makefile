@@ -8,6 +8,7 @@ SHELL         := /bin/bash
 -include model/model.mk
 include flow/flow.mk
 -include flow/top.mk
+include eco/eco.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
@@ -98,8 +99,9 @@ ci:
 # ============================================================================
 
 # Each level is built to GDS and judged whole, the slice first, since the
-# top reads its views and its sign-off report, and the project's own checks
-# follow. A level that fails does not stop the next one.
+# top reads its views and its sign-off report, then the ECO on the routed
+# top, and the project's own checks follow. A level that fails does not
+# stop the next one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
@@ -107,6 +109,8 @@ signoff:
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
 	$(MAKE) --no-print-directory top-final       || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
+	$(MAKE) --no-print-directory eco             || status=1; \
+	$(SIGNOFF_RUN) signoff/rsc_top_eco.toml      || status=1; \
 	$(MAKE) --no-print-directory checks          || status=1; \
 	exit $$status
 

@@ -1,0 +1,31 @@
+# ============================================================================
+# eco.mk: fabric pin and budget ECO on the routed top
+# ============================================================================
+
+ECO_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/eco
+ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco
+ECO_INPUTS  = $(TOP_ROOT)/eco/fabric_pins.tcl $(TOP_ROOT)/eco/rsc_top_eco.sdc $(TOP_SDC) \
+              $(TOP_ROOT)/flow/rsc_top/geometry.tcl
+
+.PHONY: eco eco-changes
+
+eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco-changes
+
+# Pin moves and global routes, the detailed route of the changed nets in a
+# window of the top, and their wires copied back into the whole top
+$(ECO_RESULTS)/5_eco_grt.odb: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_pins.tcl RUN_LOG_NAME_STEM=5_eco_fabric_pins
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb $(TOP_ROOT)/eco/fabric_route.tcl $(TOP_ROOT)/eco/fabric_splice.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_route.tcl RUN_LOG_NAME_STEM=5_eco_fabric_route
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_splice.tcl RUN_LOG_NAME_STEM=5_eco_fabric_splice
+
+# The stock final stage writes the netlist, parasitics, DEF and GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+
+# Instances added, removed, resized or moved against the base, at most 5%
+eco-changes:
+	$(PYTHON_EXE) $(TOP_ROOT)/scripts/eco_changes.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def

@@ -1,0 +1,299 @@
+# ============================================================================
+# fabric_pins.tcl: response pins of slices 2 and 3 moved west
+# ============================================================================
+
+# The changed nets are routed in detail by fabric_route.tcl, in a window of
+# the top without the timer and its parasitics, and fabric_splice.tcl copies
+# their wires back.
+
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir .. flow rsc_top geometry.tcl]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+set base_spef [file join [file dirname $::env(RESULTS_DIR)] base 6_final.spef]
+
+# ============================================================================
+# Parasitics and constraints
+# ============================================================================
+
+# The port delays count from the mean clock arrival, so the constraints are
+# read on the parasitics, and the parasitics again after the loads
+proc read_parasitics {spef} {
+  foreach pass {constraints parasitics} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    if {$pass eq "constraints"} {
+      set ::clock_tree_built 1
+      source [file join $::eco_dir rsc_top_eco.sdc]
+    }
+  }
+}
+
+# Worst setup and hold slack, in ps, of the paths from and to the fabric
+# ports
+proc fabric_slack {} {
+  set inputs  [get_ports fab* -filter "direction == input"]
+  set outputs [get_ports fab* -filter "direction == output"]
+  set worst [dict create max 1e6 min 1e6]
+
+  # Each search frees the paths of the one before
+  foreach type {max min} {
+    foreach ends [list [list -from $inputs] [list -to $outputs]] {
+      foreach path [find_timing_paths -path_delay $type {*}$ends -group_path_count 1] {
+        dict set worst $type [expr {min([dict get $worst $type], [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc report_fabric {label} {
+  set worst [fabric_slack]
+  utl::info FLW 1101 [format "%s: fabric ports at 550 ps, setup %.1f ps, hold %.1f ps" \
+    $label [dict get $worst max] [dict get $worst min]]
+  report_checks -path_delay max -from [get_ports fab* -filter "direction == input"] -format end \
+    -group_path_count 3 -digits 1
+  report_checks -path_delay max -to [get_ports fab* -filter "direction == output"] -format end \
+    -group_path_count 3 -digits 1
+  report_checks -path_delay min -through [get_ports fab*] -format end -group_path_count 3 -digits 1
+  return $worst
+}
+
+read_parasitics $base_spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_fabric "base pins"
+
+# ============================================================================
+# Snapshot
+# ============================================================================
+
+# Each cell's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+
+# ============================================================================
+# Pin moves
+# ============================================================================
+
+set m5     [$tech findLayer M5]
+set grid_x [[$block findTrackGrid $m5] getGridX]
+set pitch  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set shift  [expr {round($::top_eco_shift * $dbu / $pitch) * $pitch}]
+utl::info FLW 1102 "response pins move [expr {$shift / double($dbu)}] um west, [expr {$shift / $pitch}] M5 tracks"
+
+# M5 spans of the south edge that a moved pin must keep a pitch away from:
+# every other die pin, and the supply shapes within 1 um of the edge
+set moving [get_ports {fab2_rsp_* fab3_rsp_*}]
+set moving_names [lmap port $moving {get_full_name $port}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $moving_names} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5 && [$box yMin] == 0} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box yMin] < $dbu} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Pins of each slice in base order, west to east
+set moved_nets {}
+foreach slice {2 3} {
+  set inst  [$block findInst u_slice$slice]
+  set west  [[$inst getBBox] xMin]
+  set half  [expr {([[$inst getBBox] xMax] - $west) / 2}]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {![string match fab${slice}_rsp_* [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pins [list [$bterm getName] [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set pins [lsort -integer -index 1 $pins]
+
+  set last -1
+  foreach pin $pins {
+    lassign $pin name x_min x_max y_max
+    set new_min [expr {$x_min - $shift}]
+    set new_max [expr {$x_max - $shift}]
+
+    # In the free west half of the slice's south span, clear of other pins
+    # and supply shapes, and in base order
+    if {$new_min < $west || $new_max > $west + $half} {
+      utl::error FLW 1103 "$name would leave the west half of u_slice$slice"
+    }
+    foreach span $taken {
+      lassign $span from to
+      if {$new_max + $pitch > $from && $new_min - $pitch < $to} {
+        utl::error FLW 1104 "$name at [expr {$new_min / double($dbu)}] um is within a pitch of another M5 shape"
+      }
+    }
+    if {$new_min <= $last} {
+      utl::error FLW 1105 "$name is out of order"
+    }
+    set last $new_max
+
+    place_pin -pin_name $name -layer M5 \
+      -location [list [expr {($new_min + $new_max) / 2.0 / $dbu}] [expr {$y_max / 2.0 / $dbu}]] \
+      -pin_size [list [expr {($x_max - $x_min) / double($dbu)}] [expr {$y_max / double($dbu)}]]
+
+    set bterm [$block findBTerm $name]
+    set net   [$bterm getNet]
+    set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMin] != $new_min || [$box xMax] != $new_max || [$box getTechLayer] ne $m5} {
+      utl::error FLW 1106 "$name did not land at [expr {$new_min / double($dbu)}] um on M5"
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} {
+      utl::error FLW 1107 "[$net getName] is not a port net with one load"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend moved_nets $net
+  }
+}
+utl::info FLW 1108 "[llength $moved_nets] response pins moved"
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Every net is routed globally on the moved pins, and the fabric paths are
+# timed on those routes. Only the changed nets keep their guides below.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+set worst [report_fabric "moved pins, global routes"]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# A fabric path that misses its budget gets the resizer's repair, whose
+# cells the detailed placer legalises with every unchanged cell held
+if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  remove_fillers
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+  report_fabric "after repair"
+}
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+
+# Nets of every new, resized or moved cell, and the moved pins' nets
+set touched [dict create]
+foreach net $moved_nets {
+  dict set touched [$net getName] $net
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::error FLW 1109 "the ECO would route clock net $name again"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1110 "$changed cells new, resized or moved; [dict size $touched] nets to route again"
+
+# ============================================================================
+# Guides
+# ============================================================================
+
+# The detailed router lays wires for every net that has guides, over any
+# wires it already has (slice ECO, runs R18 and R19), so only the changed
+# nets keep theirs. Each changed net's guides must reach its pins.
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} continue
+  set guides [$net getGuides]
+  if {[llength $guides]} {
+    incr cleared
+  }
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
+}
+dict for {name net} $touched {
+  set guides [$net getGuides]
+  foreach bterm [$net getBTerms] {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set reached 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax]} {
+        set reached 1
+      }
+    }
+    if {!$reached} {
+      utl::error FLW 1111 "the guides of $name miss its die pin"
+    }
+  }
+}
+utl::info FLW 1112 "guides of $cleared unchanged nets removed"
+
+# ============================================================================
+# Result
+# ============================================================================
+
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_grt.sdc
+set file [open $::env(RESULTS_DIR)/5_eco_grt.nets w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
