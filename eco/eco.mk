@@ -4,7 +4,7 @@
 
 ECO_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/eco
 ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco
-ECO_INPUTS  = $(TOP_ROOT)/eco/fabric_pins.tcl $(TOP_ROOT)/eco/rsc_top_eco.sdc $(TOP_SDC) \
+ECO_INPUTS  = $(TOP_ROOT)/eco/fabric_pins.tcl $(TOP_ROOT)/eco/fabric_timing.tcl $(TOP_ROOT)/eco/rsc_top_eco.sdc $(TOP_SDC) \
               $(TOP_ROOT)/flow/rsc_top/geometry.tcl
 
 .PHONY: eco eco-changes
@@ -17,9 +17,15 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/5_eco_grt.odb: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_pins.tcl RUN_LOG_NAME_STEM=5_eco_fabric_pins
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb $(TOP_ROOT)/eco/fabric_route.tcl $(TOP_ROOT)/eco/fabric_splice.tcl
+$(ECO_RESULTS)/5_eco_splice.odb: $(ECO_RESULTS)/5_eco_grt.odb $(TOP_ROOT)/eco/fabric_route.tcl $(TOP_ROOT)/eco/fabric_splice.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_route.tcl RUN_LOG_NAME_STEM=5_eco_fabric_route
 	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_splice.tcl RUN_LOG_NAME_STEM=5_eco_fabric_splice
+
+# Extraction, then the port buffers of fabric paths short of setup
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_splice.odb $(TOP_ROOT)/eco/fabric_extract.tcl \
+                            $(TOP_ROOT)/eco/fabric_repair.tcl $(TOP_ROOT)/eco/fabric_timing.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_extract.tcl RUN_LOG_NAME_STEM=5_eco_fabric_extract
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_repair.tcl RUN_LOG_NAME_STEM=5_eco_fabric_repair
 
 # The stock final stage writes the netlist, parasitics, DEF and GDS
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

@@ -42,5 +42,4 @@ foreach net [$block getNets] {
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_eco_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_eco_splice.odb

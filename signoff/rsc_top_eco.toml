@@ -24,13 +24,14 @@ gds   = "build/rsc_top/results/asap7/rsc_top/eco/6_final.gds"
 # Frozen base
 # ============================================================================
 
-# The ECO moves the fab2_rsp_* and fab3_rsp_* die pins on the south edge and
-# routes their nets again. Every cell, the four slices among them, keeps its
-# master, place and connections, and the pins keep their edge and order.
+# The ECO moves the fab2_rsp_* and fab3_rsp_* die pins on the south edge,
+# routes their nets again and gives some port buffers a faster threshold
+# voltage. Every cell, the four slices among them, keeps its place and
+# connections, and the pins keep their edge and order.
 [frozen]
 start  = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "pin_order", "outline"]
-reason = "the fabric pin ECO changes die pin places and the wires of their nets only"
+keep   = ["ports", "logic", "clock_tree", "placement", "pin_order", "outline"]
+reason = "the fabric pin ECO changes die pin places, the wires of their nets and port buffer threshold voltages only"
 
 # ============================================================================
 # Macros and cell models
