@@ -1127,9 +1127,10 @@ the budget (run R39).
 
 The slice's fabric ports leave the top 700 - 450 = 250 ps between die pin and slice
 pin, and 150 ps at the ECO's 550 ps. That share holds the port buffer (36 to 55 ps
-at SS), the ECO's 40 um jog (about 5 ps) and the clock offset between top and
-slice (up to 40 ps), about 100 ps in all. At 550 ps it keeps 50 ps of margin, and
-the ECO leaves the slices untouched.
+at SS), the ECO's 40 um jog and the clock offset between top and slice (up to
+40 ps). The jog was estimated at 5 ps, which would leave 50 ps of margin at 550 ps.
+Extracted, it took about 40 ps, and the margin is about 5 ps (run R55). The ECO
+leaves the slices untouched.
 
 A cycle leaves 1,000 - 30 - 40 = 930 ps after the setup uncertainty and the clock
 offset. A path from a top register to slice 3 passes three slices at 150 ps each,
@@ -1156,3 +1157,15 @@ next to slices 2 and 3. The partitions and the clock tree stay as they are, the 
 is unchanged, and at most 5% of the top's instances are added or moved. The ECO
 must be equivalent to the frozen RTL and meet every limit of the base design at
 550 ps, and its count of changed instances is reported.
+
+The M5 tracks lie 48 nm apart, so 40 um is no whole number of tracks. Each pin
+moves 833 tracks, 39.984 um, and keeps its width, layer and place in the order.
+Every die pin keeps its input buffer where the base placed it, below the slice
+pin, and the net from the die pin to the buffer takes the jog. No cell is then
+added or moved, and the nets from the buffers to the slices keep their wires.
+The jog loads the outside driver with 40 um of wire. Extracted, it costs about
+40 ps at SS, 29 ps at the port and 11 ps in the slower input buffer, so the ECO
+times the fabric paths on the extracted routes and moves each port buffer on a
+path within 10 ps of setup to the next faster threshold voltage. The footprint
+and the wires stay. In run R55 this took 13 buffers, and the worst fabric path
+went from -2.1 to +4.7 ps of setup. The spare cells were not needed.

@@ -540,3 +540,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - no difference from the RTL: the arrays that synthesis widens listed under [[retimed]], the slices' chain inputs held as inserted scan; rtl proves every output and macro input at both levels and every top register, the slice's 1,558 undecided points pass 64 random runs; a copy of the RTL with one next-line bit inverted fails
+   * - R55
+     - rsc_top ECO
+     - fabric pin and budget ECO on R38's routed top, final stage, GDS and sign-off without the DRC deck
+     - -53.9 (extracted, sign-off, the base's paths); fabric paths at 550 ps +5.7
+     - -11.89
+     - -19.8 at FF (the base's); fabric paths +19.1 at FF
+     - 
+     - 0 in the routing window
+     - 12,163 (R38's, 13 port buffers on SLVT)
+     - 594 response pins of slices 2 and 3 moved 39.984 um west, nets routed in a window of the top and copied back (the whole top's router reached 25 GB in a tenth of a pass); the jog cost about 40 ps, so 13 port buffers went to SLVT (fabric setup -2.1 to +4.7 ps in the flow); 13 instances changed (0.02%); frozen and equiv pass

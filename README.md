@@ -36,6 +36,14 @@ simulation, IR drop and power pass. The slice's run (R37's database under
 the current configuration) is SIGNOFF OPEN with 27 checks passed, open on
 timing alone. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
 
+The fabric pin and budget ECO (run R55, `make eco`, `signoff/rsc_top_eco.toml`)
+moves the 594 response pins of slices 2 and 3 39.984 um west on R38's routed
+top, routes their nets again and gives 13 port buffers a faster threshold
+voltage, 13 of 76,525 instances changed. At 550 ps no fabric path misses.
+Its sign-off, run without the DRC deck, the bench, coverage and mutants,
+passes frozen, equiv, structure, LVS trace and the layout checks it ran, and
+fails on the base's own timing, slew and clock misses listed below.
+
 ## Targets and results
 
 The table below gives each target of the specification against the latest
@@ -115,9 +123,10 @@ These are computed figures; no layout of that outline has been run.
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), `SLICE_ECO=incremental` with new and resized cells and a route of the changed nets only (run R39, about 15 GB, not yet routed), or `SLICE_ECO=repair` with a new route of the whole slice |
+| `make eco` | the fabric pin and budget ECO on the routed top (after `make top-final`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; run R55) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each |
-| `make signoff` | every level to GDS and the full sign-off, then `make checks` |
+| `make signoff` | every level to GDS and the full sign-off, the ECO and its sign-off (`signoff/rsc_top_eco.toml`), then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views (GDS, netlist, SPEF, SDC of each level, the slice's LEF and Liberty) under `build/views`; fails while a level has no final database |
 
@@ -136,9 +145,10 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 | `tb/` | self-checking testbench, reference model, scan shift and four-state benches |
 | `model/` | Murphi models of the ordering and credit protocol |
 | `constraints/` | SDC of each level, both modes |
+| `eco/` | the fabric pin and budget ECO: its constraints, scripts and make targets |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points (written by `flow/rsc_top/feed_points.tcl`) and the pending list |
-| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation, the ECO's changed instances) and the layout picture |
 | `doc/` | specification, interface, design review and protocol model check |
 | `runs/` | run table and records |
 
@@ -205,4 +215,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   ECO forms (`eco.tcl`, `eco_incremental.tcl`, `eco_threshold.tcl`).
 - The slice flow's content stamps are shared by every stage after synthesis, so
   a change to any layout hook reruns the slice from its floorplan.
-- Not built: the ECO for the fabric pin and budget change.
+- The fabric pin ECO (R55) carries the base's misses over unchanged (setup
+  -53.9 ps, hold -19.8 ps at FF, output hold, slew, clocks, router markers),
+  since it changes only the response pins' nets and 13 port buffers. Its
+  jog cost about 40 ps where 5 ps had been planned, which leaves the fabric
+  paths about 5 ps of setup at 550 ps. Its sign-off has not run the DRC
+  deck, and `make eco` has run stage by stage, not as one command.
