@@ -162,13 +162,68 @@ instances, 6.67%, and failed with exit 1.
 5. Sign-off
 ===========
 
-R55x
+No whole run finished. Twice the script's guard stopped a run when the
+machine's free memory fell under 6 GB beside other routing runs, so the
+checks were run in parts on the final database (``build/logs/r55_signoff_*.log``).
+The table gives each check's last result on the final database.
+
+.. list-table:: Sign-off of ``rsc_top_eco`` on the final database
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - frozen
+     - pass, 6 of 6
+     - ports, logic, clock tree, placement, pin order and outline as the base
+   * - equiv (against the base's netlist), rtl, structure
+     - pass
+     - with ``scan_en``, ``test_mode`` and the slices' chain inputs at 0
+   * - slack
+     - fail, the base's
+     - setup -53.9 ps at SS (1,021 endpoints, as the base), hold -19.8 ps at
+       FF, output hold -28.6 ps at FF on ``scan_out``; fabric paths at 550 ps:
+       setup +5.7 ps at SS, hold +19.1 ps at FF
+   * - electrical
+     - fail, the base's
+     - slew 0.411 ns against 0.32 at SS on 126 pins of the completion combiner
+   * - parasitics, corners
+     - pass
+     - 
+   * - routing
+     - fail, the base's
+     - the same 133 router markers (132 M6 at the slices' side edges, one M5
+       at ``rp_req_hdr[79]``); opens and shorts pass
+   * - lvs (trace), placement, grid, macros, power, ir, gatesim
+     - pass
+     - 
+   * - levels
+     - open
+     - the slice's own run is open
+   * - goals
+     - fail
+     - bench figures not measured (bench not run); die area 107,310 um2
+       against the frozen outline's 108,300 (R38 predates that outline)
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for ``rsc_top_eco``
+   * - clocks, constrained, exceptions
+     - not judged
+     - the run was stopped in its constraint audit
+   * - sdc, constrained, exceptions (early run, ideal clocks)
+     - R55E
+     - 
 
 6. Not run or not checked
 =========================
 
-- The DRC deck, the bench, coverage and mutants were left out of the sign-off
-  run. The RTL is unchanged, and the deck is the slowest check at the top.
+- The DRC deck, the bench, coverage, mutants and crossings were left out of
+  the runs on the final database, and clocks, constrained and exceptions were
+  not judged there with propagated clocks. The RTL is unchanged, and the deck
+  is the slowest check at the top. Crossings passed on the first database,
+  whose netlist differs only in the 13 buffers' threshold voltage.
+- ``runs/signoff.csv`` has no row for the ECO, since no whole run with
+  ``--record`` finished.
 - The repair branch of ``fabric_pins.tcl`` has not run, since no fabric path
   missed on the global routes. Its timing procedures moved to
   ``eco/fabric_timing.tcl`` after its run; the repair session ran them.
