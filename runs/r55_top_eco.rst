@@ -211,8 +211,8 @@ The table gives each check's last result on the final database.
      - not judged
      - the run was stopped in its constraint audit
    * - sdc, constrained, exceptions (early run, ideal clocks)
-     - R55E
-     - 
+     - pass, 21, 19 and 3 items
+     - the 550 ps fabric budgets against the ECO's targets
 
 6. Not run or not checked
 =========================

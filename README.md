@@ -39,10 +39,13 @@ timing alone. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
 The fabric pin and budget ECO (run R55, `make eco`, `signoff/rsc_top_eco.toml`)
 moves the 594 response pins of slices 2 and 3 39.984 um west on R38's routed
 top, routes their nets again and gives 13 port buffers a faster threshold
-voltage, 13 of 76,525 instances changed. At 550 ps no fabric path misses.
-Its sign-off, run without the DRC deck, the bench, coverage and mutants,
-passes frozen, equiv, structure, LVS trace and the layout checks it ran, and
-fails on the base's own timing, slew and clock misses listed below.
+voltage, 13 of 76,525 instances changed. At 550 ps every fabric path meets
+its budget (setup +5.7 ps at SS, hold +19.1 ps at FF). Its sign-off ran in
+parts, without the DRC deck, the bench, coverage and mutants: frozen, equiv
+against the base, rtl, structure, LVS trace, IR drop, power, gate
+simulation and the early constraint checks pass, and slack, slew and routing
+fail on the base's own misses, unchanged. Clock checks were not judged on
+its final database.
 
 ## Targets and results
 
@@ -66,6 +69,8 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | DRC, LVS trace, antenna | clean | slice clean; top clean in the 226 windows the deck ran, traced, no antenna rules in the kit | R37, R36 |
 | top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 37.2 ps at FF, 21.9 at SS | R37 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R55 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | 13 port buffers resized (0.02% of 76,525), 594 die pins moved | R55 |
 | SLVT share | <= 32% | slice 9.7%, top 18.9% (routed) | R37, R38 |
 | slice utilisation | 54% | 54.8% routed | R37 |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
