@@ -212,7 +212,16 @@ The table gives each check's last result on the final database.
      - the run was stopped in its constraint audit
    * - sdc, constrained, exceptions (early run, ideal clocks)
      - pass, 21, 19 and 3 items
-     - the 550 ps fabric budgets against the ECO's targets
+     - see below: the 550 ps target does not bind
+
+The same early run with the base constraints in both modes, 450 ps at the
+fabric ports (a copy of the configuration under ``build/neg``,
+``build/logs/r55_signoff_early_base_sdc.log``), also passed sdc with 21 items.
+The configuration's own ``fab*`` entry of 550 ps in ``func`` is therefore not
+the bar that sign-off holds the constraints to: the locked entry of 450 ps for
+the same ports and mode comes first. The 550 ps budget rests on
+``eco/rsc_top_eco.sdc`` alone, which sign-off read (its effective SDC gives
+0.55 ns on every ``fab*`` port in ``func``), and on the slack figures above.
 
 6. Not run or not checked
 =========================
@@ -224,6 +233,8 @@ The table gives each check's last result on the final database.
   whose netlist differs only in the 13 buffers' threshold voltage.
 - ``runs/signoff.csv`` has no row for the ECO, since no whole run with
   ``--record`` finished.
+- No configuration that makes sign-off hold the constraints to 550 ps was
+  found (section 5).
 - The repair branch of ``fabric_pins.tcl`` has not run, since no fabric path
   missed on the global routes. Its timing procedures moved to
   ``eco/fabric_timing.tcl`` after its run; the repair session ran them.

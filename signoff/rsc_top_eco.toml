@@ -79,7 +79,8 @@ sdc  = ["eco/rsc_top_eco.sdc"]
 
 # The functional budgets are the specification's, with the ECO's 550 ps at
 # every fabric pin. Every port gets the same driver and load, and shift mode
-# keeps the base budgets.
+# keeps the base budgets. The locked fab* entry of 450 ps matches first, so
+# sign-off passed the base constraints against this file too (run R55).
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"

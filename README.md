@@ -225,4 +225,8 @@ Each item below is also a row of `signoff/pending` or of the design review
   since it changes only the response pins' nets and 13 port buffers. Its
   jog cost about 40 ps where 5 ps had been planned, which leaves the fabric
   paths about 5 ps of setup at 550 ps. Its sign-off has not run the DRC
-  deck, and `make eco` has run stage by stage, not as one command.
+  deck, and `make eco` has run stage by stage, not as one command. The
+  550 ps entry of `signoff/rsc_top_eco.toml` does not bind, since the locked
+  450 ps entry for the same ports comes first: an early run with the base
+  constraints also passed `sdc`, so the budget rests on
+  `eco/rsc_top_eco.sdc` and the slack figures.
