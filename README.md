@@ -36,6 +36,17 @@ simulation, IR drop and power pass. The slice's run (R37's database under
 the current configuration) is SIGNOFF OPEN with 27 checks passed, open on
 timing alone. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
 
+The fabric pin and budget ECO (run R56, `make eco`, `signoff/rsc_top_eco.toml`)
+moves the 594 response pins of slices 2 and 3 39.984 um west on R38's routed
+top, routes their nets again and gives 13 port buffers a faster threshold
+voltage, 13 of 76,525 instances changed. At 550 ps every fabric path meets
+its budget (setup +5.7 ps at SS, hold +19.1 ps at FF). Its sign-off ran in
+parts, without the DRC deck, the bench, coverage and mutants: frozen, equiv
+against the base, rtl, structure, LVS trace, IR drop, power, gate
+simulation and the early constraint checks pass, and slack, slew and routing
+fail on the base's own misses, unchanged. Clock checks were not judged on
+its final database.
+
 ## Targets and results
 
 The table below gives each target of the specification against the latest
@@ -58,6 +69,8 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | DRC, LVS trace, antenna | clean | slice clean; top clean in the 226 windows the deck ran, traced, no antenna rules in the kit | R37, R36 |
 | top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 37.2 ps at FF, 21.9 at SS | R37 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | 13 port buffers resized (0.02% of 76,525), 594 die pins moved | R56 |
 | SLVT share | <= 32% | slice 9.7%, top 18.9% (routed) | R37, R38 |
 | slice utilisation | 54% | 54.8% routed | R37 |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
@@ -115,9 +128,10 @@ These are computed figures; no layout of that outline has been run.
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), `SLICE_ECO=incremental` with new and resized cells and a route of the changed nets only (run R39, about 15 GB, not yet routed), or `SLICE_ECO=repair` with a new route of the whole slice |
+| `make eco` | the fabric pin and budget ECO on the routed top (after `make top-final`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; run R56) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
-| `make signoff` | every level to GDS and the full sign-off, then `make checks` |
+| `make signoff` | every level to GDS and the full sign-off, the ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
 | `make pin-map-diff` | the top pins whose place differs between the base and the ECO revision |
@@ -137,9 +151,10 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 | `tb/` | self-checking testbench, reference model, scan shift and four-state benches |
 | `model/` | Murphi models of the ordering and credit protocol |
 | `constraints/` | SDC of each level, both modes |
+| `eco/` | the fabric pin and budget ECO: its constraints, scripts and make targets |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points (written by `flow/rsc_top/feed_points.tcl`) and the pending list |
-| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation), the layout and floorplan pictures, and the hand-off view and pin map scripts |
+| `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation, the ECO's changed instances), the layout and floorplan pictures, and the hand-off view and pin map scripts |
 | `doc/` | specification, interface, integration notes with the base revision's pin map (generated by `make views`), design review and protocol model check |
 | `runs/` | run table and records |
 
@@ -205,4 +220,13 @@ Each item below is also a row of `signoff/pending` or of the design review
   rounds of `eco_threshold.tcl`, whose tests differ.
 - The slice flow's content stamps are shared by every stage after synthesis, so
   a change to any layout hook reruns the slice from its floorplan.
-- Not built: the ECO for the fabric pin and budget change.
+- The fabric pin ECO (R56) carries the base's misses over unchanged (setup
+  -53.9 ps, hold -19.8 ps at FF, output hold, slew, clocks, router markers),
+  since it changes only the response pins' nets and 13 port buffers. Its
+  jog cost about 40 ps where 5 ps had been planned, which leaves the fabric
+  paths about 5 ps of setup at 550 ps. Its sign-off has not run the DRC
+  deck, and `make eco` has run stage by stage, not as one command. The
+  550 ps entry of `signoff/rsc_top_eco.toml` does not bind, since the locked
+  450 ps entry for the same ports comes first: an early run with the base
+  constraints also passed `sdc`, so the budget rests on
+  `eco/rsc_top_eco.sdc` and the slack figures.
