@@ -100,13 +100,15 @@ set_input_delay {*}$outside -min   0 [get_ports rst_n]
 set_input_delay {*}$outside -max 600 [get_ports port_enable]
 set_input_delay {*}$outside -min   0 [get_ports port_enable]
 
+set gated_outputs [get_ports {fab_req_valid fab_active}]
+
 # port_enable is ANDed into fab_req_valid and fab_active without a register.
 # It rises at the top's clk edge E, and both registers behind the gate are
 # still low after edge E + 3, because the slice leaves reset only then. An
 # assertion in rsc_slice checks this, so the fabric sees the gate rise from
 # edge E + 5 at the earliest, and three cycles leave two of margin.
-set gated_outputs [get_ports {fab_req_valid fab_active}]
 set_multicycle_path -setup 3 -from [get_ports port_enable] -to $gated_outputs
+# The hold check stays at the launch edge, two cycles before the setup edge
 set_multicycle_path -hold  2 -from [get_ports port_enable] -to $gated_outputs
 
 # Slice number
