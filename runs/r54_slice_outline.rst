@@ -81,3 +81,40 @@ path and went no further.
 R54b added the delay cells behind input ports and was stopped in its tree
 stage once R54's sign-off showed the unbuffered ports. R54c carries every
 change from the floorplan on.
+
+R54c (``build/logs/r54c_slice.sh``, commit 23ff637) put the input buffer
+back beside the gate, moved the west outputs' budget to 620 ps and
+``port_enable``'s to 600 ps, and added the port hold delays.
+
+.. code-block:: text
+
+   placed: WNS -6.46 ps, TNS -32.0 ps
+   after the tree: setup +0.03 ps, hold -24.2 ps against the 10 ps margin, 23 hold buffers, 65 port hold delay cells
+   global route: 517,447 um; setup -39.5 ps at line_even_out[143], 26 more port hold delay cells
+   detailed route: 0 violations, 441,372 um, 1 h 07 min, peak 19.2 GB
+   threshold ECO: setup -90.7 to -11.1 ps after its setup round, hold -15.4 to -5.1 ps
+   final: 43,432 instances, 6,224 um2 of standard cells, 56.1% of the core less its macros
+
+The ECO's last line read setup -1,261.5 ps after its hold round. A timer
+session of its own on the same database and parasitics
+(``build/scratch/r54cq/q.tcl``) reads setup -12.6 ps at
+``port_enable`` to ``u_response_port.lookup_enable``, -4.0 ps at
+``cmd_out[49]``, and hold -5.5 ps at ``fab_rsp_data[6]`` and -5.1 ps at a
+buffer macro's address input, so the ECO's figure is a fault of its own
+session that is not yet found. Before the ECO, setup read -90.7 ps: the
+line select copies hang on leaves up to 72.5 ps after the mean, and the
+620 ps output budget takes 30 ps more from their paths to the line bus
+outputs than 650 did. The tighter output budget therefore trades the
+crossings against the select paths, and the 56.1% utilisation is over the
+54% that the outline was sized for, by the input buffers and the port hold
+cells.
+
+3. Open
+=======
+
+- The select copies' clock arrival, up to 72.5 ps after the mean, binds the
+  line bus outputs; the threshold ECO brings it to about 55 ps only.
+- ``port_enable`` to the response port still misses by 12.6 ps at 600 ps.
+- Hold on the fabric response inputs and the buffer macros' address inputs
+  is within 6 ps after the port hold delays.
+- Utilisation 56.1% against 54%.

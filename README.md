@@ -7,34 +7,27 @@ address-interleaved line slices, and returns completions in PCIe order at one
 OpenROAD-flow-scripts, as a top level and four copies of one hardened line slice
 partition, 22 SRAM macros in all. `STREAMS` is 8.
 
-![Routed top](runs/top_routed.png)
+![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the routed top of run R38, 485.30 x 220.59 um: the west
-column of the top's own logic with the two request table macros, the four
-line slices in a row east of it (drawn as their abstracts under the top's
-supply mesh: M9 straps in groups of three and M8 straps every 3.33 um), the
-fabric pins below each slice on the south edge and the request and
-completion pins below the column. It is the flow's own final picture
-(`final_all`), scaled down to 800 pixels. The routed slice alone is
-`runs/slice_routed.png` (run R17).
+The picture shows the top of run R55 after its clock tree, in the outline of
+the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture`): the four
+line slices in a row, the two request table macros at the west edge, the
+top's own cells coloured by unit in the west column, and the pin groups on
+the die edges (root port and fabric pins on the south edge). The routed top
+of run R38 in the earlier outline is `runs/top_routed.png`.
 
-**The design is not signed off.** Both levels are routed to GDS and have a
-full sign-off run on their final databases. The top (run R38) ends its full
-run SIGNOFF FAIL on three items that need no layout change: IR drop passed
-(1.95% and 1.11%) under a pending row of R36, the sign-off record still held
-R36's figures, and the functional exception on the slices' scan inputs took
-the bound off slice 0's crossing from `reg_clk`. The row and the exception
-were then corrected. A run of the changed checks alone with `--record`
-(`build/logs/r38b_top_signoff_timing.log`) gave the same slack but had not
-finished its constraint checks when the session ended, so the narrowed
-exception is not yet confirmed and `runs/signoff.csv` still holds R36's
-figures (pending row `rsc_top:record`). It stays open on timing (setup
--53.9 ps, hold -19.8 ps at FF, output hold -28.6 ps), clock port skew and
-slew, design slew, the 133 router markers, size and the slice level. DRC,
-LVS trace, RTL comparison, equivalence, structure, crossings, gate-level
-simulation, IR drop and power pass. The slice's run (R37's database under
-the current configuration) is SIGNOFF OPEN with 27 checks passed, open on
-timing alone. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
+**The design is not signed off.** This version lays both levels out again in
+the outline of the RTL freeze. The slice (run R54, then R54c with the fixes of
+R54's sign-off) is routed to GDS with 0 router violations; see the table below
+for R54c's sign-off. The top (run R55) has reached its global route: 0
+overflow, and the rest of its route, final stage and sign-off are the next
+work. The latest routed top with a full sign-off run is still R38 in the
+earlier outline: SIGNOFF FAIL, open on setup -53.9 ps, hold -19.8 ps at FF,
+output hold, clock port skew and slew, design slew, 133 router markers and
+the slice level. Those misses are the ones that R54 and R55 answer in the
+flow: pins clear of the straps, design and hold repair on the global routes,
+the outlets balanced to the port registers, the table macros on their own
+leaves. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
 
 The fabric pin and budget ECO (run R56, `make eco`, `signoff/rsc_top_eco.toml`)
 moves the 594 response pins of slices 2 and 3 39.984 um west on R38's routed
