@@ -72,3 +72,33 @@ that OpenROAD lacks (``all_fanout``, now the timer's ``get_fanout``).
    [INFO FLW-1011] 3 scan outlet delay cells, outlets -5.1 ps early at SS and 15.5 at FF
    setup repair: 2,157 endpoints, worst tenth repaired, -112.5 to -22.3 ps (R38: -35.5 ps), 4,213 s
    scan hold: 5,328 buffers in 6 rounds; stock hold repair 2,317 and 288 (shift) buffers
+
+4. Global route
+===============
+
+.. code-block:: text
+
+   GRT: 0 overflow, 714,752 um, 82,921 nets (R38: 711,538 um)
+   before the repair: WNS -76.4 ps, TNS -37.8 ns, hold -20.3 ps (R38: -100.9 ps, -33.9 ns)
+   setup repair, worst tenth, 15 ps margin: -47.3 ps at u_request_splitter/g_head[0].next_line_q[50]
+   design repair: no pin of the combiner or the request table over the slew limit
+   hold repair, func: 827 buffers, stopped at its 1% cap (RSZ-0060); shift: 155 buffers
+   [INFO FLW-1013] scan outlets -22.0 ps early at SS and 2.1 at FF against 920 port registers
+   after the repair: WNS -48.5 ps, TNS -26.7 ns, hold -0.3 ps; 2,757 s for the stage
+
+Design and hold repair on the global routes did what R38 left undone: the
+combiner's and the request table's select nets no longer exceed the slew
+limit, and hold is within 0.3 ps of the 8 ps margin's goal at FF. The
+outlets sit 22 ps after the port registers' mean at SS and 2 ps before it
+at FF, inside the 50 ps of sign-off's port skew, where R38's read 75 ps.
+Setup is where R38 left it (-43.9 ps there), with twice its TNS. The only
+pins over the slew limit are the inputs of 56 spare cells south of slice 2
+(up to 0.391 ns), whose tie nets design repair leaves alone.
+
+5. Not run
+==========
+
+The detailed route, the final stage and sign-off of R55 did not run in this
+session; the global-routed database (``5_1_grt.odb``) is their start. The
+setup misses (-48.5 ps, the splitter's next-line and page registers and the
+table read) and the spare cells' tie nets are the next work at this level.

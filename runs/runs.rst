@@ -540,6 +540,36 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - no difference from the RTL: the arrays that synthesis widens listed under [[retimed]], the slices' chain inputs held as inserted scan; rtl proves every output and macro input at both levels and every top register, the slice's 1,558 undecided points pass 64 random runs; a copy of the RTL with one next-line bit inverted fails
+   * - R54
+     - rsc_slice
+     - floorplan to GDS, full sign-off (R54a, R54b stopped in the tree stage)
+     - -5.92 placed; -11.6 (extracted, sign-off)
+     - -0.075 placed
+     - -11.1 at SS, -17.2 at FF
+     - 0
+     - 0
+     - 5,965
+     - frozen outline 86.454 x 204.12 um; pins 72 nm clear of the straps; crossing gate straight from the input pin: crossings meet 120 ps but sign-off fails port_buffers on 1,028 inputs; hold on the fabric inputs; 53.8% utilisation
+   * - R54c
+     - rsc_slice
+     - floorplan to GDS, full sign-off
+     - -6.46 placed; -13.5 (extracted, sign-off, port_enable), output -4.0
+     - -0.032 placed
+     - -5.3 at FF (15 endpoints)
+     - 0
+     - 0
+     - 6,224
+     - input buffer beside the crossing gate, west outputs at 620 ps, port_enable at 600 ps, port hold delay cells; port buffers pass, one slew pin over (0.3238 ns); 56.1% utilisation against 54%
+   * - R55
+     - rsc_top
+     - synthesis to global route (R55a stopped in the tree stage)
+     - -39.1 placed; -22.3 after the tree (worst tenth); -48.5 on the global routes after repair
+     - -0.26 placed; -26.7 on the global routes
+     - -0.3 on the global routes
+     - 0
+     - 
+     - 10,672 placed
+     - frozen outline 489.456 x 222.480 um; five reset registers kept; design and hold repair on the global routes (no combiner or table pin over the slew limit); outlets 22 ps from the port registers' mean; spare cells' tie nets over the slew limit
    * - R56
      - rsc_top ECO
      - fabric pin and budget ECO on R38's routed top, final stage, GDS and sign-off without the DRC deck

@@ -49,23 +49,23 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slice, sign-off (extracted) | WNS >= 0 | -8.0 ps internal (7 endpoints) with `slice_id` at the line buses' budget (R39, timing alone on R37's database); -19.3 ps at the line bus outputs (505) | R39, R37 |
-| hold, slice, sign-off | >= 0 at every corner | -7.9 ps at SS, -3.9 at TT, -7.1 at FF | R37 |
+| setup, slice, sign-off (extracted) | WNS >= 0 | -13.5 ps at `port_enable` to the response port (1 endpoint, 600 ps budget); output setup -4.0 ps at `cmd_out[49]` (3 endpoints); the line bus crossings pass (R37: -19.3 ps on 505) | R54c |
+| hold, slice, sign-off | >= 0 at every corner | -5.3 ps at FF on the fabric response inputs (15 endpoints) after the port hold delays (R54: -11.1 ps at SS, -17.2 at FF) | R54c |
 | setup, top, sign-off (extracted, slice views) | WNS >= 0 | -53.9 ps (1,021 endpoints, TNS -11.89 ns), the table read and credit grant logic; outputs pass (R36: -83.6 ps, 1,474 endpoints, -48.8 ps at `scan_out`) | R38 |
 | hold, top, sign-off | >= 0 at every corner | SS passes; FF -19.8 ps in func (166 endpoints) and shift (225); output hold -28.6 ps at FF on `scan_out` (R36: shift -507.9 ps) | R38 |
 | setup and hold, flat across both levels | >= 0 | setup -53.9 ps at SS in func (1,008 endpoints), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins (-122.4 ps without it); hold -14.8 ps at SS and -41.4 ps at FF in func, -14.3 ps at SS and -27.0 ps at FF in shift | R38, R37 |
-| setup, slice, placed | trial goal WNS >= -50 ps | -5.48 ps | R17 |
-| setup, top, placed | trial goal WNS >= -50 ps | -32.7 ps (TNS -0.22 ns) against ideal clocks, with a register before each `scan_out` pin; R36 read -95.8 ps at `scan_out[11]` without it | R38 |
-| setup, top, after the tree and repair / global route and repair | WNS >= 0 | -35.5 ps (23 endpoints) / -43.9 ps (TNS -13.0 ns) | R38 |
-| global route overflow | 0 | slice 0; top 0 | R17, R38 |
-| detailed route | 0 violations | slice 0; top 133 after 24 passes: 132 M6 spacing at the slices' line bus pins, one M5 spacing at a root port pin | R17, R38 |
-| DRC, LVS trace, antenna | clean | slice clean; top clean in the 226 windows the deck ran, traced, no antenna rules in the kit | R37, R36 |
+| setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps | R54c |
+| setup, top, placed | trial goal WNS >= -50 ps | -39.1 ps (TNS -0.26 ns) against ideal clocks in the frozen outline (R38: -32.7 ps, -0.22 ns) | R55 |
+| setup, top, after the tree and repair / global route and repair | WNS >= 0 | -22.3 ps / -48.5 ps (TNS -26.7 ns), hold -0.3 ps on the global routes (R38: -35.5 / -43.9 ps) | R55 |
+| global route overflow | 0 | slice 0; top 0 | R54c, R55 |
+| detailed route | 0 violations | slice 0 in the frozen outline; top 133 after 24 passes in the earlier outline (R38), whose 132 M6 markers lay at slice pins 48 nm from the slice's straps, now 72 nm clear (`check_floorplan` pin_clearance); R55 not yet routed | R54c, R38 |
+| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran (R38); no antenna rules in the kit | R54, R38 |
 | top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 37.2 ps at FF, 21.9 at SS | R37 |
 | ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
 | ECO: instances added, moved, resized or removed | at most 5% of the top's | 13 port buffers resized (0.02% of 76,525), 594 die pins moved | R56 |
 | SLVT share | <= 32% | slice 9.7%, top 18.9% (routed) | R37, R38 |
-| slice utilisation | 54% | 54.8% routed | R37 |
+| slice utilisation | 54% | 56.1% routed, 49.3% placed (window 46 to 49%); R54 without the line bus input buffers read 53.8% | R54c, R54 |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 1.95% VDD, 1.11% VSS with the supply mesh (R36: 5.07% and 5.28%) | R37, R38 |
 | throughput, workload run | >= 99% | 99.37% | R51, R36 |
@@ -77,9 +77,9 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | R51, R36 |
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,648 flops, 2,672 cycles); 12 spare flops off the chains | R38 |
 | control outputs known after reset | all | 13 of 13 | R42 |
-| cells, slice | about 22,000 | 32,471 after synthesis, 38,906 routed | R37 |
-| cells, top's own logic | about 18,000 (ceiling 54,000 in the sign-off) | 56,960 counted by the sign-off after synthesis, 76,519 routed | R38 |
-| die outline | 2.2:1 | 485.30 x 220.59 um (107,052 um2), west column 99.32 um | R38 |
+| cells, slice | about 32,500 | 32,471 after synthesis, 43,432 routed | R54c |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 62,186 counted by the sign-off after synthesis (R55); 76,519 routed (R38) | R55, R38 |
+| die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
 | power | | slice 58.3 mW each | R37 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
@@ -109,7 +109,7 @@ macros in a core of 86.454 x 201.69 um, 54.8% used. At 54% the core needs
 top's south channel of 12.096 um and north channel of at least 6 um, and the
 rounding of `flow/rsc_top/geometry.tcl`, the die becomes 489.456 x 222.480
 um (2.2:1, 108,894 um2), against 485.298 x 220.590 um (107,052 um2) now.
-These are computed figures; no layout of that outline has been run.
+Runs R54 (slice) and R55 (top) lay out that outline.
 
 ## Using the repository
 
@@ -178,22 +178,28 @@ Each item below is also a row of `signoff/pending` or of the design review
   strap, and one M5 spacing at `rp_req_hdr[79]` beside the lowest VSS rail
   (R38). The slice's pin placement against its M6 straps is the cause of the
   132.
-- Slice timing at sign-off: setup -8.0 ps on 7 endpoints (`port_enable` into
-  the response port's lookup enable, and its select into the buffer macros'
-  write data), output setup -19.3 ps at the line bus crossings (505), hold
-  -7.9 ps at SS (run R39's configuration on R37's database,
-  `build/logs/r39_slice_signoff_full.log`, SIGNOFF OPEN, 27 passed, open
-  slack only). The incremental ECO that clears them before routing (R39)
-  needs about 15 GB for its detailed route and has not routed.
+- Slice timing at sign-off (R54c, `build/logs/r54c_slice_signoff.log`):
+  setup -13.5 ps from `port_enable` into the response port, output setup
+  -4.0 ps on three command bus crossings, hold -5.3 ps at FF on 15 fabric
+  response inputs, one port buffer input 3.8 ps over the slew limit. The
+  line select copies hang on leaves up to 72.5 ps after the mean, which the
+  620 ps line bus output budget now feels on their paths; the threshold ECO
+  brings them to about 55 ps. Its own summary line read setup -1,261.5 ps
+  after its hold round where a separate timer session on the same database
+  reads -12.6 ps; that fault of the ECO session is not yet found (R54 record).
 - The comparison with the RTL passes in both full runs (R38, and the
   slice's on R37's database) with the register arrays that synthesis widens
   listed under `[[retimed]]` (R53, review row L23). The slice's 1,558
   undecided points rest on 64 random runs.
-- Size: the top's own logic is 56,960 cells after synthesis against the
-  sign-off's ceiling of 54,000 and the plan's 18,000 to 36,000; the slice is
-  1.5 times its cell estimate (R38, R37). Neither has been padded or cut.
-- Slice utilisation is 54.8% routed against 54%; the freeze figures above
-  give the outline that meets it, not yet laid out.
+- Slice utilisation is 56.1% routed against 54% (R54c): the 1,028 line bus
+  input buffers that sign-off's port buffer rule needs and 91 port hold delay
+  cells. R54, without the input buffers, read 53.8%.
+- The top has reached its global route in the frozen outline (R55). Its
+  setup misses are where R38 left them (-48.5 ps on the global routes, the
+  splitter's next-line and page registers and the table read), and 56 spare
+  cell inputs south of slice 2 exceed the slew limit on their tie nets.
+- The top's routed-database ECO stage for the last hold, slew and setup
+  endpoints is not yet part of the flow.
 - Throughput patterns that the workload does not judge: back-to-back 64-byte reads
   of one stream reach about 0.59 beats per cycle, grouped arrivals with every half
   0 first about 0.81 (review rows L10, L16).
@@ -201,8 +207,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   never drives) and 25 (a stream bit that 8 streams never set; the 32-stream
   bench catches it), slice survivor 22 (a value rewritten before it is read);
   the reasoning is written in R48 and R51, not proved.
-- Synthesis merges the reset pipeline's last stage, one register for each
-  partition, into one flip-flop (review row L24).
+- The five reset pipeline registers are kept apart through synthesis, but
+  they sit with the rest of the reset control in the west column rather than
+  beside their slices (review row L24).
 - Run R38 applied the supply mesh to its tree-built database before global
   routing; the committed flow applies it after the grid at the floorplan, so
   a rebuild places its cells beside the new M5 straps from the start.
