@@ -9,6 +9,7 @@
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow rsc_top geometry.tcl]
 source [file join $eco_dir fabric_timing.tcl]
+source [file join $eco_dir window_route.tcl]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
@@ -32,11 +33,7 @@ report_fabric "base pins"
 # ============================================================================
 
 # Each cell's master and place, to find what the repair changes
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-}
+set before [eco_snapshot $block]
 
 # ============================================================================
 # Pin moves
@@ -155,19 +152,8 @@ set worst [report_fabric "moved pins, global routes"]
 if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
   global_route -start_incremental
   repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
   remove_fillers
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  eco_legalise $block $before
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
@@ -183,67 +169,15 @@ set touched [dict create]
 foreach net $moved_nets {
   dict set touched [$net getName] $net
 }
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box  [$inst getBBox]
-  set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getSigType] eq "CLOCK"} {
-    utl::error FLW 1109 "the ECO would route clock net $name again"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 1110 "$changed cells new, resized or moved; [dict size $touched] nets to route again"
+set changed_cells [eco_changed_cells $block $before]
+set touched [eco_clear_nets $block $changed_cells $touched]
+utl::info FLW 1110 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
 
 # ============================================================================
 # Guides
 # ============================================================================
 
-# The detailed router lays wires for every net that has guides, over any
-# wires it already has (slice ECO, runs R18 and R19), so only the changed
-# nets keep theirs. Each changed net's guides must reach its pins.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} continue
-  set guides [$net getGuides]
-  if {[llength $guides]} {
-    incr cleared
-  }
-  foreach guide $guides {
-    odb::dbGuide_destroy $guide
-  }
-}
-dict for {name net} $touched {
-  set guides [$net getGuides]
-  foreach bterm [$net getBTerms] {
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set reached 0
-    foreach guide $guides {
-      set box [$guide getBox]
-      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax]} {
-        set reached 1
-      }
-    }
-    if {!$reached} {
-      utl::error FLW 1111 "the guides of $name miss its die pin"
-    }
-  }
-}
-utl::info FLW 1112 "guides of $cleared unchanged nets removed"
+eco_keep_guides $block $touched
 
 # ============================================================================
 # Result

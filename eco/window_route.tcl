@@ -1,0 +1,303 @@
+# ============================================================================
+# window_route.tcl: changed nets routed in windows of the top
+# ============================================================================
+
+# The detailed router on the whole routed top grew to 25 GB in the first
+# tenth of its first pass, with 594 nets to route (run R56). A window keeps
+# only the cells and wires around some changed nets' guides, is routed in a
+# copy of the database, and its new wires are copied back.
+
+# ============================================================================
+# Changes against a snapshot
+# ============================================================================
+
+# Each cell's master and place
+proc eco_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+  }
+  return $before
+}
+
+# Names of cells new, resized or moved since the snapshot, fill left out
+proc eco_changed_cells {block before} {
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    lappend names $name
+  }
+  return $names
+}
+
+# Unchanged cells are held while the detailed placer legalises the rest
+proc eco_legalise {block before} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Signal nets of the named cells lose their wires, and the dict of them by
+# name comes back. A clock net is never routed again.
+proc eco_clear_nets {block cell_names {touched {}}} {
+  foreach name $cell_names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::error FLW 1109 "the ECO would route clock net $name again"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $touched
+}
+
+# ============================================================================
+# Guides
+# ============================================================================
+
+# The detailed router lays wires for every net that has guides, over any
+# wires it already has (slice ECO, runs R18 and R19), so only the changed
+# nets keep theirs. Each changed net's guides must reach its die pins.
+proc eco_keep_guides {block touched} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} continue
+    set guides [$net getGuides]
+    if {[llength $guides]} {
+      incr cleared
+    }
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  dict for {name net} $touched {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      utl::error FLW 1121 "changed net $name has no guides"
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set reached 0
+      foreach guide $guides {
+        set box [$guide getBox]
+        if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax]} {
+          set reached 1
+        }
+      }
+      if {!$reached} {
+        utl::error FLW 1111 "the guides of $name miss its die pin"
+      }
+    }
+  }
+  utl::info FLW 1112 "guides of $cleared unchanged nets removed"
+}
+
+# Box around a net's guides, {x0 y0 x1 y1}
+proc eco_guide_box {net} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Changed nets in groups, one a window, by the tile of the die that holds
+# the centre of each net's guides
+proc eco_windows {block names tile_um} {
+  set tile [expr {$tile_um * [$block getDefUnits]}]
+  set groups [dict create]
+  foreach name $names {
+    lassign [eco_guide_box [$block findNet $name]] x0 y0 x1 y1
+    set key [list [expr {int(($x0 + $x1) / 2 / $tile)}] [expr {int(($y0 + $y1) / 2 / $tile)}]]
+    dict lappend groups $key $name
+  }
+  return [dict values $groups]
+}
+
+# ============================================================================
+# Window route
+# ============================================================================
+
+# Whether a box misses the window {x0 y0 x1 y1}
+proc eco_outside {window x0 y0 x1 y1} {
+  lassign $window wx0 wy0 wx1 wy1
+  return [expr {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1}]
+}
+
+# Whether the box around a wire's points misses the window
+proc eco_wire_outside {window wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set xs {}
+  set ys {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return 1
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [eco_outside $window [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# Crops the loaded database to the guides of the named nets, 10 um wider on
+# every side, and routes them in detail. Nets whose wires reach the window
+# stay whole, with every cell that they connect, since the router checks
+# each net's connections at its end. Other cells stay if they lie in the
+# window. Nets outside the list lose their guides.
+proc eco_route_window {names drc_report maze_log} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![llength [$net getGuides]]} {
+      utl::error FLW 1121 "changed net $name has no guides"
+    }
+    lassign [eco_guide_box $net] net_x0 net_y0 net_x1 net_y1
+    set x0 [expr {min($x0, $net_x0)}]
+    set y0 [expr {min($y0, $net_y0)}]
+    set x1 [expr {max($x1, $net_x1)}]
+    set y1 [expr {max($y1, $net_y1)}]
+  }
+  set margin [expr {10 * $dbu}]
+  set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  utl::info FLW 1122 [format "routing window %.1f %.1f to %.1f %.1f um" \
+    {*}[lmap value $window {expr {$value / double($dbu)}}]]
+
+  set listed [dict create]
+  foreach name $names {
+    dict set listed $name 1
+  }
+  set kept_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {[dict exists $listed [$net getName]] || ($wire ne "NULL" && ![eco_wire_outside $window $wire])} {
+      dict set kept_nets [$net getName] 1
+    }
+  }
+
+  set kept_cells 0
+  foreach inst [$block getInsts] {
+    set box  [$inst getBBox]
+    set keep [expr {![eco_outside $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {!$keep && $net ne "NULL" && [dict exists $kept_nets [$net getName]]} {
+        set keep 1
+      }
+    }
+    if {$keep} {
+      incr kept_cells
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $kept_nets [$net getName]]} {
+      odb::dbNet_destroy $net
+    } elseif {![dict exists $listed [$net getName]]} {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+    }
+  }
+  utl::info FLW 1123 "$kept_cells cells and [dict size $kept_nets] nets kept around [llength $names] changed nets"
+
+  # Only the listed nets have guides, and the router keeps every other wire
+  detailed_route -output_drc $drc_report -output_maze $maze_log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+  set violations [detailed_route_num_drvs]
+  utl::info FLW 1124 "$violations detailed route violations left in the window"
+
+  foreach name $names {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      utl::error FLW 1125 "changed net $name has no wire after the detailed route"
+    }
+  }
+  return $violations
+}
+
+# ============================================================================
+# Splice
+# ============================================================================
+
+# The window keeps the ids of every cell, pin and net that it kept, so each
+# wire is copied as it is, with its pin connections. The copied nets'
+# guides have served their purpose.
+proc eco_splice {block window names} {
+  set copied 0
+  foreach name $names {
+    set net    [$block findNet $name]
+    set source [[$window findNet $name] getWire]
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 1131 "$name already has a wire"
+    }
+    if {$source eq "NULL"} {
+      utl::error FLW 1132 "$name has no wire in the routed window"
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $source
+    if {[$wire length] != [$source length]} {
+      utl::error FLW 1133 "$name copied with [$wire length] of [$source length] dbu of wire"
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    incr copied
+  }
+  utl::info FLW 1134 "$copied net wires copied from the routed window"
+}
+
+# Net names, one a line, from a file that must hold some
+proc eco_read_names {path} {
+  set file [open $path r]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  if {![llength $names]} {
+    utl::error FLW 1126 "$path lists no nets"
+  }
+  return $names
+}

@@ -1,0 +1,136 @@
+# ============================================================================
+# eco_closure.tcl: slew, hold and setup repair on the routed top
+# ============================================================================
+
+# The changed nets are routed in windows by eco_closure_route.tcl, and
+# eco_closure_fill.tcl fills the rows and writes the stage's database.
+
+set hook_dir [file dirname [file normalize [info script]]]
+source [file join $hook_dir .. .. eco window_route.tcl]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+
+set block [ord::get_db_block]
+set sdc   [file join $hook_dir .. .. constraints rsc_top.sdc]
+set fast  [lindex $::env(CORNERS) end]
+
+# ============================================================================
+# Parasitics and constraints
+# ============================================================================
+
+# Extracted parasitics. Estimates read beside them stop the resizer
+# (EST-0104), so the nets that the repair changes are timed without wire.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) .. base 6_final.spef]
+}
+
+# Port delays count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+source $sdc
+
+# Shift mode times reg_clk against clk, so the hold exceptions between the
+# two clocks are lifted first, since sourcing the constraints again adds to
+# those already read (as after the tree)
+proc closure_mode {mode} {
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  set ::SIGNOFF_MODE $mode
+  source $::sdc
+  unset ::SIGNOFF_MODE
+}
+
+proc closure_report {label} {
+  set worst [dict create max 1e6 min 1e6]
+  foreach type {max min} {
+    foreach path [find_timing_paths -path_delay $type -group_path_count 1] {
+      dict set worst $type [expr {min([dict get $worst $type], [get_property $path slack])}]
+    }
+  }
+  utl::info FLW 1201 [format "%s: setup %.1f ps, hold %.1f ps, %d slew violations" $label \
+    [dict get $worst max] [dict get $worst min] [sta::max_slew_violation_count]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set before [eco_snapshot $block]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+closure_report "routed top, func"
+
+# Slew at the completion combiner's and request table's wide fanouts
+repair_design_helper
+closure_report "after slew repair"
+
+# Hold in both modes
+set hold_margin $::env(TOP_CLOSURE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+closure_mode shift
+closure_report "shift"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+closure_report "after shift hold repair"
+closure_mode func
+
+# The scan outlets drive scan_out through one buffer each, with no cell in
+# the hold repair's reach that delays the data alone. A delay cell goes
+# between each outlet still short and its port buffer.
+set delays 0
+foreach round {1 2 3} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -to [get_ports scan_out*] -corner $fast \
+                  -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $path endpoint]]
+  }
+  if {![llength $short]} break
+  foreach port $short {
+    regexp {\[(\d+)\]} $port -> bit
+    set box    [[$block findInst scan_out_buffer$bit] getBBox]
+    set dbu    [$block getDefUnits]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins scan_out_buffer$bit/A] \
+      -buffer_name scan_out_delay${bit}_$round -net_name scan_out_delayed${bit}_$round \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    incr delays
+  }
+}
+utl::info FLW 1202 "$delays delay cells ahead of the scan_out buffers"
+
+# Setup, within a pass limit, since the whole repair after the tree took
+# 25 minutes (run R38)
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_CLOSURE_TNS_PERCENT) \
+  -max_passes $::env(TOP_CLOSURE_SETUP_PASSES) -skip_last_gasp -verbose
+closure_report "after setup repair"
+closure_mode shift
+closure_report "shift, after every repair"
+closure_mode func
+
+# ============================================================================
+# Legalisation and global routes
+# ============================================================================
+
+eco_legalise $block $before
+set changed_cells [eco_changed_cells $block $before]
+set touched [eco_clear_nets $block $changed_cells]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_closure_congestion.rpt
+eco_keep_guides $block $touched
+utl::info FLW 1203 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
+
+# ============================================================================
+# Windows
+# ============================================================================
+
+set windows [eco_windows $block [dict keys $touched] $::env(TOP_CLOSURE_WINDOW_UM)]
+set file [open $::env(RESULTS_DIR)/5_closure.windows w]
+foreach window $windows {
+  puts $file [join [lsort $window] " "]
+}
+close $file
+utl::info FLW 1204 "[llength $windows] routing windows"
+
+set file [open $::env(RESULTS_DIR)/5_closure.cells w]
+puts $file [join [lsort $changed_cells] "\n"]
+close $file
+
+write_db $::env(RESULTS_DIR)/5_closure_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_closure_grt.sdc
