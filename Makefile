@@ -135,10 +135,10 @@ ci-run-early-slice: CI_BENCH_THREADS = 2
 # ============================================================================
 
 # Each level is built to GDS and judged whole, the slice first, since the
-# top reads its views and its sign-off report, then the ECO on the routed
-# top, the hand-off views of both revisions, whose pin map the top's run
-# compares, and the project's own checks. A level that fails does not stop
-# the next one.
+# top reads its views and its sign-off report, then the top's closure stage
+# and the ECO on the routed top, the hand-off views of both revisions, whose
+# pin map the top's run compares, and the project's own checks. A level that
+# fails does not stop the next one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
@@ -146,6 +146,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
 	$(MAKE) --no-print-directory top-final       || status=1; \
+	$(MAKE) --no-print-directory top-eco         || status=1; \
 	$(MAKE) --no-print-directory eco             || status=1; \
 	$(MAKE) --no-print-directory views           || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \

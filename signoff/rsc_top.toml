@@ -15,10 +15,11 @@ patience = 4
 slice_views = "build/rsc_slice/results/asap7/rsc_slice/base"
 views       = "build/views"
 
+# The layout is that of the closure stage (make top-eco) on the routed top
 [files]
 synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
-odb   = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
-gds   = "build/rsc_top/results/asap7/rsc_top/base/6_final.gds"
+odb   = "build/rsc_top/results/asap7/rsc_top/closure/6_final.odb"
+gds   = "build/rsc_top/results/asap7/rsc_top/closure/6_final.gds"
 
 # ============================================================================
 # Macros and cell models
