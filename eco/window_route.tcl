@@ -11,37 +11,80 @@
 # Changes against a snapshot
 # ============================================================================
 
-# Each cell's master and place
+# Each cell's master, place and pin connections. The setup repair swaps
+# the pins of some gates, which changes their nets alone.
+proc eco_cell_state {inst} {
+  set box  [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName]=[$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient] $pins]
+}
+
 proc eco_snapshot {block} {
   set before [dict create]
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    dict set before [$inst getName] [eco_cell_state $inst]
   }
   return $before
 }
 
-# Names of cells new, resized or moved since the snapshot, fill left out
-proc eco_changed_cells {block before} {
+# Whether two masters share outline and pin boxes, as the threshold
+# voltage flavours of a cell do, so that a swap leaves every wire in place
+proc eco_same_footprint {name_a name_b} {
+  if {$name_a eq $name_b} {
+    return 1
+  }
+  set db [ord::get_db]
+  set a  [$db findMaster $name_a]
+  set b  [$db findMaster $name_b]
+  if {$a eq "NULL" || $b eq "NULL" || [$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set box_a [$mterm getBBox]
+    set box_b [$other getBBox]
+    if {[$box_a xMin] != [$box_b xMin] || [$box_a yMin] != [$box_b yMin] ||
+        [$box_a xMax] != [$box_b xMax] || [$box_a yMax] != [$box_b yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Names of cells new, resized or moved since the snapshot, fill left out.
+# With wired set, cells that only swapped to a master of the same footprint
+# are left out too, since their wires stay as they are.
+proc eco_changed_cells {block before {wired 0}} {
   set names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set box  [$inst getBBox]
-    set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    set now  [eco_cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {$wired && [dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end] &&
+        [eco_same_footprint [lindex [dict get $before $name] 0] [lindex $now 0]]} continue
     lappend names $name
   }
   return $names
 }
 
-# Unchanged cells are held while the detailed placer legalises the rest
+# Unchanged cells, and those swapped to a master of the same footprint, are
+# held while the detailed placer legalises the rest
 proc eco_legalise {block before} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {![eco_same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

@@ -55,6 +55,21 @@ proc closure_report {label} {
 # ============================================================================
 
 set before [eco_snapshot $block]
+
+# Cells on a clock net keep their masters and places through every repair,
+# so that no clock net is routed again (a leaf's register, run R38's copy)
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -64,7 +79,20 @@ closure_report "routed top, func"
 repair_design_helper
 closure_report "after slew repair"
 
-# Hold in both modes
+# Setup, within a pass limit, since the whole repair after the tree took
+# 25 minutes (run R38)
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_CLOSURE_TNS_PERCENT) \
+  -max_passes $::env(TOP_CLOSURE_SETUP_PASSES) -skip_last_gasp -verbose
+closure_report "after setup repair"
+
+# Hold in both modes. Registers take hold buffers at their data pins, so
+# they are free again, while the other cells on clock nets stay held.
+foreach register [all_registers] {
+  set inst [$block findInst [get_full_name $register]]
+  if {$inst in $held} {
+    $inst setDoNotTouch 0
+  }
+}
 set hold_margin $::env(TOP_CLOSURE_HOLD_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 closure_mode shift
@@ -73,9 +101,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 closure_report "after shift hold repair"
 closure_mode func
 
-# The scan outlets drive scan_out through one buffer each, with no cell in
-# the hold repair's reach that delays the data alone. A delay cell goes
-# between each outlet still short and its port buffer.
+# Each scan outlet drives its scan_out pin through one port buffer. An
+# outlet that hold repair leaves short gets a delay cell ahead of that
+# buffer, up to three.
 set delays 0
 foreach round {1 2 3} {
   set short {}
@@ -95,23 +123,21 @@ foreach round {1 2 3} {
   }
 }
 utl::info FLW 1202 "$delays delay cells ahead of the scan_out buffers"
-
-# Setup, within a pass limit, since the whole repair after the tree took
-# 25 minutes (run R38)
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_CLOSURE_TNS_PERCENT) \
-  -max_passes $::env(TOP_CLOSURE_SETUP_PASSES) -skip_last_gasp -verbose
-closure_report "after setup repair"
 closure_mode shift
 closure_report "shift, after every repair"
 closure_mode func
+closure_report "func, after every repair"
 
 # ============================================================================
 # Legalisation and global routes
 # ============================================================================
 
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 eco_legalise $block $before
 set changed_cells [eco_changed_cells $block $before]
-set touched [eco_clear_nets $block $changed_cells]
+set touched [eco_clear_nets $block [eco_changed_cells $block $before 1]]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_closure_congestion.rpt
 eco_keep_guides $block $touched
 utl::info FLW 1203 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
