@@ -87,9 +87,13 @@ closure_report "after setup repair"
 
 # Hold in both modes. Registers take hold buffers at their data pins, so
 # they are free again, while the other cells on clock nets stay held.
+set held_names [dict create]
+foreach inst $held {
+  dict set held_names [$inst getName] 1
+}
 foreach register [all_registers] {
-  set inst [$block findInst [get_full_name $register]]
-  if {$inst in $held} {
+  set inst [sta::sta_to_db_inst $register]
+  if {[dict exists $held_names [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
