@@ -60,18 +60,15 @@ proc eco_same_footprint {name_a name_b} {
   return 1
 }
 
-# Names of cells new, resized or moved since the snapshot, fill left out.
-# With wired set, cells that only swapped to a master of the same footprint
-# are left out too, since their wires stay as they are.
-proc eco_changed_cells {block before {wired 0}} {
+# Names of cells new, resized, moved or connected anew since the snapshot,
+# fill left out
+proc eco_changed_cells {block before} {
   set names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [eco_cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {$wired && [dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end] &&
-        [eco_same_footprint [lindex [dict get $before $name] 0] [lindex $now 0]]} continue
     lappend names $name
   }
   return $names
@@ -93,6 +90,44 @@ proc eco_legalise {block before} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Nets whose wires no longer fit: every signal net of a new, moved or
+# reshaped cell, and of any other changed cell only the nets whose pins
+# changed, so that a register that gained a hold buffer at its data pin
+# keeps its clock net
+proc eco_changed_nets {block before} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [eco_cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set pins [lindex $now 4]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {[lrange $was 1 3] eq [lrange $now 1 3] && [eco_same_footprint [lindex $was 0] [lindex $now 0]]} {
+        set pins {}
+        foreach pin [lindex $now 4] {
+          if {$pin ni [lindex $was 4]} {
+            lappend pins $pin
+          }
+        }
+        foreach pin [lindex $was 4] {
+          if {$pin ni [lindex $now 4]} {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+    foreach pin $pins {
+      set net [$block findNet [lindex [split $pin =] 1]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
 }
 
 # Signal nets of the named cells lose their wires, and the dict of them by

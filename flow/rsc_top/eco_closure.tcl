@@ -141,7 +141,7 @@ foreach inst $held {
 }
 eco_legalise $block $before
 set changed_cells [eco_changed_cells $block $before]
-set touched [eco_clear_nets $block [eco_changed_cells $block $before 1]]
+set touched [eco_clear_nets $block {} [eco_changed_nets $block $before]]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_closure_congestion.rpt
 eco_keep_guides $block $touched
 utl::info FLW 1203 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
