@@ -170,7 +170,7 @@ foreach net $moved_nets {
   dict set touched [$net getName] $net
 }
 set changed_cells [eco_changed_cells $block $before]
-set touched [eco_clear_nets $block $changed_cells $touched]
+set touched [eco_clear_nets $block {} [dict merge $touched [eco_changed_nets $block $before]]]
 utl::info FLW 1110 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
 
 # ============================================================================
