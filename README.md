@@ -198,8 +198,15 @@ Each item below is also a row of `signoff/pending` or of the design review
   setup misses are where R38 left them (-48.5 ps on the global routes, the
   splitter's next-line and page registers and the table read), and 56 spare
   cell inputs south of slice 2 exceed the slew limit on their tie nets.
-- The top's routed-database ECO stage for the last hold, slew and setup
-  endpoints is not yet part of the flow.
+- The top's routed-database closure stage (`make top-eco`,
+  `flow/rsc_top/eco_closure*.tcl`) is written but not yet run to its end:
+  on a copy of R38 its repair session cleared slew, brought hold to its 4 ps
+  margin and setup to -17.5 ps on its own estimate (nets it changed counted
+  without wire), and the first of its two routing windows was stopped with 81
+  markers in the router's last passes. `make signoff` does not run it yet,
+  and the top's sign-off reads the base database. Its window procedures
+  (`eco/window_route.tcl`) now serve the fabric ECO too, whose scripts were
+  checked only for syntax after that change; run R56 used the earlier ones.
 - Throughput patterns that the workload does not judge: back-to-back 64-byte reads
   of one stream reach about 0.59 beats per cycle, grouped arrivals with every half
   0 first about 0.81 (review rows L10, L16).
