@@ -469,6 +469,7 @@ each finding, and rows still marked open are not fixed.
        placed with the rest of the reset control in the west column rather
        than beside each slice, since a free-running register at a slice's
        far end stretched the register tree over the die (run R33).
-     - the top's netlist of run R55 holds ``slice_rst_n[0..3]`` and
-       ``core_rst_n`` as five flip-flops; sign-off ``rtl`` and ``equiv`` of
-       the top on R55's database
+     - the top's synthesized netlist of run R55 holds ``slice_rst_n[0..3]``
+       and ``core_rst_n`` as five flip-flops, and the synthesis step asserts
+       the count; sign-off ``rtl`` and ``equiv`` on R55's final database are
+       not yet run
