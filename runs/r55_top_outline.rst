@@ -48,7 +48,10 @@ R54's routed slice. Each change of the flow answers a miss of run R38.
    placed: WNS -39.1 ps, TNS -0.26 ns (R38: -32.7 ps, -0.22 ns)
 
 The netlist holds ``slice_rst_n[0..3]`` and ``core_rst_n`` as five
-flip-flops.
+flip-flops. The step's count check was seen to fail on a small copy of the
+reset pipeline with three slice registers (``Assertion failed: selection
+contains 4 elements instead of the asserted 5``) and to pass on one with
+four.
 
 R55a, the first placement, gave design repair a fanout limit of 32 from
 placement on, against the 77 to 119 loads of the combiner's and the request
