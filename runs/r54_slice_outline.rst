@@ -109,11 +109,48 @@ crossings against the select paths, and the 56.1% utilisation is over the
 54% that the outline was sized for, by the input buffers and the port hold
 cells.
 
+Its full sign-off with ``--record`` (``build/logs/r54c_slice_signoff.log``,
+23 min on 6 jobs) ended SIGNOFF FAIL with 24 checks passed, among them
+routing, DRC in its windows, LVS, equivalence, the comparison with the RTL,
+IR drop, power, crossings, the benches, coverage, mutants and the gate-level
+simulation. The port buffer rule now passes.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.013471 ns, port_enable to u_response_port.lookup_enable$_SDFF_PN0_/D; 1 of 13445 endpoints
+   fail output_setup/func/SS: -0.004037 ns, cmd_in[49] to cmd_out[49]; 3 of 1220 endpoints
+   fail hold/func/FF: -0.005304 ns, fab_rsp_data[6] to u_response_port.response_data[6]$_DFF_P_/D; 15 of 13445 endpoints
+   fail slew/func/SS: 1 pins over; worst input563/A 0.3238 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.054577 ns (at most 0.05), line_select[10]$_DFF_P_/CLK at 0.5122, mean 0.4577; 6 of 988 port registers over
+
+.. list-table:: Slice sign-off, R37 against R54c
+   :header-rows: 1
+
+   * - item
+     - R37 (R39's configuration)
+     - R54c
+   * - setup
+     - -8.0 ps, 7 endpoints
+     - -13.5 ps, 1 endpoint
+   * - output setup
+     - -19.3 ps, 505 endpoints
+     - -4.0 ps, 3 endpoints
+   * - hold at FF
+     - -7.1 ps
+     - -5.3 ps, 15 endpoints
+   * - port skew
+     - 37.2 ps
+     - 54.6 ps on 6 line select copies
+   * - utilisation
+     - 54.8%
+     - 56.1%
+
 3. Open
 =======
 
 - The select copies' clock arrival, up to 72.5 ps after the mean, binds the
-  line bus outputs; the threshold ECO brings it to about 55 ps only.
+  line bus outputs and fails port skew by 4.6 ps; the threshold ECO brings it
+  to about 55 ps only.
 - ``port_enable`` to the response port still misses by 12.6 ps at 600 ps.
 - Hold on the fabric response inputs and the buffer macros' address inputs
   is within 6 ps after the port hold delays.

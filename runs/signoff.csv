@@ -2,19 +2,19 @@ name,figure,value
 rsc_slice,bench_fetch_latency_cycles,4
 rsc_slice,bench_head_to_beat_cycles,11
 rsc_slice,bench_throughput_pct,99.37
-rsc_slice,cell_area_um2,5927.66
-rsc_slice,core_area_um2,17436.9
-rsc_slice,die_area_um2,17483.6
+rsc_slice,cell_area_um2,6162.48
+rsc_slice,core_area_um2,17600.3
+rsc_slice,die_area_um2,17647
 rsc_slice,excepted_endpoints,40
 rsc_slice,exceptions,7
-rsc_slice,hold_slack_ns,-0.007917
+rsc_slice,hold_slack_ns,-0.005304
 rsc_slice,multicycles,5
 rsc_slice,period_ns,1
-rsc_slice,power_mw,58.3224
-rsc_slice,setup_slack_ns,-0.039114
+rsc_slice,power_mw,58.5145
+rsc_slice,setup_slack_ns,-0.013471
 rsc_slice,synth_cells,32471
 rsc_slice,timed_endpoints,29362
-rsc_slice,wire_length_um,440918
+rsc_slice,wire_length_um,441373
 rsc_top,bench_fetch_latency_cycles,4
 rsc_top,bench_head_to_beat_cycles,11
 rsc_top,bench_throughput_pct,99.37

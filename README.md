@@ -18,8 +18,10 @@ of run R38 in the earlier outline is `runs/top_routed.png`.
 
 **The design is not signed off.** This version lays both levels out again in
 the outline of the RTL freeze. The slice (run R54, then R54c with the fixes of
-R54's sign-off) is routed to GDS with 0 router violations; see the table below
-for R54c's sign-off. The top (run R55) has reached its global route: 0
+R54's sign-off) is routed to GDS with 0 router violations, and its full
+sign-off passes 24 checks and fails on setup -13.5 ps (one path), output
+setup -4.0 ps, hold -5.3 ps at FF, one slew pin and the port skew of the
+line select copies (54.6 ps against 50). The top (run R55) has reached its global route: 0
 overflow, and the rest of its route, final stage and sign-off are the next
 work. The latest routed top with a full sign-off run is still R38 in the
 earlier outline: SIGNOFF FAIL, open on setup -53.9 ps, hold -19.8 ps at FF,
@@ -61,7 +63,7 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | detailed route | 0 violations | slice 0 in the frozen outline; top 133 after 24 passes in the earlier outline (R38), whose 132 M6 markers lay at slice pins 48 nm from the slice's straps, now 72 nm clear (`check_floorplan` pin_clearance); R55 not yet routed | R54c, R38 |
 | DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran (R38); no antenna rules in the kit | R54, R38 |
 | top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
-| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 37.2 ps at FF, 21.9 at SS | R37 |
+| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 54.6 ps at SS on 6 line select copies (R37: 37.2 ps) | R54c |
 | ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
 | ECO: instances added, moved, resized or removed | at most 5% of the top's | 13 port buffers resized (0.02% of 76,525), 594 die pins moved | R56 |
 | SLVT share | <= 32% | slice 9.7%, top 18.9% (routed) | R37, R38 |
@@ -115,7 +117,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (24 minutes, 1,449 s, on a clean clone of ed21489 held to 4 processors of a shared machine, against 30 minutes, 1,811 s, with the steps one after another on 4 threads; both passed 10 of 11 steps, and the floorplan check failed on a pending row that has since gone) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (18 minutes, 1,059 s, 11 of 11 steps, on a clean clone of af3358a on the 15-core machine beside other runs; 30 minutes, 1,811 s, with the steps one after another) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
