@@ -180,5 +180,5 @@ no bound on the paths from the top's ``reg_clk`` lockup latches into slice
 now covers slices 1 to 3. record compares with ``runs/signoff.csv``, which
 held R36's figures. A run of slack, constrained, exceptions and sdc alone
 with ``--record`` (``build/logs/r38b_top_signoff_timing.log``) gave the same
-slack and had not finished the other three when the session ended, so
+slack and was stopped before the other three finished, so
 neither the narrowed exception nor a renewed record is confirmed.
