@@ -120,18 +120,28 @@ foreach leaf $leaves {
     lappend candidates $branch
   }
 }
-foreach buffer $candidates {
-  set offset [select_offset]
-  set hold   [worst min]
-  set misses [hold_misses]
-  set old    [flavor $buffer]
-  if {![swap $buffer SL]} continue
-  set new_offset [select_offset]
-  if {$new_offset < $offset - 0.5 && [worst min] >= min($hold, 0.0) && [hold_misses] <= $misses} {
-    utl::info FLW 980 "[$buffer getName] to SLVT, select copies [format %.1f $offset] to [format %.1f $new_offset] ps after the mean"
-  } else {
-    swap $buffer $old
+# The measure is the latest copy of all, so a leaf whose copies are not
+# the latest gains nothing until the others have come forward: run R54c
+# left a leaf in RVT behind one in SLVT (at 54.6 ps). The candidates are
+# tried again while a pass changes some.
+foreach pass {1 2 3} {
+  set changed 0
+  foreach buffer $candidates {
+    if {[flavor $buffer] eq "SL"} continue
+    set offset [select_offset]
+    set hold   [worst min]
+    set misses [hold_misses]
+    set old    [flavor $buffer]
+    if {![swap $buffer SL]} continue
+    set new_offset [select_offset]
+    if {$new_offset < $offset - 0.5 && [worst min] >= min($hold, 0.0) && [hold_misses] <= $misses} {
+      utl::info FLW 980 "[$buffer getName] to SLVT, select copies [format %.1f $offset] to [format %.1f $new_offset] ps after the mean"
+      incr changed
+    } else {
+      swap $buffer $old
+    }
   }
+  if {!$changed} break
 }
 
 # ============================================================================

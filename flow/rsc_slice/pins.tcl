@@ -266,3 +266,9 @@ utl::info FLW 924 "placed [llength [$block getBTerms]] pins"
 # ============================================================================
 
 source [file join [file dirname [info script]] feedthroughs.tcl]
+
+# ============================================================================
+# Input buffers at the pins of the long port nets
+# ============================================================================
+
+source [file join [file dirname [info script]] port_buffers.tcl]
