@@ -75,6 +75,71 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 closure_report "routed top, func"
 
+# Tie nets. The design repair leaves a tie cell's net alone, and a
+# spare group's single tie cell drove 30 cells across a slice's width, at a
+# slew of up to 0.391 ns (run R55's global route). Every cell but the
+# nearest on a tie net of more than four inputs gets a tie cell of its own
+# beside it. The flow's spare cells now have a tie cell each, so this finds
+# nothing on a database of the current flow.
+set ties 0
+foreach net [$block getNets] {
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]] || [llength $loads] <= 4} continue
+  set tie_master [$driver getMaster]
+  foreach mterm [$tie_master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set tie_pin [$mterm getName]
+    }
+  }
+  lassign [$driver getLocation] tie_x tie_y
+  set nearest ""
+  set shortest 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+    if {$nearest eq "" || $distance < $shortest} {
+      set nearest  [$iterm getInst]
+      set shortest $distance
+    }
+  }
+  set by_cell [dict create]
+  foreach iterm $loads {
+    if {[$iterm getInst] ne $nearest} {
+      dict lappend by_cell [[$iterm getInst] getName] $iterm
+    }
+  }
+  dict for {name iterms} $by_cell {
+    set inst [$block findInst $name]
+    set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
+    set low  [odb::dbNet_create $block ${name}_low]
+    [$tie findITerm $tie_pin] connect $low
+    lassign [$inst getLocation] x y
+    $tie setOrient [$inst getOrient]
+    $tie setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $tie setPlacementStatus PLACED
+    set held_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $low
+    }
+    $inst setDoNotTouch $held_inst
+    $tie setDoNotTouch 1
+    incr ties
+  }
+}
+global_connect
+utl::info FLW 1205 "$ties tie cells added beside the loads of wide tie nets"
+closure_report "after tie cells"
+
 # Slew at the completion combiner's and request table's wide fanouts
 repair_design_helper
 closure_report "after slew repair"
@@ -99,11 +164,37 @@ foreach register [all_registers] {
 }
 set hold_margin $::env(TOP_CLOSURE_HOLD_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+closure_report "after func hold repair"
+
+# Shift mode times a 10 ns period, so its hold repair may delay a path
+# that is short of hold in shift mode alone but close to its setup limit in
+# func: on R38's database it put two 110 ps delay cells after the reset
+# bypass on the path into slices_active, which then missed func setup by
+# 188 ps. The nets of every func path within 120 ps of its setup limit are
+# held while shift mode is repaired; a shift miss behind them is left to
+# the report.
+set guarded {}
+foreach path [find_timing_paths -path_delay max -slack_max 120 -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+}
+utl::info FLW 1206 "[llength $guarded] nets of func paths within 120 ps of setup held through the shift repair"
 closure_mode shift
 closure_report "shift"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 closure_report "after shift hold repair"
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 closure_mode func
+closure_report "func, after shift hold repair"
 
 # Each scan outlet drives its scan_out pin through one port buffer. An
 # outlet that hold repair leaves short gets a delay cell ahead of that

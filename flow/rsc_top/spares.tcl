@@ -31,14 +31,6 @@ foreach slice {2 3} {
   set east  [expr {[lindex $slice_x $slice] + $slice_width - 2.0}]
   set row_y [list [expr {[lindex $core 1] + 2.0}] [expr {[lindex $core 1] + 6.0}]]
 
-  # Tie cell for the group's inputs
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_slice${slice}_tie]
-  set tie_net [odb::dbNet_create $block spare_slice${slice}_low]
-  [$tie findITerm L] connect $tie_net
-  $tie setLocation [expr {round($west * $dbu)}] [expr {round([lindex $row_y 0] * $dbu)}]
-  $tie setPlacementStatus PLACED
-  lappend held $tie
-
   set cells {}
   foreach {master_name count} $spare_mix {
     for {set index 0} {$index < $count} {incr index} {
@@ -52,6 +44,14 @@ foreach slice {2 3} {
     regexp {^([A-Za-z0-9]+)_} $master_name -> short
     set inst [odb::dbInst_create $block $master spare_slice${slice}_${index}_$short]
 
+    # Inputs low from a tie cell of the spare's own: one tie cell for each
+    # group of 30, on a net across the slice's width, gave its inputs a
+    # slew of up to 0.391 ns at the global route (run R55)
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_slice${slice}_${index}_tie]
+    set tie_net [odb::dbNet_create $block spare_slice${slice}_${index}_low]
+    [$tie findITerm L] connect $tie_net
+    lappend held $tie
+
     # Inputs low, outputs open
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -64,6 +64,8 @@ foreach slice {2 3} {
     set y [lindex $row_y [expr {$index % 2}]]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
+    $tie setLocation [expr {round($x * $dbu) + [$master getWidth]}] [expr {round($y * $dbu)}]
+    $tie setPlacementStatus PLACED
 
     # A spare flop under dont_touch stops the clock tree builder, so only
     # gates are held
