@@ -38,6 +38,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Whether a row segment holds the span from x free of every occupied span
+proc place_free {bottom segments x width} {
+  global occupied
+  set inside 0
+  foreach segment $segments {
+    lassign $segment left right
+    if {$x >= $left && $x + $width <= $right} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach span $occupied($bottom) {
+    if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The free place nearest to a pin, on the row at the pin's height or the
 # nearest row with room within four rows, as row bottom, x and orientation
 proc place_at_pin {bterm width} {
@@ -50,12 +71,23 @@ proc place_at_pin {bterm width} {
   set y      [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 1)}]
   set index  [expr {max([lsearch -integer -sorted -bisect $core_bottoms $y], 0)}]
   set wanted [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  # on the site grid, which the rows start from the core's west edge on
+  set site   [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set wanted [expr {[$core xMin] + ($wanted - [$core xMin]) / $site * $site}]
   for {set step 0} {$step <= 4} {incr step} {
     foreach candidate [list [expr {$index - $step}] [expr {$index + $step}]] {
       if {$candidate < 0 || $candidate >= [llength $core_bottoms]} continue
       set bottom   [lindex $core_bottoms $candidate]
       set segments [dict get $core_rows $bottom]
       set x [free_place $bottom $segments $width $wanted]
+      # a span may end off the site grid (a tap cell), so the place is
+      # moved up onto it and taken only if still free
+      if {$x ne ""} {
+        set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+        if {![place_free $bottom $segments $x $width]} {
+          set x ""
+        }
+      }
       if {$x ne "" && abs($x - $wanted) <= $reach} {
         return [list $bottom $x [lindex $segments 0 2]]
       }
