@@ -296,6 +296,15 @@ proc eco_route_window {names drc_report maze_log} {
     }
   }
 
+  # The crop is a copy whose wires alone are kept: cells and nets held
+  # against the resizer may go, or lose connections, in it
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+
   set kept_cells 0
   foreach inst [$block getInsts] {
     set box  [$inst getBBox]
@@ -309,15 +318,12 @@ proc eco_route_window {names drc_report maze_log} {
     if {$keep} {
       incr kept_cells
     } else {
-      # The crop is a copy: cells held against the resizer go as well
-      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {![dict exists $kept_nets [$net getName]]} {
-      $net setDoNotTouch 0
       odb::dbNet_destroy $net
     } elseif {![dict exists $listed [$net getName]]} {
       foreach guide [$net getGuides] {
