@@ -10,7 +10,9 @@ source [file join [file dirname [file normalize [info script]]] .. .. eco window
 
 set index $::env(TOP_CLOSURE_WINDOW)
 set file  [open $::env(RESULTS_DIR)/5_closure.windows r]
-set names [lindex [split [string trim [read $file]] "\n"] $index]
+# Net names may hold backslashes (event_east\[180\]), so a line is split
+# at its spaces and never read as a list
+set names [split [lindex [split [string trim [read $file]] "\n"] $index] " "]
 close $file
 if {![llength $names]} {
   utl::error FLW 1211 "routing window $index lists no nets"
