@@ -62,9 +62,9 @@ top-clean:
 # ============================================================================
 
 # Slew, hold and setup repair on the final database and its extracted
-# parasitics, the changed nets routed again in windows of the top, and the
-# stock final stage on the result. Sign-off reads this stage's database.
-# The session times the slices by their own views, as sign-off does.
+# parasitics, the changes routed again, and the stock final stage on the
+# result. Sign-off reads this stage's database. The session times the
+# slices by their own views, as sign-off does.
 TOP_CLOSURE_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/closure
 TOP_CLOSURE_ORFS    = $(TOP_ORFS) FLOW_VARIANT=closure \
                       SLICE_VIEWS=$(TOP_VIEW_SLICE) \
@@ -73,7 +73,8 @@ TOP_CLOSURE_ORFS    = $(TOP_ORFS) FLOW_VARIANT=closure \
                       TOP_CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) \
                       TOP_CLOSURE_TNS_PERCENT=$(TOP_CLOSURE_TNS_PERCENT) \
                       TOP_CLOSURE_SETUP_PASSES=$(TOP_CLOSURE_SETUP_PASSES) \
-                      TOP_CLOSURE_WINDOW_UM=$(TOP_CLOSURE_WINDOW_UM)
+                      TOP_CLOSURE_WINDOW_UM=$(TOP_CLOSURE_WINDOW_UM) \
+                      TOP_CLOSURE_ROUTE=$(TOP_CLOSURE_ROUTE)
 TOP_CLOSURE_HOOKS   = $(TOP_ROOT)/eco/window_route.tcl \
                       $(wildcard $(TOP_ROOT)/flow/rsc_top/eco_closure*.tcl)
 
@@ -83,25 +84,34 @@ TOP_CLOSURE_HOLD_MARGIN  ?= 4
 # bounded number of passes
 TOP_CLOSURE_TNS_PERCENT  ?= 10
 TOP_CLOSURE_SETUP_PASSES ?= 20
-# Changed nets are grouped by the tile of this size that holds their centre
+# How the changes are routed (eco_closure.tcl): whole, every wire routed
+# again from the global routes by the stock stages, or windows, the changed
+# nets alone in crops of the top, grouped by the tile of this size that
+# holds their centre
+TOP_CLOSURE_ROUTE        ?= whole
 TOP_CLOSURE_WINDOW_UM    ?= 150
 
 .PHONY: top-eco
 
 top-eco: $(TOP_CLOSURE_RESULTS)/6_final.gds
 
-$(TOP_CLOSURE_RESULTS)/5_closure_grt.odb: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(TOP_CLOSURE_HOOKS)
+$(TOP_CLOSURE_RESULTS)/5_closure.cells: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(TOP_CLOSURE_HOOKS)
 	$(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure.tcl RUN_LOG_NAME_STEM=5_closure_repair
 
-# Windows one after the other, each on the wires of those before it
-$(TOP_CLOSURE_RESULTS)/5_route.odb: $(TOP_CLOSURE_RESULTS)/5_closure_grt.odb
-	cp $< $(TOP_CLOSURE_RESULTS)/5_closure_splice.odb
+# Windows one after the other, each on the wires of those before it; or
+# the stock detailed route and fill of the whole top
+$(TOP_CLOSURE_RESULTS)/5_route.odb: $(TOP_CLOSURE_RESULTS)/5_closure.cells
+ifeq ($(TOP_CLOSURE_ROUTE),windows)
+	cp $(TOP_CLOSURE_RESULTS)/5_closure_grt.odb $(TOP_CLOSURE_RESULTS)/5_closure_splice.odb
 	windows=$$(wc -l < $(TOP_CLOSURE_RESULTS)/5_closure.windows); \
 	for ((window = 0; window < windows; window++)); do \
 	  $(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure_route.tcl \
 	    RUN_LOG_NAME_STEM=5_closure_route_$$window TOP_CLOSURE_WINDOW=$$window || exit 1; \
 	done
 	$(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure_fill.tcl RUN_LOG_NAME_STEM=5_closure_fill
+else
+	$(TOP_CLOSURE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/5_route.odb
 	$(TOP_CLOSURE_ORFS) do-finish

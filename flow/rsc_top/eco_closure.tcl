@@ -234,24 +234,54 @@ eco_legalise $block $before
 set changed_cells [eco_changed_cells $block $before]
 set touched [eco_clear_nets $block {} [eco_changed_nets $block $before]]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_closure_congestion.rpt
-eco_keep_guides $block $touched
 utl::info FLW 1203 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
-
-# ============================================================================
-# Windows
-# ============================================================================
-
-set windows [eco_windows $block [dict keys $touched] $::env(TOP_CLOSURE_WINDOW_UM)]
-set file [open $::env(RESULTS_DIR)/5_closure.windows w]
-foreach window $windows {
-  puts $file [join [lsort $window] " "]
-}
-close $file
-utl::info FLW 1204 "[llength $windows] routing windows"
 
 set file [open $::env(RESULTS_DIR)/5_closure.cells w]
 puts $file [join [lsort $changed_cells] "\n"]
 close $file
 
-write_db $::env(RESULTS_DIR)/5_closure_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_closure_grt.sdc
+# ============================================================================
+# Routes
+# ============================================================================
+
+# Two ways to route the changes. In windows, only the changed nets are
+# routed, each window in a crop of the top (eco_closure_route.tcl). On R38's
+# database a window of 1,092 nets held 66,458 cells, took 21 GB, and
+# stopped in its first pass on a pin of an unchanged net without an access
+# point (DRT-1231). Whole, every net keeps its global route, every wire is
+# taken out, and the stock detailed route and fill stages route the top
+# again from 5_1_grt.odb of this variant, as the base's own route did.
+if {$::env(TOP_CLOSURE_ROUTE) eq "windows"} {
+  eco_keep_guides $block $touched
+  set windows [eco_windows $block [dict keys $touched] $::env(TOP_CLOSURE_WINDOW_UM)]
+  set file [open $::env(RESULTS_DIR)/5_closure.windows w]
+  foreach window $windows {
+    puts $file [join [lsort $window] " "]
+  }
+  close $file
+  utl::info FLW 1204 "[llength $windows] routing windows"
+  write_db $::env(RESULTS_DIR)/5_closure_grt.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_closure_grt.sdc
+} elseif {$::env(TOP_CLOSURE_ROUTE) eq "whole"} {
+  set wires 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 1207 "[llength $unguided] nets have no global route, such as [lrange $unguided 0 4]"
+  }
+  utl::info FLW 1208 "$wires nets lose their wires; every net keeps its global route"
+  write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+} else {
+  utl::error FLW 1209 "TOP_CLOSURE_ROUTE is $::env(TOP_CLOSURE_ROUTE), neither windows nor whole"
+}
