@@ -135,10 +135,11 @@ ci-run-early-slice: CI_BENCH_THREADS = 2
 # ============================================================================
 
 # Each level is built to GDS and judged whole, the slice first, since the
-# top reads its views and its sign-off report, then the ECO on the routed
-# top, the hand-off views of both revisions, whose pin map the top's run
-# compares, and the project's own checks. A level that fails does not stop
-# the next one.
+# top reads its views and its sign-off report. The top's closure ECO on its
+# routed database gives the base revision that sign-off reads, and the
+# fabric pin ECO starts from it; then come the hand-off views of both
+# revisions, whose pin map the top's run compares, and the project's own
+# checks. A level that fails does not stop the next one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
@@ -146,6 +147,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml        || status=1; \
 	$(MAKE) --no-print-directory top-final       || status=1; \
+	$(MAKE) --no-print-directory top-eco         || status=1; \
 	$(MAKE) --no-print-directory eco             || status=1; \
 	$(MAKE) --no-print-directory views           || status=1; \
 	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
@@ -163,7 +165,7 @@ signoff:
 # CHECK_BUILD points them at another build.
 CHECK_BUILD   ?= build
 CHECK_SLICE    = $(CHECK_BUILD)/rsc_slice/results/asap7/rsc_slice/base
-CHECK_TOP      = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/base
+CHECK_TOP      = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/closure
 CHECK_THREADS ?= 4
 CHECK_STEPS   := check-scan check-flat-timing check-skew check-targets check-four-state
 PYTHON_EXE    ?= python3
@@ -220,7 +222,7 @@ check-four-state:
 
 # The README's picture of the top: partitions, macros, cells by unit and pin
 # groups, drawn from a dump of the final database
-PICTURE_ODB  ?= build/rsc_top/results/asap7/rsc_top/base/6_final.odb
+PICTURE_ODB  ?= build/rsc_top/results/asap7/rsc_top/closure/6_final.odb
 PICTURE_PNG  ?= runs/top_floorplan.png
 PICTURE_DUMP  = build/floorplan_picture/rsc_top.txt
 

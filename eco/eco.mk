@@ -3,7 +3,9 @@
 # ============================================================================
 
 ECO_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/eco
-ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco
+# The ECO starts from the signed base revision, the closure ECO's result
+ECO_BASE    = $(TOP_CLOSURE_RESULTS)
+ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco ECO_BASE_VARIANT=$(notdir $(ECO_BASE))
 ECO_INPUTS  = $(TOP_ROOT)/eco/fabric_pins.tcl $(TOP_ROOT)/eco/fabric_timing.tcl $(TOP_ROOT)/eco/rsc_top_eco.sdc $(TOP_SDC) \
               $(TOP_ROOT)/flow/rsc_top/geometry.tcl
 
@@ -14,7 +16,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # Pin moves and global routes, the detailed route of the changed nets in a
 # window of the top, and their wires copied back into the whole top
-$(ECO_RESULTS)/5_eco_grt.odb: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS)
+$(ECO_RESULTS)/5_eco_grt.odb: $(ECO_BASE)/6_final.gds $(ECO_INPUTS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/fabric_pins.tcl RUN_LOG_NAME_STEM=5_eco_fabric_pins
 
 $(ECO_RESULTS)/5_eco_splice.odb: $(ECO_RESULTS)/5_eco_grt.odb $(TOP_ROOT)/eco/fabric_route.tcl $(TOP_ROOT)/eco/fabric_splice.tcl
@@ -34,4 +36,4 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 
 # Instances added, removed, resized or moved against the base, at most 5%
 eco-changes:
-	$(PYTHON_EXE) $(TOP_ROOT)/scripts/eco_changes.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+	$(PYTHON_EXE) $(TOP_ROOT)/scripts/eco_changes.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def

@@ -11,13 +11,15 @@ source [file join $eco_dir .. flow rsc_top geometry.tcl]
 source [file join $eco_dir fabric_timing.tcl]
 source [file join $eco_dir window_route.tcl]
 
+# The base revision is the closure ECO's final database (variant closure)
+set base_variant $::env(ECO_BASE_VARIANT)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+load_design ../$base_variant/6_final.odb ../$base_variant/6_final.sdc
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDefUnits]
-set base_spef [file join [file dirname $::env(RESULTS_DIR)] base 6_final.spef]
+set base_spef [file join [file dirname $::env(RESULTS_DIR)] $base_variant 6_final.spef]
 
 # ============================================================================
 # Parasitics and constraints

@@ -166,7 +166,7 @@ VIEW_REVISIONS    = base $(if $(filter yes,$(VIEWS_ECO)),eco)
 VIEW_MODES        = func shift
 VIEW_CORNERS      = slow typ fast
 
-VIEW_RESULTS_base = $(TOP_RESULTS)
+VIEW_RESULTS_base = $(TOP_CLOSURE_RESULTS)
 VIEW_RESULTS_eco  = $(TOP_ECO_RESULTS)
 VIEW_SDC_base     = $(TOP_SDC)
 VIEW_SDC_eco      = $(TOP_ECO_SDC)

@@ -19,7 +19,7 @@ set stage      [setting FLAT_STAGE 6_final]
 set corner     [setting FLAT_CORNER SS]
 set mode       [setting FLAT_MODE func]
 set slice_base $build_root/rsc_slice/results/asap7/rsc_slice/base
-set top_base   $build_root/rsc_top/results/asap7/rsc_top/base
+set top_base   $build_root/rsc_top/results/asap7/rsc_top/[setting FLAT_TOP_VARIANT closure]
 set slice_count 4
 
 if {$corner ni {SS FF}} {

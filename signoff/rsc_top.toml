@@ -17,8 +17,8 @@ views       = "build/views"
 
 [files]
 synth = "build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v"
-odb   = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
-gds   = "build/rsc_top/results/asap7/rsc_top/base/6_final.gds"
+odb   = "build/rsc_top/results/asap7/rsc_top/closure/6_final.odb"
+gds   = "build/rsc_top/results/asap7/rsc_top/closure/6_final.gds"
 
 # ============================================================================
 # Macros and cell models

@@ -16,7 +16,7 @@ slice_views = "build/rsc_slice/results/asap7/rsc_slice/base"
 # The base's final netlist stands as the synthesised one, so that equiv
 # compares the ECO with the base and rtl with the frozen RTL
 [files]
-synth = "build/rsc_top/results/asap7/rsc_top/base/6_final.v"
+synth = "build/rsc_top/results/asap7/rsc_top/closure/6_final.v"
 odb   = "build/rsc_top/results/asap7/rsc_top/eco/6_final.odb"
 gds   = "build/rsc_top/results/asap7/rsc_top/eco/6_final.gds"
 
@@ -29,7 +29,7 @@ gds   = "build/rsc_top/results/asap7/rsc_top/eco/6_final.gds"
 # voltage. Every cell, the four slices among them, keeps its place and
 # connections, and the pins keep their edge and order.
 [frozen]
-start  = "build/rsc_top/results/asap7/rsc_top/base/6_final.odb"
+start  = "build/rsc_top/results/asap7/rsc_top/closure/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pin_order", "outline"]
 reason = "the fabric pin ECO changes die pin places, the wires of their nets and port buffer threshold voltages only"
 
