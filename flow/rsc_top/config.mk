@@ -158,6 +158,9 @@ export TOP_GRT_REPAIR         ?= 1
 # Setup came out 10 to 14 ps worse after detailed routing than on the global
 # routes (run R38)
 export TOP_GRT_SETUP_MARGIN   ?= 15
+# Slew and capacitance margin in percent of the design repair on the global
+# routes (grt_repair.tcl)
+export TOP_GRT_SLEW_MARGIN    ?= 25
 # After the tree, repair of the worst fifth took 25 minutes (run R38), so the
 # repair on the global routes works on the worst tenth
 export TOP_GRT_TNS_PERCENT    ?= 10

@@ -28,7 +28,12 @@ if {$::env(TOP_GRT_REPAIR)} {
 
   # Changes from here on are routed again incrementally, as in the stock stage
   global_route -start_incremental
-  repair_design_helper
+  # Slew reads higher once extracted than on the global routes: R57's
+  # final report showed the combiner's output gates at up to 0.353 ns after
+  # a repair here with a tenth of the limit spare, so this repair keeps a
+  # quarter spare (TOP_GRT_SLEW_MARGIN)
+  log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) \
+    -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
 
   if {[catch {repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) \
                 -max_buffer_percent 1 -verbose} message]} {
