@@ -45,6 +45,11 @@ proc step {flavor direction} {
 }
 
 proc swap {inst flavor} {
+  # Held cells keep their master: the port buffers of port_buffers.tcl are
+  # dont_touch, and run R59's ECO stopped on one (ODB-0368)
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set name [regsub {_(R|L|SL)$} [[$inst getMaster] getName] "_$flavor"]
   set cell [lindex [get_lib_cells -quiet */$name] 0]
   if {$cell eq ""} {
