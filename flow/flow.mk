@@ -53,7 +53,11 @@ content = $(shell mkdir -p $(SLICE_STAMPS); \
             echo $(SLICE_STAMPS)/$(1))
 
 SLICE_SYNTH_INPUTS  = $(sort $(SLICE_RTL)) $(SLICE_CONFIG) $(SLICE_SDC)
-SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(filter-out %/eco.tcl %/eco_%.tcl,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl)))
+# The ECO scripts are read only by the ECO stages after the route. A make
+# pattern holds one wildcard, so they are told by their file names.
+SLICE_LAYOUT_HOOKS  = $(foreach hook,$(wildcard $(FLOW_ROOT)/flow/rsc_slice/*.tcl), \
+                        $(if $(filter eco eco_%,$(basename $(notdir $(hook)))),,$(hook)))
+SLICE_LAYOUT_INPUTS = $(SLICE_COMMON) $(sort $(SLICE_LAYOUT_HOOKS))
 SLICE_ECO_STEPS     = $(FLOW_ROOT)/flow/rsc_slice/eco_steps.tcl
 SLICE_ECO_INPUTS    = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/eco.tcl $(SLICE_ECO_STEPS) \
                       $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl $(FLOW_ROOT)/flow/rsc_slice/line_guides.tcl \
