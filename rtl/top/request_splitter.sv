@@ -311,6 +311,8 @@ module request_splitter
   logic [ENTRY_W-1:0]        resume_parked;
   logic [SLICES-1:0]         port_ok;
   logic [SLICES-1:0]         resume_ok;
+  logic [SLICES-1:0]         port_cut;
+  logic [SLICES-1:0]         resume_cut;
   logic [SLICES-1:0]         port_taken;
   logic [SLICES-1:0]         resume_taken;
   logic [2:0]                port_count;
@@ -320,15 +322,22 @@ module request_splitter
   assign resume_remaining = head_remaining[pick_stream];
   assign resume_parked    = head_parked[pick_stream];
 
+  // The cut and the decisions that follow from it are computed for both
+  // owners of the stage, and port_stage selects between them last. It waits
+  // for the credit check of the port's first line, and run R55's worst path
+  // on the global routes ran from that grant through the cut and park
+  // decision into g_head[0].next_line_q[50] (-47.3 ps).
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      port_ok[slice]   = line_allow[SLICES*port_stream + slice] & slot_allow[slice] & port_stage;
-      resume_ok[slice] = line_allow[SLICES*pick_stream + slice] & slot_allow[slice] & resume_stage;
+      port_ok[slice]   = line_allow[SLICES*port_stream + slice] & slot_allow[slice];
+      resume_ok[slice] = line_allow[SLICES*pick_stream + slice] & slot_allow[slice];
     end
   end
 
-  assign {port_count, port_taken}     = cut_of(port_slice, port_lines, port_ok);
-  assign {resume_count, resume_taken} = cut_of(resume_line[1:0], resume_remaining, resume_ok);
+  assign {port_count, port_cut}     = cut_of(port_slice, port_lines, port_ok);
+  assign {resume_count, resume_cut} = cut_of(resume_line[1:0], resume_remaining, resume_ok);
+  assign port_taken                 = port_cut & {SLICES{port_stage}};
+  assign resume_taken               = resume_cut & {SLICES{resume_stage}};
 
   // No request crosses 4 KB, so a cut moves line address bits [5:0] only
   logic [STREAM_W-1:0]       cut_stream;
@@ -343,17 +352,20 @@ module request_splitter
   logic [SLICES-1:0]         port_needed;
   logic [SLICES-1:0]         resume_needed;
   logic                      port_done;
+  logic                      resume_whole;
   logic                      resume_done;
   logic                      resume_continues;
 
-  assign port_after             = {port_line[LINE_ADDRESS_W-1:6], port_line[5:0] + 6'(port_count)};
-  assign port_remaining_after   = port_lines - 7'(port_count);
+  assign port_after             = port_stage ? {port_line[LINE_ADDRESS_W-1:6], port_line[5:0] + 6'(port_count)}
+                                             : port_line;
+  assign port_remaining_after   = port_stage ? port_lines - 7'(port_count) : port_lines;
   assign resume_low_after       = resume_line[5:0] + 6'(resume_count);
   assign resume_remaining_after = resume_remaining - 7'(resume_count);
   assign {port_short, port_needed}     = whole_of(port_slice, port_lines);
   assign {resume_short, resume_needed} = whole_of(resume_line[1:0], resume_remaining);
   assign port_done              = port_short & ((port_needed & ~port_ok) == '0);
-  assign resume_done            = resume_stage & resume_short & ((resume_needed & ~resume_ok) == '0);
+  assign resume_whole           = pick_valid & resume_short & ((resume_needed & ~resume_ok) == '0);
+  assign resume_done            = resume_whole & !port_stage;
   assign resume_continues       = resume_stage & !resume_done & (resume_count == 3'd4);
 
   assign cut_stream = port_stage ? port_stream : pick_stream;
@@ -370,28 +382,60 @@ module request_splitter
   logic [STREAMS-1:0] hand_over;
   logic               port_parks;
   logic               park_head;
-  logic               port_finish;
-  logic               port_head_after;
-  logic [1:0]         port_ahead;
   logic               takes_over;
   logic               park_next;
   logic               park_after;
 
+  // Stage with the picked head, or idle
+  logic [STREAMS-1:0] finish_if_head;
+  logic [STREAMS-1:0] hand_over_if_head;
+  logic               port_finish_if_head;
+  logic               port_after_if_head;
+  logic [1:0]         port_ahead_if_head;
+  logic               park_head_if_head;
+  logic               takes_over_if_head;
+  logic               park_next_if_head;
+  logic               park_after_if_head;
+
+  // Stage with the new request, when no head finishes
+  logic [STREAMS-1:0] hand_over_if_port;
+  logic               port_parks_if_port;
+  logic               park_head_if_port;
+  logic [1:0]         port_ahead_if_port;
+  logic               park_next_if_port;
+  logic               park_after_if_port;
+
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      finish[stream]    = resume_done & (pick_stream == STREAM_W'(stream));
-      hand_over[stream] = next_ready[stream] & (finish[stream] | !head_ready[stream]);
+      finish_if_head[stream]    = resume_whole & (pick_stream == STREAM_W'(stream));
+      hand_over_if_head[stream] = next_ready[stream] & (finish_if_head[stream] | !head_ready[stream]);
+      hand_over_if_port[stream] = next_ready[stream] & !head_ready[stream];
     end
   end
 
-  assign port_parks      = enters & !(port_stage & port_done);
-  assign park_head       = port_parks & !parked_any[port_stream];
-  assign port_finish     = finish[port_stream];
-  assign port_head_after = hand_over[port_stream] | (head_ready[port_stream] & !port_finish);
-  assign port_ahead      = 2'(port_finish) + 2'(port_head_after);
-  assign takes_over      = port_parks & port_finish & (parked_count[port_stream] == 8'd1);
-  assign park_next       = port_parks & !park_head & !takes_over & (parked_count[port_stream] == 8'(port_ahead));
-  assign park_after      = port_parks & (parked_count[port_stream] == 8'(port_ahead) + 8'd1);
+  assign park_head_if_head   = enters & !parked_any[port_stream];
+  assign port_finish_if_head = finish_if_head[port_stream];
+  assign port_after_if_head  = hand_over_if_head[port_stream] | (head_ready[port_stream] & !port_finish_if_head);
+  assign port_ahead_if_head  = 2'(port_finish_if_head) + 2'(port_after_if_head);
+  assign takes_over_if_head  = enters & port_finish_if_head & (parked_count[port_stream] == 8'd1);
+  assign park_next_if_head   = enters & !park_head_if_head & !takes_over_if_head
+                             & (parked_count[port_stream] == 8'(port_ahead_if_head));
+  assign park_after_if_head  = enters & (parked_count[port_stream] == 8'(port_ahead_if_head) + 8'd1);
+
+  assign port_parks_if_port  = !port_done;
+  assign park_head_if_port   = port_parks_if_port & !parked_any[port_stream];
+  assign port_ahead_if_port  = 2'(hand_over_if_port[port_stream] | head_ready[port_stream]);
+  assign park_next_if_port   = port_parks_if_port & !park_head_if_port & (parked_count[port_stream] == 8'(port_ahead_if_port));
+  assign park_after_if_port  = port_parks_if_port & (parked_count[port_stream] == 8'(port_ahead_if_port) + 8'd1);
+
+  // Selection by the stage
+  assign finish     = finish_if_head & {STREAMS{!port_stage}};
+  assign hand_over  = port_stage ? hand_over_if_port : hand_over_if_head;
+  assign port_parks = port_stage ? port_parks_if_port : enters;
+  assign park_head  = port_stage ? park_head_if_port : park_head_if_head;
+  assign takes_over = takes_over_if_head & !port_stage;
+  assign park_next  = port_stage ? park_next_if_port : park_next_if_head;
+  assign park_after = port_stage ? park_after_if_port : park_after_if_head;
 
   // ==========================================================================
   // Pick of the next head
