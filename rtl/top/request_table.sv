@@ -72,14 +72,18 @@ module request_table
     end
   end
 
-  // Clients 1 and 2 share the link read, so they never read in one cycle
+  // Clients 1 and 2 share the link read, so they never read in one cycle.
+  // Client 2 also waits while client 1 requests and loses its half to
+  // client 0, so that the link address is selected by client 1's request
+  // register and not by its grant. Run R38's sign-off missed setup by
+  // 53.9 ps from that register through the grant into read_link[0].
   assign read_grant[0] = read_request[0];
   assign low_taken[0]  = read_request[0] & !wants_high[0];
   assign high_taken[0] = read_request[0] & wants_high[0];
   assign read_grant[1] = read_request[1] & (wants_high[1] ? !high_taken[0] : !low_taken[0]);
   assign low_taken[1]  = low_taken[0] | (read_grant[1] & !wants_high[1]);
   assign high_taken[1] = high_taken[0] | (read_grant[1] & wants_high[1]);
-  assign read_grant[2] = read_request[2] & !read_grant[1] & (wants_high[2] ? !high_taken[1] : !low_taken[1]);
+  assign read_grant[2] = read_request[2] & !read_request[1] & (wants_high[2] ? !high_taken[0] : !low_taken[0]);
 
   logic                 low_read;
   logic                 high_read;
@@ -234,7 +238,7 @@ module request_table
   logic [ENTRY_W-1:0] link_address;
   logic               link_bypass;
 
-  assign link_address = read_grant[1] ? read_entry[1] : read_entry[2];
+  assign link_address = read_request[1] ? read_entry[1] : read_entry[2];
   assign link_bypass  = link_pending & (link_pending_entry == link_address);
 
   always_ff @(posedge clk) begin
@@ -408,6 +412,8 @@ module request_table
       assert (!(write_valid[0] & write_valid[1] & (write_entry[0][ENTRY_W-1] == write_entry[1][ENTRY_W-1])));
       // allocation without both candidates
       assert (!(allocate & !allocate_ready));
+      // the link read follows the granted client
+      assert (!(read_grant[2] & read_request[1]));
       // free of an entry that is already free
       assert ((low_push & (low_map | ({HALF{low_candidate_valid}} & (HALF'(1) << low_candidate)))) == '0);
       assert ((high_push & (high_map | ({HALF{high_candidate_valid}} & (HALF'(1) << high_candidate)))) == '0);
