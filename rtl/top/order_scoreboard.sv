@@ -530,9 +530,56 @@ module order_scoreboard
     end
   end
 
-  assign fetch_follows = inflight_of[fetch_pick] & inflight_more;
-  assign read_request  = needs_fetch != '0;
-  assign read_entry    = fetch_follows ? read_link : fetch_entry[fetch_pick];
+  // The stream to read is picked a cycle ahead and checked again in its
+  // own cycle, so the read address starts from registers. chain_count
+  // through the round robin and the link read into read_link missed setup
+  // by up to 92.8 ps in runs R34 and R35. After a grant the pick stays on
+  // a stream with more requests in the table, which its link addresses.
+  logic                fetch_armed;
+  logic [STREAM_W-1:0] fetch_pick_q;
+  logic                fetch_stays;
+  logic [STREAMS-1:0]  needs_other;
+  logic [STREAMS-1:0]  other_above;
+  logic [STREAMS-1:0]  other_mask;
+  logic [STREAMS-1:0]  other_one_hot;
+  logic [STREAM_W-1:0] fetch_other;
+
+  always_comb begin
+    logic [STREAMS-1:0] covered;
+    needs_other = needs_fetch & ~(STREAMS'(1) << fetch_pick_q);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      other_above[stream] = needs_other[stream] & (STREAM_W'(stream) > last_fetch);
+    end
+    other_mask = (other_above != '0) ? other_above : needs_other;
+    covered    = other_mask;
+    for (int step = 1; step < STREAMS; step = step * 2) begin
+      covered = covered | (covered << step);
+    end
+    other_one_hot = other_mask & ~(covered << 1);
+    fetch_other   = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      fetch_other = fetch_other | ({STREAM_W{other_one_hot[stream]}} & STREAM_W'(stream));
+    end
+  end
+
+  assign fetch_stays = chain_count[fetch_pick_q] > 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_armed  <= 1'b0;
+      fetch_pick_q <= '0;
+    end else if (read_grant) begin
+      fetch_armed  <= fetch_stays | (needs_other != '0);
+      fetch_pick_q <= fetch_stays ? fetch_pick_q : fetch_other;
+    end else begin
+      fetch_armed  <= needs_fetch != '0;
+      fetch_pick_q <= fetch_pick;
+    end
+  end
+
+  assign fetch_follows = inflight_of[fetch_pick_q] & inflight_more;
+  assign read_request  = fetch_armed & needs_fetch[fetch_pick_q];
+  assign read_entry    = fetch_follows ? read_link : fetch_entry[fetch_pick_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -541,16 +588,16 @@ module order_scoreboard
     end else begin
       inflight_valid <= read_grant;
       if (read_grant) begin
-        last_fetch <= fetch_pick;
+        last_fetch <= fetch_pick_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      inflight_stream <= fetch_pick;
+      inflight_stream <= fetch_pick_q;
       inflight_entry  <= read_entry;
-      inflight_more   <= chain_count[fetch_pick] > 8'd1;
+      inflight_more   <= fetch_stays;
     end
   end
 
@@ -611,7 +658,7 @@ module order_scoreboard
       logic              granted;
 
       pop     = decided_stream[stream] & (head_left[stream] == 7'(head_run[stream]));
-      granted = read_grant & (fetch_pick == STREAM_W'(stream));
+      granted = read_grant & (fetch_pick_q == STREAM_W'(stream));
       if (stream_append[stream] & append_direct) begin
         insert       = 1'b1;
         insert_entry = append_entry;
@@ -712,6 +759,10 @@ module order_scoreboard
       end
       // the table read returns with its grant
       assert (read_valid == inflight_valid);
+      // a granted read is for a stream with a request in the table and
+      // room in its queue, however long ago it was picked
+      assert (!(read_grant & (chain_count[fetch_pick_q] == 8'd0)));
+      assert (!(read_grant & ((3'(queue_count[fetch_pick_q]) + 3'(inflight_of[fetch_pick_q])) >= 3'(DEPTH))));
     end
   end
 
