@@ -63,6 +63,10 @@ proc worst {type} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $type]]
 }
 
+proc hold_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+
 proc hold_misses {} {
   return [sta::endpoint_violation_count min]
 }
@@ -272,6 +276,54 @@ foreach round {1 2 3} {
   if {!$changed} break
 }
 utl::info FLW 978 "$slowed cells one threshold slower for hold"
+
+# ============================================================================
+# Hold at the input ports: capture leaves
+# ============================================================================
+
+# An input port's hold budget counts from the register nearest the mean, so
+# a port register on a late leaf needs that lateness in delay cells. Run
+# R59's fabric response registers hung on a leaf 40 ps after that register
+# at FF, and with one HB4 delay cell their inputs missed hold by up to
+# 9.1 ps at sign-off (41 endpoints). The leaf buffers of the port registers
+# that miss hold go one threshold faster, which brings those registers
+# nearer the mean, where that mends hold without a new setup miss or more
+# hold misses.
+set port_leaves 0
+foreach pass {1 2} {
+  set leaves {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    if {![$start is_top_level_port]} continue
+    set reg [sta::sta_to_db_inst [[get_property $end endpoint] instance]]
+    set clock_pin [$reg findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set leaf [driver $clock_pin]
+    if {$leaf ne "NULL" && $leaf ni $leaves} {
+      lappend leaves $leaf
+    }
+  }
+  set changed 0
+  foreach leaf $leaves {
+    set old    [flavor $leaf]
+    set faster [step $old 1]
+    set hold   [worst min]
+    set total  [hold_tns]
+    set misses [hold_misses]
+    set setup  [worst max]
+    if {$faster eq "" || ![swap $leaf $faster]} continue
+    if {[hold_tns] > $total + 0.1 && [worst min] >= $hold && [hold_misses] <= $misses &&
+        [worst max] >= min($setup, 0.0)} {
+      utl::info FLW 1030 "[$leaf getName] to $faster for input hold, hold TNS [format %.1f $total] to [format %.1f [hold_tns]] ps, worst [format %.1f [worst min]] ps"
+      incr changed
+    } else {
+      swap $leaf $old
+    }
+  }
+  incr port_leaves $changed
+  if {!$changed} break
+}
+utl::info FLW 1031 "$port_leaves clock leaves one threshold faster for input hold"
 
 report_stage "after"
 
