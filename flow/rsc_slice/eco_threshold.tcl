@@ -238,44 +238,48 @@ foreach round {1 2 3 4} {
 # ============================================================================
 
 # Cells on paths within the hold margin go one threshold slower while every
-# path through them keeps the setup margin. The fabric inputs' port buffers
-# are LVT delay cells.
-set slowed 0
-foreach round {1 2 3} {
-  set ends {}
-  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-    lappend ends $end
-  }
-  set cells {}
-  foreach end $ends {
-    foreach point [get_property $end points] {
-      set pin  [get_property $point pin]
-      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[$inst findITerm CLK] eq "NULL" && [flavor $inst] ne "R" && $inst ni $cells} {
-          lappend cells $inst
+# path through them keeps the given setup margin. The fabric inputs' port
+# buffers are LVT delay cells.
+proc hold_round {setup_margin} {
+  set slowed 0
+  foreach round {1 2 3} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max $::margin -group_path_count 2000 -endpoint_path_count 1] {
+      lappend ends $end
+    }
+    set cells {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin  [get_property $point pin]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {[$inst findITerm CLK] eq "NULL" && [flavor $inst] ne "R" && $inst ni $cells} {
+            lappend cells $inst
+          }
         }
       }
     }
-  }
-  set changed 0
-  foreach inst $cells {
-    set pin    [output_pin $inst]
-    set hold   [through $pin min]
-    if {$hold >= $margin} continue
-    set old    [flavor $inst]
-    set slower [step $old -1]
-    if {$slower eq "" || ![swap $inst $slower]} continue
-    if {[through $pin max] < $margin || [through $pin min] <= $hold} {
-      swap $inst $old
-      continue
+    set changed 0
+    foreach inst $cells {
+      set pin    [output_pin $inst]
+      set hold   [through $pin min]
+      if {$hold >= $::margin} continue
+      set old    [flavor $inst]
+      set slower [step $old -1]
+      if {$slower eq "" || ![swap $inst $slower]} continue
+      if {[through $pin max] < $setup_margin || [through $pin min] <= $hold} {
+        swap $inst $old
+        continue
+      }
+      incr changed
     }
-    incr changed
+    incr slowed $changed
+    if {!$changed} break
   }
-  incr slowed $changed
-  if {!$changed} break
+  utl::info FLW 978 "$slowed cells one threshold slower for hold, setup margin $setup_margin ps"
 }
-utl::info FLW 978 "$slowed cells one threshold slower for hold"
+
+hold_round $margin
 
 # ============================================================================
 # Hold at the input ports: capture leaves
@@ -289,6 +293,9 @@ utl::info FLW 978 "$slowed cells one threshold slower for hold"
 # that miss hold go one threshold faster, which brings those registers
 # nearer the mean, where that mends hold without a new setup miss or more
 # hold misses.
+# This session reads setup about 3 ps better than sign-off does (run R59b:
+# +0.6 ps here, -2.2 ps at sign-off), so a swap keeps setup_guard.
+set setup_guard 4.0
 set port_leaves 0
 foreach pass {1 2} {
   set leaves {}
@@ -313,7 +320,7 @@ foreach pass {1 2} {
     set setup  [worst max]
     if {$faster eq "" || ![swap $leaf $faster]} continue
     if {[hold_tns] > $total + 0.1 && [worst min] >= $hold && [hold_misses] <= $misses &&
-        [worst max] >= min($setup, 0.0)} {
+        [worst max] >= min($setup, $setup_guard)} {
       utl::info FLW 1030 "[$leaf getName] to $faster for input hold, hold TNS [format %.1f $total] to [format %.1f [hold_tns]] ps, worst [format %.1f [worst min]] ps"
       incr changed
     } else {
@@ -324,6 +331,13 @@ foreach pass {1 2} {
   if {!$changed} break
 }
 utl::info FLW 1031 "$port_leaves clock leaves one threshold faster for input hold"
+
+# The hold misses that remain go to data cells again, now down to the
+# setup guard: an input port's window between the SS setup budget and the
+# FF hold budget is a few ps wide where its register's leaf moves against
+# the reference register between the corners (run R59b: setup -2.2 ps and
+# hold -5.3 ps on fabric response inputs)
+hold_round $setup_guard
 
 report_stage "after"
 
