@@ -113,6 +113,7 @@ package bench_pkg;
     logic [63:0] seed;
     logic [15:0] single_permille;      // per word
     logic [15:0] double_permille;      // per line
+    logic        double_half0;         // drawn double-bit errors only in words 0 to 3
     logic        forced_double_valid;
     logic [57:0] forced_double_line;
     logic        forced_single_valid;
@@ -131,7 +132,7 @@ package bench_pkg;
     if (cfg.forced_double_valid && line == cfg.forced_double_line)
       return 2;
     if (cfg.double_permille != 0 && (h % 1000) < 64'(cfg.double_permille))
-      return int'(h[42:40]);
+      return cfg.double_half0 ? int'(h[41:40]) : int'(h[42:40]);
     return -1;
   endfunction
 

@@ -245,6 +245,10 @@ module rsc_tb;
   // Fabric model access
   // ==========================================================================
 
+  // Stall window of the directed scenarios
+  localparam logic [63:0] WINDOW      = 64'hBEEF_0000_0000_0000;
+  localparam logic [57:0] WINDOW_MASK = 58'hFFFF << 42;
+
   function automatic longint unsigned fab_fetched_at(logic [57:0] line);
     case (line[1:0])
       2'd0:    return gen_fabric[0].u_fabric.fetched_at(line);
@@ -1760,7 +1764,7 @@ module rsc_tb;
     fabric_cfg_t cfg;
     error_cfg_t  errors;
     logic [63:0] base;
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
     cfg             = fabric_defaults();
     cfg.latency_min = 8;
     cfg.latency_max = 12;
@@ -1820,6 +1824,7 @@ module rsc_tb;
     u_ref.errors = '0;
     clear_error_counters();
     half0_bursts();
+    poisoned_trains();
   endtask
 
   // Arrivals grouped on 64-cycle boundaries, with every half 0 of a group
@@ -1882,6 +1887,82 @@ module rsc_tb;
       $display("INFO pressure: arrivals on 64-cycle boundaries in one slice, %s: %0.3f beats per cycle",
                order_text, rate);
     end
+    fab_set_all(fabric_defaults());
+  endtask
+
+  // One slice reads a backlog of ready lines while held lines return every
+  // half 0 first, each poisoned in half 0. Reads that meet the oldest waiting
+  // half 0 on its bank fill the staging queue until write pressure stops
+  // them, and the rest of the train holds that depth. Only some trains reach
+  // the last entries, since the bench does not choose the banks of the
+  // reads, so each slice gets twelve.
+  task automatic poisoned_trains();
+    fabric_cfg_t     cfg;
+    error_cfg_t      errors;
+    logic [63:0]     base;
+    logic [63:0]     train_base;
+    longint unsigned start;
+    int unsigned     poisoned;
+    int unsigned     lines;
+    cfg             = fabric_defaults();
+    cfg.latency_min = 8;
+    cfg.latency_max = 12;
+    cfg.half0_first = 1'b1;
+    fab_set_all(cfg);
+
+    errors                 = '0;
+    errors.seed            = rng.next();
+    errors.double_permille = 16'd1000;
+    errors.double_half0    = 1'b1;
+    error_cfg              = errors;
+    u_ref.errors           = errors;
+    clear_error_counters();
+    poisoned = u_ref.poisoned_completions;
+    lines    = 0;
+
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < 4; k++) begin
+
+        // backlog and held lines
+        ready_mode = 2;
+        base       = (random_address(1024, 1'b1) & ~64'hFFF) + 64'(64 * k);
+        train_base = WINDOW + 64'h50_0000 + 64'h1_0000 * 64'(4 * round + k) + 64'(64 * k);
+        fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+        for (int i = 0; i < 64; i++)
+          u_req.push(request_for(int'(rng.below(unsigned'(streams))), stride_address(base, i, 256),
+                                 16, 4'b1111, 4'b1111));
+        for (int i = 0; i < 48; i++)
+          u_req.push(request_for(int'(rng.below(unsigned'(streams))), stride_address(train_base, i, 256),
+                                 16, 4'b1111, 4'b1111));
+        lines += 112;
+        start = cycle_now;
+        while ((fab_held(k) < 48 || u_req.depth() != 0) && cycle_now < start + 600)
+          @(negedge clk);
+        if (fab_held(k) < 48)
+          bench_error($sformatf("poisoned trains: %0d of 48 lines held in slice %0d after 600 cycles",
+                                fab_held(k), k));
+        idle(30);
+
+        // four trains of twelve lines
+        ready_mode = 0;
+        for (int train = 0; train < 4; train++) begin
+          idle(6);
+          for (int i = 0; i < 12; i++)
+            fab_release(58'(stride_address(train_base, 12 * train + i, 256) >> 6), 0);
+          idle(28);
+        end
+        fab_stall(1'b0, '0, '1);
+        wait_drain(1000, "poisoned trains");
+      end
+
+    idle(20);
+    check_error_counters("poisoned trains");
+    if (u_ref.poisoned_completions - poisoned != lines)
+      bench_error($sformatf("poisoned trains: %0d completions with EP set for %0d poisoned lines",
+                            u_ref.poisoned_completions - poisoned, lines));
+    error_cfg    = '0;
+    u_ref.errors = '0;
+    clear_error_counters();
     fab_set_all(fabric_defaults());
   endtask
 
@@ -2127,9 +2208,6 @@ module rsc_tb;
   // ==========================================================================
   // Test: model
   // ==========================================================================
-
-  localparam logic [63:0] WINDOW      = 64'hBEEF_0000_0000_0000;
-  localparam logic [57:0] WINDOW_MASK = 58'hFFFF << 42;
 
   function automatic void fab_release(logic [57:0] line, int first_half);
     case (line[1:0])
