@@ -473,3 +473,31 @@ each finding, and rows still marked open are not fixed.
        and ``core_rst_n`` as five flip-flops, and the synthesis step asserts
        the count; sign-off ``rtl`` and ``equiv`` on R55's final database are
        not yet run
+   * - L25
+     - The top misses setup at SS after every layout in the frozen outline:
+       -53.9 ps from ``u_request_splitter/read_request`` through the table's
+       read grant into ``u_request_table/read_link[0]`` (run R38's
+       sign-off), -47.3 ps at ``u_request_splitter/g_head[0].next_line_q[50]``
+       behind the credit grant (run R55's global routes), and
+       ``u_order_scoreboard/chain_count`` through the round robin and the
+       256-entry link read into ``read_link`` as the worst path of run R60's
+       placement (927 ps of logic). Layout alone left 45 to 55 ps in three
+       runs.
+     - serious
+     - RTL changed after the freeze, three changes. The splitter computes
+       its cut, park and handover decisions for both owners of the cut stage
+       and selects by ``port_stage`` last (no change of behaviour). The
+       table selects the link address by the splitter's request register:
+       the scoreboard's read now also waits while the splitter requests but
+       is not granted. The scoreboard picks the stream of its next table
+       read a cycle ahead (``fetch_pick_q``) and checks its need again in
+       its own cycle; a chained request's first fetch can come a cycle
+       later. Fetch latency (4 cycles) and head line to first beat (11)
+       are unchanged.
+     - the top's bench, 16 of 16 items, workload throughput 99.87%
+       (99.37% before); coverage 99.78% of lines and 99.36% of branches,
+       27 of 30 mutants and 20 of 20 control mutants killed;
+       ``scripts/four_state.sh`` 13 of 13; the splitter's registers and
+       outputs proved equal to the previous splitter's at 8 and 16 streams
+       (Yosys ``equiv_induct``); new assertions on the table's grant and the
+       scoreboard's granted read. Layout: run R61
