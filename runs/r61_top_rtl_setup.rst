@@ -28,3 +28,44 @@ on 7 threads up to the global route and 12 for the detailed route
    * - global route, before repair
      - WNS -74.4 ps, TNS -50.8 ns, hold -78.5 ps, 717,230 um
      - WNS -50.9 ps, TNS -19.5 ns, hold -14.6 ps, 696,675 um
+   * - global route, after repair
+     - -48.7 ps, TNS -32.1 ns, when stopped in setup repair
+     - WNS -22.6 ps, TNS -0.63 ns, hold +0.3 ps; one slew pin (0.332 ns); hold repair stopped at its 1% cap (``RSZ-0060``)
+
+The RTL change took the top from a 40 to 75 ps problem to a 10 to 25 ps one
+at every stage: the placement met setup, the tree's setup repair took 848 s
+where R60's took 1,760 s and left nothing, and global route TNS fell from
+-32 ns to -0.6 ns.
+
+Detailed route and final stage
+==============================
+
+.. code-block:: text
+
+   detailed route: 0 violations, 555,435 um, 1 h 27 min 30 s on 12 threads, peak 33.5 GB
+   final report (6_finish.rpt, the flow's own parasitics, both corners):
+     setup WNS -11.29 ps, TNS -0.084 ns, 21 endpoints
+     hold 42 endpoints, worst -35.0 ps at scan_out[7] (outlet register to pin, FF); register to register -4.68 ps
+     no slew, capacitance or fanout violation
+
+Sign-off of the routed base
+===========================
+
+The top's sign-off configuration names the closure ECO's database, which
+R61 has not reached. The run used a copy of ``signoff/rsc_top.toml`` in the
+build folder whose ``[files]`` point at R61's base database, and a pin map
+written from it by ``scripts/pin_map.tcl``
+(``build/logs/s9_r61_signoff.sh`` and ``.log``). It left out the DRC deck,
+which takes most of a top's run, and the bench, coverage and mutants, which
+read only the RTL and which CI ran on the same RTL (commit ac79b9c); so it
+is no sign-off, and it was not recorded.
+
+.. code-block:: text
+
+   pass: lock, rebuilt (pin map equal to doc/pin_map_base.csv), design, placement, size, grid, structure,
+         macros, crossings, parasitics, corners, gatesim (24 of 24), power, equiv, rtl, lvs
+   routing: no marker; fails only on its pending row, now removed
+   fail slew/func/FF: 22 pins over, worst u_completion_combiner/_31029_/A1 0.3284 ns (at most 0.32)
+   fail setup/func/SS: -11.3 ps, u_completion_combiner/read_slot[1][2] to rp_cpl_data[400]; 13 of 29,910 endpoints, TNS -0.059 ns
+   fail hold/func/FF: -9.7 ps, u_slice2/fab_active to slices_active; 18 endpoints (shift: 35)
+   fail output_hold/func/FF: -45.9 ps, scan_outlet7 to scan_out[7]; 16 endpoints (TT: -23.2 ps)

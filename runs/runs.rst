@@ -580,3 +580,53 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 in the routing window
      - 12,163 (R38's, 13 port buffers on SLVT)
      - 594 response pins of slices 2 and 3 moved 39.984 um west, nets routed in a window of the top and copied back (the whole top's router reached 25 GB in a tenth of a pass); the jog cost about 40 ps, so 13 port buffers went to SLVT (fabric setup -2.1 to +4.7 ps in the flow); 13 instances changed (0.02%); frozen and equiv pass
+   * - R57
+     - rsc_top
+     - detailed route and final stage of R55's global routes (logs lost with the machine)
+     - -43.65 (final report)
+     - -19.3
+     - 
+     - 
+     - 0
+     - 
+     - combiner output gates over the slew limit (about 0.353 ns) once extracted; closure ECO never ran
+   * - R58
+     - rsc_slice
+     - synthesis to detailed route (logs lost with the machine)
+     - -21.1 on the global routes
+     - -0.715
+     - 
+     - 0
+     - 0
+     - 
+     - command bus and port_enable pin buffers, port hold margin 20 ps; machine replaced during the threshold ECO
+   * - R59
+     - rsc_slice
+     - from an empty build to GDS, three threshold ECOs (a, b, c), full sign-off of each
+     - +1.1 (extracted, sign-off, R59c); -2.2 (R59b)
+     - 
+     - -9.4 at FF (31 endpoints, R59c); -5.3 (R59b)
+     - 0
+     - 0
+     - 5,989 (54.0%)
+     - global route repeats R58 exactly; threshold ECO stopped on a held port buffer, fixed; R59c SIGNOFF OPEN, 25 passed, open on hold at the fabric response inputs only
+   * - R60
+     - rsc_top
+     - from an empty build to the global route repair (stopped), RTL of the freeze
+     - -39.7 placed; -27.4 after the tree; -48.7 on the global routes when stopped
+     - -32.1 on the global routes
+     - 
+     - 0
+     - 
+     - 
+     - first tree stage stopped on the placed slice's views (3.1 ns clock pin arrival); views of the slice's tree used
+   * - R61
+     - rsc_top
+     - from synthesis to GDS with the RTL change of review row L25; sign-off of the routed base without DRC
+     - 0.0 placed and after the tree; -22.6 on the global routes; -11.3 (extracted, sign-off)
+     - -0.63 on the global routes; -0.059 at sign-off
+     - -9.7 at FF (18 endpoints); output hold -45.9 at FF on scan_out
+     - 0
+     - 0
+     - 
+     - 64,957 cells placed, SLVT 18.3%; routing, LVS trace, equiv, rtl, gate simulation and power pass; slew 22 pins up to 0.3284 ns at FF

@@ -9,38 +9,46 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top of run R55 after its clock tree, in the outline of
-the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture`): the four
+The picture shows the top of run R61 on its global routes, in the outline
+of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture`): the four
 line slices in a row, the two request table macros at the west edge, the
 top's own cells coloured by unit in the west column, and the pin groups on
 the die edges (root port and fabric pins on the south edge). The routed top
 of run R38 in the earlier outline is `runs/top_routed.png`.
 
-**The design is not signed off.** This version lays both levels out again in
-the outline of the RTL freeze. The slice (run R54, then R54c with the fixes of
-R54's sign-off) is routed to GDS with 0 router violations, and its full
-sign-off passes 24 checks and fails on setup -13.5 ps (one path), output
-setup -4.0 ps, hold -5.3 ps at FF, one slew pin and the port skew of the
-line select copies (54.6 ps against 50). The top (run R55) has reached its global route: 0
-overflow, and the rest of its route, final stage and sign-off are the next
-work. The latest routed top with a full sign-off run is still R38 in the
-earlier outline: SIGNOFF FAIL, open on setup -53.9 ps, hold -19.8 ps at FF,
-output hold, clock port skew and slew, design slew, 133 router markers and
-the slice level. Those misses are the ones that R54 and R55 answer in the
-flow: pins clear of the straps, design and hold repair on the global routes,
-the outlets balanced to the port registers, the table macros on their own
-leaves. The RTL is frozen at commit dbcdf92 (section "RTL freeze").
+**The design is not signed off.** The build machine was replaced, so both
+levels were built again from an empty `build/` (runs R59 to R61).
 
-The fabric pin and budget ECO (run R56, `make eco`, `signoff/rsc_top_eco.toml`)
-moves the 594 response pins of slices 2 and 3 39.984 um west on R38's routed
-top, routes their nets again and gives 13 port buffers a faster threshold
-voltage, 13 of 76,525 instances changed. At 550 ps every fabric path meets
-its budget (setup +5.7 ps at SS, hold +19.1 ps at FF). Its sign-off ran in
-parts, without the DRC deck, the bench, coverage and mutants: frozen, equiv
-against the base, rtl, structure, LVS trace, IR drop, power, gate
-simulation and the early constraint checks pass, and slack, slew and routing
-fail on the base's own misses, unchanged. Clock checks were not judged on
-its final database.
+- The slice (R59c) is routed to GDS with 0 router violations at 54.0%
+  utilisation, and its full sign-off with `--record` ends SIGNOFF OPEN: 25
+  checks pass, among them setup (+1.1 ps), output setup, slew, clocks (line
+  select copies 40.8 ps after the mean) and every functional check; hold
+  misses by 9.4 ps at FF on 31 fabric response inputs, whose registers sit
+  on a leaf that arrives before the input budget's reference register at
+  SS and after it at FF.
+- The top's RTL changed for setup after three layouts had missed it by
+  45 to 55 ps (section "RTL freeze and the change for setup"). Run R61 on
+  the new RTL placed with no setup miss, met setup after the tree, and read
+  -22.6 ps (TNS -0.63 ns) on the global routes where R60 on the old RTL
+  read -48.7 ps (-32.1 ns). Its detailed route has 0 violations (555,435 um,
+  1 h 27 min on 12 threads). A sign-off run on its routed base database,
+  without the DRC deck and the RTL-level bench, coverage and mutants
+  (which CI runs on the same RTL), shows setup -11.3 ps at SS on 13
+  endpoints, hold -9.7 ps at FF on 18 (35 in shift), output hold -45.9 ps at
+  FF on the 16 `scan_out` outlets, slew on 22 pins up to 0.3284 ns at FF,
+  and passes routing (no marker), LVS trace, equivalence, the comparison
+  with the RTL, gate-level simulation and power (run R61 record).
+- The closure ECO on the routed top (`make top-eco`), which repairs these
+  on extracted parasitics and routes the whole top again, has not yet run
+  on R61, so the base revision that `signoff/rsc_top.toml` names does not
+  exist in this build; the R61 figures come from a copy of that
+  configuration pointed at the routed base database.
+- The fabric pin and budget ECO (run R56, `make eco`,
+  `signoff/rsc_top_eco.toml`) last ran on R38's routed top: 594 response
+  pins of slices 2 and 3 moved 39.984 um west, 13 of 76,525 instances
+  changed, and every fabric path met 550 ps (setup +5.7 ps at SS, hold
+  +19.1 ps at FF). It now starts from the closure ECO's database and has
+  not run on it.
 
 ## Targets and results
 
@@ -51,36 +59,36 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slice, sign-off (extracted) | WNS >= 0 | -13.5 ps at `port_enable` to the response port (1 endpoint, 600 ps budget); output setup -4.0 ps at `cmd_out[49]` (3 endpoints); the line bus crossings pass (R37: -19.3 ps on 505) | R54c |
-| hold, slice, sign-off | >= 0 at every corner | -5.3 ps at FF on the fabric response inputs (15 endpoints) after the port hold delays (R54: -11.1 ps at SS, -17.2 at FF) | R54c |
-| setup, top, sign-off (extracted, slice views) | WNS >= 0 | -53.9 ps (1,021 endpoints, TNS -11.89 ns), the table read and credit grant logic; outputs pass (R36: -83.6 ps, 1,474 endpoints, -48.8 ps at `scan_out`) | R38 |
-| hold, top, sign-off | >= 0 at every corner | SS passes; FF -19.8 ps in func (166 endpoints) and shift (225); output hold -28.6 ps at FF on `scan_out` (R36: shift -507.9 ps) | R38 |
+| setup, slice, sign-off (extracted) | WNS >= 0 | +1.1 ps; output setup passes (R54c: -13.5 ps at `port_enable`, output setup -4.0 ps at `cmd_out[49]`) | R59c |
+| hold, slice, sign-off | >= 0 at every corner | -9.4 ps at FF (31 endpoints) and -0.6 ps at TT (2) on the fabric response inputs; SS passes. R59b traded it to setup -2.2 ps and hold -5.3 ps by faster clock leaves | R59c, R59b |
+| setup, top, sign-off (extracted, slice views) | WNS >= 0 | -11.3 ps at SS (13 endpoints, TNS -0.059 ns), the combiner's read slot into `rp_cpl_data`, on the routed base before the closure ECO (R38: -53.9 ps, 1,021 endpoints) | R61 |
+| hold, top, sign-off | >= 0 at every corner | SS passes; FF -9.7 ps in func (18 endpoints, `u_slice2/fab_active` to `slices_active`) and shift (35); output hold -45.9 ps at FF and -23.2 ps at TT on the 16 `scan_out` outlets (R38: -19.8 ps, 166 endpoints; output hold -28.6 ps) | R61 |
 | setup and hold, flat across both levels | >= 0 | setup -53.9 ps at SS in func (1,008 endpoints), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins (-122.4 ps without it); hold -14.8 ps at SS and -41.4 ps at FF in func, -14.3 ps at SS and -27.0 ps at FF in shift | R38, R37 |
-| setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps | R54c |
-| setup, top, placed | trial goal WNS >= -50 ps | -39.1 ps (TNS -0.26 ns) against ideal clocks in the frozen outline (R38: -32.7 ps, -0.22 ns) | R55 |
-| setup, top, after the tree and repair / global route and repair | WNS >= 0 | -22.3 ps / -48.5 ps (TNS -26.7 ns), hold -0.3 ps on the global routes (R38: -35.5 / -43.9 ps) | R55 |
-| global route overflow | 0 | slice 0; top 0 | R54c, R55 |
-| detailed route | 0 violations | slice 0 in the frozen outline; top 133 after 24 passes in the earlier outline (R38), whose 132 M6 markers lay at slice pins 48 nm from the slice's straps, now 72 nm clear (`check_floorplan` pin_clearance); R55 not yet routed | R54c, R38 |
+| setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps (R59's global route -21.1 ps) | R54c, R59 |
+| setup, top, placed | trial goal WNS >= -50 ps | 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R61, R60 |
+| setup, top, after the tree and repair / global route and repair | WNS >= 0 | 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R61 |
+| global route overflow | 0 | slice 0; top 0 | R59, R61 |
+| detailed route | 0 violations | slice 0; top 0 (555,435 um, 1 h 27 min on 12 threads), and sign-off's routing check passes (R38: 133 markers in the earlier outline) | R59, R61 |
 | DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran (R38); no antenna rules in the kit | R54, R38 |
 | top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
-| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | 54.6 ps at SS on 6 line select copies (R37: 37.2 ps) | R54c |
+| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | passes; line select copies 40.8 ps after the mean after the threshold ECO (R54c: 54.6 ps) | R59c |
 | ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
 | ECO: instances added, moved, resized or removed | at most 5% of the top's | 13 port buffers resized (0.02% of 76,525), 594 die pins moved | R56 |
-| SLVT share | <= 32% | slice 9.7%, top 18.9% (routed) | R37, R38 |
-| slice utilisation | 54% | 56.1% routed, 49.3% placed (window 46 to 49%); R54 without the line bus input buffers read 53.8% | R54c, R54 |
+| SLVT share | <= 32% | slice 9.6% (routed), top 18.3% (placed) | R59c, R61 |
+| slice utilisation | 54% | 54.0% routed (5,989 um2 of cells), 49.2% placed (window 46 to 49%) | R59c |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 1.95% VDD, 1.11% VSS with the supply mesh (R36: 5.07% and 5.28%) | R37, R38 |
-| throughput, workload run | >= 99% | 99.37% | R51, R36 |
+| throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
 | bench runs | 12 of 12 | 12 of 12 at both levels | R51, R36 |
 | gate-level simulation | every run | slice 24 items; top 24 of 24 items on both netlists | R37, R36 |
 | coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R51 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 | R51, R36 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20; slice 28 of 30 by its own bench (survivor 22) | CI on ac79b9c |
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,648 flops, 2,672 cycles); 12 spare flops off the chains | R38 |
 | control outputs known after reset | all | 13 of 13 | R42 |
-| cells, slice | about 32,500 | 32,471 after synthesis, 43,432 routed | R54c |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 62,186 counted by the sign-off after synthesis (R55); 76,519 routed (R38) | R55, R38 |
+| cells, slice | about 32,500 | 32,471 after synthesis, 39,063 routed | R59c |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 64,957 placed with the RTL change of review row L25 (R61); 62,186 counted by the sign-off after synthesis (R55) | R61, R55 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
 | power | | slice 58.3 mW each | R37 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
@@ -90,18 +98,23 @@ size. At 16 the top's own logic came to 65,691 cells and at 8 to 51,238 (R40)
 before the later splitter changes. The counts are over the plan's estimates, and
 the design has been neither padded nor cut to meet them.
 
-## RTL freeze
+## RTL freeze and the change for setup
 
-The RTL is frozen at commit dbcdf92: `rtl/`, `tb/` and `models/` have not
-changed since, and runs R36 and R37 are laid out from it. Its last changes
-were the registered clock gate enables and credit grant flags of run R35,
-each made for a setup miss in the tree reports of runs R34 and R35.
-Coverage runs in CI (`make ci`, the coverage and mutants steps of both
-levels).
-
-The remaining setup misses of the top at sign-off (R38) are left to the
-layout: the table read and the credit grant into the splitter, after setup
-repair on the global routes of the worst tenth of the failing endpoints.
+The RTL was frozen at commit dbcdf92, from which runs R36 to R60 are laid
+out. Three layouts in the frozen outline then left the top 45 to 55 ps short
+of setup in the table read and the splitter's credit grant (R38 at
+sign-off, R55 on the global routes, R60), so the top's RTL changed once
+more, at commits acc1bbc, baabd07 and 0bcea51, for the paths of those
+reports (review row L25): the splitter computes its cut, park and handover
+decisions for both owners of its cut stage and selects last (proved equal to
+the previous splitter, register by register), the request table selects the
+link address by the splitter's request register, and the scoreboard picks
+the stream of its next table read a cycle ahead. Fetch latency stays 4
+cycles and head line to first beat 11; workload throughput reads 99.87%.
+The slice's RTL is unchanged. Run R61 lays the top out from it. The bench's
+pressure run also gained the poisoned half-0 trains that kill a mutant of
+the response port's staging select (commit 9d7c197). Coverage runs in CI
+(`make ci`, the coverage and mutants steps of both levels).
 
 The freeze sets the outline of the next layout. From the routed slice of
 run R37 (the wires of R17): 5,988.7 um2 of standard cells and 6,505.3 um2 of
@@ -117,16 +130,17 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (18 minutes, 1,059 s, 11 of 11 steps, on a clean clone of af3358a on the 15-core machine beside other runs; 30 minutes, 1,811 s, with the steps one after another) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), `SLICE_ECO=incremental` with new and resized cells and a route of the changed nets only (run R39, about 15 GB, not yet routed), or `SLICE_ECO=repair` with a new route of the whole slice |
-| `make eco` | the fabric pin and budget ECO on the routed top (after `make top-final`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; run R56) |
+| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; run R56) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
-| `make signoff` | every level to GDS and the full sign-off, the ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
+| `make top-eco` | the top's closure ECO on its routed database: slew, hold and setup repair on extracted parasitics, then every wire routed again from the global routes by the stock stages, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (not yet run to its end) |
+| `make signoff` | every level to GDS, the top's closure ECO and the full sign-off, the fabric ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
 | `make pin-map-diff` | the top pins whose place differs between the base and the ECO revision |
@@ -158,84 +172,70 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Top timing at sign-off (R38). Setup -53.9 ps on 1,021 endpoints (TNS
-  -11.89 ns), in the table read and credit grant logic, after setup repair
-  on the global routes of the worst tenth of the failing endpoints. Hold at
-  FF misses by up to 19.8 ps on 166 endpoints in func and 225 in shift,
-  which moved with routing after the last hold repair at the tree. Output
-  hold misses by 28.6 ps at FF on the 16 `scan_out` pins: their registers
-  are clocked 5 ps before the top's mean at FF, with a short path to the pin.
-  The fix for all three is a repair on the routed database as a scripted ECO
-  stage, not yet written.
-- Slew: 126 pins at SS up to 0.411 ns against 0.32 ns, inputs of the
-  completion combiner's output gates (R38); design repair ran at placement
-  with a 10% margin and not again after routing.
-- Flat across the levels and the slices' clock offset: see the targets
-  table (R38, `make checks`). The flow balances the slice trunk on placement
-  parasitics; on R36's global routes the slices came 19 ps early, and one
-  trunk delay buffer that closed the gap cost 23 ps of WNS on the paths from
-  the slices into the top, so the trunk is left as built.
-- The top's detailed route left 133 markers: 132 M6 spacing at the slices'
-  side edges, where a line bus pin lies 55 nm from the slice's own supply
-  strap, and one M5 spacing at `rp_req_hdr[79]` beside the lowest VSS rail
-  (R38). The slice's pin placement against its M6 straps is the cause of the
-  132.
-- Slice timing at sign-off (R54c, `build/logs/r54c_slice_signoff.log`):
-  setup -13.5 ps from `port_enable` into the response port, output setup
-  -4.0 ps on three command bus crossings, hold -5.3 ps at FF on 15 fabric
-  response inputs, one port buffer input 3.8 ps over the slew limit. The
-  line select copies hang on leaves up to 72.5 ps after the mean, which the
-  620 ps line bus output budget now feels on their paths; the threshold ECO
-  brings them to about 55 ps. Its own summary line read setup -1,261.5 ps
-  after its hold round where a separate timer session on the same database
-  reads -12.6 ps; that fault of the ECO session is not yet found (R54 record).
-- The comparison with the RTL passes in both full runs (R38, and the
-  slice's on R37's database) with the register arrays that synthesis widens
-  listed under `[[retimed]]` (R53, review row L23). The slice's 1,558
-  undecided points rest on 64 random runs.
-- Slice utilisation is 56.1% routed against 54% (R54c): the 1,028 line bus
-  input buffers that sign-off's port buffer rule needs and 91 port hold delay
-  cells. R54, without the input buffers, read 53.8%.
-- The top has reached its global route in the frozen outline (R55). Its
-  setup misses are where R38 left them (-48.5 ps on the global routes, the
-  splitter's next-line and page registers and the table read), and 56 spare
-  cell inputs south of slice 2 exceed the slew limit on their tie nets.
-- The top's routed-database closure stage (`make top-eco`,
-  `flow/rsc_top/eco_closure*.tcl`) is written but not yet run to its end:
-  on a copy of R38 its repair session cleared slew, brought hold to its 4 ps
-  margin and setup to -17.5 ps on its own estimate (nets it changed counted
-  without wire), and the first of its two routing windows was stopped with 81
-  markers in the router's last passes. `make signoff` does not run it yet,
-  and the top's sign-off reads the base database. Its window procedures
-  (`eco/window_route.tcl`) now serve the fabric ECO too, whose scripts were
-  checked only for syntax after that change; run R56 used the earlier ones.
-- Throughput patterns that the workload does not judge: back-to-back 64-byte reads
-  of one stream reach about 0.59 beats per cycle, grouped arrivals with every half
-  0 first about 0.81 (review rows L10, L16).
-- Mutants: top survivors 7 (a bit of the even line bus that the last slice
-  never drives) and 25 (a stream bit that 8 streams never set; the 32-stream
-  bench catches it), slice survivor 22 (a value rewritten before it is read);
-  the reasoning is written in R48 and R51, not proved.
+- Slice hold on the fabric response inputs (R59c): -9.4 ps at FF on 31
+  endpoints and -0.6 ps at TT on 2. The input budget counts from the
+  register nearest the mean clock arrival, which at SS lies behind a clock
+  gate (490 ps) and at FF on a plain leaf (229 ps); the response registers
+  arrive 76 ps before it at SS and 40 ps after it at FF, so the window
+  between the SS setup budget and the FF hold budget is a few ps wide on
+  these paths. The threshold ECO can trade one for the other (R59b: setup
+  -2.2 ps, hold -5.3 ps) but not close both; the fix lies in the slice's
+  tree (the response registers' branch against the gated branches across
+  corners) or in a routed hold ECO with a delay cell chosen per window.
+- Top timing on R61's routed base (sign-off run without the DRC deck):
+  setup -11.3 ps at SS on 13 endpoints in the combiner; hold -9.7 ps at FF
+  on 18 endpoints (35 in shift), the slices' `fab_active` into
+  `slices_active`; output hold -45.9 ps at FF on the 16 `scan_out` outlets,
+  which the flow balanced to 14.9 ps after the port registers' mean at FF
+  on global routes; slew on 22 pins up to 0.3284 ns at FF. The closure ECO
+  (`make top-eco`) is written for exactly these and has not run on R61; the
+  outlets need a fix of their own, since 46 ps is beyond what hold repair
+  at the tree left.
+- The signed base revision (`build/rsc_top/results/asap7/rsc_top/closure`)
+  does not exist yet, so `make signoff`, `make views`, the fabric ECO and
+  `make checks` (scan shift, flat timing, the slices' clock arrival, SLVT
+  share of the routed top) have not run in this build. Their last figures
+  (R36 to R38, R56) belong to the earlier outline and the RTL of the
+  freeze.
+- The top level's `levels` check needs the slice's own run at SIGNOFF PASS,
+  which the slice hold above prevents.
+- This session's top (R60, R61) took the slice's abstract from its placed
+  database for synthesis and the floorplan, identical in pins and
+  obstructions to the final one; R60's tree used views of the slice's tree
+  database (23 ps late at FF), and R61 the final views. A clean
+  `make signoff` builds the slice first, so its top reads the final views
+  throughout and need not give R61's figures exactly.
+- The RTL change of review row L25: the scoreboard's table read now waits
+  while the splitter requests, granted or not. No bench run shows a loss
+  (workload 99.87%), but no check proves that the scoreboard cannot be held
+  off for long under a steady stream of splitter requests. Two throughput
+  figures that the bench prints and does not judge moved: grouped arrivals
+  with half 0 first from 0.778 to 0.749, and the pressure case with half 0
+  first from 0.296 to 0.208 beats per cycle (review rows L10 and L16).
+- Mutants: top survivors 8 (a bit of the even line bus that the last slice
+  never drives) and 25 (a stream bit that 8 streams never set; the
+  32-stream bench catches it), slice survivor 22 (a value rewritten before
+  it is read); the reasoning is written in R48 and R51, not proved.
+- The comparison with the RTL passes with the register arrays that
+  synthesis widens listed under `[[retimed]]` (R53, review row L23). The
+  slice's 1,556 undecided points rest on 20,000 random cycles.
+- The slice's placement utilisation reads 49.2% against the 46 to 49%
+  window of `check_floorplan`, while the routed slice meets its 54%.
+- The threshold ECO's session reads setup about 3 ps better than sign-off
+  (R59b: +0.6 against -2.2 ps), and its summary line after the hold round
+  once read -1,261.5 ps where a fresh timer read -12.6 ps (R54 record).
+- The slice flow's stages share one content stamp for the layout hooks, so
+  a change to any layout hook reruns the slice from its floorplan; the
+  stamps lie in the build folder, so two checkouts that share one build
+  folder rewrite each other's stamps (seen in R59).
+- Throughput patterns that the workload does not judge: back-to-back 64-byte
+  reads of one stream reach about 0.59 beats per cycle (review rows L10, L16).
+- `duplicates` finds repeated runs of lines: the round robin pick written
+  twice in `order_scoreboard.sv` (the stream pick and the fetch pick), the
+  occupancy map of `port_buffers.tcl` and `feedthroughs.tcl`, the unplaced
+  pin check in both levels' `pins.tcl`, the port buffer procedure of
+  `flow/common/scan_stitch.tcl`, and the setup and hold rounds of
+  `eco_threshold.tcl`, whose tests differ.
 - The five reset pipeline registers are kept apart through synthesis, but
   they sit with the rest of the reset control in the west column rather than
   beside their slices (review row L24).
-- Run R38 applied the supply mesh to its tree-built database before global
-  routing; the committed flow applies it after the grid at the floorplan, so
-  a rebuild places its cells beside the new M5 straps from the start.
-- `duplicates` still finds a few repeated runs of lines in the flow's Tcl:
-  the unplaced pin check in both levels' `pins.tcl`, the port buffer
-  procedure of `flow/common/scan_stitch.tcl` and the slice's
-  `feedthroughs.tcl` (which also takes the master), and the setup and hold
-  rounds of `eco_threshold.tcl`, whose tests differ.
-- The slice flow's content stamps are shared by every stage after synthesis, so
-  a change to any layout hook reruns the slice from its floorplan.
-- The fabric pin ECO (R56) carries the base's misses over unchanged (setup
-  -53.9 ps, hold -19.8 ps at FF, output hold, slew, clocks, router markers),
-  since it changes only the response pins' nets and 13 port buffers. Its
-  jog cost about 40 ps where 5 ps had been planned, which leaves the fabric
-  paths about 5 ps of setup at 550 ps. Its sign-off has not run the DRC
-  deck, and `make eco` has run stage by stage, not as one command. The
-  550 ps entry of `signoff/rsc_top_eco.toml` does not bind, since the locked
-  450 ps entry for the same ports comes first: an early run with the base
-  constraints also passed `sdc`, so the budget rests on
-  `eco/rsc_top_eco.sdc` and the slack figures.
