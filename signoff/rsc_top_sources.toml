@@ -7,690 +7,690 @@
 
 [power]
 sources.VDD = [
-  ["M9", 42.946, 14.930],
-  ["M9", 42.946, 16.930],
-  ["M9", 42.946, 18.930],
-  ["M9", 42.946, 20.930],
-  ["M9", 42.946, 22.930],
-  ["M9", 42.946, 24.930],
-  ["M9", 42.946, 26.930],
-  ["M9", 42.946, 28.930],
-  ["M9", 42.946, 30.930],
-  ["M9", 42.946, 64.930],
-  ["M9", 42.946, 66.930],
-  ["M9", 42.946, 68.930],
-  ["M9", 42.946, 70.930],
-  ["M9", 42.946, 72.930],
-  ["M9", 42.946, 74.930],
-  ["M9", 42.946, 76.930],
-  ["M9", 42.946, 78.930],
-  ["M9", 42.946, 80.930],
-  ["M9", 42.946, 114.930],
-  ["M9", 42.946, 116.930],
-  ["M9", 42.946, 118.930],
-  ["M9", 42.946, 120.930],
-  ["M9", 42.946, 122.930],
-  ["M9", 42.946, 124.930],
-  ["M9", 42.946, 126.930],
-  ["M9", 42.946, 128.930],
-  ["M9", 42.946, 130.930],
-  ["M9", 42.946, 164.930],
-  ["M9", 42.946, 166.930],
-  ["M9", 42.946, 168.930],
-  ["M9", 42.946, 170.930],
-  ["M9", 42.946, 172.930],
-  ["M9", 42.946, 174.930],
-  ["M9", 42.946, 176.930],
-  ["M9", 42.946, 178.930],
-  ["M9", 42.946, 180.930],
-  ["M9", 92.946, 14.930],
-  ["M9", 92.946, 16.930],
-  ["M9", 92.946, 18.930],
-  ["M9", 92.946, 20.930],
-  ["M9", 92.946, 22.930],
-  ["M9", 92.946, 24.930],
-  ["M9", 92.946, 26.930],
-  ["M9", 92.946, 28.930],
-  ["M9", 92.946, 30.930],
-  ["M9", 92.946, 64.930],
-  ["M9", 92.946, 66.930],
-  ["M9", 92.946, 68.930],
-  ["M9", 92.946, 70.930],
-  ["M9", 92.946, 72.930],
-  ["M9", 92.946, 74.930],
-  ["M9", 92.946, 76.930],
-  ["M9", 92.946, 78.930],
-  ["M9", 92.946, 80.930],
-  ["M9", 92.946, 114.930],
-  ["M9", 92.946, 116.930],
-  ["M9", 92.946, 118.930],
-  ["M9", 92.946, 120.930],
-  ["M9", 92.946, 122.930],
-  ["M9", 92.946, 124.930],
-  ["M9", 92.946, 126.930],
-  ["M9", 92.946, 128.930],
-  ["M9", 92.946, 130.930],
-  ["M9", 92.946, 164.930],
-  ["M9", 92.946, 166.930],
-  ["M9", 92.946, 168.930],
-  ["M9", 92.946, 170.930],
-  ["M9", 92.946, 172.930],
-  ["M9", 92.946, 174.930],
-  ["M9", 92.946, 176.930],
-  ["M9", 92.946, 178.930],
-  ["M9", 92.946, 180.930],
-  ["M9", 142.946, 14.930],
-  ["M9", 142.946, 16.930],
-  ["M9", 142.946, 18.930],
-  ["M9", 142.946, 20.930],
-  ["M9", 142.946, 22.930],
-  ["M9", 142.946, 24.930],
-  ["M9", 142.946, 26.930],
-  ["M9", 142.946, 28.930],
-  ["M9", 142.946, 30.930],
-  ["M9", 142.946, 64.930],
-  ["M9", 142.946, 66.930],
-  ["M9", 142.946, 68.930],
-  ["M9", 142.946, 70.930],
-  ["M9", 142.946, 72.930],
-  ["M9", 142.946, 74.930],
-  ["M9", 142.946, 76.930],
-  ["M9", 142.946, 78.930],
-  ["M9", 142.946, 80.930],
-  ["M9", 142.946, 114.930],
-  ["M9", 142.946, 116.930],
-  ["M9", 142.946, 118.930],
-  ["M9", 142.946, 120.930],
-  ["M9", 142.946, 122.930],
-  ["M9", 142.946, 124.930],
-  ["M9", 142.946, 126.930],
-  ["M9", 142.946, 128.930],
-  ["M9", 142.946, 130.930],
-  ["M9", 142.946, 164.930],
-  ["M9", 142.946, 166.930],
-  ["M9", 142.946, 168.930],
-  ["M9", 142.946, 170.930],
-  ["M9", 142.946, 172.930],
-  ["M9", 142.946, 174.930],
-  ["M9", 142.946, 176.930],
-  ["M9", 142.946, 178.930],
-  ["M9", 142.946, 180.930],
-  ["M9", 192.946, 14.930],
-  ["M9", 192.946, 16.930],
-  ["M9", 192.946, 18.930],
-  ["M9", 192.946, 20.930],
-  ["M9", 192.946, 22.930],
-  ["M9", 192.946, 24.930],
-  ["M9", 192.946, 26.930],
-  ["M9", 192.946, 28.930],
-  ["M9", 192.946, 30.930],
-  ["M9", 192.946, 64.930],
-  ["M9", 192.946, 66.930],
-  ["M9", 192.946, 68.930],
-  ["M9", 192.946, 70.930],
-  ["M9", 192.946, 72.930],
-  ["M9", 192.946, 74.930],
-  ["M9", 192.946, 76.930],
-  ["M9", 192.946, 78.930],
-  ["M9", 192.946, 80.930],
-  ["M9", 192.946, 114.930],
-  ["M9", 192.946, 116.930],
-  ["M9", 192.946, 118.930],
-  ["M9", 192.946, 120.930],
-  ["M9", 192.946, 122.930],
-  ["M9", 192.946, 124.930],
-  ["M9", 192.946, 126.930],
-  ["M9", 192.946, 128.930],
-  ["M9", 192.946, 130.930],
-  ["M9", 192.946, 164.930],
-  ["M9", 192.946, 166.930],
-  ["M9", 192.946, 168.930],
-  ["M9", 192.946, 170.930],
-  ["M9", 192.946, 172.930],
-  ["M9", 192.946, 174.930],
-  ["M9", 192.946, 176.930],
-  ["M9", 192.946, 178.930],
-  ["M9", 192.946, 180.930],
-  ["M9", 242.946, 14.930],
-  ["M9", 242.946, 16.930],
-  ["M9", 242.946, 18.930],
-  ["M9", 242.946, 20.930],
-  ["M9", 242.946, 22.930],
-  ["M9", 242.946, 24.930],
-  ["M9", 242.946, 26.930],
-  ["M9", 242.946, 28.930],
-  ["M9", 242.946, 30.930],
-  ["M9", 242.946, 64.930],
-  ["M9", 242.946, 66.930],
-  ["M9", 242.946, 68.930],
-  ["M9", 242.946, 70.930],
-  ["M9", 242.946, 72.930],
-  ["M9", 242.946, 74.930],
-  ["M9", 242.946, 76.930],
-  ["M9", 242.946, 78.930],
-  ["M9", 242.946, 80.930],
-  ["M9", 242.946, 114.930],
-  ["M9", 242.946, 116.930],
-  ["M9", 242.946, 118.930],
-  ["M9", 242.946, 120.930],
-  ["M9", 242.946, 122.930],
-  ["M9", 242.946, 124.930],
-  ["M9", 242.946, 126.930],
-  ["M9", 242.946, 128.930],
-  ["M9", 242.946, 130.930],
-  ["M9", 242.946, 164.930],
-  ["M9", 242.946, 166.930],
-  ["M9", 242.946, 168.930],
-  ["M9", 242.946, 170.930],
-  ["M9", 242.946, 172.930],
-  ["M9", 242.946, 174.930],
-  ["M9", 242.946, 176.930],
-  ["M9", 242.946, 178.930],
-  ["M9", 242.946, 180.930],
-  ["M9", 292.946, 14.930],
-  ["M9", 292.946, 16.930],
-  ["M9", 292.946, 18.930],
-  ["M9", 292.946, 20.930],
-  ["M9", 292.946, 22.930],
-  ["M9", 292.946, 24.930],
-  ["M9", 292.946, 26.930],
-  ["M9", 292.946, 28.930],
-  ["M9", 292.946, 30.930],
-  ["M9", 292.946, 64.930],
-  ["M9", 292.946, 66.930],
-  ["M9", 292.946, 68.930],
-  ["M9", 292.946, 70.930],
-  ["M9", 292.946, 72.930],
-  ["M9", 292.946, 74.930],
-  ["M9", 292.946, 76.930],
-  ["M9", 292.946, 78.930],
-  ["M9", 292.946, 80.930],
-  ["M9", 292.946, 114.930],
-  ["M9", 292.946, 116.930],
-  ["M9", 292.946, 118.930],
-  ["M9", 292.946, 120.930],
-  ["M9", 292.946, 122.930],
-  ["M9", 292.946, 124.930],
-  ["M9", 292.946, 126.930],
-  ["M9", 292.946, 128.930],
-  ["M9", 292.946, 130.930],
-  ["M9", 292.946, 164.930],
-  ["M9", 292.946, 166.930],
-  ["M9", 292.946, 168.930],
-  ["M9", 292.946, 170.930],
-  ["M9", 292.946, 172.930],
-  ["M9", 292.946, 174.930],
-  ["M9", 292.946, 176.930],
-  ["M9", 292.946, 178.930],
-  ["M9", 292.946, 180.930],
-  ["M9", 342.946, 14.930],
-  ["M9", 342.946, 16.930],
-  ["M9", 342.946, 18.930],
-  ["M9", 342.946, 20.930],
-  ["M9", 342.946, 22.930],
-  ["M9", 342.946, 24.930],
-  ["M9", 342.946, 26.930],
-  ["M9", 342.946, 28.930],
-  ["M9", 342.946, 30.930],
-  ["M9", 342.946, 64.930],
-  ["M9", 342.946, 66.930],
-  ["M9", 342.946, 68.930],
-  ["M9", 342.946, 70.930],
-  ["M9", 342.946, 72.930],
-  ["M9", 342.946, 74.930],
-  ["M9", 342.946, 76.930],
-  ["M9", 342.946, 78.930],
-  ["M9", 342.946, 80.930],
-  ["M9", 342.946, 114.930],
-  ["M9", 342.946, 116.930],
-  ["M9", 342.946, 118.930],
-  ["M9", 342.946, 120.930],
-  ["M9", 342.946, 122.930],
-  ["M9", 342.946, 124.930],
-  ["M9", 342.946, 126.930],
-  ["M9", 342.946, 128.930],
-  ["M9", 342.946, 130.930],
-  ["M9", 342.946, 164.930],
-  ["M9", 342.946, 166.930],
-  ["M9", 342.946, 168.930],
-  ["M9", 342.946, 170.930],
-  ["M9", 342.946, 172.930],
-  ["M9", 342.946, 174.930],
-  ["M9", 342.946, 176.930],
-  ["M9", 342.946, 178.930],
-  ["M9", 342.946, 180.930],
-  ["M9", 392.946, 14.930],
-  ["M9", 392.946, 16.930],
-  ["M9", 392.946, 18.930],
-  ["M9", 392.946, 20.930],
-  ["M9", 392.946, 22.930],
-  ["M9", 392.946, 24.930],
-  ["M9", 392.946, 26.930],
-  ["M9", 392.946, 28.930],
-  ["M9", 392.946, 30.930],
-  ["M9", 392.946, 64.930],
-  ["M9", 392.946, 66.930],
-  ["M9", 392.946, 68.930],
-  ["M9", 392.946, 70.930],
-  ["M9", 392.946, 72.930],
-  ["M9", 392.946, 74.930],
-  ["M9", 392.946, 76.930],
-  ["M9", 392.946, 78.930],
-  ["M9", 392.946, 80.930],
-  ["M9", 392.946, 114.930],
-  ["M9", 392.946, 116.930],
-  ["M9", 392.946, 118.930],
-  ["M9", 392.946, 120.930],
-  ["M9", 392.946, 122.930],
-  ["M9", 392.946, 124.930],
-  ["M9", 392.946, 126.930],
-  ["M9", 392.946, 128.930],
-  ["M9", 392.946, 130.930],
-  ["M9", 392.946, 164.930],
-  ["M9", 392.946, 166.930],
-  ["M9", 392.946, 168.930],
-  ["M9", 392.946, 170.930],
-  ["M9", 392.946, 172.930],
-  ["M9", 392.946, 174.930],
-  ["M9", 392.946, 176.930],
-  ["M9", 392.946, 178.930],
-  ["M9", 392.946, 180.930],
-  ["M9", 442.946, 14.930],
-  ["M9", 442.946, 16.930],
-  ["M9", 442.946, 18.930],
-  ["M9", 442.946, 20.930],
-  ["M9", 442.946, 22.930],
-  ["M9", 442.946, 24.930],
-  ["M9", 442.946, 26.930],
-  ["M9", 442.946, 28.930],
-  ["M9", 442.946, 30.930],
-  ["M9", 442.946, 64.930],
-  ["M9", 442.946, 66.930],
-  ["M9", 442.946, 68.930],
-  ["M9", 442.946, 70.930],
-  ["M9", 442.946, 72.930],
-  ["M9", 442.946, 74.930],
-  ["M9", 442.946, 76.930],
-  ["M9", 442.946, 78.930],
-  ["M9", 442.946, 80.930],
-  ["M9", 442.946, 114.930],
-  ["M9", 442.946, 116.930],
-  ["M9", 442.946, 118.930],
-  ["M9", 442.946, 120.930],
-  ["M9", 442.946, 122.930],
-  ["M9", 442.946, 124.930],
-  ["M9", 442.946, 126.930],
-  ["M9", 442.946, 128.930],
-  ["M9", 442.946, 130.930],
-  ["M9", 442.946, 164.930],
-  ["M9", 442.946, 166.930],
-  ["M9", 442.946, 168.930],
-  ["M9", 442.946, 170.930],
-  ["M9", 442.946, 172.930],
-  ["M9", 442.946, 174.930],
-  ["M9", 442.946, 176.930],
-  ["M9", 442.946, 178.930],
-  ["M9", 442.946, 180.930],
+  ["M9", 44.728, 15.740],
+  ["M9", 44.728, 17.740],
+  ["M9", 44.728, 19.740],
+  ["M9", 44.728, 21.740],
+  ["M9", 44.728, 23.740],
+  ["M9", 44.728, 25.740],
+  ["M9", 44.728, 27.740],
+  ["M9", 44.728, 29.740],
+  ["M9", 44.728, 31.740],
+  ["M9", 44.728, 65.740],
+  ["M9", 44.728, 67.740],
+  ["M9", 44.728, 69.740],
+  ["M9", 44.728, 71.740],
+  ["M9", 44.728, 73.740],
+  ["M9", 44.728, 75.740],
+  ["M9", 44.728, 77.740],
+  ["M9", 44.728, 79.740],
+  ["M9", 44.728, 81.740],
+  ["M9", 44.728, 115.740],
+  ["M9", 44.728, 117.740],
+  ["M9", 44.728, 119.740],
+  ["M9", 44.728, 121.740],
+  ["M9", 44.728, 123.740],
+  ["M9", 44.728, 125.740],
+  ["M9", 44.728, 127.740],
+  ["M9", 44.728, 129.740],
+  ["M9", 44.728, 131.740],
+  ["M9", 44.728, 165.740],
+  ["M9", 44.728, 167.740],
+  ["M9", 44.728, 169.740],
+  ["M9", 44.728, 171.740],
+  ["M9", 44.728, 173.740],
+  ["M9", 44.728, 175.740],
+  ["M9", 44.728, 177.740],
+  ["M9", 44.728, 179.740],
+  ["M9", 44.728, 181.740],
+  ["M9", 94.728, 15.740],
+  ["M9", 94.728, 17.740],
+  ["M9", 94.728, 19.740],
+  ["M9", 94.728, 21.740],
+  ["M9", 94.728, 23.740],
+  ["M9", 94.728, 25.740],
+  ["M9", 94.728, 27.740],
+  ["M9", 94.728, 29.740],
+  ["M9", 94.728, 31.740],
+  ["M9", 94.728, 65.740],
+  ["M9", 94.728, 67.740],
+  ["M9", 94.728, 69.740],
+  ["M9", 94.728, 71.740],
+  ["M9", 94.728, 73.740],
+  ["M9", 94.728, 75.740],
+  ["M9", 94.728, 77.740],
+  ["M9", 94.728, 79.740],
+  ["M9", 94.728, 81.740],
+  ["M9", 94.728, 115.740],
+  ["M9", 94.728, 117.740],
+  ["M9", 94.728, 119.740],
+  ["M9", 94.728, 121.740],
+  ["M9", 94.728, 123.740],
+  ["M9", 94.728, 125.740],
+  ["M9", 94.728, 127.740],
+  ["M9", 94.728, 129.740],
+  ["M9", 94.728, 131.740],
+  ["M9", 94.728, 165.740],
+  ["M9", 94.728, 167.740],
+  ["M9", 94.728, 169.740],
+  ["M9", 94.728, 171.740],
+  ["M9", 94.728, 173.740],
+  ["M9", 94.728, 175.740],
+  ["M9", 94.728, 177.740],
+  ["M9", 94.728, 179.740],
+  ["M9", 94.728, 181.740],
+  ["M9", 144.728, 15.740],
+  ["M9", 144.728, 17.740],
+  ["M9", 144.728, 19.740],
+  ["M9", 144.728, 21.740],
+  ["M9", 144.728, 23.740],
+  ["M9", 144.728, 25.740],
+  ["M9", 144.728, 27.740],
+  ["M9", 144.728, 29.740],
+  ["M9", 144.728, 31.740],
+  ["M9", 144.728, 65.740],
+  ["M9", 144.728, 67.740],
+  ["M9", 144.728, 69.740],
+  ["M9", 144.728, 71.740],
+  ["M9", 144.728, 73.740],
+  ["M9", 144.728, 75.740],
+  ["M9", 144.728, 77.740],
+  ["M9", 144.728, 79.740],
+  ["M9", 144.728, 81.740],
+  ["M9", 144.728, 115.740],
+  ["M9", 144.728, 117.740],
+  ["M9", 144.728, 119.740],
+  ["M9", 144.728, 121.740],
+  ["M9", 144.728, 123.740],
+  ["M9", 144.728, 125.740],
+  ["M9", 144.728, 127.740],
+  ["M9", 144.728, 129.740],
+  ["M9", 144.728, 131.740],
+  ["M9", 144.728, 165.740],
+  ["M9", 144.728, 167.740],
+  ["M9", 144.728, 169.740],
+  ["M9", 144.728, 171.740],
+  ["M9", 144.728, 173.740],
+  ["M9", 144.728, 175.740],
+  ["M9", 144.728, 177.740],
+  ["M9", 144.728, 179.740],
+  ["M9", 144.728, 181.740],
+  ["M9", 194.728, 15.740],
+  ["M9", 194.728, 17.740],
+  ["M9", 194.728, 19.740],
+  ["M9", 194.728, 21.740],
+  ["M9", 194.728, 23.740],
+  ["M9", 194.728, 25.740],
+  ["M9", 194.728, 27.740],
+  ["M9", 194.728, 29.740],
+  ["M9", 194.728, 31.740],
+  ["M9", 194.728, 65.740],
+  ["M9", 194.728, 67.740],
+  ["M9", 194.728, 69.740],
+  ["M9", 194.728, 71.740],
+  ["M9", 194.728, 73.740],
+  ["M9", 194.728, 75.740],
+  ["M9", 194.728, 77.740],
+  ["M9", 194.728, 79.740],
+  ["M9", 194.728, 81.740],
+  ["M9", 194.728, 115.740],
+  ["M9", 194.728, 117.740],
+  ["M9", 194.728, 119.740],
+  ["M9", 194.728, 121.740],
+  ["M9", 194.728, 123.740],
+  ["M9", 194.728, 125.740],
+  ["M9", 194.728, 127.740],
+  ["M9", 194.728, 129.740],
+  ["M9", 194.728, 131.740],
+  ["M9", 194.728, 165.740],
+  ["M9", 194.728, 167.740],
+  ["M9", 194.728, 169.740],
+  ["M9", 194.728, 171.740],
+  ["M9", 194.728, 173.740],
+  ["M9", 194.728, 175.740],
+  ["M9", 194.728, 177.740],
+  ["M9", 194.728, 179.740],
+  ["M9", 194.728, 181.740],
+  ["M9", 244.728, 15.740],
+  ["M9", 244.728, 17.740],
+  ["M9", 244.728, 19.740],
+  ["M9", 244.728, 21.740],
+  ["M9", 244.728, 23.740],
+  ["M9", 244.728, 25.740],
+  ["M9", 244.728, 27.740],
+  ["M9", 244.728, 29.740],
+  ["M9", 244.728, 31.740],
+  ["M9", 244.728, 65.740],
+  ["M9", 244.728, 67.740],
+  ["M9", 244.728, 69.740],
+  ["M9", 244.728, 71.740],
+  ["M9", 244.728, 73.740],
+  ["M9", 244.728, 75.740],
+  ["M9", 244.728, 77.740],
+  ["M9", 244.728, 79.740],
+  ["M9", 244.728, 81.740],
+  ["M9", 244.728, 115.740],
+  ["M9", 244.728, 117.740],
+  ["M9", 244.728, 119.740],
+  ["M9", 244.728, 121.740],
+  ["M9", 244.728, 123.740],
+  ["M9", 244.728, 125.740],
+  ["M9", 244.728, 127.740],
+  ["M9", 244.728, 129.740],
+  ["M9", 244.728, 131.740],
+  ["M9", 244.728, 165.740],
+  ["M9", 244.728, 167.740],
+  ["M9", 244.728, 169.740],
+  ["M9", 244.728, 171.740],
+  ["M9", 244.728, 173.740],
+  ["M9", 244.728, 175.740],
+  ["M9", 244.728, 177.740],
+  ["M9", 244.728, 179.740],
+  ["M9", 244.728, 181.740],
+  ["M9", 294.728, 15.740],
+  ["M9", 294.728, 17.740],
+  ["M9", 294.728, 19.740],
+  ["M9", 294.728, 21.740],
+  ["M9", 294.728, 23.740],
+  ["M9", 294.728, 25.740],
+  ["M9", 294.728, 27.740],
+  ["M9", 294.728, 29.740],
+  ["M9", 294.728, 31.740],
+  ["M9", 294.728, 65.740],
+  ["M9", 294.728, 67.740],
+  ["M9", 294.728, 69.740],
+  ["M9", 294.728, 71.740],
+  ["M9", 294.728, 73.740],
+  ["M9", 294.728, 75.740],
+  ["M9", 294.728, 77.740],
+  ["M9", 294.728, 79.740],
+  ["M9", 294.728, 81.740],
+  ["M9", 294.728, 115.740],
+  ["M9", 294.728, 117.740],
+  ["M9", 294.728, 119.740],
+  ["M9", 294.728, 121.740],
+  ["M9", 294.728, 123.740],
+  ["M9", 294.728, 125.740],
+  ["M9", 294.728, 127.740],
+  ["M9", 294.728, 129.740],
+  ["M9", 294.728, 131.740],
+  ["M9", 294.728, 165.740],
+  ["M9", 294.728, 167.740],
+  ["M9", 294.728, 169.740],
+  ["M9", 294.728, 171.740],
+  ["M9", 294.728, 173.740],
+  ["M9", 294.728, 175.740],
+  ["M9", 294.728, 177.740],
+  ["M9", 294.728, 179.740],
+  ["M9", 294.728, 181.740],
+  ["M9", 344.728, 15.740],
+  ["M9", 344.728, 17.740],
+  ["M9", 344.728, 19.740],
+  ["M9", 344.728, 21.740],
+  ["M9", 344.728, 23.740],
+  ["M9", 344.728, 25.740],
+  ["M9", 344.728, 27.740],
+  ["M9", 344.728, 29.740],
+  ["M9", 344.728, 31.740],
+  ["M9", 344.728, 65.740],
+  ["M9", 344.728, 67.740],
+  ["M9", 344.728, 69.740],
+  ["M9", 344.728, 71.740],
+  ["M9", 344.728, 73.740],
+  ["M9", 344.728, 75.740],
+  ["M9", 344.728, 77.740],
+  ["M9", 344.728, 79.740],
+  ["M9", 344.728, 81.740],
+  ["M9", 344.728, 115.740],
+  ["M9", 344.728, 117.740],
+  ["M9", 344.728, 119.740],
+  ["M9", 344.728, 121.740],
+  ["M9", 344.728, 123.740],
+  ["M9", 344.728, 125.740],
+  ["M9", 344.728, 127.740],
+  ["M9", 344.728, 129.740],
+  ["M9", 344.728, 131.740],
+  ["M9", 344.728, 165.740],
+  ["M9", 344.728, 167.740],
+  ["M9", 344.728, 169.740],
+  ["M9", 344.728, 171.740],
+  ["M9", 344.728, 173.740],
+  ["M9", 344.728, 175.740],
+  ["M9", 344.728, 177.740],
+  ["M9", 344.728, 179.740],
+  ["M9", 344.728, 181.740],
+  ["M9", 394.728, 15.740],
+  ["M9", 394.728, 17.740],
+  ["M9", 394.728, 19.740],
+  ["M9", 394.728, 21.740],
+  ["M9", 394.728, 23.740],
+  ["M9", 394.728, 25.740],
+  ["M9", 394.728, 27.740],
+  ["M9", 394.728, 29.740],
+  ["M9", 394.728, 31.740],
+  ["M9", 394.728, 65.740],
+  ["M9", 394.728, 67.740],
+  ["M9", 394.728, 69.740],
+  ["M9", 394.728, 71.740],
+  ["M9", 394.728, 73.740],
+  ["M9", 394.728, 75.740],
+  ["M9", 394.728, 77.740],
+  ["M9", 394.728, 79.740],
+  ["M9", 394.728, 81.740],
+  ["M9", 394.728, 115.740],
+  ["M9", 394.728, 117.740],
+  ["M9", 394.728, 119.740],
+  ["M9", 394.728, 121.740],
+  ["M9", 394.728, 123.740],
+  ["M9", 394.728, 125.740],
+  ["M9", 394.728, 127.740],
+  ["M9", 394.728, 129.740],
+  ["M9", 394.728, 131.740],
+  ["M9", 394.728, 165.740],
+  ["M9", 394.728, 167.740],
+  ["M9", 394.728, 169.740],
+  ["M9", 394.728, 171.740],
+  ["M9", 394.728, 173.740],
+  ["M9", 394.728, 175.740],
+  ["M9", 394.728, 177.740],
+  ["M9", 394.728, 179.740],
+  ["M9", 394.728, 181.740],
+  ["M9", 444.728, 15.740],
+  ["M9", 444.728, 17.740],
+  ["M9", 444.728, 19.740],
+  ["M9", 444.728, 21.740],
+  ["M9", 444.728, 23.740],
+  ["M9", 444.728, 25.740],
+  ["M9", 444.728, 27.740],
+  ["M9", 444.728, 29.740],
+  ["M9", 444.728, 31.740],
+  ["M9", 444.728, 65.740],
+  ["M9", 444.728, 67.740],
+  ["M9", 444.728, 69.740],
+  ["M9", 444.728, 71.740],
+  ["M9", 444.728, 73.740],
+  ["M9", 444.728, 75.740],
+  ["M9", 444.728, 77.740],
+  ["M9", 444.728, 79.740],
+  ["M9", 444.728, 81.740],
+  ["M9", 444.728, 115.740],
+  ["M9", 444.728, 117.740],
+  ["M9", 444.728, 119.740],
+  ["M9", 444.728, 121.740],
+  ["M9", 444.728, 123.740],
+  ["M9", 444.728, 125.740],
+  ["M9", 444.728, 127.740],
+  ["M9", 444.728, 129.740],
+  ["M9", 444.728, 131.740],
+  ["M9", 444.728, 165.740],
+  ["M9", 444.728, 167.740],
+  ["M9", 444.728, 169.740],
+  ["M9", 444.728, 171.740],
+  ["M9", 444.728, 173.740],
+  ["M9", 444.728, 175.740],
+  ["M9", 444.728, 177.740],
+  ["M9", 444.728, 179.740],
+  ["M9", 444.728, 181.740],
 ]
 sources.VSS = [
-  ["M9", 17.946, 39.930],
-  ["M9", 17.946, 41.930],
-  ["M9", 17.946, 43.930],
-  ["M9", 17.946, 45.930],
-  ["M9", 17.946, 47.930],
-  ["M9", 17.946, 49.930],
-  ["M9", 17.946, 51.930],
-  ["M9", 17.946, 53.930],
-  ["M9", 17.946, 55.930],
-  ["M9", 17.946, 89.930],
-  ["M9", 17.946, 91.930],
-  ["M9", 17.946, 93.930],
-  ["M9", 17.946, 95.930],
-  ["M9", 17.946, 97.930],
-  ["M9", 17.946, 99.930],
-  ["M9", 17.946, 101.930],
-  ["M9", 17.946, 103.930],
-  ["M9", 17.946, 105.930],
-  ["M9", 17.946, 139.930],
-  ["M9", 17.946, 141.930],
-  ["M9", 17.946, 143.930],
-  ["M9", 17.946, 145.930],
-  ["M9", 17.946, 147.930],
-  ["M9", 17.946, 149.930],
-  ["M9", 17.946, 151.930],
-  ["M9", 17.946, 153.930],
-  ["M9", 17.946, 155.930],
-  ["M9", 17.946, 189.930],
-  ["M9", 17.946, 191.930],
-  ["M9", 17.946, 193.930],
-  ["M9", 17.946, 195.930],
-  ["M9", 17.946, 197.930],
-  ["M9", 17.946, 199.930],
-  ["M9", 17.946, 201.930],
-  ["M9", 17.946, 203.930],
-  ["M9", 17.946, 205.930],
-  ["M9", 67.946, 39.930],
-  ["M9", 67.946, 41.930],
-  ["M9", 67.946, 43.930],
-  ["M9", 67.946, 45.930],
-  ["M9", 67.946, 47.930],
-  ["M9", 67.946, 49.930],
-  ["M9", 67.946, 51.930],
-  ["M9", 67.946, 53.930],
-  ["M9", 67.946, 55.930],
-  ["M9", 67.946, 89.930],
-  ["M9", 67.946, 91.930],
-  ["M9", 67.946, 93.930],
-  ["M9", 67.946, 95.930],
-  ["M9", 67.946, 97.930],
-  ["M9", 67.946, 99.930],
-  ["M9", 67.946, 101.930],
-  ["M9", 67.946, 103.930],
-  ["M9", 67.946, 105.930],
-  ["M9", 67.946, 139.930],
-  ["M9", 67.946, 141.930],
-  ["M9", 67.946, 143.930],
-  ["M9", 67.946, 145.930],
-  ["M9", 67.946, 147.930],
-  ["M9", 67.946, 149.930],
-  ["M9", 67.946, 151.930],
-  ["M9", 67.946, 153.930],
-  ["M9", 67.946, 155.930],
-  ["M9", 67.946, 189.930],
-  ["M9", 67.946, 191.930],
-  ["M9", 67.946, 193.930],
-  ["M9", 67.946, 195.930],
-  ["M9", 67.946, 197.930],
-  ["M9", 67.946, 199.930],
-  ["M9", 67.946, 201.930],
-  ["M9", 67.946, 203.930],
-  ["M9", 67.946, 205.930],
-  ["M9", 117.946, 39.930],
-  ["M9", 117.946, 41.930],
-  ["M9", 117.946, 43.930],
-  ["M9", 117.946, 45.930],
-  ["M9", 117.946, 47.930],
-  ["M9", 117.946, 49.930],
-  ["M9", 117.946, 51.930],
-  ["M9", 117.946, 53.930],
-  ["M9", 117.946, 55.930],
-  ["M9", 117.946, 89.930],
-  ["M9", 117.946, 91.930],
-  ["M9", 117.946, 93.930],
-  ["M9", 117.946, 95.930],
-  ["M9", 117.946, 97.930],
-  ["M9", 117.946, 99.930],
-  ["M9", 117.946, 101.930],
-  ["M9", 117.946, 103.930],
-  ["M9", 117.946, 105.930],
-  ["M9", 117.946, 139.930],
-  ["M9", 117.946, 141.930],
-  ["M9", 117.946, 143.930],
-  ["M9", 117.946, 145.930],
-  ["M9", 117.946, 147.930],
-  ["M9", 117.946, 149.930],
-  ["M9", 117.946, 151.930],
-  ["M9", 117.946, 153.930],
-  ["M9", 117.946, 155.930],
-  ["M9", 117.946, 189.930],
-  ["M9", 117.946, 191.930],
-  ["M9", 117.946, 193.930],
-  ["M9", 117.946, 195.930],
-  ["M9", 117.946, 197.930],
-  ["M9", 117.946, 199.930],
-  ["M9", 117.946, 201.930],
-  ["M9", 117.946, 203.930],
-  ["M9", 117.946, 205.930],
-  ["M9", 167.946, 39.930],
-  ["M9", 167.946, 41.930],
-  ["M9", 167.946, 43.930],
-  ["M9", 167.946, 45.930],
-  ["M9", 167.946, 47.930],
-  ["M9", 167.946, 49.930],
-  ["M9", 167.946, 51.930],
-  ["M9", 167.946, 53.930],
-  ["M9", 167.946, 55.930],
-  ["M9", 167.946, 89.930],
-  ["M9", 167.946, 91.930],
-  ["M9", 167.946, 93.930],
-  ["M9", 167.946, 95.930],
-  ["M9", 167.946, 97.930],
-  ["M9", 167.946, 99.930],
-  ["M9", 167.946, 101.930],
-  ["M9", 167.946, 103.930],
-  ["M9", 167.946, 105.930],
-  ["M9", 167.946, 139.930],
-  ["M9", 167.946, 141.930],
-  ["M9", 167.946, 143.930],
-  ["M9", 167.946, 145.930],
-  ["M9", 167.946, 147.930],
-  ["M9", 167.946, 149.930],
-  ["M9", 167.946, 151.930],
-  ["M9", 167.946, 153.930],
-  ["M9", 167.946, 155.930],
-  ["M9", 167.946, 189.930],
-  ["M9", 167.946, 191.930],
-  ["M9", 167.946, 193.930],
-  ["M9", 167.946, 195.930],
-  ["M9", 167.946, 197.930],
-  ["M9", 167.946, 199.930],
-  ["M9", 167.946, 201.930],
-  ["M9", 167.946, 203.930],
-  ["M9", 167.946, 205.930],
-  ["M9", 217.946, 39.930],
-  ["M9", 217.946, 41.930],
-  ["M9", 217.946, 43.930],
-  ["M9", 217.946, 45.930],
-  ["M9", 217.946, 47.930],
-  ["M9", 217.946, 49.930],
-  ["M9", 217.946, 51.930],
-  ["M9", 217.946, 53.930],
-  ["M9", 217.946, 55.930],
-  ["M9", 217.946, 89.930],
-  ["M9", 217.946, 91.930],
-  ["M9", 217.946, 93.930],
-  ["M9", 217.946, 95.930],
-  ["M9", 217.946, 97.930],
-  ["M9", 217.946, 99.930],
-  ["M9", 217.946, 101.930],
-  ["M9", 217.946, 103.930],
-  ["M9", 217.946, 105.930],
-  ["M9", 217.946, 139.930],
-  ["M9", 217.946, 141.930],
-  ["M9", 217.946, 143.930],
-  ["M9", 217.946, 145.930],
-  ["M9", 217.946, 147.930],
-  ["M9", 217.946, 149.930],
-  ["M9", 217.946, 151.930],
-  ["M9", 217.946, 153.930],
-  ["M9", 217.946, 155.930],
-  ["M9", 217.946, 189.930],
-  ["M9", 217.946, 191.930],
-  ["M9", 217.946, 193.930],
-  ["M9", 217.946, 195.930],
-  ["M9", 217.946, 197.930],
-  ["M9", 217.946, 199.930],
-  ["M9", 217.946, 201.930],
-  ["M9", 217.946, 203.930],
-  ["M9", 217.946, 205.930],
-  ["M9", 267.946, 39.930],
-  ["M9", 267.946, 41.930],
-  ["M9", 267.946, 43.930],
-  ["M9", 267.946, 45.930],
-  ["M9", 267.946, 47.930],
-  ["M9", 267.946, 49.930],
-  ["M9", 267.946, 51.930],
-  ["M9", 267.946, 53.930],
-  ["M9", 267.946, 55.930],
-  ["M9", 267.946, 89.930],
-  ["M9", 267.946, 91.930],
-  ["M9", 267.946, 93.930],
-  ["M9", 267.946, 95.930],
-  ["M9", 267.946, 97.930],
-  ["M9", 267.946, 99.930],
-  ["M9", 267.946, 101.930],
-  ["M9", 267.946, 103.930],
-  ["M9", 267.946, 105.930],
-  ["M9", 267.946, 139.930],
-  ["M9", 267.946, 141.930],
-  ["M9", 267.946, 143.930],
-  ["M9", 267.946, 145.930],
-  ["M9", 267.946, 147.930],
-  ["M9", 267.946, 149.930],
-  ["M9", 267.946, 151.930],
-  ["M9", 267.946, 153.930],
-  ["M9", 267.946, 155.930],
-  ["M9", 267.946, 189.930],
-  ["M9", 267.946, 191.930],
-  ["M9", 267.946, 193.930],
-  ["M9", 267.946, 195.930],
-  ["M9", 267.946, 197.930],
-  ["M9", 267.946, 199.930],
-  ["M9", 267.946, 201.930],
-  ["M9", 267.946, 203.930],
-  ["M9", 267.946, 205.930],
-  ["M9", 317.946, 39.930],
-  ["M9", 317.946, 41.930],
-  ["M9", 317.946, 43.930],
-  ["M9", 317.946, 45.930],
-  ["M9", 317.946, 47.930],
-  ["M9", 317.946, 49.930],
-  ["M9", 317.946, 51.930],
-  ["M9", 317.946, 53.930],
-  ["M9", 317.946, 55.930],
-  ["M9", 317.946, 89.930],
-  ["M9", 317.946, 91.930],
-  ["M9", 317.946, 93.930],
-  ["M9", 317.946, 95.930],
-  ["M9", 317.946, 97.930],
-  ["M9", 317.946, 99.930],
-  ["M9", 317.946, 101.930],
-  ["M9", 317.946, 103.930],
-  ["M9", 317.946, 105.930],
-  ["M9", 317.946, 139.930],
-  ["M9", 317.946, 141.930],
-  ["M9", 317.946, 143.930],
-  ["M9", 317.946, 145.930],
-  ["M9", 317.946, 147.930],
-  ["M9", 317.946, 149.930],
-  ["M9", 317.946, 151.930],
-  ["M9", 317.946, 153.930],
-  ["M9", 317.946, 155.930],
-  ["M9", 317.946, 189.930],
-  ["M9", 317.946, 191.930],
-  ["M9", 317.946, 193.930],
-  ["M9", 317.946, 195.930],
-  ["M9", 317.946, 197.930],
-  ["M9", 317.946, 199.930],
-  ["M9", 317.946, 201.930],
-  ["M9", 317.946, 203.930],
-  ["M9", 317.946, 205.930],
-  ["M9", 367.946, 39.930],
-  ["M9", 367.946, 41.930],
-  ["M9", 367.946, 43.930],
-  ["M9", 367.946, 45.930],
-  ["M9", 367.946, 47.930],
-  ["M9", 367.946, 49.930],
-  ["M9", 367.946, 51.930],
-  ["M9", 367.946, 53.930],
-  ["M9", 367.946, 55.930],
-  ["M9", 367.946, 89.930],
-  ["M9", 367.946, 91.930],
-  ["M9", 367.946, 93.930],
-  ["M9", 367.946, 95.930],
-  ["M9", 367.946, 97.930],
-  ["M9", 367.946, 99.930],
-  ["M9", 367.946, 101.930],
-  ["M9", 367.946, 103.930],
-  ["M9", 367.946, 105.930],
-  ["M9", 367.946, 139.930],
-  ["M9", 367.946, 141.930],
-  ["M9", 367.946, 143.930],
-  ["M9", 367.946, 145.930],
-  ["M9", 367.946, 147.930],
-  ["M9", 367.946, 149.930],
-  ["M9", 367.946, 151.930],
-  ["M9", 367.946, 153.930],
-  ["M9", 367.946, 155.930],
-  ["M9", 367.946, 189.930],
-  ["M9", 367.946, 191.930],
-  ["M9", 367.946, 193.930],
-  ["M9", 367.946, 195.930],
-  ["M9", 367.946, 197.930],
-  ["M9", 367.946, 199.930],
-  ["M9", 367.946, 201.930],
-  ["M9", 367.946, 203.930],
-  ["M9", 367.946, 205.930],
-  ["M9", 417.946, 39.930],
-  ["M9", 417.946, 41.930],
-  ["M9", 417.946, 43.930],
-  ["M9", 417.946, 45.930],
-  ["M9", 417.946, 47.930],
-  ["M9", 417.946, 49.930],
-  ["M9", 417.946, 51.930],
-  ["M9", 417.946, 53.930],
-  ["M9", 417.946, 55.930],
-  ["M9", 417.946, 89.930],
-  ["M9", 417.946, 91.930],
-  ["M9", 417.946, 93.930],
-  ["M9", 417.946, 95.930],
-  ["M9", 417.946, 97.930],
-  ["M9", 417.946, 99.930],
-  ["M9", 417.946, 101.930],
-  ["M9", 417.946, 103.930],
-  ["M9", 417.946, 105.930],
-  ["M9", 417.946, 139.930],
-  ["M9", 417.946, 141.930],
-  ["M9", 417.946, 143.930],
-  ["M9", 417.946, 145.930],
-  ["M9", 417.946, 147.930],
-  ["M9", 417.946, 149.930],
-  ["M9", 417.946, 151.930],
-  ["M9", 417.946, 153.930],
-  ["M9", 417.946, 155.930],
-  ["M9", 417.946, 189.930],
-  ["M9", 417.946, 191.930],
-  ["M9", 417.946, 193.930],
-  ["M9", 417.946, 195.930],
-  ["M9", 417.946, 197.930],
-  ["M9", 417.946, 199.930],
-  ["M9", 417.946, 201.930],
-  ["M9", 417.946, 203.930],
-  ["M9", 417.946, 205.930],
-  ["M9", 467.946, 39.930],
-  ["M9", 467.946, 41.930],
-  ["M9", 467.946, 43.930],
-  ["M9", 467.946, 45.930],
-  ["M9", 467.946, 47.930],
-  ["M9", 467.946, 49.930],
-  ["M9", 467.946, 51.930],
-  ["M9", 467.946, 53.930],
-  ["M9", 467.946, 55.930],
-  ["M9", 467.946, 89.930],
-  ["M9", 467.946, 91.930],
-  ["M9", 467.946, 93.930],
-  ["M9", 467.946, 95.930],
-  ["M9", 467.946, 97.930],
-  ["M9", 467.946, 99.930],
-  ["M9", 467.946, 101.930],
-  ["M9", 467.946, 103.930],
-  ["M9", 467.946, 105.930],
-  ["M9", 467.946, 139.930],
-  ["M9", 467.946, 141.930],
-  ["M9", 467.946, 143.930],
-  ["M9", 467.946, 145.930],
-  ["M9", 467.946, 147.930],
-  ["M9", 467.946, 149.930],
-  ["M9", 467.946, 151.930],
-  ["M9", 467.946, 153.930],
-  ["M9", 467.946, 155.930],
-  ["M9", 467.946, 189.930],
-  ["M9", 467.946, 191.930],
-  ["M9", 467.946, 193.930],
-  ["M9", 467.946, 195.930],
-  ["M9", 467.946, 197.930],
-  ["M9", 467.946, 199.930],
-  ["M9", 467.946, 201.930],
-  ["M9", 467.946, 203.930],
-  ["M9", 467.946, 205.930],
+  ["M9", 19.728, 40.740],
+  ["M9", 19.728, 42.740],
+  ["M9", 19.728, 44.740],
+  ["M9", 19.728, 46.740],
+  ["M9", 19.728, 48.740],
+  ["M9", 19.728, 50.740],
+  ["M9", 19.728, 52.740],
+  ["M9", 19.728, 54.740],
+  ["M9", 19.728, 56.740],
+  ["M9", 19.728, 90.740],
+  ["M9", 19.728, 92.740],
+  ["M9", 19.728, 94.740],
+  ["M9", 19.728, 96.740],
+  ["M9", 19.728, 98.740],
+  ["M9", 19.728, 100.740],
+  ["M9", 19.728, 102.740],
+  ["M9", 19.728, 104.740],
+  ["M9", 19.728, 106.740],
+  ["M9", 19.728, 140.740],
+  ["M9", 19.728, 142.740],
+  ["M9", 19.728, 144.740],
+  ["M9", 19.728, 146.740],
+  ["M9", 19.728, 148.740],
+  ["M9", 19.728, 150.740],
+  ["M9", 19.728, 152.740],
+  ["M9", 19.728, 154.740],
+  ["M9", 19.728, 156.740],
+  ["M9", 19.728, 190.740],
+  ["M9", 19.728, 192.740],
+  ["M9", 19.728, 194.740],
+  ["M9", 19.728, 196.740],
+  ["M9", 19.728, 198.740],
+  ["M9", 19.728, 200.740],
+  ["M9", 19.728, 202.740],
+  ["M9", 19.728, 204.740],
+  ["M9", 19.728, 206.740],
+  ["M9", 69.728, 40.740],
+  ["M9", 69.728, 42.740],
+  ["M9", 69.728, 44.740],
+  ["M9", 69.728, 46.740],
+  ["M9", 69.728, 48.740],
+  ["M9", 69.728, 50.740],
+  ["M9", 69.728, 52.740],
+  ["M9", 69.728, 54.740],
+  ["M9", 69.728, 56.740],
+  ["M9", 69.728, 90.740],
+  ["M9", 69.728, 92.740],
+  ["M9", 69.728, 94.740],
+  ["M9", 69.728, 96.740],
+  ["M9", 69.728, 98.740],
+  ["M9", 69.728, 100.740],
+  ["M9", 69.728, 102.740],
+  ["M9", 69.728, 104.740],
+  ["M9", 69.728, 106.740],
+  ["M9", 69.728, 140.740],
+  ["M9", 69.728, 142.740],
+  ["M9", 69.728, 144.740],
+  ["M9", 69.728, 146.740],
+  ["M9", 69.728, 148.740],
+  ["M9", 69.728, 150.740],
+  ["M9", 69.728, 152.740],
+  ["M9", 69.728, 154.740],
+  ["M9", 69.728, 156.740],
+  ["M9", 69.728, 190.740],
+  ["M9", 69.728, 192.740],
+  ["M9", 69.728, 194.740],
+  ["M9", 69.728, 196.740],
+  ["M9", 69.728, 198.740],
+  ["M9", 69.728, 200.740],
+  ["M9", 69.728, 202.740],
+  ["M9", 69.728, 204.740],
+  ["M9", 69.728, 206.740],
+  ["M9", 119.728, 40.740],
+  ["M9", 119.728, 42.740],
+  ["M9", 119.728, 44.740],
+  ["M9", 119.728, 46.740],
+  ["M9", 119.728, 48.740],
+  ["M9", 119.728, 50.740],
+  ["M9", 119.728, 52.740],
+  ["M9", 119.728, 54.740],
+  ["M9", 119.728, 56.740],
+  ["M9", 119.728, 90.740],
+  ["M9", 119.728, 92.740],
+  ["M9", 119.728, 94.740],
+  ["M9", 119.728, 96.740],
+  ["M9", 119.728, 98.740],
+  ["M9", 119.728, 100.740],
+  ["M9", 119.728, 102.740],
+  ["M9", 119.728, 104.740],
+  ["M9", 119.728, 106.740],
+  ["M9", 119.728, 140.740],
+  ["M9", 119.728, 142.740],
+  ["M9", 119.728, 144.740],
+  ["M9", 119.728, 146.740],
+  ["M9", 119.728, 148.740],
+  ["M9", 119.728, 150.740],
+  ["M9", 119.728, 152.740],
+  ["M9", 119.728, 154.740],
+  ["M9", 119.728, 156.740],
+  ["M9", 119.728, 190.740],
+  ["M9", 119.728, 192.740],
+  ["M9", 119.728, 194.740],
+  ["M9", 119.728, 196.740],
+  ["M9", 119.728, 198.740],
+  ["M9", 119.728, 200.740],
+  ["M9", 119.728, 202.740],
+  ["M9", 119.728, 204.740],
+  ["M9", 119.728, 206.740],
+  ["M9", 169.728, 40.740],
+  ["M9", 169.728, 42.740],
+  ["M9", 169.728, 44.740],
+  ["M9", 169.728, 46.740],
+  ["M9", 169.728, 48.740],
+  ["M9", 169.728, 50.740],
+  ["M9", 169.728, 52.740],
+  ["M9", 169.728, 54.740],
+  ["M9", 169.728, 56.740],
+  ["M9", 169.728, 90.740],
+  ["M9", 169.728, 92.740],
+  ["M9", 169.728, 94.740],
+  ["M9", 169.728, 96.740],
+  ["M9", 169.728, 98.740],
+  ["M9", 169.728, 100.740],
+  ["M9", 169.728, 102.740],
+  ["M9", 169.728, 104.740],
+  ["M9", 169.728, 106.740],
+  ["M9", 169.728, 140.740],
+  ["M9", 169.728, 142.740],
+  ["M9", 169.728, 144.740],
+  ["M9", 169.728, 146.740],
+  ["M9", 169.728, 148.740],
+  ["M9", 169.728, 150.740],
+  ["M9", 169.728, 152.740],
+  ["M9", 169.728, 154.740],
+  ["M9", 169.728, 156.740],
+  ["M9", 169.728, 190.740],
+  ["M9", 169.728, 192.740],
+  ["M9", 169.728, 194.740],
+  ["M9", 169.728, 196.740],
+  ["M9", 169.728, 198.740],
+  ["M9", 169.728, 200.740],
+  ["M9", 169.728, 202.740],
+  ["M9", 169.728, 204.740],
+  ["M9", 169.728, 206.740],
+  ["M9", 219.728, 40.740],
+  ["M9", 219.728, 42.740],
+  ["M9", 219.728, 44.740],
+  ["M9", 219.728, 46.740],
+  ["M9", 219.728, 48.740],
+  ["M9", 219.728, 50.740],
+  ["M9", 219.728, 52.740],
+  ["M9", 219.728, 54.740],
+  ["M9", 219.728, 56.740],
+  ["M9", 219.728, 90.740],
+  ["M9", 219.728, 92.740],
+  ["M9", 219.728, 94.740],
+  ["M9", 219.728, 96.740],
+  ["M9", 219.728, 98.740],
+  ["M9", 219.728, 100.740],
+  ["M9", 219.728, 102.740],
+  ["M9", 219.728, 104.740],
+  ["M9", 219.728, 106.740],
+  ["M9", 219.728, 140.740],
+  ["M9", 219.728, 142.740],
+  ["M9", 219.728, 144.740],
+  ["M9", 219.728, 146.740],
+  ["M9", 219.728, 148.740],
+  ["M9", 219.728, 150.740],
+  ["M9", 219.728, 152.740],
+  ["M9", 219.728, 154.740],
+  ["M9", 219.728, 156.740],
+  ["M9", 219.728, 190.740],
+  ["M9", 219.728, 192.740],
+  ["M9", 219.728, 194.740],
+  ["M9", 219.728, 196.740],
+  ["M9", 219.728, 198.740],
+  ["M9", 219.728, 200.740],
+  ["M9", 219.728, 202.740],
+  ["M9", 219.728, 204.740],
+  ["M9", 219.728, 206.740],
+  ["M9", 269.728, 40.740],
+  ["M9", 269.728, 42.740],
+  ["M9", 269.728, 44.740],
+  ["M9", 269.728, 46.740],
+  ["M9", 269.728, 48.740],
+  ["M9", 269.728, 50.740],
+  ["M9", 269.728, 52.740],
+  ["M9", 269.728, 54.740],
+  ["M9", 269.728, 56.740],
+  ["M9", 269.728, 90.740],
+  ["M9", 269.728, 92.740],
+  ["M9", 269.728, 94.740],
+  ["M9", 269.728, 96.740],
+  ["M9", 269.728, 98.740],
+  ["M9", 269.728, 100.740],
+  ["M9", 269.728, 102.740],
+  ["M9", 269.728, 104.740],
+  ["M9", 269.728, 106.740],
+  ["M9", 269.728, 140.740],
+  ["M9", 269.728, 142.740],
+  ["M9", 269.728, 144.740],
+  ["M9", 269.728, 146.740],
+  ["M9", 269.728, 148.740],
+  ["M9", 269.728, 150.740],
+  ["M9", 269.728, 152.740],
+  ["M9", 269.728, 154.740],
+  ["M9", 269.728, 156.740],
+  ["M9", 269.728, 190.740],
+  ["M9", 269.728, 192.740],
+  ["M9", 269.728, 194.740],
+  ["M9", 269.728, 196.740],
+  ["M9", 269.728, 198.740],
+  ["M9", 269.728, 200.740],
+  ["M9", 269.728, 202.740],
+  ["M9", 269.728, 204.740],
+  ["M9", 269.728, 206.740],
+  ["M9", 319.728, 40.740],
+  ["M9", 319.728, 42.740],
+  ["M9", 319.728, 44.740],
+  ["M9", 319.728, 46.740],
+  ["M9", 319.728, 48.740],
+  ["M9", 319.728, 50.740],
+  ["M9", 319.728, 52.740],
+  ["M9", 319.728, 54.740],
+  ["M9", 319.728, 56.740],
+  ["M9", 319.728, 90.740],
+  ["M9", 319.728, 92.740],
+  ["M9", 319.728, 94.740],
+  ["M9", 319.728, 96.740],
+  ["M9", 319.728, 98.740],
+  ["M9", 319.728, 100.740],
+  ["M9", 319.728, 102.740],
+  ["M9", 319.728, 104.740],
+  ["M9", 319.728, 106.740],
+  ["M9", 319.728, 140.740],
+  ["M9", 319.728, 142.740],
+  ["M9", 319.728, 144.740],
+  ["M9", 319.728, 146.740],
+  ["M9", 319.728, 148.740],
+  ["M9", 319.728, 150.740],
+  ["M9", 319.728, 152.740],
+  ["M9", 319.728, 154.740],
+  ["M9", 319.728, 156.740],
+  ["M9", 319.728, 190.740],
+  ["M9", 319.728, 192.740],
+  ["M9", 319.728, 194.740],
+  ["M9", 319.728, 196.740],
+  ["M9", 319.728, 198.740],
+  ["M9", 319.728, 200.740],
+  ["M9", 319.728, 202.740],
+  ["M9", 319.728, 204.740],
+  ["M9", 319.728, 206.740],
+  ["M9", 369.728, 40.740],
+  ["M9", 369.728, 42.740],
+  ["M9", 369.728, 44.740],
+  ["M9", 369.728, 46.740],
+  ["M9", 369.728, 48.740],
+  ["M9", 369.728, 50.740],
+  ["M9", 369.728, 52.740],
+  ["M9", 369.728, 54.740],
+  ["M9", 369.728, 56.740],
+  ["M9", 369.728, 90.740],
+  ["M9", 369.728, 92.740],
+  ["M9", 369.728, 94.740],
+  ["M9", 369.728, 96.740],
+  ["M9", 369.728, 98.740],
+  ["M9", 369.728, 100.740],
+  ["M9", 369.728, 102.740],
+  ["M9", 369.728, 104.740],
+  ["M9", 369.728, 106.740],
+  ["M9", 369.728, 140.740],
+  ["M9", 369.728, 142.740],
+  ["M9", 369.728, 144.740],
+  ["M9", 369.728, 146.740],
+  ["M9", 369.728, 148.740],
+  ["M9", 369.728, 150.740],
+  ["M9", 369.728, 152.740],
+  ["M9", 369.728, 154.740],
+  ["M9", 369.728, 156.740],
+  ["M9", 369.728, 190.740],
+  ["M9", 369.728, 192.740],
+  ["M9", 369.728, 194.740],
+  ["M9", 369.728, 196.740],
+  ["M9", 369.728, 198.740],
+  ["M9", 369.728, 200.740],
+  ["M9", 369.728, 202.740],
+  ["M9", 369.728, 204.740],
+  ["M9", 369.728, 206.740],
+  ["M9", 419.728, 40.740],
+  ["M9", 419.728, 42.740],
+  ["M9", 419.728, 44.740],
+  ["M9", 419.728, 46.740],
+  ["M9", 419.728, 48.740],
+  ["M9", 419.728, 50.740],
+  ["M9", 419.728, 52.740],
+  ["M9", 419.728, 54.740],
+  ["M9", 419.728, 56.740],
+  ["M9", 419.728, 90.740],
+  ["M9", 419.728, 92.740],
+  ["M9", 419.728, 94.740],
+  ["M9", 419.728, 96.740],
+  ["M9", 419.728, 98.740],
+  ["M9", 419.728, 100.740],
+  ["M9", 419.728, 102.740],
+  ["M9", 419.728, 104.740],
+  ["M9", 419.728, 106.740],
+  ["M9", 419.728, 140.740],
+  ["M9", 419.728, 142.740],
+  ["M9", 419.728, 144.740],
+  ["M9", 419.728, 146.740],
+  ["M9", 419.728, 148.740],
+  ["M9", 419.728, 150.740],
+  ["M9", 419.728, 152.740],
+  ["M9", 419.728, 154.740],
+  ["M9", 419.728, 156.740],
+  ["M9", 419.728, 190.740],
+  ["M9", 419.728, 192.740],
+  ["M9", 419.728, 194.740],
+  ["M9", 419.728, 196.740],
+  ["M9", 419.728, 198.740],
+  ["M9", 419.728, 200.740],
+  ["M9", 419.728, 202.740],
+  ["M9", 419.728, 204.740],
+  ["M9", 419.728, 206.740],
+  ["M9", 469.728, 40.740],
+  ["M9", 469.728, 42.740],
+  ["M9", 469.728, 44.740],
+  ["M9", 469.728, 46.740],
+  ["M9", 469.728, 48.740],
+  ["M9", 469.728, 50.740],
+  ["M9", 469.728, 52.740],
+  ["M9", 469.728, 54.740],
+  ["M9", 469.728, 56.740],
+  ["M9", 469.728, 90.740],
+  ["M9", 469.728, 92.740],
+  ["M9", 469.728, 94.740],
+  ["M9", 469.728, 96.740],
+  ["M9", 469.728, 98.740],
+  ["M9", 469.728, 100.740],
+  ["M9", 469.728, 102.740],
+  ["M9", 469.728, 104.740],
+  ["M9", 469.728, 106.740],
+  ["M9", 469.728, 140.740],
+  ["M9", 469.728, 142.740],
+  ["M9", 469.728, 144.740],
+  ["M9", 469.728, 146.740],
+  ["M9", 469.728, 148.740],
+  ["M9", 469.728, 150.740],
+  ["M9", 469.728, 152.740],
+  ["M9", 469.728, 154.740],
+  ["M9", 469.728, 156.740],
+  ["M9", 469.728, 190.740],
+  ["M9", 469.728, 192.740],
+  ["M9", 469.728, 194.740],
+  ["M9", 469.728, 196.740],
+  ["M9", 469.728, 198.740],
+  ["M9", 469.728, 200.740],
+  ["M9", 469.728, 202.740],
+  ["M9", 469.728, 204.740],
+  ["M9", 469.728, 206.740],
 ]
