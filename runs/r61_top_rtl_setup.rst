@@ -69,3 +69,19 @@ is no sign-off, and it was not recorded.
    fail setup/func/SS: -11.3 ps, u_completion_combiner/read_slot[1][2] to rp_cpl_data[400]; 13 of 29,910 endpoints, TNS -0.059 ns
    fail hold/func/FF: -9.7 ps, u_slice2/fab_active to slices_active; 18 endpoints (shift: 35)
    fail output_hold/func/FF: -45.9 ps, scan_outlet7 to scan_out[7]; 16 endpoints (TT: -23.2 ps)
+   fail port_skew/func/SS/clk: 110.1 ps (at most 50), scan_outlet8/CLK at 653.7 ps, mean 763.8 ps; 16 of 865 port registers
+   other clock checks, exceptions, constrained, sdc: pass
+   ir: error, every bump feed point off the M9 straps (signoff/rsc_top_sources.toml predated the frozen outline)
+   goals: error on the bench figures, since the bench was left out; levels: the slice's own run is OPEN
+
+The run ended SIGNOFF FAIL (19 passed; failed routing on its stale pending
+row, ir and goals; open slack, clocks, electrical, levels) in 43 min on 10
+jobs, most of it the func mode's constraint audit. The feed points were
+written again from R61's floorplan report and committed (commit 5cf2060),
+and IR drop was run again alone on them (``build/logs/s9_r61_ir.log``).
+
+The scan outlets are the largest miss: balanced to the port registers'
+mean on the global routes (10.5 ps early at SS, 14.9 ps late at FF), they
+came out 110 ps early at SS once routed, which gives both the port skew and
+the output hold misses. R55's record shows the same balance at the global
+route; R38, balanced on placement parasitics, read 75 ps.

@@ -187,7 +187,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   on 18 endpoints (35 in shift), the slices' `fab_active` into
   `slices_active`; output hold -45.9 ps at FF on the 16 `scan_out` outlets,
   which the flow balanced to 14.9 ps after the port registers' mean at FF
-  on global routes; slew on 22 pins up to 0.3284 ns at FF. The closure ECO
+  on global routes but which came out 110 ps before that mean at SS once
+  routed (port skew 110.1 ps against 50); slew on 22 pins up to 0.3284 ns
+  at FF. The closure ECO
   (`make top-eco`) is written for exactly these and has not run on R61; the
   outlets need a fix of their own, since 46 ps is beyond what hold repair
   at the tree left.
