@@ -85,3 +85,6 @@ mean on the global routes (10.5 ps early at SS, 14.9 ps late at FF), they
 came out 110 ps early at SS once routed, which gives both the port skew and
 the output hold misses. R55's record shows the same balance at the global
 route; R38, balanced on placement parasitics, read 75 ps.
+
+IR drop on the new feed points passes: 2.03% on VDD (14.2 mV at the request
+table's low half) and 1.45% on VSS, against 2.4% each (545 s).

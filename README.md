@@ -77,7 +77,7 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | SLVT share | <= 32% | slice 9.6% (routed), top 18.3% (placed) | R59c, R61 |
 | slice utilisation | 54% | 54.0% routed (5,989 um2 of cells), 49.2% placed (window 46 to 49%) | R59c |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 1.95% VDD, 1.11% VSS with the supply mesh (R36: 5.07% and 5.28%) | R37, R38 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% VDD, 1.45% VSS on the bump feed points of the frozen outline (R38: 1.95% and 1.11% in the earlier outline) | R59c, R61 |
 | throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
