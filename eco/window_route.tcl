@@ -132,7 +132,9 @@ proc eco_changed_nets {block before} {
 
 # Signal nets of the named cells lose their wires, and the dict of them by
 # name comes back. A clock net is never routed again.
-proc eco_clear_nets {block cell_names {touched {}}} {
+# Clock nets are refused unless clocks is 1, as where every wire is routed
+# again anyway
+proc eco_clear_nets {block cell_names {touched {}} {clocks 0}} {
   foreach name $cell_names {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -142,7 +144,7 @@ proc eco_clear_nets {block cell_names {touched {}}} {
     }
   }
   dict for {name net} $touched {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && !$clocks} {
       utl::error FLW 1109 "the ECO would route clock net $name again"
     }
     set wire [$net getWire]
@@ -221,6 +223,18 @@ proc eco_windows {block names tile_um} {
     dict lappend groups $key $name
   }
   return [dict values $groups]
+}
+
+# Writes the windows, one a line, each the sorted names of its nets, and
+# gives their count
+proc eco_write_windows {block names tile_um path} {
+  set windows [eco_windows $block $names $tile_um]
+  set file [open $path w]
+  foreach window $windows {
+    puts $file [join [lsort $window] " "]
+  }
+  close $file
+  return [llength $windows]
 }
 
 # ============================================================================
@@ -387,4 +401,27 @@ proc eco_read_names {path} {
     utl::error FLW 1126 "$path lists no nets"
   }
   return $names
+}
+
+# One window of a windows file routed in a crop of the database at splice,
+# and its wires copied into that database, which is written again. Net
+# names may hold backslashes (event_east\[180\]), so a line is split at its
+# spaces and never read as a list. Gives the window's violations.
+proc eco_route_window_step {windows_path index splice drc_report maze_log} {
+  set file  [open $windows_path r]
+  set names [split [lindex [split [string trim [read $file]] "\n"] $index] " "]
+  close $file
+  if {![llength $names] || $names eq [list {}]} {
+    utl::error FLW 1127 "routing window $index of $windows_path lists no nets"
+  }
+  read_db $splice
+  set whole_db [odb::dbDatabase_create]
+  odb::read_db $whole_db $splice
+  set whole [[$whole_db getChip] getBlock]
+
+  set violations [eco_route_window $names $drc_report $maze_log]
+  eco_splice $whole [ord::get_db_block] $names
+  odb::write_db $whole_db $splice.new
+  file rename -force $splice.new $splice
+  return $violations
 }

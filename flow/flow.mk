@@ -84,16 +84,20 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,lay
 # ECO on the routed and filled slice, in one of three forms. The threshold
 # form swaps cells between RVT, LVT and SLVT in place, for the line select
 # leaves, slew, setup and hold, and keeps every wire. The incremental form
-# follows the threshold form: it takes out the line buses' input buffers
-# and adds hold delay cells and larger sizes, from extracted parasitics, and
-# routes only the changed nets again. Its detailed route still loads the
-# whole slice, needs about 15 GB and over 40 minutes on 4 threads, and has
-# not finished (run R39). The repair form moves the line select leaves up a
+# follows the threshold form: from extracted parasitics, with each corner's
+# port budgets counted from the register that sign-off takes at that corner,
+# it adds hold delay cells at register inputs, sizes cells up for setup and
+# takes out line bus input buffers that miss their crossing budget, and
+# routes only the changed nets again, in windows of the slice, each in a
+# cropped copy (eco/window_route.tcl). Routed whole with only the changed
+# nets' guides, it had needed 15 GB and not finished in 40 minutes (run
+# R39). It mends the fabric response inputs' hold, which no threshold swap
+# reaches (run R59, R63). The repair form moves the line select leaves up a
 # level and repairs slew, setup and hold with new and resized cells, then
 # routes the whole slice again: its detailed route needs about 15 GB (run
 # R37). The chosen form's database becomes 5_route, which the final stage
 # reads.
-SLICE_ECO ?= threshold
+SLICE_ECO ?= incremental
 SLICE_ECO_RESULT_threshold   = 5_4_eco_threshold
 SLICE_ECO_RESULT_incremental = 5_5_eco_incremental
 SLICE_ECO_RESULT_repair      = 5_5_eco_route
@@ -106,7 +110,10 @@ $(SLICE_RESULTS)/5_4_eco_threshold.odb: $(SLICE_RESULTS)/5_3_fillcell.odb \
 
 # Extraction, repair with the incremental global route, and the detailed
 # route each run in a session of their own
+# Tile of the routing windows, in um
+SLICE_ECO_WINDOW_UM ?= 40
 SLICE_INCREMENTAL_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_ROOT)/flow/rsc_slice/route_capacity.tcl \
+                           $(FLOW_ROOT)/eco/window_route.tcl \
                            $(FLOW_ROOT)/flow/rsc_slice/port_guides.tcl $(SLICE_ECO_STEPS) \
                            $(wildcard $(FLOW_ROOT)/flow/rsc_slice/eco_extract.tcl $(FLOW_ROOT)/flow/rsc_slice/eco_incremental*.tcl)
 
@@ -114,7 +121,15 @@ $(SLICE_RESULTS)/5_5_eco_incremental.odb: $(SLICE_RESULTS)/5_4_eco_threshold.odb
     $(call content,eco_incremental,$(SLICE_INCREMENTAL_INPUTS))
 	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
 	$(SLICE_ORFS) CORNERS="slow fast typ" TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SLICE_MACRO_LIBS)' \
+	  SLICE_ECO_WINDOW_UM=$(SLICE_ECO_WINDOW_UM) \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_incremental.tcl RUN_LOG_NAME_STEM=5_5_eco_incremental
+	cp $(SLICE_RESULTS)/5_5_eco_incremental_grt.odb $(SLICE_RESULTS)/5_5_eco_incremental_splice.odb
+	windows=$$(wc -l < $(SLICE_RESULTS)/5_5_eco_incremental.windows); \
+	for ((window = 0; window < windows; window++)); do \
+	  $(SLICE_ORFS) DETAILED_ROUTE_END_ITERATION=30 SLICE_ECO_WINDOW=$$window \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_incremental_window.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_incremental_window_$$window || exit 1; \
+	done
 	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rsc_slice/eco_incremental_route.tcl RUN_LOG_NAME_STEM=5_6_eco_incremental_route
 
 # The typical corner joins the repair, since sign-off times hold there too

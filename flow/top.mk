@@ -23,7 +23,9 @@ TOP_ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_RTL        = $(wildcard $(TOP_ROOT)/rtl/rsc_pkg.sv $(TOP_ROOT)/rtl/common/*.sv $(TOP_ROOT)/rtl/top/*.sv)
 TOP_SDC        = $(TOP_ROOT)/constraints/rsc_top.sdc
-TOP_HOOKS      = $(TOP_CONFIG) $(TOP_SDC) $(wildcard $(TOP_ROOT)/flow/rsc_top/*.tcl $(TOP_ROOT)/flow/common/*.tcl)
+# The closure ECO's scripts are no input of the base stages
+TOP_HOOKS      = $(TOP_CONFIG) $(TOP_SDC) $(filter-out $(TOP_ROOT)/flow/rsc_top/eco_closure%, \
+                   $(wildcard $(TOP_ROOT)/flow/rsc_top/*.tcl $(TOP_ROOT)/flow/common/*.tcl))
 
 .PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
@@ -76,6 +78,7 @@ TOP_CLOSURE_ORFS    = $(TOP_ORFS) FLOW_VARIANT=closure \
                       TOP_CLOSURE_WINDOW_UM=$(TOP_CLOSURE_WINDOW_UM) \
                       TOP_CLOSURE_ROUTE=$(TOP_CLOSURE_ROUTE)
 TOP_CLOSURE_HOOKS   = $(TOP_ROOT)/eco/window_route.tcl \
+                      $(TOP_ROOT)/flow/rsc_top/outlet_clock.tcl $(TOP_ROOT)/flow/rsc_top/clock_delay.tcl \
                       $(wildcard $(TOP_ROOT)/flow/rsc_top/eco_closure*.tcl)
 
 # Hold margin in ps, on extracted parasitics

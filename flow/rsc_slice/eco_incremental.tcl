@@ -13,6 +13,7 @@
 set hooks [file dirname [file normalize [info script]]]
 source $hooks/eco_steps.tcl
 source $hooks/port_guides.tcl
+source [file join $hooks .. .. eco window_route.tcl]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_threshold.odb 5_4_eco_threshold.sdc
@@ -70,7 +71,10 @@ read_parasitics $eco_spef $clock_driver
 # this session takes the one nearest the mean at every corner. Paths from
 # an input are judged for hold with that difference, 3.5 ps at SS (run R39).
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-set session_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+# The session's -min port delays count from the register that sign-off
+# takes at FF (source_by_corner in eco_steps.tcl), so the offset is nil
+# there and is the one of that register against TT's own at TT.
+set session_reference [dict get $::eco_reference min]
 set reference_offset [dict create]
 foreach corner $::env(CORNERS) {
   set mean    [dict get $clock_means $corner]
@@ -306,6 +310,43 @@ foreach round {1 2 3} {
   read_parasitics $star_spef $clock_driver
 }
 utl::info FLW 974 "$delay_cells delay cells added at register inputs"
+
+# A delay cell on a path that now misses the setup margin goes one
+# threshold faster at a time, where hold through it stays met: the check
+# above reads setup before the cell, and R63's first trial left two paths
+# at -14.8 ps after its 60 cells
+set trimmed 0
+foreach round {1 2} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [$pin instance]]
+      if {[string match eco_hold_delay_* $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  set changed 0
+  foreach name $names {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} continue
+    set faster [lindex [get_lib_cells */${stem}[dict get {R L L SL} $flavor]] 0]
+    set pin    [sta::find_pin $name/Y]
+    set setup  [through $pin max]
+    replace_cell [sta::find_instance $name] $faster
+    if {[through $pin min] < 1.0 || [through $pin max] <= $setup} {
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    incr changed
+  }
+  incr trimmed $changed
+  if {!$changed} break
+}
+utl::info FLW 1038 "$trimmed delay cells one threshold faster for setup"
 report_stage "after repair, before routing"
 
 if {$trial} {
@@ -388,3 +429,12 @@ foreach line $sdc_lines {
   puts $sdc_file $line
 }
 close $sdc_file
+
+# The changed nets are routed in windows of the slice, each in a cropped
+# copy (eco_incremental_window.tcl): the detailed route of the whole slice
+# with only the changed nets' guides took over 15 GB and had not finished
+# after 40 minutes (run R39). Windows group the nets by the tile of
+# SLICE_ECO_WINDOW_UM that holds their centre.
+set windows [eco_write_windows $block [dict keys $touched] $::env(SLICE_ECO_WINDOW_UM) \
+  $::env(RESULTS_DIR)/5_5_eco_incremental.windows]
+utl::info FLW 1035 "$windows routing windows for [dict size $touched] nets"

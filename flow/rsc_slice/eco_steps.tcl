@@ -17,11 +17,73 @@ proc read_parasitics {spef {clock_driver ""}} {
     }
     if {$pass eq "constraints"} {
       set ::clock_tree_built 1
-      source $::env(TREE_SDC_FILE)
+      source_by_corner $::env(TREE_SDC_FILE)
       if {$clock_driver ne ""} {
         set_driving_cell -lib_cell $clock_driver -pin Y [get_ports clk]
       }
     }
+  }
+}
+
+# Port budgets by corner. Sign-off times one corner a session, so at each
+# corner the port budgets count from the register nearest that corner's
+# mean arrival (at_mean_arrival). With several corners loaded, at_mean_arrival
+# takes one register for all of them: on R59's routed slice that was a
+# register 41 ps before the fabric response registers at FF, where sign-off
+# took one behind a clock gate at SS, 81 ps after them, and this session
+# read setup 3 ps better than sign-off (run R59b). Here the budgets that
+# bind count from the register that sign-off takes at their corner: -max
+# delays (setup, at SS) from the slow corner's, -min delays (hold, at FF)
+# from the fast corner's. Hold at TT then counts from the fast corner's
+# register, which may differ from TT's own.
+proc corner_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    utl::error FLW 1032 "$clock has no mean arrival at corner $corner"
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 1033 "no register of $clock reached upright at corner $corner"
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+}
+
+proc source_by_corner {sdc} {
+  source /opt/signoff/sdc.tcl
+  set ::eco_reference {}
+  foreach {side corner} {max slow min fast} {
+    lassign [corner_reference clk $corner] off name pin
+    dict set ::eco_reference $side $pin
+    utl::info FLW 1034 [format "%s port delays count from %s, %.1f ps from the mean at %s" \
+      $side $name [sta::time_sta_ui $off] $corner]
+  }
+  foreach command {set_input_delay set_output_delay} {
+    rename $command ::eco_sdc_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      set at [lsearch -exact $args -reference_pin]
+      if {$at >= 0} {
+        foreach side {max min} {
+          if {"-$side" in $args} {
+            lset args [expr {$at + 1}] [dict get $::eco_reference $side]
+          }
+        }
+      }
+      uplevel 1 [list ::eco_sdc_COMMAND {*}$args]
+    }]
+  }
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename ::eco_sdc_$command $command
+  }
+  if {$failed} {
+    error $message
   }
 }
 

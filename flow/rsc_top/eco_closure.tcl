@@ -54,7 +54,19 @@ proc closure_report {label} {
 # Repair
 # ============================================================================
 
-set before [eco_snapshot $block]
+# The snapshot's name is its own: outlet_clock.tcl runs at this level too
+# (run R62's first closure lost a snapshot named before to its balance loop,
+# so that the legaliser held no cell and every net counted as changed)
+set closure_before [eco_snapshot $block]
+
+# The scan outlets' clock branch, balanced again on the extracted
+# parasitics, before the cells on clock nets are held. Balanced on the
+# global routes, R61's outlets came 110 ps before the mean arrival at SS
+# once routed, which failed port skew (limit 50 ps) and output hold at FF
+# (-45.9 ps) at sign-off.
+set ::outlet_parasitics extracted
+source [file join $hook_dir outlet_clock.tcl]
+closure_report "after the outlets' clock"
 
 # Cells on a clock net keep their masters and places through every repair,
 # so that no clock net is routed again (a leaf's register, run R38's copy)
@@ -230,9 +242,14 @@ closure_report "func, after every repair"
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-eco_legalise $block $before
-set changed_cells [eco_changed_cells $block $before]
-set touched [eco_clear_nets $block {} [eco_changed_nets $block $before]]
+eco_legalise $block $closure_before
+set changed_cells [eco_changed_cells $block $closure_before]
+# Routed whole, the clock nets that the outlets' delay cells and the moved
+# registers change are routed again with all the others
+set touched [eco_clear_nets $block {} [eco_changed_nets $block $closure_before] \
+  [expr {$::env(TOP_CLOSURE_ROUTE) eq "whole"}]]
+set clock_nets [llength [lmap {name net} $touched { expr {[$net getSigType] eq "CLOCK" ? $name : [continue]} }]]
+utl::info FLW 1210 "$clock_nets of the changed nets are clock nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_closure_congestion.rpt
 utl::info FLW 1203 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
 
@@ -253,13 +270,9 @@ close $file
 # again from 5_1_grt.odb of this variant, as the base's own route did.
 if {$::env(TOP_CLOSURE_ROUTE) eq "windows"} {
   eco_keep_guides $block $touched
-  set windows [eco_windows $block [dict keys $touched] $::env(TOP_CLOSURE_WINDOW_UM)]
-  set file [open $::env(RESULTS_DIR)/5_closure.windows w]
-  foreach window $windows {
-    puts $file [join [lsort $window] " "]
-  }
-  close $file
-  utl::info FLW 1204 "[llength $windows] routing windows"
+  set windows [eco_write_windows $block [dict keys $touched] $::env(TOP_CLOSURE_WINDOW_UM) \
+    $::env(RESULTS_DIR)/5_closure.windows]
+  utl::info FLW 1204 "$windows routing windows"
   write_db $::env(RESULTS_DIR)/5_closure_grt.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_closure_grt.sdc
 } elseif {$::env(TOP_CLOSURE_ROUTE) eq "whole"} {

@@ -8,13 +8,19 @@
 # take instead a branch of their own from the trunk's east buffer: a tap
 # beside it, delay cells, and a driver among the registers.
 #
-# Delay cells go in or come out until the outlets' mean arrival equals that
-# of the top's other port registers, the reference of sign-off's port skew.
-# Balanced against all of the top's registers instead, they came 75 ps
-# before the port registers and missed output hold at FF by 28.6 ps (run
-# R38). The tree stage builds the branch and balances it on placement
-# parasitics; the global route stage sources this file again and balances
-# it on the global routes.
+# Delay cells go in or come out until the outlets' mean arrival equals the
+# mean arrival of all of clk's registers, macros aside, which is what
+# sign-off's port skew measures each port register against (its clocks
+# check, and ::clock_arrival::measure, which the constraints' port budgets
+# use too). Runs R55 to R61 balanced them against the port registers' mean
+# instead, on the global routes: R61 read 10.5 ps late at SS there, and
+# 110 ps early at sign-off once routed. Estimates read the long trunk and
+# branch wires slow: on R61's routed database the outlet tap's input came
+# 65 ps earlier at SS than on its global routes. The tree stage builds the
+# branch and balances it on placement parasitics, the global route stage on
+# the global routes, and the closure ECO (eco_closure.tcl) balances it once
+# more on the routed database's extracted parasitics (::outlet_parasitics
+# set to extracted, which keeps them).
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_delay.tcl]
 
@@ -25,31 +31,16 @@ if {![info exists ::outlet_parasitics]} {
   set ::outlet_parasitics -placement
 }
 
-# Clock pins of the registers that an input port loads or that drive an
-# output port, test controls and the outlets aside
-proc port_register_clocks {} {
-  set controls {scan_en test_mode rst_n reg_rst_n}
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni $controls} {
-      lappend inputs $port
-    }
+# Timing after a change: estimates again, or the extracted parasitics kept,
+# where the new short nets of the delay cells stacked at the driver are
+# timed without wire
+proc outlet_parasitics_update {} {
+  if {$::outlet_parasitics ne "extracted"} {
+    estimate_parasitics $::outlet_parasitics
   }
-  set instances {}
-  foreach pin [concat [sta::get_fanout -from $inputs -endpoints_only -flat] \
-                      [sta::get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {[catch {$pin instance} inst] || $inst eq "NULL" || $inst eq ""} continue
-    set name [get_full_name $inst]
-    if {[string match scan_outlet* $name]} continue
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(SDFH|DFFH)} $cell]} continue
-    dict set instances $name 1
-  }
-  return [lmap name [dict keys $instances] { sta::find_pin $name/CLK }]
 }
 
-# Mean arrival of clk at a list of clock pins, in ps, by corner. Registers
-# of reg_clk are left out.
+# Mean arrival of clk at a list of clock pins, in ps, by corner
 proc mean_arrival {pins} {
   sta::worst_slack_cmd max
   set sums  {}
@@ -69,12 +60,16 @@ proc mean_arrival {pins} {
   return [dict map {corner sum} $sums { expr {$sum / $count} }]
 }
 
-# Port registers' mean arrival less the outlets', in ps, by corner
+# The mean arrival of clk's registers less the outlets', in ps, by corner
 proc outlet_gap {} {
   set outlets [lmap iterm $::top_outlet_clocks { sta::find_pin "[[$iterm getInst] getName]/CLK" }]
-  set ports   [mean_arrival $::outlet_reference]
-  set own     [mean_arrival $outlets]
-  return [dict map {corner mean} $ports { expr {$mean - [dict get $own $corner]} }]
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict size $means]} {
+    utl::error FLW 1016 "clk is not propagated, so it has no mean arrival"
+  }
+  set ::outlet_reference_count [dict size $pins]
+  set own [mean_arrival $outlets]
+  return [dict map {corner seconds} $means { expr {[sta::time_sta_ui $seconds] - [dict get $own $corner]} }]
 }
 
 # Delay cells at the driver's input, added behind those already there, or
@@ -107,7 +102,7 @@ proc delay_outlets {count} {
     incr ::outlet_delay_count -1
   }
   global_connect
-  estimate_parasitics $::outlet_parasitics
+  outlet_parasitics_update
 }
 
 # Branch, once. A later stage finds the outlets and the delay cells by name.
@@ -154,20 +149,19 @@ if {[$block findInst outlet_clock_driver] ne "NULL"} {
 
 # Balance
 global_connect
-estimate_parasitics $::outlet_parasitics
-set ::outlet_reference [port_register_clocks]
+outlet_parasitics_update
 set gap [outlet_gap]
-utl::info FLW 1013 [format "scan outlets %.1f ps early at SS and %.1f at FF against %d port registers" \
-  [dict get $gap slow] [dict get $gap fast] [llength $::outlet_reference]]
+utl::info FLW 1013 [format "scan outlets %.1f ps early at SS and %.1f at FF against the mean of %d registers" \
+  [dict get $gap slow] [dict get $gap fast] $::outlet_reference_count]
 # About 36 ps a delay cell, 45 at SS and 27 at FF (run R38)
 set count [expr {round(([dict get $gap slow] + [dict get $gap fast]) / 2 / 36.0)}]
 for {set round 0} {$round < 8 && $count != 0} {incr round} {
-  set before [expr {([dict get $gap slow] + [dict get $gap fast]) / 2}]
+  set gap_before [expr {([dict get $gap slow] + [dict get $gap fast]) / 2}]
   delay_outlets $count
   set gap   [outlet_gap]
-  set after [expr {([dict get $gap slow] + [dict get $gap fast]) / 2}]
-  set step  [expr {max(1.0, abs($before - $after) / abs($count))}]
-  set count [expr {round($after / $step)}]
+  set gap_after  [expr {([dict get $gap slow] + [dict get $gap fast]) / 2}]
+  set step  [expr {max(1.0, abs($gap_before - $gap_after) / abs($count))}]
+  set count [expr {round($gap_after / $step)}]
   if {$::outlet_delay_count + $count > 30} {
     utl::error FLW 1014 [format "%d outlet delay cells of %.1f ps needed" [expr {$::outlet_delay_count + $count}] $step]
   }
