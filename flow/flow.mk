@@ -91,13 +91,17 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,lay
 # routes only the changed nets again, in windows of the slice, each in a
 # cropped copy (eco/window_route.tcl). Routed whole with only the changed
 # nets' guides, it had needed 15 GB and not finished in 40 minutes (run
-# R39). It mends the fabric response inputs' hold, which no threshold swap
-# reaches (run R59, R63). The repair form moves the line select leaves up a
+# R39). On R59's slice it added 60 delay cells at the fabric response
+# registers, which no threshold swap reaches (hold +1.9 ps at FF and setup
+# +6.2 ps in its session), but the second of its seven windows, 16,998
+# cells around 12 nets, kept 46 M1 and M2 spacing violations through five
+# passes, beside wires of unchanged nets that it may not move, and was
+# stopped (run R63); so the threshold form stays the default. The repair form moves the line select leaves up a
 # level and repairs slew, setup and hold with new and resized cells, then
 # routes the whole slice again: its detailed route needs about 15 GB (run
 # R37). The chosen form's database becomes 5_route, which the final stage
 # reads.
-SLICE_ECO ?= incremental
+SLICE_ECO ?= threshold
 SLICE_ECO_RESULT_threshold   = 5_4_eco_threshold
 SLICE_ECO_RESULT_incremental = 5_5_eco_incremental
 SLICE_ECO_RESULT_repair      = 5_5_eco_route

@@ -102,7 +102,9 @@ $(TOP_CLOSURE_RESULTS)/5_closure.cells: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(
 	$(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure.tcl RUN_LOG_NAME_STEM=5_closure_repair
 
 # Windows one after the other, each on the wires of those before it; or
-# the stock detailed route and fill of the whole top
+# the stock detailed route and fill of the whole top. Then the last setup
+# misses by threshold swaps on the routed database
+# (eco_closure_threshold.tcl), which keep every wire.
 $(TOP_CLOSURE_RESULTS)/5_route.odb: $(TOP_CLOSURE_RESULTS)/5_closure.cells
 ifeq ($(TOP_CLOSURE_ROUTE),windows)
 	cp $(TOP_CLOSURE_RESULTS)/5_closure_grt.odb $(TOP_CLOSURE_RESULTS)/5_closure_splice.odb
@@ -115,6 +117,7 @@ ifeq ($(TOP_CLOSURE_ROUTE),windows)
 else
 	$(TOP_CLOSURE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 endif
+	$(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure_threshold.tcl RUN_LOG_NAME_STEM=5_closure_threshold
 
 $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/5_route.odb
 	$(TOP_CLOSURE_ORFS) do-finish

@@ -10,14 +10,19 @@
 # read on the parasitics, and the parasitics again after them, since a load
 # set after the parasitics is timed wrongly until they are read again. A
 # clock driver given here is set on the clock port after the constraints.
-proc read_parasitics {spef {clock_driver ""}} {
+# With by_corner, the port budgets count by corner (source_by_corner).
+proc read_parasitics {spef {clock_driver ""} {by_corner 0}} {
   foreach pass {constraints parasitics} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
     }
     if {$pass eq "constraints"} {
       set ::clock_tree_built 1
-      source_by_corner $::env(TREE_SDC_FILE)
+      if {$by_corner} {
+        source_by_corner $::env(TREE_SDC_FILE)
+      } else {
+        source $::env(TREE_SDC_FILE)
+      }
       if {$clock_driver ne ""} {
         set_driving_cell -lib_cell $clock_driver -pin Y [get_ports clk]
       }
@@ -25,17 +30,17 @@ proc read_parasitics {spef {clock_driver ""}} {
   }
 }
 
-# Port budgets by corner. Sign-off times one corner a session, so at each
-# corner the port budgets count from the register nearest that corner's
-# mean arrival (at_mean_arrival). With several corners loaded, at_mean_arrival
-# takes one register for all of them: on R59's routed slice that was a
-# register 41 ps before the fabric response registers at FF, where sign-off
-# took one behind a clock gate at SS, 81 ps after them, and this session
-# read setup 3 ps better than sign-off (run R59b). Here the budgets that
-# bind count from the register that sign-off takes at their corner: -max
-# delays (setup, at SS) from the slow corner's, -min delays (hold, at FF)
-# from the fast corner's. Hold at TT then counts from the fast corner's
-# register, which may differ from TT's own.
+# Port budgets by corner. Sign-off times one corner a session, and at each
+# corner its port budgets count from the register nearest that corner's
+# mean arrival (at_mean_arrival). With several corners loaded,
+# at_mean_arrival takes the register nearest the mean at all of them
+# together, which on R59's slice read setup 3 ps better than sign-off did
+# (run R59b). Here the budgets that bind count from the register that
+# sign-off takes at their corner: -max delays (setup, at SS) from the slow
+# corner's, -min delays (hold, at FF) from the fast corner's. Hold at TT
+# then counts from the fast corner's register, which may differ from TT's
+# own. Used by the incremental form; the threshold form keeps the one
+# register of R59, whose result it was.
 proc corner_reference {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $corner]} {
