@@ -501,3 +501,37 @@ each finding, and rows still marked open are not fixed.
        outputs proved equal to the previous splitter's at 8 and 16 streams
        (Yosys ``equiv_induct``); new assertions on the table's grant and the
        scoreboard's granted read. Layout: run R61
+   * - L26
+     - The scan outlet registers' clock branch was balanced against the
+       mean of the top's port registers, on placement and then global route
+       estimates, and came out 110 ps before the mean arrival at SS once
+       routed (run R61's sign-off: port skew 110.1 ps against 50, output
+       hold -45.9 ps at FF on ``scan_out``). Sign-off's clocks check
+       measures port registers against the mean of all of the clock's
+       registers, and the estimates read the trunk's long wires 65 ps slow
+       up to the outlet tap.
+     - serious
+     - ``outlet_clock.tcl`` balances against the mean of all of clk's
+       registers (``::clock_arrival::measure``), and the closure ECO
+       balances the branch again on the routed database's extracted
+       parasitics before its other repairs (5 delay cells, 4.9 ps early at
+       SS and 31.2 ps at FF against the mean)
+     - run R62: port skew and output hold as in its record
+   * - L27
+     - The slice's fabric response inputs miss hold at FF by up to 9.4 ps
+       (run R59c), and the threshold ECO's session read them with one
+       reference register for all corners where sign-off takes the
+       register nearest each corner's mean; per endpoint, the failing
+       inputs have 57 to 78 ps of setup to spare at SS, so the window is
+       wide and only the ECO's choice of cells (threshold swaps, with the
+       delay cells already RVT) is short.
+     - serious
+     - The incremental ECO form counts each corner's port budgets from
+       sign-off's register at that corner and adds 60 delay cells at the
+       response registers (hold +1.9 ps at FF, setup +6.2 ps in its
+       session); its changed nets are routed in windows of the slice. The
+       second window kept 13 M1 and 31 M2 spacing violations through five
+       passes, also with the neighbouring cells' nets routed again, and
+       the form was stopped; the threshold form stays the flow's default
+       and the slice's hold stays open.
+     - runs R63 and R63b; open under ``rsc_slice:slack``

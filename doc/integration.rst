@@ -369,11 +369,11 @@ item                              base                    ECO
 views                             ``build/views/base``    ``build/views/eco``
 ================================  ======================  ======================================
 
-The moved response pins of slice 2 then lie at x = 300.668 to 334.844 um and
-those of slice 3 at x = 395.132 to 429.308 um, in the west halves of their slices,
-which the floorplan keeps free for them. ``make pin-map-diff`` should then list
-exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each 40 um west. The ECO
-database has not yet been built, so its views have not been written. The ECO's
-view rules were run once on a copy of R38's database with ``fab2_rsp_data[0]``
-and ``fab2_rsp_data[1]`` moved 40 um west, and the difference listed exactly
-those two pins.
+The moved response pins of slice 2 lie at x = 304.332 to 338.508 um and
+those of slice 3 at x = 398.796 to 432.972 um, in the west halves of their
+slices, which the floorplan keeps free for them. The ECO revision's map is
+committed as ``doc/pin_map_eco.csv``, written by ``scripts/pin_map.tcl`` from
+the final database of run R64 (``make views``). ``make pin-map-diff`` on the
+two maps lists exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each
+39.984 um (833 M5 tracks) west with its edge, layer and order kept, and no
+other pin (run R64).

@@ -95,8 +95,10 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,lay
 # registers, which no threshold swap reaches (hold +1.9 ps at FF and setup
 # +6.2 ps in its session), but the second of its seven windows, 16,998
 # cells around 12 nets, kept 46 M1 and M2 spacing violations through five
-# passes, beside wires of unchanged nets that it may not move, and was
-# stopped (run R63); so the threshold form stays the default. The repair form moves the line select leaves up a
+# passes and was stopped; with the nets of the neighbouring cells routed
+# again too (1,097 nets), the same 13 M1 and 31 M2 violations stayed, so
+# their cause is not the changed nets' neighbours and is not yet known (runs
+# R63, R63b). The threshold form stays the default. The repair form moves the line select leaves up a
 # level and repairs slew, setup and hold with new and resized cells, then
 # routes the whole slice again: its detailed route needs about 15 GB (run
 # R37). The chosen form's database becomes 5_route, which the final stage

@@ -630,3 +630,33 @@ and DRC columns are empty where no global or detailed route ran.
      - 0
      - 
      - 64,957 cells placed, SLVT 18.3%; routing, LVS trace, equiv, rtl, gate simulation and power pass; slew 22 pins up to 0.3284 ns at FF
+   * - R62
+     - rsc_top
+     - closure ECO on R61's routed base: outlets balanced on extracted parasitics, slew, setup and hold repair, whole route, threshold swaps; full sign-off
+     - +3.2 (extracted, sign-off); -4.01 in the final report before the swaps
+     - 0.0
+     - +2.4 at FF; output hold +10.0 at FF
+     - 0
+     - 0
+     - 12,057
+     - every sign-off check passes but levels (the slice is open); port skew 46.2 ps, clock slew 57.1 ps; 897 cells changed, 343 hold buffers
+   * - R63
+     - rsc_slice
+     - incremental ECO on R59's slice (delay cells at the fabric response inputs), routed in windows; stopped
+     - +6.2 (ECO session)
+     - 
+     - +1.9 at FF (ECO session)
+     - 
+     - 46 in window 1 (stopped)
+     - 
+     - the second of seven windows kept 13 M1 and 31 M2 spacing violations; R63b with the neighbouring cells' nets routed again kept the same; slice stays R59c
+   * - R64
+     - rsc_top
+     - fabric pin and budget ECO on R62; full sign-off of rsc_top_eco
+     - +7.6 on the fabric paths at 550 ps (ECO session, extracted)
+     - 0.0
+     - +15.3 on the fabric paths
+     - 
+     - 0 in the window
+     - 
+     - 594 pins moved 39.984 um west, 107 hold buffers to faster thresholds (0.14% of the instances)

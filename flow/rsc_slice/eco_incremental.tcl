@@ -370,44 +370,6 @@ legalize_changed $before
 lassign [touched_nets $before $pins_before] changed touched
 utl::info FLW 975 "ECO: $changed cells new, resized or moved; [dict size $touched] nets to route again"
 
-# The signal nets of every cell beside a new, resized or moved one, within
-# a micron along its row and on the rows above and below, are routed again
-# too, from their global routes: the first windows of run R63 kept 46 M1
-# and M2 spacing violations through five passes beside wires of unchanged
-# nets, which the router may not move. Clock nets keep their wires.
-set dbu   [$block getDefUnits]
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box  [$inst getBBox]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} continue
-  lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - 270}] \
-                      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + 270}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] ||
-          [dict exists $touched [$net getName]]} continue
-      if {![llength [$net getGuides]]} continue
-      dict set touched [$net getName] $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr neighbours
-    }
-    break
-  }
-}
-utl::info FLW 1039 "$neighbours nets of neighbouring cells routed again from their global routes"
 
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -13,42 +13,43 @@ The picture shows the top of run R61 on its global routes, in the outline
 of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture`): the four
 line slices in a row, the two request table macros at the west edge, the
 top's own cells coloured by unit in the west column, and the pin groups on
-the die edges (root port and fabric pins on the south edge). The routed top
-of run R38 in the earlier outline is `runs/top_routed.png`.
+the die edges (root port and fabric pins on the south edge). R62's closure
+database keeps that floorplan; the routed top of run R38 in the earlier
+outline is `runs/top_routed.png`.
 
-**The design is not signed off.** The build machine was replaced, so both
-levels were built again from an empty `build/` (runs R59 to R61).
+**The design is not signed off**: the slice misses hold by 9.4 ps at FF on
+its fabric response inputs, so the slice ends SIGNOFF OPEN and the top's
+`levels` check is open with it. Every other sign-off check of the top
+passes on its closure database.
 
-- The slice (R59c) is routed to GDS with 0 router violations at 54.0%
-  utilisation, and its full sign-off with `--record` ends SIGNOFF OPEN: 25
-  checks pass, among them setup (+1.1 ps), output setup, slew, clocks (line
-  select copies 40.8 ps after the mean) and every functional check; hold
-  misses by 9.4 ps at FF on 31 fabric response inputs, whose registers sit
-  on a leaf that arrives before the input budget's reference register at
-  SS and after it at FF.
-- The top's RTL changed for setup after three layouts had missed it by
-  45 to 55 ps (section "RTL freeze and the change for setup"). Run R61 on
-  the new RTL placed with no setup miss, met setup after the tree, and read
-  -22.6 ps (TNS -0.63 ns) on the global routes where R60 on the old RTL
-  read -48.7 ps (-32.1 ns). Its detailed route has 0 violations (555,435 um,
-  1 h 27 min on 12 threads). A sign-off run on its routed base database,
-  without the DRC deck and the RTL-level bench, coverage and mutants
-  (which CI runs on the same RTL), shows setup -11.3 ps at SS on 13
-  endpoints, hold -9.7 ps at FF on 18 (35 in shift), output hold -45.9 ps at
-  FF on the 16 `scan_out` outlets, slew on 22 pins up to 0.3284 ns at FF,
-  and passes routing (no marker), LVS trace, equivalence, the comparison
-  with the RTL, gate-level simulation and power (run R61 record).
-- The closure ECO on the routed top (`make top-eco`), which repairs these
-  on extracted parasitics and routes the whole top again, has not yet run
-  on R61, so the base revision that `signoff/rsc_top.toml` names does not
-  exist in this build; the R61 figures come from a copy of that
-  configuration pointed at the routed base database.
-- The fabric pin and budget ECO (run R56, `make eco`,
-  `signoff/rsc_top_eco.toml`) last ran on R38's routed top: 594 response
-  pins of slices 2 and 3 moved 39.984 um west, 13 of 76,525 instances
-  changed, and every fabric path met 550 ps (setup +5.7 ps at SS, hold
-  +19.1 ps at FF). It now starts from the closure ECO's database and has
-  not run on it.
+- Top, base revision (run R62: the closure ECO on R61's routed top, whose
+  RTL carries the change for setup of review row L25). The full sign-off
+  run on the closure database passes 26 checks: setup +3.2 ps at SS, hold
+  +2.4 ps at FF, output hold +10.0 ps at FF on `scan_out`, port skew 46.2 ps
+  (at most 50), clock pin slew 57.1 ps (at most 60), no slew or
+  capacitance miss, routing (0 markers), DRC in the 226 windows the deck
+  ran, LVS trace, equivalence, the comparison with the RTL, gate-level
+  simulation 24 of 24, IR drop 2.03%, power 277.5 mW, bench 16 of 16,
+  coverage and mutants (`build/logs/s10_r62b_signoff.log`). The run failed
+  only on three pending rows that no miss was left under, which were then
+  removed, and stayed open on `levels` and `record`. The recorded run is in
+  the R62 record. The closure balanced the scan outlets' clock again on
+  the routed parasitics (review row L26), repaired slew, setup and hold on
+  them (326 and 17 hold buffers), routed the whole top again (0
+  violations, 555,718 um, 1 h 13 min on 12 threads) and took the last four
+  setup misses (-4.0 ps) by threshold swaps on the routed database.
+- Top, ECO revision (run R64): the fabric pin and budget ECO on R62's
+  database moved the 594 `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west,
+  routed their nets in a window of the top, and took 107 hold buffers of
+  the fabric paths to faster thresholds (0.14% of the top's instances
+  changed); its sign-off is in the R64 record.
+- Slice (run R59c): routed to GDS with 0 router violations at 54.0%
+  utilisation; its full sign-off with `--record` ends SIGNOFF OPEN, 25
+  checks passing, on hold alone: -9.4 ps at FF on 31 fabric response
+  inputs. Those inputs have 57 to 78 ps of setup to spare, so delay cells
+  fit; runs R63 and R63b added them in the incremental ECO form, but its
+  window route kept 46 spacing violations in one window and was stopped
+  (review row L27).
 
 ## Targets and results
 
