@@ -8,8 +8,11 @@ hardened copies of the line slice ``rsc_slice``, and it is built for 1.0 GHz at
 SS, 0.63 V and 100 C. Its function and ports are given in the RSC specification
 and the RSC interface document. This document gives what the chip needs to place,
 connect, time and test the block. Figures name the run that produced the
-database (run R38 for the top, run R37 for the slice). The block is not yet signed
-off, and its open items are listed in the repository's README.
+database: run R62 (the closure ECO) for the top's base revision, run R64 for
+its ECO revision and run R59c for the slice; figures not measured again since
+name runs R38 (top) and R37 (slice), in the earlier outline where so marked.
+The block is not yet signed off, and its open items are listed in the
+repository's README.
 
 
 1 Hand-off views
@@ -219,8 +222,9 @@ with its direction, interface, edge, layer, the centre of its shape and its orde
 along its edge, counted from west to east on the south edge and from south to
 north on the side edges. The base revision's map is committed as
 ``doc/pin_map_base.csv``, written by ``scripts/pin_map.tcl`` (which ``make views``
-runs) from the global-routed database of run R55, in the frozen outline; pins
-do not move after the floorplan. Sign-off compares it with the map of the final
+runs) from the global-routed database of run R55, in the frozen outline, and
+equal to the map of run R62's final database; pins do not move after the
+floorplan. Sign-off compares it with the map of the final
 database. The map is summarised below, with x measured from the west edge and y
 from the south edge of the 489.456 by 222.480 um outline.
 
@@ -287,15 +291,15 @@ the measured drops are listed below.
 ==================  ==============  ==================================  ==========
 level               limit per rail  measured                            run
 ==================  ==============  ==================================  ==========
-``rsc_top``         2.4%            1.95% ``VDD``, 1.11% ``VSS``        R38
+``rsc_top``         2.4%            2.03% ``VDD``, 1.45% ``VSS``        R61, R62
 ``rsc_slice``       0.6%            0.50%, the worse rail               R39
-block               3%              up to 2.45%                         R38, R39
+block               3%              up to 2.53%                         R62, R39
 ==================  ==============  ==================================  ==========
 
 The measured drops are estimates, because the buffer and table macros have only
 the power that the project states for them (5 mW for each 64x256 and 3 mW for
-each 128x64 macro). The block drew 277 mW at TT, slices included, in the
-sign-off workload (run R38).
+each 128x64 macro). The block drew 277.5 mW at TT, slices included, in the
+sign-off workload (run R62; 277 mW in run R38).
 
 
 6 Keep-outs and routing layers

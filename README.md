@@ -62,23 +62,23 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 |---|---|---|---|
 | setup, slice, sign-off (extracted) | WNS >= 0 | +1.1 ps; output setup passes (R54c: -13.5 ps at `port_enable`, output setup -4.0 ps at `cmd_out[49]`) | R59c |
 | hold, slice, sign-off | >= 0 at every corner | -9.4 ps at FF (31 endpoints) and -0.6 ps at TT (2) on the fabric response inputs; SS passes. R59b traded it to setup -2.2 ps and hold -5.3 ps by faster clock leaves | R59c, R59b |
-| setup, top, sign-off (extracted, slice views) | WNS >= 0 | -11.3 ps at SS (13 endpoints, TNS -0.059 ns), the combiner's read slot into `rp_cpl_data`, on the routed base before the closure ECO (R38: -53.9 ps, 1,021 endpoints) | R61 |
-| hold, top, sign-off | >= 0 at every corner | SS passes; FF -9.7 ps in func (18 endpoints, `u_slice2/fab_active` to `slices_active`) and shift (35); output hold -45.9 ps at FF and -23.2 ps at TT on the 16 `scan_out` outlets (R38: -19.8 ps, 166 endpoints; output hold -28.6 ps) | R61 |
+| setup, top, sign-off (extracted, slice views) | WNS >= 0 | +3.2 ps at SS (combiner run register into `rp_cpl_data`) after the closure ECO; R61's routed base read -11.3 ps on 13 endpoints (R38: -53.9 ps, 1,021 endpoints) | R62, R61 |
+| hold, top, sign-off | >= 0 at every corner | +2.4 ps at FF, +8.4 at TT, +10.0 at SS, both modes; output hold +10.0 ps at FF on `scan_out` (R61: -9.7 ps on 18 endpoints, output hold -45.9 ps) | R62, R61 |
 | setup and hold, flat across both levels | >= 0 | setup -53.9 ps at SS in func (1,008 endpoints), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins (-122.4 ps without it); hold -14.8 ps at SS and -41.4 ps at FF in func, -14.3 ps at SS and -27.0 ps at FF in shift | R38, R37 |
 | setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps (R59's global route -21.1 ps) | R54c, R59 |
 | setup, top, placed | trial goal WNS >= -50 ps | 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R61, R60 |
 | setup, top, after the tree and repair / global route and repair | WNS >= 0 | 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R61 |
 | global route overflow | 0 | slice 0; top 0 | R59, R61 |
-| detailed route | 0 violations | slice 0; top 0 (555,435 um, 1 h 27 min on 12 threads), and sign-off's routing check passes (R38: 133 markers in the earlier outline) | R59, R61 |
-| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran (R38); no antenna rules in the kit | R54, R38 |
+| detailed route | 0 violations | slice 0; top 0 after the closure's whole route (555,718 um, 1 h 13 min on 12 threads), sign-off routing passes; the ECO's window 0 | R59, R62, R64 |
+| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R54, R62 |
 | top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | passes; line select copies 40.8 ps after the mean after the threshold ECO (R54c: 54.6 ps) | R59c |
 | ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
-| ECO: instances added, moved, resized or removed | at most 5% of the top's | 13 port buffers resized (0.02% of 76,525), 594 die pins moved | R56 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | 107 hold buffers resized (0.14% of 77,085), 594 die pins moved (R56 on R38: 13, 0.02%) | R64 |
 | SLVT share | <= 32% | slice 9.6% (routed), top 18.3% (placed) | R59c, R61 |
 | slice utilisation | 54% | 54.0% routed (5,989 um2 of cells), 49.2% placed (window 46 to 49%) | R59c |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% VDD, 1.45% VSS on the bump feed points of the frozen outline (R38: 1.95% and 1.11% in the earlier outline) | R59c, R61 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on the bump feed points of the frozen outline | R59c, R62 |
 | throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
@@ -136,11 +136,11 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, run R37), `SLICE_ECO=incremental` with new and resized cells and a route of the changed nets only (run R39, about 15 GB, not yet routed), or `SLICE_ECO=repair` with a new route of the whole slice |
-| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; run R56) |
+| `make slice-eco` | the slice's ECO on its routed database: threshold swaps on the same wires (default, runs R37 and R59), `SLICE_ECO=incremental` with delay cells and resized cells from extracted parasitics, each corner's port budgets counted from sign-off's register at that corner, and the changed nets routed in windows of the slice (runs R63 and R63b: stopped in a window with 46 spacing violations), or `SLICE_ECO=repair` with a new route of the whole slice |
+| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56 and R64) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
-| `make top-eco` | the top's closure ECO on its routed database: slew, hold and setup repair on extracted parasitics, then every wire routed again from the global routes by the stock stages, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (not yet run to its end) |
+| `make top-eco` | the top's closure ECO on its routed database: the scan outlets' clock balanced again, slew, setup and hold repair on extracted parasitics, every wire routed again from the global routes by the stock stages, the last setup misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R62) |
 | `make signoff` | every level to GDS, the top's closure ECO and the full sign-off, the fabric ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
@@ -174,35 +174,33 @@ Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
 - Slice hold on the fabric response inputs (R59c): -9.4 ps at FF on 31
-  endpoints and -0.6 ps at TT on 2. The input budget counts from the
-  register nearest the mean clock arrival, which at SS lies behind a clock
-  gate (490 ps) and at FF on a plain leaf (229 ps); the response registers
-  arrive 76 ps before it at SS and 40 ps after it at FF, so the window
-  between the SS setup budget and the FF hold budget is a few ps wide on
-  these paths. The threshold ECO can trade one for the other (R59b: setup
-  -2.2 ps, hold -5.3 ps) but not close both; the fix lies in the slice's
-  tree (the response registers' branch against the gated branches across
-  corners) or in a routed hold ECO with a delay cell chosen per window.
-- Top timing on R61's routed base (sign-off run without the DRC deck):
-  setup -11.3 ps at SS on 13 endpoints in the combiner; hold -9.7 ps at FF
-  on 18 endpoints (35 in shift), the slices' `fab_active` into
-  `slices_active`; output hold -45.9 ps at FF on the 16 `scan_out` outlets,
-  which the flow balanced to 14.9 ps after the port registers' mean at FF
-  on global routes but which came out 110 ps before that mean at SS once
-  routed (port skew 110.1 ps against 50); slew on 22 pins up to 0.3284 ns
-  at FF. The closure ECO
-  (`make top-eco`) is written for exactly these and has not run on R61; the
-  outlets need a fix of their own, since 46 ps is beyond what hold repair
-  at the tree left.
-- The signed base revision (`build/rsc_top/results/asap7/rsc_top/closure`)
-  does not exist yet, so `make signoff`, `make views`, the fabric ECO and
-  `make checks` (scan shift, flat timing, the slices' clock arrival, SLVT
-  share of the routed top) have not run in this build. Their last figures
-  (R36 to R38, R56) belong to the earlier outline and the RTL of the
-  freeze.
+  endpoints and -0.6 ps at TT on 2. Timed with each corner's own reference
+  register, as sign-off times them, these inputs have 57 to 78 ps of setup
+  to spare at SS (R63 record), so the window is wide; but their delay cells
+  are RVT already, so no threshold swap adds delay. The incremental ECO
+  form adds one delay cell each (60 cells, hold +1.9 ps and setup +6.2 ps
+  in its session), and routes the changed nets in windows of the slice;
+  its second window kept 13 M1 and 31 M2 spacing violations through five
+  passes, also with the neighbouring cells' nets routed again (R63,
+  R63b), and was stopped. The cause of those violations was not traced; a
+  whole-slice route of the ECO database (about 54 minutes on 8 threads)
+  was not tried in the time left. The flow's default stays the threshold
+  form, which repeats R59c.
+- The top's margins after the closure are thin: hold +2.4 ps at FF, setup
+  +3.2 ps at SS, port skew 46.2 ps against 50 and clock pin slew 57.1 ps
+  against 60 (R62). R62 started from R61's base databases, built before the
+  outlet branch was balanced against the mean of all registers
+  (`outlet_clock.tcl`, review row L26); a clean `make signoff` builds the
+  base with the new balance at the tree and global route stages, and the
+  closure balances it again on the routed parasitics, so its figures need
+  not equal R62's.
+- The closure's threshold stage printed, in R62, the worst slack of the
+  first path group only (76.4 ps) in its summary lines; the swaps
+  themselves were judged path by path, and the procedure now takes every
+  group.
 - The top level's `levels` check needs the slice's own run at SIGNOFF PASS,
   which the slice hold above prevents.
-- This session's top (R60, R61) took the slice's abstract from its placed
+- The top of runs R60 and R61 (and so R62's base) took the slice's abstract from its placed
   database for synthesis and the floorplan, identical in pins and
   obstructions to the final one; R60's tree used views of the slice's tree
   database (23 ps late at FF), and R61 the final views. A clean
@@ -224,8 +222,10 @@ Each item below is also a row of `signoff/pending` or of the design review
   slice's 1,556 undecided points rest on 20,000 random cycles.
 - The slice's placement utilisation reads 49.2% against the 46 to 49%
   window of `check_floorplan`, while the routed slice meets its 54%.
-- The threshold ECO's session reads setup about 3 ps better than sign-off
-  (R59b: +0.6 against -2.2 ps), and its summary line after the hold round
+- The slice's threshold ECO session reads setup about 3 ps better than
+  sign-off (R59b: +0.6 against -2.2 ps), since it takes one reference
+  register for the port budgets of all corners; the incremental form counts
+  each corner's budgets from sign-off's register at that corner, and its summary line after the hold round
   once read -1,261.5 ps where a fresh timer read -12.6 ps (R54 record).
 - The slice flow's stages share one content stamp for the layout hooks, so
   a change to any layout hook reruns the slice from its floorplan; the
@@ -237,8 +237,10 @@ Each item below is also a row of `signoff/pending` or of the design review
   twice in `order_scoreboard.sv` (the stream pick and the fetch pick), the
   occupancy map of `port_buffers.tcl` and `feedthroughs.tcl`, the unplaced
   pin check in both levels' `pins.tcl`, the port buffer procedure of
-  `flow/common/scan_stitch.tcl`, and the setup and hold rounds of
-  `eco_threshold.tcl`, whose tests differ.
+  `flow/common/scan_stitch.tcl`, the setup and hold rounds of
+  `eco_threshold.tcl`, whose tests differ, and the collection of the cells
+  on paths within a setup margin in the slice's `eco_threshold.tcl`, its
+  `eco_incremental.tcl` and the top's `eco_closure_threshold.tcl`.
 - The five reset pipeline registers are kept apart through synthesis, but
   they sit with the rest of the reset control in the west column rather than
   beside their slices (review row L24).
