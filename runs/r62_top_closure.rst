@@ -131,4 +131,42 @@ The outlets now sit within the port skew limit at every corner, though with
 4 ps to spare at SS; the worst port register at SS is now a combiner
 register, not an outlet.
 
-RECORDED_PLACEHOLDER
+With those rows removed and the hand-off views of ``make views`` in place,
+the recorded run (``signoff run -j 8 signoff/rsc_top.toml --record``,
+``build/logs/s10_top_record.sh`` and ``.log``, 58 min 7 s) gave the same
+figures and wrote the top's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsc_top (not signed off): 29 passed; open: levels;
+     not applicable: frozen, antenna, faults, record
+   record: 17 figures were written to runs/signoff.csv, not compared
+   levels: build/signoff/rsc_slice/report.json says OPEN (the slice's hold, R59c)
+
+5. Project checks
+=================
+
+``make checks`` on R62's closure database and R59c's slice
+(``build/logs/s10_checks.sh`` and ``.log``):
+
+.. code-block:: text
+
+   scan          slice 16 of 16 chains (6,176 flops, 642 cycles); top 16 of 16 through
+                 every slice and the outlets (38,659 flops, 2,673 cycles)
+   flat timing   func SS: setup -1.2 ps (1 endpoint, u_slice3/line_select[0] along the line
+                 bus through all four slices into the scoreboard), hold -13.0 ps (146);
+                 func FF: setup +169.5 ps, hold -29.3 ps (3,738, slice line data into the
+                 completion combiner); shift SS hold -20.7 ps (66), shift FF hold -31.4 ps (643)
+   clock skew    pass: slices at -2.6, -4.3, -39.9, -24.9 ps at SS and -10.9, -12.3, -38.6,
+                 -26.6 ps at FF against the top's mean (at most 40)
+   targets       pass: slice SLVT 9.6%, utilisation 54.0%; top SLVT 17.1% of 77,079 cells,
+                 channels 8.01 um
+   four-state    13 of 13 control outputs known after reset
+
+Flat timing fails where the hierarchical sign-off passes: the top's
+sign-off times each slice by its Liberty views and reads hold +2.4 ps,
+while the flat netlists put the slices' registers up to 40 ps before the
+top's (slice 2) and the combiner's gated registers later still. The row
+``check_flat_timing/rsc_top`` stays in ``signoff/pending`` with these
+figures; ``check_skew/rsc_top`` was removed, since the clock arrival check
+now passes.

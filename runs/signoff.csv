@@ -17,18 +17,18 @@ rsc_slice,timed_endpoints,29362
 rsc_slice,wire_length_um,448588
 rsc_top,bench_fetch_latency_cycles,4
 rsc_top,bench_head_to_beat_cycles,11
-rsc_top,bench_throughput_pct,99.37
-rsc_top,cell_area_um2,12009.7
-rsc_top,core_area_um2,107052
-rsc_top,die_area_um2,107314
-rsc_top,excepted_endpoints,2570
-rsc_top,exceptions,14
-rsc_top,hold_slack_ns,-0.507913
+rsc_top,bench_throughput_pct,99.87
+rsc_top,cell_area_um2,12056.7
+rsc_top,core_area_um2,108630
+rsc_top,die_area_um2,108894
+rsc_top,excepted_endpoints,2618
+rsc_top,exceptions,15
+rsc_top,hold_slack_ns,0.002438
 rsc_top,max_delays_ns,16
 rsc_top,multicycles,5
 rsc_top,period_ns,1
-rsc_top,power_mw,277.278
-rsc_top,setup_slack_ns,-0.083623
-rsc_top,synth_cells,62136
-rsc_top,timed_endpoints,61672
-rsc_top,wire_length_um,567545
+rsc_top,power_mw,277.508
+rsc_top,setup_slack_ns,0.003217
+rsc_top,synth_cells,61557
+rsc_top,timed_endpoints,61700
+rsc_top,wire_length_um,555719

@@ -9,13 +9,13 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top of run R61 on its global routes, in the outline
-of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture`): the four
-line slices in a row, the two request table macros at the west edge, the
-top's own cells coloured by unit in the west column, and the pin groups on
-the die edges (root port and fabric pins on the south edge). R62's closure
-database keeps that floorplan; the routed top of run R38 in the earlier
-outline is `runs/top_routed.png`.
+The picture shows the top of run R62, the closure ECO's final database, in
+the outline of the RTL freeze, 489.456 x 222.480 um (`make
+floorplan-picture`): the four line slices in a row, the two request table
+macros at the west edge, the top's own cells coloured by unit in the west
+column, and the pin groups on the die edges (root port and fabric pins on
+the south edge). The routed top of run R38 in the earlier outline is
+`runs/top_routed.png`.
 
 **The design is not signed off**: the slice misses hold by 9.4 ps at FF on
 its fabric response inputs, so the slice ends SIGNOFF OPEN and the top's
@@ -64,34 +64,34 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | hold, slice, sign-off | >= 0 at every corner | -9.4 ps at FF (31 endpoints) and -0.6 ps at TT (2) on the fabric response inputs; SS passes. R59b traded it to setup -2.2 ps and hold -5.3 ps by faster clock leaves | R59c, R59b |
 | setup, top, sign-off (extracted, slice views) | WNS >= 0 | +3.2 ps at SS (combiner run register into `rp_cpl_data`) after the closure ECO; R61's routed base read -11.3 ps on 13 endpoints (R38: -53.9 ps, 1,021 endpoints) | R62, R61 |
 | hold, top, sign-off | >= 0 at every corner | +2.4 ps at FF, +8.4 at TT, +10.0 at SS, both modes; output hold +10.0 ps at FF on `scan_out` (R61: -9.7 ps on 18 endpoints, output hold -45.9 ps) | R62, R61 |
-| setup and hold, flat across both levels | >= 0 | setup -53.9 ps at SS in func (1,008 endpoints), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins (-122.4 ps without it); hold -14.8 ps at SS and -41.4 ps at FF in func, -14.3 ps at SS and -27.0 ps at FF in shift | R38, R37 |
+| setup and hold, flat across both levels | >= 0 | setup -1.2 ps at SS in func (1 endpoint, the line bus through all four slices), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins (-126.8 ps without it); hold -13.0 ps at SS and -29.3 ps at FF in func (3,738 endpoints, slice line data into the combiner), -20.7 ps at SS and -31.4 ps at FF in shift (R38: setup -53.9 ps, hold -41.4 ps at FF) | R62, R59c |
 | setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps (R59's global route -21.1 ps) | R54c, R59 |
 | setup, top, placed | trial goal WNS >= -50 ps | 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R61, R60 |
 | setup, top, after the tree and repair / global route and repair | WNS >= 0 | 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R61 |
 | global route overflow | 0 | slice 0; top 0 | R59, R61 |
 | detailed route | 0 violations | slice 0; top 0 after the closure's whole route (555,718 um, 1 h 13 min on 12 threads), sign-off routing passes; the ECO's window 0 | R59, R62, R64 |
 | DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R54, R62 |
-| top and slice registers clocked together, flat | within 40 ps | slices 0, 1 and 3 -18.1, -18.9 and -25.4 ps, slice 2 -43.8 ps at SS (-43.9 at FF) | R38 |
+| top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at -2.6, -4.3, -39.9 and -24.9 ps at SS (-10.9 to -38.6 ps at FF) against the top's mean (R38: slice 2 -43.8 ps) | R62 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | passes; line select copies 40.8 ps after the mean after the threshold ECO (R54c: 54.6 ps) | R59c |
 | ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
 | ECO: instances added, moved, resized or removed | at most 5% of the top's | 107 hold buffers resized (0.14% of 77,085), 594 die pins moved (R56 on R38: 13, 0.02%) | R64 |
-| SLVT share | <= 32% | slice 9.6% (routed), top 18.3% (placed) | R59c, R61 |
+| SLVT share | <= 32% | slice 9.6% (routed), top 17.1% (routed, 77,079 cells) | R59c, R62 |
 | slice utilisation | 54% | 54.0% routed (5,989 um2 of cells), 49.2% placed (window 46 to 49%) | R59c |
-| channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R36 |
+| channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on the bump feed points of the frozen outline | R59c, R62 |
 | throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
 | bench runs | 12 of 12 | 12 of 12 at both levels | R51, R36 |
-| gate-level simulation | every run | slice 24 items; top 24 of 24 items on both netlists | R37, R36 |
-| coverage, lines and branches | >= 90% | top 99.8% and 99.3%, slice 100% and 99.4% | R51 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20; slice 28 of 30 by its own bench (survivor 22) | CI on ac79b9c |
-| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,648 flops, 2,672 cycles); 12 spare flops off the chains | R38 |
-| control outputs known after reset | all | 13 of 13 | R42 |
+| gate-level simulation | every run | slice 24 items; top 24 of 24 items on the final netlist of both revisions | R59c, R62, R64 |
+| coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% | R62, R51 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20; slice 28 of 30 by its own bench (survivor 22) | R62, CI on ac79b9c |
+| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R62 |
+| control outputs known after reset | all | 13 of 13 | R62 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,063 routed | R59c |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 64,957 placed with the RTL change of review row L25 (R61); 62,186 counted by the sign-off after synthesis (R55) | R61, R55 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 77,079 placed cells after the closure, of which the sign-off counts 56,535 as logic cells (13,971 registers); 61,557 after synthesis | R62 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
-| power | | slice 58.3 mW each | R37 |
+| power | | top 277.5 mW at TT in the sign-off workload, slices included; slice 58.3 mW each | R62, R37 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
 `STREAMS` is 8, the value in the accepted range that comes nearest the planned
