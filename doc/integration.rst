@@ -135,14 +135,14 @@ included, is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with a
 load of 5 fF.
 
 The block's clock insertion delay is the mean arrival of ``clk`` at the top's
-registers. It is given below from the flat clock check of run R38
+registers. It is given below from the flat clock check of run R62
 (``make check-skew``), as a first estimate for the chip's tree (section 3.2).
 
 =======  ====================  ===========================
 corner   mean ``clk`` arrival  range over the top's flops
 =======  ====================  ===========================
-SS       824.4 ps              738.5 to 866.4 ps
-FF       524.2 ps              439.6 to 568.9 ps
+SS       820.0 ps              757.6 to 881.2 ps
+FF       520.3 ps              478.2 to 566.3 ps
 =======  ====================  ===========================
 
 The outputs below are gated by the core reset synchronizer. Their paths from it
@@ -338,14 +338,14 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west edge
 through the top's registers, slices 0 to 3 and a register on ``clk`` in the east
 channel to ``scan_out[i]`` on the east edge. The chains are shifted in ``shift``
 mode, with ``scan_en`` and ``test_mode`` high and both clocks from one source at
-up to 100 MHz (RSC specification, section 9.4). Their lengths in run R38 are given
+up to 100 MHz (RSC specification, section 9.4). Their lengths in run R62 are given
 below.
 
 ===========================  ==============================
 item                         value
 ===========================  ==============================
 chains                       16
-flip-flops on the chains     38,648, 2,414 to 2,416 a chain
+flip-flops on the chains     38,659, 2,415 to 2,417 a chain
 lockup latches               6 a chain
 flip-flops off the chains    12
 ===========================  ==============================
@@ -354,7 +354,7 @@ flip-flops off the chains    12
 controls every register's reset in ``shift`` mode. ``scan_en`` opens every clock
 gate. In ``func`` mode both must be held low. ``scan_out`` is driven by a
 rising-edge register on ``clk``. Each chain was shifted through every level on
-the final netlists of run R38 (``make check-scan``). No test patterns are
+the final netlists of run R62 (``make check-scan``). No test patterns are
 delivered.
 
 

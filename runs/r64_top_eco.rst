@@ -48,4 +48,26 @@ buffers between the input buffer and the slice pin, and 110 swaps went to
 3. Sign-off
 ===========
 
-ECO_SIGNOFF_PLACEHOLDER
+A full sign-off of ``signoff/rsc_top_eco.toml`` with ``--record`` on the
+ECO's final database (``build/logs/s10_eco_signoff.sh`` and ``.log``,
+1 h 32 min 55 s on 4 jobs beside the base's runs), with R59c's slice views:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rsc_top_eco (not signed off): 29 passed; open: levels;
+     not applicable: antenna, rebuilt, faults, record
+   frozen       ports, logic, clock tree, placement, pin order and outline: 0 changes
+   equiv        945 of 945 outputs and 13,987 of 13,987 registers equal to the base's netlist
+   rtl          945 of 945 outputs and 14,054 of 14,054 registers equal to the RTL
+   slack        setup +3.2 ps at SS, hold +2.4 ps at FF, output hold +10.0 ps at FF, as the
+                base: the worst paths are the base's, inside the top; every fabric path at
+                550 ps meets setup and hold
+   clocks       port skew 46.2 ps at SS, clock pin slew 57.1 ps at TT, as the base
+   routing, drc, lvs, gatesim 24 of 24, power 277.5 mW, ir, bench, coverage, mutants: pass
+   goals        die area 108,894 um2 within 108,300 to 109,600; bench figures
+   wire length  580,180 um (base 555,718 um; the 594 jogs add about 24 um each)
+   levels       open: the slice's own run (R59c) is SIGNOFF OPEN on hold
+
+The run wrote the ECO's rows of ``runs/signoff.csv``. The pending rows of
+R56 (slack, electrical, routing, clocks and die area, all the base's misses
+on R38) were removed before the run, since none of them fails on R62.

@@ -30,10 +30,9 @@ passes on its closure database.
   capacitance miss, routing (0 markers), DRC in the 226 windows the deck
   ran, LVS trace, equivalence, the comparison with the RTL, gate-level
   simulation 24 of 24, IR drop 2.03%, power 277.5 mW, bench 16 of 16,
-  coverage and mutants (`build/logs/s10_r62b_signoff.log`). The run failed
-  only on three pending rows that no miss was left under, which were then
-  removed, and stayed open on `levels` and `record`. The recorded run is in
-  the R62 record. The closure balanced the scan outlets' clock again on
+  coverage and mutants. The recorded run (`--record`,
+  `build/logs/s10_top_record.log`) ends **SIGNOFF OPEN: 29 passed, open on
+  `levels` alone**, the slice's hold. The closure balanced the scan outlets' clock again on
   the routed parasitics (review row L26), repaired slew, setup and hold on
   them (326 and 17 hold buffers), routed the whole top again (0
   violations, 555,718 um, 1 h 13 min on 12 threads) and took the last four
@@ -42,7 +41,10 @@ passes on its closure database.
   database moved the 594 `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west,
   routed their nets in a window of the top, and took 107 hold buffers of
   the fabric paths to faster thresholds (0.14% of the top's instances
-  changed); its sign-off is in the R64 record.
+  changed). Its recorded sign-off (`signoff/rsc_top_eco.toml`) ends
+  **SIGNOFF OPEN: 29 passed, open on `levels` alone**: frozen logic, clock
+  tree, placement and pin order, equivalence to the base netlist and to
+  the RTL, and every fabric path at 550 ps pass.
 - Slice (run R59c): routed to GDS with 0 router violations at 54.0%
   utilisation; its full sign-off with `--record` ends SIGNOFF OPEN, 25
   checks passing, on hold alone: -9.4 ps at FF on 31 fabric response
@@ -73,7 +75,7 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes; top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R54, R62 |
 | top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at -2.6, -4.3, -39.9 and -24.9 ps at SS (-10.9 to -38.6 ps at FF) against the top's mean (R38: slice 2 -43.8 ps) | R62 |
 | slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | passes; line select copies 40.8 ps after the mean after the threshold ECO (R54c: 54.6 ps) | R59c |
-| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | setup +5.7 ps at SS (`fab2_rsp_data[135]`), hold +19.1 ps at FF | R56 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | pass: every path meets setup and hold at every corner (worst paths +3.2 ps and +2.4 ps lie inside the top, as the base); +7.6 ps setup and +15.3 ps hold on the fabric paths in the ECO's own extracted session (R56 on R38: +5.7 ps, +19.1 ps) | R64 |
 | ECO: instances added, moved, resized or removed | at most 5% of the top's | 107 hold buffers resized (0.14% of 77,085), 594 die pins moved (R56 on R38: 13, 0.02%) | R64 |
 | SLVT share | <= 32% | slice 9.6% (routed), top 17.1% (routed, 77,079 cells) | R59c, R62 |
 | slice utilisation | 54% | 54.0% routed (5,989 um2 of cells), 49.2% placed (window 46 to 49%) | R59c |
@@ -131,7 +133,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (20 minutes, 1,217 s, 11 of 11 steps, on a clean clone of ecfa197 beside two sign-off runs on 12 jobs; 18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
