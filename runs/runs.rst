@@ -660,3 +660,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 in the window
      - 
      - 594 pins moved 39.984 um west, 107 hold buffers to faster thresholds (0.14% of the instances)
+   * - R65
+     - rsc_slice
+     - from R59's tree database with port hold delays sized to the setup budget and per-corner port budgets (trial, not committed), to the threshold ECO
+     - +3.9 (threshold ECO session)
+     - 
+     - -9.3 at FF (ECO session); 16 fabric response inputs below 0 in a per-corner query
+     - 0
+     - 0
+     - 
+     - worst inputs unchanged (no cell given on the global routes); trial change taken back, slice stays R59c

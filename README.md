@@ -187,7 +187,11 @@ Each item below is also a row of `signoff/pending` or of the design review
   R63b), and was stopped. The cause of those violations was not traced; a
   whole-slice route of the ECO database (about 54 minutes on 8 threads)
   was not tried in the time left. The flow's default stays the threshold
-  form, which repeats R59c.
+  form, which repeats R59c. The flow's own port hold step after the global
+  route gives a cell only to inputs with 80 ps of setup; a trial that sized
+  its cells to the setup budget (R65, not committed) took the failing
+  inputs from 30 to 16 but left the worst at -9.2 ps, since the global
+  route estimates read them differently from the extraction.
 - The top's margins after the closure are thin: hold +2.4 ps at FF, setup
   +3.2 ps at SS, port skew 46.2 ps against 50 and clock pin slew 57.1 ps
   against 60 (R62). R62 started from R61's base databases, built before the
