@@ -20,11 +20,13 @@ the south edge). The routed top of run R38 in the earlier outline is
 **The design is not signed off**: the slice misses hold by 9.4 ps at FF on
 its fabric response inputs, so the slice ends SIGNOFF OPEN and the top's
 `levels` check is open with it. Every other sign-off check of the top
-passes on its closure database.
+passes on its closure database. The project's flat timing across both
+levels fails (hold -29.3 ps at FF, setup -1.2 ps at SS; `make checks`,
+R62), where the sign-off, timing each slice by its views, passes.
 
 - Top, base revision (run R62: the closure ECO on R61's routed top, whose
-  RTL carries the change for setup of review row L25). The full sign-off
-  run on the closure database passes 26 checks: setup +3.2 ps at SS, hold
+  RTL carries the change for setup of review row L25). Its full sign-off on
+  the closure database reads setup +3.2 ps at SS, hold
   +2.4 ps at FF, output hold +10.0 ps at FF on `scan_out`, port skew 46.2 ps
   (at most 50), clock pin slew 57.1 ps (at most 60), no slew or
   capacitance miss, routing (0 markers), DRC in the 226 windows the deck
