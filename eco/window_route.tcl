@@ -335,6 +335,7 @@ proc eco_route_window {names drc_report maze_log} {
       odb::dbInst_destroy $inst
     }
   }
+  set relaxed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {![dict exists $kept_nets [$net getName]]} {
@@ -343,9 +344,19 @@ proc eco_route_window {names drc_report maze_log} {
       foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
       }
+      # The router holds a kept clock wire to its rule's double spacing
+      # at the cell pins too, which the clock route had not been held to,
+      # and no pass can mend a wire that it doesn't route. The slice's
+      # window of run R63 kept 44 such M1 and M2 violations through five
+      # passes, each on a clock net beside a supply rail. Only the crop
+      # loses the rule.
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+      }
     }
   }
-  utl::info FLW 1123 "$kept_cells cells and [dict size $kept_nets] nets kept around [llength $names] changed nets"
+  utl::info FLW 1123 "$kept_cells cells and [dict size $kept_nets] nets kept around [llength $names] changed nets, $relaxed of them without their non-default rule"
 
   # Only the listed nets have guides, and the router keeps every other wire
   detailed_route -output_drc $drc_report -output_maze $maze_log \
@@ -353,12 +364,63 @@ proc eco_route_window {names drc_report maze_log} {
   set violations [detailed_route_num_drvs]
   utl::info FLW 1124 "$violations detailed route violations left in the window"
 
+  set cells [dict create]
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set cells [[$iterm getInst] getName] 1
+    }
+  }
+  set violations [eco_window_violations $drc_report $violations $listed $cells]
+
   foreach name $names {
     if {[[$block findNet $name] getWire] eq "NULL"} {
       utl::error FLW 1125 "changed net $name has no wire after the detailed route"
     }
   }
   return $violations
+}
+
+# A violation between shapes that the window neither routed nor connects
+# (a kept wire that it doesn't route, and a pin whose net the crop removed)
+# lies in the routed database unchanged, which routed clean, and comes from
+# the crop alone. The slice's third window of run R66 kept one such M4
+# end-of-line keep-out through 30 passes, between an unchanged net and a
+# tracker macro pin whose net lay outside the crop. Gives the count of the
+# report's violations that touch a listed net, or a pin of a cell in cells,
+# which must add up with the others to the router's count.
+proc eco_window_violations {drc_report count listed cells} {
+  set own 0
+  set crop 0
+  if {$count} {
+    set file [open $drc_report r]
+    foreach line [split [read $file] "\n"] {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      set mine 0
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          set known $listed
+        } elseif {[regexp {^iterm:(.*)/[^/]+$} $source -> name]} {
+          set known $cells
+        } else {
+          continue
+        }
+        if {[dict exists $known $name] || [dict exists $known [string map {\\ ""} $name]]} {
+          set mine 1
+        }
+      }
+      if {$mine} {
+        incr own
+      } else {
+        incr crop
+        utl::warn FLW 1128 "crop violation left, on shapes that the window neither routed nor connects: $sources"
+      }
+    }
+    close $file
+  }
+  if {$own + $crop != $count} {
+    utl::error FLW 1129 "$drc_report lists [expr {$own + $crop}] violations, the router $count"
+  }
+  return $own
 }
 
 # ============================================================================

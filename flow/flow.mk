@@ -86,24 +86,21 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,lay
 # leaves, slew, setup and hold, and keeps every wire. The incremental form
 # follows the threshold form: from extracted parasitics, with each corner's
 # port budgets counted from the register that sign-off takes at that corner,
-# it adds hold delay cells at register inputs, sizes cells up for setup and
-# takes out line bus input buffers that miss their crossing budget, and
-# routes only the changed nets again, in windows of the slice, each in a
-# cropped copy (eco/window_route.tcl). Routed whole with only the changed
-# nets' guides, it had needed 15 GB and not finished in 40 minutes (run
-# R39). On R59's slice it added 60 delay cells at the fabric response
-# registers, which no threshold swap reaches (hold +1.9 ps at FF and setup
-# +6.2 ps in its session), but the second of its seven windows, 16,998
-# cells around 12 nets, kept 46 M1 and M2 spacing violations through five
-# passes and was stopped; with the nets of the neighbouring cells routed
-# again too (1,097 nets), the same 13 M1 and 31 M2 violations stayed, so
-# their cause is not the changed nets' neighbours and is not yet known (runs
-# R63, R63b). The threshold form stays the default. The repair form moves the line select leaves up a
-# level and repairs slew, setup and hold with new and resized cells, then
-# routes the whole slice again: its detailed route needs about 15 GB (run
-# R37). The chosen form's database becomes 5_route, which the final stage
-# reads.
-SLICE_ECO ?= threshold
+# it adds hold delay cells at register inputs (one size larger where one is
+# short), sizes cells up for setup and takes out line bus input buffers
+# that miss their crossing budget, and routes only the changed nets again,
+# in windows of the slice, each in a cropped copy (eco/window_route.tcl).
+# Routed whole with only the changed nets' guides, it had needed 15 GB and
+# not finished in 40 minutes on 4 threads (run R39). The fabric response
+# inputs' hold at FF needs it, since their delay cells are RVT already and
+# no threshold swap adds delay (run R63). Its windows routed clean once the
+# crop took the clock rule off the clock nets that it keeps and does not
+# route (run R66, design review row L29). The repair form moves the line
+# select leaves up a level and repairs slew, setup and hold with new and
+# resized cells, then routes the whole slice again: its detailed route
+# needs about 15 GB (run R37). The chosen form's database becomes 5_route,
+# which the final stage reads.
+SLICE_ECO ?= incremental
 SLICE_ECO_RESULT_threshold   = 5_4_eco_threshold
 SLICE_ECO_RESULT_incremental = 5_5_eco_incremental
 SLICE_ECO_RESULT_repair      = 5_5_eco_route

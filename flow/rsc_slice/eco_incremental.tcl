@@ -217,6 +217,18 @@ proc path_slack {pin type} {
   return [get_property $path slack]
 }
 
+# Gives a cell another master, and keeps it where the test, an expression
+# read in the caller's scope, holds; gives whether it was kept
+proc try_master {name cell test} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  replace_cell [sta::find_instance $name] $cell
+  if {[uplevel 1 [list expr $test]]} {
+    return 1
+  }
+  replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+  return 0
+}
+
 set sized 0
 foreach round {1 2 3} {
   set ends {}
@@ -242,11 +254,7 @@ foreach round {1 2 3} {
       if {$cell eq ""} continue
       set setup [path_slack $end_pin max]
       set hold  [through $pin min]
-      replace_cell [sta::find_instance [$inst getName]] $cell
-      if {[path_slack $end_pin max] <= $setup || [through $pin min] < min($hold, $hold_margin)} {
-        replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$master] 0]
-        continue
-      }
+      if {![try_master [$inst getName] $cell {[path_slack $end_pin max] > $setup && [through $pin min] >= min($hold, $hold_margin)}]} continue
       incr changed
       incr sized
     }
@@ -260,32 +268,56 @@ report_stage "after setup repair"
 # Hold
 # ============================================================================
 
-# Each register input still within the hold margin at any corner, and with
-# setup slack to spare for a delay cell (up to 40 ps at SS), gets one of its
-# own, for up to three rounds.
-set delay_cells 0
-set estimated [changed_nets]
-foreach round {1 2 3} {
-  # Each search frees the paths of the one before, so names come first
+# Register inputs within the hold margin at any corner, as sign-off reads
+# them against its own reference at each corner
+proc hold_short_ends {} {
   set ends {}
   foreach corner $::env(CORNERS) {
-    set offset [dict get $reference_offset $corner]
-    foreach end [find_timing_paths -scenes $corner -path_delay min -slack_max [expr {$hold_margin + max($offset, 0)}] \
+    set offset [dict get $::reference_offset $corner]
+    foreach end [find_timing_paths -scenes $corner -path_delay min -slack_max [expr {$::hold_margin + max($offset, 0)}] \
                    -group_path_count 1000 -endpoint_path_count 1] {
       set slack [get_property $end slack]
       if {[[get_property $end startpoint] is_top_level_port]} {
         set slack [expr {$slack - $offset}]
       }
-      if {$slack < $hold_margin} {
+      if {$slack < $::hold_margin} {
         lappend ends [get_full_name [get_property $end endpoint]]
       }
     }
   }
+  return [lsort -unique $ends]
+}
+
+# Worst hold of one pin over the corners, against the same reference
+proc end_hold {pin} {
+  set worst 1e6
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -scenes $corner -path_delay min -to $pin -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set slack [get_property $path slack]
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      set slack [expr {$slack - [dict get $::reference_offset $corner]}]
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Each register input still within the hold margin, and with setup slack
+# to spare for a delay cell (up to 40 ps at SS), gets one of its own, for
+# up to three rounds.
+set delay_cells 0
+set estimated [changed_nets]
+foreach round {1 2 3} {
+  # Each search frees the paths of the one before, so names come first
   set short {}
-  foreach name [lsort -unique $ends] {
+  foreach name [hold_short_ends] {
     if {[string first "/" $name] < 0} continue
     set pin [sta::find_pin $name]
     if {[get_property $pin direction] ne "input"} continue
+    if {[string match eco_hold_delay_* [get_full_name [$pin instance]]]} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [string match eco_hold_delay_* [get_full_name [$driver instance]]]} continue
     set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
     if {$setup ne "" && [get_property $setup slack] < $setup_margin + 40} {
       utl::warn FLW 973 "$name short of hold with [format %.1f [get_property $setup slack]] ps of setup, left"
@@ -310,6 +342,31 @@ foreach round {1 2 3} {
   read_parasitics $star_spef $clock_driver 1
 }
 utl::info FLW 974 "$delay_cells delay cells added at register inputs"
+
+# A register still short behind its own delay cell gets the next larger
+# one (HB1 to HB4), where setup keeps its margin and hold gains. In R63,
+# one HB1 each left the fabric response inputs at +1.9 ps, and a second
+# cell on each was refused for setup.
+set grown 0
+foreach round {1 2 3} {
+  set changed 0
+  foreach name [hold_short_ends] {
+    if {[string first "/" $name] < 0} continue
+    set pin    [sta::find_pin $name]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq "" || ![string match eco_hold_delay_* [get_full_name [$driver instance]]]} continue
+    set cell   [get_full_name [$driver instance]]
+    set master [[[$block findInst $cell] getMaster] getName]
+    if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} $master -> size flavor]} continue
+    set larger [lindex [get_lib_cells */HB[expr {$size + 1}]xp67_ASAP7_75t_$flavor] 0]
+    set hold   [end_hold $pin]
+    if {![try_master $cell $larger {[path_slack $pin max] >= $setup_margin && [end_hold $pin] > $hold}]} continue
+    incr changed
+  }
+  incr grown $changed
+  if {!$changed} break
+}
+utl::info FLW 1039 "$grown delay cells one size larger for hold"
 
 # A delay cell on a path that now misses the setup margin goes one
 # threshold faster at a time, where hold through it stays met: the check
@@ -336,11 +393,7 @@ foreach round {1 2} {
     set faster [lindex [get_lib_cells */${stem}[dict get {R L L SL} $flavor]] 0]
     set pin    [sta::find_pin $name/Y]
     set setup  [through $pin max]
-    replace_cell [sta::find_instance $name] $faster
-    if {[through $pin min] < 1.0 || [through $pin max] <= $setup} {
-      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
-      continue
-    }
+    if {![try_master $name $faster {[through $pin min] >= 1.0 && [through $pin max] > $setup}]} continue
     incr changed
   }
   incr trimmed $changed
@@ -378,6 +431,20 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_incremental_congestion.rpt
+
+# The incremental global route takes the wires off every net whose pins it
+# saw change, also where a trial swap was taken back and the net is as it
+# was. Run R66's first pass left two such nets (event_out[28] and net586)
+# without wires or guides, open at sign-off's LVS.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+    incr unwired
+  }
+}
+utl::info FLW 1040 "$unwired unchanged nets without wires after the global route, routed again with the changed ones"
 
 # ============================================================================
 # Guides

@@ -15,6 +15,10 @@ foreach net [$block getNets] {
   if {[llength [$net getGuides]]} {
     utl::error FLW 969 "[$net getName] keeps its guides, so no window routed it"
   }
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 1041 "[$net getName] has no wire"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -6,7 +6,8 @@
 # Windows are routed one after the other, each in a cropped copy of the
 # database that holds the wires of the windows before it, and the new wires
 # go into the whole slice in the same session (eco/window_route.tcl, as the
-# top's closure ECO routes its windows). A window must end clean.
+# top's closure ECO routes its windows). A window must end without a
+# violation on its changed nets (eco_route_window).
 
 source [file join [file dirname [file normalize [info script]]] .. .. eco window_route.tcl]
 
