@@ -9,6 +9,8 @@ TOP_WORK      ?= $(TOP_ROOT)/build/rsc_top
 TOP_THREADS   ?= 4
 TOP_CONFIG    := $(TOP_ROOT)/flow/rsc_top/config.mk
 TOP_RESULTS    = $(TOP_WORK)/results/asap7/rsc_top/base
+# The routed slice, whose views and final netlist the top reads
+TOP_VIEW_SLICE ?= $(TOP_ROOT)/build/rsc_slice/results/asap7/rsc_slice/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -73,6 +75,7 @@ TOP_CLOSURE_ORFS    = $(TOP_ORFS) FLOW_VARIANT=closure \
                       SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(TABLE_LIB) $$(SLICE_VIEWS)/rsc_slice_slow.lib' \
                       FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(TABLE_LIB) $$(SLICE_VIEWS)/rsc_slice_fast.lib' \
                       TOP_CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) \
+                      TOP_CLOSURE_FLAT_MARGIN=$(TOP_CLOSURE_FLAT_MARGIN) \
                       TOP_CLOSURE_TNS_PERCENT=$(TOP_CLOSURE_TNS_PERCENT) \
                       TOP_CLOSURE_SETUP_PASSES=$(TOP_CLOSURE_SETUP_PASSES) \
                       TOP_CLOSURE_WINDOW_UM=$(TOP_CLOSURE_WINDOW_UM) \
@@ -98,7 +101,24 @@ TOP_CLOSURE_WINDOW_UM    ?= 150
 
 top-eco: $(TOP_CLOSURE_RESULTS)/6_final.gds
 
-$(TOP_CLOSURE_RESULTS)/5_closure.cells: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(TOP_CLOSURE_HOOKS)
+# Hold read flat across the levels, from the base's and the slice's final
+# netlists and parasitics, one mode and corner a session
+# (eco_closure_flat.tcl)
+TOP_CLOSURE_FLAT_MARGIN  ?= 5
+TOP_CLOSURE_LOGS          = $(TOP_WORK)/logs/asap7/rsc_top/closure
+
+$(TOP_CLOSURE_RESULTS)/5_closure.cells: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(TOP_CLOSURE_HOOKS) \
+    $(TOP_VIEW_SLICE)/6_final.v $(TOP_VIEW_SLICE)/6_final.spef $(TOP_ROOT)/scripts/flat_design.tcl
+	mkdir -p $(TOP_CLOSURE_RESULTS) $(TOP_CLOSURE_LOGS)
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLAT_TOP_DIR=$(TOP_RESULTS) FLAT_SLICE_DIR=$(TOP_VIEW_SLICE) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_HOLD_MARGIN=$(TOP_CLOSURE_FLAT_MARGIN) \
+	    FLAT_HOLD_LIST=$(TOP_CLOSURE_RESULTS)/5_closure_flat_$${mode}_$$corner.txt \
+	    sta -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/rsc_top/eco_closure_flat.tcl \
+	      > $(TOP_CLOSURE_LOGS)/5_closure_flat_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
 	$(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure.tcl RUN_LOG_NAME_STEM=5_closure_repair
 
 # Windows one after the other, each on the wires of those before it; or
@@ -178,8 +198,7 @@ VIEW_SDC_base     = $(TOP_SDC)
 VIEW_SDC_eco      = $(TOP_ECO_SDC)
 
 # Every session times the slices by their own views, as sign-off does, in
-# place of the tree builder's copies
-TOP_VIEW_SLICE    = $(TOP_ROOT)/build/rsc_slice/results/asap7/rsc_slice/base
+# place of the tree builder's copies (TOP_VIEW_SLICE, above)
 TOP_VIEW_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                     DESIGN_CONFIG=$(TOP_CONFIG) \
                     NUM_CORES=$(TOP_THREADS) \

@@ -18,8 +18,8 @@ set build_root [setting FLAT_BUILD build]
 set stage      [setting FLAT_STAGE 6_final]
 set corner     [setting FLAT_CORNER SS]
 set mode       [setting FLAT_MODE func]
-set slice_base $build_root/rsc_slice/results/asap7/rsc_slice/base
-set top_base   $build_root/rsc_top/results/asap7/rsc_top/[setting FLAT_TOP_VARIANT closure]
+set slice_base [setting FLAT_SLICE_DIR $build_root/rsc_slice/results/asap7/rsc_slice/base]
+set top_base   [setting FLAT_TOP_DIR $build_root/rsc_top/results/asap7/rsc_top/[setting FLAT_TOP_VARIANT closure]]
 set slice_count 4
 
 if {$corner ni {SS FF}} {
@@ -70,7 +70,7 @@ report_parasitic_annotation
 
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
-read_sdc [require constraints/rsc_top.sdc]
+read_sdc [require [file join [file dirname [file normalize [info script]]] .. constraints rsc_top.sdc]]
 
 # The top's constraints derate only the table macro, which is the top's own.
 # The buffer macros inside the slices have a typical view as well, so they

@@ -174,6 +174,99 @@ foreach register [all_registers] {
     $inst setDoNotTouch 0
   }
 }
+
+# Hold across the levels. eco_closure_flat.tcl lists, from the base's
+# final netlists read flat with the slices', each top pin where a delay
+# cell mends a path that misses hold, which this session's timing through
+# the slices' views cannot see. Each pin gets the smallest delay cell whose
+# delay at FF and SS covers its worst miss in either mode and the margin,
+# or HB4 and a second cell, where setup has room for their SS delay.
+set flat_slack [dict create]
+foreach list [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*.txt] {
+  set file [open $list r]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line " "] pin corner mode slack
+    set key [list $pin $corner]
+    if {![dict exists $flat_slack $key] || $slack < [dict get $flat_slack $key]} {
+      dict set flat_slack $key $slack
+    }
+  }
+  close $file
+}
+if {[llength [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*.txt]] != 4} {
+  utl::error FLW 1211 "the flat hold lists of both modes at SS and FF are missing"
+}
+
+# Delay in ps at FF and SS with the early derate, at 0.36 fF, and at SS
+# with the late derate at 1.44 fF
+set flat_cells {
+  HB1xp67_ASAP7_75t_R {12.5 23.0 37.4}
+  HB2xp67_ASAP7_75t_R {18.8 35.7 52.7}
+  HB3xp67_ASAP7_75t_R {25.7 49.8 70.1}
+  HB4xp67_ASAP7_75t_R {33.5 65.3 88.8}
+}
+# One cell, or HB4 and a second one where HB4 alone falls short
+set flat_choices {}
+foreach cell [dict keys $flat_cells] {
+  lappend flat_choices [list $cell]
+}
+foreach cell [dict keys $flat_cells] {
+  lappend flat_choices [list HB4xp67_ASAP7_75t_R $cell]
+}
+proc flat_delay {cells} {
+  set sums {0 0 0}
+  foreach cell $cells {
+    set sums [lmap sum $sums delay [dict get $::flat_cells $cell] {expr {$sum + $delay}}]
+  }
+  return $sums
+}
+set flat_margin [expr {double($::env(TOP_CLOSURE_FLAT_MARGIN))}]
+set flat_cells_added 0
+set flat_pins [lsort -unique [lmap key [dict keys $flat_slack] {lindex $key 0}]]
+set flat_count 0
+set flat_short 0
+foreach pin_name $flat_pins {
+  set need [dict create FF 0 SS 0]
+  foreach corner {FF SS} {
+    if {[dict exists $flat_slack [list $pin_name $corner]]} {
+      dict set need $corner [expr {$flat_margin - [dict get $flat_slack [list $pin_name $corner]]}]
+    }
+  }
+  set pin [get_pins $pin_name]
+  set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  set room [expr {$setup eq "" ? 1e6 : [get_property $setup slack] - 10}]
+  set chosen ""
+  foreach choice $flat_choices {
+    lassign [flat_delay $choice] fast_delay slow_delay late_delay
+    if {$late_delay > $room} break
+    set chosen $choice
+    if {$fast_delay >= [dict get $need FF] && $slow_delay >= [dict get $need SS]} break
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 1212 [format "%s needs %.1f ps more at FF for hold read flat, and setup leaves no room for a delay cell" \
+      $pin_name [dict get $need FF]]
+    incr flat_short
+    continue
+  }
+  lassign [flat_delay $chosen] fast_delay slow_delay
+  if {$fast_delay < [dict get $need FF] || $slow_delay < [dict get $need SS]} {
+    utl::warn FLW 1213 [format "%s gets %s, short of its hold need of %.1f ps at FF and %.1f ps at SS" \
+      $pin_name [join $chosen " and "] [dict get $need FF] [dict get $need SS]]
+    incr flat_short
+  }
+  incr flat_count
+  set index 0
+  foreach cell $chosen {
+    incr index
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name flat_hold_delay${flat_count}_$index -net_name flat_hold_net${flat_count}_$index
+    incr flat_cells_added
+  }
+}
+utl::info FLW 1214 "$flat_cells_added delay cells on $flat_count pins for hold read flat, $flat_short pins short of their need"
+closure_report "after the delay cells for hold read flat"
+
 set hold_margin $::env(TOP_CLOSURE_HOLD_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 closure_report "after func hold repair"

@@ -17,6 +17,11 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set setup_margin 3.0
 set hold_margin  5.0
+# Paths from a slice take a wider margin: read flat across the levels, the
+# line select path from slice 3 into the order scoreboard missed setup by
+# 1.2 ps where this stage had read +3.2 ps through the slices' views (run
+# R62, make check-flat-timing)
+set slice_margin 8.0
 set flavors {R L SL}
 
 # Parasitics of this session's extraction, with the platform's via
@@ -61,7 +66,10 @@ set faster 0
 foreach round {1 2 3 4} {
   # Each search frees the paths of the one before, so names come first
   set names {}
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
+  lappend paths {*}[find_timing_paths -path_delay max -from [get_cells u_slice*] -slack_max $slice_margin \
+                      -group_path_count 500 -endpoint_path_count 1]
+  foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
@@ -74,6 +82,9 @@ foreach round {1 2 3 4} {
   set changed 0
   foreach name $names {
     set inst [$block findInst $name]
+    # The delay cells for hold read flat are sized to paths that this
+    # session's timing reads with slack to spare, so they keep their masters
+    if {[string match flat_hold_delay* $name]} continue
     if {$inst eq "NULL" || [$inst isDoNotTouch] ||
         ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} continue
     set old  [[$inst getMaster] getName]

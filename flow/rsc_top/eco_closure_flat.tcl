@@ -1,0 +1,74 @@
+# ============================================================================
+# eco_closure_flat.tcl: hold across the levels, for the closure ECO
+# ============================================================================
+
+# The slices' Liberty views give each output one clock-to-output arc, the
+# latest of its internal paths, so the top reads hold through a slice as if
+# its fastest path were its slowest. At FF, line data from a slice's
+# register reached the completion combiner 90 ps sooner than slice 0's
+# view of line_even_out[507] gave (run R62): hold -29.3 ps read flat, +57.0
+# ps through the view. This session reads both levels flat, one corner and
+# mode a session, and lists each top pin where a delay cell mends a flat
+# hold miss: the register's data pin at the top, or the slice input pin
+# through which a path enters its endpoint's slice.
+
+source [file join [file dirname [file normalize [info script]]] .. .. scripts flat_design.tcl]
+
+set margin [setting FLAT_HOLD_MARGIN 5]
+set output $::env(FLAT_HOLD_LIST)
+
+# The top's functional exception on the scan inputs of slices 1 to 3,
+# applied through the slice pins as the flat check applies it
+if {$mode eq "func"} {
+  set scan_pins {}
+  for {set index 1} {$index < $slice_count} {incr index} {
+    lappend scan_pins {*}[get_pins u_slice$index/scan_in*]
+  }
+  set_false_path -through $scan_pins
+}
+
+# The slice input pin through which a path enters the slice of its
+# endpoint, found from the first pin inside that slice: the net on that pin
+# is the port's own net inside the slice
+proc entry_pin {path slice} {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[string match $slice/* $name] && $previous ne "" && ![string match $slice/* $previous]} {
+      set net  [get_full_name [get_nets -of_objects $pin]]
+      set port [sta::find_pin $net]
+      if {$port eq "" || ![$port is_hierarchical]} {
+        return ""
+      }
+      return $net
+    }
+    set previous $name
+  }
+  return ""
+}
+
+set file [open $output w]
+set listed 0
+set unplaced 0
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  set end   [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {[regexp {^(u_slice[0-9]+)/} $end -> slice]} {
+    set pin [entry_pin $path $slice]
+  } elseif {[string first / $end] > 0} {
+    set pin $end
+  } else {
+    set pin ""
+  }
+  if {$pin eq ""} {
+    puts "WARNING no top pin for a delay cell on the path to $end ([format %.1f $slack] ps)"
+    incr unplaced
+    continue
+  }
+  puts $file [format "%s %s %s %.1f %s" $pin $corner $mode $slack $end]
+  incr listed
+}
+close $file
+puts [format "flat hold at %s in %s: %d endpoints within %.1f ps, %d without a top pin" \
+        $corner $mode $listed $margin $unplaced]
