@@ -670,3 +670,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 0
      - 
      - worst inputs unchanged (no cell given on the global routes); trial change taken back, slice stays R59c
+   * - R66
+     - rsc_slice
+     - incremental ECO on the threshold ECO's database: 62 delay cells at the fabric response inputs, 3 grown, changed nets routed in 7 windows with the crop's clock rules off; final stage, full sign-off (R66a: LVS found 2 nets open; R66b: unwired nets routed)
+     - +0.03 (sign-off)
+     - 0.0
+     - +2.5 at FF
+     - 
+     - 0 on the changed nets (1 crop artefact in window 2)
+     - 5,931
+     - SIGNOFF PASS rsc_slice, 27 passed; utilisation 54.01% against 54% (make check-targets)

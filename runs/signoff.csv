@@ -2,19 +2,19 @@ name,figure,value
 rsc_slice,bench_fetch_latency_cycles,4
 rsc_slice,bench_head_to_beat_cycles,11
 rsc_slice,bench_throughput_pct,99.87
-rsc_slice,cell_area_um2,5927.6
+rsc_slice,cell_area_um2,5931.29
 rsc_slice,core_area_um2,17600.3
 rsc_slice,die_area_um2,17647
 rsc_slice,excepted_endpoints,40
 rsc_slice,exceptions,7
-rsc_slice,hold_slack_ns,-0.009367
+rsc_slice,hold_slack_ns,0.002469
 rsc_slice,multicycles,5
 rsc_slice,period_ns,1
-rsc_slice,power_mw,58.4567
-rsc_slice,setup_slack_ns,0.001099
+rsc_slice,power_mw,58.467
+rsc_slice,setup_slack_ns,3.4e-05
 rsc_slice,synth_cells,32471
 rsc_slice,timed_endpoints,29362
-rsc_slice,wire_length_um,448588
+rsc_slice,wire_length_um,448755
 rsc_top,bench_fetch_latency_cycles,4
 rsc_top,bench_head_to_beat_cycles,11
 rsc_top,bench_throughput_pct,99.87
