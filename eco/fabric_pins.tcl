@@ -149,11 +149,47 @@ set worst [report_fabric "moved pins, global routes"]
 # Repair
 # ============================================================================
 
+# The base's delay cells for hold read flat across the slices sit on the
+# fabric response paths as well, sized within the setup room of the base's
+# 450 ps budget. On a path that misses setup at 550 ps they step down a
+# size at a time (HB4 to HB1), which gives back part of the flat hold that
+# they were added for. R68's first session read -69.2 ps on these paths
+# before any step.
+set stepped 0
+foreach round {1 2 3} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -to [get_pins u_slice*/fab_rsp_*] -slack_max 0 \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin  [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {[string match flat_hold_delay* $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  set changed 0
+  foreach name $names {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![regexp {^HB([2-4])xp67_ASAP7_75t_R$} $master -> size]} continue
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */HB[expr {$size - 1}]xp67_ASAP7_75t_R] 0]
+    incr changed
+  }
+  incr stepped $changed
+  if {!$changed} break
+}
+utl::info FLW 1140 "$stepped size steps down on the delay cells of fabric response paths short of setup"
+set worst [report_fabric "after the delay cells' steps"]
+
 # A fabric path that misses its budget gets the resizer's repair, whose
-# cells the detailed placer legalises with every unchanged cell held
+# cells the detailed placer legalises with every unchanged cell held. Its
+# buffer removal stopped R68's first session (signal 11 in
+# Resizer::stitchTrees), so the repair resizes and buffers only.
 if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp \
+    -skip_buffer_removal
   remove_fillers
   eco_legalise $block $before
   filler_placement $::env(FILL_CELLS)

@@ -5,8 +5,9 @@
 # The jog of a moved pin's net loads the outside driver with about 40 um of
 # wire, which its global route estimate undercounted: extracted, two moved
 # pins missed setup by up to 1.1 ps at SS, where the estimate had 43 ps to
-# spare (run R56). Each port buffer on a fabric path within the margin takes
-# the next faster threshold voltage. The footprint and the wires stay.
+# spare (run R56). Each port buffer or delay cell on a fabric path within
+# the margin takes the next faster threshold voltage. The footprint and the
+# wires stay.
 
 source [file join [file dirname [file normalize [info script]]] fabric_timing.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -35,7 +36,7 @@ foreach round {1 2 3} {
   foreach name [lsort -unique $names] {
     set inst   [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF\w+_ASAP7_75t)(_R|_L)$} $master -> base flavor]} continue
+    if {![regexp {^((?:BUF|HB)\w+_ASAP7_75t)(_R|_L)$} $master -> base flavor]} continue
     set cell [lindex [get_lib_cells -quiet */$base[dict get $faster $flavor]] 0]
     if {$cell eq "" || [$inst isDoNotTouch]} continue
     replace_cell [sta::find_instance $name] $cell
@@ -44,7 +45,7 @@ foreach round {1 2 3} {
   }
   if {!$changed} break
 }
-utl::info FLW 1141 "$swapped fabric port buffers on a faster threshold voltage"
+utl::info FLW 1141 "$swapped fabric port buffers and delay cells on a faster threshold voltage"
 
 set worst [report_fabric "after the swaps"]
 if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {

@@ -180,9 +180,11 @@ foreach register [all_registers] {
 # cell mends a path that misses hold, which this session's timing through
 # the slices' views cannot see. Each pin gets the smallest delay cell whose
 # delay at FF and SS covers its worst miss in either mode and the margin,
-# or HB4 and a second cell, where setup has room for their SS delay.
+# or HB4 and a second cell, where setup, timed here and read flat at SS,
+# has room for their SS delay.
 set flat_slack [dict create]
-foreach list [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*.txt] {
+set flat_setup [dict create]
+foreach list [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*_??.txt] {
   set file [open $list r]
   foreach line [split [string trim [read $file]] "\n"] {
     if {$line eq ""} continue
@@ -194,7 +196,13 @@ foreach list [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*.txt] {
   }
   close $file
 }
-if {[llength [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*.txt]] != 4} {
+set file [open $::env(RESULTS_DIR)/5_closure_flat_setup.txt r]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line " "] pin setup
+  dict set flat_setup $pin $setup
+}
+close $file
+if {[llength [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*_??.txt]] != 4} {
   utl::error FLW 1211 "the flat hold lists of both modes at SS and FF are missing"
 }
 
@@ -236,6 +244,17 @@ foreach pin_name $flat_pins {
   set pin [get_pins $pin_name]
   set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
   set room [expr {$setup eq "" ? 1e6 : [get_property $setup slack] - 10}]
+  if {![dict exists $flat_setup $pin_name]} {
+    utl::error FLW 1215 "$pin_name has no setup read flat"
+  }
+  set room [expr {min($room, [dict get $flat_setup $pin_name] - 10)}]
+  # The fabric ECO tightens the fabric budgets from 450 to 550 ps on this
+  # database, so a slice's fabric input keeps that setup for it. R68 on
+  # R67, whose cells had taken it, read -69.2 ps at 550 ps on the fabric
+  # response paths.
+  if {[string match u_slice*/fab_* $pin_name]} {
+    set room [expr {$room - $::env(TOP_CLOSURE_FABRIC_RESERVE)}]
+  }
   set chosen ""
   foreach choice $flat_choices {
     lassign [flat_delay $choice] fast_delay slow_delay late_delay

@@ -49,6 +49,7 @@ proc entry_pin {path slice} {
 }
 
 set file [open $output w]
+set listed_pins {}
 set listed 0
 set unplaced 0
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
@@ -67,8 +68,47 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     continue
   }
   puts $file [format "%s %s %s %.1f %s" $pin $corner $mode $slack $end]
+  lappend listed_pins $pin
   incr listed
 }
 close $file
 puts [format "flat hold at %s in %s: %d endpoints within %.1f ps, %d without a top pin" \
         $corner $mode $listed $margin $unplaced]
+
+# Setup read flat, of every pin that this list or the others name, since
+# the slices' views read some paths through all four slices with more setup
+# than they have: R67's closure gave 15 scoreboard registers delay cells
+# that the views had room for, and flat timing then read setup -12.4 ps at
+# SS. The func session at SS writes it, after the other three.
+if {[info exists ::env(FLAT_SETUP_LIST)]} {
+  set pins $listed_pins
+  foreach other $::env(FLAT_SETUP_PINS) {
+    set file [open $other r]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {$line ne ""} {
+        lappend pins [lindex [split $line " "] 0]
+      }
+    }
+    close $file
+  }
+  # A slice pin's setup is the worst of the cell pins that its net reaches
+  # inside the slice
+  set file [open $::env(FLAT_SETUP_LIST) w]
+  foreach name [lsort -unique $pins] {
+    set pin   [sta::find_pin $name]
+    set loads [list $pin]
+    if {[$pin is_hierarchical]} {
+      set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+    }
+    set setup 1e6
+    foreach load $loads {
+      set slack [get_property $load slack_max]
+      if {[string is double -strict $slack]} {
+        set setup [expr {min($setup, $slack)}]
+      }
+    }
+    puts $file [format "%s %.1f" $name $setup]
+  }
+  close $file
+  puts "flat setup at $corner in $mode of [llength [lsort -unique $pins]] pins"
+}

@@ -66,16 +66,17 @@ set faster 0
 foreach round {1 2 3 4} {
   # Each search frees the paths of the one before, so names come first
   set names {}
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
-  lappend paths {*}[find_timing_paths -path_delay max -from [get_cells u_slice*] -slack_max $slice_margin \
-                      -group_path_count 500 -endpoint_path_count 1]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-      set name [get_full_name [$pin instance]]
-      if {$name ni $names} {
-        lappend names $name
+  foreach {margin from} [list $setup_margin {} $slice_margin [get_cells u_slice*]] {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1 \
+                 {*}[expr {[llength $from] ? [list -from $from] : {}}]]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set name [get_full_name [$pin instance]]
+        if {$name ni $names} {
+          lappend names $name
+        }
       }
     }
   }
