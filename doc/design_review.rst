@@ -535,3 +535,35 @@ each finding, and rows still marked open are not fixed.
        the form was stopped; the threshold form stays the flow's default
        and the slice's hold stays open.
      - runs R63 and R63b; open under ``rsc_slice:slack``
+   * - L28
+     - The slices' Liberty views give each output one clock-to-output arc,
+       the latest of its internal paths, since ``write_timing_model``
+       writes one arc for each pin pair. Hold through a slice is then read
+       as if its fastest path were its slowest. At FF, slice 0's view of
+       ``line_even_out[507]`` gives 375.1 ps from its clock pin, where the
+       register's own path takes about 285 ps, so the top's sign-off read
+       +57.0 ps of hold into the completion combiner where the levels read
+       flat give -29.3 ps (run R62, ``make check-flat-timing``: 3,738
+       endpoints below zero at FF in func, 643 in shift).
+     - serious
+     - The closure ECO reads the base's and the slice's final netlists and
+       parasitics flat, one mode and corner a session
+       (``eco_closure_flat.tcl``), and gives each top pin that a failing
+       path passes (a register's data pin at the top, or the slice input
+       pin where a path enters its endpoint's slice) the smallest delay
+       cell that covers the miss and a 5 ps margin at FF and SS, where
+       setup has room for it. Integration is told to time hold through the
+       block flat (``doc/integration.rst``, section 1.2).
+     - run R67 and ``make check-flat-timing`` on it
+   * - L29
+     - The slice's window route of run R63 kept 13 M1 and 31 M2 spacing
+       violations through every pass. Each lay between a clock net and a
+       supply rail, on clock nets that the crop keeps whole and does not
+       route: the router held their wires to the clock rule's double
+       spacing at the cell pins, which no pass could mend.
+     - moderate
+     - The crop takes the non-default rule off every net that it keeps and
+       does not route (``eco/window_route.tcl``). The whole database is
+       untouched, and the wires copied back are only those of the changed
+       nets. The same window then routed clean in five passes.
+     - run R66

@@ -8,11 +8,14 @@ hardened copies of the line slice ``rsc_slice``, and it is built for 1.0 GHz at
 SS, 0.63 V and 100 C. Its function and ports are given in the RSC specification
 and the RSC interface document. This document gives what the chip needs to place,
 connect, time and test the block. Figures name the run that produced the
-database: run R62 (the closure ECO) for the top's base revision, run R64 for
-its ECO revision and run R59c for the slice; figures not measured again since
-name runs R38 (top) and R37 (slice), in the earlier outline where so marked.
-The block is not yet signed off, and its open items are listed in the
-repository's README.
+database: run R67 (the closure ECO with hold read flat) for the top's base
+revision and run R66b for the slice. Figures marked R62 come from the
+previous closure database, of the same floorplan, clock tree and pins, and
+were not measured again on R67. The ECO revision's only database is run
+R64's, built on R62's base and R59c's slice; on R67 the ECO stopped (run
+R68). Figures not measured again since name runs R38 (top) and R37 (slice),
+in the earlier outline where so marked. The block is not yet signed off,
+and its open items are listed in the repository's README.
 
 
 1 Hand-off views
@@ -97,6 +100,16 @@ Liberty are the views that chip integration uses most, and nothing checks them
 against the layout. They are written by the same commands as the slice's views,
 which the top's sign-off judges. A chip-level flat timing run over the top's
 netlist and SPEF is the check that they lack.
+
+A timing model holds one arc for each pin pair, the latest of the paths
+between them, so it reads hold through the block too well. At FF, slice 0's
+model gives ``line_even_out[507]`` 375.1 ps after its clock pin, where the
+register behind it drives the pin about 285 ps after it, and the top read
++57.0 ps of hold into the completion combiner that the levels read flat
+missed by 29.3 ps (run R62). The top's closure therefore times hold flat
+across the slices and mends those paths with delay cells (design review, row
+L28). Hold at the chip level must likewise be timed with the block's netlist
+and SPEF, not with its Liberty models.
 
 1.3 Revisions
 -------------

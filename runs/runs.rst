@@ -680,3 +680,23 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 on the changed nets (1 crop artefact in window 2)
      - 5,931
      - SIGNOFF PASS rsc_slice, 27 passed; utilisation 54.01% against 54% (make check-targets)
+   * - R67
+     - rsc_top
+     - closure ECO on R61's routed base with hold read flat across the slices (5,361 delay cells on 5,337 pins), whole route on 8 threads, threshold swaps; full sign-off and make checks with R66b's slice
+     - +3.8 (extracted, sign-off); -9.7 in the threshold stage before its swaps
+     - 0.0
+     - +0.35 at FF; flat +0.4 at FF
+     - 0
+     - 0
+     - 
+     - SIGNOFF FAIL rsc_top, 29 passed, failed clocks (clock pin slew 61.07 ps at TT on one register); levels passes with R66b's slice; flat hold passes in both modes at both corners, flat setup -12.4 ps at SS (15 endpoints)
+   * - R68
+     - rsc_top
+     - fabric pin and budget ECO on R67; stopped in the pin session
+     - -69.2 at 550 ps before the pin moves, -44.4 after the delay cells' steps (global routes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the base's flat hold cells and the slice's hold cells on the fabric response inputs take the setup that 550 ps needs; the repair stopped on EST-0104
