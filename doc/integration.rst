@@ -148,14 +148,14 @@ included, is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with a
 load of 5 fF.
 
 The block's clock insertion delay is the mean arrival of ``clk`` at the top's
-registers. It is given below from the flat clock check of run R62
+registers. It is given below from the flat clock check of run R67
 (``make check-skew``), as a first estimate for the chip's tree (section 3.2).
 
 =======  ====================  ===========================
 corner   mean ``clk`` arrival  range over the top's flops
 =======  ====================  ===========================
-SS       820.0 ps              757.6 to 881.2 ps
-FF       520.3 ps              478.2 to 566.3 ps
+SS       819.2 ps              756.7 to 879.7 ps
+FF       519.6 ps              478.7 to 568.6 ps
 =======  ====================  ===========================
 
 The outputs below are gated by the core reset synchronizer. Their paths from it
@@ -304,15 +304,15 @@ the measured drops are listed below.
 ==================  ==============  ==================================  ==========
 level               limit per rail  measured                            run
 ==================  ==============  ==================================  ==========
-``rsc_top``         2.4%            2.03% ``VDD``, 1.45% ``VSS``        R61, R62
+``rsc_top``         2.4%            2.03% ``VDD``, 1.45% ``VSS``        R62, R67
 ``rsc_slice``       0.6%            0.50%, the worse rail               R39
-block               3%              up to 2.53%                         R62, R39
+block               3%              up to 2.53%                         R67, R39
 ==================  ==============  ==================================  ==========
 
 The measured drops are estimates, because the buffer and table macros have only
 the power that the project states for them (5 mW for each 64x256 and 3 mW for
-each 128x64 macro). The block drew 277.5 mW at TT, slices included, in the
-sign-off workload (run R62; 277 mW in run R38).
+each 128x64 macro). The block drew 278.3 mW at TT, slices included, in the
+sign-off workload (run R67; 277.5 mW in run R62).
 
 
 6 Keep-outs and routing layers
@@ -351,7 +351,7 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west edge
 through the top's registers, slices 0 to 3 and a register on ``clk`` in the east
 channel to ``scan_out[i]`` on the east edge. The chains are shifted in ``shift``
 mode, with ``scan_en`` and ``test_mode`` high and both clocks from one source at
-up to 100 MHz (RSC specification, section 9.4). Their lengths in run R62 are given
+up to 100 MHz (RSC specification, section 9.4). Their lengths in run R67 are given
 below.
 
 ===========================  ==============================
@@ -367,7 +367,7 @@ flip-flops off the chains    12
 controls every register's reset in ``shift`` mode. ``scan_en`` opens every clock
 gate. In ``func`` mode both must be held low. ``scan_out`` is driven by a
 rising-edge register on ``clk``. Each chain was shifted through every level on
-the final netlists of run R62 (``make check-scan``). No test patterns are
+the final netlists of run R67 (``make check-scan``). No test patterns are
 delivered.
 
 
@@ -394,3 +394,10 @@ the final database of run R64 (``make views``). ``make pin-map-diff`` on the
 two maps lists exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each
 39.984 um (833 M5 tracks) west with its edge, layer and order kept, and no
 other pin (run R64).
+
+Run R64 was built on run R62's base and R59c's slice. On the current base
+(run R67) the ECO stopped: at 550 ps the fabric response paths read setup
+-69.2 ps before the pins moved, since the base's delay cells for hold read
+flat and the slice's own hold cells on those inputs take the setup that the
+tighter budget needs (run R68). The ECO revision of the current base has no
+database and no views yet, and ``build/views/eco`` is not written for it.
