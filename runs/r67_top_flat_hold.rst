@@ -124,13 +124,26 @@ The sign-off ends **SIGNOFF FAIL rsc_top: 29 passed, failed clocks**, with
    PASS  levels       1 of 1 items passed, 0 s
    figures: ... setup_slack_ns=0.003834 hold_slack_ns=0.000351 ... power_mw=278.32 ...
 
-The register ``slices_active`` hangs alone on a clock trunk repeater
-(``wire16306``, BUFx12f SLVT, 21.5 um from it), which has no faster
-threshold voltage, so no swap on the routed database mends its slew; R62
-read 57.1 ps there. The same register is the latest port register at FF
-(port skew 47.1 ps against 50). A larger driver and a new route of that
-clock net remain to be done, and ``rsc_top:clocks:slew/*`` stands in
-``signoff/pending``.
+The register ``slices_active`` sits in the south channel at x = 286.6 um,
+alone on the output of a repeater (``wire16306``, BUFx12f SLVT, 86 um west
+of it), which hangs on a leaf-level net of the register tree
+(``net16306``, driven by the slew buffer ``load_slew16307`` at x = 106 um,
+with nine leaf buffers around x = 90 to 104 um). A probe in the sign-off's
+TT session (``build/scratch/s12/slew_probe.tcl``) read 163.9 ps of slew at
+the repeater's input, and a larger repeater does not help:
+
+.. code-block:: text
+
+   slew at TT: 61.073128 with BUFx12f_ASAP7_75t_SL
+   driver input slew: 163.866974
+   slew at TT with BUFx16f_ASAP7_75t_SL: 61.147427
+   slew at TT with BUFx24_ASAP7_75t_SL: 61.813118
+
+The branch was built by the base's tree stage and is the same in R62, which
+read 57.1 ps there. The register is also the latest port register at FF
+(port skew 47.1 ps against 50). The fix lies in the base flow (the
+register placed by its clock leaves, or a leaf of its own on a clean net),
+and ``rsc_top:clocks:slew/*`` stands in ``signoff/pending``.
 
 Flat hold passes in both modes at both corners. Flat setup now misses by
 12.4 ps on 15 order scoreboard registers (``ready_hit``), whose longest

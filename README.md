@@ -37,7 +37,7 @@ against 54%).
   its repair and gives 5,337 pins delay cells (5,361 cells), since the
   slices' timing models carry only the latest clock-to-output of each
   output and hid a flat miss of -29.3 ps at FF from the sign-off (review
-  row L28). Its recorded sign-off (`build/logs/s12_top_signoff.log`) ends **SIGNOFF FAIL: 29 passed, failed `clocks`** (slew 61.07 ps at TT on `slices_active`'s register, which hangs alone on a clock trunk repeater; R62 read 57.1 ps), with `levels` passing on R66b's slice: setup +3.8 ps at SS, hold +0.35 ps at FF, port skew 47.1 ps (at most 50), IR drop 2.03%, 278.3 mW, DRC in the 226 windows the deck ran, LVS trace, equivalence, the comparison with the RTL, gate-level simulation 24 of 24, bench, coverage and mutants. Flat hold now passes in both modes at both
+  row L28). Its recorded sign-off (`build/logs/s12_top_signoff.log`) ends **SIGNOFF FAIL: 29 passed, failed `clocks`** (slew 61.07 ps at TT on `slices_active`'s register, alone on a repeater at the end of a long branch of the register tree; R62 read 57.1 ps), with `levels` passing on R66b's slice: setup +3.8 ps at SS, hold +0.35 ps at FF, port skew 47.1 ps (at most 50), IR drop 2.03%, 278.3 mW, DRC in the 226 windows the deck ran, LVS trace, equivalence, the comparison with the RTL, gate-level simulation 24 of 24, bench, coverage and mutants. Flat hold now passes in both modes at both
   corners (worst +0.4 ps at FF in func), scan shift passes through all 16
   chains, and the slices' clock arrival is within 40 ps of the top's.
 - Top, ECO revision: run R68 on R67 read setup -69.2 ps at 550 ps on the
@@ -171,9 +171,10 @@ Each item below is also a row of `signoff/pending` or of the design review
 
 - Top clock pin slew (R67): 61.07 ps at TT against 60 on `slices_active`'s
   register, in both modes, the only failing item of the top's sign-off.
-  The register hangs alone on a clock trunk repeater (BUFx12f SLVT, 21.5 um
-  away), which has no faster threshold voltage; it needs a larger driver
-  and a new route of that clock net. R62 read 57.1 ps on the same pin, and
+  The register sits in the south channel, alone on a repeater 86 um away
+  that hangs on a leaf-level net of the register tree with 163.9 ps of slew
+  at its input; a larger repeater reads no better, so the base's tree stage
+  must give it a leaf of its own. R62 read 57.1 ps on the same pin, and
   the register is also the latest port register at FF (port skew 47.1 ps
   against 50).
 - Fabric ECO revision on the current base (R68): at 550 ps the fabric
