@@ -64,8 +64,8 @@ whose path the ECO does not change.
 3. The windows
 ==============
 
-Six of the seven windows routed clean. The third (11,927 cells around 90
-nets) kept one M4 end-of-line keep-out through 30 passes:
+Six of the seven windows routed clean. The third (window 2, 11,927 cells
+around 90 nets) kept one M4 end-of-line keep-out through 30 passes:
 
 .. code-block:: text
 

@@ -20,11 +20,14 @@ the south edge). The routed top of run R38 in the earlier outline is
 `runs/top_routed.png`.
 
 **Status.** The slice signs off (SIGNOFF PASS, run R66b) and the top's base
-revision misses one clock check: its full sign-off (run R67) passes 29 checks, `levels` among them, and fails `clocks` on one register's clock pin slew, 61.07 ps at TT against 60. The fabric ECO revision is not signed off: on
-the current base it stopped at setup -44.4 ps against the 550 ps budget
-(run R68). The project's own checks pass but for flat setup (-12.4 ps at
-SS on 15 scoreboard registers) and the slice's utilisation (54.01%
-against 54%).
+revision misses one clock check: its full sign-off (run R67) passes 29
+checks, `levels` among them, and fails `clocks` on one register's clock pin
+slew, 61.07 ps at TT against 60. The fabric ECO revision is not signed off:
+on the current base it stopped at setup -44.4 ps against the 550 ps budget
+(run R68). The project's own checks pass but for flat setup (-12.4 ps at SS
+on 15 scoreboard registers), the slice's routed utilisation (54.01% against
+54%) and its placed utilisation (49.2% against the 46 to 49% window of
+`check_floorplan`).
 
 - Slice (run R66b, `build/logs/s12_slice_f.log`): **SIGNOFF PASS, 27
   checks passed**. The incremental ECO added 62 delay cells at the fabric
