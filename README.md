@@ -176,8 +176,11 @@ Each item below is also a row of `signoff/pending` or of the design review
   register, in both modes, the only failing item of the top's sign-off.
   The register sits in the south channel, alone on a repeater 86 um away
   that hangs on a leaf-level net of the register tree with 163.9 ps of slew
-  at its input; a larger repeater reads no better, so the base's tree stage
-  must give it a leaf of its own. R62 read 57.1 ps on the same pin, and
+  at its input; a larger repeater reads no better. The register's inputs
+  come from all four slices, so the placer pulled it to the south channel,
+  as it had pulled the reset control's registers before run R34; the fix is
+  to place it in the west column with them (`reset_place.tcl`), not yet
+  made. R62 read 57.1 ps on the same pin, and
   the register is also the latest port register at FF (port skew 47.1 ps
   against 50).
 - Fabric ECO revision on the current base (R68): at 550 ps the fabric
