@@ -143,8 +143,8 @@ The branch was built by the base's tree stage and is the same in R62, which
 read 57.1 ps there. The register is also the latest port register at FF
 (port skew 47.1 ps against 50). ``slices_active`` is a free-running
 register of the top whose inputs are the four slices' ``fab_active``
-outputs, so the placer pulled it to the south channel between slices 1 and
-2, as it had pulled the reset control's registers before run R34
+outputs, so the placer pulled it to the south channel under slice 1, near
+its east edge, as it had pulled the reset control's registers before run R34
 (specification, section 11). The fix lies in the base flow, placing it in
 the west column with the reset control (``reset_place.tcl``), and has not
 been made; ``rsc_top:clocks:slew/*`` stands in ``signoff/pending``.
