@@ -38,11 +38,19 @@ on 15 scoreboard registers), the slice's routed utilisation (54.01% against
 - Top, base revision (run R67: the closure ECO on R61's routed base, with
   R66b's slice). The closure now reads hold flat across the slices before
   its repair and gives 5,337 pins delay cells (5,361 cells), since the
-  slices' timing models carry only the latest clock-to-output of each
-  output and hid a flat miss of -29.3 ps at FF from the sign-off (review
-  row L28). Its recorded sign-off (`build/logs/s12_top_signoff.log`) ends **SIGNOFF FAIL: 29 passed, failed `clocks`** (slew 61.07 ps at TT on `slices_active`'s register, alone on a repeater at the end of a long branch of the register tree; R62 read 57.1 ps), with `levels` passing on R66b's slice: setup +3.8 ps at SS, hold +0.35 ps at FF, port skew 47.1 ps (at most 50), IR drop 2.03%, 278.3 mW, DRC in the 226 windows the deck ran, LVS trace, equivalence, the comparison with the RTL, gate-level simulation 24 of 24, bench, coverage and mutants. Flat hold now passes in both modes at both
-  corners (worst +0.4 ps at FF in func), scan shift passes through all 16
-  chains, and the slices' clock arrival is within 40 ps of the top's.
+  slices' timing models carry only the latest clock-to-output of each output
+  and hid a flat miss of -29.3 ps at FF from the sign-off (review row L28).
+  Its recorded sign-off (`build/logs/s12_top_signoff.log`) ends **SIGNOFF
+  FAIL: 29 passed, failed `clocks`** (slew 61.07 ps at TT on
+  `slices_active`'s register, alone on a repeater at the end of a long
+  branch of the register tree; R62 read 57.1 ps), with `levels` passing on
+  R66b's slice: setup +3.8 ps at SS, hold +0.35 ps at FF, port skew 47.1 ps
+  (at most 50), IR drop 2.03%, 278.3 mW, DRC in the 226 windows the deck
+  ran, LVS trace, equivalence, the comparison with the RTL, gate-level
+  simulation 24 of 24, bench, coverage and mutants. Flat hold now passes in
+  both modes at both corners (worst +0.4 ps at FF in func), scan shift
+  passes through all 16 chains, and the slices' clock arrival is within 40
+  ps of the top's.
 - Top, ECO revision: run R68 on R67 read setup -69.2 ps at 550 ps on the
   fabric response paths before any change, since the base's flat hold
   cells and the slice's own hold cells on those inputs took the setup that
