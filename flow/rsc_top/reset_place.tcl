@@ -11,23 +11,27 @@
 # pool and missed setup at 905 registers (run R35). The cells therefore go
 # to the centre of the standard cell pins that their nets drive, held inside
 # the column west of slice 0, where the other free-running registers are.
+# The register slices_active, fed by all four slices, was pulled the same
+# way to the south channel under slice 1, where its clock came at the end of
+# a 145 um branch of the register tree with 61.07 ps of slew at TT (run R67),
+# so it goes to the centre of its own loads in the same way.
 source [file join [file dirname [info script]] geometry.tcl]
 
-proc place_reset_control {} {
+proc place_at_loads {pattern label} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
 
   set control {}
   foreach inst [$block getInsts] {
-    if {[string match u_reset_control/* [$inst getName]]} {
+    if {[string match $pattern [$inst getName]]} {
       lappend control $inst
     }
   }
   if {[llength $control] == 0} {
-    utl::error FLW 982 "no reset control cells found"
+    utl::error FLW 982 "no $label cells found"
   }
 
-  # Centre of the loads of every net the reset control drives
+  # Centre of the loads of every net the cells drive
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
@@ -38,7 +42,7 @@ proc place_reset_control {} {
         if {[$load isOutputSignal]} continue
         set load_inst [$load getInst]
         if {[[$load_inst getMaster] isBlock]} continue
-        if {[string match u_reset_control/* [$load_inst getName]]} continue
+        if {[string match $pattern [$load_inst getName]]} continue
         lassign [$load getAvgXY] found x y
         if {!$found} continue
         set sum_x [expr {$sum_x + $x}]
@@ -48,7 +52,7 @@ proc place_reset_control {} {
     }
   }
   if {$loads == 0} {
-    utl::error FLW 983 "the reset control drives no placed standard cell"
+    utl::error FLW 983 "the $label drives no placed standard cell"
   }
   set x [expr {int($sum_x / $loads)}]
   set y [expr {int($sum_y / $loads)}]
@@ -76,7 +80,9 @@ proc place_reset_control {} {
     $inst setLocation $x $y
     incr moved
   }
-  utl::info FLW 981 [format "%d reset control cells moved to %.1f, %.1f um, the centre of %d loads" \
-    $moved [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $loads]
+  utl::info FLW 981 [format "%d %s cells moved to %.1f, %.1f um, the centre of %d loads" \
+    $moved $label [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $loads]
 }
-place_reset_control
+
+place_at_loads u_reset_control/* "reset control"
+place_at_loads {slices_active$*} "slices_active register"
