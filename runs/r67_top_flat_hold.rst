@@ -145,9 +145,11 @@ read 57.1 ps there. The register is also the latest port register at FF
 register of the top whose inputs are the four slices' ``fab_active``
 outputs, so the placer pulled it to the south channel under slice 1, near
 its east edge, as it had pulled the reset control's registers before run R34
-(specification, section 11). The fix lies in the base flow, placing it in
-the west column with the reset control (``reset_place.tcl``), and has not
-been made; ``rsc_top:clocks:slew/*`` stands in ``signoff/pending``.
+(specification, section 11). ``reset_place.tcl`` now places it at the
+centre of its loads in the west column, as it places the reset control (on
+R61's placed database, from x = 286.6 to 98.6 um,
+``build/scratch/s12/place_test.tcl``); no layout has been made with it, and
+``rsc_top:clocks:slew/*`` stands in ``signoff/pending``.
 
 Flat hold passes in both modes at both corners. Flat setup now misses by
 12.4 ps on 15 order scoreboard registers (``ready_hit``), whose longest

@@ -186,9 +186,10 @@ Each item below is also a row of `signoff/pending` or of the design review
   that hangs on a leaf-level net of the register tree with 163.9 ps of slew
   at its input; a larger repeater reads no better. The register's inputs
   come from all four slices, so the placer pulled it to the south channel,
-  as it had pulled the reset control's registers before run R34; the fix is
-  to place it in the west column with them (`reset_place.tcl`), not yet
-  made. R62 read 57.1 ps on the same pin, and
+  as it had pulled the reset control's registers before run R34.
+  `reset_place.tcl` now places it in the west column at the centre of its
+  loads, as it does the reset control (on R61's placed database it moves
+  from x = 286.6 to 98.6 um), but no layout has been made with it. R62 read 57.1 ps on the same pin, and
   the register is also the latest port register at FF (port skew 47.1 ps
   against 50).
 - Fabric ECO revision on the current base (R68): at 550 ps the fabric
