@@ -151,6 +151,21 @@ cell, at +0.03 ps. The session gave a delay cell only where 50 ps of setup
 remained before it, and kept a 10 ps margin after it, read on star
 estimates of the new nets; routed and extracted, this path kept 0.03 ps.
 
+A ``--release`` run on the same database
+(``build/logs/s12_release_slice.sh``, its own output folder) ends **SIGNOFF
+FAIL rsc_slice: 27 passed, failed mutants**: at a release only the
+design's own bench counts, and it catches 13 of 20 control mutants (65%,
+at least 70), all survivors in ``line_tracker.sv`` (13, 22, 90, 94, 98 and
+others); ``record`` compares its 18 figures with ``runs/signoff.csv`` and
+passes.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1088 s
+     fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL rsc_slice (not signed off): 27 passed; failed: mutants
+
 6. Not checked
 ==============
 

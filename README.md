@@ -210,6 +210,11 @@ Each item below is also a row of `signoff/pending` or of the design review
   session refused those cells), not yet laid out.
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
+- Slice release bars (R66b, `signoff run --release`): SIGNOFF FAIL on
+  mutants alone. At a release only the slice's own bench counts, and it
+  catches 13 of 20 control mutants (65%, at least 70); the survivors lie in
+  the line tracker and need tests of their own. The top's `--release` was
+  not run, since its full run fails `clocks`.
 - Margins are thin: slice setup +0.03 ps (a fabric response input through
   its new delay cell), top hold +0.35 ps at FF, port skew 47.1 ps.
 - The slice's timing models give each output the latest clock-to-output
