@@ -68,6 +68,47 @@ set ::outlet_parasitics extracted
 source [file join $hook_dir outlet_clock.tcl]
 closure_report "after the outlets' clock"
 
+# A register whose clock pin hangs alone on a tree net more than 60 um from
+# its driver gets a repeater of the driver's master halfway. The placer
+# pulled slices_active, fed by all four slices, into the south channel
+# under slice 1 (run R61), 86.5 um from the repeater that clocked it, which
+# itself came at the end of a 145 um branch of the register tree: 61.07 ps
+# of clock pin slew at TT against 60 (run R67's sign-off; a BUFx24 in the
+# repeater's place read 61.8). Placement now keeps that register in the
+# west column (reset_place.tcl), where this finds nothing.
+set clock_repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] != 1 || [llength [$net getBTerms]]} continue
+  set sink [lindex $sinks 0]
+  if {[[[$sink getInst] getMaster] isBlock] || [[$sink getMTerm] getName] ne "CLK"} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$sink getAvgXY] found sink_x sink_y
+  set dbu [$block getDefUnits]
+  if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= 60 * $dbu} continue
+  incr clock_repeaters
+  set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [get_pins $name] \
+    -buffer_name clock_repeater$clock_repeaters -net_name clock_repeated$clock_repeaters \
+    -location [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]]
+  foreach new_net [list [$net getName] clock_repeated$clock_repeaters] {
+    [$block findNet $new_net] setSigType CLOCK
+  }
+  utl::info FLW 1216 [format "%s: clock repeater halfway, %.1f um from %s" $name \
+    [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] [[$driver getInst] getName]]
+}
+utl::info FLW 1217 "$clock_repeaters clock repeaters added"
+
 # Cells on a clock net keep their masters and places through every repair,
 # so that no clock net is routed again (a leaf's register, run R38's copy)
 set held {}
