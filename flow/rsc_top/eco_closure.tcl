@@ -101,10 +101,21 @@ foreach net [$block getNets] {
   insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [get_pins $name] \
     -buffer_name clock_repeater$clock_repeaters -net_name clock_repeated$clock_repeaters \
     -location [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]]
-  foreach new_net [list [$net getName] clock_repeated$clock_repeaters] {
-    [$block findNet $new_net] setSigType CLOCK
+  # insert_buffer appends a number to the names it is given, so the new
+  # repeater is found from the register's pin
+  set repeated [$sink getNet]
+  set repeater ""
+  foreach iterm [$repeated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set repeater [$iterm getInst]
+    }
   }
-  utl::info FLW 1216 [format "%s: clock repeater halfway, %.1f um from %s" $name \
+  if {$repeater eq "" || [$repeater getName] eq [[$driver getInst] getName]} {
+    utl::error FLW 1218 "no repeater on the clock pin $name"
+  }
+  $repeated setSigType CLOCK
+  [[$repeater findITerm A] getNet] setSigType CLOCK
+  utl::info FLW 1216 [format "%s: repeater %s halfway, %.1f um from %s" $name [$repeater getName] \
     [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] [[$driver getInst] getName]]
 }
 utl::info FLW 1217 "$clock_repeaters clock repeaters added"
