@@ -68,6 +68,25 @@ set ::outlet_parasitics extracted
 source [file join $hook_dir outlet_clock.tcl]
 closure_report "after the outlets' clock"
 
+# Cells on a clock net keep their masters and places through every repair,
+# so that no clock net is routed again (a leaf's register, run R38's copy)
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+closure_report "routed top, func"
+
 # A register whose clock pin hangs alone on a tree net more than 60 um from
 # its driver gets a repeater of the driver's master halfway. The placer
 # pulled slices_active, fed by all four slices, into the south channel
@@ -75,7 +94,11 @@ closure_report "after the outlets' clock"
 # itself came at the end of a 145 um branch of the register tree: 61.07 ps
 # of clock pin slew at TT against 60 (run R67's sign-off; a BUFx24 in the
 # repeater's place read 61.8). Placement now keeps that register in the
-# west column (reset_place.tcl), where this finds nothing.
+# west column (reset_place.tcl), where this finds nothing. The step comes
+# after the incremental global route starts, so that both of the
+# register's clock nets are routed again (inserted before it, R69's first
+# repair session left the new net without a global route), and the
+# repeater is held with the other cells on clock nets.
 set clock_repeaters 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -98,6 +121,9 @@ foreach net [$block getNets] {
   if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= 60 * $dbu} continue
   incr clock_repeaters
   set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+  set register [$sink getInst]
+  set held_register [$register isDoNotTouch]
+  $register setDoNotTouch 0
   insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [get_pins $name] \
     -buffer_name clock_repeater$clock_repeaters -net_name clock_repeated$clock_repeaters \
     -location [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]]
@@ -115,29 +141,14 @@ foreach net [$block getNets] {
   }
   $repeated setSigType CLOCK
   [[$repeater findITerm A] getNet] setSigType CLOCK
+  $register setDoNotTouch $held_register
+  global_connect
+  $repeater setDoNotTouch 1
+  lappend held $repeater
   utl::info FLW 1216 [format "%s: repeater %s halfway, %.1f um from %s" $name [$repeater getName] \
     [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] [[$driver getInst] getName]]
 }
 utl::info FLW 1217 "$clock_repeaters clock repeaters added"
-
-# Cells on a clock net keep their masters and places through every repair,
-# so that no clock net is routed again (a leaf's register, run R38's copy)
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-}
-
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-closure_report "routed top, func"
 
 # Tie nets. The design repair leaves a tie cell's net alone, and a
 # spare group's single tie cell drove 30 cells across a slice's width, at a
