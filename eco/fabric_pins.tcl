@@ -182,20 +182,37 @@ foreach round {1 2 3} {
 utl::info FLW 1140 "$stepped size steps down on the delay cells of fabric response paths short of setup"
 set worst [report_fabric "after the delay cells' steps"]
 
-# A fabric path that misses its budget gets the resizer's repair, whose
-# cells the detailed placer legalises with every unchanged cell held. Its
-# buffer removal stopped R68's first session (signal 11 in
-# Resizer::stitchTrees), so the repair resizes and buffers only.
+# A fabric path that still misses its budget takes faster threshold
+# voltages on its buffers and delay cells (fabric_faster), which keeps
+# every footprint. The resizer's repair_timing is not used here: on R67's
+# database it stopped in its buffer removal (signal 11 in
+# Resizer::stitchTrees), and with buffer removal skipped it stopped on
+# EST-0104 ("inconsistent parasitics state") in four trial sessions
+# (build/scratch/s14/eco_est_v1.tcl to v4.tcl: extracted parasitics read or
+# not, the incremental global route started before the repair or not, the
+# estimate made again after the size steps or not).
+set swapped 0
+if {[dict get $worst max] < 0} {
+  set swapped [fabric_faster $block 0]
+  utl::info FLW 1143 "$swapped fabric port buffers and delay cells on a faster threshold voltage"
+  set worst [report_fabric "after the threshold swaps"]
+}
 if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
+  utl::warn FLW 1144 [format "fabric paths miss on the global routes: setup %.1f ps, hold %.1f ps" \
+    [dict get $worst max] [dict get $worst min]]
+}
+
+# The stepped delay cells are narrower, so the rows are legalised and
+# filled again with every unchanged cell held, and the nets that the
+# legaliser moves get new global routes
+if {$stepped} {
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp \
-    -skip_buffer_removal
   remove_fillers
   eco_legalise $block $before
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
-  report_fabric "after repair"
+  report_fabric "after legalisation"
 }
 
 # ============================================================================

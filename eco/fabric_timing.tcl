@@ -48,3 +48,35 @@ proc report_fabric {label} {
   return $worst
 }
 
+
+# Each buffer or delay cell that a fabric input drives, on a path within the
+# margin (ps), takes the next faster threshold voltage, in up to three
+# rounds. The footprint and the wires stay. Returns the number of swaps.
+proc fabric_faster {block margin} {
+  set faster {_R _L _L _SL}
+  set swapped 0
+  foreach round {1 2 3} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -from [get_ports fab* -filter "direction == input"] \
+                    -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        lappend names [get_full_name [$pin instance]]
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $names] {
+      set inst   [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^((?:BUF|HB)\w+_ASAP7_75t)(_R|_L)$} $master -> base flavor]} continue
+      set cell [lindex [get_lib_cells -quiet */$base[dict get $faster $flavor]] 0]
+      if {$cell eq "" || [$inst isDoNotTouch]} continue
+      replace_cell [sta::find_instance $name] $cell
+      incr changed
+      incr swapped
+    }
+    if {!$changed} break
+  }
+  return $swapped
+}
