@@ -41,6 +41,7 @@
       "rtl/top/order_scoreboard.sv",
       "rtl/top/completion_combiner.sv",
       "rtl/top/rsc_top.sv",
+      "tb/bench_streams_32.sv",
       "tb/bench_pkg.sv",
       "tb/csr_driver.sv",
       "tb/fabric_model.sv",
@@ -56,7 +57,6 @@
       "+test=latency +seed=2",
       "+test=collide +seed=3",
       "+test=stall +seed=4",
-      "+test=reserve +seed=5",
       "+test=reset +seed=6 +verilator+rand+reset+2",
       "+test=errors +seed=7",
       "+test=pressure +seed=8",

@@ -700,3 +700,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - the base's flat hold cells and the slice's hold cells on the fabric response inputs take the setup that 550 ps needs; the repair stopped on EST-0104
+   * - R70
+     - rsc_slice
+     - bench, coverage and mutants, the design's bench at 32 streams
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - control mutants 20 of 20 by the design's bench alone (13 of 20 at 8 streams), all 29 of 30; reserve run and an 8-stream pressure run in an extra bench; release run not repeated

@@ -27,15 +27,40 @@ model = ["models/fakeregfile_128x64.sv"]
 models = ["models/ICGx1_ASAP7_75t_R.v"]
 
 # ============================================================================
-# Bench at 32 streams
+# Benches
 # ============================================================================
 
-# The top's default of 8 streams never sets the upper bits of the slice's
-# 5-bit stream fields, so the same bench also runs with the top at 32 streams.
-# The reserve run is left out: it reserves 8 lines for each stream, which at
-# 32 streams is more than a slice holds, and the streams then set to 0 wait
-# for ever, as the specification's credit rule says they must. The pressure
-# run's rate windows are sized for 8 streams.
+# The design's bench runs the top at 32 streams, because the top's
+# default of 8 never sets the upper bits of the slice's 5-bit stream fields,
+# and only that bench counts at a release. The top's sign-off runs every
+# test at 8 streams with all four slices.
+
+# Top at 8 streams
+# The reserve run reserves 8 lines for each stream, which at 32 streams is
+# more than a slice holds, and the streams then set to 0 wait for ever, as the
+# specification's credit rule says they must. The pressure run's fill rounds
+# and rate windows are sized for 8 streams, so it runs here as written and
+# at 32 streams in the design's bench as well.
+[[extra_bench]]
+top      = "rsc_tb"
+files    = ["rtl/rsc_pkg.sv",
+            "rtl/top/reset_control.sv",
+            "rtl/top/register_port.sv",
+            "rtl/top/request_table.sv",
+            "rtl/top/credit_pool.sv",
+            "rtl/top/request_splitter.sv",
+            "rtl/top/order_scoreboard.sv",
+            "rtl/top/completion_combiner.sv",
+            "rtl/top/rsc_top.sv",
+            "tb/bench_pkg.sv",
+            "tb/csr_driver.sv",
+            "tb/fabric_model.sv",
+            "tb/request_driver.sv",
+            "tb/rsc_ref_model.sv",
+            "tb/rsc_tb.sv"]
+plusargs = ["+test=reserve +seed=5", "+test=pressure +seed=8"]
+
+# More seeds at 32 streams
 [[extra_bench]]
 top      = "rsc_tb"
 files    = ["rtl/rsc_pkg.sv",

@@ -107,7 +107,7 @@ module rsc_tb;
   wire          fab_rsp_half   [4];
   wire  [287:0] fab_rsp_data   [4];
 
-  // The slice's second bench sets BENCH_STREAMS to reach its stream fields
+  // The slice's bench sets BENCH_STREAMS to reach its stream fields
   // above the top's default
 `ifdef BENCH_STREAMS
   rsc_top #(.STREAMS(`BENCH_STREAMS)) dut (
