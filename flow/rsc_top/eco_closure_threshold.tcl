@@ -1,6 +1,6 @@
 # ============================================================================
-# eco_closure_threshold.tcl: last setup misses of the routed closure, by
-# threshold swaps
+# eco_closure_threshold.tcl: last setup and hold misses of the routed
+# closure, by threshold swaps
 # ============================================================================
 
 # After the closure's repair and its route, R62's final report showed four
@@ -63,6 +63,7 @@ utl::info FLW 1220 [format "routed closure: setup %.1f ps, hold %.1f ps, %d setu
   [worst max] [worst min] [sta::endpoint_violation_count max]]
 
 set faster 0
+set made_faster [dict create]
 foreach round {1 2 3 4} {
   # Each search frees the paths of the one before, so names come first
   set names {}
@@ -101,6 +102,7 @@ foreach round {1 2 3 4} {
       replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$old] 0]
       continue
     }
+    dict set made_faster $name 1
     incr changed
   }
   incr faster $changed
@@ -109,6 +111,56 @@ foreach round {1 2 3 4} {
   if {!$changed} break
 }
 utl::info FLW 1223 "$faster cells one threshold faster"
+
+# Hold misses that the route left. R69's closure had a hold margin of
+# 5 ps in its repair session, where the nets of its new clock repeater had
+# no parasitics yet; routed, the repeater's wires clocked slices_active
+# later, and its data pin missed hold by 1.5 ps at FF. Cells on a path
+# within the hold target go one threshold slower where hold through them
+# gains and setup through them stays at least the setup margin. A cell
+# that the setup rounds made faster is left alone.
+set hold_target 1.0
+set slower 0
+foreach round {1 2 3 4} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [$pin instance]]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  set changed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    # A cell made faster for setup above keeps its new master
+    if {[dict exists $made_faster $name]} continue
+    if {$inst eq "NULL" || [$inst isDoNotTouch] ||
+        ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem flavor]} continue
+    set old  [[$inst getMaster] getName]
+    set cell [lindex [get_lib_cells -quiet */${stem}[lindex $flavors [expr {[lsearch $flavors $flavor] - 1}]]] 0]
+    if {$cell eq ""} continue
+    set pin [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] ? [sta::find_pin $name/[[$iterm getMTerm] getName]] : [continue]}
+    }] 0]
+    set hold [through $pin min]
+    replace_cell [sta::find_instance $name] $cell
+    if {[through $pin min] <= $hold || [through $pin max] < $setup_margin} {
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$old] 0]
+      continue
+    }
+    incr changed
+  }
+  incr slower $changed
+  utl::info FLW 1226 [format "hold round %d: %d of %d cells one threshold slower, setup %.1f ps, hold %.1f ps" \
+    $round $changed [llength $names] [worst max] [worst min]]
+  if {!$changed || [worst min] >= $hold_target} break
+}
+utl::info FLW 1227 "$slower cells one threshold slower"
 
 # The new masters on a fresh copy of the routed database
 set routed [odb::dbDatabase_create]
@@ -125,7 +177,7 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-if {$swapped != $faster} {
-  utl::error FLW 1225 "$swapped masters differ from the routed database, for $faster swaps"
+if {$swapped != $faster + $slower} {
+  utl::error FLW 1225 "$swapped masters differ from the routed database, for [expr {$faster + $slower}] swaps"
 }
 odb::write_db $routed $::env(RESULTS_DIR)/5_route.odb
