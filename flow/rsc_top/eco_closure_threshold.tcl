@@ -59,28 +59,39 @@ proc through {pin type} {
   return [expr {[string is double -strict $slack] ? $slack : 1e6}]
 }
 
+# Names of the cells whose outputs lie on the paths of a search, the
+# search's arguments given whole. Each search frees the paths of the one
+# before, so the names are taken first.
+proc cells_on_paths {names args} {
+  foreach path [find_timing_paths {*}$args -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [$pin instance]]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# The output pin of a cell, for the slack through it
+proc output_pin {inst} {
+  set name [$inst getName]
+  return [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? [sta::find_pin $name/[[$iterm getMTerm] getName]] : [continue]}
+  }] 0]
+}
+
 utl::info FLW 1220 [format "routed closure: setup %.1f ps, hold %.1f ps, %d setup endpoints short" \
   [worst max] [worst min] [sta::endpoint_violation_count max]]
 
 set faster 0
 set made_faster [dict create]
 foreach round {1 2 3 4} {
-  # Each search frees the paths of the one before, so names come first
-  set names {}
-  foreach {margin from} [list $setup_margin {} $slice_margin [get_cells u_slice*]] {
-    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1 \
-                 {*}[expr {[llength $from] ? [list -from $from] : {}}]]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-        set name [get_full_name [$pin instance]]
-        if {$name ni $names} {
-          lappend names $name
-        }
-      }
-    }
-  }
+  set names [cells_on_paths {} -path_delay max -slack_max $setup_margin]
+  set names [cells_on_paths $names -path_delay max -slack_max $slice_margin -from [get_cells u_slice*]]
   set changed 0
   foreach name $names {
     set inst [$block findInst $name]
@@ -92,9 +103,7 @@ foreach round {1 2 3 4} {
     set old  [[$inst getMaster] getName]
     set cell [lindex [get_lib_cells -quiet */${stem}[lindex $flavors [expr {[lsearch $flavors $flavor] + 1}]]] 0]
     if {$cell eq ""} continue
-    set pin [lindex [lmap iterm [$inst getITerms] {
-      expr {[$iterm isOutputSignal] ? [sta::find_pin $name/[[$iterm getMTerm] getName]] : [continue]}
-    }] 0]
+    set pin   [output_pin $inst]
     set setup [through $pin max]
     set hold  [through $pin min]
     replace_cell [sta::find_instance $name] $cell
@@ -122,18 +131,7 @@ utl::info FLW 1223 "$faster cells one threshold faster"
 set hold_target 1.0
 set slower 0
 foreach round {1 2 3 4} {
-  set names {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 \
-                  -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-      set name [get_full_name [$pin instance]]
-      if {$name ni $names} {
-        lappend names $name
-      }
-    }
-  }
+  set names [cells_on_paths {} -path_delay min -slack_max $hold_target]
   set changed 0
   foreach name $names {
     set inst [$block findInst $name]
@@ -144,9 +142,7 @@ foreach round {1 2 3 4} {
     set old  [[$inst getMaster] getName]
     set cell [lindex [get_lib_cells -quiet */${stem}[lindex $flavors [expr {[lsearch $flavors $flavor] - 1}]]] 0]
     if {$cell eq ""} continue
-    set pin [lindex [lmap iterm [$inst getITerms] {
-      expr {[$iterm isOutputSignal] ? [sta::find_pin $name/[[$iterm getMTerm] getName]] : [continue]}
-    }] 0]
+    set pin  [output_pin $inst]
     set hold [through $pin min]
     replace_cell [sta::find_instance $name] $cell
     if {[through $pin min] <= $hold || [through $pin max] < $setup_margin} {
