@@ -155,10 +155,16 @@ set worst [report_fabric "moved pins, global routes"]
 # size at a time (HB4 to HB1), which gives back part of the flat hold that
 # they were added for. R68's first session read -69.2 ps on these paths
 # before any step.
+#
+# Both the steps and the threshold swaps below work to a setup margin on
+# the global routes, since the routes' estimate undercounts the moved
+# pins' jogs: on R69, the session read +1.6 ps after its swaps where the
+# extracted session read -25.8 ps on the same paths (run R71).
+set setup_margin 30.0
 set stepped 0
 foreach round {1 2 3} {
   set names {}
-  foreach path [find_timing_paths -path_delay max -to [get_pins u_slice*/fab_rsp_*] -slack_max 0 \
+  foreach path [find_timing_paths -path_delay max -to [get_pins u_slice*/fab_rsp_*] -slack_max $setup_margin \
                   -group_path_count 5000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin  [get_property $point pin]
@@ -192,8 +198,8 @@ set worst [report_fabric "after the delay cells' steps"]
 # not, the incremental global route started before the repair or not, the
 # estimate made again after the size steps or not).
 set swapped 0
-if {[dict get $worst max] < 0} {
-  set swapped [fabric_faster $block 0]
+if {[dict get $worst max] < $setup_margin} {
+  set swapped [fabric_faster $block $setup_margin]
   utl::info FLW 1143 "$swapped fabric port buffers and delay cells on a faster threshold voltage"
   set worst [report_fabric "after the threshold swaps"]
 }
