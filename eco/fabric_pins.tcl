@@ -131,6 +131,35 @@ foreach slice {2 3} {
 }
 utl::info FLW 1108 "[llength $moved_nets] response pins moved"
 
+# Each moved pin gets a buffer beside it, ahead of the port net's loads,
+# so that the 40 um jog back to the base's port buffers is driven from
+# inside the top and not by the outside driver (a BUFx2 in the
+# constraints). Without it, R71's extracted session read 42.3 ps at the
+# port and 38.6 ps in the first buffer, with 83 ps of slew, on
+# fab3_rsp_data[69] (13.3 fF of jog), and -13.4 ps of setup, where the
+# global routes had read +30.0 ps. The buffers are new cells, so no base
+# cell moves; each goes on the row nearest the pin, legalised with every
+# unchanged cell held, ahead of the global route.
+set pin_buffer BUFx4f_ASAP7_75t_SL
+set pin_buffers 0
+foreach net $moved_nets {
+  set bterm [lindex [$net getBTerms] 0]
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set load [lindex [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }] 0]
+  insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $load] \
+    -buffer_name fabric_pin_buffer -net_name fabric_pin_net -location [list $x 1.0]
+  incr pin_buffers
+}
+global_connect
+remove_fillers
+eco_legalise $block $before
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+utl::info FLW 1145 "$pin_buffers $pin_buffer buffers beside the moved pins"
+
 # ============================================================================
 # Global route
 # ============================================================================
