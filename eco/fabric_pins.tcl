@@ -263,6 +263,22 @@ set changed_cells [eco_changed_cells $block $before]
 set touched [eco_clear_nets $block {} [dict merge $touched [eco_changed_nets $block $before]]]
 utl::info FLW 1110 "[llength $changed_cells] cells new, resized or moved; [dict size $touched] nets to route again"
 
+# Nets that lost their wires in the session without a change of their own.
+# R71's third pass left 597 such nets without a wire (among them
+# slices_active's output and the inputs of delay cells that only changed
+# threshold), which its sign-off found without parasitics; the session's
+# incremental global route is the likely cause, as in the slice's ECO
+# (FLW-1040), but it was not traced. They are routed again with the
+# changed nets.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set touched [$net getName] $net
+  incr unwired
+}
+utl::info FLW 1146 "$unwired unchanged nets without a wire, routed again with the changed nets"
+
 # ============================================================================
 # Guides
 # ============================================================================

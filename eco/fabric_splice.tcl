@@ -20,5 +20,14 @@ foreach net [$block getNets] {
   }
 }
 
+# Every signal net of more than one pin has a wire (R71's third pass lost
+# 597, found only by its sign-off)
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 1147 "[$net getName] has no wire"
+  }
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 write_db $::env(RESULTS_DIR)/5_eco_splice.odb
