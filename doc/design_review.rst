@@ -567,3 +567,45 @@ each finding, and rows still marked open are not fixed.
        untouched, and the wires copied back are only those of the changed
        nets. The same window then routed clean in five passes.
      - run R66
+   * - L30
+     - One register of the top, ``slices_active``, fed by all four
+       slices, was placed in the south channel under slice 1 (run R61),
+       86.5 um from the repeater that alone clocked it, at the end of a
+       145 um branch of the register tree: 61.07 ps of clock pin slew at TT
+       against 60 (run R67's sign-off). Once a repeater was added halfway,
+       its wires, which the closure's repair had timed without parasitics,
+       clocked the register later and left its data pin 1.5 ps short of
+       hold at FF after the route.
+     - moderate
+     - Placement keeps the register at the centre of its loads in the
+       west column (``reset_place.tcl``, not yet laid out). The closure
+       gives a register alone on a clock net more than 60 um from its
+       repeater a repeater halfway (one on R61's base), and its threshold
+       stage takes hold misses that the route leaves by one threshold
+       slower on the path's cells (one cell in R69).
+     - run R69: clock pin slew and hold as in its record
+   * - L31
+     - The fabric ECO's pin session used the resizer's repair_timing on the
+       global routes. It crashed in its buffer removal (signal 11), and with
+       that skipped it stopped on EST-0104 in four trial sessions (run R68,
+       ``build/scratch/s14/eco_est_v1.tcl`` to ``v4.tcl``). The global
+       routes' estimate also undercounts the moved pins' jogs: on R69 the
+       session read +1.6 ps where the extracted session read -25.8 ps.
+     - serious
+     - The pin session steps the base's delay cells down and swaps
+       thresholds on the fabric response paths, the same swap procedure as
+       the extracted session (``fabric_faster``), to 30 ps of setup on the
+       global routes, and legalises whenever a cell changed size.
+     - run R71
+   * - L32
+     - At a release only the design's own bench counts for mutants, and
+       with the top at its default of 8 streams it never sets the upper bits
+       of the slice's 5-bit stream fields: 13 of 20 control mutants were
+       caught, eight of the survivors in the logic of streams above 7 (run
+       R66b's release run).
+     - moderate
+     - The slice's own bench builds the top at 32 streams; the reserve run,
+       which at 32 streams waits for ever as the credit rule requires, and
+       the pressure run at its sized 8 streams run in an extra bench.
+       Control mutants 20 of 20, all 29 of 30 by the design's bench alone.
+     - run R70

@@ -8,14 +8,14 @@ hardened copies of the line slice ``rsc_slice``, and it is built for 1.0 GHz at
 SS, 0.63 V and 100 C. Its function and ports are given in the RSC specification
 and the RSC interface document. This document gives what the chip needs to place,
 connect, time and test the block. Figures name the run that produced the
-database: run R67 (the closure ECO with hold read flat) for the top's base
-revision and run R66b for the slice. Figures marked R62 come from the
-previous closure database, of the same floorplan, clock tree and pins, and
-were not measured again on R67. The ECO revision's only database is run
-R64's, built on R62's base and R59c's slice; on R67 the ECO stopped (run
-R68). Figures not measured again since name runs R38 (top) and R37 (slice),
-in the earlier outline where so marked. The block is not yet signed off,
-and its open items are listed in the repository's README.
+database: run R69 (the closure ECO with hold read flat and the clock
+repeater of review row L30) for the top's base revision, run R66b for the
+slice and run R71 for the ECO revision. Figures marked R62 or R67 come from
+earlier closure databases of the same floorplan, clock tree and pins, and
+were not measured again on R69. Figures not measured again since name runs
+R38 (top) and R37 (slice), in the earlier outline where so marked. The
+slice and the top's base revision sign off (runs R70 and R69); what stays
+open is listed in the repository's README.
 
 
 1 Hand-off views
@@ -95,7 +95,8 @@ slice netlist, SPEF, SDC   no, as for the top
 The slice's views are named under ``[[macro]]`` in the top's sign-off
 configuration. In the full sign-off run of run R38 its items ``lef``,
 ``liberty`` and ``model`` of ``rsc_slice`` passed, and so did ``corners``.
-``levels`` stays open while the slice's own run is open. The top's LEF and
+``levels`` passes once the slice's own run has passed on the same GDS (run
+R69). The top's LEF and
 Liberty are the views that chip integration uses most, and nothing checks them
 against the layout. They are written by the same commands as the slice's views,
 which the top's sign-off judges. A chip-level flat timing run over the top's
@@ -110,6 +111,13 @@ missed by 29.3 ps (run R62). The top's closure therefore times hold flat
 across the slices and mends those paths with delay cells (design review, row
 L28). Hold at the chip level must likewise be timed with the block's netlist
 and SPEF, not with its Liberty models.
+
+Read flat, run R69 still misses in ``func`` mode (``make
+check-flat-timing``): setup by 11.1 ps at SS on 15 order scoreboard
+registers whose path crosses all four slices' line bus feedthroughs, and
+hold by 2.1 ps at FF on 12 completion combiner registers fed straight from
+slice 0's line outputs. The top's sign-off, which times the slices by their
+views, passes both. Shift mode passes flat at SS and FF.
 
 1.3 Revisions
 -------------
@@ -148,14 +156,14 @@ included, is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with a
 load of 5 fF.
 
 The block's clock insertion delay is the mean arrival of ``clk`` at the top's
-registers. It is given below from the flat clock check of run R67
+registers. It is given below from the flat clock check of run R69
 (``make check-skew``), as a first estimate for the chip's tree (section 3.2).
 
 =======  ====================  ===========================
 corner   mean ``clk`` arrival  range over the top's flops
 =======  ====================  ===========================
-SS       819.2 ps              756.7 to 879.7 ps
-FF       519.6 ps              478.7 to 568.6 ps
+SS       819.3 ps              757.1 to 879.5 ps
+FF       519.6 ps              480.1 to 569.7 ps
 =======  ====================  ===========================
 
 The outputs below are gated by the core reset synchronizer. Their paths from it
@@ -351,7 +359,7 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west edge
 through the top's registers, slices 0 to 3 and a register on ``clk`` in the east
 channel to ``scan_out[i]`` on the east edge. The chains are shifted in ``shift``
 mode, with ``scan_en`` and ``test_mode`` high and both clocks from one source at
-up to 100 MHz (RSC specification, section 9.4). Their lengths in run R67 are given
+up to 100 MHz (RSC specification, section 9.4). Their lengths in run R69 are given
 below.
 
 ===========================  ==============================
@@ -367,7 +375,7 @@ flip-flops off the chains    12
 controls every register's reset in ``shift`` mode. ``scan_en`` opens every clock
 gate. In ``func`` mode both must be held low. ``scan_out`` is driven by a
 rising-edge register on ``clk``. Each chain was shifted through every level on
-the final netlists of run R67 (``make check-scan``). No test patterns are
+the final netlists of run R69 (``make check-scan``). No test patterns are
 delivered.
 
 

@@ -107,3 +107,19 @@ The table compares the design's bench before and after the change.
 not repeated, so no release verdict stands on this change yet. The record
 check was not run. The changed figures, 100% throughput and 58.523 mW, lie
 within its 2% of the recorded ones.
+
+5. Full and release runs
+========================
+
+Both were then run on R66b's layout with this change
+(``build/logs/s14_release_slice.sh`` and its log, 6 jobs): the full run with
+``--record``, which wrote the slice's figures to ``runs/signoff.csv``
+(throughput 100%, 58.523 mW), and the release run with its own ``--out``
+(``build/signoff-release/rsc_slice``), here called R70r:
+
+.. code-block:: text
+
+   SIGNOFF PASS rsc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS rsc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Section 4 above was written before these runs.

@@ -700,6 +700,16 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - the base's flat hold cells and the slice's hold cells on the fabric response inputs take the setup that 550 ps needs; the repair stopped on EST-0104
+   * - R69
+     - rsc_top
+     - closure ECO on R61's routed base with R66b's slice: flat hold lists from R66b (4,016 delay cells), 100 ps kept on the slices' fabric inputs, a clock repeater halfway to slices_active, whole route on 12 threads, threshold stage with hold rounds; full sign-off and make checks
+     - +3.04 on register paths (threshold stage's extraction); sign-off WNS 0.0 (scan lockup latch)
+     - 0.0
+     - +1.2 at FF (sign-off +1.15); flat -2.1 at FF on 12 endpoints
+     - 0
+     - 0
+     - 
+     - SIGNOFF PASS rsc_top (second run; the first failed levels alone, run while the slice's own run rewrote its report); flat setup -11.1 ps at SS (15 endpoints), flat hold -2.1 ps at FF (12)
    * - R70
      - rsc_slice
      - bench, coverage and mutants, the design's bench at 32 streams
@@ -709,4 +719,14 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 
-     - control mutants 20 of 20 by the design's bench alone (13 of 20 at 8 streams), all 29 of 30; reserve run and an 8-stream pressure run in an extra bench; release run not repeated
+     - control mutants 20 of 20 by the design's bench alone (13 of 20 at 8 streams), all 29 of 30; reserve run and an 8-stream pressure run in an extra bench; then SIGNOFF PASS rsc_slice, 27 passed (full run with --record), and SIGNOFF PASS, 28 passed, at release (R70r)
+   * - R71
+     - rsc_top
+     - fabric pin and budget ECO on R69 in three passes; threshold swaps and delay cell steps in place of the resizer's repair, then a buffer beside each moved pin; window route, extraction, final stage; full sign-off
+     - +10.3 on the fabric paths at 550 ps (extracted, after 33 swaps)
+     - 
+     - +44.7 on the fabric paths
+     - 
+     - 0 in the window
+     - 
+     - 1,010 instances changed (1.25%): 594 pin buffers added, 416 resized; 594 die pins moved; ECO_SIGNOFF

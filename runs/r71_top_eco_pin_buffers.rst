@@ -1,0 +1,84 @@
+==================================================
+R71 Fabric ECO on R69, with buffers at the moved pins
+==================================================
+
+R71 runs the fabric pin and budget ECO (``make eco``, 4 threads) on run
+R69's base revision, in three passes, each from the base's final database
+(``build/logs/s14_eco.log``, ``s14_eco_second.log`` and ``s14_eco_c.log``).
+The pin session no longer calls the resizer's repair_timing (review row
+L31): on R67 it had crashed in its buffer removal, and with that skipped it
+stopped on EST-0104 in four trial sessions (``build/scratch/s14/eco_est_v1.tcl``
+to ``v4.tcl``: extracted parasitics read or not, the incremental global
+route started before it or not, the estimate made again after the size
+steps or not). It steps the base's delay cells for hold read flat down and
+swaps thresholds on the fabric response paths instead, with the same swap
+procedure as the extracted session (``fabric_faster``). A trial of that on
+R67 (``build/rsc_top_t5``, ``build/logs/s14_eco_t5.log``) went from -44.4
+to +0.3 ps on the global routes.
+
+1. Passes
+=========
+
+.. code-block:: text
+
+   pass  pin session, global routes                                extracted session
+   1     -17.4 moved; 6 steps, 11 swaps; +1.6 to 0 ps margin          -25.8; 467 swaps; -2.5 (stopped, FLW-1142)
+   2     115 steps, 314 swaps to a 30 ps margin; +30.0                -13.4; 90 swaps; -3.1 (stopped, FLW-1142)
+   3     594 pin buffers; 115 steps, 284 swaps; +30.0                 +0.6; 33 swaps; +10.3
+
+The base revision read -27.6 ps at 550 ps before any pin moved (R67:
+-69.2 ps), since R69's closure kept 100 ps of setup on the slices' fabric
+inputs. The global routes' estimate undercounted the moved pins' jogs by
+27 to 43 ps. On the worst path, ``fab3_rsp_data[69]``
+(``build/scratch/s14/fab69_path.tcl`` on the second pass), the outside
+driver, a BUFx2 in the constraints, took 42.3 ps into the 13.3 fF of the
+40 um jog back to the base's port buffers, and the first buffer 38.6 ps
+with 83 ps of input slew. The third pass puts a BUFx4f SLVT buffer beside
+each moved pin, ahead of the port net's load, legalised with every base
+cell held, so that the jog is driven from inside the top.
+
+The third pass's changed-instance count (``make eco-changes``):
+
+.. code-block:: text
+
+   base      80759 instances, fill cells aside
+   added       594  fabric_pin_buffer...
+   removed       0
+   resized     416  flat_hold_delay...
+   moved         0
+   changed    1010  1.25% of the top's instances, at most 5%
+   die pins moved 594
+
+2. Sign-off of the third pass
+=============================
+
+Its full sign-off (``build/logs/s14_eco_signoff_third.log``, 6 jobs) was
+stopped after ``macros``, once it had failed ``parasitics``; until then it
+passed ``slack`` (42 of 42, the fabric paths at 550 ps among them),
+``frozen`` (6 of 6: logic, clock tree, placement, pin order and outline of
+the base kept), ``equiv``, ``bench``, ``placement``, ``grid``,
+``crossings``, ``electrical``, ``corners`` and ``macros``:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+     fail SS: 597 of 86853 loaded nets have no or partial parasitics (unrouted or open?): _001_, net1323, net2744, net1333, net1346 and 592 more
+
+The pin session's database had no wire on 597 nets that no change of the
+session touched (``build/scratch/s14/probe_lost.tcl``: 1,409 nets without
+the wire they had in the base, 812 of them the changed nets cleared for the
+window), among them ``slices_active``'s output ``_001_`` and the inputs of
+delay cells that changed threshold only. The session's incremental global
+route around the legalisation is the likely cause, as in the slice's ECO
+(FLW-1040); it was not traced. The pin session now routes every net
+without a wire with the changed nets (FLW-1146), and the splice session
+fails on any net without a wire (FLW-1147; on the third pass's splice it
+counts exactly 597, ``build/scratch/s14/splice_check_test.tcl``).
+
+3. Fourth pass
+==============
+
+The fourth pass (``build/logs/s14_eco_d.log``) found the same 597 nets
+(``FLW-1146``) and routed 2,003 nets in its window with 0 violations left.
+Its sign-off and the ECO revision's views were running when this record
+was written.

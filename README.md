@@ -9,7 +9,7 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top of run R67, the closure ECO's final database, in
+The picture shows the top of run R69, the closure ECO's final database, in
 the outline of the RTL freeze, 489.456 x 222.480 um (`make
 floorplan-picture`): the four line slices in a row, the two request table
 macros at the west edge, the top's own cells coloured by unit in the west
@@ -19,44 +19,54 @@ inputs), and the pin groups on the die edges (root port and fabric pins on
 the south edge). The routed top of run R38 in the earlier outline is
 `runs/top_routed.png`.
 
-**Status.** The slice signs off (SIGNOFF PASS, run R66b) and the top's base
-revision misses one clock check: its full sign-off (run R67) passes 29
-checks, `levels` among them, and fails `clocks` on one register's clock pin
-slew, 61.07 ps at TT against 60. The fabric ECO revision is not signed off:
-on the current base it stopped at setup -44.4 ps against the 550 ps budget
-(run R68). The project's own checks pass but for flat setup (-12.4 ps at SS
-on 15 scoreboard registers), the slice's routed utilisation (54.01% against
-54%) and its placed utilisation (49.2% against the 46 to 49% window of
-`check_floorplan`).
+**Status.** Both levels' base revisions sign off: the slice with SIGNOFF
+PASS in its full run and in its release run (run R66b's layout, runs R70
+and R70r), the top with SIGNOFF PASS in its full run (run R69, levels
+included). The fabric ECO revision is not signed off yet (run R71, below).
+The project's own checks pass but for flat timing across the levels (setup
+-11.1 ps at SS on 15 scoreboard registers, hold -2.1 ps at FF on 12
+completion combiner registers, run R69), the slice's routed utilisation
+(54.01% against 54%) and its placed utilisation (49.2% against the 46 to 49%
+window of `check_floorplan`).
 
-- Slice (run R66b, `build/logs/s12_slice_f.log`): **SIGNOFF PASS, 27
-  checks passed**. The incremental ECO added 62 delay cells at the fabric
-  response inputs, which R59c missed at FF by 9.4 ps, and routed them in
-  seven windows of the slice (review rows L27 and L29): hold +2.5 ps at
-  FF, setup +0.03 ps at SS, LVS trace and DRC in the deck's windows pass.
-  The cells take the routed slice 1.7 um2 over 54% of its free core.
-- Top, base revision (run R67: the closure ECO on R61's routed base, with
-  R66b's slice). The closure now reads hold flat across the slices before
-  its repair and gives 5,337 pins delay cells (5,361 cells), since the
-  slices' timing models carry only the latest clock-to-output of each output
-  and hid a flat miss of -29.3 ps at FF from the sign-off (review row L28).
-  Its recorded sign-off (`build/logs/s12_top_signoff.log`) ends **SIGNOFF
-  FAIL: 29 passed, failed `clocks`** (slew 61.07 ps at TT on
-  `slices_active`'s register, alone on a repeater at the end of a long
-  branch of the register tree; R62 read 57.1 ps), with `levels` passing on
-  R66b's slice: setup +3.8 ps at SS, hold +0.35 ps at FF, port skew 47.1 ps
-  (at most 50), IR drop 2.03%, 278.3 mW, DRC in the 226 windows the deck
-  ran, LVS trace, equivalence, the comparison with the RTL, gate-level
-  simulation 24 of 24, bench, coverage and mutants. Flat hold now passes in
-  both modes at both corners (worst +0.4 ps at FF in func), scan shift
-  passes through all 16 chains, and the slices' clock arrival is within 40
-  ps of the top's.
-- Top, ECO revision: run R68 on R67 read setup -69.2 ps at 550 ps on the
-  fabric response paths before any change, since the base's flat hold
-  cells and the slice's own hold cells on those inputs took the setup that
-  the tighter budget needs. Stepping the cells down left -44.4 ps, and the
-  resizer's repair stopped (EST-0104). The last ECO database is run R64's,
-  on R62's base with R59c's slice, which is no longer the base of record.
+- Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
+  (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
+  PASS, 28 checks passed, in its release run** (`signoff run --release`,
+  same log). Its own bench now builds the top at 32 streams, so that it
+  reaches every value of the slice's 5-bit stream fields; it catches 20 of
+  20 control mutants and 29 of 30 over all modules, where it caught 13 of
+  20 at 8 streams (run R70, review row L32). The incremental ECO of R66
+  added 62 delay cells at the fabric response inputs (review rows L27 and
+  L29): hold +2.5 ps at FF, setup +0.03 ps at SS. The cells take the routed
+  slice 1.7 um2 over 54% of its free core.
+- Top, base revision (run R69: the closure ECO on R61's routed base, with
+  R66b's slice): **SIGNOFF PASS, 30 checks passed**, `levels` among them
+  (`build/logs/s14_top_signoff_b.log`, with `--record`; a first full run
+  failed `levels` alone, since it ran while the slice's own run rewrote the
+  report that `levels` reads). The
+  closure reads hold flat across the slices before its repair and gave
+  4,016 pins a delay cell (review row L28), keeps 100 ps of setup on the
+  slices' fabric inputs for the ECO, and gave `slices_active`'s clock pin,
+  which failed R67's sign-off at 61.07 ps of slew, a repeater halfway along
+  its 86 um branch (review row L30). Setup 0.0 ps at SS on the scan lockup
+  latch that borrows into its open phase, +3.04 ps on register paths; hold
+  +1.15 ps at FF; clock pin slew 57.07 ps at TT; port skew 48.0 ps at FF
+  (at most 50; `slices_active`'s register is now the latest port register);
+  IR drop 2.03% on VDD; 278.3 mW at TT; DRC in the 226 windows the deck ran,
+  LVS trace, equivalence, the comparison with the RTL, gate-level
+  simulation 24 of 24, bench, coverage and mutants pass. Flat hold now
+  misses by 2.1 ps at FF on 12 endpoints and flat setup by 11.1 ps at SS on
+  15 (open items).
+- Top, ECO revision (run R71, on R69): not signed off yet. The pin session
+  no longer calls the resizer's repair, which stopped on EST-0104 (review
+  row L31): it steps the base's delay cells down and swaps thresholds on
+  the fabric response paths, and puts a buffer beside each moved pin. The
+  third pass met every fabric path at 550 ps extracted (+10.3 ps after 33
+  threshold swaps; 1,010 instances changed, 1.25%, 594 die pins moved) and
+  its sign-off passed `slack`, `frozen` and `equiv`, but failed
+  `parasitics`: the pin session had taken the wires off 597 unchanged nets.
+  The fourth pass routes those nets again and fails on any net without a
+  wire; it was running when this was written.
 
 ## Targets and results
 
@@ -69,36 +79,37 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 |---|---|---|---|
 | setup, slice, sign-off (extracted) | WNS >= 0 | +0.03 ps at SS (`fab_rsp_data[128]` through its new delay cell; R59c: +1.1 ps) | R66b, R59c |
 | hold, slice, sign-off | >= 0 at every corner | +2.5 ps at FF, +13.7 ps at TT, +15.9 ps at SS, both modes (R59c: -9.4 ps at FF on 31 fabric response inputs) | R66b, R59c |
-| setup, top, sign-off (extracted, slice views) | WNS >= 0 | +3.8 ps at SS after the closure ECO and its threshold swaps (R62: +3.2 ps; R61's routed base -11.3 ps; R38: -53.9 ps on 1,021 endpoints) | R67, R62 |
-| hold, top, sign-off | >= 0 at every corner | +0.35 ps at FF, both modes (R62: +2.4 ps); flat, +0.4 ps at FF | R67, R62 |
-| setup and hold, flat across both levels | >= 0 | hold passes: +10.2 ps at SS and +0.4 ps at FF in func, +24.4 and +2.8 ps in shift (R62: -13.0 and -29.3 ps in func, 3,738 endpoints at FF); setup -12.4 ps at SS in func on 15 scoreboard registers (R62: -1.2 ps), with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins | R67, R66b |
+| setup, top, sign-off (extracted, slice views) | WNS >= 0 | 0.0 ps at SS on the scan lockup latch after `slices_active` (borrowing), +3.04 ps on register paths after the closure's threshold swaps (R67: +3.8 ps; R61's routed base -11.3 ps; R38: -53.9 ps on 1,021 endpoints) | R69, R67 |
+| hold, top, sign-off | >= 0 at every corner | +1.15 ps at FF, +9.4 ps at TT, +11.7 ps at SS, both modes (R67: +0.35 ps at FF) | R69, R67 |
+| setup and hold, flat across both levels | >= 0 | **not met**: setup -11.1 ps at SS in func on 15 scoreboard registers (R67: -12.4 ps); hold -2.1 ps at FF in func on 12 combiner registers (R67: +0.4 ps), +11.7 ps at SS; shift passes (+23.8 ps at SS, +2.7 ps at FF); with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins | R69, R66b |
 | setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps (R59's global route -21.1 ps) | R54c, R59 |
 | setup, top, placed | trial goal WNS >= -50 ps | 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R61, R60 |
 | setup, top, after the tree and repair / global route and repair | WNS >= 0 | 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R61 |
 | global route overflow | 0 | slice 0; top 0 | R59, R61 |
-| detailed route | 0 violations | slice 0 on the changed nets in each of its 7 ECO windows (one crop artefact told apart, review row L29); top 0 after the closure's whole route (1 h 52 min on 8 threads, 32.4 GB) | R66b, R67 |
-| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes (R66a's two open nets mended); top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R66b, R67 |
-| top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +5.1, +3.3, -30.3 and -14.9 ps at SS (-5.2 to -32.8 ps at FF) against the top's mean | R67 |
-| slice port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | passes (sign-off `clocks`) | R66b |
-| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | not met on the current base: setup -69.2 ps on the fabric response paths of R67 before the pin moves, -44.4 ps after the base's flat hold cells stepped down (global routes); on R62's base, R64 passed every fabric path (+7.6 ps setup in its extracted session) | R68, R64 |
-| ECO: instances added, moved, resized or removed | at most 5% of the top's | not measured on the current base; R64 on R62: 107 hold buffers resized (0.14% of 77,085), 594 die pins moved | R64 |
-| SLVT share | <= 32% | slice 9.6% (routed, 39,125 cells), top 16.1% (routed, 82,098 cells) | R66b, R67 |
+| detailed route | 0 violations | slice 0 on the changed nets in each of its 7 ECO windows (one crop artefact told apart, review row L29); top 0 after the closure's whole route (1 h 33 min on 12 threads, 33.5 GB); ECO 0 in its window | R66b, R69, R71 |
+| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes (R66a's two open nets mended); top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R66b, R69 |
+| top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +6.9, +5.1, -28.6 and -13.1 ps at SS (-3.8, -5.2, -31.4 and -18.9 ps at FF) against the top's mean | R69 |
+| port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | slice passes; top 48.0 ps at FF (`slices_active`), 45.3 ps at SS | R66b, R69 |
+| clock pin slew | at most 60 ps at TT | top 57.07 ps (`scan_outlet15`; R67: 61.07 ps on `slices_active`) | R69, R67 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | third pass on R69: +10.3 ps setup and +44.7 ps hold on the fabric paths in its extracted session; its sign-off passed `slack` (42 of 42) and failed `parasitics` (597 unchanged nets without wires); fourth pass running (R68 on R67: -44.4 ps) | R71 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | third pass: 1,010 of 80,759 (1.25%): 594 pin buffers added, 416 cells resized, none moved or removed; 594 die pins moved | R71 |
+| SLVT share | <= 32% | slice 9.6% (routed, 39,125 cells), top 16.3% (routed, 80,753 cells) | R66b, R69 |
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.45% on VSS on the bump feed points of the frozen outline | R66b, R67 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.45% on VSS on the bump feed points of the frozen outline | R66b, R69 |
 | throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
 | bench runs | 12 of 12 | 12 of 12 at both levels | R51, R36 |
-| gate-level simulation | every run | slice 24 items; top 24 of 24 items on the final netlist | R66b, R67 |
-| coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% | R67, R66b |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20; slice 28 of 30 by its own bench (survivor 22) | R67, R66b |
-| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R67 |
-| control outputs known after reset | all | 13 of 13 | R67 (make checks) |
+| gate-level simulation | every run | slice 22 of 22 items (own bench at 32 streams); top 24 of 24 items on the final netlist | R70, R69 |
+| coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% by its own bench | R69, R70 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20; slice 29 of 30 (survivor 22) and 20 of 20 by its own bench at 32 streams (R66b's release run: 13 of 20 control at 8 streams) | R69, R70 |
+| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R69 |
+| control outputs known after reset | all | 13 of 13 | R69 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 82,098 placed cells after the closure, 5,361 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells; 61,557 after synthesis | R67 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 80,753 placed cells after the closure, 4,016 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells; 61,557 after synthesis | R69 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
-| power | | top 278.3 mW at TT in the sign-off workload, slices included; slice 58.5 mW each | R67, R66b |
+| power | | top 278.3 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R69, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
 `STREAMS` is 8, the value in the accepted range that comes nearest the planned
@@ -144,10 +155,10 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: by default the incremental form (run R66), threshold swaps, then delay cells and resized cells from extracted parasitics, each corner's port budgets counted from sign-off's register at that corner, and the changed nets routed in windows of the slice; `SLICE_ECO=threshold` stops after the threshold swaps on the same wires (runs R37 and R59), `SLICE_ECO=repair` routes the whole slice again |
-| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, the changed nets routed in a window of the top and copied back, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56 and R64) |
+| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, a buffer beside each moved pin, the base's delay cells stepped down and threshold swaps on the fabric paths, the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64 and R71) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
-| `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short, slew, setup and hold repair on extracted parasitics, every wire routed again from the global routes by the stock stages, the last setup misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R67) |
+| `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short, slew, setup and hold repair on extracted parasitics, a repeater for a register alone at the end of a long clock net, every wire routed again from the global routes by the stock stages, the last setup and hold misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R69) |
 | `make signoff` | every level to GDS, the top's closure ECO and the full sign-off, the fabric ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
@@ -180,54 +191,44 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Top clock pin slew (R67): 61.07 ps at TT against 60 on `slices_active`'s
-  register, in both modes, the only failing item of the top's sign-off.
-  The register sits in the south channel, alone on a repeater 86 um away
-  that hangs on a leaf-level net of the register tree with 163.9 ps of slew
-  at its input; a larger repeater reads no better. The register's inputs
-  come from all four slices, so the placer pulled it to the south channel,
-  as it had pulled the reset control's registers before run R34.
-  `reset_place.tcl` now places it in the west column at the centre of its
-  loads, as it does the reset control (on R61's placed database it moves
-  from x = 286.6 to 98.6 um), but no layout has been made with it. R62 read 57.1 ps on the same pin, and
-  the register is also the latest port register at FF (port skew 47.1 ps
-  against 50).
-- Fabric ECO revision on the current base (R68): at 550 ps the fabric
-  response paths read setup -69.2 ps before the pin moves, since the
-  closure's flat hold cells (sized within the base's 450 ps budget, from
-  lists written with R59c's slice) and the slice's own hold cells on the
-  same inputs take the setup that the tighter budget needs. Stepping the
-  top's cells down left -44.4 ps, and the resizer's repair then stopped on
-  EST-0104. The closure now keeps 100 ps of setup on the slices' fabric
-  inputs for the ECO and writes its lists from the slice that the flow
-  builds, but no layout has been made with that. The ECO revision's last
-  database and sign-off are R64's, on R62's base and R59c's slice.
-- Flat setup (R67): -12.4 ps at SS on 15 order scoreboard registers whose
-  longest path runs from slice 3's line select through all four slices.
-  The closure gave them delay cells for hold read flat within the setup
-  that the slices' views read, which flat timing reads smaller. The
-  closure's room check now also takes setup read flat (a trial repair
-  session refused those cells), not yet laid out.
+- Flat timing across the levels (R69, `make checks`): setup -11.1 ps at SS
+  in func on 15 order scoreboard registers (`ready_hit`), whose path runs
+  from slice 3's line select through the line bus feedthroughs of all four
+  slices; the top's part of it is four SLVT cells, and the slices' views
+  read it about 14 ps better than flat timing does, so the closure, which
+  repairs setup through the views, leaves it. Hold -2.1 ps at FF in func
+  on 12 completion combiner registers fed straight from slice 0's line
+  outputs: the closure's flat pre-pass reads the base before the closure's
+  whole route, and its 5 ps margin did not cover what the route changed.
+  Both are the project's own check; the sign-off times the slices by their
+  views and does not judge flat timing. Not yet built: setup repair in the
+  closure against setup read flat on the paths from the slices, and a
+  wider flat hold margin.
+- Fabric ECO revision (R71): no sign-off on a complete database yet. The
+  third pass's sign-off (`build/logs/s14_eco_signoff_third.log`, stopped
+  after `macros`) failed `parasitics` on 597 nets without wires; the fourth
+  pass routes them. The global routes' estimate of the moved pins' jogs
+  was 27 to 43 ps short of the extracted figure before the pin buffers.
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
-- Slice release bars (R66b, `signoff run --release`): SIGNOFF FAIL on
-  mutants alone. At a release only the slice's own bench counts, and it
-  catches 13 of 20 control mutants (65%, at least 70); the survivors lie in
-  the line tracker and need tests of their own. The top's `--release` was
-  not run, since its full run fails `clocks`.
+- The top's `--release` run has not been made on R69.
+- No clean `make signoff` from an empty build has been run. Its stages take
+  about 10 hours on this machine (slice about 2 hours with its ECO, the top's
+  base about 3 hours, its closure about 2, the fabric ECO about 1, the
+  sign-offs about 1 hour each for the top and its ECO),
+  more than one working session here. R69's base databases are R61's
+  (built before the fixes to `outlet_clock.tcl` of commit de70e71 and to
+  `reset_place.tcl` of commit fe95b64); a clean build places
+  `slices_active` in the west column, where the closure's clock repeater
+  step finds nothing.
 - Margins are thin: slice setup +0.03 ps (a fabric response input through
-  its new delay cell), top hold +0.35 ps at FF, port skew 47.1 ps.
+  its new delay cell), top hold +1.15 ps at FF, port skew 48.0 ps at FF on
+  `slices_active`'s register, whose clock the new repeater made the latest.
 - The slice's timing models give each output the latest clock-to-output
   of its internal paths, so they read hold through the slice too well
   (review row L28). The top's closure times hold flat for that reason, and
   chip integration must time hold with the netlist and SPEF
   (`doc/integration.rst`, section 1.2).
-- R67 was built from R61's base databases, and its closure read flat hold
-  lists written with R59c's slice, while its sign-off and flat check read
-  R66b's slice, which adds delay only inside the slice on its fabric
-  response inputs. A clean `make signoff` writes the lists from the slice
-  that it builds, so its figures need not equal R67's. No clean `make
-  signoff` from an empty build has been run.
 - The slice ECO's window route tells a violation between shapes that the
   window neither routed nor connects from its own (one such M4 end-of-line
   keep-out in R66b, review row L29); a crop artefact whose sources include
