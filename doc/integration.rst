@@ -312,15 +312,15 @@ the measured drops are listed below.
 ==================  ==============  ==================================  ==========
 level               limit per rail  measured                            run
 ==================  ==============  ==================================  ==========
-``rsc_top``         2.4%            2.03% ``VDD``, 1.45% ``VSS``        R62, R67
+``rsc_top``         2.4%            2.03% ``VDD``, 1.45% ``VSS``        R69
 ``rsc_slice``       0.6%            0.50%, the worse rail               R39
-block               3%              up to 2.53%                         R67, R39
+block               3%              up to 2.53%                         R69, R39
 ==================  ==============  ==================================  ==========
 
 The measured drops are estimates, because the buffer and table macros have only
 the power that the project states for them (5 mW for each 64x256 and 3 mW for
 each 128x64 macro). The block drew 278.3 mW at TT, slices included, in the
-sign-off workload (run R67; 277.5 mW in run R62).
+sign-off workload (run R69; 278.3 mW in run R67).
 
 
 6 Keep-outs and routing layers
@@ -396,16 +396,18 @@ views                             ``build/views/base``    ``build/views/eco``
 
 The moved response pins of slice 2 lie at x = 304.332 to 338.508 um and
 those of slice 3 at x = 398.796 to 432.972 um, in the west halves of their
-slices, which the floorplan keeps free for them. The ECO revision's map is
-committed as ``doc/pin_map_eco.csv``, written by ``scripts/pin_map.tcl`` from
-the final database of run R64 (``make views``). ``make pin-map-diff`` on the
-two maps lists exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each
-39.984 um (833 M5 tracks) west with its edge, layer and order kept, and no
-other pin (run R64).
+slices, which the floorplan keeps free for them. Each moved pin has a
+``BUFx4f_ASAP7_75t_SL`` buffer beside it inside the block, which drives the
+40 um jog back to the base's port buffers, so the outside driver sees about
+the base's load. The ECO revision's map is committed as
+``doc/pin_map_eco.csv``, written by ``scripts/pin_map.tcl`` from the final
+database (``make views``); run R71's map equals it. ``make pin-map-diff``
+on the two maps lists exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*``
+pins, each 39.984 um (833 M5 tracks) west with its edge, layer and order
+kept, and no other pin (run R71).
 
-Run R64 was built on run R62's base and R59c's slice. On the current base
-(run R67) the ECO stopped: at 550 ps the fabric response paths read setup
--69.2 ps before the pins moved, since the base's delay cells for hold read
-flat and the slice's own hold cells on those inputs take the setup that the
-tighter budget needs (run R68). The ECO revision of the current base has no
-database and no views yet, and ``build/views/eco`` is not written for it.
+Run R71 builds the ECO revision on run R69's base: every fabric path meets
+550 ps in its extracted session (+8.4 ps setup), with 1,039 instances
+changed (1.29%). Its full sign-off has not been run, so the ECO revision is
+not signed off; the checks run on it alone (parasitics, slack, frozen,
+routing, electrical) are listed in its record.

@@ -79,6 +79,38 @@ counts exactly 597, ``build/scratch/s14/splice_check_test.tcl``).
 ==============
 
 The fourth pass (``build/logs/s14_eco_d.log``) found the same 597 nets
-(``FLW-1146``) and routed 2,003 nets in its window with 0 violations left.
-Its sign-off and the ECO revision's views were running when this record
-was written.
+(``FLW-1146``), routed 2,003 nets in its window with 0 violations left, and
+its splice found every net wired:
+
+.. code-block:: text
+
+   [INFO FLW-1101] after the threshold swaps: fabric ports at 550 ps, setup 30.0 ps, hold 43.2 ps
+   [INFO FLW-1146] 597 unchanged nets without a wire, routed again with the changed nets
+   [INFO FLW-1124] 0 detailed route violations left in the window
+   [INFO FLW-1101] extracted: fabric ports at 550 ps, setup -0.9 ps, hold 44.9 ps
+   [INFO FLW-1141] 83 fabric port buffers and delay cells on a faster threshold voltage
+   [INFO FLW-1101] after the swaps: fabric ports at 550 ps, setup 8.4 ps, hold 44.9 ps
+   changed    1039  1.29% of the top's instances, at most 5%  (594 added, 445 resized, 0 moved or removed)
+
+The sign-off's checks that the third pass failed or that the ECO changes
+most were run on it with their own ``--out``
+(``build/logs/s14_eco_partial.log``, ``--only
+parasitics,slack,frozen,routing,electrical``):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=5.8357e+05 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.001153
+   SIGNOFF PARTIAL rsc_top_eco (not signed off): 5 passed
+
+That run is no sign-off (SIGNOFF PARTIAL). The ECO revision's full
+sign-off was not run in this session, so ``rsc_top_eco`` is not signed off.
+``make top-views`` wrote the ECO revision's views under ``build/views/eco``
+(``build/logs/s14_views_eco.log``); ``make pin-map-diff`` lists the 594
+``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each 39.984 um west, and no other
+pin, and both pin maps equal the committed ``doc/pin_map_base.csv`` and
+``doc/pin_map_eco.csv``.

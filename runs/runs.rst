@@ -722,11 +722,11 @@ and DRC columns are empty where no global or detailed route ran.
      - control mutants 20 of 20 by the design's bench alone (13 of 20 at 8 streams), all 29 of 30; reserve run and an 8-stream pressure run in an extra bench; then SIGNOFF PASS rsc_slice, 27 passed (full run with --record), and SIGNOFF PASS, 28 passed, at release (R70r)
    * - R71
      - rsc_top
-     - fabric pin and budget ECO on R69 in three passes; threshold swaps and delay cell steps in place of the resizer's repair, then a buffer beside each moved pin; window route, extraction, final stage; full sign-off
-     - +10.3 on the fabric paths at 550 ps (extracted, after 33 swaps)
+     - fabric pin and budget ECO on R69 in four passes; threshold swaps and delay cell steps in place of the resizer's repair, then a buffer beside each moved pin, then nets that lost their wires routed again; window route, extraction, final stage; views
+     - +8.4 on the fabric paths at 550 ps (extracted, after 83 swaps)
      - 
-     - +44.7 on the fabric paths
+     - +44.9 on the fabric paths
      - 
      - 0 in the window
      - 
-     - 1,010 instances changed (1.25%): 594 pin buffers added, 416 resized; 594 die pins moved; ECO_SIGNOFF
+     - 1,039 instances changed (1.29%): 594 pin buffers added, 445 resized; 594 die pins moved; third pass's sign-off failed parasitics (597 nets without wires); fourth pass: parasitics, slack, frozen, routing and electrical pass with --only, full sign-off not run

@@ -57,16 +57,17 @@ window of `check_floorplan`).
   simulation 24 of 24, bench, coverage and mutants pass. Flat hold now
   misses by 2.1 ps at FF on 12 endpoints and flat setup by 11.1 ps at SS on
   15 (open items).
-- Top, ECO revision (run R71, on R69): not signed off yet. The pin session
-  no longer calls the resizer's repair, which stopped on EST-0104 (review
-  row L31): it steps the base's delay cells down and swaps thresholds on
-  the fabric response paths, and puts a buffer beside each moved pin. The
-  third pass met every fabric path at 550 ps extracted (+10.3 ps after 33
-  threshold swaps; 1,010 instances changed, 1.25%, 594 die pins moved) and
-  its sign-off passed `slack`, `frozen` and `equiv`, but failed
-  `parasitics`: the pin session had taken the wires off 597 unchanged nets.
-  The fourth pass routes those nets again and fails on any net without a
-  wire; it was running when this was written.
+- Top, ECO revision (run R71, on R69): **not signed off**; its full
+  sign-off was not run in this session. The pin session no longer calls the
+  resizer's repair, which stopped on EST-0104 (review row L31): it steps the
+  base's delay cells down and swaps thresholds on the fabric response
+  paths, puts a buffer beside each moved pin, and routes again any net that
+  lost its wire. The fourth pass meets every fabric path at 550 ps
+  extracted (+8.4 ps after 83 threshold swaps) with 1,039 instances changed
+  (1.29%, 594 pin buffers added, 445 cells resized, none moved) and 594 die
+  pins moved; `signoff --only parasitics,slack,frozen,routing,electrical`
+  on it passes all five (SIGNOFF PARTIAL, 5 passed). The third pass's full sign-off had failed
+  `parasitics` on 597 unchanged nets that lost their wires.
 
 ## Targets and results
 
@@ -91,8 +92,8 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +6.9, +5.1, -28.6 and -13.1 ps at SS (-3.8, -5.2, -31.4 and -18.9 ps at FF) against the top's mean | R69 |
 | port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | slice passes; top 48.0 ps at FF (`slices_active`), 45.3 ps at SS | R66b, R69 |
 | clock pin slew | at most 60 ps at TT | top 57.07 ps (`scan_outlet15`; R67: 61.07 ps on `slices_active`) | R69, R67 |
-| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | third pass on R69: +10.3 ps setup and +44.7 ps hold on the fabric paths in its extracted session; its sign-off passed `slack` (42 of 42) and failed `parasitics` (597 unchanged nets without wires); fourth pass running (R68 on R67: -44.4 ps) | R71 |
-| ECO: instances added, moved, resized or removed | at most 5% of the top's | third pass: 1,010 of 80,759 (1.25%): 594 pin buffers added, 416 cells resized, none moved or removed; 594 die pins moved | R71 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | fourth pass on R69: +8.4 ps setup and +44.9 ps hold on the fabric paths in its extracted session; `slack` passes (42 of 42, `--only`), full sign-off not run (R68 on R67: -44.4 ps) | R71 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | 1,039 of 80,759 (1.29%): 594 pin buffers added, 445 cells resized, none moved or removed; 594 die pins moved, and no other pin (`make pin-map-diff`) | R71 |
 | SLVT share | <= 32% | slice 9.6% (routed, 39,125 cells), top 16.3% (routed, 80,753 cells) | R66b, R69 |
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
@@ -204,11 +205,14 @@ Each item below is also a row of `signoff/pending` or of the design review
   views and does not judge flat timing. Not yet built: setup repair in the
   closure against setup read flat on the paths from the slices, and a
   wider flat hold margin.
-- Fabric ECO revision (R71): no sign-off on a complete database yet. The
-  third pass's sign-off (`build/logs/s14_eco_signoff_third.log`, stopped
-  after `macros`) failed `parasitics` on 597 nets without wires; the fourth
-  pass routes them. The global routes' estimate of the moved pins' jogs
-  was 27 to 43 ps short of the extracted figure before the pin buffers.
+- Fabric ECO revision (R71): no full sign-off of the fourth pass, which
+  meets the fabric budget at 550 ps and passes `parasitics`, `slack`,
+  `frozen`, `routing` and `electrical` when run alone; `drc`, `lvs`,
+  `equiv`, `rtl`, `gatesim`, `clocks`, `levels` and the rest were not run
+  on it. The global routes' estimate of the moved pins' jogs was 27 to 43
+  ps short of the extracted figure before the pin buffers; the pin session
+  works to 30 ps of margin for that reason. Why the pin session took the
+  wires off 597 unchanged nets was not traced.
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
 - The top's `--release` run has not been made on R69.
