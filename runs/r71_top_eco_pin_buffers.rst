@@ -108,7 +108,7 @@ parasitics,slack,frozen,routing,electrical``):
    SIGNOFF PARTIAL rsc_top_eco (not signed off): 5 passed
 
 That run is no sign-off (SIGNOFF PARTIAL). The ECO revision's full
-sign-off was not run in this session, so ``rsc_top_eco`` is not signed off.
+sign-off has not been run, so ``rsc_top_eco`` is not signed off.
 ``make top-views`` wrote the ECO revision's views under ``build/views/eco``
 (``build/logs/s14_views_eco.log``); ``make pin-map-diff`` lists the 594
 ``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each 39.984 um west, and no other

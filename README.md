@@ -58,7 +58,7 @@ window of `check_floorplan`).
   misses by 2.1 ps at FF on 12 endpoints and flat setup by 11.1 ps at SS on
   15 (open items).
 - Top, ECO revision (run R71, on R69): **not signed off**; its full
-  sign-off was not run in this session. The pin session no longer calls the
+  sign-off has not been run. The pin session no longer calls the
   resizer's repair, which stopped on EST-0104 (review row L31): it steps the
   base's delay cells down and swaps thresholds on the fabric response
   paths, puts a buffer beside each moved pin, and routes again any net that
