@@ -138,19 +138,38 @@ utl::info FLW 1108 "[llength $moved_nets] response pins moved"
 # port and 38.6 ps in the first buffer, with 83 ps of slew, on
 # fab3_rsp_data[69] (13.3 fF of jog), and -13.4 ps of setup, where the
 # global routes had read +30.0 ps. The buffers are new cells, so no base
-# cell moves; each goes on the row nearest the pin, legalised with every
-# unchanged cell held, ahead of the global route.
+# cell moves; each is legalised with every unchanged cell held, ahead of
+# the global route.
+#
+# The buffers go above their pins, spread over the south channel's rows
+# in turn, west to east: a pin's buffer takes the row of its place in the
+# order, modulo the rows used. The channel's rows take their supply from
+# M5 stubs of the grid, which leave a span of about 50 um free in each
+# slice's west half for the moved pins; on the rows nearest the pins,
+# R71's 594 buffers drew their current along the M1 and M2 rails of three
+# rows across those spans, and the sign-off read 11.7% of drop on VDD and
+# 14.2% on VSS there (limit 2.4%).
 set pin_buffer BUFx4f_ASAP7_75t_SL
+set pin_buffer_rows 32
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
 set pin_buffers 0
+set order 0
 foreach net $moved_nets {
   set bterm [lindex [$net getBTerms] 0]
   set box  [[lindex [$bterm getBPins] 0] getBBox]
   set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set slice_bottom [[[$block findInst u_slice[string index [$bterm getName] 3]] getBBox] yMin]
+  set y    [expr {$core_bottom + (1 + $order % $pin_buffer_rows) * $row_height}]
+  if {$y + 2 * $row_height > $slice_bottom} {
+    utl::error FLW 1148 "[$bterm getName]'s buffer row at [expr {$y / double($dbu)}] um meets the slice"
+  }
+  incr order
   set load [lindex [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
   }] 0]
   insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $load] \
-    -buffer_name fabric_pin_buffer -net_name fabric_pin_net -location [list $x 1.0]
+    -buffer_name fabric_pin_buffer -net_name fabric_pin_net -location [list $x [expr {$y / double($dbu)}]]
   incr pin_buffers
 }
 global_connect

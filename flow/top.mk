@@ -76,6 +76,8 @@ TOP_CLOSURE_ORFS    = $(TOP_ORFS) FLOW_VARIANT=closure \
                       FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(TABLE_LIB) $$(SLICE_VIEWS)/rsc_slice_fast.lib' \
                       TOP_CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) \
                       TOP_CLOSURE_FLAT_MARGIN=$(TOP_CLOSURE_FLAT_MARGIN) \
+                      TOP_CLOSURE_FLAT_SIBLING_MARGIN=$(TOP_CLOSURE_FLAT_SIBLING_MARGIN) \
+                      TOP_CLOSURE_FLAT_SETUP_MARGIN=$(TOP_CLOSURE_FLAT_SETUP_MARGIN) \
                       TOP_CLOSURE_FABRIC_RESERVE=$(TOP_CLOSURE_FABRIC_RESERVE) \
                       TOP_CLOSURE_TNS_PERCENT=$(TOP_CLOSURE_TNS_PERCENT) \
                       TOP_CLOSURE_SETUP_PASSES=$(TOP_CLOSURE_SETUP_PASSES) \
@@ -104,8 +106,15 @@ top-eco: $(TOP_CLOSURE_RESULTS)/6_final.gds
 
 # Hold read flat across the levels, from the base's and the slice's final
 # netlists and parasitics, one mode and corner a session
-# (eco_closure_flat.tcl)
+# (eco_closure_flat.tcl). A pin below the margin in ps takes a delay cell,
+# and so does one below the sibling margin on a net where another load
+# takes one (eco_closure.tcl); the sessions list every pin below the
+# sibling margin.
 TOP_CLOSURE_FLAT_MARGIN  ?= 5
+TOP_CLOSURE_FLAT_SIBLING_MARGIN ?= 10
+# Setup in ps, read flat at SS, below which a top register takes a later
+# clock where its hold read flat has room (eco_closure.tcl)
+TOP_CLOSURE_FLAT_SETUP_MARGIN ?= 10
 # Setup in ps that the slices' fabric inputs keep for the fabric ECO's
 # tighter budget (550 ps against 450)
 TOP_CLOSURE_FABRIC_RESERVE ?= 100
@@ -114,7 +123,8 @@ TOP_CLOSURE_LOGS          = $(TOP_WORK)/logs/asap7/rsc_top/closure
 # One session: mode, corner, and any further settings. The func session at
 # SS runs last, and also writes the setup read flat of every listed pin.
 closure_flat = FLAT_TOP_DIR=$(TOP_RESULTS) FLAT_SLICE_DIR=$(TOP_VIEW_SLICE) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-  FLAT_HOLD_MARGIN=$(TOP_CLOSURE_FLAT_MARGIN) FLAT_HOLD_LIST=$(TOP_CLOSURE_RESULTS)/5_closure_flat_$(1)_$(2).txt $(3) \
+  FLAT_HOLD_MARGIN=$(TOP_CLOSURE_FLAT_SIBLING_MARGIN) FLAT_HOLD_LIST=$(TOP_CLOSURE_RESULTS)/5_closure_flat_$(1)_$(2).txt \
+  FLAT_ROOM_LIST=$(TOP_CLOSURE_RESULTS)/5_closure_room_$(1)_$(2).txt $(3) \
   sta -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/rsc_top/eco_closure_flat.tcl \
   > $(TOP_CLOSURE_LOGS)/5_closure_flat_$(1)_$(2).log 2>&1
 
@@ -125,6 +135,8 @@ $(TOP_CLOSURE_RESULTS)/5_closure.cells: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(
 	$(call closure_flat,shift,FF)
 	$(call closure_flat,shift,SS)
 	$(call closure_flat,func,SS,FLAT_SETUP_LIST=$(TOP_CLOSURE_RESULTS)/5_closure_flat_setup.txt \
+	  FLAT_SETUP_ENDS=$(TOP_CLOSURE_RESULTS)/5_closure_flat_setup_ends.txt \
+	  FLAT_SETUP_MARGIN=$(TOP_CLOSURE_FLAT_SETUP_MARGIN) \
 	  FLAT_SETUP_PINS="$(foreach run,func_FF shift_FF shift_SS,$(TOP_CLOSURE_RESULTS)/5_closure_flat_$(run).txt)")
 	$(TOP_CLOSURE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/rsc_top/eco_closure.tcl RUN_LOG_NAME_STEM=5_closure_repair
 

@@ -99,6 +99,46 @@ closure_report "routed top, func"
 # register's clock nets are routed again (inserted before it, R69's first
 # repair session left the new net without a global route), and the
 # repeater is held with the other cells on clock nets.
+# A buffer of the given master on a clock net, driving the given register
+# clock pins (iterms of one net), placed at the given point in um. The
+# registers are freed for the insertion and held again with the buffer.
+# insert_buffer appends a number to the names that it is given, so the new
+# buffer is found from the first pin's new net.
+proc clock_buffer {sinks master name location} {
+  set block [ord::get_db_block]
+  set first [lindex $sinks 0]
+  set driver_before [[$first getNet] getName]
+  set registers {}
+  set pins {}
+  foreach sink $sinks {
+    set register [$sink getInst]
+    lappend registers $register [$register isDoNotTouch]
+    $register setDoNotTouch 0
+    lappend pins [get_pins [$register getName]/[[$sink getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell $master -load_pins $pins \
+    -buffer_name $name -net_name ${name}_net -location $location
+  set buffered [$first getNet]
+  set buffer ""
+  foreach iterm [$buffered getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [$buffered getName] eq $driver_before} {
+    utl::error FLW 1218 "no buffer on the clock pin [[$first getInst] getName]"
+  }
+  $buffered setSigType CLOCK
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  foreach {register held} $registers {
+    $register setDoNotTouch $held
+  }
+  global_connect
+  $buffer setDoNotTouch 1
+  lappend ::held $buffer
+  return $buffer
+}
+
 set clock_repeaters 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -120,35 +160,154 @@ foreach net [$block getNets] {
   set dbu [$block getDefUnits]
   if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= 60 * $dbu} continue
   incr clock_repeaters
-  set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
-  set register [$sink getInst]
-  set held_register [$register isDoNotTouch]
-  $register setDoNotTouch 0
-  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [get_pins $name] \
-    -buffer_name clock_repeater$clock_repeaters -net_name clock_repeated$clock_repeaters \
-    -location [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]]
-  # insert_buffer appends a number to the names it is given, so the new
-  # repeater is found from the register's pin
-  set repeated [$sink getNet]
-  set repeater ""
-  foreach iterm [$repeated getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set repeater [$iterm getInst]
-    }
-  }
-  if {$repeater eq "" || [$repeater getName] eq [[$driver getInst] getName]} {
-    utl::error FLW 1218 "no repeater on the clock pin $name"
-  }
-  $repeated setSigType CLOCK
-  [[$repeater findITerm A] getNet] setSigType CLOCK
-  $register setDoNotTouch $held_register
-  global_connect
-  $repeater setDoNotTouch 1
-  lappend held $repeater
-  utl::info FLW 1216 [format "%s: repeater %s halfway, %.1f um from %s" $name [$repeater getName] \
-    [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] [[$driver getInst] getName]]
+  set repeater [clock_buffer [list $sink] [[[$driver getInst] getMaster] getName] clock_repeater$clock_repeaters \
+    [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]]]
+  utl::info FLW 1216 [format "%s/CLK: repeater %s halfway, %.1f um from %s" [[$sink getInst] getName] \
+    [$repeater getName] [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] \
+    [[$driver getInst] getName]]
 }
 utl::info FLW 1217 "$clock_repeaters clock repeaters added"
+
+# Setup read flat, by a later clock. The func session at SS of
+# eco_closure_flat.tcl lists the top register data pins below the flat
+# setup margin; the slices' views read the worst of them, the order
+# scoreboard's ready_hit registers at the end of the line bus through all
+# four slices, about 14 ps better than flat timing, and their top cells were
+# already SLVT (run R69: -11.1 ps flat at SS on 15 registers). Such a
+# register takes its clock through a BUFx2 on its tree net, one for the
+# registers of each net, up to three in a row, until the later capture
+# that this session reads at the data pin covers its flat need. A register
+# qualifies where its data pin keeps the room of the flat sessions' lists
+# in hold read flat (none of them lists it: at least 30 ps in both modes at
+# SS and FF), and the paths that it launches keep twice the need, read
+# here.
+# The flat lists name cells as the timer does; the database escapes the
+# brackets in its names, so a cell is found through the timer
+proc closure_inst {name} {
+  set inst [sta::find_instance $name]
+  return [expr {$inst eq "" || $inst eq "NULL" ? "NULL" : [sta::sta_to_db_inst $inst]}]
+}
+set skew_margin [expr {double($::env(TOP_CLOSURE_FLAT_SETUP_MARGIN))}]
+# Only where this session reads the endpoint at least 3 ps better than
+# flat timing: a miss that the views see as well is the setup repair's
+# (R61's base listed 156 pins, among them the completion combiner's
+# rp_cpl_data registers at -11.3 ps both here and flat).
+set skew_need [dict create]
+set skew_seen 0
+set file [open $::env(RESULTS_DIR)/5_closure_flat_setup_ends.txt r]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} continue
+  lassign [split $line " "] pin slack
+  set register [file dirname $pin]
+  set here [get_property [sta::find_pin $pin] slack_max]
+  if {![string is double -strict $here] || $here - $slack < 3.0} {
+    incr skew_seen
+    continue
+  }
+  set need [expr {$skew_margin - $slack}]
+  if {![dict exists $skew_need $register] || $need > [dict get $skew_need $register]} {
+    dict set skew_need $register $need
+  }
+}
+close $file
+set rooms [glob -nocomplain $::env(RESULTS_DIR)/5_closure_room_*_??.txt]
+if {[llength $rooms] != 4} {
+  utl::error FLW 1228 "the flat hold room lists of both modes at SS and FF are missing"
+}
+set tight [dict create]
+foreach list $rooms {
+  set file [open $list r]
+  foreach line [split [string trim [read $file]] "\n"] {
+    # Scan inputs are timed within the top alone, and the hold repair
+    # below mends them through this session's timing
+    set pin [lindex [split $line " "] 0]
+    if {$line ne "" && [file tail $pin] ne "SI"} {
+      dict set tight [file dirname $pin] 1
+    }
+  }
+  close $file
+}
+# The registers of each clock net that qualify, with their setup read here
+set skew_nets [dict create]
+set skew_left 0
+dict for {register need} $skew_need {
+  set inst [closure_inst $register]
+  if {$inst eq "NULL" || ![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+    utl::warn FLW 1229 [format "%s needs %.1f ps for setup read flat, and is no flip-flop of the top" $register $need]
+    incr skew_left
+    continue
+  }
+  if {[dict exists $tight $register]} {
+    utl::warn FLW 1229 [format "%s needs %.1f ps for setup read flat, and its hold read flat leaves no room for a later clock" \
+      $register $need]
+    incr skew_left
+    continue
+  }
+  # A register with a path from or to a die pin keeps its clock, since
+  # port skew holds the port registers to within 50 ps of their mean
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to [sta::find_pin $register/D]]] ||
+      [llength [find_timing_paths -from [sta::find_pin $register/CLK] -to [all_outputs]]]} {
+    utl::warn FLW 1229 [format "%s needs %.1f ps for setup read flat, and is a port register" $register $need]
+    incr skew_left
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set launched 1e6
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [sta::find_pin $register/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $slack]} {
+        set launched [expr {min($launched, $slack)}]
+      }
+    }
+  }
+  if {$clock eq "NULL" || $launched < 2 * $need} {
+    utl::warn FLW 1229 [format "%s needs %.1f ps for setup read flat, and the paths it launches leave %.1f ps" \
+      $register $need $launched]
+    incr skew_left
+    continue
+  }
+  dict lappend skew_nets [[$clock getNet] getName] $register
+}
+set skew_buffers 0
+set dbu [$block getDefUnits]
+dict for {net_name registers} $skew_nets {
+  set before [dict create]
+  foreach register $registers {
+    dict set before $register [get_property [sta::find_pin $register/D] slack_max]
+  }
+  foreach round {1 2 3} {
+    set sinks {}
+    set x 0
+    set y 0
+    foreach register $registers {
+      set iterm [[closure_inst $register] findITerm CLK]
+      lappend sinks $iterm
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set x [expr {$x + $sink_x / double($dbu) / [llength $registers]}]
+      set y [expr {$y + $sink_y / double($dbu) / [llength $registers]}]
+    }
+    incr skew_buffers
+    clock_buffer $sinks BUFx2_ASAP7_75t_R flat_setup_clock$skew_buffers [list $x $y]
+    set short 0
+    foreach register $registers {
+      set gain [expr {[get_property [sta::find_pin $register/D] slack_max] \
+        - [dict get $before $register]}]
+      if {$gain < [dict get $skew_need $register]} {
+        set short 1
+      }
+    }
+    if {!$short} break
+  }
+  foreach register $registers {
+    set gain [expr {[get_property [sta::find_pin $register/D] slack_max] \
+      - [dict get $before $register]}]
+    utl::info FLW 1230 [format "%s: clock %.1f ps later for a flat need of %.1f ps, %d buffers" $register $gain \
+      [dict get $skew_need $register] $round]
+  }
+}
+utl::info FLW 1231 [format "%d clock buffers for setup read flat on %d nets; %d registers left, %d pins read as short here" \
+  $skew_buffers [dict size $skew_nets] $skew_left $skew_seen]
 
 # Tie nets. The design repair leaves a tie cell's net alone, and a
 # spare group's single tie cell drove 30 cells across a slice's width, at a
@@ -292,16 +451,57 @@ proc flat_delay {cells} {
   }
   return $sums
 }
+# A pin below the flat margin takes a cell. So does a pin below the wider
+# sibling margin on a net where another load takes one, since that net is
+# then routed again with the rest, and its other loads see other wires: in
+# R69, 12 completion combiner registers on slice outputs whose other loads
+# had taken cells lost 6.6 to 10.3 ps of hold read flat at FF between the
+# base (+5.1 to +8.7 ps) and the routed closure (-2.1 to -0.1 ps), such as
+# 5.7 ps less wire delay and 2.0 ps more hold time at a sharper slew on
+# data_q[320] of slot 3, whose net fell from 16.1 to 13.1 fF. The flat
+# sessions list every pin within the sibling margin.
 set flat_margin [expr {double($::env(TOP_CLOSURE_FLAT_MARGIN))}]
+set sibling_margin [expr {double($::env(TOP_CLOSURE_FLAT_SIBLING_MARGIN))}]
 set flat_cells_added 0
 set flat_pins [lsort -unique [lmap key [dict keys $flat_slack] {lindex $key 0}]]
+proc flat_worst {pin_name} {
+  set worst 1e6
+  foreach corner {FF SS} {
+    if {[dict exists $::flat_slack [list $pin_name $corner]]} {
+      set worst [expr {min($worst, [dict get $::flat_slack [list $pin_name $corner]])}]
+    }
+  }
+  return $worst
+}
+set pin_margin [dict create]
+foreach pin_name $flat_pins {
+  if {[flat_worst $pin_name] < $flat_margin} {
+    dict set pin_margin $pin_name $flat_margin
+  }
+}
+set flat_core [dict size $pin_margin]
+foreach pin_name $flat_pins {
+  if {[dict exists $pin_margin $pin_name] || [flat_worst $pin_name] >= $sibling_margin} continue
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"] {
+    set load_name [get_full_name $load]
+    if {$load_name ne $pin_name && [dict exists $pin_margin $load_name] &&
+        [dict get $pin_margin $load_name] == $flat_margin} {
+      dict set pin_margin $pin_name $sibling_margin
+      break
+    }
+  }
+}
+utl::info FLW 1232 [format "%d pins below %.1f ps of hold read flat, %d more below %.1f ps beside them" \
+  $flat_core $flat_margin [expr {[dict size $pin_margin] - $flat_core}] $sibling_margin]
 set flat_count 0
 set flat_short 0
 foreach pin_name $flat_pins {
+  if {![dict exists $pin_margin $pin_name]} continue
+  set margin [dict get $pin_margin $pin_name]
   set need [dict create FF 0 SS 0]
   foreach corner {FF SS} {
     if {[dict exists $flat_slack [list $pin_name $corner]]} {
-      dict set need $corner [expr {$flat_margin - [dict get $flat_slack [list $pin_name $corner]]}]
+      dict set need $corner [expr {$margin - [dict get $flat_slack [list $pin_name $corner]]}]
     }
   }
   set pin [get_pins $pin_name]

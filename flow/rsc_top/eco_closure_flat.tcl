@@ -48,13 +48,27 @@ proc entry_pin {path slice} {
   return ""
 }
 
+# A top register whose data pins all keep this much hold read flat, in
+# both modes at SS and FF, may take a later clock for setup read flat
+# (eco_closure.tcl). Each session lists the top register pins with less.
+set room [setting FLAT_SKEW_ROOM 30]
+set room_file ""
+if {[info exists ::env(FLAT_ROOM_LIST)]} {
+  set room_file [open $::env(FLAT_ROOM_LIST) w]
+}
+
 set file [open $output w]
 set listed_pins {}
 set listed 0
 set unplaced 0
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max [expr {max($margin, $room)}] \
+                -group_path_count 1000000 -endpoint_path_count 1] {
   set end   [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
+  if {$room_file ne "" && $slack < $room && [string first / $end] > 0 && ![string match u_slice* $end]} {
+    puts $room_file [format "%s %.1f" $end $slack]
+  }
+  if {$slack >= $margin} continue
   if {[regexp {^(u_slice[0-9]+)/} $end -> slice]} {
     set pin [entry_pin $path $slice]
   } elseif {[string first / $end] > 0} {
@@ -72,8 +86,35 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   incr listed
 }
 close $file
+if {$room_file ne ""} {
+  close $room_file
+}
 puts [format "flat hold at %s in %s: %d endpoints within %.1f ps, %d without a top pin" \
         $corner $mode $listed $margin $unplaced]
+
+# Top registers short of setup read flat. The slices' views read the line
+# select paths from slice 3 through the line bus feedthroughs of all four
+# slices into the order scoreboard about 14 ps better than flat timing
+# (run R69: -11.1 ps flat at SS on 15 ready_hit registers, whose top cells
+# were already SLVT), so a setup repair through the views leaves them. The
+# func session at SS lists each top register data pin below the setup
+# margin, with its slack read flat; the closure gives those registers a
+# later clock where their hold allows.
+if {[info exists ::env(FLAT_SETUP_ENDS)]} {
+  set setup_margin [setting FLAT_SETUP_MARGIN 10]
+  set file [open $::env(FLAT_SETUP_ENDS) w]
+  set ends 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    if {[string first / $name] < 0 || [string match u_slice* $name]} continue
+    puts $file [format "%s %.1f" $name [get_property $path slack]]
+    incr ends
+  }
+  close $file
+  puts [format "flat setup at %s in %s: %d top register pins within %.1f ps" $corner $mode $ends $setup_margin]
+}
 
 # Setup read flat, of every pin that this list or the others name, since
 # the slices' views read some paths through all four slices with more setup
