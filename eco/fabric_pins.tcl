@@ -148,9 +148,11 @@ utl::info FLW 1108 "[llength $moved_nets] response pins moved"
 # slice's west half for the moved pins; on the rows nearest the pins,
 # R71's 594 buffers drew their current along the M1 and M2 rails of three
 # rows across those spans, and the sign-off read 11.7% of drop on VDD and
-# 14.2% on VSS there (limit 2.4%).
+# 14.2% on VSS there (limit 2.4%). On 32 rows, R73's sign-off read 2.57% on
+# VSS at a buffer in the middle of slice 3's span, where R72's base already
+# drops 6.8 mV; the same buffers moved onto 40 rows in a copy read 1.76%.
 set pin_buffer BUFx4f_ASAP7_75t_SL
-set pin_buffer_rows 32
+set pin_buffer_rows 40
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_bottom [[$block getCoreArea] yMin]
 set pin_buffers 0
