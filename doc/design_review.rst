@@ -609,3 +609,47 @@ each finding, and rows still marked open are not fixed.
        the pressure run at its sized 8 streams run in an extra bench.
        Control mutants 20 of 20, all 29 of 30 by the design's bench alone.
      - run R70
+   * - L33
+     - The slices' views give each output the latest of its internal paths,
+       and read the line select paths from slice 3 through the line bus
+       feedthroughs of all four slices into the order scoreboard's
+       ``ready_hit`` registers about 14 ps better than flat timing: the
+       closure's setup repair, which times the slices by their views, left
+       them at -11.1 ps read flat at SS on 15 registers, whose top cells
+       were already SLVT (run R69, ``make check-flat-timing``).
+     - moderate
+     - The closure's flat session at SS lists the top register pins below
+       10 ps of flat setup; a register that the views read at least 3 ps
+       better than flat timing, whose data pin keeps 30 ps of flat hold in
+       both modes at SS and FF and that has no path from or to a die pin,
+       takes a BUFx2 on its clock branch (``eco_closure.tcl``). The line
+       bus itself is inside the frozen slices.
+     - run R72
+   * - L34
+     - The closure's flat hold pre-pass reads the base before the closure
+       routes every net again. A net whose other loads take delay cells is
+       routed anew, and its remaining loads see other wires: 12 completion
+       combiner registers fed straight from slice 0's line outputs had +5.1
+       to +8.7 ps of flat hold at FF on the base and -2.1 to -0.1 ps after
+       the closure (run R69; on ``data_q[320]`` of slot 3 the net fell from
+       16.1 to 13.1 fF, 5.7 ps less wire delay and 2.0 ps more hold time at
+       the sharper slew).
+     - moderate
+     - A pin below 10 ps of flat hold on a net where another load takes a
+       delay cell takes one as well (764 pins beside 3,987 on R61's base).
+     - run R72
+   * - L35
+     - The fabric ECO's 594 pin buffers were legalised on the three rows
+       nearest the moved pins. The south channel's rows take their supply
+       from M5 stubs of the grid, which leave a span of about 50 um free in
+       the west half of slices 2 and 3 for the moved pins, so the buffers'
+       current ran along the M1 and M2 rails of three rows across those
+       spans: 11.7% of drop on VDD and 14.2% on VSS at the buffers (limit
+       2.4%), in R71's first full sign-off, where every other check
+       passed.
+     - serious
+     - The pin session places each buffer above its pin on one of 32 rows
+       of the channel in turn. The moved R71 database read 2.03% on VDD
+       (at the request table macro, as the base) and 1.59% on VSS with the
+       sign-off's ``ir`` check.
+     - runs R71, R73, R74

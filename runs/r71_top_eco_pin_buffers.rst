@@ -114,3 +114,41 @@ sign-off has not been run, so ``rsc_top_eco`` is not signed off.
 ``fab2_rsp_*`` and ``fab3_rsp_*`` pins, each 39.984 um west, and no other
 pin, and both pin maps equal the committed ``doc/pin_map_base.csv`` and
 ``doc/pin_map_eco.csv``.
+
+4. Full sign-off of the fourth pass
+===================================
+
+The full run (``signoff run signoff/rsc_top_eco.toml -j 6 --record``,
+``build/logs/s15_eco_signoff.log``, 79 minutes, alone on the machine but for
+flat timing probes) failed one check:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 11.725 % (at most 2.4), 82.1 mV at fabric_pin_buffer29769 (418.284, 1.08)
+         fail drop/VSS: 14.203 % (at most 2.4), 99.4 mV at fabric_pin_buffer29772 (418.932, 1.35)
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   figures: ... cell_area_um2=12344 wire_length_um=5.8357e+05 power_mw=279.36 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.001153 ...
+   SIGNOFF FAIL rsc_top_eco (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, among them lvs, equiv, frozen, slack, clocks,
+gatesim (24 of 24), drc and levels. The drop lies at the pin buffers: they
+sat on the three rows nearest the moved pins (y 0.54 to 1.62 um), x 305.9
+to 439.2 um, and the sign-off's voltage map read at most 4.5 mV over those
+rows in the base and up to 82.1 mV there in the ECO. The grid's M6 strap
+along the south edge reaches the channel's rows only through M5 stubs at
+x 302, 354, 365, 376, 389, 394 and 443 um (the spans between are kept free
+for the moved pins), so the 594 buffers, about 1.7 uW each in the sign-off
+workload, drew their current along the thin M1 and M2 rails of three rows
+across spans of about 50 um (review row L35). The supply shapes in that
+region are the same in the base and the ECO database (counted by layer).
+
+To judge a fix before another ECO pass, the buffers of the fourth pass's
+database were moved, in a scratch copy, onto 32 rows of the channel in turn
+above their pins and legalised (``build/scratch/s15/irtest``), and the
+sign-off's ``power`` and ``ir`` checks run on that copy alone
+(``--only power,ir``): VDD 2.03% at the request table macro, as in the
+base, and VSS 1.59% at a pin buffer; both pass. ``fabric_pins.tcl`` now
+places the buffers that way (run R73).

@@ -730,3 +730,23 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 in the window
      - 
      - 1,039 instances changed (1.29%): 594 pin buffers added, 445 resized; 594 die pins moved; third pass's sign-off failed parasitics (597 nets without wires); fourth pass: parasitics, slack, frozen, routing and electrical pass with --only, full sign-off not run
+   * - R72
+     - rsc_top
+     - closure ECO on R61's routed base with R66b's slice: flat lists to 10 ps, delay cells beside loads that take one (4,750 cells), a later clock for 18 scoreboard registers that the views read too well for setup, whole route on 12 threads, threshold stage; release run, full run with --record, make checks
+     - +4.7 (threshold stage's extraction; sign-off +4.73)
+     - 0.0
+     - +1.2 at FF (sign-off +1.16); flat -0.3 at FF on 1 endpoint
+     - 0
+     - 0
+     - 
+     - SIGNOFF PASS rsc_top, 31 passed, in the release run; flat setup +4.7 ps at SS (R69 -11.1), flat hold -0.3 ps at FF on 1 endpoint (R69 -2.1 on 12); two full runs with --record stopped by the kernel's out-of-memory killer with three runs side by side
+   * - R73
+     - rsc_top
+     - fabric pin and budget ECO on R72, pin buffers on 32 rows of the south channel
+     - +7.0 on the fabric paths at 550 ps (extracted, after 98 swaps)
+     - 
+     - +44.7 on the fabric paths
+     - 
+     - 0 in the window
+     - 
+     - 1,088 instances changed (1.34%); full sign-off stopped for memory after 21 checks passed and ir failed (2.57% on VSS, limit 2.4); the buffers moved onto 40 rows in a copy read 1.76%
