@@ -648,8 +648,11 @@ each finding, and rows still marked open are not fixed.
        2.4%), in R71's first full sign-off, where every other check
        passed.
      - serious
-     - The pin session places each buffer above its pin on one of 32 rows
-       of the channel in turn. The moved R71 database read 2.03% on VDD
-       (at the request table macro, as the base) and 1.59% on VSS with the
-       sign-off's ``ir`` check.
+     - Open. The pin session places each buffer above its pin on one of
+       32 rows of the channel in turn: 2.57% on VSS on R72 (run R73). On 40
+       rows the legaliser piled the buffers onto the highest rails, 3.63%
+       (run R74). Trials that moved the buffers in a copy without routing
+       them again read under 2% but cut the buffers' load and power, and
+       do not stand for a layout. A supply path into the middle of each
+       free span is not built.
      - runs R71, R73, R74

@@ -8,13 +8,13 @@ hardened copies of the line slice ``rsc_slice``, and it is built for 1.0 GHz at
 SS, 0.63 V and 100 C. Its function and ports are given in the RSC specification
 and the RSC interface document. This document gives what the chip needs to place,
 connect, time and test the block. Figures name the run that produced the
-database: run R69 (the closure ECO with hold read flat and the clock
-repeater of review row L30) for the top's base revision, run R66b for the
-slice and run R71 for the ECO revision. Figures marked R62 or R67 come from
-earlier closure databases of the same floorplan, clock tree and pins, and
-were not measured again on R69. Figures not measured again since name runs
-R38 (top) and R37 (slice), in the earlier outline where so marked. The
-slice and the top's base revision sign off (runs R70 and R69); what stays
+database: run R72 (the closure ECO with hold and setup read flat, design
+review rows L33 and L34) for the top's base revision, run R66b for the
+slice and run R73 for the ECO revision. Figures marked R62, R67 or R69 come
+from earlier closure databases of the same floorplan, clock tree and pins,
+and were not measured again on R72. Figures not measured again since name
+runs R38 (top) and R37 (slice), in the earlier outline where so marked.
+What signs off and what stays
 open is listed in the repository's README.
 
 
@@ -96,7 +96,7 @@ The slice's views are named under ``[[macro]]`` in the top's sign-off
 configuration. In the full sign-off run of run R38 its items ``lef``,
 ``liberty`` and ``model`` of ``rsc_slice`` passed, and so did ``corners``.
 ``levels`` passes once the slice's own run has passed on the same GDS (run
-R69). The top's LEF and
+R72). The top's LEF and
 Liberty are the views that chip integration uses most, and nothing checks them
 against the layout. They are written by the same commands as the slice's views,
 which the top's sign-off judges. A chip-level flat timing run over the top's
@@ -112,12 +112,13 @@ across the slices and mends those paths with delay cells (design review, row
 L28). Hold at the chip level must likewise be timed with the block's netlist
 and SPEF, not with its Liberty models.
 
-Read flat, run R69 still misses in ``func`` mode (``make
-check-flat-timing``): setup by 11.1 ps at SS on 15 order scoreboard
-registers whose path crosses all four slices' line bus feedthroughs, and
-hold by 2.1 ps at FF on 12 completion combiner registers fed straight from
-slice 0's line outputs. The top's sign-off, which times the slices by their
-views, passes both. Shift mode passes flat at SS and FF.
+Read flat, run R72 passes setup in both modes (+4.7 ps at SS in ``func``,
+where run R69 missed by 11.1 ps on 15 order scoreboard registers at the end
+of the line bus through all four slices, which now take a later clock) and
+misses hold by 0.3 ps at FF in ``func`` on one completion combiner register
+fed straight from slice 0's line output (R69: 2.1 ps on 12) (``make
+check-flat-timing``). The top's sign-off, which times the slices by their
+views, does not see either. Shift mode passes flat at SS and FF.
 
 1.3 Revisions
 -------------
@@ -156,14 +157,14 @@ included, is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with a
 load of 5 fF.
 
 The block's clock insertion delay is the mean arrival of ``clk`` at the top's
-registers. It is given below from the flat clock check of run R69
+registers. It is given below from the flat clock check of run R72
 (``make check-skew``), as a first estimate for the chip's tree (section 3.2).
 
 =======  ====================  ===========================
 corner   mean ``clk`` arrival  range over the top's flops
 =======  ====================  ===========================
-SS       819.3 ps              757.1 to 879.5 ps
-FF       519.6 ps              480.1 to 569.7 ps
+SS       819.7 ps              757.0 to 880.4 ps
+FF       520.0 ps              480.4 to 570.1 ps
 =======  ====================  ===========================
 
 The outputs below are gated by the core reset synchronizer. Their paths from it
@@ -312,15 +313,15 @@ the measured drops are listed below.
 ==================  ==============  ==================================  ==========
 level               limit per rail  measured                            run
 ==================  ==============  ==================================  ==========
-``rsc_top``         2.4%            2.03% ``VDD``, 1.45% ``VSS``        R69
+``rsc_top``         2.4%            2.03% ``VDD``, 1.44% ``VSS``        R72
 ``rsc_slice``       0.6%            0.50%, the worse rail               R39
-block               3%              up to 2.53%                         R69, R39
+block               3%              up to 2.53%                         R72, R39
 ==================  ==============  ==================================  ==========
 
 The measured drops are estimates, because the buffer and table macros have only
 the power that the project states for them (5 mW for each 64x256 and 3 mW for
-each 128x64 macro). The block drew 278.3 mW at TT, slices included, in the
-sign-off workload (run R69; 278.3 mW in run R67).
+each 128x64 macro). The block drew 278.5 mW at TT, slices included, in the
+sign-off workload (run R72; 278.3 mW in run R69).
 
 
 6 Keep-outs and routing layers
@@ -359,7 +360,7 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west edge
 through the top's registers, slices 0 to 3 and a register on ``clk`` in the east
 channel to ``scan_out[i]`` on the east edge. The chains are shifted in ``shift``
 mode, with ``scan_en`` and ``test_mode`` high and both clocks from one source at
-up to 100 MHz (RSC specification, section 9.4). Their lengths in run R69 are given
+up to 100 MHz (RSC specification, section 9.4). Their lengths in run R72 are given
 below.
 
 ===========================  ==============================
@@ -375,7 +376,7 @@ flip-flops off the chains    12
 controls every register's reset in ``shift`` mode. ``scan_en`` opens every clock
 gate. In ``func`` mode both must be held low. ``scan_out`` is driven by a
 rising-edge register on ``clk``. Each chain was shifted through every level on
-the final netlists of run R69 (``make check-scan``). No test patterns are
+the final netlists of run R72 (``make check-scan``). No test patterns are
 delivered.
 
 
@@ -397,17 +398,20 @@ views                             ``build/views/base``    ``build/views/eco``
 The moved response pins of slice 2 lie at x = 304.332 to 338.508 um and
 those of slice 3 at x = 398.796 to 432.972 um, in the west halves of their
 slices, which the floorplan keeps free for them. Each moved pin has a
-``BUFx4f_ASAP7_75t_SL`` buffer beside it inside the block, which drives the
+``BUFx4f_ASAP7_75t_SL`` buffer above it inside the block, on one of 32
+rows of the south channel in turn, which drives the
 40 um jog back to the base's port buffers, so the outside driver sees about
 the base's load. The ECO revision's map is committed as
 ``doc/pin_map_eco.csv``, written by ``scripts/pin_map.tcl`` from the final
-database (``make views``); run R71's map equals it. ``make pin-map-diff``
+database (``make views``); the maps of runs R71 and R73 equal it. ``make pin-map-diff``
 on the two maps lists exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*``
 pins, each 39.984 um (833 M5 tracks) west with its edge, layer and order
-kept, and no other pin (run R71).
+kept, and no other pin (runs R71 and R73).
 
-Run R71 builds the ECO revision on run R69's base: every fabric path meets
-550 ps in its extracted session (+8.4 ps setup), with 1,039 instances
-changed (1.29%). Its full sign-off has not been run, so the ECO revision is
-not signed off; the checks run on it alone (parasitics, slack, frozen,
-routing, electrical) are listed in its record.
+Run R73 builds the ECO revision on run R72's base: every fabric path meets
+550 ps in its extracted session (+7.0 ps setup), with 1,088 instances
+changed (1.34%). Its sign-off read 2.57% of IR drop on ``VSS`` at the pin
+buffers, against the top's share of 2.4%, so the ECO revision is not signed
+off. Run R74 placed the buffers on 40 rows of the channel and read 3.63%
+on ``VDD``; the flow is back at 32 rows, and the open item is listed in the
+README.

@@ -150,9 +150,14 @@ utl::info FLW 1108 "[llength $moved_nets] response pins moved"
 # rows across those spans, and the sign-off read 11.7% of drop on VDD and
 # 14.2% on VSS there (limit 2.4%). On 32 rows, R73's sign-off read 2.57% on
 # VSS at a buffer in the middle of slice 3's span, where R72's base already
-# drops 6.8 mV; the same buffers moved onto 40 rows in a copy read 1.76%.
+# drops 6.8 mV. On 40 rows (run R74) it read 3.63% on VDD and 3.32% on VSS:
+# the upper rows hold the base's delay cells, and the legaliser piled 35 of
+# the buffers of that span onto the highest rail (y 9.72 um). A copy of
+# R73 with its buffers moved onto 40 rows had read 1.76%, but moving cells
+# without routing them again cut their wires' load, and so their power, to
+# 0.39 mW from R74's 0.97 mW, so that trial did not stand for the layout.
 set pin_buffer BUFx4f_ASAP7_75t_SL
-set pin_buffer_rows 40
+set pin_buffer_rows 32
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_bottom [[$block getCoreArea] yMin]
 set pin_buffers 0

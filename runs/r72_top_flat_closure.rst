@@ -101,3 +101,43 @@ closure gave it. The pre-pass read -6.7 ps there on the base, and HB1's
 12.5 ps at FF would have left +5.8 ps, so the closure's route took 6.1 ps,
 more than the 5 ps margin. A slower threshold of HB1 does not exist, and a
 larger cell would need another route, so this miss stays open.
+
+5. Sign-off
+===========
+
+The closure database became the base revision of record
+(``build/logs/s15_after_closure.sh``: R69's moved to
+``build/rsc_top_r69/closure``; the base pin map written again equals
+``doc/pin_map_base.csv``). The release run (``signoff run
+signoff/rsc_top.toml --release -j 5 --out build/signoff-release/rsc_top``,
+``build/logs/s15_top_release.log``, 93 minutes beside the ECO and a second
+sign-off run) signs it off:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... cell_area_um2=12320 wire_length_um=5.6006e+05 power_mw=278.46 period_ns=1 setup_slack_ns=0.004731 hold_slack_ns=0.001164 ...
+   SIGNOFF PASS rsc_top: 31 passed; not applicable: frozen, antenna, faults
+
+Setup +4.73 ps at SS, hold +1.16 ps at FF (+9.0 ps at TT, +10.4 ps at SS),
+clock pin slew 57.07 ps at TT on ``scan_outlet15``, port skew 48.0 ps at FF
+on ``slices_active`` (45.7 ps at SS), IR drop 2.03% on VDD at the request
+table macro and 1.44% on VSS, 278.5 mW at TT, mutants 28 of 30 and 20 of 20
+control, coverage 99.78% and 99.36%. Two full runs with ``--record``
+started beside it were stopped by the kernel's out-of-memory killer, each
+when a third sign-off run was running (``dmesg``: the run's Python process,
+6.4 and 8.8 GB resident); a third attempt ran with two runs side by side.
+
+``make checks`` on R72 (``build/logs/s15_checks.log``, flat timing in
+section 4): scan shift 16 of 16 through the top (38,659 flops, 2,673
+cycles) and 16 of 16 in the slice alone; the slices clocked at +7.0, +5.1,
+-28.5 and -13.0 ps at SS against the top's mean of 819.7 ps (-3.7, -5.2,
+-31.4 and -18.9 ps at FF); SLVT 16.2% of 81,492 cells; channels 8.01 um;
+13 of 13 control outputs known after reset; the slice's utilisation fails
+as before (54.0%, pending).

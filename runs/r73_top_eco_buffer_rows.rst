@@ -58,4 +58,4 @@ so in R69's), and the buffers on 32 rows added 11.2 mV. The same 594
 buffers moved onto 40 rows of the channel in a copy of R73's database
 (``build/scratch/s15/irtest40``, ``--only power,ir``) read 2.03% on VDD at
 the request table macro, as the base, and 1.76% on VSS at a pin buffer;
-both pass. ``fabric_pins.tcl`` now uses 40 rows (commit 22dcf54, run R74).
+both pass. ``fabric_pins.tcl`` then used 40 rows (commit 22dcf54, run R74), whose layout read worse; that trial moved the cells without routing them again, which cut their power (R74 record).

@@ -750,3 +750,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 in the window
      - 
      - 1,088 instances changed (1.34%); full sign-off stopped for memory after 21 checks passed and ir failed (2.57% on VSS, limit 2.4); the buffers moved onto 40 rows in a copy read 1.76%
+   * - R74
+     - rsc_top
+     - fabric pin and budget ECO on R72, pin buffers on 40 rows of the south channel
+     - +4.4 on the fabric paths at 550 ps (extracted, after 96 swaps)
+     - 
+     - +44.7 on the fabric paths
+     - 
+     - 0 in the window
+     - 
+     - 1,068 instances changed (1.31%); --only power,ir,slack,parasitics,frozen,routing,electrical,lvs,equiv: 8 pass, ir 3.63% on VDD and 3.32% on VSS (worse than R73: buffers piled onto the highest rails); the flow goes back to 32 rows

@@ -1,0 +1,75 @@
+==============================================
+RSC release note: candidate for version 1.0
+==============================================
+
+This note describes what the repository holds as the candidate for version
+1.0 of RSC, the inbound read splitter and completion combiner of a PCIe 6.0
+x8 root port, and what stays open. It is a candidate, not a release: the
+release bar asks for one ``make signoff`` from a clean checkout whose
+verdicts and figures match the records, and that run has not been made (its
+stages take about 10 hours on the build machine, more than one working
+session). The figures below come from the runs named, on databases built
+stage by stage from the committed flow.
+
+1 Contents
+==========
+
+- RTL of the top and of the line slice (``rtl/``), frozen at commit dbcdf92
+  but for the top's setup change of review row L25 (commits acc1bbc,
+  baabd07 and 0bcea51). ``STREAMS`` is 8.
+- The self-checking bench, the reference model, the scan shift and
+  four-state benches (``tb/``), and the Murphi protocol models
+  (``model/``).
+- Constraints of both levels in both modes (``constraints/``) and the
+  fabric ECO's own constraints (``eco/rsc_top_eco.sdc``).
+- The OpenROAD-flow-scripts configurations and hooks of both levels
+  (``flow/``), with the closure ECO of the top (``make top-eco``) and the
+  fabric pin and budget ECO (``make eco``).
+- Sign-off configurations of the slice, the top's base revision and its
+  ECO revision (``signoff/``), with the locked limits and the list of open
+  items (``signoff/pending``).
+- The project's own checks (``scripts/``, ``make checks``), the pin maps
+  of both revisions (``doc/pin_map_base.csv``, ``doc/pin_map_eco.csv``)
+  and the integration notes (``doc/integration.rst``).
+
+2 Layouts and verdicts
+======================
+
+===================  ====================================  ======================================
+level or revision    layout                                sign-off
+===================  ====================================  ======================================
+``rsc_slice``        run R66b                              SIGNOFF PASS, full run (27 checks) and
+                                                           release run (28 checks), runs R70 and
+                                                           R70r
+``rsc_top`` base     run R72: closure ECO on R61's routed  SIGNOFF PASS in the release run, 31
+                     base with R66b's slice                checks (``build/logs/s15_top_release.log``)
+``rsc_top_eco``      run R73 on R72                        not signed off: ``ir`` 2.57% on VSS
+                                                           against 2.4%
+===================  ====================================  ======================================
+
+The top's base revision at SS, TT and FF (run R72, release run): setup
++4.73 ps at SS, hold +1.16 ps at FF, clock pin slew 57.07 ps at TT, port
+skew 48.0 ps at FF against 50, IR drop 2.03% on VDD and 1.44% on VSS, 278.5
+mW at TT in the sign-off workload, mutants 28 of 30 and 20 of 20 control,
+coverage 99.78% of lines and 99.36% of branches, gate-level simulation 24
+of 24. The project's own checks on R72 (``build/logs/s15_checks.log``,
+``s15_flat.log``): scan shift 16 of 16 chains, slices clocked within 40 ps
+of the top, SLVT 16.2%, channels 8.01 um, control outputs known after reset
+13 of 13, flat setup +4.7 ps at SS; flat hold -0.3 ps at FF on one
+endpoint (open).
+
+3 Open
+======
+
+The README's section "Open items" lists every open item with its figure
+and cause. In short:
+
+- The fabric ECO revision has no SIGNOFF PASS: IR drop of 2.57% on VSS at
+  its pin buffers against 2.4% (run R73; a wider spread in run R74 read
+  worse), and no release run.
+- Flat hold across the levels misses by 0.3 ps at FF on one completion
+  combiner register (R72).
+- The slice's routed utilisation is 54.01% against 54%, and its placed
+  utilisation 49.2% against the 46 to 49% window of ``check_floorplan``.
+- No clean ``make signoff`` has been run, so the release records cannot
+  yet be compared with one.
