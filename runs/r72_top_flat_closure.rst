@@ -132,7 +132,11 @@ table macro and 1.44% on VSS, 278.5 mW at TT, mutants 28 of 30 and 20 of 20
 control, coverage 99.78% and 99.36%. Two full runs with ``--record``
 started beside it were stopped by the kernel's out-of-memory killer, each
 when a third sign-off run was running (``dmesg``: the run's Python process,
-6.4 and 8.8 GB resident); a third attempt ran with two runs side by side.
+6.4 and 8.8 GB resident); a third attempt, with two runs side by side
+(``build/logs/s15_top_signoff_c.log``), had passed every check up to
+``sdc`` and was still in ``mutants``, ``drc`` and ``rtl`` when the session's
+records were written, so ``runs/signoff.csv`` still holds R69's figures for
+``rsc_top``.
 
 ``make checks`` on R72 (``build/logs/s15_checks.log``, flat timing in
 section 4): scan shift 16 of 16 through the top (38,659 flops, 2,673

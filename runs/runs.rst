@@ -732,7 +732,7 @@ and DRC columns are empty where no global or detailed route ran.
      - 1,039 instances changed (1.29%): 594 pin buffers added, 445 resized; 594 die pins moved; third pass's sign-off failed parasitics (597 nets without wires); fourth pass: parasitics, slack, frozen, routing and electrical pass with --only, full sign-off not run
    * - R72
      - rsc_top
-     - closure ECO on R61's routed base with R66b's slice: flat lists to 10 ps, delay cells beside loads that take one (4,750 cells), a later clock for 18 scoreboard registers that the views read too well for setup, whole route on 12 threads, threshold stage; release run, full run with --record, make checks
+     - closure ECO on R61's routed base with R66b's slice: flat lists to 10 ps, delay cells beside loads that take one (4,750 cells), a later clock for 18 scoreboard registers that the views read too well for setup, whole route on 12 threads, threshold stage; release run, make checks; the full run with --record did not finish in the session
      - +4.7 (threshold stage's extraction; sign-off +4.73)
      - 0.0
      - +1.2 at FF (sign-off +1.16); flat -0.3 at FF on 1 endpoint

@@ -9,65 +9,72 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top of run R69, the closure ECO's final database, in
-the outline of the RTL freeze, 489.456 x 222.480 um (`make
-floorplan-picture`): the four line slices in a row, the two request table
-macros at the west edge, the top's own cells coloured by unit in the west
-column, the delay cells for hold read flat among the other top cells (the
-grey rows along the slices' south edges are those on the fabric response
-inputs), and the pin groups on the die edges (root port and fabric pins on
-the south edge). The routed top of run R38 in the earlier outline is
-`runs/top_routed.png`.
+The picture shows the top of run R72, the closure ECO's final database, in
+the outline of the RTL freeze, 489.456 x
+222.480 um (`make floorplan-picture`): the four line slices in a row, the
+two request table macros at the west edge, the top's own cells coloured by
+unit in the west column, the delay cells for hold read flat among the other
+top cells (the grey rows along the slices' south edges are those on the
+fabric response inputs), and the pin groups on the die edges (root port and
+fabric pins on the south edge). The routed top of run R38 in the earlier
+outline is `runs/top_routed.png`.
 
-**Status.** Both levels' base revisions sign off: the slice with SIGNOFF
-PASS in its full run and in its release run (run R66b's layout, runs R70
-and R70r), the top with SIGNOFF PASS in its full run (run R69, levels
-included). The fabric ECO revision is not signed off yet (run R71, below).
-The project's own checks pass but for flat timing across the levels (setup
--11.1 ps at SS on 15 scoreboard registers, hold -2.1 ps at FF on 12
-completion combiner registers, run R69), the slice's routed utilisation
-(54.01% against 54%) and its placed utilisation (49.2% against the 46 to 49%
-window of `check_floorplan`).
+**Status.** Both levels' base revisions sign off, in full runs and in
+release runs: the slice with SIGNOFF PASS (run R66b's layout, runs R70 and
+R70r), the top with SIGNOFF PASS in its release run (run R72, 31 checks,
+`levels` among them). The fabric ECO revision is not signed off: its last
+full run failed `ir` alone (run R71), the run on R72 failed `ir` by 0.17%
+on VSS before it was stopped (run R73), and a wider spread of its pin
+buffers read worse (run R74). The project's own checks pass but for flat hold by 0.3
+ps at FF on one completion combiner register (run R72), the slice's routed
+utilisation (54.01% against 54%) and its placed utilisation (49.2% against
+the 46 to 49% window of `check_floorplan`). No clean `make signoff` from an
+empty build has been run.
 
 - Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
   (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
   PASS, 28 checks passed, in its release run** (`signoff run --release`,
-  same log). Its own bench now builds the top at 32 streams, so that it
+  same log). Its own bench builds the top at 32 streams, so that it
   reaches every value of the slice's 5-bit stream fields; it catches 20 of
-  20 control mutants and 29 of 30 over all modules, where it caught 13 of
-  20 at 8 streams (run R70, review row L32). The incremental ECO of R66
-  added 62 delay cells at the fabric response inputs (review rows L27 and
-  L29): hold +2.5 ps at FF, setup +0.03 ps at SS. The cells take the routed
-  slice 1.7 um2 over 54% of its free core.
-- Top, base revision (run R69: the closure ECO on R61's routed base, with
-  R66b's slice): **SIGNOFF PASS, 30 checks passed**, `levels` among them
-  (`build/logs/s14_top_signoff_b.log`, with `--record`; a first full run
-  failed `levels` alone, since it ran while the slice's own run rewrote the
-  report that `levels` reads). The
-  closure reads hold flat across the slices before its repair and gave
-  4,016 pins a delay cell (review row L28), keeps 100 ps of setup on the
-  slices' fabric inputs for the ECO, and gave `slices_active`'s clock pin,
-  which failed R67's sign-off at 61.07 ps of slew, a repeater halfway along
-  its 86 um branch (review row L30). Setup 0.0 ps at SS on the scan lockup
-  latch that borrows into its open phase, +3.04 ps on register paths; hold
-  +1.15 ps at FF; clock pin slew 57.07 ps at TT; port skew 48.0 ps at FF
-  (at most 50; `slices_active`'s register is now the latest port register);
-  IR drop 2.03% on VDD; 278.3 mW at TT; DRC in the 226 windows the deck ran,
-  LVS trace, equivalence, the comparison with the RTL, gate-level
-  simulation 24 of 24, bench, coverage and mutants pass. Flat hold now
-  misses by 2.1 ps at FF on 12 endpoints and flat setup by 11.1 ps at SS on
-  15 (open items).
-- Top, ECO revision (run R71, on R69): **not signed off**; its full
-  sign-off has not been run. The pin session no longer calls the
-  resizer's repair, which stopped on EST-0104 (review row L31): it steps the
-  base's delay cells down and swaps thresholds on the fabric response
-  paths, puts a buffer beside each moved pin, and routes again any net that
-  lost its wire. The fourth pass meets every fabric path at 550 ps
-  extracted (+8.4 ps after 83 threshold swaps) with 1,039 instances changed
-  (1.29%, 594 pin buffers added, 445 cells resized, none moved) and 594 die
-  pins moved; `signoff --only parasitics,slack,frozen,routing,electrical`
-  on it passes all five (SIGNOFF PARTIAL, 5 passed). The third pass's full sign-off had failed
-  `parasitics` on 597 unchanged nets that lost their wires.
+  20 control mutants and 29 of 30 over all modules (run R70, review row
+  L32). The incremental ECO of R66 added 62 delay cells at the fabric
+  response inputs (review rows L27 and L29): hold +2.5 ps at FF, setup
+  +0.03 ps at SS. The cells take the routed slice 1.7 um2 over 54% of its
+  free core.
+- Top, base revision (run R72: the closure ECO on R61's routed base, with
+  R66b's slice): **SIGNOFF PASS, 31 checks passed, in the release run**
+  (`signoff run signoff/rsc_top.toml --release`,
+  `build/logs/s15_top_release.log`); the full run with `--record`
+  had not finished when this was written (two earlier attempts were
+  stopped by the kernel's out-of-memory killer with three sign-off runs
+  side by side), so `runs/signoff.csv` still holds R69's figures for
+  `rsc_top`. The closure reads hold and setup flat across the
+  slices before its repair: 4,750 pins take a delay cell for flat hold,
+  764 of them because another load of their net takes one (review row
+  L34), and 18 order scoreboard registers that the slices' views read too
+  well for setup take a later clock through one BUFx2 each branch (review
+  row L33). It keeps 100 ps of setup on the slices' fabric inputs for the
+  ECO and a repeater halfway along `slices_active`'s 86 um clock branch
+  (review row L30). Setup +4.73 ps at SS; hold +1.16 ps at FF; clock pin
+  slew 57.07 ps at TT (`scan_outlet15`); port skew 48.0 ps at FF
+  (`slices_active`, limit 50); IR drop 2.03% on VDD and 1.44% on VSS; 278.5
+  mW at TT; DRC in the 226 windows the deck ran, LVS trace, equivalence,
+  the comparison with the RTL, gate-level simulation 24 of 24, coverage
+  and mutants (28 of 30, 20 of 20 control) pass. Flat setup now passes
+  (+4.7 ps at SS; R69 -11.1 ps), flat hold misses by 0.3 ps at FF on one
+  endpoint (R69: -2.1 ps on 12).
+- Top, ECO revision: **not signed off**. Run R71 (on R69) passed every
+  check of its full sign-off but `ir`: its 594 pin buffers sat on the three
+  rows nearest the moved pins, where the channel's rails are fed only from
+  M5 stubs about 50 um apart, and read 11.7% on VDD and 14.2% on VSS
+  (review row L35). Run R73 (on R72) spreads them over 32 rows of the
+  channel and reads 2.57% on VSS against 2.4%; 21 checks had passed (lvs,
+  equiv, frozen, slack and gatesim among them) when it was stopped for
+  memory. Run R74 spread them over 40 rows, and the legaliser piled them
+  onto the highest rails: 3.63% on VDD. A supply path into the middle of
+  each free span is not built. R73: fabric paths +7.0 ps at 550 ps
+  extracted, 1,088 instances changed (1.34%: 594 pin buffers added, 494
+  cells resized, none moved or removed), 594 die pins moved and no other.
 
 ## Targets and results
 
@@ -80,37 +87,37 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 |---|---|---|---|
 | setup, slice, sign-off (extracted) | WNS >= 0 | +0.03 ps at SS (`fab_rsp_data[128]` through its new delay cell; R59c: +1.1 ps) | R66b, R59c |
 | hold, slice, sign-off | >= 0 at every corner | +2.5 ps at FF, +13.7 ps at TT, +15.9 ps at SS, both modes (R59c: -9.4 ps at FF on 31 fabric response inputs) | R66b, R59c |
-| setup, top, sign-off (extracted, slice views) | WNS >= 0 | 0.0 ps at SS on the scan lockup latch after `slices_active` (borrowing), +3.04 ps on register paths after the closure's threshold swaps (R67: +3.8 ps; R61's routed base -11.3 ps; R38: -53.9 ps on 1,021 endpoints) | R69, R67 |
-| hold, top, sign-off | >= 0 at every corner | +1.15 ps at FF, +9.4 ps at TT, +11.7 ps at SS, both modes (R67: +0.35 ps at FF) | R69, R67 |
-| setup and hold, flat across both levels | >= 0 | **not met**: setup -11.1 ps at SS in func on 15 scoreboard registers (R67: -12.4 ps); hold -2.1 ps at FF in func on 12 combiner registers (R67: +0.4 ps), +11.7 ps at SS; shift passes (+23.8 ps at SS, +2.7 ps at FF); with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins | R69, R66b |
+| setup, top, sign-off (extracted, slice views) | WNS >= 0 | +4.73 ps at SS after the closure's threshold swaps (R69: 0.0 ps on a borrowing latch, +3.04 ps on register paths; R61's routed base -11.3 ps; R38: -53.9 ps on 1,021 endpoints) | R72, R69 |
+| hold, top, sign-off | >= 0 at every corner | +1.16 ps at FF, +9.0 ps at TT, +10.4 ps at SS, both modes (R69: +1.15 ps at FF) | R72, R69 |
+| setup and hold, flat across both levels | >= 0 | **hold not met by 0.3 ps**: setup +4.7 ps at SS in func (R69: -11.1 ps on 15 scoreboard registers); hold -0.3 ps at FF in func on 1 combiner register (R69: -2.1 ps on 12), +10.4 ps at SS; shift passes (+19.8 ps at SS, +2.9 ps at FF); with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins | R72, R66b |
 | setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps (R59's global route -21.1 ps) | R54c, R59 |
 | setup, top, placed | trial goal WNS >= -50 ps | 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R61, R60 |
 | setup, top, after the tree and repair / global route and repair | WNS >= 0 | 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R61 |
 | global route overflow | 0 | slice 0; top 0 | R59, R61 |
-| detailed route | 0 violations | slice 0 on the changed nets in each of its 7 ECO windows (one crop artefact told apart, review row L29); top 0 after the closure's whole route (1 h 33 min on 12 threads, 33.5 GB); ECO 0 in its window | R66b, R69, R71 |
-| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes (R66a's two open nets mended); top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R66b, R69 |
-| top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +6.9, +5.1, -28.6 and -13.1 ps at SS (-3.8, -5.2, -31.4 and -18.9 ps at FF) against the top's mean | R69 |
-| port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | slice passes; top 48.0 ps at FF (`slices_active`), 45.3 ps at SS | R66b, R69 |
-| clock pin slew | at most 60 ps at TT | top 57.07 ps (`scan_outlet15`; R67: 61.07 ps on `slices_active`) | R69, R67 |
-| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | fourth pass on R69: +8.4 ps setup and +44.9 ps hold on the fabric paths in its extracted session; `slack` passes (42 of 42, `--only`), full sign-off not run (R68 on R67: -44.4 ps) | R71 |
-| ECO: instances added, moved, resized or removed | at most 5% of the top's | 1,039 of 80,759 (1.29%): 594 pin buffers added, 445 cells resized, none moved or removed; 594 die pins moved, and no other pin (`make pin-map-diff`) | R71 |
-| SLVT share | <= 32% | slice 9.6% (routed, 39,125 cells), top 16.3% (routed, 80,753 cells) | R66b, R69 |
+| detailed route | 0 violations | slice 0 on the changed nets in each of its 7 ECO windows (one crop artefact told apart, review row L29); top 0 after the closure's whole route (1 h 22 min on 12 threads, 33.1 GB); ECO 0 in its window | R66b, R72, R73 |
+| DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes (R66a's two open nets mended); top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R66b, R72 |
+| top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +7.0, +5.1, -28.5 and -13.0 ps at SS (-3.7, -5.2, -31.4 and -18.9 ps at FF) against the top's mean | R72 |
+| port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | slice passes; top 48.0 ps at FF (`slices_active`), 45.7 ps at SS | R66b, R72 |
+| clock pin slew | at most 60 ps at TT | top 57.07 ps (`scan_outlet15`; R67: 61.07 ps on `slices_active`) | R72, R67 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | on R72: +7.0 ps setup and +44.7 ps hold on the fabric paths in its extracted session, `slack` passes in its stopped sign-off (R73); on R69: +8.4 ps, and the full sign-off passes every check but `ir` (R71); R68 on R67: -44.4 ps | R73, R71 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | 1,088 (1.34%): 594 pin buffers added, 494 cells resized, none moved or removed; 594 die pins moved, and no other pin (`make pin-map-diff`); R71: 1,039 (1.29%) | R73, R71 |
+| SLVT share | <= 32% | slice 9.6% (routed, 39,125 cells), top 16.2% (routed, 81,492 cells) | R66b, R72 |
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.45% on VSS on the bump feed points of the frozen outline | R66b, R69 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision **2.57% on VSS** at its pin buffers on 32 rows (R73; R71 on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R73, R74 |
 | throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
 | bench runs | 12 of 12 | 12 of 12 at both levels | R51, R36 |
-| gate-level simulation | every run | slice 22 of 22 items (own bench at 32 streams); top 24 of 24 items on the final netlist | R70, R69 |
-| coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% by its own bench | R69, R70 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20; slice 29 of 30 (survivor 22) and 20 of 20 by its own bench at 32 streams (R66b's release run: 13 of 20 control at 8 streams) | R69, R70 |
-| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R69 |
-| control outputs known after reset | all | 13 of 13 | R69 (make checks) |
+| gate-level simulation | every run | slice 22 of 22 items (own bench at 32 streams); top 24 of 24 items on the final netlist | R70, R72 |
+| coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% by its own bench | R72, R70 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20 (R72's release run); slice 29 of 30 (survivor 22) and 20 of 20 by its own bench at 32 streams (R66b's release run: 13 of 20 control at 8 streams) | R72, R70 |
+| scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R72 |
+| control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 80,753 placed cells after the closure, 4,016 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells; 61,557 after synthesis | R69 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells; 61,557 after synthesis | R72 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
-| power | | top 278.3 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R69, R70 |
+| power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
 `STREAMS` is 8, the value in the accepted range that comes nearest the planned
@@ -150,16 +157,16 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (24 minutes, 1,410 s, 11 of 11 steps, on a clean clone of 9a36fad, with the slice's bench at 32 streams and its extra bench at 8, beside the top's sign-off on 7 jobs and an ECO session on 4; 20 minutes, 1,179 s, on a clean clone of fbc09a2 beside a slice sign-off on 6 jobs; 21 minutes, 1,255 s, on a clean clone of 9b5d9b0 beside the top's sign-off on 7 jobs; 20 minutes, 1,217 s, on a clean clone of ecfa197 beside two sign-off runs on 12 jobs; 18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (32 minutes, 1,943 s, 11 of 11 steps, on a clean clone of 6c8527c at low priority beside the top's 12-thread detailed route; 24 minutes, 1,410 s, 11 of 11 steps, on a clean clone of 9a36fad, with the slice's bench at 32 streams and its extra bench at 8, beside the top's sign-off on 7 jobs and an ECO session on 4; 20 minutes, 1,179 s, on a clean clone of fbc09a2 beside a slice sign-off on 6 jobs; 21 minutes, 1,255 s, on a clean clone of 9b5d9b0 beside the top's sign-off on 7 jobs; 20 minutes, 1,217 s, on a clean clone of ecfa197 beside two sign-off runs on 12 jobs; 18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: by default the incremental form (run R66), threshold swaps, then delay cells and resized cells from extracted parasitics, each corner's port budgets counted from sign-off's register at that corner, and the changed nets routed in windows of the slice; `SLICE_ECO=threshold` stops after the threshold swaps on the same wires (runs R37 and R59), `SLICE_ECO=repair` routes the whole slice again |
-| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, a buffer beside each moved pin, the base's delay cells stepped down and threshold swaps on the fabric paths, the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64 and R71) |
+| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, a buffer above each moved pin on one of 32 rows of the south channel in turn, the base's delay cells stepped down and threshold swaps on the fabric paths, the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64 and R71) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
-| `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short, slew, setup and hold repair on extracted parasitics, a repeater for a register alone at the end of a long clock net, every wire routed again from the global routes by the stock stages, the last setup and hold misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R69) |
+| `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short (and beside a load of the same net that takes one), a later clock for top registers that the slices' views read too well for setup, slew, setup and hold repair on extracted parasitics, a repeater for a register alone at the end of a long clock net, every wire routed again from the global routes by the stock stages, the last setup and hold misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R72) |
 | `make signoff` | every level to GDS, the top's closure ECO and the full sign-off, the fabric ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
@@ -184,7 +191,7 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points (written by `flow/rsc_top/feed_points.tcl`) and the pending list |
 | `scripts/` | the project's own checks (floorplan, scan shift, flat timing, clock arrival, targets, four-state simulation, the ECO's changed instances), the layout and floorplan pictures, and the hand-off view and pin map scripts |
-| `doc/` | specification, interface, integration notes with the base revision's pin map (generated by `make views`), design review and protocol model check |
+| `doc/` | specification, interface, integration notes with the base revision's pin map (generated by `make views`), design review, protocol model check and the release note (a candidate for version 1.0) |
 | `runs/` | run table and records |
 
 ## Open items
@@ -192,41 +199,53 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- Flat timing across the levels (R69, `make checks`): setup -11.1 ps at SS
-  in func on 15 order scoreboard registers (`ready_hit`), whose path runs
-  from slice 3's line select through the line bus feedthroughs of all four
-  slices; the top's part of it is four SLVT cells, and the slices' views
-  read it about 14 ps better than flat timing does, so the closure, which
-  repairs setup through the views, leaves it. Hold -2.1 ps at FF in func
-  on 12 completion combiner registers fed straight from slice 0's line
-  outputs: the closure's flat pre-pass reads the base before the closure's
-  whole route, and its 5 ps margin did not cover what the route changed.
-  Both are the project's own check; the sign-off times the slices by their
-  views and does not judge flat timing. Not yet built: setup repair in the
-  closure against setup read flat on the paths from the slices, and a
-  wider flat hold margin.
-- Fabric ECO revision (R71): no full sign-off of the fourth pass, which
-  meets the fabric budget at 550 ps and passes `parasitics`, `slack`,
-  `frozen`, `routing` and `electrical` when run alone; `drc`, `lvs`,
-  `equiv`, `rtl`, `gatesim`, `clocks`, `levels` and the rest were not run
-  on it. The global routes' estimate of the moved pins' jogs was 27 to 43
-  ps short of the extracted figure before the pin buffers; the pin session
-  works to 30 ps of margin for that reason. Why the pin session took the
-  wires off 597 unchanged nets was not traced.
+- Flat hold across the levels (R72, `make check-flat-timing`): -0.3 ps at
+  FF in func on one completion combiner register
+  (`g_bus[1].g_slot[1].data_q[308]`), fed straight from slice 0's line
+  output through the HB1 cell that the closure gave it for the -6.7 ps its
+  flat pre-pass read on the base; the closure's whole route then took 6.1
+  ps of the cell's 12.5, more than the 5 ps margin. RVT is HB1's slowest
+  threshold, so the threshold stage cannot mend it without another route.
+  The sign-off times the slices by their views and does not judge flat
+  timing. Flat setup passes (+4.7 ps at SS) since the later clock of
+  review row L33.
+- Fabric ECO revision: no SIGNOFF PASS. R71's full sign-off failed `ir`
+  alone (11.7% on VDD, 14.2% on VSS at the pin buffers); R73's, on R72
+  with the buffers on 32 rows, read 2.57% on VSS (limit 2.4) and was
+  stopped for memory after 21 checks had passed; drc, rtl, mutants,
+  clocks, sdc and levels did not finish on R73. Run R74, with the buffers
+  on 40 rows, read 3.63% on VDD and 3.32% on VSS (`--only`, 8 other checks
+  passed): the upper rows hold the base's delay cells, and the legaliser
+  piled the buffers onto the highest rails. A trial that moved R73's
+  buffers onto 40 rows in a copy read 1.76%, but moving cells without
+  routing them again cut their power by more than half, so it did not
+  stand for a layout. The flow is back at 32 rows; a supply path into the
+  middle of each free span is not built. The global routes' estimate of the
+  moved pins' jogs was 27 to 43 ps short of the extracted figure before the
+  pin buffers; the pin session works to 30 ps of margin for that reason.
+  Why the pin session takes the wires off about 600 unchanged nets (597 in
+  R71, 629 in R73) was not traced; they are routed again.
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
-- The top's `--release` run has not been made on R69.
+- The ECO revision's `--release` run has not been made.
+- R72's full sign-off with `--record` has not finished (R72 signs off in
+  its release run), so `runs/signoff.csv` holds R69's figures for
+  `rsc_top`.
 - No clean `make signoff` from an empty build has been run. Its stages take
   about 10 hours on this machine (slice about 2 hours with its ECO, the top's
   base about 3 hours, its closure about 2, the fabric ECO about 1, the
   sign-offs about 1 hour each for the top and its ECO),
-  more than one working session here. R69's base databases are R61's
+  more than one working session here. R72's base databases are R61's
   (built before the fixes to `outlet_clock.tcl` of commit de70e71 and to
   `reset_place.tcl` of commit fe95b64); a clean build places
   `slices_active` in the west column, where the closure's clock repeater
-  step finds nothing.
+  step finds nothing. The release note (`doc/release.rst`) describes a
+  candidate for version 1.0 for that reason.
+- Three sign-off runs of the top side by side exceed the machine's 47 GB:
+  the kernel stopped a third run twice in the session of R72. Two at a
+  time fit.
 - Margins are thin: slice setup +0.03 ps (a fabric response input through
-  its new delay cell), top hold +1.15 ps at FF, port skew 48.0 ps at FF on
+  its new delay cell), top hold +1.16 ps at FF, port skew 48.0 ps at FF on
   `slices_active`'s register, whose clock the new repeater made the latest.
 - The slice's timing models give each output the latest clock-to-output
   of its internal paths, so they read hold through the slice too well
