@@ -6,7 +6,7 @@ ECO_RESULTS = $(TOP_WORK)/results/asap7/rsc_top/eco
 # The ECO starts from the signed base revision, the closure ECO's result
 ECO_BASE    = $(TOP_CLOSURE_RESULTS)
 ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco ECO_BASE_VARIANT=$(notdir $(ECO_BASE))
-ECO_INPUTS  = $(TOP_ROOT)/eco/fabric_pins.tcl $(TOP_ROOT)/eco/fabric_timing.tcl $(TOP_ROOT)/eco/rsc_top_eco.sdc $(TOP_SDC) \
+ECO_INPUTS  = $(TOP_ROOT)/eco/fabric_pins.tcl $(TOP_ROOT)/eco/channel_supply.tcl $(TOP_ROOT)/eco/fabric_timing.tcl $(TOP_ROOT)/eco/rsc_top_eco.sdc $(TOP_SDC) \
               $(TOP_ROOT)/flow/rsc_top/geometry.tcl
 
 .PHONY: eco eco-changes

@@ -10,6 +10,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow rsc_top geometry.tcl]
 source [file join $eco_dir fabric_timing.tcl]
 source [file join $eco_dir window_route.tcl]
+source [file join $eco_dir channel_supply.tcl]
 
 # The base revision is the closure ECO's final database (variant closure)
 set base_variant $::env(ECO_BASE_VARIANT)
@@ -131,6 +132,10 @@ foreach slice {2 3} {
 }
 utl::info FLW 1108 "[llength $moved_nets] response pins moved"
 
+# Supply stubs in the gaps between the moved pins (channel_supply.tcl),
+# while the moved nets have no wires
+channel_supply_stubs $block {2 3} $moving_names
+
 # Each moved pin gets a buffer beside it, ahead of the port net's loads,
 # so that the 40 um jog back to the base's port buffers is driven from
 # inside the top and not by the outside driver (a BUFx2 in the
@@ -156,6 +161,8 @@ utl::info FLW 1108 "[llength $moved_nets] response pins moved"
 # R73 with its buffers moved onto 40 rows had read 1.76%, but moving cells
 # without routing them again cut their wires' load, and so their power, to
 # 0.39 mW from R74's 0.97 mW, so that trial did not stand for the layout.
+# The spans now take supply stubs between the moved pins (above), and the
+# buffers stay on 32 rows.
 set pin_buffer BUFx4f_ASAP7_75t_SL
 set pin_buffer_rows 32
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
