@@ -25,13 +25,14 @@ gds   = "build/rsc_top/results/asap7/rsc_top/eco/6_final.gds"
 # ============================================================================
 
 # The ECO moves the fab2_rsp_* and fab3_rsp_* die pins on the south edge,
-# routes their nets again and gives some port buffers a faster threshold
-# voltage. Every cell, the four slices among them, keeps its place and
-# connections, and the pins keep their edge and order.
+# adds a buffer above each moved pin and M5 supply stubs between them,
+# routes the changed nets again, steps down delay cells and gives some port
+# buffers a faster threshold voltage. Every base cell, the four slices among
+# them, keeps its place, and the pins keep their edge and order.
 [frozen]
 start  = "build/rsc_top/results/asap7/rsc_top/closure/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pin_order", "outline"]
-reason = "the fabric pin ECO changes die pin places, the wires of their nets and port buffer threshold voltages only"
+reason = "the fabric pin ECO changes die pin places and the wires of their nets, adds a buffer at each moved pin, steps down delay cells and swaps threshold voltages on the fabric paths, and adds M5 supply stubs between the moved pins"
 
 # ============================================================================
 # Macros and cell models
