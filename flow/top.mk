@@ -77,6 +77,7 @@ TOP_CLOSURE_ORFS    = $(TOP_ORFS) FLOW_VARIANT=closure \
                       TOP_CLOSURE_HOLD_MARGIN=$(TOP_CLOSURE_HOLD_MARGIN) \
                       TOP_CLOSURE_FLAT_MARGIN=$(TOP_CLOSURE_FLAT_MARGIN) \
                       TOP_CLOSURE_FLAT_SIBLING_MARGIN=$(TOP_CLOSURE_FLAT_SIBLING_MARGIN) \
+                      TOP_CLOSURE_FLAT_SIZE_MARGIN=$(TOP_CLOSURE_FLAT_SIZE_MARGIN) \
                       TOP_CLOSURE_FLAT_SETUP_MARGIN=$(TOP_CLOSURE_FLAT_SETUP_MARGIN) \
                       TOP_CLOSURE_FABRIC_RESERVE=$(TOP_CLOSURE_FABRIC_RESERVE) \
                       TOP_CLOSURE_TNS_PERCENT=$(TOP_CLOSURE_TNS_PERCENT) \
@@ -112,6 +113,10 @@ top-eco: $(TOP_CLOSURE_RESULTS)/6_final.gds
 # sibling margin.
 TOP_CLOSURE_FLAT_MARGIN  ?= 5
 TOP_CLOSURE_FLAT_SIBLING_MARGIN ?= 10
+# Hold read flat in ps that a pin below the flat margin is given by its
+# cell, beyond its miss: the whole route after the closure took up to 6.8
+# ps from such a pin in R72
+TOP_CLOSURE_FLAT_SIZE_MARGIN ?= 8
 # Setup in ps, read flat at SS, below which a top register takes a later
 # clock where its hold read flat has room (eco_closure.tcl)
 TOP_CLOSURE_FLAT_SETUP_MARGIN ?= 10

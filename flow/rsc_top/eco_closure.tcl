@@ -460,7 +460,16 @@ proc flat_delay {cells} {
 # 5.7 ps less wire delay and 2.0 ps more hold time at a sharper slew on
 # data_q[320] of slot 3, whose net fell from 16.1 to 13.1 fF. The flat
 # sessions list every pin within the sibling margin.
+#
+# A pin below the flat margin takes a cell sized for the wider size margin,
+# since the whole route after the closure changes the wires of the cell's
+# nets: in R72, with cells sized for 5 ps, the route took up to 6.8 ps of
+# flat hold at FF from 8 of 3,963 such pins (all HB1 cells on combiner
+# registers of bus 1), and data_q[308] of slot 1 missed by 0.3 ps; the
+# route took 3.4 ps or less from 99% of them (a flat session on R72's
+# final netlists against the closure's pre-pass lists).
 set flat_margin [expr {double($::env(TOP_CLOSURE_FLAT_MARGIN))}]
+set size_margin [expr {max($flat_margin, double($::env(TOP_CLOSURE_FLAT_SIZE_MARGIN)))}]
 set sibling_margin [expr {double($::env(TOP_CLOSURE_FLAT_SIBLING_MARGIN))}]
 set flat_cells_added 0
 set flat_pins [lsort -unique [lmap key [dict keys $flat_slack] {lindex $key 0}]]
@@ -474,9 +483,11 @@ proc flat_worst {pin_name} {
   return $worst
 }
 set pin_margin [dict create]
+set core_pins [dict create]
 foreach pin_name $flat_pins {
   if {[flat_worst $pin_name] < $flat_margin} {
-    dict set pin_margin $pin_name $flat_margin
+    dict set pin_margin $pin_name $size_margin
+    dict set core_pins $pin_name 1
   }
 }
 set flat_core [dict size $pin_margin]
@@ -484,15 +495,14 @@ foreach pin_name $flat_pins {
   if {[dict exists $pin_margin $pin_name] || [flat_worst $pin_name] >= $sibling_margin} continue
   foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"] {
     set load_name [get_full_name $load]
-    if {$load_name ne $pin_name && [dict exists $pin_margin $load_name] &&
-        [dict get $pin_margin $load_name] == $flat_margin} {
+    if {$load_name ne $pin_name && [dict exists $core_pins $load_name]} {
       dict set pin_margin $pin_name $sibling_margin
       break
     }
   }
 }
-utl::info FLW 1232 [format "%d pins below %.1f ps of hold read flat, %d more below %.1f ps beside them" \
-  $flat_core $flat_margin [expr {[dict size $pin_margin] - $flat_core}] $sibling_margin]
+utl::info FLW 1232 [format "%d pins below %.1f ps of hold read flat, sized for %.1f ps, %d more below %.1f ps beside them" \
+  $flat_core $flat_margin $size_margin [expr {[dict size $pin_margin] - $flat_core}] $sibling_margin]
 set flat_count 0
 set flat_short 0
 foreach pin_name $flat_pins {
