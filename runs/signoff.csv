@@ -18,20 +18,20 @@ rsc_slice,wire_length_um,448755
 rsc_top,bench_fetch_latency_cycles,4
 rsc_top,bench_head_to_beat_cycles,11
 rsc_top,bench_throughput_pct,99.87
-rsc_top,cell_area_um2,12276.6
+rsc_top,cell_area_um2,12319.8
 rsc_top,core_area_um2,108630
 rsc_top,die_area_um2,108894
 rsc_top,excepted_endpoints,2618
 rsc_top,exceptions,15
-rsc_top,hold_slack_ns,0.001153
+rsc_top,hold_slack_ns,0.001164
 rsc_top,max_delays_ns,16
 rsc_top,multicycles,5
 rsc_top,period_ns,1
-rsc_top,power_mw,278.33
-rsc_top,setup_slack_ns,0
+rsc_top,power_mw,278.456
+rsc_top,setup_slack_ns,0.004731
 rsc_top,synth_cells,61557
 rsc_top,timed_endpoints,61700
-rsc_top,wire_length_um,559218
+rsc_top,wire_length_um,560057
 rsc_top_eco,bench_fetch_latency_cycles,4
 rsc_top_eco,bench_head_to_beat_cycles,11
 rsc_top_eco,bench_throughput_pct,99.87
