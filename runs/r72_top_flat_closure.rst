@@ -135,8 +135,20 @@ when a third sign-off run was running (``dmesg``: the run's Python process,
 6.4 and 8.8 GB resident); a third attempt, with two runs side by side
 (``build/logs/s15_top_signoff_c.log``), had passed every check up to
 ``sdc`` and was still in ``mutants``, ``drc`` and ``rtl`` when the session's
-records were written, so ``runs/signoff.csv`` still holds R69's figures for
-``rsc_top``.
+records were written, and ended with the session.
+
+The full run with ``--record`` was made in the next session, beside one
+other sign-off run and a layout run (``signoff run signoff/rsc_top.toml -j
+5 --record`` from a checkout of commit 72b764a,
+``build/logs/s16_top_record.log``, 87 minutes), and signs it off with the
+same figures; ``runs/signoff.csv`` holds them:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4650 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=12320 wire_length_um=5.6006e+05 power_mw=278.46 period_ns=1 setup_slack_ns=0.004731 hold_slack_ns=0.001164 ...
+   SIGNOFF PASS rsc_top: 30 passed; not applicable: frozen, antenna, faults, record
 
 ``make checks`` on R72 (``build/logs/s15_checks.log``, flat timing in
 section 4): scan shift 16 of 16 through the top (38,659 flops, 2,673

@@ -292,7 +292,10 @@ Each item below is also a row of `signoff/pending` or of the design review
   `flow/common/scan_stitch.tcl`, the setup and hold rounds of
   `eco_threshold.tcl`, whose tests differ, and the collection of the cells
   on paths within a setup margin in the slice's `eco_threshold.tcl`, its
-  `eco_incremental.tcl` and the top's `eco_closure_threshold.tcl`.
+  `eco_incremental.tcl` and the top's `eco_closure_threshold.tcl`; and the
+  extent of a channel supply stub (from its crossed rails and straps) in the
+  base's `supply_mesh.tcl` and the fabric ECO's `channel_supply.tcl`, kept
+  twice since the base's scripts stay as they were for the ECO.
 - The five reset pipeline registers are kept apart through synthesis, but
   they sit with the rest of the reset control in the west column rather than
   beside their slices (review row L24).
