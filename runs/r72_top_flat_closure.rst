@@ -157,3 +157,29 @@ cycles) and 16 of 16 in the slice alone; the slices clocked at +7.0, +5.1,
 -31.4 and -18.9 ps at FF); SLVT 16.2% of 81,492 cells; channels 8.01 um;
 13 of 13 control outputs known after reset; the slice's utilisation fails
 as before (54.0%, pending).
+
+6. What the route took from the delay cells
+===========================================
+
+To size the margin of the next closure, a flat session on R72's final
+netlists and SPEF listed every top pin within 40 ps of hold at FF in func
+(``eco_closure_flat.tcl`` with ``FLAT_TOP_DIR`` at the closure database and
+``FLAT_HOLD_MARGIN=40``, 3 threads, 3 min 34 s, 4.5 GB,
+``build/logs/s16_r72_final_flat_func_FF.log``), and
+``scripts/flat_hold_loss.py`` set each pin's final figure against its
+pre-pass figure on the base plus its cells' delay at FF from the closure's
+table (``build/logs/s16_flat_hold_loss.log``):
+
+.. code-block:: text
+
+   4750 delay cell chains, 4012 with a cell pin as load, 3961 on pre-pass pins with a final figure, 2 not in the final list
+   loss at FF in ps: largest 6.8, 99th percentile 3.4, median -1.8; over 5 ps 8, over 3 ps 54, gains 3071
+     6.8  u_completion_combiner/g_bus[1].g_slot[1].data_q[324]$_DFF_P_/D  base -3.4  HB1xp67_ASAP7_75t_R  predicted 9.1  final 2.3
+     6.1  u_completion_combiner/g_bus[1].g_slot[1].data_q[308]$_DFF_P_/D  base -6.7  HB1xp67_ASAP7_75t_R  predicted 5.8  final -0.3
+
+The route gave most pins hold back (median 1.8 ps), but took more than 5 ps
+from 8 pins, every one an HB1 cell on a completion combiner register of bus
+1. The closure now sizes each cell of a pin below the 5 ps margin for 8 ps
+(``TOP_CLOSURE_FLAT_SIZE_MARGIN``, commit 72d6286); which pins take a cell
+is unchanged. The bus data pins of the slices (cell loads written as bus
+ports in the netlist, 738 chains) are not counted by the script.

@@ -464,7 +464,7 @@ proc flat_delay {cells} {
 # A pin below the flat margin takes a cell sized for the wider size margin,
 # since the whole route after the closure changes the wires of the cell's
 # nets: in R72, with cells sized for 5 ps, the route took up to 6.8 ps of
-# flat hold at FF from 8 of 3,963 such pins (all HB1 cells on combiner
+# flat hold at FF from 8 of 3,961 such pins (all HB1 cells on combiner
 # registers of bus 1), and data_q[308] of slot 1 missed by 0.3 ps; the
 # route took 3.4 ps or less from 99% of them (a flat session on R72's
 # final netlists against the closure's pre-pass lists).
