@@ -10,7 +10,7 @@ and the RSC interface document. This document gives what the chip needs to place
 connect, time and test the block. Figures name the run that produced the
 database: run R72 (the closure ECO with hold and setup read flat, design
 review rows L33 and L34) for the top's base revision, run R66b for the
-slice and run R73 for the ECO revision. Figures marked R62, R67 or R69 come
+slice and run R75 for the ECO revision. Figures marked R62, R67 or R69 come
 from earlier closure databases of the same floorplan, clock tree and pins,
 and were not measured again on R72. Figures not measured again since name
 runs R38 (top) and R37 (slice), in the earlier outline where so marked.
@@ -314,6 +314,7 @@ the measured drops are listed below.
 level               limit per rail  measured                            run
 ==================  ==============  ==================================  ==========
 ``rsc_top``         2.4%            2.03% ``VDD``, 1.44% ``VSS``        R72
+``rsc_top``, ECO    2.4%            2.03% ``VDD``, 1.44% ``VSS``        R75
 ``rsc_slice``       0.6%            0.50%, the worse rail               R39
 block               3%              up to 2.53%                         R72, R39
 ==================  ==============  ==================================  ==========
@@ -321,7 +322,8 @@ block               3%              up to 2.53%                         R72, R39
 The measured drops are estimates, because the buffer and table macros have only
 the power that the project states for them (5 mW for each 64x256 and 3 mW for
 each 128x64 macro). The block drew 278.5 mW at TT, slices included, in the
-sign-off workload (run R72; 278.3 mW in run R69).
+sign-off workload (run R72; 278.3 mW in run R69), and 279.5 mW in the ECO
+revision (run R75).
 
 
 6 Keep-outs and routing layers
@@ -403,15 +405,19 @@ rows of the south channel in turn, which drives the
 40 um jog back to the base's port buffers, so the outside driver sees about
 the base's load. The ECO revision's map is committed as
 ``doc/pin_map_eco.csv``, written by ``scripts/pin_map.tcl`` from the final
-database (``make views``); the maps of runs R71 and R73 equal it. ``make pin-map-diff``
+database (``make views``); the maps of runs R71, R73 and R75 equal it. ``make pin-map-diff``
 on the two maps lists exactly the 594 ``fab2_rsp_*`` and ``fab3_rsp_*``
 pins, each 39.984 um (833 M5 tracks) west with its edge, layer and order
-kept, and no other pin (runs R71 and R73).
+kept, and no other pin (runs R71, R73 and R75).
 
-Run R73 builds the ECO revision on run R72's base: every fabric path meets
-550 ps in its extracted session (+7.0 ps setup), with 1,088 instances
-changed (1.34%). Its sign-off read 2.57% of IR drop on ``VSS`` at the pin
-buffers, against the top's share of 2.4%, so the ECO revision is not signed
-off. Run R74 placed the buffers on 40 rows of the channel and read 3.63%
-on ``VDD``; the flow is back at 32 rows, and the open item is listed in the
-README.
+Inside the block, the ECO revision also adds 14 M5 supply stubs in the
+south channel, in the gaps between the moved pins (7 under each of slices 2
+and 3, alternately ``VDD`` and ``VSS``), each joined to every rail of its
+net below it and to the channel's M6 straps. Without them the pin buffers'
+current ran along the rails up to 25 um to the nearest stub, and the ECO
+revision read 2.57% of IR drop on ``VSS`` (run R73).
+
+Run R75 builds the ECO revision on run R72's base: every fabric path meets
+550 ps in its extracted session (+3.7 ps setup), with 1,077 instances
+changed (1.32%), and its IR drop is the base's: 2.03% on ``VDD`` at the
+request table macro and 1.44% on ``VSS`` (section 5 gives the shares).

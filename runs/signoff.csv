@@ -35,17 +35,17 @@ rsc_top,wire_length_um,560057
 rsc_top_eco,bench_fetch_latency_cycles,4
 rsc_top_eco,bench_head_to_beat_cycles,11
 rsc_top_eco,bench_throughput_pct,99.87
-rsc_top_eco,cell_area_um2,12344.2
+rsc_top_eco,cell_area_um2,12387.4
 rsc_top_eco,core_area_um2,108630
 rsc_top_eco,die_area_um2,108894
 rsc_top_eco,excepted_endpoints,2618
 rsc_top_eco,exceptions,15
-rsc_top_eco,hold_slack_ns,0.001153
+rsc_top_eco,hold_slack_ns,0.002501
 rsc_top_eco,max_delays_ns,16
 rsc_top_eco,multicycles,5
 rsc_top_eco,period_ns,1
-rsc_top_eco,power_mw,279.361
-rsc_top_eco,setup_slack_ns,0
-rsc_top_eco,synth_cells,80753
+rsc_top_eco,power_mw,279.46
+rsc_top_eco,setup_slack_ns,0.004731
+rsc_top_eco,synth_cells,81492
 rsc_top_eco,timed_endpoints,61700
-rsc_top_eco,wire_length_um,583573
+rsc_top_eco,wire_length_um,585612
