@@ -648,11 +648,29 @@ each finding, and rows still marked open are not fixed.
        2.4%), in R71's first full sign-off, where every other check
        passed.
      - serious
-     - Open. The pin session places each buffer above its pin on one of
+     - Fixed. The pin session places each buffer above its pin on one of
        32 rows of the channel in turn: 2.57% on VSS on R72 (run R73). On 40
        rows the legaliser piled the buffers onto the highest rails, 3.63%
        (run R74). Trials that moved the buffers in a copy without routing
        them again read under 2% but cut the buffers' load and power, and
-       do not stand for a layout. A supply path into the middle of each
-       free span is not built.
-     - runs R71, R73, R74
+       do not stand for a layout. Once the pins have moved, the gaps
+       between them are free on M5, and ``eco/channel_supply.tcl`` puts a
+       supply stub in each, built as the base's channel stubs are, before
+       the changed nets are routed: 14 stubs with 260 rail via stacks, and
+       the ECO revision reads the base's 2.03% on VDD and 1.44% on VSS; its
+       full sign-off passes (run R75).
+     - runs R71, R73, R74, R75
+   * - L36
+     - The closure sized each delay cell for flat hold to leave 5 ps over
+       the pre-pass miss, and its whole route then took up to 6.8 ps from
+       such pins: 8 of 3,961 pins lost more than 5 ps, each an HB1 cell on
+       a completion combiner register of bus 1, and ``data_q[308]`` of slot
+       1 ended at -0.3 ps at FF (run R72; ``scripts/flat_hold_loss.py`` on a
+       flat session of R72's final netlists, 99% of the pins lost 3.4 ps or
+       less and most gained).
+     - moderate
+     - Open for R72, whose route is not redone. The closure now sizes the
+       cell of a pin below the 5 ps flat margin for 8 ps
+       (``TOP_CLOSURE_FLAT_SIZE_MARGIN``); which pins take a cell is
+       unchanged. No closure has run with it yet.
+     - run R72

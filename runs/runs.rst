@@ -739,7 +739,7 @@ and DRC columns are empty where no global or detailed route ran.
      - 0
      - 0
      - 
-     - SIGNOFF PASS rsc_top, 31 passed, in the release run; flat setup +4.7 ps at SS (R69 -11.1), flat hold -0.3 ps at FF on 1 endpoint (R69 -2.1 on 12); two full runs with --record stopped by the kernel's out-of-memory killer with three runs side by side
+     - SIGNOFF PASS rsc_top, 31 passed, in the release run; flat setup +4.7 ps at SS (R69 -11.1), flat hold -0.3 ps at FF on 1 endpoint (R69 -2.1 on 12); two full runs with --record stopped by the kernel's out-of-memory killer with three runs side by side; the full run with --record in the next session: SIGNOFF PASS, 30 passed
    * - R73
      - rsc_top
      - fabric pin and budget ECO on R72, pin buffers on 32 rows of the south channel
@@ -760,3 +760,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 0 in the window
      - 
      - 1,068 instances changed (1.31%); --only power,ir,slack,parasitics,frozen,routing,electrical,lvs,equiv: 8 pass, ir 3.63% on VDD and 3.32% on VSS (worse than R73: buffers piled onto the highest rails); the flow goes back to 32 rows
+   * - R75
+     - rsc_top
+     - fabric pin and budget ECO on R72, pin buffers on 32 rows, 14 M5 supply stubs between the moved pins
+     - +3.7 on the fabric paths at 550 ps (extracted, after 103 swaps; sign-off +4.73 overall)
+     - 
+     - +44.7 on the fabric paths (sign-off +2.50 at FF)
+     - 
+     - 0 in the window
+     - 
+     - 1,077 instances changed (1.32%); SIGNOFF PASS rsc_top_eco, 30 passed (--record); IR 2.03% on VDD and 1.44% on VSS, as the base (R73 without stubs: 2.57% on VSS)

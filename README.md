@@ -21,15 +21,15 @@ outline is `runs/top_routed.png`.
 
 **Status.** Both levels' base revisions sign off, in full runs and in
 release runs: the slice with SIGNOFF PASS (run R66b's layout, runs R70 and
-R70r), the top with SIGNOFF PASS in its release run (run R72, 31 checks,
-`levels` among them). The fabric ECO revision is not signed off: its last
-full run failed `ir` alone (run R71), the run on R72 failed `ir` by 0.17%
-on VSS before it was stopped (run R73), and a wider spread of its pin
-buffers read worse (run R74). The project's own checks pass but for flat hold by 0.3
+R70r), the top with SIGNOFF PASS in its full run with `--record` (30
+checks) and in its release run (31 checks, `levels` among them; run R72).
+The fabric ECO revision signs off in its full run with `--record` (run
+R75, 30 checks): supply stubs between the moved pins brought its IR drop
+back to the base's. The project's own checks pass but for flat hold by 0.3
 ps at FF on one completion combiner register (run R72), the slice's routed
 utilisation (54.01% against 54%) and its placed utilisation (49.2% against
 the 46 to 49% window of `check_floorplan`). No clean `make signoff` from an
-empty build has been run.
+empty build has finished: one is under way (see the open items).
 
 - Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
   (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
@@ -44,11 +44,9 @@ empty build has been run.
 - Top, base revision (run R72: the closure ECO on R61's routed base, with
   R66b's slice): **SIGNOFF PASS, 31 checks passed, in the release run**
   (`signoff run signoff/rsc_top.toml --release`,
-  `build/logs/s15_top_release.log`); the full run with `--record`
-  had not finished when this was written (two earlier attempts were
-  stopped by the kernel's out-of-memory killer with three sign-off runs
-  side by side), so `runs/signoff.csv` still holds R69's figures for
-  `rsc_top`. The closure reads hold and setup flat across the
+  `build/logs/s15_top_release.log`), and **SIGNOFF PASS, 30 checks
+  passed**, in its full run with `--record` (`build/logs/s16_top_record.log`,
+  figures in `runs/signoff.csv`). The closure reads hold and setup flat across the
   slices before its repair: 4,750 pins take a delay cell for flat hold,
   764 of them because another load of their net takes one (review row
   L34), and 18 order scoreboard registers that the slices' views read too
@@ -63,18 +61,19 @@ empty build has been run.
   and mutants (28 of 30, 20 of 20 control) pass. Flat setup now passes
   (+4.7 ps at SS; R69 -11.1 ps), flat hold misses by 0.3 ps at FF on one
   endpoint (R69: -2.1 ps on 12).
-- Top, ECO revision: **not signed off**. Run R71 (on R69) passed every
-  check of its full sign-off but `ir`: its 594 pin buffers sat on the three
-  rows nearest the moved pins, where the channel's rails are fed only from
-  M5 stubs about 50 um apart, and read 11.7% on VDD and 14.2% on VSS
-  (review row L35). Run R73 (on R72) spreads them over 32 rows of the
-  channel and reads 2.57% on VSS against 2.4%; 21 checks had passed (lvs,
-  equiv, frozen, slack and gatesim among them) when it was stopped for
-  memory. Run R74 spread them over 40 rows, and the legaliser piled them
-  onto the highest rails: 3.63% on VDD. A supply path into the middle of
-  each free span is not built. R73: fabric paths +7.0 ps at 550 ps
-  extracted, 1,088 instances changed (1.34%: 594 pin buffers added, 494
-  cells resized, none moved or removed), 594 die pins moved and no other.
+- Top, ECO revision (run R75, on R72): **SIGNOFF PASS, 30 checks
+  passed** (`signoff run signoff/rsc_top_eco.toml --record`,
+  `build/logs/s16_eco_signoff.log`, figures in `runs/signoff.csv`); its
+  release run had not finished when this was written. The 594 moved pins'
+  buffers sit above them on 32 rows of the south channel, and 14 M5
+  supply stubs in the gaps between the moved pins feed the channel's rails
+  (review row L35; `eco/channel_supply.tcl`): IR drop 2.03% on VDD and
+  1.44% on VSS, as the base (R73 without the stubs: 2.57% on VSS; R71
+  with the buffers on 3 rows: 14.2%). Fabric paths +3.7 ps at 550 ps in
+  the ECO's extracted session; sign-off setup +4.73 ps at SS and hold
+  +2.50 ps at FF; 1,077 instances changed (1.32%: 594 pin buffers added,
+  483 cells resized, none moved or removed), 594 die pins moved and no
+  other (`make pin-map-diff`).
 
 ## Targets and results
 
@@ -99,12 +98,12 @@ by its Liberty views; the flat figures read both netlists and their SPEF.
 | top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +7.0, +5.1, -28.5 and -13.0 ps at SS (-3.7, -5.2, -31.4 and -18.9 ps at FF) against the top's mean | R72 |
 | port registers against their mean | within 50 ps (ASAP7 rule of the sign-off) | slice passes; top 48.0 ps at FF (`slices_active`), 45.7 ps at SS | R66b, R72 |
 | clock pin slew | at most 60 ps at TT | top 57.07 ps (`scan_outlet15`; R67: 61.07 ps on `slices_active`) | R72, R67 |
-| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | on R72: +7.0 ps setup and +44.7 ps hold on the fabric paths in its extracted session, `slack` passes in its stopped sign-off (R73); on R69: +8.4 ps, and the full sign-off passes every check but `ir` (R71); R68 on R67: -44.4 ps | R73, R71 |
-| ECO: instances added, moved, resized or removed | at most 5% of the top's | 1,088 (1.34%): 594 pin buffers added, 494 cells resized, none moved or removed; 594 die pins moved, and no other pin (`make pin-map-diff`); R71: 1,039 (1.29%) | R73, R71 |
+| ECO: fabric paths at 550 ps, sign-off (extracted) | setup and hold >= 0 | on R72: +3.7 ps setup and +44.7 ps hold on the fabric paths in its extracted session; the full sign-off passes, setup +4.73 ps at SS and hold +2.50 ps at FF over all paths (R75; R73 without stubs: +7.0 ps); on R69: +8.4 ps (R71); R68 on R67: -44.4 ps | R75, R73, R71 |
+| ECO: instances added, moved, resized or removed | at most 5% of the top's | 1,077 (1.32%): 594 pin buffers added, 483 cells resized, none moved or removed; 594 die pins moved, and no other pin (`make pin-map-diff`); R73: 1,088 (1.34%); R71: 1,039 (1.29%) | R75, R73, R71 |
 | SLVT share | <= 32% | slice 9.6% (routed, 39,125 cells), top 16.2% (routed, 81,492 cells) | R66b, R72 |
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision **2.57% on VSS** at its pin buffers on 32 rows (R73; R71 on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R73, R74 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision 2.03% on VDD and 1.44% on VSS with supply stubs between the moved pins (R75; R73 without them: 2.57% on VSS; R71 with the buffers on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R75, R73 |
 | throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
 | fetch latency | <= 7 cycles | 4 cycles | R51 |
 | head line to first beat | <= 12 cycles | 11 cycles | R51 |
@@ -163,7 +162,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: by default the incremental form (run R66), threshold swaps, then delay cells and resized cells from extracted parasitics, each corner's port budgets counted from sign-off's register at that corner, and the changed nets routed in windows of the slice; `SLICE_ECO=threshold` stops after the threshold swaps on the same wires (runs R37 and R59), `SLICE_ECO=repair` routes the whole slice again |
-| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, a buffer above each moved pin on one of 32 rows of the south channel in turn, the base's delay cells stepped down and threshold swaps on the fabric paths, the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64 and R71) |
+| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, M5 supply stubs in the gaps between the moved pins (`eco/channel_supply.tcl`), a buffer above each moved pin on one of 32 rows of the south channel in turn, the base's delay cells stepped down and threshold swaps on the fabric paths, the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64, R71 and R75) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
 | `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short (and beside a load of the same net that takes one), a later clock for top registers that the slices' views read too well for setup, slew, setup and hold repair on extracted parasitics, a repeater for a register alone at the end of a long clock net, every wire routed again from the global routes by the stock stages, the last setup and hold misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R72) |
@@ -208,42 +207,40 @@ Each item below is also a row of `signoff/pending` or of the design review
   threshold, so the threshold stage cannot mend it without another route.
   The sign-off times the slices by their views and does not judge flat
   timing. Flat setup passes (+4.7 ps at SS) since the later clock of
-  review row L33.
-- Fabric ECO revision: no SIGNOFF PASS. R71's full sign-off failed `ir`
-  alone (11.7% on VDD, 14.2% on VSS at the pin buffers); R73's, on R72
-  with the buffers on 32 rows, read 2.57% on VSS (limit 2.4) and was
-  stopped for memory after 21 checks had passed; drc, rtl, mutants,
-  clocks, sdc and levels did not finish on R73. Run R74, with the buffers
-  on 40 rows, read 3.63% on VDD and 3.32% on VSS (`--only`, 8 other checks
-  passed): the upper rows hold the base's delay cells, and the legaliser
-  piled the buffers onto the highest rails. A trial that moved R73's
-  buffers onto 40 rows in a copy read 1.76%, but moving cells without
-  routing them again cut their power by more than half, so it did not
-  stand for a layout. The flow is back at 32 rows; a supply path into the
-  middle of each free span is not built. The global routes' estimate of the
-  moved pins' jogs was 27 to 43 ps short of the extracted figure before the
-  pin buffers; the pin session works to 30 ps of margin for that reason.
-  Why the pin session takes the wires off about 600 unchanged nets (597 in
-  R71, 629 in R73) was not traced; they are routed again.
+  review row L33. A flat session on R72's final netlists shows that the
+  route took more than 5 ps from 8 of 3,961 pins with delay cells (at most
+  6.8 ps); the closure now sizes those cells for 8 ps (review row L36),
+  which no closure has run with yet.
+- Fabric ECO revision: the global routes' estimate of the moved pins'
+  jogs was 27 to 43 ps short of the extracted figure before the pin
+  buffers; the pin session works to 30 ps of margin for that reason. Why
+  the pin session takes the wires off about 600 unchanged nets (597 in
+  R71, 629 in R73, 621 in R75) was not traced; they are routed again.
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
-- The ECO revision's `--release` run has not been made.
-- R72's full sign-off with `--record` has not finished (R72 signs off in
-  its release run), so `runs/signoff.csv` holds R69's figures for
-  `rsc_top`.
-- No clean `make signoff` from an empty build has been run. Its stages take
-  about 10 hours on this machine (slice about 2 hours with its ECO, the top's
-  base about 3 hours, its closure about 2, the fabric ECO about 1, the
-  sign-offs about 1 hour each for the top and its ECO),
-  more than one working session here. R72's base databases are R61's
-  (built before the fixes to `outlet_clock.tcl` of commit de70e71 and to
-  `reset_place.tcl` of commit fe95b64); a clean build places
-  `slices_active` in the west column, where the closure's clock repeater
-  step finds nothing. The release note (`doc/release.rst`) describes a
-  candidate for version 1.0 for that reason.
+- The ECO revision's `--release` run (R75) had not finished when this was
+  written.
+- No clean `make signoff` from an empty build has finished. Its stages
+  take about 10 hours on this machine (slice about 2 hours with its ECO,
+  the top's base about 3 hours, its closure about 2, the fabric ECO about
+  1, the sign-offs about 1.5 hours each for the top and its ECO), more than
+  one working session here. One was started on an empty build at commit
+  fbd09f3 (run R76, `SLICE_THREADS=8 TOP_THREADS=8`); the kernel's
+  out-of-memory killer stopped its slice detailed route when a sign-off
+  run started beside it, and it was started again in the same folder at
+  commit 87ef3a3 (`TOP_THREADS=12`), from the slice's global route; the
+  commits between touch no stage that had run. It goes on in the next
+  session. R72's base databases are R61's (built before the fixes to
+  `outlet_clock.tcl` of commit de70e71 and to `reset_place.tcl` of commit
+  fe95b64); a clean build places `slices_active` in the west column, where
+  the closure's clock repeater step finds nothing. The release note
+  (`doc/release.rst`) describes a candidate for version 1.0 for that
+  reason.
 - Three sign-off runs of the top side by side exceed the machine's 47 GB:
   the kernel stopped a third run twice in the session of R72. Two at a
-  time fit.
+  time fit, but not beside a detailed route: the slice's (17 GB) was
+  stopped beside two (R76). The top's detailed route takes 33 GB and
+  needs the machine to itself.
 - Margins are thin: slice setup +0.03 ps (a fabric response input through
   its new delay cell), top hold +1.16 ps at FF, port skew 48.0 ps at FF on
   `slices_active`'s register, whose clock the new repeater made the latest.
