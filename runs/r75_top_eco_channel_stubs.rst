@@ -114,3 +114,12 @@ the fabric paths read better), hold +2.50 ps at FF (the base +1.16 ps),
 clock pin slew 57.07 ps at TT, port skew 48.1 ps at FF on
 ``slices_active``, IR drop 2.03% on VDD and 1.44% on VSS, 279.5 mW at TT.
 ``runs/signoff.csv`` holds these figures for ``rsc_top_eco``.
+
+The release run (``signoff run signoff/rsc_top_eco.toml --release -j 4
+--out build/signoff-release/rsc_top_eco``, ``build/logs/s16_eco_release.log``,
+1 h 40 min beside the clean build of run R76) gives the same figures:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rsc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults

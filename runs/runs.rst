@@ -769,4 +769,14 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 0 in the window
      - 
-     - 1,077 instances changed (1.32%); SIGNOFF PASS rsc_top_eco, 30 passed (--record); IR 2.03% on VDD and 1.44% on VSS, as the base (R73 without stubs: 2.57% on VSS)
+     - 1,077 instances changed (1.32%); SIGNOFF PASS rsc_top_eco, 30 passed (--record) and 31 passed (--release); IR 2.03% on VDD and 1.44% on VSS, as the base (R73 without stubs: 2.57% on VSS)
+   * - R76
+     - rsc_slice, rsc_top
+     - make signoff on a clean clone with an empty build, under way: the slice to its sign-off
+     - slice +0.03
+     - 
+     - slice +2.5 at FF
+     - 
+     - slice 0
+     - slice 5,931.3
+     - started on fbd09f3, the slice's detailed route stopped by the out-of-memory killer beside two sign-off runs; started again on 87ef3a3 in the same folder; SIGNOFF PASS rsc_slice, 28 passed; check-floorplan 11 passed and the utilisation open (49.2%); the top's stages go on in the next session

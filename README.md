@@ -23,9 +23,9 @@ outline is `runs/top_routed.png`.
 release runs: the slice with SIGNOFF PASS (run R66b's layout, runs R70 and
 R70r), the top with SIGNOFF PASS in its full run with `--record` (30
 checks) and in its release run (31 checks, `levels` among them; run R72).
-The fabric ECO revision signs off in its full run with `--record` (run
-R75, 30 checks): supply stubs between the moved pins brought its IR drop
-back to the base's. The project's own checks pass but for flat hold by 0.3
+The fabric ECO revision signs off in its full run with `--record` (30
+checks) and in its release run (31 checks; run R75): supply stubs between
+the moved pins brought its IR drop back to the base's. The project's own checks pass but for flat hold by 0.3
 ps at FF on one completion combiner register (run R72), the slice's routed
 utilisation (54.01% against 54%) and its placed utilisation (49.2% against
 the 46 to 49% window of `check_floorplan`). No clean `make signoff` from an
@@ -63,8 +63,10 @@ empty build has finished: one is under way (see the open items).
   endpoint (R69: -2.1 ps on 12).
 - Top, ECO revision (run R75, on R72): **SIGNOFF PASS, 30 checks
   passed** (`signoff run signoff/rsc_top_eco.toml --record`,
-  `build/logs/s16_eco_signoff.log`, figures in `runs/signoff.csv`); its
-  release run had not finished when this was written. The 594 moved pins'
+  `build/logs/s16_eco_signoff.log`, figures in `runs/signoff.csv`), and
+  **SIGNOFF PASS, 31 checks passed, in its release run** (`signoff run
+  signoff/rsc_top_eco.toml --release`, `build/logs/s16_eco_release.log`).
+  The 594 moved pins'
   buffers sit above them on 32 rows of the south channel, and 14 M5
   supply stubs in the gaps between the moved pins feed the channel's rails
   (review row L35; `eco/channel_supply.tcl`): IR drop 2.03% on VDD and
@@ -218,8 +220,6 @@ Each item below is also a row of `signoff/pending` or of the design review
   R71, 629 in R73, 621 in R75) was not traced; they are routed again.
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
-- The ECO revision's `--release` run (R75) had not finished when this was
-  written.
 - No clean `make signoff` from an empty build has finished. Its stages
   take about 10 hours on this machine (slice about 2 hours with its ECO,
   the top's base about 3 hours, its closure about 2, the fabric ECO about
