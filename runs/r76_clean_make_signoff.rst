@@ -54,7 +54,16 @@ Its cell area is 5,931.3 um2, against R66b's 5,993 um2.
 3. Still to run
 ===============
 
-The top's base flow, its closure, the fabric ECO, the hand-off views, the
-two top sign-off runs and ``make checks``. The top's stages were running
-when this record was written; the next session carries the run on in the
-same folder, on the same commit for every stage that has run.
+The top's base flow started at 02:58: synthesis, floorplan and placement
+took 11 minutes on 12 threads (``slices_active``'s register placed at
+98.6, 9.6 um, the centre of its one load), and the clock tree was being
+built when the session's runs were stopped for landing. Every stage that
+has finished keeps its database in the folder; the stopped stage has none
+and runs again.
+
+Still to run: the top's tree, route and final stage, its closure, the
+fabric ECO, the hand-off views, the two top sign-off runs and ``make
+checks``. ``make signoff`` with the same settings, in the same folder and
+on the same commit for every stage that has run, carries it on; it runs
+the slice's sign-off and ``check-floorplan`` again, which build nothing.
+The top's detailed route takes 33 GB and must run alone.
