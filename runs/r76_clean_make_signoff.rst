@@ -56,12 +56,16 @@ Its cell area is 5,931.3 um2, against R66b's 5,993 um2.
 
 The top's base flow started at 02:58: synthesis, floorplan and placement
 took 11 minutes on 12 threads (``slices_active``'s register placed at
-98.6, 9.6 um, the centre of its one load), and the clock tree was being
-built when the session's runs were stopped for landing. Every stage that
+98.6, 9.6 um, the centre of its one load). The clock tree took 23 minutes
+and balanced the slices' clock pins to -10.3 to -14.8 ps of the top's mean
+at SS and +4.6 to +9.2 ps at FF, by its own estimate; its final report
+reads -516.1 ps at the scan input ports, as R61's read -512.5 ps, since the
+flow's constraints leave the scan ports to the sign-off's modes. The global
+route was running when the session's runs were stopped for landing. Every stage that
 has finished keeps its database in the folder; the stopped stage has none
 and runs again.
 
-Still to run: the top's tree, route and final stage, its closure, the
+Still to run: the top's route and final stage, its closure, the
 fabric ECO, the hand-off views, the two top sign-off runs and ``make
 checks``. ``make signoff`` with the same settings, in the same folder and
 on the same commit for every stage that has run, carries it on; it runs
