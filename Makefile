@@ -139,7 +139,16 @@ ci-run-early-slice: CI_BENCH_THREADS = 2
 # routed database gives the base revision that sign-off reads, and the
 # fabric pin ECO starts from it; then come the hand-off views of both
 # revisions, whose pin map the top's run compares, and the project's own
-# checks. A level that fails does not stop the next one.
+# checks. A level that fails does not stop the next one. The two top
+# revisions' runs go side by side, each with SIGNOFF_CORES jobs and about
+# 13 GB (two fit in this machine's 47 GB, three do not); make prints each
+# run's output whole when it ends.
+.PHONY: signoff-top signoff-top-eco
+signoff-top:
+	$(SIGNOFF_RUN) signoff/rsc_top.toml
+signoff-top-eco:
+	$(SIGNOFF_RUN) signoff/rsc_top_eco.toml
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final     || status=1; \
@@ -150,8 +159,8 @@ signoff:
 	$(MAKE) --no-print-directory top-eco         || status=1; \
 	$(MAKE) --no-print-directory eco             || status=1; \
 	$(MAKE) --no-print-directory views           || status=1; \
-	$(SIGNOFF_RUN) signoff/rsc_top.toml          || status=1; \
-	$(SIGNOFF_RUN) signoff/rsc_top_eco.toml      || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target \
+	  signoff-top signoff-top-eco                || status=1; \
 	$(MAKE) --no-print-directory checks          || status=1; \
 	exit $$status
 

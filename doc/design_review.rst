@@ -672,5 +672,24 @@ each finding, and rows still marked open are not fixed.
      - Open for R72, whose route is not redone. The closure now sizes the
        cell of a pin below the 5 ps flat margin for 8 ps
        (``TOP_CLOSURE_FLAT_SIZE_MARGIN``); which pins take a cell is
-       unchanged. No closure has run with it yet.
-     - run R72
+       unchanged. Its first run is the clean build's closure, where flat
+       hold passes at +0.6 ps at FF in func mode (3,367 pins sized for 8
+       ps); R72 stays at -0.3 ps.
+     - runs R72 and R76
+   * - L37
+     - The closure's delay cells for flat hold are chosen by their late
+       delay at 1.44 fF, whatever the pin drives. In the clean build, one
+       fabric response input of slice 0 (``fab0_rsp_data[259]``) took an
+       HB4xp67 at the slice's pin. The slice's view gives that pin 10.15
+       fF, since its wire runs to the slice's own input delay cell. At
+       that load the cell took 191.3 ps at a 190 ps slew, where the table
+       gave 88.8 ps. The slice's HB3 then took 146.8 ps at that slew,
+       which the view's single setup figure does not show (row L28). Flat
+       setup ended at -3.5 ps at SS against the 212.6 ps of the pre-pass
+       (run R76, ``make checks`` on the closure).
+     - moderate
+     - Open. Either time each cell at the load of its pin, or put the
+       delay cell ahead of the pin's buffer where that buffer drives the
+       pin alone, so that a strong cell still drives the slice's pin.
+       Neither is written or run.
+     - run R76

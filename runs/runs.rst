@@ -772,11 +772,11 @@ and DRC columns are empty where no global or detailed route ran.
      - 1,077 instances changed (1.32%); SIGNOFF PASS rsc_top_eco, 30 passed (--record) and 31 passed (--release); IR 2.03% on VDD and 1.44% on VSS, as the base (R73 without stubs: 2.57% on VSS)
    * - R76
      - rsc_slice, rsc_top
-     - make signoff on a clean clone with an empty build, under way: the slice to its sign-off
-     - slice +0.03
+     - make signoff on a clean clone with an empty build, under way: the slice to its sign-off; the top's base, closure (first with the 8 ps flat size margin) and fabric ECO
+     - slice +0.03; top closure +3.9 (extracted session); ECO +3.0 on the fabric paths at 550 ps
      - 
-     - slice +2.5 at FF
+     - slice +2.5 at FF; top closure +1.3
      - 
-     - slice 0
+     - slice 0; top base 0, closure 0, ECO 0 in the window
      - slice 5,931.3
-     - started on fbd09f3, the slice's detailed route stopped by the out-of-memory killer beside two sign-off runs; started again on 87ef3a3 in the same folder; SIGNOFF PASS rsc_slice, 28 passed; check-floorplan 11 passed and the utilisation open (49.2%); the top's stages go on in the next session
+     - started on fbd09f3, the slice's detailed route stopped by the out-of-memory killer beside two sign-off runs; started again on 87ef3a3 in the same folder; SIGNOFF PASS rsc_slice, 28 passed; check-floorplan 11 passed and the utilisation open (49.2%); make checks before the top sign-offs: flat hold passes (+0.6 ps at FF), flat setup -3.5 ps on fab0_rsp_data[259] (review row L37), slice utilisation 54.0%; the top's two sign-off runs go on in the next session

@@ -168,7 +168,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
 | `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short (and beside a load of the same net that takes one), a later clock for top registers that the slices' views read too well for setup, slew, setup and hold repair on extracted parasitics, a repeater for a register alone at the end of a long clock net, every wire routed again from the global routes by the stock stages, the last setup and hold misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R72) |
-| `make signoff` | every level to GDS, the top's closure ECO and the full sign-off, the fabric ECO and its sign-off (`signoff/rsc_top_eco.toml`), the hand-off views, then `make checks` |
+| `make signoff` | every level to GDS, the slice's full sign-off, the top's closure ECO, the fabric ECO and the hand-off views, then the full sign-off of both top revisions (`signoff/rsc_top.toml` and `signoff/rsc_top_eco.toml`) side by side, about 13 GB each, then `make checks` |
 | `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
 | `make pin-map-diff` | the top pins whose place differs between the base and the ECO revision |
@@ -222,20 +222,24 @@ Each item below is also a row of `signoff/pending` or of the design review
   hold ECO's 62 delay cells.
 - No clean `make signoff` from an empty build has finished. Its stages
   take about 10 hours on this machine (slice about 2 hours with its ECO,
-  the top's base about 3 hours, its closure about 2, the fabric ECO about
-  1, the sign-offs about 1.5 hours each for the top and its ECO), more than
-  one working session here. One was started on an empty build at commit
-  fbd09f3 (run R76, `SLICE_THREADS=8 TOP_THREADS=8`); the kernel's
-  out-of-memory killer stopped its slice detailed route when a sign-off
-  run started beside it, and it was started again in the same folder at
-  commit 87ef3a3 (`TOP_THREADS=12`), from the slice's global route; the
-  commits between touch no stage that had run. It goes on in the next
-  session. R72's base databases are R61's (built before the fixes to
+  the top's base about 2.5 hours, its closure about 2, the fabric ECO
+  about 0.6, the sign-offs about 1.5 hours each for the top and its ECO),
+  more than one working session here. Run R76 began on an empty build at
+  commit fbd09f3 and was started again in the same folder at commit
+  87ef3a3 after the out-of-memory killer stopped the slice's detailed
+  route. Its slice signs off (SIGNOFF PASS rsc_slice, 28 passed). The
+  top's base routed with no violations, its closure gave +3.9 ps of setup
+  and +1.3 ps of hold in its extracted session, and the fabric ECO +3.0 ps
+  on the fabric paths at 550 ps; the two top sign-off runs have not run.
+  `make checks` on that closure: flat hold passes (+0.6 ps at FF, the
+  first closure with the 8 ps size margin of review row L36), but flat
+  setup misses by 3.5 ps on `fab0_rsp_data[259]`. There a delay cell for
+  hold drives the slice's 10.15 fF pin; the closure's table takes the
+  cell at 1.44 fF (review row L37, open and not yet fixed). R72's base
+  databases are R61's (built before the fixes to
   `outlet_clock.tcl` of commit de70e71 and to `reset_place.tcl` of commit
-  fe95b64); a clean build places `slices_active` in the west column, where
-  the closure's clock repeater step finds nothing. The release note
-  (`doc/release.rst`) describes a candidate for version 1.0 for that
-  reason.
+  fe95b64). The release note (`doc/release.rst`) describes a candidate
+  for version 1.0 for that reason.
 - Three sign-off runs of the top side by side exceed the machine's 47 GB:
   the kernel stopped a third run twice in the session of R72. Two at a
   time fit, but not beside a detailed route: the slice's (17 GB) was
