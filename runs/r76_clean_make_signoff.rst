@@ -176,11 +176,15 @@ cell but fill and decaps, the tap cells among them. The sign-off's
 figure of 5,931.3 um2 is 62 um2 smaller; which cells it leaves out was
 not traced.
 
-7. Still to run
-===============
+7. Views, and what is still to run
+==================================
 
-Still to run: ``make views`` (it was writing the base's timing views at
-09:07), then ``make signoff`` in the same folder with the same settings.
-That reruns the slice's sign-off and ``check-floorplan``, finds every
-stage up to date, and runs both top sign-offs and ``make checks``, about
-4 hours one after the other.
+``make views`` ran from 08:59 to 09:18. Both revisions' pin maps equal
+``doc/pin_map_base.csv`` and ``doc/pin_map_eco.csv`` (``cmp``).
+
+The clean folder was brought to commit ca74967. That commit changes the
+Makefile (the two top sign-offs side by side), the docs and the pending
+list, and no input of any stage. ``make signoff`` with the same settings
+in the same folder is still to run. It reruns the slice's sign-off and
+``check-floorplan``, finds every build stage up to date, and runs both top
+sign-offs side by side and then ``make checks``: about 3 hours.

@@ -230,7 +230,8 @@ Each item below is also a row of `signoff/pending` or of the design review
   route. Its slice signs off (SIGNOFF PASS rsc_slice, 28 passed). The
   top's base routed with no violations, its closure gave +3.9 ps of setup
   and +1.3 ps of hold in its extracted session, and the fabric ECO +3.0 ps
-  on the fabric paths at 550 ps; the two top sign-off runs have not run.
+  on the fabric paths at 550 ps; its hand-off views have pin maps equal
+  to the committed ones. The two top sign-off runs have not run.
   `make checks` on that closure: flat hold passes (+0.6 ps at FF, the
   first closure with the 8 ps size margin of review row L36), but flat
   setup misses by 3.5 ps on `fab0_rsp_data[259]`. There a delay cell for
