@@ -2,7 +2,7 @@
 # rsc_top_eco.toml: sign-off configuration of the fabric pin ECO
 # ============================================================================
 
-include = ["signoff/rsc_top.limits.toml", "signoff/rsc_top_sources.toml"]
+include = ["signoff/rsc_top_eco.limits.toml", "signoff/rsc_top_sources.toml"]
 design  = "design.json"
 
 # The flat top, four slices and 70,000 cells, takes its tools several times
@@ -79,19 +79,12 @@ sdc  = ["eco/rsc_top_eco.sdc"]
 # ============================================================================
 
 # The functional budgets are the specification's, with the ECO's 550 ps at
-# every fabric pin. Every port gets the same driver and load, and shift mode
-# keeps the base budgets. The locked fab* entry of 450 ps matches first, so
-# sign-off passed the base constraints against this file too (run R56).
+# every fabric pin from the revision's locked limits. Every port gets the
+# same driver and load, and shift mode keeps the base budgets.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-[[timing.port]]
-name      = "fab*"
-modes     = ["func"]
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = "rp_*"
