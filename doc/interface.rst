@@ -27,7 +27,8 @@ port             dir  width  description
 ``clk``          in   1      core clock, 1.0 GHz
 ``rst_n``        in   1      core reset, asserted asynchronously, released through a
                              synchronizer
-``reg_clk``      in   1      register port clock, 200 MHz, asynchronous to ``clk``
+``reg_clk``      in   1      register port clock, 200 MHz, asynchronous to ``clk``. It
+                             may stop while ``csr_req`` and ``csr_ack`` are low
 ``reg_rst_n``    in   1      register port reset, asserted asynchronously
 ``scan_en``      in   1      scan shift enable
 ``test_mode``    in   1      test mode: reset synchronizers pass the reset pins, clock
@@ -76,6 +77,8 @@ enables are nonzero.
 ``rp_req_ready`` is high when the table has room for the offered request and its
 stream is below its table-entry limit, as the specification gives in section 4.1.
 A request taken into the port register always enters the table in the next cycle.
+Once ``rp_req_valid`` is high, it and ``rp_req_hdr`` hold until the request is
+taken.
 
 1.3 Root port completion
 ------------------------
@@ -268,7 +271,9 @@ The registers are 32 bits wide, live in the ``clk`` domain and are reset by
    * -
      -
      - [15:8]
-     - ``E[s]``, table-entry limit, 1 to 255. The value written reads back, and 0 acts as 1
+     - ``E[s]``, table-entry limit, 1 to 255. The value written reads back, and 0 acts as 1.
+       The sum of ``E[s]`` is not limited. While the table has no room for the offered
+       request, the request waits on ``rp_req`` until entries are freed
      - RW
      - 64
 
@@ -285,7 +290,8 @@ The error counters count as follows:
   with several uncorrectable words counts once.
 * Responses ignored during a reset are not counted.
 
-A change of CONTROL or of a table-entry limit applies from the cycle after the
+A change of CONTROL applies from the cycle after the write is performed. A change
+of a table-entry limit applies to handshakes from the second cycle after the
 write is performed. A change of a reservation is applied one line per cycle
 with the stream held quiet, up to 134 cycles for a change of 127, and is
 acknowledged after it applies (specification, section 4.3). A run already
@@ -381,8 +387,9 @@ bit     field                   meaning
 ======  ======================  =====================================================================
 
 A slice sends at most one ready event per cycle. The ready events of a stream in one
-slice follow the order in which the stream's lines were allocated there. A line is
-ready when both of its halves are written into the buffer.
+slice follow the order in which the stream's lines were allocated there. A line can
+be reported once both of its halves are written into the buffer, and a slice
+reports the lines of one stream at most once every three cycles.
 
 3.4 Line buses
 --------------
@@ -454,7 +461,7 @@ port's value or treatment during each reset alone.
      - must be low
    * - ``csr_ack``
      - falls within 23 ``clk`` cycles of the assertion, then 0 until an access is performed
-     - 0
+     - 0 from the first ``reg_clk`` edge after the assertion
    * - ``csr_rdata``
      - holds while ``csr_ack`` is high, then not defined
      - not defined
@@ -510,7 +517,7 @@ with its outcome.
      - Decisions taken before the flag reaches the top still read the bank. The
        6-entry staging queue holds what they delay.
    * - Register write and an allocation, admission or release decision in one cycle
-     - The decision uses the old value. The new value applies from the next cycle.
+     - The decision uses the old value. The new value applies as section 2 gives.
    * - Counter increment and a clearing write in one cycle
      - The counter becomes 0, and that cycle's increment is lost.
    * - Counter at 0xFFFF_FFFF

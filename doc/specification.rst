@@ -166,8 +166,10 @@ enters the table in the next cycle, taking a primary entry and an address entry.
 a request already in the port register, and the stream of the offered request
 holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry limit
 (a limit of 0 acts as 1). A request of the same stream in the port register counts
-as two entries of that stream. ``rp_req_ready`` is low in reset and in no other
-case, and it comes from registers only, through the port gate of section 9.1.
+as two entries of that stream. From its rise after a reset (section 9.1),
+``rp_req_ready`` is high whenever both conditions hold, except in the first cycle
+of an offer while some stream is within two entries of its limit. It comes from
+registers only, through the port gate of section 9.1.
 
 The stream of an offered request is known from its second cycle on the port. While
 every stream is more than two entries below its limit, requests are taken on
@@ -326,8 +328,9 @@ its credits. The slot count is 8 after a core reset.
 
 The scoreboard releases a stream's lines in runs, and each run becomes one
 completion. A run starts at the next line of the request at the head of its stream,
-when that line is ready. It covers whole lines ``i`` to ``i + n - 1`` of the
-request, with ``n`` of at least 1, and follows these rules:
+when that line is ready. A line counts as ready once the top has captured its
+ready event. A run covers whole lines ``i`` to ``i + n - 1`` of the request, with
+``n`` of at least 1, and follows these rules:
 
 * The first completion of a request starts at the request's first DW, and every
   later one at a line start.
@@ -335,7 +338,8 @@ request, with ``n`` of at least 1, and follows these rules:
 * ``n`` is at most ``MPS / 64``.
 * ``n`` is the number of consecutive lines already ready at the release decision,
   up to that cap and the request's end.
-* While the stream has a poisoned line ready, ``n`` is 1.
+* While the stream has a poisoned line ready, and for five cycles after a
+  poisoned line's release decision, ``n`` is 1.
 
 The number of lines in a completion is not otherwise fixed, and a check must accept
 every completion that meets these rules.
@@ -395,8 +399,9 @@ A line is poisoned when one of its eight words has an uncorrectable error. Its
 ready event carries the poisoned bit, and so does its line bus word. The header of
 a completion is sent with its first beat, so only the lines of the first beat can
 set EP in time. Multi-line runs are therefore formed only while the stream has no
-poisoned line ready. A poisoned line then always forms a completion of its own,
-with EP set, and the good lines of the request go in completions with EP clear.
+poisoned line ready and none released in the five cycles before. A poisoned line
+then always forms a completion of its own, with EP set, and the good lines of the
+request go in completions with EP clear.
 
 The data of a word with an uncorrectable error is passed on as received. The other
 words of the line are corrected as usual.
