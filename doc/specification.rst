@@ -448,8 +448,16 @@ total of eight lines for both buses would hold them to two beats in three cycles
 
 With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
 cycle. The fabric delivers half a line per cycle to each slice, twice the output
-rate. The output and not the fabric sets the throughput. Over the steady window
-of the sustained workload, completion beats are emitted in at least 99% of cycles.
+rate. The output and not the fabric sets the throughput. The sustained workload
+is the testbench's workload run at ``STREAMS`` = 8, which offers 1,100 reads of 64
+to 512 bytes back to back in random streams, half of them line-aligned with all
+byte enables set and half at random DW offsets with random first and last byte
+enables, with an MPS of 256 bytes, ``R[s]`` and ``E[s]`` at their reset values,
+``rp_cpl_ready`` high, and a fabric latency of 8 to 40 cycles for each half-line
+with 32 credits per slice at the start and each credit returned 1 to 4 cycles
+after its request. Over the window from 200 cycles after the run's first
+completion beat to the cycle in which its last request is taken, completion beats
+are emitted in at least 99% of cycles.
 
 
 6 Protocol model
