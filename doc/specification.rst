@@ -561,12 +561,14 @@ The pipeline below meets both latency bounds. Cycle 0 is the cycle of the
 =====  ======================================  =====================================
 cycle  first line fetch                        head line arrival to first beat
 =====  ======================================  =====================================
-0      ``rp_req`` handshake                    last half-line on ``fab_rsp``
-1      stream map, table write, credit check   SEC-DED correction
-2      fetch command register in the top       buffer write, arrival recorded
-3      command captured in the slice           arrival walk, ready event register
-4      buffer line allocation, tracker write   ready count updated in the top
-5      ``fab_req_valid``                       release decision
+0      ``rp_req`` handshake, stream map        last half-line on ``fab_rsp``
+1      table entries taken, credit check, cut  SEC-DED correction
+2      fetch command register in the top,      buffer write, arrival recorded
+       table write
+3      command captured in the slice, buffer   arrival walk, ready event register
+       line allocation, tracker write
+4      ``fab_req_valid``                       ready count updated in the top
+5                                              release decision
 6                                              release command captured in the slice
 7                                              bank read
 8                                              line output register
@@ -582,7 +584,7 @@ request ahead in the stream, credits and queue slots free, no write pressure and
 ==================  =====================================================  =====  ======
 latency             from cycle 0 to                                        bound  design
 ==================  =====================================================  =====  ======
-fetch               first cycle with ``fabK_req_valid`` high for the       7      5
+fetch               first cycle with ``fabK_req_valid`` high for the       7      4
                     request's first line
 head to beat        cycle in which the request's first completion beat     12     11
                     is valid on ``rp_cpl``
