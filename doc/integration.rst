@@ -118,7 +118,10 @@ of the line bus through all four slices, which now take a later clock) and
 misses hold by 0.3 ps at FF in ``func`` on one completion combiner register
 fed straight from slice 0's line output (R69: 2.1 ps on 12) (``make
 check-flat-timing``). The top's sign-off, which times the slices by their
-views, does not see either. Shift mode passes flat at SS and FF.
+views, does not see either. Shift mode passes flat at SS and FF. Every setup
+and hold figure in this section is an estimate, because the 64x256 buffer and
+128x64 table and tracker macros have only a typical timing view, which stands
+for every corner with a 10% derate in the constraints of both levels.
 
 1.3 Revisions
 -------------

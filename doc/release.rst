@@ -50,6 +50,11 @@ level or revision    layout                                sign-off
                                                            checks (``build/logs/s16_eco_release.log``)
 ===================  ====================================  ======================================
 
+Every setup and hold figure in this note is an estimate, because the 64x256
+buffer and 128x64 table and tracker macros have only a typical timing view,
+which stands for every corner with a 10% derate in the constraints of both
+levels.
+
 The top's base revision at SS, TT and FF (run R72, release run): setup
 +4.73 ps at SS, hold +1.16 ps at FF, clock pin slew 57.07 ps at TT, port
 skew 48.0 ps at FF against 50, IR drop 2.03% on VDD and 1.44% on VSS, 278.5

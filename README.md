@@ -83,6 +83,9 @@ The table below gives each target of the specification against the latest
 measured figure and the run that gave it (records in `runs/`). Slack is at SS
 with 5% derates and 30 ps uncertainty. The top's sign-off times each slice
 by its Liberty views; the flat figures read both netlists and their SPEF.
+Every setup and hold figure is an estimate, because the 64x256 buffer and
+128x64 table and tracker macros have only a typical timing view, which
+stands for every corner with a 10% derate (`constraints/`).
 
 | target | required | measured | run |
 |---|---|---|---|
