@@ -171,54 +171,79 @@ signoff:
 # What the sign-off command does not measure: scan shift through every
 # chain, timing and clock arrival across the levels, SLVT share,
 # utilisation and channels, and control outputs known after reset.
-# CHECK_BUILD points them at another build.
-CHECK_BUILD   ?= build
-CHECK_SLICE    = $(CHECK_BUILD)/rsc_slice/results/asap7/rsc_slice/base
-CHECK_TOP      = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/closure
-CHECK_THREADS ?= 4
-CHECK_STEPS   := check-scan check-flat-timing check-skew check-targets check-four-state
-PYTHON_EXE    ?= python3
-STA            = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+# CHECK_BUILD points them at another build. The top's checks run on each
+# revision in CHECK_REVISIONS: base, the closure ECO's database, and eco,
+# the fabric ECO's, timed with the ECO's own constraints. The slice's
+# checks run once. Four-state reads the RTL, which the fabric ECO leaves
+# as it is, so its one run stands for both revisions.
+CHECK_BUILD        ?= build
+CHECK_REVISIONS    ?= base eco
+CHECK_SLICE         = $(CHECK_BUILD)/rsc_slice/results/asap7/rsc_slice/base
+CHECK_VARIANT_base  = closure
+CHECK_VARIANT_eco   = eco
+CHECK_SDC_base      = constraints/rsc_top.sdc
+CHECK_SDC_eco       = eco/rsc_top_eco.sdc
+CHECK_THREADS      ?= 4
+CHECK_STEPS        := check-scan check-flat-timing check-skew check-targets check-four-state
+PYTHON_EXE         ?= python3
+STA                 = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+ifneq ($(filter-out base eco,$(CHECK_REVISIONS)),)
+$(error CHECK_REVISIONS holds $(filter-out base eco,$(CHECK_REVISIONS)), which is neither base nor eco)
+endif
+
+# A revision's final database folder, and its settings for the flat sessions
+check_top  = $(CHECK_BUILD)/rsc_top/results/asap7/rsc_top/$(CHECK_VARIANT_$(1))
+check_flat = FLAT_BUILD=$(CHECK_BUILD) FLAT_TOP_VARIANT=$(CHECK_VARIANT_$(1)) FLAT_SDC=$(CHECK_SDC_$(1)) \
+             FLAT_REVISION=$(1)
 
 checks:
 	@status=0; \
 	for step in $(CHECK_STEPS); do \
+	  echo "==== $$step"; \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
 
 check-scan:
 	@status=0; \
+	echo "==== scan shift, rsc_slice"; \
 	SCAN_WORK=build/scan/rsc_slice $(PYTHON_EXE) scripts/scan_shift.py rsc_slice \
 	  $(CHECK_SLICE)/6_final.v || status=1; \
-	SCAN_WORK=build/scan/rsc_top $(PYTHON_EXE) scripts/scan_shift.py rsc_top \
-	  $(CHECK_TOP)/6_final.v $(CHECK_SLICE)/6_final.v || status=1; \
+	$(foreach revision,$(CHECK_REVISIONS), \
+	echo "==== scan shift, rsc_top $(revision) revision"; \
+	SCAN_WORK=build/scan/rsc_top_$(revision) $(PYTHON_EXE) scripts/scan_shift.py rsc_top \
+	  $(call check_top,$(revision))/6_final.v $(CHECK_SLICE)/6_final.v || status=1;) \
 	exit $$status
 
 # One corner a session, in each mode
 check-flat-timing:
 	@status=0; \
+	$(foreach revision,$(CHECK_REVISIONS), \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    FLAT_BUILD=$(CHECK_BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    $(call check_flat,$(revision)) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	      $(STA) scripts/flat_timing.tcl || status=1; \
 	  done; \
-	done; \
+	done;) \
 	exit $$status
 
 check-skew:
 	@status=0; \
+	$(foreach revision,$(CHECK_REVISIONS), \
 	for corner in SS FF; do \
-	  FLAT_BUILD=$(CHECK_BUILD) FLAT_CORNER=$$corner $(STA) scripts/clock_skew.tcl || status=1; \
-	done; \
+	  $(call check_flat,$(revision)) FLAT_CORNER=$$corner $(STA) scripts/clock_skew.tcl || status=1; \
+	done;) \
 	exit $$status
 
 check-targets:
 	@status=0; \
 	TARGETS_LEVEL=slice TARGETS_ODB=$(CHECK_SLICE)/6_final.odb \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
-	TARGETS_LEVEL=top TARGETS_ODB=$(CHECK_TOP)/6_final.odb \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1; \
+	$(foreach revision,$(CHECK_REVISIONS), \
+	echo "==== targets, rsc_top $(revision) revision"; \
+	TARGETS_LEVEL=top TARGETS_ODB=$(call check_top,$(revision))/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl || status=1;) \
 	exit $$status
 
 # Reads the RTL, not the builds. FOUR_STATE_RTL points it at a copy of rtl/.

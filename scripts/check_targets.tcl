@@ -18,6 +18,7 @@ if {![file isfile $odb_file]} {
   puts "FAIL  database '$odb_file' does not exist"
   exit 1
 }
+puts "targets: $level, $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDefUnits])}]

@@ -57,6 +57,6 @@ dict for {slice entry} $entries {
   puts [format "%-9s %8d %8.1f %8.1f %8.1f %10.1f %8.1f" $slice [llength $values] [mean $values] \
           [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[mean $values] - $entry}] $offset]
 }
-puts [format "clock skew: %d passed, %d failed; %s mode at %s, offsets against the top within %.0f ps" \
-        [expr {$slice_count - $failed}] $failed $mode $corner $offset_goal]
+puts [format "clock skew, %s revision: %d passed, %d failed; %s mode at %s, offsets against the top within %.0f ps" \
+        $revision [expr {$slice_count - $failed}] $failed $mode $corner $offset_goal]
 exit [expr {$failed > 0}]

@@ -22,11 +22,21 @@ set slice_base [setting FLAT_SLICE_DIR $build_root/rsc_slice/results/asap7/rsc_s
 set top_base   [setting FLAT_TOP_DIR $build_root/rsc_top/results/asap7/rsc_top/[setting FLAT_TOP_VARIANT closure]]
 set slice_count 4
 
+# The fabric ECO's database (variant eco) is timed with the ECO's
+# constraints, and any other with the top's
+set root_dir [file normalize [file join [file dirname [file normalize [info script]]] ..]]
+set revision [setting FLAT_REVISION [expr {[file tail $top_base] eq "eco" ? "eco" : "base"}]]
+if {$revision ni {base eco}} {
+  puts "FAIL  revision $revision is neither base nor eco"
+  exit 1
+}
+set sdc_file [setting FLAT_SDC [expr {$revision eq "eco" ? "$root_dir/eco/rsc_top_eco.sdc" : "$root_dir/constraints/rsc_top.sdc"}]]
+
 if {$corner ni {SS FF}} {
   puts "FAIL  corner $corner is neither SS nor FF"
   exit 1
 }
-puts "flat: $mode mode at $corner, $stage netlists under $build_root"
+puts "flat: $revision revision, $mode mode at $corner; $stage netlists of $top_base and $slice_base; constraints $sdc_file"
 
 # ============================================================================
 # Libraries
@@ -70,7 +80,7 @@ report_parasitic_annotation
 
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
-read_sdc [require [file join [file dirname [file normalize [info script]]] .. constraints rsc_top.sdc]]
+read_sdc [require $sdc_file]
 
 # The top's constraints derate only the table macro, which is the top's own.
 # The buffer macros inside the slices have a typical view as well, so they

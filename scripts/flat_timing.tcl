@@ -108,8 +108,9 @@ foreach {check slack total count margin} [list setup $setup_slack $setup_total $
                                                hold  $hold_slack  $hold_total  $hold_count  $hold_margin] {
   set ok [expr {$slack >= -$margin}]
   incr failed [expr {!$ok}]
-  puts [format "%s  %-5s %s %s  worst %.1f ps, total %.3f ns, %d endpoints below zero, least allowed %.1f ps" \
-          [expr {$ok ? "PASS" : "FAIL"}] $check $mode $corner $slack [expr {$total / 1000.0}] $count [expr {-$margin}]]
+  puts [format "%s  %-5s %s %s %s  worst %.1f ps, total %.3f ns, %d endpoints below zero, least allowed %.1f ps" \
+          [expr {$ok ? "PASS" : "FAIL"}] $check $revision $mode $corner $slack [expr {$total / 1000.0}] $count \
+          [expr {-$margin}]]
 }
-puts "flat timing: [expr {2 - $failed}] passed, $failed failed"
+puts "flat timing, $revision revision: [expr {2 - $failed}] passed, $failed failed"
 exit [expr {$failed > 0}]
