@@ -222,8 +222,14 @@ set worst [report_fabric "moved pins, global routes"]
 # the global routes, since the routes' estimate undercounts the moved
 # pins' jogs: on R69, the session read +1.6 ps after its swaps where the
 # extracted session read -25.8 ps on the same paths (run R71).
+#
+# A step or a swap stands only where the cell keeps its hold read flat
+# (flat_hold_swap, from the base's flat lists of fabric_flat.tcl); this
+# session's timing through the slices' views does not bound them.
+flat_hold_read [list $::env(RESULTS_DIR)/5_eco_flat_hold_func.txt $::env(RESULTS_DIR)/5_eco_flat_hold_shift.txt]
 set setup_margin 30.0
 set stepped 0
+set step_refused {}
 foreach round {1 2 3} {
   set names {}
   foreach path [find_timing_paths -path_delay max -to [get_pins u_slice*/fab_rsp_*] -slack_max $setup_margin \
@@ -232,7 +238,7 @@ foreach round {1 2 3} {
       set pin  [get_property $point pin]
       if {[$pin is_top_level_port]} continue
       set name [get_full_name [$pin instance]]
-      if {[string match flat_hold_delay* $name] && $name ni $names} {
+      if {[string match flat_hold_delay* $name] && $name ni $names && $name ni $step_refused} {
         lappend names $name
       }
     }
@@ -241,13 +247,17 @@ foreach round {1 2 3} {
   foreach name $names {
     set master [[[$block findInst $name] getMaster] getName]
     if {![regexp {^HB([2-4])xp67_ASAP7_75t_R$} $master -> size]} continue
-    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */HB[expr {$size - 1}]xp67_ASAP7_75t_R] 0]
-    incr changed
+    if {[flat_hold_swap $name [lindex [get_lib_cells */HB[expr {$size - 1}]xp67_ASAP7_75t_R] 0]]} {
+      incr changed
+    } else {
+      lappend step_refused $name
+    }
   }
   incr stepped $changed
   if {!$changed} break
 }
-utl::info FLW 1140 "$stepped size steps down on the delay cells of fabric response paths short of setup"
+utl::info FLW 1140 [format "%d size steps down on the delay cells of fabric response paths short of setup, %d refused by the flat hold bound" \
+  $stepped [llength $step_refused]]
 set worst [report_fabric "after the delay cells' steps"]
 
 # A fabric path that still misses its budget takes faster threshold
@@ -261,14 +271,16 @@ set worst [report_fabric "after the delay cells' steps"]
 # estimate made again after the size steps or not).
 set swapped 0
 if {[dict get $worst max] < $setup_margin} {
-  set swapped [fabric_faster $block $setup_margin]
-  utl::info FLW 1143 "$swapped fabric port buffers and delay cells on a faster threshold voltage"
+  lassign [fabric_faster $block $setup_margin] swapped swap_refused
+  utl::info FLW 1143 "$swapped fabric port buffers and delay cells on a faster threshold voltage, $swap_refused refused by the flat hold bound"
   set worst [report_fabric "after the threshold swaps"]
 }
 if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
   utl::warn FLW 1144 [format "fabric paths miss on the global routes: setup %.1f ps, hold %.1f ps" \
     [dict get $worst max] [dict get $worst min]]
 }
+utl::info FLW 1158 "$::flat_hold_unlisted fabric path cells in no flat hold list"
+flat_hold_report "after the steps and swaps" $::env(RESULTS_DIR)/5_eco_grt_flat_hold.txt
 
 # The stepped delay cells are narrower, so the rows are legalised and
 # filled again with every unchanged cell held, and the nets that the
