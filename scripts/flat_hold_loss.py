@@ -67,15 +67,21 @@ def main():
         cells.sort()
         ends[cells[-1][2]] = [master for _, master, _ in cells]
 
-    # Each chain's load pin, where a cell pin (not a bus port) takes the net
-    loads = {}
+    # Each chain's load pin, where a cell pin (not a bus port) takes the net.
+    # A chain ahead of a buffer that drives one pin alone stands for that pin.
+    on_net = defaultdict(list)
     for master, instance, body in INSTANCE.findall(text):
         if instance.startswith("flat_hold_delay"):
             continue
-        for pin, net in PIN.findall(body):
-            net = net.strip()
-            if net in ends:
-                loads[instance.lstrip("\\") + "/" + pin] = ends[net]
+        pins = dict((pin, net.strip()) for pin, net in PIN.findall(body))
+        for pin, net in pins.items():
+            on_net[net].append((master, instance.lstrip("\\"), pin, pins))
+    loads = {}
+    for net, masters in ends.items():
+        for master, instance, pin, pins in on_net.get(net, []):
+            if master.startswith("BUF") and pin == "A" and len(on_net.get(pins.get("Y"), [])) == 2:
+                _, instance, pin, _ = [load for load in on_net[pins["Y"]] if load[1] != instance][0]
+            loads[instance + "/" + pin] = masters
 
     rows = []
     unlisted = 0

@@ -403,7 +403,7 @@ foreach register [all_registers] {
 # the slices' views cannot see. Each pin gets the smallest delay cell whose
 # delay at FF and SS covers its worst miss in either mode and the margin,
 # or HB4 and a second cell, where setup, timed here and read flat at SS,
-# has room for their SS delay.
+# has room for their SS delay at the load that they drive.
 set flat_slack [dict create]
 set flat_setup [dict create]
 foreach list [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*_??.txt] {
@@ -428,13 +428,23 @@ if {[llength [glob -nocomplain $::env(RESULTS_DIR)/5_closure_flat_*_??.txt]] != 
   utl::error FLW 1211 "the flat hold lists of both modes at SS and FF are missing"
 }
 
-# Delay in ps at FF and SS with the early derate, at 0.36 fF, and at SS
-# with the late derate at 1.44 fF
+# Delay in ps at FF and SS with the early derate, at 0.36 fF and 10 ps of
+# input slew, the faster of rise and fall
 set flat_cells {
-  HB1xp67_ASAP7_75t_R {12.5 23.0 37.4}
-  HB2xp67_ASAP7_75t_R {18.8 35.7 52.7}
-  HB3xp67_ASAP7_75t_R {25.7 49.8 70.1}
-  HB4xp67_ASAP7_75t_R {33.5 65.3 88.8}
+  HB1xp67_ASAP7_75t_R {12.5 23.0}
+  HB2xp67_ASAP7_75t_R {18.8 35.7}
+  HB3xp67_ASAP7_75t_R {25.7 49.8}
+  HB4xp67_ASAP7_75t_R {33.5 65.3}
+}
+# Delay in ps at SS with the late derate and output slew in ps, the slower
+# of rise and fall, at 20 ps of input slew and each load in fF (the kit's
+# SS Liberty)
+set flat_loads {0.36 0.72 1.44 2.88 5.76 11.52 23.04}
+set flat_slow_cells {
+  HB1xp67_ASAP7_75t_R {{31.9 35.5 41.8 55.8 84.9 142.9 258.7} {15.1 22.3 37.0 67.0 127.5 248.9 491.9}}
+  HB2xp67_ASAP7_75t_R {{52.2 56.8 64.4 77.2 101.4 159.4 275.3} {18.8 26.1 40.6 69.9 129.7 250.6 493.5}}
+  HB3xp67_ASAP7_75t_R {{75.4 80.9 89.7 104.1 128.7 178.4 294.4} {23.5 30.4 45.0 74.0 133.0 253.0 495.2}}
+  HB4xp67_ASAP7_75t_R {{101.0 107.2 117.2 133.2 159.5 206.1 315.9} {28.5 34.9 49.6 78.6 137.1 256.2 497.6}}
 }
 # One cell, or HB4 and a second one where HB4 alone falls short
 set flat_choices {}
@@ -445,12 +455,54 @@ foreach cell [dict keys $flat_cells] {
   lappend flat_choices [list HB4xp67_ASAP7_75t_R $cell]
 }
 proc flat_delay {cells} {
-  set sums {0 0 0}
+  set sums {0 0}
   foreach cell $cells {
     set sums [lmap sum $sums delay [dict get $::flat_cells $cell] {expr {$sum + $delay}}]
   }
   return $sums
 }
+
+# Late delay and output slew of a cell at a load, from the table
+proc flat_late {cell load} {
+  set loads $::flat_loads
+  set index 0
+  while {$index < [llength $loads] - 2 && $load > [lindex $loads [expr {$index + 1}]]} {
+    incr index
+  }
+  set low  [lindex $loads $index]
+  set high [lindex $loads [expr {$index + 1}]]
+  set part [expr {max(0.0, ($load - $low) / ($high - $low))}]
+  set figures {}
+  foreach row [dict get $::flat_slow_cells $cell] {
+    set first [lindex $row $index]
+    lappend figures [expr {$first + $part * ([lindex $row [expr {$index + 1}]] - $first)}]
+  }
+  return $figures
+}
+
+# Setup in ps that a chain of cells takes from a path, where the last
+# cell drives the given load (fF) and the first takes the given input slew
+# (ps). Each cell but the last drives the next one's input and 0.5 fF of
+# wire. A slower input slew costs a cell or the pin's own next cell up to
+# 0.4 ps a ps (the steepest slope of the kit's buffer and delay cell
+# tables at SS), so each cell's input slew beyond the table's 20 ps, and
+# the last cell's output slew beyond the slew that its load had before,
+# count at that rate.
+proc flat_cost {cells load slew} {
+  set cost 0.0
+  set input $slew
+  foreach cell $cells next [lrange $cells 1 end] {
+    set drives $load
+    if {$next ne ""} {
+      set drives [expr {[get_property [lindex [get_lib_pins */$next/A] 0] capacitance] + 0.5}]
+    }
+    lassign [flat_late $cell $drives] delay output
+    set cost [expr {$cost + $delay + 0.4 * max(0.0, $input - 20.0)}]
+    set input $output
+  }
+  return [expr {$cost + 0.4 * max(0.0, $input - $slew)}]
+}
+
 # A pin below the flat margin takes a cell. So does a pin below the wider
 # sibling margin on a net where another load takes one, since that net is
 # then routed again with the rest, and its other loads see other wires: in
@@ -505,6 +557,7 @@ utl::info FLW 1232 [format "%d pins below %.1f ps of hold read flat, sized for %
   $flat_core $flat_margin $size_margin [expr {[dict size $pin_margin] - $flat_core}] $sibling_margin]
 set flat_count 0
 set flat_short 0
+set flat_ahead 0
 foreach pin_name $flat_pins {
   if {![dict exists $pin_margin $pin_name]} continue
   set margin [dict get $pin_margin $pin_name]
@@ -528,10 +581,39 @@ foreach pin_name $flat_pins {
   if {[string match u_slice*/fab_* $pin_name]} {
     set room [expr {$room - $::env(TOP_CLOSURE_FABRIC_RESERVE)}]
   }
+  # A pin driven by a buffer of which it is the only load takes its cells
+  # ahead of that buffer, which then still drives the pin's net. A cell
+  # that drives the pin itself takes the pin's whole load: in R76 an HB4 at
+  # a slice's fabric input took 191.3 ps into the view's 10.15 fF, where
+  # the table at 1.44 fF had given 88.8 ps, and at its 190 ps slew the
+  # slice's own input cell took 146.8 ps. Flat setup missed by 3.5 ps.
+  set target $pin
+  set location {}
+  set ahead 0
+  set net     [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads   [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $drivers] == 1 && [llength $loads] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+    set driver_cell [get_cells -of_objects $drivers]
+    set driver_inst [closure_inst [get_full_name $driver_cell]]
+    set buffer_input [sta::find_pin [get_full_name $driver_cell]/A]
+    if {[string match BUF* [get_property $driver_cell ref_name]] && $driver_inst ne "NULL" &&
+        ![$driver_inst isDoNotTouch] && $buffer_input ne "" && $buffer_input ne "NULL"} {
+      set target $buffer_input
+      set box [$driver_inst getBBox]
+      set location [list -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+      set ahead 1
+    }
+  }
+
+  # Setup cost of each choice at the load that its last cell drives, the
+  # target pin's Liberty capacitance and 0.5 fF of wire
+  set load [expr {[get_property [$target liberty_port] capacitance] + 0.5}]
+  set slew [get_property $target slew_max]
   set chosen ""
   foreach choice $flat_choices {
-    lassign [flat_delay $choice] fast_delay slow_delay late_delay
-    if {$late_delay > $room} break
+    lassign [flat_delay $choice] fast_delay slow_delay
+    if {[flat_cost $choice $load $slew] > $room} break
     set chosen $choice
     if {$fast_delay >= [dict get $need FF] && $slow_delay >= [dict get $need SS]} break
   }
@@ -548,15 +630,17 @@ foreach pin_name $flat_pins {
     incr flat_short
   }
   incr flat_count
+  incr flat_ahead $ahead
   set index 0
   foreach cell $chosen {
     incr index
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -buffer_name flat_hold_delay${flat_count}_$index -net_name flat_hold_net${flat_count}_$index
+    insert_buffer -buffer_cell $cell -load_pins $target \
+      -buffer_name flat_hold_delay${flat_count}_$index -net_name flat_hold_net${flat_count}_$index {*}$location
     incr flat_cells_added
   }
 }
 utl::info FLW 1214 "$flat_cells_added delay cells on $flat_count pins for hold read flat, $flat_short pins short of their need"
+utl::info FLW 1233 "$flat_ahead pins take their delay cells ahead of a buffer that drives them alone"
 closure_report "after the delay cells for hold read flat"
 
 set hold_margin $::env(TOP_CLOSURE_HOLD_MARGIN)
