@@ -595,7 +595,11 @@ each finding, and rows still marked open are not fixed.
      - The pin session steps the base's delay cells down and swaps
        thresholds on the fabric response paths, the same swap procedure as
        the extracted session (``fabric_faster``), to 30 ps of setup on the
-       global routes, and legalises whenever a cell changed size.
+       global routes, and legalises whenever a cell changed size. Both
+       sessions keep a step or swap only where the cell's hold read flat
+       across the slices (``eco/fabric_flat.tcl`` on the base) stays at 8
+       ps after it; no run has used that bound yet, and ``make checks``
+       reads the ECO revision flat.
      - run R71
    * - L32
      - At a release only the design's own bench counts for mutants, and
@@ -688,8 +692,13 @@ each finding, and rows still marked open are not fixed.
        setup ended at -3.5 ps at SS against the 212.6 ps of the pre-pass
        (run R76, ``make checks`` on the closure).
      - moderate
-     - Open. Either time each cell at the load of its pin, or put the
-       delay cell ahead of the pin's buffer where that buffer drives the
-       pin alone, so that a strong cell still drives the slice's pin.
-       Neither is written or run.
+     - Open. A pin driven by a buffer of which it is the only load takes
+       its delay cells ahead of that buffer, which still drives the pin's
+       net (such as a fabric response input behind its port buffer). Each
+       choice is costed at the load that its last cell drives, the target
+       pin's Liberty capacitance and 0.5 fF, from the slower of rise and
+       fall at SS (the table took the rise alone, 88.8 ps for HB4 against
+       114.5 ps), and each slew beyond the one seen before costs 0.4 ps a
+       ps, the steepest slope of the kit's buffer and delay cell tables.
+       No run has shown the result yet.
      - run R76

@@ -164,12 +164,12 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make slice-eco` | the slice's ECO on its routed database: by default the incremental form (run R66), threshold swaps, then delay cells and resized cells from extracted parasitics, each corner's port budgets counted from sign-off's register at that corner, and the changed nets routed in windows of the slice; `SLICE_ECO=threshold` stops after the threshold swaps on the same wires (runs R37 and R59), `SLICE_ECO=repair` routes the whole slice again |
-| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, M5 supply stubs in the gaps between the moved pins (`eco/channel_supply.tcl`), a buffer above each moved pin on one of 32 rows of the south channel in turn, the base's delay cells stepped down and threshold swaps on the fabric paths, the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64, R71 and R75) |
+| `make eco` | the fabric pin and budget ECO on the signed base revision, the closure ECO's database (after `make top-eco`): the `fab2_rsp_*` and `fab3_rsp_*` pins 39.984 um west, 550 ps fabric budgets, M5 supply stubs in the gaps between the moved pins (`eco/channel_supply.tcl`), a buffer above each moved pin on one of 32 rows of the south channel in turn, the base's delay cells stepped down and threshold swaps on the fabric paths where hold read flat across the slices keeps 8 ps (`eco/fabric_flat.tcl`), the changed nets (and any that lost their wires) routed in a window of the top and copied back, threshold swaps on extracted parasitics, the stock final stage and GDS under `build/rsc_top/results/asap7/rsc_top/eco`, then the changed-instance count (`scripts/eco_changes.py`, at most 5%; runs R56, R64, R71 and R75) |
 | `make slice-trial-route` | global route of the placed slice, to judge a floorplan before the tree |
 | `make slice-views` | the slice's LEF and Liberty at SS, TT and FF, one session each, beside its final database, and its hand-off set under `build/views/rsc_slice` |
 | `make top-eco` | the top's closure ECO on its routed database: hold read flat across the slices (`eco_closure_flat.tcl`, from the base's and the slice's final netlists and SPEF), the scan outlets' clock balanced again, delay cells where flat hold is short (and beside a load of the same net that takes one), a later clock for top registers that the slices' views read too well for setup, slew, setup and hold repair on extracted parasitics, a repeater for a register alone at the end of a long clock net, every wire routed again from the global routes by the stock stages, the last setup and hold misses by threshold swaps on the routed database, and the final stage, under `build/rsc_top/results/asap7/rsc_top/closure`, the base revision that sign-off reads (run R72) |
-| `make signoff` | every level to GDS, the slice's full sign-off, the top's closure ECO, the fabric ECO and the hand-off views, then the full sign-off of both top revisions (`signoff/rsc_top.toml` and `signoff/rsc_top_eco.toml`) side by side, about 13 GB each, then `make checks` |
-| `make checks` | the project's own checks on the final databases: scan shift through every chain, flat timing and clock arrival across the levels, SLVT share, slice utilisation and channels, control outputs known after reset (`CHECK_BUILD` points them at another build) |
+| `make signoff` | every level to GDS, the slice's full sign-off, the top's closure ECO, the fabric ECO and the hand-off views, then the full sign-off of both top revisions (`signoff/rsc_top.toml` and `signoff/rsc_top_eco.toml`) side by side, about 13 GB each, then `make checks` on the slice and both top revisions |
+| `make checks` | the project's own checks on the final databases of the slice and of both top revisions, base and ECO: scan shift through every chain, flat timing in both modes at SS and FF and clock arrival across the levels (the ECO revision with `eco/rsc_top_eco.sdc`), SLVT share, slice utilisation and channels, control outputs known after reset (one run, since it reads the RTL, which the ECO leaves unchanged); `CHECK_BUILD` points them at another build, `CHECK_REVISIONS` picks the revisions |
 | `make views` | hand-off views of the slice and of each revision of the top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin map) under `build/views`, from the final databases (RSC integration, section 1); builds no layout and fails while a database is missing |
 | `make pin-map-diff` | the top pins whose place differs between the base and the ECO revision |
 
@@ -235,9 +235,10 @@ Each item below is also a row of `signoff/pending` or of the design review
   `make checks` on that closure: flat hold passes (+0.6 ps at FF, the
   first closure with the 8 ps size margin of review row L36), but flat
   setup misses by 3.5 ps on `fab0_rsp_data[259]`. There a delay cell for
-  hold drives the slice's 10.15 fF pin; the closure's table takes the
-  cell at 1.44 fF (review row L37, open and not yet fixed). R72's base
-  databases are R61's (built before the fixes to
+  hold drives the slice's 10.15 fF pin; the closure's table took the
+  cell at 1.44 fF (review row L37, open: the closure now puts such a
+  cell ahead of the pin's buffer and costs it at its load, which no run
+  has shown yet). R72's base databases are R61's (built before the fixes to
   `outlet_clock.tcl` of commit de70e71 and to `reset_place.tcl` of commit
   fe95b64). The release note (`doc/release.rst`) describes a candidate
   for version 1.0 for that reason.
