@@ -484,7 +484,9 @@ undone by the reset. ``csr_ack`` then falls as above.
 A register port reset during a handshake abandons it. ``csr_ack`` goes low, the
 requester lowers ``csr_req`` because it is reset too, and the core lowers its own
 acknowledge when it sees ``csr_req`` low. A write that the core had already seen is
-performed once, and one that it had not yet seen is dropped. Because the core sees
+performed once, and one that it had not yet seen is dropped. A reservation write
+that the core had already seen is applied in full and never acknowledged, and the
+next access is performed once it applies. Because the core sees
 ``csr_req`` through a synchronizer, a write abandoned in the first ``clk`` cycles
 may go either way, and software repeats it after the reset.
 

@@ -622,7 +622,8 @@ lowers ``csr_ack`` and abandons a handshake in progress, while the core register
 keep their values and traffic goes on. The requester is reset with ``reg_rst_n``
 and holds ``csr_req`` low during it. The core side then sees ``csr_req`` low and
 lowers its own acknowledge. A request raised in the first ``reg_clk`` cycle after
-``reg_rst_n`` rises is performed and acknowledged as usual.
+``reg_rst_n`` rises is performed and acknowledged as usual, after a reservation
+write that the reset abandoned has applied (RSC interface, section 4.2).
 
 9.3 Minimum reset lengths
 -------------------------

@@ -1450,6 +1450,77 @@ module rsc_tb;
     reg_expect(address, expected, what);
   endtask
 
+  // Register port reset of minimum length, `offset` clk cycles into a write of
+  // STREAM_CFG that moves R by `move` lines. The core has taken the write,
+  // so it applies in full, and its acknowledge belongs to no later access.
+  task automatic reserve_write_reset(int stream, int move, int offset, string what);
+    logic [7:0]  address;
+    logic [31:0] written;
+    bit          done;
+    address = ADDR_STREAM_CFG + 8'(4 * stream);
+    written = {16'b0, 8'd64, 1'b0, 7'(move)};
+    write_stream(stream, 0, 64);
+
+    // leaves a read value that no later read expects
+    reg_expect(address, 32'h0000_4000, {what, ", STREAM_CFG before the write"});
+    registers_written(address, written);
+    fork
+      begin
+        logic [31:0] unused;
+        u_csr.access(1'b1, address, written, unused, done);
+        if (done)
+          bench_error($sformatf("%s: write acknowledged through a register port reset", what));
+      end
+      begin
+        @(posedge csr_req);
+        #(period_ns * real'(offset));
+        if (on_strobe($realtime))
+          #0.001;
+        reg_rst_n = 1'b0;
+        #(REG_PERIOD_NS * real'(REG_RESET_MIN));
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // After each reset the next access starts in the first reg_clk cycle: a
+  // read of STREAMS or a write of CONTROL, alternately. The write is applied
+  // once in every case.
+  task automatic reserve_write_resets();
+    logic [31:0] written;
+    int          stream;
+    int          offset;
+    string       what;
+    stream = streams - 1;
+    for (int round = 0; round < 12; round++) begin
+      offset = 8 + 9 * round;
+      what   = $sformatf("register port reset %0d cycles into a reservation write", offset);
+      reserve_write_reset(stream, 127, offset, what);
+      if (round % 2 == 0) begin
+        reg_expect(ADDR_STREAMS, 32'(streams), {what, ", first access"});
+      end else begin
+        written = {16'(16'h3000 + round), 16'h0002};
+        reg_write(ADDR_CONTROL, written);
+        reg_expect(ADDR_CONTROL, written, {what, ", CONTROL written by the first access"});
+      end
+      reg_expect(ADDR_STREAM_CFG + 8'(4 * stream), 32'h0000_407F, {what, ", STREAM_CFG after the write"});
+    end
+
+    // No access follows. The moves of 127 to 123 lines end the old write in
+    // each clk cycle of a reg_clk period, where a lone acknowledge pulse
+    // would reach csr_ack while csr_req is low.
+    for (int round = 0; round < 5; round++) begin
+      offset = 8 + 20 * round;
+      what   = $sformatf("register port reset %0d cycles into a reservation write of %0d lines, no access after it",
+                         offset, 127 - round);
+      reserve_write_reset(stream, 127 - round, offset, what);
+      idle(200);
+      reg_expect(ADDR_STREAM_CFG + 8'(4 * stream), 32'(16'h4000 + 16'(127 - round)),
+                 {what, ", STREAM_CFG after the write"});
+    end
+    write_stream(stream, 2, 64);
+  endtask
+
   task automatic test_reset();
     logic [31:0]     value;
     logic [31:0]     written;
@@ -1540,6 +1611,8 @@ module rsc_tb;
       join
       reg_expect(ADDR_ID, ID_VALUE, "ID after register port reset");
     end
+
+    reserve_write_resets();
 
     // Core reset in each clk cycle of a write. A write acknowledged before
     // the reset is undone by it; one still requested well after the reset

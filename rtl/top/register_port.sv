@@ -111,6 +111,7 @@ module register_port
   logic request_core;
   logic access;
   logic config_pending;
+  logic config_dropped;
 
   synchronizer #(
     .WIDTH (1)
@@ -126,15 +127,26 @@ module register_port
   // reset pipeline reaches this unit.
   assign access = request_core & !acknowledge_core & !config_pending & port_enable;
 
+  // A register port reset can drop the request of a reservation write while
+  // the pool applies it. The write still completes, but without an
+  // acknowledge, since a request seen after the drop is a new access.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_core <= 1'b0;
       config_pending   <= 1'b0;
+      config_dropped   <= 1'b0;
     end else if (access & config_write) begin
       config_pending <= 1'b1;
-    end else if (access | (config_pending & config_done)) begin
+    end else if (config_pending) begin
+      if (config_done) begin
+        acknowledge_core <= request_core & !config_dropped;
+        config_pending   <= 1'b0;
+        config_dropped   <= 1'b0;
+      end else if (!request_core) begin
+        config_dropped <= 1'b1;
+      end
+    end else if (access) begin
       acknowledge_core <= 1'b1;
-      config_pending   <= 1'b0;
     end else if (!request_core) begin
       acknowledge_core <= 1'b0;
     end
