@@ -2185,7 +2185,66 @@ module rsc_tb;
       u_req.push(random_request(-1, 1024, 1024, 0));
     wait_drain(2000, "1 KB reads");
 
+    lowered_limit();
     starvation();
+  endtask
+
+  // A request taken in the cycle after a write that lowers E[s] below the
+  // stream's entries was admitted under the old limit, and enters the table
+  // (specification, section 4.1). The write's clk cycle is found from a
+  // raise first: a request waiting at the limit is taken in the second
+  // cycle after it.
+  task automatic lowered_limit();
+    logic [63:0]     window;
+    longint unsigned raised;
+    longint unsigned lowered;
+    longint unsigned delay;
+    window = 64'hBEEF_0000_0000_0000 + (64'(rng.below(1 << 20)) << 14);
+    fab_stall(1'b1, 58'(window >> 6), 58'hFFFF << 42);
+
+    // 194 entries at a limit of 194, one more request waiting
+    write_stream(0, 2, 194);
+    for (int i = 0; i < 195; i++)
+      u_req.push(request_for(0, window + 64'(64 * i), 16, 4'b1111, 4'b1111));
+    idle(600);
+    if (u_req.depth() != 1)
+      bench_error($sformatf("lowered limit: %0d requests waiting at stream 0's limit of 194, expected 1",
+                            u_req.depth()));
+
+    // raise to 209: the waiting request is taken, 195 entries in use
+    fork
+      write_stream(0, 2, 209);
+      begin
+        @(posedge csr_req);
+        raised = cycle_now;
+      end
+    join
+    if (u_req.depth() != 0)
+      bench_error("lowered limit: request still waiting after the limit was raised");
+    delay = u_req.last_accept_cycle - 2 - raised;
+    idle(20);
+
+    // lower to 56, with a request of stream 0 offered first in the cycle
+    // after the write
+    fork
+      write_stream(0, 2, 56);
+      begin
+        @(posedge csr_req);
+        lowered = cycle_now;
+        u_req.push(request_for(0, random_address(64, 1'b1), 64, 4'b1111, 4'b1111),
+                   lowered + delay + 1);
+      end
+    join
+    idle(20);
+    if (u_req.depth() != 0 || u_req.last_accept_cycle != lowered + delay + 1)
+      bench_error($sformatf("lowered limit: request not taken in the cycle after the write (%0d waiting)",
+                            u_req.depth()));
+    else
+      $display("INFO limits: E[0] lowered from 209 to 56 in cycle %0d with 195 entries in use, request taken in cycle %0d",
+               lowered + delay, u_req.last_accept_cycle);
+    fab_stall(1'b0, '0, '1);
+    wait_drain(2000, "lowered limit");
+    write_stream(0, 2, 64);
   endtask
 
   // The last stream parks a 4 KB read A and a 512-byte read B behind it while

@@ -952,6 +952,20 @@ module request_splitter
   // Checks
   // ==========================================================================
 
+  // Room of the offered request's stream under the limit of its handshake
+  // cycle. The flags of the next cycle may already follow a lowered limit.
+  logic [STREAM_W-1:0] offered_stream;
+  logic                offered_room;
+  logic                admitted_room;
+
+  assign offered_stream = stream_of(rp_req_hdr);
+  assign offered_room   = (port_valid & (port_stream == offered_stream)) ? limit_allow_two[offered_stream]
+                                                                         : limit_allow[offered_stream];
+
+  always_ff @(posedge clk) begin
+    admitted_room <= offered_room;
+  end
+
   always @(posedge clk) begin
     if (checks_enable) begin
       // a head belongs to a parked stream, and a picked head is ready
@@ -981,7 +995,7 @@ module request_splitter
       assert (!(resume_first & !resume_stage));
       // a request in the port register enters at once
       assert (!(port_valid & !allocate_ready));
-      assert (!(port_valid & !limit_allow[port_stream]));
+      assert (!(port_valid & !admitted_room));
       // parked count overflow
       assert (!(port_parks & (parked_count[port_stream] == 8'hff)));
     end
