@@ -1450,6 +1450,77 @@ module rsc_tb;
     reg_expect(address, expected, what);
   endtask
 
+  // Register port reset of minimum length, `offset` clk cycles into a write of
+  // STREAM_CFG that moves R by `move` lines. The core has taken the write,
+  // so it applies in full, and its acknowledge belongs to no later access.
+  task automatic reserve_write_reset(int stream, int move, int offset, string what);
+    logic [7:0]  address;
+    logic [31:0] written;
+    bit          done;
+    address = ADDR_STREAM_CFG + 8'(4 * stream);
+    written = {16'b0, 8'd64, 1'b0, 7'(move)};
+    write_stream(stream, 0, 64);
+
+    // leaves a read value that no later read expects
+    reg_expect(address, 32'h0000_4000, {what, ", STREAM_CFG before the write"});
+    registers_written(address, written);
+    fork
+      begin
+        logic [31:0] unused;
+        u_csr.access(1'b1, address, written, unused, done);
+        if (done)
+          bench_error($sformatf("%s: write acknowledged through a register port reset", what));
+      end
+      begin
+        @(posedge csr_req);
+        #(period_ns * real'(offset));
+        if (on_strobe($realtime))
+          #0.001;
+        reg_rst_n = 1'b0;
+        #(REG_PERIOD_NS * real'(REG_RESET_MIN));
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // After each reset the next access starts in the first reg_clk cycle: a
+  // read of STREAMS or a write of CONTROL, alternately. The write is applied
+  // once in every case.
+  task automatic reserve_write_resets();
+    logic [31:0] written;
+    int          stream;
+    int          offset;
+    string       what;
+    stream = streams - 1;
+    for (int round = 0; round < 12; round++) begin
+      offset = 8 + 9 * round;
+      what   = $sformatf("register port reset %0d cycles into a reservation write", offset);
+      reserve_write_reset(stream, 127, offset, what);
+      if (round % 2 == 0) begin
+        reg_expect(ADDR_STREAMS, 32'(streams), {what, ", first access"});
+      end else begin
+        written = {16'(16'h3000 + round), 16'h0002};
+        reg_write(ADDR_CONTROL, written);
+        reg_expect(ADDR_CONTROL, written, {what, ", CONTROL written by the first access"});
+      end
+      reg_expect(ADDR_STREAM_CFG + 8'(4 * stream), 32'h0000_407F, {what, ", STREAM_CFG after the write"});
+    end
+
+    // No access follows. The moves of 127 to 123 lines end the old write in
+    // each clk cycle of a reg_clk period, where a lone acknowledge pulse
+    // would reach csr_ack while csr_req is low.
+    for (int round = 0; round < 5; round++) begin
+      offset = 8 + 20 * round;
+      what   = $sformatf("register port reset %0d cycles into a reservation write of %0d lines, no access after it",
+                         offset, 127 - round);
+      reserve_write_reset(stream, 127 - round, offset, what);
+      idle(200);
+      reg_expect(ADDR_STREAM_CFG + 8'(4 * stream), 32'(16'h4000 + 16'(127 - round)),
+                 {what, ", STREAM_CFG after the write"});
+    end
+    write_stream(stream, 2, 64);
+  endtask
+
   task automatic test_reset();
     logic [31:0]     value;
     logic [31:0]     written;
@@ -1540,6 +1611,8 @@ module rsc_tb;
       join
       reg_expect(ADDR_ID, ID_VALUE, "ID after register port reset");
     end
+
+    reserve_write_resets();
 
     // Core reset in each clk cycle of a write. A write acknowledged before
     // the reset is undone by it; one still requested well after the reset
@@ -2112,7 +2185,66 @@ module rsc_tb;
       u_req.push(random_request(-1, 1024, 1024, 0));
     wait_drain(2000, "1 KB reads");
 
+    lowered_limit();
     starvation();
+  endtask
+
+  // A request taken in the cycle after a write that lowers E[s] below the
+  // stream's entries was admitted under the old limit, and enters the table
+  // (specification, section 4.1). The write's clk cycle is found from a
+  // raise first: a request waiting at the limit is taken in the second
+  // cycle after it.
+  task automatic lowered_limit();
+    logic [63:0]     window;
+    longint unsigned raised;
+    longint unsigned lowered;
+    longint unsigned delay;
+    window = 64'hBEEF_0000_0000_0000 + (64'(rng.below(1 << 20)) << 14);
+    fab_stall(1'b1, 58'(window >> 6), 58'hFFFF << 42);
+
+    // 194 entries at a limit of 194, one more request waiting
+    write_stream(0, 2, 194);
+    for (int i = 0; i < 195; i++)
+      u_req.push(request_for(0, window + 64'(64 * i), 16, 4'b1111, 4'b1111));
+    idle(600);
+    if (u_req.depth() != 1)
+      bench_error($sformatf("lowered limit: %0d requests waiting at stream 0's limit of 194, expected 1",
+                            u_req.depth()));
+
+    // raise to 209: the waiting request is taken, 195 entries in use
+    fork
+      write_stream(0, 2, 209);
+      begin
+        @(posedge csr_req);
+        raised = cycle_now;
+      end
+    join
+    if (u_req.depth() != 0)
+      bench_error("lowered limit: request still waiting after the limit was raised");
+    delay = u_req.last_accept_cycle - 2 - raised;
+    idle(20);
+
+    // lower to 56, with a request of stream 0 offered first in the cycle
+    // after the write
+    fork
+      write_stream(0, 2, 56);
+      begin
+        @(posedge csr_req);
+        lowered = cycle_now;
+        u_req.push(request_for(0, random_address(64, 1'b1), 64, 4'b1111, 4'b1111),
+                   lowered + delay + 1);
+      end
+    join
+    idle(20);
+    if (u_req.depth() != 0 || u_req.last_accept_cycle != lowered + delay + 1)
+      bench_error($sformatf("lowered limit: request not taken in the cycle after the write (%0d waiting)",
+                            u_req.depth()));
+    else
+      $display("INFO limits: E[0] lowered from 209 to 56 in cycle %0d with 195 entries in use, request taken in cycle %0d",
+               lowered + delay, u_req.last_accept_cycle);
+    fab_stall(1'b0, '0, '1);
+    wait_drain(2000, "lowered limit");
+    write_stream(0, 2, 64);
   endtask
 
   // The last stream parks a 4 KB read A and a 512-byte read B behind it while
