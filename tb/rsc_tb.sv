@@ -1870,13 +1870,15 @@ module rsc_tb;
     u_ref.errors = '0;
     clear_error_counters();
 
-    // back to back with rp_cpl_ready high, with either half order
+    // Back to back with rp_cpl_ready high, with either half order. The
+    // table takes up to 255 of them at once, so enough are offered to keep
+    // the port waiting through the window.
     for (int order = 0; order < 2; order++) begin
       cfg.half0_first = order[0];
       fab_set_all(cfg);
       requests.delete();
       fab_half0_clear();
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < 450; i++) begin
         if (i % 16 == 0)
           base = random_address(1024, 1'b1) & ~64'hFFF;
         requests.push_back(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),
@@ -2113,6 +2115,7 @@ module rsc_tb;
     wait_drain(2000, "1 KB reads");
 
     starvation();
+    table_admission();
   endtask
 
   // The last stream parks a 4 KB read A and a 512-byte read B behind it while
@@ -2203,6 +2206,71 @@ module rsc_tb;
     if (a_last > a_bound)
       bench_error($sformatf("starvation: parked head's last line fetched %0d cycles after its acceptance, bound %0d",
                             a_last, a_bound));
+  endtask
+
+  // The table takes 255 requests, whether each is cut at once or parks
+  // first, and then holds the port. Every response is held.
+  task automatic table_admission();
+    logic [63:0] base;
+    int unsigned accepted;
+    int          stream;
+
+    // four streams in turn, each request cut at once
+    restart(63, 1'b0);
+    for (int s = 0; s < 4; s++)
+      write_stream(s, 2, 255);
+    settle_registers();
+    fab_stall(1'b1, '0, '0);
+    base     = random_address(1024, 1'b1) & ~64'hFFF;
+    accepted = u_ref.accepted;
+    for (int i = 0; i < 260; i++)
+      u_req.push(request_for(i % 4, stride_address(base, i, 64), 16, 4'b1111, 4'b1111));
+    expect_table_full("four streams cut at once", accepted, 2000);
+    fab_stall(1'b0, '0, '1);
+    wait_drain(3000, "four streams cut at once");
+
+    // One stream parks while the fabric withholds its credits, and its
+    // requests are cut once the credits return
+    stream = int'(rng.below(unsigned'(streams)));
+    restart(rng.range(1, 8), 1'b0);
+    write_stream(stream, 2, 255);
+    settle_registers();
+    fab_stall(1'b1, '0, '0);
+    for (int k = 0; k < 4; k++)
+      fab_cfg[k].withhold_credits = 1'b1;
+    base     = random_address(1024, 1'b1) & ~64'hFFF;
+    accepted = u_ref.accepted;
+    for (int i = 0; i < 300; i++)
+      u_req.push(request_for(stream, stride_address(base, i, 64), 16, 4'b1111, 4'b1111));
+    idle(400);
+    for (int k = 0; k < 4; k++)
+      fab_cfg[k].withhold_credits = 1'b0;
+    expect_table_full($sformatf("stream %0d parked, then cut", stream), accepted, 5000);
+    fab_stall(1'b0, '0, '1);
+    wait_drain(4000, "parked, then cut");
+  endtask
+
+  // Waits until the port has taken nothing for 300 cycles, then expects
+  // 255 requests taken since `from` and more waiting
+  task automatic expect_table_full(string what, int unsigned from, int timeout);
+    longint unsigned start;
+    longint unsigned last;
+    int unsigned     taken;
+    start = cycle_now;
+    last  = cycle_now;
+    taken = u_ref.accepted;
+    while (cycle_now - last < 300 && cycle_now - start < longint'(timeout)) begin
+      @(negedge clk);
+      if (u_ref.accepted != taken) begin
+        taken = u_ref.accepted;
+        last  = cycle_now;
+      end
+    end
+    taken = u_ref.accepted - from;
+    $display("INFO limits: %s: the table took %0d requests", what, taken);
+    if (taken != 255 || u_req.depth() == 0)
+      bench_error($sformatf("limits: %s: the table took %0d requests with %0d waiting, expected 255",
+                            what, taken, u_req.depth()));
   endtask
 
   // ==========================================================================

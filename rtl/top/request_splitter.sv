@@ -34,6 +34,8 @@ module request_splitter
   input  logic                          allocate_ready,
   input  logic [ENTRY_W-1:0]            allocate_primary,
   input  logic [ENTRY_W-1:0]            allocate_parked,
+  output logic                          alternate_high,
+  output logic                          address_kept,
   output logic                          parked_free,
   output logic [ENTRY_W-1:0]            parked_free_entry,
   output logic [STREAM_W-1:0]           parked_free_stream,
@@ -552,6 +554,20 @@ module request_splitter
   assign parked_data  = {6'(port_lines - 7'd1), port_line};
   assign parked_write = port_parks & !park_head;
 
+  // Half of each stream's next primary entry while the halves are even,
+  // the other half from its last one
+  logic [STREAMS-1:0] alternate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alternate <= '0;
+    end else if (enters) begin
+      alternate[port_stream] <= !allocate_primary[ENTRY_W-1];
+    end
+  end
+
+  assign alternate_high = alternate[port_stream];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= '0;
@@ -571,12 +587,15 @@ module request_splitter
     end
   end
 
-  // Address entry free: a new request cut whole, or a head's last line
+  // Address entry free: a new request cut whole, or a head's last line.
+  // A new request that parks keeps its address entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_free <= 1'b0;
+      parked_free  <= 1'b0;
+      address_kept <= 1'b0;
     end else begin
-      parked_free <= (port_stage & port_done) | resume_done;
+      parked_free  <= (port_stage & port_done) | resume_done;
+      address_kept <= port_parks;
     end
   end
 

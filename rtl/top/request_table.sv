@@ -15,10 +15,12 @@ module request_table
   output logic [ENTRY_W-1:0]   allocate_primary,
   output logic [ENTRY_W-1:0]   allocate_parked,
   input  logic                 allocate,
+  input  logic                 alternate_high,
+  input  logic                 address_kept,
   output logic                 space_one,
   output logic                 space_two,
 
-  // Frees
+  // Frees: address entry on 0, primary entry on 1
   input  logic [1:0]           free_valid,
   input  logic [1:0][ENTRY_W-1:0] free_entry,
 
@@ -267,7 +269,6 @@ module request_table
   logic [HALF-1:0]        high_push;
   logic [7:0]             low_count;
   logic [7:0]             high_count;
-  logic                   prefer_high;
 
   // Two-level search: the first group of eight with a free entry, then the
   // first free entry in it
@@ -366,8 +367,7 @@ module request_table
     end
   end
 
-  // Free entries per half, candidates included, to place primary entries in
-  // the emptier half
+  // Free entries per half, candidates included
   logic [1:0] low_frees;
   logic [1:0] high_frees;
 
@@ -382,13 +382,58 @@ module request_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low_count   <= 8'(HALF);
-      high_count  <= 8'(HALF);
-      prefer_high <= 1'b0;
+      low_count  <= 8'(HALF);
+      high_count <= 8'(HALF);
     end else begin
-      low_count   <= low_count + 8'(low_frees) - 8'(allocate);
-      high_count  <= high_count + 8'(high_frees) - 8'(allocate);
-      prefer_high <= high_count > low_count;
+      low_count  <= low_count + 8'(low_frees) - 8'(allocate);
+      high_count <= high_count + 8'(high_frees) - 8'(allocate);
+    end
+  end
+
+  // Primary entries go to the half that holds fewer entries past the cut:
+  // primaries, and the address entries of parked requests. A new request
+  // is counted as cut at once, and its address entry is added in the next
+  // cycle if it parked. On a tie each stream alternates, so that the
+  // entries that one stream frees in order come from both halves.
+  logic [8:0] held_excess;
+  logic [8:0] excess_next;
+  logic       balance_tie;
+  logic       balance_high;
+  logic       primary_high;
+  logic       allocated_q;
+  logic       parked_high_q;
+  logic       address_release;
+
+  assign primary_high    = balance_tie ? alternate_high : balance_high;
+  assign address_release = free_valid[0] & !(allocated_q & !address_kept);
+  assign excess_next     = held_excess
+                         + 9'(allocate & !primary_high)
+                         - 9'(allocate & primary_high)
+                         + 9'(address_kept & !parked_high_q)
+                         - 9'(address_kept & parked_high_q)
+                         - 9'(address_release & !free_entry[0][ENTRY_W-1])
+                         + 9'(address_release & free_entry[0][ENTRY_W-1])
+                         - 9'(free_valid[1] & !free_entry[1][ENTRY_W-1])
+                         + 9'(free_valid[1] & free_entry[1][ENTRY_W-1]);
+
+  // Held entries of the low half less those of the high half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_excess  <= '0;
+      balance_tie  <= 1'b1;
+      balance_high <= 1'b0;
+      allocated_q  <= 1'b0;
+    end else begin
+      held_excess  <= excess_next;
+      balance_tie  <= excess_next == 9'd0;
+      balance_high <= !excess_next[8] & (excess_next != 9'd0);
+      allocated_q  <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      parked_high_q <= !primary_high;
     end
   end
 
@@ -399,8 +444,8 @@ module request_table
   // rp_req finds both candidates in place when it enters.
   assign space_one        = (low_count != 8'd0) & (high_count != 8'd0);
   assign space_two        = (low_count[7:1] != 7'd0) & (high_count[7:1] != 7'd0);
-  assign allocate_primary = prefer_high ? {1'b1, high_candidate} : {1'b0, low_candidate};
-  assign allocate_parked  = prefer_high ? {1'b0, low_candidate} : {1'b1, high_candidate};
+  assign allocate_primary = primary_high ? {1'b1, high_candidate} : {1'b0, low_candidate};
+  assign allocate_parked  = primary_high ? {1'b0, low_candidate} : {1'b1, high_candidate};
 
   // ==========================================================================
   // Checks

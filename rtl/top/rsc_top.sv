@@ -188,6 +188,8 @@ module rsc_top
   logic                     allocate_ready;
   logic [ENTRY_W-1:0]       allocate_primary;
   logic [ENTRY_W-1:0]       allocate_parked;
+  logic                     alternate_high;
+  logic                     address_kept;
   logic                     admit;
   logic [STREAM_W-1:0]      admit_stream;
   logic                     parked_free;
@@ -220,6 +222,8 @@ module rsc_top
     .allocate_primary (allocate_primary),
     .allocate_parked  (allocate_parked),
     .allocate         (admit),
+    .alternate_high   (alternate_high),
+    .address_kept     (address_kept),
     .space_one        (space_one),
     .space_two        (space_two),
     .free_valid       ({primary_free, parked_free}),
@@ -277,6 +281,8 @@ module rsc_top
     .allocate_ready     (allocate_ready),
     .allocate_primary   (allocate_primary),
     .allocate_parked    (allocate_parked),
+    .alternate_high     (alternate_high),
+    .address_kept       (address_kept),
     .parked_free        (parked_free),
     .parked_free_entry  (parked_free_entry),
     .parked_free_stream (parked_free_stream),
