@@ -204,7 +204,7 @@ An access runs through four phases:
 ``csr_write``, ``csr_addr`` and ``csr_wdata`` hold while ``csr_req`` is high, and
 ``csr_rdata`` holds while ``csr_ack`` is high. A write is performed in one ``clk``
 cycle before ``csr_ack`` rises. Every decision taken after ``csr_ack`` rises
-uses the new value.
+uses the new value, except for the owed part of a raised reservation (section 2).
 
 
 2 Registers
@@ -286,11 +286,20 @@ The error counters count as follows:
 * Responses ignored during a reset are not counted.
 
 A change of CONTROL or of a table-entry limit applies from the cycle after the
-write is performed. A change of a reservation is applied one line per cycle
-with the stream held quiet, up to 134 cycles for a change of 127, and is
-acknowledged after it applies (specification, section 4.3). A run already
-decided keeps its length when the Max Payload Size changes, and a header already
-built keeps its completer ID.
+write is performed. A STREAM_CFG write is acknowledged after its reservation
+change, even when ``R[s]`` keeps its value. The change first waits for a fill in
+progress and for the stream's run in progress to end, both of which wait on
+``rp_cpl_ready``, and register accesses behind the write wait too. It is then
+applied one line per cycle with the stream held quiet, up to 134 cycles for a
+change of 127, so the write is acknowledged at most 268 ``clk`` cycles after those
+runs have ended. A lowering is applied in full before the acknowledge. A raise is
+applied as far as the free lines beyond the unused reservations of all streams
+cover it in every slice, and the rest is owed and applied by later fills as returns
+free lines. While a raise is owed no shared line is granted, and a stream below its
+share in effect always finds a free line in every slice (specification, section
+4.3). STREAM_CFG reads back the written value throughout. A run already decided
+keeps its length when the Max Payload Size changes, and a header already built
+keeps its completer ID.
 
 
 3 Partition ports

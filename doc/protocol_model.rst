@@ -11,8 +11,8 @@ pipelines that read and write the splitter's, the scoreboard's and the
 credit pool's state.
 Both follow the architecture of sections 4 and 5: the head and next-request
 registers of each stream with their handover, the two combiner queues of six
-lines with run records counted apart, the stepped reservation change and the
-staging queue's two write ports. ``make model`` builds both
+lines with run records counted apart, the stepped reservation change with its
+owed raises and the staging queue's two write ports. ``make model`` builds both
 (``rumur --threads 2``, then ``cc -O2 -mcx16``) and fails on any error,
 deadlock included. ``make model-faults`` seeds a known fault into a copy of a
 model and fails unless the copy stops with the error that the fault should
@@ -46,7 +46,10 @@ The steps are listed below.
   queue, which returns the line's place, and the run record with its last line
 * buffer credit returns, each a step of its own after its release
 * a reservation write, which holds the stream, waits for its run and its
-  credit returns, moves R one line per step and is then acknowledged
+  credit returns, moves R one line per step while each raise step has a spare
+  line behind it, and then ends with the rest of a raise owed
+* a fill of an owed raise, which does the same once its next step has a spare
+  line behind it
 * one core reset at any point of the traffic
 
 The sizes are the smallest at which requests meet in every resource and one
@@ -65,8 +68,8 @@ Max Payload Size          2     lines
 Fabric request queue      1     slot per slice
 Mesh stop credits         1     credit per slice
 Table entries             10    entry limit 7 per stream
-Reservation               1     line per slice for each stream after reset, one
-                                write of 2 to stream 0
+Reservation               0     lines per slice for each stream after reset,
+                                two writes to stream 0, of 1 and then of 0
 Combiner queues           1     line for each bus
 Run records               2
 Core resets               1     at any point of the traffic
@@ -75,9 +78,10 @@ Core resets               1     at any point of the traffic
 The message model was cut down as follows to finish in under five minutes.
 With two buffer lines per slice it had passed 3.6 million states after ten
 minutes on 2 threads, without an error, when it was stopped. With one line
-per slice a stream whose reservation is written to 0 waits for ever while
-the other stream's reservation is unused (decision 9), so the model writes
-only a raise. The request lengths and start slices are fixed. The table and
+per slice a stream with reservation 0 waits for ever while the other
+stream's reservation is unused (decision 9), so both streams start at 0,
+stream 0 is raised to 1 and then lowered to 0 again, and a write that a core
+reset has left with nothing to change is not made. The request lengths and start slices are fixed. The table and
 the entry limit are sized so that stream 0 can park four requests, so they
 never hold back a request here. Their admission rule is unchanged since run
 R01, whose model had them refuse requests. A line's two response halves
@@ -106,7 +110,9 @@ Ownership        a buffer line is in exactly one stream list while owned and in
                  slice's lines, held lines match owned lines, commands and
                  credit returns in flight
 Credits          spare lines equal free lines less every stream's unused
-                 reservation after every step of a reservation change, request
+                 reservation after every step of a reservation change and are
+                 never fewer than 0, an owed raise lies above the reservation
+                 in effect, request
                  slots, mesh stop credits, queue places and run records are
                  conserved, no credit is returned that was not taken, no return
                  reaches a stream whose reservation is stepping
@@ -150,9 +156,11 @@ The model starts in one of three modes, and each mode has a rule of its own.
   next. The stream's requests are in turn one line long and three lines
   long starting inside a line. Stream 1 takes lines of slice 0 from the
   credit pool and releases them at any time on the even bus when the
-  scoreboard leaves it free. Stream 0's reservation is written to any value from 0 to 2 at
-  any time, and the write runs through the hold, the drain of three counted
-  cycles, the steps and the acknowledge. Write pressure of slice 0 is an input
+  scoreboard leaves it free. Stream 0's reservation is written to any value from 0 to 2
+  whenever no other write is under way, a fill included, and the write runs
+  through the hold, the drain of three counted cycles, the steps that have a
+  spare line behind them and the acknowledge. An owed raise then runs
+  through fills, and a write made during a fill waits for it. Write pressure of slice 0 is an input
   of every cycle.
 * The staging mode checks slice 0's staging queue. A foreign read of slice 0
   is released in any cycle in which the top sees no write pressure, which is
@@ -219,7 +227,9 @@ Slices           no allocation from an empty free list, no bank read of a line
                  whose ready event has not gone out
 Credits          every grant meets the credit rule of section 4.3 with the cut
                  registered in the cycle before counted, spare lines equal free
-                 lines less unused reservations in every cycle, ``free + held``
+                 lines less unused reservations in every cycle and are never
+                 fewer than 0, an owed raise lies above the reservation in
+                 effect, ``free + held``
                  equals the slice's lines, no cut or credit return of a stream
                  whose reservation is stepping, no return that was not held
 Scoreboard       no ready count overflows, no run takes a line that is not
@@ -235,36 +245,42 @@ Results
 -------
 
 The runs below were made with ``make model`` on 2 threads, with the machine's
-load average at 17 on its 15 cores.
+load average at 11 on its 15 cores.
 
 ============== ========== ============ ========== ==========
 Model          States     Rules fired  Run time   Result
 ============== ========== ============ ========== ==========
-rsc_messages   1,493,406  7,653,955    178 s      no error
-rsc_pipeline   1,705,363  14,942,867   219 s      no error
+rsc_messages   2,465,727  12,615,916   270 s      no error
+rsc_pipeline   670,297    5,115,949    85 s       no error
 ============== ========== ============ ========== ==========
 
 Each check of the new architecture was seen to fail on a changed copy of a
-model (``make model-faults``, 58 s in all). The changes and the errors that
+model (``make model-faults``, 73 s in all). The changes and the errors that
 Rumur reported are listed in the next table. With 2 threads the number of
 states before the error changes from run to run.
 
-================================================ ============= ======================================== ======
+================================================ ============= ======================================== =======
 Change                                           Model         Error                                    States
-================================================ ============= ======================================== ======
-a request that parks behind the next is not      rsc_messages  invariant "parked requests known in      192
+================================================ ============= ======================================== =======
+a request that parks behind the next is not      rsc_messages  invariant "parked requests known in      87
 recorded at its handshake                                      order"
-first release of a run of two lines checks the   rsc_messages  line released with no place in its       49,858
+first release of a run of two lines checks the   rsc_messages  line released with no place in its       105,044
 queue place on its first bus only                              bus's queue
-the same missing record, cycle by cycle          rsc_pipeline  invariant "every parked request is       208
+the same missing record, cycle by cycle          rsc_pipeline  invariant "every parked request is       228
                                                                reachable from the registers"
-a primary read takes the link whether or not a   rsc_pipeline  link read before it is written           3,496
+a primary read takes the link whether or not a   rsc_pipeline  link read before it is written           3,243
 request stood behind the next
-reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          2,299
+reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          3,204
                                                                reservation is stepping
-a run is decided without a free run record       rsc_pipeline  run record overwritten                   4,386
-staging queue depth 5                            rsc_pipeline  staging queue overflow                   377
-================================================ ============= ======================================== ======
+a run is decided without a free run record       rsc_pipeline  run record overwritten                   38,256
+staging queue depth 5                            rsc_pipeline  staging queue overflow                   366
+a raise step taken without a spare line behind   rsc_messages  invariant "free lines cover every        201
+it                                                             unused reservation"
+the same, cycle by cycle                         rsc_pipeline  invariant "free lines cover every        5,109
+                                                               unused reservation"
+shared lines granted in the cycles in which a    rsc_pipeline  invariant "free lines cover every        4,356
+raise steps                                                    unused reservation"
+================================================ ============= ======================================== =======
 
 Decisions
 ---------
@@ -336,10 +352,17 @@ The following rules were settled while the models were written.
     its run has left the run register, counts out three cycles for its credit
     returns, and then moves R by one line per cycle. Each step changes spare
     by one where the stream's held count leaves an unused share, as a return
-    or an allocation of one line would, so every other stream's grant follows
-    a valid set of reservations. The last return of the stream's last release
-    is counted two cycles after the hold ends. Without the three cycles the
-    return reaches the pool during the steps.
+    or an allocation of one line would. A raise step therefore uses up a
+    spare line in each such slice, and it is taken only while each of them
+    has one, so spare never falls below zero and every other stream keeps a
+    free line for its unused share. The rest of the raise is owed, and a fill
+    takes the stream through the same hold whenever its next step has a spare
+    line behind it. No shared line is granted while a raise is owed, so the
+    owed raise takes returned lines first, nor from the second drain cycle to
+    the end of a change, because a grant counts on a spare line of the cycle
+    before, which a step may take in the same cycle. The last return of the
+    stream's last release is counted two cycles after the hold ends. Without
+    the three cycles the return reaches the pool during the steps.
 13. A grant counts the cut registered in the cycle before, which is not yet in
     the counts: one free line less, one held line more for its stream, and
     one spare line less if that cut came from the shared pool. Returns not
@@ -350,9 +373,11 @@ Counterexamples
 
 Every counterexample below has a directed test, described in
 ``tests/cases/model_counterexamples.txt``. The first five were found by the
-models of run R01, and the others by the seeded faults of run R49. The two
-of decision 11 are replayed by the collide run's handover sweep, and the
-others by the model run (run R51).
+models of run R01, the two of decision 12's spare lines by the seeded faults
+listed above, and the others by the seeded faults of run R49. The two of
+decision 11 are replayed by the collide run's handover sweep, the two of
+decision 12's spare lines by the reserve run, and the others by the model run
+(run R51).
 
 * A credit rule that grants a reserved line without a free line allocates
   from an empty free list. Stream 0's reservation is raised to 2 after it has
@@ -388,6 +413,16 @@ others by the model run (run R51).
   once, finds the run register empty. Its steps then begin while the line's
   credit return is still in its two stages, and the return moves the held
   count that the steps take as fixed.
+* A raise step taken without a spare line behind it (decision 12) leaves
+  fewer free lines than unused reservations. Stream 1, with reservation 0,
+  holds the only line of each slice, and stream 0's reservation is raised to
+  1. Spare falls to -1 in both slices, so a stream below its share could
+  find no free line. The reserve run replays this at full size.
+* Shared lines granted in the cycles of a raise (decision 12) count on the
+  spare line that a step takes. With one spare line in slice 0, stream 1's
+  grant of a shared line there and stream 0's raise step meet in one cycle,
+  and spare falls to -1. The reserve run replays this with a raise under a
+  stream that takes shared lines.
 * A first release of two lines that checks only its first bus (decision 4)
   releases a line onto a bus whose queue is full. Stream 0's one-line
   request in slice 0 waits in the even queue for ``rp_cpl_ready``, and

@@ -271,8 +271,9 @@ the slice holds a fabric credit.
 The top keeps, for each slice ``k``, the count ``free[k]`` of buffer lines that are
 available, and for each stream ``s`` the count ``held[s][k]`` of lines allocated to
 ``s`` in slice ``k`` and not yet returned. ``R[s]`` is the stream's reserved share
-per slice. A line of stream ``s`` is allocated in slice ``k`` only if ``free[k] > 0``
-and one of the following holds:
+per slice in effect, which is the value written to STREAM_CFG except while part
+of a raise is owed (below). A line of stream ``s`` is allocated in slice ``k``
+only if ``free[k] > 0`` and one of the following holds:
 
 * ``held[s][k] < R[s]`` (the line comes from the stream's reserved share)
 * ``free[k] > U``, where ``U`` is the sum over every other stream ``t`` of
@@ -284,25 +285,47 @@ counts. The class of a returned line follows from ``held[s][k]`` and ``R[s]`` at
 the time of return, and no line carries a flag. A stream's unused reservation stays
 out of the shared pool until the stream uses it.
 
-While the reservations of all streams add up to at most 128, a stream below its
-share finds a free line in every slice at once. A larger sum loses no line but
-weakens that guarantee. A stream with a reservation of 0 takes only shared lines,
+The grants and the reservation steps below keep ``free[k]`` at or above the
+unused reservations of all streams in every slice, so a stream below its share
+finds a free line in every slice at once. The shares in effect therefore never add
+up to more than 128. A stream with a reservation of 0 takes only shared lines,
 and gets none while the other streams' unused reservations in a slice reach its
-free lines, so software must keep the sum of reservations below 128 for every such
-stream to progress.
+free lines or a raise is owed, so software must keep the sum of reservations below
+128 for every such stream to progress.
 
 Each of these tests is kept as a flag that is registered from the next counts.
 The cut of the previous cycle, which the counts do not yet hold, selects the test
 that is one line stricter, so a grant needs no comparator in the cycle of a cut.
 
-A write of ``R[s]`` first holds the stream's grants and new runs until its credit
-returns in flight have been counted. It then moves ``R[s]`` by one line per cycle
-to the new value, and only then is the register access acknowledged. Each step
-changes every slice's counts as a write of one line more or less would, so the
-other streams' grants always follow a valid set of reservations. The stream is
-held quiet for ``|R_new - R_old| + 7`` cycles when none of its runs is in
-progress, 134 cycles at most. The write revokes no held line. A stream above its new
-share takes lines only from the shared pool until it has drained below it.
+A write of ``R[s]`` first waits for a fill in progress (below) to end and then
+for the stream's run in progress to end. A run ends only when the combiner's
+queues have taken its lines, so both waits depend on ``rp_cpl_ready``, and every
+register access behind the write waits too. The write then holds the stream's
+grants and new runs until its credit returns in flight have been counted, and
+moves ``R[s]`` by one line per cycle towards the new value. Each step changes
+every slice's counts as a write of one line more or less would. A lowering step
+is always taken. A raise step uses up one spare line (``free[k]`` above the
+unused reservations of all streams) in every slice where the stream holds at
+most ``R[s]`` lines, and it is taken only while each of these slices has one. The
+steps end at the new value or at the first raise step without spare lines, and
+the register access is then acknowledged. The stream is held quiet for at most
+``|R_new - R_old| + 7`` cycles after its run has ended, 134 cycles at most, and
+the lines stepped in are its own from the cycle after the hold. The credit pool
+therefore acknowledges a write at most 268 cycles after the run of the fill's
+stream and the stream's own run have ended.
+
+The rest of a raise is owed. Whenever each slice where an owed stream holds at
+most ``R[s]`` lines has a spare line, a fill holds that stream in the same way and
+moves ``R[s]`` on while its steps find spare lines, without an acknowledge. The
+raised share thus reaches its own stream as returns free lines, after the run in
+progress and up to ``n + 7`` cycles of hold for a fill of ``n`` lines. Owed
+streams are filled lowest number first. No shared line is granted while a raise
+is owed, or from the second drain cycle of a change to its end, so returned lines
+go to the owed raise first and no shared grant counts on a spare line that a step
+takes. While the written reservations add up to at most 128, every owed raise
+completes once no stream holds shared lines.
+The write revokes no held line. A stream above its new share takes lines only
+from the shared pool until it has drained below it.
 
 The top returns a released line's credit after a fixed delay. The delay ensures
 that the slice has freed the line's index before any allocation that the credit

@@ -68,5 +68,14 @@ $(eval $(call model_fault,link_record,rsc_pipeline,s/  park_after := port_parks 
 # A primary read takes the link whether or not a request stood behind the next
 $(eval $(call model_fault,link_taken,rsc_pipeline,s/return_linked := after_exists;/return_linked := true;/,link read before it is written))
 
+# A raise step is taken without a spare line behind it
+$(eval $(call model_fault,raise_unbacked,rsc_messages,s/           held\[s\]\[k\] > reserve\[s\] | spare\[k\] > 0/           true/,free lines cover every unused reservation))
+
+# The same, cycle by cycle
+$(eval $(call model_fault,raise_unbacked_cycle,rsc_pipeline,s/ \& reserve\[TRACKED\] < config_value \& raise_backed();/ \& reserve[TRACKED] < config_value;/,free lines cover every unused reservation))
+
+# Shared lines are granted in the cycles in which a raise steps
+$(eval $(call model_fault,shared_open,rsc_pipeline,s/  shared_open := !(old_config = CONFIG_DRAIN | old_config = CONFIG_STEP) \& !owed;/  shared_open := !owed;/,free lines cover every unused reservation))
+
 # A run is decided without a free run record
 $(eval $(call model_fault,run_record,rsc_pipeline,s/if (!run_valid | ends) \& record_credit > 0 \& !quiet(TRACKED) then/if (!run_valid | ends) \& !quiet(TRACKED) then/,run record overwritten))

@@ -17,9 +17,9 @@ const
   FABRIC_CREDITS  : 1;    -- request credits of the mesh stop per slice
   TABLE           : 10;   -- request table entries
   ENTRY_LIMIT     : 7;    -- table-entry limit of every stream
-  RESERVE_INIT    : 1;    -- reserved lines per slice after reset
-  RESERVE_MAX     : 2;
-  WRITES          : 1;    -- reservation writes in one run
+  RESERVE_INIT    : 0;    -- reserved lines per slice after reset
+  RESERVE_MAX     : 1;
+  WRITES          : 2;    -- reservation writes in one run
   RESETS          : 1;    -- core resets in one run
   TARGET          : 0;    -- the stream whose reservation is written
   BUS_LINES       : 1;    -- combiner queue of each line bus
@@ -147,6 +147,8 @@ var
   config_state  : config_state_t;
   config_stream : stream_t;
   config_value  : reserve_t;
+  raise_owed    : boolean;       -- part of a raise of TARGET is owed
+  raise_goal    : reserve_t;     -- its written value, while owed
 
   -- scoreboard
   ready      : array [stream_t] of array [slice_t] of count_t;
@@ -334,13 +336,24 @@ begin
   return n;
 end;
 
+-- A raise step takes a spare line in every slice where the stream's held
+-- lines leave it an unused share
+function raise_backed(s : stream_t) : boolean;
+begin
+  return forall k : slice_t do
+           held[s][k] > reserve[s] | spare[k] > 0
+         end;
+end;
+
 -- Credit rule. The shared-pool test free > U over the other streams is
--- spare > 0 for a stream at or above its reservation.
+-- spare > 0 for a stream at or above its reservation. No shared line is
+-- granted while a raise steps or is owed.
 function credit_ok(s : stream_t; k : slice_t) : boolean;
 begin
   return free_lines[k] > 0
        & !quiet(s)
-       & (held[s][k] < reserve[s] | spare[k] > 0);
+       & (held[s][k] < reserve[s]
+          | (spare[k] > 0 & !raise_owed & config_state != CONFIG_STEP));
 end;
 
 function line_ok(s : stream_t; k : slice_t) : boolean;
@@ -571,6 +584,8 @@ begin
   config_state := CONFIG_IDLE;
   undefine config_stream;
   undefine config_value;
+  raise_owed := false;
+  undefine raise_goal;
   run_left := 0;
   run_started := false;
   records := RUN_RECORDS;
@@ -742,20 +757,41 @@ endruleset;
 
 -- The stream is held quiet: no grant and no new run. Once its run and its
 -- credit returns have drained, R moves one line per step, each step
--- changing spare as a return or an allocation would. Only a raise is
--- written, because with one line per slice a stream lowered to 0 waits for
--- ever while the other stream's reservation is unused.
-ruleset value : RESERVE_INIT+1..RESERVE_MAX do
-  rule "reservation write"
-      writes_done < WRITES & config_state = CONFIG_IDLE & value != reserve[TARGET]
-    ==>
-    begin
-      config_state := CONFIG_HOLD;
-      config_stream := TARGET;
-      config_value := value;
-      writes_done := writes_done + 1;
-    end;
-endruleset;
+-- changing spare as a return or an allocation would. A raise step is taken
+-- only while it is backed, and the rest of the raise is owed. A fill then
+-- holds the stream again whenever its next step is backed. With one line
+-- per slice a stream at 0 waits while the other stream's reservation is
+-- unused, so the first write raises the reservation and the second lowers
+-- it to 0 again. A write that would leave the value as it is, after a core
+-- reset, is not made.
+function write_value() : reserve_t;
+begin
+  if writes_done = 0 then
+    return RESERVE_MAX;
+  else
+    return 0;
+  endif;
+end;
+
+rule "reservation write"
+    writes_done < WRITES & config_state = CONFIG_IDLE
+    & write_value() != (raise_owed ? raise_goal : reserve[TARGET])
+  ==>
+  begin
+    config_state := CONFIG_HOLD;
+    config_stream := TARGET;
+    config_value := write_value();
+    writes_done := writes_done + 1;
+  end;
+
+rule "reservation fill"
+    config_state = CONFIG_IDLE & raise_owed & raise_backed(TARGET)
+  ==>
+  begin
+    config_state := CONFIG_HOLD;
+    config_stream := TARGET;
+    config_value := raise_goal;
+  end;
 
 rule "reservation stream drained"
     config_state = CONFIG_HOLD
@@ -767,7 +803,9 @@ rule "reservation stream drained"
   end;
 
 rule "reservation step"
-    config_state = CONFIG_STEP & reserve[config_stream] != config_value
+    config_state = CONFIG_STEP
+    & (reserve[config_stream] > config_value
+       | (reserve[config_stream] < config_value & raise_backed(config_stream)))
   ==>
   var s : stream_t;
   begin
@@ -790,10 +828,18 @@ rule "reservation step"
     endif;
   end;
 
-rule "reservation acknowledged"
-    config_state = CONFIG_STEP & reserve[config_stream] = config_value
+rule "reservation change ends"
+    config_state = CONFIG_STEP
+    & (reserve[config_stream] = config_value
+       | (reserve[config_stream] < config_value & !raise_backed(config_stream)))
   ==>
   begin
+    raise_owed := reserve[config_stream] != config_value;
+    if raise_owed then
+      raise_goal := config_value;
+    else
+      undefine raise_goal;
+    endif;
     config_state := CONFIG_IDLE;
     undefine config_stream;
     undefine config_value;
@@ -1373,6 +1419,14 @@ invariant "spare lines equal free lines less unused reservations"
   forall k : slice_t do
     spare[k] = free_lines[k] - unused_all(k)
   end;
+
+invariant "free lines cover every unused reservation"
+  forall k : slice_t do
+    spare[k] >= 0
+  end;
+
+invariant "an owed raise lies above the reservation in effect"
+  !raise_owed | config_state != CONFIG_IDLE | raise_goal > reserve[TARGET];
 
 -- A returned credit may run ahead of the release command that frees its
 -- line, but never ahead of the command bus.

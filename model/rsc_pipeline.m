@@ -97,6 +97,12 @@ var
   config_state  : config_state_t;
   config_value  : reserve_t;
   drain_count   : 0..DRAIN_CYCLES;
+  config_write  : boolean;                      -- the change is a write, not a fill
+  write_waiting : boolean;                      -- write performed during a fill
+  write_value   : reserve_t;
+  owed          : boolean;                      -- part of a raise is owed
+  goal          : reserve_t;                    -- the written value, while owed
+  shared_open   : boolean;                      -- shared lines may be granted
 
   -- splitter: the tracked stream's lines alternate between the slices
   cut_slice     : slice_t;
@@ -205,6 +211,27 @@ begin
   return config_state != CONFIG_IDLE & s = TRACKED;
 end;
 
+-- A raise step of the tracked stream takes a spare line in every slice
+-- where its held lines leave it an unused share
+function raise_backed() : boolean;
+begin
+  return forall k : slice_t do
+           held[TRACKED][k] > reserve[TRACKED] | spare[k] > 0
+         end;
+end;
+
+-- A write is taken while no other write is under way, with a new value
+function write_allowed(value : reserve_t) : boolean;
+var written : reserve_t;
+begin
+  if owed then
+    written := goal;
+  else
+    written := reserve[TRACKED];
+  endif;
+  return (config_state = CONFIG_IDLE | !config_write) & !write_waiting & value != written;
+end;
+
 function unused_all(k : slice_t) : 0..2*RESERVE_MAX;
 var n : 0..2*RESERVE_MAX;
 begin
@@ -237,9 +264,9 @@ begin
     reserved := true;
   endif;
   if cut_valid[k] & !reserved then
-    shared_ok := spare[k] > 1;
+    shared_ok := shared_open & spare[k] > 1;
   else
-    shared_ok := spare[k] > 0;
+    shared_ok := shared_open & spare[k] > 0;
   endif;
   if cut_valid[k] & cut_stream = s then
     below := held[s][k] + 1 < reserve[s];
@@ -347,6 +374,12 @@ begin
   config_state := CONFIG_IDLE;
   undefine config_value;
   drain_count := 0;
+  config_write := false;
+  write_waiting := false;
+  undefine write_value;
+  owed := false;
+  undefine goal;
+  shared_open := true;
   cut_slice := 0;
   staged[0] := 0;
   staged[1] := 0;
@@ -473,6 +506,7 @@ var
   restoring       : boolean;
   raise           : boolean;
   lower           : boolean;
+  fill            : boolean;
   slot            : record_t;
 begin
   if mode = TRACKED_MODE then
@@ -535,8 +569,9 @@ begin
     decided := n > 0 & !(pressure & (head_slice = 0 | n >= 2));
   endif;
 
-  raise := config_state = CONFIG_STEP & reserve[TRACKED] < config_value;
+  raise := config_state = CONFIG_STEP & reserve[TRACKED] < config_value & raise_backed();
   lower := config_state = CONFIG_STEP & reserve[TRACKED] > config_value;
+  fill := config_state = CONFIG_IDLE & owed & raise_backed();
 
   -- registers as they stand at the clock edge
   old_cut_valid := cut_valid;
@@ -814,12 +849,29 @@ begin
   endfor;
 
   -- Reservation change: hold the stream, wait for its run, count out its
-  -- returns in flight, then move R one line per cycle
+  -- returns in flight, then move R one line per cycle while each raise step
+  -- is backed. A fill does the same for an owed raise, and a write made
+  -- during a fill waits for it.
+  if write > 0 & old_config != CONFIG_IDLE then
+    write_waiting := true;
+    write_value := write - 1;
+  endif;
   switch old_config
     case CONFIG_IDLE:
-      if write > 0 then
+      if write > 0 | write_waiting then
         config_state := CONFIG_HOLD;
-        config_value := write - 1;
+        config_write := true;
+        if write_waiting then
+          config_value := write_value;
+        else
+          config_value := write - 1;
+        endif;
+        write_waiting := false;
+        undefine write_value;
+      elsif fill then
+        config_state := CONFIG_HOLD;
+        config_write := false;
+        config_value := goal;
       endif;
     case CONFIG_HOLD:
       drain_count := DRAIN_CYCLES;
@@ -838,9 +890,17 @@ begin
       endif;
     case CONFIG_APPLY:
       config_state := CONFIG_IDLE;
+      owed := reserve[TRACKED] != config_value;
+      if owed then
+        goal := config_value;
+      else
+        undefine goal;
+      endif;
       undefine config_value;
+      config_write := false;
       drain_count := 0;
   endswitch;
+  shared_open := !(old_config = CONFIG_DRAIN | old_config = CONFIG_STEP) & !owed;
 
   -- ==========================================================================
   -- Splitter cut register
@@ -1045,7 +1105,7 @@ ruleset write : 0..RESERVE_MAX+1; cut : 0..2; traffic : 0..1; arrival0 : boolean
         arrival1 : boolean; cpl_ready : boolean; blocked : boolean do
   rule "tracked mode clock"
     mode = TRACKED_MODE
-    & (write = 0 | (config_state = CONFIG_IDLE & write - 1 != reserve[TRACKED]))
+    & (write = 0 | write_allowed(write - 1))
     & (cpl_ready | cpl_valid)
     & (!arrival0 | waiting[0] > 0)
     & (!arrival1 | waiting[1] > 0)
@@ -1343,6 +1403,14 @@ invariant "spare lines equal free lines less unused reservations"
   forall k : slice_t do
     spare[k] = free_lines[k] - unused_all(k)
   end;
+
+invariant "free lines cover every unused reservation"
+  forall k : slice_t do
+    spare[k] >= 0
+  end;
+
+invariant "an owed raise lies above the reservation in effect"
+  !owed | config_state != CONFIG_IDLE | goal > reserve[TRACKED];
 
 invariant "credits conserved: free plus held equals lines"
   forall k : slice_t do

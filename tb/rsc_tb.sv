@@ -1303,13 +1303,157 @@ module rsc_tb;
     settle_registers();
   endtask
 
+  // Fetch bound of a read without contention, in cycles from its acceptance
+  localparam int FETCH_LATENCY_MAX = 7;
+
+  // Waits until no slice has fetched a line for 40 cycles and rp_req is empty
+  task automatic wait_fetches_settled();
+    int unsigned fetches [4];
+    int          settled;
+    settled = 0;
+    while (settled < 2) begin
+      for (int k = 0; k < 4; k++)
+        fetches[k] = fab_slice_fetches(k);
+      idle(20);
+      settled = settled + 1;
+      for (int k = 0; k < 4; k++)
+        if (fab_slice_fetches(k) != fetches[k] || u_req.depth() != 0)
+          settled = 0;
+    end
+  endtask
+
+  // Stream 0 stalls holding all but the other streams' unused reservations,
+  // 114 lines of each slice, and stream 1's reservation is then raised from 2
+  // to 20 while stream 1 asks for more lines than that. Stream 3, below its
+  // share, must still get a line in every slice at once. Stream 1 keeps its
+  // old share meanwhile, and the pass after the release, with the same
+  // stall, shows the whole raise in effect.
+  task automatic raise_behind_stall();
+    logic [63:0]     page;
+    logic [63:0]     address;
+    logic [57:0]     line;
+    longint unsigned start;
+    longint unsigned accept;
+    longint unsigned fetch;
+    int unsigned     first_fetches [4];
+    int              taken;
+    int              worst;
+    int              expected;
+    int unsigned     completed;
+    for (int pass = 0; pass < 2; pass++) begin
+      page = WINDOW + 64'h80_0000 + (64'(pass) << 20);
+      fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+      for (int i = 0; i < 9; i++)
+        u_req.push(request_for(0, page + 64'(i) * 64'h1000, 1024, 4'b1111, 4'b1111));
+      wait_fetches_settled();
+      for (int k = 0; k < 4; k++)
+        if (fab_held(k) != share_cap(0))
+          bench_error($sformatf("reserve raise, pass %0d: stream 0 holds %0d lines of slice %0d, expected %0d",
+                                pass, fab_held(k), k, share_cap(0)));
+
+      // raise, then stream 1's reads, all held
+      if (pass == 0) begin
+        start = cycle_now;
+        write_stream(1, 20, 64);
+        $display("INFO reserve raise: STREAM_CFG 1 write of R = 20 took %0d cycles to its handshake's end",
+                 cycle_now - start);
+      end
+      for (int k = 0; k < 4; k++)
+        first_fetches[k] = fab_slice_fetches(k);
+      for (int i = 0; i < 3; i++)
+        u_req.push(request_for(1, page + 64'h10_0000 + 64'(i) * 64'h1000, 1024, 4'b1111, 4'b1111));
+      wait_fetches_settled();
+      expected = (pass == 0) ? 2 : 20;
+      for (int k = 0; k < 4; k++) begin
+        taken = int'(fab_slice_fetches(k) - first_fetches[k]);
+        $display("INFO reserve raise, pass %0d: stream 1 took %0d lines of slice %0d", pass, taken, k);
+        if (taken != expected)
+          bench_error($sformatf("reserve raise, pass %0d: stream 1 took %0d lines of slice %0d, expected %0d",
+                                pass, taken, k, expected));
+      end
+
+      // stream 3 below its share
+      address = random_address(64, 1'b1);
+      line    = 58'(address >> 6);
+      u_req.push(request_for(3, address, 64, 4'b1111, 4'b1111));
+      start = cycle_now;
+      while (u_req.depth() != 0 && cycle_now < start + 100)
+        @(negedge clk);
+      accept = u_req.last_accept_cycle;
+      idle(400);
+      worst = 0;
+      for (int i = 0; i < 4; i++) begin
+        fetch = fab_fetched_at(line + 58'(i));
+        if (fetch == 0 || u_req.depth() != 0)
+          worst = -1;
+        else if (worst >= 0 && int'(fetch - accept) > worst)
+          worst = int'(fetch - accept);
+      end
+      if (worst < 0) begin
+        $display("INFO reserve raise, pass %0d: stream 3's read has a line without a fetch 400 cycles after its acceptance",
+                 pass);
+        bench_error($sformatf("reserve raise, pass %0d: stream 3 below its share got no line in some slice", pass));
+      end else begin
+        $display("INFO reserve raise, pass %0d: stream 3's four lines fetched within %0d cycles of its acceptance",
+                 pass, worst);
+        if (worst > FETCH_LATENCY_MAX)
+          bench_error($sformatf("reserve raise, pass %0d: stream 3's lines fetched %0d cycles after its acceptance, bound %0d",
+                                pass, worst, FETCH_LATENCY_MAX));
+      end
+
+      // Release. In the first pass stream 1's raise is owed, and a write of
+      // stream 2's unchanged values, made as the first lines return, meets
+      // the fills that complete it.
+      fab_stall(1'b0, '0, '1);
+      if (pass == 0) begin
+        start     = cycle_now;
+        completed = u_ref.completions;
+        while (u_ref.completions == completed && cycle_now < start + 200)
+          @(negedge clk);
+        idle(8);
+        start = cycle_now;
+        write_stream(2, 2, 64);
+        $display("INFO reserve raise: STREAM_CFG 2 write during the fills took %0d cycles to its handshake's end",
+                 cycle_now - start);
+      end
+      wait_drain(3000, "reserve raise release");
+    end
+    write_stream(1, 2, 64);
+    settle_registers();
+  endtask
+
+  // Stream 4 takes shared lines in every slice as fast as the fabric's
+  // credits allow, all held, while stream 2's reservation is raised from 2
+  // to 100 (at 8 streams). The steps and the grants then meet on the last
+  // spare lines. The credit pool's assertions, that no shared cut lands in a
+  // step cycle and that the free lines cover every unused reservation,
+  // check that no grant counts on a spare line that a step takes.
+  task automatic raise_under_shared();
+    logic [63:0] page;
+    page = WINDOW + 64'h100_0000;
+    fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+    for (int i = 0; i < 8; i++)
+      u_req.push(request_for(streams / 2, page + 64'(i) * 64'h1000, 1024, 4'b1111, 4'b1111));
+    idle(20);
+    write_stream(2, 116 - 2 * streams, 64);
+    wait_fetches_settled();
+    $display("INFO reserve shared: lines held in slices 0 to 3 after the raise: %0d %0d %0d %0d",
+             fab_held(0), fab_held(1), fab_held(2), fab_held(3));
+    fab_stall(1'b0, '0, '1);
+    wait_drain(3000, "reserve shared release");
+    write_stream(2, 2, 64);
+    settle_registers();
+  endtask
+
   task automatic test_reserve();
     logic [63:0]     address;
     longint unsigned phase_end;
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
     fab_set_all(fabric_defaults());
     write_control(512, 16'h4444);
     share_rounds();
+    raise_behind_stall();
+    raise_under_shared();
 
     // Stream 0 stalls at its head and asks for more lines than its share with
     // 1 KB reads. It holds 128 lines of each slice less the other streams'
@@ -1333,10 +1477,11 @@ module rsc_tb;
     wait_port_empty(3000);
     wait_others(0, 1000, "reserve");
 
-    // Reservations then rise to 8 lines, more than the free lines cover, and
-    // later fall while stream 0's rises. Until stream 0 drains, the
-    // specification promises no progress to the others, so they are only
-    // watched here and must complete after the release.
+    // Reservations then rise to 8 lines, more than the free lines cover, so
+    // the raises are owed, and later fall while stream 0's rises. Until
+    // stream 0 drains, the specification promises no progress to the streams
+    // set to 0, so the others are only watched here and must complete after
+    // the release.
     for (int change = 0; change < 2; change++) begin
       phase_end = cycle_now + 300;
       fork

@@ -146,6 +146,7 @@ module credit_pool
   logic [STREAM_W-1:0]          config_target;
   logic [6:0]                   reserve_new;
   logic [6:0]                   reserve_now;
+  logic                         shared_open_next;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -206,7 +207,8 @@ module credit_pool
   logic [SLICES-1:0]          free_one;
   logic [SLICES-1:0]          free_two;
   logic [SLICES-1:0]          spare_one;
-  logic [SLICES-1:0]          spare_two;
+  logic [SLICES-1:0]          shared_one;
+  logic [SLICES-1:0]          shared_two;
   logic [SLICES-1:0]          reserved_cut;
   logic [SLICES-1:0]          restoring_return;
   logic [SLICES-1:0]          same_stream;
@@ -238,23 +240,27 @@ module credit_pool
     end
   end
 
-  // Free and spare tests registered from the next counts, as the headroom's
+  // Free and spare tests registered from the next counts, as the headroom's.
+  // The shared-pool tests are closed during a reservation change's steps
+  // and while a raise is owed (see the reservation change below).
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       if (!rst_n) begin
-        free[slice]      <= 8'(SLICE_LINES);
-        spare[slice]     <= signed'(SPARE_W'(SLICE_LINES - STREAMS * int'(RESERVE_RESET)));
-        free_one[slice]  <= SLICE_LINES > 0;
-        free_two[slice]  <= SLICE_LINES > 1;
-        spare_one[slice] <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 0;
-        spare_two[slice] <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 1;
+        free[slice]       <= 8'(SLICE_LINES);
+        spare[slice]      <= signed'(SPARE_W'(SLICE_LINES - STREAMS * int'(RESERVE_RESET)));
+        free_one[slice]   <= SLICE_LINES > 0;
+        free_two[slice]   <= SLICE_LINES > 1;
+        spare_one[slice]  <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 0;
+        shared_one[slice] <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 0;
+        shared_two[slice] <= SLICE_LINES - STREAMS * int'(RESERVE_RESET) > 1;
       end else begin
-        free[slice]      <= free_next[slice];
-        spare[slice]     <= spare_next[slice];
-        free_one[slice]  <= free_next[slice] != 8'd0;
-        free_two[slice]  <= free_next[slice] > 8'd1;
-        spare_one[slice] <= spare_next[slice] > signed'(SPARE_W'(0));
-        spare_two[slice] <= spare_next[slice] > signed'(SPARE_W'(1));
+        free[slice]       <= free_next[slice];
+        spare[slice]      <= spare_next[slice];
+        free_one[slice]   <= free_next[slice] != 8'd0;
+        free_two[slice]   <= free_next[slice] > 8'd1;
+        spare_one[slice]  <= spare_next[slice] > signed'(SPARE_W'(0));
+        shared_one[slice] <= (spare_next[slice] > signed'(SPARE_W'(0))) & shared_open_next;
+        shared_two[slice] <= (spare_next[slice] > signed'(SPARE_W'(1))) & shared_open_next;
       end
     end
   end
@@ -273,7 +279,7 @@ module credit_pool
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       free_ok[slice]   = cut[slice] ? free_two[slice] : free_one[slice];
-      shared_ok[slice] = (cut[slice] & !reserved_cut[slice]) ? spare_two[slice] : spare_one[slice];
+      shared_ok[slice] = (cut[slice] & !reserved_cut[slice]) ? shared_two[slice] : shared_one[slice];
     end
   end
 
@@ -370,7 +376,16 @@ module credit_pool
   // held quiet while R moves one step a cycle towards its new value: no cut
   // (its grants are withheld), no new run in the scoreboard, and no return
   // once its last run has been released and the return stages have
-  // drained. The register access is acknowledged after the last step.
+  // drained.
+  //
+  // A raise step uses up a spare line in every slice where the stream's
+  // unused share grows, so it is taken only while each of those slices has
+  // one, and spare never falls below zero. A write is acknowledged when its
+  // steps stop, and the rest of a raise is owed. A fill then takes the owed
+  // stream through the same hold and steps whenever its next step is
+  // backed. Shared lines are not granted while a raise is owed, nor from
+  // the second drain cycle to the end of a change, so that no grant counts
+  // on a spare line that a step takes.
   typedef enum logic [2:0] {
     CONFIG_IDLE,
     CONFIG_HOLD,
@@ -379,26 +394,92 @@ module credit_pool
     CONFIG_APPLY
   } config_state_t;
 
-  config_state_t config_state;
-  logic [2:0]    drain_count;
-  logic          config_stepping;
+  config_state_t       config_state;
+  logic [2:0]          drain_count;
+  logic                config_stepping;
+  logic                write_round;
+  logic                write_waiting;
+  logic                write_start;
+  logic [STREAM_W-1:0] write_stream;
+  logic [6:0]          write_reserve;
+  logic [STREAM_W-1:0] start_stream;
+  logic [6:0]          start_reserve;
+  logic [6:0]          goal [STREAMS];
+  logic [STREAMS-1:0]  owed;
+  logic [STREAMS-1:0]  owed_next;
+  logic [STREAMS-1:0]  fill_ready;
+  logic                fill_found;
+  logic [STREAM_W-1:0] fill_stream;
+  logic [SLICES-1:0]   step_backed;
+
+  // No shared cut lands in a step cycle, because the shared tests close in
+  // the second drain cycle, so the registered spare test needs no cut term
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      step_backed[slice] = spare_one[slice] | !at_share[slice][config_target];
+    end
+  end
 
   assign config_stepping = config_state == CONFIG_STEP;
-  assign config_raise    = config_stepping & (reserve_now < reserve_new);
+  assign config_raise    = config_stepping & (reserve_now < reserve_new) & (&step_backed);
   assign config_lower    = config_stepping & (reserve_now > reserve_new);
   assign config_apply    = config_state == CONFIG_APPLY;
+
+  // Owed raises, and the lowest stream whose next step is backed
+  always_comb begin
+    fill_found  = 1'b0;
+    fill_stream = '0;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      owed_next[stream]  = (config_apply & (config_target == STREAM_W'(stream))) ? (reserve_now != reserve_new)
+                                                                              : owed[stream];
+      fill_ready[stream] = owed[stream];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        fill_ready[stream] = fill_ready[stream] & (spare_one[slice] | !at_share[slice][stream]);
+      end
+      if (fill_ready[stream]) begin
+        fill_found  = 1'b1;
+        fill_stream = STREAM_W'(stream);
+      end
+    end
+  end
+
+  assign shared_open_next = !((config_state == CONFIG_DRAIN) | config_stepping) & !(|owed_next);
+
+  // A write performed during a fill waits for it
+  assign write_start   = config_write | write_waiting;
+  assign start_stream  = write_waiting ? write_stream : config_stream;
+  assign start_reserve = write_waiting ? write_reserve : config_reserve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_waiting <= 1'b0;
+    end else if (config_write & (config_state != CONFIG_IDLE)) begin
+      write_waiting <= 1'b1;
+    end else if (config_state == CONFIG_IDLE) begin
+      write_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_write) begin
+      write_stream  <= config_stream;
+      write_reserve <= config_reserve;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_state <= CONFIG_IDLE;
       config_done  <= 1'b0;
       drain_count  <= '0;
+      write_round  <= 1'b0;
     end else begin
       config_done <= 1'b0;
       case (config_state)
         CONFIG_IDLE: begin
-          if (config_write) begin
+          if (write_start | fill_found) begin
             config_state <= CONFIG_HOLD;
+            write_round  <= write_start;
           end
         end
         CONFIG_HOLD: begin
@@ -414,13 +495,13 @@ module credit_pool
           end
         end
         CONFIG_STEP: begin
-          if (reserve_now == reserve_new) begin
+          if (!config_raise & !config_lower) begin
             config_state <= CONFIG_APPLY;
           end
         end
         CONFIG_APPLY: begin
           config_state <= CONFIG_IDLE;
-          config_done  <= 1'b1;
+          config_done  <= write_round;
         end
         default: begin
           config_state <= CONFIG_IDLE;
@@ -430,9 +511,9 @@ module credit_pool
   end
 
   always_ff @(posedge clk) begin
-    if (config_write & (config_state == CONFIG_IDLE)) begin
-      config_target <= config_stream;
-      reserve_new   <= config_reserve;
+    if ((config_state == CONFIG_IDLE) & (write_start | fill_found)) begin
+      config_target <= write_start ? start_stream : fill_stream;
+      reserve_new   <= write_start ? start_reserve : goal[fill_stream];
     end
   end
 
@@ -446,12 +527,19 @@ module credit_pool
     end
   end
 
+  // R as the headroom counts it, and the written R that an owed raise moves to
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (!rst_n) begin
         reserve[stream] <= RESERVE_RESET;
-      end else if (config_apply & (config_target == STREAM_W'(stream))) begin
-        reserve[stream] <= reserve_new;
+        goal[stream]    <= RESERVE_RESET;
+        owed[stream]    <= 1'b0;
+      end else begin
+        owed[stream] <= owed_next[stream];
+        if (config_apply & (config_target == STREAM_W'(stream))) begin
+          reserve[stream] <= reserve_now;
+          goal[stream]    <= reserve_new;
+        end
       end
     end
   end
@@ -496,11 +584,16 @@ module credit_pool
         assert (!cut[slice] | (cut_stream_hot == (STREAMS'(1) << cut_stream)));
         // spare lines follow free - U
         assert (spare[slice] == spare_defined[slice]);
+        // free lines cover every unused reservation
+        assert (spare[slice] >= signed'(SPARE_W'(0)));
+        // no shared cut in a step cycle
+        assert (!config_stepping | !(cut[slice] & !reserved_cut[slice]));
         // registered tests follow their counts
         assert (free_one[slice] == (free[slice] != 8'd0));
         assert (free_two[slice] == (free[slice] > 8'd1));
         assert (spare_one[slice] == (spare[slice] > signed'(SPARE_W'(0))));
-        assert (spare_two[slice] == (spare[slice] > signed'(SPARE_W'(1))));
+        assert (!shared_one[slice] | spare_one[slice]);
+        assert (shared_two[slice] == (shared_one[slice] & (spare[slice] > signed'(SPARE_W'(1)))));
         // slot count under- and overflow
         assert (!(cut[slice] & (slots[slice] == 4'd0) & !slot_freed[slice]));
         assert (slots[slice] <= 4'(FABRIC_SLOTS));
