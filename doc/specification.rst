@@ -90,7 +90,8 @@ unit                     function
 
 Each request holds a primary entry in the request table for its completion fields.
 While it is not fully cut it also holds an address entry with its line address
-and line count.
+and line count. The scoreboard keeps the slice of each request's first line and
+its line count in flip-flops by primary entry, written when the request enters.
 
 Each slice contains the units below.
 
@@ -232,9 +233,9 @@ requests arrive.
 The next request is located by a read of its primary entry, which gives its
 address entry and the link to the request behind it, and then loaded by a read of
 its address entry. The primary entry's address entry index goes to the table's
-read port in the cycle after that read returns. These reads take the read port in
-cycles that the combiner leaves free, ahead of the scoreboard's reads, and they
-run while the head is being cut.
+read port in the cycle after that read returns. These reads give way to a
+combiner read of the same macro half and take the link read ahead of the
+scoreboard, and they run while the head is being cut.
 
 When the last line of a head is cut and the next request is ready, the next
 request moves into the head registers in the same cycle, and the request behind it
@@ -441,10 +442,20 @@ lines, such as a 64-byte read at a byte offset of 16, takes a line on each bus, 
 back-to-back runs of that kind need six lines on each bus and six run records. A
 total of eight lines for both buses would hold them to two beats in three cycles.
 
+Each run reads its request's primary entry once, for the header, in the cycle
+after its decision, and that read always gets its macro half. The scoreboard
+holds each stream's three oldest requests in registers and loads the next one
+from the table by its link alone, with the request's first slice and line count
+from its own store, so it reads no macro. It can make one link read in each cycle
+in which the splitter makes none, and a read that fills its stream's queue hands
+the next cycle's read to another stream that needs one. Runs of one line from
+every stream are therefore decided in every cycle.
+
 With ``rp_cpl_ready`` high and the lines present, the block emits one beat per
 cycle. The fabric delivers half a line per cycle to each slice, twice the output
 rate. The output and not the fabric sets the throughput. Over the steady window
-of the sustained workload, completion beats are emitted in at least 99% of cycles.
+of the sustained workload, and of one-line reads spread over every stream,
+completion beats are emitted in at least 99% of cycles.
 
 
 6 Protocol model

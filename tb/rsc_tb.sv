@@ -939,7 +939,10 @@ module rsc_tb;
     fabric_cfg_t     cfg;
     logic [127:0]    requests [$];
     string           order_text;
-    watchdog_limit = 14000;
+    logic [63:0]     base;
+    int              line_lengths   [2] = '{16, 1};
+    int              line_latencies [2] = '{7, 60};
+    watchdog_limit = 20000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'hC35A);
     send_random(1100, -1, 64, 512, 500);
@@ -974,6 +977,28 @@ module rsc_tb;
       order_text = order ? $sformatf("up to %0d half 0 beats in a row", fab_half0_longest()) : "halves in random order";
       $display("INFO workload: arrivals on 64-cycle boundaries, %s: %0.3f beats per cycle",
                order_text, throughput);
+    end
+
+    // One-line reads at consecutive line addresses, each in a random stream,
+    // at a fixed fabric latency. Each completion is one line, and the rate
+    // must reach one beat per cycle with the lines present (specification,
+    // section 5.5).
+    for (int p = 0; p < 2; p++) begin
+      cfg             = fabric_defaults();
+      cfg.latency_min = 16'(line_latencies[p]);
+      cfg.latency_max = 16'(line_latencies[p]);
+      fab_set_all(cfg);
+      requests.delete();
+      base = {1'b0, rng.next()[62:17], 17'b0};
+      for (int i = 0; i < 1500; i++)
+        requests.push_back(request_for(int'(rng.below(unsigned'(streams))), base + 64'(64 * i),
+                                       line_lengths[p], 4'b1111, (line_lengths[p] == 1) ? 4'b0000 : 4'b1111));
+      offered_rate("workload, one-line reads", requests, 4000, throughput);
+      $display("INFO workload: %0d-DW reads at consecutive lines over every stream, fabric latency %0d: %0.3f beats per cycle",
+               line_lengths[p], line_latencies[p], throughput);
+      if (throughput < 0.99)
+        bench_error($sformatf("workload: %0d-DW reads at consecutive lines reach %0.3f beats per cycle, below 0.99",
+                              line_lengths[p], throughput));
     end
     check_error_counters("workload");
   endtask
@@ -1876,7 +1901,7 @@ module rsc_tb;
       fab_set_all(cfg);
       requests.delete();
       fab_half0_clear();
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < 400; i++) begin
         if (i % 16 == 0)
           base = random_address(1024, 1'b1) & ~64'hFFF;
         requests.push_back(request_for(int'(rng.below(unsigned'(streams))), base + 64'(256 * (i % 16)),

@@ -11,6 +11,7 @@ module order_scoreboard
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      checks_enable,
+  input  logic                      scan_en,
 
   // New request from the splitter
   input  logic                      append_valid,
@@ -39,7 +40,6 @@ module order_scoreboard
   output logic [ENTRY_W-1:0]        read_entry,
   input  logic                      read_grant,
   input  logic                      read_valid,
-  input  logic [63:0]               read_data,
   input  logic [ENTRY_W-1:0]        read_link,
   output logic                      link_write,
   output logic [ENTRY_W-1:0]        link_entry,
@@ -494,8 +494,8 @@ module order_scoreboard
   // Request fetch from the table
   // ==========================================================================
 
-  // One table read at a time per stream. The read returns the request's
-  // fields and its link; a read for the same stream may follow at once,
+  // One link read at a time per stream. The read returns the link to the
+  // request behind, and a read for the same stream may follow at once,
   // addressed by that link.
   logic                inflight_valid;
   logic [STREAM_W-1:0] inflight_stream;
@@ -534,9 +534,14 @@ module order_scoreboard
   // own cycle, so the read address starts from registers. chain_count
   // through the round robin and the link read into read_link missed setup
   // by up to 92.8 ps in runs R34 and R35. After a grant the pick stays on
-  // a stream with more requests in the table, which its link addresses.
+  // a stream with more requests in the table, which its link addresses,
+  // while the stream's queue leaves room for one more read or no other
+  // stream needs one. A stay that fills the queue would leave the next
+  // cycle without a read, and the reads must keep pace with one-line runs.
   logic                fetch_armed;
   logic [STREAM_W-1:0] fetch_pick_q;
+  logic                fetch_more;
+  logic                fetch_room;
   logic                fetch_stays;
   logic [STREAMS-1:0]  needs_other;
   logic [STREAMS-1:0]  other_above;
@@ -562,7 +567,9 @@ module order_scoreboard
     end
   end
 
-  assign fetch_stays = chain_count[fetch_pick_q] > 8'd1;
+  assign fetch_more  = chain_count[fetch_pick_q] > 8'd1;
+  assign fetch_room  = (3'(queue_count[fetch_pick_q]) + 3'(inflight_of[fetch_pick_q])) < 3'(DEPTH - 1);
+  assign fetch_stays = fetch_more & (fetch_room | (needs_other == '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -597,24 +604,65 @@ module order_scoreboard
     if (read_grant) begin
       inflight_stream <= fetch_pick_q;
       inflight_entry  <= read_entry;
-      inflight_more   <= fetch_stays;
+      inflight_more   <= fetch_more;
     end
   end
 
-  // Lines of a request read back from its primary entry
-  logic [10:0] fetched_dws;
-  logic [6:0]  fetched_lines;
-  logic [1:0]  fetched_slice;
+  // ==========================================================================
+  // Request lines by entry
+  // ==========================================================================
 
-  assign fetched_dws   = (read_data[HDR_LENGTH_LSB +: HDR_LENGTH_W] == '0) ? 11'd1024
-                                                                        : {1'b0, read_data[HDR_LENGTH_LSB +: HDR_LENGTH_W]};
-  assign fetched_lines = 7'((12'(read_data[PRIMARY_ADDRESS_LSB +: 4]) + 12'(fetched_dws) + 12'd15) >> 4);
-  assign fetched_slice = read_data[PRIMARY_ADDRESS_LSB + 4 +: 2];
+  // The slice of each request's first line and its line count less one, as
+  // the splitter appends it, kept by primary entry. A request that waits in
+  // the table is then loaded by its link read alone, and the table's macros
+  // are left to the combiner's header reads, one per run.
+  function automatic logic [TABLE_ENTRIES-1:0] decode(input logic [ENTRY_W-1:0] entry);
+    logic [15:0]              low;
+    logic [15:0]              high;
+    logic [TABLE_ENTRIES-1:0] one_hot;
+    for (int value = 0; value < 16; value++) begin
+      low[value]  = entry[3:0] == 4'(value);
+      high[value] = entry[7:4] == 4'(value);
+    end
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      one_hot[index] = high[index / 16] & low[index % 16];
+    end
+    return one_hot;
+  endfunction
 
-  // The completion fields of the entry are read by the combiner
-  logic [63:0] fields_unused;
+  logic [TABLE_ENTRIES-1:0] store_select;
+  logic [1:0]               stored_slice [TABLE_ENTRIES];
+  logic [5:0]               stored_lines [TABLE_ENTRIES];
 
-  assign fields_unused = read_data;
+  assign store_select = decode(append_entry) & {TABLE_ENTRIES{append_valid}};
+
+  for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_entry
+    logic       entry_clock;
+    logic [1:0] slice_q;
+    logic [5:0] lines_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      slice_q <= append_slice;
+      lines_q <= 6'(append_lines - 7'd1);
+    end
+
+    assign stored_slice[entry] = slice_q;
+    assign stored_lines[entry] = lines_q;
+  end
+
+  // Lines of the request whose link read returns
+  logic [6:0] fetched_lines;
+  logic [1:0] fetched_slice;
+
+  assign fetched_lines = 7'(stored_lines[inflight_entry]) + 7'd1;
+  assign fetched_slice = stored_slice[inflight_entry];
 
   // ==========================================================================
   // Queue and chain updates

@@ -32,12 +32,13 @@ module request_table
   input  logic [ENTRY_W-1:0]   link_entry,
   input  logic [ENTRY_W-1:0]   link_value,
 
-  // Reads: client 0 has priority, clients 1 and 2 also return the link
+  // Reads: clients 0 and 1 read the macros, client 0 first. Clients 1 and
+  // 2 read the links, client 1 first.
   input  logic [2:0]           read_request,
   input  logic [2:0][ENTRY_W-1:0] read_entry,
   output logic [2:0]           read_grant,
   output logic [2:0]           read_valid,
-  output logic [2:0][63:0]     read_data,
+  output logic [1:0][63:0]     read_data,
   output logic [ENTRY_W-1:0]   read_link
 );
 
@@ -62,28 +63,26 @@ module request_table
   // Read arbitration
   // ==========================================================================
 
-  logic [2:0] wants_high;
-  logic [1:0] low_taken;
-  logic [1:0] high_taken;
+  logic [1:0] wants_high;
+  logic       low_taken;
+  logic       high_taken;
 
   always_comb begin
-    for (int client = 0; client < 3; client++) begin
+    for (int client = 0; client < 2; client++) begin
       wants_high[client] = read_entry[client][ENTRY_W-1];
     end
   end
 
-  // Clients 1 and 2 share the link read, so they never read in one cycle.
-  // Client 2 also waits while client 1 requests and loses its half to
-  // client 0, so that the link address is selected by client 1's request
-  // register and not by its grant. Run R38's sign-off missed setup by
-  // 53.9 ps from that register through the grant into read_link[0].
+  // Clients 1 and 2 share the link read. Client 2 waits whenever client 1
+  // requests, even when client 1 loses its half to client 0, so that the
+  // link address is selected by client 1's request register and not by its
+  // grant. Run R38's sign-off missed setup by 53.9 ps from that register
+  // through the grant into read_link[0].
   assign read_grant[0] = read_request[0];
-  assign low_taken[0]  = read_request[0] & !wants_high[0];
-  assign high_taken[0] = read_request[0] & wants_high[0];
-  assign read_grant[1] = read_request[1] & (wants_high[1] ? !high_taken[0] : !low_taken[0]);
-  assign low_taken[1]  = low_taken[0] | (read_grant[1] & !wants_high[1]);
-  assign high_taken[1] = high_taken[0] | (read_grant[1] & wants_high[1]);
-  assign read_grant[2] = read_request[2] & !read_request[1] & (wants_high[2] ? !high_taken[0] : !low_taken[0]);
+  assign low_taken     = read_request[0] & !wants_high[0];
+  assign high_taken    = read_request[0] & wants_high[0];
+  assign read_grant[1] = read_request[1] & (wants_high[1] ? !high_taken : !low_taken);
+  assign read_grant[2] = read_request[2] & !read_request[1];
 
   logic                 low_read;
   logic                 high_read;
@@ -95,7 +94,7 @@ module request_table
     high_read = 1'b0;
     low_row   = '0;
     high_row  = '0;
-    for (int client = 2; client >= 0; client--) begin
+    for (int client = 1; client >= 0; client--) begin
       if (read_grant[client] & !wants_high[client]) begin
         low_read = 1'b1;
         low_row  = read_entry[client][TABLE_ROW_W-1:0];
@@ -162,7 +161,7 @@ module request_table
   );
 
   // Read return
-  logic [2:0] read_high_q;
+  logic [1:0] read_high_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +176,7 @@ module request_table
   end
 
   always_comb begin
-    for (int client = 0; client < 3; client++) begin
+    for (int client = 0; client < 2; client++) begin
       read_data[client] = read_high_q[client] ? high_read_data : low_read_data;
     end
   end

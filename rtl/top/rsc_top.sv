@@ -208,7 +208,7 @@ module rsc_top
   logic                     space_two;
   logic [2:0]               read_grant;
   logic [2:0]               read_valid;
-  logic [2:0][63:0]         read_data;
+  logic [1:0][63:0]         read_data;
   logic [ENTRY_W-1:0]       read_link;
 
   request_table u_request_table (
@@ -371,6 +371,7 @@ module rsc_top
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .checks_enable       (checks_enable),
+    .scan_en             (scan_en),
     .append_valid        (append_valid),
     .append_stream       (append_stream),
     .append_entry        (append_entry),
@@ -389,7 +390,6 @@ module rsc_top
     .read_entry          (read_entry[2]),
     .read_grant          (read_grant[2]),
     .read_valid          (read_valid[2]),
-    .read_data           (read_data[2]),
     .read_link           (read_link),
     .link_write          (link_write),
     .link_entry          (link_entry),
