@@ -1662,6 +1662,11 @@ module rsc_tb;
     int          offset;
     string       what;
     stream = streams - 1;
+
+    // Other reservations at 0, so that spare lines back the whole move of 127
+    // and the write takes its full 134 cycles at 32 streams too
+    for (int other = 0; other < stream; other++)
+      write_stream(other, 0, 64);
     for (int round = 0; round < 12; round++) begin
       offset = 8 + 9 * round;
       what   = $sformatf("register port reset %0d cycles into a reservation write", offset);
@@ -1689,6 +1694,8 @@ module rsc_tb;
                  {what, ", STREAM_CFG after the write"});
     end
     write_stream(stream, 2, 64);
+    for (int other = 0; other < stream; other++)
+      write_stream(other, 2, 64);
   endtask
 
   task automatic test_reset();
@@ -1698,7 +1705,7 @@ module rsc_tb;
     bit              done;
     real             req_fall_ns;
     int unsigned     dropped;
-    watchdog_limit = 40000;
+    watchdog_limit = 60000;
     fab_set_all(fabric_defaults());
 
     // core reset alone in mid-traffic
