@@ -9,6 +9,8 @@ kind of check of the architecture as changed by those fixes. Rows L1 to L8 were
 found later, by the protocol model, synthesis, placement and the testbench. Rows
 L9 to L19 come from a second check of the same kind, of the architecture as
 changed by rows L4 and L6 to L8, and row L20 from the slice's bench at 32 streams.
+Rows L38 to L43 come from directed bench cases written against the
+specification after the layout of run R72.
 The table names the testbench run (``+test=NAME``) or the sign-off run that covers
 each finding, and rows still marked open are not fixed.
 
@@ -288,11 +290,11 @@ each finding, and rows still marked open are not fixed.
        latency, 128-byte reads at offset 16 rose from 78% to 100% of cycles in a
        trial run. Back-to-back 64-byte reads at one page offset reach only
        about 40%, because every line then falls in one or two slices, and a
-       slice receives half a line per cycle. Spread over the slices they reach
-       100% from all streams and about 58% from one stream alone. The
-       scoreboard holds three requests per stream and refills from the table
-       as the read port's last client, and about 40% of its refill reads are
-       refused, each leaving the stream's queue empty for a cycle. Open.
+       slice receives half a line per cycle. Spread over the slices from all
+       streams they reach one beat per cycle (row L41). From one stream
+       alone, 64-byte reads at offset 16 reach about 0.71 beats per cycle,
+       held by the stream's table-entry limit of 64 at reset. Open for one
+       stream.
      - ``+test=backpressure``, ``+test=workload``, the run record assertion
    * - L11
      - A request C that joins its stream while the head A hands over to B was
@@ -702,3 +704,86 @@ each finding, and rows still marked open are not fixed.
        ps, the steepest slope of the kit's buffer and delay cell tables.
        No run has shown the result yet.
      - run R76
+   * - L38
+     - Stream 0 holds 114 lines of each slice behind held responses, leaving
+       the 14 free lines that back the unused reservations of streams 1 to
+       7. STREAM_CFG 1 raises ``R[1]`` from 2 to 20, and each raise step
+       added a line to the unused reservations whether or not a free line
+       backed it. Stream 1 took the 14 free lines as reserved lines, and
+       stream 3, below its share, got no line for as long as the responses
+       were held.
+     - serious
+     - A raise step is taken only where a spare line backs it in every
+       slice. The write is acknowledged when the steps stop, and the rest
+       of the raise is owed and filled as returns free lines, with shared
+       grants closed while a raise is owed (specification, section 4.3).
+     - ``+test=reserve`` (the raise behind held responses, and a raise
+       while another stream takes shared lines), the spare and step
+       assertions of the credit pool, the protocol models
+   * - L39
+     - A register port reset 8 to 108 cycles into a reservation write of
+       127 lines dropped its request, but the core still acknowledged the
+       write when the move ended. The next access, raised in the first
+       ``reg_clk`` cycle after the reset, took that acknowledge and was not
+       performed, and with no access waiting the acknowledge could show as
+       a one-cycle ``csr_ack`` while ``csr_req`` was low.
+     - serious
+     - The core records that the write's request fell while the move was
+       pending, and then completes the write without an acknowledge
+       (interface, section 4.2).
+     - ``+test=reset`` (12 resets through a write of 127 lines, each
+       followed by a read of STREAMS or a write of CONTROL, and 5 with no
+       access after them)
+   * - L40
+     - The half of each primary entry came from a registered comparison
+       of the halves' free counts. With requests cut at once the halves
+       drifted apart and the port stopped at 253 requests, and after a
+       period of parking the low half filled while the high half kept
+       over 100 free entries (148 to 224 requests taken).
+     - moderate
+     - The primary entry goes to the half that holds fewer entries past
+       the cut, counted without lag, and on a tie each stream alternates.
+       Both cases take 255 requests. Open in part: completions that free
+       one half ahead of the other can still hold ``rp_req_ready`` low
+       with free entries in one half only (specification, section 4.1),
+       since a request's two entries are written in one cycle into
+       different halves.
+     - ``+test=limits`` (four streams cut at once, and one stream parked
+       and then cut, each to 255 requests)
+   * - L41
+     - One-line reads spread over every stream left at 0.69 beats per
+       cycle, because the scoreboard read each request's primary entry to
+       load it, and the combiner read it again for the header, and the two
+       macro halves served both only when the entries lay in different
+       halves.
+     - serious
+     - The scoreboard keeps each request's first slice and line count by
+       primary entry in its own registers (2,048 flops behind 256 clock
+       gates) and loads a waiting request by its link alone. A refill
+       stays on a stream only while its queue has room for another read
+       (specification, section 5.5). 0.999 beats per cycle at 8 streams,
+       1.000 at 32.
+     - ``+test=workload`` (one-line reads over every stream at fabric
+       latencies of 7 and 60, judged at 99%)
+   * - L42
+     - Lowering ``E[s]`` below a stream's entries, with a request of that
+       stream taken in the cycle after the write, stopped simulation on an
+       assertion that read the limit flag of the next cycle.
+     - minor
+     - The assertion checks the room under the limit of the request's own
+       handshake cycle.
+     - ``+test=limits`` (``E[0]`` lowered from 209 to 56 with 195 entries in
+       use)
+   * - L43
+     - The project's own checks read only the base revision, and the
+       fabric ECO stepped delay cells down and swapped thresholds on the
+       fabric paths judged only through the slices' views (row L28). The
+       ECO revision's sign-off included the top's limits, whose 450 ps
+       fabric budget bound before its own 550 ps entry.
+     - moderate
+     - ``make checks`` reads both revisions, each with its own
+       constraints. A flat session of the base lists the hold read flat
+       through each fabric path cell, and the ECO keeps a step or a swap
+       only where 8 ps of that hold remain. The ECO revision's sign-off
+       reads its own locked limits. No run has shown the result yet.
+     - ``make checks``, ``signoff/rsc_top_eco.toml``

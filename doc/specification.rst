@@ -163,20 +163,28 @@ are stricter than the PCIe ordering rules for completions and never looser.
 
 A request is taken into the port register when ``rp_req_ready`` is high, and it
 enters the table in the next cycle, taking a primary entry and an address entry.
-``rp_req_ready`` is high only when the table has two free entries beyond those of
-a request already in the port register, and the stream of the offered request
-holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's table-entry limit
-(a limit of 0 acts as 1). A request of the same stream in the port register counts
-as two entries of that stream. From its rise after a reset (section 9.1),
-``rp_req_ready`` is high whenever both conditions hold, except in the first cycle
-of an offer while some stream is within two entries of its limit. It comes from
-registers only, through the port gate of section 9.1.
+``rp_req_ready`` is high only when each half of the table has a free entry beyond
+the one that a request already in the port register takes there, and the stream of
+the offered request holds fewer than ``E[s]`` entries, where ``E[s]`` is the
+stream's table-entry limit (a limit of 0 acts as 1). A request of the same stream
+in the port register counts as two entries of that stream. From its rise after a
+reset (section 9.1), ``rp_req_ready`` is high whenever both conditions hold, except
+in the first cycle of an offer while some stream is within two entries of its
+limit. It comes from registers only, through the port gate of section 9.1.
 
 The stream of an offered request is known from its second cycle on the port. While
 every stream is more than two entries below its limit, requests are taken on
 consecutive cycles. While some stream is within two entries of its limit, requests
 are taken at most every second cycle. A change of ``E[s]`` applies to handshakes
 from the second cycle after the register write.
+
+A request's two entries lie in different halves of the table, because both are
+written in one cycle. Each primary entry goes to the half that holds fewer entries
+past the cut (primary entries, and the address entries of parked requests), and on
+a tie each stream alternates between the halves, so the table takes 255 requests
+whether they are cut at once or parked first. Completions that free one half's
+entries ahead of the other's can still leave free entries in one half only, and
+``rp_req_ready`` then stays low until the other half frees one.
 
 A stream's entries count both kinds, and its newest request can take it one entry
 past ``E[s]`` until that request's address entry is freed. The number of requests
