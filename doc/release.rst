@@ -4,19 +4,23 @@ RSC release note: candidate for version 1.0
 
 This note describes what the repository holds as the candidate for version
 1.0 of RSC, the inbound read splitter and completion combiner of a PCIe 6.0
-x8 root port, and what stays open. It is a candidate, not a release: the
-release bar asks for one ``make signoff`` from a clean checkout whose
-verdicts and figures match the records, and that run has not finished (its
-stages take about 10 hours on the build machine, more than one working
-session; run R76 is under way). The figures below come from the runs named, on databases built
-stage by stage from the committed flow.
+x8 root port, and what stays open. It is a candidate, not a release. The
+top's RTL changed after the layouts of section 2 for the faults of review
+rows L38 to L42, and no layout of the current RTL has signed off: run R77
+lays both levels out from an empty build. The release bar also asks for
+one ``make signoff`` from a clean checkout whose verdicts and figures match
+the records, and that run has not finished (its stages take about 11 hours
+on the build machine, more than one working session). The figures below
+come from the runs named, on databases built stage by stage from the
+committed flow, and those of section 2 from the previous RTL.
 
 1 Contents
 ==========
 
 - RTL of the top and of the line slice (``rtl/``), frozen at commit dbcdf92
   but for the top's setup change of review row L25 (commits acc1bbc,
-  baabd07 and 0bcea51). ``STREAMS`` is 8.
+  baabd07 and 0bcea51) and its mends of review rows L38 to L42 (commits
+  0be0f3f, 7c3fe9b, e3f3254, 840596b and 097438c). ``STREAMS`` is 8.
 - The self-checking bench, the reference model, the scan shift and
   four-state benches (``tb/``), and the Murphi protocol models
   (``model/``).
@@ -34,6 +38,9 @@ stage by stage from the committed flow.
 
 2 Layouts and verdicts
 ======================
+
+The layouts below are of the RTL before the mends of review rows L38 to L42
+(commit 0bcea51).
 
 ===================  ====================================  ======================================
 level or revision    layout                                sign-off
@@ -82,7 +89,10 @@ and cause. In short:
   combiner register (R72).
 - The slice's routed utilisation is 54.01% against 54%, and its placed
   utilisation 49.2% against the 46 to 49% window of ``check_floorplan``.
+- No layout of the current RTL has signed off. Run R77 lays it out from
+  an empty build.
+- Table admission can still hold ``rp_req_ready`` low with free entries
+  in one macro half only, after completions free that half's entries
+  ahead of the other's (review row L40).
 - No clean ``make signoff`` has finished, so the release records cannot
-  yet be compared with one. Run R76 builds one on an empty build folder
-  across working sessions; its slice signs off (SIGNOFF PASS, 28 checks),
-  and its top stages go on.
+  yet be compared with one.

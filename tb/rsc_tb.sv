@@ -1290,7 +1290,6 @@ module rsc_tb;
     int unsigned first   [4];
     int unsigned fetches [4];
     int          stream  [4];
-    int          settled;
     int          count;
     for (int s = 0; s < streams; s++)
       write_stream(s, 112 / streams, 64);
@@ -1306,16 +1305,9 @@ module rsc_tb;
       for (int i = 0; i < count; i++)
         for (int k = 0; k < 4; k++)
           u_req.push(request_for(stream[k], stride_address(page + 64'(64 * k), i, 256), 16, 4'b1111, 4'b1111));
-      settled = 0;
-      while (settled < 2) begin
-        for (int k = 0; k < 4; k++)
-          fetches[k] = fab_slice_fetches(k);
-        idle(20);
-        settled = settled + 1;
-        for (int k = 0; k < 4; k++)
-          if (fab_slice_fetches(k) != fetches[k] || u_req.depth() != 0)
-            settled = 0;
-      end
+      wait_fetches_settled();
+      for (int k = 0; k < 4; k++)
+        fetches[k] = fab_slice_fetches(k);
       for (int k = 0; k < 4; k++)
         if (fetches[k] - first[k] != unsigned'(share_cap(stream[k])))
           bench_error($sformatf("reserve: stream %0d took %0d lines of slice %0d, expected exactly %0d",

@@ -19,17 +19,24 @@ fabric response inputs), and the pin groups on the die edges (root port and
 fabric pins on the south edge). The routed top of run R38 in the earlier
 outline is `runs/top_routed.png`.
 
-**Status.** Both levels' base revisions sign off, in full runs and in
-release runs: the slice with SIGNOFF PASS (run R66b's layout, runs R70 and
-R70r), the top with SIGNOFF PASS in its full run with `--record` (30
-checks) and in its release run (31 checks, `levels` among them; run R72).
-The fabric ECO revision signs off in its full run with `--record` (30
-checks) and in its release run (31 checks; run R75): supply stubs between
-the moved pins brought its IR drop back to the base's. The project's own checks pass but for flat hold by 0.3
-ps at FF on one completion combiner register (run R72), the slice's routed
-utilisation (54.01% against 54%) and its placed utilisation (49.2% against
-the 46 to 49% window of `check_floorplan`). No clean `make signoff` from an
-empty build has finished: one is under way (see the open items).
+**Status.** The top's RTL changed after its last layout, for five faults
+of review rows L38 to L42: a reservation raise no longer takes lines that
+back other streams' shares, a register port reset during a reservation
+write no longer hands that write's acknowledge to the next access, the
+request table places primary entries so that it takes 255 requests,
+one-line reads over every stream leave at one beat per cycle, and one
+assertion reads the right limit. The whole bench passes on that RTL at both
+levels. No layout of it has signed off yet: run R77 lays out both levels
+from an empty build, and its top had routed no further than the stages
+named in its record when this was written (`runs/r77_mended_rtl_layout.rst`).
+The layouts below, and every layout figure of the table of targets, are of
+the previous RTL (commit 0bcea51): both levels' base revisions and the
+fabric ECO revision signed off there in full runs and release runs. Their
+own checks passed but for flat hold by 0.3 ps at FF on one completion
+combiner register (run R72), the slice's routed utilisation (54.01% against
+54%) and its placed utilisation (49.2% against the 46 to 49% window of
+`check_floorplan`). No clean `make signoff` from an empty build has
+finished (see the open items).
 
 - Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
   (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
@@ -109,17 +116,18 @@ stands for every corner with a 10% derate (`constraints/`).
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision 2.03% on VDD and 1.44% on VSS with supply stubs between the moved pins (R75; R73 without them: 2.57% on VSS; R71 with the buffers on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R75, R73 |
-| throughput, workload run | >= 99% | 99.87% (99.37% before the change of review row L25) | CI on ac79b9c, R59c |
-| fetch latency | <= 7 cycles | 4 cycles | R51 |
-| head line to first beat | <= 12 cycles | 11 cycles | R51 |
-| bench runs | 12 of 12 | 12 of 12 at both levels | R51, R36 |
+| throughput, workload run | >= 99% | 99.89% (99.87% before the RTL changes of review rows L38 to L42) | R77 (bench) |
+| throughput, one-line reads over every stream | one beat per cycle | 0.999 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60, 1.000 at 32 (0.744 and 0.662 before review row L41) | R77 (bench) |
+| fetch latency | <= 7 cycles | 4 cycles | R77 (bench) |
+| head line to first beat | <= 12 cycles | 11 cycles | R77 (bench) |
+| bench runs | 12 of 12 | 12 of 12 at both levels | R77 (bench) |
 | gate-level simulation | every run | slice 22 of 22 items (own bench at 32 streams); top 24 of 24 items on the final netlist | R70, R72 |
 | coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% by its own bench | R72, R70 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20 (R72's release run); slice 29 of 30 (survivor 22) and 20 of 20 by its own bench at 32 streams (R66b's release run: 13 of 20 control at 8 streams) | R72, R70 |
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R72 |
 | control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells; 61,557 after synthesis | R72 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 69,362 after synthesis of the current RTL (61,557 before review rows L38 to L42, 2,048 of the new flops in the scoreboard's store of row L41); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R77, R72 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
 | power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
@@ -129,7 +137,7 @@ size. At 16 the top's own logic came to 65,691 cells and at 8 to 51,238 (R40)
 before the later splitter changes. The counts are over the plan's estimates, and
 the design has been neither padded nor cut to meet them.
 
-## RTL freeze and the change for setup
+## RTL freeze and later changes
 
 The RTL was frozen at commit dbcdf92, from which runs R36 to R60 are laid
 out. Three layouts in the frozen outline then left the top 45 to 55 ps short
@@ -140,9 +148,17 @@ reports (review row L25): the splitter computes its cut, park and handover
 decisions for both owners of its cut stage and selects last (proved equal to
 the previous splitter, register by register), the request table selects the
 link address by the splitter's request register, and the scoreboard picks
-the stream of its next table read a cycle ahead. Fetch latency stays 4
-cycles and head line to first beat 11; workload throughput reads 99.87%.
-The slice's RTL is unchanged. Run R61 lays the top out from it. The bench's
+the stream of its next table read a cycle ahead. Run R61 lays the top out
+from it.
+
+The top's RTL then changed for the faults of review rows L38 to L42, at
+commits 0be0f3f (credit pool), 7c3fe9b and e3f3254 (register port, and the
+splitter's limit assertion), 840596b (request table admission) and 097438c
+(the scoreboard's store of each request's first slice and line count).
+Fetch latency stays 4 cycles and head line to first beat 11; workload
+throughput reads 99.89%. The slice's RTL is unchanged. Run R77 lays both
+levels out from it. The flow, the ECO and the checks run as before on the
+new layout, so no script or patch of the earlier layouts is left over. The bench's
 pressure run also gained the poisoned half-0 trains that kill a mutant of
 the response port's staging select (commit 9d7c197). Coverage runs in CI
 (`make ci`, the coverage and mutants steps of both levels).
@@ -203,6 +219,26 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
+- No layout of the current RTL has signed off. Run R77 lays it out from an
+  empty build (its record gives the stages reached), and the ECO revision,
+  the project's checks on both revisions and the full sign-off of every
+  level follow on its routed base.
+- Table admission (review row L40): the table takes 255 requests whether
+  they are cut at once or parked first, but completions that free one
+  macro half's entries ahead of the other's can hold `rp_req_ready` low
+  with free entries in one half only, until the other half frees one. A
+  request's two entries are written in one cycle into different halves, so
+  no placement of primary entries avoids it.
+- Reservation raises (review row L38): a raise that spare lines do not
+  cover is owed, no shared line is granted while it is owed, and each fill
+  holds the stream for up to `n + 7` cycles. A STREAM_CFG write waits for
+  a fill in progress and for the stream's run, both of which wait on
+  `rp_cpl_ready`, and is then acknowledged within 268 cycles. With the
+  written reservations above 128, an owed raise never completes and
+  streams at R = 0 get no line.
+- The scoreboard's store of review row L41 adds 2,048 flops behind 256
+  clock gates; the top's own logic rose from 61,557 to 69,362 cells after
+  synthesis, in the frozen outline.
 - Flat hold across the levels (R72, `make check-flat-timing`): -0.3 ps at
   FF in func on one completion combiner register
   (`g_bus[1].g_slot[1].data_q[308]`), fed straight from slice 0's line
@@ -224,27 +260,21 @@ Each item below is also a row of `signoff/pending` or of the design review
 - Slice utilisation (R66b): 54.01% against 54%, 1.7 um2 over, from the
   hold ECO's 62 delay cells.
 - No clean `make signoff` from an empty build has finished. Its stages
-  take about 10 hours on this machine (slice about 2 hours with its ECO,
-  the top's base about 2.5 hours, its closure about 2, the fabric ECO
-  about 0.6, the sign-offs about 1.5 hours each for the top and its ECO),
-  more than one working session here. Run R76 began on an empty build at
-  commit fbd09f3 and was started again in the same folder at commit
-  87ef3a3 after the out-of-memory killer stopped the slice's detailed
-  route. Its slice signs off (SIGNOFF PASS rsc_slice, 28 passed). The
-  top's base routed with no violations, its closure gave +3.9 ps of setup
-  and +1.3 ps of hold in its extracted session, and the fabric ECO +3.0 ps
-  on the fabric paths at 550 ps; its hand-off views have pin maps equal
-  to the committed ones. The two top sign-off runs have not run.
-  `make checks` on that closure: flat hold passes (+0.6 ps at FF, the
-  first closure with the 8 ps size margin of review row L36), but flat
-  setup misses by 3.5 ps on `fab0_rsp_data[259]`. There a delay cell for
-  hold drives the slice's 10.15 fF pin; the closure's table took the
-  cell at 1.44 fF (review row L37, open: the closure now puts such a
-  cell ahead of the pin's buffer and costs it at its load, which no run
-  has shown yet). R72's base databases are R61's (built before the fixes to
+  take about 11 hours on this machine (slice about 2 hours with its ECO,
+  the top's base about 3, its closure about 2, the fabric ECO about 0.6,
+  the two top sign-offs side by side about 2, the checks of both
+  revisions about 1), more than one working session here, and a build
+  folder is not always kept from one session to the next (R77 began on an
+  empty one). Run R76, on the previous RTL, built every stage and left
+  its two top sign-offs unrun; its `make checks` found flat setup 3.5 ps
+  short at SS on `fab0_rsp_data[259]`, where a delay cell for flat hold
+  drove the slice's 10.15 fF pin after the closure had costed it at 1.44
+  fF (review row L37, open: the closure now puts such a cell ahead of the
+  pin's buffer and costs it at its load, which no run has shown yet).
+  R72's base databases are R61's (built before the fixes to
   `outlet_clock.tcl` of commit de70e71 and to `reset_place.tcl` of commit
   fe95b64). The release note (`doc/release.rst`) describes a candidate
-  for version 1.0 for that reason.
+  for version 1.0 for these reasons.
 - Three sign-off runs of the top side by side exceed the machine's 47 GB:
   the kernel stopped a third run twice in the session of R72. Two at a
   time fit, but not beside a detailed route: the slice's (17 GB) was
@@ -290,7 +320,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   stamps lie in the build folder, so two checkouts that share one build
   folder rewrite each other's stamps (seen in R59).
 - Throughput patterns that the workload does not judge: back-to-back 64-byte
-  reads of one stream reach about 0.59 beats per cycle (review rows L10, L16).
+  reads of one stream at a byte offset of 16 reach about 0.71 beats per
+  cycle, held by the stream's table-entry limit of 64 at reset (review rows
+  L10, L16).
 - `duplicates` finds repeated runs of lines: the round robin pick written
   twice in `order_scoreboard.sv` (the stream pick and the fetch pick), the
   occupancy map of `port_buffers.tcl` and `feedthroughs.tcl`, the unplaced
