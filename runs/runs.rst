@@ -780,3 +780,13 @@ and DRC columns are empty where no global or detailed route ran.
      - slice 0; top base 0, closure 0, ECO 0 in the window
      - slice 5,931.3
      - started on fbd09f3, the slice's detailed route stopped by the out-of-memory killer beside two sign-off runs; started again on 87ef3a3 in the same folder; SIGNOFF PASS rsc_slice, 28 passed; check-floorplan 11 passed and the utilisation open (49.2%); make checks before the top sign-offs: flat hold passes (+0.6 ps at FF), flat setup -3.5 ps on fab0_rsp_data[259] (review row L37), slice utilisation 54.0%; the top's two sign-off runs go on in the next session
+   * - R77
+     - rsc_slice, rsc_top
+     - the mended top RTL (review rows L38 to L42) from an empty build: the slice to its sign-off, the top's base under way
+     - slice +0.03; top placed +0.77, after the tree -24.6 (rp_req_ready)
+     - 
+     - slice +2.5 at FF
+     - 
+     - slice 0
+     - slice 5,931.3
+     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed; top synthesis 69,368 cells; the top's route, closure, fabric ECO, sign-offs and checks go on in a later session
