@@ -1097,24 +1097,28 @@ level               cells    macros       macro area (um2)  cell area (um2)
 all levels          187,000  22           26,580            about 28,700
 ==================  =======  ===========  ================  ===============
 
-The top's own logic after hierarchical synthesis is given below for each unit,
-at the planned 16 streams and at 8. The slices and the table macros count as one
-cell each.
+The top's own logic after hierarchical synthesis of the current RTL at
+``STREAMS`` = 8 is given below for each unit (run R77). The slices and the
+table macros count as one cell each and are left out, and the units' clock
+gates are counted with the synchronizers, the reset control and the top's own
+cells.
 
-=======================  ==========  =========
-unit                     16 streams  8 streams
-=======================  ==========  =========
-``request_splitter``     6,612       4,288
-``request_table``        9,225       9,277
-``credit_pool``          8,970       5,122
-``order_scoreboard``     18,911      9,914
-``completion_combiner``  19,638      20,951
-``register_port``        2,147       1,498
-reset control and top    188         188
-``rsc_top``, own         65,691      51,238
-=======================  ==========  =========
+=============================================  =========
+unit                                           cells
+=============================================  =========
+``request_splitter``                           11,515
+``request_table``                              9,557
+``credit_pool``                                6,391
+``order_scoreboard``                           16,968
+``completion_combiner``                        22,642
+``register_port``                              1,523
+clock gates, synchronizers, reset, top         766
+``rsc_top``, own                               69,362
+=============================================  =========
 
-Both counts were over the first plan and its ceiling of 36,000 (design
+At the planned 16 streams the top's own logic came to 65,691 cells and at 8
+to 51,238 in run R40, before the changes of review rows L25 and L38 to L42.
+These counts are over the first plan and its ceiling of 36,000 (design
 review, row L4), and lie within the corrected ceiling of 114,000. The scoreboard, the credit pool and the splitter hold per-stream state
 and shrink with ``STREAMS``. The combiner and the request table do not.
 
