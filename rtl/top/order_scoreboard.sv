@@ -11,7 +11,6 @@ module order_scoreboard
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      checks_enable,
-  input  logic                      scan_en,
 
   // New request from the splitter
   input  logic                      append_valid,
@@ -41,9 +40,11 @@ module order_scoreboard
   input  logic                      read_grant,
   input  logic                      read_valid,
   input  logic [ENTRY_W-1:0]        read_link,
+  input  logic [7:0]                read_fields,
   output logic                      link_write,
   output logic [ENTRY_W-1:0]        link_entry,
   output logic [ENTRY_W-1:0]        link_value,
+  output logic [7:0]                link_fields,
 
   // Release command register
   output logic                      release_even,
@@ -136,6 +137,7 @@ module order_scoreboard
   logic [STREAMS-1:0]  head_valid;
   logic [7:0]          chain_count  [STREAMS];
   logic [ENTRY_W-1:0]  fetch_entry  [STREAMS];
+  logic [7:0]          fetch_fields [STREAMS];
   logic [ENTRY_W-1:0]  tail_entry   [STREAMS];
   logic [7:0]          ready_count  [STREAMS][SLICES];
   logic [SLICES-1:0]   count_one    [STREAMS];
@@ -500,6 +502,7 @@ module order_scoreboard
   logic                inflight_valid;
   logic [STREAM_W-1:0] inflight_stream;
   logic [ENTRY_W-1:0]  inflight_entry;
+  logic [7:0]          inflight_fields;
   logic                inflight_more;
   logic [STREAMS-1:0]  inflight_of;
   logic [STREAMS-1:0]  needs_fetch;
@@ -604,65 +607,21 @@ module order_scoreboard
     if (read_grant) begin
       inflight_stream <= fetch_pick_q;
       inflight_entry  <= read_entry;
+      inflight_fields <= fetch_follows ? read_fields : fetch_fields[fetch_pick_q];
       inflight_more   <= fetch_more;
     end
   end
 
-  // ==========================================================================
-  // Request lines by entry
-  // ==========================================================================
-
-  // The slice of each request's first line and its line count less one, as
-  // the splitter appends it, kept by primary entry. A request that waits in
-  // the table is then loaded by its link read alone, and the table's macros
-  // are left to the combiner's header reads, one per run.
-  function automatic logic [TABLE_ENTRIES-1:0] decode(input logic [ENTRY_W-1:0] entry);
-    logic [15:0]              low;
-    logic [15:0]              high;
-    logic [TABLE_ENTRIES-1:0] one_hot;
-    for (int value = 0; value < 16; value++) begin
-      low[value]  = entry[3:0] == 4'(value);
-      high[value] = entry[7:4] == 4'(value);
-    end
-    for (int index = 0; index < TABLE_ENTRIES; index++) begin
-      one_hot[index] = high[index / 16] & low[index % 16];
-    end
-    return one_hot;
-  endfunction
-
-  logic [TABLE_ENTRIES-1:0] store_select;
-  logic [1:0]               stored_slice [TABLE_ENTRIES];
-  logic [5:0]               stored_lines [TABLE_ENTRIES];
-
-  assign store_select = decode(append_entry) & {TABLE_ENTRIES{append_valid}};
-
-  for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_entry
-    logic       entry_clock;
-    logic [1:0] slice_q;
-    logic [5:0] lines_q;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (store_select[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      slice_q <= append_slice;
-      lines_q <= 6'(append_lines - 7'd1);
-    end
-
-    assign stored_slice[entry] = slice_q;
-    assign stored_lines[entry] = lines_q;
-  end
-
-  // Lines of the request whose link read returns
+  // Lines of the request whose link read returns. Each request's first
+  // slice and line count less one travel with the link that points to it,
+  // or wait in fetch_fields while it heads its stream's chain, so a request
+  // that waits in the table is loaded by its link read alone and the
+  // table's macros are left to the combiner's header reads, one per run.
   logic [6:0] fetched_lines;
   logic [1:0] fetched_slice;
 
-  assign fetched_lines = 7'(stored_lines[inflight_entry]) + 7'd1;
-  assign fetched_slice = stored_slice[inflight_entry];
+  assign fetched_lines = 7'(inflight_fields[5:0]) + 7'd1;
+  assign fetched_slice = inflight_fields[7:6];
 
   // ==========================================================================
   // Queue and chain updates
@@ -690,7 +649,8 @@ module order_scoreboard
 
   assign link_write = append_valid & stream_nonempty[append_stream];
   assign link_entry = tail_entry[append_stream];
-  assign link_value = append_entry;
+  assign link_value  = append_entry;
+  assign link_fields = {append_slice, 6'(append_lines - 7'd1)};
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -765,9 +725,11 @@ module order_scoreboard
         tail_entry[stream] <= append_entry;
       end
       if (stream_append[stream] & append_chains & ((chain_count[stream] - 8'(granted)) == 8'd0)) begin
-        fetch_entry[stream] <= append_entry;
+        fetch_entry[stream]  <= append_entry;
+        fetch_fields[stream] <= link_fields;
       end else if (inflight_of[stream] & read_valid & inflight_more) begin
-        fetch_entry[stream] <= read_link;
+        fetch_entry[stream]  <= read_link;
+        fetch_fields[stream] <= read_fields;
       end
     end
   end

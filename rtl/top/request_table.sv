@@ -33,6 +33,7 @@ module request_table
   input  logic                 link_write,
   input  logic [ENTRY_W-1:0]   link_entry,
   input  logic [ENTRY_W-1:0]   link_value,
+  input  logic [7:0]           link_fields,
 
   // Reads: clients 0 and 1 read the macros, client 0 first. Clients 1 and
   // 2 read the links, client 1 first.
@@ -41,7 +42,8 @@ module request_table
   output logic [2:0]           read_grant,
   output logic [2:0]           read_valid,
   output logic [1:0][63:0]     read_data,
-  output logic [ENTRY_W-1:0]   read_link
+  output logic [ENTRY_W-1:0]   read_link,
+  output logic [7:0]           read_fields
 );
 
   localparam int HALF = TABLE_ENTRIES / 2;
@@ -191,6 +193,9 @@ module request_table
   // next request of its stream. The macros have no write mask, so the link
   // could not be added to an entry written earlier.
   //
+  // Each link also carries eight bits of fields of the request that it
+  // points to, for the scoreboard's load of that request.
+  //
   // A link is written one cycle late from a register, so each entry's gate
   // opens on a decode of registers. The gates are clocked about 200 ps ahead
   // of their registers, too early for the stream's tail lookup. A read in
@@ -198,7 +203,9 @@ module request_table
   logic                     link_pending;
   logic [ENTRY_W-1:0]       link_pending_entry;
   logic [ENTRY_W-1:0]       link_pending_value;
+  logic [7:0]               link_pending_fields;
   logic [ENTRY_W-1:0]       link_q [TABLE_ENTRIES];
+  logic [7:0]               link_fields_q [TABLE_ENTRIES];
   logic [TABLE_ENTRIES-1:0] link_select;
 
   always_ff @(posedge clk) begin
@@ -211,8 +218,9 @@ module request_table
 
   always_ff @(posedge clk) begin
     if (link_write) begin
-      link_pending_entry <= link_entry;
-      link_pending_value <= link_value;
+      link_pending_entry  <= link_entry;
+      link_pending_value  <= link_value;
+      link_pending_fields <= link_fields;
     end
   end
 
@@ -221,6 +229,7 @@ module request_table
   for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_link
     logic               link_clock;
     logic [ENTRY_W-1:0] link_value_q;
+    logic [7:0]         link_fields_entry_q;
 
     clock_gate u_link_gate (
       .clk         (clk),
@@ -230,10 +239,12 @@ module request_table
     );
 
     always_ff @(posedge link_clock) begin
-      link_value_q <= link_pending_value;
+      link_value_q        <= link_pending_value;
+      link_fields_entry_q <= link_pending_fields;
     end
 
-    assign link_q[entry] = link_value_q;
+    assign link_q[entry]        = link_value_q;
+    assign link_fields_q[entry] = link_fields_entry_q;
   end
 
   logic [ENTRY_W-1:0] link_address;
@@ -243,7 +254,8 @@ module request_table
   assign link_bypass  = link_pending & (link_pending_entry == link_address);
 
   always_ff @(posedge clk) begin
-    read_link <= link_bypass ? link_pending_value : link_q[link_address];
+    read_link   <= link_bypass ? link_pending_value : link_q[link_address];
+    read_fields <= link_bypass ? link_pending_fields : link_fields_q[link_address];
   end
 
   // ==========================================================================

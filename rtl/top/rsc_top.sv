@@ -204,6 +204,7 @@ module rsc_top
   logic                     link_write;
   logic [ENTRY_W-1:0]       link_entry;
   logic [ENTRY_W-1:0]       link_value;
+  logic [7:0]               link_fields;
   logic [2:0]               read_request;
   logic [2:0][ENTRY_W-1:0]  read_entry;
   logic                     space_one;
@@ -212,6 +213,7 @@ module rsc_top
   logic [2:0]               read_valid;
   logic [1:0][63:0]         read_data;
   logic [ENTRY_W-1:0]       read_link;
+  logic [7:0]               read_fields;
 
   request_table u_request_table (
     .clk              (clk),
@@ -234,12 +236,14 @@ module rsc_top
     .link_write       (link_write),
     .link_entry       (link_entry),
     .link_value       (link_value),
+    .link_fields      (link_fields),
     .read_request     (read_request),
     .read_entry       (read_entry),
     .read_grant       (read_grant),
     .read_valid       (read_valid),
     .read_data        (read_data),
-    .read_link        (read_link)
+    .read_link        (read_link),
+    .read_fields      (read_fields)
   );
 
   // Splitter and credit pool
@@ -377,7 +381,6 @@ module rsc_top
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .checks_enable       (checks_enable),
-    .scan_en             (scan_en),
     .append_valid        (append_valid),
     .append_stream       (append_stream),
     .append_entry        (append_entry),
@@ -397,9 +400,11 @@ module rsc_top
     .read_grant          (read_grant[2]),
     .read_valid          (read_valid[2]),
     .read_link           (read_link),
+    .read_fields         (read_fields),
     .link_write          (link_write),
     .link_entry          (link_entry),
     .link_value          (link_value),
+    .link_fields         (link_fields),
     .release_even        (release_even),
     .release_even_slice  (release_even_slice),
     .release_even_stream (release_even_stream),
