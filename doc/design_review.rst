@@ -757,9 +757,10 @@ each finding, and rows still marked open are not fixed.
        macro halves served both only when the entries lay in different
        halves.
      - serious
-     - The scoreboard keeps each request's first slice and line count by
-       primary entry in its own registers (2,048 flops behind 256 clock
-       gates) and loads a waiting request by its link alone. A refill
+     - Each link in the request table also holds the first slice and
+       line count of the request that it points to (2,048 flops beside the
+       links), and the scoreboard loads a waiting request by its link read
+       alone. A refill
        stays on a stream only while its queue has room for another read
        (specification, section 5.5). 0.999 beats per cycle at 8 streams,
        1.000 at 32.

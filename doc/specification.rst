@@ -481,8 +481,9 @@ total of eight lines for both buses would hold them to two beats in three cycles
 Each run reads its request's primary entry once, for the header, in the cycle
 after its decision, and that read always gets its macro half. The scoreboard
 holds each stream's three oldest requests in registers and loads the next one
-from the table by its link alone, with the request's first slice and line count
-from its own store, so it reads no macro. It can make one link read in each cycle
+from the table by its link alone, so it reads no macro. Each link holds, beside
+the entry that it points to, that request's first slice and line count less one,
+and the stream's chain head keeps the same fields in a register. It can make one link read in each cycle
 in which the splitter makes none, and a read that fills its stream's queue hands
 the next cycle's read to another stream that needs one. Runs of one line from
 every stream are therefore decided in every cycle.
