@@ -1107,14 +1107,14 @@ cells.
 =============================================  =========
 unit                                           cells
 =============================================  =========
-``request_splitter``                           11,515
-``request_table``                              9,557
-``credit_pool``                                6,391
-``order_scoreboard``                           16,968
+``request_splitter``                           11,356
+``request_table``                              15,835
+``credit_pool``                                6,401
+``order_scoreboard``                           10,484
 ``completion_combiner``                        22,642
 ``register_port``                              1,523
-clock gates, synchronizers, reset, top         766
-``rsc_top``, own                               69,362
+clock gates, synchronizers, reset, top         510
+``rsc_top``, own                               68,751
 =============================================  =========
 
 At the planned 16 streams the top's own logic came to 65,691 cells and at 8

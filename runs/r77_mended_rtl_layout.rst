@@ -55,8 +55,9 @@ passes after it:
      - the assertion stops the run
      - passes
 
-``signoff run signoff/rsc_top.toml --only lock,design,bench`` on commit
-48a40b5 passes 16 of 16 bench items (12 of 12 runs):
+``signoff run signoff/rsc_top.toml --only lock,design,bench`` on commits
+48a40b5 and 373d6b6 (section 3) passes 16 of 16 bench items (12 of 12
+runs), and the slice's bench, which builds the top at 32 streams, 14 of 14:
 
 .. code-block:: text
 
@@ -89,16 +90,39 @@ streams.
    mutants: all 96.7% (survivor 22), control 100%; coverage 100.0% lines, 99.4% branches
    SIGNOFF PASS rsc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-3. The top's base
-=================
+3. The top's base, first pass
+=============================
 
-Synthesis of the current RTL gives 69,368 cells, the four slices and two
-table macros among them (61,557 for R72's RTL). The scoreboard's store of
-review row L41 is 2,048 flops behind 256 clock gates. Placement in the
-frozen outline, 74% of the core's free area in the flow's count:
+The first pass laid out commit 097438c's RTL, in which the scoreboard kept
+each request's first slice and line count in a store of 256 gated
+entries, read by the entry of the link read in flight. Synthesis gave
+69,368 cells, the four slices and two table macros among them (61,557 for
+R72's RTL). Placement in the frozen outline, 74% of the core's free area
+in the flow's count:
 
 .. code-block:: text
 
-   global place:      WNS -105.2 ps (timing-driven estimate)
-   resize and repair: WNS +0.37 ps
-   detailed place:    WNS +0.77 ps on rp_cpl_sop, the scan ports' -11.4 ns of TNS aside
+   global place:       WNS -105.2 ps (timing-driven estimate)
+   detailed place:     WNS +0.77 ps (rp_cpl_sop)
+   tree and repair:    WNS -24.6 ps (rp_req_ready); 581 hold buffers
+   global route:       repair WNS -53.5 ps (slices_active); hold repair stopped at its cap (RSZ-0060)
+   final report:       WNS -96.45 ps, u_order_scoreboard/inflight_entry[0] to head_left[1][12]
+
+The worst path of the global route ran from the register of the entry in
+flight through the store's 256-way select and the line count's increment
+into the head registers (17 cells). A session on the global routes
+(``estimate_parasitics -global_routing``) read it at -21.5 ps, behind
+``slices_active`` (-72.3 ps, through ``rp_req_ready``'s port gate) and the
+splitter's ``next_line`` registers (-37.6 ps), both paths of the previous
+RTL too. The detailed route was stopped 8 minutes in, and the RTL changed
+at commit 373d6b6: each link in the request table carries its request's
+first slice and line count, and the stream's chain head keeps them in a
+register, so the scoreboard's load of a waiting request starts from
+registers. The bench passes 12 of 12 runs at both levels on it, with
+one-line reads over every stream at 0.999 beats per cycle.
+
+4. The top's base, second pass
+==============================
+
+Synthesis of commit 373d6b6 gives 68,757 cells (the scoreboard 10,484 and
+the request table 15,835, where the first pass had 16,968 and 9,557).

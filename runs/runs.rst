@@ -783,10 +783,10 @@ and DRC columns are empty where no global or detailed route ran.
    * - R77
      - rsc_slice, rsc_top
      - the mended top RTL (review rows L38 to L42) from an empty build: the slice to its sign-off, the top's base under way
-     - slice +0.03; top placed +0.77, after the tree -24.6 (rp_req_ready)
+     - slice +0.03; first top pass placed +0.77, after the tree -24.6 (rp_req_ready), global route -96.5
      - 
      - slice +2.5 at FF
      - 
      - slice 0
      - slice 5,931.3
-     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed; top synthesis 69,368 cells; the top's route, closure, fabric ECO, sign-offs and checks go on in a later session
+     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed; first top pass (commit 097438c) stopped in detailed route after the global route read -96.5 ps through the scoreboard's store; second pass on commit 373d6b6 (the fields ride with the links), synthesis 68,757 cells; the top's route, closure, fabric ECO, sign-offs and checks go on in a later session

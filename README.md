@@ -127,7 +127,7 @@ stands for every corner with a 10% derate (`constraints/`).
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R72 |
 | control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 69,362 after synthesis of the current RTL (61,557 before review rows L38 to L42, 2,048 of the new flops in the request table's link flops for row L41); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R77, R72 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 68,751 after synthesis of the current RTL (61,557 before review rows L38 to L42, 2,048 of the new flops in the request table's link flops for row L41); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R77, R72 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
 | power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
@@ -239,9 +239,8 @@ Each item below is also a row of `signoff/pending` or of the design review
   streams at R = 0 get no line.
 - The first slice and line count that each link carries for review row
   L41 add 2,048 flops to the request table's link flops; the top's own
-  logic rose from 61,557 cells after synthesis (R72's RTL) to 69,362 with
-  the scoreboard's earlier store of 256 gated entries (commit 097438c), in
-  the frozen outline. The count for commit 373d6b6 is in R77's record.
+  logic rose from 61,557 to 68,751 cells after synthesis, in the frozen
+  outline.
 - Flat hold across the levels (R72, `make check-flat-timing`): -0.3 ps at
   FF in func on one completion combiner register
   (`g_bus[1].g_slot[1].data_q[308]`), fed straight from slice 0's line
