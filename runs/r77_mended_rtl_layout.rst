@@ -126,3 +126,21 @@ one-line reads over every stream at 0.999 beats per cycle.
 
 Synthesis of commit 373d6b6 gives 68,757 cells (the scoreboard 10,484 and
 the request table 15,835, where the first pass had 16,968 and 9,557).
+Placement, from 21:23:
+
+.. code-block:: text
+
+   detailed place:    WNS -104.6 ps, TNS -156.9 ps; violating endpoints: rp_req_ready (-104.6 ps),
+                      u_request_table/read_link[*] (-0.2 ps)
+
+Every register path meets at placement, and one path misses: from
+``slices_active`` to ``rp_req_ready``. The register reaches the
+splitter's port gate through about 100 fF of wire and three repeaters (206
+ps in one BUFx12f), and the port gate then drives the pin. The first pass,
+placed from the same floorplan, read this path at -24.6 ps after the tree.
+The register's place comes from ``reset_place.tcl``, and the path sets the
+top's timing until that place or a copy of the register beside the port
+gate changes it. The tree and the global route were running when this
+record was written. They, the detailed route, the closure, the fabric ECO,
+the views, the two top sign-offs and ``make checks`` on both revisions are
+R77's remaining stages.
