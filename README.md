@@ -178,7 +178,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (37 minutes, 2,218 s, 11 of 11 steps, on a clean clone of 8bcecf9 at low priority beside the ECO revision's sign-off on 4 jobs and the slice's detailed route on 8 threads; 32 minutes, 1,943 s, 11 of 11 steps, on a clean clone of 6c8527c at low priority beside the top's 12-thread detailed route; 24 minutes, 1,410 s, 11 of 11 steps, on a clean clone of 9a36fad, with the slice's bench at 32 streams and its extra bench at 8, beside the top's sign-off on 7 jobs and an ECO session on 4; 20 minutes, 1,179 s, on a clean clone of fbc09a2 beside a slice sign-off on 6 jobs; 21 minutes, 1,255 s, on a clean clone of 9b5d9b0 beside the top's sign-off on 7 jobs; 20 minutes, 1,217 s, on a clean clone of ecfa197 beside two sign-off runs on 12 jobs; 18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (24 minutes, 1,465 s, 11 of 11 steps, on a clean clone of 527c0cb at low priority beside the top's placement and tree on 12 threads and the slice's sign-off on 3 jobs; 37 minutes, 2,218 s, 11 of 11 steps, on a clean clone of 8bcecf9 at low priority beside the ECO revision's sign-off on 4 jobs and the slice's detailed route on 8 threads; 32 minutes, 1,943 s, 11 of 11 steps, on a clean clone of 6c8527c at low priority beside the top's 12-thread detailed route; 24 minutes, 1,410 s, 11 of 11 steps, on a clean clone of 9a36fad, with the slice's bench at 32 streams and its extra bench at 8, beside the top's sign-off on 7 jobs and an ECO session on 4; 20 minutes, 1,179 s, on a clean clone of fbc09a2 beside a slice sign-off on 6 jobs; 21 minutes, 1,255 s, on a clean clone of 9b5d9b0 beside the top's sign-off on 7 jobs; 20 minutes, 1,217 s, on a clean clone of ecfa197 beside two sign-off runs on 12 jobs; 18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
