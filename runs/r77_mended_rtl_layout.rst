@@ -90,6 +90,11 @@ streams.
    mutants: all 96.7% (survivor 22), control 100%; coverage 100.0% lines, 99.4% branches
    SIGNOFF PASS rsc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+The sign-off above ran on commit ca036fb's RTL. It ran again on commit
+7e34c3b, whose top RTL carries the fields with the links (section 3), on 3
+jobs beside the top's second pass: SIGNOFF PASS rsc_slice, 28 passed, with
+the same figures, mutants and coverage.
+
 3. The top's base, first pass
 =============================
 

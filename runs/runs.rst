@@ -789,4 +789,4 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - slice 0
      - slice 5,931.3
-     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed; first top pass (commit 097438c) stopped in detailed route after the global route read -96.5 ps through the scoreboard's store; second pass on commit 373d6b6 (the fields ride with the links), synthesis 68,757 cells; the top's route, closure, fabric ECO, sign-offs and checks go on in a later session
+     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed (on ca036fb and again on 7e34c3b); first top pass (commit 097438c) stopped in detailed route after the global route read -96.5 ps through the scoreboard's store; second pass on commit 373d6b6 (the fields ride with the links), synthesis 68,757 cells, placed WNS -104.6 ps on slices_active to rp_req_ready alone; the top's route, closure, fabric ECO, sign-offs and checks go on in a later session

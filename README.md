@@ -26,9 +26,12 @@ write no longer hands that write's acknowledge to the next access, the
 request table places primary entries so that it takes 255 requests,
 one-line reads over every stream leave at one beat per cycle, and one
 assertion reads the right limit. The whole bench passes on that RTL at both
-levels. No layout of it has signed off yet: run R77 lays out both levels
-from an empty build, and its top had routed no further than the stages
-named in its record when this was written (`runs/r77_mended_rtl_layout.rst`).
+levels. Run R77 lays out both levels from an empty build
+(`runs/r77_mended_rtl_layout.rst`): its slice signs off on the current RTL
+(SIGNOFF PASS rsc_slice, 28 passed, whose bench builds the top at 32
+streams), and its top had reached the clock tree of its second pass, placed
+with one path 104.6 ps short (`slices_active` to `rp_req_ready`), when this
+was written. No layout of the top's current RTL has signed off.
 The layouts below, and every layout figure of the table of targets, are of
 the previous RTL (commit 0bcea51): both levels' base revisions and the
 fabric ECO revision signed off there in full runs and release runs. Their
