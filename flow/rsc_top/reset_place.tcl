@@ -14,10 +14,22 @@
 # The register slices_active, fed by all four slices, was pulled the same
 # way to the south channel under slice 1, where its clock came at the end of
 # a 145 um branch of the register tree with 61.07 ps of slew at TT (run R67),
-# so it goes to the centre of its own loads in the same way.
+# so it goes to the centre of its own loads in the same way. Its load after
+# synthesis is an inverter and the timing-driven placer's buffers, which
+# the placer had left in that channel, so the register went back to the
+# column while the inverter stayed 185 um east of it: the path to
+# rp_req_ready ran out to the inverter and back to the splitter's port gate
+# and missed setup by 104.6 ps at placement (run R77). Its loads are
+# therefore traced through inverters and buffers to the first logic gate,
+# scan inputs aside, and the inverters and buffers on the way move with it.
 source [file join [file dirname [info script]] geometry.tcl]
 
-proc place_at_loads {pattern label} {
+# An inverter or buffer of the library: one input, one output
+proc reset_place_is_repeater {inst} {
+  return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc place_at_loads {pattern label {follow 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
 
@@ -31,26 +43,43 @@ proc place_at_loads {pattern label} {
     utl::error FLW 982 "no $label cells found"
   }
 
-  # Centre of the loads of every net the cells drive
+  # Centre of the loads of every net the cells drive; with follow set,
+  # inverters and buffers are passed through, up to eight deep, and join
+  # the cells that move, and scan inputs are left out, since the chains
+  # are stitched again after this (scan_stitch.tcl)
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
-  foreach inst $control {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isOutputSignal]} continue
-        set load_inst [$load getInst]
-        if {[[$load_inst getMaster] isBlock]} continue
-        if {[string match $pattern [$load_inst getName]]} continue
-        lassign [$load getAvgXY] found x y
-        if {!$found} continue
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr loads
+  set drivers $control
+  set followed {}
+  for {set depth 0} {[llength $drivers] > 0} {incr depth} {
+    set next {}
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          if {[[$load_inst getMaster] isBlock]} continue
+          if {[string match $pattern [$load_inst getName]]} continue
+          if {$follow && [[$load getMTerm] getName] eq "SI"} continue
+          if {$follow && $depth < 8 && [reset_place_is_repeater $load_inst]
+              && [lsearch -exact $followed $load_inst] < 0} {
+            lappend next $load_inst
+            lappend followed $load_inst
+            continue
+          }
+          lassign [$load getAvgXY] found x y
+          if {!$found} continue
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr loads
+        }
       }
     }
+    set drivers $next
   }
+  set control [concat $control $followed]
   if {$loads == 0} {
     utl::error FLW 983 "the $label drives no placed standard cell"
   }
@@ -85,4 +114,4 @@ proc place_at_loads {pattern label} {
 }
 
 place_at_loads u_reset_control/* "reset control"
-place_at_loads {slices_active$*} "slices_active register"
+place_at_loads {slices_active$*} "slices_active register" 1
