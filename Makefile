@@ -78,8 +78,11 @@ CI_RUNS        := $(addprefix ci-run-,$(CI_STEPS))
 # the flow. After placement the slice checks run beside the top's steps. In
 # each stream every step runs, whatever the one before it gave. The flow
 # keeps its own thread counts, and the bench stream takes the rest of
-# CI_THREADS.
-CI_THREADS       ?= 8
+# CI_THREADS. The bench stream sets the run's length: in the trial on a
+# clean clone of 527c0cb its mutants took 807 and 522 s on 4 jobs, and the
+# whole stream 1,465 s against the flow stream's 1,134 s. CI's machine has
+# 15 cores, so 12 threads leave the mutants 8 jobs and the system 3 cores.
+CI_THREADS       ?= 12
 CI_BENCH_THREADS := $(shell echo $$(( $(CI_THREADS) - $(SLICE_THREADS) > 1 ? $(CI_THREADS) - $(SLICE_THREADS) : 1 )))
 CI_STEP_SETTINGS  = SIGNOFF_CORES=$(CI_BENCH_THREADS) MUTANT_CORES=$(CI_BENCH_THREADS)
 
