@@ -14,14 +14,21 @@
 # The register slices_active, fed by all four slices, was pulled the same
 # way to the south channel under slice 1, where its clock came at the end of
 # a 145 um branch of the register tree with 61.07 ps of slew at TT (run R67),
-# so it goes to the centre of its own loads in the same way. Its load after
+# so it went to the centre of its own loads in the same way. Its load after
 # synthesis is an inverter and the timing-driven placer's buffers, which
 # the placer had left in that channel, so the register went back to the
 # column while the inverter stayed 185 um east of it: the path to
 # rp_req_ready ran out to the inverter and back to the splitter's port gate
-# and missed setup by 104.6 ps at placement (run R77). Its loads are
-# therefore traced through inverters and buffers to the first logic gate,
-# scan inputs aside, and the inverters and buffers on the way move with it.
+# and missed setup by 104.6 ps at placement (run R77). Moved with its
+# inverter and buffers to the port gate, at the column's mid-height, the
+# register met that path by 9.8 ps, and its input, from the gate that ANDs
+# the slices' fab_active outputs under slice 2 and reaches it 741.6 ps into
+# the cycle through slice 3, missed by 76.4 ps over the 416 um back (the
+# third pass of R77). The register therefore goes beside the gate that
+# drives it, held in the column at the die's south-west corner, and the
+# inverters and buffers between that gate and the register and out to the
+# first logic gate it feeds move with it; the port gate's side keeps about
+# 250 ps for the 226 um from there.
 source [file join [file dirname [info script]] geometry.tcl]
 
 # An inverter or buffer of the library: one input, one output
@@ -29,7 +36,45 @@ proc reset_place_is_repeater {inst} {
   return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
 }
 
-proc place_at_loads {pattern label {follow 0}} {
+# Traced back from an input pin through inverters and buffers, up to eight
+# deep: the first logic gate that drives it and the repeaters on the way
+proc reset_place_driver {iterm} {
+  set repeaters {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list {} $repeaters]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return [list {} $repeaters]
+    }
+    if {![reset_place_is_repeater $driver]} {
+      return [list $driver $repeaters]
+    }
+    lappend repeaters $driver
+    set iterm {}
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq {}} {
+      return [list {} $repeaters]
+    }
+  }
+  return [list {} $repeaters]
+}
+
+# mode loads: the cells go to the centre of their loads; mode driver: the
+# register goes beside the gate that drives its D input, and the repeaters
+# on both sides of it go with it
+proc place_at_loads {pattern label {follow 0} {mode loads}} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
 
@@ -85,6 +130,29 @@ proc place_at_loads {pattern label {follow 0}} {
   }
   set x [expr {int($sum_x / $loads)}]
   set y [expr {int($sum_y / $loads)}]
+  set where "the centre of $loads loads"
+
+  if {$mode eq "driver"} {
+    set gates {}
+    foreach inst $control {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ne "D"} continue
+        lassign [reset_place_driver $iterm] gate repeaters
+        if {$gate eq {}} {
+          utl::error FLW 1017 "no gate drives [$inst getName]/D"
+        }
+        lappend gates $gate
+        set control [concat $control $repeaters]
+      }
+    }
+    if {[llength $gates] != 1} {
+      utl::error FLW 1018 "the $label has [llength $gates] D inputs, not one"
+    }
+    set gate [lindex $gates 0]
+    set x [[$gate getBBox] xMin]
+    set y [[$gate getBBox] yMin]
+    set where "beside [$gate getName]"
+  }
 
   # Held west of slice 0, with the channel and 5 um to spare
   set west_edge {}
@@ -109,9 +177,9 @@ proc place_at_loads {pattern label {follow 0}} {
     $inst setLocation $x $y
     incr moved
   }
-  utl::info FLW 981 [format "%d %s cells moved to %.1f, %.1f um, the centre of %d loads" \
-    $moved $label [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $loads]
+  utl::info FLW 981 [format "%d %s cells moved to %.1f, %.1f um, %s" \
+    $moved $label [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $where]
 }
 
 place_at_loads u_reset_control/* "reset control"
-place_at_loads {slices_active$*} "slices_active register" 1
+place_at_loads {slices_active$*} "slices_active register" 1 driver
