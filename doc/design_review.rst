@@ -718,7 +718,10 @@ each finding, and rows still marked open are not fixed.
        of the raise is owed and filled as returns free lines, with shared
        grants closed while a raise is owed (specification, section 4.3).
      - ``+test=reserve`` (the raise behind held responses, and a raise
-       while another stream takes shared lines), the spare and step
+       while another stream takes shared lines), ``+test=raise`` in the
+       slice's bench at 32 streams (the same raises, with ``R[1]`` raised
+       to 62, a sum of 124: before the fix stream 1 took 62 lines of each
+       slice and stream 3 got none in 400 cycles), the spare and step
        assertions of the credit pool, the protocol models
    * - L39
      - A register port reset 8 to 108 cycles into a reservation write of

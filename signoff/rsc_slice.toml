@@ -60,7 +60,9 @@ files    = ["rtl/rsc_pkg.sv",
             "tb/rsc_tb.sv"]
 plusargs = ["+test=reserve +seed=5", "+test=pressure +seed=8"]
 
-# More seeds at 32 streams
+# More seeds at 32 streams, and the reserve test's raises alone, with
+# stream 1 raised to 62 lines behind a stall (the reserve test's later
+# rounds do not fit 32 streams, above)
 [[extra_bench]]
 top      = "rsc_tb"
 files    = ["rtl/rsc_pkg.sv",
@@ -80,7 +82,8 @@ files    = ["rtl/rsc_pkg.sv",
             "tb/rsc_ref_model.sv",
             "tb/rsc_tb.sv"]
 plusargs = ["+test=collide +seed=13", "+test=limits +seed=14", "+test=errors +seed=15",
-            "+test=random +seed=16 +verilator+rand+reset+2", "+test=model +seed=17"]
+            "+test=random +seed=16 +verilator+rand+reset+2", "+test=model +seed=17",
+            "+test=raise +seed=18"]
 
 # ============================================================================
 # Modes

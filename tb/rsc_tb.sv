@@ -1340,12 +1340,14 @@ module rsc_tb;
   endtask
 
   // Stream 0 stalls holding all but the other streams' unused reservations,
-  // 114 lines of each slice, and stream 1's reservation is then raised from 2
-  // to 20 while stream 1 asks for more lines than that. Stream 3, below its
-  // share, must still get a line in every slice at once. Stream 1 keeps its
-  // old share meanwhile, and the pass after the release, with the same
-  // stall, shows the whole raise in effect.
-  task automatic raise_behind_stall();
+  // 114 lines of each slice at 8 streams, and stream 1's reservation is then
+  // raised from 2 to raise_to while stream 1 asks for more lines than that:
+  // to 20 at 8 streams (reservations adding up to 34), and to 62 at 32
+  // streams (adding up to 124, 4 short of the 128 lines of a slice). Stream
+  // 3, below its share, must still get a line in every slice at once. Stream
+  // 1 keeps its old share meanwhile, and the pass after the release, with
+  // the same stall, shows the whole raise in effect.
+  task automatic raise_behind_stall(int raise_to);
     logic [63:0]     page;
     logic [63:0]     address;
     logic [57:0]     line;
@@ -1357,6 +1359,10 @@ module rsc_tb;
     int              worst;
     int              expected;
     int unsigned     completed;
+    int              reads;
+    // 4 KB reads of stream 1, 16 lines of each slice apiece, more than the
+    // raised share
+    reads = (raise_to / 16 + 1 > 3) ? raise_to / 16 + 1 : 3;
     for (int pass = 0; pass < 2; pass++) begin
       page = WINDOW + 64'h80_0000 + (64'(pass) << 20);
       fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
@@ -1371,16 +1377,16 @@ module rsc_tb;
       // raise, then stream 1's reads, all held
       if (pass == 0) begin
         start = cycle_now;
-        write_stream(1, 20, 64);
-        $display("INFO reserve raise: STREAM_CFG 1 write of R = 20 took %0d cycles to its handshake's end",
-                 cycle_now - start);
+        write_stream(1, raise_to, 64);
+        $display("INFO reserve raise: STREAM_CFG 1 write of R = %0d took %0d cycles to its handshake's end",
+                 raise_to, cycle_now - start);
       end
       for (int k = 0; k < 4; k++)
         first_fetches[k] = fab_slice_fetches(k);
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < reads; i++)
         u_req.push(request_for(1, page + 64'h10_0000 + 64'(i) * 64'h1000, 1024, 4'b1111, 4'b1111));
       wait_fetches_settled();
-      expected = (pass == 0) ? 2 : 20;
+      expected = (pass == 0) ? 2 : raise_to;
       for (int k = 0; k < 4; k++) begin
         taken = int'(fab_slice_fetches(k) - first_fetches[k]);
         $display("INFO reserve raise, pass %0d: stream 1 took %0d lines of slice %0d", pass, taken, k);
@@ -1469,7 +1475,7 @@ module rsc_tb;
     fab_set_all(fabric_defaults());
     write_control(512, 16'h4444);
     share_rounds();
-    raise_behind_stall();
+    raise_behind_stall(20);
     raise_under_shared();
 
     // Stream 0 stalls at its head and asks for more lines than its share with
@@ -1530,6 +1536,25 @@ module rsc_tb;
     wait_drain(2000, "reserve release");
     send_random(60, -1, 64, 512, 500);
     wait_drain(1500, "reserve after release");
+  endtask
+
+  // ==========================================================================
+  // Test: raise
+  // ==========================================================================
+
+  // The reservation raises of the reserve test alone, which also run at 32
+  // streams, where the reserve test's later rounds would reserve more lines
+  // than a slice holds: stream 1 raised behind a stall to 62 lines at 32
+  // streams and to 20 below that, and a raise that meets shared grants on
+  // the last spare lines.
+  task automatic test_raise();
+    watchdog_limit = 16000;
+    fab_set_all(fabric_defaults());
+    write_control(512, 16'h4444);
+    raise_behind_stall((streams >= 32) ? 62 : 20);
+    raise_under_shared();
+    send_random(60, -1, 64, 512, 500);
+    wait_drain(1500, "raise, after the raises");
   endtask
 
   // ==========================================================================
@@ -3234,6 +3259,7 @@ module rsc_tb;
       "collide":      test_collide();
       "stall":        test_stall();
       "reserve":      test_reserve();
+      "raise":        test_raise();
       "reset":        test_reset();
       "errors":       test_errors();
       "pressure":     test_pressure();
