@@ -10,7 +10,8 @@ found later, by the protocol model, synthesis, placement and the testbench. Rows
 L9 to L19 come from a second check of the same kind, of the architecture as
 changed by rows L4 and L6 to L8, and row L20 from the slice's bench at 32 streams.
 Rows L38 to L43 come from directed bench cases written against the
-specification after the layout of run R72.
+specification after the layout of run R72, and row L44 from the placement
+of run R77.
 The table names the testbench run (``+test=NAME``) or the sign-off run that covers
 each finding, and rows still marked open are not fixed.
 
@@ -791,3 +792,22 @@ each finding, and rows still marked open are not fixed.
        only where 8 ps of that hold remain. The ECO revision's sign-off
        reads its own locked limits. No run has shown the result yet.
      - ``make checks``, ``signoff/rsc_top_eco.toml``
+   * - L44
+     - The register ``slices_active`` went after global placement to the
+       centre of its loads, held in the west column. Its one load was the
+       inverter that synthesis put on its output, which the placer had left
+       185 um east under slice 2, with three of its buffers on the way to
+       the splitter's port gate: the path to ``rp_req_ready`` ran out and
+       back and missed setup by 104.6 ps at placement (R77). Moved with
+       those cells to the port gate, the register's input then missed by
+       76.4 ps: it comes from the AND of the slices' ``fab_active``
+       outputs, 741.6 ps into the cycle, 416 um away.
+     - moderate
+     - The register goes beside the gate that drives its input, held in
+       the column (``flow/rsc_top/reset_place.tcl``), and the inverters and
+       buffers from that gate to the register and from the register to its
+       first logic gate move with it. Placed, the input meets by 13.5 ps
+       and ``rp_req_ready`` by 40.1 ps; the global route's repair left the
+       input at -23.5 ps, the design's worst on the global routes, for the
+       closure.
+     - R77's placement and global route (run record)

@@ -143,9 +143,83 @@ Every register path meets at placement, and one path misses: from
 splitter's port gate through about 100 fF of wire and three repeaters (206
 ps in one BUFx12f), and the port gate then drives the pin. The first pass,
 placed from the same floorplan, read this path at -24.6 ps after the tree.
-The register's place comes from ``reset_place.tcl``, and the path sets the
-top's timing until that place or a copy of the register beside the port
-gate changes it. The tree and the global route were running when this
-record was written. They, the detailed route, the closure, the fabric ECO,
-the views, the two top sign-offs and ``make checks`` on both revisions are
-R77's remaining stages.
+The register's place comes from ``reset_place.tcl``, which moved it after
+global placement to the centre of its loads, held in the west column at
+104.5, 11.1 um. Its one load there was the inverter that synthesis put on
+its output, which the global placer had left at 289.4, 9.7 um under slice
+2, with three of the placer's buffers after it toward the port gate at
+25.3, 158.2 um: the path ran 185 um east and back. The second pass was
+stopped in the tree's repair, which read -118.8 ps on that path.
+
+5. The top's base, third and fourth passes
+==========================================
+
+Commit 1ec4827 traces the register's loads through inverters and buffers,
+and moves those with it. The third pass, from 23:01, put the register, its
+inverter and the three buffers at the port gate (25.8, 158.4 um). Placed:
+
+.. code-block:: text
+
+   slices_active to rp_req_ready:   +9.8 ps (now from u_request_splitter/peek_stream[0])
+   into slices_active/D:            -76.4 ps
+
+The register's input comes from the AND of the four slices' ``fab_active``
+outputs and the core reset, placed under slice 2 at 289.7, 7.0 um; slice
+3's output there arrives 590.5 ps into the cycle (the core reset's 317 ps
+from the west column into slice 3 and 274 ps through it), and the AND's
+output 741.6 ps, before 416 um of wire back to the register. The two sides
+of the register share about 420 um of wire, and the input side has the
+less time, so commit 042d393 puts the register beside the gate that drives
+it, held in the column (104.5, 6.7 um), and moves the repeaters between that
+gate and the register, and from the register out to its first logic gate,
+with it. The third pass was stopped in the tree. The fourth pass, from
+23:33, placed:
+
+.. code-block:: text
+
+   into slices_active/D:            +13.5 ps
+   slices_active to rp_req_ready:   +40.1 ps
+   worst slack of the design:       0.0 ps (no violating endpoint)
+
+6. The top's base, fourth pass, to the end of the base
+======================================================
+
+The fourth pass (commit 042d393's flow on commit 373d6b6's RTL) ran the
+base to GDS, ``make top-final`` on 12 threads, from 23:33 to 03:37:
+
+.. code-block:: text
+
+   placement:                     WNS 0.0 ps (slices_active/D +13.5 ps, rp_req_ready +40.1 ps)
+   tree and repair:               WNS -100.4 ps on 2,106 endpoints before repair, -3.88 ps on 13 after
+                                  (1,014 cells resized, 970 of them by threshold; 31 min);
+                                  1,320 hold buffers; slices' clock pins -2.3 to -7.4 ps of the top's mean
+                                  at SS, +7.3 to +12.9 ps at FF
+   global route:                  overflow 0 on every layer, 753,975 um
+   global route repair:           WNS -71.4 ps, TNS -15.8 ns, hold -24.5 ps before;
+                                  WNS -14.0 ps, TNS -77.7 ps, hold -0.2 ps after (1,031 hold buffers,
+                                  the hold repair stopped at its cap, RSZ-0060)
+   detailed route:                0 violations, 1 h 48 min on 12 threads, peak 33.8 GB, 599,684 um
+   final report (the flow's own parasitics):
+                                  setup -17.42 ps, TNS -116.1 ps (u_completion_combiner/read_slot[0][3]
+                                  to rp_cpl_data[122]); hold -36.26 ps at scan_out[7] (outlet register
+                                  to pin, which the flow's constraints leave to the sign-off's modes)
+   cells:                         82,978 without fill and tap cells, 6 macros among them; IR drop 1.79%
+
+R76's base, on the previous RTL, read -48.36 ps and TNS -1.10 ns in its
+final report, R61's -11.3 ps. The worst path on the global routes was the
+register ``slices_active``'s input (-23.5 ps after repair): the core reset
+crosses the die to slice 3 (317 ps to its pin), the slice gates its
+``fab_active`` output with it (274 ps through the slice's view), and the
+AND of the four outputs then reaches the register in the column.
+
+``make top-eco`` (the closure) started at 03:37 on this base. It had not
+finished when this record was written; its result, the fabric ECO, the
+views, both top sign-offs and ``make checks`` on both revisions are R77's
+remaining stages. The base's picture is ``runs/top_floorplan.png``
+(``make floorplan-picture`` on the base's final database).
+
+The slice's own checks ran on R77's slice (``make checks``' slice steps by
+hand, since the top's final databases did not exist yet): scan shift 16 of
+16 chains (6,176 flops, 642 cycles), SLVT share 9.6% of 39,125 cells,
+utilisation 54.0% (5,993 um2 of cells; the open item of R66b), and
+four-state 13 of 13 control outputs known after reset.

@@ -782,11 +782,11 @@ and DRC columns are empty where no global or detailed route ran.
      - started on fbd09f3, the slice's detailed route stopped by the out-of-memory killer beside two sign-off runs; started again on 87ef3a3 in the same folder; SIGNOFF PASS rsc_slice, 28 passed; check-floorplan 11 passed and the utilisation open (49.2%); make checks before the top sign-offs: flat hold passes (+0.6 ps at FF), flat setup -3.5 ps on fab0_rsp_data[259] (review row L37), slice utilisation 54.0%; the top's two sign-off runs go on in the next session
    * - R77
      - rsc_slice, rsc_top
-     - the mended top RTL (review rows L38 to L42) from an empty build: the slice to its sign-off, the top's base under way
-     - slice +0.03; first top pass placed +0.77, after the tree -24.6 (rp_req_ready), global route -96.5
-     - 
-     - slice +2.5 at FF
-     - 
-     - slice 0
+     - the mended top RTL (review rows L38 to L42) from an empty build: the slice to its sign-off, the top's base to GDS, its closure under way
+     - slice +0.03; first top pass placed +0.77, global route -96.5; fourth pass placed 0.0, after the tree -3.88, global route -14.0, base final -17.42
+     - top base final -0.12
+     - slice +2.5 at FF; top base final -36.3 at scan_out[7] (left to the sign-off's modes), global route -0.2
+     - 0 (top)
+     - slice 0; top base 0
      - slice 5,931.3
-     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed (on ca036fb and again on 7e34c3b); first top pass (commit 097438c) stopped in detailed route after the global route read -96.5 ps through the scoreboard's store; second pass on commit 373d6b6 (the fields ride with the links), synthesis 68,757 cells, placed WNS -104.6 ps on slices_active to rp_req_ready alone; the top's route, closure, fabric ECO, sign-offs and checks go on in a later session
+     - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed (on ca036fb and again on 7e34c3b); first top pass (commit 097438c) stopped in detailed route after the global route read -96.5 ps through the scoreboard's store; second pass on commit 373d6b6 (the fields ride with the links), placed WNS -104.6 ps on slices_active to rp_req_ready alone; third and fourth passes with the register placed by its loads (1ec4827) and then by its driver (042d393); the top's closure, fabric ECO, sign-offs and checks go on in a later session

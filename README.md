@@ -9,15 +9,13 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top of run R72, the closure ECO's final database, in
-the outline of the RTL freeze, 489.456 x
-222.480 um (`make floorplan-picture`): the four line slices in a row, the
-two request table macros at the west edge, the top's own cells coloured by
-unit in the west column, the delay cells for hold read flat among the other
-top cells (the grey rows along the slices' south edges are those on the
-fabric response inputs), and the pin groups on the die edges (root port and
-fabric pins on the south edge). The routed top of run R38 in the earlier
-outline is `runs/top_routed.png`.
+The picture shows the top's base revision of run R77, the current RTL
+routed before its closure ECO, in the outline of the RTL freeze, 489.456 x
+222.480 um (`make floorplan-picture` on the base's final database): the
+four line slices in a row, the two request table macros at the west edge,
+the top's own cells coloured by unit in the west column, and the pin
+groups on the die edges (root port and fabric pins on the south edge). The
+routed top of run R38 in the earlier outline is `runs/top_routed.png`.
 
 **Status.** The top's RTL changed after its last layout, for five faults
 of review rows L38 to L42: a reservation raise no longer takes lines that
@@ -29,8 +27,13 @@ assertion reads the right limit. The whole bench passes on that RTL at both
 levels. Run R77 lays out both levels from an empty build
 (`runs/r77_mended_rtl_layout.rst`): its slice signs off on the current RTL
 (SIGNOFF PASS rsc_slice, 28 passed, whose bench builds the top at 32
-streams), and its top had reached the clock tree of its second pass, placed
-with one path 104.6 ps short (`slices_active` to `rp_req_ready`), when this
+streams), and its top's base is routed with 0 violations (the flow's final
+report: setup -17.42 ps, TNS -0.12 ns; hold is left to the closure and the
+sign-off's modes). The register `slices_active` now goes beside the gate
+that drives it (`flow/rsc_top/reset_place.tcl`, review row L44), after
+the second pass missed `rp_req_ready` by 104.6 ps at placement. The
+closure ECO on that base was running, and the fabric ECO, the views, both
+top sign-offs and the checks of both revisions had not started, when this
 was written. No layout of the top's current RTL has signed off.
 The layouts below, and every layout figure of the table of targets, are of
 the previous RTL (commit 0bcea51): both levels' base revisions and the
@@ -181,7 +184,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow (24 minutes, 1,465 s, 11 of 11 steps, on a clean clone of 527c0cb at low priority beside the top's placement and tree on 12 threads and the slice's sign-off on 3 jobs; 37 minutes, 2,218 s, 11 of 11 steps, on a clean clone of 8bcecf9 at low priority beside the ECO revision's sign-off on 4 jobs and the slice's detailed route on 8 threads; 32 minutes, 1,943 s, 11 of 11 steps, on a clean clone of 6c8527c at low priority beside the top's 12-thread detailed route; 24 minutes, 1,410 s, 11 of 11 steps, on a clean clone of 9a36fad, with the slice's bench at 32 streams and its extra bench at 8, beside the top's sign-off on 7 jobs and an ECO session on 4; 20 minutes, 1,179 s, on a clean clone of fbc09a2 beside a slice sign-off on 6 jobs; 21 minutes, 1,255 s, on a clean clone of 9b5d9b0 beside the top's sign-off on 7 jobs; 20 minutes, 1,217 s, on a clean clone of ecfa197 beside two sign-off runs on 12 jobs; 18 minutes, 1,102 s, 11 of 11 steps, on a clean clone of cd987b9 beside two layout runs on 11 threads; 26 minutes, 1,556 s, on a clean clone of ac79b9c beside the top's detailed route on 12 threads and a slice sign-off on 6) |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow, on 12 threads in all (the slice flow's 4 and 8 for the benches and mutants). On 8 threads a clean clone of 527c0cb took 24 minutes, 1,465 s, 11 of 11 steps, at low priority beside the top's placement and tree on 12 threads, and the bench stream set its length (mutants 807 and 522 s on 4 jobs, against 1,134 s for the flow stream); the 12-thread setting has not been timed on a clean clone here |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
@@ -223,10 +226,11 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- No layout of the current RTL has signed off. Run R77 lays it out from an
-  empty build (its record gives the stages reached), and the ECO revision,
-  the project's checks on both revisions and the full sign-off of every
-  level follow on its routed base.
+- No layout of the top's current RTL has signed off. Run R77 routed its
+  base (0 violations; the flow's final report -17.42 ps setup, TNS -0.12
+  ns), and the closure ECO, the ECO revision, the project's checks on both
+  revisions and the top's full sign-off runs follow on that base (its
+  record gives the stages reached).
 - Table admission (review row L40): the table takes 255 requests whether
   they are cut at once or parked first, but completions that free one
   macro half's entries ahead of the other's can hold `rp_req_ready` low
