@@ -212,11 +212,49 @@ crosses the die to slice 3 (317 ps to its pin), the slice gates its
 ``fab_active`` output with it (274 ps through the slice's view), and the
 AND of the four outputs then reaches the register in the column.
 
-``make top-eco`` (the closure) started at 03:37 on this base. It had not
-finished when this record was written; its result, the fabric ECO, the
-views, both top sign-offs and ``make checks`` on both revisions are R77's
-remaining stages. The base's picture is ``runs/top_floorplan.png``
-(``make floorplan-picture`` on the base's final database).
+The base's picture is ``runs/top_floorplan.png`` (``make
+floorplan-picture`` on the base's final database).
+
+7. The closure, to its route
+============================
+
+``make top-eco`` started at 03:37 on this base. Its four flat sessions and
+its repair session ran to the list of changes (``5_closure.cells``) by
+04:03:
+
+.. code-block:: text
+
+   flat hold within 10 ps:        func 8,400 endpoints at FF and 17 at SS; shift 837 at FF and 39 at SS
+   routed top, func:              setup -17.4 ps, hold -6.7 ps, 20 slew violations
+   scan outlets:                  5 delay cells, -3.4 ps early at SS and 30.3 ps late at FF
+   after slew and setup repair:   setup +1.7 ps, hold -6.7 ps, 0 slew violations
+   hold read flat:                4,138 pins below 5 ps sized for 8 ps, 611 more below 10 ps beside them;
+                                  4,742 delay cells, 1,006 of them ahead of a buffer that drives the pin alone;
+                                  217 pins short of their need
+   func, after every repair:      setup +1.7 ps, hold +4.5 ps; shift +187.9 / +5.0 ps
+   to route:                      9,531 cells new, resized or moved; 7,169 nets changed
+
+Of the 217 pins short of their flat hold need, 210 are fabric response
+inputs of slices 0 and 1 (``fab_rsp_data`` and ``fab_rsp_tag``), which
+need 18.9 to 30.3 ps at FF (median 21.4) and take an HB2 or HB3, the
+largest that the setup they keep for the fabric ECO (100 ps) leaves room
+for. The func FF session lists 576 of those two slices' fabric response
+inputs within 10 ps of flat hold, the worst at -18.2 ps, and 2 of slices 2
+and 3's, both above 8 ps. The other 7 are splitter registers behind the
+root port's inputs (``admit_stream``, ``port_first_trim``,
+``port_last_trim``, ``port_lines[6]``), which need 4.9 to 13.3 ps at FF
+and have no setup room for any cell. R76's closure, on the previous RTL,
+left 1 pin short. Why slices 0 and 1 differ from slices 2 and 3 was not
+traced in this session: the global route's hold repair stopped at its
+buffer cap (RSZ-0060) with part of the fabric inputs still short, and the
+slices' clocks come 7.3 to 12.9 ps after the top's mean at FF against -2.3
+to -7.4 ps at SS, the later ones at slices 0 and 1.
+
+The closure's whole route was stopped as it started, since it could not
+end within the session, and the machine then timed CI on a clean clone. Its
+route, the routed closure's flat check, the fabric ECO, the views, both
+top sign-offs and ``make checks`` on both revisions are R77's remaining
+stages, after the cause of the 217 short pins is found.
 
 The slice's own checks ran on R77's slice (``make checks``' slice steps by
 hand, since the top's final databases did not exist yet): scan shift 16 of

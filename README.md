@@ -32,9 +32,10 @@ report: setup -17.42 ps, TNS -0.12 ns; hold is left to the closure and the
 sign-off's modes). The register `slices_active` now goes beside the gate
 that drives it (`flow/rsc_top/reset_place.tcl`, review row L44), after
 the second pass missed `rp_req_ready` by 104.6 ps at placement. The
-closure ECO on that base was running, and the fabric ECO, the views, both
-top sign-offs and the checks of both revisions had not started, when this
-was written. No layout of the top's current RTL has signed off.
+closure ECO on that base reached its route with 217 pins short of their
+flat hold need (see the open items), and its route, the fabric ECO, the
+views, both top sign-offs and the checks of both revisions had not run
+when this was written. No layout of the top's current RTL has signed off.
 The layouts below, and every layout figure of the table of targets, are of
 the previous RTL (commit 0bcea51): both levels' base revisions and the
 fabric ECO revision signed off there in full runs and release runs. Their
@@ -231,6 +232,15 @@ Each item below is also a row of `signoff/pending` or of the design review
   ns), and the closure ECO, the ECO revision, the project's checks on both
   revisions and the top's full sign-off runs follow on that base (its
   record gives the stages reached).
+- R77's closure, before its route, leaves 217 pins short of their flat
+  hold need at FF: 210 fabric response inputs of slices 0 and 1, which
+  need 18.9 to 30.3 ps and take the largest delay cell that the 100 ps of
+  setup kept for the fabric ECO allows (its func FF session lists 576 of
+  those inputs within 10 ps, the worst at -18.2 ps, and 2 of slices 2 and
+  3's), and 7 splitter registers behind the root port's inputs with no
+  setup room (4.9 to 13.3 ps). R76's closure left 1 pin short. The cause
+  of the difference between slices 0 and 1 and slices 2 and 3 is not yet
+  traced.
 - Table admission (review row L40): the table takes 255 requests whether
   they are cut at once or parked first, but completions that free one
   macro half's entries ahead of the other's can hold `rp_req_ready` low
