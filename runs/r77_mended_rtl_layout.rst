@@ -244,8 +244,14 @@ and 3's, both above 8 ps. The other 7 are splitter registers behind the
 root port's inputs (``admit_stream``, ``port_first_trim``,
 ``port_last_trim``, ``port_lines[6]``), which need 4.9 to 13.3 ps at FF
 and have no setup room for any cell. R76's closure, on the previous RTL,
-left 1 pin short. Why slices 0 and 1 differ from slices 2 and 3 was not
-traced in this session: the global route's hold repair stopped at its
+left 1 pin short. A session on the base's final database with the
+slices' FF views and placement parasitics reads hold at
+``fab0_rsp_data[101]`` into slice 0 as -40.9 ps and at
+``fab2_rsp_data[101]`` into slice 2 as -35.8 ps (the same port buffer,
+the slices' clock pins 383.7 and 379.0 ps), while the flat session reads
+slice 0's at -10.6 ps (-14.8 ps in shift) and slice 2's above +10 ps; its
+flat setup there is 204.4 ps at SS. Why slices 0 and 1 differ from slices 2
+and 3 by some 20 ps flat was not traced in this session: the global route's hold repair stopped at its
 buffer cap (RSZ-0060) with part of the fabric inputs still short, and the
 slices' clocks come 7.3 to 12.9 ps after the top's mean at FF against -2.3
 to -7.4 ps at SS, the later ones at slices 0 and 1.
