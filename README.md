@@ -185,7 +185,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow, on 12 threads in all (the slice flow's 4 and 8 for the benches and mutants). On 8 threads a clean clone of 527c0cb took 24 minutes, 1,465 s, 11 of 11 steps, at low priority beside the top's placement and tree on 12 threads, and the bench stream set its length (mutants 807 and 522 s on 4 jobs, against 1,134 s for the flow stream); the 12-thread setting has not been timed on a clean clone here |
+| `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow, on 12 threads in all (the slice flow's 4 and 8 for the benches and mutants). On a clean clone of 09e8196, alone on the build machine: 18 minutes, 1,105 s, 11 of 11 steps; the bench stream took 1,038 s (mutants 537 and 323 s on 8 jobs) and the flow stream 1,102 s. On 8 threads a clean clone of 527c0cb had taken 1,465 s beside the top's placement, with its mutants at 807 and 522 s on 4 jobs |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
