@@ -250,17 +250,28 @@ slices' FF views and placement parasitics reads hold at
 ``fab2_rsp_data[101]`` into slice 2 as -35.8 ps (the same port buffer,
 the slices' clock pins 383.7 and 379.0 ps), while the flat session reads
 slice 0's at -10.6 ps (-14.8 ps in shift) and slice 2's above +10 ps; its
-flat setup there is 204.4 ps at SS. Why slices 0 and 1 differ from slices 2
-and 3 by some 20 ps flat was not traced in this session: the global route's hold repair stopped at its
-buffer cap (RSZ-0060) with part of the fabric inputs still short, and the
-slices' clocks come 7.3 to 12.9 ps after the top's mean at FF against -2.3
-to -7.4 ps at SS, the later ones at slices 0 and 1.
+flat setup there is 204.4 ps at SS.
+
+A flat session on the base's final netlists and SPEF at FF in func
+(``scripts/flat_design.tcl``, 8 threads, 2 min 42 s) traces the
+difference: both paths are alike up to the register (the port buffer, the
+slice's input HB3 and its port hold HB3; 519.0 and 519.2 ps), but the
+register's clock comes at 517.6 ps in slice 0 and at 489.5 ps in slice 2,
+so slice 0 reads -10.6 ps and slice 2 +17.7 ps. The tree's own estimate
+had put the slices' clock pins within 5.6 ps of each other at FF (+7.3 to
++12.9 ps against the top's mean, the later at slices 0 and 1, and -2.3 to
+-7.4 ps at SS). The four slices share one netlist and one SPEF, so the
+28 ps lie in the top's routed tree to their clock pins, which the tree
+balanced on its estimate; the routed trunk was not itself reported in
+this session. The global route's
+hold repair had also stopped at its buffer cap (RSZ-0060) with part of the
+fabric inputs still short.
 
 The closure's whole route was stopped as it started, since it could not
 end within the session, and the machine then timed CI on a clean clone. Its
 route, the routed closure's flat check, the fabric ECO, the views, both
 top sign-offs and ``make checks`` on both revisions are R77's remaining
-stages, after the cause of the 217 short pins is found.
+stages, after the slices' clock pins are balanced on routed parasitics.
 
 The slice's own checks ran on R77's slice (``make checks``' slice steps by
 hand, since the top's final databases did not exist yet): scan shift 16 of

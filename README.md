@@ -238,9 +238,12 @@ Each item below is also a row of `signoff/pending` or of the design review
   setup kept for the fabric ECO allows (its func FF session lists 576 of
   those inputs within 10 ps, the worst at -18.2 ps, and 2 of slices 2 and
   3's), and 7 splitter registers behind the root port's inputs with no
-  setup room (4.9 to 13.3 ps). R76's closure left 1 pin short. The cause
-  of the difference between slices 0 and 1 and slices 2 and 3 is not yet
-  traced.
+  setup room (4.9 to 13.3 ps). R76's closure left 1 pin short. A flat
+  session traces the difference: the response register's clock comes at
+  517.6 ps in slice 0 and 489.5 ps in slice 2 at FF on the routed tree,
+  where the tree's estimate put the slices' clock pins within 5.6 ps. The
+  slices' clocks are to be balanced on routed parasitics before the
+  closure's route.
 - Table admission (review row L40): the table takes 255 requests whether
   they are cut at once or parked first, but completions that free one
   macro half's entries ahead of the other's can hold `rp_req_ready` low
