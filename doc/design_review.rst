@@ -293,9 +293,9 @@ each finding, and rows still marked open are not fixed.
        about 40%, because every line then falls in one or two slices, and a
        slice receives half a line per cycle. Spread over the slices from all
        streams they reach one beat per cycle (row L41). From one stream
-       alone, 64-byte reads at offset 16 reach about 0.71 beats per cycle,
-       held by the stream's table-entry limit of 64 at reset. Open for one
-       stream.
+       alone, 64-byte reads at offset 16 reach two beats in three cycles,
+       set by each slice's rate of one ready event of a stream every three
+       cycles (interface, section 3.3). Open for one stream.
      - ``+test=backpressure``, ``+test=workload``, the run record assertion
    * - L11
      - A request C that joins its stream while the head A hands over to B was

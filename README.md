@@ -342,9 +342,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   stamps lie in the build folder, so two checkouts that share one build
   folder rewrite each other's stamps (seen in R59).
 - Throughput patterns that the workload does not judge: back-to-back 64-byte
-  reads of one stream at a byte offset of 16 reach about 0.71 beats per
-  cycle, held by the stream's table-entry limit of 64 at reset (review rows
-  L10, L16).
+  reads of one stream at a byte offset of 16 reach two beats in three
+  cycles, set by each slice's rate of one ready event of a stream every
+  three cycles (interface, section 3.3) (review rows L10, L16).
 - `duplicates` finds repeated runs of lines: the round robin pick written
   twice in `order_scoreboard.sv` (the stream pick and the fetch pick), the
   occupancy map of `port_buffers.tcl` and `feedthroughs.tcl`, the unplaced
