@@ -3225,6 +3225,253 @@ module rsc_tb;
   endtask
 
   // ==========================================================================
+  // Test: admission
+  // ==========================================================================
+
+  // Stream 0 fills half the table with reads whose lines the fabric holds,
+  // then parks 4 KB reads behind them. A read of another stream must still
+  // be taken while the table has room, since a stalled stream stops rp_req
+  // only once it has filled its own table-entry limit (specification,
+  // section 4.2).
+  localparam int ADMISSION_ROUNDS   = 126;
+  localparam int ADMISSION_PAIRS    = 12;
+  localparam int ADMISSION_WAIT_MAX = 12;      // as the reference model allows
+  localparam int ADMISSION_HOLD     = 1500;
+
+  logic [63:0] admission_pages [$];
+
+  // Offers one read and waits up to `timeout` cycles for its handshake;
+  // `waited` counts its cycles at rp_req with rp_req_ready low
+  task automatic offer_read(logic [127:0] header, int timeout, output int waited, output bit taken);
+    int unsigned     accepted;
+    longint unsigned held;
+    longint unsigned start;
+    accepted = u_req.accepted;
+    held     = held_total;
+    start    = cycle_now;
+    u_req.push(header);
+    while (u_req.accepted == accepted && cycle_now < start + longint'(timeout))
+      @(negedge clk);
+    taken  = (u_req.accepted != accepted);
+    waited = int'(held_total - held);
+  endtask
+
+  // Cycles until `stream` has nothing in flight, -1 after `timeout`
+  task automatic wait_stream_done(int stream, int timeout, output int took);
+    longint unsigned start;
+    start = cycle_now;
+    while (u_ref.stream_in_flight(stream) != 0 && cycle_now < start + longint'(timeout))
+      @(negedge clk);
+    took = (u_ref.stream_in_flight(stream) == 0) ? int'(cycle_now - start) : -1;
+  endtask
+
+  // 4 KB reads whose last line has not been fetched, each still holding its
+  // address entry
+  function automatic int admission_parked();
+    int count;
+    count = 0;
+    foreach (admission_pages[i])
+      if (fab_fetched_at(58'(admission_pages[i] >> 6) + 58'd63) == 0)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_admission();
+    fabric_cfg_t     cfg;
+    logic [63:0]     held_zero;
+    logic [63:0]     held_two;
+    logic [63:0]     page;
+    longint unsigned held;
+    int              round_worst;
+    int              waited;
+    int              took;
+    int              parked;
+    bit              taken;
+    bit              failed;
+    watchdog_limit = 25000;
+    cfg                  = fabric_defaults();
+    cfg.latency_min      = 2;
+    cfg.latency_max      = 12;
+    cfg.credits_initial  = 8'd63;
+    cfg.credit_delay_max = 8'd1;
+    fab_set_all(cfg);
+    write_control(256, 16'hAD01);
+    write_stream(0, 2, 255);
+    write_stream(2, 2, 255);
+    settle_registers();
+    admission_pages.delete();
+    failed = 1'b0;
+
+    // Stream 2's lines lie in the lower half of the window and stream 0's in
+    // the upper half, so that a narrower stall later holds stream 0's alone
+    held_two  = WINDOW + 64'h10_0000;
+    held_zero = WINDOW + 64'h8000_0000_0000 + 64'h10_0000;
+    fab_stall(1'b1, 58'(WINDOW >> 6), WINDOW_MASK);
+
+    // rounds of streams 1, 2, 1 and 0
+    round_worst = 0;
+    for (int round = 0; round < ADMISSION_ROUNDS && !failed; round++) begin
+      held = held_total;
+      u_req.push(request_for(1, random_address(16, 1'b1), 16, 4'b1111, 4'b1111));
+      u_req.push(request_for(2, held_two + 64'(64 * round), 16, 4'b1111, 4'b1111));
+      u_req.push(request_for(1, random_address(16, 1'b1), 16, 4'b1111, 4'b1111));
+      u_req.push(request_for(0, held_zero + 64'(64 * round), 16, 4'b1111, 4'b1111));
+      wait_port_empty(ADMISSION_HOLD);
+      if (int'(held_total - held) > round_worst)
+        round_worst = int'(held_total - held);
+      wait_stream_done(1, 400, took);
+      if (took < 0) begin
+        bench_error($sformatf("admission round %0d: stream 1's reads not complete after 400 cycles", round));
+        failed = 1'b1;
+      end
+    end
+    $display("INFO admission: %0d rounds, a round's reads waited up to %0d cycles at rp_req, streams 0 and 2 hold %0d and %0d requests",
+             ADMISSION_ROUNDS, round_worst, u_ref.stream_in_flight(0), u_ref.stream_in_flight(2));
+
+    // stream 2's lines return
+    fab_stall(1'b1, 58'((WINDOW + 64'h8000_0000_0000) >> 6), WINDOW_MASK | (58'd1 << 41));
+    wait_stream_done(2, 1500, took);
+    if (took < 0) begin
+      bench_error($sformatf("admission: stream 2 keeps %0d requests 1500 cycles after its lines were returned",
+                            u_ref.stream_in_flight(2)));
+      failed = 1'b1;
+    end
+
+    // a 4 KB read of stream 0, then a 64-byte read of stream 3
+    for (int pair = 1; pair <= ADMISSION_PAIRS && !failed; pair++) begin
+      page = held_zero + 64'h10_0000 + 64'(pair) * 64'h1000;
+      admission_pages.push_back(page);
+      offer_read(request_for(0, page, 1024, 4'b1111, 4'b1111), ADMISSION_HOLD, waited, taken);
+      if (!taken || waited > ADMISSION_WAIT_MAX) begin
+        bench_error($sformatf("admission: stream 0's 4 KB read %0d waited %0d cycles at rp_req%s, bound %0d, with stream 0 at %0d requests of its limit 255 and %0d requests in flight",
+                              pair, waited, taken ? "" : " and was not taken", ADMISSION_WAIT_MAX,
+                              u_ref.stream_in_flight(0), u_ref.in_flight));
+        failed = 1'b1;
+        break;
+      end
+      offer_read(request_for(3, random_address(16, 1'b1), 16, 4'b1111, 4'b1111), ADMISSION_HOLD, waited, taken);
+      if (!taken || waited > ADMISSION_WAIT_MAX) begin
+        parked = admission_parked();
+        bench_error($sformatf("admission: stream 3's 64-byte read after stream 0's 4 KB read %0d waited %0d cycles at rp_req%s, bound %0d; stream 0 holds %0d requests of its limit 255, %0d of its 4 KB reads parked, about %0d of 256 table entries free",
+                              pair, waited, taken ? "" : " and was not taken", ADMISSION_WAIT_MAX,
+                              u_ref.stream_in_flight(0), parked, 256 - int'(u_ref.in_flight) - parked));
+        failed = 1'b1;
+        break;
+      end
+      wait_stream_done(3, 200, took);
+      parked = admission_parked();
+      $display("INFO admission pair %0d: stream 3's read waited %0d cycles and completed %0d cycles after its handshake; stream 0 holds %0d requests, %0d 4 KB reads parked, about %0d table entries free",
+               pair, waited, took, u_ref.stream_in_flight(0), parked, 256 - int'(u_ref.in_flight) - parked);
+      if (took < 0) begin
+        bench_error($sformatf("admission: stream 3's read after stream 0's 4 KB read %0d not complete after 200 cycles", pair));
+        failed = 1'b1;
+      end
+    end
+
+    // release
+    fab_stall(1'b0, '0, '1);
+    wait_drain(3000, "admission release");
+  endtask
+
+  // ==========================================================================
+  // Test: parked
+  // ==========================================================================
+
+  // One stream offers reads of one shape in every cycle, more than its
+  // buffer credits cover, so its requests park. Completions must still leave
+  // at one beat per cycle, or at two beats in three cycles for reads at a
+  // byte offset of 16, since a slice reports one stream's lines at most once
+  // every three cycles (specification, section 5.5; interface, section 3.3).
+  // The window opens 2,500 cycles after the first offer, once the lines
+  // fetched before the stream parked have left.
+  localparam int PARKED_STREAM    = 1;
+  localparam int PARKED_START     = 2500;
+  localparam int REFERENCE_START  = 600;
+  localparam int PARKED_WINDOW    = 1000;
+
+  // The stream counts as parked while more lines of its accepted reads wait
+  // to be fetched than the pipeline from handshake to fetch holds
+  task automatic parked_rate(int limit, int length_dw, int offset, int stride, string shape, real bound);
+    logic [63:0]     base;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    int unsigned     accepted;
+    int unsigned     fetches;
+    int              lines;
+    int              slots;
+    int              index;
+    int              waiting;
+    int              waiting_start;
+    real             rate;
+    lines         = (offset + 4 * length_dw + 63) / 64;
+    slots         = (4096 - offset - 4 * length_dw) / stride + 1;
+    base          = {2'b0, rng.next()[61:24], 24'b0};
+    accepted      = u_req.accepted;
+    fetches       = fab_fetches();
+    index         = 0;
+    waiting       = 0;
+    waiting_start = 0;
+    window_start  = cycle_now + longint'((limit > 64) ? PARKED_START : REFERENCE_START);
+    window_end    = window_start + PARKED_WINDOW;
+
+    // offer in every cycle up to the window's end
+    while (cycle_now < window_end) begin
+      if (u_req.depth() < 4) begin
+        u_req.push(request_for(PARKED_STREAM,
+                               base + 64'((index / slots) * 4096 + (index % slots) * stride + offset),
+                               length_dw, 4'b1111, 4'b1111));
+        index++;
+      end
+      @(negedge clk);
+      waiting = int'(u_req.accepted - accepted) * lines - int'(fab_fetches() - fetches);
+      if (cycle_now == window_start)
+        waiting_start = waiting;
+    end
+
+    // the last cycle's beats are counted at its strobe
+    idle(1);
+    rate = beat_rate(window_start, window_end);
+    $display("INFO parked %s E=%0d rate %0.2f, window cycles %0d to %0d, %0d and %0d lines waiting to be fetched at its start and end, a request waited at rp_req in %0d of its cycles",
+             shape, limit, rate, window_start, window_end, waiting_start, waiting,
+             held_history[window_end] - held_history[window_start]);
+    wait_drain(4000, {"parked ", shape});
+
+    if (limit > 64 && (waiting_start < 8 * lines || waiting < 8 * lines))
+      bench_error($sformatf("parked: %s reads of stream %0d with E = %0d not parked through the window, %0d and %0d lines waiting to be fetched",
+                            shape, PARKED_STREAM, limit, waiting_start, waiting));
+    if (rate < bound)
+      bench_error($sformatf("parked: %s reads of stream %0d with E = %0d leave %0.2f beats per cycle, bound %0.2f",
+                            shape, PARKED_STREAM, limit, rate, bound));
+  endtask
+
+  task automatic test_parked();
+    fabric_cfg_t cfg;
+    int          limits  [2] = '{255, 64};
+    int          lengths [3] = '{32, 64, 16};
+    int          offsets [3] = '{0, 0, 16};
+    int          strides [3] = '{128, 256, 64};
+    string       shapes  [3] = '{"128B", "256B", "64B offset 16"};
+    real         bounds  [3] = '{0.97, 0.97, 0.65};
+    watchdog_limit = 40000;
+    cfg                  = fabric_defaults();
+    cfg.latency_min      = 20;
+    cfg.latency_max      = 20;
+    cfg.credits_initial  = 8'd63;
+    cfg.credit_delay_max = 8'd0;
+    fab_set_all(cfg);
+    write_control(256, 16'hFA2C);
+
+    // E = 64 as a reference, where the stream never parks
+    for (int e = 0; e < 2; e++) begin
+      write_stream(PARKED_STREAM, 2, limits[e]);
+      settle_registers();
+      for (int p = 0; p < 3; p++)
+        parked_rate(limits[e], lengths[p], offsets[p], strides[p], shapes[p], bounds[p]);
+    end
+    write_stream(PARKED_STREAM, 2, 64);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3252,6 +3499,11 @@ module rsc_tb;
       for (int k = 0; k < 4; k++)
         fab_cfg[k].credits_initial = 8'(rng.range(1, 63));
 
+    // every credit from the start in the admission and parked tests
+    if (test_name == "admission" || test_name == "parked")
+      for (int k = 0; k < 4; k++)
+        fab_cfg[k].credits_initial = 8'd63;
+
     power_on_reset();
     case (test_name)
       "workload":     test_workload();
@@ -3267,6 +3519,8 @@ module rsc_tb;
       "limits":       test_limits();
       "model":        test_model();
       "random":       test_random();
+      "admission":    test_admission();
+      "parked":       test_parked();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
     idle(10);
