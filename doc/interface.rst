@@ -557,8 +557,8 @@ with its outcome.
      - Ignored and not counted.
    * - Credit returned while ``fabK_active`` is low
      - Not allowed. The slice counts no credit while ``fabK_active`` is low.
-   * - Request whose stream is at its table-entry limit, or table without a free
-       entry in each half beyond those of a request in the port register
+   * - Request whose stream is at its table-entry limit, or table without two
+       free entries beyond the two that a request in the port register may take
      - The request waits on ``rp_req`` with ``rp_req_ready`` low. Requests already
        in the table go on.
    * - ``R[s]`` lowered below a stream's held lines, or ``E[s]`` below its entries

@@ -162,15 +162,17 @@ are stricter than the PCIe ordering rules for completions and never looser.
 ---------------------
 
 A request is taken into the port register when ``rp_req_ready`` is high, and it
-enters the table in the next cycle, taking a primary entry and an address entry.
-``rp_req_ready`` is high only when each half of the table has a free entry beyond
-the one that a request already in the port register takes there, and the stream of
-the offered request holds fewer than ``E[s]`` entries, where ``E[s]`` is the
-stream's table-entry limit (a limit of 0 acts as 1). A request of the same stream
-in the port register counts as two entries of that stream. From its rise after a
-reset (section 9.1), ``rp_req_ready`` is high whenever both conditions hold, except
-in the first cycle of an offer while some stream is within two entries of its
-limit. It comes from registers only, through the port gate of section 9.1.
+enters the table in the next cycle. It takes a primary entry, and an address entry
+as well if it parks behind another request of its stream (section 4.2).
+``rp_req_ready`` is high only when the table has two free entries beyond the two
+that a request already in the port register may take, and the stream of the
+offered request holds fewer than ``E[s]`` entries, where ``E[s]`` is the stream's
+table-entry limit (a limit of 0 acts as 1). A request of the same stream in the
+port register counts as two entries of that stream. From its rise after a reset
+(section 9.1), ``rp_req_ready`` is high whenever both conditions hold, except in
+the first cycle of an offer while some stream is within two entries of its limit,
+and in the cycle in which a request that needs both its entries in one half enters
+(below). It comes from registers only, through the port gate of section 9.1.
 
 The stream of an offered request is known from its second cycle on the port. While
 every stream is more than two entries below its limit, requests are taken on
@@ -178,18 +180,20 @@ consecutive cycles. While some stream is within two entries of its limit, reques
 are taken at most every second cycle. A change of ``E[s]`` applies to handshakes
 from the second cycle after the register write.
 
-A request's two entries lie in different halves of the table, because both are
-written in one cycle. Each primary entry goes to the half that holds fewer entries
-past the cut (primary entries, and the address entries of parked requests), and on
-a tie each stream alternates between the halves, so the table takes 255 requests
-whether they are cut at once or parked first. Completions that free one half's
-entries ahead of the other's can still leave free entries in one half only, and
-``rp_req_ready`` then stays low until the other half frees one.
+The table is built of two macro halves, and each half takes one write per cycle.
+A primary entry goes to the half with more free entries, and on a tie each stream
+alternates between the halves, so that the entries that one stream frees in order
+come from both. An address entry goes to the other half while that half has a
+free entry, and both entries are written in the cycle after the request enters.
+While one half is full, a request that parks behind another takes both of its
+entries in the other half and writes them over two cycles, and ``rp_req_ready``
+is low in the cycle in which it enters. Admission thus needs only room in the
+table, whatever the order in which completions free its entries.
 
-A stream's entries count both kinds, and its newest request can take it one entry
-past ``E[s]`` until that request's address entry is freed. The number of requests
-of a stream that are accepted and not completed never exceeds ``E[s]``, and the
-number of such requests in the block never exceeds 255.
+A stream's entries count both kinds, so a request that parks behind another can
+take its stream one entry past ``E[s]`` until its last line is cut. The number of
+requests of a stream that are accepted and not completed never exceeds ``E[s]``,
+and the number of such requests in the block never exceeds 255.
 
 4.2 Cutting and parking
 -----------------------
@@ -210,14 +214,16 @@ only after it has filled its own table-entry limit. The requests of other stream
 already in the table keep running in that case.
 
 The oldest parked request of each stream is the stream's head. Its line address,
-remaining line count and entry indices are held in registers of the splitter. The
-request behind the head (the next request) has a second set of these registers,
-and the primary entry index of the request behind the next one is held as well.
-The other parked requests wait in the table, where the address entry holds the
-line address and line count, and the stream's links in the table give their
-order. A new request parked in a stream that has nothing parked becomes its head
-at once. A new request parked as the second of its stream is loaded as the next
-request at once, and the primary entry of the third is recorded at its handshake.
+remaining line count and address entry index are held in registers of the
+splitter. The request behind the head (the next request) has a second set of these
+registers, and both entry indices of the request behind the next one (the after)
+are held as well. The other parked requests wait in the table. Their address
+entries hold the line address and line count, and the stream's links in the table
+give their order, each link carrying both entry indices of the request that it
+points to. A new request parked in a stream that has nothing parked becomes its
+head at once and takes no address entry. A new request parked as the second of its
+stream is loaded as the next request at once, and the entries of the third are
+recorded at its handshake.
 
 The cut stage of a cycle goes to a new request whose stream has nothing parked and
 whose first line has a credit and a slot. Otherwise it goes to the head picked in
@@ -227,7 +233,9 @@ head picked in the cycle before. The pick is not a grant. The cut of a picked
 head checks the credit and slot of every line again, because the cut of the pick's
 cycle may have taken the last credit or slot in any slice, and a head that finds
 none cuts nothing. A head that cuts four lines and has more keeps the stage for
-the next cycle. A picked head that loses the stage to a new request keeps its
+the next cycle. So does a stream whose head's last line is cut while its next
+request is ready and no other head is eligible, and its next request is then cut
+in the following cycle without a pick. A picked head that loses the stage to a new request keeps its
 pick, and in the next cycle it is cut while the new request is parked whole. A
 parked head is therefore cut at the earliest in the cycle after the one in which
 the credit pool grants its next line, and at the latest in the second cycle after
@@ -240,37 +248,49 @@ request. Such a head is therefore cut within
 ``17 * (STREAMS - 1) + 2`` cycles, 121 cycles at ``STREAMS`` = 8, however many new
 requests arrive.
 
-The next request is located by a read of its primary entry, which gives its
-address entry and the link to the request behind it, and then loaded by a read of
-its address entry. The primary entry's address entry index goes to the table's
-read port in the cycle after that read returns. These reads give way to a
-combiner read of the same macro half and take the link read ahead of the
-scoreboard, and they run while the head is being cut.
+A next request or an after is loaded by one read of its address entry, which
+gives its line address and line count, and of its primary entry's link, which
+gives both entries of the request behind it. The read gives way to a combiner read
+of the same macro half. A granted read puts the read of the request behind it into
+the splitter's read register in the same cycle, from the link of that cycle, so a
+stream can have two reads in flight and a request made ready in every cycle. The
+data of a read for the after is taken by the next request's registers only if the
+next request moves into the head in the cycle in which the read returns. Otherwise
+it is dropped, and no further read of the stream starts from it. A link is seen in
+the table from the second cycle after its request entered, so a read counts the
+request behind its own as absent if that request parked in the cycle before. A next
+request whose link was read that early holds its handover to the head until its
+link is read again.
 
 When the last line of a head is cut and the next request is ready, the next
-request moves into the head registers in the same cycle, and the request behind it
-becomes the next request. The table below gives the timing from cycle 0, in which
-the old head's last line is cut, with every read granted at once.
+request moves into the head registers in the same cycle, and the after becomes the
+next request. The table below gives the timing from cycle 0, in which the last
+line of a short head is cut, with the after known, no read of the stream in flight,
+no other head eligible and every read granted at once.
 
-=====  ==================================  ========================================
-cycle  head                                new next request
-=====  ==================================  ========================================
-0      last line cut, next moves in        primary entry read requested
-1      picked when its next line has a     primary entry read
-       credit and a slot
-2      first cut                           address entry index and link
-                                           registered, address entry read requested
-3                                          address entry read
-4                                          line address and line count registered
-5                                          ready
-=====  ==================================  ========================================
+=====  ====================================  ======================================
+cycle  head                                  reads
+=====  ====================================  ======================================
+0      last line cut, next moves in          after's read requested
+1      new head cut whole                    after's read, the read behind it
+                                             requested
+2                                            after registered as the next request,
+                                             read behind it
+3      next moves in and is picked           its data taken as the after
+4      cut whole, next moves in and keeps    one read in each cycle from here on
+       the stage
+5      cut whole, next moves in
+=====  ====================================  ======================================
 
-Each read that loses the read port adds a cycle. When a head finishes before its
-next request is ready, the stream has no head until then. In the cycle in which
-the next request becomes ready, it moves into the head registers and its stream can
-be picked on its first line, so its first cut comes one cycle later. A new request that enters in the cycle in
-which the only parked request of its stream finishes becomes the head at once.
-Other streams use the cut stage meanwhile.
+From cycle 4 on, requests of up to four lines of one stream are cut one in each
+cycle while their reads are granted and their lines find credits and slots. A read
+that loses its half to the combiner delays the stream's next request by two
+cycles. When a head finishes before its next request is ready, the stream has no
+head until then. In the cycle in which the next request becomes ready, it moves
+into the head registers and its stream can be picked on its first line, so its
+first cut comes one cycle later. A new request that enters in the cycle in which
+the only parked request of its stream finishes becomes the head at once. Other
+streams use the cut stage meanwhile.
 
 Each slice takes the lines addressed to it from the command bus, allocates a buffer
 line from its free list and queues the fetch. The fetch leaves on ``fab_req`` when

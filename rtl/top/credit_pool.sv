@@ -29,6 +29,7 @@ module credit_pool
 
   // Table entries
   input  logic                      admit,
+  input  logic                      admit_address,
   input  logic [STREAM_W-1:0]       admit_stream,
   input  logic                      parked_free,
   input  logic [STREAM_W-1:0]       parked_free_stream,
@@ -325,7 +326,8 @@ module credit_pool
 
   // The flags are registered from the next count, so rp_req_ready needs
   // only a mux of registers. A request in the port register is not yet in
-  // the count, so a request of its stream needs room for both.
+  // the count, and may take two entries, so a request of its stream needs
+  // room for three.
   logic [8:0]        used      [STREAMS];
   logic [8:0]        used_next [STREAMS];
   logic signed [9:0] room      [STREAMS];
@@ -337,7 +339,7 @@ module credit_pool
       logic [8:0] limit;
       limit             = (entry_limit[8*stream +: 8] == 8'd0) ? 9'd1 : {1'b0, entry_limit[8*stream +: 8]};
       used_next[stream] = used[stream]
-                        + ((admit & (admit_stream == STREAM_W'(stream))) ? 9'd2 : 9'd0)
+                        + ((admit & (admit_stream == STREAM_W'(stream))) ? 9'(2'd1 + 2'(admit_address)) : 9'd0)
                         - 9'(parked_free & (parked_free_stream == STREAM_W'(stream)))
                         - 9'(primary_free & (primary_stream == STREAM_W'(stream)));
       room[stream]      = signed'({1'b0, limit}) - signed'({1'b0, used_next[stream]});

@@ -27,7 +27,9 @@ module request_splitter
   input  logic                          limit_allow_all,
   input  logic                          space_one,
   input  logic                          space_two,
+  input  logic                          half_full,
   output logic                          admit,
+  output logic                          admit_address,
   output logic [STREAM_W-1:0]           admit_stream,
 
   // Table allocation and frees
@@ -35,7 +37,6 @@ module request_splitter
   input  logic [ENTRY_W-1:0]            allocate_primary,
   input  logic [ENTRY_W-1:0]            allocate_parked,
   output logic                          alternate_high,
-  output logic                          address_kept,
   output logic                          parked_free,
   output logic [ENTRY_W-1:0]            parked_free_entry,
   output logic [STREAM_W-1:0]           parked_free_stream,
@@ -48,10 +49,12 @@ module request_splitter
   // Table read
   output logic                          read_request,
   output logic [ENTRY_W-1:0]            read_entry,
+  output logic [ENTRY_W-1:0]            read_link_entry,
   input  logic                          read_grant,
   input  logic                          read_valid,
   input  logic [63:0]                   read_data,
-  input  logic [ENTRY_W-1:0]            read_link,
+  input  logic [ENTRY_W-1:0]            grant_link,
+  input  logic [ENTRY_W-1:0]            grant_link_parked,
 
   // Fetch command register
   output logic [SLICES-1:0]             fetch_valid,
@@ -63,6 +66,7 @@ module request_splitter
   output logic                          append_valid,
   output logic [STREAM_W-1:0]           append_stream,
   output logic [ENTRY_W-1:0]            append_entry,
+  output logic [ENTRY_W-1:0]            append_parked,
   output logic [1:0]                    append_slice,
   output logic [6:0]                    append_lines
 );
@@ -157,6 +161,8 @@ module request_splitter
   logic [STREAM_W-1:0] peek_stream;
   logic                peek_room;
   logic                space_ok;
+  logic                port_behind;
+  logic                pair_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,8 +178,12 @@ module request_splitter
 
   assign peek_room    = (port_valid & (port_stream == peek_stream)) ? limit_allow_two[peek_stream]
                                                                      : limit_allow[peek_stream];
+  // A request that parks behind another while one half of the table is
+  // full writes both its entries into the other half, over two cycles, so
+  // no request enters in the cycle after it
   assign space_ok     = port_valid ? space_two : space_one;
-  assign rp_req_ready = slices_active & space_ok & (limit_allow_all | (peek_valid & peek_room));
+  assign pair_wait    = port_valid & port_behind & half_full;
+  assign rp_req_ready = slices_active & space_ok & !pair_wait & (limit_allow_all | (peek_valid & peek_room));
   assign port_load    = rp_req_valid & rp_req_ready;
 
   always_ff @(posedge clk) begin
@@ -207,21 +217,21 @@ module request_splitter
 
   // Per stream: the number of parked requests, the oldest of them (the head)
   // with its cut state in registers, the request behind it (the next) in a
-  // second set of registers, and the primary entry of the request behind
-  // that. A next taken from the table is located by a read of its primary
-  // entry (address entry index, link to the request behind) and made ready
-  // by a read of its address entry (line, remaining lines), while the head
-  // is still being cut. A finished head hands over to a ready next at once.
+  // second set of registers, and the entries of the request behind that
+  // (the after). Every parked request but a head parked on arrival holds an
+  // address entry. A next or after taken from the table is loaded by one
+  // read of its address entry (line, remaining lines) and of its primary
+  // entry's link, which gives both entries of the request behind it. A
+  // finished head hands over to a ready next at once.
   logic [7:0]                parked_count   [STREAMS];
   logic [STREAMS-1:0]        parked_any;
   logic [STREAMS-1:0]        parked_many;
   logic [STREAMS-1:0]        head_ready;
+  logic [STREAMS-1:0]        head_addressed;
   logic [LINE_ADDRESS_W-1:0] head_line      [STREAMS];
   logic [6:0]                head_remaining [STREAMS];
-  logic [ENTRY_W-1:0]        head_primary   [STREAMS];
   logic [ENTRY_W-1:0]        head_parked    [STREAMS];
   logic [STREAMS-1:0]        next_known;
-  logic [STREAMS-1:0]        next_located;
   logic [STREAMS-1:0]        next_ready;
   logic [ENTRY_W-1:0]        next_primary   [STREAMS];
   logic [ENTRY_W-1:0]        next_parked    [STREAMS];
@@ -229,13 +239,20 @@ module request_splitter
   logic [6:0]                next_remaining [STREAMS];
   logic [STREAMS-1:0]        after_known;
   logic [ENTRY_W-1:0]        after_primary  [STREAMS];
+  logic [ENTRY_W-1:0]        after_parked   [STREAMS];
+  logic [STREAMS-1:0]        link_missing;
 
+  // A next whose link was read before the request behind it could be seen
+  // holds its head's handover until the link is read again
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      parked_any[stream]  = parked_count[stream] != 8'd0;
-      parked_many[stream] = parked_count[stream][7:1] != 7'd0;
+      parked_many[stream]  = parked_count[stream][7:1] != 7'd0;
+      link_missing[stream] = next_known[stream] & !after_known[stream]
+                           & (parked_count[stream] > 8'(head_ready[stream]) + 8'd1);
     end
   end
+
+  assign port_behind = parked_any[port_stream];
 
   // ==========================================================================
   // Cut stage
@@ -410,8 +427,9 @@ module request_splitter
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       finish_if_head[stream]    = resume_whole & (pick_stream == STREAM_W'(stream));
-      hand_over_if_head[stream] = next_ready[stream] & (finish_if_head[stream] | !head_ready[stream]);
-      hand_over_if_port[stream] = next_ready[stream] & !head_ready[stream];
+      hand_over_if_head[stream] = next_ready[stream] & !link_missing[stream]
+                                & (finish_if_head[stream] | !head_ready[stream]);
+      hand_over_if_port[stream] = next_ready[stream] & !link_missing[stream] & !head_ready[stream];
     end
   end
 
@@ -449,19 +467,21 @@ module request_splitter
   // because the next moves into the head registers in the same cycle. The
   // pick is no grant, because this cycle's cut may take the last credit or
   // slot of any slice, so the cut checks every line again. A head that cut
-  // four lines and has more keeps the stage.
+  // four lines and has more keeps the stage, and so does a stream whose
+  // head ends while its next is ready and no other head is eligible.
   logic [STREAMS-1:0]  eligible;
   logic [STREAMS-1:0]  eligible_above;
   logic [STREAMS-1:0]  pick_mask;
   logic [STREAMS-1:0]  pick_one_hot;
   logic [STREAM_W-1:0] pick;
   logic                pick_any;
+  logic                resume_next;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       logic [1:0] slice;
       slice                  = head_ready[stream] ? head_line[stream][1:0] : next_line[stream][1:0];
-      eligible[stream]       = (head_ready[stream] | next_ready[stream])
+      eligible[stream]       = (head_ready[stream] | (next_ready[stream] & !link_missing[stream]))
                              & line_allow[SLICES*stream + 32'(slice)]
                              & slot_allow[slice]
                              & !(pick_valid & (pick_stream == STREAM_W'(stream)));
@@ -485,11 +505,13 @@ module request_splitter
     pick_any = pick_mask != '0;
   end
 
+  assign resume_next = resume_done & next_ready[pick_stream] & !link_missing[pick_stream] & !pick_any;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid  <= 1'b0;
       pick_stream <= '0;
-    end else if (!resume_continues & !resume_loses) begin
+    end else if (!resume_continues & !resume_next & !resume_loses) begin
       pick_valid  <= pick_any;
       if (pick_any) begin
         pick_stream <= pick;
@@ -539,8 +561,7 @@ module request_splitter
   end
 
   // Primary entry on admission, address entry when a request parks behind
-  // another. The two entries of a new request lie in different halves. A
-  // request parked as the head is held in registers only.
+  // another. A request parked as the head is held in registers only.
   logic [63:0] primary_data;
   logic [63:0] parked_data;
   logic        parked_write;
@@ -552,7 +573,8 @@ module request_splitter
                          port_offset,
                          port_identity};
   assign parked_data  = {6'(port_lines - 7'd1), port_line};
-  assign parked_write = port_parks & !park_head;
+  assign parked_write  = enters & port_behind;
+  assign admit_address = parked_write;
 
   // Half of each stream's next primary entry while the halves are even,
   // the other half from its last one
@@ -587,21 +609,18 @@ module request_splitter
     end
   end
 
-  // Address entry free: a new request cut whole, or a head's last line.
-  // A new request that parks keeps its address entry.
+  // Address entry free at the last line of a head that holds one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_free  <= 1'b0;
-      address_kept <= 1'b0;
+      parked_free <= 1'b0;
     end else begin
-      parked_free  <= (port_stage & port_done) | resume_done;
-      address_kept <= port_parks;
+      parked_free <= resume_done & head_addressed[pick_stream];
     end
   end
 
   always_ff @(posedge clk) begin
-    parked_free_entry  <= port_stage ? allocate_parked : resume_parked;
-    parked_free_stream <= cut_stream;
+    parked_free_entry  <= resume_parked;
+    parked_free_stream <= pick_stream;
   end
 
   always_ff @(posedge clk) begin
@@ -616,6 +635,7 @@ module request_splitter
     if (enters) begin
       append_stream <= port_stream;
       append_entry  <= allocate_primary;
+      append_parked <= allocate_parked;
       append_slice  <= port_line[1:0];
       append_lines  <= port_lines;
     end
@@ -625,53 +645,70 @@ module request_splitter
   // Lookup of the next request
   // ==========================================================================
 
-  // Table reads go through a request register, one at a time, with at most
-  // one read of each kind in flight for a stream. A primary read locates the
-  // next request and, when a request waits behind it, returns that request's
-  // primary entry as the link. Its address entry index goes straight into
-  // the request register when that is free. An address read makes the next
-  // request ready. The request behind a next that moves into the head is
-  // read in the same cycle as the move.
+  // Table reads go through a request register, one at a time. A read of a
+  // request's address entry and of its primary entry's link loads the
+  // request and gives the request behind it. A read for the next makes it
+  // ready. A read for a request behind the next is taken by the next when
+  // the next moves into the head as the read returns, and is dropped
+  // otherwise. A granted read puts the read of the request behind into the
+  // request register at once, from the link of its own cycle, so the
+  // requests of one stream can be made ready one a cycle, with two reads of
+  // the stream in flight.
+  //
+  // A link is seen two cycles after its request entered, so a read counts
+  // the request behind its own as there only if that request did not park
+  // in the cycle before.
   logic                      request_valid;
-  logic                      request_address;
   logic [STREAM_W-1:0]       request_stream;
   logic [ENTRY_W-1:0]        request_entry;
+  logic [ENTRY_W-1:0]        request_link_entry;
   logic                      return_valid;
-  logic                      return_address;
   logic                      return_linked;
   logic [STREAM_W-1:0]       return_stream;
-  logic [STREAMS-1:0]        needs_primary;
-  logic [STREAMS-1:0]        needs_address;
-  logic [STREAMS-1:0]        primary_busy;
-  logic [STREAMS-1:0]        address_busy;
-  logic [STREAMS-1:0]        after_exists;
+  logic [ENTRY_W-1:0]        return_entry;
+  logic [ENTRY_W-1:0]        return_link;
+  logic [ENTRY_W-1:0]        return_link_parked;
+  logic                      parked_last;
+  logic [STREAM_W-1:0]       parked_last_stream;
+  logic [STREAMS-1:0]        busy;
+  logic [STREAMS-1:0]        needs_load;
+  logic [STREAMS-1:0]        needs_link;
+  logic [STREAMS-1:0]        moves_up;
   logic [STREAMS-1:0]        wants;
   logic [STREAMS-1:0]        wants_above;
   logic [STREAMS-1:0]        lookup_mask;
   logic [STREAMS-1:0]        lookup_one_hot;
   logic [STREAM_W-1:0]       lookup;
   logic                      lookup_any;
-  logic                      lookup_address;
   logic                      request_load;
-  logic                      primary_returns;
-  logic                      address_returns;
+  logic [STREAMS-1:0]        return_next;
+  logic [STREAMS-1:0]        return_after;
+  logic [STREAMS-1:0]        lands_next;
+  logic [STREAMS-1:0]        lands_after;
+  logic                      drops;
   logic                      chains;
   logic                      finish_chains;
-  logic [STREAMS-1:0]        moves_up;
-  logic [ENTRY_W-1:0]        returned_parked;
+  logic                      request_next;
+  logic                      request_after;
+  logic                      request_linked;
+  logic [7:0]                request_seen;
+  logic [7:0]                request_place;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      primary_busy[stream]  = (request_valid & !request_address & (request_stream == STREAM_W'(stream)))
-                            | (return_valid & !return_address & (return_stream == STREAM_W'(stream)));
-      address_busy[stream]  = (request_valid & request_address & (request_stream == STREAM_W'(stream)))
-                            | (return_valid & return_address & (return_stream == STREAM_W'(stream)));
-      needs_primary[stream] = next_known[stream] & !next_located[stream] & !primary_busy[stream];
-      needs_address[stream] = next_located[stream] & !next_ready[stream] & !address_busy[stream];
-      moves_up[stream]      = next_ready[stream] & !head_ready[stream] & after_known[stream];
-      wants[stream]         = needs_primary[stream] | needs_address[stream] | moves_up[stream];
-      wants_above[stream]   = wants[stream] & (STREAM_W'(stream) > request_stream);
-      after_exists[stream]  = parked_count[stream] > 8'(head_ready[stream]) + 8'd1;
+      busy[stream]         = (request_valid & (request_stream == STREAM_W'(stream)))
+                           | (return_valid & (return_stream == STREAM_W'(stream)));
+      needs_load[stream]   = next_known[stream] & !next_ready[stream] & !busy[stream];
+      needs_link[stream]   = link_missing[stream] & next_ready[stream] & !busy[stream];
+      moves_up[stream]     = next_ready[stream] & !head_ready[stream] & after_known[stream] & !busy[stream];
+      wants[stream]        = needs_load[stream] | needs_link[stream] | moves_up[stream];
+      wants_above[stream]  = wants[stream] & (STREAM_W'(stream) > request_stream);
+      return_next[stream]  = return_valid & (return_stream == STREAM_W'(stream))
+                           & next_known[stream] & (next_parked[stream] == return_entry);
+      return_after[stream] = return_valid & (return_stream == STREAM_W'(stream))
+                           & after_known[stream] & (after_parked[stream] == return_entry);
+      lands_next[stream]   = return_next[stream] & !next_ready[stream];
+      lands_after[stream]  = return_after[stream] & hand_over[stream];
     end
   end
 
@@ -688,18 +725,20 @@ module request_splitter
     for (int stream = 0; stream < STREAMS; stream++) begin
       lookup = lookup | ({STREAM_W{lookup_one_hot[stream]}} & STREAM_W'(stream));
     end
-    lookup_any     = lookup_mask != '0;
-    lookup_address = needs_address[lookup];
+    lookup_any = lookup_mask != '0;
   end
 
-  assign primary_returns = return_valid & !return_address;
-  assign address_returns = return_valid & return_address;
-  assign returned_parked = read_data[PRIMARY_PARKED_LSB +: ENTRY_W];
+  // A read whose stream's earlier read is dropped starts no other
+  assign drops           = return_valid & (return_stream == request_stream)
+                         & !(lands_next[return_stream] | lands_after[return_stream]
+                             | (return_next[return_stream] & next_ready[return_stream]));
   assign request_load    = !request_valid | read_grant;
-  assign chains          = primary_returns & request_load;
-  assign finish_chains   = resume_done & next_ready[pick_stream] & after_known[pick_stream] & request_load;
+  assign chains          = read_grant & request_linked & !drops;
+  assign finish_chains   = resume_done & next_ready[pick_stream] & after_known[pick_stream]
+                         & !busy[pick_stream] & request_load;
   assign read_request    = request_valid;
   assign read_entry      = request_entry;
+  assign read_link_entry = request_link_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -709,7 +748,6 @@ module request_splitter
     end else begin
       if (chains) begin
         request_valid  <= 1'b1;
-        request_stream <= return_stream;
       end else if (finish_chains) begin
         request_valid  <= 1'b1;
         request_stream <= pick_stream;
@@ -725,30 +763,46 @@ module request_splitter
 
   always_ff @(posedge clk) begin
     if (chains) begin
-      request_address <= 1'b1;
-      request_entry   <= returned_parked;
+      request_entry      <= grant_link_parked;
+      request_link_entry <= grant_link;
     end else if (finish_chains) begin
-      request_address <= 1'b0;
-      request_entry   <= after_primary[pick_stream];
+      request_entry      <= after_parked[pick_stream];
+      request_link_entry <= after_primary[pick_stream];
     end else if (request_load & lookup_any) begin
-      request_address <= lookup_address;
-      if (lookup_address) begin
-        request_entry <= next_parked[lookup];
-      end else if (moves_up[lookup]) begin
-        request_entry <= after_primary[lookup];
-      end else begin
-        request_entry <= next_primary[lookup];
-      end
+      request_entry      <= moves_up[lookup] ? after_parked[lookup] : next_parked[lookup];
+      request_link_entry <= moves_up[lookup] ? after_primary[lookup] : next_primary[lookup];
     end
   end
 
-  // A link is taken only when the request behind the next was parked before
-  // the read. A request parked later is recorded at its own handshake.
+  // Place of the read request in its stream, the head counting as one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_last <= 1'b0;
+    end else begin
+      parked_last <= port_parks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parked_last_stream <= port_stream;
+  end
+
+  // The request of a read is the next, the after, or the request behind
+  // the after, read in the cycle in which the after's read returns
+  assign request_next   = next_known[request_stream] & (next_parked[request_stream] == request_entry);
+  assign request_after  = after_known[request_stream] & (after_parked[request_stream] == request_entry);
+  assign request_seen   = parked_count[request_stream]
+                        - 8'(parked_last & (parked_last_stream == request_stream));
+  assign request_place  = 8'(head_ready[request_stream]) + (request_next ? 8'd1 : request_after ? 8'd2 : 8'd3);
+  assign request_linked = request_seen > request_place;
+
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      return_address <= request_address;
-      return_stream  <= request_stream;
-      return_linked  <= after_exists[request_stream];
+      return_stream <= request_stream;
+      return_entry       <= request_entry;
+      return_linked      <= request_linked;
+      return_link        <= grant_link;
+      return_link_parked <= grant_link_parked;
     end
   end
 
@@ -756,66 +810,72 @@ module request_splitter
   // Parked lists
   // ==========================================================================
 
+  // The flag of a parked stream is registered from the next count, since
+  // rp_req_ready depends on it
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [7:0] count_next;
+      count_next = parked_count[stream]
+                 + 8'(port_parks & (port_stream == STREAM_W'(stream)))
+                 - 8'(finish[stream]);
       if (!rst_n) begin
         parked_count[stream] <= '0;
+        parked_any[stream]   <= 1'b0;
       end else begin
-        parked_count[stream] <= parked_count[stream]
-                              + 8'(port_parks & (port_stream == STREAM_W'(stream)))
-                              - 8'(finish[stream]);
+        parked_count[stream] <= count_next;
+        parked_any[stream]   <= count_next != 8'd0;
       end
     end
   end
 
-  // Head, next and the request behind the next. A new request parked as the
-  // head is ready at once. A finished head hands over to a ready next in the
-  // same cycle, and a head that finished before its next was ready takes the
-  // next when it becomes ready. The request behind the next then moves up.
+  // Head, next and after. A new request parked as the head is ready at
+  // once. A finished head hands over to a ready next in the same cycle, and
+  // a head that finished before its next was ready takes the next when it
+  // becomes ready. The after then moves up, ready if its read returns in
+  // that cycle. A returning read gives the after, unless the after was
+  // recorded at its handshake.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       logic from_port;
       logic next_from_port;
       logic after_from_port;
+      logic takes_link;
       from_port       = (park_head | takes_over) & (port_stream == STREAM_W'(stream));
       next_from_port  = park_next & (port_stream == STREAM_W'(stream));
       after_from_port = park_after & (port_stream == STREAM_W'(stream));
+      takes_link      = return_linked & (lands_after[stream]
+                      | (return_next[stream] & !hand_over[stream] & !after_known[stream]));
       if (!rst_n) begin
-        head_ready[stream]   <= 1'b0;
-        next_known[stream]   <= 1'b0;
-        next_located[stream] <= 1'b0;
-        next_ready[stream]   <= 1'b0;
-        after_known[stream]  <= 1'b0;
+        head_ready[stream]     <= 1'b0;
+        head_addressed[stream] <= 1'b0;
+        next_known[stream]     <= 1'b0;
+        next_ready[stream]     <= 1'b0;
+        after_known[stream]    <= 1'b0;
       end else begin
-        if (from_port | hand_over[stream]) begin
-          head_ready[stream] <= 1'b1;
+        if (from_port) begin
+          head_ready[stream]     <= 1'b1;
+          head_addressed[stream] <= takes_over;
+        end else if (hand_over[stream]) begin
+          head_ready[stream]     <= 1'b1;
+          head_addressed[stream] <= 1'b1;
         end else if (finish[stream]) begin
           head_ready[stream] <= 1'b0;
         end
 
         if (next_from_port) begin
-          next_known[stream]   <= 1'b1;
-          next_located[stream] <= 1'b1;
-          next_ready[stream]   <= 1'b1;
+          next_known[stream] <= 1'b1;
+          next_ready[stream] <= 1'b1;
         end else if (hand_over[stream]) begin
-          next_known[stream]   <= after_known[stream];
-          next_located[stream] <= 1'b0;
-          next_ready[stream]   <= 1'b0;
-        end else begin
-          if (primary_returns & (return_stream == STREAM_W'(stream))) begin
-            next_located[stream] <= 1'b1;
-          end
-          if (address_returns & (return_stream == STREAM_W'(stream))) begin
-            next_ready[stream] <= 1'b1;
-          end
+          next_known[stream] <= after_known[stream];
+          next_ready[stream] <= lands_after[stream];
+        end else if (lands_next[stream]) begin
+          next_ready[stream] <= 1'b1;
         end
 
-        if (after_from_port) begin
+        if (after_from_port | takes_link) begin
           after_known[stream] <= 1'b1;
         end else if (hand_over[stream]) begin
           after_known[stream] <= 1'b0;
-        end else if (primary_returns & return_linked & (return_stream == STREAM_W'(stream))) begin
-          after_known[stream] <= 1'b1;
         end
       end
     end
@@ -823,12 +883,14 @@ module request_splitter
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
+      logic takes_link;
+      takes_link = return_linked & (lands_after[stream]
+                 | (return_next[stream] & !hand_over[stream] & !after_known[stream]));
+
       if ((park_head | takes_over) & (port_stream == STREAM_W'(stream))) begin
-        head_primary[stream] <= allocate_primary;
-        head_parked[stream]  <= allocate_parked;
+        head_parked[stream] <= allocate_parked;
       end else if (hand_over[stream]) begin
-        head_primary[stream] <= next_primary[stream];
-        head_parked[stream]  <= next_parked[stream];
+        head_parked[stream] <= next_parked[stream];
       end
 
       if (park_next & (port_stream == STREAM_W'(stream))) begin
@@ -836,14 +898,15 @@ module request_splitter
         next_parked[stream]  <= allocate_parked;
       end else if (hand_over[stream]) begin
         next_primary[stream] <= after_primary[stream];
-      end else if (primary_returns & (return_stream == STREAM_W'(stream))) begin
-        next_parked[stream]  <= returned_parked;
+        next_parked[stream]  <= after_parked[stream];
       end
 
       if (park_after & (port_stream == STREAM_W'(stream))) begin
         after_primary[stream] <= allocate_primary;
-      end else if (primary_returns & !after_known[stream] & (return_stream == STREAM_W'(stream))) begin
-        after_primary[stream] <= read_link;
+        after_parked[stream]  <= allocate_parked;
+      end else if (takes_link) begin
+        after_primary[stream] <= return_link;
+        after_parked[stream]  <= return_link_parked;
       end
     end
   end
@@ -867,6 +930,7 @@ module request_splitter
     logic                      from_cut;
     logic                      next_port;
     logic                      next_table;
+    logic                      next_return;
     logic                      port_here;
     logic                      pick_here;
     logic                      hand_over_early;
@@ -887,7 +951,7 @@ module request_splitter
     assign from_next  = hand_over[stream];
     assign from_cut   = resume_stage & (pick_stream == STREAM_W'(stream));
     assign next_port  = park_next & (port_stream == STREAM_W'(stream));
-    assign next_table = address_returns & (return_stream == STREAM_W'(stream));
+    assign next_table = lands_next[stream] | lands_after[stream];
 
     // Gate enables from registers
     assign port_here       = port_valid & (port_stream == STREAM_W'(stream));
@@ -895,7 +959,8 @@ module request_splitter
     assign hand_over_early = next_ready[stream] & (!head_ready[stream] | pick_here);
     assign page_open       = (port_here & !parked_many[stream]) | hand_over_early;
     assign cut_open        = port_here | pick_here | hand_over_early;
-    assign next_open       = (port_here & parked_any[stream]) | next_table;
+    assign next_return     = return_valid & (return_stream == STREAM_W'(stream));
+    assign next_open       = (port_here & parked_any[stream]) | next_return;
 
     clock_gate u_page_gate (
       .clk         (clk),
@@ -987,29 +1052,32 @@ module request_splitter
 
   always @(posedge clk) begin
     if (checks_enable) begin
+      // the parked flags follow the counts
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        assert (parked_any[stream] == (parked_count[stream] != 8'd0));
+      end
       // a head belongs to a parked stream, and a picked head is ready
       assert ((head_ready & ~parked_any) == '0);
       assert (!resume_stage | head_ready[pick_stream]);
       // a head finishes only with the request behind it known
       assert (!(resume_done & parked_many[pick_stream] & !next_known[pick_stream]));
-      // every parked request behind the head is known up to the request
-      // behind a located next
+      // every parked request behind the head is known up to the next, and
+      // an after only behind a next
       for (int stream = 0; stream < STREAMS; stream++) begin
         assert (!((parked_count[stream] > 8'(head_ready[stream])) & !next_known[stream]));
-        assert (!(next_located[stream] & after_exists[stream] & !after_known[stream]));
-        assert (!(next_ready[stream] & !next_located[stream]));
         assert (!(next_known[stream] & (parked_count[stream] == 8'(head_ready[stream]))));
+        assert (!(after_known[stream] & !next_known[stream]));
+        assert (!(after_known[stream] & (parked_count[stream] < 8'(head_ready[stream]) + 8'd2)));
       end
       // the finish agrees with the count of lines cut
       assert (!port_stage | (port_done == (port_remaining_after == 7'd0)));
       assert (!resume_stage | (resume_done == (resume_remaining_after == 7'd0)));
       // a table read returns in the cycle after its grant
       assert (read_valid == return_valid);
-      // a table read returns for a next that is not yet loaded
-      assert (!(primary_returns & next_located[return_stream]));
-      assert (!(address_returns & (!next_located[return_stream] | next_ready[return_stream])));
-      // the address entry of a looked-up next lies in the other half
-      assert (!(primary_returns & (returned_parked[ENTRY_W-1] == next_primary[return_stream][ENTRY_W-1])));
+      // a returning read belongs to one request of its stream
+      assert (!(return_valid & return_next[return_stream] & return_after[return_stream]));
+      // only a request that parks behind another takes an address entry
+      assert (!enters | (parked_write == (port_parks & !park_head)));
       // a head that lost the stage is cut in the next cycle
       assert (!(resume_first & !resume_stage));
       // a request in the port register enters at once

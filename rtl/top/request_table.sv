@@ -10,15 +10,17 @@ module request_table
   input  logic                 checks_enable,
   input  logic                 scan_en,
 
-  // Allocation of a primary and an address entry, one in each half
+  // Allocation of a primary entry, and of an address entry for a request
+  // that parks behind another
   output logic                 allocate_ready,
   output logic [ENTRY_W-1:0]   allocate_primary,
   output logic [ENTRY_W-1:0]   allocate_parked,
   input  logic                 allocate,
+  input  logic                 allocate_address,
   input  logic                 alternate_high,
-  input  logic                 address_kept,
   output logic                 space_one,
   output logic                 space_two,
+  output logic                 half_full,
 
   // Frees: address entry on 0, primary entry on 1
   input  logic [1:0]           free_valid,
@@ -33,17 +35,21 @@ module request_table
   input  logic                 link_write,
   input  logic [ENTRY_W-1:0]   link_entry,
   input  logic [ENTRY_W-1:0]   link_value,
+  input  logic [ENTRY_W-1:0]   link_parked,
   input  logic [7:0]           link_fields,
 
   // Reads: clients 0 and 1 read the macros, client 0 first. Clients 1 and
-  // 2 read the links, client 1 first.
+  // 2 read the links, each on a read port of its own.
   input  logic [2:0]           read_request,
   input  logic [2:0][ENTRY_W-1:0] read_entry,
+  input  logic [ENTRY_W-1:0]   read_link_entry,
   output logic [2:0]           read_grant,
   output logic [2:0]           read_valid,
   output logic [1:0][63:0]     read_data,
   output logic [ENTRY_W-1:0]   read_link,
-  output logic [7:0]           read_fields
+  output logic [7:0]           read_fields,
+  output logic [ENTRY_W-1:0]   grant_link,
+  output logic [ENTRY_W-1:0]   grant_link_parked
 );
 
   localparam int HALF = TABLE_ENTRIES / 2;
@@ -77,16 +83,11 @@ module request_table
     end
   end
 
-  // Clients 1 and 2 share the link read. Client 2 waits whenever client 1
-  // requests, even when client 1 loses its half to client 0, so that the
-  // link address is selected by client 1's request register and not by its
-  // grant. Run R38's sign-off missed setup by 53.9 ps from that register
-  // through the grant into read_link[0].
   assign read_grant[0] = read_request[0];
   assign low_taken     = read_request[0] & !wants_high[0];
   assign high_taken    = read_request[0] & wants_high[0];
   assign read_grant[1] = read_request[1] & (wants_high[1] ? !high_taken : !low_taken);
-  assign read_grant[2] = read_request[2] & !read_request[1];
+  assign read_grant[2] = read_request[2];
 
   logic                 low_read;
   logic                 high_read;
@@ -114,6 +115,40 @@ module request_table
   // Macros
   // ==========================================================================
 
+  // A request whose two entries lie in one half writes its address entry
+  // first and its primary entry one cycle later, from a register. No
+  // request enters in the cycle after such an allocation, so that cycle has
+  // no other write.
+  logic                 write_clash;
+  logic                 delayed_valid;
+  logic [ENTRY_W-1:0]   delayed_entry;
+  logic [63:0]          delayed_data;
+  logic [2:0]           source_valid;
+  logic [2:0][ENTRY_W-1:0] source_entry;
+  logic [2:0][63:0]     source_data;
+
+  assign write_clash = write_valid[0] & write_valid[1]
+                     & (write_entry[0][ENTRY_W-1] == write_entry[1][ENTRY_W-1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delayed_valid <= 1'b0;
+    end else begin
+      delayed_valid <= write_clash;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_clash) begin
+      delayed_entry <= write_entry[0];
+      delayed_data  <= write_data[0];
+    end
+  end
+
+  assign source_valid = {delayed_valid, write_valid[1], write_valid[0] & !write_clash};
+  assign source_entry = {delayed_entry, write_entry[1], write_entry[0]};
+  assign source_data  = {delayed_data, write_data[1], write_data[0]};
+
   logic                 low_write;
   logic                 high_write;
   logic [TABLE_ROW_W-1:0] low_write_row;
@@ -126,20 +161,20 @@ module request_table
   always_comb begin
     low_write       = 1'b0;
     high_write      = 1'b0;
-    low_write_row   = write_entry[0][TABLE_ROW_W-1:0];
-    high_write_row  = write_entry[0][TABLE_ROW_W-1:0];
-    low_write_data  = write_data[0];
-    high_write_data = write_data[0];
-    for (int port = 1; port >= 0; port--) begin
-      if (write_valid[port] & !write_entry[port][ENTRY_W-1]) begin
+    low_write_row   = source_entry[0][TABLE_ROW_W-1:0];
+    high_write_row  = source_entry[0][TABLE_ROW_W-1:0];
+    low_write_data  = source_data[0];
+    high_write_data = source_data[0];
+    for (int source = 2; source >= 0; source--) begin
+      if (source_valid[source] & !source_entry[source][ENTRY_W-1]) begin
         low_write      = 1'b1;
-        low_write_row  = write_entry[port][TABLE_ROW_W-1:0];
-        low_write_data = write_data[port];
+        low_write_row  = source_entry[source][TABLE_ROW_W-1:0];
+        low_write_data = source_data[source];
       end
-      if (write_valid[port] & write_entry[port][ENTRY_W-1]) begin
+      if (source_valid[source] & source_entry[source][ENTRY_W-1]) begin
         high_write      = 1'b1;
-        high_write_row  = write_entry[port][TABLE_ROW_W-1:0];
-        high_write_data = write_data[port];
+        high_write_row  = source_entry[source][TABLE_ROW_W-1:0];
+        high_write_data = source_data[source];
       end
     end
   end
@@ -193,8 +228,9 @@ module request_table
   // next request of its stream. The macros have no write mask, so the link
   // could not be added to an entry written earlier.
   //
-  // Each link also carries eight bits of fields of the request that it
-  // points to, for the scoreboard's load of that request.
+  // Each link also carries the address entry and eight bits of fields of
+  // the request that it points to, for the splitter's and the scoreboard's
+  // load of that request.
   //
   // A link is written one cycle late from a register, so each entry's gate
   // opens on a decode of registers. The gates are clocked about 200 ps ahead
@@ -203,8 +239,10 @@ module request_table
   logic                     link_pending;
   logic [ENTRY_W-1:0]       link_pending_entry;
   logic [ENTRY_W-1:0]       link_pending_value;
+  logic [ENTRY_W-1:0]       link_pending_parked;
   logic [7:0]               link_pending_fields;
   logic [ENTRY_W-1:0]       link_q [TABLE_ENTRIES];
+  logic [ENTRY_W-1:0]       link_parked_q [TABLE_ENTRIES];
   logic [7:0]               link_fields_q [TABLE_ENTRIES];
   logic [TABLE_ENTRIES-1:0] link_select;
 
@@ -220,6 +258,7 @@ module request_table
     if (link_write) begin
       link_pending_entry  <= link_entry;
       link_pending_value  <= link_value;
+      link_pending_parked <= link_parked;
       link_pending_fields <= link_fields;
     end
   end
@@ -229,6 +268,7 @@ module request_table
   for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_link
     logic               link_clock;
     logic [ENTRY_W-1:0] link_value_q;
+    logic [ENTRY_W-1:0] link_parked_entry_q;
     logic [7:0]         link_fields_entry_q;
 
     clock_gate u_link_gate (
@@ -240,22 +280,27 @@ module request_table
 
     always_ff @(posedge link_clock) begin
       link_value_q        <= link_pending_value;
+      link_parked_entry_q <= link_pending_parked;
       link_fields_entry_q <= link_pending_fields;
     end
 
     assign link_q[entry]        = link_value_q;
+    assign link_parked_q[entry] = link_parked_entry_q;
     assign link_fields_q[entry] = link_fields_entry_q;
   end
 
-  logic [ENTRY_W-1:0] link_address;
-  logic               link_bypass;
+  // Client 1 takes its link in the cycle of its read, client 2 in the next
+  logic chain_bypass;
+  logic link_bypass;
 
-  assign link_address = read_request[1] ? read_entry[1] : read_entry[2];
-  assign link_bypass  = link_pending & (link_pending_entry == link_address);
+  assign chain_bypass      = link_pending & (link_pending_entry == read_link_entry);
+  assign grant_link        = chain_bypass ? link_pending_value : link_q[read_link_entry];
+  assign grant_link_parked = chain_bypass ? link_pending_parked : link_parked_q[read_link_entry];
+  assign link_bypass       = link_pending & (link_pending_entry == read_entry[2]);
 
   always_ff @(posedge clk) begin
-    read_link   <= link_bypass ? link_pending_value : link_q[link_address];
-    read_fields <= link_bypass ? link_pending_fields : link_fields_q[link_address];
+    read_link   <= link_bypass ? link_pending_value : link_q[read_entry[2]];
+    read_fields <= link_bypass ? link_pending_fields : link_fields_q[read_entry[2]];
   end
 
   // ==========================================================================
@@ -263,13 +308,20 @@ module request_table
   // ==========================================================================
 
   // A bitmap per half, and one registered candidate per half taken out of
-  // the bitmap, so an allocation pops two entries without a search.
+  // the bitmap, so a primary entry is popped without a search. An address
+  // entry comes from the other half's candidate, or else straight from a
+  // bitmap at its highest free entry, which the candidate search, starting
+  // from the lowest, leaves alone.
   logic [HALF-1:0]        low_map;
   logic [HALF-1:0]        high_map;
   logic [HALF-1:0]        low_first;
   logic [HALF-1:0]        high_first;
+  logic [HALF-1:0]        low_last;
+  logic [HALF-1:0]        high_last;
   logic [TABLE_ROW_W-1:0] low_first_row;
   logic [TABLE_ROW_W-1:0] high_first_row;
+  logic [TABLE_ROW_W-1:0] low_last_row;
+  logic [TABLE_ROW_W-1:0] high_last_row;
   logic                   low_candidate_valid;
   logic                   high_candidate_valid;
   logic [TABLE_ROW_W-1:0] low_candidate;
@@ -335,10 +387,79 @@ module request_table
     return {group_index, local_index, one_hot};
   endfunction
 
+  // The last free entry is the first of the reversed map
+  function automatic logic [TABLE_ROW_W+HALF-1:0] last_set(input logic [HALF-1:0] map);
+    logic [HALF-1:0]        reversed;
+    logic [HALF-1:0]        one_hot;
+    logic [HALF-1:0]        reversed_hot;
+    logic [TABLE_ROW_W-1:0] row;
+    reversed = {<<{map}};
+    {row, reversed_hot} = first_set(reversed);
+    one_hot = {<<{reversed_hot}};
+    return {TABLE_ROW_W'(HALF - 1) - row, one_hot};
+  endfunction
+
   assign {low_first_row, low_first}   = first_set(low_map);
   assign {high_first_row, high_first} = first_set(high_map);
-  assign low_refill     = (!low_candidate_valid | allocate) & (|low_map);
-  assign high_refill    = (!high_candidate_valid | allocate) & (|high_map);
+  assign {low_last_row, low_last}     = last_set(low_map);
+  assign {high_last_row, high_last}   = last_set(high_map);
+
+  // Placement. The primary entry goes to the half with more free entries,
+  // and on a tie each stream alternates, so that the entries that one
+  // stream frees in order come from both halves. Its address entry goes to
+  // the other half while that has a free entry. The flags are registered
+  // from the next counts.
+  logic balance_tie;
+  logic balance_high;
+  logic prefer_high;
+  logic primary_high;
+  logic low_map_any;
+  logic high_map_any;
+  logic parked_high;
+  logic low_pop;
+  logic high_pop;
+  logic low_take;
+  logic high_take;
+
+  assign low_map_any  = |low_map;
+  assign high_map_any = |high_map;
+  assign prefer_high  = balance_tie ? alternate_high : balance_high;
+  assign primary_high = high_candidate_valid & (prefer_high | !low_candidate_valid);
+
+  always_comb begin
+    low_pop   = allocate & !primary_high;
+    high_pop  = allocate & primary_high;
+    low_take  = 1'b0;
+    high_take = 1'b0;
+    if (primary_high) begin
+      parked_high = !(low_candidate_valid | low_map_any);
+      low_pop     = allocate & allocate_address & low_candidate_valid;
+      low_take    = allocate & allocate_address & !low_candidate_valid & low_map_any;
+      high_take   = allocate & allocate_address & parked_high;
+    end else begin
+      parked_high = high_candidate_valid | high_map_any;
+      high_pop    = allocate & allocate_address & high_candidate_valid;
+      high_take   = allocate & allocate_address & !high_candidate_valid & high_map_any;
+      low_take    = allocate & allocate_address & !parked_high;
+    end
+  end
+
+  assign allocate_primary = primary_high ? {1'b1, high_candidate} : {1'b0, low_candidate};
+
+  always_comb begin
+    if (parked_high) begin
+      allocate_parked = {1'b1, (primary_high | !high_candidate_valid) ? high_last_row : high_candidate};
+    end else begin
+      allocate_parked = {1'b0, (!primary_high | !low_candidate_valid) ? low_last_row : low_candidate};
+    end
+  end
+
+  // A candidate is refilled from the lowest free entry, unless the highest
+  // is taken in the same cycle and is the only one
+  assign low_refill  = (!low_candidate_valid | low_pop) & low_map_any
+                     & !(low_take & (low_first_row == low_last_row));
+  assign high_refill = (!high_candidate_valid | high_pop) & high_map_any
+                     & !(high_take & (high_first_row == high_last_row));
 
   logic [TABLE_ENTRIES-1:0] push;
 
@@ -354,16 +475,16 @@ module request_table
       low_candidate_valid  <= 1'b0;
       high_candidate_valid <= 1'b0;
     end else begin
-      low_map  <= (low_map & ~(low_first & {HALF{low_refill}})) | low_push;
-      high_map <= (high_map & ~(high_first & {HALF{high_refill}})) | high_push;
+      low_map  <= (low_map & ~(low_first & {HALF{low_refill}}) & ~(low_last & {HALF{low_take}})) | low_push;
+      high_map <= (high_map & ~(high_first & {HALF{high_refill}}) & ~(high_last & {HALF{high_take}})) | high_push;
       if (low_refill) begin
         low_candidate_valid <= 1'b1;
-      end else if (allocate) begin
+      end else if (low_pop) begin
         low_candidate_valid <= 1'b0;
       end
       if (high_refill) begin
         high_candidate_valid <= 1'b1;
-      end else if (allocate) begin
+      end else if (high_pop) begin
         high_candidate_valid <= 1'b0;
       end
     end
@@ -381,6 +502,9 @@ module request_table
   // Free entries per half, candidates included
   logic [1:0] low_frees;
   logic [1:0] high_frees;
+  logic [7:0] low_count_next;
+  logic [7:0] high_count_next;
+  logic [8:0] total_next;
 
   always_comb begin
     low_frees  = '0;
@@ -391,85 +515,73 @@ module request_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      low_count  <= 8'(HALF);
-      high_count <= 8'(HALF);
-    end else begin
-      low_count  <= low_count + 8'(low_frees) - 8'(allocate);
-      high_count <= high_count + 8'(high_frees) - 8'(allocate);
-    end
-  end
-
-  // Primary entries go to the half that holds fewer entries past the cut:
-  // primaries, and the address entries of parked requests. A new request
-  // is counted as cut at once, and its address entry is added in the next
-  // cycle if it parked. On a tie each stream alternates, so that the
-  // entries that one stream frees in order come from both halves.
-  logic [8:0] held_excess;
-  logic [8:0] excess_next;
-  logic       balance_tie;
-  logic       balance_high;
-  logic       primary_high;
-  logic       allocated_q;
-  logic       parked_high_q;
-  logic       address_release;
-
-  assign primary_high    = balance_tie ? alternate_high : balance_high;
-  assign address_release = free_valid[0] & !(allocated_q & !address_kept);
-  assign excess_next     = held_excess
-                         + 9'(allocate & !primary_high)
-                         - 9'(allocate & primary_high)
-                         + 9'(address_kept & !parked_high_q)
-                         - 9'(address_kept & parked_high_q)
-                         - 9'(address_release & !free_entry[0][ENTRY_W-1])
-                         + 9'(address_release & free_entry[0][ENTRY_W-1])
-                         - 9'(free_valid[1] & !free_entry[1][ENTRY_W-1])
-                         + 9'(free_valid[1] & free_entry[1][ENTRY_W-1]);
-
-  // Held entries of the low half less those of the high half
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_excess  <= '0;
-      balance_tie  <= 1'b1;
-      balance_high <= 1'b0;
-      allocated_q  <= 1'b0;
-    end else begin
-      held_excess  <= excess_next;
-      balance_tie  <= excess_next == 9'd0;
-      balance_high <= !excess_next[8] & (excess_next != 9'd0);
-      allocated_q  <= allocate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      parked_high_q <= !primary_high;
-    end
-  end
-
-  assign allocate_ready   = low_candidate_valid & high_candidate_valid;
+  assign low_count_next  = low_count + 8'(low_frees) - 8'(low_pop) - 8'(low_take);
+  assign high_count_next = high_count + 8'(high_frees) - 8'(high_pop) - 8'(high_take);
+  assign total_next      = 9'(low_count_next) + 9'(high_count_next);
 
   // Room for one more request, and for one more behind an allocation in
-  // this cycle. The counts include the candidates, so a request taken at
-  // rp_req finds both candidates in place when it enters.
-  assign space_one        = (low_count != 8'd0) & (high_count != 8'd0);
-  assign space_two        = (low_count[7:1] != 7'd0) & (high_count[7:1] != 7'd0);
-  assign allocate_primary = primary_high ? {1'b1, high_candidate} : {1'b0, low_candidate};
-  assign allocate_parked  = primary_high ? {1'b0, low_candidate} : {1'b1, high_candidate};
+  // this cycle, at two entries a request. The counts include the
+  // candidates, so a request taken at rp_req finds a candidate in place
+  // when it enters.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_count    <= 8'(HALF);
+      high_count   <= 8'(HALF);
+      space_one    <= 1'b1;
+      space_two    <= 1'b1;
+      half_full    <= 1'b0;
+      balance_tie  <= 1'b1;
+      balance_high <= 1'b0;
+    end else begin
+      low_count    <= low_count_next;
+      high_count   <= high_count_next;
+      space_one    <= total_next >= 9'd2;
+      space_two    <= total_next >= 9'd4;
+      half_full    <= (low_count_next == 8'd0) | (high_count_next == 8'd0);
+      balance_tie  <= low_count_next == high_count_next;
+      balance_high <= high_count_next > low_count_next;
+    end
+  end
+
+  assign allocate_ready = low_candidate_valid | high_candidate_valid;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
+  logic [8:0] low_free_seen;
+  logic [8:0] high_free_seen;
+
+  always_comb begin
+    low_free_seen  = 9'(low_candidate_valid);
+    high_free_seen = 9'(high_candidate_valid);
+    for (int index = 0; index < HALF; index++) begin
+      low_free_seen  = low_free_seen + 9'(low_map[index]);
+      high_free_seen = high_free_seen + 9'(high_map[index]);
+    end
+  end
+
   always @(posedge clk) begin
     if (checks_enable) begin
       // two writes to one half
-      assert (!(write_valid[0] & write_valid[1] & (write_entry[0][ENTRY_W-1] == write_entry[1][ENTRY_W-1])));
-      // allocation without both candidates
+      assert (!(delayed_valid & (write_valid != '0)));
+      // allocation without the entries it takes
       assert (!(allocate & !allocate_ready));
-      // the link read follows the granted client
-      assert (!(read_grant[2] & read_request[1]));
+      assert (!(allocate & allocate_address & (9'(low_count) + 9'(high_count) < 9'd2)));
+      assert (!(allocate & allocate_address & (primary_high == parked_high)
+                & !(primary_high ? high_map_any : low_map_any)));
+      // a request whose entries share a half writes them over two cycles
+      assert (!(allocate & allocate_address & (primary_high == parked_high) & !half_full));
+      // no read of an entry before or during its write
+      for (int client = 0; client < 2; client++) begin
+        assert (!(read_grant[client] & write_clash & (read_entry[client] == write_entry[0])));
+        for (int source = 0; source < 3; source++) begin
+          assert (!(read_grant[client] & source_valid[source] & (read_entry[client] == source_entry[source])));
+        end
+      end
+      // the counts agree with the bitmaps
+      assert (low_free_seen == 9'(low_count));
+      assert (high_free_seen == 9'(high_count));
       // free of an entry that is already free
       assert ((low_push & (low_map | ({HALF{low_candidate_valid}} & (HALF'(1) << low_candidate)))) == '0);
       assert ((high_push & (high_map | ({HALF{high_candidate_valid}} & (HALF'(1) << high_candidate)))) == '0);

@@ -189,8 +189,8 @@ module rsc_top
   logic [ENTRY_W-1:0]       allocate_primary;
   logic [ENTRY_W-1:0]       allocate_parked;
   logic                     alternate_high;
-  logic                     address_kept;
   logic                     admit;
+  logic                     admit_address;
   logic [STREAM_W-1:0]      admit_stream;
   logic                     parked_free;
   logic [ENTRY_W-1:0]       parked_free_entry;
@@ -207,13 +207,18 @@ module rsc_top
   logic [7:0]               link_fields;
   logic [2:0]               read_request;
   logic [2:0][ENTRY_W-1:0]  read_entry;
+  logic [ENTRY_W-1:0]       read_link_entry;
   logic                     space_one;
   logic                     space_two;
+  logic                     half_full;
   logic [2:0]               read_grant;
   logic [2:0]               read_valid;
   logic [1:0][63:0]         read_data;
   logic [ENTRY_W-1:0]       read_link;
+  logic [ENTRY_W-1:0]       grant_link;
+  logic [ENTRY_W-1:0]       grant_link_parked;
   logic [7:0]               read_fields;
+  logic [ENTRY_W-1:0]       append_parked;
 
   request_table u_request_table (
     .clk              (clk),
@@ -224,10 +229,11 @@ module rsc_top
     .allocate_primary (allocate_primary),
     .allocate_parked  (allocate_parked),
     .allocate         (admit),
+    .allocate_address (admit_address),
     .alternate_high   (alternate_high),
-    .address_kept     (address_kept),
     .space_one        (space_one),
     .space_two        (space_two),
+    .half_full        (half_full),
     .free_valid       ({primary_free, parked_free}),
     .free_entry       ({primary_entry, parked_free_entry}),
     .write_valid      (write_valid),
@@ -236,14 +242,18 @@ module rsc_top
     .link_write       (link_write),
     .link_entry       (link_entry),
     .link_value       (link_value),
+    .link_parked      (append_parked),
     .link_fields      (link_fields),
     .read_request     (read_request),
     .read_entry       (read_entry),
+    .read_link_entry  (read_link_entry),
     .read_grant       (read_grant),
     .read_valid       (read_valid),
     .read_data        (read_data),
     .read_link        (read_link),
-    .read_fields      (read_fields)
+    .read_fields      (read_fields),
+    .grant_link        (grant_link),
+    .grant_link_parked (grant_link_parked)
   );
 
   // Splitter and credit pool
@@ -280,13 +290,14 @@ module rsc_top
     .limit_allow_all    (limit_allow_all),
     .space_one          (space_one),
     .space_two          (space_two),
+    .half_full          (half_full),
     .admit              (admit),
+    .admit_address      (admit_address),
     .admit_stream       (admit_stream),
     .allocate_ready     (allocate_ready),
     .allocate_primary   (allocate_primary),
     .allocate_parked    (allocate_parked),
     .alternate_high     (alternate_high),
-    .address_kept       (address_kept),
     .parked_free        (parked_free),
     .parked_free_entry  (parked_free_entry),
     .parked_free_stream (parked_free_stream),
@@ -295,10 +306,12 @@ module rsc_top
     .write_data         (write_data),
     .read_request       (read_request[1]),
     .read_entry         (read_entry[1]),
+    .read_link_entry    (read_link_entry),
     .read_grant         (read_grant[1]),
     .read_valid         (read_valid[1]),
     .read_data          (read_data[1]),
-    .read_link          (read_link),
+    .grant_link         (grant_link),
+    .grant_link_parked  (grant_link_parked),
     .fetch_valid        (fetch_valid),
     .fetch_stream       (fetch_stream),
     .fetch_stream_hot   (fetch_stream_hot),
@@ -306,6 +319,7 @@ module rsc_top
     .append_valid       (append_valid),
     .append_stream      (append_stream),
     .append_entry       (append_entry),
+    .append_parked      (append_parked),
     .append_slice       (append_slice),
     .append_lines       (append_lines)
   );
@@ -339,6 +353,7 @@ module rsc_top
     .fetch_stream        (fetch_stream[STREAM_W-1:0]),
     .fetch_stream_hot    (fetch_stream_hot),
     .admit               (admit),
+    .admit_address       (admit_address),
     .admit_stream        (admit_stream),
     .parked_free         (parked_free),
     .parked_free_stream  (parked_free_stream),
