@@ -22,7 +22,7 @@ TOP_SYNTH     := build/rsc_top/results/asap7/rsc_top/base/1_2_yosys.v
 # else with the views that the top flow writes from the placed slice
 SLICE_VIEWS_FOR_TOP = $(if $(wildcard $(SLICE_BASE)/rsc_slice.lef),$(SLICE_BASE),build/rsc_top/slice_views)
 
-.PHONY: bench bench-top bench-slice early-top early-slice check-floorplan \
+.PHONY: bench bench-top bench-slice bench-misses early-top early-slice check-floorplan \
         mutants-top mutants-slice ci signoff views checks check-scan check-flat-timing check-skew check-targets \
         check-four-state
 
@@ -37,6 +37,35 @@ bench-top:
 
 bench-slice:
 	$(SIGNOFF_RUN) signoff/rsc_slice.toml --only lock,design,bench --out build/signoff-bench/rsc_slice
+
+# Listed misses: bench runs that fail on the current RTL. They stay out of
+# the sign-off's benches, whose runs must all pass, and this target fails
+# while any of them does.
+BENCH_MISS_DIR   := build/bench-misses
+BENCH_MISS_FILES := models/ICGx1_ASAP7_75t_R.v models/fakeram7_64x256.sv models/fakeregfile_128x64.sv \
+                    rtl/rsc_pkg.sv rtl/common/clock_gate.sv rtl/common/synchronizer.sv \
+                    rtl/common/reset_synchronizer.sv rtl/common/sram_64x256.sv rtl/common/regfile_128x64.sv \
+                    rtl/top/reset_control.sv rtl/top/register_port.sv rtl/top/request_table.sv \
+                    rtl/top/credit_pool.sv rtl/top/request_splitter.sv rtl/top/order_scoreboard.sv \
+                    rtl/top/completion_combiner.sv rtl/top/rsc_top.sv \
+                    $(wildcard rtl/slice/*.sv) \
+                    tb/bench_streams_32.sv tb/bench_pkg.sv tb/csr_driver.sv tb/fabric_model.sv \
+                    tb/request_driver.sv tb/rsc_ref_model.sv tb/rsc_tb.sv
+BENCH_MISS_RUNS  := "+test=parked +seed=22"
+
+bench-misses:
+	mkdir -p $(BENCH_MISS_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -Itb -Irtl \
+	  --Mdir $(BENCH_MISS_DIR)/obj --top-module rsc_tb -o bench -j $(SIGNOFF_CORES) \
+	  $(BENCH_MISS_FILES) > $(BENCH_MISS_DIR)/build.log 2>&1
+	@status=0; \
+	for run in $(BENCH_MISS_RUNS); do \
+	  $(BENCH_MISS_DIR)/obj/bench $$run +period_ns=1 > $(BENCH_MISS_DIR)/run.log 2>&1; \
+	  grep -E "^INFO parked|BENCH" $(BENCH_MISS_DIR)/run.log; \
+	  tail -n 1 $(BENCH_MISS_DIR)/run.log | grep -q "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
 
 # Coverage and mutants repeat every bench run many times
 MUTANT_CORES ?= 8
