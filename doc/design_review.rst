@@ -268,18 +268,30 @@ each finding, and rows still marked open are not fixed.
        through two table reads, at least 8 cycles from the old head's last cut to
        the new head's first cut. Back-to-back aligned 512-byte reads of stream 0
        then reach 84% of cycles with a beat, and 256-byte reads at a byte offset
-       of 16 reach 54%.
+       of 16 reach 54%. The next request's reads also start only at each
+       handover, so with a table-entry limit of 255, once a stream's lines reach
+       what the credit pool lets it hold, every later request parks and the
+       stream is cut at one request in five cycles: 0.40 beats per cycle for
+       line-aligned 128-byte reads, 0.77 for 256-byte reads and 0.20 for 64-byte
+       reads at a byte offset of 16.
      - serious
      - The request behind the head has a second set of registers for each
-       stream. It is looked up in the table while the head is cut, or loaded
-       from the port when it parks as the second of its stream, and it moves
-       into the head registers in the cycle of the head's last cut. The new
-       head's first cut follows two cycles after the old head's last. The
-       aligned 512-byte reads rose to 100%, the 256-byte reads at offset 16 to
-       89%, and the workload to 99.37% at seed 1.
-     - ``+test=workload``, the single-stream rates of ``+test=backpressure``,
-       ``+test=collide`` handover sweep, six assertions on the next request
-       and its reads
+       stream, loaded from the port when it parks as the second of its stream.
+       Each link carries the address entry of the request that it points to, so
+       one read of an address entry and a link loads a parked request and gives
+       the one behind it, and the splitter reads the links on a port of its own.
+       A granted read starts the read of the request behind in the same cycle,
+       and a stream whose head ends with its next ready keeps the stage while no
+       other head is eligible, so one stream's short parked requests are cut one
+       in each cycle (specification, section 4.2). With a limit of 255, 128-byte
+       and 256-byte reads reach 1.00 beat per cycle, and 64-byte reads at offset
+       16 reach 0.67 at 8 streams. Open at 32 streams, where the 64-byte reads
+       at offset 16 reach 0.62: each parked request needs one macro read, which
+       loses its half to the combiner's header read in about a third of cycles.
+     - ``+test=parked`` (three request shapes at limits of 255 and 64, at 8
+       and 32 streams), ``+test=workload``, the single-stream rates of
+       ``+test=backpressure``, ``+test=collide`` handover sweep, the assertions
+       on the next request, the after and their reads
    * - L10
      - Back-to-back 64-byte reads at a byte offset of 16 need two lines for each
        beat, each held for six release decisions. A total of eight combiner
@@ -743,17 +755,23 @@ each finding, and rows still marked open are not fixed.
        of the halves' free counts. With requests cut at once the halves
        drifted apart and the port stopped at 253 requests, and after a
        period of parking the low half filled while the high half kept
-       over 100 free entries (148 to 224 requests taken).
+       over 100 free entries (148 to 224 requests taken). Placing each
+       primary entry in the half holding fewer entries did not mend the
+       cause: a request's two entries were written in one cycle into
+       different halves, so admission needed a free entry in each half,
+       and completions that free one stream's entries ahead of another's
+       held ``rp_req_ready`` low with 121 entries free.
      - moderate
-     - The primary entry goes to the half that holds fewer entries past
-       the cut, counted without lag, and on a tie each stream alternates.
-       Both cases take 255 requests. Open in part: completions that free
-       one half ahead of the other can still hold ``rp_req_ready`` low
-       with free entries in one half only (specification, section 4.1),
-       since a request's two entries are written in one cycle into
-       different halves.
+     - Admission counts the free entries of both halves together. Only a
+       request that parks behind another of its stream takes an address
+       entry, in the other half while that has a free entry. With one half
+       full both entries go to the other half, written over two cycles, and
+       ``rp_req_ready`` is low in the cycle in which such a request enters
+       (specification, section 4.1).
      - ``+test=limits`` (four streams cut at once, and one stream parked
-       and then cut, each to 255 requests)
+       and then cut, each to 255 requests), ``+test=admission`` (one half
+       filled by a stalled stream's entries, at 8 and 32 streams), the
+       table's assertions on its counts, candidates and writes
    * - L41
      - One-line reads spread over every stream left at 0.69 beats per
        cycle, because the scoreboard read each request's primary entry to

@@ -6,8 +6,10 @@ This note describes what the repository holds as the candidate for version
 1.0 of RSC, the inbound read splitter and completion combiner of a PCIe 6.0
 x8 root port, and what stays open. It is a candidate, not a release. The
 top's RTL changed after the layouts of section 2 for the faults of review
-rows L38 to L42, and no layout of the top's current RTL has signed off:
-run R77 lays both levels out from an empty build, and its slice signs off. The release bar also asks for
+rows L38 to L42, L40 and L9, and no layout of the top's current RTL has
+signed off: run R77 laid both levels out from an empty build before the
+last two mends, and its slice, whose RTL has not changed since, signs off.
+Run R78 lays out the top from the current RTL. The release bar also asks for
 one ``make signoff`` from a clean checkout whose verdicts and figures match
 the records, and that run has not finished (its stages take about 11 hours
 on the build machine, more than one working session). The figures below
@@ -20,8 +22,8 @@ committed flow, and those of section 2 from the previous RTL.
 - RTL of the top and of the line slice (``rtl/``), frozen at commit dbcdf92
   but for the top's setup change of review row L25 (commits acc1bbc,
   baabd07 and 0bcea51) and its mends of review rows L38 to L42 (commits
-  0be0f3f, 7c3fe9b, e3f3254, 840596b, 097438c and 373d6b6). ``STREAMS``
-  is 8.
+  0be0f3f, 7c3fe9b, e3f3254, 840596b, 097438c and 373d6b6) and of rows
+  L40 and L9 (commit 88101db). ``STREAMS`` is 8.
 - The self-checking bench, the reference model, the scan shift and
   four-state benches (``tb/``), and the Murphi protocol models
   (``model/``).
@@ -90,11 +92,12 @@ and cause. In short:
   combiner register (R72).
 - The slice's routed utilisation is 54.01% against 54%, and its placed
   utilisation 49.2% against the 46 to 49% window of ``check_floorplan``.
-- No layout of the top's current RTL has signed off. Run R77 routed its
-  base from an empty build (0 violations, the flow's final report -17.42
-  ps setup); its closure, ECO revision, checks and sign-offs follow.
-- Table admission can still hold ``rp_req_ready`` low with free entries
-  in one macro half only, after completions free that half's entries
-  ahead of the other's (review row L40).
+- No layout of the top's current RTL has signed off. Run R78 lays out
+  its base; its closure, ECO revision, checks and sign-offs follow.
+- One parked stream's 64-byte reads at a byte offset of 16 reach 0.62
+  beats per cycle at 32 streams with a table-entry limit of 255, below
+  the 0.667 of a limit of 64 (review row L9, ``make bench-misses``).
+- The Murphi models describe the lookup of a parked request and the
+  table admission before review rows L9 and L40.
 - No clean ``make signoff`` has finished, so the release records cannot
   yet be compared with one.

@@ -18,25 +18,23 @@ groups on the die edges (root port and fabric pins on the south edge). The
 routed top of run R38 in the earlier outline is `runs/top_routed.png`.
 
 **Status.** The top's RTL changed after its last layout, for five faults
-of review rows L38 to L42: a reservation raise no longer takes lines that
-back other streams' shares, a register port reset during a reservation
-write no longer hands that write's acknowledge to the next access, the
-request table places primary entries so that it takes 255 requests,
-one-line reads over every stream leave at one beat per cycle, and one
-assertion reads the right limit. The whole bench passes on that RTL at both
-levels. Run R77 lays out both levels from an empty build
-(`runs/r77_mended_rtl_layout.rst`): its slice signs off on the current RTL
-(SIGNOFF PASS rsc_slice, 28 passed, whose bench builds the top at 32
-streams), and its top's base is routed with 0 violations (the flow's final
-report: setup -17.42 ps, TNS -0.12 ns; hold is left to the closure and the
-sign-off's modes). The register `slices_active` now goes beside the gate
-that drives it (`flow/rsc_top/reset_place.tcl`, review row L44), after
-the second pass missed `rp_req_ready` by 104.6 ps at placement. The
-closure ECO on that base reached its route with 217 pins short of their
-flat hold need (see the open items), and its route, the fabric ECO, the
-views, both top sign-offs and the checks of both revisions had not run
-when this was written. No layout of the top's current RTL has signed off.
-The layouts below, and every layout figure of the table of targets, are of
+of review rows L38 to L42 and then for two more (rows L40 and L9): a
+reservation raise no longer takes lines that back other streams' shares, a
+register port reset during a reservation write no longer hands that write's
+acknowledge to the next access, the request table admits a request whenever
+it has room, whatever order completions freed its halves in, one-line reads
+over every stream leave at one beat per cycle, one stream whose requests all
+park is cut at one request a cycle instead of one in five, and one assertion
+reads the right limit. The whole bench passes on that RTL at both levels,
+but for one listed miss (64-byte reads of one parked stream at a byte offset
+of 16 reach 0.62 beats per cycle at 32 streams, see the open items). Run R78
+lays out the top from this RTL (`runs/r78_parked_stream_layout.rst`); it had
+not reached sign-off when this was written. Run R77 (`runs/r77_mended_rtl_layout.rst`)
+laid out both levels from the RTL before the last two mends: its slice,
+whose RTL has not changed since, signs off (SIGNOFF PASS rsc_slice, 28
+passed, whose bench builds the top at 32 streams), and its top's base and
+closure are superseded by R78. No layout of the top's current RTL has signed
+off. The layouts below, and every layout figure of the table of targets, are of
 the previous RTL (commit 0bcea51): both levels' base revisions and the
 fabric ECO revision signed off there in full runs and release runs. Their
 own checks passed but for flat hold by 0.3 ps at FF on one completion
@@ -123,18 +121,19 @@ stands for every corner with a 10% derate (`constraints/`).
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision 2.03% on VDD and 1.44% on VSS with supply stubs between the moved pins (R75; R73 without them: 2.57% on VSS; R71 with the buffers on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R75, R73 |
-| throughput, workload run | >= 99% | 99.89% (99.87% before the RTL changes of review rows L38 to L42) | R77 (bench) |
-| throughput, one-line reads over every stream | one beat per cycle | 0.999 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60, 1.000 at 32 (0.744 and 0.662 before review row L41) | R77 (bench) |
-| fetch latency | <= 7 cycles | 4 cycles | R77 (bench) |
-| head line to first beat | <= 12 cycles | 11 cycles | R77 (bench) |
-| bench runs | 12 of 12 | 12 of 12 at both levels | R77 (bench) |
+| throughput, workload run | >= 99% | 100.00% (99.89% before the mends of review rows L40 and L9) | R78 (bench) |
+| throughput, one-line reads over every stream | one beat per cycle | 0.999 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60 (0.744 and 0.662 before review row L41) | R78 (bench) |
+| throughput, one parked stream (E = 255) | one beat per cycle; two in three cycles for 64-byte reads at offset 16 | 1.00 for line-aligned 128-byte and 256-byte reads at 8 and 32 streams; 64-byte reads at offset 16 0.67 at 8 streams, **0.62 at 32** (0.40, 0.76 and 0.20 before review row L9) | R78 (bench) |
+| fetch latency | <= 7 cycles | 4 cycles | R78 (bench) |
+| head line to first beat | <= 12 cycles | 11 cycles | R78 (bench) |
+| bench runs | 12 of 12 | 12 of 12 at both levels; extra runs of both levels pass but the parked run at 32 streams (`make bench-misses`) | R78 (bench) |
 | gate-level simulation | every run | slice 22 of 22 items (own bench at 32 streams); top 24 of 24 items on the final netlist | R70, R72 |
 | coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% by its own bench | R72, R70 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20 (R72's release run); slice 29 of 30 (survivor 22) and 20 of 20 by its own bench at 32 streams (R66b's release run: 13 of 20 control at 8 streams) | R72, R70 |
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R72 |
 | control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 68,751 after synthesis of the current RTL (61,557 before review rows L38 to L42, 2,048 of the new flops in the request table's link flops for row L41); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R77, R72 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 76,345 after synthesis of the current RTL (68,751 before review rows L40 and L9, 61,557 before rows L38 to L42; the link flops hold 6,144 flops, of which 2,048 for row L41 and 2,048 for row L9); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R78, R72 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
 | power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
@@ -163,10 +162,14 @@ commits 0be0f3f (credit pool), 7c3fe9b and e3f3254 (register port, and the
 splitter's limit assertion), 840596b (request table admission) and 097438c
 (the scoreboard's load of each waiting request by its link alone), and
 373d6b6 (that request's first slice and line count carried in the link flops).
-Fetch latency stays 4 cycles and head line to first beat 11; workload
-throughput reads 99.89%. The slice's RTL is unchanged. Run R77 lays both
-levels out from it. The flow, the ECO and the checks run as before on the
-new layout, so no script or patch of the earlier layouts is left over. The bench's
+Run R77 laid both levels out from it. The top's RTL changed again at commit
+88101db, for the table admission of review row L40, which now needs only
+room in the table, and the parked stream of row L9, whose requests are now
+loaded by one read each and cut one a cycle. Fetch latency stays 4 cycles
+and head line to first beat 11; workload throughput reads 100.00%. The
+slice's RTL is unchanged. Run R78 lays the top out from it. The flow, the
+ECO and the checks run as before on the new layout, so no script or patch
+of the earlier layouts is left over. The bench's
 pressure run also gained the poisoned half-0 trains that kill a mutant of
 the response port's staging select (commit 9d7c197). Coverage runs in CI
 (`make ci`, the coverage and mutants steps of both levels).
@@ -187,6 +190,7 @@ Runs R54 (slice) and R55 (top) lay out that outline.
 |---|---|
 | `make ci` | the CI test command: bench, coverage and mutants at both levels, slice flow through placement, early sign-off checks, floorplan check, top synthesis; the benches and mutants run beside the flow, on 12 threads in all (the slice flow's 4 and 8 for the benches and mutants). On a clean clone of 09e8196, alone on the build machine: 18 minutes, 1,105 s, 11 of 11 steps; the bench stream took 1,038 s (mutants 537 and 323 s on 8 jobs) and the flow stream 1,102 s. On 8 threads a clean clone of 527c0cb had taken 1,465 s beside the top's placement, with its mutants at 807 and 522 s on 4 jobs |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make bench-misses` | the listed bench runs that fail on the current RTL, at 32 streams (Verilator); it fails while any of them does |
 | `make mutants-top`, `make mutants-slice` | `signoff run --only coverage,mutants` at one level |
 | `make model`, `make model-faults` | the two Murphi protocol models (Rumur), outside CI, and the seeded faults that each must find |
 | `make slice-place`, `make top-place` | the partition and top flows by stage, into `build/` (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
@@ -227,29 +231,34 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- No layout of the top's current RTL has signed off. Run R77 routed its
-  base (0 violations; the flow's final report -17.42 ps setup, TNS -0.12
-  ns), and the closure ECO, the ECO revision, the project's checks on both
-  revisions and the top's full sign-off runs follow on that base (its
-  record gives the stages reached).
-- R77's closure, before its route, leaves 217 pins short of their flat
+- No layout of the top's current RTL has signed off. Run R78 lays out
+  its base from this RTL, and the closure ECO, the ECO revision, the
+  project's checks on both revisions and the top's full sign-off runs
+  follow on that base (its record gives the stages reached). R77's base
+  and closure are of the RTL before review rows L40 and L9.
+- R77's closure, before its route, left 217 pins short of their flat
   hold need at FF: 210 fabric response inputs of slices 0 and 1, which
-  need 18.9 to 30.3 ps and take the largest delay cell that the 100 ps of
-  setup kept for the fabric ECO allows (its func FF session lists 576 of
-  those inputs within 10 ps, the worst at -18.2 ps, and 2 of slices 2 and
-  3's), and 7 splitter registers behind the root port's inputs with no
-  setup room (4.9 to 13.3 ps). R76's closure left 1 pin short. A flat
-  session traces the difference: the response register's clock comes at
-  517.6 ps in slice 0 and 489.5 ps in slice 2 at FF on the routed tree,
+  needed 18.9 to 30.3 ps and took the largest delay cell that the 100 ps
+  of setup kept for the fabric ECO allows, and 7 splitter registers
+  behind the root port's inputs with no setup room (4.9 to 13.3 ps). A
+  flat session traced the difference: the response register's clock came
+  at 517.6 ps in slice 0 and 489.5 ps in slice 2 at FF on the routed tree,
   where the tree's estimate put the slices' clock pins within 5.6 ps. The
-  slices' clocks are to be balanced on routed parasitics before the
-  closure's route.
-- Table admission (review row L40): the table takes 255 requests whether
-  they are cut at once or parked first, but completions that free one
-  macro half's entries ahead of the other's can hold `rp_req_ready` low
-  with free entries in one half only, until the other half frees one. A
-  request's two entries are written in one cycle into different halves, so
-  no placement of primary entries avoids it.
+  slices' clocks are to be balanced on routed parasitics in R78.
+- One parked stream's 64-byte reads at a byte offset of 16 reach 0.62
+  beats per cycle at 32 streams with E = 255, below the 0.667 of E = 64
+  (`make bench-misses`; 0.67 at 8 streams). Each parked request needs
+  one read of its address entry, which loses its macro half to the
+  combiner's header read in about a third of cycles. A splitter that
+  follows the links ahead on its own port and reads whichever of two
+  known requests lies in a free half would lift it; that change has not
+  been made.
+- The Murphi models (`make model`) still describe the earlier lookup of a
+  parked request (a primary entry read and then an address entry read,
+  started at the handover) and the placement of both entries in
+  different halves. They have not been run against, or updated to, the
+  single read with reads ahead of specification section 4.2 or the
+  admission of section 4.1.
 - Reservation raises (review row L38): a raise that spare lines do not
   cover is owed, no shared line is granted while it is owed, and each fill
   holds the stream for up to `n + 7` cycles. A STREAM_CFG write waits for
@@ -258,9 +267,10 @@ Each item below is also a row of `signoff/pending` or of the design review
   written reservations above 128, an owed raise never completes and
   streams at R = 0 get no line.
 - The first slice and line count that each link carries for review row
-  L41 add 2,048 flops to the request table's link flops; the top's own
-  logic rose from 61,557 to 68,751 cells after synthesis, in the frozen
-  outline.
+  L41, and the address entry and second read port for row L9, add 4,096
+  flops and a read multiplexer to the request table's link flops; the
+  top's own logic rose from 61,557 to 76,345 cells after synthesis, in the
+  frozen outline.
 - Flat hold across the levels (R72, `make check-flat-timing`): -0.3 ps at
   FF in func on one completion combiner register
   (`g_bus[1].g_slot[1].data_q[308]`), fed straight from slice 0's line
