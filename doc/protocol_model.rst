@@ -29,11 +29,13 @@ The steps are listed below.
 
 * a request on ``rp_req``, accepted against the table and the entry limit,
   and either cut at once or parked as the head, as the next request, as the
-  request behind the next, or in the table only
+  request behind the next, or in the table only, with an address entry only
+  when it parks behind another request of its stream
 * a cut of a head, which checks the credit and slot of every line again, and
   the handover to a ready next request at the head's last cut
-* the primary entry read of a next request, granted with the link and with
-  whether a request stood behind the next at the grant, and returned later
+* the read of a next request's address entry and link, granted with the
+  link and with whether a request stood behind the next at the grant, and
+  returned later
 * a next request that becomes ready after its head has finished, moving into
   the head registers
 * fetch and release commands on the command bus, in order per slice
@@ -87,8 +89,9 @@ never hold back a request here. Their admission rule is unchanged since run
 R01, whose model had them refuse requests. A line's two response halves
 arrive as one message, and its ready event is sent in the same step in list
 order, because the half order is a matter of the slice's write ports, which
-the cycle model covers. The address entry read of a next request is part of
-its primary read's return. The link from a request to the one behind it is
+the cycle model covers. One read of a next request's address entry and link
+makes it ready, and the reads ahead of the next are left to the cycle model.
+The link from a request to the one behind it is
 written in the step that accepts the later request, which the cycle model
 shows to be safe (decision 11). Write pressure is left to the cycle model, and poisoned
 lines to the testbench's errors run. The scoreboard may choose any run length
@@ -235,29 +238,30 @@ Credits          every grant meets the credit rule of section 4.3 with the cut
 Scoreboard       no ready count overflows, no run takes a line that is not
                  counted
 Splitter         the head, the next and the request behind it are the stream's
-                 oldest parked requests in order, every parked request is in a
-                 register or behind a located next, a picked head is ready, no
-                 entry is read before it is written, no link is taken before it
-                 is written, every read returns for the next being located
+                 oldest parked requests in order, a next is known whenever a
+                 request is parked behind the head, a picked head is ready, no
+                 address entry is read before it is written, no link is taken
+                 before it is written
 ================ ==============================================================
 
 Results
 -------
 
-The runs below were made with ``make model`` on 2 threads, with the machine's
-load average at 11 on its 15 cores.
+The runs below were made with ``make model MODEL_THREADS=4`` on commit
+88101db's models as amended for review rows L40 and L9, beside a layout run
+and a mutant run on the same machine.
 
 ============== ========== ============ ========== ==========
 Model          States     Rules fired  Run time   Result
 ============== ========== ============ ========== ==========
-rsc_messages   2,465,727  12,615,916   270 s      no error
-rsc_pipeline   670,297    5,115,949    85 s       no error
+rsc_messages   5,112,645  25,327,024   330 s      no error
+rsc_pipeline   670,203    5,112,862    54 s       no error
 ============== ========== ============ ========== ==========
 
 Each check of the new architecture was seen to fail on a changed copy of a
-model (``make model-faults``, 73 s in all). The changes and the errors that
-Rumur reported are listed in the next table. With 2 threads the number of
-states before the error changes from run to run.
+model (``make model-faults MODEL_THREADS=4``, 65 s in all). The changes and
+the errors that Rumur reported are listed in the next table. With several
+threads the number of states before the error changes from run to run.
 
 ================================================ ============= ======================================== =======
 Change                                           Model         Error                                    States
@@ -266,10 +270,9 @@ a request that parks behind the next is not      rsc_messages  invariant "parked
 recorded at its handshake                                      order"
 first release of a run of two lines checks the   rsc_messages  line released with no place in its       105,044
 queue place on its first bus only                              bus's queue
-the same missing record, cycle by cycle          rsc_pipeline  invariant "every parked request is       228
-                                                               reachable from the registers"
-a primary read takes the link whether or not a   rsc_pipeline  link read before it is written           3,243
-request stood behind the next
+the same missing record, cycle by cycle          rsc_pipeline  link read before it is written           6,376
+a read counts the request behind its own in the  rsc_pipeline  link read before it is written           1,057
+cycle after that request parked
 reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          3,204
                                                                reservation is stepping
 a run is decided without a free run record       rsc_pipeline  run record overwritten                   38,256
@@ -336,18 +339,21 @@ The following rules were settled while the models were written.
     acceptance before that point is not checked.
 11. A request that parks as the next request, or as the request behind the
     next, is recorded from the port at its handshake, and only a request
-    parked deeper is found through the table's links. A primary read takes
-    the link only when a request stood behind the next at its grant, and it
-    keeps a request behind the next that the port recorded meanwhile. The
+    parked deeper is found through the table's links. A read takes the link
+    only when a request stood behind the one it reads at its grant, not
+    counting a request that parked in the cycle before, and it keeps a
+    request behind the next that the port recorded meanwhile. A next whose
+    link was read too early holds its handover until the link is read
+    again. The
     scoreboard writes the link in the cycle after the request enters. A
     request parked deeper than the request behind the next entered while no
     handover took place, so the next handover, and the read of the link, come
     at least one cycle after that write. The cycle model checks this, and the
     message model therefore writes the link in the step that accepts the
     request. Without the record at the handshake, a next request loaded from
-    the port never learns of the request behind it, and the stream hangs at
-    the next handover. A read that takes the link whatever stood behind the
-    next at its grant takes a link not yet written.
+    the port never learns of the request behind it, and its link is read
+    before it is written. A read that counts a request that parked in the
+    cycle before takes a link not yet written.
 12. A reservation write holds the stream (no grant, no new run), waits until
     its run has left the run register, counts out three cycles for its credit
     returns, and then moves R by one line per cycle. Each step changes spare
@@ -403,8 +409,8 @@ decision 12's spare lines by the reserve run, and the others by the model run
   parks behind it in the table only. The next is ready and knows of no
   request behind it, so the handover at request 0's last cut leaves request 3
   parked with no head and no next, and stream 0 hangs.
-* A primary read that takes the link whatever stood behind the next at its
-  grant (decision 11) reads a link that was never written. Three requests of
+* A read that counts the request behind its own in the cycle after it
+  parked (decision 11) reads a link that was never written. Three requests of
   a stream park as the head, the next and the request behind it, all from
   the port, and the head's last cut hands over. The new next is read with
   nothing behind it, and its link is taken as the request behind.

@@ -62,11 +62,12 @@ $(eval $(call model_fault,staging_depth,rsc_pipeline,s/STAGING_DEPTH   : 6;/STAG
 # A run's first release of two lines checks the queue place of its first bus only
 $(eval $(call model_fault,bus_credit,rsc_messages,s/return forall k : slice_t do bus_credits\[k\] > 0 end;/return bus_credits[slice_of(r$(comma) requests[r].released)] > 0;/,no place in its bus))
 
-# The splitter records no request behind the next from the port, cycle by cycle
-$(eval $(call model_fault,link_record,rsc_pipeline,s/  park_after := port_parks \& parked_count = port_ahead + 1;/  park_after := false;/,every parked request is reachable))
+# The splitter records no request behind the next from the port, cycle by
+# cycle, and then reads the next's link before it is written
+$(eval $(call model_fault,link_record,rsc_pipeline,s/  park_after := port_parks \& parked_count = port_ahead + 1;/  park_after := false;/,link read before it is written))
 
-# A primary read takes the link whether or not a request stood behind the next
-$(eval $(call model_fault,link_taken,rsc_pipeline,s/return_linked := after_exists;/return_linked := true;/,link read before it is written))
+# A read counts the request behind its own in the cycle after it parked
+$(eval $(call model_fault,link_taken,rsc_pipeline,s/  seen := parked_count - (parked_last ? 1 : 0);/  seen := parked_count;/,link read before it is written))
 
 # A raise step is taken without a spare line behind it
 $(eval $(call model_fault,raise_unbacked,rsc_messages,s/           held\[s\]\[k\] > reserve\[s\] | spare\[k\] > 0/           true/,free lines cover every unused reservation))

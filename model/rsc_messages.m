@@ -45,6 +45,7 @@ type
   -- decided: lines taken by run decisions, released: lines sent to a slice
   request_rec : record
     state    : request_state_t;
+    addressed: boolean;          -- parked behind another: an address entry
     cut      : progress_t;
     decided  : progress_t;
     released : progress_t;
@@ -54,14 +55,14 @@ type
   next_state_t : enum { NEXT_KNOWN, NEXT_READY };
 
   -- Parked requests of a stream: the head and the next in registers, the
-  -- request behind the next by its primary entry, the rest in the table
+  -- request behind the next by its entries, the rest in the table
   splitter_rec : record
     parked      : parked_t;
     head        : link_t;
     next        : link_t;
     next_state  : next_state_t;
     after       : link_t;
-    reading     : boolean;     -- primary read of the next granted
+    reading     : boolean;     -- read of the next granted
     read_linked : boolean;     -- a request stood behind the next at the grant
     read_link   : link_t;      -- link read at the grant
   end;
@@ -231,7 +232,7 @@ begin
   for r : request_t do
     if stream_of(r) = s & is_active(r) then
       n := n + 1;
-      if uncut(r) then
+      if uncut(r) & requests[r].addressed then
         n := n + 1;
       endif;
     endif;
@@ -598,6 +599,7 @@ procedure initialize();
 begin
   for r : request_t do
     requests[r].state := REQ_WAITING;
+    requests[r].addressed := false;
     undefine requests[r].cut;
     undefine requests[r].decided;
     undefine requests[r].released;
@@ -649,6 +651,7 @@ ruleset park : boolean do
       endif;
 
       requests[r].state := REQ_ACTIVE;
+      requests[r].addressed := splitter[s].parked > 0;
       requests[r].cut := 0;
       requests[r].decided := 0;
       requests[r].released := 0;
@@ -709,9 +712,9 @@ ruleset s : stream_t do
       hand_over(s);
     end;
 
-  -- Primary entry read: granted with the link and whether a request stood
-  -- behind the next, returned later
-  rule "primary read granted"
+  -- Read of the next request's address entry and link: granted with the
+  -- link and whether a request stood behind the next, returned later
+  rule "next read granted"
       splitter[s].next != -1
       & splitter[s].next_state = NEXT_KNOWN
       & !splitter[s].reading
@@ -728,9 +731,8 @@ ruleset s : stream_t do
       splitter[s].read_link := links[splitter[s].next];
     end;
 
-  -- The return also stands for the address entry read that follows it,
-  -- which makes the next ready
-  rule "primary read returns"
+  -- The return makes the next ready
+  rule "next read returns"
       splitter[s].reading
     ==>
     begin

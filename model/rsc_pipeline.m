@@ -157,7 +157,6 @@ var
   head_ready    : boolean;
   head_id       : request_t;
   next_known    : boolean;
-  next_located  : boolean;
   next_ready    : boolean;
   next_id       : request_t;
   after_known   : boolean;
@@ -166,13 +165,13 @@ var
   pick_tracked  : boolean;
   resume_losses : 0..1;
 
-  -- splitter: table read register, return register
+  -- splitter: table read register, return register, and whether the
+  -- tracked stream parked a request in the cycle before
   request_valid : boolean;
-  request_address : boolean;
   request_id    : request_t;
   return_valid  : boolean;
-  return_address : boolean;
   return_linked : boolean;
+  parked_last   : boolean;
   return_link   : link_t;
   return_id     : request_t;
 
@@ -182,7 +181,6 @@ var
   append_parked : boolean;
   tail          : link_t;
   links         : array [request_t] of link_t;
-  primary_written : array [request_t] of boolean;
   address_written : array [request_t] of boolean;
 
   -- the stream's parked requests as they are, oldest first
@@ -414,7 +412,6 @@ begin
   head_ready := false;
   undefine head_id;
   next_known := false;
-  next_located := false;
   next_ready := false;
   undefine next_id;
   after_known := false;
@@ -423,11 +420,10 @@ begin
   pick_tracked := false;
   resume_losses := 0;
   request_valid := false;
-  request_address := false;
   undefine request_id;
   return_valid := false;
-  return_address := false;
   return_linked := false;
+  parked_last := false;
   undefine return_link;
   undefine return_id;
   append_valid := false;
@@ -436,7 +432,6 @@ begin
   tail := -1;
   for r : request_t do
     links[r] := -1;
-    primary_written[r] := false;
     address_written[r] := false;
   endfor;
   undefine oldest;
@@ -1139,6 +1134,8 @@ var
   resume_loses   : boolean;
   resume_done    : boolean;
   resume_continues : boolean;
+  resume_next    : boolean;
+  link_missing   : boolean;
   hand_over      : boolean;
   port_parks     : boolean;
   park_head      : boolean;
@@ -1148,19 +1145,24 @@ var
   port_ahead     : 0..2;
   eligible       : boolean;
   other_pick     : boolean;
-  primary_busy   : boolean;
-  address_busy   : boolean;
-  needs_primary  : boolean;
-  needs_address  : boolean;
+  pick_any       : boolean;
+  busy           : boolean;
+  needs_load     : boolean;
+  needs_link     : boolean;
   moves_up       : boolean;
-  primary_returns : boolean;
-  address_returns : boolean;
+  return_next    : boolean;
+  return_after   : boolean;
+  lands_next     : boolean;
+  lands_after    : boolean;
+  drops          : boolean;
+  takes_link     : boolean;
   request_load   : boolean;
+  request_linked : boolean;
   chains         : boolean;
   finish_chains  : boolean;
-  after_exists   : boolean;
-  linked         : boolean;
-  link           : link_t;
+  seen           : 0..PARKED;
+  place          : 1..3;
+  read_id        : request_t;
   id             : request_t;
 begin
   -- cut stage
@@ -1180,8 +1182,11 @@ begin
   resume_done := resume_stage & pick_tracked & cut = 3;
   resume_continues := resume_stage & cut = 2;
 
+  -- a next whose link was read too early holds its handover
+  link_missing := next_known & !after_known & parked_count > 1 + (head_ready ? 1 : 0);
+
   -- parking of a new request behind this cycle's handover
-  hand_over := next_ready & (resume_done | !head_ready);
+  hand_over := next_ready & !link_missing & (resume_done | !head_ready);
   port_parks := port_tracked & !(port_stage & lines = 2);
   park_head := port_parks & parked_count = 0;
   port_ahead := 0;
@@ -1195,79 +1200,70 @@ begin
   park_next := port_parks & !park_head & !takes_over & parked_count = port_ahead;
   park_after := port_parks & parked_count = port_ahead + 1;
 
-  -- pick, leaving out the head picked in the cycle before
-  eligible := (head_ready | next_ready) & allow & !(pick_valid & pick_tracked);
+  -- pick, leaving out the head picked in the cycle before; a head that
+  -- ends with its next ready keeps the stage while no other is eligible
+  eligible := (head_ready | (next_ready & !link_missing)) & allow & !(pick_valid & pick_tracked);
   other_pick := other_eligible & !(pick_valid & !pick_tracked) & (other_wins | !eligible);
+  pick_any := eligible | (other_eligible & !(pick_valid & !pick_tracked));
+  resume_next := resume_done & next_ready & !link_missing & !pick_any;
 
-  -- lookup of the next request
-  primary_busy := (request_valid & !request_address) | (return_valid & !return_address);
-  address_busy := (request_valid & request_address) | (return_valid & return_address);
-  needs_primary := next_known & !next_located & !primary_busy;
-  needs_address := next_located & !next_ready & !address_busy;
-  moves_up := next_ready & !head_ready & after_known;
-  after_exists := parked_count > 1 + (head_ready ? 1 : 0);
-  primary_returns := return_valid & !return_address;
-  address_returns := return_valid & return_address;
+  -- reads of the next and of the requests behind it
+  busy := request_valid | return_valid;
+  needs_load := next_known & !next_ready & !busy;
+  needs_link := link_missing & next_ready & !busy;
+  moves_up := next_ready & !head_ready & after_known & !busy;
+  return_next := return_valid & next_known & next_id = return_id;
+  return_after := return_valid & after_known & after_id = return_id;
+  lands_next := return_next & !next_ready;
+  lands_after := return_after & hand_over;
+  drops := return_valid & !(lands_next | lands_after | (return_next & next_ready));
+  takes_link := return_linked & (lands_after | (return_next & !hand_over & !after_known));
   request_load := !request_valid | grant;
-  chains := primary_returns & request_load;
-  finish_chains := resume_done & next_ready & after_known & request_load;
-  linked := return_valid & return_linked;
-  if linked then
-    link := return_link;
-  endif;
+  finish_chains := resume_done & next_ready & after_known & !busy & request_load;
 
-  -- table read: the entry and the link as they stand before this cycle's writes
+  -- the request behind the read one counts only if it did not park in
+  -- the cycle before, since its link is seen from the second cycle
+  seen := parked_count - (parked_last ? 1 : 0);
+  if request_valid & next_known & next_id = request_id then
+    place := 1;
+  elsif request_valid & after_known & after_id = request_id then
+    place := 2;
+  else
+    place := 3;
+  endif;
+  request_linked := request_valid & seen > place + (head_ready ? 1 : 0);
+
+  -- a read starts the one behind it when its request is the next or the
+  -- after, or lies behind an after whose read returns and is taken now
+  chains := grant & request_linked & !drops & (place < 3 | return_valid);
+
+  -- table read: the address entry and the link as they stand before this
+  -- cycle's writes
   if grant then
-    if request_address & !address_written[request_id] then
+    read_id := request_id;
+    if !address_written[read_id] then
       error "address entry read before it is written";
     endif;
-    if !request_address & !primary_written[request_id] then
-      error "primary entry read before it is written";
+    if request_linked & links[read_id] = -1 then
+      error "link read before it is written";
     endif;
-    return_address := request_address;
-    return_id := request_id;
-    return_linked := after_exists;
-    return_link := links[request_id];
-  endif;
-  return_valid := grant;
-  if !grant then
-    return_address := false;
-    return_linked := false;
-    undefine return_link;
-    undefine return_id;
   endif;
 
   if chains then
     request_valid := true;
-    request_address := true;
-    request_id := next_id;
+    request_id := links[read_id];
   elsif finish_chains then
     request_valid := true;
-    request_address := false;
     request_id := after_id;
   elsif request_load then
-    request_valid := needs_primary | needs_address | moves_up;
-    if needs_address then
-      request_address := true;
-      request_id := next_id;
-    elsif moves_up then
-      request_address := false;
+    request_valid := needs_load | needs_link | moves_up;
+    if moves_up then
       request_id := after_id;
-    elsif needs_primary then
-      request_address := false;
+    elsif needs_load | needs_link then
       request_id := next_id;
     else
-      request_address := false;
       undefine request_id;
     endif;
-  endif;
-
-  -- a return belongs to the next request being located or made ready
-  if primary_returns & next_located then
-    error "primary read returns for a located next";
-  endif;
-  if address_returns & (!next_located | next_ready) then
-    error "address read returns for a next that is not located";
   endif;
 
   -- the stream's parked requests as they are
@@ -1285,7 +1281,7 @@ begin
     oldest := id;
   endif;
 
-  -- head, next and the request behind it, each from the others' old values
+  -- head, next and after, each from the others' old values
   if park_head | takes_over then
     head_ready := true;
     head_id := id;
@@ -1299,49 +1295,51 @@ begin
 
   if park_next then
     next_known := true;
-    next_located := true;
     next_ready := true;
     next_id := id;
   elsif hand_over then
     next_known := after_known;
-    next_located := false;
-    next_ready := false;
+    next_ready := lands_after;
     if after_known then
       next_id := after_id;
     else
       undefine next_id;
     endif;
-  else
-    if primary_returns then
-      next_located := true;
-    endif;
-    if address_returns then
-      next_ready := true;
-    endif;
+  elsif lands_next then
+    next_ready := true;
   endif;
 
   if park_after then
     after_known := true;
     after_id := id;
+  elsif takes_link then
+    if return_link = -1 then
+      error "link read before it is written";
+    endif;
+    after_known := true;
+    after_id := return_link;
   elsif hand_over then
     after_known := false;
     undefine after_id;
-  elsif primary_returns then
-    if !after_known & linked then
-      if link = -1 then
-        error "link read before it is written";
-      endif;
-      after_id := link;
-    endif;
-    if linked then
-      after_known := true;
-    endif;
+  endif;
+
+  -- return register, from this cycle's read
+  return_valid := grant;
+  if grant then
+    return_id := read_id;
+    return_linked := request_linked;
+    return_link := links[read_id];
+  else
+    return_linked := false;
+    undefine return_link;
+    undefine return_id;
   endif;
 
   parked_count := parked_count - (resume_done ? 1 : 0) + (port_parks ? 1 : 0);
+  parked_last := port_parks;
 
   -- pick register
-  if !resume_continues & !resume_loses then
+  if !resume_continues & !resume_next & !resume_loses then
     pick_valid := eligible | other_pick;
     pick_tracked := eligible & !other_pick;
   endif;
@@ -1351,11 +1349,9 @@ begin
     resume_losses := 1;
   endif;
 
-  -- writes of the cycle after entry: primary entry, address entry of a
-  -- parked request behind another, and the link from the stream's newest
-  -- request
+  -- writes of the cycle after entry: the address entry of a request
+  -- parked behind another, and the link from the stream's newest request
   if append_valid then
-    primary_written[append_id] := true;
     if append_parked then
       address_written[append_id] := true;
     endif;
@@ -1427,5 +1423,4 @@ invariant "splitter registers hold the oldest parked requests"
 
 invariant "every parked request is reachable from the registers"
   mode != SPLITTER_MODE
-  | ((parked_count <= (head_ready ? 1 : 0) | next_known)
-     & (!next_located | parked_count <= (head_ready ? 1 : 0) + 1 | after_known));
+  | (parked_count <= (head_ready ? 1 : 0) | next_known);

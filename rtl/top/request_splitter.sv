@@ -685,6 +685,7 @@ module request_splitter
   logic [STREAMS-1:0]        return_after;
   logic [STREAMS-1:0]        lands_next;
   logic [STREAMS-1:0]        lands_after;
+  logic                      returns_here;
   logic                      drops;
   logic                      chains;
   logic                      finish_chains;
@@ -728,12 +729,16 @@ module request_splitter
     lookup_any = lookup_mask != '0;
   end
 
-  // A read whose stream's earlier read is dropped starts no other
-  assign drops           = return_valid & (return_stream == request_stream)
+  // A read starts the read behind it when its request is the next or the
+  // after, or lies behind an after whose read returns and is taken now.
+  // A read whose stream's earlier read is dropped starts no other.
+  assign returns_here    = return_valid & (return_stream == request_stream);
+  assign drops           = returns_here
                          & !(lands_next[return_stream] | lands_after[return_stream]
                              | (return_next[return_stream] & next_ready[return_stream]));
   assign request_load    = !request_valid | read_grant;
-  assign chains          = read_grant & request_linked & !drops;
+  assign chains          = read_grant & request_linked & !drops
+                         & (request_next | request_after | returns_here);
   assign finish_chains   = resume_done & next_ready[pick_stream] & after_known[pick_stream]
                          & !busy[pick_stream] & request_load;
   assign read_request    = request_valid;
