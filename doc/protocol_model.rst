@@ -247,41 +247,41 @@ Splitter         the head, the next and the request behind it are the stream's
 Results
 -------
 
-The runs below were made with ``make model MODEL_THREADS=4`` on commit
-88101db's models as amended for review rows L40 and L9, beside a layout run
-and a mutant run on the same machine.
+The runs below were made with ``make model MODEL_THREADS=6`` on the models
+of review rows L40 and L9, beside a layout run on the same machine.
 
 ============== ========== ============ ========== ==========
 Model          States     Rules fired  Run time   Result
 ============== ========== ============ ========== ==========
-rsc_messages   5,112,645  25,327,024   330 s      no error
-rsc_pipeline   670,203    5,112,862    54 s       no error
+rsc_messages   5,112,645  25,327,024   223 s      no error
+rsc_pipeline   670,203    5,112,862    36 s       no error
 ============== ========== ============ ========== ==========
 
 Each check of the new architecture was seen to fail on a changed copy of a
-model (``make model-faults MODEL_THREADS=4``, 65 s in all). The changes and
+model (``make model-faults MODEL_THREADS=4``, 89 s in all). The changes and
 the errors that Rumur reported are listed in the next table. With several
 threads the number of states before the error changes from run to run.
 
 ================================================ ============= ======================================== =======
 Change                                           Model         Error                                    States
 ================================================ ============= ======================================== =======
-a request that parks behind the next is not      rsc_messages  invariant "parked requests known in      87
+a request that parks behind the next is not      rsc_messages  invariant "parked requests known in          146
 recorded at its handshake                                      order"
-first release of a run of two lines checks the   rsc_messages  line released with no place in its       105,044
+first release of a run of two lines checks the   rsc_messages  line released with no place in its        77,303
 queue place on its first bus only                              bus's queue
-the same missing record, cycle by cycle          rsc_pipeline  link read before it is written           6,376
-a read counts the request behind its own in the  rsc_pipeline  link read before it is written           1,057
+a next whose link is missing hands over to the  rsc_pipeline  invariant "every parked request is          3,201
+head                                                           reachable from the registers"
+a read counts the request behind its own in the  rsc_pipeline  link read before it is written               842
 cycle after that request parked
-reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose          3,204
+reservation steps without the three drain cycles rsc_pipeline  cut or return of a stream whose            4,190
                                                                reservation is stepping
-a run is decided without a free run record       rsc_pipeline  run record overwritten                   38,256
-staging queue depth 5                            rsc_pipeline  staging queue overflow                   366
-a raise step taken without a spare line behind   rsc_messages  invariant "free lines cover every        201
+a run is decided without a free run record       rsc_pipeline  run record overwritten                    42,677
+staging queue depth 5                            rsc_pipeline  staging queue overflow                       909
+a raise step taken without a spare line behind   rsc_messages  invariant "free lines cover every            169
 it                                                             unused reservation"
-the same, cycle by cycle                         rsc_pipeline  invariant "free lines cover every        5,109
+the same, cycle by cycle                         rsc_pipeline  invariant "free lines cover every            455
                                                                unused reservation"
-shared lines granted in the cycles in which a    rsc_pipeline  invariant "free lines cover every        4,356
+shared lines granted in the cycles in which a    rsc_pipeline  invariant "free lines cover every         14,189
 raise steps                                                    unused reservation"
 ================================================ ============= ======================================== =======
 
@@ -351,9 +351,12 @@ The following rules were settled while the models were written.
     at least one cycle after that write. The cycle model checks this, and the
     message model therefore writes the link in the step that accepts the
     request. Without the record at the handshake, a next request loaded from
-    the port never learns of the request behind it, and its link is read
-    before it is written. A read that counts a request that parked in the
-    cycle before takes a link not yet written.
+    the port never learns of the request behind it in the message model,
+    and the stream hangs at the next handover. In the cycle model the
+    next's link is then read again, and its handover waits for that read.
+    A next that hands over without it leaves a parked request out of the
+    registers. A read that counts a request that parked in the cycle before
+    takes a link not yet written.
 12. A reservation write holds the stream (no grant, no new run), waits until
     its run has left the run register, counts out three cycles for its credit
     returns, and then moves R by one line per cycle. Each step changes spare

@@ -62,9 +62,8 @@ $(eval $(call model_fault,staging_depth,rsc_pipeline,s/STAGING_DEPTH   : 6;/STAG
 # A run's first release of two lines checks the queue place of its first bus only
 $(eval $(call model_fault,bus_credit,rsc_messages,s/return forall k : slice_t do bus_credits\[k\] > 0 end;/return bus_credits[slice_of(r$(comma) requests[r].released)] > 0;/,no place in its bus))
 
-# The splitter records no request behind the next from the port, cycle by
-# cycle, and then reads the next's link before it is written
-$(eval $(call model_fault,link_record,rsc_pipeline,s/  park_after := port_parks \& parked_count = port_ahead + 1;/  park_after := false;/,link read before it is written))
+# A next whose link is missing hands over to the head, cycle by cycle
+$(eval $(call model_fault,link_hold,rsc_pipeline,s/  hand_over := next_ready \& !link_missing \& (resume_done | !head_ready);/  hand_over := next_ready \& (resume_done | !head_ready);/,every parked request is reachable))
 
 # A read counts the request behind its own in the cycle after it parked
 $(eval $(call model_fault,link_taken,rsc_pipeline,s/  seen := parked_count - (parked_last ? 1 : 0);/  seen := parked_count;/,link read before it is written))
