@@ -269,7 +269,7 @@ a request that parks behind the next is not      rsc_messages  invariant "parked
 recorded at its handshake                                      order"
 first release of a run of two lines checks the   rsc_messages  line released with no place in its        77,303
 queue place on its first bus only                              bus's queue
-a next whose link is missing hands over to the  rsc_pipeline  invariant "every parked request is          3,201
+a next whose link is missing hands over to the   rsc_pipeline  invariant "every parked request is          3,201
 head                                                           reachable from the registers"
 a read counts the request behind its own in the  rsc_pipeline  link read before it is written               842
 cycle after that request parked

@@ -63,6 +63,23 @@ fast    = "$slice_views/rsc_slice_fast.lib"
 models = ["models/ICGx1_ASAP7_75t_R.v"]
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# The design's bench holds twelve runs, the most that a bench may. The
+# admission and parked runs judge the request table and the splitter's
+# parked requests, as in the base's configuration.
+[[extra_bench]]
+top      = "rsc_tb"
+files    = ["tb/bench_pkg.sv",
+            "tb/csr_driver.sv",
+            "tb/fabric_model.sv",
+            "tb/request_driver.sv",
+            "tb/rsc_ref_model.sv",
+            "tb/rsc_tb.sv"]
+plusargs = ["+test=admission +seed=19", "+test=parked +seed=21"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
