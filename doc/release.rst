@@ -97,7 +97,5 @@ and cause. In short:
 - One parked stream's 64-byte reads at a byte offset of 16 reach 0.62
   beats per cycle at 32 streams with a table-entry limit of 255, below
   the 0.667 of a limit of 64 (review row L9, ``make bench-misses``).
-- The Murphi models describe the lookup of a parked request and the
-  table admission before review rows L9 and L40.
 - No clean ``make signoff`` has finished, so the release records cannot
   yet be compared with one.

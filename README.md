@@ -253,12 +253,6 @@ Each item below is also a row of `signoff/pending` or of the design review
   follows the links ahead on its own port and reads whichever of two
   known requests lies in a free half would lift it; that change has not
   been made.
-- The Murphi models (`make model`) still describe the earlier lookup of a
-  parked request (a primary entry read and then an address entry read,
-  started at the handover) and the placement of both entries in
-  different halves. They have not been run against, or updated to, the
-  single read with reads ahead of specification section 4.2 or the
-  admission of section 4.1.
 - Reservation raises (review row L38): a raise that spare lines do not
   cover is owed, no shared line is granted while it is owed, and each fill
   holds the stream for up to `n + 7` cycles. A STREAM_CFG write waits for
