@@ -3391,7 +3391,8 @@ module rsc_tb;
 
   // The stream counts as parked while more lines of its accepted reads wait
   // to be fetched than the pipeline from handshake to fetch holds
-  task automatic parked_rate(int limit, int length_dw, int offset, int stride, string shape, real bound);
+  task automatic parked_rate(int stream, int limit, int length_dw, int offset, int stride, string shape, real bound,
+                             int start = PARKED_START, int width = PARKED_WINDOW);
     logic [63:0]     base;
     longint unsigned window_start;
     longint unsigned window_end;
@@ -3411,13 +3412,13 @@ module rsc_tb;
     index         = 0;
     waiting       = 0;
     waiting_start = 0;
-    window_start  = cycle_now + longint'((limit > 64) ? PARKED_START : REFERENCE_START);
-    window_end    = window_start + PARKED_WINDOW;
+    window_start  = cycle_now + longint'((limit > 64) ? start : REFERENCE_START);
+    window_end    = window_start + longint'(width);
 
     // offer in every cycle up to the window's end
     while (cycle_now < window_end) begin
       if (u_req.depth() < 4) begin
-        u_req.push(request_for(PARKED_STREAM,
+        u_req.push(request_for(stream,
                                base + 64'((index / slots) * 4096 + (index % slots) * stride + offset),
                                length_dw, 4'b1111, 4'b1111));
         index++;
@@ -3431,17 +3432,17 @@ module rsc_tb;
     // the last cycle's beats are counted at its strobe
     idle(1);
     rate = beat_rate(window_start, window_end);
-    $display("INFO parked %s E=%0d rate %0.2f, window cycles %0d to %0d, %0d and %0d lines waiting to be fetched at its start and end, a request waited at rp_req in %0d of its cycles",
-             shape, limit, rate, window_start, window_end, waiting_start, waiting,
+    $display("INFO parked %s stream %0d E=%0d rate %0.2f, window cycles %0d to %0d, %0d and %0d lines waiting to be fetched at its start and end, a request waited at rp_req in %0d of its cycles",
+             shape, stream, limit, rate, window_start, window_end, waiting_start, waiting,
              held_history[window_end] - held_history[window_start]);
     wait_drain(4000, {"parked ", shape});
 
     if (limit > 64 && (waiting_start < 8 * lines || waiting < 8 * lines))
       bench_error($sformatf("parked: %s reads of stream %0d with E = %0d not parked through the window, %0d and %0d lines waiting to be fetched",
-                            shape, PARKED_STREAM, limit, waiting_start, waiting));
+                            shape, stream, limit, waiting_start, waiting));
     if (rate < bound)
       bench_error($sformatf("parked: %s reads of stream %0d with E = %0d leave %0.2f beats per cycle, bound %0.2f",
-                            shape, PARKED_STREAM, limit, rate, bound));
+                            shape, stream, limit, rate, bound));
   endtask
 
   task automatic test_parked();
@@ -3452,7 +3453,7 @@ module rsc_tb;
     int          strides [3] = '{128, 256, 64};
     string       shapes  [3] = '{"128B", "256B", "64B offset 16"};
     real         bounds  [3] = '{0.97, 0.97, 0.65};
-    watchdog_limit = 40000;
+    watchdog_limit = 80000;
     cfg                  = fabric_defaults();
     cfg.latency_min      = 20;
     cfg.latency_max      = 20;
@@ -3466,9 +3467,21 @@ module rsc_tb;
       write_stream(PARKED_STREAM, 2, limits[e]);
       settle_registers();
       for (int p = 0; p < 3; p++)
-        parked_rate(limits[e], lengths[p], offsets[p], strides[p], shapes[p], bounds[p]);
+        parked_rate(PARKED_STREAM, limits[e], lengths[p], offsets[p], strides[p], shapes[p], bounds[p]);
     end
     write_stream(PARKED_STREAM, 2, 64);
+
+    // 128-byte reads parked in each of the first eight streams' own
+    // registers, over a shorter window
+    for (int stream = 0; stream < 8; stream++) begin
+      if (stream == PARKED_STREAM)
+        continue;
+      write_stream(stream, 2, 255);
+      settle_registers();
+      parked_rate(stream, 255, lengths[0], offsets[0], strides[0], shapes[0], bounds[0], 1500, 500);
+      write_stream(stream, 2, 64);
+      settle_registers();
+    end
   endtask
 
   // ==========================================================================
