@@ -61,8 +61,40 @@ fc658e2 (``build/sb/r78``) passes 16 of 16 bench items (12 of 12 runs) in
    INFO workload: 1-DW reads at consecutive lines over every stream, fabric latency 60: 0.999 beats per cycle
    INFO single stream: 64-byte reads at offset 16, stream 0, MPS 256: 0.693 beats per cycle
 
-Synthesis of the top in a scratch build of commit 88101db gives 76,345 cells
-of the top's own logic (R77: 68,751) and 60,745 um2 of top module area with
-the slices (R77: 59,652 um2). The request table grows from 3,030 to 4,090
-um2: 2,048 more link flops, which hold the address entry of each link's
-request, and the splitter's own link read port.
+Synthesis of the top in a scratch build of commit 88101db gave 76,345 cells
+of the top's own logic. That build came before the splitter's own link read
+port, which adds a second multiplexer over the 256 entries' link flops.
+R78's synthesis of commit 0f7b5b5 gives 82,173 cells of the top's own logic
+(R77: 68,751) and 61,186 um2 of top module area with the slices (R77:
+59,652 um2). The request table grows from 3,030 to 4,430 um2 and the
+splitter from 1,420 to 1,620 um2.
+
+2. Synthesis to placement
+=========================
+
+``make top-place TOP_THREADS=12`` on commit 0f7b5b5 ran synthesis (3 min 53
+s), the floorplan (2 min 33 s), global placement (15 min 25 s), repair
+(16 min 7 s) and detailed placement (6 min 11 s). The first start on commit
+88101db was stopped after its placement, when the splitter's read chain
+changed (commit 0f7b5b5), and repeated from synthesis.
+
+- Repair after global placement began at WNS -193.1 ps, worst at the
+  request table's link reads into ``read_fields``, and ended at -33.9 ps
+  on ``u_request_splitter/return_link_parked[6]``, the splitter's register
+  of its own link read.
+- Detailed placement's repair ended at WNS +0.19 ps, worst
+  ``u_request_splitter/return_link[5]``.
+- 85,401 cells: RVT 61,897, LVT 8,610, SLVT 14,894 (17.4%).
+- ``slices_active`` and its gates went beside ``_192_`` as in R77 (FLW-0981).
+
+::
+
+   final |  0 |  181 |  2 |  2 |  8 | +0.0% |  0.192 | -11400.0 |  0.0 |  0 | u_request_splitter/return_link\[5\]$_DFFE_PP_/D
+   [INFO FLW-0941] cells 85401: RVT 61897, LVT 8610, SLVT 14894 (17.4%)
+
+3. Clock tree
+=============
+
+``make top-cts`` then ran from this placement with the slice clock trunk of
+R77 (``flow/rsc_top/slice_trunk.tcl`` as committed), followed by global
+route (ORFS ``do-5_1_grt``).

@@ -133,7 +133,7 @@ stands for every corner with a 10% derate (`constraints/`).
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R72 |
 | control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 76,345 after synthesis of the current RTL (68,751 before review rows L40 and L9, 61,557 before rows L38 to L42; the link flops hold 6,144 flops, of which 2,048 for row L41 and 2,048 for row L9); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R78, R72 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 82,173 after synthesis of the current RTL (68,751 before review rows L40 and L9, 61,557 before rows L38 to L42; the link flops hold 6,144 flops, of which 2,048 for row L41 and 2,048 for row L9); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R78, R72 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
 | power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
@@ -263,7 +263,7 @@ Each item below is also a row of `signoff/pending` or of the design review
 - The first slice and line count that each link carries for review row
   L41, and the address entry and second read port for row L9, add 4,096
   flops and a read multiplexer to the request table's link flops; the
-  top's own logic rose from 61,557 to 76,345 cells after synthesis, in the
+  top's own logic rose from 61,557 to 82,173 cells after synthesis, in the
   frozen outline.
 - Flat hold across the levels (R72, `make check-flat-timing`): -0.3 ps at
   FF in func on one completion combiner register
