@@ -286,7 +286,7 @@ each finding, and rows still marked open are not fixed.
        in each cycle (specification, section 4.2). With a limit of 255, 128-byte
        and 256-byte reads reach 1.00 beat per cycle, and 64-byte reads at offset
        16 reach 0.67 at 8 streams. Open at 32 streams, where the 64-byte reads
-       at offset 16 reach 0.62: each parked request needs one macro read, which
+       at offset 16 reach 0.65: each parked request needs one macro read, which
        loses its half to the combiner's header read in about a third of cycles.
      - ``+test=parked`` (three request shapes at limits of 255 and 64, at 8
        and 32 streams), ``+test=workload``, the single-stream rates of

@@ -37,7 +37,7 @@ and passes on commit 88101db:
        latency 20, 63 credits; rate over 1,000 cycles once parked
      - E = 255: 128-byte 0.39, 256-byte 0.76, 64-byte at offset 16 0.19
        beats per cycle (E = 64: 1.00, 1.00, 0.67)
-     - E = 255: 1.00, 1.00 and 0.67 at 8 streams; 1.00, 1.00 and **0.62**
+     - E = 255: 1.00, 1.00 and 0.67 at 8 streams; 1.00, 1.00 and **0.62** (0.65 after commit 0f7b5b5, below the bound)
        at 32 streams (E = 64: 1.00, 1.00, 0.67 at both)
 
 The 64-byte reads at offset 16 at 32 streams stay below the bound of 0.65.
@@ -98,3 +98,60 @@ changed (commit 0f7b5b5), and repeated from synthesis.
 ``make top-cts`` then ran from this placement with the slice clock trunk of
 R77 (``flow/rsc_top/slice_trunk.tcl`` as committed), followed by global
 route (ORFS ``do-5_1_grt``).
+
+- The tree's balance put 15 delay buffers ahead of the top's registers,
+  with the slices' offsets at -5.6 ps at SS and +15.9 ps at FF on average
+  (FF: +21.4, +19.5, +16.1 and +14.1 ps for slices 0 to 3, FLW-0995), on
+  placement estimates.
+- Hold repair after the tree inserted 1,198 and then 271 buffers. Setup
+  repair ended at WNS -60.8 ps on 1,154 endpoints, worst
+  ``u_request_splitter/g_head[3].page_q[7]`` (R77: -3.88 ps on 13).
+- A session on ``4_cts.odb`` with placement estimates at SS reads -83.1 ps,
+  TNS -27.2 ns. The worst path runs from slice 3's event output through the
+  event feedthroughs of slices 2 to 0 (133 ps each in the slice's view) into
+  ``u_order_scoreboard/ready_hit[1][12]``. The head's page register misses
+  by 63.2 ps from the credit pool's flag ``below[1][2]`` through the cut's
+  finish and the handover select (fanout 48) to the page register, whose
+  clock gate takes it 178 ps ahead of the launch clock. The outlet clock's
+  first delay cell has a slew of 407.6 ps against 320.
+
+4. Global route
+===============
+
+Global routing has no overflow (839,169 um of wire). Before its repair the
+global routes read WNS -96.5 ps and hold -6.9 ps. The hook's setup repair
+ended at -45.0 ps on 2,029 endpoints, worst ``slices_active``, and its hold
+repair stopped at the buffer cap (RSZ-0060, FLW-0975). This is too far from
+closure for detailed routing, which was not started.
+
+5. Open
+=======
+
+- The paths above are to be traced and mended before the top is routed:
+  the event feedthrough into the scoreboard's ready hits, the credit flag
+  to the head's page registers through the handover select, and
+  ``slices_active``.
+- The slice clock trunk is to be rebuilt so that the slice clock pins stay
+  balanced on routed parasitics. On R77's routed base the trunk brought
+  slices 0 and 1 24.6 ps later at FF than slice 2 (extracted), where the
+  placement estimates and the global routes had them within 3 ps. The
+  west arm of the H ran 95 um beside the spine's last two nets and took
+  10.4 fF of coupling, the west branch another 10.4 fF beside ``scan_en``,
+  and the slice 3 leg ran 47 um on M2; neither estimate sees coupling. A
+  trunk with a band of rows for each level of the H and a trim of the
+  branch drivers' threshold on the global routes is in progress and not
+  committed.
+- The closure ECO, the fabric ECO, the views, both top sign-offs and the
+  checks on both revisions follow once the base is routed.
+
+6. Slice sign-off on the current bench
+======================================
+
+``signoff run -j 4 signoff/rsc_slice.toml --record`` on commit 2675199 (the
+bench with the admission and parked runs; the slice's layout of R77):
+
+::
+
+   SIGNOFF PASS rsc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Power in the slice's bench rose from 58.52 to 58.78 mW (``runs/signoff.csv``).

@@ -792,11 +792,11 @@ and DRC columns are empty where no global or detailed route ran.
      - bench 12 of 12 at both levels on the current RTL (workload 99.89%, fetch 4 cycles, head to beat 11); SIGNOFF PASS rsc_slice, 28 passed (on ca036fb and again on 7e34c3b); first top pass (commit 097438c) stopped in detailed route after the global route read -96.5 ps through the scoreboard's store; second pass on commit 373d6b6 (the fields ride with the links), placed WNS -104.6 ps on slices_active to rp_req_ready alone; third and fourth passes with the register placed by its loads (1ec4827) and then by its driver (042d393); the top's closure, fabric ECO, sign-offs and checks go on in a later session
    * - R78
      - rsc_top
-     - the top RTL after review rows L40 and L9 (commit 0f7b5b5) on R77's slice: placed, clock tree and global route under way
-     - placed +0.19
+     - the top RTL after review rows L40 and L9 (commit 0f7b5b5) on R77's slice: placed, clock tree, global route; not routed
+     - placed +0.19, after the tree -60.8, global route -96.5 and -45.0 after repair
+     - 
+     - global route -6.9 before repair (hold repair at its cap)
+     - 0 (top)
      - 
      - 
-     - 
-     - 
-     - 
-     - bench 12 of 12 (workload 100.00%, fetch 4 cycles, head to beat 11); parked run 1.00, 1.00 and 0.67 at 8 streams, 0.64 to 0.65 for 64-byte reads at offset 16 at 32 streams (make bench-misses); mutants of the top 2 of 2 items with the admission and parked runs as extra benches (survivors 8 and 26, both in the slice); make model and make model-faults 10 of 10
+     - bench 12 of 12 (workload 100.00%, fetch 4 cycles, head to beat 11); parked run 1.00, 1.00 and 0.67 at 8 streams, 0.65 for 64-byte reads at offset 16 at 32 streams, below the bound (make bench-misses fails); mutants of the top 2 of 2 items with the admission and parked runs as extra benches (survivors 8 and 26, both in the slice); make model and make model-faults 10 of 10; SIGNOFF PASS rsc_slice, 27 passed, on the new bench

@@ -10,7 +10,7 @@ rsc_slice,exceptions,7
 rsc_slice,hold_slack_ns,0.002469
 rsc_slice,multicycles,5
 rsc_slice,period_ns,1
-rsc_slice,power_mw,58.5228
+rsc_slice,power_mw,58.7809
 rsc_slice,setup_slack_ns,3.4e-05
 rsc_slice,synth_cells,32471
 rsc_slice,timed_endpoints,29362

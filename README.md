@@ -27,9 +27,11 @@ over every stream leave at one beat per cycle, one stream whose requests all
 park is cut at one request a cycle instead of one in five, and one assertion
 reads the right limit. The whole bench passes on that RTL at both levels,
 but for one listed miss (64-byte reads of one parked stream at a byte offset
-of 16 reach 0.62 beats per cycle at 32 streams, see the open items). Run R78
-lays out the top from this RTL (`runs/r78_parked_stream_layout.rst`); it had
-not reached sign-off when this was written. Run R77 (`runs/r77_mended_rtl_layout.rst`)
+of 16 reach 0.65 beats per cycle at 32 streams, below the bound of 0.65 before rounding, see the open items). Run R78
+lays out the top from this RTL (`runs/r78_parked_stream_layout.rst`): placed
+at WNS +0.19 ps, it reads -60.8 ps after the tree and -45.0 ps on the global
+routes after repair (no overflow), too far from closure to route, so it is
+not routed and has not reached sign-off. Run R77 (`runs/r77_mended_rtl_layout.rst`)
 laid out both levels from the RTL before the last two mends: its slice,
 whose RTL has not changed since, signs off (SIGNOFF PASS rsc_slice, 28
 passed, whose bench builds the top at 32 streams), and its top's base and
@@ -123,7 +125,7 @@ stands for every corner with a 10% derate (`constraints/`).
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision 2.03% on VDD and 1.44% on VSS with supply stubs between the moved pins (R75; R73 without them: 2.57% on VSS; R71 with the buffers on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R75, R73 |
 | throughput, workload run | >= 99% | 100.00% (99.89% before the mends of review rows L40 and L9) | R78 (bench) |
 | throughput, one-line reads over every stream | one beat per cycle | 0.999 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60 (0.744 and 0.662 before review row L41) | R78 (bench) |
-| throughput, one parked stream (E = 255) | one beat per cycle; two in three cycles for 64-byte reads at offset 16 | 1.00 for line-aligned 128-byte and 256-byte reads at 8 and 32 streams; 64-byte reads at offset 16 0.67 at 8 streams, **0.62 at 32** (0.40, 0.76 and 0.20 before review row L9) | R78 (bench) |
+| throughput, one parked stream (E = 255) | one beat per cycle; two in three cycles for 64-byte reads at offset 16 | 1.00 for line-aligned 128-byte and 256-byte reads at 8 and 32 streams; 64-byte reads at offset 16 0.67 at 8 streams, **0.65 at 32, below the bound** (0.40, 0.76 and 0.20 before review row L9) | R78 (bench) |
 | fetch latency | <= 7 cycles | 4 cycles | R78 (bench) |
 | head line to first beat | <= 12 cycles | 11 cycles | R78 (bench) |
 | bench runs | 12 of 12 | 12 of 12 at both levels; extra runs of both levels pass but the parked run at 32 streams (`make bench-misses`) | R78 (bench) |
@@ -231,11 +233,15 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- No layout of the top's current RTL has signed off. Run R78 lays out
-  its base from this RTL, and the closure ECO, the ECO revision, the
-  project's checks on both revisions and the top's full sign-off runs
-  follow on that base (its record gives the stages reached). R77's base
-  and closure are of the RTL before review rows L40 and L9.
+- No layout of the top's current RTL has signed off. Run R78 placed its
+  base and reached global route at WNS -45.0 ps after repair, 2,029
+  endpoints short, worst `slices_active`, with the event feedthrough into
+  the scoreboard's ready hits and the credit flag to the splitter's head
+  registers through the handover select among the worst paths; these are
+  to be mended before the base is routed. The closure ECO, the ECO
+  revision, the project's checks on both revisions and the top's full
+  sign-off runs follow on that base. R77's base and closure are of the
+  RTL before review rows L40 and L9.
 - R77's closure, before its route, left 217 pins short of their flat
   hold need at FF: 210 fabric response inputs of slices 0 and 1, which
   needed 18.9 to 30.3 ps and took the largest delay cell that the 100 ps
@@ -244,8 +250,11 @@ Each item below is also a row of `signoff/pending` or of the design review
   flat session traced the difference: the response register's clock came
   at 517.6 ps in slice 0 and 489.5 ps in slice 2 at FF on the routed tree,
   where the tree's estimate put the slices' clock pins within 5.6 ps. The
-  slices' clocks are to be balanced on routed parasitics in R78.
-- One parked stream's 64-byte reads at a byte offset of 16 reach 0.62
+  trunk's west arm and branch took about 10 fF of coupling each from the
+  spine and `scan_en`, and slice 3's leg ran on M2, which no estimate
+  sees. A trunk rebuilt in bands of rows and trimmed on the global routes
+  is in progress and not committed, so R78's tree has R77's trunk.
+- One parked stream's 64-byte reads at a byte offset of 16 reach 0.65
   beats per cycle at 32 streams with E = 255, below the 0.667 of E = 64
   (`make bench-misses`; 0.67 at 8 streams). Each parked request needs
   one read of its address entry, which loses its macro half to the
