@@ -79,10 +79,12 @@ foreach entry $::top_leaf_clocks {
     [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_span / double([$block getDefUnits])}]]
 }
 
-# Slices on a trunk of their own, balanced against the top's registers,
-# reg_clk's tree behind delay cells to clk's arrival, and the scan outlets on
-# a branch of the trunk
+# Clock gates' registers delayed to the ungated registers' mean, slices on a
+# trunk of their own, balanced against the top's registers, reg_clk's tree
+# behind delay cells to clk's arrival, and the scan outlets on a branch of
+# the trunk
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] slice_trunk.tcl]
 source $::env(TREE_SDC_FILE)
 source [file join [file dirname [info script]] register_clock_delay.tcl]
