@@ -60,42 +60,35 @@ proc top_cell_area {} {
   return $total
 }
 
-# Die width for a west column of a given width
-proc die_width_for {column slice_width} {
-  set pitch [snap [expr {$slice_width + $::top_slice_channel}] $::top_track_step]
-  return [expr {$column + $::top_slice_channel + 3 * $pitch + $slice_width + $::top_slice_channel}]
-}
+# Outline fixed at RTL freeze, in um
+set ::top_outline {489.456 222.480}
 
-# Outline from the cell area. The west column widens until the column and
-# the band north of slice 0 hold the grown cell area at the target
-# utilisation beside the table macros. The die stays 2.2 times as wide as it
-# is high, so a column wider than the slices' row allows adds a band north
-# of the slices.
+# The frozen outline. The cell area is held against what the west column
+# and the band north of the slices offer at the target utilisation beside
+# the table macros; the outline was sized by that rule at the freeze, and
+# the RTL has grown since, so the column now runs fuller than the target.
 proc size_outline {} {
   lassign [master_size rsc_slice]          slice_width slice_height
   lassign [master_size fakeregfile_128x64] table_width table_height
+  lassign $::top_outline die_width die_height
 
   set cell_area  [top_cell_area]
   set table_area [expr {2 * ($table_width + 2 * $::top_table_halo) * ($table_height + 2 * $::top_table_halo)}]
   set needed     [expr {$cell_area * $::top_cell_growth / $::top_utilisation + $table_area}]
   set slice_y    [snap $::top_south_channel $::top_track_step up]
-  set min_height [expr {$slice_y + $slice_height + $::top_north_channel}]
 
-  set column 40.0
-  while 1 {
-    set width  [die_width_for $column $slice_width]
-    set height [expr {max($width / $::top_aspect, $min_height)}]
-    set core_height [expr {$height - 2 * $::top_row_height}]
-    set band   [expr {$height - $slice_y - $slice_height - $::top_row_height}]
-    set region [expr {$column * $core_height + ($::top_slice_channel + $slice_width) * $band}]
-    if {$region >= $needed} break
-    set column [expr {$column + $::top_track_step}]
+  set pitch  [snap [expr {$slice_width + $::top_slice_channel}] $::top_track_step]
+  set column [expr {$die_width - 2 * $::top_slice_channel - 3 * $pitch - $slice_width}]
+  set core_height [expr {$die_height - 2 * $::top_row_height}]
+  set band   [expr {$die_height - $slice_y - $slice_height - $::top_row_height}]
+  set region [expr {$column * $core_height + ($::top_slice_channel + $slice_width) * $band}]
+  set grown  [expr {100.0 * $cell_area * $::top_cell_growth / ($region - $table_area)}]
+  utl::info FLW 950 [format "top cells %.0f um2 as scan flops, %.0f um2 needed with tables, %.0f um2 in the frozen outline's column of %.1f um, %.1f%% once grown" \
+    $cell_area $needed $region $column $grown]
+  if {$region < $needed} {
+    utl::warn FLW 957 [format "the frozen outline's column holds the grown cells at %.1f%%, over the %.0f%% target" \
+      $grown [expr {100.0 * $::top_utilisation}]]
   }
-
-  set die_height [snap $height $::top_row_height up]
-  set die_width  [snap [expr {$::top_aspect * $die_height}] $::top_site_width down]
-  utl::info FLW 950 [format "top cells %.0f um2 as scan flops, %.0f um2 needed with tables, column %.1f um" \
-    $cell_area $needed $column]
   return [list $die_width $die_height]
 }
 
