@@ -284,10 +284,11 @@ each finding, and rows still marked open are not fixed.
        and a stream whose head ends with its next ready keeps the stage while no
        other head is eligible, so one stream's short parked requests are cut one
        in each cycle (specification, section 4.2). With a limit of 255, 128-byte
-       and 256-byte reads reach 1.00 beat per cycle, and 64-byte reads at offset
-       16 reach 0.67 at 8 streams. Open at 32 streams, where the 64-byte reads
-       at offset 16 reach 0.65: each parked request needs one macro read, which
-       loses its half to the combiner's header read in about a third of cycles.
+       and 256-byte reads reach 1.00 beat per cycle. Open for 64-byte reads at
+       offset 16, which reach about 0.63 at 8 and at 32 streams once the
+       stream's requests park, below the two in three of a limit of 64: each
+       parked request needs one macro read, which loses its half to the
+       combiner's header read in about a third of cycles.
      - ``+test=parked`` (three request shapes at limits of 255 and 64, at 8
        and 32 streams), ``+test=workload``, the single-stream rates of
        ``+test=backpressure``, ``+test=collide`` handover sweep, the assertions

@@ -94,8 +94,11 @@ and cause. In short:
   utilisation 49.2% against the 46 to 49% window of ``check_floorplan``.
 - No layout of the top's current RTL has signed off. Run R78 lays out
   its base; its closure, ECO revision, checks and sign-offs follow.
-- One parked stream's 64-byte reads at a byte offset of 16 reach 0.65
-  beats per cycle at 32 streams with a table-entry limit of 255, below
-  the 0.667 of a limit of 64 (review row L9, ``make bench-misses``).
+- With E = 255, one stream's 64-byte reads at a byte offset of 16 reach
+  about 0.63 beats per cycle at 8 and at 32 streams once its requests
+  park, below the two in three of a limit of 64 (review row L9). The
+  bench's parked run reads 0.67 at 8 streams, in a window that ends
+  before the rate settles, and fails at 32 streams at 0.65 (``make
+  bench-misses``).
 - No clean ``make signoff`` has finished, so the release records cannot
   yet be compared with one.

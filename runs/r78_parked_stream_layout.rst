@@ -155,3 +155,34 @@ bench with the admission and parked runs; the slice's layout of R77):
    SIGNOFF PASS rsc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Power in the slice's bench rose from 58.52 to 58.78 mW (``runs/signoff.csv``).
+
+7. Settled rate of one parked stream's 64-byte reads at offset 16
+==================================================================
+
+The bench's parked run measures one 1,000-cycle window from 2,500 cycles
+after the first offer. ``python3 scripts/parked_probe.py FOLDER 3`` builds a
+copy of the bench whose window runs 6,000 cycles from the same start, cut
+into 1,000-cycle windows, for the 64-byte reads at offset 16 with E = 255
+alone (fabric latency 20, 63 credits returned 1 cycle after each request,
+MPS 256, ``+seed=22``), at 8 and at 32 streams, on the RTL of commit
+0f7b5b5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - windows 0 to 5 (beats per cycle)
+     - 6,000 cycles
+   * - 8
+     - 0.666, 0.667, 0.639, 0.623, 0.625, 0.634
+     - 0.64
+   * - 32
+     - 0.638, 0.632, 0.648, 0.635, 0.627, 0.622
+     - 0.63
+
+At 8 streams the first 2,000 cycles leave at two beats in three while the
+stream still holds buffer lines (114 lines waited to be fetched at the
+window's start, 228 at its end); the rate then settles at about 0.63, as at
+32 streams. The bench's window at 8 streams falls in the first part and
+reads 0.67, so it passes without showing the settled rate. The copy of the
+bench is written into the build folder and is not part of the bench.

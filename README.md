@@ -26,8 +26,9 @@ it has room, whatever order completions freed its halves in, one-line reads
 over every stream leave at one beat per cycle, one stream whose requests all
 park is cut at one request a cycle instead of one in five, and one assertion
 reads the right limit. The whole bench passes on that RTL at both levels,
-but for one listed miss (64-byte reads of one parked stream at a byte offset
-of 16 reach 0.65 beats per cycle at 32 streams, below the bound of 0.65 before rounding, see the open items). Run R78
+but for one listed miss (with E = 255, one stream's 64-byte reads at a byte
+offset of 16 reach about 0.63 beats per cycle at 8 and at 32 streams once its
+requests park, below the two in three of a limit of 64; see the open items). Run R78
 lays out the top from this RTL (`runs/r78_parked_stream_layout.rst`): placed
 at WNS +0.19 ps, it reads -60.8 ps after the tree and -45.0 ps on the global
 routes after repair (no overflow), too far from closure to route, so it is
@@ -125,7 +126,7 @@ stands for every corner with a 10% derate (`constraints/`).
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision 2.03% on VDD and 1.44% on VSS with supply stubs between the moved pins (R75; R73 without them: 2.57% on VSS; R71 with the buffers on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R75, R73 |
 | throughput, workload run | >= 99% | 100.00% (99.89% before the mends of review rows L40 and L9) | R78 (bench) |
 | throughput, one-line reads over every stream | one beat per cycle | 0.999 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60 (0.744 and 0.662 before review row L41) | R78 (bench) |
-| throughput, one parked stream (E = 255) | one beat per cycle; two in three cycles for 64-byte reads at offset 16 | 1.00 for line-aligned 128-byte and 256-byte reads at 8 and 32 streams; 64-byte reads at offset 16 0.67 at 8 streams, **0.65 at 32, below the bound** (0.40, 0.76 and 0.20 before review row L9) | R78 (bench) |
+| throughput, one parked stream (E = 255) | one beat per cycle; two in three cycles for 64-byte reads at offset 16 | 1.00 for line-aligned 128-byte and 256-byte reads at 8 and 32 streams; 64-byte reads at offset 16 **about 0.63 at 8 and at 32 streams once parked, below the bound**: 0.64 and 0.63 over 6,000 cycles (R78's probe); the bench's 1,000-cycle window reads 0.67 at 8 streams, where the stream still holds buffer lines, and 0.65 at 32 (0.40, 0.76 and 0.20 before review row L9) | R78 (bench, probe) |
 | fetch latency | <= 7 cycles | 4 cycles | R78 (bench) |
 | head line to first beat | <= 12 cycles | 11 cycles | R78 (bench) |
 | bench runs | 12 of 12 | 12 of 12 at both levels; extra runs of both levels pass but the parked run at 32 streams (`make bench-misses`) | R78 (bench) |
@@ -254,12 +255,19 @@ Each item below is also a row of `signoff/pending` or of the design review
   spine and `scan_en`, and slice 3's leg ran on M2, which no estimate
   sees. A trunk rebuilt in bands of rows and trimmed on the global routes
   is in progress and not committed, so R78's tree has R77's trunk.
-- One parked stream's 64-byte reads at a byte offset of 16 reach 0.65
-  beats per cycle at 32 streams with E = 255, below the 0.667 of E = 64
-  (`make bench-misses`; 0.67 at 8 streams). Each parked request needs
-  one read of its address entry, which loses its macro half to the
-  combiner's header read in about a third of cycles. A splitter that
-  follows the links ahead on its own port and reads whichever of two
+- With E = 255, one stream's 64-byte reads at a byte offset of 16 reach
+  about 0.63 beats per cycle at 8 and at 32 streams once its requests
+  park, below the two in three of a limit of 64 (review row L9). Over
+  6,000 cycles from 2,500 cycles after the first offer, at fabric latency
+  20, they leave at 0.64 at 8 streams and 0.63 at 32; at 8 streams the
+  first 2,000 of those cycles read 0.67, while the stream still holds
+  buffer lines (R78's probe, `runs/r78_parked_stream_layout.rst`). The
+  bench's parked run measures 1,000 cycles from that start, so at 8
+  streams it reads 0.67 and passes before the rate settles, and at 32
+  streams it reads 0.65 and fails (`make bench-misses`). Each parked
+  request needs one read of its address entry, which loses its macro half
+  to the combiner's header read in about a third of cycles. A splitter
+  that follows the links ahead on its own port and reads whichever of two
   known requests lies in a free half would lift it; that change has not
   been made.
 - Reservation raises (review row L38): a raise that spare lines do not
