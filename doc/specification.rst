@@ -829,6 +829,12 @@ the floorplan script.
 4. The region counted is the column (C by H) and the band above slice 0 and the
    column gap. C grows in track steps until the region holds step 2's area.
 
+The rule set the outline at RTL freeze (section 13.2), and the floorplan script
+now takes that outline, 489.456 by 222.480 um, as it stands. The top's logic has
+grown since the freeze, so its column now holds the routed cells at more than
+55%: 12,871 um2 of cells as scan flops need 29,012 um2 by step 2, and the frozen
+column of 103.5 um offers 23,561 um2, 68.2% once grown.
+
 The rule for the slice's own outline is section 13.2's. Once the slice is taller
 than the height that W / 2.2 gives, the die is set by the slices, and the column
 takes the rest of the width.

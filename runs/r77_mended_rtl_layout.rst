@@ -102,8 +102,10 @@ The first pass laid out commit 097438c's RTL, in which the scoreboard kept
 each request's first slice and line count in a store of 256 gated
 entries, read by the entry of the link read in flight. Synthesis gave
 69,368 cells, the four slices and two table macros among them (61,557 for
-R72's RTL). Placement in the frozen outline, 74% of the core's free area
-in the flow's count:
+R72's RTL). Placement in an outline that the floorplan hook sized from the
+cell area, 495.396 x 225.180 um (111,554 um2), outside the frozen outline
+of 489.456 x 222.480 um (a fault of the hook found in run R79), 74% of the
+core's free area in the flow's count:
 
 .. code-block:: text
 

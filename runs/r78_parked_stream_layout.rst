@@ -72,6 +72,12 @@ splitter from 1,420 to 1,620 um2.
 2. Synthesis to placement
 =========================
 
+The floorplan hook sized the outline from the cell area, as it had since
+run R55, and gave 506.682 x 230.310 um (116,694 um2) with a west column of
+120.8 um, outside the frozen outline of 489.456 x 222.480 um (108,300 to
+109,600 um2 in the sign-off's limits). Run R79 found this and lays the top
+out in the frozen outline; R78's figures below are of the grown outline.
+
 ``make top-place TOP_THREADS=12`` on commit 0f7b5b5 ran synthesis (3 min 53
 s), the floorplan (2 min 33 s), global placement (15 min 25 s), repair
 (16 min 7 s) and detailed placement (6 min 11 s). The first start on commit
