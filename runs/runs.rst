@@ -800,3 +800,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - bench 12 of 12 (workload 100.00%, fetch 4 cycles, head to beat 11); parked run 1.00, 1.00 and 0.67 at 8 streams, 0.65 for 64-byte reads at offset 16 at 32 streams, below the bound (make bench-misses fails); mutants of the top 2 of 2 items with the admission and parked runs as extra benches (survivors 8 and 26, both in the slice); make model and make model-faults 10 of 10; SIGNOFF PASS rsc_slice, 27 passed, on the new bench
+   * - R79
+     - rsc_top
+     - the current top RTL in the frozen outline (489.456 x 222.480 um; R77 and R78 had grown ones), event capture placed beside slice 0's pins, the tree's gates balanced; placed, two clock trees, global route started
+     - placed 0.0; first tree -143.7 after repair (gated head registers 80 to 100 ps early at SS behind the tree builder's RVT delay buffers); second tree -22.0 after setup repair, -71.3 after hold repair (session)
+     - second tree -1.04 after setup repair, -15.2 after hold repair (session)
+     - second tree: hold repair at its cap, -92.9 on one late slot gate's registers
+     - 
+     - 
+     - 
+     - 85,781 cells placed (SLVT 17.8%), 107,889 after the second tree (17,773 hold buffers); banded slice trunk in a side run: slice pins within 0.1 ps on placement estimates, not committed; CI trial on a clean clone of ca86637, 11 of 11 steps in 1,597 s at 8 threads

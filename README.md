@@ -9,13 +9,13 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top's base revision of run R77, the current RTL
-routed before its closure ECO, in the outline of the RTL freeze, 489.456 x
-222.480 um (`make floorplan-picture` on the base's final database): the
+The picture shows the top's placed base of run R79, the current RTL in
+the outline of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture
+PICTURE_ODB=build/rsc_top/results/asap7/rsc_top/base/3_place.odb`): the
 four line slices in a row, the two request table macros at the west edge,
 the top's own cells coloured by unit in the west column, and the pin
 groups on the die edges (root port and fabric pins on the south edge). The
-routed top of run R38 in the earlier outline is `runs/top_routed.png`.
+routed top of run R38 in an earlier outline is `runs/top_routed.png`.
 
 **Status.** The top's RTL changed after its last layout, for five faults
 of review rows L38 to L42 and then for two more (rows L40 and L9): a
@@ -28,15 +28,21 @@ park is cut at one request a cycle instead of one in five, and one assertion
 reads the right limit. The whole bench passes on that RTL at both levels,
 but for one listed miss (with E = 255, one stream's 64-byte reads at a byte
 offset of 16 reach about 0.63 beats per cycle at 8 and at 32 streams once its
-requests park, below the two in three of a limit of 64; see the open items). Run R78
-lays out the top from this RTL (`runs/r78_parked_stream_layout.rst`): placed
-at WNS +0.19 ps, it reads -60.8 ps after the tree and -45.0 ps on the global
-routes after repair (no overflow), too far from closure to route, so it is
-not routed and has not reached sign-off. Run R77 (`runs/r77_mended_rtl_layout.rst`)
+requests park, below the two in three of a limit of 64; see the open items). Run R79
+lays out the top from this RTL in the frozen outline
+(`runs/r79_frozen_outline_layout.rst`), which R77 and R78 had left for
+outlines that the floorplan sized from the grown cell area: placed at WNS
+0.0 ps, with the scoreboard's event capture beside slice 0's pins and the
+tree's clock gates and ungated registers balanced on both corners, it
+reads -22.0 ps after the tree's setup repair (R78: -60.8 ps) and -71.3 ps
+once the hold repair has added 17,773 buffers (a session on its tree's
+database with placement estimates). Its global route had not
+finished at the end of the session, so it is not routed and has not
+reached sign-off. Run R77 (`runs/r77_mended_rtl_layout.rst`)
 laid out both levels from the RTL before the last two mends: its slice,
 whose RTL has not changed since, signs off (SIGNOFF PASS rsc_slice, 28
 passed, whose bench builds the top at 32 streams), and its top's base and
-closure are superseded by R78. No layout of the top's current RTL has signed
+closure are superseded by R79. No layout of the top's current RTL has signed
 off. The layouts below, and every layout figure of the table of targets, are of
 the previous RTL (commit 0bcea51): both levels' base revisions and the
 fabric ECO revision signed off there in full runs and release runs. Their
@@ -137,7 +143,7 @@ stands for every corner with a 10% derate (`constraints/`).
 | control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
 | cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 82,173 after synthesis of the current RTL (68,751 before review rows L40 and L9, 61,557 before rows L38 to L42; the link flops hold 6,144 flops, of which 2,048 for row L41 and 2,048 for row L9); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R78, R72 |
-| die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um; R38's routed top is 485.30 x 220.59 um | R55 |
+| die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um, placed with the current RTL, whose cells fill the column at 68.2% once grown against the 55% it was sized for; R77 and R78 were laid out in outlines the floorplan sized from the cell area, 495.396 x 225.180 and 506.682 x 230.310 um, outside the target | R79, R55 |
 | power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
 
@@ -234,15 +240,20 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- No layout of the top's current RTL has signed off. Run R78 placed its
-  base and reached global route at WNS -45.0 ps after repair, 2,029
-  endpoints short, worst `slices_active`, with the event feedthrough into
-  the scoreboard's ready hits and the credit flag to the splitter's head
-  registers through the handover select among the worst paths; these are
-  to be mended before the base is routed. The closure ECO, the ECO
+- No layout of the top's current RTL has signed off. Run R79 placed its
+  base in the frozen outline, where the grown RTL fills the west column
+  at 68.2% once grown (sized for 55%), and built its tree: -22.0 ps after
+  setup repair, then -71.3 ps and TNS -15.2 ns once the hold repair added
+  17,773 buffers (11,802 on scan inputs) and stopped at its cap with
+  -92.9 ps left on the registers of one slot gate
+  (`g_bus[1].g_slot[1]`) that come 175 ps late at SS. The worst setup
+  paths run from those registers to `rp_cpl_data`, from the splitter's
+  admission stream to the table's admission flags, and from slice 3's
+  events to the scoreboard's ready hits (-52.6 ps). Its global route was
+  under way at the end of the session. The closure ECO, the ECO
   revision, the project's checks on both revisions and the top's full
-  sign-off runs follow on that base. R77's base and closure are of the
-  RTL before review rows L40 and L9.
+  sign-off runs follow on a routed base. R77's base and closure are of
+  the RTL before review rows L40 and L9, in a grown outline.
 - R77's closure, before its route, left 217 pins short of their flat
   hold need at FF: 210 fabric response inputs of slices 0 and 1, which
   needed 18.9 to 30.3 ps and took the largest delay cell that the 100 ps
@@ -254,7 +265,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   trunk's west arm and branch took about 10 fF of coupling each from the
   spine and `scan_en`, and slice 3's leg ran on M2, which no estimate
   sees. A trunk rebuilt in bands of rows and trimmed on the global routes
-  is in progress and not committed, so R78's tree has R77's trunk.
+  put the four slice pins within 0.1 ps on placement estimates in a side
+  run of R79, with bands 1 um apart in the frozen outline's 6.3 um north
+  channel; it is not committed, so R79's tree has R77's trunk.
 - With E = 255, one stream's 64-byte reads at a byte offset of 16 reach
   about 0.63 beats per cycle at 8 and at 32 streams once its requests
   park, below the two in three of a limit of 64 (review row L9). Over
@@ -280,8 +293,9 @@ Each item below is also a row of `signoff/pending` or of the design review
 - The first slice and line count that each link carries for review row
   L41, and the address entry and second read port for row L9, add 4,096
   flops and a read multiplexer to the request table's link flops; the
-  top's own logic rose from 61,557 to 82,173 cells after synthesis, in the
-  frozen outline.
+  top's own logic rose from 61,557 to 82,173 cells after synthesis, and
+  fills the frozen outline's west column at 68.2% once grown, against the
+  55% it was sized for (R79).
 - Flat hold across the levels (R72, `make check-flat-timing`): -0.3 ps at
   FF in func on one completion combiner register
   (`g_bus[1].g_slot[1].data_q[308]`), fed straight from slice 0's line
