@@ -16,7 +16,7 @@ and were not measured again on R72. Figures not measured again since name
 runs R38 (top) and R37 (slice), in the earlier outline where so marked.
 These layouts are of the RTL before the mends of review rows L38 to L42,
 L40 and L9, which change no port, pin or mode, and the layout of the
-current RTL (run R78) has not signed off.
+current RTL (run R79, in the frozen outline) has not signed off.
 What signs off and what stays
 open is listed in the repository's README.
 
