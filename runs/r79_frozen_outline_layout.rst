@@ -251,8 +251,19 @@ That trunk and its trim on the global routes are not committed.
 8. Open
 =======
 
-- Global route of the second tree was started and had not finished when
-  this record was written; the base is not routed.
+- Global route of the second tree had not finished when this record was
+  written. It ran 30 extra iterations against overflow, dropped the
+  non-default rule of a link clock net (GRT-0273) and began a second
+  round, and so did the side run's: the frozen column at 68% is
+  congested. The base is not routed.
+
+::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 29/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_request_table\/g_link\[117\].link_clock
+   [INFO GRT-0102] Start extra iteration 1/30
+
 - The scan hold buffers (11,802) and the stock hold repair's cap: the
   shift paths between registers of differently balanced trees need a
   look before the next tree.

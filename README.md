@@ -249,8 +249,9 @@ Each item below is also a row of `signoff/pending` or of the design review
   (`g_bus[1].g_slot[1]`) that come 175 ps late at SS. The worst setup
   paths run from those registers to `rp_cpl_data`, from the splitter's
   admission stream to the table's admission flags, and from slice 3's
-  events to the scoreboard's ready hits (-52.6 ps). Its global route was
-  under way at the end of the session. The closure ECO, the ECO
+  events to the scoreboard's ready hits (-52.6 ps). Its global route ran
+  30 extra iterations against overflow and began a second round at the
+  end of the session: the column at 68% is congested. The closure ECO, the ECO
   revision, the project's checks on both revisions and the top's full
   sign-off runs follow on a routed base. R77's base and closure are of
   the RTL before review rows L40 and L9, in a grown outline.
