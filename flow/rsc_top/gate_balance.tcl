@@ -15,11 +15,14 @@
 # its command registers at 770 ps. The credit pool's flags, on the ungated
 # tree, feed the head registers through the cut and the handover select, and
 # 1,154 endpoints missed setup after the tree's repair, by up to 60.8 ps.
-# The target is the later of the ungated registers' mean and the mean of
-# all gated registers. Delay cells ahead of the ungated tree's root, and
-# between each early gate's clock pin and its tree net, bring each group's
-# mean to the target. Gates whose registers come later keep their tree. This runs before the slice trunk is balanced, which
-# measures the slices' offsets against the mean that results.
+# The target is the latest group's mean. On R79's second tree the target
+# was the mean of all gated registers, and the twelve combiner slots' 6,156
+# registers, on gates with three levels below them, stayed 25 to 32 ps after
+# it while most link gates sat on it. Delay cells ahead of the ungated
+# tree's root, and between each early gate's clock pin and its tree net,
+# bring each group's mean to the target. This runs before the slice trunk is
+# balanced, which measures the slices' offsets against the mean that
+# results.
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_delay.tcl]
 
@@ -178,6 +181,105 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1260 "$removed delay buffers of the tree builder removed"
 
+
+# Clock gates hung on a far leaf. On R79's second tree the tree builder put
+# the gate of one combiner slot, at (96.2, 172.0) um, on a leaf in the south
+# channel at (198.0, 9.7) um beside three link gates; the wire repair put two
+# buffers on the 190 um between, and the slot's 513 registers came 164 ps
+# after the other slots' at SS. A gate whose tree buffer lies farther than
+# the reach below moves to the nearest leaf that drives other gates, and
+# the wire buffers left without a load come out.
+set ::gate_leaf_reach 40.0
+
+proc gate_balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The wire repair's buffers on a clock net (wireN, max_lengthN)
+proc gate_balance_is_wire_buffer {inst} {
+  return [regexp {(^|/)(wire|max_length)\d+$} [$inst getName]]
+}
+
+proc gate_balance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc gate_balance_retap {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set reach [expr {$::gate_leaf_reach * $dbu}]
+
+  # Leaves of the gates' tree: tree builder buffers that drive a gate
+  set leaves {}
+  set gates  {}
+  foreach inst [$block getInsts] {
+    if {![gate_balance_is_gate $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} continue
+    lappend gates $inst
+    set driver [gate_balance_driver [$clock getNet]]
+    if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+      dict set leaves [[$clock getNet] getName] [gate_balance_centre $driver]
+    }
+  }
+
+  set moved 0
+  set removed 0
+  set farthest 0.0
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set net   [$clock getNet]
+    set driver [gate_balance_driver $net]
+    for {set depth 0} {$depth < 8 && $driver ne "NULL" && [gate_balance_is_wire_buffer $driver]} {incr depth} {
+      set driver [gate_balance_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "NULL"} continue
+    lassign [gate_balance_centre $gate]   gate_x gate_y
+    lassign [gate_balance_centre $driver] x y
+    set span [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$span <= $reach} continue
+
+    set best_net  ""
+    set best_span 0
+    dict for {leaf centre} $leaves {
+      if {$leaf eq [$net getName]} continue
+      lassign $centre x y
+      set leaf_span [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best_net eq "" || $leaf_span < $best_span} {
+        set best_net  $leaf
+        set best_span $leaf_span
+      }
+    }
+    if {$best_net eq "" || $best_span >= $span} continue
+    $clock disconnect
+    $clock connect [$block findNet $best_net]
+    incr moved
+    set farthest [expr {max($farthest, $span / double($dbu))}]
+    utl::info FLW 1262 [format "%s moved from a tree buffer %.1f um away to %s, %.1f um away" \
+      [$gate getName] [expr {$span / double($dbu)}] $best_net [expr {$best_span / double($dbu)}]]
+
+    # Wire buffers that now drive nothing
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set buffer [gate_balance_driver $net]
+      if {$buffer eq "NULL" || ![gate_balance_is_wire_buffer $buffer]} break
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  utl::info FLW 1261 [format "%d clock gates moved to a nearer leaf (the farthest was %.1f um from its tree buffer), %d wire buffers removed" \
+    $moved $farthest $removed]
+}
+gate_balance_retap
+
 set block [ord::get_db_block]
 lassign [gate_balance_means] means counts
 set gated_sum   0.0
@@ -187,10 +289,19 @@ dict for {key count} $counts {
   set gated_sum [expr {$gated_sum + $count * [gate_balance_level $means $key]}]
   incr gated_count $count
 }
+# The target is the latest group's level, since cells only delay a group
 set ::gate_balance_target [gate_balance_level $means ""]
-if {$gated_count > 0} {
-  set ::gate_balance_target [expr {max($::gate_balance_target, $gated_sum / $gated_count)}]
+set latest "the ungated registers"
+dict for {key count} $counts {
+  if {$key eq ""} continue
+  set level [gate_balance_level $means $key]
+  if {$level > $::gate_balance_target} {
+    set ::gate_balance_target $level
+    set latest $key
+  }
 }
+utl::info FLW 1263 [format "target %.1f ps set by %s; gated registers' mean %.1f ps" \
+  $::gate_balance_target $latest [expr {$gated_count > 0 ? $gated_sum / $gated_count : 0.0}]]
 utl::info FLW 1256 [format "%d clock gates; %d ungated registers at %.1f ps at SS and %.1f at FF; target %.1f ps, the mean of both corners" \
   [expr {[dict size $counts] - 1}] [dict get $counts ""] [dict get $means "" slow] [dict get $means "" fast] \
   $::gate_balance_target]
@@ -213,7 +324,7 @@ for {set round 0} {$round < 10 && [dict size $wanted] > 0} {incr round} {
       gate_balance_delay $key
     }
   }
-  if {$::gate_delay_count > 2000} {
+  if {$::gate_delay_count > 4000} {
     utl::error FLW 1257 "$::gate_delay_count gate delay cells needed"
   }
   lassign [gate_balance_means] means counts
