@@ -763,7 +763,9 @@ entering each slice on its west edge and leaving on its east edge. Each slice en
 its chains with a lockup latch. The chains are stitched by the flow.
 
 Each chain in the top runs from its ``scan_in`` pin through a band of the
-``clk`` registers, a lockup latch on ``clk``, the ``reg_clk`` registers of the
+``clk`` registers, stitched by location after placement and ordered again
+once the clock tree is built so that the registers on one clock leaf follow
+each other, a lockup latch on ``clk``, the ``reg_clk`` registers of the
 register port, and a lockup latch on the clock of its last register, beside
 that register, into slice 0. After slice 3 each chain passes a rising-edge
 register on ``clk`` in the east channel before its ``scan_out`` pin, which adds

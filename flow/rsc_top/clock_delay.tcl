@@ -38,3 +38,19 @@ proc root_delay_cell {master name x y root loads} {
   [$inst findITerm Y] connect $output
   return $inst
 }
+
+# Buffers whose instance name matches the pattern, removed from the net
+# upwards while each drives nothing else; returns how many came out
+proc remove_idle_repeaters {net pattern} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] || ![regexp $pattern [$buffer getName]]} break
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}

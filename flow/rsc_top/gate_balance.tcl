@@ -265,15 +265,7 @@ proc gate_balance_retap {} {
       [$gate getName] [expr {$span / double($dbu)}] $best_net [expr {$best_span / double($dbu)}]]
 
     # Wire buffers that now drive nothing
-    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set buffer [gate_balance_driver $net]
-      if {$buffer eq "NULL" || ![gate_balance_is_wire_buffer $buffer]} break
-      set input [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      incr removed
-      set net $input
-    }
+    incr removed [remove_idle_repeaters $net {(^|/)(wire|max_length)\d+$}]
   }
   utl::info FLW 1261 [format "%d clock gates moved to a nearer leaf (the farthest was %.1f um from its tree buffer), %d wire buffers removed" \
     $moved $farthest $removed]

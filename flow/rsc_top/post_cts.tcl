@@ -90,6 +90,10 @@ source $::env(TREE_SDC_FILE)
 source [file join [file dirname [info script]] register_clock_delay.tcl]
 source [file join [file dirname [info script]] outlet_clock.tcl]
 
+# Each chain's top part in the order of the clock leaves, now that they are
+# known (scan_reorder.tcl)
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port delays count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before timing repair.
 source $::env(TREE_SDC_FILE)

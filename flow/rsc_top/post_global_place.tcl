@@ -3,20 +3,20 @@
 # cells
 # ============================================================================
 
-# The south channel's placement blockage (post_pdn.tcl) comes out before the
-# port buffers are placed
+# The channels' placement blockages (post_pdn.tcl) come out before the port
+# buffers are placed
 set removed 0
 set channel_west [[[[ord::get_db_block] findInst u_slice0] getBBox] xMin]
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getInstance] ne "NULL"} continue
   set box [$blockage getBBox]
-  if {[$box yMin] == 0 && [$box xMin] < $channel_west && [$box xMax] > $channel_west} {
+  if {[$box xMin] < $channel_west && [$box xMax] > $channel_west} {
     odb::dbBlockage_destroy $blockage
     incr removed
   }
 }
-if {$removed != 1} {
-  utl::error FLW 1265 "expected one south channel blockage, found $removed"
+if {$removed != 2} {
+  utl::error FLW 1265 "expected the two channel blockages, found $removed"
 }
 
 source [file join [file dirname [info script]] reset_place.tcl]
