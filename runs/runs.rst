@@ -810,3 +810,23 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 85,781 cells placed (SLVT 17.8%), 107,889 after the second tree (17,773 hold buffers); banded slice trunk in a side run: slice pins within 0.1 ps on placement estimates, not committed; CI trial on a clean clone of ca86637, 11 of 11 steps in 1,597 s at 8 threads
+   * - R80
+     - rsc_top
+     - the south channel held for global placement, far clock gates moved to a near leaf, gate groups at the latest group's level; placed, clock tree, global route with overflow
+     - placed -15.7; after the tree -53.6 after setup repair, -75.3 after hold repair (session)
+     - after the tree -39.9 (session)
+     - stock hold repair met its 4 ps margin with 1,532 buffers
+     - 7,846 (6,924 on M6), 821 of 875 gcells over slice 0
+     - 
+     - 
+     - 86,159 cells placed (SLVT 17.6%), 110,355 after the tree (16,243 scan hold buffers); 973 combiner cells placed in the north channel
+   * - R81
+     - rsc_top
+     - both channels east of the column held for global placement; placed, stopped
+     - placed -355.6 on 3,511 endpoints (the fab_active gate in the east channel, the core reset from the column's north-east corner)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 86,063 cells placed

@@ -3,8 +3,8 @@
 # cells
 # ============================================================================
 
-# The channels' placement blockages (post_pdn.tcl) come out before the port
-# buffers are placed
+# The placement blockage east of the column (post_pdn.tcl) comes out before
+# the port buffers are placed
 set removed 0
 set channel_west [[[[ord::get_db_block] findInst u_slice0] getBBox] xMin]
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -15,8 +15,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     incr removed
   }
 }
-if {$removed != 2} {
-  utl::error FLW 1265 "expected the two channel blockages, found $removed"
+if {$removed != 1} {
+  utl::error FLW 1265 "expected one placement blockage east of the column, found $removed"
 }
 
 source [file join [file dirname [info script]] reset_place.tcl]

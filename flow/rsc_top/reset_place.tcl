@@ -181,5 +181,10 @@ proc place_at_loads {pattern label {follow 0} {mode loads}} {
     $moved $label [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $where]
 }
 
-place_at_loads u_reset_control/* "reset control"
+# The reset control goes to the centre of the loads reached through
+# inverters and buffers: after global placement its first loads are the
+# placer's timing buffers, which the repair removes, and on run R81 their
+# centre put it at the column's north-east corner (98.2, 191.4 um), where
+# the core reset missed setup by up to 155 ps at placement.
+place_at_loads u_reset_control/* "reset control" 1
 place_at_loads {slices_active$*} "slices_active register" 1 driver
