@@ -830,3 +830,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 86,063 cells placed
+   * - R82
+     - rsc_top
+     - the whole die east of the column held for global placement, the reset control at the centre of its real loads, scan chains ordered by clock leaf after the tree; placed, clock tree, global route with overflow
+     - placed -101.9 on 3 endpoints (slices_active); after the tree -129.0 (session)
+     - placed -0.10; after the tree -58.6 (session)
+     - stock hold repair met its 4 ps margin with 1,373 buffers
+     - 18,712 (10,059 on M2, 7,004 on M6), 10,181 of 10,380 gcells over slice 0 on the fabric response nets
+     - 
+     - 
+     - 85,681 cells placed (SLVT 17.4%), 93,294 after the tree (1,093 scan hold buffers); CI trial on a clean clone of 440b06d, 11 of 11 steps in 2,517 s at 6 threads

@@ -9,13 +9,14 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top's placed base of run R79, the current RTL in
+The picture shows the top's placed base of run R82, the current RTL in
 the outline of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture
 PICTURE_ODB=build/rsc_top/results/asap7/rsc_top/base/3_place.odb`): the
 four line slices in a row, the two request table macros at the west edge,
-the top's own cells coloured by unit in the west column, and the pin
-groups on the die edges (root port and fabric pins on the south edge). The
-routed top of run R38 in an earlier outline is `runs/top_routed.png`.
+the top's own cells coloured by unit in the west column, which global
+placement may not leave, and the pin groups on the die edges (root port
+and fabric pins on the south edge). The routed top of run R38 in an
+earlier outline is `runs/top_routed.png`.
 
 **Status.** The top's RTL changed after its last layout, for five faults
 of review rows L38 to L42 and then for two more (rows L40 and L9): a
