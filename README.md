@@ -29,17 +29,14 @@ park is cut at one request a cycle instead of one in five, and one assertion
 reads the right limit. The whole bench passes on that RTL at both levels,
 but for one listed miss (with E = 255, one stream's 64-byte reads at a byte
 offset of 16 reach about 0.63 beats per cycle at 8 and at 32 streams once its
-requests park, below the two in three of a limit of 64; see the open items). Run R79
-lays out the top from this RTL in the frozen outline
-(`runs/r79_frozen_outline_layout.rst`), which R77 and R78 had left for
-outlines that the floorplan sized from the grown cell area: placed at WNS
-0.0 ps, with the scoreboard's event capture beside slice 0's pins and the
-tree's clock gates and ungated registers balanced on both corners, it
-reads -22.0 ps after the tree's setup repair (R78: -60.8 ps) and -71.3 ps
-once the hold repair has added 17,773 buffers (a session on its tree's
-database with placement estimates). Its global route had not
-finished at the end of the session, so it is not routed and has not
-reached sign-off. Run R77 (`runs/r77_mended_rtl_layout.rst`)
+requests park, below the two in three of a limit of 64; see the open items). Runs R79 to R82 lay out the top from this RTL in the frozen outline
+(records in `runs/`). The latest, R82, holds global placement to the west
+column, balances the tree's clock gates to the latest group and orders the
+scan chains by clock leaf after the tree: placed at -101.9 ps on 3
+endpoints, -129.0 ps and TNS -58.6 ns after the tree (a session with
+placement estimates), 93,294 cells; its global route overflows (18,712,
+nearly all over slice 0 on the fabric response nets), so it is not routed
+and has not reached sign-off. Run R77 (`runs/r77_mended_rtl_layout.rst`)
 laid out both levels from the RTL before the last two mends: its slice,
 whose RTL has not changed since, signs off (SIGNOFF PASS rsc_slice, 28
 passed, whose bench builds the top at 32 streams), and its top's base and
@@ -241,21 +238,16 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- No layout of the top's current RTL has signed off. Run R79 placed its
-  base in the frozen outline, where the grown RTL fills the west column
-  at 68.2% once grown (sized for 55%), and built its tree: -22.0 ps after
-  setup repair, then -71.3 ps and TNS -15.2 ns once the hold repair added
-  17,773 buffers (11,802 on scan inputs) and stopped at its cap with
-  -92.9 ps left on the registers of one slot gate
-  (`g_bus[1].g_slot[1]`) that come 175 ps late at SS. The worst setup
-  paths run from those registers to `rp_cpl_data`, from the splitter's
-  admission stream to the table's admission flags, and from slice 3's
-  events to the scoreboard's ready hits (-52.6 ps). Its global route ran
-  30 extra iterations against overflow and began a second round at the
-  end of the session: the column at 68% is congested. The closure ECO, the ECO
-  revision, the project's checks on both revisions and the top's full
-  sign-off runs follow on a routed base. R77's base and closure are of
-  the RTL before review rows L40 and L9, in a grown outline.
+- No layout of the top's current RTL has signed off. Run R82
+  (`runs/r82_column_only_placement.rst`) placed its base in the frozen
+  outline, where the grown RTL fills the west column at 61.1% at global
+  placement, and built its tree: -129.0 ps and TNS -58.6 ns after the
+  tree's repairs (the worst path `slices_active`, then the credit pool's
+  `below` flags into the splitter's head registers at -80.0 ps on 1,036
+  endpoints). Its global route overflows by 18,712, in gcells over slice
+  0 on the fabric response nets, whose cause is not yet traced. The
+  closure ECO, the ECO revision, the project's checks on both revisions
+  and the top's full sign-off runs follow on a routed base.
 - R77's closure, before its route, left 217 pins short of their flat
   hold need at FF: 210 fabric response inputs of slices 0 and 1, which
   needed 18.9 to 30.3 ps and took the largest delay cell that the 100 ps
