@@ -27,9 +27,10 @@ source [file join [file dirname [info script]] pins.tcl]
 # that ANDs the slices' fab_active outputs and buffers of the core reset in
 # the east channel, 380 um from the column, and placement ended at -355.8
 # ps. The whole die east of the column is blocked for global placement;
-# post_global_place.tcl removes the blockage before the port buffers are
-# placed. It is drawn after the tap cells and the grid, which it would
-# otherwise keep out of those rows.
+# post_global_place.tcl removes the blockage and moves the port buffers,
+# which the stock stage inserts before it places, above their pins
+# (port_place.tcl). It is drawn after the tap cells and the grid, which it
+# would otherwise keep out of those rows.
 set geometry [top_geometry]
 dict with geometry {}
 set block [ord::get_db_block]
