@@ -128,6 +128,8 @@ export TNS_END_PERCENT        ?= 20
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_HOOKS)/post_global_place.tcl
+# x in um of the register slices_active and its gate (reset_place.tcl)
+export TOP_SLICES_ACTIVE_X    ?= 150
 export POST_RESIZE_TCL         = $(TOP_HOOKS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL   = $(COMMON_HOOKS)/place_finish.tcl
 

@@ -74,7 +74,7 @@ proc reset_place_driver {iterm} {
 # mode loads: the cells go to the centre of their loads; mode driver: the
 # register goes beside the gate that drives its D input, and the repeaters
 # on both sides of it go with it
-proc place_at_loads {pattern label {follow 0} {mode loads}} {
+proc place_at_loads {pattern label {follow 0} {mode loads} {gate_x ""}} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
 
@@ -152,6 +152,13 @@ proc place_at_loads {pattern label {follow 0} {mode loads}} {
     set x [[$gate getBBox] xMin]
     set y [[$gate getBBox] yMin]
     set where "beside [$gate getName]"
+    if {$gate_x ne ""} {
+      # The gate goes with them, to the given x at its own height, which
+      # may lie east of the column
+      set x [expr {round($gate_x * $dbu)}]
+      $gate setLocation $x $y
+      set where "with [$gate getName]"
+    }
   }
 
   # Held west of slice 0, with the channel and 5 um to spare
@@ -167,7 +174,7 @@ proc place_at_loads {pattern label {follow 0} {mode loads}} {
     utl::error FLW 984 "no slice placed"
   }
   set limit [expr {$west_edge - int(($::top_slice_channel + 5.0) * $dbu)}]
-  if {$x > $limit} {
+  if {$x > $limit && $gate_x eq ""} {
     set x $limit
   }
 
@@ -187,4 +194,118 @@ proc place_at_loads {pattern label {follow 0} {mode loads}} {
 # centre put it at the column's north-east corner (98.2, 191.4 um), where
 # the core reset missed setup by up to 155 ps at placement.
 place_at_loads u_reset_control/* "reset control" 1
-place_at_loads {slices_active$*} "slices_active register" 1 driver
+
+# The core synchronizer's output is port_enable, which reaches each slice's
+# pin at the middle of its north edge and comes back as the slice's
+# fab_active from its south-east corner to the gate that ANDs the four for
+# slices_active. From the reset control's place, that path through slice 3
+# reached slices_active 1,035.9 ps into the cycle at placement and 1,110.8
+# ps on the global routes, 430.8 ps of it to slice 3's pin (run R83's
+# first placement, the register beside that gate at (55.3, 12.7) um). The synchronizer, both stages and its test mode select, goes
+# to the column's north-east corner, level with the slices' north edges,
+# as far east as the column's cells may go; its other loads, the reset
+# pipeline, the register port and the root port gates, have the rest of
+# the cycle.
+proc place_group {pattern label x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved
+  }
+  if {$moved == 0} {
+    utl::error FLW 1273 "no $label cells found"
+  }
+  utl::info FLW 1274 [format "%d %s cells moved to %.1f, %.1f um" $moved $label $x $y]
+}
+# Buffers that the timing-driven global placement put on a moved cell's
+# nets stay where it put them, and a first trial of these moves ran the
+# paths out to them and back (-165.3 ps where -99.2 had been). They come
+# out, for the repair after this stage to buffer the nets again: every
+# buffer downstream of the given output pins, and the chains of single-load
+# buffers upstream of the given input pins. Port buffers stay.
+proc strip_buffer {inst} {
+  return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(input|output)\d+$} [$inst getName]]}]
+}
+proc strip_buffers {outputs inputs label} {
+  set found [dict create]
+  set front $outputs
+  while {[llength $front]} {
+    set next {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {![strip_buffer $inst] || [dict exists $found [$inst getName]]} continue
+        dict set found [$inst getName] 1
+        lappend next [$inst findITerm Y]
+      }
+    }
+    set front $next
+  }
+  foreach iterm $inputs {
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![strip_buffer $driver]} break
+      dict set found [$driver getName] 1
+      set iterm [$driver findITerm A]
+    }
+  }
+  set names [dict keys $found]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 1275 "[llength $names] placement buffers removed from the $label's nets"
+}
+
+set synchronizer_out {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_reset_control/u_core_synchronizer/* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend synchronizer_out $iterm
+    }
+  }
+}
+strip_buffers $synchronizer_out {} "core synchronizer"
+
+set geometry [top_geometry]
+place_group u_reset_control/u_core_synchronizer/* "core synchronizer" \
+  [expr {[lindex [dict get $geometry slice_x] 0] - $::top_slice_channel - 5.0}] \
+  [expr {[dict get $geometry slice_y] + [dict get $geometry slice_height] - 2.0}]
+
+# The register slices_active and the gate that drives it go to
+# TOP_SLICES_ACTIVE_X in the south, between the slices' fab_active pins and
+# the splitter's port gate, which its output reached with 113.1 ps to spare
+# from the column's south-west corner (R83's first placement). With the
+# synchronizer moved, at x 94.5 um its input kept 11.9 ps and its output
+# 130.5 ps after placement; at 150 um, under slice 0, 76.3 and 51.2 ps
+# (R83's placement trials), which leaves both sides room for the global
+# routes.
+# The buffers between the slices' fab_active pins and that gate come out
+set gate_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {slices_active$*} [$inst getName]]} continue
+  lassign [reset_place_driver [$inst findITerm D]] gate repeaters
+  if {$gate ne {}} {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend gate_inputs $iterm
+      }
+    }
+  }
+}
+strip_buffers {} $gate_inputs "slices_active gate"
+place_at_loads {slices_active$*} "slices_active register" 1 driver $::env(TOP_SLICES_ACTIVE_X)
