@@ -155,6 +155,7 @@ export TOP_SCAN_PORT_HOLD_MARGIN ?= 40
 # The stock repair after global routing repairs hold as well and took 12 s
 # an iteration (run R28). The hook repairs setup alone on the global routes.
 export SKIP_INCREMENTAL_REPAIR ?= 1
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_HOOKS)/clock_repeaters.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/grt_repair.tcl
 export TOP_GRT_REPAIR         ?= 1
 # Setup came out 10 to 14 ps worse after detailed routing than on the global
