@@ -5,16 +5,17 @@
 # A register whose clock pin lies more than 60 um from the leaf buffer of
 # the register tree that drives it (clkbuf_leaf_*) gets a repeater of that
 # buffer's master halfway, which drives its pin alone. Placement puts
-# slices_active under slice 0 (reset_place.tcl), and R83's tree hung it on a leaf in the channel west
-# of slice 0, 84 um away, with an event register 46 um north and a dummy
-# load: before repair its clock came with a slew that gave 377 ps from
-# clock to output at SS. The closure's own step of this kind
-# (eco_closure.tcl) takes only registers alone on their net. The gated
+# slices_active under slice 0 (reset_place.tcl), and R83's tree hung it on a
+# leaf in the channel west of slice 0, 84 um away, with an event register 46
+# um north and a dummy load: before repair its clock came with a slew that
+# gave 377 ps from clock to output at SS. The closure's own step of this
+# kind (eco_closure.tcl) takes only registers alone on their net. The gated
 # subtrees' own buffers are left as the tree builder made them: on R83's
-# tree 35 registers of the combiner's runs and the splitter's admission
-# lay 60 to 86 um from theirs, inside their balanced groups, and 6 scan
-# outlets as far from the outlet branch's driver, which outlet_clock.tcl
-# balances. This runs before the global route, so the new nets are routed with the rest.
+# tree 35 registers of the combiner's runs and the splitter's admission lay
+# 60 to 86 um from theirs, inside their balanced groups, and 6 scan outlets
+# as far from the outlet branch's driver, which outlet_clock.tcl balances.
+# This runs before the global route, so the new nets are routed with the
+# rest.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set reach [expr {60 * $dbu}]
