@@ -8,9 +8,12 @@ x8 root port, and what stays open. It is a candidate, not a release. The
 top's RTL changed after the layouts of section 2 for the faults of review
 rows L38 to L42, L40 and L9, and no layout of the top's current RTL has
 signed off: run R77 laid both levels out from an empty build before the
-last two mends, and its slice, whose RTL has not changed since, signs off.
-Run R79 lays out the top from the current RTL in the frozen outline, which
-R77 and R78 had left for grown ones. The release bar also asks for
+last two mends, and the slice, whose RTL has not changed since, signs off
+again in run R83's rebuild. Run R83 lays out the top from the current RTL
+in the frozen outline, which R77 and R78 had left for grown ones; its
+global route has no overflow and its detailed route had not ended when
+this was written. The last finished layout of both levels and its ECO revision, those of
+section 2, is of commit 0bcea51. The release bar also asks for
 one ``make signoff`` from a clean checkout whose verdicts and figures match
 the records, and that run has not finished (its stages take about 11 hours
 on the build machine, more than one working session). The figures below
@@ -93,10 +96,13 @@ and cause. In short:
   combiner register (R72).
 - The slice's routed utilisation is 54.01% against 54%, and its placed
   utilisation 49.2% against the 46 to 49% window of ``check_floorplan``.
-- No layout of the top's current RTL has signed off. Run R79 placed its
-  base in the frozen outline and built its tree (-22.0 ps after setup
-  repair, -71.3 ps once 17,773 hold buffers were added); its route,
-  closure, ECO revision, checks and sign-offs follow.
+- No layout of the top's current RTL has signed off. Run R83 placed its
+  base in the frozen outline, built its tree and routed it globally with
+  no overflow; its detailed route had not ended when
+  this was written, and its closure ECO, fabric ECO revision, the
+  project's checks on both revisions and the top's sign-offs follow. The
+  last finished layout of both levels and its ECO revision is of commit
+  0bcea51.
 - With E = 255, one stream's 64-byte reads at a byte offset of 16 reach
   about 0.63 beats per cycle at 8 and at 32 streams once its requests
   park, below the two in three of a limit of 64 (review row L9). The

@@ -840,3 +840,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 
      - 
      - 85,681 cells placed (SLVT 17.4%), 93,294 after the tree (1,093 scan hold buffers); CI trial on a clean clone of 440b06d, 11 of 11 steps in 2,517 s at 6 threads
+   * - R83
+     - rsc_slice, rsc_top
+     - both levels from an empty build; slice to GDS and views, full sign-off; top with the port buffers above their pins, the core synchronizer and slices_active moved, a repeater for a register far from its tree leaf; placed, clock tree, global route, detailed route started (not ended when recorded)
+     - placed +0.11; after the tree -57.1 after setup repair, -87.4 in a session; global routes -75.6 before repair
+     - after the tree -23.4 (session); global routes -29.6
+     - stock hold repair met its 4 ps margin with 1,496 buffers
+     - 0
+     - 37,904 after the first iteration
+     - 
+     - slice SIGNOFF PASS, 27 passed, figures equal to the earlier record's; top 85,686 cells placed (SLVT 17.0%), 93,651 after the tree (1,110 scan hold buffers); CI trial on a clean clone of 305e8fc, 11 of 11 steps in 4,846 s at 4 threads beside the detailed route

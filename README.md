@@ -9,46 +9,51 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top's placed base of run R82, the current RTL in
+The picture shows the top's placed base of run R83, the current RTL in
 the outline of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture
 PICTURE_ODB=build/rsc_top/results/asap7/rsc_top/base/3_place.odb`): the
 four line slices in a row, the two request table macros at the west edge,
 the top's own cells coloured by unit in the west column, which global
-placement may not leave, and the pin groups on the die edges (root port
-and fabric pins on the south edge). The routed top of run R38 in an
-earlier outline is `runs/top_routed.png`.
+placement may not leave, the port buffers above their pins in the south
+channel, and the pin groups on the die edges (root port and fabric pins on
+the south edge). The routed top of run R38 in an earlier outline is
+`runs/top_routed.png`.
 
-**Status.** The top's RTL changed after its last layout, for five faults
-of review rows L38 to L42 and then for two more (rows L40 and L9): a
-reservation raise no longer takes lines that back other streams' shares, a
-register port reset during a reservation write no longer hands that write's
-acknowledge to the next access, the request table admits a request whenever
-it has room, whatever order completions freed its halves in, one-line reads
-over every stream leave at one beat per cycle, one stream whose requests all
-park is cut at one request a cycle instead of one in five, and one assertion
-reads the right limit. The whole bench passes on that RTL at both levels,
-but for one listed miss (with E = 255, one stream's 64-byte reads at a byte
-offset of 16 reach about 0.63 beats per cycle at 8 and at 32 streams once its
-requests park, below the two in three of a limit of 64; see the open items). Runs R79 to R82 lay out the top from this RTL in the frozen outline
-(records in `runs/`). The latest, R82, holds global placement to the west
-column, balances the tree's clock gates to the latest group and orders the
-scan chains by clock leaf after the tree: placed at -101.9 ps on 3
-endpoints, -129.0 ps and TNS -58.6 ns after the tree (a session with
-placement estimates), 93,294 cells; its global route overflows (18,712,
-nearly all over slice 0 on the fabric response nets), so it is not routed
-and has not reached sign-off. Run R77 (`runs/r77_mended_rtl_layout.rst`)
-laid out both levels from the RTL before the last two mends: its slice,
-whose RTL has not changed since, signs off (SIGNOFF PASS rsc_slice, 28
-passed, whose bench builds the top at 32 streams), and its top's base and
-closure are superseded by R79. No layout of the top's current RTL has signed
-off. The layouts below, and every layout figure of the table of targets, are of
-the previous RTL (commit 0bcea51): both levels' base revisions and the
-fabric ECO revision signed off there in full runs and release runs. Their
-own checks passed but for flat hold by 0.3 ps at FF on one completion
-combiner register (run R72), the slice's routed utilisation (54.01% against
-54%) and its placed utilisation (49.2% against the 46 to 49% window of
-`check_floorplan`). No clean `make signoff` from an empty build has
-finished (see the open items).
+**Status.** The top's RTL changed after its last finished layout, for five
+faults of review rows L38 to L42 and then for two more (rows L40 and L9):
+a reservation raise no longer takes lines that back other streams' shares,
+a register port reset during a reservation write no longer hands that
+write's acknowledge to the next access, the request table admits a request
+whenever it has room, whatever order completions freed its halves in,
+one-line reads over every stream leave at one beat per cycle, one stream
+whose requests all park is cut at one request a cycle instead of one in
+five, and one assertion reads the right limit. The whole bench passes on
+that RTL at both levels, but for one listed miss (with E = 255, one
+stream's 64-byte reads at a byte offset of 16 reach about 0.63 beats per
+cycle at 8 and at 32 streams once its requests park, below the two in
+three of a limit of 64; see the open items). Runs R79 to R83 lay out the
+top from this RTL in the frozen outline (records in `runs/`). The latest,
+R83 (`runs/r83_port_buffers_routed.rst`), rebuilt both levels from an
+empty build: its slice, whose RTL is that of R77, signs off again
+(**SIGNOFF PASS rsc_slice, 27 passed**, figures equal to the earlier
+record's to the last digit). Its top puts the port buffers above their
+pins once global placement, held to the west column, is done, and moves
+the core synchronizer and `slices_active` out of the long path through the
+slices: placed at +0.11 ps, -57.1 ps on 145 endpoints after the tree's
+repair (-87.4 ps and TNS -23.4 ns in a session with placement estimates),
+and a global route with no overflow (R82: 18,712). Its detailed route (10
+threads) left 37,904 violations after its first iteration and had not
+ended when this was written, so the top is not yet routed. No closure ECO,
+fabric ECO, run of the project's checks or top sign-off exists for the
+current RTL: the last finished layout of both levels and its ECO revision
+is of commit 0bcea51. The layouts below, and every layout figure of the
+table of targets not marked R83, are of that previous RTL: both levels'
+base revisions and the fabric ECO revision signed off there in full runs
+and release runs. Their own checks passed but for flat hold by 0.3 ps at
+FF on one completion combiner register (run R72), the slice's routed
+utilisation (54.01% against 54%) and its placed utilisation (49.2% against
+the 46 to 49% window of `check_floorplan`). No clean `make signoff` from
+an empty build has finished (see the open items).
 
 - Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
   (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
@@ -108,15 +113,15 @@ stands for every corner with a 10% derate (`constraints/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, slice, sign-off (extracted) | WNS >= 0 | +0.03 ps at SS (`fab_rsp_data[128]` through its new delay cell; R59c: +1.1 ps) | R66b, R59c |
-| hold, slice, sign-off | >= 0 at every corner | +2.5 ps at FF, +13.7 ps at TT, +15.9 ps at SS, both modes (R59c: -9.4 ps at FF on 31 fabric response inputs) | R66b, R59c |
+| setup, slice, sign-off (extracted) | WNS >= 0 | +0.03 ps at SS (`fab_rsp_data[128]` through its new delay cell; R59c: +1.1 ps); the same, +0.034 ps, in R83's rebuild from an empty build | R66b, R59c, R83 |
+| hold, slice, sign-off | >= 0 at every corner | +2.5 ps at FF, +13.7 ps at TT, +15.9 ps at SS, both modes (R59c: -9.4 ps at FF on 31 fabric response inputs); +2.469 ps in R83's rebuild | R66b, R59c, R83 |
 | setup, top, sign-off (extracted, slice views) | WNS >= 0 | +4.73 ps at SS after the closure's threshold swaps (R69: 0.0 ps on a borrowing latch, +3.04 ps on register paths; R61's routed base -11.3 ps; R38: -53.9 ps on 1,021 endpoints) | R72, R69 |
 | hold, top, sign-off | >= 0 at every corner | +1.16 ps at FF, +9.0 ps at TT, +10.4 ps at SS, both modes (R69: +1.15 ps at FF) | R72, R69 |
 | setup and hold, flat across both levels | >= 0 | **hold not met by 0.3 ps**: setup +4.7 ps at SS in func (R69: -11.1 ps on 15 scoreboard registers); hold -0.3 ps at FF in func on 1 combiner register (R69: -2.1 ps on 12), +10.4 ps at SS; shift passes (+19.8 ps at SS, +2.9 ps at FF); with the top's exception on the scan inputs of slices 1 to 3 applied through the slice pins | R72, R66b |
 | setup, slice, placed | trial goal WNS >= -50 ps | -6.46 ps (R59's global route -21.1 ps) | R54c, R59 |
-| setup, top, placed | trial goal WNS >= -50 ps | 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R61, R60 |
-| setup, top, after the tree and repair / global route and repair | WNS >= 0 | 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R61 |
-| global route overflow | 0 | slice 0; top 0 | R59, R61 |
+| setup, top, placed | trial goal WNS >= -50 ps | current RTL: +0.11 ps (R83; R82 -101.9 ps on `slices_active`); previous RTL: 0.0 ps at the end of repair against ideal clocks, with the RTL change of review row L25 (R60, RTL of the freeze: -39.7 ps) | R83, R61, R60 |
+| setup, top, after the tree and repair / global route and repair | WNS >= 0 | current RTL: -57.1 ps after the tree's repair (-87.4 ps, TNS -23.4 ns in a session), -75.6 ps (TNS -29.6 ns) on the global routes before any repair (R83); previous RTL: 0.0 ps / -22.6 ps (TNS -0.63 ns), hold +0.3 ps on the global routes (R60: -27.4 ps after the tree; R55: -22.3 / -48.5 ps, TNS -26.7 ns) | R83, R61 |
+| global route overflow | 0 | slice 0; top 0, and 0 on the current RTL in the frozen outline (R83; R82 18,712) | R59, R61, R83 |
 | detailed route | 0 violations | slice 0 on the changed nets in each of its 7 ECO windows (one crop artefact told apart, review row L29); top 0 after the closure's whole route (1 h 22 min on 12 threads, 33.1 GB); ECO 0 in its window | R66b, R72, R73 |
 | DRC, LVS trace, antenna | clean | slice clean in the windows the deck ran, LVS trace passes (R66a's two open nets mended); top clean in the 226 windows the deck ran, LVS trace passes; no antenna rules in the kit | R66b, R72 |
 | top and slice registers clocked together, flat | within 40 ps | passes: slices 0 to 3 at +7.0, +5.1, -28.5 and -13.0 ps at SS (-3.7, -5.2, -31.4 and -18.9 ps at FF) against the top's mean | R72 |
@@ -140,7 +145,7 @@ stands for every corner with a 10% derate (`constraints/`).
 | scan chains shift | 16 chains | 16 of 16 through the top, all slices and the outlet registers on the final netlists (38,659 flops, 2,673 cycles); slice alone 16 of 16 (6,176 flops) | R72 |
 | control outputs known after reset | all | 13 of 13 | R72 (make checks) |
 | cells, slice | about 32,500 | 32,471 after synthesis, 39,125 routed | R66b |
-| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 82,173 after synthesis of the current RTL (68,751 before review rows L40 and L9, 61,557 before rows L38 to L42; the link flops hold 6,144 flops, of which 2,048 for row L41 and 2,048 for row L9); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R78, R72 |
+| cells, top's own logic | about 57,000 (ceiling 114,000 in the sign-off) | 82,173 after synthesis of the current RTL, 85,686 placed and 93,651 after the tree in R83 (68,751 before review rows L40 and L9, 61,557 before rows L38 to L42; the link flops hold 6,144 flops, of which 2,048 for row L41 and 2,048 for row L9); R72's layout of the previous RTL has 81,492 routed cells after the closure, 4,750 of them delay cells for hold read flat, of which the sign-off counts 56,535 as logic cells | R78, R72 |
 | die outline | 489.456 x 222.480 um (108,300 to 109,600 um2) | 489.456 x 222.480 um (108,894 um2), west column 103.54 um, placed with the current RTL, whose cells fill the column at 68.2% once grown against the 55% it was sized for; R77 and R78 were laid out in outlines the floorplan sized from the cell area, 495.396 x 225.180 and 506.682 x 230.310 um, outside the target | R79, R55 |
 | power | | top 278.5 mW at TT in the sign-off workload, slices included; slice 58.5 mW on its own bench at 32 streams | R72, R70 |
 | modes | func and shift | both constrained and timed at both levels | R36, R37 |
@@ -238,16 +243,22 @@ Icarus Verilog and KLayout. `make model` also needs Rumur (Debian package
 Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
-- No layout of the top's current RTL has signed off. Run R82
-  (`runs/r82_column_only_placement.rst`) placed its base in the frozen
-  outline, where the grown RTL fills the west column at 61.1% at global
-  placement, and built its tree: -129.0 ps and TNS -58.6 ns after the
-  tree's repairs (the worst path `slices_active`, then the credit pool's
-  `below` flags into the splitter's head registers at -80.0 ps on 1,036
-  endpoints). Its global route overflows by 18,712, in gcells over slice
-  0 on the fabric response nets, whose cause is not yet traced. The
-  closure ECO, the ECO revision, the project's checks on both revisions
-  and the top's full sign-off runs follow on a routed base.
+- No layout of the top's current RTL has signed off, and none has been
+  through the closure ECO, the fabric ECO or the project's checks; the
+  last finished layout of both levels and its ECO revision is of commit
+  0bcea51. Run R83 (`runs/r83_port_buffers_routed.rst`) placed its base in
+  the frozen outline, where the grown RTL fills the west column at 61.1%
+  at global placement, built its tree and routed it globally with no
+  overflow. Its detailed route had not ended when this was written. After
+  the tree, a session with placement estimates read -87.4 ps and TNS -23.4
+  ns, worst on the order scoreboard's `bus_credit` (-87.4 ps) and the
+  combiner's `read_slot` (-79.0 ps); the global routes read -75.6 ps and
+  TNS -29.6 ns on 2,569 endpoints before any repair on them. The ungated
+  registers' tree comes after the gated groups at SS (528.3 ps against a
+  target of 417.9 ps taken on the mean of SS and FF), so paths from
+  ungated to gated registers lose about 50 to 100 ps at SS with the
+  derates; the closure ECO's repairs and threshold swaps on extracted
+  parasitics are what follow on this base.
 - R77's closure, before its route, left 217 pins short of their flat
   hold need at FF: 210 fabric response inputs of slices 0 and 1, which
   needed 18.9 to 30.3 ps and took the largest delay cell that the 100 ps
