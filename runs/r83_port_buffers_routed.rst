@@ -154,7 +154,7 @@ worst tenth of the failing endpoints with a 15 ps margin) ran 880
 iterations in about half an hour and held WNS between -38.7 and -47.2 ps and TNS
 near -28 ns. It was stopped there, before its slew and hold repairs, and
 the route went on from the same global routes without it
-(``TOP_GRT_REPAIR=0``); the closure ECO repairs slew, hold and setup on
+(``TOP_GRT_REPAIR=0``, now the flow's default); the closure ECO repairs slew, hold and setup on
 extracted parasitics before it routes the whole top again.
 
 5. Detailed route

@@ -157,7 +157,10 @@ export TOP_SCAN_PORT_HOLD_MARGIN ?= 40
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_HOOKS)/clock_repeaters.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_HOOKS)/grt_repair.tcl
-export TOP_GRT_REPAIR         ?= 1
+# On R83's global routes (current RTL) the setup repair ran 880 iterations
+# in about half an hour without moving TNS from -28 ns, so it is off: the
+# closure ECO repairs slew, hold and setup on extracted parasitics
+export TOP_GRT_REPAIR         ?= 0
 # Setup came out 10 to 14 ps worse after detailed routing than on the global
 # routes (run R38)
 export TOP_GRT_SETUP_MARGIN   ?= 15
