@@ -162,8 +162,9 @@ extracted parasitics before it routes the whole top again.
 
 ``do-5_2_route`` on 10 threads from 18:17, up to 24 iterations
 (``DETAILED_ROUTE_END_ITERATION``): 37,904 violations after the first
-iteration (about 43 minutes, peak near 30 GB). It had not ended when this
-record was written, so the top is not routed yet.
+iteration (about 43 minutes, about 33 GB), 5,461 after the second and
+4,327 after the third (20:08). It had not ended when this record was
+written, and it stops with the session, so the top is not routed yet.
 
 6. CI
 =====

@@ -847,6 +847,6 @@ and DRC columns are empty where no global or detailed route ran.
      - after the tree -23.4 (session); global routes -29.6
      - stock hold repair met its 4 ps margin with 1,496 buffers
      - 0
-     - 37,904 after the first iteration
+     - 37,904, 5,461 and 4,327 after the first three iterations
      - 
      - slice SIGNOFF PASS, 27 passed, figures equal to the earlier record's; top 85,686 cells placed (SLVT 17.0%), 93,651 after the tree (1,110 scan hold buffers); CI trial on a clean clone of 305e8fc, 11 of 11 steps in 4,846 s at 4 threads beside the detailed route

@@ -42,18 +42,19 @@ the core synchronizer and `slices_active` out of the long path through the
 slices: placed at +0.11 ps, -57.1 ps on 145 endpoints after the tree's
 repair (-87.4 ps and TNS -23.4 ns in a session with placement estimates),
 and a global route with no overflow (R82: 18,712). Its detailed route (10
-threads) left 37,904 violations after its first iteration and had not
-ended when this was written, so the top is not yet routed. No closure ECO,
-fabric ECO, run of the project's checks or top sign-off exists for the
-current RTL: the last finished layout of both levels and its ECO revision
-is of commit 0bcea51. The layouts below, and every layout figure of the
-table of targets not marked R83, are of that previous RTL: both levels'
-base revisions and the fabric ECO revision signed off there in full runs
-and release runs. Their own checks passed but for flat hold by 0.3 ps at
-FF on one completion combiner register (run R72), the slice's routed
-utilisation (54.01% against 54%) and its placed utilisation (49.2% against
-the 46 to 49% window of `check_floorplan`). No clean `make signoff` from
-an empty build has finished (see the open items).
+threads) left 37,904, 5,461 and 4,327 violations after its first three
+iterations and had not ended when this was written, so the top is not yet
+routed. No closure ECO, fabric ECO, run of the project's checks or top
+sign-off exists for the current RTL: the last finished layout of both
+levels and its ECO revision is of commit 0bcea51. The layouts below, and
+every layout figure of the table of targets not marked R83, are of that
+previous RTL: both levels' base revisions and the fabric ECO revision
+signed off there in full runs and release runs. Their own checks passed
+but for flat hold by 0.3 ps at FF on one completion combiner register (run
+R72), the slice's routed utilisation (54.01% against 54%) and its placed
+utilisation (49.2% against the 46 to 49% window of `check_floorplan`). No
+clean `make signoff` from an empty build has finished (see the open
+items).
 
 - Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
   (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
