@@ -830,3 +830,19 @@ each finding, and rows still marked open are not fixed.
        input at -23.5 ps, the design's worst on the global routes, for the
        closure.
      - R77's placement and global route (run record)
+   * - L45
+     - At 32 streams, 256-byte reads at a DW offset of 4 to 60 bytes, each
+       on its own 4 KB page and in a random stream, offered in every cycle,
+       reached as little as 0.98 beats per cycle over 8,000 cycles. Each such
+       read forms a run of four lines and a one-line run in the slice of its
+       first line. The round robin took one run of each stream in turn, so
+       the one-line runs came together in bursts of one slice and one bus,
+       that slice's write pressure paused the release, and the queues had
+       no lines to cover the pause.
+     - minor
+     - The stream of the last decision stays first while its head request
+       has lines left (specification, section 5.1). Before the change the
+       workload run at 32 streams, seed 1, read 0.9875 and 0.9860 in its
+       worst quarters at fabric latencies 10 and 16.
+     - ``+test=workload`` at 8 and 32 streams, judged at 0.99 over each
+       window and each quarter of it

@@ -403,6 +403,16 @@ cycle. Every later cycle of a run releases one line and emits one beat. The
 decision for the next run is taken in the last cycle of the current one, so
 back-to-back runs of a stream leave no gap.
 
+Each decision picks one stream among those whose next line is ready and whose
+first release is free of write pressure. The stream of the last decision stays
+first while the request at its head has lines left, so a request's runs follow
+one another when their lines are ready. Otherwise the pick goes round robin over
+the streams, starting after the stream of the last decision. Keeping a request's
+runs together spreads the releases over the slices: a 256-byte read at a DW
+offset ends with a one-line run in the slice of its first line, and one run of
+each stream in turn gathers those one-line runs into bursts on one slice, whose
+write pressure pauses the release.
+
 5.2 Completion fields
 ---------------------
 

@@ -932,6 +932,56 @@ module rsc_tb;
   // that opens 200 cycles after the first completion beat and closes at the
   // cycle in which the last request is accepted. Requests are offered back to
   // back and the table is full for the whole window, so the design sets the rate.
+  // One window of 256-byte reads at DW offsets over every stream (see the
+  // workload test); an error below 0.99 beats per cycle
+  task automatic offset_window(int latency);
+    fabric_cfg_t     cfg;
+    longint unsigned first_beat;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    int unsigned     beats;
+    real             rate;
+    real             lowest;
+    cfg                  = fabric_defaults();
+    cfg.latency_min      = 16'(latency);
+    cfg.latency_max      = 16'(latency);
+    cfg.credits_initial  = 8'd63;
+    cfg.credit_delay_max = 8'd0;
+    fab_set_all(cfg);
+    beats = beat_total;
+    for (int i = 0; i < 2800; i++)
+      u_req.push(request_for(int'(rng.below(unsigned'(streams))),
+                             {1'b0, rng.next()[62:12], 12'b0} + 64'(4 * rng.range(1, 15)),
+                             64, 4'b1111, 4'b1111));
+    while (beat_total == beats && cycle_now < watchdog_limit)
+      @(negedge clk);
+    first_beat   = cycle_now;
+    window_start = first_beat + 2000;
+    window_end   = window_start + 8000;
+    // the count of the window's last cycle is recorded at its sampling edge
+    while (cycle_now <= window_end && cycle_now < watchdog_limit)
+      @(negedge clk);
+    rate = beat_rate(window_start, window_end);
+    if (u_req.depth() == 0) begin
+      bench_error($sformatf("workload, DW offsets, fabric latency %0d: the requests ran out before cycle %0d",
+                            latency, window_end));
+    end else begin
+      // each quarter of the window as well, so that a pause is not
+      // averaged away
+      lowest = 1.0;
+      for (int q = 0; q < 4; q++)
+        if (beat_rate(window_start + 2000 * q, window_start + 2000 * (q + 1)) < lowest)
+          lowest = beat_rate(window_start + 2000 * q, window_start + 2000 * (q + 1));
+      $display("INFO workload: 256-byte reads at DW offsets over every stream, fabric latency %0d: %0.4f beats per cycle, cycles %0d to %0d, lowest quarter %0.4f",
+               latency, rate, window_start, window_end, lowest);
+      if (rate < 0.99 || rate > 1.0 || lowest < 0.99)
+        bench_error($sformatf("workload: 256-byte reads at DW offsets, fabric latency %0d, reach %0.4f beats per cycle, lowest quarter %0.4f, below 0.99",
+                              latency, rate, lowest));
+    end
+    wait_port_empty(8000);
+    wait_drain(4000, "workload, DW offsets");
+  endtask
+
   task automatic test_workload();
     int unsigned     window_start;
     int unsigned     window_end;
@@ -942,7 +992,8 @@ module rsc_tb;
     logic [63:0]     base;
     int              line_lengths   [2] = '{16, 1};
     int              line_latencies [2] = '{7, 60};
-    watchdog_limit = 20000;
+    int              offset_latencies [3] = '{10, 16, 20};
+    watchdog_limit = 60000;
     fab_set_all(fabric_defaults());
     write_control(256, 16'hC35A);
     send_random(1100, -1, 64, 512, 500);
@@ -1000,6 +1051,16 @@ module rsc_tb;
         bench_error($sformatf("workload: %0d-DW reads at consecutive lines reach %0.3f beats per cycle, below 0.99",
                               line_lengths[p], throughput));
     end
+
+    // 256-byte reads at a random DW offset of 4 to 60 bytes, each on a 4 KB
+    // page of its own, each in a random stream, offered in every cycle. The
+    // fabric returns each credit one cycle after its request and each
+    // half-line after a fixed latency. The table fills and lines wait in
+    // every slice, so the output sets the rate: one beat per cycle
+    // (specification, section 5.5), judged as beats in at least 99% of the
+    // cycles of a window of 8,000 cycles after 2,000 cycles of warm-up.
+    for (int p = 0; p < 3; p++)
+      offset_window(offset_latencies[p]);
     check_error_counters("workload");
   endtask
 

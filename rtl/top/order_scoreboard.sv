@@ -252,6 +252,7 @@ module order_scoreboard
 
   // Round robin from the last winner
   logic [STREAM_W-1:0] last_winner;
+  logic                stay_q;
   logic [STREAMS-1:0]  eligible_above;
   logic [STREAMS-1:0]  pick_mask;
   logic [STREAMS-1:0]  winner_one_hot;
@@ -261,7 +262,8 @@ module order_scoreboard
   always_comb begin
     logic [STREAMS-1:0] covered;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      eligible_above[stream] = eligible[stream] & (STREAM_W'(stream) > last_winner);
+      eligible_above[stream] = eligible[stream]
+                             & ((STREAM_W'(stream) > last_winner) | (stay_q & (STREAM_W'(stream) == last_winner)));
     end
     pick_mask = (eligible_above != '0) ? eligible_above : eligible;
     covered   = pick_mask;
@@ -317,8 +319,10 @@ module order_scoreboard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_winner <= '0;
+      stay_q      <= 1'b0;
     end else if (decided) begin
       last_winner <= winner;
+      stay_q      <= !winner_ends;
     end
   end
 
