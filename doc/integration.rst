@@ -15,9 +15,10 @@ from earlier closure databases of the same floorplan, clock tree and pins,
 and were not measured again on R72. Figures not measured again since name
 runs R38 (top) and R37 (slice), in the earlier outline where so marked.
 These layouts are of the RTL before the mends of review rows L38 to L42,
-L40 and L9, which change no port, pin or mode. The layout of the current
-RTL (run R83, in the frozen outline, with the same pin places) has not
-been through the closure ECO or the fabric ECO and has not signed off, so
+L40, L9 and L45, which change no port, pin or mode. The layout of the
+current RTL (run R84, in the frozen outline, with the same pin places) has
+not been routed, been through the closure ECO or the fabric ECO or signed
+off, so
 no hand-off view of it is given here; the last finished layout of both
 levels and its ECO revision is of commit 0bcea51.
 What signs off and what stays

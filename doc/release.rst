@@ -6,13 +6,12 @@ This note describes what the repository holds as the candidate for version
 1.0 of RSC, the inbound read splitter and completion combiner of a PCIe 6.0
 x8 root port, and what stays open. It is a candidate, not a release. The
 top's RTL changed after the layouts of section 2 for the faults of review
-rows L38 to L42, L40 and L9, and no layout of the top's current RTL has
-signed off: run R77 laid both levels out from an empty build before the
-last two mends, and the slice, whose RTL has not changed since, signs off
-again in run R83's rebuild. Run R83 lays out the top from the current RTL
-in the frozen outline, which R77 and R78 had left for grown ones; its
-global route has no overflow and its detailed route had not ended when
-this was written. The last finished layout of both levels and its ECO revision, those of
+rows L38 to L42, L40, L9 and L45, and no layout of the top's current RTL
+has signed off: run R77 laid both levels out from an empty build before
+the last three mends, and the slice, whose RTL has not changed since, was
+rebuilt in runs R83 and R84. Run R84 lays out the top from the current
+RTL in the frozen outline from an empty build; it was placed, given its
+tree and routed globally, and stopped before its detailed route. The last finished layout of both levels and its ECO revision, those of
 section 2, is of commit 0bcea51. The release bar also asks for
 one ``make signoff`` from a clean checkout whose verdicts and figures match
 the records, and that run has not finished (its stages take about 11 hours
@@ -27,7 +26,8 @@ committed flow, and those of section 2 from the previous RTL.
   but for the top's setup change of review row L25 (commits acc1bbc,
   baabd07 and 0bcea51) and its mends of review rows L38 to L42 (commits
   0be0f3f, 7c3fe9b, e3f3254, 840596b, 097438c and 373d6b6) and of rows
-  L40 and L9 (commit 88101db). ``STREAMS`` is 8.
+  L40 and L9 (commit 88101db) and of row L45 (commit b0cf941). ``STREAMS``
+  is 8.
 - The self-checking bench, the reference model, the scan shift and
   four-state benches (``tb/``), and the Murphi protocol models
   (``model/``).
@@ -96,11 +96,11 @@ and cause. In short:
   combiner register (R72).
 - The slice's routed utilisation is 54.01% against 54%, and its placed
   utilisation 49.2% against the 46 to 49% window of ``check_floorplan``.
-- No layout of the top's current RTL has signed off. Run R83 placed its
-  base in the frozen outline, built its tree and routed it globally with
-  no overflow; its detailed route had not ended when
-  this was written, and its closure ECO, fabric ECO revision, the
-  project's checks on both revisions and the top's sign-offs follow. The
+- No layout of the top's current RTL has signed off. Run R84 placed its
+  base in the frozen outline, built its tree and routed it globally, and
+  stopped before its detailed route; the detailed route, the closure ECO,
+  the fabric ECO revision, the project's checks on both revisions and the
+  top's sign-offs follow. The
   last finished layout of both levels and its ECO revision is of commit
   0bcea51.
 - With E = 255, one stream's 64-byte reads at a byte offset of 16 reach

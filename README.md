@@ -9,7 +9,7 @@ partition, 22 SRAM macros in all. `STREAMS` is 8.
 
 ![Top floorplan](runs/top_floorplan.png)
 
-The picture shows the top's placed base of run R83, the current RTL in
+The picture shows the top's placed base of run R84, the current RTL in
 the outline of the RTL freeze, 489.456 x 222.480 um (`make floorplan-picture
 PICTURE_ODB=build/rsc_top/results/asap7/rsc_top/base/3_place.odb`): the
 four line slices in a row, the two request table macros at the west edge,
@@ -20,41 +20,37 @@ the south edge). The routed top of run R38 in an earlier outline is
 `runs/top_routed.png`.
 
 **Status.** The top's RTL changed after its last finished layout, for five
-faults of review rows L38 to L42 and then for two more (rows L40 and L9):
-a reservation raise no longer takes lines that back other streams' shares,
-a register port reset during a reservation write no longer hands that
-write's acknowledge to the next access, the request table admits a request
-whenever it has room, whatever order completions freed its halves in,
-one-line reads over every stream leave at one beat per cycle, one stream
-whose requests all park is cut at one request a cycle instead of one in
-five, and one assertion reads the right limit. The whole bench passes on
-that RTL at both levels, but for one listed miss (with E = 255, one
-stream's 64-byte reads at a byte offset of 16 reach about 0.63 beats per
-cycle at 8 and at 32 streams once its requests park, below the two in
-three of a limit of 64; see the open items). Runs R79 to R83 lay out the
-top from this RTL in the frozen outline (records in `runs/`). The latest,
-R83 (`runs/r83_port_buffers_routed.rst`), rebuilt both levels from an
-empty build: its slice, whose RTL is that of R77, signs off again
-(**SIGNOFF PASS rsc_slice, 27 passed**, figures equal to the earlier
-record's to the last digit). Its top puts the port buffers above their
-pins once global placement, held to the west column, is done, and moves
-the core synchronizer and `slices_active` out of the long path through the
-slices: placed at +0.11 ps, -57.1 ps on 145 endpoints after the tree's
-repair (-87.4 ps and TNS -23.4 ns in a session with placement estimates),
-and a global route with no overflow (R82: 18,712). Its detailed route (10
-threads) left 37,904, 5,461 and 4,327 violations after its first three
-iterations and had not ended when this was written, so the top is not yet
-routed. No closure ECO, fabric ECO, run of the project's checks or top
-sign-off exists for the current RTL: the last finished layout of both
-levels and its ECO revision is of commit 0bcea51. The layouts below, and
-every layout figure of the table of targets not marked R83, are of that
-previous RTL: both levels' base revisions and the fabric ECO revision
-signed off there in full runs and release runs. Their own checks passed
-but for flat hold by 0.3 ps at FF on one completion combiner register (run
-R72), the slice's routed utilisation (54.01% against 54%) and its placed
-utilisation (49.2% against the 46 to 49% window of `check_floorplan`). No
-clean `make signoff` from an empty build has finished (see the open
-items).
+faults of review rows L38 to L42, for two more (rows L40 and L9) and last
+for row L45 (commit b0cf941): a reservation raise no longer takes lines
+that back other streams' shares, a register port reset during a
+reservation write no longer hands that write's acknowledge to the next
+access, the request table admits a request whenever it has room, whatever
+order completions freed its halves in, one-line reads over every stream
+leave at one beat per cycle, one stream whose requests all park is cut at
+one request a cycle instead of one in five, one assertion reads the right
+limit, and the scoreboard keeps a request's runs together, so that
+256-byte reads at DW offsets over every stream leave at one beat per cycle
+at 32 streams as at 8. The whole bench passes on that RTL at both levels,
+but for one listed miss (with E = 255, one stream's 64-byte reads at a
+byte offset of 16 reach about 0.63 beats per cycle at 8 and at 32 streams
+once its requests park, below the two in three of a limit of 64; see the
+open items). Runs R79 to R84 lay out the top in the frozen outline
+(records in `runs/`); R79 to R83 from the RTL before commit b0cf941, R84
+(`runs/r84_run_pick_layout.rst`) from the current RTL, from an empty
+build. R84's slice, whose RTL is that of R77, was rebuilt and signed off
+again (see its record). R84's top was placed, given its tree and routed
+globally, and the work stopped before its detailed route, so the top of
+the current RTL is not routed. No closure ECO, fabric ECO, run of the
+project's checks or top sign-off exists for the current RTL: the last
+finished layout of both levels and its ECO revision is of commit 0bcea51.
+The layouts below, and every layout figure of the table of targets not
+marked R83 or R84, are of that previous RTL: both levels' base revisions
+and the fabric ECO revision signed off there in full runs and release
+runs. Their own checks passed but for flat hold by 0.3 ps at FF on one
+completion combiner register (run R72), the slice's routed utilisation
+(54.01% against 54%) and its placed utilisation (49.2% against the 46 to
+49% window of `check_floorplan`). No clean `make signoff` from an empty
+build has finished (see the open items).
 
 - Slice (layout of run R66b): **SIGNOFF PASS, 27 checks passed**
   (`build/logs/s14_release_slice.log`, with `--record`), and **SIGNOFF
@@ -134,12 +130,13 @@ stands for every corner with a 10% derate (`constraints/`).
 | slice utilisation | 54% | **54.01% routed, over by 1.7 um2** (5,993 um2 of cells in 11,095 um2 of free core; R59c 54.0% before the hold ECO's 62 delay cells); 49.2% placed (window 46 to 49%) | R66b |
 | channels between partitions | <= 12 um | 8.01 between slices; the east (8.124), south (12.096) and north (6.264) channels lie between the slices and the die edge | R62, R36 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice within its limit; top 2.03% on VDD and 1.44% on VSS on the bump feed points of the frozen outline; ECO revision 2.03% on VDD and 1.44% on VSS with supply stubs between the moved pins (R75; R73 without them: 2.57% on VSS; R71 with the buffers on 3 rows: 11.7% and 14.2%; R74 on 40 rows: 3.63% on VDD) | R66b, R72, R75, R73 |
-| throughput, workload run | >= 99% | 100.00% (99.89% before the mends of review rows L40 and L9) | R78 (bench) |
-| throughput, one-line reads over every stream | one beat per cycle | 0.999 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60 (0.744 and 0.662 before review row L41) | R78 (bench) |
+| throughput, workload run | >= 99% | 100.00% at 8 streams (99.89% before the mends of review rows L40 and L9) | R84 (bench) |
+| throughput, 256-byte reads at DW offsets over every stream | one beat per cycle (the bench judges 0.99 over 8,000 cycles and over each quarter) | 1.0000 at fabric latencies 10, 16 and 20, at 8 and at 32 streams, every quarter; before review row L45 the 32-stream run read 0.9919 and 0.9922 (worst quarters 0.9875 and 0.9860) at latencies 10 and 16 | R84 (bench) |
+| throughput, one-line reads over every stream | one beat per cycle | 0.999 and 0.998 beats per cycle at 8 streams for 64-byte reads at fabric latency 7 and one-DW reads at latency 60 (0.744 and 0.662 before review row L41) | R84 (bench) |
 | throughput, one parked stream (E = 255) | one beat per cycle; two in three cycles for 64-byte reads at offset 16 | 1.00 for line-aligned 128-byte and 256-byte reads at 8 and 32 streams; 64-byte reads at offset 16 **about 0.63 at 8 and at 32 streams once parked, below the bound**: 0.64 and 0.63 over 6,000 cycles (R78's probe); the bench's 1,000-cycle window reads 0.67 at 8 streams, where the stream still holds buffer lines, and 0.65 at 32 (0.40, 0.76 and 0.20 before review row L9) | R78 (bench, probe) |
-| fetch latency | <= 7 cycles | 4 cycles | R78 (bench) |
-| head line to first beat | <= 12 cycles | 11 cycles | R78 (bench) |
-| bench runs | 12 of 12 | 12 of 12 at both levels; extra runs of both levels pass but the parked run at 32 streams (`make bench-misses`) | R78 (bench) |
+| fetch latency | <= 7 cycles | 4 cycles | R84 (bench) |
+| head line to first beat | <= 12 cycles | 11 cycles | R84 (bench) |
+| bench runs | 12 of 12 | 12 of 12 at both levels; extra runs of both levels pass but the parked run at 32 streams (`make bench-misses`) | R84 (bench) |
 | gate-level simulation | every run | slice 22 of 22 items (own bench at 32 streams); top 24 of 24 items on the final netlist | R70, R72 |
 | coverage, lines and branches | >= 90% | top 99.78% and 99.36%, slice 100% and 99.4% by its own bench | R72, R70 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 (survivors 8 and 25) and 20 of 20 (R72's release run); slice 29 of 30 (survivor 22) and 20 of 20 by its own bench at 32 streams (R66b's release run: 13 of 20 control at 8 streams) | R72, R70 |
@@ -180,7 +177,9 @@ Run R77 laid both levels out from it. The top's RTL changed again at commit
 room in the table, and the parked stream of row L9, whose requests are now
 loaded by one read each and cut one a cycle. Fetch latency stays 4 cycles
 and head line to first beat 11; workload throughput reads 100.00%. The
-slice's RTL is unchanged. Run R78 lays the top out from it. The flow, the
+slice's RTL is unchanged. Run R78 lays the top out from it. The
+scoreboard's pick of the next run changed at commit b0cf941 for review row
+L45, and run R84 lays the top out from that RTL. The flow, the
 ECO and the checks run as before on the new layout, so no script or patch
 of the earlier layouts is left over. The bench's
 pressure run also gained the poisoned half-0 trains that kill a mutant of
@@ -289,6 +288,14 @@ Each item below is also a row of `signoff/pending` or of the design review
   that follows the links ahead on its own port and reads whichever of two
   known requests lies in a free half would lift it; that change has not
   been made.
+- The scoreboard's pick of review row L45 keeps a request's runs
+  together, and no check bounds how long another stream's ready run then
+  waits beyond the runs of one request (at most 32 at MPS 128 for a 4 KB
+  read). The workload run's grouped-arrival rates, printed and not judged,
+  moved within their spread over seeds: at 8 streams, seeds 1 to 5, with
+  halves in random order 0.958 to 0.997 before and 0.952 to 0.992 after,
+  with half 0 first 0.743 to 0.817 before and 0.724 to 0.829 after (R84's
+  bench probe).
 - Reservation raises (review row L38): a raise that spare lines do not
   cover is owed, no shared line is granted while it is owed, and each fill
   holds the stream for up to `n + 7` cycles. A STREAM_CFG write waits for
