@@ -850,3 +850,13 @@ and DRC columns are empty where no global or detailed route ran.
      - 37,904, 5,461 and 4,327 after the first three iterations
      - 
      - slice SIGNOFF PASS, 27 passed, figures equal to the earlier record's; top 85,686 cells placed (SLVT 17.0%), 93,651 after the tree (1,110 scan hold buffers); CI trial on a clean clone of 305e8fc, 11 of 11 steps in 4,846 s at 4 threads beside the detailed route
+   * - R84
+     - rsc_top, rsc_slice
+     - scoreboard run pick of review row L45 (commit b0cf941); both levels from an empty build; slice to GDS and views, full sign-off without --record; top placed, tree's setup repair running at the stop; no global or detailed route
+     - placed -12.4; tree's setup repair at -84.9 at the stop (2,482 endpoints)
+     - placed -0.131; tree's repair -28.7 at the stop
+     - 
+     - 
+     - 
+     - 
+     - slice SIGNOFF FAIL on the record alone (power 60.757 mW against the recorded 58.781, the workload run's activity changed), 27 passed; top 81,617 cells after synthesis, 90,384 placed (SLVT 15.2%); bench 32 of 32 runs at 8 and 32 streams but the listed parked miss

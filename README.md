@@ -37,8 +37,9 @@ once its requests park, below the two in three of a limit of 64; see the
 open items). Runs R79 to R84 lay out the top in the frozen outline
 (records in `runs/`); R79 to R83 from the RTL before commit b0cf941, R84
 (`runs/r84_run_pick_layout.rst`) from the current RTL, from an empty
-build. R84's slice, whose RTL is that of R77, was rebuilt and signed off
-again (see its record). R84's top was placed, given its tree and routed
+build. R84's slice, whose RTL is that of R77, was rebuilt; its full sign-off
+passes every check but the record of its power figure, which the changed
+workload run moved (see the open items). R84's top was placed, given its tree and routed
 globally, and the work stopped before its detailed route, so the top of
 the current RTL is not routed. No closure ECO, fabric ECO, run of the
 project's checks or top sign-off exists for the current RTL: the last
@@ -244,21 +245,25 @@ Each item below is also a row of `signoff/pending` or of the design review
 (`doc/design_review.rst`), with its figure and the run that gave it.
 
 - No layout of the top's current RTL has signed off, and none has been
-  through the closure ECO, the fabric ECO or the project's checks; the
-  last finished layout of both levels and its ECO revision is of commit
-  0bcea51. Run R83 (`runs/r83_port_buffers_routed.rst`) placed its base in
-  the frozen outline, where the grown RTL fills the west column at 61.1%
-  at global placement, built its tree and routed it globally with no
-  overflow. Its detailed route had not ended when this was written. After
-  the tree, a session with placement estimates read -87.4 ps and TNS -23.4
-  ns, worst on the order scoreboard's `bus_credit` (-87.4 ps) and the
-  combiner's `read_slot` (-79.0 ps); the global routes read -75.6 ps and
-  TNS -29.6 ns on 2,569 endpoints before any repair on them. The ungated
-  registers' tree comes after the gated groups at SS (528.3 ps against a
-  target of 417.9 ps taken on the mean of SS and FF), so paths from
-  ungated to gated registers lose about 50 to 100 ps at SS with the
-  derates; the closure ECO's repairs and threshold swaps on extracted
-  parasitics are what follow on this base.
+  routed or through the closure ECO, the fabric ECO or the project's
+  checks; the last finished layout of both levels and its ECO revision is
+  of commit 0bcea51. Run R84 (`runs/r84_run_pick_layout.rst`) placed the
+  current RTL's top in the frozen outline at -12.4 ps (TNS -0.131 ns, the
+  order scoreboard's path from `ready_poisoned` through the pick to
+  `queue_lines`; 90,384 cells) and built its tree; the stock setup repair
+  after the tree read -84.9 ps and TNS -28.7 ns on 2,482 endpoints when
+  the work stopped, before any route (R83, on the RTL before review row
+  L45: -57.1 ps on 145 endpoints after that repair, then a global route
+  with no overflow). The ungated registers' tree comes after the gated
+  groups at SS (514.1 ps against a target of 412.2 ps taken on the mean
+  of SS and FF), so paths from ungated to gated registers lose about 50
+  to 100 ps at SS with the derates; the closure ECO's repairs and
+  threshold swaps on extracted parasitics are what follow.
+- The slice's sign-off record: R84's full sign-off of the unchanged slice
+  passes every check but the record, whose power figure reads 60.757 mW
+  against the recorded 58.781, because the workload run that supplies
+  the activity gained the traffic of review row L45. Every other recorded
+  figure is equal. A full run with `--record` has not been made.
 - R77's closure, before its route, left 217 pins short of their flat
   hold need at FF: 210 fabric response inputs of slices 0 and 1, which
   needed 18.9 to 30.3 ps and took the largest delay cell that the 100 ps
